@@ -1,0 +1,109 @@
+Roseroot-DRB design review
+==========================
+
+The first table lists the failing cases found in the plan before design work, with the fix now in the plan. The
+second lists the cases found in the revised plan and their status. Each row names the testbench run, Murphi model or
+sign-off check that covers it. Their results are kept with the runs, not here.
+
+Review of the plan
+------------------
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+R1     After the span from N1 to N2 fails, a frame from    serious   SOF carries a wrap count. A turning node adds one,  test=wrap, model/ring.m
+       N0 to N3 is turned at N1 onto ring B, reaches N0              or drops the frame at 2. A node strips its own
+       and is stripped there as its own, so N3 never gets            frame only when the count is even or it is wrapped
+       it. The broadcasts of a dead node circulate.                  itself.
+R2     A unicast to node 63 is copied by every node as a   serious   Class 3 is the broadcast class whatever the         test=reorder, test=workload
+       broadcast, and the class-3 unicasts and broadcasts            destination. Unicasts use classes 0 to 2 to any of
+       of one source drop each other in one filter key.              64 nodes.
+R3     A lookup writes three edges after its read, so a    serious   Three-deep bypass on the 8-bit key against the      model/seqtable.m, assertion in
+       lookup of the same key in the next three cycles               write register and the two writes before it,        drb_dup_filter, test=reorder
+       reads the old entry, and the third shares an edge             newest match first.
+       with the write. A frame and its replay two cycles
+       apart are both delivered.
+R4     Frame 6 of a key is parked on ring A when frame 5   serious   Every delivery goes through the release sequencer   model/ring.m, test=reorder
+       arrives on ring B. Frame 5 is delivered at once               one frame at a time, and an in-order frame of a
+       and frame 6 is released by the engine that is free            key with releases pending is parked.
+       first, so the host sees 6 before 5.
+R5     Passing words meet the other ring's words at the    serious   Transit and add queues at each transmit port,       assertion in drb_switch,
+       bus, and a passing header waits behind a 17-word              classification at the FIFO read, one bus register,  test=workload
+       host frame that owns the transmit FIFO, so the                passing words first and the rings in turn. The
+       5-cycle bound fails.                                          path is 4 cycles with one spare.
+R6     A neighbor 100 ppm faster than our transmit clock,  serious   An IDLE follows every frame, and a trailing IDLE    test=offset
+       with no flow control on the link, fills the                   is dropped while the transit backlog is above
+       receive FIFO at 2,500 words a second until it                 WATERMARK.
+       overflows.
+R7     With the rings busy, the host sends faster than     serious   A credit byte (free space in units of 8 words)      test=credit
+       the rings take its frames, and the host-in queue              travels on hout_data while hout_valid is low, and
+       overflows in about 40 us with no way to hold the              reads 0 while the host-in domain is in reset.
+       host off.
+R8     The SPI domain leaves reset through a synchronizer  serious   spi_cs_n high resets the SPI shift logic directly.  test=spi, test=resets
+       that needs two spi_sck edges, and the clock is
+       stopped between transfers, so the first two bits
+       after every reset are lost.
+R9     MBIST started with traffic running corrupts         serious   MBIST holds the datapath, link and host domains in  test=mbist
+       pointers and tags, queue port A is never timed at             reset, moves queue port A to clk_core, keeps the
+       135 MHz, and a checkerboard left in the sequence              enables low around each BIST_EN change and repeats
+       table drops frames as behind the window.                      the table clear.
+R10    A neighbor that dies in mid-frame leaves its        serious   Loss of activity or a receive reset ends the open   test=wrap, test=resets,
+       transmit queue owned by half a frame for ever, and            frame as bad and empties the core side without the  model/ring.m
+       a later reset could splice the next frame onto it             receive clock. A host-out reset drops and commits
+       with a good CRC.                                              the frame being sent.
+R11    The 16 mA output pad is rated for 2.1 pF against a  serious   sg13g2_IOPadOut30mA on every output, with the       electrical
+       10 pF board load, and its 3.75 ns edges exceed a              outside pins listed under [[timing.macro_pin]]
+       neighbor's 3.5 ns input slew limit.                           because its tables reach 30 pF.
+R12    A forwarded clock made from the falling edge lands  serious   Only the rising edge of clk_tx_ref is used.         slack on the generated clocks,
+       4.7 to 7.7 ns after the data, because the input               Forwarded clocks are edge-aligned, and the data     sdc
+       pad's falling edge lags, and moving it to the                 lag them by 1.0 to 5.5 ns, aimed near 2.5 ns.
+       middle breaks the neighbor's 1.0 ns hold.
+R13    A frame forwarded with a corrupted CRC counts as    minor     The neighbor counts every SOF, and both counts      model/ring.m, test=wrap
+       sent here but not as received at the neighbor, so             restart when the link comes up.
+       later wraps replay the wrong frames.
+R14    A node's own broadcast coming home matched both     minor     The source test comes first.                        test=workload, model/ring.m
+       copy and strip, copy came first, and it lapped the
+       ring for ever.
+R15    The last word reaches the transmit side about 40    minor     A passing frame starts once three words or its end  test=workload, test=crc
+       ns after the others, with its CRC status, so a                are held.
+       transmitter that starts on the first word runs dry
+       inside every passing frame.
+R16    The first read bit has to leave 50 ns after the     minor     A turnaround byte gives the core 800 ns.            test=spi
+       last address bit, too soon for a request to reach
+       the core and come back.
+R17    The data and mask inputs of the macros need 1.05    minor     The pin-edge channels leave room for one or two     slack
+       ns of hold at the slow corner, not 0.85 ns, on                delay cells an input, and the estimate carries 500
+       about 2,000 inputs.                                           to 1,900 hold cells.
+R18    The free ring inside the pads is 105 um, not 130    minor     Pad order as in the integration notes, matched      slack on the ring ports,
+       um, only about ten pads face the middle band, and             transmit routes, and the sequence table moved       placement
+       the clk_core pad sat over the sequence table.                 west.
+=====  ==================================================  ========  ==================================================  ==============================
+
+Second review
+-------------
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Status                                              Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+1      A link that fails in one direction only leaves the  serious   Fixed in the specification. A side whose own        test=wrap
+       sender unwrapped, so it keeps sending into a link             receiver has failed sends LINK_DOWN, and a node
+       whose far end discards everything.                            that receives it wraps that side.
+2      One noisy link corrupts frames that the next node   serious   Fixed in the specification. A bad frame is          test=crc
+       counts as its own link errors, so a healthy link              forwarded with the inverted CRC, which the next
+       downstream trips the CRC threshold and wraps.                 node drops without counting a link error.
+3      Turned traffic overtakes the replay, so later       serious   Open, not built yet.                                none yet
+       frames move the window first and the filter drops
+       the recovered frames.
+4      A second copy of a resync frame, for example from   serious   Open, not built yet.                                none yet
+       a replay, restarts the window behind frames
+       already delivered.
+5      A broadcast turned once just before the ring heals  serious   Open, not built yet.                                none yet
+       keeps an odd wrap count, is never stripped and
+       circulates.
+6      Parked frames fill every reorder slot, after which  serious   Fixed in the specification. Park limit of 24 of     test=reorder
+       no frame can be received, not even the one that               the 32 slots. Above it the oldest parked frame is
+       would close the gap.                                          treated as aged.
+=====  ==================================================  ========  ==================================================  ==============================
+
+Case 1 is fixed as stated, but recovery from LINK_DOWN is still an open point of Roseroot-DRB plan, because two
+neighbors that both send LINK_DOWN never see the heartbeats they need to come up.

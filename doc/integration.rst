@@ -1,0 +1,141 @@
+Roseroot-DRB integration notes
+==============================
+
+Roseroot-DRB is delivered as one flat chip, ``drb_chip``, in IHP SG13G2. The die is 2,560 um square with 88 pads in an
+88-lead QFN. The core runs from 1.2 V (``VDD``, ``VSS``) and the pad ring from 3.3 V (``IOVDD``, ``IOVSS``). The pin
+functions, link symbols, registers and timing at the pins are in Roseroot-DRB interface, and the floorplan behind the
+pad order is in Roseroot-DRB plan. These notes cover what the package, board and test teams need beyond that.
+
+Pad order
+---------
+
+Pads are numbered per edge in die coordinates: from south to north on the west and east edges, and from west to east
+on the south and north edges. Slot i has its centre at 360 + 80 (i - 1) um from the south or west die edge. Slots with
+no pad hold pad-ring fillers. The cell codes are ``In`` (``sg13g2_IOPadIn``), ``Out`` (``sg13g2_IOPadOut30mA``),
+``Vdd``, ``Vss``, ``IOVdd`` and ``IOVss`` (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``,
+``sg13g2_IOPadIOVss``).
+
+=====  =======================  =======================  =========================  ========================
+Slot   West                     East                     South                      North
+=====  =======================  =======================  =========================  ========================
+1      ``IOVDD`` (IOVdd)        ``IOVDD`` (IOVdd)        ``IOVDD`` (IOVdd)          filler
+2      ``IOVSS`` (IOVss)        ``IOVSS`` (IOVss)        ``IOVSS`` (IOVss)          filler
+3      ``VDD`` (Vdd)            ``VDD`` (Vdd)            ``hin_data[0]`` (In)       ``IOVDD`` (IOVdd)
+4      ``VSS`` (Vss)            ``VSS`` (Vss)            ``hin_data[1]`` (In)       ``IOVSS`` (IOVss)
+5      ``rxa_data[0]`` (In)     ``rxb_data[0]`` (In)     ``hin_data[2]`` (In)       filler
+6      ``rxa_data[1]`` (In)     ``rxb_data[1]`` (In)     ``hin_data[3]`` (In)       ``wrap_west`` (Out)
+7      ``rxa_data[2]`` (In)     ``rxb_data[2]`` (In)     ``hin_data[4]`` (In)       ``fault_irq`` (Out)
+8      ``rxa_data[3]`` (In)     ``rxb_data[3]`` (In)     ``hin_data[5]`` (In)       ``spi_miso`` (Out)
+9      ``rxa_ctl`` (In)         ``rxb_ctl`` (In)         ``hin_data[6]`` (In)       ``spi_mosi`` (In)
+10     ``rxa_clk`` (In)         ``rxb_clk`` (In)         ``hin_data[7]`` (In)       ``spi_cs_n`` (In)
+11     ``rxa_data[4]`` (In)     ``rxb_data[4]`` (In)     ``hin_valid`` (In)         ``spi_sck`` (In)
+12     ``rxa_data[5]`` (In)     ``rxb_data[5]`` (In)     ``hin_clk`` (In)           ``clk_core`` (In)
+13     ``rxa_data[6]`` (In)     ``rxb_data[6]`` (In)     ``hout_clk`` (Out)         ``clk_tx_ref`` (In)
+14     ``rxa_data[7]`` (In)     ``rxb_data[7]`` (In)     ``hout_valid`` (Out)       ``rst_n`` (In)
+15     ``txb_data[0]`` (Out)    ``txa_data[0]`` (Out)    ``hout_data[0]`` (Out)     ``test_mode`` (In)
+16     ``txb_data[1]`` (Out)    ``txa_data[1]`` (Out)    ``hout_data[1]`` (Out)     ``scan_en`` (In)
+17     ``txb_data[2]`` (Out)    ``txa_data[2]`` (Out)    ``hout_data[2]`` (Out)     ``wrap_east`` (Out)
+18     ``txb_data[3]`` (Out)    ``txa_data[3]`` (Out)    ``hout_data[3]`` (Out)     filler
+19     ``txb_ctl`` (Out)        ``txa_ctl`` (Out)        ``hout_data[4]`` (Out)     ``VDD`` (Vdd)
+20     ``txb_clk`` (Out)        ``txa_clk`` (Out)        ``hout_data[5]`` (Out)     ``VSS`` (Vss)
+21     ``txb_data[4]`` (Out)    ``txa_data[4]`` (Out)    ``hout_data[6]`` (Out)     filler
+22     ``txb_data[5]`` (Out)    ``txa_data[5]`` (Out)    ``hout_data[7]`` (Out)     filler
+23     ``txb_data[6]`` (Out)    ``txa_data[6]`` (Out)    ``VDD`` (Vdd)              filler
+24     ``txb_data[7]`` (Out)    ``txa_data[7]`` (Out)    ``VSS`` (Vss)              filler
+=====  =======================  =======================  =========================  ========================
+
+The east edge repeats the west edge, because the east half of the floorplan mirrors the west. The receive clock of each
+ring sits in the middle of its group, next to the middle band of the core, and each transmit clock sits in the middle
+of its own group so that the data routes on either side of it are about equal. The host clocks face the gap between the
+two host queues, where the host signals enter the core. On the north edge the core supply pads face the sequence table,
+and ``clk_core`` lies next to the die centre, west of the table, so that it reaches the core directly. In test mode
+``hin_data[i]`` is ``scan_in[i]`` and ``hout_data[i]`` is ``scan_out[i]``.
+
+Package and board
+-----------------
+
+Every output uses the 30 mA pad, which drives the 10 pF board load with edges of about 2.5 ns at the slow corner.
+Every input expects edges faster than 3.5 ns at the pin, the input pad's slew limit, so a board load above 10 pF on a
+net between two chips is not allowed. The timing at the pins is given in Roseroot-DRB interface, section Ring links
+and section Host port. Those windows are at our pins, so trace skew between a clock and its data comes out of them,
+and each port's data, control and clock traces should be matched in length. Two Roseroot chips on one link also need
+the sender's data to lag its clock by at most 4.0 ns at the receiver's pins. We aim the lag near 2.5 ns at our pins,
+and its spread over the corners (Roseroot-DRB plan, section Sizes, once measured) decides how much trace skew such a
+link can take.
+
+The SPI pins are system-synchronous with 40 ns input and output delay at 10 MHz. ``spi_miso`` changes on the falling
+edge of ``spi_sck``, so the master samples it on the next rising edge.
+
+Clocks and reset
+----------------
+
+==========================  ===============  ==========================================================
+Clock                       Frequency        Requirement
+==========================  ===============  ==========================================================
+``clk_core``                135 MHz          25 MHz in scan shift, jitter within the 0.22 ns setup
+                                             uncertainty
+``clk_tx_ref``              100 MHz          only its rising edge is used, so its duty cycle does not
+                                             matter
+``rxa_clk``, ``rxb_clk``    100 MHz          forwarded by the neighbor with its data
+``hin_clk``                 50 MHz           both edges carry data, and the constraints assume a 50%
+                                             duty cycle
+``spi_sck``                 up to 10 MHz     mode 0, stopped between transfers
+==========================  ===============  ==========================================================
+
+All five input clocks are asynchronous to each other. The offset between neighbors' ``clk_tx_ref`` that the ring
+absorbs is given in Roseroot-DRB interface, section Transmit order.
+
+``rst_n`` is active low and resets every domain at once without a clock. Each domain leaves reset two edges of its own
+clock after ``rst_n`` rises, so a domain whose clock is absent stays in reset until the clock arrives, which is
+harmless. After ``rst_n`` rises the sequence table is cleared in 256 core cycles, and each link comes up after two
+heartbeats from its neighbor, about 20 us with the reset value of ``HB_PERIOD`` (but see Roseroot-DRB plan, section
+Open points, on LINK_DOWN after reset). SPI can be used at once, because
+``spi_cs_n`` high resets the SPI shift logic directly. ``test_mode`` and ``scan_en`` must be tied low in operation.
+
+Test
+----
+
+Scan runs with ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at 25 MHz. Every domain clock is taken from
+``clk_core`` and every reset from ``rst_n``, so the other clock pins are ignored. The 8 chains are shifted in on
+``hin_data[7:0]`` and out on ``hout_data[7:0]``, and capture cycles use ``scan_en`` at 0. Chain lengths are balanced to
+within 5%. The chain order comes with the netlist.
+
+MBIST runs over SPI at the functional 135 MHz clock.
+
+#. Set ``IRQ_MASK`` bit 4 if the interrupt is wanted, then write 1 to ``MBIST_CTRL``.
+#. Wait for ``STATUS.mbist_done`` or for ``fault_irq``. A run takes at most 20,000 core cycles (about 150 us).
+#. Read ``STATUS.mbist_pass``, then ``MBIST_RESULT`` for the fail flag of each macro and the cycle count, and
+   ``MBIST_ADDR0`` to ``MBIST_ADDR6`` for the first failing address of a failed macro.
+#. Write 1 to ``IRQ`` bit 4 to clear the interrupt.
+
+Traffic stops during the run. Both receivers fail and both sides wrap, so the neighbors see this node wrapped, and the
+links come up again after the run. The macro numbering is in Roseroot-DRB interface, section Registers.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database. None of them is committed to the repository.
+
+=============  ===============================================================================================
+View           Content
+=============  ===============================================================================================
+GDS            the full die with pads, seal ring and fill
+LEF            abstract of ``drb_chip`` with pad pins and blockages
+Liberty        timing model of ``drb_chip`` at the slow, typical and fast corners, in the ``func`` mode
+Netlist        final Verilog netlist with pad cells, scan chains and hold buffers
+SPEF           parasitics extracted from the final layout, maximum RC and minimum RC
+SDC            constraints for the ``func``, ``mbist`` and ``shift`` modes
+=============  ===============================================================================================
+
+The kit's SRAM Liberty exists at the slow, typical and fast corners, so the timing of the chip Liberty does not rest
+on a typical-only macro view. The kit's fast SRAM view is characterized at -55 C, while the standard cells are timed at
+-40 C, and we use that view at the fast corner.
+
+Not included
+------------
+
+* The package drawing and the assignment of pads to leads. The leads should follow the pads in ring order so that no
+  bond wires cross, and any bond that has to cross a package corner should go to a supply pad.
+* Board-level simulation models of the pads.
+* ATPG patterns. The hand-off contains the scan chains and the shift simulation, not a pattern set.
+* Software for the register file.

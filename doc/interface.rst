@@ -1,0 +1,517 @@
+Roseroot-DRB interface
+======================
+
+This page gives what is seen at the pins and through the registers of ``drb_chip``, in enough detail to build a
+testbench from it. The plan explains why the design looks as it does. Where two requests can meet on one
+address or resource, the outcome is stated, or the page says that the order is free.
+
+Pins
+----
+
+All inputs use ``sg13g2_IOPadIn`` and all outputs ``sg13g2_IOPadOut30mA``. No pin is bidirectional.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``rxa_clk``, ``rxa_ctl``, ``rxa_data[7:0]``
+     - in
+     - west
+     - ``rxa_clk``
+     - ring A receive from the west neighbor
+   * - ``txb_clk``, ``txb_ctl``, ``txb_data[7:0]``
+     - out
+     - west
+     - ``txb_clk``
+     - ring B transmit to the west neighbor
+   * - ``rxb_clk``, ``rxb_ctl``, ``rxb_data[7:0]``
+     - in
+     - east
+     - ``rxb_clk``
+     - ring B receive from the east neighbor
+   * - ``txa_clk``, ``txa_ctl``, ``txa_data[7:0]``
+     - out
+     - east
+     - ``txa_clk``
+     - ring A transmit to the east neighbor
+   * - ``hin_clk``, ``hin_valid``, ``hin_data[7:0]``
+     - in
+     - south
+     - ``hin_clk``
+     - host to chip, both edges; ``hin_data`` is ``scan_in[7:0]`` in test mode
+   * - ``hout_clk``, ``hout_valid``, ``hout_data[7:0]``
+     - out
+     - south
+     - ``hout_clk``
+     - chip to host, both edges; ``hout_data`` is ``scan_out[7:0]`` in test mode
+   * - ``clk_core``
+     - in
+     - north
+     -
+     - core clock, 135 MHz (25 MHz in scan shift)
+   * - ``clk_tx_ref``
+     - in
+     - north
+     -
+     - transmit reference, 100 MHz
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - chip reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - north
+     - static
+     - scan test controls, both 0 in operation
+   * - ``fault_irq``
+     - out
+     - north
+     - ``clk_core``
+     - interrupt, active high, level
+   * - ``wrap_west``, ``wrap_east``
+     - out
+     - north
+     - ``clk_core``
+     - 1 while that side is wrapped
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - ``spi_sck``
+     - SPI slave, mode 0
+   * - ``spi_miso``
+     - out
+     - north
+     - ``spi_sck``
+     - SPI read data
+
+Ring links
+----------
+
+A link carries one 9-bit symbol (``ctl``, ``data[7:0]``) on every rising edge of its clock, 100 MHz. The transmitter
+changes ``ctl`` and ``data`` 1.0 to 5.5 ns after the rising edge of its forwarded clock at the pins, and the receiver
+samples them on the next rising edge. At the receive pins, data arrive 1.0 to 4.0 ns after the rising edge of the
+receive clock.
+
+Symbols
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ctl``
+     - ``data``
+     - Symbol
+   * - 1
+     - ``0x00``
+     - IDLE
+   * - 1
+     - ``0x40`` to ``0x42``
+     - SOF, wrap count in ``data[1:0]`` (0, 1 or 2)
+   * - 1
+     - ``0x20``
+     - LINK_DOWN, sent in place of heartbeats while this side's receiver has failed for a fault of its own
+   * - 1
+     - ``0x80`` to ``0xff``
+     - HEARTBEAT, ``data[6:0]`` is the count of frames received from this neighbor
+   * - 1
+     - any other
+     - invalid, counted as a link error
+   * - 0
+     - any
+     - frame byte
+
+Frames
+~~~~~~
+
+A frame is a SOF symbol followed by the header word, 0 to 16 payload words and the CRC word, each word sent most
+significant byte first. A transmitter sends two IDLEs after every frame, one of which it may drop (see Transmit order),
+so a receiver must accept frames separated by a single IDLE. Heartbeats and LINK_DOWN symbols are sent only between
+frames, each after at least one IDLE.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:26]
+     - destination node
+   * - [25:20]
+     - source node
+   * - [19:18]
+     - class (3 is broadcast, 0 to 2 unicast)
+   * - [17:6]
+     - sequence number
+   * - [5:1]
+     - payload length in words, 0 to 16
+   * - [0]
+     - resync flag
+
+A header with a length above 16 ends the frame as bad after the header. The CRC is CRC-32/BZIP2 (polynomial
+``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, final XOR ``0xFFFFFFFF``) over the header and payload bytes in
+the order sent. The wrap count in the SOF lies outside the CRC.
+
+A receiver judges each frame as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received CRC word
+     - Frame
+     - Link error
+   * - equal to the computed CRC
+     - good
+     - no
+   * - equal to the bitwise inverse of the computed CRC
+     - bad (marked bad upstream)
+     - no
+   * - any other value
+     - bad
+     - yes
+   * - a control symbol before the CRC word ends
+     - bad (truncated)
+     - yes
+
+A frame byte outside a frame and an invalid control symbol also count as link errors. A node that forwards a frame that
+it found bad sends the bitwise inverse of the CRC that it computes, so that the next node drops the frame without
+counting a link error. Every SOF received counts in the heartbeat count, whatever the frame's state.
+
+Forwarding
+~~~~~~~~~~
+
+Each frame that leaves a receive port is handled by the first rule that matches. A node is wrapped when either of its
+sides is wrapped.
+
+1. The source is this node and the wrap count is even, or this node is wrapped: strip (drop).
+2. Class 3: copy (deliver locally and pass on).
+3. The destination is this node: strip and deliver locally.
+4. Otherwise pass on the same ring.
+
+A passing frame leaves on the other side of the chip. When that side is wrapped, the frame is turned onto the other
+ring, leaving on the side it came from with its wrap count increased by one, or it is dropped if its count is already 2.
+A passing frame is cut through. It starts on the transmit link once three of its words or its end are held, and it
+reaches the transmit port's transit queue at most 5 core cycles after it leaves the receive FIFO.
+
+Frames from the host leave on ring A (transmit on the east side), or on ring B when ``CONFIG.host_ring`` is 1. When that
+side is wrapped they are turned as above with wrap count 1.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+Each transmit port has a transit queue (passing and turned frames) and an add queue (host frames and replays). It sends
+whole frames. A passing frame is started once three of its words or its end are held. An added frame is started only
+when its end is held and no passing frame is waiting or open. Two IDLEs follow every frame. While the transit backlog is
+above ``WATERMARK`` words, the second one is dropped. A frame of 18 words takes 75 symbols with both IDLEs, so dropping
+one absorbs a clock offset of up to 1.3% between neighbors.
+
+A heartbeat is sent every ``HB_PERIOD`` transmit clocks, after the frame in progress. While this side's receiver has
+failed for a fault of its own (loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in its place. A
+received LINK_DOWN wraps that side but does not stop its heartbeats, so two neighbors that both start failed still
+bring their link up.
+
+Link monitor and wrap
+~~~~~~~~~~~~~~~~~~~~~
+
+Each side's receiver fails on the first of:
+
+* loss of activity: no receive clock edge reaches the core for 64 core cycles, or the receive domain is held in reset;
+* ``ERR_THRESH.count`` link errors within one window of ``ERR_THRESH.window`` ticks;
+* no heartbeat for ``HB_TIMEOUT`` ticks;
+* LINK_DOWN received from the neighbor (this wraps the side but is not a fault of its own).
+
+After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core cycles. A side is wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side
+is set. A failed receiver comes up again after two heartbeats in a row with activity and no link error between them,
+and no LINK_DOWN. The frame counts on both ends restart at zero when a receiver comes up.
+
+When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
+ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it carries. The history holds the last 32 frames sent and is
+overwritten when full, because sending never waits for it.
+
+Delivery to the host
+~~~~~~~~~~~~~~~~~~~~
+
+A local frame (stripped or copied) with a good CRC is judged by the duplicate filter, which keeps for each key (source,
+class) the next expected sequence number ``E`` and a bitmap of the 16 numbers after it. With ``d = (seq - E) mod 4096``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict
+     - New window
+   * - key not seen since the table was cleared, or resync flag set
+     - deliver the parked frames of the key in order, then this one
+     - ``E = seq + 1``, bitmap empty
+   * - ``d = 0``
+     - deliver this frame, then the parked frames that follow it without a gap
+     - ``E`` moves past them
+   * - ``1 <= d <= 16``, not yet held
+     - park
+     - bit ``d - 1`` set
+   * - ``1 <= d <= 16``, already held
+     - drop as duplicate
+     - unchanged
+   * - ``d >= 2048``
+     - drop as behind the window
+     - unchanged
+   * - ``17 <= d < 2048``
+     - deliver the parked frames in order, then this one
+     - ``E = seq + 1``, bitmap empty
+
+Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
+duplicate, whichever ring each frame came by. A frame parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
+gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. Each ring's reorder
+buffer holds 32 frames. While more than 24 of them are parked, the oldest parked frame is treated as aged at once, so
+reception always has free slots. Bad frames never reach the filter.
+
+The table is cleared after reset and after MBIST, in 256 core cycles, and local frames wait until the clear is done.
+
+Host port
+---------
+
+Host to chip
+~~~~~~~~~~~~
+
+``hin_clk`` runs at 50 MHz. The chip samples ``hin_valid`` and ``hin_data`` on both edges, with data 1.0 to 4.0 ns after
+the edge at the pins. Each edge at which ``hin_valid`` is 1 carries one byte. A frame is the header word followed by its
+payload words, most significant byte first, with no CRC. The header length field gives the end of the frame, and the
+next byte with ``hin_valid`` at 1 starts the next frame. The host may pause between any two bytes.
+
+The host numbers unicast frames per destination and class and broadcasts per source. The chip adds the CRC on
+transmission and does not change the header.
+
+The host-in queue holds 256 words. A credit byte is at most 400 ns old when it reaches the pins, and it may be held up
+behind a long host-out frame. The host must start a frame only when the last credit byte it received, times 8, is at
+least the frame's length in words plus every word it has sent since 400 ns before that credit byte arrived. A frame sent without credit is
+dropped whole, counted in ``CNT_HIN_DROP`` and reported by ``IRQ.hin_drop``.
+
+Chip to host
+~~~~~~~~~~~~
+
+``hout_clk`` is ``clk_tx_ref`` divided by 2 and forwarded. The chip changes ``hout_valid`` and ``hout_data`` 1.0 to 5.5 ns
+after each edge of ``hout_clk`` at the pins, and the host samples them on the next edge. Each byte with ``hout_valid`` at
+1 belongs to a frame delivered to the host: the header word and payload words, most significant byte first, exactly as
+received. Frames of one source and class are delivered in sequence order with no duplicate.
+
+While ``hout_valid`` is 0, ``hout_data`` carries the credit byte, the free space of the host-in queue in units of 8 words
+(0 to 32). At least one byte with ``hout_valid`` at 0 separates two frames. The credit byte reads 0 while the host-in
+domain is in reset.
+
+SPI
+---
+
+The SPI slave works in mode 0 at up to 10 MHz, most significant bit first. ``spi_cs_n`` high resets the shift logic
+directly, so each transfer starts cleanly, even the first after reset. ``spi_mosi`` is sampled on the rising edge of
+``spi_sck`` and ``spi_miso`` changes on the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Bytes on ``spi_mosi``
+     - Bytes on ``spi_miso``
+   * - write
+     - ``{0, address[6:0]}``, data[31:24], data[23:16], data[15:8], data[7:0]
+     - zeros
+   * - read
+     - ``{1, address[6:0]}``, turnaround byte, then four bytes of any value
+     - zeros for two bytes, then data[31:24] to data[7:0]
+
+A write takes effect in the core within 10 core cycles of the last data bit. A read returns the register as it was
+between 2 and 10 core cycles after the last address bit, so the turnaround byte gives the core 800 ns to answer. Bytes
+after the fifth are ignored. A read of an unused address returns 0, and a write to it does nothing.
+
+Registers
+---------
+
+All registers are 32 bits wide. Fields not listed read 0. RW1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0xD4B0_0001``
+     - chip identifier
+   * - 0x01
+     - ``CONFIG``
+     - RW
+     - 0
+     - [5:0] ``node_id``; [6] ``host_ring``; [8] ``force_wrap_west``; [9] ``force_wrap_east``
+   * - 0x02
+     - ``RESET``
+     - RW
+     - 0
+     - 1 holds a domain in reset: [0] ``rxa``; [1] ``rxb``; [2] ``tx`` (both transmit ports); [3] ``hin``; [4] ``hout``
+   * - 0x03
+     - ``STATUS``
+     - RO
+     -
+     - [0] ``wrap_west``; [1] ``wrap_east``; [2] ``up_west``; [3] ``up_east``; [4] ``clear_busy``; [5] ``mbist_busy``;
+       [6] ``mbist_done``; [7] ``mbist_pass``; [8] ``replay_west``; [9] ``replay_east``
+   * - 0x04
+     - ``IRQ``
+     - RW1C
+     - 0
+     - [0] ``wrap_west`` changed; [1] ``wrap_east`` changed; [2] ``link_error_west``; [3] ``link_error_east``;
+       [4] ``mbist_done``; [5] ``hin_drop``; [6] ``skip``
+   * - 0x05
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - as ``IRQ``; ``fault_irq`` is 1 while any unmasked ``IRQ`` bit is 1
+   * - 0x06
+     - ``HB_PERIOD``
+     - RW
+     - 1024
+     - [15:0] heartbeat period in transmit clocks, 128 to 1024, so that fewer than 128 frames pass between two
+       heartbeats
+   * - 0x07
+     - ``TICK_DIV``
+     - RW
+     - 135
+     - [15:0] core cycles per tick
+   * - 0x08
+     - ``HB_TIMEOUT``
+     - RW
+     - 40
+     - [15:0] ticks without a heartbeat before the receiver fails
+   * - 0x09
+     - ``ERR_THRESH``
+     - RW
+     - ``0x03E8_0008``
+     - [7:0] ``count``; [31:16] ``window`` in ticks
+   * - 0x0A
+     - ``AGE_LIMIT``
+     - RW
+     - 100
+     - [15:0] ticks a frame may stay parked before the filter skips the gap
+   * - 0x0B
+     - ``WATERMARK``
+     - RW
+     - 8
+     - [5:0] transit backlog in words above which trailing IDLEs are dropped
+   * - 0x0C
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - [0] ``start``, write 1 to start, reads 0
+   * - 0x0D
+     - ``MBIST_RESULT``
+     - RO
+     - 0
+     - [6:0] fail flag of each macro; [31:16] cycles of the last run
+   * - 0x10 to 0x16
+     - ``MBIST_ADDR0`` to ``MBIST_ADDR6``
+     - RO
+     - 0
+     - [7:0] first failing address; [8] failed; [9] port B failed first
+   * - 0x20 to 0x2F
+     - counters
+     - RO
+     - 0
+     - see below
+
+Macros are numbered 0 ring A reorder, 1 ring B retransmit, 2 ring B reorder, 3 ring A retransmit, 4 sequence table,
+5 host-in queue, 6 host-out queue.
+
+.. list-table:: Counters (32 bits, wrapping, cleared by the chip reset only)
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Counts
+   * - 0x20, 0x21
+     - ``CNT_RX_WEST``, ``CNT_RX_EAST``
+     - frames received (every SOF)
+   * - 0x22, 0x23
+     - ``CNT_ERR_WEST``, ``CNT_ERR_EAST``
+     - link errors
+   * - 0x24, 0x25
+     - ``CNT_TX_WEST``, ``CNT_TX_EAST``
+     - frames sent
+   * - 0x26
+     - ``CNT_HOST_OUT``
+     - frames delivered to the host
+   * - 0x27
+     - ``CNT_HOST_IN``
+     - frames accepted from the host
+   * - 0x28
+     - ``CNT_HIN_DROP``
+     - host frames dropped for lack of credit
+   * - 0x29
+     - ``CNT_DUPLICATE``
+     - local frames dropped as duplicate or behind the window
+   * - 0x2A
+     - ``CNT_SKIP``
+     - gaps skipped by age
+   * - 0x2B
+     - ``CNT_REPLAY``
+     - frames replayed
+   * - 0x2C
+     - ``CNT_TURN_DROP``
+     - frames dropped at a turn with wrap count 2
+
+MBIST
+-----
+
+Writing 1 to ``MBIST_CTRL.start`` holds the datapath, both link domains and both host domains in reset and tests all
+seven macros at once. The run takes at most 20,000 core cycles. ``STATUS.mbist_busy`` is 1 during the run,
+``STATUS.mbist_done`` and ``IRQ.mbist_done`` are set at its end, and ``STATUS.mbist_pass`` is 1 when no macro failed.
+The register file, the counters and the MBIST results keep their values. After the run the sequence table is cleared
+again, every queue, FIFO, tag store and history starts empty, and traffic resumes. A start while a run is busy is
+ignored.
+
+Resets
+------
+
+``rst_n`` resets every domain. Each domain can also be reset alone, as below. No port accepts a transfer while the
+logic behind it is in reset: its far side reports not ready until the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset by
+     - While in reset, and after
+   * - ``rxa_clk``, ``rxb_clk``
+     - ``RESET.rxa``, ``RESET.rxb``, MBIST
+     - Symbols are ignored. The core ends the open frame as bad and empties the receive FIFO without the receive clock.
+       The receiver fails by loss of activity and that side wraps. After release the receiver waits for a SOF.
+   * - ``clk_tx_ref`` (transmit ports)
+     - ``RESET.tx``, MBIST
+     - Both links send IDLE. A frame cut short reaches the neighbor truncated. Queued frames wait in the core and are
+       sent after the reset ends.
+   * - ``hin_clk``
+     - ``RESET.hin``, MBIST
+     - Bytes are ignored, and a partial frame is discarded. The credit byte reads 0. After release the next byte with
+       ``hin_valid`` at 1 starts a frame.
+   * - host-out (``clk_tx_ref``)
+     - ``RESET.hout``, MBIST
+     - ``hout_clk`` stops low, and ``hout_valid`` and ``hout_data`` are 0. A frame being delivered is dropped and
+       counted as delivered, so later frames are not held up. After release delivery resumes with the next whole
+       frame.
+   * - ``spi_sck``
+     - ``spi_cs_n`` high
+     - The transfer in progress is discarded.
+   * - ``clk_core``
+     - ``rst_n`` only
+     - Every register returns to its reset value. The sequence table is cleared in 256 cycles after release, and no
+       lookup is accepted until it is done.
+
+Test
+----
+
+With ``test_mode`` at 1, every clock domain runs from ``clk_core``, resets come straight from ``rst_n``, ``hin_data[7:0]``
+are the scan inputs and ``hout_data[7:0]`` the scan outputs of eight chains, shifted while ``scan_en`` is 1. Clock gates
+are forced open by ``scan_en``.

@@ -1,0 +1,431 @@
+Roseroot-DRB plan
+=================
+
+Roseroot-DRB joins one avionics module to two counter-rotating rings. Ring A runs west to east and ring B east to
+west, so each edge of the chip faces one neighbor. On the west edge we receive ring A and transmit ring B, on the east
+edge we receive ring B and transmit ring A. The host port is on the south edge, and clocks, reset, test and SPI are on
+the north edge. The chip is one flat level, ``drb_chip``, in IHP SG13G2, with seven kit SRAMs inside 88 pads and a
+135 MHz core clock.
+
+Every received frame is checked, then stripped, copied or passed on. Passing frames cut through the chip in a few core
+cycles. Local frames are stored whole, put in sequence by a duplicate filter and delivered to the host one at a time.
+Every frame we send is kept in a short history, so that when a link fails we can wrap that side and replay what the
+neighbor may have lost onto the other ring. The pins, symbols, registers and the rules seen from outside are in
+Roseroot-DRB interface. This page explains how the chip is built to meet them.
+
+Data flow
+---------
+
+#. A receive port deframes the link symbols on its own clock, checks the CRC, packs bytes into 32-bit words and writes
+   them into a 32-entry asynchronous FIFO toward ``clk_core``. The last word carries the CRC verdict.
+#. As a word leaves the FIFO, the header is classified by the forwarding rules of the interface page. A passing frame
+   goes to the switch at once. A local frame goes to that ring's reorder engine, which stores it whole in its reorder
+   buffer.
+#. Once the CRC has passed, the reorder engine asks the duplicate filter for a verdict: drop, park, or queue for
+   delivery. A corrupted frame never reaches the filter, so it never marks a number as seen.
+#. Queued and released frames are sent to the host-out queue by the release sequencer, one frame at a time, from
+   whichever reorder engine holds them.
+#. Host frames enter through the host-in queue and go to the add queue of the transmit port for ``CONFIG.host_ring``.
+#. Each transmit port sends whole frames from its transit queue (passing and turned frames) and its add queue (host
+   frames and replays), and writes every frame it sends into its retransmit history.
+#. When a side wraps, frames that would leave through it are turned onto the other ring, and its unretired history is
+   replayed onto the other ring.
+
+For example, a unicast frame from node 12 to node 40 that reaches us (node 7) on ring A is read from the west receive
+FIFO, passes the switch, and is written into the east transit queue within 5 core cycles. The east transmit port starts
+it on the link once three of its words are held.
+
+Units
+-----
+
+The cell counts below are estimates until the first synthesis. The storage column counts the flip-flops that the
+queues, FIFOs, tag stores and registers of each unit need, so it is a floor for that unit.
+
+============================  ===================  ==========================================  ==========  ==========
+Unit                          Module               Contents                                    Est. cells  Storage FF
+============================  ===================  ==========================================  ==========  ==========
+Link side (west, east)        ``drb_link_side``    receive and transmit port, link monitor,    2 x 9,000   2 x 7,200
+                                                   reorder engine of the received ring,
+                                                   retransmit engine of the transmitted ring,
+                                                   header classification
+Forwarding switch             ``drb_switch``       bus, arbitration, ownership, turning        3,000       150
+Duplicate filter              ``drb_dup_filter``   sequence-table pipeline, bypass, release    1,500       850
+                                                   FIFO and sequencer, table clear
+Host port                     ``drb_host_port``    DDR capture and launch, credit byte, both   1,500       250
+                                                   queue controllers, two MBIST controllers
+Wrap controller               ``drb_wrap_ctrl``    one state machine per side                  300         20
+Register file                 ``drb_spi_regs``     SPI slave, registers, 13 counters, tick     4,000       730
+MBIST                         ``drb_mbist``,       March controllers, sequencer                2,500       320
+                              ``drb_mbist_seq``
+Clocks and resets             ``drb_clocks``       clock muxes, reset synchronizers,           300         14
+                                                   forwarded clocks
+Total                                                                                          31,000      16,700
+============================  ===================  ==========================================  ==========  ==========
+
+The storage of one link side is the receive FIFO (32 x 38), the transit and add queues (32 x 37 each), the transmit
+FIFO (16 x 37), the reorder tags (32 x 39: key, number, length, state and arrival tick) and the history tags (32 x 36).
+That comes to about 7,200 flip-flops a side. Clock gates, synchronizers, SRAMs, clock muxes and forwarded clocks sit
+behind the wrappers ``drb_clock_gate``, ``drb_sync``, ``drb_reset_sync``, ``drb_clock_mux``, ``drb_clock_forward``,
+``drb_ram_sp256x64`` and ``drb_ram_tp256x32``. ``OUTSTANDING`` is 32 and sets the four tag stores.
+
+Memories
+--------
+
+=====================  =========  =======================================  ================================
+Role                   Macro      Written by, read by                      Place
+=====================  =========  =======================================  ================================
+Ring A reorder         1P 256x64  west reorder engine                      west, lower shelf, pins north
+Ring B retransmit      1P 256x64  west history                             west, upper shelf, pins south
+Ring B reorder         1P 256x64  east reorder engine                      east, lower shelf, pins north
+Ring A retransmit      1P 256x64  east history                             east, upper shelf, pins south
+Sequence table         2P 256x32  filter, port B write, port A read        north shelf, flush east
+Host-in queue          2P 256x32  port A on ``hin_clk``, port B core       south shelf, flush west
+Host-out queue         2P 256x32  port B core, port A on ``clk_tx_ref``    south shelf, flush east
+=====================  =========  =======================================  ================================
+
+The single-port macro is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and the two-port macro
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. Each macro has exactly one functional owner, and MBIST reaches it only
+through its own BIST port, so no test multiplexer sits on a functional path. A reorder or history buffer holds 32 slots
+of eight 64-bit rows, two payload words a row. In both single-port buffers the write of an arriving word wins the port,
+and reads for release or replay wait a cycle. That keeps a copied frame from stalling the pass path.
+
+The kit gives read data 5.15 to 5.40 ns after the clock at the slow corner, which leaves about 1.2 ns of the 7.407 ns
+cycle. So every read lands in a register at the macro's pin edge with no logic before it (the wrappers hold these
+registers), and every macro input comes straight from a register. The address inputs need about 0.85 ns of hold and the
+data and mask inputs 1.05 ns at the slow corner, more with slow edges. Hold repair adds one or two delay cells on most of
+about 2,000 macro inputs, counting the BIST ports, so the pin-edge channels are kept at least 40 um wide and we carry
+500 to 1,900 hold cells in the estimate. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Sequence-table pipeline
+-----------------------
+
+The table has one entry per key (source and class, 8 bits): the expected number ``E`` in [11:0], the bitmap in [27:12]
+(bit i set when ``E + 1 + i`` is parked) and a valid bit in [28]. One lookup or skip enters per cycle, ring A and ring B
+taking turns when both wait. A lookup whose read is on edge t goes through these stages.
+
+======  ================  ==========================================================================================
+Edge    Stage             Action
+======  ================  ==========================================================================================
+t-1     request register  the request of one engine is accepted, its key drives the port A address
+t       table read        port A samples the address
+t+1     read register     the entry is registered at the macro pins
+t+1..2  update            window subtract ``d = (seq - E) mod 4096``, verdict, bitmap shift, bypass select
+t+2     write register    new entry, key and verdict registered, verdict sent to the engine
+t+3     table write       port B writes the entry
+======  ================  ==========================================================================================
+
+Because the write comes three edges after the read, a lookup of the same key read at t+1, t+2 or t+3 sees the old
+entry. The update stage therefore compares its key with the write register and the two entries written before it, and
+takes the newest match in place of the read data. The lookup read at t+3 reads on the same edge as the write of t, which
+the two-port macro leaves undefined, but the bypass replaces that read with the history copy, so the undefined value is
+never used. For example, frame 100 of key 0x2c arrives on ring A and its replay on ring B two cycles later. The second
+lookup finds the first one's entry in the first history register, sees ``d = 4095`` and drops the copy.
+
+The update must close in one cycle. The run of parked numbers directly after ``E`` is counted from the bitmap in
+parallel with the subtract, and the bypass select is placed after the four candidate subtracts, so key compare and
+subtract run side by side. The clear after reset and after MBIST writes 256 invalid entries through port B and blocks
+requests until it ends. The pipeline is modelled cycle by cycle in ``model/seqtable.m`` with the bypass and no other
+stall.
+
+Release sequencer, reorder slots and the park limit
+---------------------------------------------------
+
+A verdict of queue, a skip and a far-ahead or resync frame each append a release entry (key, base number, 17-bit
+mask) to a 16-entry release FIFO. Lookups and skips are refused while that FIFO could overflow. The sequencer walks each
+mask bit in order and broadcasts (key, number) to both reorder engines. Each engine answers exactly two cycles later,
+with a hit if it holds that frame parked or queued. On a hit the sequencer waits until the engine has handed the frame's
+last word to the host-out queue. On two misses it moves on, because that frame was never stored or was dropped. The
+filter parks an in-order frame whose key still has releases pending. Together these keep one key in order even when
+consecutive frames come by different rings.
+
+A reorder slot is free, filling, waiting for a verdict, parked, queued or sending. A frame older than ``AGE_LIMIT``
+ticks raises a skip request for its key and number, and the filter moves ``E`` to it. While more than 24 of the 32 slots
+are parked, the oldest parked frame raises a skip at once. The remaining 8 slots cover the frame being received, frames
+waiting for their verdict and queued frames waiting for the host-out queue, so reception never runs out of slots
+because of parked frames alone.
+
+Retransmit history and replay
+-----------------------------
+
+Each transmit port copies every word it sends into its history, in send order. The history is a circle of 32 frames in
+the single-port buffer plus a tag store (header, wrap count, bad flag). It never stalls the sender, and the oldest frame
+is overwritten when the circle is full. A 7-bit send counter restarts when that side's receiver comes up. Every
+heartbeat from the neighbor carries the count of our frames it has received, and retires the entries before it. Both
+the entry and the received count are compared by their distance back from the send counter, so the 7-bit values never
+alias while fewer than 128 frames go out between heartbeats.
+
+When a side wraps, the wrap controller starts a replay. The history waits until the failed side's transmit port is
+idle, then sends every unretired, good, not overwritten frame, oldest first, into the other side's add queue. The
+switch turns each one, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
+modelled in ``model/ring.m``.
+
+Switch
+------
+
+The switch is one 37-bit word bus with one bus register, moving one word per core cycle. It has seven sources (both
+passing streams, the host-in queue, both reorder engines, both histories) and five destinations (both transit queues,
+both add queues, the host-out queue). The route of a frame is chosen on its header and held to its last word, and a
+destination belongs to one frame from first word to last. Passing words win over all other words, and the two passing
+streams take turns when both are ready. The other sources share the rest in round robin.
+
+A passing frame normally leaves on the far side. When that side is wrapped it is sent to the transit queue on its own
+side instead, with its wrap count increased by one, or it is consumed and counted in ``CNT_TURN_DROP`` if the count is
+already 2. Replays are always turned, and host frames are turned when their side is wrapped. With three inputs at line
+rate the bus carries 3 x 25 M words/s, or 56% of 135 M words/s.
+
+The pass-through budget runs from the edge that reads a word from the receive FIFO to the edge that writes it into the
+transit queue.
+
+======  =====================  =================================================================================
+Edge    Register               Unit
+======  =====================  =================================================================================
+0       FIFO read register     receive port, core side
+1       classification         link side, rule taken on the header and held for the frame
+2       bus register           switch
+3       transmit input         transmit port
+4       transit queue write    transmit port
+5       spare                  one lost turn against the other passing stream
+======  =====================  =================================================================================
+
+Because the passing streams alternate, a passing word loses the bus at most once. An assertion in ``drb_switch``
+checks that every passing word reaches its transit output within two cycles of being offered. The bound does not hold
+while a copied frame waits for a free reorder slot, or while a wrapped side shares one transit queue between passing
+and turned frames.
+
+Clocks
+------
+
+=================  ====================  ==================  ==============================================
+Clock              Source                Period              Logic
+=================  ====================  ==================  ==============================================
+``clk_core``       north pad             7.407 ns, 40 ns     switch, engines, filter, registers, MBIST,
+                                         in ``shift``        core sides of every FIFO
+``clk_tx_ref``     north pad             10 ns               both transmit sides, host-out sender
+``rxa_clk``        west pad              10 ns               ring A receive side
+``rxb_clk``        east pad              10 ns               ring B receive side
+``hin_clk``        south pad             20 ns, both edges   host-in capture and queue write
+``spi_sck``        north pad             100 ns              SPI shift logic
+``txa_clk``        generated, east pad   10 ns               forwarded ``clk_tx_ref``
+``txb_clk``        generated, west pad   10 ns               forwarded ``clk_tx_ref``
+``hout_clk``       generated, south pad  20 ns               ``clk_tx_ref`` divided by 2, forwarded
+=================  ====================  ==================  ==============================================
+
+The five input clocks are asynchronous to each other, and every crossing has one of the schemes below.
+
+==========================  ===============================================================================
+Crossing                    Scheme
+==========================  ===============================================================================
+receive to core             32-entry FIFO of flops with Gray pointers, frame words and link events in order
+core to transmit            16-entry FIFO of flops with Gray pointers
+heartbeat count to tx       7-bit Gray count, two-flop synchronizer (it steps by one)
+link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
+                            ``WATERMARK``, receive clock activity toggle)
+host-in queue pointers      Gray pointers; the write pointer is published one step per ``hin_clk`` cycle
+                            after a frame ends, so it stays a Gray sequence
+host-out queue pointers     as host-in, published by the core at each last word
+credit byte                 host-in write pointer and core read pointer, both Gray, synchronized into
+                            ``clk_tx_ref`` and subtracted there
+``HB_PERIOD`` to transmit   toggle handshake
+SPI to core                 toggle handshake, address and data held stable
+core to SPI                 read data held stable, loaded after the turnaround byte
+resets                      ``drb_reset_sync`` per domain
+==========================  ===============================================================================
+
+The SPI read needs no handshake back. The last address bit is sampled on rising edge 8, the turnaround byte takes
+800 ns, and the first data bit leaves on the falling edge after rising edge 16, 850 ns after the address. The core reads
+the register 2 to 10 core cycles after the last address bit (at most 74 ns, synchronizer included), so the answer is
+held stable for about 750 ns before it is loaded. The request toggle and the held address and data are reset only by
+``rst_n``, not by ``spi_cs_n``, because a transfer that ends while the core is still reading must keep its request.
+The synchronizer on ``spi_sck`` needs two edges to release after reset, which is harmless because the first request
+comes on edge 8.
+
+Only the rising edge of ``clk_tx_ref`` is used on the transmit side, because the input pad's falling edge lags by
+0.55 to 2.26 ns with the board's edge rate. The forwarded ring clock is ``clk_tx_ref`` itself through
+``drb_clock_forward``, and ``hout_clk`` comes from a flop that toggles on its rising edge. Data leave from output
+registers on the same edge, with delay cells so that they change 1.0 to 5.5 ns after the forwarded edge at the pins. We
+aim the lag near 2.5 ns, because a Roseroot neighbor needs it between 1.0 and 4.0 ns to meet its own receive budget.
+``spi_miso`` changes on the falling edge of ``spi_sck``, and the 40 ns output delay leaves 50 - 40 = 10 ns from that
+edge at the pin through the input pad, clock buffer, flop and output pad. That path is the tightest on the north edge.
+The ``hin`` capture on the falling edge sees the same slow pad edge, so its data inputs need delay cells for hold.
+
+Resets
+------
+
+Roseroot-DRB interface, section Resets, says what each reset does. Every domain gets its reset from its own
+``drb_reset_sync``. The ``hold`` input of the synchronizer asserts the reset asynchronously, so a domain whose clock has
+stopped (a dead link) is still reset, and release takes two edges of the domain clock. Each hold comes straight from one
+core flop (the ``RESET`` bit or MBIST, combined before that flop), because it drives an asynchronous clear.
+
+=================  ================================  =========================================================
+Domain             Asserted by                       Far side while in reset
+=================  ================================  =========================================================
+``clk_core``       ``rst_n``                         none
+``rxa``, ``rxb``   ``rst_n``, ``RESET.rxa/rxb``,     the same hold clears the core side of the FIFO in the core
+                   MBIST                             domain and ends the open frame as bad
+``tx``             ``rst_n``, ``RESET.tx``, MBIST    the core side pushes nothing into the transmit FIFO until
+                                                     the released reset has been synchronized back
+``hin``            ``rst_n``, ``RESET.hin``, MBIST   nothing is published, the credit byte reads 0
+``hout``           ``rst_n``, ``RESET.hout``, MBIST  the core side accepts and discards deliveries
+SPI shift logic    ``spi_cs_n`` high, directly       none
+SPI toggles        ``rst_n`` through ``spi_sck``     none
+=================  ================================  =========================================================
+
+Modes and clock muxes
+---------------------
+
+=========  ===================================  ==============================================================
+Mode       Setting                              Clocks
+=========  ===================================  ==============================================================
+``func``   ``test_mode`` 0, ``scan_en`` 0       as in the clock table
+``mbist``  as ``func``, MBIST running           queue port A clocks moved to ``clk_core``, 135 MHz
+``shift``  ``test_mode`` 1, ``scan_en`` 1       every domain clock muxed to ``clk_core``, 25 MHz
+=========  ===================================  ==============================================================
+
+``drb_clocks`` holds one ``drb_clock_mux`` for each of ``rxa_clk``, ``rxb_clk``, ``clk_tx_ref``, ``hin_clk`` and
+``spi_sck``, selected by ``test_mode``. The host port holds two more, which move port A of both queues to ``clk_core``
+while MBIST runs, because the kit Liberty times read data only from ``A_CLK``. These muxes are not glitch-free, so they
+switch only while the domains behind them are held in reset and the macro enables are low.
+
+MBIST
+-----
+
+One ``drb_mbist`` controller sits at each macro and drives its BIST port. The sequencer holds the datapath, both link
+domains and both host domains in reset, waits 4 cycles and starts all seven. Each controller keeps the memory enables low
+for one cycle on each side of a ``*_BIST_EN`` change. March C- takes 10 operations per address, so one background on one
+port is 2,560 cycles, and two backgrounds make 5,120 cycles for a single-port macro and about 10,300 for a two-port macro
+tested port by port. The run is bounded by the two-port macros, well inside 20,000 cycles. After the run the sequence
+table is cleared again and every queue, FIFO, tag store and history starts empty. Both receivers fail while their
+domains are held, so both sides wrap during MBIST and come up again by the usual rule.
+
+Scan
+----
+
+Scan uses 8 chains, balanced to within 5% of each other and stitched after placement. With 10,500 to 16,700
+flip-flops a chain holds 1,300 to 2,100 of them, so one shift load takes at most about 2,100 cycles of 40 ns, or 84 us.
+``hin_data[7:0]`` carry ``scan_in`` and ``hout_data[7:0]`` carry ``scan_out``, both on the south edge, so the chains
+start and end near the host port. A lockup latch is placed wherever a chain passes from one clock tree to another, and
+no chain ends on the first stage of a synchronizer. In test mode every clock gate is forced open by ``scan_en`` and
+every reset comes straight from ``rst_n``.
+
+Idle power
+----------
+
+Idle means the rings carry only IDLE symbols and heartbeats with every clock running. We gate the core clock of every
+unit and of every FIFO side through ``drb_clock_gate``, with the enable taken from a flop that looks one cycle ahead,
+and the timers (age, heartbeat timeout, error window) count a tick of ``TICK_DIV`` cycles. What still toggles at idle is
+the receive front end (input register, deframer, symbol decode), the transmit idle and heartbeat generator, the
+host-out sender (it sends the credit byte whenever it has no frame), the monitors and the tick. That is about 800
+flip-flops out of about 16,700, plus the clock trunks up to the gates, so we estimate idle standard-cell power near 8% of
+full load against the 15% limit.
+
+Power grid and IR
+-----------------
+
+The static drop budget is 3% of 1.2 V, or 36 mV on VDD and 36 mV on VSS, all of it at this one level. The core ring
+and mesh are on TopMetal1 (vertical) and TopMetal2 (horizontal), fed by 4 VDD and 4 VSS core pads, one pair per edge.
+The mesh reaches the Metal1 rails through via stacks. Each macro's supply pins run vertically on Metal4, so Metal5
+straps cross them and tie into the mesh, and this is also why no macro is rotated. Signals route on Metal1 to Metal5.
+The first IR run sets the stripe width and pitch.
+
+Pads
+----
+
+Three edges have 24 pads and the north edge 16. Each edge has one VDD, one VSS, one IOVDD and one IOVSS pad, 16 in all.
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``, whose edges into 10 pF (about 2.5 ns at the slow
+corner) stay within a neighbor's input slew limit. Their outside pins are listed under ``[[timing.macro_pin]]``,
+because the pad Liberty rates them at 2.6 pF at most while its tables reach 30 pF. On the west and east edges the
+supply pads face the lower macro shelves, the receive group sits above them with its clock near the middle band's
+centre, and the transmit group fills the upper end. The pad order is in Roseroot-DRB integration notes.
+
+Floorplan
+---------
+
+The die is pad-limited. An edge holds 24 pads of 80 um (1,920 um) between two 180 um corners, and the bond pads and
+seal ring add 140 um on each side, so the die is 1,920 + 2 x 180 + 2 x 140 = 2,560 um square. Inside the pad ring
+there is 1,920 um. The first estimate is 10,500 flip-flops and 20,500 other cells, or 0.89 mm2 after scan, next to 0.66 mm2
+of macros (4 x 784.5 x 118.8 um plus 3 x 702.8 x 137.0 um). At 53% the core is (0.89 + 0.66) / 0.53 = 2.92 mm2, or
+1,710 um on a side, which leaves a free ring of 105 um between pads and core.
+
+Each macro has all its signal pins on one long edge, and two single-port macros side by side take 1,569 um, so they
+stand in shelves flush with the core's west and east edges with a 141 um channel between them. From south to north:
+
+===========  ==========  ======================================================================================
+Core y, um   Height, um  Content
+===========  ==========  ======================================================================================
+0-137        137         host-in queue (west) and host-out queue (east), pins north, 304 um gap between them
+137-237      100         host port logic, pin channel of the queues
+237-356      119         ring A reorder (west) and ring B reorder (east), pins north
+356-1,206    850         middle band: west link side, switch, east link side
+1,206-1,325  119         ring B retransmit (west) and ring A retransmit (east), pins south
+1,325-1,573  248         duplicate filter, registers, MBIST sequencer, clocks, pin channel of the table
+1,573-1,710  137         sequence table, pins south, flush east, beside more register logic
+===========  ==========  ======================================================================================
+
+::
+
+                      north pads: clocks, reset, test, SPI, status
+     +----------------------------------------------------------------------+
+     |                 registers, clocks     [sequence table, pins S]       |
+     |                             duplicate filter, MBIST sequencer        |
+     | [ring B retransmit, pins S]    ::    [ring A retransmit, pins S]     |
+     |                                                                      |
+   W |  west link side            switch               east link side       | E
+     |                                                                      |
+     | [ring A reorder, pins N]       ::    [ring B reorder, pins N]        |
+     |                  host port logic, queue pin channel                  |
+     | [host-in queue, pins N]   host pads enter   [host-out queue, pins N] |
+     +----------------------------------------------------------------------+
+                      south pads: host port, scan in and out
+
+The four ring buffers face the middle band, so each ring's reorder buffer sits at its receive edge and its history at
+its transmit edge. The east half mirrors the west. The ``::`` channels carry the switch's connections to the host logic
+and the filter. The sequence table is pushed to the east so that the ``clk_core`` pad, near the middle of the north
+edge, reaches the core beside it, and the ``clk_core`` tree starts there. Each receive clock stays within its side, and
+``clk_tx_ref`` has a trunk to both transmit sides and the host-out logic. Pin-edge channels are at least 40 um and carry
+soft blockages.
+
+The middle band is 850 um tall, so it faces only about ten pad slots. The receive group is placed as close to the band's
+centre as 24 slots allow (``rxa_clk`` is 126 um below it), and the transmit pads beyond the band reach the core through
+the free ring, with the data and clock routes matched.
+
+Sizes
+-----
+
+===========================  ==================  =========================
+Figure                       Planned             First synthesis or layout
+===========================  ==================  =========================
+Cells                        31,000              to be filled from run N
+Flip-flops                   10,500              to be filled from run N
+Standard-cell area           0.89 mm2            to be filled from run N
+Hold cells after placement   500 to 1,900        to be filled from run N
+Core side                    1,710 um            to be filled from run N
+Idle power, % of full load   8 (estimate)        to be filled from run N
+Forwarded data lag           2.5 ns (aimed)      to be filled from run N
+===========================  ==================  =========================
+
+The storage count in Units comes to about 16,700 flip-flops, well above the planned 10,500. At 63.5 um2 for a scan
+flip-flop with reset that alone is 1.06 mm2, and with 15,000 other cells the standard-cell area would be near 1.23 mm2.
+The core would then be about 1,890 um at 53%, still inside the pad ring, but the free ring would shrink to about 15 um,
+too narrow for the pad routes beyond the middle band. The first synthesis decides. If it confirms the count, the
+choices are smaller queues, storage written through per-entry clock gates instead of hold multiplexers, or a larger die.
+
+Open points
+-----------
+
+These points are not settled and are tracked here until the specification and the RTL agree.
+
+* A receiver that has failed sends LINK_DOWN in place of heartbeats, and a receiver that sees LINK_DOWN fails. Two
+  neighbors that both send LINK_DOWN never see a heartbeat again, and since every receiver starts failed after reset,
+  no link would ever come up. LINK_DOWN should be sent only for a failure of the receiver's own (activity, errors,
+  heartbeat timeout), and one that is received should wrap the side without stopping its heartbeats.
+* A trailing IDLE is dropped only if it is not the last one. If a transmitter normally sends a single IDLE after a
+  frame, there is nothing to drop at full load, so the 1.3% offset is absorbed only when frames are normally followed
+  by two IDLEs.
+* The credit byte is sent only between host-out frames. Behind back-to-back 17-word frames (680 ns each on
+  ``hout_data``) it can be about 700 ns old, while the credit rule of the interface page counts only the words sent in
+  the last 400 ns, so a host that keeps to the rule can still lose a frame to a full queue.
+* A frame takes at least 10 symbols, so ``HB_PERIOD`` above about 1,270 transmit clocks lets more than 128 frames pass
+  between heartbeats, which aliases the 7-bit count. The register accepts values up to 65,535.
+* The pass-through bound holds from the receive FIFO to the transit queue. The frame then still waits for three words
+  and for the frame in progress on the link, so it is not a bound at the transmit pins.
+* The cases of the second review that are still open are listed in Roseroot-DRB design review.

@@ -1,0 +1,130 @@
+// Link monitor. A receiver starts failed and comes up after two heartbeats in
+// a row with activity and nothing wrong between them. While up it fails on
+// loss of activity, LINK_DOWN, too many link errors in one window or a
+// heartbeat timeout. Windows and timeouts count ticks. own_fault marks a
+// failure found here rather than reported by the neighbor, and only that one
+// makes the transmit side send LINK_DOWN.
+module drb_link_monitor (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        tick,
+
+  input  logic        active,
+  input  logic        link_error,
+  input  logic        hb_valid,
+  input  logic [6:0]  hb_count,
+  input  logic        link_down_seen,
+  input  logic        sof_seen,
+
+  input  logic [15:0] hb_timeout,
+  input  logic [7:0]  err_count,
+  input  logic [15:0] err_window,
+
+  output logic        failed,
+  output logic        own_fault,
+  output logic        came_up,
+  output logic [6:0]  rx_count,
+  output logic        hb_retire_valid,
+  output logic [6:0]  hb_retire_count
+);
+
+  logic        armed;
+  logic [15:0] hb_timer;
+  logic [15:0] window_timer;
+  logic [7:0]  window_errors;
+  logic        window_end;
+  logic        hb_expired;
+  logic        errors_reached;
+  logic        fail_now;
+  logic        come_up_now;
+
+  assign window_end = tick & ({1'b0, window_timer} + 17'd1 >= {1'b0, err_window});
+  assign hb_expired = tick & ~hb_valid & ({1'b0, hb_timer} + 17'd1 >= {1'b0, hb_timeout});
+  assign errors_reached = link_error & (({1'b0, window_end ? 8'd0 : window_errors}) + 9'd1 >= {1'b0, err_count});
+  assign fail_now = ~failed & (~active | link_down_seen | errors_reached | hb_expired);
+  assign come_up_now = failed & hb_valid & armed & active & ~link_error & ~link_down_seen;
+
+  // state
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      failed <= 1'b1;
+      own_fault <= 1'b0;
+      armed <= 1'b0;
+      came_up <= 1'b0;
+    end else begin
+      came_up <= come_up_now;
+      if (come_up_now) begin
+        own_fault <= 1'b0;
+      end else if (~active || (!failed && (errors_reached || hb_expired))) begin
+        own_fault <= 1'b1;
+      end
+
+      if (fail_now) begin
+        failed <= 1'b1;
+      end else if (come_up_now) begin
+        failed <= 1'b0;
+      end
+
+      // A heartbeat that arrives with an error pulse still starts a new pair,
+      // because the error came first in the receive order.
+      if (!failed || !active || link_down_seen) begin
+        armed <= 1'b0;
+      end else if (hb_valid) begin
+        armed <= 1'b1;
+      end else if (link_error) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // heartbeat timeout and error window, both restarted while failed
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hb_timer <= 16'd0;
+      window_timer <= 16'd0;
+      window_errors <= 8'd0;
+    end else if (failed) begin
+      hb_timer <= 16'd0;
+      window_timer <= 16'd0;
+      window_errors <= 8'd0;
+    end else begin
+      if (hb_valid) begin
+        hb_timer <= 16'd0;
+      end else if (tick && hb_timer != 16'hFFFF) begin
+        hb_timer <= hb_timer + 16'd1;
+      end
+
+      if (window_end) begin
+        window_timer <= 16'd0;
+        window_errors <= {7'd0, link_error};
+      end else begin
+        if (tick) begin
+          window_timer <= window_timer + 16'd1;
+        end
+        if (link_error && window_errors != 8'hFF) begin
+          window_errors <= window_errors + 8'd1;
+        end
+      end
+    end
+  end
+
+  // frame count and heartbeat counts for the history
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rx_count <= 7'd0;
+      hb_retire_valid <= 1'b0;
+      hb_retire_count <= 7'd0;
+    end else begin
+      if (come_up_now) begin
+        rx_count <= 7'd0;
+      end else if (sof_seen) begin
+        rx_count <= rx_count + 7'd1;
+      end
+      hb_retire_valid <= hb_valid & ~failed;
+      if (hb_valid) begin
+        hb_retire_count <= hb_count;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,362 @@
+// Retransmit engine, holding the last 32 frames sent on one ring until the neighbor's heartbeats retire them.
+// Every word the transmit port sends lands here, the header in a tag store of flops and the payload in the
+// SRAM (slot s owns rows 8s to 8s+7, two words a row, the even word in the upper half). On a replay request
+// we wait until the transmit port is idle and then send every unretired good frame still held, oldest first
+// and unchanged. History writes always own the SRAM, so a replay read waits for a free cycle.
+module drb_retransmit
+  import drb_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        dp_hold,
+  input  logic        scan_en,
+
+  input  logic [36:0] hist_word,
+  input  logic        hist_valid,
+
+  input  logic        hb_retire_valid,
+  input  logic [6:0]  hb_retire_count,
+  input  logic        came_up,
+
+  input  logic        replay_start,
+  input  logic        tx_idle,
+  output logic        replay_busy,
+  output logic [36:0] replay_word,
+  output logic        replay_valid,
+  input  logic        replay_ready,
+  output logic        replayed,
+
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm,
+  output logic [63:0] ram_q
+);
+
+  // input stage on the free-running clock
+  logic [FW_WIDTH-1:0] in_word;
+  logic in_valid;
+  logic in_retire;
+  logic [6:0] in_retire_count;
+  logic in_came_up;
+  logic in_replay_start;
+  logic clock_enable;
+  logic clk_engine;
+
+  logic ram_men;
+  logic ram_wen;
+  logic ram_ren;
+  logic [7:0] ram_addr;
+  logic [63:0] ram_din;
+  logic [63:0] ram_bm;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_word <= '0;
+      in_valid <= 1'b0;
+      in_retire <= 1'b0;
+      in_retire_count <= '0;
+      in_came_up <= 1'b0;
+      in_replay_start <= 1'b0;
+    end else begin
+      in_word <= hist_word;
+      in_valid <= hist_valid;
+      in_retire <= hb_retire_valid;
+      in_retire_count <= hb_retire_count;
+      in_came_up <= came_up;
+      in_replay_start <= replay_start;
+    end
+  end
+
+  // The gate opens one cycle ahead of the work, from the raw inputs, and stays open while a replay
+  // runs, an SRAM access is in flight or the datapath is held (MBIST runs then).
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      clock_enable <= 1'b1;
+    end else begin
+      clock_enable <= dp_hold || hist_valid || in_valid || hb_retire_valid || came_up || replay_start
+                      || replay_busy || replayed || ram_men;
+    end
+  end
+
+  drb_clock_gate u_clock_gate (
+    .clk     (clk_core),
+    .enable  (clock_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_engine)
+  );
+
+  // tag store
+  logic [OUTSTANDING-1:0][31:0] tag_header;
+  logic [OUTSTANDING-1:0][1:0] tag_wrap;
+  logic [OUTSTANDING-1:0][4:0] tag_length;
+  logic [OUTSTANDING-1:0] tag_bad;
+
+  // frame counts since the link came up
+  logic [6:0] sent;
+  logic [6:0] acked;
+  logic [6:0] outstanding;
+  logic [6:0] retire_step;
+  logic retire_ok;
+
+  assign outstanding = sent - acked;
+  assign retire_step = in_retire_count - acked;
+  assign retire_ok = retire_step <= outstanding;
+
+  // history write
+  logic writing;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [4:0] write_count;
+  logic in_first;
+  logic in_last;
+  logic ram_write;
+  logic [SLOT_BITS-1:0] new_slot;
+
+  assign in_first = in_valid && in_word[FW_FIRST];
+  assign in_last = in_word[FW_LAST];
+  assign ram_write = in_valid && !in_word[FW_FIRST] && writing && !write_count[4];
+  assign new_slot = sent[SLOT_BITS-1:0];
+
+  // replay
+  localparam logic [2:0] R_IDLE = 3'd0;
+  localparam logic [2:0] R_WAIT_IDLE = 3'd1;
+  localparam logic [2:0] R_SELECT = 3'd2;
+  localparam logic [2:0] R_SEND = 3'd3;
+  localparam logic [2:0] R_READ = 3'd4;
+  localparam logic [2:0] R_ADDRESS = 3'd5;
+  localparam logic [2:0] R_CAPTURE = 3'd6;
+  localparam logic [2:0] R_DATA = 3'd7;
+
+  logic [2:0] state;
+  logic [6:0] replay_index;
+  logic [6:0] replay_end;
+  logic [4:0] replay_count;
+  logic [SLOT_BITS-1:0] replay_slot;
+  logic replay_gone;
+  logic replay_skip;
+  logic [31:0] replay_half;
+  logic [FW_WIDTH-1:0] header_word;
+  logic [FW_WIDTH-1:0] payload_word;
+  logic [6:0] replay_age;
+
+  // A frame is gone once 32 newer frames were written over its slot.
+  assign replay_slot = replay_index[SLOT_BITS-1:0];
+  assign replay_age = sent - replay_index;
+  assign replay_gone = replay_age > 7'(OUTSTANDING) || replay_age == 7'd0;
+  assign replay_skip = replay_gone || tag_bad[replay_slot];
+
+  assign header_word = {1'b1, tag_length[replay_slot] == 5'd0, tag_wrap[replay_slot], 1'b0, tag_header[replay_slot]};
+  assign replay_half = replay_count[0] ? ram_q[31:0] : ram_q[63:32];
+
+  // A slot overwritten in the middle of its replay ends the frame as bad, so the receiver drops it.
+  always_comb begin
+    if (replay_gone) begin
+      payload_word = {1'b0, 1'b1, 2'd0, 1'b1, 32'd0};
+    end else begin
+      payload_word = {1'b0, replay_count + 5'd1 == tag_length[replay_slot], 2'd0, 1'b0, replay_half};
+    end
+  end
+
+  always_ff @(posedge clk_engine or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tag_header <= '0;
+      tag_wrap <= '0;
+      tag_length <= '0;
+      tag_bad <= '0;
+    end else if (!dp_hold) begin
+      if (in_first) begin
+        tag_header[new_slot] <= in_word[31:0];
+        tag_wrap[new_slot] <= in_word[FW_WRAP_HI:FW_WRAP_LO];
+        tag_length[new_slot] <= '0;
+        tag_bad[new_slot] <= in_last && in_word[FW_BAD];
+        if (writing) begin
+          tag_bad[write_slot] <= 1'b1;
+        end
+      end else if (ram_write) begin
+        tag_length[write_slot] <= write_count + 5'd1;
+        if (in_last) begin
+          tag_bad[write_slot] <= in_word[FW_BAD];
+        end
+      end else if (in_valid && writing) begin
+        tag_bad[write_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // counters and write pointer
+  always_ff @(posedge clk_engine or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sent <= '0;
+      acked <= '0;
+      writing <= 1'b0;
+      write_slot <= '0;
+      write_count <= '0;
+    end else if (dp_hold || in_came_up) begin
+      sent <= '0;
+      acked <= '0;
+      writing <= 1'b0;
+      write_count <= '0;
+    end else begin
+      if (in_first) begin
+        sent <= sent + 7'd1;
+        writing <= !in_last;
+        write_slot <= new_slot;
+        write_count <= '0;
+      end else if (in_valid && writing) begin
+        write_count <= write_count + 5'd1;
+        writing <= !in_last && !write_count[4];
+      end
+
+      // The oldest frame is retired when its slot is reused, so sent - acked never exceeds 32.
+      if (in_first && outstanding == 7'(OUTSTANDING)) begin
+        acked <= acked + 7'd1;
+      end else if (in_retire && retire_ok) begin
+        acked <= in_retire_count;
+      end
+    end
+  end
+
+  // SRAM port, every input from a flop
+  always_ff @(posedge clk_engine or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ram_men <= 1'b0;
+      ram_wen <= 1'b0;
+      ram_ren <= 1'b0;
+      ram_addr <= '0;
+      ram_din <= '0;
+      ram_bm <= '0;
+    end else if (dp_hold) begin
+      ram_men <= 1'b0;
+      ram_wen <= 1'b0;
+      ram_ren <= 1'b0;
+    end else if (ram_write) begin
+      ram_men <= 1'b1;
+      ram_wen <= 1'b1;
+      ram_ren <= 1'b0;
+      ram_addr <= {write_slot, write_count[3:1]};
+      ram_din <= {in_word[31:0], in_word[31:0]};
+      ram_bm <= write_count[0] ? {32'd0, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+    end else if (state == R_READ) begin
+      ram_men <= 1'b1;
+      ram_wen <= 1'b0;
+      ram_ren <= 1'b1;
+      ram_addr <= {replay_slot, replay_count[3:1]};
+    end else begin
+      ram_men <= 1'b0;
+      ram_wen <= 1'b0;
+      ram_ren <= 1'b0;
+    end
+  end
+
+  drb_ram_sp256x64 u_ram (
+    .clk       (clk_engine),
+    .men       (ram_men),
+    .wen       (ram_wen),
+    .ren       (ram_ren),
+    .addr      (ram_addr),
+    .din       (ram_din),
+    .bm        (ram_bm),
+    .q         (ram_q),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
+  );
+
+  // replay sequence
+  always_ff @(posedge clk_engine or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state <= R_IDLE;
+      replay_busy <= 1'b0;
+      replay_index <= '0;
+      replay_end <= '0;
+      replay_count <= '0;
+      replay_word <= '0;
+      replay_valid <= 1'b0;
+      replayed <= 1'b0;
+    end else if (dp_hold) begin
+      state <= R_IDLE;
+      replay_busy <= 1'b0;
+      replay_valid <= 1'b0;
+      replayed <= 1'b0;
+    end else begin
+      replayed <= 1'b0;
+      case (state)
+        R_IDLE: begin
+          if (in_replay_start) begin
+            replay_busy <= 1'b1;
+            state <= R_WAIT_IDLE;
+          end
+        end
+
+        R_WAIT_IDLE: begin
+          if (tx_idle && !in_valid && !writing) begin
+            replay_index <= acked;
+            replay_end <= sent;
+            state <= R_SELECT;
+          end
+        end
+
+        R_SELECT: begin
+          if (replay_index == replay_end) begin
+            replay_busy <= 1'b0;
+            state <= R_IDLE;
+          end else if (replay_skip) begin
+            replay_index <= replay_index + 7'd1;
+          end else begin
+            replay_word <= header_word;
+            replay_valid <= 1'b1;
+            replay_count <= '0;
+            state <= R_SEND;
+          end
+        end
+
+        R_SEND: begin
+          if (replay_ready) begin
+            replay_valid <= 1'b0;
+            if (replay_word[FW_LAST]) begin
+              replayed <= 1'b1;
+              replay_index <= replay_index + 7'd1;
+              state <= R_SELECT;
+            end else begin
+              state <= R_READ;
+            end
+          end
+        end
+
+        // the read is issued here unless a history write takes the SRAM
+        R_READ: begin
+          if (!ram_write) begin
+            state <= R_ADDRESS;
+          end
+        end
+
+        R_ADDRESS: begin
+          state <= R_CAPTURE;
+        end
+
+        R_CAPTURE: begin
+          state <= R_DATA;
+        end
+
+        R_DATA: begin
+          replay_word <= payload_word;
+          replay_valid <= 1'b1;
+          replay_count <= replay_count + 5'd1;
+          state <= R_SEND;
+        end
+
+        default: begin
+          state <= R_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

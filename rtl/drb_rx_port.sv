@@ -1,0 +1,448 @@
+// Receive port. The rx_clk side registers the pad symbols, deframes them,
+// checks the CRC and packs bytes into frame words, which go with the link
+// events into one asynchronous FIFO so that their order is kept. The core side
+// turns events into pulses and offers frame words, and it closes a frame that
+// is still open when the link stops or the domain is held.
+module drb_rx_port
+  import drb_pkg::*;
+(
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic        rx_ctl,
+  input  logic [7:0]  rx_data,
+
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        hold,
+  input  logic        scan_en,
+
+  output logic [36:0] out_word,
+  output logic        out_valid,
+  input  logic        out_ready,
+
+  output logic        hb_valid,
+  output logic [6:0]  hb_count,
+  output logic        link_down_seen,
+  output logic        link_error,
+  output logic        sof_seen,
+  output logic        active
+);
+
+  localparam int FIFO_DEPTH = 32;
+  localparam int ENTRY_WIDTH = 42;
+  localparam int ENTRY_WORD = 37;
+  localparam int ENTRY_ERROR = 38;
+  localparam int ENTRY_SOF = 39;
+  localparam int ENTRY_HEARTBEAT = 40;
+  localparam int ENTRY_LINK_DOWN = 41;
+
+  // register after the last CRC byte, before the final XOR
+  localparam logic [31:0] CRC_RESIDUE = 32'hC704_DD7B;
+
+  localparam logic [1:0] PHASE_HEADER = 2'd0;
+  localparam logic [1:0] PHASE_PAYLOAD = 2'd1;
+  localparam logic [1:0] PHASE_CRC = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // rx_clk side
+
+  logic        in_ctl;
+  logic [7:0]  in_data;
+  logic        rx_toggle;
+
+  logic        is_idle;
+  logic        is_sof;
+  logic        is_link_down;
+  logic        is_heartbeat;
+  logic        is_invalid;
+
+  logic        in_frame;
+  logic        discard;
+  logic        frame_open;
+  logic [1:0]  phase;
+  logic [1:0]  byte_index;
+  logic [4:0]  words_left;
+  logic [1:0]  wrap;
+  logic [23:0] shift;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic        held_valid;
+  logic        held_first;
+  logic [31:0] held_data;
+  logic        lost;
+
+  logic [31:0] word_value;
+  logic [4:0]  header_length;
+  logic        word_done;
+  logic        length_too_long;
+  logic        crc_good;
+  logic        crc_inverted;
+  logic        room_one;
+  logic        room_two;
+
+  logic                   entry_wanted;
+  logic                   entry_push;
+  logic [ENTRY_WIDTH-1:0] entry;
+  logic                   take_word;
+  logic                   end_overflow;
+  logic [5:0]             fifo_level;
+  logic                   fifo_full;
+
+  // input register
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      in_ctl <= 1'b1;
+      in_data <= SYM_IDLE;
+      rx_toggle <= 1'b0;
+    end else begin
+      in_ctl <= rx_ctl;
+      in_data <= rx_data;
+      rx_toggle <= ~rx_toggle;
+    end
+  end
+
+  // symbol decode
+  assign is_idle = in_ctl & (in_data == SYM_IDLE);
+  assign is_sof = in_ctl & (in_data[7:2] == SYM_SOF[7:2]) & (in_data[1:0] != 2'b11);
+  assign is_link_down = in_ctl & (in_data == SYM_LINK_DOWN);
+  assign is_heartbeat = in_ctl & in_data[7];
+  assign is_invalid = in_ctl & ~is_idle & ~is_sof & ~is_link_down & ~is_heartbeat;
+
+  drb_crc32_byte u_crc (
+    .crc      (crc),
+    .data     (in_data),
+    .crc_next (crc_next)
+  );
+
+  assign word_value = {shift, in_data};
+  assign header_length = word_value[HDR_LEN_HI:HDR_LEN_LO];
+  assign length_too_long = header_length[4] & (header_length[3:0] != 4'd0);
+  assign word_done = ~in_ctl & in_frame & (byte_index == 2'd3);
+  assign crc_good = (crc_next == CRC_RESIDUE);
+  assign crc_inverted = (crc_next == 32'd0);
+
+  // One slot stays free while a frame is open so that its end word always fits.
+  assign room_one = ~fifo_full;
+  assign room_two = (fifo_level < 6'(FIFO_DEPTH - 1));
+
+  // FIFO entry for this symbol
+  always_comb begin
+    entry = '0;
+    entry[FW_WRAP_HI:FW_WRAP_LO] = wrap;
+    take_word = 1'b0;
+    end_overflow = 1'b0;
+
+    if (in_ctl) begin
+      if (in_frame) begin
+        entry[ENTRY_ERROR] = 1'b1;
+        if (held_valid) begin
+          entry[ENTRY_WORD] = 1'b1;
+          entry[FW_FIRST] = held_first;
+          entry[FW_LAST] = 1'b1;
+          entry[FW_BAD] = 1'b1;
+          entry[31:0] = held_data;
+        end else if (frame_open) begin
+          entry[ENTRY_WORD] = 1'b1;
+          entry[FW_LAST] = 1'b1;
+          entry[FW_BAD] = 1'b1;
+        end
+      end
+      entry[ENTRY_SOF] = is_sof;
+      entry[ENTRY_LINK_DOWN] = is_link_down;
+      if (is_invalid) begin
+        entry[ENTRY_ERROR] = 1'b1;
+      end
+      // The count rides in the data bits. A word in the same entry is the
+      // bad end of a truncated frame, so its data no longer matter.
+      if (is_heartbeat) begin
+        entry[ENTRY_HEARTBEAT] = 1'b1;
+        entry[6:0] = in_data[6:0];
+      end
+    end else if (in_frame) begin
+      if (word_done) begin
+        case (phase)
+          PHASE_HEADER: begin
+            entry[FW_FIRST] = 1'b1;
+            entry[31:0] = word_value;
+            if (length_too_long) begin
+              entry[ENTRY_WORD] = 1'b1;
+              entry[ENTRY_ERROR] = 1'b1;
+              entry[FW_LAST] = 1'b1;
+              entry[FW_BAD] = 1'b1;
+            end else if (header_length != 5'd0) begin
+              take_word = 1'b1;
+            end
+          end
+          PHASE_PAYLOAD: begin
+            entry[31:0] = word_value;
+            if (words_left != 5'd1) begin
+              take_word = 1'b1;
+            end
+          end
+          default: begin
+            entry[ENTRY_WORD] = 1'b1;
+            entry[FW_FIRST] = held_first;
+            entry[FW_LAST] = 1'b1;
+            entry[FW_BAD] = ~crc_good;
+            entry[ENTRY_ERROR] = ~crc_good & ~crc_inverted;
+            entry[31:0] = held_data;
+          end
+        endcase
+      end
+    end else if (!discard) begin
+      entry[ENTRY_ERROR] = 1'b1;
+    end
+
+    // overflow: end an open frame as bad, or report the lost header
+    if (take_word) begin
+      if (room_two) begin
+        entry[ENTRY_WORD] = 1'b1;
+      end else begin
+        end_overflow = 1'b1;
+        entry[ENTRY_ERROR] = 1'b1;
+        entry[FW_FIRST] = 1'b0;
+        entry[31:0] = 32'd0;
+        if (frame_open) begin
+          entry[ENTRY_WORD] = 1'b1;
+          entry[FW_LAST] = 1'b1;
+          entry[FW_BAD] = 1'b1;
+        end
+      end
+    end
+
+    entry_wanted = entry[ENTRY_WORD] | entry[ENTRY_ERROR] | entry[ENTRY_SOF] | entry[ENTRY_HEARTBEAT] | entry[ENTRY_LINK_DOWN];
+    entry_push = entry_wanted & room_one;
+    if (lost) begin
+      entry[ENTRY_ERROR] = 1'b1;
+    end
+  end
+
+  // deframer state
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      in_frame <= 1'b0;
+      discard <= 1'b0;
+      frame_open <= 1'b0;
+      phase <= PHASE_HEADER;
+      byte_index <= 2'd0;
+      words_left <= 5'd0;
+      wrap <= 2'd0;
+      shift <= 24'd0;
+      crc <= CRC_INIT;
+      held_valid <= 1'b0;
+      held_first <= 1'b0;
+      held_data <= 32'd0;
+      lost <= 1'b0;
+    end else begin
+      if (entry_push) begin
+        lost <= 1'b0;
+      end else if (entry_wanted) begin
+        lost <= 1'b1;
+      end
+
+      if (in_ctl) begin
+        in_frame <= is_sof;
+        discard <= 1'b0;
+        frame_open <= 1'b0;
+        held_valid <= 1'b0;
+        phase <= PHASE_HEADER;
+        byte_index <= 2'd0;
+        crc <= CRC_INIT;
+        if (is_sof) begin
+          wrap <= in_data[1:0];
+        end
+      end else if (in_frame) begin
+        crc <= crc_next;
+        byte_index <= byte_index + 2'd1;
+        shift <= {shift[15:0], in_data};
+        if (word_done) begin
+          case (phase)
+            PHASE_HEADER: begin
+              if (length_too_long || end_overflow) begin
+                in_frame <= 1'b0;
+                discard <= 1'b1;
+              end else if (header_length == 5'd0) begin
+                held_valid <= 1'b1;
+                held_first <= 1'b1;
+                held_data <= word_value;
+                phase <= PHASE_CRC;
+              end else begin
+                frame_open <= 1'b1;
+                words_left <= header_length;
+                phase <= PHASE_PAYLOAD;
+              end
+            end
+            PHASE_PAYLOAD: begin
+              if (words_left == 5'd1) begin
+                held_valid <= 1'b1;
+                held_first <= 1'b0;
+                held_data <= word_value;
+                phase <= PHASE_CRC;
+              end else if (end_overflow) begin
+                in_frame <= 1'b0;
+                discard <= 1'b1;
+                frame_open <= 1'b0;
+              end else begin
+                words_left <= words_left - 5'd1;
+              end
+            end
+            default: begin
+              in_frame <= 1'b0;
+              frame_open <= 1'b0;
+              held_valid <= 1'b0;
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // core side
+
+  logic [ENTRY_WIDTH-1:0] head;
+  logic                   head_empty;
+  logic                   pop;
+  logic                   head_has_word;
+  logic                   head_drop;
+  logic                   end_needed;
+  logic                   out_free;
+  logic                   load_end;
+  logic                   load_word;
+  logic                   out_valid_next;
+  logic                   open_next;
+  logic                   core_open;
+  logic                   discarding;
+  logic                   gate_enable;
+  logic                   core_gclk;
+  logic                   toggle_synced;
+  logic                   toggle_last;
+  logic [6:0]             quiet_count;
+  logic [6:0]             quiet_next;
+
+  drb_async_fifo #(
+    .WIDTH (ENTRY_WIDTH),
+    .DEPTH (FIFO_DEPTH)
+  ) u_fifo (
+    .scan_en  (scan_en),
+    .wr_clk   (rx_clk),
+    .wr_rst_n (rx_rst_n),
+    .wr_clear (1'b0),
+    .wr_push  (entry_push),
+    .wr_data  (entry),
+    .wr_full  (fifo_full),
+    .wr_level (fifo_level),
+    .rd_clk   (clk_core),
+    .rd_rst_n (rst_core_n),
+    .rd_clear (hold),
+    .rd_pop   (pop),
+    .rd_data  (head),
+    .rd_empty (head_empty)
+  );
+
+  assign head_has_word = head[ENTRY_WORD];
+  assign head_drop = discarding & ~head[FW_FIRST];
+  assign end_needed = core_open & (hold | ~active);
+  assign out_free = ~out_valid | out_ready;
+  assign load_end = gate_enable & end_needed & out_free;
+  assign pop = gate_enable & ~head_empty & ~end_needed & (~head_has_word | head_drop | out_free);
+  assign load_word = pop & head_has_word & ~head_drop;
+  assign out_valid_next = load_end | load_word | (out_valid & ~out_ready);
+
+  always_comb begin
+    open_next = core_open;
+    if (load_end) begin
+      open_next = 1'b0;
+    end else if (load_word) begin
+      open_next = ~head[FW_LAST];
+    end
+  end
+
+  // The gate opens one cycle after the FIFO shows an entry. It stays open
+  // while a word is offered or a frame is open, so that an end word can go out.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      gate_enable <= 1'b0;
+    end else begin
+      gate_enable <= ~head_empty | out_valid_next | open_next | hold;
+    end
+  end
+
+  drb_clock_gate u_core_gate (
+    .clk     (clk_core),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (core_gclk)
+  );
+
+  // output word and frame tracking
+  always_ff @(posedge core_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_word <= '0;
+      out_valid <= 1'b0;
+      core_open <= 1'b0;
+      discarding <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      core_open <= open_next;
+      if (load_end) begin
+        out_word <= '0;
+        out_word[FW_LAST] <= 1'b1;
+        out_word[FW_BAD] <= 1'b1;
+        discarding <= 1'b1;
+      end else if (load_word) begin
+        out_word <= head[36:0];
+        discarding <= 1'b0;
+      end
+    end
+  end
+
+  // event pulses
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hb_valid <= 1'b0;
+      hb_count <= 7'd0;
+      link_down_seen <= 1'b0;
+      link_error <= 1'b0;
+      sof_seen <= 1'b0;
+    end else begin
+      hb_valid <= pop & head[ENTRY_HEARTBEAT];
+      link_down_seen <= pop & head[ENTRY_LINK_DOWN];
+      link_error <= pop & head[ENTRY_ERROR];
+      sof_seen <= pop & head[ENTRY_SOF];
+      if (pop && head[ENTRY_HEARTBEAT]) begin
+        hb_count <= head[6:0];
+      end
+    end
+  end
+
+  // activity: a toggle on rx_clk, seen change within 64 core cycles
+  drb_sync u_toggle_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rx_toggle),
+    .q     (toggle_synced)
+  );
+
+  always_comb begin
+    quiet_next = quiet_count;
+    if (toggle_synced != toggle_last) begin
+      quiet_next = 7'd0;
+    end else if (!quiet_count[6]) begin
+      quiet_next = quiet_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      toggle_last <= 1'b0;
+      quiet_count <= 7'd64;
+      active <= 1'b0;
+    end else begin
+      toggle_last <= toggle_synced;
+      quiet_count <= quiet_next;
+      active <= ~hold & ~quiet_next[6];
+    end
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+// Wrap state of both chip edges, with replay requests and wrap-change interrupts
+module drb_wrap_ctrl (
+  input  logic clk_core,
+  input  logic rst_core_n,
+
+  input  logic failed_west,
+  input  logic failed_east,
+  input  logic force_wrap_west,
+  input  logic force_wrap_east,
+  input  logic replay_busy_west,
+  input  logic replay_busy_east,
+
+  output logic wrap_west,
+  output logic wrap_east,
+  output logic replay_start_west,
+  output logic replay_start_east,
+  output logic irq_wrap_west,
+  output logic irq_wrap_east
+);
+
+  logic wrap_west_next;
+  logic wrap_east_next;
+  logic pending_west;
+  logic pending_east;
+  logic request_west;
+  logic request_east;
+
+  assign wrap_west_next = failed_west || force_wrap_west;
+  assign wrap_east_next = failed_east || force_wrap_east;
+
+  // A wrap that rises again while the previous replay of that side still runs waits for it to end,
+  // because the engine ignores a start while busy. It is dropped if the side unwraps meanwhile.
+  assign request_west = wrap_west_next && (pending_west || !wrap_west);
+  assign request_east = wrap_east_next && (pending_east || !wrap_east);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      wrap_west <= 1'b0;
+      wrap_east <= 1'b0;
+      irq_wrap_west <= 1'b0;
+      irq_wrap_east <= 1'b0;
+    end else begin
+      wrap_west <= wrap_west_next;
+      wrap_east <= wrap_east_next;
+      irq_wrap_west <= wrap_west_next != wrap_west;
+      irq_wrap_east <= wrap_east_next != wrap_east;
+    end
+  end
+
+  // replay requests
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pending_west <= 1'b0;
+      pending_east <= 1'b0;
+      replay_start_west <= 1'b0;
+      replay_start_east <= 1'b0;
+    end else begin
+      replay_start_west <= request_west && !replay_busy_west;
+      replay_start_east <= request_east && !replay_busy_east;
+      pending_west <= request_west && replay_busy_west;
+      pending_east <= request_east && replay_busy_east;
+    end
+  end
+
+endmodule
