@@ -225,11 +225,18 @@ Each side's receiver fails on the first of:
 
 After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core cycles. A side is wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side
 is set. A failed receiver comes up again after two heartbeats in a row with activity and no link error between them,
-and no LINK_DOWN. The frame counts on both ends restart at zero when a receiver comes up.
+and no LINK_DOWN.
+
+Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
+sent to that neighbor, against which the neighbor's heartbeats are matched. Both restart at zero when that side's
+receiver comes up. A neighbor does the same when its own receiver comes up, which it signals by ending LINK_DOWN. The
+two ends therefore restart within a few heartbeat periods of each other, and a frame sent in that interval can be
+counted on one end only. The history then replays a frame too many, which the duplicate filters drop, or retires one
+too early.
 
 When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
-ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it carries. The history holds the last 32 frames sent and is
-overwritten when full, because sending never waits for it.
+ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it
+carries. The history holds the last 16 frames sent and is overwritten when full, because sending never waits for it.
 
 Delivery to the host
 ~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +272,7 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
 Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
 duplicate, whichever ring each frame came by. A frame parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
 gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. Each ring's reorder
-buffer holds 32 frames. While more than 24 of them are parked, the oldest parked frame is treated as aged at once, so
+buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
 reception always has free slots. Bad frames never reach the filter.
 
 The table is cleared after reset and after MBIST, in 256 core cycles, and local frames wait until the clear is done.
@@ -369,7 +376,7 @@ All registers are 32 bits wide. Fields not listed read 0. RW1C bits are cleared 
      - ``IRQ_MASK``
      - RW
      - 0
-     - as ``IRQ``; ``fault_irq`` is 1 while any unmasked ``IRQ`` bit is 1
+     - as ``IRQ``; a 1 masks that bit, and ``fault_irq`` is 1 while any ``IRQ`` bit with a 0 here is 1
    * - 0x06
      - ``HB_PERIOD``
      - RW

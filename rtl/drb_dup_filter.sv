@@ -107,7 +107,9 @@ module drb_dup_filter
   logic [4:0]  s2_tag;
   logic        s2_match_new;
   logic        s2_match_mid;
-  logic        s2_match_old;
+  logic        s2_pick_older;
+  logic        s2_pick_table;
+  logic [28:0] s2_older_entry;
   logic        s2_pending;
 
   // write register and the two writes before it
@@ -240,8 +242,17 @@ module drb_dup_filter
   // Read stage
 
   // Key compares against the three newer writes are made here, one cycle ahead, against the stages
-  // that will hold those writes when this operation reaches the update.
+  // that will hold those writes when this operation reaches the update. The two older writes are
+  // already known, so the newer of them is chosen here too and the update stage only picks one of
+  // three sources with registered one-hot selects.
   logic s1_pending;
+  logic s1_match_new;
+  logic s1_match_mid;
+  logic s1_match_old;
+
+  assign s1_match_new = s2_valid && s2_key == s1_key;
+  assign s1_match_mid = w_valid && w_key == s1_key;
+  assign s1_match_old = w1_valid && w1_key == s1_key;
 
   always_comb begin
     s1_pending = seq_busy && seq_key == s1_key;
@@ -271,7 +282,9 @@ module drb_dup_filter
       s2_tag <= 5'd0;
       s2_match_new <= 1'b0;
       s2_match_mid <= 1'b0;
-      s2_match_old <= 1'b0;
+      s2_pick_older <= 1'b0;
+      s2_pick_table <= 1'b0;
+      s2_older_entry <= 29'd0;
       s2_pending <= 1'b0;
     end else begin
       s1_valid <= s0_valid && !dp_hold;
@@ -290,9 +303,11 @@ module drb_dup_filter
       s2_seq_next <= s1_seq + 12'd1;
       s2_resync <= s1_resync;
       s2_tag <= s1_tag;
-      s2_match_new <= s2_valid && s2_key == s1_key;
-      s2_match_mid <= w_valid && w_key == s1_key;
-      s2_match_old <= w1_valid && w1_key == s1_key;
+      s2_match_new <= s1_match_new;
+      s2_match_mid <= s1_match_mid;
+      s2_pick_older <= !s1_match_new && (s1_match_mid || s1_match_old);
+      s2_pick_table <= !s1_match_new && !s1_match_mid && !s1_match_old;
+      s2_older_entry <= s1_match_mid ? w_entry : w1_entry;
       s2_pending <= s1_pending;
     end
   end
@@ -314,17 +329,9 @@ module drb_dup_filter
   logic        pending;
 
   // newest write to this key wins, else the table read
-  always_comb begin
-    if (s2_match_new) begin
-      entry = w_entry;
-    end else if (s2_match_mid) begin
-      entry = w1_entry;
-    end else if (s2_match_old) begin
-      entry = w2_entry;
-    end else begin
-      entry = table_q[28:0];
-    end
-  end
+  assign entry = ({29{s2_match_new}} & w_entry)
+                 | ({29{s2_pick_older}} & s2_older_entry)
+                 | ({29{s2_pick_table}} & table_q[28:0]);
 
   assign expected = entry[11:0];
   assign bitmap = entry[27:12];
@@ -504,6 +511,8 @@ module drb_dup_filter
       w1_key <= w_key;
       w1_entry <= w_entry;
       w1_push <= w_push_main || w_push_tail;
+
+      // the oldest write is only read by the bypass check below
       w2_valid <= w1_valid;
       w2_key <= w1_key;
       w2_entry <= w1_entry;

@@ -19,10 +19,10 @@ module drb_host_gray_sync #(
     .q     (gray_sync)
   );
 
+  // each bit as its own XOR tree, not a chain through the higher bits
   always_comb begin
-    binary[WIDTH-1] = gray_sync[WIDTH-1];
-    for (int index = WIDTH - 2; index >= 0; index--) begin
-      binary[index] = binary[index + 1] ^ gray_sync[index];
+    for (int index = 0; index < WIDTH; index++) begin
+      binary[index] = ^(gray_sync >> index);
     end
   end
 

@@ -24,22 +24,49 @@ module drb_host_out_write
   output logic                frame_done
 );
 
+  logic [8:0] read_converted;
   logic [8:0] read_binary;
 
   drb_host_gray_sync u_read_sync (
     .clk    (clk_core),
     .rst_n  (rst_core_n),
     .gray   (read_gray),
-    .binary (read_binary)
+    .binary (read_converted)
   );
 
-  // room for the word in the switch's bus register and a spare
+  // Room for the word in the switch's bus register and a spare. The compare is registered so that
+  // hout_ready leaves a flop, and it counts the word stored in this cycle so the flop is not a cycle
+  // behind the writes. The read pointer is one cycle older than before, which only lowers the room.
   logic [8:0] write_addr;
   logic [8:0] used;
+  logic [8:0] used_after_hold;
   logic       room;
+  logic       room_next;
+  logic       store;
 
   assign used = write_addr - read_binary;
-  assign room = (used <= 9'd252);
+  assign used_after_hold = 9'd0 - read_binary;
+
+  always_comb begin
+    if (hout_hold || dp_hold) begin
+      room_next = used_after_hold <= 9'd252;
+    end else if (store) begin
+      room_next = used <= 9'd251;
+    end else begin
+      room_next = used <= 9'd252;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_binary <= 9'd0;
+      room <= 1'b0;
+    end else begin
+      read_binary <= read_converted;
+      room <= room_next;
+    end
+  end
+
   assign hout_ready = !dp_hold && (hout_hold || room);
 
   // frame tracking
@@ -48,7 +75,6 @@ module drb_host_out_write
   logic frame_open;
   logic frame_open_next;
   logic discard;
-  logic store;
 
   assign accept = hout_valid && hout_ready;
   assign word_last = hout_word[FW_LAST];

@@ -1,9 +1,8 @@
 // March C- memory test on one SRAM macro through its BIST ports.
-// We run the six March C- elements once with a solid background and once with a
-// checkerboard, on port A and then (two-port macros) on port B, one operation per cycle.
-// Read data come back through the wrapper's read register two cycles after the
-// request registers, so the expected value travels down a matching pipeline.
-// The first mismatch latches its address and port; later ones are ignored.
+// We run the six elements with a solid and then a checkerboard background, on port A and
+// then port B, one operation per cycle. Read data come back through the wrapper's read
+// register two cycles after the request, so the expected value follows in a matching
+// pipeline, and only the first mismatch is recorded.
 module drb_mbist #(
   parameter int TWO_PORT = 0,
   parameter int WIDTH = 64

@@ -34,9 +34,9 @@ package drb_pkg;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
 
   // frames tracked per ring by each reorder and retransmit engine
-  localparam int OUTSTANDING = 32;
-  localparam int SLOT_BITS = 5;
-  localparam int PARK_LIMIT = 24;
+  localparam int OUTSTANDING = 16;
+  localparam int SLOT_BITS = 4;
+  localparam int PARK_LIMIT = 12;
 
   // filter verdicts
   localparam logic [1:0] VERDICT_DROP = 2'd0;

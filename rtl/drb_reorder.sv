@@ -2,6 +2,8 @@
 // flops and the payload in the slot's eight RAM rows, and looks a good frame up in the duplicate filter
 // once its last word is in. The verdict frees, parks or queues the slot, and a matching release broadcast
 // sends the frame out whole. Parked frames that grow old, or too many parked frames, raise skip requests.
+// The release answer is found in two steps: the match vector is registered, then the slot is picked and
+// the delivery starts one cycle later, while rel_ack and rel_hit keep their two-cycle timing.
 module drb_reorder
   import drb_pkg::*;
 (
@@ -85,6 +87,28 @@ module drb_reorder
     end
   end
 
+  // lowest set bit as a one-hot vector, with a log-depth prefix OR instead of a ripple chain
+  function automatic logic [OUTSTANDING-1:0] lowest_one(input logic [OUTSTANDING-1:0] bits);
+    logic [OUTSTANDING-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < OUTSTANDING; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] slot_index(input logic [OUTSTANDING-1:0] one_hot);
+    logic [OUTSTANDING-1:0] with_bit;
+    logic [4:0] index;
+    for (int k = 0; k < 5; k++) begin
+      for (int s = 0; s < OUTSTANDING; s++) begin
+        with_bit[s] = one_hot[s] && ((s >> k) & 1) == 1;
+      end
+      index[k] = |with_bit;
+    end
+    return index;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // Clock gate
 
@@ -109,9 +133,10 @@ module drb_reorder
   logic        rel_ack_q;
   logic [4:0]  pick_slot;
   logic        pick_valid;
+  logic        rel_take;
 
   assign engine_busy = (|is_busy) || lk_valid || sk_valid || out_valid || dlv_active || ram_men
-                       || (|read_pipe) || rel_done || dropped_bad || rel_ack_q;
+                       || (|read_pipe) || rel_done || dropped_bad || rel_ack_q || rel_take;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -142,14 +167,7 @@ module drb_reorder
   logic [4:0] free_pick;
   logic       just_allocated;
 
-  always_comb begin
-    free_pick = 5'd0;
-    for (int s = OUTSTANDING - 1; s >= 0; s--) begin
-      if (is_free[s]) begin
-        free_pick = 5'(s);
-      end
-    end
-  end
+  assign free_pick = slot_index(lowest_one(is_free));
 
   // ---------------------------------------------------------------------------------------------
   // Reception
@@ -189,6 +207,8 @@ module drb_reorder
   // Release match
 
   logic [OUTSTANDING-1:0] rel_match;
+  logic [OUTSTANDING-1:0] rel_match_q;
+  logic [OUTSTANDING-1:0] rel_first;
   logic [4:0] rel_slot;
   logic       rel_found;
   logic       rel_parked;
@@ -199,16 +219,14 @@ module drb_reorder
                      && slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == rel_q_key
                      && slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] == rel_q_seq;
     end
-    rel_slot = 5'd0;
-    for (int s = OUTSTANDING - 1; s >= 0; s--) begin
-      if (rel_match[s]) begin
-        rel_slot = 5'(s);
-      end
-    end
   end
 
   assign rel_found = rel_q_valid && (|rel_match) && !dlv_active && !dp_hold;
-  assign rel_parked = rel_found && is_parked[rel_slot];
+
+  // pick from the registered match vector; a held slot stays held until this pick takes it
+  assign rel_first = lowest_one(rel_match_q);
+  assign rel_slot = slot_index(rel_first);
+  assign rel_parked = rel_take && (|(rel_first & is_parked));
 
   // ---------------------------------------------------------------------------------------------
   // Delivery
@@ -227,9 +245,11 @@ module drb_reorder
   logic [31:0] header_read;
   logic [4:0]  dlv_length;
   logic [4:0]  header_slot;
+  logic        header_on_pick;
 
-  // one header read port, shared by the delivery and the skip request
-  assign header_slot = dlv_header ? dlv_slot : pick_slot;
+  // One header read port, shared by the delivery and the skip request. Its select is a register of
+  // its own because it fans out to the whole tag store: it holds the delivered slot from the pick
+  // until the header has left, then follows the skip pick one cycle behind dlv_header.
   assign header_read = slot_header[header_slot];
   assign dlv_length = header_read[HDR_LEN_HI:HDR_LEN_LO];
   assign out_free = !out_valid || out_ready;
@@ -251,6 +271,7 @@ module drb_reorder
   logic [2:0]  oldest_age;
 
   logic [OUTSTANDING-1:0] eligible;
+  logic [OUTSTANDING-1:0] old_enough;
   logic [2:0]  eligible_max;
   logic [AGE_STEPS:1] age_reached;
   logic [4:0]  oldest_pick;
@@ -276,15 +297,13 @@ module drb_reorder
       end
     end
 
-    oldest_pick = 5'd0;
-    oldest_any = 1'b0;
-    for (int s = OUTSTANDING - 1; s >= 0; s--) begin
-      if (eligible[s] && slot_age[s] >= oldest_age) begin
-        oldest_pick = 5'(s);
-        oldest_any = 1'b1;
-      end
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      old_enough[s] = eligible[s] && slot_age[s] >= oldest_age;
     end
   end
+
+  assign oldest_pick = slot_index(lowest_one(old_enough));
+  assign oldest_any = |old_enough;
 
   // ---------------------------------------------------------------------------------------------
   // Tag store and engine registers
@@ -320,6 +339,8 @@ module drb_reorder
       dropped_bad <= 1'b0;
       rel_ack_q <= 1'b0;
       rel_hit <= 1'b0;
+      rel_match_q <= '0;
+      rel_take <= 1'b0;
       dlv_active <= 1'b0;
       dlv_slot <= 5'd0;
       dlv_header <= 1'b0;
@@ -346,6 +367,8 @@ module drb_reorder
       oldest_age <= 3'd0;
       pick_slot <= 5'd0;
       pick_valid <= 1'b0;
+      header_slot <= 5'd0;
+      header_on_pick <= 1'b0;
       sk_valid <= 1'b0;
       sk_slot <= 5'd0;
       sk_key <= 8'd0;
@@ -362,6 +385,7 @@ module drb_reorder
       dropped_bad <= 1'b0;
       rel_ack_q <= rel_q_valid;
       rel_hit <= 1'b0;
+      rel_take <= 1'b0;
       dlv_active <= 1'b0;
       dlv_header <= 1'b0;
       row_count <= 2'd0;
@@ -375,6 +399,7 @@ module drb_reorder
       parked_count <= 6'd0;
       over_limit <= 1'b0;
       pick_valid <= 1'b0;
+      header_on_pick <= 1'b0;
       sk_valid <= 1'b0;
     end else begin
       dropped_bad <= 1'b0;
@@ -453,11 +478,17 @@ module drb_reorder
         endcase
       end
 
-      // release answer, two cycles after the broadcast
+      // release answer, two cycles after the broadcast, and the delivery one cycle after that
       rel_ack_q <= rel_q_valid;
       rel_hit <= rel_found;
-      if (rel_found) begin
-        slot_state[rel_slot] <= SLOT_SEND;
+      rel_take <= rel_found;
+      rel_match_q <= rel_match;
+      if (rel_take) begin
+        for (int s = 0; s < OUTSTANDING; s++) begin
+          if (rel_first[s]) begin
+            slot_state[s] <= SLOT_SEND;
+          end
+        end
         dlv_active <= 1'b1;
         dlv_slot <= rel_slot;
         dlv_header <= 1'b1;
@@ -529,17 +560,26 @@ module drb_reorder
         slot_skip_sent <= '0;
       end
 
-      // skip request, chosen over two cycles
+      // Skip request, chosen over two cycles. The count drops one cycle after a release pick, so the
+      // park limit may hold for one cycle longer than the count of parked slots says.
       parked_count <= parked_count + 6'(verdict_hit && vd_verdict == VERDICT_PARK) - 6'(rel_parked);
       over_limit <= parked_count > 6'(PARK_LIMIT);
       oldest_age <= eligible_max;
       pick_slot <= oldest_pick;
       pick_valid <= oldest_any && (oldest_age == AGE_STEPS || over_limit);
 
+      if (rel_take) begin
+        header_slot <= rel_slot;
+      end else if (!dlv_header) begin
+        header_slot <= oldest_pick;
+      end
+      header_on_pick <= !rel_take && !dlv_header;
+
+      // no skip for a slot whose release is being picked
       if (sk_valid && sk_ready) begin
         sk_valid <= 1'b0;
         slot_skip_sent[sk_slot] <= 1'b1;
-      end else if (!sk_valid && !dlv_header && pick_valid && eligible[pick_slot]) begin
+      end else if (!sk_valid && header_on_pick && !rel_take && pick_valid && eligible[pick_slot]) begin
         sk_valid <= 1'b1;
         sk_slot <= pick_slot;
         sk_key <= header_read[HDR_SRC_HI:HDR_CLASS_LO];

@@ -1,9 +1,8 @@
 // Register file behind the SPI slave, with the event counters, the interrupt and the tick.
-// Writes and read requests arrive as toggles through drb_sync. The address and data
-// they qualify sit still in the spi_sck domain until the next transfer, so the core
-// takes them directly once the toggle has crossed. A read captures the register into
-// read_hold a few cycles after the address byte, and the slave shifts it out after the
-// turnaround byte.
+// Writes and read requests arrive as toggles through drb_sync, and the address and data
+// they qualify stay still in the spi_sck domain until the next transfer, so the core takes
+// them directly. A read captures the register into read_hold a few cycles after the
+// address byte, well before the slave shifts it out after the turnaround byte.
 module drb_spi_regs (
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -169,7 +168,7 @@ module drb_spi_regs (
       fault_irq <= 1'b0;
     end else begin
       irq_pending <= (irq_pending & ~(write_hit ? write_data[6:0] : 7'd0)) | irq_events;
-      fault_irq <= |(irq_pending & irq_mask);
+      fault_irq <= |(irq_pending & ~irq_mask);
     end
   end
 

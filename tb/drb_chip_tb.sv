@@ -1,0 +1,1491 @@
+// Self-checking testbench of drb_chip
+module drb_chip_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import drb_tb_pkg::*;
+
+  // registers
+  localparam bit [6:0] REG_ID = 7'h00;
+  localparam bit [6:0] REG_CONFIG = 7'h01;
+  localparam bit [6:0] REG_RESET = 7'h02;
+  localparam bit [6:0] REG_STATUS = 7'h03;
+  localparam bit [6:0] REG_IRQ = 7'h04;
+  localparam bit [6:0] REG_IRQ_MASK = 7'h05;
+  localparam bit [6:0] REG_HB_PERIOD = 7'h06;
+  localparam bit [6:0] REG_TICK_DIV = 7'h07;
+  localparam bit [6:0] REG_HB_TIMEOUT = 7'h08;
+  localparam bit [6:0] REG_ERR_THRESH = 7'h09;
+  localparam bit [6:0] REG_AGE_LIMIT = 7'h0A;
+  localparam bit [6:0] REG_WATERMARK = 7'h0B;
+  localparam bit [6:0] REG_MBIST_CTRL = 7'h0C;
+  localparam bit [6:0] REG_MBIST_RESULT = 7'h0D;
+  localparam bit [6:0] REG_MBIST_ADDR0 = 7'h10;
+  localparam bit [6:0] REG_CNT_RX_WEST = 7'h20;
+  localparam bit [6:0] REG_CNT_RX_EAST = 7'h21;
+  localparam bit [6:0] REG_CNT_ERR_WEST = 7'h22;
+  localparam bit [6:0] REG_CNT_ERR_EAST = 7'h23;
+  localparam bit [6:0] REG_CNT_TX_WEST = 7'h24;
+  localparam bit [6:0] REG_CNT_TX_EAST = 7'h25;
+  localparam bit [6:0] REG_CNT_HOST_OUT = 7'h26;
+  localparam bit [6:0] REG_CNT_HOST_IN = 7'h27;
+  localparam bit [6:0] REG_CNT_HIN_DROP = 7'h28;
+  localparam bit [6:0] REG_CNT_DUPLICATE = 7'h29;
+  localparam bit [6:0] REG_CNT_SKIP = 7'h2A;
+  localparam bit [6:0] REG_CNT_REPLAY = 7'h2B;
+  localparam bit [6:0] REG_CNT_TURN_DROP = 7'h2C;
+
+  // STATUS and IRQ bits
+  localparam int ST_WRAP_WEST = 0;
+  localparam int ST_WRAP_EAST = 1;
+  localparam int ST_UP_WEST = 2;
+  localparam int ST_UP_EAST = 3;
+  localparam int ST_CLEAR_BUSY = 4;
+  localparam int ST_MBIST_BUSY = 5;
+  localparam int ST_MBIST_DONE = 6;
+  localparam int ST_MBIST_PASS = 7;
+  localparam int IRQ_WRAP_WEST = 0;
+  localparam int IRQ_WRAP_EAST = 1;
+  localparam int IRQ_ERROR_WEST = 2;
+  localparam int IRQ_ERROR_EAST = 3;
+  localparam int IRQ_MBIST_DONE = 4;
+  localparam int IRQ_HIN_DROP = 5;
+  localparam int IRQ_SKIP = 6;
+
+  localparam int NODE = 10;
+  localparam int SIDE_WEST = 0;
+  localparam int SIDE_EAST = 1;
+  localparam int KIND_LOCAL = 0;
+  localparam int KIND_BROADCAST = 1;
+  localparam int KIND_PASS = 2;
+  localparam int STREAM_HOST = 4;
+
+  // pins
+  logic clk_core = 1'b0;
+  logic clk_tx_ref = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  wire fault_irq;
+  wire wrap_west;
+  wire wrap_east;
+  wire rxa_clk;
+  wire rxa_ctl;
+  wire [7:0] rxa_data;
+  wire rxb_clk;
+  wire rxb_ctl;
+  wire [7:0] rxb_data;
+  wire txa_clk;
+  wire txa_ctl;
+  wire [7:0] txa_data;
+  wire txb_clk;
+  wire txb_ctl;
+  wire [7:0] txb_data;
+  wire hin_clk;
+  wire hin_valid;
+  wire [7:0] hin_data;
+  wire hout_clk;
+  wire hout_valid;
+  wire [7:0] hout_data;
+
+  drb_chip dut (
+    .clk_core   (clk_core),
+    .clk_tx_ref (clk_tx_ref),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .fault_irq  (fault_irq),
+    .wrap_west  (wrap_west),
+    .wrap_east  (wrap_east),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .rxa_clk    (rxa_clk),
+    .rxa_ctl    (rxa_ctl),
+    .rxa_data   (rxa_data),
+    .txb_clk    (txb_clk),
+    .txb_ctl    (txb_ctl),
+    .txb_data   (txb_data),
+    .rxb_clk    (rxb_clk),
+    .rxb_ctl    (rxb_ctl),
+    .rxb_data   (rxb_data),
+    .txa_clk    (txa_clk),
+    .txa_ctl    (txa_ctl),
+    .txa_data   (txa_data),
+    .hin_clk    (hin_clk),
+    .hin_valid  (hin_valid),
+    .hin_data   (hin_data),
+    .hout_clk   (hout_clk),
+    .hout_valid (hout_valid),
+    .hout_data  (hout_data)
+  );
+
+  // ring A comes from the west neighbor, ring B from the east neighbor
+  drb_tb_neighbor west (
+    .link_clk  (rxa_clk),
+    .link_ctl  (rxa_ctl),
+    .link_data (rxa_data),
+    .tx_clk    (txb_clk),
+    .tx_ctl    (txb_ctl),
+    .tx_data   (txb_data)
+  );
+
+  drb_tb_neighbor east (
+    .link_clk  (rxb_clk),
+    .link_ctl  (rxb_ctl),
+    .link_data (rxb_data),
+    .tx_clk    (txa_clk),
+    .tx_ctl    (txa_ctl),
+    .tx_data   (txa_data)
+  );
+
+  drb_tb_host host (
+    .hin_clk    (hin_clk),
+    .hin_valid  (hin_valid),
+    .hin_data   (hin_data),
+    .hout_clk   (hout_clk),
+    .hout_valid (hout_valid),
+    .hout_data  (hout_data)
+  );
+
+  // bench state
+  string test_name = "workload";
+  real core_period = 7.407;
+  realtime watchdog_ns = 2_000_000.0;
+  int errors = 0;
+  drb_ref_model model;
+  drb_random rng;
+  int next_tag = 1;
+  bit [11:0] next_seq[256];
+  bit [11:0] host_seq[256];
+  int seq_step = 1;
+  bit generate_ring[2] = '{1'b0, 1'b0};
+  int mix_local[2] = '{0, 0};
+  int mix_broadcast[2] = '{0, 0};
+  int gap_min[2] = '{1, 1};
+  int gap_max[2] = '{1, 1};
+  int length_min = 0;
+  int length_max = 16;
+  bit generate_host = 1'b0;
+  int expected_replays = 0;
+  int expected_errors[2] = '{0, 0};
+  int host_dropped = 0;
+  int host_base = 0;
+  bit scoreboard_on = 1'b0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0 * 1ns);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always #(5ns) clk_tx_ref = ~clk_tx_ref;
+
+  // watchdog
+  initial begin
+    #(1ns);
+    while ($realtime < watchdog_ns)
+      #(10us);
+    $display("BENCH FAIL watchdog at %0.0f ns in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  // scoreboard feed
+  always @(posedge clk_tx_ref) begin
+    if (scoreboard_on) begin
+      while (east.rx_frames.size() > 0)
+        model.arrive_ring(PORT_TXA, east.rx_frames.pop_front());
+      while (west.rx_frames.size() > 0)
+        model.arrive_ring(PORT_TXB, west.rx_frames.pop_front());
+      while (host.rx_frames.size() > 0)
+        model.arrive_host(host.rx_frames.pop_front());
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.0f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void check_equal(string what, longint got, longint expected);
+    if (got != expected)
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, got, got, expected, expected));
+  endfunction
+
+  function automatic void check_range(string what, longint got, longint low, longint high);
+    if (got < low || got > high)
+      fail($sformatf("%s is %0d, expected %0d to %0d", what, got, low, high));
+  endfunction
+
+  // SPI master, mode 0 at 10 MHz
+  task automatic spi_transfer(input bit [7:0] bytes_out[$], output bit [7:0] bytes_in[$],
+                              input int stop_after_bits = -1);
+    int bit_count = 0;
+    bit [7:0] received = 0;
+    bytes_in.delete();
+    spi_cs_n = 1'b0;
+    foreach (bytes_out[i]) begin
+      for (int b = 7; b >= 0; b--) begin
+        if (stop_after_bits >= 0 && bit_count == stop_after_bits)
+          break;
+        spi_mosi = bytes_out[i][b];
+        #(50ns);
+        received[b] = spi_miso;
+        spi_sck = 1'b1;
+        #(50ns);
+        spi_sck = 1'b0;
+        bit_count++;
+      end
+      bytes_in.push_back(received);
+    end
+    #(50ns);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(100ns);
+  endtask
+
+  task automatic spi_write(bit [6:0] address, bit [31:0] data);
+    bit [7:0] bytes_out[$];
+    bit [7:0] bytes_in[$];
+    bytes_out = '{{1'b0, address}, data[31:24], data[23:16], data[15:8], data[7:0]};
+    spi_transfer(bytes_out, bytes_in);
+    foreach (bytes_in[i])
+      if (bytes_in[i] != 0)
+        fail($sformatf("spi_miso byte %0d of a write to 0x%02h is 0x%02h, expected zeros", i, address, bytes_in[i]));
+  endtask
+
+  task automatic spi_read(bit [6:0] address, output bit [31:0] data);
+    bit [7:0] bytes_out[$];
+    bit [7:0] bytes_in[$];
+    bytes_out = '{{1'b1, address}, 8'h00, 8'hA5, 8'h5A, 8'hFF, 8'h00};
+    spi_transfer(bytes_out, bytes_in);
+    if (bytes_in[0] != 0 || bytes_in[1] != 0)
+      fail($sformatf("spi_miso leading bytes of a read of 0x%02h are %02h %02h, expected zeros",
+                     address, bytes_in[0], bytes_in[1]));
+    data = {bytes_in[2], bytes_in[3], bytes_in[4], bytes_in[5]};
+  endtask
+
+  task automatic expect_register(bit [6:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    spi_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+  endtask
+
+  task automatic expect_counter(string name, bit [6:0] address, longint expected);
+    bit [31:0] data;
+    spi_read(address, data);
+    check_equal(name, data, expected);
+  endtask
+
+  task automatic expect_counter_range(string name, bit [6:0] address, longint low, longint high);
+    bit [31:0] data;
+    spi_read(address, data);
+    check_range(name, data, low, high);
+  endtask
+
+  // traffic
+  function automatic drb_frame ring_frame(int side, int kind, int length);
+    int source;
+    int destination;
+    int class_id;
+    int key;
+    drb_frame f;
+    case (kind)
+      KIND_LOCAL: begin
+        source = (side == SIDE_WEST ? 16 : 40) + rng.range(0, 7);
+        class_id = rng.range(0, 2);
+        destination = NODE;
+      end
+      KIND_BROADCAST: begin
+        source = (side == SIDE_WEST ? 24 : 48) + rng.range(0, 3);
+        class_id = 3;
+        destination = rng.range(0, 63);
+      end
+      default: begin
+        source = (side == SIDE_WEST ? 32 : 56) + rng.range(0, 3);
+        class_id = rng.range(0, 2);
+        destination = rng.range(1, 9);
+      end
+    endcase
+    key = source * 4 + class_id;
+    f = drb_frame::make(destination, source, class_id, next_seq[key], length, next_tag);
+    next_seq[key] = next_seq[key] + 12'(seq_step);
+    next_tag++;
+    return f;
+  endfunction
+
+  function automatic void send_ring(int side, drb_frame f);
+    f.origin = side;
+    if (side == SIDE_WEST)
+      west.push_frame(f);
+    else
+      east.push_frame(f);
+    model.offer_ring(f, side, side);
+  endfunction
+
+  function automatic drb_frame host_frame(int length);
+    int destination = rng.range(0, 9);
+    int class_id = rng.range(0, 3);
+    int key = (class_id == 3) ? NODE * 4 + 3 : destination * 4 + class_id;
+    drb_frame f = drb_frame::make(destination, NODE, class_id, host_seq[key], length, next_tag);
+    host_seq[key] = host_seq[key] + 1;
+    next_tag++;
+    return f;
+  endfunction
+
+  function automatic void send_host(drb_frame f);
+    f.origin = 2;
+    host.push_frame(f);
+    model.offer_host(f, STREAM_HOST);
+  endfunction
+
+  function automatic drb_frame random_ring_frame(int side);
+    int pick = rng.range(0, 99);
+    int kind = KIND_PASS;
+    drb_frame f;
+    if (pick < mix_local[side])
+      kind = KIND_LOCAL;
+    else if (pick < mix_local[side] + mix_broadcast[side])
+      kind = KIND_BROADCAST;
+    f = ring_frame(side, kind, rng.range(0, 3) == 0 ? rng.range(length_min, length_max) : length_max);
+    f.gap = rng.range(gap_min[side], gap_max[side]);
+    return f;
+  endfunction
+
+  always @(posedge clk_tx_ref) begin
+    if (scoreboard_on) begin
+      if (generate_ring[SIDE_WEST] && west.send_queue.size() < 2)
+        send_ring(SIDE_WEST, random_ring_frame(SIDE_WEST));
+      if (generate_ring[SIDE_EAST] && east.send_queue.size() < 2)
+        send_ring(SIDE_EAST, random_ring_frame(SIDE_EAST));
+      if (generate_host && host.send_queue.size() < 2)
+        send_host(host_frame(rng.range(0, 3) == 0 ? rng.range(length_min, length_max) : length_max));
+    end
+  end
+
+  function automatic void stop_traffic();
+    generate_ring[SIDE_WEST] = 1'b0;
+    generate_ring[SIDE_EAST] = 1'b0;
+    generate_host = 1'b0;
+  endfunction
+
+  function automatic bit traffic_busy();
+    return west.busy() || east.busy() || host.busy();
+  endfunction
+
+  function automatic int pending_all();
+    return model.pending(PORT_TXA) + model.pending(PORT_TXB) + model.pending(PORT_HOST);
+  endfunction
+
+  task automatic drain(realtime limit = 60000.0);
+    realtime start = $realtime;
+    while (traffic_busy() && $realtime - start < limit)
+      #(100ns);
+    while (pending_all() > 0 && $realtime - start < limit)
+      #(100ns);
+    #(2us);
+  endtask
+
+  // wait until a neighbor has sent everything queued, then a margin for the chip to judge it
+  task automatic settle(int side, realtime margin = 1500.0);
+    if (side == SIDE_WEST) begin
+      while (west.busy())
+        #(20ns);
+    end else begin
+      while (east.busy())
+        #(20ns);
+    end
+    #(margin * 1ns);
+  endtask
+
+  function automatic logic pin(string name);
+    case (name)
+      "wrap_west": return wrap_west;
+      "wrap_east": return wrap_east;
+      "fault_irq": return fault_irq;
+      default: return 1'bx;
+    endcase
+  endfunction
+
+  task automatic wait_pin(string name, logic level, realtime limit, output realtime waited);
+    realtime start = $realtime;
+    while (pin(name) !== level && $realtime - start < limit)
+      #(20ns);
+    waited = $realtime - start;
+    if (pin(name) !== level)
+      fail($sformatf("%s did not reach %0b within %0.0f ns", name, level, limit));
+  endtask
+
+  // reset and setup
+  task automatic configure(bit [31:0] config_word, int hb_timeout = 50);
+    spi_write(REG_CONFIG, config_word);
+    spi_write(REG_TICK_DIV, 27);
+    spi_write(REG_HB_TIMEOUT, hb_timeout);
+    spi_write(REG_HB_PERIOD, 128);
+    model.node_id = config_word[5:0];
+    model.host_ring = config_word[6];
+  endtask
+
+  task automatic wait_links_up();
+    realtime waited;
+    wait_pin("wrap_west", 1'b0, 30000.0, waited);
+    wait_pin("wrap_east", 1'b0, 30000.0, waited);
+    expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
+    model.wrap_west = 1'b0;
+    model.wrap_east = 1'b0;
+  endtask
+
+  task automatic chip_reset_start();
+    bit [31:0] data;
+    rst_n = 1'b0;
+    #(100ns);
+    rst_n = 1'b1;
+    #(100ns);
+    west.monitor_enable = 1'b1;
+    east.monitor_enable = 1'b1;
+    host.monitor_enable = 1'b1;
+    scoreboard_on = 1'b1;
+
+    // first access after reset
+    spi_read(REG_ID, data);
+    check_equal("ID right after reset", data, 32'hD4B0_0001);
+  endtask
+
+  task automatic standard_start(bit [31:0] config_word = NODE, int hb_timeout = 50);
+    chip_reset_start();
+    configure(config_word, hb_timeout);
+    wait_links_up();
+    spi_write(REG_IRQ, 32'h7F);
+  endtask
+
+  task automatic heartbeat_check(string what);
+    if (west.chip_heartbeat_count != west.sent_since_chip_up % 128)
+      fail($sformatf("%s: heartbeat count to the west is %0d, west sent %0d frames", what,
+                     west.chip_heartbeat_count, west.sent_since_chip_up));
+    if (east.chip_heartbeat_count != east.sent_since_chip_up % 128)
+      fail($sformatf("%s: heartbeat count to the east is %0d, east sent %0d frames", what,
+                     east.chip_heartbeat_count, east.sent_since_chip_up));
+  endtask
+
+  task automatic traffic_counters();
+    expect_counter("CNT_RX_WEST", REG_CNT_RX_WEST, west.sent_total);
+    expect_counter("CNT_RX_EAST", REG_CNT_RX_EAST, east.sent_total);
+    expect_counter("CNT_TX_WEST", REG_CNT_TX_WEST, west.received_total);
+    expect_counter("CNT_TX_EAST", REG_CNT_TX_EAST, east.received_total);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+    expect_counter("CNT_HOST_IN", REG_CNT_HOST_IN, host.frames_sent - host_base - host_dropped);
+    expect_counter("CNT_ERR_WEST", REG_CNT_ERR_WEST, expected_errors[SIDE_WEST]);
+    expect_counter("CNT_ERR_EAST", REG_CNT_ERR_EAST, expected_errors[SIDE_EAST]);
+  endtask
+
+  task automatic finish_run();
+    errors += model.errors;
+    model.errors = 0;
+    model.final_check();
+    errors += model.errors + west.protocol_errors + east.protocol_errors + host.protocol_errors;
+    errors += west.quiet_violations + east.quiet_violations;
+    $display("frames: west sent %0d received %0d, east sent %0d received %0d, host sent %0d received %0d",
+             west.sent_total, west.received_total, east.sent_total, east.received_total,
+             host.frames_sent, host.frames_received);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // directed frames
+  function automatic drb_frame directed_frame(int destination, int source, int class_id, int seq, int length = 2,
+                                    bit resync = 0, int wrap = 0);
+    drb_frame f = drb_frame::make(destination, source, class_id, seq, length, next_tag, resync, wrap);
+    next_tag++;
+    return f;
+  endfunction
+
+  task automatic send_and_settle(int side, drb_frame f, realtime margin = 1500.0);
+    send_ring(side, f);
+    settle(side, margin);
+  endtask
+
+  task automatic expect_irq(int irq_bit, string what);
+    bit [31:0] data;
+    spi_read(REG_IRQ, data);
+    if (!data[irq_bit])
+      fail($sformatf("IRQ bit %0d (%s) not set, IRQ 0x%02h", irq_bit, what, data));
+    spi_write(REG_IRQ, 32'h1 << irq_bit);
+  endtask
+
+  // all three inputs at line rate with balanced outputs
+  task automatic test_workload();
+    realtime window = 40000.0;
+    longint host_words_start;
+    longint host_words;
+    real cycles;
+    real line_rate;
+    real switch_load;
+
+    standard_start();
+    mix_local = '{40, 10};
+    mix_broadcast = '{10, 10};
+    gap_min = '{1, 1};
+    gap_max = '{1, 1};
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(3us);
+
+    model.window_open = 1'b1;
+    model.window_start_ns = $realtime;
+    host_words_start = host.words_sent;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    #(window * 1ns);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    model.window_open = 1'b0;
+    host_words = host.words_sent - host_words_start;
+    stop_traffic();
+    drain();
+
+    cycles = window / core_period;
+    line_rate = model.offered_words > 0 ? 100.0 * real'(model.delivered_words) / real'(model.offered_words) : 0.0;
+    switch_load = 100.0 * real'(model.passing_words_in_window + host_words + model.local_words_in_window) / cycles;
+    $display("window: %0d words offered, %0d delivered, %0d passing, %0d from the host, %0d to the host",
+             model.offered_words, model.delivered_words, model.passing_words_in_window, host_words,
+             model.local_words_in_window);
+    $display("host waited for credit at %0d edges, lowest credit %0d", host.credit_waits, host.credit_min);
+    $display("FIGURE line_rate_pct %0.1f", line_rate);
+    $display("FIGURE switch_load_pct %0.1f", switch_load);
+    $display("FIGURE cycles %0d", longint'(cycles));
+    if (line_rate < 100.0)
+      fail($sformatf("line rate %0.2f%%, frames were lost", line_rate));
+
+    #(3us);
+    heartbeat_check("after the workload");
+    traffic_counters();
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, 0);
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 0);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, 0);
+  endtask
+
+  // rings carrying only IDLE and heartbeats
+  task automatic test_idle();
+    realtime window = 20000.0;
+    int west_heartbeats;
+    int east_heartbeats;
+    int host_bytes;
+
+    standard_start();
+    #(2us);
+    west.expect_quiet = 1;
+    east.expect_quiet = 1;
+    west_heartbeats = west.chip_heartbeats;
+    east_heartbeats = east.chip_heartbeats;
+    host_bytes = host.valid_bytes;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    #(window * 1ns);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    west.expect_quiet = 0;
+    east.expect_quiet = 0;
+
+    check_range("heartbeats to the west in the idle window", west.chip_heartbeats - west_heartbeats, 12, 17);
+    check_range("heartbeats to the east in the idle window", east.chip_heartbeats - east_heartbeats, 12, 17);
+    check_equal("hout bytes with valid 1 in the idle window", host.valid_bytes - host_bytes, 0);
+    check_equal("credit byte at idle", host.last_credit, 32);
+    heartbeat_check("idle");
+    if (fault_irq !== 1'b0)
+      fail("fault_irq set while idle");
+    expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_03FF);
+    expect_register(REG_IRQ, 0);
+    traffic_counters();
+  endtask
+
+  // corrupted and inverted CRCs, link errors and the error threshold
+  task automatic test_crc();
+    drb_frame f;
+    realtime waited;
+
+    standard_start();
+    spi_write(REG_ERR_THRESH, 32'hFFFF_0004);
+
+    // local frames, corrupted, inverted and good
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 17, 1, 100));
+    f = directed_frame(NODE, 17, 1, 101);
+    f.crc_mode = CRC_CORRUPT;
+    send_and_settle(SIDE_WEST, f);
+    expected_errors[SIDE_WEST]++;
+    expect_irq(IRQ_ERROR_WEST, "link_error_west");
+    f = directed_frame(NODE, 17, 1, 101);
+    f.crc_mode = CRC_INVERTED;
+    send_and_settle(SIDE_WEST, f);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 17, 1, 101, 16));
+
+    // passing frames keep or gain the inverted CRC
+    f = directed_frame(3, 33, 0, 7, 16);
+    f.crc_mode = CRC_CORRUPT;
+    send_and_settle(SIDE_WEST, f);
+    expected_errors[SIDE_WEST]++;
+    f = directed_frame(3, 33, 0, 8, 5);
+    f.crc_mode = CRC_INVERTED;
+    send_and_settle(SIDE_WEST, f);
+    f = directed_frame(12, 25, 3, 300, 4);
+    f.crc_mode = CRC_CORRUPT;
+    send_and_settle(SIDE_WEST, f);
+    expected_errors[SIDE_WEST]++;
+    f = directed_frame(14, 49, 3, 301, 0);
+    f.crc_mode = CRC_INVERTED;
+    send_and_settle(SIDE_EAST, f);
+    send_and_settle(SIDE_WEST, directed_frame(3, 33, 0, 9, 1));
+
+    // stray byte, invalid symbol and a truncated frame on the east side
+    east.raw_queue.push_back({1'b0, 8'h55});
+    settle(SIDE_EAST, 200.0);
+    east.raw_queue.push_back({1'b1, 8'h01});
+    settle(SIDE_EAST, 200.0);
+    f = directed_frame(NODE, 41, 2, 500, 3);
+    f.crc_mode = CRC_TRUNCATED;
+    f.truncate_bytes = 6;
+    send_and_settle(SIDE_EAST, f);
+    expected_errors[SIDE_EAST] += 3;
+    expect_irq(IRQ_ERROR_EAST, "link_error_east");
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 41, 2, 500, 3));
+    expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
+    expect_counter("CNT_ERR_WEST", REG_CNT_ERR_WEST, expected_errors[SIDE_WEST]);
+    expect_counter("CNT_ERR_EAST", REG_CNT_ERR_EAST, expected_errors[SIDE_EAST]);
+
+    // every SOF counts in the heartbeat count
+    #(3us);
+    heartbeat_check("after bad frames");
+
+    // the fourth error trips the west receiver
+    f = directed_frame(NODE, 17, 1, 102);
+    f.crc_mode = CRC_CORRUPT;
+    send_ring(SIDE_WEST, f);
+    expected_errors[SIDE_WEST]++;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
+    expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
+
+    // errors further apart than the window do not add up
+    spi_write(REG_ERR_THRESH, 32'h000A_0002);
+    #(3us);
+    east.raw_queue.push_back({1'b0, 8'h3C});
+    settle(SIDE_EAST, 6000.0);
+    east.raw_queue.push_back({1'b0, 8'h3D});
+    settle(SIDE_EAST, 1000.0);
+    expected_errors[SIDE_EAST] += 2;
+    if (wrap_east !== 1'b0)
+      fail("two errors further apart than ERR_THRESH.window tripped the east receiver");
+    east.raw_queue.push_back({1'b0, 8'h3E});
+    east.raw_queue.push_back({1'b0, 8'h3F});
+    east.raw_queue.push_back({1'b0, 8'h40});
+    expected_errors[SIDE_EAST] += 3;
+    wait_pin("wrap_east", 1'b1, 3000.0, waited);
+    model.wrap_east = 1'b1;
+    wait_pin("wrap_east", 1'b0, 20000.0, waited);
+    model.wrap_east = 1'b0;
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+
+    // traffic after recovery
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 17, 1, 102, 8));
+    send_and_settle(SIDE_WEST, directed_frame(4, 34, 2, 10, 16));
+    send_and_settle(SIDE_EAST, directed_frame(5, 57, 2, 10, 16));
+    drain();
+    traffic_counters();
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, 0);
+  endtask
+
+  // duplicate filter cases over both rings
+  task automatic test_reorder();
+    int delivered;
+
+    standard_start();
+    spi_write(REG_AGE_LIMIT, 2000);
+    model.strict_host_order = 1'b1;
+
+    // one key over both rings
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 100));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 5, 1, 101));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 103, 16));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 5, 1, 104, 0));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 5, 1, 103, 16));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 101));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 102, 7));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 5, 1, 107));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 130));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 5, 1, 133));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 20, 2, 1'b1));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 5, 1, 21, 3));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 5, 1, 21, 3));
+
+    // broadcasts through the sequence wrap
+    send_and_settle(SIDE_EAST, directed_frame(3, 6, 3, 4094, 1));
+    send_and_settle(SIDE_WEST, directed_frame(3, 6, 3, 4095, 1));
+    send_and_settle(SIDE_EAST, directed_frame(3, 6, 3, 0, 1));
+    send_and_settle(SIDE_EAST, directed_frame(3, 6, 3, 1, 1));
+    send_and_settle(SIDE_WEST, directed_frame(3, 6, 3, 3, 1));
+    send_and_settle(SIDE_EAST, directed_frame(3, 6, 3, 2, 1));
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+
+    // 25 parked frames in one reorder buffer age the oldest at once
+    send_ring(SIDE_WEST, directed_frame(NODE, 7, 0, 0, 1));
+    send_ring(SIDE_WEST, directed_frame(NODE, 8, 0, 0, 1));
+    for (int s = 2; s <= 17; s++)
+      send_ring(SIDE_WEST, directed_frame(NODE, 7, 0, s, 1));
+    for (int s = 2; s <= 10; s++)
+      send_ring(SIDE_WEST, directed_frame(NODE, 8, 0, s, 1));
+    model.age_key(7 * 4 + 0);
+    settle(SIDE_WEST, 3000.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 8, 0, 1, 1));
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, 1);
+    expect_irq(IRQ_SKIP, "skip");
+
+    // a gap skipped by age
+    spi_write(REG_AGE_LIMIT, 10);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 9, 2, 50));
+    delivered = host.frames_received;
+    send_ring(SIDE_EAST, directed_frame(NODE, 9, 2, 52));
+    settle(SIDE_EAST, 1000.0);
+    check_equal("frames delivered before AGE_LIMIT", host.frames_received, delivered);
+    model.age_key(9 * 4 + 2);
+    settle(SIDE_EAST, 6000.0);
+    check_equal("frames delivered after AGE_LIMIT", host.frames_received, delivered + 1);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 9, 2, 51));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 9, 2, 53));
+
+    drain();
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_irq(IRQ_SKIP, "skip");
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    traffic_counters();
+  endtask
+
+  // one receive clock 1% fast, passing traffic at line rate
+  task automatic test_offset();
+    west.half_period = 4.95;
+    standard_start();
+    mix_local = '{0, 0};
+    mix_broadcast = '{0, 0};
+    gap_min = '{2, 1};
+    gap_max = '{2, 1};
+    generate_ring = '{1'b1, 1'b1};
+    #(200us);
+    stop_traffic();
+    drain();
+    $display("IDLEs after frames on txa: one %0d, two %0d, more %0d", east.idle_histogram[1],
+             east.idle_histogram[2], east.idle_histogram[3]);
+    if (east.idle_histogram[1] == 0)
+      fail("no trailing IDLE was dropped on txa");
+    #(2us);
+    heartbeat_check("after the offset run");
+    traffic_counters();
+  endtask
+
+  // host held off by the credit byte, and a frame sent without credit
+  task automatic test_credit();
+    drb_frame f;
+    int stalled_for;
+    realtime start;
+
+    standard_start();
+    #(1us);
+    check_equal("credit byte at idle", host.last_credit, 32);
+
+    // ring A 60% busy with passing frames, host at its full rate
+    mix_local = '{0, 0};
+    mix_broadcast = '{0, 0};
+    gap_min = '{30, 1};
+    gap_max = '{70, 1};
+    generate_ring[SIDE_WEST] = 1'b1;
+    generate_host = 1'b1;
+    length_min = 16;
+    #(25us);
+    generate_host = 1'b0;
+    $display("lowest credit %0d, host waited at %0d edges", host.credit_min, host.credit_waits);
+    if (host.credit_min > 2 || host.credit_waits == 0)
+      fail("the host was never held off by the credit byte");
+    generate_ring[SIDE_WEST] = 1'b0;
+    drain();
+    check_equal("credit byte after the backlog drained", host.last_credit, 32);
+
+    // transmit ports held in reset fill the host-in queue
+    spi_write(REG_RESET, 32'h4);
+    #(1us);
+    west.expect_quiet = 2;
+    east.expect_quiet = 2;
+    stalled_for = 0;
+    start = $realtime;
+    while (stalled_for < 20 && $realtime - start < 40000.0) begin
+      #(100ns);
+      if (host.busy())
+        stalled_for = 0;
+      else if (host.space_words() >= 17)
+        send_host(host_frame(16));
+      else if (host.space_words() >= 1)
+        send_host(host_frame(0));
+      else
+        stalled_for++;
+    end
+    send_host(host_frame(0));
+    #(2us);
+    $display("host stalled at credit %0d with %0d frames waiting, %0d sent", host.last_credit,
+             host.send_queue.size(), host.frames_sent);
+    if (stalled_for < 20 || host.send_queue.size() == 0)
+      fail("the host was not held off with the transmit ports in reset");
+
+    // without credit: dropped whole and counted
+    f = host_frame(16);
+    f.origin = 2;
+    host.push_forced(f);
+    host_dropped++;
+    #(3us);
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 1);
+    expect_irq(IRQ_HIN_DROP, "hin_drop");
+
+    west.expect_quiet = 0;
+    east.expect_quiet = 0;
+    spi_write(REG_RESET, 32'h0);
+    drain();
+    check_equal("credit byte after release", host.last_credit, 32);
+
+    // host frames on ring B
+    spi_write(REG_CONFIG, NODE | 32'h40);
+    model.host_ring = 1'b1;
+    for (int i = 0; i < 5; i++)
+      send_host(host_frame(i * 3));
+    drain();
+    traffic_counters();
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 1);
+  endtask
+
+  // MBIST entered with traffic running
+  task automatic test_mbist();
+    bit [31:0] data;
+    realtime start;
+    realtime waited;
+    int rx_west_before;
+    int rx_east_before;
+
+    standard_start();
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 18, 0, 100));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 18, 0, 101));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 18, 0, 102));
+    mix_local = '{30, 30};
+    mix_broadcast = '{10, 10};
+    gap_min = '{1, 1};
+    gap_max = '{20, 20};
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(5us);
+
+    start = $realtime;
+    model.turn_alternative = 1'b1;
+    model.replay_tolerant = 1'b1;
+    model.bad_tolerated = '{1, 1, 1};
+    west.tolerant = 1'b1;
+    east.tolerant = 1'b1;
+    spi_write(REG_MBIST_CTRL, 1);
+    stop_traffic();
+    spi_read(REG_STATUS, data);
+    if (!data[ST_MBIST_BUSY])
+      fail($sformatf("STATUS 0x%03h does not show mbist_busy", data));
+    spi_write(REG_MBIST_CTRL, 1);
+    #(5us);
+    if (wrap_west !== 1'b1 || wrap_east !== 1'b1)
+      fail("both sides must wrap while the link domains are held for MBIST");
+    if (hout_clk !== 1'b0 || hout_valid !== 1'b0)
+      fail("hout_clk or hout_valid not low during MBIST");
+
+    do begin
+      #(20us);
+      spi_read(REG_STATUS, data);
+    end while (!data[ST_MBIST_DONE] && $realtime - start < 400000.0);
+    waited = $realtime - start;
+    if (!data[ST_MBIST_DONE])
+      fail("MBIST did not finish");
+    if (data[ST_MBIST_BUSY] || !data[ST_MBIST_PASS])
+      fail($sformatf("STATUS 0x%03h after MBIST, expected done and pass", data));
+
+    spi_read(REG_MBIST_RESULT, data);
+    $display("FIGURE mbist_cycles %0d", data[31:16]);
+    check_equal("MBIST_RESULT fail flags", data[6:0], 0);
+    check_range("MBIST cycles", data[31:16], 1000, 20000);
+    check_range("MBIST time in core cycles", longint'(waited / core_period), data[31:16], data[31:16] + 8000);
+    for (int m = 0; m < 7; m++)
+      expect_register(REG_MBIST_ADDR0 + 7'(m), 0, 32'h0000_03FF);
+    expect_register(REG_MBIST_CTRL, 0);
+    expect_irq(IRQ_MBIST_DONE, "mbist_done");
+    expect_register(REG_CONFIG, NODE);
+    expect_register(REG_HB_PERIOD, 128);
+    expect_register(REG_TICK_DIV, 27);
+
+    // every queue starts empty and the table is clear
+    model.make_all_optional();
+    model.filter.clear();
+    wait_links_up();
+    #(2us);
+    model.turn_alternative = 1'b0;
+    model.replay_tolerant = 1'b0;
+    model.bad_tolerated = '{0, 0, 0};
+    west.tolerant = 1'b0;
+    east.tolerant = 1'b0;
+    spi_write(REG_IRQ, 32'h7F);
+    rx_west_before = west.sent_total;
+    rx_east_before = east.sent_total;
+    expect_counter_range("CNT_HOST_OUT kept over MBIST", REG_CNT_HOST_OUT, 3, model.filter.delivered + 1000);
+
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 18, 0, 50));
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(10us);
+    stop_traffic();
+    drain();
+    expect_counter_range("CNT_RX_WEST", REG_CNT_RX_WEST, rx_west_before, west.sent_total);
+    expect_counter_range("CNT_RX_EAST", REG_CNT_RX_EAST, rx_east_before, east.sent_total);
+  endtask
+
+  // frames sent inside a reset window may be lost, everything else must arrive
+  task automatic tolerate(bit on);
+    model.bad_tolerated = on ? '{1, 1, 1} : '{0, 0, 0};
+    west.tolerant = on;
+    east.tolerant = on;
+  endtask
+
+  task automatic receive_reset(int side);
+    realtime start;
+    realtime release_time;
+    realtime waited;
+    string wrap_name = side == SIDE_WEST ? "wrap_west" : "wrap_east";
+
+    tolerate(1);
+    start = $realtime;
+    spi_write(REG_RESET, side == SIDE_WEST ? 32'h1 : 32'h2);
+    wait_pin(wrap_name, 1'b1, 3000.0, waited);
+    #(3us);
+    spi_write(REG_RESET, 0);
+    release_time = $realtime;
+    wait_pin(wrap_name, 1'b0, 20000.0, waited);
+    model.make_optional(start - 2000.0, $realtime + 500.0, 1, 0, 1);
+    #(1us);
+    tolerate(0);
+    $display("%s receive reset from %0.0f ns, released %0.0f ns, up again %0.0f ns later",
+             side == SIDE_WEST ? "west" : "east", start, release_time, waited);
+  endtask
+
+  task automatic test_resets();
+    realtime start;
+    drb_frame f;
+    int hout_activity;
+    int nonzero_credit;
+
+    standard_start();
+    model.turn_alternative = 1'b1;
+    model.replay_tolerant = 1'b1;
+    seq_step = 20;
+    mix_local = '{40, 40};
+    mix_broadcast = '{10, 10};
+    gap_min = '{1, 1};
+    gap_max = '{6, 6};
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(4us);
+
+    // each receive domain alone
+    receive_reset(SIDE_WEST);
+    #(3us);
+    receive_reset(SIDE_EAST);
+    #(3us);
+
+    // both transmit ports, queued frames wait
+    tolerate(1);
+    start = $realtime;
+    $display("transmit reset from %0.0f ns", start);
+    spi_write(REG_RESET, 32'h4);
+    #(1us);
+    west.expect_quiet = 2;
+    east.expect_quiet = 2;
+    #(3us);
+    west.expect_quiet = 0;
+    east.expect_quiet = 0;
+    spi_write(REG_RESET, 0);
+    model.make_optional(start - 3000.0, $realtime + 500.0, 1, 0, 1);
+    model.make_optional(start - 15000.0, start + 4300.0, 0, 1, 0);
+    #(1us);
+    tolerate(0);
+    #(3us);
+
+    // host-in: a partial frame is discarded and bytes are ignored in reset
+    start = $realtime;
+    while (!(host.frame_bytes.size() > 8 && host.frame_bytes.size() < 40) && $realtime - start < 20000.0)
+      #(10ns);
+    if (host.frame_bytes.size() == 0)
+      fail("no host frame in progress for the host-in reset");
+    host.pause = 1'b1;
+    f = host.current;
+    $display("host frame %s paused with %0d bytes left", f.text(), host.frame_bytes.size());
+    #(2us);
+    $display("host-in reset from %0.0f ns", $realtime);
+    spi_write(REG_RESET, 32'h8);
+    host.abandon();
+    foreach (model.ring_expect[i])
+      if (model.ring_expect[i].frame == f)
+        model.ring_expect[i].optional = 1'b1;
+    #(1us);
+    nonzero_credit = host.nonzero_credit_bytes;
+    f = host_frame(4);
+    host.push_forced(f);
+    host.last_credit = 0;
+    host.pause = 1'b0;
+    #(2us);
+    host.pause = 1'b1;
+    if (host.nonzero_credit_bytes != nonzero_credit)
+      fail("credit byte not 0 while the host-in domain is in reset");
+    host.last_credit = 0;
+    spi_write(REG_RESET, 0);
+    host.pause = 1'b0;
+    #(4us);
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 0);
+
+    // host-out: the frame in delivery is dropped, delivery resumes
+    host.pause = 1'b1;
+    start = $realtime;
+    $display("host-out reset from %0.0f ns", start);
+    spi_write(REG_RESET, 32'h10);
+    #(500ns);
+    hout_activity = 0;
+    for (int i = 0; i < 400; i++) begin
+      #(2.5ns);
+      if (hout_clk !== 1'b0 || hout_valid !== 1'b0 || hout_data !== 8'h00)
+        hout_activity++;
+    end
+    if (hout_activity > 0)
+      fail("hout_clk, hout_valid or hout_data not 0 while the host-out domain is in reset");
+    host.restart_receiver();
+    #(2us);
+    spi_write(REG_RESET, 0);
+    model.make_optional(start - 5000.0, $realtime + 500.0, 0, 0, 1);
+    host.last_credit = 0;
+    host.pause = 1'b0;
+    #(5us);
+
+    // chip reset in mid traffic, then the first SPI access right after
+    stop_traffic();
+    host.pause = 1'b1;
+    settle(SIDE_WEST, 0.0);
+    settle(SIDE_EAST, 0.0);
+    tolerate(1);
+    $display("chip reset at %0.0f ns", $realtime);
+    rst_n = 1'b0;
+    model.make_all_optional();
+    model.filter.clear();
+    model.filter.delivered = 0;
+    host.abandon();
+    host.send_queue.delete();
+    #(200ns);
+    west.restart_counts();
+    east.restart_counts();
+    host_base = host.frames_sent;
+    host_dropped = 0;
+    rst_n = 1'b1;
+    expect_register(REG_ID, 32'hD4B0_0001);
+    expect_register(REG_CONFIG, 0);
+    host.restart_receiver();
+    host.last_credit = 0;
+    host.pause = 1'b0;
+    configure(NODE);
+    wait_links_up();
+    #(2us);
+    tolerate(0);
+    model.turn_alternative = 1'b0;
+    model.replay_tolerant = 1'b0;
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(10us);
+    stop_traffic();
+    drain();
+    traffic_counters();
+  endtask
+
+  // link failure, wrap, replay, turning, recovery
+  task automatic wait_heartbeat_sent(int side);
+    realtime start = $realtime;
+    if (side == SIDE_WEST) begin
+      while (west.last_heartbeat_ns <= start)
+        #(10ns);
+    end else begin
+      while (east.last_heartbeat_ns <= start)
+        #(10ns);
+    end
+  endtask
+
+  task automatic expect_replays(int side, int retired);
+    drb_frame unretired[$];
+    if (side == SIDE_WEST) begin
+      foreach (west.rx_log[i])
+        if (west.rx_log[i].index >= retired && west.rx_log[i].crc_mode == CRC_GOOD)
+          unretired.push_back(west.rx_log[i]);
+    end else begin
+      foreach (east.rx_log[i])
+        if (east.rx_log[i].index >= retired && east.rx_log[i].crc_mode == CRC_GOOD)
+          unretired.push_back(east.rx_log[i]);
+    end
+    while (unretired.size() > 32)
+      void'(unretired.pop_front());
+    foreach (unretired[i]) begin
+      drb_frame f = unretired[i].copy();
+      f.wrap = unretired[i].wrap;
+      model.expect_replay(f, side == SIDE_WEST ? PORT_TXA : PORT_TXB, f.wrap + 1);
+    end
+    expected_replays += unretired.size();
+    $display("%0d frames to replay from the %s side", unretired.size(), side == SIDE_WEST ? "west" : "east");
+  endtask
+
+  task automatic test_wrap();
+    realtime waited;
+    realtime last_heartbeat;
+    int retired;
+    int link_downs;
+
+    standard_start(NODE, 100);
+    model.turn_alternative = 1'b1;
+
+    // own frames, stripped with an even wrap count and passed on with an odd one
+    send_and_settle(SIDE_EAST, directed_frame(3, NODE, 0, 1, 2, 0, 0));
+    send_and_settle(SIDE_EAST, directed_frame(3, NODE, 0, 2, 2, 0, 1));
+
+    // ring B traffic toward the west, then the west link dies
+    mix_local = '{20, 20};
+    mix_broadcast = '{0, 0};
+    gap_min = '{20, 20};
+    gap_max = '{60, 60};
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(6us);
+    generate_ring[SIDE_WEST] = 1'b0;
+    settle(SIDE_WEST, 0.0);
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    #(4us);
+    west.running = 1'b0;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    link_downs = west.chip_link_downs;
+    $display("west wrapped %0.0f ns after its receive clock stopped", waited);
+    check_range("wrap after loss of activity (ns)", longint'(waited), 0, 1500);
+    #(3us);
+    expect_replays(SIDE_WEST, retired);
+    expect_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq not set after the west side wrapped");
+    expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
+
+    // turning while wrapped
+    stop_traffic();
+    settle(SIDE_EAST, 2000.0);
+    send_and_settle(SIDE_EAST, directed_frame(4, 58, 1, 1, 3, 0, 1));
+    send_and_settle(SIDE_EAST, directed_frame(4, 58, 1, 2, 3, 0, 2));
+    send_and_settle(SIDE_EAST, directed_frame(4, NODE, 1, 3, 3, 0, 1));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 44, 0, 7, 3));
+    send_and_settle(SIDE_EAST, directed_frame(5, 49, 3, 8, 3));
+    spi_write(REG_CONFIG, NODE | 32'h40);
+    model.host_ring = 1'b1;
+    send_host(host_frame(2));
+    send_host(host_frame(16));
+    while (host.busy())
+      #(20ns);
+    #(2us);
+    spi_write(REG_CONFIG, NODE);
+    model.host_ring = 1'b0;
+    expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
+
+    // recovery
+    west.running = 1'b1;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    $display("west up again %0.0f ns after its clock restarted, %0d LINK_DOWN sent meanwhile", waited,
+             west.chip_link_downs - link_downs);
+    expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
+    expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(6us);
+    stop_traffic();
+    drain();
+
+    // east side forced to wrap with frames it has not yet retired
+    wait_heartbeat_sent(SIDE_EAST);
+    east.heartbeat_enable = 1'b0;
+    retired = east.last_heartbeat_sent;
+    for (int i = 0; i < 3; i++) begin
+      send_host(host_frame(4));
+      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 6));
+    end
+    drain(10000.0);
+    spi_write(REG_CONFIG, NODE | 32'h200);
+    wait_pin("wrap_east", 1'b1, 1000.0, waited);
+    model.wrap_east = 1'b1;
+    east.heartbeat_enable = 1'b1;
+    #(2us);
+    expect_replays(SIDE_EAST, retired);
+    send_host(host_frame(3));
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2));
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_BROADCAST, 2));
+    drain(10000.0);
+    expect_register(REG_STATUS, 32'h0000_000E, 32'h0000_000F);
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_east", 1'b0, 1000.0, waited);
+    model.wrap_east = 1'b0;
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+
+    // heartbeat timeout on the east side
+    east.heartbeat_enable = 1'b0;
+    last_heartbeat = east.last_heartbeat_ns;
+    wait_pin("wrap_east", 1'b1, 30000.0, waited);
+    model.wrap_east = 1'b1;
+    $display("east failed %0.0f ns after its last heartbeat", $realtime - last_heartbeat);
+    check_range("heartbeat timeout (ns)", longint'($realtime - last_heartbeat), 19000, 22000);
+    east.heartbeat_enable = 1'b1;
+    wait_pin("wrap_east", 1'b0, 20000.0, waited);
+    model.wrap_east = 1'b0;
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+
+    // LINK_DOWN from the west neighbor
+    link_downs = west.chip_link_downs;
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 5000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
+    west.send_link_down = 1'b0;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    if (west.chip_link_downs == link_downs)
+      fail("no LINK_DOWN sent to the west while its receiver had failed");
+    expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
+
+    generate_ring = '{1'b1, 1'b1};
+    generate_host = 1'b1;
+    #(4us);
+    stop_traffic();
+    drain();
+    #(2us);
+    heartbeat_check("after the wrap run");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
+  endtask
+
+  // register map, SPI framing, interrupts
+  task automatic spi_pattern(bit [6:0] address, bit [31:0] mask, bit [31:0] restore);
+    spi_write(address, 32'hFFFF_FFFF);
+    expect_register(address, mask);
+    spi_write(address, 32'hA5A5_A5A5);
+    expect_register(address, 32'hA5A5_A5A5 & mask);
+    spi_write(address, 32'h5A5A_5A5A);
+    expect_register(address, 32'h5A5A_5A5A & mask);
+    spi_write(address, restore);
+  endtask
+
+  task automatic test_spi();
+    bit [31:0] data;
+    bit [7:0] bytes_out[$];
+    bit [7:0] bytes_in[$];
+    realtime waited;
+    drb_frame f;
+    bit [6:0] unused[$] = '{7'h0E, 7'h0F, 7'h17, 7'h1F, 7'h2D, 7'h30, 7'h55, 7'h7F};
+
+    chip_reset_start();
+
+    // reset values
+    expect_register(REG_CONFIG, 0);
+    expect_register(REG_RESET, 0);
+    expect_register(REG_IRQ, 0, 32'hFFFF_FFFC);
+    expect_register(REG_IRQ_MASK, 0);
+    expect_register(REG_HB_PERIOD, 1024);
+    expect_register(REG_TICK_DIV, 135);
+    expect_register(REG_HB_TIMEOUT, 40);
+    expect_register(REG_ERR_THRESH, 32'h03E8_0008);
+    expect_register(REG_AGE_LIMIT, 100);
+    expect_register(REG_WATERMARK, 8);
+    expect_register(REG_MBIST_CTRL, 0);
+    expect_register(REG_MBIST_RESULT, 0);
+    for (int m = 0; m < 7; m++)
+      expect_register(REG_MBIST_ADDR0 + 7'(m), 0);
+    for (int a = 'h20; a <= 'h2C; a++)
+      expect_register(7'(a), 0);
+    foreach (unused[i])
+      expect_register(unused[i], 0);
+
+    // writable fields
+    spi_pattern(REG_CONFIG, 32'h0000_037F, 0);
+    spi_pattern(REG_RESET, 32'h0000_001F, 0);
+    spi_pattern(REG_IRQ_MASK, 32'h0000_007F, 0);
+    spi_pattern(REG_HB_PERIOD, 32'h0000_FFFF, 1024);
+    spi_pattern(REG_TICK_DIV, 32'h0000_FFFF, 135);
+    spi_pattern(REG_HB_TIMEOUT, 32'h0000_FFFF, 40);
+    spi_pattern(REG_ERR_THRESH, 32'hFFFF_00FF, 32'h03E8_0008);
+    spi_pattern(REG_AGE_LIMIT, 32'h0000_FFFF, 100);
+    spi_pattern(REG_WATERMARK, 32'h0000_003F, 8);
+    expect_register(REG_MBIST_CTRL, 0);
+
+    // read-only and unused addresses ignore writes
+    spi_write(REG_ID, 0);
+    expect_register(REG_ID, 32'hD4B0_0001);
+    spi_write(REG_MBIST_RESULT, 32'hFFFF_FFFF);
+    expect_register(REG_MBIST_RESULT, 0);
+    spi_write(REG_CNT_RX_WEST, 32'h1234_5678);
+    expect_register(REG_CNT_RX_WEST, 0);
+    spi_write(REG_MBIST_ADDR0 + 3, 32'hFFFF_FFFF);
+    expect_register(REG_MBIST_ADDR0 + 3, 0);
+    foreach (unused[i]) begin
+      spi_write(unused[i], 32'hFFFF_FFFF);
+      expect_register(unused[i], 0);
+    end
+
+    // a transfer cut short is discarded, bytes after the fifth are ignored
+    bytes_out = '{{1'b0, REG_CONFIG}, 8'h00, 8'h00, 8'h00, 8'h15};
+    spi_transfer(bytes_out, bytes_in, 30);
+    expect_register(REG_CONFIG, 0);
+    bytes_out = '{{1'b1, REG_ID}, 8'h00, 8'h00};
+    spi_transfer(bytes_out, bytes_in, 20);
+    bytes_out = '{{1'b0, REG_AGE_LIMIT}, 8'h00, 8'h00, 8'h12, 8'h34, 8'hFF, 8'hFF, 8'h00};
+    spi_transfer(bytes_out, bytes_in);
+    expect_register(REG_AGE_LIMIT, 32'h1234);
+    spi_write(REG_AGE_LIMIT, 100);
+
+    // node setup, both wrap bits changed when the links came up
+    configure(NODE);
+    wait_links_up();
+    expect_register(REG_IRQ, 32'h3);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq not set with unmasked IRQ bits");
+    spi_write(REG_IRQ, 32'h7C);
+    expect_register(REG_IRQ, 32'h3);
+    spi_write(REG_IRQ, 32'h3);
+    expect_register(REG_IRQ, 0);
+    if (fault_irq !== 1'b0)
+      fail("fault_irq still set after IRQ was cleared");
+
+    // forced wrap west, masked then unmasked
+    spi_write(REG_IRQ_MASK, 32'h01);
+    spi_write(REG_CONFIG, NODE | 32'h100);
+    wait_pin("wrap_west", 1'b1, 1000.0, waited);
+    expect_register(REG_STATUS, 32'h0000_000D, 32'h0000_000F);
+    expect_register(REG_IRQ, 32'h1);
+    if (fault_irq !== 1'b0)
+      fail("fault_irq set by a masked IRQ bit");
+    spi_write(REG_IRQ_MASK, 0);
+    #(100ns);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq not set after unmasking");
+    spi_write(REG_IRQ, 32'h1);
+    #(100ns);
+    if (fault_irq !== 1'b0)
+      fail("fault_irq still set after IRQ.wrap_west was cleared");
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_west", 1'b0, 1000.0, waited);
+    expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
+
+    // forced wrap east
+    spi_write(REG_IRQ_MASK, 32'h7D);
+    spi_write(REG_CONFIG, NODE | 32'h200);
+    wait_pin("wrap_east", 1'b1, 1000.0, waited);
+    expect_register(REG_STATUS, 32'h0000_000E, 32'h0000_000F);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq not set by IRQ.wrap_east");
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_east", 1'b0, 1000.0, waited);
+    expect_register(REG_IRQ, 32'h2);
+    spi_write(REG_IRQ, 32'h2);
+
+    // link error interrupts
+    f = directed_frame(NODE, 19, 0, 5);
+    f.crc_mode = CRC_CORRUPT;
+    send_and_settle(SIDE_WEST, f);
+    expected_errors[SIDE_WEST]++;
+    if (fault_irq !== 1'b0)
+      fail("fault_irq set by masked IRQ.link_error_west");
+    expect_register(REG_IRQ, 32'h4);
+    spi_write(REG_IRQ_MASK, 0);
+    #(100ns);
+    if (fault_irq !== 1'b1)
+      fail("fault_irq not set by IRQ.link_error_west");
+    spi_write(REG_IRQ, 32'h4);
+    east.raw_queue.push_back({1'b0, 8'hC3});
+    settle(SIDE_EAST, 500.0);
+    expected_errors[SIDE_EAST]++;
+    expect_register(REG_IRQ, 32'h8);
+    spi_write(REG_IRQ, 32'h8);
+    #(100ns);
+    if (fault_irq !== 1'b0)
+      fail("fault_irq still set with IRQ clear");
+
+    // host-in reset reads credit 0
+    #(1us);
+    check_equal("credit byte", host.last_credit, 32);
+    spi_write(REG_RESET, 32'h8);
+    #(1us);
+    check_equal("credit byte with the host-in domain in reset", host.last_credit, 0);
+    expect_register(REG_RESET, 32'h8);
+    spi_write(REG_RESET, 0);
+    #(1us);
+    check_equal("credit byte after release", host.last_credit, 32);
+
+    // counters
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 19, 0, 6));
+    send_and_settle(SIDE_WEST, directed_frame(2, 35, 0, 6, 9));
+    send_and_settle(SIDE_EAST, directed_frame(2, 59, 1, 6, 16));
+    send_and_settle(SIDE_EAST, directed_frame(9, 50, 3, 6, 0));
+    send_host(host_frame(1));
+    send_host(host_frame(11));
+    drain();
+    traffic_counters();
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, 0);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, 0);
+  endtask
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    model.node_id = NODE;
+    west.name = "west";
+    east.name = "east";
+    rng = new(seed);
+    for (int k = 0; k < 256; k++) begin
+      next_seq[k] = 12'(rng.range(0, 4095));
+      host_seq[k] = 0;
+    end
+    $display("test %s, clk_core period %0.3f ns", test_name, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "wrap": test_wrap();
+      "reorder": test_reorder();
+      "crc": test_crc();
+      "offset": test_offset();
+      "credit": test_credit();
+      "mbist": test_mbist();
+      "resets": test_resets();
+      "spi": test_spi();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

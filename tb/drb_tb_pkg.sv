@@ -1,0 +1,708 @@
+// Frames, CRC and the reference model of the chip's frame behaviour
+package drb_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // output ports as the bench sees them
+  localparam int PORT_TXA = 0;
+  localparam int PORT_TXB = 1;
+  localparam int PORT_HOST = 2;
+
+  // CRC word as sent, and the receiver's verdict
+  localparam int CRC_GOOD = 0;
+  localparam int CRC_INVERTED = 1;
+  localparam int CRC_CORRUPT = 2;
+  localparam int CRC_TRUNCATED = 3;
+
+  // control symbols
+  localparam bit [7:0] SYM_IDLE = 8'h00;
+  localparam bit [7:0] SYM_SOF = 8'h40;
+  localparam bit [7:0] SYM_LINK_DOWN = 8'h20;
+  localparam bit [7:0] SYM_HEARTBEAT = 8'h80;
+
+  function automatic string port_name(int port);
+    case (port)
+      PORT_TXA: return "txa";
+      PORT_TXB: return "txb";
+      default: return "hout";
+    endcase
+  endfunction
+
+  // CRC-32/BZIP2
+  function automatic bit [31:0] crc32_byte(bit [31:0] crc, bit [7:0] data);
+    crc = crc ^ {data, 24'h0};
+    for (int i = 0; i < 8; i++)
+      crc = crc[31] ? ((crc << 1) ^ 32'h04C1_1DB7) : (crc << 1);
+    return crc;
+  endfunction
+
+  function automatic bit [31:0] crc32_bytes(bit [7:0] data[$]);
+    bit [31:0] crc = 32'hFFFF_FFFF;
+    foreach (data[i])
+      crc = crc32_byte(crc, data[i]);
+    return ~crc;
+  endfunction
+
+  // small xorshift generator, so traffic does not depend on the simulator's seed
+  class drb_random;
+    bit [31:0] state;
+
+    function new(int seed);
+      state = 32'h9E37_79B9 ^ seed;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return int'(state & 32'h7FFF_FFFF);
+    endfunction
+
+    function int range(int low, int high);
+      return low + next() % (high - low + 1);
+    endfunction
+  endclass
+
+  class drb_frame;
+    bit [31:0] words[$];
+    int wrap;
+    int crc_mode;
+    int truncate_bytes;
+    int gap;
+    int tag;
+    int origin;
+    int index;
+    realtime sent_ns;
+    realtime done_ns;
+
+    function new();
+      wrap = 0;
+      crc_mode = CRC_GOOD;
+      truncate_bytes = 0;
+      gap = 1;
+      tag = 0;
+      origin = -1;
+      index = -1;
+      sent_ns = -1.0;
+      done_ns = -1.0;
+    endfunction
+
+    static function drb_frame make(int dst, int src, int class_id, int seq, int length,
+                                   int tag, bit resync = 0, int wrap = 0);
+      drb_frame f = new();
+      bit [31:0] header;
+      header = {dst[5:0], src[5:0], class_id[1:0], seq[11:0], length[4:0], resync};
+      f.words.push_back(header);
+      for (int i = 0; i < length; i++)
+        f.words.push_back(i == 0 ? tag : (tag * 32'h0001_0001) ^ (i * 32'h1357_9BDF));
+      f.tag = tag;
+      f.wrap = wrap;
+      return f;
+    endfunction
+
+    function int dst();
+      return int'(words[0][31:26]);
+    endfunction
+
+    function int src();
+      return int'(words[0][25:20]);
+    endfunction
+
+    function int class_id();
+      return int'(words[0][19:18]);
+    endfunction
+
+    function int seq();
+      return int'(words[0][17:6]);
+    endfunction
+
+    function int payload_length();
+      return int'(words[0][5:1]);
+    endfunction
+
+    function bit resync();
+      return words[0][0];
+    endfunction
+
+    function int key();
+      return src() * 4 + class_id();
+    endfunction
+
+    function int length();
+      return words.size();
+    endfunction
+
+    function void content_bytes(ref bit [7:0] data[$]);
+      data.delete();
+      foreach (words[i])
+        for (int b = 3; b >= 0; b--)
+          data.push_back(words[i][8 * b +: 8]);
+    endfunction
+
+    function bit [31:0] crc();
+      bit [7:0] data[$];
+      content_bytes(data);
+      return crc32_bytes(data);
+    endfunction
+
+    // symbols after SOF: header, payload and CRC bytes as this frame is to be sent
+    function void line_bytes(ref bit [7:0] data[$]);
+      bit [31:0] crc_word;
+      content_bytes(data);
+      crc_word = crc();
+      case (crc_mode)
+        CRC_INVERTED: crc_word = ~crc_word;
+        CRC_CORRUPT: crc_word = crc_word ^ 32'h0010_2000;
+        default: ;
+      endcase
+      for (int b = 3; b >= 0; b--)
+        data.push_back(crc_word[8 * b +: 8]);
+      if (crc_mode == CRC_TRUNCATED)
+        while (data.size() > truncate_bytes)
+          void'(data.pop_back());
+    endfunction
+
+    function bit same_content(drb_frame other);
+      if (other.words.size() != words.size())
+        return 0;
+      foreach (words[i])
+        if (other.words[i] != words[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function drb_frame copy();
+      drb_frame f = new();
+      f.words = words;
+      f.wrap = wrap;
+      f.crc_mode = crc_mode;
+      f.truncate_bytes = truncate_bytes;
+      f.gap = gap;
+      f.tag = tag;
+      f.origin = origin;
+      return f;
+    endfunction
+
+    function string text();
+      return $sformatf("[dst %0d src %0d class %0d seq %0d len %0d%s wrap %0d tag %0h]",
+                       dst(), src(), class_id(), seq(), payload_length(),
+                       resync() ? " resync" : "", wrap, words.size() > 1 ? words[1] : 0);
+    endfunction
+  endclass
+
+  // Duplicate filter, one decision at a time in the order the chip judges frames
+  class drb_filter_model;
+    bit valid[256];
+    bit [11:0] expected_seq[256];
+    bit [15:0] bitmap[256];
+    drb_frame parked[int];
+    int duplicates;
+    int skips;
+    int delivered;
+
+    function new();
+      clear();
+      duplicates = 0;
+      skips = 0;
+      delivered = 0;
+    endfunction
+
+    function void clear();
+      for (int k = 0; k < 256; k++) begin
+        valid[k] = 0;
+        expected_seq[k] = 0;
+        bitmap[k] = 0;
+      end
+      parked.delete();
+    endfunction
+
+    function int slot(int key, bit [11:0] seq);
+      return key * 4096 + int'(seq);
+    endfunction
+
+    function void emit(drb_frame f, ref drb_frame out[$]);
+      out.push_back(f);
+      delivered++;
+    endfunction
+
+    function void release_all(int key, ref drb_frame out[$]);
+      for (int i = 0; i < 16; i++)
+        if (bitmap[key][i]) begin
+          bit [11:0] seq = expected_seq[key] + 12'(i + 1);
+          emit(parked[slot(key, seq)], out);
+          parked.delete(slot(key, seq));
+        end
+      bitmap[key] = 0;
+    endfunction
+
+    // deliver the candidate at expected_seq and the held run behind it
+    function void release_run(int key, ref drb_frame out[$]);
+      while (bitmap[key][0]) begin
+        emit(parked[slot(key, expected_seq[key])], out);
+        parked.delete(slot(key, expected_seq[key]));
+        bitmap[key] = bitmap[key] >> 1;
+        expected_seq[key] = expected_seq[key] + 1;
+      end
+      bitmap[key] = bitmap[key] >> 1;
+    endfunction
+
+    function void judge(drb_frame f, ref drb_frame out[$]);
+      int key = f.key();
+      bit [11:0] seq = f.seq();
+      bit [11:0] distance;
+
+      if (!valid[key] || f.resync()) begin
+        release_all(key, out);
+        emit(f, out);
+        valid[key] = 1;
+        expected_seq[key] = seq + 1;
+        bitmap[key] = 0;
+        return;
+      end
+
+      distance = seq - expected_seq[key];
+      if (distance == 0) begin
+        emit(f, out);
+        expected_seq[key] = expected_seq[key] + 1;
+        release_run(key, out);
+      end else if (distance <= 16) begin
+        if (bitmap[key][distance - 1]) begin
+          duplicates++;
+        end else begin
+          bitmap[key][distance - 1] = 1'b1;
+          parked[slot(key, seq)] = f;
+        end
+      end else if (distance >= 2048) begin
+        duplicates++;
+      end else begin
+        release_all(key, out);
+        emit(f, out);
+        expected_seq[key] = seq + 1;
+      end
+    endfunction
+
+    // gap skipped by age: move to the oldest parked number and deliver its run
+    function void age(int key, ref drb_frame out[$]);
+      int first = -1;
+      for (int i = 15; i >= 0; i--)
+        if (bitmap[key][i])
+          first = i;
+      if (first < 0)
+        return;
+      skips++;
+      expected_seq[key] = expected_seq[key] + 12'(first + 1);
+      bitmap[key] = bitmap[key] >> first;
+      release_run(key, out);
+    endfunction
+
+    function int parked_count(int key);
+      return $countones(bitmap[key]);
+    endfunction
+  endclass
+
+  // one expected arrival of a frame at a ring port or at the host
+  class drb_expect;
+    drb_frame frame;
+    int port;
+    int wrap;
+    int alt_port;
+    int alt_wrap;
+    int verdict;
+    bit optional;
+    bit arrived;
+    int stream;
+    bit in_window;
+    realtime arrived_ns;
+
+    function new(drb_frame frame, int port, int wrap, int verdict);
+      this.frame = frame;
+      this.port = port;
+      this.wrap = wrap;
+      this.verdict = verdict;
+      alt_port = -1;
+      alt_wrap = 0;
+      optional = 0;
+      arrived = 0;
+      stream = -1;
+      in_window = 0;
+      arrived_ns = -1.0;
+    endfunction
+
+    function bit accepts(int at_port, int at_wrap);
+      return (at_port == port && at_wrap == wrap) || (at_port == alt_port && at_wrap == alt_wrap);
+    endfunction
+  endclass
+
+  // Forwarding rules, filter and scoreboard of everything the chip must send
+  class drb_ref_model;
+    int node_id;
+    bit host_ring;
+    bit wrap_west;
+    bit wrap_east;
+    bit turn_alternative;
+    bit replay_tolerant;
+    bit strict_host_order;
+    int bad_tolerated[3];
+    drb_filter_model filter;
+
+    drb_expect ring_expect[$];
+    drb_expect host_expect[$];
+    drb_frame unmatched[$];
+    int unmatched_port[$];
+    drb_frame arrived_log[2][$];
+
+    int errors;
+    int turn_drops;
+    int stripped;
+    int replays_seen;
+    int bad_arrivals;
+    int last_stream_order[2][8];
+
+    // figures of the measurement window
+    bit window_open;
+    realtime window_start_ns;
+    realtime window_end_ns;
+    longint offered_words;
+    longint delivered_words;
+    longint passing_words_in_window;
+    longint host_words_in_window;
+    longint local_words_in_window;
+
+    function new();
+      node_id = 0;
+      host_ring = 0;
+      wrap_west = 0;
+      wrap_east = 0;
+      turn_alternative = 0;
+      replay_tolerant = 0;
+      strict_host_order = 0;
+      foreach (bad_tolerated[i])
+        bad_tolerated[i] = 0;
+      filter = new();
+      errors = 0;
+      turn_drops = 0;
+      stripped = 0;
+      replays_seen = 0;
+      bad_arrivals = 0;
+      for (int p = 0; p < 2; p++)
+        for (int s = 0; s < 8; s++)
+          last_stream_order[p][s] = -1;
+      window_open = 0;
+      window_start_ns = 0;
+      window_end_ns = 0;
+      offered_words = 0;
+      delivered_words = 0;
+      passing_words_in_window = 0;
+      host_words_in_window = 0;
+      local_words_in_window = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL %0.0f ns: %s", $realtime, message);
+    endfunction
+
+    // passing route of a ring frame, -1 when it is dropped at a turn
+    function void pass_route(int ring, int wrap_in, output int port, output int wrap_out);
+      bit blocked = (ring == 0) ? wrap_east : wrap_west;
+      port = (ring == 0) ? PORT_TXA : PORT_TXB;
+      wrap_out = wrap_in;
+      if (blocked) begin
+        port = (ring == 0) ? PORT_TXB : PORT_TXA;
+        wrap_out = wrap_in + 1;
+        if (wrap_in >= 2)
+          port = -1;
+      end
+    endfunction
+
+    function drb_expect add_ring_expect(drb_frame f, int port, int wrap, int verdict, int ring);
+      drb_expect e = new(f, port, wrap, verdict);
+      e.in_window = window_open;
+      if (turn_alternative && wrap < 2) begin
+        e.alt_port = (port == PORT_TXA) ? PORT_TXB : PORT_TXA;
+        e.alt_wrap = wrap + 1;
+      end
+      ring_expect.push_back(e);
+      retry_unmatched();
+      return e;
+    endfunction
+
+    // a frame from a neighbor, judged as rule 1 to 4 of the forwarding rules
+    function void offer_ring(drb_frame f, int ring, int stream = -1);
+      bit bad = (f.crc_mode != CRC_GOOD);
+      bit is_local = 0;
+      bit pass = 0;
+      int port;
+      int wrap_out;
+
+      if (f.crc_mode == CRC_TRUNCATED)
+        return;
+      if (f.src() == node_id && ((f.wrap % 2) == 0 || wrap_west || wrap_east)) begin
+        stripped++;
+        return;
+      end
+      if (f.class_id() == 3) begin
+        is_local = 1;
+        pass = 1;
+      end else if (f.dst() == node_id) begin
+        is_local = 1;
+      end else begin
+        pass = 1;
+      end
+
+      if (pass) begin
+        pass_route(ring, f.wrap, port, wrap_out);
+        if (port < 0) begin
+          turn_drops++;
+        end else begin
+          drb_expect e = add_ring_expect(f, port, wrap_out, bad ? CRC_INVERTED : CRC_GOOD, ring);
+          e.stream = stream;
+          if (window_open)
+            offered_words += f.length();
+        end
+      end
+
+      if (is_local && !bad)
+        judge_local(f);
+    endfunction
+
+    function void judge_local(drb_frame f);
+      drb_frame out[$];
+      filter.judge(f, out);
+      foreach (out[i])
+        add_host_expect(out[i]);
+    endfunction
+
+    function void age_key(int key);
+      drb_frame out[$];
+      filter.age(key, out);
+      foreach (out[i])
+        add_host_expect(out[i]);
+    endfunction
+
+    function void add_host_expect(drb_frame f);
+      drb_expect e = new(f, PORT_HOST, 0, CRC_GOOD);
+      e.in_window = window_open;
+      host_expect.push_back(e);
+      if (window_open)
+        offered_words += f.length();
+      retry_unmatched();
+    endfunction
+
+    function void offer_host(drb_frame f, int stream = 4);
+      int port;
+      int wrap_out;
+      bit blocked = host_ring ? wrap_west : wrap_east;
+      drb_expect e;
+      port = host_ring ? PORT_TXB : PORT_TXA;
+      wrap_out = 0;
+      if (blocked) begin
+        port = host_ring ? PORT_TXA : PORT_TXB;
+        wrap_out = 1;
+      end
+      e = add_ring_expect(f, port, wrap_out, CRC_GOOD, host_ring);
+      e.stream = stream;
+      if (window_open)
+        offered_words += f.length();
+    endfunction
+
+    // replay of a frame that already left on the side that wrapped
+    function void expect_replay(drb_frame f, int port, int wrap);
+      drb_expect e = new(f, port, wrap, CRC_GOOD);
+      ring_expect.push_back(e);
+      retry_unmatched();
+    endfunction
+
+    function bit match_ring(int port, drb_frame got, bit report);
+      foreach (ring_expect[i]) begin
+        drb_expect e = ring_expect[i];
+        if (!e.arrived && e.accepts(port, got.wrap) && e.frame.same_content(got)) begin
+          if (got.crc_mode != e.verdict) begin
+            if (report)
+              fail($sformatf("%s: frame %s arrived with CRC verdict %0d, expected %0d",
+                             port_name(port), got.text(), got.crc_mode, e.verdict));
+          end
+          e.arrived = 1;
+          e.arrived_ns = $realtime;
+          if (e.in_window)
+            delivered_words += got.length();
+          if (window_open && e.stream != 4)
+            passing_words_in_window += got.length();
+          if (e.stream >= 0 && e.port == port && e.wrap == got.wrap) begin
+            if (i < last_stream_order[port][e.stream] && report)
+              fail($sformatf("%s: frame %s overtook an earlier frame of its stream",
+                             port_name(port), got.text()));
+            last_stream_order[port][e.stream] = i;
+          end
+          return 1;
+        end
+      end
+
+      // a copy one wrap count up of a frame that already left on the other side
+      if (replay_tolerant && got.wrap > 0) begin
+        int other = (port == PORT_TXA) ? PORT_TXB : PORT_TXA;
+        foreach (arrived_log[other][i])
+          if (arrived_log[other][i].wrap == got.wrap - 1 && arrived_log[other][i].same_content(got)) begin
+            replays_seen++;
+            return 1;
+          end
+      end
+      return 0;
+    endfunction
+
+    function void arrive_ring(int port, drb_frame got);
+      if (got.crc_mode == CRC_TRUNCATED || got.crc_mode == CRC_CORRUPT) begin
+        realtime sent = -1.0;
+        bad_arrivals++;
+        if (bad_tolerated[port] != 0)
+          return;
+        foreach (ring_expect[i])
+          if (ring_expect[i].frame.words[0] == got.words[0])
+            sent = ring_expect[i].frame.sent_ns;
+        fail($sformatf("%s: bad frame %s (verdict %0d), sent %0.0f ns", port_name(port), got.text(), got.crc_mode,
+                       sent));
+        return;
+      end
+      if (got.crc_mode == CRC_INVERTED && bad_tolerated[port] != 0) begin
+        if (!match_ring(port, got, 0))
+          bad_arrivals++;
+        return;
+      end
+      if (!match_ring(port, got, 1)) begin
+        unmatched.push_back(got);
+        unmatched_port.push_back(port);
+      end
+      arrived_log[port].push_back(got);
+    endfunction
+
+    function void arrive_host(drb_frame got);
+      int key = got.key();
+      bit skipped_mandatory = 0;
+      string skipped_text;
+      if (window_open)
+        local_words_in_window += got.length();
+      foreach (host_expect[i]) begin
+        drb_expect e = host_expect[i];
+        if (e.arrived)
+          continue;
+        if (strict_host_order || e.frame.key() == key) begin
+          if (e.frame.same_content(got)) begin
+            if (skipped_mandatory)
+              fail($sformatf("hout: frame %s (sent %0.0f ns) delivered before %s", got.text(), e.frame.sent_ns,
+                             skipped_text));
+            e.arrived = 1;
+            e.arrived_ns = $realtime;
+            if (e.in_window)
+              delivered_words += got.length();
+            return;
+          end
+          if (!e.optional && !skipped_mandatory) begin
+            skipped_mandatory = 1;
+            skipped_text = $sformatf("%s (sent %0.0f ns)", e.frame.text(), e.frame.sent_ns);
+          end
+        end
+      end
+      unmatched.push_back(got);
+      unmatched_port.push_back(PORT_HOST);
+    endfunction
+
+    function void retry_unmatched();
+      drb_frame keep[$];
+      int keep_port[$];
+      foreach (unmatched[i]) begin
+        bit found = 0;
+        if (unmatched_port[i] == PORT_HOST) begin
+          foreach (host_expect[j])
+            if (!found && !host_expect[j].arrived && host_expect[j].frame.same_content(unmatched[i])) begin
+              host_expect[j].arrived = 1;
+              found = 1;
+            end
+        end else begin
+          found = match_ring(unmatched_port[i], unmatched[i], 0);
+        end
+        if (!found) begin
+          keep.push_back(unmatched[i]);
+          keep_port.push_back(unmatched_port[i]);
+        end
+      end
+      unmatched = keep;
+      unmatched_port = keep_port;
+    endfunction
+
+    // frames sent inside an uncertain interval may be lost: ring frames, host frames, deliveries
+    function void make_optional(realtime from_ns, realtime to_ns, bit ring = 1, bit host = 1, bit delivery = 1);
+      foreach (ring_expect[i]) begin
+        bit from_host = ring_expect[i].frame.origin == 2;
+        if (ring_expect[i].frame.sent_ns >= from_ns && ring_expect[i].frame.sent_ns <= to_ns
+            && (from_host ? host : ring))
+          ring_expect[i].optional = 1;
+      end
+      if (delivery)
+        foreach (host_expect[i])
+          if (host_expect[i].frame.sent_ns >= from_ns && host_expect[i].frame.sent_ns <= to_ns)
+            host_expect[i].optional = 1;
+    endfunction
+
+    function void make_all_optional();
+      foreach (ring_expect[i])
+        if (!ring_expect[i].arrived)
+          ring_expect[i].optional = 1;
+      foreach (host_expect[i])
+        if (!host_expect[i].arrived)
+          host_expect[i].optional = 1;
+    endfunction
+
+    function int pending(int port);
+      int count = 0;
+      if (port == PORT_HOST) begin
+        foreach (host_expect[i])
+          if (!host_expect[i].arrived && !host_expect[i].optional)
+            count++;
+      end else begin
+        foreach (ring_expect[i])
+          if (!ring_expect[i].arrived && !ring_expect[i].optional && ring_expect[i].port == port)
+            count++;
+      end
+      return count;
+    endfunction
+
+    function int host_arrivals();
+      int count = 0;
+      foreach (host_expect[i])
+        if (host_expect[i].arrived)
+          count++;
+      return count;
+    endfunction
+
+    function void final_check();
+      int missing = 0;
+      retry_unmatched();
+      foreach (ring_expect[i])
+        if (!ring_expect[i].arrived && !ring_expect[i].optional) begin
+          if (missing < 8)
+            fail($sformatf("%s: frame %s (sent %0.1f ns) never arrived", port_name(ring_expect[i].port),
+                           ring_expect[i].frame.text(), ring_expect[i].frame.sent_ns));
+          missing++;
+        end
+      foreach (host_expect[i])
+        if (!host_expect[i].arrived && !host_expect[i].optional) begin
+          if (missing < 8)
+            fail($sformatf("hout: frame %s (sent %0.1f ns) never delivered",
+                           host_expect[i].frame.text(), host_expect[i].frame.sent_ns));
+          missing++;
+        end
+      foreach (unmatched[i])
+        if (i < 8)
+          fail($sformatf("%s: unexpected frame %s at %0.0f ns", port_name(unmatched_port[i]), unmatched[i].text(),
+                         unmatched[i].done_ns));
+      if (missing > 0)
+        $display("%0d frames missing in all", missing);
+      if (unmatched.size() > 0)
+        $display("%0d unexpected frames in all", unmatched.size());
+    endfunction
+  endclass
+
+endpackage
