@@ -211,7 +211,8 @@ one absorbs a clock offset of up to 1.3% between neighbors.
 A heartbeat is sent every ``HB_PERIOD`` transmit clocks, after the frame in progress. While this side's receiver has
 failed for a fault of its own (loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in its place. A
 received LINK_DOWN wraps that side but does not stop its heartbeats, so two neighbors that both start failed still
-bring their link up.
+bring their link up. A fault of its own ends as soon as a heartbeat or LINK_DOWN arrives with activity, so two ends
+that both failed and both send LINK_DOWN return to heartbeats once the link is mended.
 
 Link monitor and wrap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +502,8 @@ logic behind it is in reset: its far side reports not ready until the reset ends
        sent after the reset ends.
    * - ``hin_clk``
      - ``RESET.hin``, MBIST
-     - Bytes are ignored, and a partial frame is discarded. The credit byte reads 0. After release the next byte with
+     - Bytes are ignored, and the host-in queue is emptied, whole frames waiting in it included. A frame being read
+       out toward a ring is ended as bad and dropped there. The credit byte reads 0. After release the next byte with
        ``hin_valid`` at 1 starts a frame.
    * - host-out (``clk_tx_ref``)
      - ``RESET.hout``, MBIST

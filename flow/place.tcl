@@ -22,8 +22,15 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 # Drivers and loads, then legal rows
 estimate_parasitics -placement
 repair_design
+report_worst_slack -max -digits 3
+
+# Setup at the slow corner, sizing and buffering only; hold waits for the clock tree
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+
+# Buffers and ties added since the grid was built take their supplies here
+global_connect
 write_db build/drb_chip/3_place.odb
 
 source flow/place_report.tcl

@@ -111,6 +111,7 @@ module drb_core
     .spi_mosi        (spi_mosi),
     .spi_miso        (spi_miso),
     .spi_rst_n       (rst_spi_n),
+    .test_mode       (test_mode),
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .node_id         (node_id),

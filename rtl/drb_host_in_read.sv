@@ -103,7 +103,7 @@ module drb_host_in_read
   logic [1:0]  pop_index;
   logic        pop;
 
-  assign pop = host_valid && host_ready;
+  assign pop = host_valid && host_ready && !clear;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -131,7 +131,32 @@ module drb_host_in_read
     end
   end
 
-  assign host_valid = (buffer_count != 3'd0) && !clear;
-  assign host_word = {buffer[pop_index][33:32], 2'b00, 1'b0, buffer[pop_index][31:0]};
+  // A frame cut by clear after its header went out is ended with a bad last word, so the switch
+  // releases the add queue and the transmit port drops the frame.
+  logic frame_open;
+  logic end_word;
+
+  assign end_word = clear && frame_open;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      frame_open <= 1'b0;
+    end else if (end_word) begin
+      frame_open <= !host_ready;
+    end else if (pop) begin
+      frame_open <= !buffer[pop_index][32];
+    end
+  end
+
+  always_comb begin
+    host_valid = (buffer_count != 3'd0) && !clear;
+    host_word = {buffer[pop_index][33:32], 2'b00, 1'b0, buffer[pop_index][31:0]};
+    if (end_word) begin
+      host_valid = 1'b1;
+      host_word = '0;
+      host_word[FW_LAST] = 1'b1;
+      host_word[FW_BAD] = 1'b1;
+    end
+  end
 
 endmodule

@@ -53,7 +53,9 @@ module drb_link_monitor (
       came_up <= 1'b0;
     end else begin
       came_up <= come_up_now;
-      if (come_up_now) begin
+      // Any symbol from the neighbor ends our own fault, so two ends that both
+      // failed and both send LINK_DOWN still come up once the link is mended.
+      if (come_up_now || (active && (hb_valid || link_down_seen))) begin
         own_fault <= 1'b0;
       end else if (~active || (!failed && (errors_reached || hb_expired))) begin
         own_fault <= 1'b1;

@@ -13,7 +13,8 @@ module drb_reset_sync (
   logic stage1;
   logic stage2;
 
-  assign clear_n = arst_n & ~hold;
+  // hold comes from scan flops, so it is ignored in test mode to keep the chain intact
+  assign clear_n = arst_n & ~(hold & ~test_mode);
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin

@@ -141,11 +141,15 @@ module drb_retransmit
   logic [FW_WIDTH-1:0] header_word;
   logic [FW_WIDTH-1:0] payload_word;
   logic [6:0] replay_age;
+  logic replay_rebased;
+  logic slot_overwritten;
 
-  // A frame is gone once 32 newer frames were written over its slot.
+  // A frame is gone once newer frames have wrapped over its slot. After a came_up in the middle of a
+  // replay the counts restart at zero and no longer locate the frame, so we finish the frame in progress
+  // from its slot, watching only for a new frame written into that slot, and then end the replay.
   assign replay_slot = replay_index[SLOT_BITS-1:0];
   assign replay_age = sent - replay_index;
-  assign replay_gone = replay_age > 7'(OUTSTANDING) || replay_age == 7'd0;
+  assign replay_gone = replay_rebased ? slot_overwritten : (replay_age > 7'(OUTSTANDING) || replay_age == 7'd0);
   assign replay_skip = replay_gone || tag_bad[replay_slot];
 
   assign header_word = {1'b1, tag_length[replay_slot] == 5'd0, tag_wrap[replay_slot], 1'b0, tag_header[replay_slot]};
@@ -280,15 +284,31 @@ module drb_retransmit
       replay_word <= '0;
       replay_valid <= 1'b0;
       replayed <= 1'b0;
+      replay_rebased <= 1'b0;
+      slot_overwritten <= 1'b0;
     end else if (dp_hold) begin
       state <= R_IDLE;
       replay_busy <= 1'b0;
       replay_valid <= 1'b0;
       replayed <= 1'b0;
+      replay_rebased <= 1'b0;
+      slot_overwritten <= 1'b0;
     end else begin
       replayed <= 1'b0;
+
+      if (in_came_up && state != R_IDLE) begin
+        replay_rebased <= 1'b1;
+      end
+
+      if (in_first && new_slot == replay_slot) begin
+        slot_overwritten <= 1'b1;
+      end else if (state == R_SELECT) begin
+        slot_overwritten <= 1'b0;
+      end
+
       case (state)
         R_IDLE: begin
+          replay_rebased <= 1'b0;
           if (in_replay_start) begin
             replay_busy <= 1'b1;
             state <= R_WAIT_IDLE;
@@ -304,7 +324,7 @@ module drb_retransmit
         end
 
         R_SELECT: begin
-          if (replay_index == replay_end) begin
+          if (replay_index == replay_end || replay_rebased) begin
             replay_busy <= 1'b0;
             state <= R_IDLE;
           end else if (replay_skip) begin

@@ -79,6 +79,8 @@ module drb_rx_port
   logic        crc_inverted;
   logic        room_one;
   logic        room_two;
+  logic        room_frame;
+  logic        room_word;
 
   logic                   entry_wanted;
   logic                   entry_push;
@@ -124,6 +126,12 @@ module drb_rx_port
   // One slot stays free while a frame is open so that its end word always fits.
   assign room_one = ~fifo_full;
   assign room_two = (fifo_level < 6'(FIFO_DEPTH - 1));
+
+  // A header goes in only when the whole frame fits behind it, so that a
+  // stalled core side drops whole frames. A frame cut after its header would
+  // leave the chip short, and the next node would count it as truncated.
+  assign room_frame = ((7'(fifo_level) + 7'(header_length)) < 7'(FIFO_DEPTH - 1));
+  assign room_word = (phase == PHASE_HEADER) ? room_frame : room_two;
 
   // FIFO entry for this symbol
   always_comb begin
@@ -195,7 +203,7 @@ module drb_rx_port
 
     // overflow: end an open frame as bad, or report the lost header
     if (take_word) begin
-      if (room_two) begin
+      if (room_word) begin
         entry[ENTRY_WORD] = 1'b1;
       end else begin
         end_overflow = 1'b1;

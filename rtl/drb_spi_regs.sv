@@ -9,6 +9,7 @@ module drb_spi_regs (
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        spi_rst_n,
+  input  logic        test_mode,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -73,6 +74,7 @@ module drb_spi_regs (
     .spi_mosi     (spi_mosi),
     .spi_miso     (spi_miso),
     .spi_rst_n    (spi_rst_n),
+    .test_mode    (test_mode),
     .write_toggle (write_toggle),
     .write_addr   (write_addr),
     .write_data   (write_data),

@@ -9,6 +9,7 @@ module drb_spi_slave (
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        spi_rst_n,
+  input  logic        test_mode,
 
   output logic        write_toggle,
   output logic [6:0]  write_addr,
@@ -29,7 +30,9 @@ module drb_spi_slave (
   logic [6:0]  command_addr;
   logic [31:0] shift_out;
 
-  assign shift_rst_n = !spi_cs_n;
+  // Scan test takes this reset from the chip reset like every other domain,
+  // because spi_cs_n is idle high during shift.
+  assign shift_rst_n = test_mode ? spi_rst_n : !spi_cs_n;
 
   // receive
   always_ff @(posedge spi_sck or negedge shift_rst_n) begin

@@ -36,7 +36,7 @@ module drb_tx_port
 );
 
   localparam int QUEUE_DEPTH = 32;
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 8;
 
   localparam logic [2:0] SCHED_IDLE = 3'd0;
   localparam logic [2:0] SCHED_TRANSIT = 3'd1;
@@ -65,6 +65,9 @@ module drb_tx_port
   logic [36:0] add_head;
   logic [5:0]  add_level;
   logic [5:0]  add_lasts;
+  logic [QUEUE_DEPTH-1:0] add_bad_ends;
+  logic [QUEUE_DEPTH-1:0] add_bad_next;
+  logic [4:0]  add_bad_index;
 
   logic [2:0]  sched_state;
   logic [2:0]  sched_next;
@@ -81,7 +84,7 @@ module drb_tx_port
   logic        send_free;
   logic        fifo_push;
   logic        fifo_full;
-  logic [4:0]  fifo_level;
+  logic [$clog2(FIFO_DEPTH):0] fifo_level;
   logic        hist_open;
   logic        cut_end;
 
@@ -178,6 +181,31 @@ module drb_tx_port
     end
   end
 
+  // End state of each whole frame in the add queue, oldest in bit 0. An added frame is held whole before
+  // it starts, so one that ends bad (a host frame cut by the host-in reset, or a replay whose slot was
+  // overwritten) is dropped here rather than sent short, which the neighbor would count as truncated.
+  assign add_bad_index = add_lasts[4:0] - 5'(add_pop & add_head[FW_LAST]);
+
+  always_comb begin
+    add_bad_next = add_bad_ends;
+    if (add_pop && add_head[FW_LAST]) begin
+      add_bad_next = add_bad_ends >> 1;
+    end
+    if (add_push && add_word[FW_LAST]) begin
+      add_bad_next[add_bad_index] = add_word[FW_BAD];
+    end
+  end
+
+  always_ff @(posedge core_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      add_bad_ends <= '0;
+    end else if (dp_hold) begin
+      add_bad_ends <= '0;
+    end else begin
+      add_bad_ends <= add_bad_next;
+    end
+  end
+
   // frame scheduler
   assign transit_start = (transit_level >= 6'd3) | (transit_lasts != 6'd0);
   assign add_start = (add_lasts != 6'd0) & (transit_level == 6'd0);
@@ -193,7 +221,8 @@ module drb_tx_port
   assign add_pop = ~from_transit & (moving | dropping);
 
   // A frame cut by hold after its first word left the queue is dropped, so
-  // the rest of it is taken from the queue and thrown away.
+  // the rest of it is taken from the queue and thrown away. A bad added frame
+  // goes the same way from its first word.
   always_comb begin
     sched_next = sched_state;
     case (sched_state)
@@ -202,7 +231,7 @@ module drb_tx_port
           if (transit_start) begin
             sched_next = SCHED_TRANSIT;
           end else if (add_start) begin
-            sched_next = SCHED_ADD;
+            sched_next = add_bad_ends[0] ? SCHED_DROP_ADD : SCHED_ADD;
           end
         end
       end
@@ -298,7 +327,7 @@ module drb_tx_port
     if (!rst_core_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= transit_valid | add_valid | (transit_level != 6'd0) | (add_level != 6'd0) | (sched_state != SCHED_IDLE) | send_valid | (fifo_level != 5'd0) | hist_open | hold | dp_hold;
+      gate_enable <= transit_valid | add_valid | (transit_level != 6'd0) | (add_level != 6'd0) | (sched_state != SCHED_IDLE) | send_valid | (fifo_level != '0) | hist_open | hold | dp_hold;
     end
   end
 
@@ -310,7 +339,7 @@ module drb_tx_port
   );
 
   // status and levels toward the link side
-  assign idle_state = (transit_level == 6'd0) & (add_level == 6'd0) & (sched_state == SCHED_IDLE) & ~send_valid & (fifo_level == 5'd0) & ~tx_busy_synced;
+  assign idle_state = (transit_level == 6'd0) & (add_level == 6'd0) & (sched_state == SCHED_IDLE) & ~send_valid & (fifo_level == '0) & ~tx_busy_synced;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -113,6 +113,25 @@ foreach {role pattern side shelf orientation} $plan {
   verdict $covered "$role has a soft blockage of 40 um or more over its pin edge"
 }
 
+# Macros on the manufacturing grid and clear of each other
+set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+set off_grid {}
+set overlapping {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend off_grid [$inst getName] }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set them [$other getBBox]
+    if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && \
+        [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      lappend overlapping [$inst getName]
+    }
+  }
+}
+verdict [expr {[llength $off_grid] == 0}] "macros on the 5 nm grid"
+verdict [expr {[llength $overlapping] == 0}] "macros clear of each other"
+
 # Shelves run south to north: queues on the core's south edge, the sequence table on its north edge
 if {[info exists bottom_of] && [dict size $bottom_of] == 7} {
   set ordered 1
@@ -187,6 +206,21 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$ports == 88 && [llength $misplaced] == 0}] \
   "$ports pads, each on its planned edge[expr {[llength $misplaced] ? ": not [join $misplaced {, }]" : ""}]"
+
+# Every supply pin of every cell, macro and pad on a supply net
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $floating] == 0}] \
+  "every supply pin on its supply net[expr {[llength $floating] ? ": [llength $floating] not, first [lindex $floating 0]" : ""}]"
 
 # No signal wire above Metal5
 set high {}

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.22 ns setup uncertainty on the 7.407 ns ``clk_core``, with ideal clocks until a tree is built. Hold is read at the
+slow corner before the tree and means little there. Area is standard cells after the stage named, without macros
+(0.662 mm2) and pads.
+
+===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
+Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Hold (ns)   Overflow  DRC  Area (mm2)
+===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
+1    first landing, ``OUTSTANDING`` 32    placement    -2.72      -914.5      -0.64       n/a       n/a  2.130
+2    path fixes, ``OUTSTANDING`` 16       placement    -0.46      -4.07       -0.66       n/a       n/a  1.730
+===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
+
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``.
