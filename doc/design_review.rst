@@ -31,8 +31,8 @@ R5     Passing words meet the other ring's words at the    serious   Transit and
        bus, and a passing header waits behind a 17-word              classification at the FIFO read, one bus register,  test=workload
        host frame that owns the transmit FIFO, so the                passing words first and the rings in turn. The
        5-cycle bound fails.                                          path is 4 cycles with one spare.
-R6     A neighbor 100 ppm faster than our transmit clock,  serious   An IDLE follows every frame, and a trailing IDLE    test=offset
-       with no flow control on the link, fills the                   is dropped while the transit backlog is above
+R6     A neighbor 100 ppm faster than our transmit clock,  serious   Two IDLEs follow every frame, and the second is     test=offset
+       with no flow control on the link, fills the                   dropped while the transit backlog is above
        receive FIFO at 2,500 words a second until it                 WATERMARK.
        overflows.
 R7     With the rings busy, the host sends faster than     serious   A credit byte (free space in units of 8 words)      test=credit
@@ -85,10 +85,10 @@ Second review
 =====  ==================================================  ========  ==================================================  ==============================
 No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
-1      A link that fails in one direction only leaves the  serious   Fixed in the specification. A side whose own        test=wrap
-       sender unwrapped, so it keeps sending into a link             receiver has failed sends LINK_DOWN, and a node
-       whose far end discards everything.                            that receives it wraps that side.
-2      One noisy link corrupts frames that the next node   serious   Fixed in the specification. A bad frame is          test=crc
+1      A link that fails in one direction only leaves the  serious   Fixed. A side whose own receiver has failed sends   test=wrap
+       sender unwrapped, so it keeps sending into a link             LINK_DOWN, and a node that receives it wraps that
+       whose far end discards everything.                            side but keeps its heartbeats.
+2      One noisy link corrupts frames that the next node   serious   Fixed. A bad frame is                               test=crc
        counts as its own link errors, so a healthy link              forwarded with the inverted CRC, which the next
        downstream trips the CRC threshold and wraps.                 node drops without counting a link error.
 3      Turned traffic overtakes the replay, so later       serious   Open, not built yet.                                none yet
@@ -100,10 +100,33 @@ No.    Failing case                                        Severity  Status     
 5      A broadcast turned once just before the ring heals  serious   Open, not built yet.                                none yet
        keeps an odd wrap count, is never stripped and
        circulates.
-6      Parked frames fill every reorder slot, after which  serious   Fixed in the specification. Park limit of 24 of     test=reorder
-       no frame can be received, not even the one that               the 32 slots. Above it the oldest parked frame is
-       would close the gap.                                          treated as aged.
+6      Parked frames fill every reorder slot, after which  serious   Fixed. Park limit of 12 of the 16 slots. Above it   test=reorder
+       no frame can be received, not even the one that               the oldest parked frame is treated as aged.
+       would close the gap.
 =====  ==================================================  ========  ==================================================  ==============================
 
-Case 1 is fixed as stated, but recovery from LINK_DOWN is still an open point of Roseroot-DRB plan, because two
-neighbors that both send LINK_DOWN never see the heartbeats they need to come up.
+Findings of the protocol models
+-------------------------------
+
+The Murphi models in ``model/`` found the cases below. Their traces are in the models' README.
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Status                                              Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+C1     A one-deep bypass lets a lookup and its duplicate   serious   Fixed by the three-deep bypass (R3).                model/seqtable.m
+       two cycles later both come out in order.
+C2     A release broadcast before its verdict reaches the  serious   Fixed. A verdict leaves the filter at least two     model/ring.m, test=reorder
+       engine is missed by both engines, and the slot is             cycles ahead of any release that it causes.
+       held for good.
+C3     A bit error that turns an IDLE into a SOF is        minor     Open. Every SOF still counts; counting only frames  model/ring.m (counterexample)
+       counted, so the heartbeat count runs ahead and                that reach their CRC word would close it.
+       retires a frame still on the link.
+C4     An outage shorter than a heartbeat period lets the  serious   Open. A receiver would have to send LINK_DOWN at    model/ring.m (counterexample)
+       receiver come up before it ever sent LINK_DOWN, so            least once before it may come up.
+       the sender neither wraps nor replays.
+C5     The two ends of a link restart their frame counts   serious   Open, stated in the interface page as a limit of    model/ring.m (counterexample)
+       at different moments, so a sender can retire a                the count restart. Restarting both counts at one
+       frame before it arrives.                                      point of the link's symbol stream would close it.
+C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends as soon as the       test=wrap (one direction only)
+       never see the heartbeats they need to come up.                neighbor is heard again.
+=====  ==================================================  ========  ==================================================  ==============================

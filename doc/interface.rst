@@ -152,7 +152,8 @@ frames, each after at least one IDLE.
      - resync flag
 
 A header with a length above 16 ends the frame as bad after the header. The CRC is CRC-32/BZIP2 (polynomial
-``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, final XOR ``0xFFFFFFFF``) over the header and payload bytes in
+``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, final XOR ``0xFFFFFFFF``) over the header and payload
+bytes in
 the order sent. The wrap count in the SOF lies outside the CRC.
 
 A receiver judges each frame as follows.
@@ -224,7 +225,8 @@ Each side's receiver fails on the first of:
 * no heartbeat for ``HB_TIMEOUT`` ticks;
 * LINK_DOWN received from the neighbor (this wraps the side but is not a fault of its own).
 
-After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core cycles. A side is wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side
+After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core
+cycles. A side is wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side
 is set. A failed receiver comes up again after two heartbeats in a row with activity and no link error between them,
 and no LINK_DOWN.
 
@@ -294,18 +296,22 @@ transmission and does not change the header.
 
 The host-in queue holds 256 words. A credit byte is at most 400 ns old when it reaches the pins, and it may be held up
 behind a long host-out frame. The host must start a frame only when the last credit byte it received, times 8, is at
-least the frame's length in words plus every word it has sent since 400 ns before that credit byte arrived. A frame sent without credit is
+least the frame's length in words plus every word it has sent since 400 ns before that credit byte arrived. A frame
+sent without credit is
 dropped whole, counted in ``CNT_HIN_DROP`` and reported by ``IRQ.hin_drop``.
 
 Chip to host
 ~~~~~~~~~~~~
 
-``hout_clk`` is ``clk_tx_ref`` divided by 2 and forwarded. The chip changes ``hout_valid`` and ``hout_data`` 1.0 to 5.5 ns
-after each edge of ``hout_clk`` at the pins, and the host samples them on the next edge. Each byte with ``hout_valid`` at
+``hout_clk`` is ``clk_tx_ref`` divided by 2 and forwarded. The chip changes ``hout_valid`` and ``hout_data`` 1.0 to
+5.5 ns
+after each edge of ``hout_clk`` at the pins, and the host samples them on the next edge. Each byte with ``hout_valid``
+at
 1 belongs to a frame delivered to the host: the header word and payload words, most significant byte first, exactly as
 received. Frames of one source and class are delivered in sequence order with no duplicate.
 
-While ``hout_valid`` is 0, ``hout_data`` carries the credit byte, the free space of the host-in queue in units of 8 words
+While ``hout_valid`` is 0, ``hout_data`` carries the credit byte, the free space of the host-in queue in units of 8
+words
 (0 to 32). At least one byte with ``hout_valid`` at 0 separates two frames. The credit byte reads 0 while the host-in
 domain is in reset.
 
@@ -521,6 +527,7 @@ logic behind it is in reset: its far side reports not ready until the reset ends
 Test
 ----
 
-With ``test_mode`` at 1, every clock domain runs from ``clk_core``, resets come straight from ``rst_n``, ``hin_data[7:0]``
+With ``test_mode`` at 1, every clock domain runs from ``clk_core``, resets come straight from ``rst_n``,
+``hin_data[7:0]``
 are the scan inputs and ``hout_data[7:0]`` the scan outputs of eight chains, shifted while ``scan_en`` is 1. Clock gates
 are forced open by ``scan_en``.

@@ -44,11 +44,15 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 # middle, the transmit group lies above it toward the retransmit shelf, and the supply pads
 # sit below, facing the reorder shelf. The east edge mirrors the west.
 set band_centre [expr {($reorder_y + $single_port_height + $retransmit_y) / 2.0}]
-set receive_start [expr {round($band_centre - 400.0)}]
 foreach {row rx tx side} {IO_WEST rxa txb west IO_EAST rxb txa east} {
   set signals [concat \
     [bus_pads ${rx}_data {0 1 2 3}] u_pad_${rx}_ctl u_pad_${rx}_clk [bus_pads ${rx}_data {4 5 6 7}] \
     [bus_pads ${tx}_data {0 1 2 3}] u_pad_${tx}_ctl u_pad_${tx}_clk [bus_pads ${tx}_data {4 5 6 7}]]
+
+  # On a small die the transmit group would run past the corner, so the whole group moves
+  # down until it ends there, and the receive group sits just below the band's centre.
+  set last [expr {$die_size - $io_offset - 180.0}]
+  set receive_start [expr {min(round($band_centre - 400.0), floor($last - [run_length $signals]))}]
   place_run $row $receive_start $signals
   set supplies [list - u_pad_iovdd_$side - u_pad_iovss_$side - u_pad_vdd_$side - u_pad_vss_$side -]
   place_run $row [expr {$receive_start - [run_length $supplies]}] $supplies

@@ -18,19 +18,25 @@ set slow_libs [list \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 
+# From the clock tree on, hold is repaired at the fast corner. The kit's fast SRAM view is
+# characterised at -55 C, and we take it for the -40 C corner.
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+
 # Cells the resizer and placer must leave alone
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Floorplan
-set die_size 3080.0
+# Floorplan. Synthesis of the frozen RTL (run 3) gives 1.382 mm2 of standard cells with
+# 17,009 flops. Scan flops add 14.5 um2 each (sg13g2_sdfrbpq_1 against sg13g2_dfrbpq_1), so
+# 1.629 mm2, beside 0.662 mm2 of macros (4 x 784.48 x 118.78 + 3 x 702.83 x 136.97 um2).
+# At 53% that needs 4.321 mm2, a square of 2078.7 um. The die adds 107 um of free ring and
+# the 320 um pad ring on each side, 2935 um, more than the 2560 um that 24 pads need.
+set die_size 2935.0
 set io_offset 140.0
-
-# Synthesis of the full RTL gives 1.668 mm2 of standard cells with 20,053 flops. Scan flops
-# add 14.5 um2 each (sg13g2_sdfrbpq_1 against sg13g2_dfrbpq_1), so 1.960 mm2, beside
-# 0.662 mm2 of macros (4 x 784.48 x 118.78 + 3 x 702.83 x 136.97 um2). At 53% that needs
-# 4.945 mm2, a square of 2224 um, which the site grid makes 2224.8 um. The die adds 107 um
-# of free ring and the 320 um pad ring on each side, so the core, not the pads, sets it.
-set core_side 2224.8
+set core_side 2078.7
 
 # Pin-edge channels of the macros, and the halo on their other edges
 set macro_channel 40.0
@@ -38,6 +44,26 @@ set macro_halo 5.0
 
 # Placement
 set place_density 0.60
+
+# Scan
+set scan_chain_count 8
+
+# Clock tree. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay
+# at 8 sinks.
+set cts_cluster_size 8
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# Forwarded-clock data ports, and the delay cells before each of their pads as a start for
+# the trim. The trim measures each port in both corners and moves its chain to the middle
+# of the window.
+set forwarded_ports {txa_ctl txa_data[*] txb_ctl txb_data[*] hout_valid hout_data[*]}
+set forward_delay_cells [dict create txa 6 txb 6 hout 8]
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
 
 # Routing
 set min_routing_layer Metal2

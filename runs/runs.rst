@@ -11,6 +11,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 1    first landing, ``OUTSTANDING`` 32    placement    -2.72      -914.5      -0.64       n/a       n/a  2.130
 2    path fixes, ``OUTSTANDING`` 16       placement    -0.46      -4.07       -0.66       n/a       n/a  1.730
+3    reset and scan fixes, 53% core       placement    -0.21      -0.66       -0.63       n/a       n/a  1.739
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``.

@@ -15,19 +15,22 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 ## Targets and results
 
-| Target (the specification's) | Measured | Run, commit |
+| Target (the specification's) | Measured | Run |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | placement only: worst slack see runs/ | run 2 |
-| Hold at the fast corner | not measured yet (no clock tree) | |
-| Modes func, mbist, shift | constrained; early sign-off passes in all three | run 2 |
-| About 31,000 cells | 98,655 cells, 20,053 flip-flops with `OUTSTANDING` 32 (run 1); with 16, see runs/ | run 1 |
-| 53% core utilization at RTL freeze, square core | 53.0% at the floorplan, core 2,225 um (run 1); RTL not frozen | run 1 |
+| 135 MHz core clock at the slow corner with 5% OCV | placement, ideal clocks: `clk_core` -0.027 ns, worst of all -0.21 ns (forwarded-clock outputs before the tree) | run 3 |
+| Hold at the fast corner | not measured yet (no clock tree in a landed run) | |
+| Modes func, mbist, shift | constrained; early sign-off passes lock, sdc, constrained and exceptions in all three | run 3 |
+| About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3 |
+| 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3 |
 | Metal1 to Metal5 for signals | set in the flow and checked in CI; not routed yet | |
 | 3% static IR drop | not measured yet | |
 | Idle standard-cell power at most 15% of full load | not measured yet | |
-| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | run 2 |
-| 8 scan chains within 5% | scan flops placed, chains not stitched yet | |
-| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.6% | run 2 |
+| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench |
+| 8 scan chains within 5% | stitched in the flow's scan stage (8 chains within one flop); not in a landed run yet | |
+| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench |
+
+Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
+The RTL is not frozen yet.
 
 The design is not signed off. Open items stand in [signoff/pending](signoff/pending).
 
