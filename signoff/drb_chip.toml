@@ -1,8 +1,11 @@
-include = "signoff/drb_chip.limits.toml"
+include = ["signoff/drb_chip.limits.toml", "signoff/drb_chip.crossings.toml"]
 design = "design.json"
 
+# A full run on this die takes over an hour in the decks alone
+patience = 3
+
 [files]
-synth = "build/drb_chip/synth.v"
+synth = "build/drb_chip/1_synth.v"
 odb = "build/drb_chip/final.odb"
 gds = "build/drb_chip/final.gds"
 
@@ -45,6 +48,18 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Scan, stitched after placement
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["hin_data", "hout_data"]
+reason = "scan chains are stitched after placement: every flop's scan enable and scan data pins take their nets only in the layout, the chains start on the hin_data pads, and their ends replace the constant on the hout_data scan-out muxes"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; each opens while its launching clock is low"
+
 # Output pads drive the 10 pF board load
 
 [[timing.macro_pin]]
@@ -56,5 +71,5 @@ reason = "10 pF board load: no kit output pad is rated above 2.6 pF at the slow 
 # pads, taken from the floorplan. They move with the pad ring.
 
 [power]
-sources.VDD = [["TopMetal2", 282.00, 998.00], ["TopMetal2", 2798.00, 998.00]]
-sources.VSS = [["TopMetal2", 302.00, 1024.65], ["TopMetal2", 2778.00, 1024.65]]
+sources.VDD = [["TopMetal2", 282.00, 945.00], ["TopMetal2", 2653.00, 945.00]]
+sources.VSS = [["TopMetal2", 302.00, 971.65], ["TopMetal2", 2633.00, 971.65]]
