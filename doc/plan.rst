@@ -340,11 +340,15 @@ centre, and the transmit group fills the upper end. The pad order is in Roseroot
 Floorplan
 ---------
 
-The die is pad-limited. An edge holds 24 pads of 80 um (1,920 um) between two 180 um corners, and the bond pads and
-seal ring add 140 um on each side, so the die is 1,920 + 2 x 180 + 2 x 140 = 2,560 um square. Inside the pad ring
-there is 1,920 um. The first estimate is 10,500 flip-flops and 20,500 other cells, or 0.89 mm2 after scan, next to 0.66 mm2
-of macros (4 x 784.5 x 118.8 um plus 3 x 702.8 x 137.0 um). At 53% the core is (0.89 + 0.66) / 0.53 = 2.92 mm2, or
-1,710 um on a side, which leaves a free ring of 105 um between pads and core.
+An edge holds 24 pads of 80 um (1,920 um) between two 180 um corners, and the bond pads and seal ring add 140 um on
+each side, so the pads alone need a die of 1,920 + 2 x 180 + 2 x 140 = 2,560 um square. The plan expected 0.89 mm2 of
+standard cells after scan next to 0.66 mm2 of macros (4 x 784.5 x 118.8 um plus 3 x 702.8 x 137.0 um), a core of
+(0.89 + 0.66) / 0.53 = 2.92 mm2 or 1,710 um on a side, inside that pad ring.
+
+The RTL came out larger (see Sizes). Run 3 gives 1.628 mm2 of standard cells with scan, so the core at 53% is
+(1.628 + 0.662) / 0.53 = 4.32 mm2, or 2,078.7 um on a side. With a 107 um free ring for the core supply ring and the
+pad routes, and the 320 um pad ring on each side, the die is 2,078.7 + 2 x 427 = 2,935 um square. The core now sets
+the die, and the shelf heights below scale with it.
 
 Each macro has all its signal pins on one long edge, and two single-port macros side by side take 1,569 um, so they
 stand in shelves flush with the core's west and east edges with a 141 um channel between them. From south to north:
@@ -391,41 +395,57 @@ the free ring, with the data and clock routes matched.
 Sizes
 -----
 
-===========================  ==================  =========================
-Figure                       Planned             First synthesis or layout
-===========================  ==================  =========================
-Cells                        31,000              to be filled from run N
-Flip-flops                   10,500              to be filled from run N
-Standard-cell area           0.89 mm2            to be filled from run N
-Hold cells after placement   500 to 1,900        to be filled from run N
-Core side                    1,710 um            to be filled from run N
-Idle power, % of full load   8 (estimate)        to be filled from run N
-Forwarded data lag           2.5 ns (aimed)      to be filled from run N
-===========================  ==================  =========================
+The first synthesis (run 1) and the synthesis of the RTL as it stands (run 3) gave the figures below. Runs are
+recorded in ``runs/``.
 
-The storage count in Units comes to about 16,700 flip-flops, well above the planned 10,500. At 63.5 um2 for a scan
-flip-flop with reset that alone is 1.06 mm2, and with 15,000 other cells the standard-cell area would be near 1.23 mm2.
-The core would then be about 1,890 um at 53%, still inside the pad ring, but the free ring would shrink to about 15 um,
-too narrow for the pad routes beyond the middle band. The first synthesis decides. If it confirms the count, the
-choices are smaller queues, storage written through per-entry clock gates instead of hold multiplexers, or a larger die.
+===========================  ==================  ==========================  ===========================
+Figure                       Planned             Run 1, ``OUTSTANDING`` 32   Run 3, ``OUTSTANDING`` 16
+===========================  ==================  ==========================  ===========================
+Cells                        31,000              98,655                      80,374
+Flip-flops                   10,500              20,053                      17,009
+Standard-cell area           0.89 mm2            1.960 mm2 with scan         1.628 mm2 with scan
+Core side                    1,710 um            2,225 um                    2,079 um
+Die side                     2,560 um            3,080 um                    2,935 um
+===========================  ==================  ==========================  ===========================
+
+A synthesis of the same RTL with its hierarchy kept (83,447 cells, no buffering) splits it by unit:
+
+=============================  ==========  ==================================================================
+Unit                           Cells       Largest parts
+=============================  ==========  ==================================================================
+Link side, each                33,700      transmit port 14,100 (two 32-word queues of 5,560 each), receive
+                                           port 7,390 (its 32-entry FIFO 6,380), reorder 6,250, retransmit
+                                           4,070, link monitor 550, two MBIST controllers 740
+Duplicate filter               5,990       release sequencer 400
+Register file                  4,430       SPI slave 440
+Host port                      3,860       both queue controllers and two MBIST controllers
+Switch                         870
+MBIST sequencer and filter's   790
+controller
+Wrap controller, clocks        110
+=============================  ==========  ==================================================================
+
+The storage that the architecture's queue and FIFO sizes need is most of the difference. Each transmit port holds a
+32-word transit queue, a 32-word add queue and a crossing FIFO, each receive port a 32-entry FIFO, all in flip-flops
+with their read multiplexers, and the four engines hold their tag stores. We set ``OUTSTANDING`` to 16, the smallest
+value the specification accepts, and cut the transmit crossing FIFO from 16 to 8 words. The chip is still about 2.6
+times the planned size, so the core and not the pads set the die. Smaller queues would break the transmit order's
+rules (an added frame is sent only once it is held whole), so we have kept them. The idle-power share, the hold cells
+and the forwarded-data lag are measured after routing.
 
 Open points
 -----------
 
-These points are not settled and are tracked here until the specification and the RTL agree.
+The points below are settled in the interface page and listed here for the record of how they were found:
 
-* A receiver that has failed sends LINK_DOWN in place of heartbeats, and a receiver that sees LINK_DOWN fails. Two
-  neighbors that both send LINK_DOWN never see a heartbeat again, and since every receiver starts failed after reset,
-  no link would ever come up. LINK_DOWN should be sent only for a failure of the receiver's own (activity, errors,
-  heartbeat timeout), and one that is received should wrap the side without stopping its heartbeats.
-* A trailing IDLE is dropped only if it is not the last one. If a transmitter normally sends a single IDLE after a
-  frame, there is nothing to drop at full load, so the 1.3% offset is absorbed only when frames are normally followed
-  by two IDLEs.
-* The credit byte is sent only between host-out frames. Behind back-to-back 17-word frames (680 ns each on
-  ``hout_data``) it can be about 700 ns old, while the credit rule of the interface page counts only the words sent in
-  the last 400 ns, so a host that keeps to the rule can still lose a frame to a full queue.
-* A frame takes at least 10 symbols, so ``HB_PERIOD`` above about 1,270 transmit clocks lets more than 128 frames pass
-  between heartbeats, which aliases the 7-bit count. The register accepts values up to 65,535.
-* The pass-through bound holds from the receive FIFO to the transit queue. The frame then still waits for three words
-  and for the frame in progress on the link, so it is not a bound at the transmit pins.
-* The cases of the second review that are still open are listed in Roseroot-DRB design review.
+* LINK_DOWN is sent only for a fault of the receiver's own, a received LINK_DOWN wraps the side without stopping its
+  heartbeats, and an own fault ends when the neighbor is heard again, so two failed ends still come up.
+* Two IDLEs follow every frame and the second is dropped under backlog, which absorbs the 1.3% offset.
+* The credit rule counts back 400 ns from the arrival of the credit byte, which covers a credit byte held up behind a
+  long host-out frame.
+* ``HB_PERIOD`` is limited to 1,024 so that fewer than 128 frames pass between heartbeats.
+* The pass-through bound holds from the receive FIFO to the transit queue, not to the transmit pins.
+
+Still open: the restart of the two frame counts of a link is not simultaneous on both ends (model case C5), a short
+outage can end before LINK_DOWN was sent (C4), a stray SOF counts as a frame (C3), and cases 3 to 5 of the second
+review. All are listed in Roseroot-DRB design review.
