@@ -1,6 +1,6 @@
-# Floorplan and scan check for CI, on the flow's settings and its floorplan and placed
-# databases. Other inputs can be named for a trial:
-#   CHECK_SETTINGS, CHECK_FLOORPLAN, CHECK_PLACED
+# Floorplan and scan check for CI, on the flow's settings, its floorplan and placed
+# databases and the scan chain list. Other inputs can be named for a trial:
+#   CHECK_SETTINGS, CHECK_FLOORPLAN, CHECK_PLACED, CHECK_CHAINS
 # Exits with 1 when any rule fails.
 
 proc input {name default} {
@@ -247,6 +247,40 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops without scan"
+
+# Scan chains from the flow's stitching: 8 chains, lengths within 5% of each other, and
+# every scan flop of the stitched database on exactly one
+set chain_file [input CHECK_CHAINS build/drb_chip/scan_chains.txt]
+set lengths [dict create]
+set seen [dict create]
+set unparsed 0
+if {![file readable $chain_file]} {
+  verdict 0 "scan chain list $chain_file is readable"
+} else {
+  set handle [open $chain_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4 || ![string is integer [lindex $line 0]] || ![string is integer [lindex $line 1]]} {
+      incr unparsed
+      continue
+    }
+    dict incr lengths [lindex $line 0]
+    dict incr seen [lindex $line 2]
+  }
+  close $handle
+  verdict [expr {$unparsed == 0}] "every line of the chain list parsed ($unparsed not)"
+  set counts [dict values $lengths]
+  verdict [expr {[dict size $lengths] == 8}] "[dict size $lengths] scan chains, 8 planned"
+  if {[llength $counts]} {
+    set longest [tcl::mathfunc::max {*}$counts]
+    set shortest [tcl::mathfunc::min {*}$counts]
+    verdict [expr {$longest - $shortest <= 0.05 * $longest}] \
+      "chain lengths $shortest to $longest within 5%"
+  }
+  set twice [llength [lsearch -all -not -exact [dict values $seen] 1]]
+  verdict [expr {$twice == 0 && [dict size $seen] == $scan}] \
+    "[dict size $seen] flops on the chains, $scan scan flops placed, $twice on more than one chain"
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

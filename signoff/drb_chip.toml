@@ -73,3 +73,9 @@ reason = "10 pF board load: no kit output pad is rated above 2.6 pF at the slow 
 [power]
 sources.VDD = [["TopMetal2", 282.00, 945.00], ["TopMetal2", 2653.00, 945.00]]
 sources.VSS = [["TopMetal2", 302.00, 971.65], ["TopMetal2", 2633.00, 971.65]]
+
+# MBIST of all seven macros in one run, from the bench's test=mbist
+
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 20000

@@ -179,6 +179,10 @@ module drb_chip_tb;
   int host_base = 0;
   bit scoreboard_on = 1'b0;
 
+  // receivers as the wrap pins show them
+  bit receiver_failed[2] = '{1'b1, 1'b1};
+  bit [1:0] force_wrap = 2'b00;
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -209,6 +213,30 @@ module drb_chip_tb;
       while (host.rx_frames.size() > 0)
         model.arrive_host(host.rx_frames.pop_front());
     end
+  end
+
+  // a receiver that comes up restarts both frame counts of its side
+  function automatic void wrap_changed(int side, logic level);
+    if (level === 1'b1 && !force_wrap[side]) begin
+      receiver_failed[side] = 1'b1;
+    end else if (level === 1'b0 && receiver_failed[side]) begin
+      receiver_failed[side] = 1'b0;
+      if (side == SIDE_WEST)
+        west.restart_link();
+      else
+        east.restart_link();
+    end
+  endfunction
+
+  always @(wrap_west)
+    wrap_changed(SIDE_WEST, wrap_west);
+
+  always @(wrap_east)
+    wrap_changed(SIDE_EAST, wrap_east);
+
+  always @(negedge rst_n) begin
+    force_wrap = 2'b00;
+    receiver_failed = '{1'b1, 1'b1};
   end
 
   function automatic void fail(string message);
@@ -257,7 +285,11 @@ module drb_chip_tb;
     bit [7:0] bytes_out[$];
     bit [7:0] bytes_in[$];
     bytes_out = '{{1'b0, address}, data[31:24], data[23:16], data[15:8], data[7:0]};
+    if (address == REG_CONFIG && data[9:8] != 0)
+      force_wrap = data[9:8];
     spi_transfer(bytes_out, bytes_in);
+    if (address == REG_CONFIG)
+      force_wrap = data[9:8];
     foreach (bytes_in[i])
       if (bytes_in[i] != 0)
         fail($sformatf("spi_miso byte %0d of a write to 0x%02h is 0x%02h, expected zeros", i, address, bytes_in[i]));
@@ -443,6 +475,8 @@ module drb_chip_tb;
     expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
     model.wrap_west = 1'b0;
     model.wrap_east = 1'b0;
+    west.link_down_forbidden = 1'b0;
+    east.link_down_forbidden = 1'b0;
   endtask
 
   task automatic chip_reset_start();
@@ -456,10 +490,20 @@ module drb_chip_tb;
     host.monitor_enable = 1'b1;
     scoreboard_on = 1'b1;
 
+    // both receivers start failed with no fault of their own
+    west.link_down_forbidden = 1'b1;
+    east.link_down_forbidden = 1'b1;
+
     // first access after reset
     spi_read(REG_ID, data);
     check_equal("ID right after reset", data, 32'hD4B0_0001);
   endtask
+
+  // with no transit backlog both IDLEs follow every frame
+  function automatic void expect_two_idles(bit on);
+    west.two_idles = on;
+    east.two_idles = on;
+  endfunction
 
   task automatic standard_start(bit [31:0] config_word = NODE, int hb_timeout = 50);
     chip_reset_start();
@@ -567,6 +611,20 @@ module drb_chip_tb;
     if (line_rate < 100.0)
       fail($sformatf("line rate %0.2f%%, frames were lost", line_rate));
 
+    // both rings deliver to the host faster than hout drains
+    for (int i = 0; i < 40; i++) begin
+      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_LOCAL, rng.range(8, 16)));
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, i % 3 ? KIND_LOCAL : KIND_BROADCAST, rng.range(8, 16)));
+    end
+    drain();
+
+    // short passing frames back to back
+    for (int i = 0; i < 40; i++) begin
+      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, i % 3));
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, (i + 1) % 3));
+    end
+    drain();
+
     #(3us);
     heartbeat_check("after the workload");
     traffic_counters();
@@ -613,6 +671,7 @@ module drb_chip_tb;
     realtime waited;
 
     standard_start();
+    expect_two_idles(1);
     spi_write(REG_ERR_THRESH, 32'hFFFF_0004);
 
     // local frames, corrupted, inverted and good
@@ -625,6 +684,8 @@ module drb_chip_tb;
     f = directed_frame(NODE, 17, 1, 101);
     f.crc_mode = CRC_INVERTED;
     send_and_settle(SIDE_WEST, f);
+    expect_register(REG_IRQ, 0, 32'h0000_000C);
+    expect_counter("CNT_ERR_WEST", REG_CNT_ERR_WEST, expected_errors[SIDE_WEST]);
     send_and_settle(SIDE_WEST, directed_frame(NODE, 17, 1, 101, 16));
 
     // passing frames keep or gain the inverted CRC
@@ -697,6 +758,31 @@ module drb_chip_tb;
     model.wrap_east = 1'b0;
     expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
 
+    // truncated at each point of a frame, and a header with a length above 16
+    spi_write(REG_ERR_THRESH, 32'hFFFF_00FF);
+    for (int side = SIDE_WEST; side <= SIDE_EAST; side++) begin
+      int cut[5] = '{0, 3, 4, 8, 18};
+      bit [31:0] data;
+      foreach (cut[i]) begin
+        f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 600 + i, 3);
+        f.crc_mode = CRC_TRUNCATED;
+        f.truncate_bytes = cut[i];
+        send_and_settle(side, f, 300.0);
+        expected_errors[side]++;
+      end
+      f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 610, 20);
+      f.crc_mode = CRC_TRUNCATED;
+      f.truncate_bytes = 4;
+      send_and_settle(side, f, 300.0);
+      spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
+      check_range("link errors after a header with length 20", data, expected_errors[side],
+                  expected_errors[side] + 1);
+      expected_errors[side] = data;
+      send_and_settle(side, directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 605, 2));
+      send_and_settle(side, directed_frame(side == SIDE_WEST ? 4 : 5, side == SIDE_WEST ? 34 : 57, 0, 70, 3));
+    end
+    expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
+
     // traffic after recovery
     send_and_settle(SIDE_WEST, directed_frame(NODE, 17, 1, 102, 8));
     send_and_settle(SIDE_WEST, directed_frame(4, 34, 2, 10, 16));
@@ -711,6 +797,7 @@ module drb_chip_tb;
     int delivered;
 
     standard_start();
+    expect_two_idles(1);
     spi_write(REG_AGE_LIMIT, 2000);
     model.strict_host_order = 1'b1;
 
@@ -739,18 +826,38 @@ module drb_chip_tb;
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
 
-    // 25 parked frames in one reorder buffer age the oldest at once
+    // the 13th parked frame in one reorder buffer ages the oldest at once
     send_ring(SIDE_WEST, directed_frame(NODE, 7, 0, 0, 1));
     send_ring(SIDE_WEST, directed_frame(NODE, 8, 0, 0, 1));
-    for (int s = 2; s <= 17; s++)
+    for (int s = 2; s <= 14; s++)
+      send_ring(SIDE_WEST, directed_frame(NODE, 7, 0, s, 1));
+    model.age_key(7 * 4 + 0);
+    for (int s = 15; s <= 17; s++)
       send_ring(SIDE_WEST, directed_frame(NODE, 7, 0, s, 1));
     for (int s = 2; s <= 10; s++)
       send_ring(SIDE_WEST, directed_frame(NODE, 8, 0, s, 1));
-    model.age_key(7 * 4 + 0);
     settle(SIDE_WEST, 3000.0);
     send_and_settle(SIDE_WEST, directed_frame(NODE, 8, 0, 1, 1));
     expect_counter("CNT_SKIP", REG_CNT_SKIP, 1);
     expect_irq(IRQ_SKIP, "skip");
+
+    // several parked frames released by a frame far ahead, by a resync and by the frame that closes the gap
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 200));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 202));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 205, 0));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 216, 5));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 217, 1));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 218));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 220));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 221));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 223));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 50, 2, 1'b1));
+    for (int s = 52; s <= 67; s++)
+      send_and_settle(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, 11, 2, s, s % 4), 300.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 51));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 68));
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
 
     // a gap skipped by age
     spi_write(REG_AGE_LIMIT, 10);
@@ -831,10 +938,8 @@ module drb_chip_tb;
       #(100ns);
       if (host.busy())
         stalled_for = 0;
-      else if (host.space_words() >= 17)
-        send_host(host_frame(16));
       else if (host.space_words() >= 1)
-        send_host(host_frame(0));
+        send_host(host_frame(rng.range(0, host.space_words() > 16 ? 16 : host.space_words() - 1)));
       else
         stalled_for++;
     end
@@ -1037,11 +1142,12 @@ module drb_chip_tb;
     $display("host frame %s paused with %0d bytes left", f.text(), host.frame_bytes.size());
     #(2us);
     $display("host-in reset from %0.0f ns", $realtime);
+    start = $realtime;
     spi_write(REG_RESET, 32'h8);
     host.abandon();
-    foreach (model.ring_expect[i])
-      if (model.ring_expect[i].frame == f)
-        model.ring_expect[i].optional = 1'b1;
+
+    // the reset empties the host-in queue, whole frames included
+    model.make_optional(start - 20000.0, $realtime, 0, 1, 0);
     #(1us);
     nonzero_credit = host.nonzero_credit_bytes;
     f = host_frame(4);
@@ -1086,7 +1192,8 @@ module drb_chip_tb;
     settle(SIDE_WEST, 0.0);
     settle(SIDE_EAST, 0.0);
     tolerate(1);
-    $display("chip reset at %0.0f ns", $realtime);
+    spi_write(REG_RESET, 32'h1F);
+    $display("chip reset at %0.0f ns with every domain held by RESET", $realtime);
     rst_n = 1'b0;
     model.make_all_optional();
     model.filter.clear();
@@ -1141,7 +1248,7 @@ module drb_chip_tb;
         if (east.rx_log[i].index >= retired && east.rx_log[i].crc_mode == CRC_GOOD)
           unretired.push_back(east.rx_log[i]);
     end
-    while (unretired.size() > 32)
+    while (unretired.size() > 16)
       void'(unretired.pop_front());
     foreach (unretired[i]) begin
       drb_frame f = unretired[i].copy();
@@ -1152,11 +1259,37 @@ module drb_chip_tb;
     $display("%0d frames to replay from the %s side", unretired.size(), side == SIDE_WEST ? "west" : "east");
   endtask
 
+  task automatic wait_link_down(int side, realtime limit, string what);
+    realtime start = $realtime;
+    int link_downs = side == SIDE_WEST ? west.chip_link_downs : east.chip_link_downs;
+    while ((side == SIDE_WEST ? west.chip_link_downs : east.chip_link_downs) == link_downs
+           && $realtime - start < limit)
+      #(20ns);
+    if ((side == SIDE_WEST ? west.chip_link_downs : east.chip_link_downs) == link_downs)
+      fail($sformatf("no LINK_DOWN sent to the %s within %0.0f ns %s", side == SIDE_WEST ? "west" : "east",
+                     limit, what));
+  endtask
+
+  // the first heartbeat that arrives with activity ends a fault of the chip's own
+  task automatic fault_ends(int side);
+    wait_heartbeat_sent(side);
+    $display("%0.0f ns: first heartbeat from the %s after the fault", $realtime, side == SIDE_WEST ? "west" : "east");
+    #(300ns);
+    if (side == SIDE_WEST)
+      west.link_down_forbidden = 1'b1;
+    else
+      east.link_down_forbidden = 1'b1;
+  endtask
+
   task automatic test_wrap();
     realtime waited;
     realtime last_heartbeat;
     int retired;
     int link_downs;
+    int heartbeats;
+    realtime wrapped_at;
+    drb_frame f;
+    bit [31:0] data;
 
     standard_start(NODE, 100);
     model.turn_alternative = 1'b1;
@@ -1183,9 +1316,12 @@ module drb_chip_tb;
     wait_pin("wrap_west", 1'b1, 3000.0, waited);
     model.wrap_west = 1'b1;
     link_downs = west.chip_link_downs;
+    heartbeats = west.chip_heartbeats;
+    wrapped_at = $realtime;
     $display("west wrapped %0.0f ns after its receive clock stopped", waited);
     check_range("wrap after loss of activity (ns)", longint'(waited), 0, 1500);
-    #(3us);
+    wait_link_down(SIDE_WEST, 2000.0, "after its receive clock stopped");
+    #(1us);
     expect_replays(SIDE_WEST, retired);
     expect_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
     if (fault_irq !== 1'b1)
@@ -1211,13 +1347,23 @@ module drb_chip_tb;
     model.host_ring = 1'b0;
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
 
-    // recovery
+    // LINK_DOWN in place of every heartbeat while the west clock is stopped
+    check_equal("heartbeats to the west while its receive clock was stopped", west.chip_heartbeats - heartbeats, 0);
+    check_range("LINK_DOWN symbols to the west while its receive clock was stopped",
+                west.chip_link_downs - link_downs, longint'(($realtime - wrapped_at) / 1280.0) - 1,
+                longint'(($realtime - wrapped_at) / 1280.0) + 1);
+
+    // recovery, with the clock running before the first heartbeat so that it arrives with activity
     west.running = 1'b1;
+    wrapped_at = $realtime;
+    #(1us);
     west.heartbeat_enable = 1'b1;
+    fault_ends(SIDE_WEST);
     wait_pin("wrap_west", 1'b0, 20000.0, waited);
     model.wrap_west = 1'b0;
-    $display("west up again %0.0f ns after its clock restarted, %0d LINK_DOWN sent meanwhile", waited,
-             west.chip_link_downs - link_downs);
+    west.link_down_forbidden = 1'b0;
+    $display("west up again %0.0f ns after its clock restarted, %0d LINK_DOWN sent meanwhile",
+             $realtime - wrapped_at, west.chip_link_downs - link_downs);
     expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
     expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
     generate_ring = '{1'b1, 1'b1};
@@ -1230,9 +1376,11 @@ module drb_chip_tb;
     wait_heartbeat_sent(SIDE_EAST);
     east.heartbeat_enable = 1'b0;
     retired = east.last_heartbeat_sent;
-    for (int i = 0; i < 3; i++) begin
-      send_host(host_frame(4));
-      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 6));
+    for (int i = 0; i < 18; i++) begin
+      drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, rng.range(0, 6));
+      f.wrap = i % 2;
+      send_host(host_frame(rng.range(0, 4)));
+      send_ring(SIDE_WEST, f);
     end
     drain(10000.0);
     spi_write(REG_CONFIG, NODE | 32'h200);
@@ -1252,6 +1400,42 @@ module drb_chip_tb;
     model.wrap_east = 1'b0;
     expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
 
+    // the east neighbor dies in mid-frame, and the frame already passing on to the west is ended as bad
+    f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+    send_ring(SIDE_EAST, f);
+    while (!(east.frame_bytes.size() > 0 && east.frame_bytes.size() < 40))
+      #(1ns);
+    model.bad_tolerated[PORT_TXB] = 1;
+    west.tolerant = 1'b1;
+    east.running = 1'b0;
+    east.abandon();
+    foreach (model.ring_expect[i])
+      if (model.ring_expect[i].frame == f)
+        model.ring_expect[i].optional = 1'b1;
+    wait_pin("wrap_east", 1'b1, 3000.0, waited);
+    model.wrap_east = 1'b1;
+    wait_link_down(SIDE_EAST, 2000.0, "after its receive clock stopped in mid-frame");
+    #(2us);
+    model.bad_tolerated[PORT_TXB] = 0;
+    west.tolerant = 1'b0;
+    east.running = 1'b1;
+    #(1us);
+    fault_ends(SIDE_EAST);
+    wait_pin("wrap_east", 1'b0, 20000.0, waited);
+    model.wrap_east = 1'b0;
+    east.link_down_forbidden = 1'b0;
+    spi_read(REG_CNT_ERR_EAST, data);
+    check_range("link errors after a frame cut by loss of activity", data, expected_errors[SIDE_EAST],
+                expected_errors[SIDE_EAST] + 1);
+    expected_errors[SIDE_EAST] = data;
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+    spi_write(REG_IRQ, 32'h7F);
+    for (int i = 0; i < 6; i++) begin
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, i % 2 ? KIND_LOCAL : KIND_PASS, 16));
+      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 5));
+    end
+    drain(10000.0);
+
     // heartbeat timeout on the east side
     east.heartbeat_enable = 1'b0;
     last_heartbeat = east.last_heartbeat_ns;
@@ -1259,23 +1443,62 @@ module drb_chip_tb;
     model.wrap_east = 1'b1;
     $display("east failed %0.0f ns after its last heartbeat", $realtime - last_heartbeat);
     check_range("heartbeat timeout (ns)", longint'($realtime - last_heartbeat), 19000, 22000);
+    wait_link_down(SIDE_EAST, 2000.0, "after its heartbeat timeout");
     east.heartbeat_enable = 1'b1;
+    fault_ends(SIDE_EAST);
     wait_pin("wrap_east", 1'b0, 20000.0, waited);
     model.wrap_east = 1'b0;
+    east.link_down_forbidden = 1'b0;
     expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
 
-    // LINK_DOWN from the west neighbor
-    link_downs = west.chip_link_downs;
+    // LINK_DOWN from the west neighbor wraps the west side, and heartbeats to the west go on
+    west.link_down_forbidden = 1'b1;
+    heartbeats = west.chip_heartbeats;
     west.send_link_down = 1'b1;
-    wait_pin("wrap_west", 1'b1, 5000.0, waited);
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
     model.wrap_west = 1'b1;
     expect_register(REG_STATUS, 32'h0000_0009, 32'h0000_000F);
+    #(4us);
+    if (wrap_west !== 1'b1)
+      fail("west side up again while the west neighbor still sends LINK_DOWN");
+    check_range("heartbeats to the west while it sent LINK_DOWN", west.chip_heartbeats - heartbeats, 5, 14);
+
+    // up after the second heartbeat that follows the last LINK_DOWN
     west.send_link_down = 1'b0;
-    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    wait_heartbeat_sent(SIDE_WEST);
+    #(500ns);
+    if (wrap_west !== 1'b1)
+      fail("west side up again after a single heartbeat");
+    wait_pin("wrap_west", 1'b0, 3000.0, waited);
     model.wrap_west = 1'b0;
-    if (west.chip_link_downs == link_downs)
-      fail("no LINK_DOWN sent to the west while its receiver had failed");
+    $display("west up again %0.0f ns after the first heartbeat that followed LINK_DOWN", waited + 500.0);
+    west.link_down_forbidden = 1'b0;
+    expect_register(REG_STATUS, 32'h0000_0004, 32'h0000_0005);
     expect_irq(IRQ_WRAP_WEST, "wrap_west changed");
+
+    // every history slot on the west side replayed onto ring A, with odd wrap counts
+    for (int round = 0; round < 2; round++) begin
+      wait_heartbeat_sent(SIDE_WEST);
+      west.heartbeat_enable = 1'b0;
+      retired = west.last_heartbeat_sent;
+      for (int i = 0; i < 20; i++) begin
+        f = ring_frame(SIDE_EAST, KIND_PASS, rng.range(0, 3));
+        f.wrap = i % 5 ? 1 : 0;
+        send_ring(SIDE_EAST, f);
+      end
+      drain(10000.0);
+      spi_write(REG_CONFIG, NODE | 32'h100);
+      wait_pin("wrap_west", 1'b1, 1000.0, waited);
+      model.wrap_west = 1'b1;
+      west.heartbeat_enable = 1'b1;
+      #(1us);
+      expect_replays(SIDE_WEST, retired);
+      drain(10000.0);
+      spi_write(REG_CONFIG, NODE);
+      wait_pin("wrap_west", 1'b0, 1000.0, waited);
+      model.wrap_west = 1'b0;
+    end
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
 
     generate_ring = '{1'b1, 1'b1};
     generate_host = 1'b1;
@@ -1309,6 +1532,7 @@ module drb_chip_tb;
     bit [6:0] unused[$] = '{7'h0E, 7'h0F, 7'h17, 7'h1F, 7'h2D, 7'h30, 7'h55, 7'h7F};
 
     chip_reset_start();
+    expect_two_idles(1);
 
     // reset values
     expect_register(REG_CONFIG, 0);
@@ -1330,7 +1554,9 @@ module drb_chip_tb;
     foreach (unused[i])
       expect_register(unused[i], 0);
 
-    // writable fields
+    // writable fields, and RESET holds both receive domains for a while
+    west.link_down_forbidden = 1'b0;
+    east.link_down_forbidden = 1'b0;
     spi_pattern(REG_CONFIG, 32'h0000_037F, 0);
     spi_pattern(REG_RESET, 32'h0000_001F, 0);
     spi_pattern(REG_IRQ_MASK, 32'h0000_007F, 0);

@@ -132,7 +132,9 @@ module drb_tb_host (
     if (!valid) begin
       credit_bytes++;
       last_credit = data;
-      last_credit_ns = $realtime;
+
+      // the byte reached the pins after the edge that launched it, so we count from that edge
+      last_credit_ns = $realtime - sample_delay;
       if (data != 0)
         nonzero_credit_bytes++;
       if (data < credit_min)

@@ -30,6 +30,7 @@ module drb_tb_neighbor (
   // receive control and results
   bit monitor_enable = 1'b0;
   bit tolerant = 1'b0;
+  bit two_idles = 1'b0;
   int expect_quiet = 0;
   drb_frame rx_frames[$];
   drb_frame rx_log[$];
@@ -43,8 +44,8 @@ module drb_tb_neighbor (
   int sent_total = 0;
   int chip_heartbeats = 0;
   int chip_link_downs = 0;
+  bit link_down_forbidden = 1'b0;
   int chip_heartbeat_count = -1;
-  bit chip_receiver_up = 1'b0;
   int last_heartbeat_sent = 0;
   realtime last_heartbeat_ns = 0;
   int idle_histogram[4] = '{0, 0, 0, 0};
@@ -55,24 +56,37 @@ module drb_tb_neighbor (
   int symbols_since_heartbeat = 0;
   bit heartbeat_due = 1'b0;
   bit sending = 1'b0;
+  bit link_down_sent = 1'b0;
 
   function automatic void push_frame(drb_frame f);
     send_queue.push_back(f);
+  endfunction
+
+  // the link died: what was left of the frame is never sent
+  function automatic void abandon();
+    frame_bytes.delete();
+    sending = 1'b0;
+    idles_pending = 1;
   endfunction
 
   function automatic bit busy();
     return sending || send_queue.size() > 0 || raw_queue.size() > 0;
   endfunction
 
-  function automatic void restart_counts();
+  // both link counts restart when either end's receiver comes up
+  function automatic void restart_link();
     received_since_down = 0;
-    received_total = 0;
     sent_since_chip_up = 0;
-    sent_total = 0;
     chip_heartbeat_count = -1;
-    chip_receiver_up = 1'b0;
     rx_log.delete();
     sent_log.delete();
+  endfunction
+
+  // after a chip reset, the counters start from zero as well
+  function automatic void restart_counts();
+    restart_link();
+    received_total = 0;
+    sent_total = 0;
   endfunction
 
   function automatic bit [8:0] next_symbol();
@@ -96,8 +110,16 @@ module drb_tb_neighbor (
     if (heartbeat_due && (heartbeat_enable || send_link_down)) begin
       heartbeat_due = 1'b0;
       symbols_since_heartbeat = 0;
-      if (send_link_down)
+      if (send_link_down) begin
+        link_down_sent = 1'b1;
         return {1'b1, SYM_LINK_DOWN};
+      end
+
+      // our own receiver comes up as LINK_DOWN ends
+      if (link_down_sent) begin
+        link_down_sent = 1'b0;
+        restart_link();
+      end
       last_heartbeat_sent = received_since_down;
       last_heartbeat_ns = $realtime;
       return {1'b1, SYM_HEARTBEAT | 8'(received_since_down % 128)};
@@ -237,6 +259,8 @@ module drb_tb_neighbor (
       end
       if (idles_after_frame == 0)
         protocol_error($sformatf("control symbol %02h right after a frame, no IDLE", data));
+      else if (two_idles && idles_after_frame == 1)
+        protocol_error($sformatf("symbol %0b_%02h after a single IDLE with no transit backlog", ctl, data));
       idle_histogram[idles_after_frame > 3 ? 3 : idles_after_frame]++;
       after_frame = 1'b0;
     end
@@ -259,15 +283,16 @@ module drb_tb_neighbor (
         protocol_error("heartbeat not preceded by IDLE");
       chip_heartbeats++;
       chip_heartbeat_count = data[6:0];
-      if (!chip_receiver_up)
-        sent_since_chip_up = 0;
-      chip_receiver_up = 1'b1;
       after_idle = 1'b0;
     end else if (data == SYM_LINK_DOWN) begin
       if (!after_idle)
         protocol_error("LINK_DOWN not preceded by IDLE");
+      if (link_down_forbidden)
+        protocol_error($sformatf("LINK_DOWN with no fault of the chip's own, our last heartbeat at %0.0f ns",
+                                 last_heartbeat_ns));
+
+      // the chip's side stays wrapped until our heartbeats bring it up, so we may restart the counts here
       chip_link_downs++;
-      chip_receiver_up = 1'b0;
       received_since_down = 0;
       sent_since_chip_up = 0;
       after_idle = 1'b0;
