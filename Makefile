@@ -4,7 +4,7 @@ TOP := drb_chip
 THREADS ?= 8
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: all bench model ci signoff handoff clean
+.PHONY: all bench model ci signoff clean
 
 all: place
 
@@ -16,13 +16,22 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include scripts/checks.mk
 
-# continuous integration, as .ci/run calls it
+# continuous integration, as .ci/run calls it: the flow through placement and scan stitching
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) place
-	$(SIGNOFF) --early build/$(TOP)/3_place.odb --out build/signoff/early
-	$(MAKE) check-floorplan
+	$(MAKE) place scan THREADS=$(THREADS)
+	$(SIGNOFF) --early build/$(TOP)/4_scan.odb --out build/signoff/early
+	$(MAKE) check-floorplan THREADS=$(THREADS)
+
+# every result from a clean checkout, the whole sign-off, then the project's own checks
+OWN_CHECKS := check-floorplan check-reset-x check-scan-shift check-idle-power
+
+signoff:
+	$(MAKE) gds THREADS=$(THREADS)
+	$(SIGNOFF) --out build/signoff/full
+	$(MAKE) -k $(OWN_CHECKS) RESET_X_NETLIST=build/$(TOP)/final.v
 
 clean:
 	rm -rf build/$(TOP) build/signoff

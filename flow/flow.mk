@@ -1,5 +1,5 @@
-# Implementation flow through placement. Each stage is a file target on its own database,
-# so make reruns only the stages whose inputs changed.
+# Implementation flow. Each stage is a file target on its own database, so make reruns
+# only the stages whose inputs changed.
 
 FLOW_DIR := build/drb_chip
 THREADS ?= 6
@@ -8,11 +8,17 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 DRB_RTL := rtl/drb_pkg.sv $(filter-out rtl/drb_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place scan cts global-route route final gds check-floorplan
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+scan: $(FLOW_DIR)/4_scan.odb
+cts: $(FLOW_DIR)/5_cts.odb
+global-route: $(FLOW_DIR)/6_global_route.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -31,3 +37,56 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.t
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/scan.tcl constraints/drb_chip.sdc
+	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log | grep -E "^scan:|ERROR|Error"
+
+# The forwarded ports are measured in one session for each corner, then trimmed
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_COMMON) flow/cts.tcl flow/forward.tcl \
+		flow/forward_measure.tcl flow/forward_trim.tcl flow/timing_report.tcl flow/port_report.tcl \
+		constraints/drb_chip.sdc
+	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|ERROR|Error"
+	for corner in slow fast; do \
+	  DRB_CORNER=$$corner $(OPENROAD) flow/forward_measure.tcl > $(FLOW_DIR)/5_forward_$$corner.log 2>&1 & \
+	done; wait
+	set -o pipefail; $(OPENROAD) flow/forward_trim.tcl 2>&1 | tee $(FLOW_DIR)/5_forward_trim.log | grep -E "^forward:|ERROR|Error"
+	$(MAKE) --no-print-directory ports STAGE=5_cts
+
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/timing_report.tcl \
+		constraints/drb_chip.sdc
+	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log | \
+	  grep -E "^6_global_route|overflow|ERROR|Error"
+	$(MAKE) --no-print-directory ports STAGE=6_global_route
+
+# Detailed routing is the long stage: about an hour and a half with six threads
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(FLOW_COMMON) flow/route.tcl
+	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log | grep -E "violations|ERROR|Error"
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/final.tcl flow/timing_report.tcl \
+		constraints/drb_chip.sdc
+	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log | grep -E "^final|ERROR|Error"
+	$(MAKE) --no-print-directory ports STAGE=final
+
+# Port timing of a stage in each corner alone
+.PHONY: ports
+ports:
+	for corner in slow fast; do \
+	  DRB_STAGE=$(STAGE) DRB_CORNER=$$corner $(OPENROAD) flow/port_report.tcl > $(FLOW_DIR)/$(STAGE)_ports_$$corner.log 2>&1 & \
+	done; wait
+	cat $(FLOW_DIR)/$(STAGE)_ports_slow.rpt $(FLOW_DIR)/$(STAGE)_ports_fast.rpt
+
+# GDS: stream, seal ring, metal fill from the kit's script, then our own active and poly fill
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_stream.py flow/gds_fill.py flow/gds_picture.py
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd output=$(FLOW_DIR)/sealring.gds > $(FLOW_DIR)/gds_sealring.log 2>&1
+	klayout -b -r flow/gds_stream.py -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref -rd build=$(FLOW_DIR) > $(FLOW_DIR)/gds_stream.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/metal_fill.gds -rd no_activ \
+	  $(FLOW_DIR)/stream.gds > $(FLOW_DIR)/gds_metal_fill.log 2>&1
+	klayout -b -r flow/gds_fill.py -rd build=$(FLOW_DIR) > $(FLOW_DIR)/gds_fill.log 2>&1
+	klayout -zz -r flow/gds_picture.py -rd gds=$@ -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd picture=runs/drb_chip_final.png > $(FLOW_DIR)/gds_picture.log 2>&1

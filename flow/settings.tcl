@@ -59,11 +59,22 @@ set cts_root_buffer sg13g2_buf_16
 # the trim. The trim measures each port in both corners and moves its chain to the middle
 # of the window.
 set forwarded_ports {txa_ctl txa_data[*] txb_ctl txb_data[*] hout_valid hout_data[*]}
-set forward_delay_cells [dict create txa 6 txb 6 hout 8]
+set forward_delay_cells [dict create txa 6 txb 6 hout 6]
+
+# From the clock tree stage to the extracted final layout, the forwarded ports' slow-corner
+# setup slack grew by 0.2 to 0.3 ns and their fast-corner hold slack shrank by about 0.1 ns
+# (first routed run)
+set forward_route_shift [dict create setup 0.2 hold -0.1]
+
+# Tree levels by which the falling-edge host-in capture registers are clocked early, to
+# make up the 0.7 ns by which the input pad delays a falling clock edge at the slow corner
+set hin_capture_levels 4
 
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.05
+set max_wire_length 400
+set repair_margin 20
 
 # Routing
 set min_routing_layer Metal2

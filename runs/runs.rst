@@ -3,7 +3,8 @@ Runs
 
 One row per run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.22 ns setup uncertainty on the 7.407 ns ``clk_core``, with ideal clocks until a tree is built. Hold is read at the
-slow corner before the tree and means little there. Area is standard cells after the stage named, without macros
+slow corner before the tree and means little there. Run 4 is timed by ``signoff`` at both corners with its own extraction (hold at the fast corner); DRC is the router's
+count. Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -12,6 +13,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 1    first landing, ``OUTSTANDING`` 32    placement    -2.72      -914.5      -0.64       n/a       n/a  2.130
 2    path fixes, ``OUTSTANDING`` 16       placement    -0.46      -4.07       -0.66       n/a       n/a  1.730
 3    reset and scan fixes, 53% core       placement    -0.21      -0.66       -0.63       n/a       n/a  1.739
+4    run 3, scan, tree, route             routed       -1.02      -4.40       -0.046      0         0    1.994
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``.

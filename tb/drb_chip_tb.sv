@@ -618,6 +618,17 @@ module drb_chip_tb;
     end
     drain();
 
+    // maximum-length local frames from both rings fill the host-out path, then keep it full at its drain rate
+    for (int i = 0; i < 56; i++) begin
+      drb_frame west_frame = ring_frame(SIDE_WEST, KIND_LOCAL, 16);
+      drb_frame east_frame = ring_frame(SIDE_EAST, KIND_LOCAL, i % 5 ? 16 : 15);
+      west_frame.gap = i < 16 ? 1 : 66;
+      east_frame.gap = i < 16 ? 1 : 64;
+      send_ring(SIDE_WEST, west_frame);
+      send_ring(SIDE_EAST, east_frame);
+    end
+    drain();
+
     // short passing frames back to back
     for (int i = 0; i < 40; i++) begin
       send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, i % 3));
@@ -761,15 +772,43 @@ module drb_chip_tb;
     // truncated at each point of a frame, and a header with a length above 16
     spi_write(REG_ERR_THRESH, 32'hFFFF_00FF);
     for (int side = SIDE_WEST; side <= SIDE_EAST; side++) begin
-      int cut[5] = '{0, 3, 4, 8, 18};
+      int cut[11] = '{0, 1, 2, 3, 4, 8, 16, 17, 18, 19, 6};
+      int cut_length[11] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1};
       bit [31:0] data;
       foreach (cut[i]) begin
-        f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 600 + i, 3);
+        f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 600 + i, cut_length[i]);
         f.crc_mode = CRC_TRUNCATED;
         f.truncate_bytes = cut[i];
         send_and_settle(side, f, 300.0);
         expected_errors[side]++;
       end
+
+      // header-only and one-word frames back to back, cut at every byte of the header and the CRC
+      for (int i = 0; i < 8; i++) begin
+        int one_word_cut[8] = '{0, 1, 2, 3, 8, 9, 10, 11};
+        send_ring(side, directed_frame(NODE, side == SIDE_WEST ? 21 : 45, 0, 700 + i, 0));
+        f = directed_frame(NODE, side == SIDE_WEST ? 21 : 45, 0, 701 + i, 0);
+        f.crc_mode = CRC_TRUNCATED;
+        f.truncate_bytes = i;
+        send_ring(side, f);
+        send_ring(side, directed_frame(NODE, side == SIDE_WEST ? 23 : 47, 0, 800 + i, 1));
+        f = directed_frame(NODE, side == SIDE_WEST ? 23 : 47, 0, 801 + i, 1);
+        f.crc_mode = CRC_TRUNCATED;
+        f.truncate_bytes = one_word_cut[i];
+        send_ring(side, f);
+        expected_errors[side] += 2;
+      end
+      settle(side, 1000.0);
+
+      // both rings at line rate at once
+      for (int i = 0; i < 24; i++) begin
+        send_ring(SIDE_WEST, directed_frame(NODE, 22, 2, side * 24 + i, i % 2));
+        send_ring(SIDE_EAST, directed_frame(NODE, 46, 2, side * 24 + i, (i + 1) % 2));
+      end
+      settle(SIDE_WEST, 0.0);
+      settle(SIDE_EAST, 1000.0);
+      expect_counter(side == SIDE_WEST ? "CNT_ERR_WEST" : "CNT_ERR_EAST",
+                     side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, expected_errors[side]);
       f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 610, 20);
       f.crc_mode = CRC_TRUNCATED;
       f.truncate_bytes = 4;
@@ -856,6 +895,34 @@ module drb_chip_tb;
       send_and_settle(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, 11, 2, s, s % 4), 300.0);
     send_and_settle(SIDE_WEST, directed_frame(NODE, 11, 2, 51));
     send_and_settle(SIDE_EAST, directed_frame(NODE, 11, 2, 68));
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+
+    // sparse parked frames released by a frame far ahead and by a resync
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 400));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 403, 1));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 406, 16));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 410, 0));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 417, 3));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 440));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 443, 0));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 446, 5));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 450, 1));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 457, 16));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 10, 2, 1'b1));
+
+    // each closed gap releases its run up to the next gap
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 13, 1));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 14, 0));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 15, 16));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 17, 2));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 18, 0));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 20, 4));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 11, 1));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 12, 3));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 16, 0));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 13, 1, 19, 1));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 13, 1, 21, 2));
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
 
@@ -964,6 +1031,27 @@ module drb_chip_tb;
     spi_write(REG_RESET, 32'h0);
     drain();
     check_equal("credit byte after release", host.last_credit, 32);
+
+    // the host spends each credit byte in full, with its frames held behind the transmit reset
+    for (int round = 0; round < 4; round++) begin
+      spi_write(REG_RESET, 32'h4);
+      west.expect_quiet = 2;
+      east.expect_quiet = 2;
+      send_host(host_frame(round));
+      forever begin
+        while (host.busy())
+          #(20ns);
+        #(1us);
+        if (host.space_words() < 1)
+          break;
+        send_host(host_frame(host.space_words() > 16 ? 16 : host.space_words() - 1));
+      end
+      west.expect_quiet = 0;
+      east.expect_quiet = 0;
+      spi_write(REG_RESET, 0);
+      drain();
+    end
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 1);
 
     // host frames on ring B
     spi_write(REG_CONFIG, NODE | 32'h40);
@@ -1523,6 +1611,34 @@ module drb_chip_tb;
     spi_write(address, restore);
   endtask
 
+  // every RW register keeps its own value, whichever order the writes come in
+  task automatic register_map_check();
+    bit [6:0] address[9] = '{REG_CONFIG, REG_RESET, REG_IRQ_MASK, REG_HB_PERIOD, REG_TICK_DIV, REG_HB_TIMEOUT,
+                             REG_ERR_THRESH, REG_AGE_LIMIT, REG_WATERMARK};
+    bit [31:0] value[2][9] = '{
+      '{32'h0000_0025, 32'h0, 32'h0000_002A, 32'h0000_0300, 32'h0000_00B1, 32'h0000_0C35, 32'h0123_0045,
+        32'h0000_1D4C, 32'h0000_001B},
+      '{32'h0000_0053, 32'h0, 32'h0000_0015, 32'h0000_0240, 32'h0000_0093, 32'h0000_0A71, 32'h0246_0067,
+        32'h0000_2B5E, 32'h0000_002E}};
+    bit [31:0] restore[9] = '{32'h0, 32'h0, 32'h0, 32'd1024, 32'd135, 32'd40, 32'h03E8_0008, 32'd100, 32'd8};
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 9; n++) begin
+        int i = round == 0 ? n : 8 - n;
+        spi_write(address[i], value[round][i]);
+      end
+      // writes that change nothing
+      spi_write(REG_ID, 32'h0000_0000);
+      spi_write(REG_STATUS, 32'hFFFF_FFFF);
+      spi_write(REG_IRQ, 32'h0000_0000);
+      foreach (address[i])
+        expect_register(address[i], value[round][i]);
+      expect_register(REG_ID, 32'hD4B0_0001);
+      expect_register(REG_STATUS, 0, 32'h0000_03F0);
+    end
+    foreach (address[i])
+      spi_write(address[i], restore[i]);
+  endtask
+
   task automatic test_spi();
     bit [31:0] data;
     bit [7:0] bytes_out[$];
@@ -1567,6 +1683,7 @@ module drb_chip_tb;
     spi_pattern(REG_AGE_LIMIT, 32'h0000_FFFF, 100);
     spi_pattern(REG_WATERMARK, 32'h0000_003F, 8);
     expect_register(REG_MBIST_CTRL, 0);
+    register_map_check();
 
     // read-only and unused addresses ignore writes
     spi_write(REG_ID, 0);

@@ -1,0 +1,163 @@
+source flow/settings.tcl
+
+read_db build/drb_chip/4_scan.odb
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+source flow/setup.tcl
+
+set drb_mode flow
+read_sdc constraints/drb_chip.sdc
+
+set block [ord::get_db_block]
+
+# Falling-edge flops get their own copy of the clock inverter
+repair_clock_inverters
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own and clocks them well before the flops
+# around them. We take the SRAM clock pins off their nets here and hang each on a leaf of
+# the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Root buffers behind the clock muxes
+# The tree builder clones a clock mux whose sinks spread, as those of clk_tx do, and a
+# clone splits the tree in two, which the scan chains would cross without a lockup latch.
+# Each mux (the cell of a drb_clock_mux wrapper) therefore drives one buffer at the centre
+# of its sinks, and the tree starts there. For clk_tx the wire from the mux to that buffer
+# is the trunk toward both transmit ports and the host-out logic.
+set root_master [[ord::get_db] findMaster $cts_root_buffer]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]] || ![string match */u_cell [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lappend loads $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name [lindex [split [string map {\\/ /} [$net getName]] /] end]_root
+  set buffer [odb::dbInst_create $block $root_master $name]
+  set root [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $root
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# Trees
+# clk_core starts at its pad in the middle of the north edge, and the receive, transmit,
+# host and SPI trees at the root buffers behind their muxes, each within its own logic.
+# Clock gates start subtrees of their own.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# SRAM clock pins onto register leaves
+# Each pin goes to the nearest leaf of its own tree that still has room under the fanout
+# limit. A leaf is a clock net driven by a tree buffer that drives flops.
+proc leaves_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set below {}
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend below [[$inst findITerm X] getNet]
+      } elseif {[$master isSequential]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} { lappend leaves $current }
+    lappend pending {*}$below
+  }
+  return $leaves
+}
+
+proc signal_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best NULL
+  foreach leaf [leaves_below $root] {
+    if {[signal_loads $leaf] >= $cts_cluster_size} { continue }
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    puts "cts: no free leaf below [$root getName], [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on the root"
+    set best $root
+    set best_distance 0
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+source flow/forward.tcl
+
+source flow/port_clocks.tcl
+detailed_placement
+
+# Constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/drb_chip.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+
+# Setup at the slow corner, hold at the fast one
+# With two corners loaded, a generated clock's latency mixes them, so the forwarded ports'
+# slack here is wrong by up to 5 ns. Their chains are trimmed from single-corner sessions
+# after this one, and repair leaves their paths alone.
+set_false_path -to [get_ports $forwarded_ports]
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_path_exceptions -to [get_ports $forwarded_ports]
+detailed_placement
+check_placement -verbose
+
+report_utilization_figures cts
+write_db build/drb_chip/5_1_cts.odb
+
+set stage 5_1_cts
+source flow/timing_report.tcl

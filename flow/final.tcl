@@ -1,0 +1,33 @@
+source flow/settings.tcl
+
+read_db build/drb_chip/7_route.odb
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+source flow/setup.tcl
+
+# Fill cells
+# Decap cells break Metal1 spacing on this kit, so the gaps get plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the database and the DEF are written first
+write_db build/drb_chip/final.odb
+write_def build/drb_chip/final.def
+write_verilog -remove_cells $fill_cells build/drb_chip/final.v
+
+# Timing on extracted parasitics
+set drb_mode flow
+set ::clock_tree_built 1
+read_sdc constraints/drb_chip.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/drb_chip/final.spef
+foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/final.spef }
+
+report_utilization_figures final
+set stage final
+source flow/timing_report.tcl

@@ -1,0 +1,52 @@
+source flow/settings.tcl
+
+read_db build/drb_chip/5_cts.odb
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+source flow/setup.tcl
+
+set drb_mode flow
+set ::clock_tree_built 1
+read_sdc constraints/drb_chip.sdc
+set_propagated_clock [all_clocks]
+
+# Layer adjustments
+# Crowding Metal2 is what slows detailed routing most, so the global router leaves it
+# the most room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file build/drb_chip/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# Repair against global-route parasitics
+# Extraction after detailed routing found twice the estimated load on some long nets, so
+# long nets get buffers and every net keeps some slew and load to spare. The forwarded
+# ports are left to their trimmed delay chains, because with two corners loaded their
+# generated clocks' latency mixes the corners.
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+set_false_path -to [get_ports $forwarded_ports]
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_path_exceptions -to [get_ports $forwarded_ports]
+detailed_placement
+global_route -end_incremental -congestion_report_file build/drb_chip/6_congestion_repair.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file build/drb_chip/6_antennas.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_utilization_figures global_route
+write_db build/drb_chip/6_global_route.odb
+
+set stage 6_global_route
+source flow/timing_report.tcl

@@ -1,0 +1,166 @@
+# Clock arrival at the input capture registers
+# Sign-off holds every register on a port path within 0.5 ns (3% of the period, if more)
+# of the mean clock arrival over all registers of its clock. The tree builder leaves a
+# gated subtree later than the free part of its tree, so that mean can lie far from the
+# capture registers, which sit in the free part.
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pads_of {side} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_pad_${side}_* $name] && $name ne "u_pad_${side}_clk"} { lappend pads $inst }
+  }
+  return $pads
+}
+
+# Registers that the pads' inputs reach through buffers and inverters, on one edge of their
+# clock
+proc capture_registers {pads edge} {
+  set registers {}
+  foreach pad $pads {
+    set pending [list [[$pad findITerm p2c] getNet]]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          if {![$iterm isOutputSignal]} { lappend pending [[$load findITerm X] getNet] }
+        } elseif {[string match sg13g2_inv_* $master]} {
+          if {![$iterm isOutputSignal]} { lappend pending [[$load findITerm Y] getNet] }
+        } elseif {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+          set driver [[[[$load findITerm CLK] getNet] getFirstOutput] getInst]
+          set inverted [string match sg13g2_inv_* [[$driver getMaster] getName]]
+          if {$inverted == ($edge eq "fall")} { lappend registers $load }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean {values} {
+  return [expr {double([::tcl::mathop::+ {*}$values]) / [llength $values]}]
+}
+
+proc clock_arrival {registers} {
+  set arrivals {}
+  foreach register $registers {
+    set cell [get_cells [string map {\\ {}} [$register getName]]]
+    lappend arrivals [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+  }
+  return [mean $arrivals]
+}
+
+# Mean arrival over the registers on a clock's rising edge
+proc register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[get_full_name [get_property $pin clock_domains]] eq $clock} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# Tree net some buffer levels above the net that feeds a register's leaf
+proc tree_net_above {register levels} {
+  set leaf_driver [[[$register findITerm CLK] getNet] getFirstOutput]
+  set net [[[$leaf_driver getInst] findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { break }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc add_cell {master name input location} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] connect $output
+  return $output
+}
+
+# Registers onto leaves of their own, five a leaf, fed from a net
+proc hang_registers {registers source leaf_master name} {
+  set count 0
+  foreach register $registers {
+    if {$count % 5 == 0} {
+      set leaf [add_cell $leaf_master ${name}_leaf_[expr {$count / 5}] $source [$register getLocation]]
+    }
+    set old_leaf [[$register findITerm CLK] getNet]
+    [$register findITerm CLK] disconnect
+    [$register findITerm CLK] connect $leaf
+    if {[llength [$old_leaf getITerms]] == 1} {
+      odb::dbInst_destroy [[$old_leaf getFirstOutput] getInst]
+      odb::dbNet_destroy $old_leaf
+    }
+    incr count
+  }
+}
+
+# A chain of buffers between a net and all its loads, grown or shrunk to a new length
+proc set_chain {net name length new_length} {
+  set block [ord::get_db_block]
+  set tail $net
+  if {$length > 0} { set tail [$block findNet ${name}_[expr {$length - 1}]_net] }
+  set loads {}
+  foreach iterm [$tail getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  foreach load $loads { $load disconnect }
+  for {set index [expr {$length - 1}]} {$index >= $new_length} {incr index -1} {
+    set inst [$block findInst ${name}_$index]
+    set tail [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  for {set index $length} {$index < $new_length} {incr index} {
+    set tail [add_cell $::buffer_master ${name}_$index $tail [[[lindex $loads 0] getInst] getLocation]]
+  }
+  foreach load $loads { $load connect $tail }
+}
+
+# Receive capture registers
+# They hang behind a chain of buffers from the net above their leaf. A first chain gives
+# the delay of one buffer, and the chain then gets the length that reaches the mean.
+foreach {side clock} {rxa rxa_clk rxb rxb_clk} {
+  set registers [capture_registers [pads_of $side] rise]
+  set root [add_cell $buffer_master ${side}_capture_root [tree_net_above [lindex $registers 0] 0] \
+    [[lindex $registers 0] getLocation]]
+  hang_registers $registers $root $buffer_master ${side}_capture
+  estimate_parasitics -placement
+  set before [clock_arrival $registers]
+  set target [register_mean $clock]
+  set trial [expr {max(1, int(round(($target - $before) / 0.15)))}]
+  set_chain $root ${side}_capture_delay 0 $trial
+  estimate_parasitics -placement
+  set after [clock_arrival $registers]
+  set step [expr {($after - $before) / $trial}]
+  set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
+  set_chain $root ${side}_capture_delay $trial $length
+  puts [format "port clocks: %d %s capture registers at %.3f ns, mean of %s %.3f ns, %d buffers of %.3f ns" \
+    [llength $registers] $side $before $clock $target $length $step]
+}
+
+# Host-in falling-edge capture registers
+# hin_data is captured on both edges of hin_clk, and the input pad passes a falling edge
+# about 0.7 ns later than a rising one at the slow corner. The falling-edge capture
+# registers therefore take their clock some buffer levels higher in the tree, through
+# inverters of their own.
+set registers [capture_registers [pads_of hin] fall]
+hang_registers $registers [tree_net_above [lindex $registers 0] $hin_capture_levels] \
+  $inverter_master hin_capture
+puts "port clocks: [llength $registers] falling-edge hin capture registers $hin_capture_levels levels up"

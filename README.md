@@ -6,7 +6,7 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Placed floorplan](runs/drb_chip_placed.png)
+![Routed chip, run 4](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
@@ -17,22 +17,29 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | placement, ideal clocks: `clk_core` -0.027 ns, worst of all -0.21 ns (forwarded-clock outputs before the tree) | run 3 |
-| Hold at the fast corner | not measured yet (no clock tree in a landed run) | |
+| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -1.02 ns on 11 endpoints (filter verdict path); at placement -0.027 ns | run 4 |
+| Hold at the fast corner | routed, signoff: -0.046 ns at three SRAM inputs, -0.064 ns on `hout_valid`; shift mode to -1.24 ns | run 4 |
 | Modes func, mbist, shift | constrained; early sign-off passes lock, sdc, constrained and exceptions in all three | run 3 |
 | About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3 |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3 |
-| Metal1 to Metal5 for signals | set in the flow and checked in CI; not routed yet | |
-| 3% static IR drop | not measured yet | |
+| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, 0 router DRC markers, 0 antenna violations | run 4 |
+| 3% static IR drop | not measured yet (the netlist of run 4 cannot be read back, see runs/) | |
 | Idle standard-cell power at most 15% of full load | not measured yet | |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench |
-| 8 scan chains within 5% | stitched in the flow's scan stage (8 chains within one flop); not in a landed run yet | |
+| 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; shift simulation not run on the routed netlist | run 4 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
-The RTL is not frozen yet.
 
-The design is not signed off. Open items stand in [signoff/pending](signoff/pending).
+**RTL freeze.** The RTL is frozen at commit 4af23ea (run 3). Its synthesis sets the outline: 1.628 mm2 of standard
+cells with scan beside 0.662 mm2 of macros, a square core of 2,078.7 um at 53% and a die of 2,935 um, derived in the
+plan (sections Floorplan and Sizes). From here on an RTL change needs a reason from a report, a review or a failing
+test.
+
+The design is not signed off. Run 4 is the first routed chip with a partial `signoff` run: placement, grid, macros,
+antenna, corners and size pass; slack, parasitics and electrical fail, and the checks that read the netlist back stop
+on a name clash of the clock-tree script. DRC and LVS have not been run. Open items stand in
+[signoff/pending](signoff/pending).
 
 ## Building and testing
 
