@@ -1,6 +1,12 @@
 include = ["signoff/drb_chip.limits.toml", "signoff/drb_chip.crossings.toml"]
 design = "design.json"
 
+# Power run: the workload's window by default; the idle-power check runs the idle window
+[vars]
+power_run = "test=workload"
+power_from = "window_start_ns"
+power_to = "window_end_ns"
+
 # A full run on this die takes over an hour in the decks alone
 patience = 3
 
@@ -71,6 +77,9 @@ reason = "10 pF board load: no kit output pad is rated above 2.6 pF at the slow 
 # pads, taken from the floorplan. They move with the pad ring.
 
 [power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [["TopMetal2", 282.00, 945.00], ["TopMetal2", 2653.00, 945.00]]
 sources.VSS = [["TopMetal2", 302.00, 971.65], ["TopMetal2", 2633.00, 971.65]]
 
