@@ -21,6 +21,11 @@ placement         pass     3 of 3
 grid, macros      pass     11 of 11 each
 antenna           pass
 corners           pass     15 of 15
+sdc, constrained  pass     34 of 34, 26 of 26, 3 of 3
+exceptions
+clocks            fail     receive port registers 0.94 ns (rxa) and 0.85 ns (rxb) from their clock's mean at
+                           the slow corner against 0.5; host-in capture 0.65 ns against 0.6; clock-pin slew
+                           247 ps against 150 on 18 pins
 size              pass     80,351 cells
 slack             fail     setup -1.02 ns in func and mbist (filter ``s2_pick_older`` to ``vd_verdict``, 11
                            endpoints); hold -0.046 ns at three SRAM data inputs; ``hout_valid`` output hold
@@ -37,6 +42,6 @@ The clock-root name clash is a fault of the tree script: each clock mux's root b
 every check that reads the netlist (structure, crossings, equivalence, gate simulation, power) and probably the
 parasitics of those nets. Next: name the root buffers apart, repair hold with the shift constraints loaded, put a
 buffer behind each SRAM read pin and each heavily loaded pad output, and cut the filter's verdict path (it was
--0.027 ns at placement). The timing checks clocks, sdc, constrained and exceptions were still running when this record
-was written. Not run on this database: drc, lvs, power, ir, gatesim, equiv, rtl, and the project's scan-shift and
+-0.027 ns at placement). The receive port registers were already moved nearer their mean by a script (``flow/port_clocks.tcl``) that
+this run did not yet include. Not run on this database: drc, lvs, power, ir, gatesim, equiv, rtl, and the project's scan-shift and
 idle-power checks.
