@@ -134,6 +134,30 @@ foreach entry $sram_clocks {
 source flow/forward.tcl
 
 source flow/port_clocks.tcl
+
+# Slow clock edges
+# The tree builder hangs some registers straight on long branch nets, where their clock
+# edge at the typical corner came out at up to 250 ps against sign-off's 150. Each such
+# register gets a buffer of its own beside it.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $clock_slew_limit} { lappend slow_pins [sta::sta_to_db_pin $pin] }
+}
+set index 0
+foreach iterm $slow_pins {
+  set name clock_local_$index
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$iterm getNet]
+  set local [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $local
+  [$buffer findITerm X] connect $local
+  incr index
+}
+puts "cts: $index clock pins with slow edges get a buffer of their own"
 detailed_placement
 
 # Constraints again, now against the built tree

@@ -13,6 +13,26 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Signal ports on Metal5
+# Sign-off allows no signal net, ports included, above Metal5, and the bond pads put the
+# port pins on TopMetal2. A bond pad carries every metal from Metal2 up, so each signal
+# port's pin moves to Metal5 in the same place.
+set block [ord::get_db_block]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  foreach bpin [$bterm getBPins] {
+    set rects {}
+    foreach box [$bpin getBoxes] {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach rect $rects { odb::dbBox_create $bpin $metal5 {*}$rect }
+    $bpin setPlacementStatus FIRM
+  }
+}
+
 # Extraction drops the router's patches, so the database and the DEF are written first
 write_db build/drb_chip/final.odb
 write_def build/drb_chip/final.def

@@ -41,15 +41,17 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/scan.tcl constraints/drb_chip.sdc
 	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log | grep -E "^scan:|ERROR|Error"
 
-# The forwarded ports are measured in one session for each corner, then trimmed
+# The forwarded ports are measured in one session for each corner, then trimmed, and hold
+# is repaired once more with the shift constraints
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_COMMON) flow/cts.tcl flow/forward.tcl \
-		flow/forward_measure.tcl flow/forward_trim.tcl flow/timing_report.tcl flow/port_report.tcl \
-		constraints/drb_chip.sdc
+		flow/port_clocks.tcl flow/forward_measure.tcl flow/forward_trim.tcl flow/shift_hold.tcl \
+		flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|ERROR|Error"
 	for corner in slow fast; do \
 	  DRB_CORNER=$$corner $(OPENROAD) flow/forward_measure.tcl > $(FLOW_DIR)/5_forward_$$corner.log 2>&1 & \
 	done; wait
 	set -o pipefail; $(OPENROAD) flow/forward_trim.tcl 2>&1 | tee $(FLOW_DIR)/5_forward_trim.log | grep -E "^forward:|ERROR|Error"
+	set -o pipefail; $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_DIR)/5_shift_hold.log | grep -E "^worst|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=5_cts
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/timing_report.tcl \
@@ -75,7 +77,8 @@ ports:
 	done; wait
 	cat $(FLOW_DIR)/$(STAGE)_ports_slow.rpt $(FLOW_DIR)/$(STAGE)_ports_fast.rpt
 
-# GDS: stream, seal ring, metal fill from the kit's script, then our own active and poly fill
+# GDS: stream with the seal ring, metal fill from the kit's script, then our own active and
+# poly fill and more metal fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)

@@ -84,4 +84,4 @@ foreach name [array names measured *,slow] {
 
 detailed_placement
 check_placement -verbose
-write_db build/drb_chip/5_cts.odb
+write_db build/drb_chip/5_2_cts_trim.odb

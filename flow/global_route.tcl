@@ -26,12 +26,12 @@ report_tns
 report_worst_slack -min
 
 # Repair against global-route parasitics
-# Extraction after detailed routing found twice the estimated load on some long nets, so
-# long nets get buffers and every net keeps some slew and load to spare. The forwarded
-# ports are left to their trimmed delay chains, because with two corners loaded their
-# generated clocks' latency mixes the corners.
+# Extraction after detailed routing found up to twice the estimated load on long nets, so
+# every net keeps 20% of its slew and load limits to spare. The forwarded ports are left
+# to their trimmed delay chains, because with two corners loaded their generated clocks'
+# latency mixes the corners.
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_false_path -to [get_ports $forwarded_ports]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -19,6 +19,48 @@ write_db build/drb_chip/3_1_global_place.odb
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
+# SRAM read data
+# The macros allow 64 fF on each read-data pin. Run 4's extraction found up to 103 fF on
+# pins whose loads lie far off, which repair at the placement estimate had left alone. Each
+# read-data pin whose loads reach more than sram_dout_reach from it gets a buffer at the
+# pin, and repair_design then sees the long wire behind that buffer.
+set block [ord::get_db_block]
+set dout_master [[ord::get_db] findMaster $sram_dout_buffer]
+set dout_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} { continue }
+      lappend loads $load
+      lassign [[$load getInst] getLocation] lx ly
+      set reach [expr {max($reach, abs($lx - $px) + abs($ly - $py))}]
+    }
+    if {[ord::dbu_to_microns $reach] <= $sram_dout_reach} { continue }
+    set name sram_dout_buf_$dout_buffers
+    set buffer [odb::dbInst_create $block $dout_master $name]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    set far [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $far
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+    incr dout_buffers
+  }
+}
+puts "place: $dout_buffers SRAM read-data pins get a buffer at the pin"
+
 # Drivers and loads, then legal rows
 estimate_parasitics -placement
 repair_design

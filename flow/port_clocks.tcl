@@ -82,7 +82,7 @@ proc tree_net_above {register levels} {
   return $net
 }
 
-proc add_cell {master name input location} {
+proc add_driver {master name input location} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
@@ -97,7 +97,7 @@ proc hang_registers {registers source leaf_master name} {
   set count 0
   foreach register $registers {
     if {$count % 5 == 0} {
-      set leaf [add_cell $leaf_master ${name}_leaf_[expr {$count / 5}] $source [$register getLocation]]
+      set leaf [add_driver $leaf_master ${name}_leaf_[expr {$count / 5}] $source [$register getLocation]]
     }
     set old_leaf [[$register findITerm CLK] getNet]
     [$register findITerm CLK] disconnect
@@ -128,7 +128,7 @@ proc set_chain {net name length new_length} {
     odb::dbNet_destroy $output
   }
   for {set index $length} {$index < $new_length} {incr index} {
-    set tail [add_cell $::buffer_master ${name}_$index $tail [[[lindex $loads 0] getInst] getLocation]]
+    set tail [add_driver $::buffer_master ${name}_$index $tail [[[lindex $loads 0] getInst] getLocation]]
   }
   foreach load $loads { $load connect $tail }
 }
@@ -138,7 +138,7 @@ proc set_chain {net name length new_length} {
 # the delay of one buffer, and the chain then gets the length that reaches the mean.
 foreach {side clock} {rxa rxa_clk rxb rxb_clk} {
   set registers [capture_registers [pads_of $side] rise]
-  set root [add_cell $buffer_master ${side}_capture_root [tree_net_above [lindex $registers 0] 0] \
+  set root [add_driver $buffer_master ${side}_capture_root [tree_net_above [lindex $registers 0] 0] \
     [[lindex $registers 0] getLocation]]
   hang_registers $registers $root $buffer_master ${side}_capture
   estimate_parasitics -placement

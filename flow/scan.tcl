@@ -234,8 +234,29 @@ set chain_file [open build/drb_chip/scan_chains.txt w]
 puts $chain_file "# chain position instance clock (a leading ~ marks a falling-edge flop)"
 set lockups 0
 set scan_wire 0
+# Scan-in buffers
+# A chain's first flop can lie far from its pad, and run 4 found the hin_data[4] pad
+# driving 536 fF (antenna diodes included) against its 512. Each scan-in pad therefore
+# drives a buffer at the nearest point of the core, and the buffer drives the chain.
+set scan_in_master [[ord::get_db] findMaster $scan_in_buffer]
+set core [$block getCoreArea]
+proc scan_in_net {pad chain} {
+  global block scan_in_master core
+  set pad_net [[$pad findITerm p2c] getNet]
+  set box [[$pad findITerm p2c] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$scan_in_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$scan_in_master getHeight])}]
+  set buffer [odb::dbInst_create $block $scan_in_master scan_in_buf_$chain]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_in_${chain}_net]
+  [$buffer findITerm A] connect $pad_net
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set previous_net [[[lindex $scan_in_pads $chain] findITerm p2c] getNet]
+  set previous_net [scan_in_net [lindex $scan_in_pads $chain] $chain]
   set previous {}
   set position 0
   foreach inst $chain_flops($chain) {

@@ -45,6 +45,13 @@ set macro_halo 5.0
 # Placement
 set place_density 0.60
 
+# SRAM read-data pins whose loads lie more than this many um off get a buffer at the pin
+set sram_dout_reach 100.0
+set sram_dout_buffer sg13g2_buf_4
+
+# Scan-in pads drive their chain's first flop through a buffer at the core's edge
+set scan_in_buffer sg13g2_buf_4
+
 # Scan
 set scan_chain_count 8
 
@@ -54,6 +61,10 @@ set cts_cluster_size 8
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+
+# Clock-pin slew at the slow corner above which a long tree net is split. Sign-off allows
+# 150 ps at the typical corner, and the slow corner's edges are about 1.6 times slower.
+set clock_slew_limit 0.22
 
 # Forwarded-clock data ports, and the delay cells before each of their pads as a start for
 # the trim. The trim measures each port in both corners and moves its chain to the middle
@@ -73,7 +84,6 @@ set hin_capture_levels 4
 # Timing repair
 set setup_margin 0.05
 set hold_margin 0.05
-set max_wire_length 400
 set repair_margin 20
 
 # Routing
