@@ -4,7 +4,7 @@ Runs
 One row per run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.22 ns setup uncertainty on the 7.407 ns ``clk_core``, with ideal clocks until a tree is built. Hold is read at the
 slow corner before the tree and means little there. Run 4 is timed by ``signoff`` at both corners with its own extraction (hold at the fast corner); DRC is the router's
-count. Area is standard cells after the stage named, without macros
+count. Runs 5 and 6 are the flow's own timing at global route (hold at the fast corner). Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -14,6 +14,8 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 2    path fixes, ``OUTSTANDING`` 16       placement    -0.46      -4.07       -0.66       n/a       n/a  1.730
 3    reset and scan fixes, 53% core       placement    -0.21      -0.66       -0.63       n/a       n/a  1.739
 4    run 3, scan, tree, route             routed       -1.02      -4.40       -0.046      0         0    1.994
+5    run 4's scan, tree fixes             global rt.   -0.412     -0.5        -0.020      0         n/a  2.012
+6    run 3, commit db4398c, clean         global rt.   -0.255     -0.3        0.000       0         n/a  2.013
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``.

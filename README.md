@@ -17,8 +17,8 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -1.02 ns on 11 endpoints (filter verdict path); at placement -0.027 ns | run 4 |
-| Hold at the fast corner | routed, signoff: -0.046 ns at three SRAM inputs, -0.064 ns on `hout_valid`; shift mode to -1.24 ns | run 4 |
+| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -1.02 ns on 11 endpoints (filter verdict path) in run 4; at global route -0.255 ns (flow's timing) in run 6 | runs 4, 6 |
+| Hold at the fast corner | routed, signoff: -0.046 ns at three SRAM inputs, -0.064 ns on `hout_valid`, shift mode to -1.24 ns in run 4; at global route 0.000 ns (flow's timing) in run 6 | runs 4, 6 |
 | Modes func, mbist, shift | constrained; early sign-off passes lock, sdc, constrained and exceptions in all three | run 3 |
 | About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3 |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3 |
@@ -37,9 +37,11 @@ plan (sections Floorplan and Sizes). From here on an RTL change needs a reason f
 test.
 
 The design is not signed off. Run 4 is the first routed chip with a partial `signoff` run: placement, grid, macros,
-antenna, corners and size pass; slack, parasitics and electrical fail, and the checks that read the netlist back stop
-on a name clash of the clock-tree script. DRC and LVS have not been run. Open items stand in
-[signoff/pending](signoff/pending).
+antenna, corners and size pass, LVS of its GDS passes; slack, parasitics, electrical and routing fail, and the checks
+that read the netlist back stop on a name clash of the clock-tree script. Run 5 fixed the clash and the port-register
+skew at the tree stage, and run 6, a `make signoff` from a clean checkout of commit db4398c, reached detailed
+routing at -0.255 ns setup and no hold miss at global route before the runs stopped. No complete sign-off report
+exists yet. Open items stand in [signoff/pending](signoff/pending).
 
 ## Building and testing
 
