@@ -95,6 +95,7 @@
       "+test=workload",
       "+test=idle",
       "+test=wrap",
+      "+test=replay_mid_frame",
       "+test=reorder",
       "+test=crc",
       "+test=offset",

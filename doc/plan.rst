@@ -63,10 +63,10 @@ Total                                                                           
 ============================  ===================  ==========================================  ==========  ==========
 
 The storage of one link side is the receive FIFO (32 x 38), the transit and add queues (32 x 37 each), the transmit
-FIFO (16 x 37), the reorder tags (32 x 39: key, number, length, state and arrival tick) and the history tags (32 x 36).
-That comes to about 7,200 flip-flops a side. Clock gates, synchronizers, SRAMs, clock muxes and forwarded clocks sit
+FIFO (8 x 37), the reorder tags (``OUTSTANDING`` x 39: key, number, length, state and arrival tick) and the history
+tags (``OUTSTANDING`` x 36). Clock gates, synchronizers, SRAMs, clock muxes and forwarded clocks sit
 behind the wrappers ``drb_clock_gate``, ``drb_sync``, ``drb_reset_sync``, ``drb_clock_mux``, ``drb_clock_forward``,
-``drb_ram_sp256x64`` and ``drb_ram_tp256x32``. ``OUTSTANDING`` is 32 and sets the four tag stores.
+``drb_ram_sp256x64`` and ``drb_ram_tp256x32``. ``OUTSTANDING`` is 16 (section Sizes) and sets the four tag stores.
 
 Memories
 --------
@@ -85,8 +85,8 @@ Host-out queue         2P 256x32  port B core, port A on ``clk_tx_ref``    south
 
 The single-port macro is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and the two-port macro
 ``RM_IHPSG13_2P_256x32_c2_bm_bist``. Each macro has exactly one functional owner, and MBIST reaches it only
-through its own BIST port, so no test multiplexer sits on a functional path. A reorder or history buffer holds 32 slots
-of eight 64-bit rows, two payload words a row. In both single-port buffers the write of an arriving word wins the port,
+through its own BIST port, so no test multiplexer sits on a functional path. A reorder or history buffer has room for 32 slots
+of eight 64-bit rows, two payload words a row, and the engines use the first ``OUTSTANDING`` of them. In both single-port buffers the write of an arriving word wins the port,
 and reads for release or replay wait a cycle. That keeps a copied frame from stalling the pass path.
 
 The kit gives read data 5.15 to 5.40 ns after the clock at the slow corner, which leaves about 1.2 ns of the 7.407 ns
@@ -139,23 +139,25 @@ filter parks an in-order frame whose key still has releases pending. Together th
 consecutive frames come by different rings.
 
 A reorder slot is free, filling, waiting for a verdict, parked, queued or sending. A frame older than ``AGE_LIMIT``
-ticks raises a skip request for its key and number, and the filter moves ``E`` to it. While more than 24 of the 32 slots
-are parked, the oldest parked frame raises a skip at once. The remaining 8 slots cover the frame being received, frames
+ticks raises a skip request for its key and number, and the filter moves ``E`` to it. While more than ``PARK_LIMIT`` (12) of the 16 slots
+are parked, the oldest parked frame raises a skip at once. The remaining 4 slots cover the frame being received, frames
 waiting for their verdict and queued frames waiting for the host-out queue, so reception never runs out of slots
 because of parked frames alone.
 
 Retransmit history and replay
 -----------------------------
 
-Each transmit port copies every word it sends into its history, in send order. The history is a circle of 32 frames in
+Each transmit port copies every word it sends into its history, in send order. The history is a circle of 16 frames in
 the single-port buffer plus a tag store (header, wrap count, bad flag). It never stalls the sender, and the oldest frame
 is overwritten when the circle is full. A 7-bit send counter restarts when that side's receiver comes up. Every
 heartbeat from the neighbor carries the count of our frames it has received, and retires the entries before it. Both
 the entry and the received count are compared by their distance back from the send counter, so the 7-bit values never
 alias while fewer than 128 frames go out between heartbeats.
 
-When a side wraps, the wrap controller starts a replay. The history waits until the failed side's transmit port is
-idle, then sends every unretired, good, not overwritten frame, oldest first, into the other side's add queue. The
+When a side wraps, the wrap controller starts a replay. The history notes its oldest unretired frame at once, waits
+until the failed side's transmit port is idle, then sends every good, not overwritten frame from there on, oldest first,
+into the other side's add queue. The oldest frame is taken at the request because a heartbeat that arrives while the
+last frame is still leaving already counts that frame and would retire the whole history. The
 switch turns each one, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
 modelled in ``model/ring.m``.
 

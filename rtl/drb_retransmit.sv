@@ -1,8 +1,9 @@
-// Retransmit engine, holding the last 32 frames sent on one ring until the neighbor's heartbeats retire them.
+// Retransmit engine, holding the last OUTSTANDING frames sent on one ring until the neighbor's heartbeats retire them.
 // Every word the transmit port sends lands here, the header in a tag store of flops and the payload in the
 // SRAM (slot s owns rows 8s to 8s+7, two words a row, the even word in the upper half). On a replay request
-// we wait until the transmit port is idle and then send every unretired good frame still held, oldest first
-// and unchanged. History writes always own the SRAM, so a replay read waits for a free cycle.
+// we wait until the transmit port is idle and then send every good frame still held that was unretired at the
+// request, oldest first and unchanged. History writes always own the SRAM, so a replay read waits for a free
+// cycle.
 module drb_retransmit
   import drb_pkg::*;
 (
@@ -214,7 +215,7 @@ module drb_retransmit
         writing <= !in_last && !write_count[4];
       end
 
-      // The oldest frame is retired when its slot is reused, so sent - acked never exceeds 32.
+      // The oldest frame is retired when its slot is reused, so sent - acked never exceeds OUTSTANDING.
       if (in_first && outstanding == 7'(OUTSTANDING)) begin
         acked <= acked + 7'd1;
       end else if (in_retire && retire_ok) begin
@@ -311,13 +312,15 @@ module drb_retransmit
           replay_rebased <= 1'b0;
           if (in_replay_start) begin
             replay_busy <= 1'b1;
+            // Take the oldest entry now, since heartbeats arriving while the frame in progress ends may retire
+            // the frames due for replay.
+            replay_index <= acked;
             state <= R_WAIT_IDLE;
           end
         end
 
         R_WAIT_IDLE: begin
           if (tx_idle && !in_valid && !writing) begin
-            replay_index <= acked;
             replay_end <= sent;
             state <= R_SELECT;
           end

@@ -1600,6 +1600,66 @@ module drb_chip_tb;
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
   endtask
 
+  // forced wrap while a frame is still leaving on that side
+  task automatic test_replay_mid_frame();
+    realtime waited;
+    int retired;
+    bit mid_frame = 1'b0;
+    int bytes_at_wrap = 0;
+
+    standard_start(NODE, 100);
+
+    // frames out of the east side that the east neighbor does not yet retire
+    wait_heartbeat_sent(SIDE_EAST);
+    east.heartbeat_enable = 1'b0;
+    retired = east.last_heartbeat_sent;
+    for (int i = 0; i < 20; i++) begin
+      drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, rng.range(0, 3));
+      f.wrap = i % 2;
+      send_ring(SIDE_WEST, f);
+    end
+    drain(10000.0);
+
+    // The SPI write ends about 4 us after it starts, so the long frame is sent 3.3 us in to be on txa then.
+    // Heartbeats from the east resume with the wrap, as they would on a link that is still up.
+    fork
+      spi_write(REG_CONFIG, NODE | 32'h200);
+      begin
+        #(3300ns);
+        send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 16));
+      end
+      begin
+        @(posedge wrap_east);
+        mid_frame = east.in_frame;
+        bytes_at_wrap = east.rx_bytes.size();
+        model.wrap_east = 1'b1;
+        east.heartbeat_enable = 1'b1;
+      end
+    join
+    if (!mid_frame)
+      fail("the east side wrapped between frames, not in mid-frame");
+    $display("east wrapped %0d bytes into a frame on txa", bytes_at_wrap);
+
+    // the frame in progress ends on txa and is replayed with the others
+    settle(SIDE_WEST, 1500.0);
+    expect_replays(SIDE_EAST, retired);
+    drain(10000.0);
+    expect_register(REG_STATUS, 32'h0000_000E, 32'h0000_030F);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+
+    // traffic on both rings after the wrap is lifted
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_east", 1'b0, 1000.0, waited);
+    model.wrap_east = 1'b0;
+    generate_ring = '{1'b1, 1'b1};
+    #(3us);
+    stop_traffic();
+    drain();
+    heartbeat_check("after the forced wrap");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+  endtask
+
   // register map, SPI framing, interrupts
   task automatic spi_pattern(bit [6:0] address, bit [31:0] mask, bit [31:0] restore);
     spi_write(address, 32'hFFFF_FFFF);
@@ -1819,6 +1879,7 @@ module drb_chip_tb;
       "workload": test_workload();
       "idle": test_idle();
       "wrap": test_wrap();
+      "replay_mid_frame": test_replay_mid_frame();
       "reorder": test_reorder();
       "crc": test_crc();
       "offset": test_offset();
