@@ -676,6 +676,49 @@ module drb_chip_tb;
     traffic_counters();
   endtask
 
+  // A passing frame whose header gives a length above 16 ends as bad after the header, and a bad frame is
+  // passed on with the inverse of the CRC computed over what was sent. The far neighbor therefore sees the
+  // header and that CRC word, and then a control symbol where the payload should follow.
+  task automatic long_header_passes(int side);
+    int port = side == SIDE_WEST ? PORT_TXA : PORT_TXB;
+    int logged = side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size();
+    bit found = 1'b0;
+    bit [7:0] header_bytes[$];
+    bit [31:0] data;
+    drb_frame f = directed_frame(side == SIDE_WEST ? 6 : 7, side == SIDE_WEST ? 35 : 58, 0, 620, 20);
+
+    f.crc_mode = CRC_TRUNCATED;
+    f.truncate_bytes = 4;
+    for (int b = 3; b >= 0; b--)
+      header_bytes.push_back(f.words[0][8 * b +: 8]);
+    model.bad_tolerated[port] = 1;
+    if (side == SIDE_WEST)
+      east.tolerant = 1'b1;
+    else
+      west.tolerant = 1'b1;
+    send_and_settle(side, f, 1000.0);
+    model.bad_tolerated[port] = 0;
+    east.tolerant = 1'b0;
+    west.tolerant = 1'b0;
+
+    for (int i = logged; i < (side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size()); i++) begin
+      drb_frame got = side == SIDE_WEST ? east.rx_log[i] : west.rx_log[i];
+      if (got.words.size() > 0 && got.words[0] == f.words[0]) begin
+        found = 1'b1;
+        if (got.words.size() != 2 || got.words[1] != ~crc32_bytes(header_bytes))
+          fail($sformatf("%s: frame with header length 20 passed on as %0d words, expected the header and %s",
+                         port_name(port), got.words.size(), "the inverted CRC"));
+      end
+    end
+    if (!found)
+      fail($sformatf("%s: frame with header length 20 not passed on as bad", port_name(port)));
+
+    spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
+    check_range("link errors after a passing header with length 20", data, expected_errors[side],
+                expected_errors[side] + 1);
+    expected_errors[side] = data;
+  endtask
+
   // corrupted and inverted CRCs, link errors and the error threshold
   task automatic test_crc();
     drb_frame f;
@@ -817,6 +860,7 @@ module drb_chip_tb;
       check_range("link errors after a header with length 20", data, expected_errors[side],
                   expected_errors[side] + 1);
       expected_errors[side] = data;
+      long_header_passes(side);
       send_and_settle(side, directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 605, 2));
       send_and_settle(side, directed_frame(side == SIDE_WEST ? 4 : 5, side == SIDE_WEST ? 34 : 57, 0, 70, 3));
     end
@@ -829,6 +873,24 @@ module drb_chip_tb;
     drain();
     traffic_counters();
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, 0);
+  endtask
+
+  // Twelve long frames of one key are parked over both rings, and a header-only frame closes the gap in
+  // front of them. The resync frame leaves the other ring after the given delay, timed so that the filter
+  // judges it while the run is still going to the host, and it reuses the number of the frame in delivery
+  // at that moment. Its own release must still wait for the whole run.
+  task automatic resync_during_run(int source, int position, realtime delay);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, 299, 1));
+    for (int s = 301; s <= 312; s++)
+      send_ring(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, source, 0, s, 16));
+    settle(SIDE_WEST, 0.0);
+    settle(SIDE_EAST, 1000.0);
+
+    send_ring(SIDE_WEST, directed_frame(NODE, source, 0, 300, 0));
+    #(delay * 1ns);
+    send_ring(SIDE_EAST, directed_frame(NODE, source, 0, 300 + position, 0, 1'b1));
+    settle(SIDE_EAST, 0.0);
+    drain();
   endtask
 
   // duplicate filter cases over both rings
@@ -926,6 +988,13 @@ module drb_chip_tb;
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
 
+    // A resync judged while a long run is released comes after the whole run. Each delay puts the verdict
+    // in the middle of the release of the frame whose number the resync reuses.
+    resync_during_run(27, 1, 280.0);
+    resync_during_run(28, 4, 1525.0);
+    resync_during_run(29, 8, 3185.0);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+
     // a gap skipped by age
     spi_write(REG_AGE_LIMIT, 10);
     send_and_settle(SIDE_EAST, directed_frame(NODE, 9, 2, 50));
@@ -965,6 +1034,84 @@ module drb_chip_tb;
     #(2us);
     heartbeat_check("after the offset run");
     traffic_counters();
+  endtask
+
+  // wait until the host has sent everything queued, then long enough for a new credit byte
+  task automatic host_settle();
+    while (host.busy())
+      #(20ns);
+    #(1us);
+  endtask
+
+  // With the transmit ports in reset the host fills the host-in queue down to a credit of 0, one word
+  // at a time at the end. The single word that takes the credit byte from 1 to 0 leaves exactly 7 words
+  // free, so 7 header-only frames sent without credit must be accepted and the 8th dropped.
+  task automatic host_in_capacity_round(int round);
+    int credit;
+    int words = 0;
+    int accepted = 0;
+    bit dropped = 1'b0;
+    bit credit_seen = 1'b0;
+    drb_frame f;
+
+    spi_write(REG_IRQ_MASK, 32'h7F & ~(32'h1 << IRQ_HIN_DROP));
+    spi_write(REG_IRQ, 32'h7F);
+    spi_write(REG_RESET, 32'h4);
+    west.expect_quiet = 2;
+    east.expect_quiet = 2;
+    host_settle();
+
+    // fill with credit
+    credit = host.last_credit;
+    while (credit >= 2) begin
+      int length = (credit - 1) * 8 > 17 ? 16 : (credit - 1) * 8 - 1;
+      send_host(host_frame(length));
+      words += length + 1;
+      host_settle();
+      credit = host.last_credit;
+    end
+    while (credit == 1) begin
+      send_host(host_frame(0));
+      words++;
+      host_settle();
+      credit = host.last_credit;
+    end
+
+    // without credit, one header-only frame at a time
+    for (int i = 0; i < 9 && !dropped; i++) begin
+      f = host_frame(0);
+      f.origin = 2;
+      host.push_forced(f);
+      host_settle();
+      if (host.last_credit != 0)
+        credit_seen = 1'b1;
+      if (fault_irq === 1'b1) begin
+        dropped = 1'b1;
+        host_dropped++;
+      end else begin
+        model.offer_host(f, STREAM_HOST);
+        accepted++;
+        words++;
+      end
+    end
+    $display("capacity round %0d: %0d words with credit, %0d header-only frames accepted without credit",
+             round, words - accepted, accepted);
+    check_equal("header-only frames accepted with 7 words free", accepted, 7);
+    if (!dropped)
+      fail("no frame dropped with the host-in queue full");
+    if (credit_seen)
+      fail("credit byte not 0 with the host-in queue full");
+    expect_irq(IRQ_HIN_DROP, "hin_drop");
+    spi_write(REG_IRQ_MASK, 0);
+
+    west.expect_quiet = 0;
+    east.expect_quiet = 0;
+    spi_write(REG_RESET, 0);
+    drain();
+
+    // an odd number of words in between moves the read position to the other parity
+    send_host(host_frame(words % 2 ? 1 : 0));
+    drain();
   endtask
 
   // host held off by the credit byte, and a frame sent without credit
@@ -1053,6 +1200,11 @@ module drb_chip_tb;
     end
     expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 1);
 
+    // the host-in queue holds 256 words, full at two read positions of opposite parity
+    for (int round = 0; round < 2; round++)
+      host_in_capacity_round(round);
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 3);
+
     // host frames on ring B
     spi_write(REG_CONFIG, NODE | 32'h40);
     model.host_ring = 1'b1;
@@ -1060,7 +1212,7 @@ module drb_chip_tb;
       send_host(host_frame(i * 3));
     drain();
     traffic_counters();
-    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 1);
+    expect_counter("CNT_HIN_DROP", REG_CNT_HIN_DROP, 3);
   endtask
 
   // MBIST entered with traffic running
