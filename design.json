@@ -97,6 +97,7 @@
       "+test=wrap",
       "+test=replay_mid_frame",
       "+test=reorder",
+      "+test=resync_reuse",
       "+test=crc",
       "+test=offset",
       "+test=credit",

@@ -136,7 +136,9 @@ mask bit in order and broadcasts (key, number) to both reorder engines. Each eng
 with a hit if it holds that frame parked or queued. On a hit the sequencer waits until the engine has handed the frame's
 last word to the host-out queue. On two misses it moves on, because that frame was never stored or was dropped. The
 filter parks an in-order frame whose key still has releases pending. Together these keep one key in order even when
-consecutive frames come by different rings.
+consecutive frames come by different rings. The entry that a restart appends for the frame itself is marked as a tail,
+and its broadcast carries the mark. A resync frame answers only a tail broadcast, because its number may repeat that of
+a parked frame which an earlier entry has still to release.
 
 A reorder slot is free, filling, waiting for a verdict, parked, queued or sending. A frame older than ``AGE_LIMIT``
 ticks raises a skip request for its key and number, and the filter moves ``E`` to it. While more than ``PARK_LIMIT`` (12) of the 16 slots

@@ -206,6 +206,7 @@ module drb_core
   logic        rel_valid;
   logic [7:0]  rel_key;
   logic [11:0] rel_seq;
+  logic        rel_tail;
   logic        rel_ack_a;
   logic        rel_hit_a;
   logic        rel_done_a;
@@ -307,6 +308,7 @@ module drb_core
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
+    .rel_tail      (rel_tail),
     .rel_ack       (rel_ack_a),
     .rel_hit       (rel_hit_a),
     .rel_done      (rel_done_a),
@@ -382,6 +384,7 @@ module drb_core
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
+    .rel_tail      (rel_tail),
     .rel_ack       (rel_ack_b),
     .rel_hit       (rel_hit_b),
     .rel_done      (rel_done_b),
@@ -503,6 +506,7 @@ module drb_core
     .rel_valid    (rel_valid),
     .rel_key      (rel_key),
     .rel_seq      (rel_seq),
+    .rel_tail     (rel_tail),
     .rel_ack_a    (rel_ack_a),
     .rel_hit_a    (rel_hit_a),
     .rel_done_a   (rel_done_a),

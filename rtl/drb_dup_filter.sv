@@ -42,6 +42,7 @@ module drb_dup_filter
   output logic        rel_valid,
   output logic [7:0]  rel_key,
   output logic [11:0] rel_seq,
+  output logic        rel_tail,
   input  logic        rel_ack_a,
   input  logic        rel_hit_a,
   input  logic        rel_done_a,
@@ -137,6 +138,7 @@ module drb_dup_filter
   logic [7:0]  fifo_key [FIFO_DEPTH];
   logic [11:0] fifo_base [FIFO_DEPTH];
   logic [16:0] fifo_mask [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_tail;
   logic [FIFO_DEPTH-1:0] fifo_used;
   logic [3:0]  fifo_wr;
   logic [3:0]  fifo_rd;
@@ -540,6 +542,7 @@ module drb_dup_filter
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fifo_used <= '0;
+      fifo_tail <= '0;
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
       fifo_count <= 5'd0;
@@ -558,6 +561,7 @@ module drb_dup_filter
         fifo_key[fifo_wr] <= w_key;
         fifo_base[fifo_wr] <= w_base;
         fifo_mask[fifo_wr] <= w_mask;
+        fifo_tail[fifo_wr] <= 1'b0;
         fifo_used[fifo_wr] <= 1'b1;
       end
 
@@ -565,11 +569,13 @@ module drb_dup_filter
         fifo_key[fifo_wr_next] <= w_key;
         fifo_base[fifo_wr_next] <= w_seq;
         fifo_mask[fifo_wr_next] <= 17'd1;
+        fifo_tail[fifo_wr_next] <= 1'b1;
         fifo_used[fifo_wr_next] <= 1'b1;
       end else if (w_push_tail) begin
         fifo_key[fifo_wr] <= w_key;
         fifo_base[fifo_wr] <= w_seq;
         fifo_mask[fifo_wr] <= 17'd1;
+        fifo_tail[fifo_wr] <= 1'b1;
         fifo_used[fifo_wr] <= 1'b1;
       end
 
@@ -630,12 +636,14 @@ module drb_dup_filter
     .entry_key   (fifo_key[fifo_rd]),
     .entry_base  (fifo_base[fifo_rd]),
     .entry_mask  (fifo_mask[fifo_rd]),
+    .entry_tail  (fifo_tail[fifo_rd]),
     .entry_pop   (fifo_pop),
     .busy        (seq_busy),
     .busy_key    (seq_key),
     .rel_valid   (rel_valid),
     .rel_key     (rel_key),
     .rel_seq     (rel_seq),
+    .rel_tail    (rel_tail),
     .rel_ack_a   (rel_ack_a),
     .rel_hit_a   (rel_hit_a),
     .rel_done_a  (rel_done_a),

@@ -8,6 +8,7 @@ module drb_release_seq (
   input  logic [7:0]  entry_key,
   input  logic [11:0] entry_base,
   input  logic [16:0] entry_mask,
+  input  logic        entry_tail,
   output logic        entry_pop,
 
   output logic        busy,
@@ -16,6 +17,7 @@ module drb_release_seq (
   output logic        rel_valid,
   output logic [7:0]  rel_key,
   output logic [11:0] rel_seq,
+  output logic        rel_tail,
   input  logic        rel_ack_a,
   input  logic        rel_hit_a,
   input  logic        rel_done_a,
@@ -34,6 +36,7 @@ module drb_release_seq (
   logic [7:0]  key;
   logic [11:0] base;
   logic [16:0] remaining;
+  logic        tail;
   logic [2:0]  phase;
   logic        wait_a;
   logic        wait_b;
@@ -66,12 +69,14 @@ module drb_release_seq (
       key <= 8'd0;
       base <= 12'd0;
       remaining <= 17'd0;
+      tail <= 1'b0;
       phase <= PHASE_ISSUE;
       wait_a <= 1'b0;
       wait_b <= 1'b0;
       rel_valid <= 1'b0;
       rel_key <= 8'd0;
       rel_seq <= 12'd0;
+      rel_tail <= 1'b0;
     end else if (dp_hold) begin
       holding <= 1'b0;
       remaining <= 17'd0;
@@ -88,6 +93,7 @@ module drb_release_seq (
         key <= entry_key;
         base <= entry_base;
         remaining <= entry_mask;
+        tail <= entry_tail;
         phase <= PHASE_ISSUE;
       end
 
@@ -100,6 +106,7 @@ module drb_release_seq (
               rel_valid <= 1'b1;
               rel_key <= key;
               rel_seq <= base + 12'(next_index);
+              rel_tail <= tail;
               remaining <= remaining & ~next_bit;
               phase <= PHASE_SENT;
             end

@@ -31,6 +31,7 @@ module drb_reorder
   input  logic        rel_valid,
   input  logic [7:0]  rel_key,
   input  logic [11:0] rel_seq,
+  input  logic        rel_tail,
   output logic        rel_ack,
   output logic        rel_hit,
 
@@ -121,6 +122,7 @@ module drb_reorder
   logic        rel_q_valid;
   logic [7:0]  rel_q_key;
   logic [11:0] rel_q_seq;
+  logic        rel_q_tail;
 
   logic        ram_men;
   logic        ram_wen;
@@ -144,11 +146,13 @@ module drb_reorder
       rel_q_valid <= 1'b0;
       rel_q_key <= 8'd0;
       rel_q_seq <= 12'd0;
+      rel_q_tail <= 1'b0;
     end else begin
       gate_on <= engine_busy || dp_hold || local_valid || rel_valid || rel_q_valid;
       rel_q_valid <= rel_valid;
       rel_q_key <= rel_key;
       rel_q_seq <= rel_seq;
+      rel_q_tail <= rel_tail;
     end
   end
 
@@ -213,11 +217,14 @@ module drb_reorder
   logic       rel_found;
   logic       rel_parked;
 
+  // A resync frame can reuse the number of a parked frame that an earlier release has still to send, so
+  // it answers only a tail release, the entry that the filter appends for the restarting frame itself.
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
       rel_match[s] = is_held[s]
                      && slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == rel_q_key
-                     && slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] == rel_q_seq;
+                     && slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] == rel_q_seq
+                     && (rel_q_tail || !slot_header[s][HDR_RESYNC]);
     end
   end
 

@@ -877,8 +877,8 @@ module drb_chip_tb;
 
   // Twelve long frames of one key are parked over both rings, and a header-only frame closes the gap in
   // front of them. The resync frame leaves the other ring after the given delay, timed so that the filter
-  // judges it while the run is still going to the host, and it reuses the number of the frame in delivery
-  // at that moment. Its own release must still wait for the whole run.
+  // judges it while the run is still going to the host, and it reuses the number of the parked frame at the
+  // given position in the run. Its own release must still wait for the whole run.
   task automatic resync_during_run(int source, int position, realtime delay);
     send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, 299, 1));
     for (int s = 301; s <= 312; s++)
@@ -1013,6 +1013,32 @@ module drb_chip_tb;
     expect_irq(IRQ_SKIP, "skip");
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
     traffic_counters();
+  endtask
+
+  // resync frames that reuse the number of a parked frame not yet released
+  task automatic test_resync_reuse();
+    standard_start();
+    expect_two_idles(1);
+    spi_write(REG_AGE_LIMIT, 2000);
+    model.strict_host_order = 1'b1;
+
+    // Each delay puts the verdict in the release of a frame ahead of the one whose number the resync reuses.
+    resync_during_run(32, 6, 280.0);
+    resync_during_run(33, 12, 1525.0);
+    resync_during_run(34, 11, 3185.0);
+
+    // a resync that reuses the number of a frame parked behind a gap, from the other ring and from the same one
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 35, 0, 499, 1));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 35, 0, 502, 16));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 35, 0, 505, 16));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 35, 0, 505, 0, 1'b1));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 36, 0, 499, 1));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 36, 0, 502, 16));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 36, 0, 505, 16));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 36, 0, 505, 0, 1'b1));
+
+    drain();
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
   endtask
 
   // one receive clock 1% fast, passing traffic at line rate
@@ -2033,6 +2059,7 @@ module drb_chip_tb;
       "wrap": test_wrap();
       "replay_mid_frame": test_replay_mid_frame();
       "reorder": test_reorder();
+      "resync_reuse": test_resync_reuse();
       "crc": test_crc();
       "offset": test_offset();
       "credit": test_credit();
