@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db build/drb_chip/7_route.odb
+read_db build/drb_chip/7_eco.odb
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }

@@ -8,7 +8,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 DRB_RTL := rtl/drb_pkg.sv $(filter-out rtl/drb_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-.PHONY: synth floorplan place scan cts global-route route final gds check-floorplan
+.PHONY: synth floorplan place scan cts global-route route eco final gds check-floorplan
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -17,6 +17,7 @@ scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -64,10 +65,42 @@ $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/global
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(FLOW_COMMON) flow/route.tcl
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log | grep -E "violations|ERROR|Error"
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/final.tcl flow/timing_report.tcl \
+# Post-route repair, a round a mode: the flow's own mode, setup in MBIST, then shift-mode hold,
+# each on parasitics extracted from the database before it. The MBIST round leaves its nets
+# to the shift round's detailed routing. Then every mode and corner alone.
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/mode_timing.tcl \
+		flow/port_report.tcl constraints/drb_chip.sdc
+	$(MAKE) --no-print-directory modes STAGE=7_route
+	set -o pipefail; DRB_MODE=flow DRB_FROM=7_route DRB_TO=7_1_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/7_1_eco.log | grep -E "^7_1_eco|Number of violations|ERROR|Error"
+	DRB_STAGE=7_1_eco $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/7_1_eco_extract.log 2>&1
+	set -o pipefail; DRB_MODE=mbist DRB_FROM=7_1_eco DRB_TO=7_2_eco DRB_ROUTE=0 $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/7_2_eco.log | grep -E "^7_2_eco|Number of violations|ERROR|Error"
+	DRB_STAGE=7_2_eco $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/7_2_eco_extract.log 2>&1
+	set -o pipefail; DRB_MODE=shift DRB_FROM=7_2_eco DRB_TO=7_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/7_eco.log | grep -E "^7_eco|Number of violations|ERROR|Error"
+	$(MAKE) --no-print-directory modes STAGE=7_eco
+	$(MAKE) --no-print-directory ports STAGE=7_eco
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON) flow/final.tcl flow/timing_report.tcl \
 		constraints/drb_chip.sdc
 	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log | grep -E "^final|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=final
+
+# Extracted timing of a routed stage in each mode and corner alone
+MODES := func mbist shift
+MODE_LOGS = $(foreach mode,$(MODES),$(FLOW_DIR)/$(STAGE)_$(mode)_slow.log $(FLOW_DIR)/$(STAGE)_$(mode)_fast.log)
+
+.PHONY: modes
+modes:
+	DRB_STAGE=$(STAGE) $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/$(STAGE)_extract.log 2>&1
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    DRB_STAGE=$(STAGE) DRB_MODE=$$mode DRB_CORNER=$$corner $(OPENROAD) flow/mode_timing.tcl \
+	      > $(FLOW_DIR)/$(STAGE)_$${mode}_$$corner.log 2>&1 & \
+	  done; wait; \
+	done
+	grep -h "^$(STAGE) " $(MODE_LOGS)
 
 # Port timing of a stage in each corner alone
 .PHONY: ports

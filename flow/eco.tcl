@@ -1,0 +1,250 @@
+# Post-route repair in one mode. Called with DRB_MODE, DRB_FROM and DRB_TO (stage names),
+# and DRB_ROUTE, 1 to route the changed nets in detail or 0 to leave them to the next round.
+# Mode flow repairs slew, capacitance, fanout, setup and hold against the flow's own
+# constraints, mode mbist repairs setup in MBIST, and mode shift repairs hold against the
+# shift constraints, as shift_hold.tcl does at the tree stage. Nets that stay keep the
+# parasitics that extract.tcl wrote for DRB_FROM, and nets that change are estimated from
+# their placement.
+
+source flow/settings.tcl
+
+set mode $::env(DRB_MODE)
+set source_stage $::env(DRB_FROM)
+set target_stage $::env(DRB_TO)
+set route $::env(DRB_ROUTE)
+read_db build/drb_chip/$source_stage.odb
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+source flow/setup.tcl
+
+set drb_mode $mode
+set ::clock_tree_built 1
+read_sdc constraints/drb_chip.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/$source_stage.spef }
+
+# The forwarded ports are left to their trimmed delay chains, because with two corners
+# loaded their generated clocks' latency mixes the corners.
+if {$mode ne "shift"} {
+  set_false_path -to [get_ports $forwarded_ports]
+}
+
+proc report_slack {step} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s %s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $::target_stage $step $corner \
+      [expr {1e9 * min(0.0, [sta::worst_slack_scene $scene max])}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * min(0.0, [sta::worst_slack_scene $scene min])}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+
+report_slack extracted
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+  -fields {fanout cap slew} -digits 3 > build/drb_chip/${target_stage}_extracted_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
+  -fields {fanout cap slew} -digits 3 > build/drb_chip/${target_stage}_extracted_hold.rpt
+
+# Cells and nets as routed
+set block [ord::get_db_block]
+array set routed_master {}
+foreach inst [$block getInsts] {
+  set routed_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+array set routed_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set routed_pins([$net getName]) [net_pins $net]
+}
+
+# Parasitics of changed nets
+# estimate_parasitics would replace the extracted parasitics of every net. Setting only the
+# source keeps them, and the resizer estimates each net it changes from its placement. On
+# the routed database the global routes of some nets no longer reach all their pins, and
+# estimating from them stops the resizer (RSZ-0074).
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# Setup slack at the register inputs, by database names, which the rounds pass on
+proc register_pin_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} { return [get_full_name $pin] }
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+array set setup_slack {}
+if {[file exists build/drb_chip/${source_stage}_setup_slack.txt]} {
+  set file [open build/drb_chip/${source_stage}_setup_slack.txt]
+  while {[gets $file line] >= 0} {
+    lassign [split $line] name slack
+    set setup_slack($name) $slack
+  }
+  close $file
+}
+
+if {$mode eq "flow"} {
+
+  # Electrical, setup and hold
+  # On extracted parasitics the limits hold as they stand, without the margins that the
+  # global-route stage keeps for its estimates.
+  repair_design -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+} elseif {$mode eq "mbist"} {
+
+  # Setup in MBIST
+  # The flow's own mode keeps the host queues' port A on the host clocks and the macros on
+  # their functional ports, so it times some MBIST paths only as crossings. In MBIST they
+  # are clk_core paths with the tree's skew.
+  repair_timing -setup -setup_margin $setup_margin -verbose
+
+} else {
+
+  # Shift-mode hold at the endpoints
+  # The shift paths that miss hold are crossings between trees, which the functional modes
+  # bound by a max_delay, and repair_timing delays the part of a path that other endpoints
+  # share, where the functional bound then fails. So each endpoint gets delay cells on its
+  # own pin instead, up to four, and only as far as its setup slack from the rounds before
+  # allows.
+
+  # insert_buffer legalizes each new cell on the placer's grid, which only a placement
+  # command builds; without it the tool stops on a floating-point exception.
+  check_placement
+
+  proc worst_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  }
+
+  set delay_cell sg13g2_dlygate4sd1_1
+  set missed {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [register_pin_name $pin]
+    set room 0.0
+    if {[info exists setup_slack($name)]} {
+      set room [expr {$setup_slack($name) - $setup_margin}]
+    }
+    set start [worst_arrival $pin]
+    for {set cells 0} {$cells < 4 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold \
+        -net_name eco_hold]
+      if {[worst_arrival $pin] - $start > $room} {
+        remove_buffers $buffer
+        break
+      }
+    }
+    if {[get_property $pin slack_min] < $hold_margin} {
+      lappend missed [format "%s %.3f" $name [get_property $pin slack_min]]
+    }
+  }
+  puts "$target_stage: [llength $missed] shift-mode hold endpoints left short"
+  foreach line $missed { puts "  $line" }
+}
+
+# The least setup slack of each register input over the setup rounds, for the shift round
+if {$mode ne "shift"} {
+  foreach pin [all_registers -data_pins] {
+    set name [register_pin_name $pin]
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && \
+        (![info exists setup_slack($name)] || $slack < $setup_slack($name))} {
+      set setup_slack($name) $slack
+    }
+  }
+  set file [open build/drb_chip/${target_stage}_setup_slack.txt w]
+  foreach {name slack} [array get setup_slack] { puts $file "$name $slack" }
+  close $file
+}
+report_slack repaired
+
+# Changed cells
+set added 0
+set resized 0
+set changed_cells {}
+set kept_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists routed_master($name)]} {
+    incr added
+    lappend changed_cells $inst
+  } elseif {$routed_master($name) ne [[$inst getMaster] getName]} {
+    incr resized
+    lappend changed_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend kept_cells $inst
+  }
+}
+set removed [expr {[array size routed_master] + $added - [llength [$block getInsts]]}]
+puts "$target_stage: $added cells added, $resized resized, $removed removed"
+
+# Legalization
+# Only new and resized cells may move, so the cells around them are locked for the placer.
+foreach inst $kept_cells { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $kept_cells { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of changed nets
+# A net loses its wires where a cell on it is new, resized or moved, or where its pins
+# changed, so that the detailed router routes it afresh along its new guides.
+set changed_nets {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend changed_nets $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]} {
+    lappend changed_nets $net
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "$target_stage: [llength $changed_nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file build/drb_chip/${target_stage}_congestion.rpt
+global_connect
+
+# Detailed routing
+# Each detailed_route takes about half an hour with four threads however small the change,
+# a quarter of an hour of it in pin access, so a round may leave its changed nets to the
+# next one. Their wires are gone, and the next round's extraction leaves them without
+# parasitics.
+if {!$route} {
+  check_placement -verbose
+  write_db build/drb_chip/$target_stage.odb
+  exit
+}
+
+detailed_route -output_drc build/drb_chip/${target_stage}_drc.rpt -verbose 1
+
+# Antennas that detailed routing left
+# Each round of diodes reruns the router's first passes, so we stop after three.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route -output_drc build/drb_chip/${target_stage}_drc.rpt -verbose 1
+}
+check_antennas -report_file build/drb_chip/${target_stage}_antennas.rpt
+check_placement -verbose
+
+report_utilization_figures $target_stage
+write_db build/drb_chip/$target_stage.odb
