@@ -28,7 +28,7 @@ for file in "${models[@]}" "$driver"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-work=${CHECK_DIR:-/var/cache/drb_build/checks}/reset_x
+work=${CHECK_DIR:-build/checks}/reset_x
 mkdir -p "$work" || fail "cannot make $work"
 
 # design files
@@ -64,7 +64,8 @@ else
   [ $# -eq 1 ] || fail "usage: $0 [NETLIST]"
   [ -f "$1" ] || fail "missing netlist $1"
   grep -q '^module drb_chip\b' "$1" || fail "$1 has no module drb_chip"
-  design=("$1")
+  design=("$1" tests/cases/bondpad_70x70_stub.v)
+  [ -f "${design[1]}" ] || fail "missing ${design[1]}"
 fi
 
 # simulate

@@ -243,7 +243,7 @@ def main():
     parser.add_argument("chains", help="chain list: chain position instance clock, one scan flop a line")
     parser.add_argument("--expect-chains", type=int, default=8)
     parser.add_argument("--balance-pct", type=float, default=5.0)
-    parser.add_argument("--work", default="/var/cache/drb_build/checks/scan_shift")
+    parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="for a trial: spi_cs_low holds spi_cs_n at 0, reset_first pulses rst_n before shifting")
     parser.add_argument("--reuse", action="store_true", help="keep the last build if the driver is the same")
