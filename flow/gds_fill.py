@@ -62,7 +62,9 @@ print("fill: %d active and poly tiles" % tiles)
 # windows over the core against 25%. We add strips 1.0 um wide (the least the rules allow),
 # first along each layer's routing direction and then across it, cut to 4.8 um (5.0 at
 # most), wherever they keep 0.43 um from any metal (0.42 is the rule), outside the macros
-# and pad cells, whose metal we don't look into.
+# and pad cells, whose metal we don't look into. The strips alone left Metal2 at 22% in the
+# 800 um windows over the core's middle, where its gaps among the wires are short, so the
+# room that is left after them is filled as well, in pieces of any shape.
 hard = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
@@ -72,6 +74,7 @@ metal_free = inside.sized(-um(2.0)) - hard.sized(um(1.0))
 width = um(1.0)
 length = um(4.8)
 space = um(0.43)
+cell = length + space
 tile = um(250)
 die = top.bbox()
 
@@ -110,7 +113,21 @@ for layer, upright in ((8, False), (10, True), (30, False), (50, True), (67, Fal
                 top.shapes(layout.layer(layer, 22)).insert(added)
                 room -= added.sized(space)
                 pieces += added.count()
-    print("fill: %d strips on layer %d" % (pieces, layer))
+
+            # Leftover room, cut into cells of 4.8 um and opened so that nothing under 1.0 um
+            # stays. Opening can part two pieces by less than the spacing where a neck is
+            # removed, so pieces that break the width or the spacing rule are dropped.
+            cuts = pya.Region()
+            for x in range(x0, x0 + tile, cell):
+                cuts.insert(pya.Box(x, y0, x + space, y0 + tile))
+            for y in range(y0, y0 + tile, cell):
+                cuts.insert(pya.Box(x0, y, x0 + tile, y + space))
+            added = (room - cuts).sized(-width // 2).sized(width // 2).merged()
+            bad = added.width_check(width).polygons(1) + added.space_check(space).polygons(1)
+            added -= added.interacting(bad)
+            top.shapes(layout.layer(layer, 22)).insert(added)
+            pieces += added.count()
+    print("fill: %d pieces on layer %d" % (pieces, layer))
 
 # Density as the kit's deck counts it, over the whole die
 chip = top.bbox().area()
