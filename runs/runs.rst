@@ -4,7 +4,8 @@ Runs
 One row per run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.22 ns setup uncertainty on the 7.407 ns ``clk_core``, with ideal clocks until a tree is built. Hold is read at the
 slow corner before the tree and means little there. Run 4 is timed by ``signoff`` at both corners with its own extraction (hold at the fast corner); DRC is the router's
-count. Runs 5 and 6 are the flow's own timing at global route (hold at the fast corner). Area is standard cells after the stage named, without macros
+count. Runs 5 and 6 are the flow's own timing at global route (hold at the fast corner). Run 7 is timed by ``signoff`` in
+all three modes (WNS and TNS of the worst mode, mbist), and its DRC count is the sign-off decks' markers. Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -16,6 +17,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 4    run 3, scan, tree, route             routed       -1.02      -4.40       -0.046      0         0    1.994
 5    run 4's scan, tree fixes             global rt.   -0.412     -0.5        -0.020      0         n/a  2.012
 6    run 3, commit db4398c, clean         global rt.   -0.255     -0.3        0.000       0         n/a  2.013
+7    run 3, commit 7583439, clean         sign-off     -0.584     -1.71       -0.095      0         10   2.014
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``.

@@ -6,7 +6,7 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Routed chip, run 4](runs/drb_chip_final.png)
+![Routed chip, run 7](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
@@ -17,16 +17,16 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -1.02 ns on 11 endpoints (filter verdict path) in run 4; at global route -0.255 ns (flow's timing) in run 6 | runs 4, 6 |
-| Hold at the fast corner | routed, signoff: -0.046 ns at three SRAM inputs, -0.064 ns on `hout_valid`, shift mode to -1.24 ns in run 4; at global route 0.000 ns (flow's timing) in run 6 | runs 4, 6 |
-| Modes func, mbist, shift | constrained; early sign-off passes lock, sdc, constrained and exceptions in all three | run 3 |
+| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -0.241 ns in func (6 endpoints), -0.584 ns in mbist (11), `hout_data` pins -0.146 ns; weak gates on long wires, see runs/ | run 7 |
+| Hold at the fast corner | routed, signoff: -0.008 ns at one SRAM data input in func and mbist, -0.095 ns on 4 endpoints in shift | run 7 |
+| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 7 |
 | About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3 |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3 |
-| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, 0 router DRC markers, 0 antenna violations | run 4 |
-| 3% static IR drop | not measured yet (the netlist of run 4 cannot be read back, see runs/) | |
-| Idle standard-cell power at most 15% of full load | not measured yet | |
+| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7 |
+| 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7 |
+| Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network | run 7 |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench |
-| 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; shift simulation not run on the routed netlist | run 4 |
+| 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
@@ -36,12 +36,14 @@ cells with scan beside 0.662 mm2 of macros, a square core of 2,078.7 um at 53% a
 plan (sections Floorplan and Sizes). From here on an RTL change needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. Run 4 is the first routed chip with a partial `signoff` run: placement, grid, macros,
-antenna, corners and size pass, LVS of its GDS passes; slack, parasitics, electrical and routing fail, and the checks
-that read the netlist back stop on a name clash of the clock-tree script. Run 5 fixed the clash and the port-register
-skew at the tree stage, and run 6, a `make signoff` from a clean checkout of commit db4398c, reached detailed
-routing at -0.255 ns setup and no hold miss at global route before the runs stopped. No complete sign-off report
-exists yet. Open items stand in [signoff/pending](signoff/pending).
+The design is not signed off. Run 7, a `make signoff` from a clean checkout of commit 7583439, is the first
+complete sign-off run: routed GDS, every check in every mode, and the project's own checks. LVS, IR drop, power,
+equivalence, gate-level simulation, crossings, routing, placement and the grid pass. Open are setup (-0.241 ns in
+func, -0.584 ns in mbist) and hold (-0.095 ns in shift), from weak gates on long routed wires, slew on 29 pins and
+at one SRAM's data inputs, 11 clock pins at 248 ps against 150, the Metal2 density in ten windows, and the
+mutant bar. Since run 7 a post-route ECO stage, a denser metal fill and two RTL fixes for failing bench runs have
+landed; they have not been through a whole `make signoff` yet (runs/run07_first_full_signoff.rst). Open items
+stand in [signoff/pending](signoff/pending).
 
 ## Building and testing
 
