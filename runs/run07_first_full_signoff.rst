@@ -3,7 +3,7 @@ Run 7: the first complete sign-off
 
 Run 7 is ``make signoff THREADS=8`` from a clean clone of commit 7583439 (the RTL frozen at 4af23ea, the flow of
 db4398c). It is the first run that went from the RTL to the GDS and through every check of ``signoff`` in one go.
-The flow took 1 h 53 min to the final database (detailed routing 37 min of it) and 25 min more for the GDS. The
+The flow took 1 h 53 min to the final database (detailed routing 37 min of it) and 30 min more for the GDS. The
 stages repeated run 6's figures exactly up to global routing, as they should with the same inputs and eight
 threads.
 

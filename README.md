@@ -15,19 +15,19 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 ## Targets and results
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -0.241 ns in func (6 endpoints), -0.584 ns in mbist (11), `hout_data` pins -0.146 ns; weak gates on long wires, see runs/ | run 7 |
-| Hold at the fast corner | routed, signoff: -0.008 ns at one SRAM data input in func and mbist, -0.095 ns on 4 endpoints in shift | run 7 |
-| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 7 |
-| About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3 |
-| 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3 |
-| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7 |
-| 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7 |
-| Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network | run 7 |
-| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench |
-| 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7 |
-| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench |
+| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -0.241 ns in func (6 endpoints), -0.584 ns in mbist (11), `hout_data` pins -0.146 ns; weak gates on long wires, see runs/ | run 7, 7583439 |
+| Hold at the fast corner | routed, signoff: -0.008 ns at one SRAM data input in func and mbist, -0.095 ns on 4 endpoints in shift | run 7, 7583439 |
+| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 7, 7583439 |
+| About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3, 4af23ea |
+| 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
+| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7, 7583439 |
+| 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7, 7583439 |
+| Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network | run 7, 7583439 |
+| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench, d2ff966 |
+| 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7, 7583439 |
+| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench, d2ff966 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
 
