@@ -22,7 +22,7 @@ set drb_mode $mode
 set ::clock_tree_built 1
 read_sdc constraints/drb_chip.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/$source_stage.spef }
+foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/${source_stage}_$corner.spef }
 
 # The forwarded ports are left to their trimmed delay chains, because with two corners
 # loaded their generated clocks' latency mixes the corners.

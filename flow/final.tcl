@@ -43,10 +43,9 @@ set drb_mode flow
 set ::clock_tree_built 1
 read_sdc constraints/drb_chip.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/drb_chip/final.spef
-foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/final.spef }
+source flow/rc.tcl
+extract_corners final
+foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/final_$corner.spef }
 
 report_utilization_figures final
 set stage final

@@ -68,7 +68,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(FLOW_COMMON) flow/rout
 # Post-route repair, a round a mode: the flow's own mode, setup in MBIST, then shift-mode hold,
 # each on parasitics extracted from the database before it. The MBIST round leaves its nets
 # to the shift round's detailed routing. Then every mode and corner alone.
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/mode_timing.tcl \
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/rc.tcl flow/mode_timing.tcl \
 		flow/port_report.tcl constraints/drb_chip.sdc
 	$(MAKE) --no-print-directory modes STAGE=7_route
 	set -o pipefail; DRB_MODE=flow DRB_FROM=7_route DRB_TO=7_1_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
@@ -82,7 +82,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/
 	$(MAKE) --no-print-directory modes STAGE=7_eco
 	$(MAKE) --no-print-directory ports STAGE=7_eco
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON) flow/final.tcl flow/timing_report.tcl \
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON) flow/final.tcl flow/rc.tcl flow/timing_report.tcl \
 		constraints/drb_chip.sdc
 	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log | grep -E "^final|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=final

@@ -16,7 +16,7 @@ set drb_mode $mode
 set ::clock_tree_built 1
 read_sdc constraints/drb_chip.sdc
 set_propagated_clock [all_clocks]
-read_spef build/drb_chip/$stage.spef
+read_spef build/drb_chip/${stage}_$corner.spef
 
 # The forwarded ports are judged against their clocks by port_report.tcl
 if {$mode ne "shift"} {

@@ -18,8 +18,8 @@ set drb_mode func
 set ::clock_tree_built 1
 read_sdc constraints/drb_chip.sdc
 set_propagated_clock [all_clocks]
-if {[file exists build/drb_chip/$stage.spef]} {
-  read_spef build/drb_chip/$stage.spef
+if {[file exists build/drb_chip/${stage}_$corner.spef]} {
+  read_spef build/drb_chip/${stage}_$corner.spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
