@@ -94,7 +94,148 @@ if {[file exists build/drb_chip/${source_stage}_setup_slack.txt]} {
   close $file
 }
 
+# insert_buffer legalizes each new cell on the placer's grid, which only a placement
+# command builds; without it the tool stops on a floating-point exception.
+check_placement
+
+# Weak drivers on long wires
+# The resizer judges nets that it doesn't change by their placement, where a routed detour
+# looks short, so it passes over the slew and capacitance misses and the slow stages that
+# extraction shows. Their drivers are sized up here, or get a buffer beside them where the
+# library has no larger cell or the load is over 100 fF, while the extracted parasitics are
+# still annotated.
+proc pin_driver {pin} {
+  if {[get_property $pin direction] eq "output"} { return $pin }
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc clock_net {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_clock]} { return 1 }
+  }
+  return 0
+}
+
+set weak_drivers {}
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators -scenes slow }
+foreach line [split $electrical \n] {
+  if {![string match *VIOLATED* $line]} { continue }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq {}} { continue }
+  lappend weak_drivers {*}[pin_driver $pin]
+}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+    -group_path_count 500 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq {}} { continue }
+    set load [$net capacitance [sta::find_scene slow] max]
+    if {$load > 60e-15} { lappend weak_drivers $pin }
+  }
+}
+
+set sized 0
+set buffered 0
+set seen {}
+foreach pin $weak_drivers {
+  set name [get_full_name $pin]
+  if {[lsearch -exact $seen $name] >= 0} { continue }
+  lappend seen $name
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] != 1} { continue }
+  set master [get_property $cell ref_name]
+  set net [get_nets -of_objects $pin]
+  if {[string match sg13g2_IOPad* $master] || [clock_net $net]} { continue }
+  set load [$net capacitance [sta::find_scene slow] max]
+  set larger {}
+  if {[regexp {^(sg13g2_\w+)_([124])$} $master -> base drive] && $load <= 100e-15} {
+    foreach size {2 4} {
+      if {$size > $drive && [get_lib_cells -quiet */${base}_$size] ne {}} {
+        set larger ${base}_$size
+        break
+      }
+    }
+  }
+  if {$larger ne {}} {
+    replace_cell $cell $larger
+    incr sized
+  } else {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive -net_name eco_drive
+    incr buffered
+  }
+}
+puts "$target_stage: [llength $seen] weak drivers, $sized sized up, $buffered buffered"
+
 if {$mode eq "flow"} {
+
+  # Slow clock edges
+  # Some registers hang on long branch nets of the tree, where extraction gives an edge
+  # slower than the tree stage's estimate saw. Each gets a buffer of its own beside it, as
+  # at the tree stage.
+  set clock_buffers 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $routed_clock_slew_limit} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name eco_clock \
+        -net_name eco_clock
+      incr clock_buffers
+    }
+  }
+  puts "$target_stage: $clock_buffers clock pins with slow edges get a buffer of their own"
+
+  # Forwarded ports
+  # Each delay chain moves towards the middle of the window that forward_ports.tcl measured
+  # on the routed stage, one corner a session: its last one or two cells one size smaller,
+  # fine cells added at its end, or both.
+  foreach corner {slow fast} {
+    set file [open build/drb_chip/${source_stage}_forward_$corner.txt]
+    while {[gets $file line] >= 0} {
+      if {[lindex $line 0] eq "fine"} {
+        set fine_delay($corner) [lindex $line 1]
+      } else {
+        set forward($corner,[lindex $line 0]) [lrange $line 1 end]
+      }
+    }
+    close $file
+  }
+  set trimmed 0
+  foreach name [lsort [array names forward slow,*]] {
+    set port [string range $name 5 end]
+    lassign $forward(slow,$port) setup last last_swap last_setup before before_swap before_setup
+    lassign $forward(fast,$port) hold - - last_hold - - before_hold
+    set best [expr {min($hold, $setup)}]
+    set choice {0 0}
+    foreach {swapped base_hold base_setup} [list 0 $hold $setup 1 $last_hold $last_setup 2 $before_hold $before_setup] {
+      for {set cells 0} {$cells <= 2} {incr cells} {
+        set margin [expr {min($base_hold + $cells * $fine_delay(fast), $base_setup - $cells * $fine_delay(slow))}]
+        if {$margin > $best + 0.01} {
+          set best $margin
+          set choice [list $swapped $cells]
+        }
+      }
+    }
+    lassign $choice swapped cells
+    if {$swapped == 0 && $cells == 0} { continue }
+    puts [format "%s: %-14s hold %6.3f setup %6.3f ns, %d cells one size smaller, %d fine cells added, then %6.3f ns" \
+      $target_stage $port $hold $setup $swapped $cells $best]
+    incr trimmed
+
+    if {$swapped >= 1} { replace_cell [get_cells $last] $last_swap }
+    if {$swapped == 2} { replace_cell [get_cells $before] $before_swap }
+    set tail_cell [get_cells $last]
+    for {set added 0} {$added < $cells} {incr added} {
+      set output [get_nets -of_objects [get_pins -of_objects $tail_cell -filter "direction == output"]]
+      set load [get_pins -of_objects $output -filter "direction == input"]
+      set tail_cell [get_cells [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $load \
+        -buffer_name ${last}_fine -net_name ${last}_fine]]
+    }
+  }
+  puts "$target_stage: $trimmed forwarded ports trimmed"
 
   # Electrical, setup and hold
   # On extracted parasitics the limits hold as they stand, without the margins that the
@@ -119,10 +260,6 @@ if {$mode eq "flow"} {
   # share, where the functional bound then fails. So each endpoint gets delay cells on its
   # own pin instead, up to four, and only as far as its setup slack from the rounds before
   # allows.
-
-  # insert_buffer legalizes each new cell on the placer's grid, which only a placement
-  # command builds; without it the tool stops on a floating-point exception.
-  check_placement
 
   proc worst_arrival {pin} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]

@@ -65,12 +65,17 @@ $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/global
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(FLOW_COMMON) flow/route.tcl
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log | grep -E "violations|ERROR|Error"
 
-# Post-route repair, a round a mode: the flow's own mode, setup in MBIST, then shift-mode hold,
-# each on parasitics extracted from the database before it. The MBIST round leaves its nets
-# to the shift round's detailed routing. Then every mode and corner alone.
+# Post-route repair, a round a mode: the flow's own mode with the forwarded ports' trim, setup
+# in MBIST, then shift-mode hold, each on parasitics extracted from the database before it.
+# The MBIST round leaves its nets to the shift round's detailed routing. Then every mode and
+# corner alone.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/rc.tcl flow/mode_timing.tcl \
-		flow/port_report.tcl constraints/drb_chip.sdc
+		flow/forward_ports.tcl flow/port_report.tcl constraints/drb_chip.sdc
 	$(MAKE) --no-print-directory modes STAGE=7_route
+	for corner in slow fast; do \
+	  DRB_STAGE=7_route DRB_CORNER=$$corner $(OPENROAD) flow/forward_ports.tcl > $(FLOW_DIR)/7_route_forward_$$corner.log 2>&1 & \
+	done; wait
+	grep -q '^fine' $(FLOW_DIR)/7_route_forward_slow.txt && grep -q '^fine' $(FLOW_DIR)/7_route_forward_fast.txt
 	set -o pipefail; DRB_MODE=flow DRB_FROM=7_route DRB_TO=7_1_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_DIR)/7_1_eco.log | grep -E "^7_1_eco|Number of violations|ERROR|Error"
 	DRB_STAGE=7_1_eco $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/7_1_eco_extract.log 2>&1
