@@ -34,4 +34,4 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) RESET_X_NETLIST=build/$(TOP)/final.v
 
 clean:
-	rm -rf build/$(TOP) build/signoff
+	rm -rf build/$(TOP) build/signoff build/stamps

@@ -173,17 +173,9 @@ if {$test_clocks} {
     spi_cs_n spi_mosi rst_n}]
   set_max_delay 10.0 -ignore_clock_latency -from $shift_inputs
   set_false_path -hold -from $shift_inputs
-  set forwarded_clocks [get_ports {txa_clk txb_clk hout_clk}]
-  set shift_outputs {}
-  foreach port [all_outputs] {
-    if {[get_full_name $port] ni {txa_clk txb_clk hout_clk}} { lappend shift_outputs $port }
-  }
+  set shift_outputs [all_outputs]
   set_max_delay 10.0 -ignore_clock_latency -to $shift_outputs
   set_false_path -hold -to $shift_outputs
-  # In shift the forwarded clock pins carry the shift clock through the whole tree, and
-  # nothing outside samples them, so they are only bounded at half the shift period.
-  set_max_delay 20.0 -ignore_clock_latency -to $forwarded_clocks
-  set_false_path -hold -to $forwarded_clocks
 }
 
 if {$drb_mode eq "flow"} {

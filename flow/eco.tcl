@@ -177,7 +177,10 @@ if {$mode eq "flow"} {
   # Slow clock edges
   # Some registers hang on long branch nets of the tree, where extraction gives an edge
   # slower than the tree stage's estimate saw. Each gets a buffer of its own beside it, as
-  # at the tree stage.
+  # at the tree stage. Such an edge is mostly its wire's RC, which changes little between
+  # corners (run 7's worst pin: 0.30 ns at the slow corner, 0.248 ns at sign-off's typical
+  # one against 150 ps), so the limit here is 0.15 ns at the slow corner.
+  set routed_clock_slew_limit 0.15
   set clock_buffers 0
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $routed_clock_slew_limit} {

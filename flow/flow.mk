@@ -8,6 +8,20 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 DRB_RTL := rtl/drb_pkg.sv $(filter-out rtl/drb_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
+# A stage depends on its inputs' content, not their dates, so that a fresh checkout over a
+# kept build folder starts at the first stage whose inputs differ. Each input has a
+# checksum under build/stamps that is rewritten only when it changes.
+STAMPS := build/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place scan cts global-route route eco final gds check-floorplan
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -24,29 +38,30 @@ gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR):
 	mkdir -p $@
 
-$(FLOW_DIR)/1_synth.v: $(DRB_RTL) flow/synth.tcl flow/abc.script | $(FLOW_DIR)
+$(FLOW_DIR)/1_synth.v: $(call stamp,$(DRB_RTL) flow/synth.tcl flow/abc.script) | $(FLOW_DIR)
 	set -o pipefail; DRB_RTL="$(DRB_RTL)" yosys -c flow/synth.tcl 2>&1 | tee $(FLOW_DIR)/1_synth.log > /dev/null
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-		flow/pads.tcl flow/pdn.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,$(FLOW_COMMON) flow/floorplan.tcl \
+		flow/macros.tcl flow/pads.tcl flow/pdn.tcl)
 	set -o pipefail; $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log | grep -E "utilization|ERROR|Error"
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/place_report.tcl flow/picture.tcl \
-		constraints/drb_chip.sdc
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,$(FLOW_COMMON) flow/place.tcl \
+		flow/place_report.tcl flow/picture.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log | grep -E "utilization|^wns|^tns|ERROR|Error"
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/3_place_picture.log 2>&1
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/scan.tcl constraints/drb_chip.sdc
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(call stamp,$(FLOW_COMMON) flow/scan.tcl \
+		constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log | grep -E "^scan:|ERROR|Error"
 
 # The forwarded ports are measured in one session for each corner, then trimmed, and hold
 # is repaired once more with the shift constraints
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_COMMON) flow/cts.tcl flow/forward.tcl \
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,$(FLOW_COMMON) flow/cts.tcl flow/forward.tcl \
 		flow/port_clocks.tcl flow/forward_measure.tcl flow/forward_trim.tcl flow/shift_hold.tcl \
-		flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc
+		flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|ERROR|Error"
 	for corner in slow fast; do \
 	  DRB_CORNER=$$corner $(OPENROAD) flow/forward_measure.tcl > $(FLOW_DIR)/5_forward_$$corner.log 2>&1 & \
@@ -55,22 +70,22 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_COMMON) flow/cts.tcl flow/f
 	set -o pipefail; $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_DIR)/5_shift_hold.log | grep -E "^worst|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=5_cts
 
-$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/timing_report.tcl \
-		constraints/drb_chip.sdc
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,$(FLOW_COMMON) flow/global_route.tcl \
+		flow/timing_report.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log | \
 	  grep -E "^6_global_route|overflow|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=6_global_route
 
 # Detailed routing is the long stage: about an hour and a half with six threads
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(FLOW_COMMON) flow/route.tcl
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(call stamp,$(FLOW_COMMON) flow/route.tcl)
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log | grep -E "violations|ERROR|Error"
 
 # Post-route repair, a round a mode: the flow's own mode with the forwarded ports' trim, setup
 # in MBIST, then shift-mode hold, each on parasitics extracted from the database before it.
 # The MBIST round leaves its nets to the shift round's detailed routing. Then every mode and
 # corner alone.
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/rc.tcl flow/mode_timing.tcl \
-		flow/forward_ports.tcl flow/port_report.tcl constraints/drb_chip.sdc
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(call stamp,$(FLOW_COMMON) flow/eco.tcl flow/extract.tcl \
+		flow/rc.tcl flow/mode_timing.tcl flow/forward_ports.tcl flow/port_report.tcl constraints/drb_chip.sdc)
 	$(MAKE) --no-print-directory modes STAGE=7_route
 	for corner in slow fast; do \
 	  DRB_STAGE=7_route DRB_CORNER=$$corner $(OPENROAD) flow/forward_ports.tcl > $(FLOW_DIR)/7_route_forward_$$corner.log 2>&1 & \
@@ -87,8 +102,8 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/
 	$(MAKE) --no-print-directory modes STAGE=7_eco
 	$(MAKE) --no-print-directory ports STAGE=7_eco
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb $(FLOW_COMMON) flow/final.tcl flow/rc.tcl flow/timing_report.tcl \
-		constraints/drb_chip.sdc
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb $(call stamp,$(FLOW_COMMON) flow/final.tcl flow/rc.tcl \
+		flow/timing_report.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log | grep -E "^final|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=final
 
@@ -121,7 +136,8 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/settings.tcl)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_stream.py flow/gds_fill.py flow/gds_picture.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,flow/gds_stream.py flow/gds_fill.py \
+		flow/gds_picture.py)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  -rd output=$(FLOW_DIR)/sealring.gds > $(FLOW_DIR)/gds_sealring.log 2>&1
 	klayout -b -r flow/gds_stream.py -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 \

@@ -66,11 +66,6 @@ set cts_root_buffer sg13g2_buf_16
 # 150 ps at the typical corner, and the slow corner's edges are about 1.6 times slower.
 set clock_slew_limit 0.22
 
-# The same after routing, on extracted wires. A long branch net's edge is mostly its wire's
-# RC, which changes little between corners: run 7's worst pin read 0.30 ns at the slow
-# corner and 0.248 ns at sign-off's typical one.
-set routed_clock_slew_limit 0.15
-
 # Forwarded-clock data ports, and the delay cells before each of their pads as a start for
 # the trim. The trim measures each port in both corners and moves its chain to the middle
 # of the window.
