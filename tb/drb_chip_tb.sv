@@ -893,6 +893,30 @@ module drb_chip_tb;
     drain();
   endtask
 
+  // A resync judged while a run of twelve long frames goes to the host restarts the window just below the
+  // number of the run's frame at the given position. A frame from the other ring then reuses that number while
+  // the run's frame is still being delivered. It lands behind a gap in the new window and must wait for the
+  // frame that closes it, which comes after the run. Only a reuse delay within about 20 ns of 2510 ns lands the
+  // verdict where a repeated release broadcast could take the new frame, so a change in the release timing
+  // needs the delay found again.
+  task automatic reuse_after_resync(int source, int position, realtime resync_delay, realtime reuse_delay);
+    int number = 300 + position;
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, 299, 1));
+    for (int s = 301; s <= 312; s++)
+      send_ring(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, source, 0, s, 16));
+    settle(SIDE_WEST, 0.0);
+    settle(SIDE_EAST, 1000.0);
+
+    send_ring(SIDE_WEST, directed_frame(NODE, source, 0, 300, 0));
+    #(resync_delay * 1ns);
+    send_ring(SIDE_EAST, directed_frame(NODE, source, 0, number - 2, 0, 1'b1));
+    #((reuse_delay - resync_delay) * 1ns);
+    send_ring(number % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, source, 0, number, 1));
+    drain();
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, number - 1, 0));
+    drain();
+  endtask
+
   // duplicate filter cases over both rings
   task automatic test_reorder();
     int delivered;
@@ -1026,6 +1050,7 @@ module drb_chip_tb;
     resync_during_run(32, 6, 280.0);
     resync_during_run(33, 12, 1525.0);
     resync_during_run(34, 11, 3185.0);
+    reuse_after_resync(37, 6, 1525.0, 2510.0);
 
     // a resync that reuses the number of a frame parked behind a gap, from the other ring and from the same one
     send_and_settle(SIDE_WEST, directed_frame(NODE, 35, 0, 499, 1));
@@ -1471,7 +1496,17 @@ module drb_chip_tb;
     east.restart_counts();
     host_base = host.frames_sent;
     host_dropped = 0;
+
+    // The host-in domain leaves reset two hin_clk edges after rst_n rises. With a rising edge first, a stray
+    // byte at the second edge must be ignored, and a header-only frame from the fourth edge on taken whole.
+    @(negedge hin_clk);
+    #(5ns);
     rst_n = 1'b1;
+    f = host_frame(0);
+    f.origin = 2;
+    host.push_edges('{9'h1C3, 9'h000, {1'b1, f.words[0][31:24]}, {1'b1, f.words[0][23:16]},
+                      {1'b1, f.words[0][15:8]}, {1'b1, f.words[0][7:0]}}, f);
+    model.offer_host(f, STREAM_HOST);
     expect_register(REG_ID, 32'hD4B0_0001);
     expect_register(REG_CONFIG, 0);
     host.restart_receiver();

@@ -23,6 +23,7 @@ module drb_tb_host (
   bit pause = 1'b0;
   bit ignore_credit = 1'b0;
   bit force_next = 1'b0;
+  bit [8:0] edge_queue[$];
   bit [7:0] frame_bytes[$];
   drb_frame current;
   int bytes_sent_in_frame = 0;
@@ -77,6 +78,14 @@ module drb_tb_host (
     return ignore_credit || (last_credit * 8 >= f.length() + recent_words());
   endfunction
 
+  // {hin_valid, hin_data} for each coming edge, ahead of the queue and of pause, and the frame they carry
+  function automatic void push_edges(bit [8:0] edges[$], drb_frame f);
+    edge_queue = edges;
+    f.sent_ns = $realtime;
+    frames_sent++;
+    sent_log.push_back(f);
+  endfunction
+
   // drop the frame in progress, as after a host-in reset
   function automatic void abandon();
     frame_bytes.delete();
@@ -86,6 +95,10 @@ module drb_tb_host (
   function automatic void drive_next();
     hin_valid = 1'b0;
     hin_data = 8'h00;
+    if (edge_queue.size() > 0) begin
+      {hin_valid, hin_data} = edge_queue.pop_front();
+      return;
+    end
     if (pause)
       return;
     if (frame_bytes.size() == 0 && send_queue.size() > 0) begin
