@@ -319,8 +319,21 @@ unit and of every FIFO side through ``drb_clock_gate``, with the enable taken fr
 and the timers (age, heartbeat timeout, error window) count a tick of ``TICK_DIV`` cycles. What still toggles at idle is
 the receive front end (input register, deframer, symbol decode), the transmit idle and heartbeat generator, the
 host-out sender (it sends the credit byte whenever it has no frame), the monitors and the tick. That is about 800
-flip-flops out of about 16,700, plus the clock trunks up to the gates, so we estimate idle standard-cell power near 8% of
-full load against the 15% limit.
+flip-flops out of about 17,000, plus the clock trunks up to the gates.
+
+The first routed layout (run 7) still had 4,645 flip-flops on free clocks and measured 56.9% of full load. The
+duplicate filter's pipeline, the seven MBIST controllers, the event counters, the SPI register bank, the link sides'
+classification and stage words, the receive and transmit CRC and word registers and the host paths were clocked on
+every edge. Each of these now has a gate of its own (79 gates in all), which leaves 799 flip-flops free. Two gates
+cost a cycle: the filter and the switch open one cycle after the first request that follows two or more idle cycles,
+and a request waits for that. Every enable also holds its gate open during the domain's reset, so that registers
+reset by value see the edges they need.
+
+Two estimates for the gated RTL, neither from a routed layout yet: scaling run 7's power of each flip-flop and tree
+buffer by how often its gate was open in the bench's idle and workload runs gives 10.4 of 71.0 mW, or 14.6%. OpenROAD's
+power on a clock-tree database of the new RTL, with each gated tree at its measured fraction, gives about 14.1 of
+72.7 mW, or 19.5%. Most of the difference is the free ``clk_core`` and ``clk_tx_ref`` trunks (6.4 and 4.5 mW), which
+the tree builder makes of ``sg13g2_buf_16`` at about 3.5 flip-flops a buffer.
 
 Power grid and IR
 -----------------

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and flop storage.
 // A push lands in a staging register and is written to storage on the next
 // write clock, so the storage clock can be gated by a flop. The write pointer
-// is published to the read side only after that storage write.
+// is published to the read side only after that storage write. The staging
+// word itself is clocked only when a push is offered.
 module drb_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 16
@@ -58,8 +59,6 @@ module drb_async_fifo #(
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       stage_valid <= 1'b0;
-      stage_data <= '0;
-      stage_addr <= '0;
       wr_bin <= '0;
       wr_gray <= '0;
       rd_bin_seen <= '0;
@@ -71,12 +70,31 @@ module drb_async_fifo #(
     end else begin
       stage_valid <= push_accept;
       if (push_accept) begin
-        stage_data <= wr_data;
-        stage_addr <= wr_bin[ADDR_BITS-1:0];
         wr_bin <= wr_bin + 1'b1;
       end
       wr_gray <= wr_bin ^ (wr_bin >> 1);
       rd_bin_seen <= rd_bin_decoded;
+    end
+  end
+
+  // Staging word, clocked on a push request. The gate is open in reset too, since a simulation that starts in
+  // reset sees no reset edge.
+  logic stage_clk;
+
+  drb_clock_gate u_stage_gate (
+    .clk     (wr_clk),
+    .enable  (wr_push || !wr_rst_n),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      stage_data <= '0;
+      stage_addr <= '0;
+    end else if (push_accept) begin
+      stage_data <= wr_data;
+      stage_addr <= wr_bin[ADDR_BITS-1:0];
     end
   end
 

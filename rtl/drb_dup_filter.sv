@@ -2,12 +2,14 @@
 // update stage and writes the new window back three cycles after the read. Operations that follow each
 // other on one key see the newest entry through a three-deep bypass. Every delivery goes into the release
 // FIFO in the order of the decisions, and drb_release_seq hands them to the reorder engines one at a time.
+// The filter, its table and the sequencer run on a clock that opens one cycle after a request or a clear.
 module drb_dup_filter
   import drb_pkg::*;
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        dp_hold,
+  input  logic        scan_en,
   output logic        clear_busy,
 
   input  logic        lk_valid_a,
@@ -152,6 +154,34 @@ module drb_dup_filter
   logic [31:0] table_q;
 
   // ---------------------------------------------------------------------------------------------
+  // Clock gate
+
+  // A request waits one cycle for the gate, which then stays open while any stage, the release FIFO or
+  // the sequencer holds work, so every pulse here still falls on a clocked edge.
+  logic gclk;
+  logic gate_on;
+  logic filter_busy;
+
+  assign filter_busy = lk_valid_a || lk_valid_b || sk_valid_a || sk_valid_b || s0_valid || s1_valid || s2_valid
+                       || w_valid || w1_valid || w2_valid || vd_valid_a || vd_valid_b || duplicate || skipped
+                       || clear_busy || dp_hold || fifo_count != 5'd0 || seq_busy || rel_valid;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      gate_on <= 1'b1;
+    end else begin
+      gate_on <= filter_busy;
+    end
+  end
+
+  drb_clock_gate u_gate (
+    .clk     (clk_core),
+    .enable  (gate_on),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
   // Admission
 
   // Each accepted operation may append two FIFO entries three cycles later, so room is counted
@@ -169,7 +199,7 @@ module drb_dup_filter
   assign ops_in_flight = 3'(s0_valid) + 3'(s1_valid) + 3'(s2_valid) + 3'(w_op);
   assign claimed = 6'(fifo_count) + {2'b00, ops_in_flight, 1'b0};
   assign room = claimed <= 6'(FIFO_DEPTH - 2);
-  assign open = room && !clear_busy && !dp_hold;
+  assign open = gate_on && room && !clear_busy && !dp_hold;
 
   assign request[REQ_LK_A] = lk_valid_a;
   assign request[REQ_LK_B] = lk_valid_b;
@@ -194,7 +224,7 @@ module drb_dup_filter
   assign sk_ready_a = grant[REQ_SK_A];
   assign sk_ready_b = grant[REQ_SK_B];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rr_next <= 2'd0;
       s0_valid <= 1'b0;
@@ -265,7 +295,7 @@ module drb_dup_filter
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       s1_valid <= 1'b0;
       s1_skip <= 1'b0;
@@ -443,7 +473,7 @@ module drb_dup_filter
   // ---------------------------------------------------------------------------------------------
   // Write stage and clear
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       clear_busy <= 1'b1;
       clear_index <= 8'd0;
@@ -539,7 +569,7 @@ module drb_dup_filter
 
   assign fifo_wr_next = fifo_wr + 4'd1;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fifo_used <= '0;
       fifo_tail <= '0;
@@ -593,7 +623,8 @@ module drb_dup_filter
   // Sequence table and sequencer
 
   drb_ram_tp256x32 u_table (
-    .a_clk       (clk_core),
+    .scan_en     (scan_en),
+    .a_clk       (gclk),
     .a_men       (s0_valid),
     .a_wen       (1'b0),
     .a_ren       (s0_valid),
@@ -601,7 +632,7 @@ module drb_dup_filter
     .a_din       (32'd0),
     .a_bm        (32'd0),
     .a_q         (table_q),
-    .b_clk       (clk_core),
+    .b_clk       (gclk),
     .b_men       (w_valid),
     .b_wen       (w_valid),
     .b_ren       (1'b0),
@@ -629,7 +660,7 @@ module drb_dup_filter
   assign ram_q_a = table_q;
 
   drb_release_seq u_release_seq (
-    .clk_core    (clk_core),
+    .clk_core    (gclk),
     .rst_core_n  (rst_core_n),
     .dp_hold     (dp_hold),
     .entry_valid (fifo_count != 5'd0),

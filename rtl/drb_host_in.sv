@@ -3,9 +3,11 @@
 // The header's length decides at once whether the whole frame fits, so a frame is
 // either written completely or not at all, and the fill pointer never moves back.
 // The commit pointer, which the core reads, moves only when a frame's last word is written.
+// Past the capture registers everything runs on a clock that opens only while bytes or words move.
 module drb_host_in (
   input  logic        hin_clk,
   input  logic        hin_rst_n,
+  input  logic        scan_en,
   input  logic        hin_valid,
   input  logic [7:0]  hin_data,
 
@@ -67,6 +69,21 @@ module drb_host_in (
     end
   end
 
+  // Assembly and write clock. Open in reset too, since a simulation that starts in reset sees no reset edge.
+  logic word_gclk;
+  logic word_gate_on;
+  logic word_valid;
+  logic commit_pending;
+
+  assign word_gate_on = first_valid || second_valid || word_valid || ram_men || commit_pending || !hin_rst_n;
+
+  drb_clock_gate u_word_gate (
+    .clk     (hin_clk),
+    .enable  (word_gate_on),
+    .scan_en (scan_en),
+    .gclk    (word_gclk)
+  );
+
   // byte assembly
   logic        one_byte;
   logic        two_bytes;
@@ -74,7 +91,6 @@ module drb_host_in (
   logic [7:0]  byte_late;
   logic [1:0]  byte_count;
   logic [23:0] partial;
-  logic        word_valid;
   logic [31:0] word;
 
   assign two_bytes = first_valid && second_valid;
@@ -82,7 +98,7 @@ module drb_host_in (
   assign byte_early = first_valid ? first_data : second_data;
   assign byte_late = second_data;
 
-  always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+  always_ff @(posedge word_gclk or negedge hin_rst_n) begin
     if (!hin_rst_n) begin
       byte_count <= 2'd0;
       partial <= 24'd0;
@@ -139,7 +155,7 @@ module drb_host_in (
   assign write_word = word_valid && (in_frame ? frame_kept : fits);
   assign frame_end = word_valid && (in_frame ? (words_left == 5'd1) : (header_length == 5'd0));
 
-  always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+  always_ff @(posedge word_gclk or negedge hin_rst_n) begin
     if (!hin_rst_n) begin
       in_frame <= 1'b0;
       frame_kept <= 1'b0;
@@ -165,10 +181,9 @@ module drb_host_in (
   end
 
   // queue write, port A
-  logic       commit_pending;
   logic [8:0] commit_addr;
 
-  always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+  always_ff @(posedge word_gclk or negedge hin_rst_n) begin
     if (!hin_rst_n) begin
       ram_men <= 1'b0;
       ram_wen <= 1'b0;
@@ -193,7 +208,7 @@ module drb_host_in (
   end
 
   // publish on the edge that writes the last word into the macro
-  always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+  always_ff @(posedge word_gclk or negedge hin_rst_n) begin
     if (!hin_rst_n) begin
       commit_gray <= 9'd0;
       frame_toggle <= 1'b0;

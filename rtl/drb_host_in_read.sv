@@ -7,6 +7,7 @@ module drb_host_in_read
 (
   input  logic                clk_core,
   input  logic                rst_core_n,
+  input  logic                scan_en,
   input  logic                clear,
 
   input  logic [8:0]          commit_gray,
@@ -46,7 +47,18 @@ module drb_host_in_read
   assign occupancy = buffer_count + {1'b0, in_flight};
   assign issue = !clear && (commit_binary != read_addr) && (occupancy < 3'(DEPTH));
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Read clock. Open in reset too, since a simulation that starts in reset sees no reset edge.
+  logic read_gclk;
+
+  drb_clock_gate u_read_gate (
+    .clk     (clk_core),
+    .enable  (clear || commit_binary != read_addr || ram_ren || read_stage1 || read_stage2 || buffer_count != 3'd0
+              || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_addr <= 9'd0;
       read_gray <= 9'd0;
@@ -85,7 +97,7 @@ module drb_host_in_read
   assign word_first = (words_left == 5'd0);
   assign word_last = word_first ? (ram_q[HDR_LEN_HI:HDR_LEN_LO] == 5'd0) : (words_left == 5'd1);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       words_left <= 5'd0;
     end else begin
@@ -105,14 +117,11 @@ module drb_host_in_read
 
   assign pop = host_valid && host_ready && !clear;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       push_index <= 2'd0;
       pop_index <= 2'd0;
       buffer_count <= 3'd0;
-      for (int index = 0; index < DEPTH; index++) begin
-        buffer[index] <= 34'd0;
-      end
     end else begin
       if (clear) begin
         push_index <= 2'd0;
@@ -120,7 +129,6 @@ module drb_host_in_read
         buffer_count <= 3'd0;
       end else begin
         if (read_stage2) begin
-          buffer[push_index] <= {word_first, word_last, ram_q};
           push_index <= push_index + 2'd1;
         end
         if (pop) begin
@@ -131,6 +139,26 @@ module drb_host_in_read
     end
   end
 
+  // buffer clock
+  logic buffer_gclk;
+
+  drb_clock_gate u_buffer_gate (
+    .clk     (clk_core),
+    .enable  (read_stage2 || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (buffer_gclk)
+  );
+
+  always_ff @(posedge buffer_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        buffer[index] <= 34'd0;
+      end
+    end else if (!clear && read_stage2) begin
+      buffer[push_index] <= {word_first, word_last, ram_q};
+    end
+  end
+
   // A frame cut by clear after its header went out is ended with a bad last word, so the switch
   // releases the add queue and the transmit port drops the frame.
   logic frame_open;
@@ -138,7 +166,7 @@ module drb_host_in_read
 
   assign end_word = clear && frame_open;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_open <= 1'b0;
     end else if (end_word) begin

@@ -9,6 +9,7 @@ module drb_host_out
 (
   input  logic        tx_clk,
   input  logic        hout_rst_n,
+  input  logic        scan_en,
 
   input  logic [8:0]  commit_gray,
   output logic [8:0]  read_gray,
@@ -97,7 +98,17 @@ module drb_host_out
 
   assign issue = (commit_binary != read_addr) && !next_full && !ram_ren && !read_stage1 && !read_stage2;
 
-  always_ff @(posedge tx_clk or negedge hout_rst_n) begin
+  // Read clock. Open in reset too, since a simulation that starts in reset sees no reset edge.
+  logic read_gclk;
+
+  drb_clock_gate u_read_gate (
+    .clk     (tx_clk),
+    .enable  (commit_binary != read_addr || ram_ren || read_stage1 || read_stage2 || !hout_rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge hout_rst_n) begin
     if (!hout_rst_n) begin
       read_addr <= 9'd0;
       read_gray <= 9'd0;
@@ -136,26 +147,62 @@ module drb_host_out
   assign load_first = (words_left == 5'd0);
   assign load_last = load_first ? (load_word[HDR_LEN_HI:HDR_LEN_LO] == 5'd0) : (words_left == 5'd1);
 
+  // word buffer and byte shifter clocks
+  logic buffer_gclk;
+  logic shift_gclk;
+
+  drb_clock_gate u_buffer_gate (
+    .clk     (tx_clk),
+    .enable  (read_stage2 || !hout_rst_n),
+    .scan_en (scan_en),
+    .gclk    (buffer_gclk)
+  );
+
+  drb_clock_gate u_shift_gate (
+    .clk     (tx_clk),
+    .enable  (sending || next_full || read_stage2 || !hout_rst_n),
+    .scan_en (scan_en),
+    .gclk    (shift_gclk)
+  );
+
   always_ff @(posedge tx_clk or negedge hout_rst_n) begin
     if (!hout_rst_n) begin
       next_full <= 1'b0;
-      next_word <= 32'd0;
     end else begin
       if (load) begin
         next_full <= 1'b0;
       end else if (read_stage2) begin
         next_full <= 1'b1;
-        next_word <= ram_q;
       end
+    end
+  end
+
+  always_ff @(posedge buffer_gclk or negedge hout_rst_n) begin
+    if (!hout_rst_n) begin
+      next_word <= 32'd0;
+    end else if (!load && read_stage2) begin
+      next_word <= ram_q;
+    end
+  end
+
+  always_ff @(posedge shift_gclk or negedge hout_rst_n) begin
+    if (!hout_rst_n) begin
+      shift <= 24'd0;
+      bytes_left <= 2'd0;
+      words_left <= 5'd0;
+    end else if (sending) begin
+      shift <= {shift[15:0], 8'd0};
+      bytes_left <= bytes_left - 2'd1;
+    end else if (load) begin
+      shift <= load_word[23:0];
+      bytes_left <= 2'd3;
+      words_left <= load_first ? load_word[HDR_LEN_HI:HDR_LEN_LO] : (words_left - 5'd1);
     end
   end
 
   always_ff @(posedge tx_clk or negedge hout_rst_n) begin
     if (!hout_rst_n) begin
-      shift <= 24'd0;
-      bytes_left <= 2'd0;
       sending <= 1'b0;
-      words_left <= 5'd0;
       gap_due <= 1'b0;
       hout_valid <= 1'b0;
       hout_data <= 8'd0;
@@ -163,16 +210,11 @@ module drb_host_out
       if (sending) begin
         hout_valid <= 1'b1;
         hout_data <= shift[23:16];
-        shift <= {shift[15:0], 8'd0};
-        bytes_left <= bytes_left - 2'd1;
         sending <= (bytes_left != 2'd1);
       end else if (load) begin
         hout_valid <= 1'b1;
         hout_data <= load_word[31:24];
-        shift <= load_word[23:0];
-        bytes_left <= 2'd3;
         sending <= 1'b1;
-        words_left <= load_first ? load_word[HDR_LEN_HI:HDR_LEN_LO] : (words_left - 5'd1);
         gap_due <= load_last;
       end else begin
         hout_valid <= 1'b0;

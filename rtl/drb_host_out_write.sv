@@ -6,6 +6,7 @@ module drb_host_out_write
 (
   input  logic                clk_core,
   input  logic                rst_core_n,
+  input  logic                scan_en,
   input  logic                hout_hold,
   input  logic                dp_hold,
 
@@ -87,7 +88,18 @@ module drb_host_out_write
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Frame tracking and write clock. Open in reset too, since a simulation that starts in reset sees no reset edge.
+  logic       track_gclk;
+  logic       commit_pending;
+
+  drb_clock_gate u_track_gate (
+    .clk     (clk_core),
+    .enable  (hout_valid || ram_men || commit_pending || frame_done || hout_hold || dp_hold || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (track_gclk)
+  );
+
+  always_ff @(posedge track_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_open <= 1'b0;
       discard <= 1'b0;
@@ -100,15 +112,12 @@ module drb_host_out_write
   end
 
   // queue write, port B
-  logic       commit_pending;
   logic [8:0] commit_addr;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge track_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ram_men <= 1'b0;
       ram_wen <= 1'b0;
-      ram_addr <= 8'd0;
-      ram_din <= 32'd0;
       write_addr <= 9'd0;
       commit_pending <= 1'b0;
       commit_addr <= 9'd0;
@@ -126,8 +135,6 @@ module drb_host_out_write
         ram_wen <= store;
         commit_pending <= store && word_last;
         if (store) begin
-          ram_addr <= write_addr[7:0];
-          ram_din <= hout_word[31:0];
           write_addr <= write_addr + 9'd1;
           commit_addr <= write_addr + 9'd1;
         end
@@ -135,6 +142,26 @@ module drb_host_out_write
           commit_gray <= commit_addr ^ (commit_addr >> 1);
         end
       end
+    end
+  end
+
+  // address and data clock
+  logic write_gclk;
+
+  drb_clock_gate u_write_gate (
+    .clk     (clk_core),
+    .enable  (hout_valid || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ram_addr <= 8'd0;
+      ram_din <= 32'd0;
+    end else if (store) begin
+      ram_addr <= write_addr[7:0];
+      ram_din <= hout_word[31:0];
     end
   end
 

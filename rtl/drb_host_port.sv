@@ -23,6 +23,7 @@ module drb_host_port
   input  logic                hin_hold,
   input  logic                hout_hold,
   input  logic                mbist_mode,
+  input  logic                scan_en,
 
   output logic [FW_WIDTH-1:0] host_word,
   output logic                host_valid,
@@ -81,6 +82,7 @@ module drb_host_port
   drb_host_in u_host_in (
     .hin_clk      (hin_clk),
     .hin_rst_n    (hin_rst_n),
+    .scan_en      (scan_en),
     .hin_valid    (hin_valid),
     .hin_data     (hin_data),
     .read_gray    (hin_read_gray),
@@ -97,6 +99,7 @@ module drb_host_port
   drb_host_in_read u_host_in_read (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .clear       (hin_hold || dp_hold),
     .commit_gray (hin_commit_gray),
     .read_gray   (hin_read_gray),
@@ -151,6 +154,7 @@ module drb_host_port
   drb_host_out_write u_host_out_write (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .hout_hold   (hout_hold),
     .dp_hold     (dp_hold),
     .hout_word   (hout_word),
@@ -168,6 +172,7 @@ module drb_host_port
   drb_host_out u_host_out (
     .tx_clk        (tx_clk),
     .hout_rst_n    (hout_rst_n),
+    .scan_en       (scan_en),
     .commit_gray   (hout_commit_gray),
     .read_gray     (hout_read_gray),
     .ram_men       (hout_a_men),
@@ -218,6 +223,8 @@ module drb_host_port
   ) u_mbist_hin (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .active      (mbist_mode),
     .start       (mb_start),
     .busy        (mb_busy[0]),
     .done        (mb_done[0]),
@@ -248,6 +255,8 @@ module drb_host_port
   ) u_mbist_hout (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .active      (mbist_mode),
     .start       (mb_start),
     .busy        (mb_busy[1]),
     .done        (mb_done[1]),
@@ -274,6 +283,7 @@ module drb_host_port
 
   // queues
   drb_ram_tp256x32 u_hin_queue (
+    .scan_en     (scan_en),
     .a_clk       (hin_queue_clk),
     .a_men       (hin_a_men),
     .a_wen       (hin_a_wen),
@@ -308,6 +318,7 @@ module drb_host_port
   );
 
   drb_ram_tp256x32 u_hout_queue (
+    .scan_en     (scan_en),
     .a_clk       (hout_queue_clk),
     .a_men       (hout_a_men),
     .a_wen       (1'b0),

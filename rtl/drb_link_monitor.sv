@@ -3,10 +3,12 @@
 // loss of activity, LINK_DOWN, too many link errors in one window or a
 // heartbeat timeout. Windows and timeouts count ticks. own_fault marks a
 // failure found here rather than reported by the neighbor, and only that one
-// makes the transmit side send LINK_DOWN.
+// makes the transmit side send LINK_DOWN. The timers and counts take the
+// core clock only on a tick or a receive event, or while failed.
 module drb_link_monitor (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        tick,
 
   input  logic        active,
@@ -79,8 +81,18 @@ module drb_link_monitor (
     end
   end
 
+  // timer and count clock
+  logic count_gclk;
+
+  drb_clock_gate u_gate (
+    .clk     (clk_core),
+    .enable  (tick || hb_valid || link_error || sof_seen || failed || hb_retire_valid || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
   // heartbeat timeout and error window, both restarted while failed
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge count_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       hb_timer <= 16'd0;
       window_timer <= 16'd0;
@@ -111,7 +123,7 @@ module drb_link_monitor (
   end
 
   // frame count and heartbeat counts for the history
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge count_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rx_count <= 7'd0;
       hb_retire_valid <= 1'b0;

@@ -138,6 +138,7 @@ module drb_link_side
   drb_link_monitor u_link_monitor (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .tick            (tick),
     .active          (active),
     .link_error      (link_error),
@@ -174,6 +175,7 @@ module drb_link_side
   logic word_local;
   logic rx_take;
   logic rx_first;
+  logic class_gclk;
 
   assign header_dest = rx_word[HDR_DEST_HI:HDR_DEST_LO];
   assign header_source = rx_word[HDR_SRC_HI:HDR_SRC_LO];
@@ -190,7 +192,7 @@ module drb_link_side
   assign word_local = rx_first ? header_local : frame_local;
   assign rx_take = rx_valid && rx_ready;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge class_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_pass <= 1'b0;
       frame_local <= 1'b0;
@@ -220,6 +222,15 @@ module drb_link_side
   logic local_valid;
   logic local_ready;
 
+  // Classification clock, open while a word is offered or held. The enable is an OR of flops, not one
+  // flop, because a cycle of wake-up here shifts which frames a wrap catches before its replay starts.
+  drb_clock_gate u_class_gate (
+    .clk     (clk_core),
+    .enable  (rx_valid || head_valid || spare_valid || dp_hold || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (class_gclk)
+  );
+
   assign rx_ready = !spare_valid && !dp_hold;
   assign push = rx_take && (word_pass || word_local);
   assign head_done = (!head_pass || pass_ready) && (!head_local || local_ready);
@@ -229,7 +240,7 @@ module drb_link_side
   assign local_word = head_word;
   assign local_valid = head_valid && head_local;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge class_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       head_valid <= 1'b0;
       head_word <= '0;
@@ -343,37 +354,69 @@ module drb_link_side
   assign transit_ready = !transit_stage_valid && !dp_hold;
   assign add_ready = !add_stage_valid && !dp_hold;
 
+  // Stage word clocks, on the switch's valid. Open in reset too, since a simulation that starts in reset sees no
+  // reset edge.
+  logic transit_stage_gclk;
+  logic add_stage_gclk;
+
+  drb_clock_gate u_transit_stage_gate (
+    .clk     (clk_core),
+    .enable  (transit_valid || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (transit_stage_gclk)
+  );
+
+  drb_clock_gate u_add_stage_gate (
+    .clk     (clk_core),
+    .enable  (add_valid || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (add_stage_gclk)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       transit_stage_valid <= 1'b0;
-      transit_stage_word <= '0;
     end else if (dp_hold) begin
       transit_stage_valid <= 1'b0;
     end else if (!transit_stage_valid) begin
       transit_stage_valid <= transit_valid;
-      transit_stage_word <= transit_word;
     end else if (transit_stage_ready) begin
       transit_stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge transit_stage_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      transit_stage_word <= '0;
+    end else if (!dp_hold && !transit_stage_valid) begin
+      transit_stage_word <= transit_word;
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       add_stage_valid <= 1'b0;
-      add_stage_word <= '0;
     end else if (dp_hold) begin
       add_stage_valid <= 1'b0;
     end else if (!add_stage_valid) begin
       add_stage_valid <= add_valid;
-      add_stage_word <= add_word;
     end else if (add_stage_ready) begin
       add_stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge add_stage_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      add_stage_word <= '0;
+    end else if (!dp_hold && !add_stage_valid) begin
+      add_stage_word <= add_word;
     end
   end
 
   // transmit port
   logic [FW_WIDTH-1:0] hist_word;
   logic hist_valid;
+  logic hist_awake;
   logic tx_idle;
 
   drb_tx_port u_tx_port (
@@ -390,6 +433,7 @@ module drb_link_side
     .add_ready      (add_stage_ready),
     .hist_word      (hist_word),
     .hist_valid     (hist_valid),
+    .awake          (hist_awake),
     .idle           (tx_idle),
     .transit_level  (),
     .frame_sent     (ev_tx_frame),
@@ -420,6 +464,7 @@ module drb_link_side
     .scan_en         (scan_en),
     .hist_word       (hist_word),
     .hist_valid      (hist_valid),
+    .hist_awake      (hist_awake),
     .hb_retire_valid (hb_retire_valid),
     .hb_retire_count (hb_retire_count),
     .came_up         (came_up),
@@ -447,6 +492,8 @@ module drb_link_side
   ) u_mbist_reorder (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .active      (dp_hold),
     .start       (mb_start),
     .busy        (mb_busy[0]),
     .done        (mb_done[0]),
@@ -477,6 +524,8 @@ module drb_link_side
   ) u_mbist_history (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
+    .active      (dp_hold),
     .start       (mb_start),
     .busy        (mb_busy[1]),
     .done        (mb_done[1]),

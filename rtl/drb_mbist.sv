@@ -2,14 +2,17 @@
 // We run the six elements with a solid and then a checkerboard background, on port A and
 // then port B, one operation per cycle. Read data come back through the wrapper's read
 // register two cycles after the request, so the expected value follows in a matching
-// pipeline, and only the first mismatch is recorded.
+// pipeline, and only the first mismatch is recorded. The controller runs on a clock gated by active,
+// which the run control raises before start and drops only after done, when nothing here changes any more.
 module drb_mbist #(
   parameter int TWO_PORT = 0,
   parameter int WIDTH = 64
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             scan_en,
 
+  input  logic             active,
   input  logic             start,
   output logic             busy,
   output logic             done,
@@ -44,6 +47,16 @@ module drb_mbist #(
   localparam logic [2:0] ST_GUARD_OUT = 3'd4;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  logic       gclk;
+
+  // open in reset too, since a simulation that starts in reset sees no reset edge
+  drb_clock_gate u_gate (
+    .clk     (clk_core),
+    .enable  (active || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   logic [2:0] state;
   logic [2:0] drain_count;
@@ -114,7 +127,7 @@ module drb_mbist #(
   assign last_port = (TWO_PORT == 0) || port;
 
   // sequencer
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= ST_IDLE;
       drain_count <= 3'd0;
@@ -192,7 +205,7 @@ module drb_mbist #(
   end
 
   // request stage
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       req_men <= 1'b0;
       req_wen <= 1'b0;
@@ -244,7 +257,7 @@ module drb_mbist #(
   endgenerate
 
   // expected data pipeline
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       exp1_valid <= 1'b0;
       exp1_port <= 1'b0;
@@ -274,7 +287,7 @@ module drb_mbist #(
   assign read_data = (exp2_port && (TWO_PORT != 0)) ? q_b : q_a;
   assign mismatch = exp2_valid && (read_data != expected);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fail <= 1'b0;
       fail_addr <= 8'd0;

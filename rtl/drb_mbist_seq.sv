@@ -2,6 +2,7 @@
 module drb_mbist_seq (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        start,
   output logic        mbist_active,
@@ -34,16 +35,11 @@ module drb_mbist_seq (
     if (!rst_core_n) begin
       state <= ST_IDLE;
       settle_count <= 2'd0;
-      cycle_count <= 16'd0;
       mbist_active <= 1'b0;
       mb_start <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
       done_pulse <= 1'b0;
-      result_fail <= 7'd0;
-      result_cycles <= 16'd0;
-      result_addr <= 70'd0;
     end else begin
       mb_start <= 1'b0;
       done_pulse <= 1'b0;
@@ -65,15 +61,11 @@ module drb_mbist_seq (
           if (settle_count == 2'd3) begin
             state <= ST_RUN;
             mb_start <= 1'b1;
-            cycle_count <= 16'd0;
           end
         end
 
         // mb_done still shows the last run while mb_start is high
         ST_RUN: begin
-          if (cycle_count != 16'hFFFF) begin
-            cycle_count <= cycle_count + 16'd1;
-          end
           if (!mb_start && (&mb_done)) begin
             state <= ST_FINISH;
           end
@@ -85,6 +77,48 @@ module drb_mbist_seq (
           busy <= 1'b0;
           done <= 1'b1;
           done_pulse <= 1'b1;
+        end
+
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // run counter and results
+  logic gclk;
+
+  // open in reset too, since a simulation that starts in reset sees no reset edge
+  drb_clock_gate u_gate (
+    .clk     (clk_core),
+    .enable  (mbist_active || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cycle_count <= 16'd0;
+      pass <= 1'b0;
+      result_fail <= 7'd0;
+      result_cycles <= 16'd0;
+      result_addr <= 70'd0;
+    end else begin
+      case (state)
+        ST_SETTLE: begin
+          if (settle_count == 2'd3) begin
+            cycle_count <= 16'd0;
+          end
+        end
+
+        ST_RUN: begin
+          if (cycle_count != 16'hFFFF) begin
+            cycle_count <= cycle_count + 16'd1;
+          end
+        end
+
+        ST_FINISH: begin
           pass <= !(|mb_fail);
           result_fail <= mb_fail;
           result_cycles <= cycle_count;
@@ -96,7 +130,6 @@ module drb_mbist_seq (
         end
 
         default: begin
-          state <= ST_IDLE;
         end
       endcase
     end

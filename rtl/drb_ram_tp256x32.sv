@@ -1,5 +1,7 @@
 // Two-port 256x32 SRAM with both BIST ports and a read register at each port's pins
 module drb_ram_tp256x32 (
+  input  logic        scan_en,
+
   input  logic        a_clk,
   input  logic        a_men,
   input  logic        a_wen,
@@ -75,12 +77,40 @@ module drb_ram_tp256x32 (
     .B_BIST_BM   (b_bist_bm)
   );
 
-  // each port's read data land in a flop on that port's clock
+  // Each port's read data land in a flop on that port's clock, taken only on the edge after a read. A BIST
+  // run keeps both gates open, because its reads come through the BIST ports.
+  logic a_read;
+  logic b_read;
+  logic a_q_clk;
+  logic b_q_clk;
+
   always_ff @(posedge a_clk) begin
-    a_q <= a_dout;
+    a_read <= a_men && a_ren;
   end
 
   always_ff @(posedge b_clk) begin
+    b_read <= b_men && b_ren;
+  end
+
+  drb_clock_gate u_a_gate (
+    .clk     (a_clk),
+    .enable  (a_read || a_bist_en),
+    .scan_en (scan_en),
+    .gclk    (a_q_clk)
+  );
+
+  drb_clock_gate u_b_gate (
+    .clk     (b_clk),
+    .enable  (b_read || b_bist_en),
+    .scan_en (scan_en),
+    .gclk    (b_q_clk)
+  );
+
+  always_ff @(posedge a_q_clk) begin
+    a_q <= a_dout;
+  end
+
+  always_ff @(posedge b_q_clk) begin
     b_q <= b_dout;
   end
 

@@ -113,7 +113,7 @@ module drb_reorder
   // ---------------------------------------------------------------------------------------------
   // Clock gate
 
-  // The release capture and the gate enable run on the free clock, because a broadcast must be
+  // The release capture and the gate enable stay outside the engine's gate, because a broadcast must be
   // answered two cycles later even when the engine was idle. Everything else runs on the gated clock.
   logic gclk;
   logic gate_on;
@@ -144,12 +144,29 @@ module drb_reorder
     if (!rst_core_n) begin
       gate_on <= 1'b1;
       rel_q_valid <= 1'b0;
+    end else begin
+      gate_on <= engine_busy || dp_hold || local_valid || rel_valid || rel_q_valid;
+      rel_q_valid <= rel_valid;
+    end
+  end
+
+  // Broadcast key and number, clocked on its valid. Open in reset too, since a simulation that starts in reset
+  // sees no reset edge.
+  logic rel_gclk;
+
+  drb_clock_gate u_rel_gate (
+    .clk     (clk_core),
+    .enable  (rel_valid || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (rel_gclk)
+  );
+
+  always_ff @(posedge rel_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       rel_q_key <= 8'd0;
       rel_q_seq <= 12'd0;
       rel_q_tail <= 1'b0;
     end else begin
-      gate_on <= engine_busy || dp_hold || local_valid || rel_valid || rel_q_valid;
-      rel_q_valid <= rel_valid;
       rel_q_key <= rel_key;
       rel_q_seq <= rel_seq;
       rel_q_tail <= rel_tail;

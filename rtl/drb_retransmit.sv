@@ -14,6 +14,7 @@ module drb_retransmit
 
   input  logic [36:0] hist_word,
   input  logic        hist_valid,
+  input  logic        hist_awake,
 
   input  logic        hb_retire_valid,
   input  logic [6:0]  hb_retire_count,
@@ -56,21 +57,55 @@ module drb_retransmit
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      in_word <= '0;
       in_valid <= 1'b0;
       in_retire <= 1'b0;
-      in_retire_count <= '0;
       in_came_up <= 1'b0;
       in_replay_start <= 1'b0;
     end else begin
-      in_word <= hist_word;
       in_valid <= hist_valid;
       in_retire <= hb_retire_valid;
-      in_retire_count <= hb_retire_count;
       in_came_up <= came_up;
       in_replay_start <= replay_start;
     end
   end
+
+  // Word and retire count clocks. The word's gate takes the transmit port's gate enable, a flop that is high
+  // whenever that port can offer a word. Both are open in reset too, since a simulation that starts in reset sees
+  // no reset edge.
+  logic word_gclk;
+  logic retire_gclk;
+
+  drb_clock_gate u_word_gate (
+    .clk     (clk_core),
+    .enable  (hist_awake || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (word_gclk)
+  );
+
+  drb_clock_gate u_retire_gate (
+    .clk     (clk_core),
+    .enable  (hb_retire_valid || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (retire_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_word <= '0;
+    end else begin
+      in_word <= hist_word;
+    end
+  end
+
+  always_ff @(posedge retire_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_retire_count <= '0;
+    end else begin
+      in_retire_count <= hb_retire_count;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !hist_valid || hist_awake);
 
   // The gate opens one cycle ahead of the work, from the raw inputs, and stays open while a replay
   // runs, an SRAM access is in flight or the datapath is held (MBIST runs then).

@@ -230,16 +230,6 @@ module drb_rx_port
     if (!rx_rst_n) begin
       in_frame <= 1'b0;
       discard <= 1'b0;
-      frame_open <= 1'b0;
-      phase <= PHASE_HEADER;
-      byte_index <= 2'd0;
-      words_left <= 5'd0;
-      wrap <= 2'd0;
-      shift <= 24'd0;
-      crc <= CRC_INIT;
-      held_valid <= 1'b0;
-      held_first <= 1'b0;
-      held_data <= 32'd0;
       lost <= 1'b0;
     end else begin
       if (entry_push) begin
@@ -251,6 +241,53 @@ module drb_rx_port
       if (in_ctl) begin
         in_frame <= is_sof;
         discard <= 1'b0;
+      end else if (in_frame && word_done) begin
+        case (phase)
+          PHASE_HEADER: begin
+            if (length_too_long || end_overflow) begin
+              in_frame <= 1'b0;
+              discard <= 1'b1;
+            end
+          end
+          PHASE_PAYLOAD: begin
+            if (words_left != 5'd1 && end_overflow) begin
+              in_frame <= 1'b0;
+              discard <= 1'b1;
+            end
+          end
+          default: begin
+            in_frame <= 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Frame datapath, clocked from a SOF to the end of its frame. Outside a frame nothing reads it, and
+  // the SOF symbol clears it again.
+  logic frame_gclk;
+
+  drb_clock_gate u_frame_gate (
+    .clk     (rx_clk),
+    .enable  (in_frame || is_sof || !rx_rst_n),
+    .scan_en (scan_en),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      frame_open <= 1'b0;
+      phase <= PHASE_HEADER;
+      byte_index <= 2'd0;
+      words_left <= 5'd0;
+      wrap <= 2'd0;
+      shift <= 24'd0;
+      crc <= CRC_INIT;
+      held_valid <= 1'b0;
+      held_first <= 1'b0;
+      held_data <= 32'd0;
+    end else begin
+      if (in_ctl) begin
         frame_open <= 1'b0;
         held_valid <= 1'b0;
         phase <= PHASE_HEADER;
@@ -267,8 +304,7 @@ module drb_rx_port
           case (phase)
             PHASE_HEADER: begin
               if (length_too_long || end_overflow) begin
-                in_frame <= 1'b0;
-                discard <= 1'b1;
+                phase <= PHASE_HEADER;
               end else if (header_length == 5'd0) begin
                 held_valid <= 1'b1;
                 held_first <= 1'b1;
@@ -287,15 +323,12 @@ module drb_rx_port
                 held_data <= word_value;
                 phase <= PHASE_CRC;
               end else if (end_overflow) begin
-                in_frame <= 1'b0;
-                discard <= 1'b1;
                 frame_open <= 1'b0;
               end else begin
                 words_left <= words_left - 5'd1;
               end
             end
             default: begin
-              in_frame <= 1'b0;
               frame_open <= 1'b0;
               held_valid <= 1'b0;
             end

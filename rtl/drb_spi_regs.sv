@@ -2,7 +2,8 @@
 // Writes and read requests arrive as toggles through drb_sync, and the address and data
 // they qualify stay still in the spi_sck domain until the next transfer, so the core takes
 // them directly. A read captures the register into read_hold a few cycles after the
-// address byte, well before the slave shifts it out after the turnaround byte.
+// address byte, well before the slave shifts it out after the turnaround byte. The registers,
+// each counter and the read capture run on clocks gated by the strobe that loads them.
 module drb_spi_regs (
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -10,6 +11,7 @@ module drb_spi_regs (
   output logic        spi_miso,
   input  logic        spi_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -115,8 +117,17 @@ module drb_spi_regs (
   logic [6:0]  irq_pending;
   logic [6:0]  irq_mask;
   logic        write_hit;
+  logic        write_gclk;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // open in reset too, since a simulation that starts in reset sees no reset edge
+  drb_clock_gate u_write_gate (
+    .clk     (clk_core),
+    .enable  (write_request || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       node_id <= 6'd0;
       host_ring <= 1'b0;
@@ -131,9 +142,7 @@ module drb_spi_regs (
       err_window <= 16'd1000;
       age_limit <= 16'd100;
       watermark <= 6'd8;
-      mbist_start <= 1'b0;
     end else begin
-      mbist_start <= 1'b0;
       if (write_request) begin
         case (write_addr)
           ADDR_CONFIG: begin
@@ -153,11 +162,19 @@ module drb_spi_regs (
           end
           ADDR_AGE_LIMIT: age_limit <= write_data[15:0];
           ADDR_WATERMARK: watermark <= write_data[5:0];
-          ADDR_MBIST_CTRL: mbist_start <= write_data[0];
           default: begin
           end
         endcase
       end
+    end
+  end
+
+  // the start pulse must fall on the next edge, so it stays on the free clock
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= write_request && (write_addr == ADDR_MBIST_CTRL) && write_data[0];
     end
   end
 
@@ -177,18 +194,26 @@ module drb_spi_regs (
   // event counters
   logic [31:0] counter [COUNTERS];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        counter[index] <= 32'd0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (count_events[index]) begin
-          counter[index] <= counter[index] + 32'd1;
-        end
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        counter_gclk;
+    logic [31:0] count;
+
+    drb_clock_gate u_gate (
+      .clk     (clk_core),
+      .enable  (count_events[index] || !rst_core_n),
+      .scan_en (scan_en),
+      .gclk    (counter_gclk)
+    );
+
+    always_ff @(posedge counter_gclk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        count <= 32'd0;
+      end else if (count_events[index]) begin
+        count <= count + 32'd1;
       end
     end
+
+    assign counter[index] = count;
   end
 
   // tick
@@ -240,7 +265,16 @@ module drb_spi_regs (
     endcase
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic read_gclk;
+
+  drb_clock_gate u_read_gate (
+    .clk     (clk_core),
+    .enable  (read_request || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_hold <= 32'd0;
     end else begin

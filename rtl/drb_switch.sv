@@ -2,13 +2,15 @@
 // One word per cycle crosses a shared bus into a single bus register, which drives every destination.
 // A destination belongs to one frame from its first word to its last, and each source keeps the route
 // chosen on its header until its last word. Passing words win the bus, the two rings taking turns, and
-// the host, delivery and replay sources share what is left round-robin.
+// the host, delivery and replay sources share what is left round-robin. The switch runs on a clock that
+// opens the cycle after a source offers a word, and no source is served before it has opened.
 module drb_switch
   import drb_pkg::*;
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        dp_hold,
+  input  logic        scan_en,
 
   input  logic        wrap_west,
   input  logic        wrap_east,
@@ -146,7 +148,27 @@ module drb_switch
   logic [DESTS-1:0] dest_open;
   logic bus_valid;
   logic [2:0] bus_dest;
+  logic [DESTS-1:0] bus_to;
   logic [FW_WIDTH-1:0] bus_word;
+
+  // clock gate
+  logic gclk;
+  logic gate_on;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      gate_on <= 1'b1;
+    end else begin
+      gate_on <= (|source_valid) || bus_valid || dp_hold;
+    end
+  end
+
+  drb_clock_gate u_gate (
+    .clk     (clk_core),
+    .enable  (gate_on),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   // A destination takes no word in the cycle after it was sent one. Its ready then still means room
   // for two words when the bus register presents, so every presented word is accepted at once.
@@ -168,11 +190,11 @@ module drb_switch
     assign route_drop[s] = in_frame[s] ? frame_drop[s] : (header_turn[s] && source_word[s][FW_WRAP_HI]);
 
     // the rest of a dropped frame is consumed without using the bus
-    assign drop_through[s] = source_valid[s] && in_frame[s] && frame_drop[s];
+    assign drop_through[s] = gate_on && source_valid[s] && in_frame[s] && frame_drop[s];
 
     assign header_open[s] = dest_open[header_dest[s]] && !dest_owned[header_dest[s]];
     assign frame_open[s] = !frame_drop[s] && dest_open[frame_dest[s]];
-    assign eligible[s] = source_valid[s] && (in_frame[s] ? frame_open[s] : (route_drop[s] || header_open[s]));
+    assign eligible[s] = gate_on && source_valid[s] && (in_frame[s] ? frame_open[s] : (route_drop[s] || header_open[s]));
   end
 
   // arbitration
@@ -230,15 +252,18 @@ module drb_switch
   assign bus_next = {win_word[FW_FIRST:FW_LAST], win_wrap, win_word[FW_BAD:0]};
 
   // bus register
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bus_valid <= 1'b0;
+      bus_to <= '0;
       bus_dest <= '0;
       bus_word <= '0;
     end else if (dp_hold) begin
       bus_valid <= 1'b0;
+      bus_to <= '0;
     end else begin
       bus_valid <= any_grant && !win_drop;
+      bus_to <= (any_grant && !win_drop) ? (DESTS'(1) << win_dest) : '0;
       if (any_grant && !win_drop) begin
         bus_dest <= win_dest;
         bus_word <= bus_next;
@@ -247,7 +272,7 @@ module drb_switch
   end
 
   // source frame tracking
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_frame <= '0;
       frame_dest <= '0;
@@ -270,7 +295,7 @@ module drb_switch
   end
 
   // destination ownership
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       dest_owned <= '0;
     end else if (dp_hold) begin
@@ -281,7 +306,7 @@ module drb_switch
   end
 
   // arbitration state
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pass_prefer_west <= 1'b1;
       local_mask <= '1;
@@ -298,7 +323,7 @@ module drb_switch
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       turn_dropped <= 1'b0;
     end else begin
@@ -317,11 +342,12 @@ module drb_switch
   assign add_e_word = bus_word;
   assign hout_word = bus_word;
 
-  assign transit_w_valid = bus_live && bus_dest == DST_TRANSIT_W;
-  assign transit_e_valid = bus_live && bus_dest == DST_TRANSIT_E;
-  assign add_w_valid = bus_live && bus_dest == DST_ADD_W;
-  assign add_e_valid = bus_live && bus_dest == DST_ADD_E;
-  assign hout_valid = bus_live && bus_dest == DST_HOUT;
+  // one flop per destination, so that each valid can open a clock gate there
+  assign transit_w_valid = bus_to[DST_TRANSIT_W] && !dp_hold;
+  assign transit_e_valid = bus_to[DST_TRANSIT_E] && !dp_hold;
+  assign add_w_valid = bus_to[DST_ADD_W] && !dp_hold;
+  assign add_e_valid = bus_to[DST_ADD_E] && !dp_hold;
+  assign hout_valid = bus_to[DST_HOUT] && !dp_hold;
 
   // A presented word must be taken in its one cycle on the bus.
   assert property (@(posedge clk_core) disable iff (!rst_core_n || dp_hold)

@@ -20,6 +20,7 @@ module drb_tx_port
 
   output logic [36:0] hist_word,
   output logic        hist_valid,
+  output logic        awake,
   output logic        idle,
   output logic [5:0]  transit_level,
   output logic        frame_sent,
@@ -338,6 +339,8 @@ module drb_tx_port
     .gclk    (core_gclk)
   );
 
+  assign awake = gate_enable;
+
   // status and levels toward the link side
   assign idle_state = (transit_level == 6'd0) & (add_level == 6'd0) & (sched_state == SCHED_IDLE) & ~send_valid & (fifo_level == '0) & ~tx_busy_synced;
 
@@ -509,12 +512,6 @@ module drb_tx_port
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       link_state <= LINK_GAP;
-      byte_index <= 2'd0;
-      word_data <= 32'd0;
-      word_last <= 1'b0;
-      word_bad <= 1'b0;
-      crc <= CRC_INIT;
-      crc_bad <= 1'b0;
       gap_count <= 2'd0;
       tx_busy <= 1'b0;
       tx_ctl <= 1'b1;
@@ -525,33 +522,64 @@ module drb_tx_port
       tx_ctl <= next_ctl;
       tx_data <= next_data;
 
-      if (load_word) begin
-        word_data <= link_head[31:0];
-        word_last <= link_head[FW_LAST];
-        word_bad <= link_head[FW_BAD];
+      if (link_state == LINK_GAP) begin
+        if (!gap_done) begin
+          gap_count <= gap_count + 2'd1;
+        end
+      end else if (link_state != LINK_DATA) begin
+        gap_count <= 2'd0;
       end
+    end
+  end
 
-      case (link_state)
-        LINK_GAP: begin
-          byte_index <= 2'd0;
-          crc <= CRC_INIT;
-          if (!gap_done) begin
-            gap_count <= gap_count + 2'd1;
-          end
+  // Frame word and CRC clocks. The CRC returns to its initial value with the last CRC byte, so nothing needs
+  // clocking between frames. Both gates are open in reset too, since a simulation that starts in reset sees no
+  // reset edge.
+  logic word_gclk;
+  logic crc_gclk;
+
+  drb_clock_gate u_word_gate (
+    .clk     (tx_clk),
+    .enable  (load_word || !tx_rst_n),
+    .scan_en (scan_en),
+    .gclk    (word_gclk)
+  );
+
+  drb_clock_gate u_crc_gate (
+    .clk     (tx_clk),
+    .enable  (tx_busy || !tx_rst_n),
+    .scan_en (scan_en),
+    .gclk    (crc_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      word_data <= 32'd0;
+      word_last <= 1'b0;
+      word_bad <= 1'b0;
+    end else if (load_word) begin
+      word_data <= link_head[31:0];
+      word_last <= link_head[FW_LAST];
+      word_bad <= link_head[FW_BAD];
+    end
+  end
+
+  always_ff @(posedge crc_gclk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      byte_index <= 2'd0;
+      crc <= CRC_INIT;
+      crc_bad <= 1'b0;
+    end else begin
+      if (link_state == LINK_DATA) begin
+        byte_index <= byte_index + 2'd1;
+        crc <= crc_updated;
+        if (byte_index == 2'd3) begin
+          crc_bad <= end_bad;
         end
-        LINK_DATA: begin
-          byte_index <= byte_index + 2'd1;
-          crc <= crc_updated;
-          if (byte_index == 2'd3) begin
-            crc_bad <= end_bad;
-          end
-        end
-        default: begin
-          byte_index <= byte_index + 2'd1;
-          crc <= {crc[23:0], 8'd0};
-          gap_count <= 2'd0;
-        end
-      endcase
+      end else if (link_state != LINK_GAP) begin
+        byte_index <= byte_index + 2'd1;
+        crc <= (byte_index == 2'd3) ? CRC_INIT : {crc[23:0], 8'd0};
+      end
     end
   end
 

@@ -194,6 +194,19 @@ from = ["u_core.u_host.hout_a_q"]
 to = ["u_core.u_host.u_host_out.*", "u_core.hout_data_func"]
 reason = "during MBIST port A read data come on clk_core for the compare, while the host-out logic in clk_tx_ref that also reads them is held in reset by mbist_active and takes nothing"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_host.hin_b_bist_en", "u_core.u_host.hout_b_bist_en"]
+reason = "the MBIST enable also opens the clock gate of each queue's port A read register, which sits on hin_clk or clk_tx_ref in func. It is 0 outside a run and rises only after the queue clock mux has moved port A to clk_core, so in func it never changes"
+
+[[crossing]]
+scheme = "other"
+modes = ["mbist"]
+from = ["u_core.u_host.hout_a_men"]
+to = ["u_core.u_host.u_hout_queue.a_read"]
+reason = "during MBIST port A of the host-out queue runs on clk_core, and the clk_tx_ref register that marks a functional read is held in reset by mbist_active, so the flop that opens the read register's gate takes a constant 0"
+
 # SPI register access, spi_sck to clk_core and back
 
 [[crossing]]
