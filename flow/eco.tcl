@@ -270,9 +270,13 @@ if {$mode eq "flow"} {
 
   set delay_cell sg13g2_dlygate4sd1_1
   set missed {}
+  # Path ends don't outlive an edit of the netlist, so the endpoints are taken first.
+  set hold_pins {}
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
       -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+    lappend hold_pins [get_property $path endpoint]
+  }
+  foreach pin $hold_pins {
     set name [register_pin_name $pin]
     set room 0.0
     if {[info exists setup_slack($name)]} {
