@@ -162,11 +162,13 @@ foreach pin $weak_drivers {
     replace_cell $cell $larger
     incr sized
   } else {
+    # New cells and nets get names of their own: insert_buffer numbers both from one counter,
+    # and a Verilog module can't give a wire and an instance the same name.
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_drive -net_name eco_drive
+      -buffer_name eco_drive -net_name eco_drive_net
     incr buffered
   }
 }
@@ -185,7 +187,7 @@ if {$mode eq "flow"} {
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $routed_clock_slew_limit} {
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name eco_clock \
-        -net_name eco_clock
+        -net_name eco_clock_net
       incr clock_buffers
     }
   }
@@ -235,7 +237,7 @@ if {$mode eq "flow"} {
       set output [get_nets -of_objects [get_pins -of_objects $tail_cell -filter "direction == output"]]
       set load [get_pins -of_objects $output -filter "direction == input"]
       set tail_cell [get_cells [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $load \
-        -buffer_name ${last}_fine -net_name ${last}_fine]]
+        -buffer_name ${last}_fine -net_name ${last}_fine_net]]
     }
   }
   puts "$target_stage: $trimmed forwarded ports trimmed"
@@ -285,7 +287,7 @@ if {$mode eq "flow"} {
     set start [worst_arrival $pin]
     for {set cells 0} {$cells < 4 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
       set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold \
-        -net_name eco_hold]
+        -net_name eco_hold_net]
       if {[worst_arrival $pin] - $start > $room} {
         remove_buffers $buffer
         break
