@@ -676,19 +676,20 @@ module drb_chip_tb;
     traffic_counters();
   endtask
 
-  // A passing frame whose header gives a length above 16 ends as bad after the header, and a bad frame is
-  // passed on with the inverse of the CRC computed over what was sent. The far neighbor therefore sees the
-  // header and that CRC word, and then a control symbol where the payload should follow.
-  task automatic long_header_passes(int side);
+  // A passing frame whose header gives a length above 16, or a header-only frame cut in its CRC, ends as bad
+  // after the header, and a bad frame is passed on with the inverse of the CRC computed over what was sent.
+  // The far neighbor therefore sees the header and that CRC word. After a header above 16 it then sees a
+  // control symbol where the payload should follow.
+  task automatic bad_header_passes(int side, int seq, int length, int cut, string what);
     int port = side == SIDE_WEST ? PORT_TXA : PORT_TXB;
     int logged = side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size();
     bit found = 1'b0;
     bit [7:0] header_bytes[$];
     bit [31:0] data;
-    drb_frame f = directed_frame(side == SIDE_WEST ? 6 : 7, side == SIDE_WEST ? 35 : 58, 0, 620, 20);
+    drb_frame f = directed_frame(side == SIDE_WEST ? 6 : 7, side == SIDE_WEST ? 35 : 58, 0, seq, length);
 
     f.crc_mode = CRC_TRUNCATED;
-    f.truncate_bytes = 4;
+    f.truncate_bytes = cut;
     for (int b = 3; b >= 0; b--)
       header_bytes.push_back(f.words[0][8 * b +: 8]);
     model.bad_tolerated[port] = 1;
@@ -705,16 +706,18 @@ module drb_chip_tb;
       drb_frame got = side == SIDE_WEST ? east.rx_log[i] : west.rx_log[i];
       if (got.words.size() > 0 && got.words[0] == f.words[0]) begin
         found = 1'b1;
-        if (got.words.size() != 2 || got.words[1] != ~crc32_bytes(header_bytes))
-          fail($sformatf("%s: frame with header length 20 passed on as %0d words, expected the header and %s",
-                         port_name(port), got.words.size(), "the inverted CRC"));
+        // a header-only frame parses whole at the neighbor, which takes the CRC word off
+        if (length == 0 ? got.words.size() != 1 || got.crc_mode != CRC_INVERTED
+                        : got.words.size() != 2 || got.words[1] != ~crc32_bytes(header_bytes))
+          fail($sformatf("%s: %s passed on as %0d words, expected the header and %s",
+                         port_name(port), what, got.words.size(), "the inverted CRC"));
       end
     end
     if (!found)
-      fail($sformatf("%s: frame with header length 20 not passed on as bad", port_name(port)));
+      fail($sformatf("%s: %s not passed on as bad", port_name(port), what));
 
     spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
-    check_range("link errors after a passing header with length 20", data, expected_errors[side],
+    check_range($sformatf("link errors after a passing %s", what), data, expected_errors[side],
                 expected_errors[side] + 1);
     expected_errors[side] = data;
   endtask
@@ -860,7 +863,11 @@ module drb_chip_tb;
       check_range("link errors after a header with length 20", data, expected_errors[side],
                   expected_errors[side] + 1);
       expected_errors[side] = data;
-      long_header_passes(side);
+      bad_header_passes(side, 620, 20, 4, "frame with header length 20");
+
+      // A header-only frame cut in its CRC ends on its header, which is passed on as bad
+      for (int cut = 4; cut < 8; cut++)
+        bad_header_passes(side, 621 + cut, 0, cut, $sformatf("header-only frame cut after %0d bytes", cut));
       send_and_settle(side, directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 605, 2));
       send_and_settle(side, directed_frame(side == SIDE_WEST ? 4 : 5, side == SIDE_WEST ? 34 : 57, 0, 70, 3));
     end
@@ -896,24 +903,23 @@ module drb_chip_tb;
   // A resync judged while a run of twelve long frames goes to the host restarts the window just below the
   // number of the run's frame at the given position. A frame from the other ring then reuses that number while
   // the run's frame is still being delivered. It lands behind a gap in the new window and must wait for the
-  // frame that closes it, which comes after the run. Only a reuse delay within about 20 ns of 2510 ns lands the
-  // verdict where a repeated release broadcast could take the new frame, so a change in the release timing
-  // needs the delay found again.
-  task automatic reuse_after_resync(int source, int position, realtime resync_delay, realtime reuse_delay);
+  // frame that closes it, which comes after the run.
+  task automatic reuse_after_resync(int source, int position, realtime resync_delay, realtime reuse_delay,
+                                    int class_id = 0);
     int number = 300 + position;
-    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, 299, 1));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, class_id, 299, 1));
     for (int s = 301; s <= 312; s++)
-      send_ring(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, source, 0, s, 16));
+      send_ring(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, source, class_id, s, 16));
     settle(SIDE_WEST, 0.0);
     settle(SIDE_EAST, 1000.0);
 
-    send_ring(SIDE_WEST, directed_frame(NODE, source, 0, 300, 0));
+    send_ring(SIDE_WEST, directed_frame(NODE, source, class_id, 300, 0));
     #(resync_delay * 1ns);
-    send_ring(SIDE_EAST, directed_frame(NODE, source, 0, number - 2, 0, 1'b1));
+    send_ring(SIDE_EAST, directed_frame(NODE, source, class_id, number - 2, 0, 1'b1));
     #((reuse_delay - resync_delay) * 1ns);
-    send_ring(number % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, source, 0, number, 1));
+    send_ring(number % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, source, class_id, number, 1));
     drain();
-    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, number - 1, 0));
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, class_id, number - 1, 0));
     drain();
   endtask
 
@@ -1050,7 +1056,10 @@ module drb_chip_tb;
     resync_during_run(32, 6, 280.0);
     resync_during_run(33, 12, 1525.0);
     resync_during_run(34, 11, 3185.0);
-    reuse_after_resync(37, 6, 1525.0, 2510.0);
+    // A repeated release broadcast can take the reused number only in a window of about 40 ns of reuse delay,
+    // which moves with the release timing. The sweep steps through that window wherever it falls near 2510 ns.
+    for (int step = 0; step < 61; step++)
+      reuse_after_resync(37 + step % 27, 6, 1525.0, 2390.0 + 10.0 * step, step / 27);
 
     // a resync that reuses the number of a frame parked behind a gap, from the other ring and from the same one
     send_and_settle(SIDE_WEST, directed_frame(NODE, 35, 0, 499, 1));
@@ -1285,6 +1294,17 @@ module drb_chip_tb;
     generate_ring = '{1'b1, 1'b1};
     generate_host = 1'b1;
     #(5us);
+
+    // long local frames fill hout, so both reorder engines stall in mid-frame as MBIST starts
+    for (int i = 0; i < 16; i++) begin
+      drb_frame west_frame = directed_frame(NODE, 29, 0, i, 16);
+      drb_frame east_frame = directed_frame(NODE, 53, 0, i, 16);
+      west_frame.gap = 1;
+      east_frame.gap = 1;
+      send_ring(SIDE_WEST, west_frame);
+      send_ring(SIDE_EAST, east_frame);
+    end
+    #(8us);
 
     start = $realtime;
     model.turn_alternative = 1'b1;
