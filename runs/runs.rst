@@ -5,7 +5,9 @@ One row per run of the flow that decided something. Slack is at the slow corner 
 0.22 ns setup uncertainty on the 7.407 ns ``clk_core``, with ideal clocks until a tree is built. Hold is read at the
 slow corner before the tree and means little there. Run 4 is timed by ``signoff`` at both corners with its own extraction (hold at the fast corner); DRC is the router's
 count. Runs 5 and 6 are the flow's own timing at global route (hold at the fast corner). Run 7 is timed by ``signoff`` in
-all three modes (WNS and TNS of the worst mode, mbist), and its DRC count is the sign-off decks' markers. Area is standard cells after the stage named, without macros
+all three modes (WNS and TNS of the worst mode, mbist), and its DRC count is the sign-off decks' markers. Run 8 is the
+flow's extracted timing of the routed database with sign-off's 1.12 capacitance scale (DRC is the router's count), and
+run 9 is timed by ``signoff`` after the ECO stage, with 83 ECO nets only partly annotated. Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -18,6 +20,8 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 5    run 4's scan, tree fixes             global rt.   -0.412     -0.5        -0.020      0         n/a  2.012
 6    run 3, commit db4398c, clean         global rt.   -0.255     -0.3        0.000       0         n/a  2.013
 7    run 3, commit 7583439, clean         sign-off     -0.584     -1.71       -0.095      0         10   2.014
+8    d2ff966, commit 2bc6775, clean       routed       -0.506     -52.0       -0.048      0         0    2.014
+9    run 8 routed, ECO of 469ddca         sign-off     0.102      0.0         0.030       0         n/a  2.019
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``.

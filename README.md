@@ -17,14 +17,14 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: -0.241 ns in func (6 endpoints), -0.584 ns in mbist (11), `hout_data` pins -0.146 ns; weak gates on long wires, see runs/ | run 7, 7583439 |
-| Hold at the fast corner | routed, signoff: -0.008 ns at one SRAM data input in func and mbist, -0.095 ns on 4 endpoints in shift | run 7, 7583439 |
+| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: +0.102 ns worst setup over every mode and corner after the post-route ECO, with 83 ECO nets only partly annotated (see runs/); run 7 had -0.584 ns | run 9, 469ddca |
+| Hold at the fast corner | routed, signoff: +0.030 ns worst hold over every mode and corner, same caveat | run 9, 469ddca |
 | Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 7, 7583439 |
 | About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3, 4af23ea |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
 | Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7, 7583439 |
 | 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7, 7583439 |
-| Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network | run 7, 7583439 |
+| Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network. Gated RTL since: 14.6% and about 19.5% estimated, not laid out | run 7, 7583439; estimate 5e2d13f |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench, d2ff966 |
 | 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7, 7583439 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench, d2ff966 |
@@ -37,13 +37,21 @@ plan (sections Floorplan and Sizes). From here on an RTL change needs a reason f
 test.
 
 The design is not signed off. Run 7, a `make signoff` from a clean checkout of commit 7583439, is the first
-complete sign-off run: routed GDS, every check in every mode, and the project's own checks. LVS, IR drop, power,
-equivalence, gate-level simulation, crossings, routing, placement and the grid pass. Open are setup (-0.241 ns in
-func, -0.584 ns in mbist) and hold (-0.095 ns in shift), from weak gates on long routed wires, slew on 29 pins and
-at one SRAM's data inputs, 11 clock pins at 248 ps against 150, the Metal2 density in ten windows, and the
-mutant bar. Since run 7 a post-route ECO stage, a denser metal fill and two RTL fixes for failing bench runs have
-landed; they have not been through a whole `make signoff` yet (runs/run07_first_full_signoff.rst). Open items
-stand in [signoff/pending](signoff/pending).
+complete sign-off run: routed GDS, every check in every mode but a verdict from one DRC rule file, and the project's
+own checks (runs/run07_first_full_signoff.rst). Run 9 took run 8's routed database (commit 2bc6775) through the
+post-route ECO stage, which repairs against parasitics extracted as sign-off extracts them: setup, hold and the
+electrical limits then pass in every mode and corner, while 83 ECO nets were only partly annotated because of a
+naming clash fixed since, and 6 clock pins still switch in 288 ps (runs/run09_eco_on_extracted.rst). Its layout had
+no LVS or DRC result when this landed.
+
+One extra DRC rule file, run flat on one core, takes hours on this die, so a whole `make signoff` takes longer than
+a working day. Each stage now depends on the content of its inputs (checksums under `build/stamps`), so a run can
+resume over a kept build folder from a fresh checkout.
+
+Since run 9 the RTL has clock gates on every unit that clocked at idle (5e2d13f), estimated at 14.6% to 19.5% of
+full load against 56.9% in run 7, and the bench has new checks, one of which fails: MBIST started while `hout` takes
+a frame loses the first frame delivered after it. None of this has been through the flow yet. Open items stand in
+[signoff/pending](signoff/pending).
 
 ## Building and testing
 
