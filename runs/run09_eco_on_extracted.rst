@@ -82,9 +82,16 @@ minutes in all (Act.c 7 and 12 s), so its time on the whole die grows far faster
 ring's active removed, Act.c had still not finished after 33 minutes. Every other deck on that layout passed under ``signoff --only drc``:
 density, the main rules and the other five extra files, the kit's Pad.fR aside.
 
+The whole ``signoff run`` on run 9's database and GDS then gave, before it was stopped at landing::
+
+    PASS  design, size, placement, antenna, bench, coverage, grid, macros
+    ERROR rtl, structure, crossings, equiv, gatesim, power, ir
+            error run: yosys exited with 1: .../layout/final.v:393937: ERROR: Failed to detect width for identifier \eco_hold50409!
+
+The same name clash stops Yosys from reading the routed netlist, so every check that reads it could not run.
+
 Not run
 -------
 
-LVS, DRC, IR, power, the gate-level simulation, equivalence and the project's own checks on run 9's layout had no
-result when the work landed. The ECO fix of 642d85b and the clock-gated RTL of 5e2d13f have not been through the
+LVS, DRC, routing, mutants and the project's own checks on run 9's layout had no result when the work landed. The ECO fix of 642d85b and the clock-gated RTL of 5e2d13f have not been through the
 flow.
