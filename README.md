@@ -41,8 +41,9 @@ complete sign-off run: routed GDS, every check in every mode but a verdict from 
 own checks (runs/run07_first_full_signoff.rst). Run 9 took run 8's routed database (commit 2bc6775) through the
 post-route ECO stage, which repairs against parasitics extracted as sign-off extracts them: setup, hold and the
 electrical limits then pass in every mode and corner, while 83 ECO nets were only partly annotated because of a
-naming clash fixed since, and 6 clock pins still switch in 288 ps (runs/run09_eco_on_extracted.rst). Its layout had
-no LVS or DRC result when this landed.
+naming clash fixed since, and 6 clock pins still switch in 288 ps (runs/run09_eco_on_extracted.rst). The same clash
+stopped every check that reads the routed netlist (equivalence, gate-level simulation, crossings, power, IR), and
+its layout had no LVS or DRC result when this landed.
 
 One extra DRC rule file, run flat on one core, takes hours on this die, so a whole `make signoff` takes longer than
 a working day. Each stage now depends on the content of its inputs (checksums under `build/stamps`), so a run can
