@@ -1,6 +1,7 @@
 // Host-out queue write side: delivered frames into port B, committed at each last word.
 // While the host-out domain is held, words are taken and thrown away so that deliveries
-// complete, and the rest of a frame cut by the hold is thrown away after it ends too.
+// complete, and the rest of a frame cut by the hold is thrown away after it ends too. A
+// datapath hold ends the frame in progress instead, since its delivery is dropped.
 module drb_host_out_write
   import drb_pkg::*;
 (
@@ -101,6 +102,12 @@ module drb_host_out_write
 
   always_ff @(posedge track_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      frame_open <= 1'b0;
+      discard <= 1'b0;
+      frame_done <= 1'b0;
+    end else if (dp_hold) begin
+      // The reorder engines drop a delivery that the datapath hold cuts, so the rest of
+      // that frame never comes and the next word starts a frame.
       frame_open <= 1'b0;
       discard <= 1'b0;
       frame_done <= 1'b0;

@@ -50,8 +50,9 @@ a working day. Each stage now depends on the content of its inputs (checksums un
 resume over a kept build folder from a fresh checkout.
 
 Since run 9 the RTL has clock gates on every unit that clocked at idle (5e2d13f), estimated at 14.6% to 19.5% of
-full load against 56.9% in run 7, and the bench has new checks, one of which fails: MBIST started while `hout` takes
-a frame loses the first frame delivered after it. None of this has been through the flow yet. Open items stand in
+full load against 56.9% in run 7, and the bench has new checks. One of them found that MBIST started while `hout`
+takes a frame lost the first frame delivered after it, which the host-out write side now avoids. None of this has
+been through the flow yet. Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Building and testing
