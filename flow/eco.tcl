@@ -182,15 +182,21 @@ if {$mode eq "flow"} {
   # at the tree stage. Such an edge is mostly its wire's RC, which changes little between
   # corners (run 7's worst pin: 0.30 ns at the slow corner, 0.248 ns at sign-off's typical
   # one against 150 ps), so the limit here is 0.15 ns at the slow corner.
+  # The pins are listed before any buffer goes in, because a net that insert_buffer changes
+  # loses its extracted parasitics and its other pins then read a fast edge (run 9 left 6
+  # pins at 288 ps so, behind the one pin of their net that got a buffer).
   set routed_clock_slew_limit 0.15
-  set clock_buffers 0
+  set slow_clock_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $routed_clock_slew_limit} {
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name eco_clock \
-        -net_name eco_clock_net
-      incr clock_buffers
+      lappend slow_clock_pins [get_full_name $pin]
     }
   }
+  foreach pin $slow_clock_pins {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name eco_clock \
+      -net_name eco_clock_net
+  }
+  set clock_buffers [llength $slow_clock_pins]
   puts "$target_stage: $clock_buffers clock pins with slow edges get a buffer of their own"
 
   # Forwarded ports
