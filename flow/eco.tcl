@@ -189,7 +189,7 @@ if {$mode eq "flow"} {
   set slow_clock_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $routed_clock_slew_limit} {
-      lappend slow_clock_pins [get_full_name $pin]
+      lappend slow_clock_pins $pin
     }
   }
   foreach pin $slow_clock_pins {
