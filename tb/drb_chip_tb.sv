@@ -1893,6 +1893,196 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
   endtask
 
+  // wrap swept across frames in flight
+  realtime west_wrapped_ns = 0.0;
+
+  always @(posedge wrap_west)
+    west_wrapped_ns = $realtime;
+
+  // Both link clocks pause for less than the activity window and restart at set phases against clk_core, so
+  // that every trial sees the same timing and the offset steps the wrap by exactly one core cycle.
+  task automatic align_link_clocks(realtime west_phase, output realtime restart);
+    @(posedge clk_core);
+    restart = $realtime + 2.0;
+    fork
+      begin
+        #(2ns);
+        east.running = 1'b1;
+      end
+      begin
+        #((2.0 + west_phase) * 1ns);
+        west.running = 1'b1;
+      end
+    join
+  endtask
+
+  // SOF of a frame on txb, taken back from the time its last CRC byte was sampled
+  function automatic realtime sof_on_txb(drb_frame f);
+    return f.done_ns - 10.0 * (4 * f.length() + 4);
+  endfunction
+
+  task automatic wrap_sweep_trial(int offset, realtime base);
+    int lengths[4] = '{1, 3, 0, 2};
+    realtime delay = base + offset * core_period;
+    realtime restart;
+    realtime waited;
+    drb_frame stream[$];
+    drb_frame unretired[$];
+    int retired;
+    int east_logged;
+    int last_replay = -1;
+    int last_turn = -1;
+    int replays = 0;
+    int turned = 0;
+    realtime last_sof_after_wrap = 0.0;
+    realtime sent;
+    string left;
+
+    // two frames that the west neighbor retires
+    for (int i = 0; i < 2; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, i));
+    settle(SIDE_EAST, 500.0);
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.rx_log.size();
+    check_equal($sformatf("offset %0d: frames counted in the last west heartbeat", offset),
+                west.last_heartbeat_sent, retired);
+    east_logged = east.rx_log.size();
+
+    // Start right after an east heartbeat, so that the next one falls at the same place in every trial.
+    wait_heartbeat_sent(SIDE_EAST);
+    west.running = 1'b0;
+    east.running = 1'b0;
+    #(15ns);
+
+    // three bursts of four frames back to back, 30 IDLEs apart
+    for (int burst = 0; burst < 3; burst++)
+      for (int i = 0; i < 4; i++) begin
+        drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, lengths[i]);
+        f.gap = i == 3 ? 30 : 1;
+        f.wrap = i == 2 ? 1 : 0;
+        stream.push_back(f);
+        send_ring(SIDE_EAST, f);
+      end
+
+    // The west clock restarts at the offset's phase, so one of its rising edges falls exactly at the offset.
+    align_link_clocks(delay - 10.0 * $floor(delay / 10.0), restart);
+    #((restart + delay + 1.0 - $realtime) * 1ns);
+    west.running = 1'b0;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+
+    // A frame whose header was routed west just before the wrap leaves on txb after it, and must be replayed too.
+    settle(SIDE_EAST, 1500.0);
+    for (int i = retired; i < west.rx_log.size(); i++)
+      if (west.rx_log[i].crc_mode == CRC_GOOD)
+        unretired.push_back(west.rx_log[i]);
+    foreach (unretired[i]) begin
+      model.expect_replay(unretired[i].copy(), PORT_TXA, unretired[i].wrap + 1);
+      last_sof_after_wrap = sof_on_txb(unretired[i]) - west_wrapped_ns;
+    end
+    expected_replays += unretired.size();
+    drain(10000.0);
+
+    // replays oldest first and turned frames in stream order, each once
+    for (int i = east_logged; i < east.rx_log.size(); i++) begin
+      drb_frame got = east.rx_log[i];
+      int replay_position = -1;
+      int turn_position = -1;
+      foreach (unretired[j])
+        if (got.wrap == unretired[j].wrap + 1 && unretired[j].same_content(got))
+          replay_position = j;
+      foreach (stream[j])
+        if (got.wrap == stream[j].wrap + 1 && stream[j].same_content(got))
+          turn_position = j;
+      if (replay_position >= 0) begin
+        if (replay_position <= last_replay)
+          fail($sformatf("offset %0d: txa: replay %s repeated or out of order", offset, got.text()));
+        last_replay = replay_position;
+        replays++;
+      end else if (turn_position >= 0) begin
+        if (turn_position <= last_turn)
+          fail($sformatf("offset %0d: txa: turned frame %s repeated or out of order", offset, got.text()));
+        last_turn = turn_position;
+        turned++;
+      end
+    end
+
+    // the scoreboard's verdict for this offset
+    if (replays != unretired.size())
+      fail($sformatf("offset %0d: %0d of %0d unretired frames replayed", offset, replays, unretired.size()));
+    foreach (model.ring_expect[i])
+      if (!model.ring_expect[i].arrived && !model.ring_expect[i].optional) begin
+        drb_expect e = model.ring_expect[i];
+        sent = e.frame.sent_ns;
+        left = "";
+        foreach (stream[j])
+          if (stream[j].same_content(e.frame))
+            sent = stream[j].sent_ns;
+        foreach (unretired[j])
+          if (unretired[j].same_content(e.frame))
+            left = $sformatf(", its SOF left on txb %0.1f ns after wrap_west rose",
+                             sof_on_txb(unretired[j]) - west_wrapped_ns);
+        fail($sformatf("offset %0d: %s: frame %s (sent %0.1f ns) never arrived with wrap count %0d%s", offset,
+                       port_name(e.port), e.frame.text(), sent, e.wrap, left));
+        e.optional = 1'b1;
+      end
+    if (model.unmatched.size() > 0) begin
+      foreach (model.unmatched[i])
+        fail($sformatf("offset %0d: %s: unexpected frame %s", offset, port_name(model.unmatched_port[i]),
+                       model.unmatched[i].text()));
+      model.unmatched.delete();
+      model.unmatched_port.delete();
+    end
+    $display("offset %0d: stop %0.1f ns, wrap %0.1f ns, last txb SOF %0.1f ns after it, %0d replayed, %0d turned",
+             offset, delay, west_wrapped_ns - restart, last_sof_after_wrap, replays, turned);
+
+    // recovery, with the clock running before the first heartbeat
+    west.running = 1'b1;
+    #(1us);
+    west.heartbeat_enable = 1'b1;
+    fault_ends(SIDE_WEST);
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    west.link_down_forbidden = 1'b0;
+  endtask
+
+  // The stop moves from 442 to 731 ns after the east clock restarts with the first SOF, which puts the wrap on
+  // either side of the moments at which the second burst's first two frames are routed west.
+  function automatic int errors_so_far();
+    return errors + model.errors + west.protocol_errors + east.protocol_errors;
+  endfunction
+
+  // After another run the sweep goes on from where that run left the chip, so that the counters and
+  // heartbeat counts keep adding up.
+  task automatic test_wrap_sweep(bit fresh = 1'b1);
+    realtime base = 442.0;
+    int failing = 0;
+    int first_failing = -1;
+    int errors_before;
+
+    if (fresh)
+      standard_start();
+    model.turn_alternative = 1'b1;
+    for (int offset = 0; offset < 40; offset++) begin
+      errors_before = errors_so_far();
+      wrap_sweep_trial(offset, base);
+      if (errors_so_far() != errors_before) begin
+        failing++;
+        if (first_failing < 0)
+          first_failing = offset;
+      end
+    end
+    $display("sweep of 40 offsets, west stopped from %0.1f to %0.1f ns after the restart: %0d failed, first %0d",
+             base, base + 39 * core_period, failing, first_failing);
+
+    drain();
+    heartbeat_check("after the sweep");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
+  endtask
+
   // register map, SPI framing, interrupts
   task automatic spi_pattern(bit [6:0] address, bit [31:0] mask, bit [31:0] restore);
     spi_write(address, 32'hFFFF_FFFF);
@@ -2112,7 +2302,10 @@ module drb_chip_tb;
       "workload": test_workload();
       "idle": test_idle();
       "wrap": test_wrap();
-      "replay_mid_frame": test_replay_mid_frame();
+      "replay_mid_frame": begin
+        test_replay_mid_frame();
+        test_wrap_sweep(1'b0);
+      end
       "reorder": test_reorder();
       "resync_reuse": test_resync_reuse();
       "crc": test_crc();
