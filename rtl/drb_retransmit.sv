@@ -179,6 +179,7 @@ module drb_retransmit
   logic [6:0] replay_age;
   logic replay_rebased;
   logic slot_overwritten;
+  logic [2:0] quiet_count;
 
   // A frame is gone once newer frames have wrapped over its slot. After a came_up in the middle of a
   // replay the counts restart at zero and no longer locate the frame, so we finish the frame in progress
@@ -322,6 +323,7 @@ module drb_retransmit
       replayed <= 1'b0;
       replay_rebased <= 1'b0;
       slot_overwritten <= 1'b0;
+      quiet_count <= '0;
     end else if (dp_hold) begin
       state <= R_IDLE;
       replay_busy <= 1'b0;
@@ -350,14 +352,24 @@ module drb_retransmit
             // Take the oldest entry now, since heartbeats arriving while the frame in progress ends may retire
             // the frames due for replay.
             replay_index <= acked;
+            quiet_count <= '0;
             state <= R_WAIT_IDLE;
           end
         end
 
+        // A frame that the switch routed to this side just before the wrap is still in the bus and stage
+        // registers, and the port's idle flag is registered, so the port reads idle for up to four cycles
+        // before that frame reaches it. The end of the replay is therefore taken only after eight idle
+        // cycles in a row.
         R_WAIT_IDLE: begin
           if (tx_idle && !in_valid && !writing) begin
-            replay_end <= sent;
-            state <= R_SELECT;
+            quiet_count <= quiet_count + 3'd1;
+            if (quiet_count == 3'd7) begin
+              replay_end <= sent;
+              state <= R_SELECT;
+            end
+          end else begin
+            quiet_count <= '0;
           end
         end
 
