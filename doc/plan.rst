@@ -157,10 +157,12 @@ the entry and the received count are compared by their distance back from the se
 alias while fewer than 128 frames go out between heartbeats.
 
 When a side wraps, the wrap controller starts a replay. The history notes its oldest unretired frame at once, waits
-until the failed side's transmit port is idle, then sends every good, not overwritten frame from there on, oldest first,
+until the failed side's transmit port has been idle for eight cycles in a row, then sends every good, not overwritten frame from there on, oldest first,
 into the other side's add queue. The oldest frame is taken at the request because a heartbeat that arrives while the
-last frame is still leaving already counts that frame and would retire the whole history. The
-switch turns each one, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
+last frame is still leaving already counts that frame and would retire the whole history. The eight cycles are
+for a frame that the switch routed to the failed side just before the wrap: it spends up to four cycles in the bus
+and stage registers while the port's registered idle flag still reads idle, and it must be in the history before
+the replay's end is taken. The switch turns each one, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
 modelled in ``model/ring.m``.
 
 Switch
