@@ -162,7 +162,7 @@ into the other side's add queue. The oldest frame is taken at the request becaus
 last frame is still leaving already counts that frame and would retire the whole history. The eight cycles are
 for a frame that the switch routed to the failed side just before the wrap: it spends up to four cycles in the bus
 and stage registers while the port's registered idle flag still reads idle, and it must be in the history before
-the replay's end is taken. The switch turns each one, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
+the replay's end is taken. The switch turns each replayed frame, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
 modelled in ``model/ring.m``.
 
 Switch
