@@ -96,13 +96,18 @@ foreach {group clock_source source_pin} {
 } {
   set source [find_instance $clock_source]
   set clock_pad [$block findInst u_pad_${group}_clk]
+  # Pads in their order along the edge, so that each leaf takes neighbouring registers. In
+  # the database's order, run 10's second hout leaf fed two registers 650 um apart, and the
+  # slow edge there got a buffer that put hout_valid 0.72 ns behind its clock's mean.
   set data_pads {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_pad_${group}_* $name] && $name ne "u_pad_${group}_clk"} {
-      lappend data_pads $inst
+      lassign [$inst getLocation] x y
+      lappend data_pads [list [expr {$x + $y}] $inst]
     }
   }
+  set data_pads [lmap entry [lsort -integer -index 0 $data_pads] { lindex $entry 1 }]
 
   # Port root on the tree net above the first data register's leaf
   lassign [data_register [lindex $data_pads 0]] register

@@ -164,3 +164,43 @@ set registers [capture_registers [pads_of hin] fall]
 hang_registers $registers [tree_net_above [lindex $registers 0] $hin_capture_levels] \
   $inverter_master hin_capture
 puts "port clocks: [llength $registers] falling-edge hin capture registers $hin_capture_levels levels up"
+
+# Core port registers
+# The status outputs and the reset synchronizer sit on free branches of clk_core, which
+# arrive up to 1.3 ns before the mean that the gated subtrees set (run 10, slow corner).
+# Each register that is early by more than 0.3 ns gets a buffer chain of its own ahead of
+# its clock pin, sized like the receive chains.
+set core_registers {}
+foreach pad {u_pad_fault_irq u_pad_wrap_west u_pad_wrap_east} {
+  lappend core_registers [lindex [data_register [$block findInst $pad]] 0]
+}
+foreach iterm [[[[$block findInst u_pad_rst_n] findITerm p2c] getNet] getITerms] {
+  set load [$iterm getInst]
+  if {[[$load getMaster] isSequential]} {
+    set cell [get_cells [string map {\\ {}} [$load getName]]]
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    if {[get_full_name [get_property $pin clock_domains]] eq "clk_core"} { lappend core_registers $load }
+  }
+}
+estimate_parasitics -placement
+set target [register_mean clk_core]
+set index 0
+foreach register $core_registers {
+  set before [clock_arrival [list $register]]
+  if {$target - $before <= 0.3} { continue }
+  set name core_port_$index
+  incr index
+  hang_registers [list $register] [[$register findITerm CLK] getNet] $buffer_master $name
+  set root [$block findNet ${name}_leaf_0_net]
+  set trial [expr {max(1, int(round(($target - $before) / 0.15)))}]
+  set_chain $root ${name}_delay 0 $trial
+  estimate_parasitics -placement
+  set after [clock_arrival [list $register]]
+  set step [expr {($after - $before) / $trial}]
+  set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
+  set_chain $root ${name}_delay $trial $length
+  estimate_parasitics -placement
+  puts [format "port clocks: %s at %.3f ns, mean of clk_core %.3f ns, %d buffers of %.3f ns, then %.3f ns" \
+    [$register getName] $before $target $length $step [clock_arrival [list $register]]]
+}
+

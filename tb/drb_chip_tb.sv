@@ -1370,6 +1370,76 @@ module drb_chip_tb;
     drain();
     expect_counter_range("CNT_RX_WEST", REG_CNT_RX_WEST, rx_west_before, west.sent_total);
     expect_counter_range("CNT_RX_EAST", REG_CNT_RX_EAST, rx_east_before, east.sent_total);
+
+    // the second MBIST makes what is still awaited optional, so the first one's traffic is judged here
+    if (pending_all() > 0 || model.unmatched.size() > 0)
+      fail($sformatf("%0d frames missing and %0d unexpected after the first MBIST", pending_all(),
+                     model.unmatched.size()));
+    mbist_during_delivery(30, 4500.0);
+    mbist_during_delivery(31, 4750.0);
+  endtask
+
+  // MBIST lands while ring A's engine delivers a run of twelve long frames back to back, the given time
+  // after the frame that closes the gap in front of them is handed to the west neighbor. Two such cuts
+  // half a frame apart make sure that one of them leaves payload rows of its frame unread.
+  task automatic mbist_during_delivery(int source, realtime cut_ns);
+    bit [31:0] data;
+    realtime start;
+    int bytes_before;
+    int frames_before;
+
+    spi_write(REG_AGE_LIMIT, 2000);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 1, 0, 1));
+    for (int s = 2; s <= 13; s++)
+      send_ring(SIDE_WEST, directed_frame(NODE, source, 1, s, 16));
+    settle(SIDE_WEST, 1000.0);
+
+    // frames in flight may be lost to MBIST
+    model.turn_alternative = 1'b1;
+    model.replay_tolerant = 1'b1;
+    tolerate(1);
+
+    // MBIST starts about 4150 ns after its SPI write begins, so the write begins that long before the cut
+    send_ring(SIDE_WEST, directed_frame(NODE, source, 1, 1, 0));
+    #((cut_ns - 4150.0) * 1ns);
+    start = $realtime;
+    spi_write(REG_MBIST_CTRL, 1);
+    #(1us);
+    if (hout_clk !== 1'b0 || hout_valid !== 1'b0)
+      fail("hout_clk or hout_valid not low during MBIST");
+    bytes_before = host.valid_bytes;
+
+    do begin
+      #(20us);
+      spi_read(REG_STATUS, data);
+    end while (!data[ST_MBIST_DONE] && $realtime - start < 400000.0);
+    if (data[ST_MBIST_BUSY] || !data[ST_MBIST_DONE] || !data[ST_MBIST_PASS])
+      fail($sformatf("STATUS 0x%03h after MBIST, expected done and pass", data));
+    expect_register(REG_MBIST_RESULT, 0, 32'h0000_007F);
+
+    // nothing reaches the host until new frames are judged
+    model.make_all_optional();
+    model.filter.clear();
+    wait_links_up();
+    #(2us);
+    model.turn_alternative = 1'b0;
+    model.replay_tolerant = 1'b0;
+    tolerate(0);
+    spi_write(REG_IRQ, 32'h7F);
+    #(3us);
+    check_equal("hout bytes with valid 1 after the cut delivery", host.valid_bytes, bytes_before);
+
+    // later frames from both rings arrive whole and in order
+    frames_before = host.frames_received;
+    for (int i = 0; i < 4; i++) begin
+      send_ring(SIDE_WEST, directed_frame(NODE, source, 1, 100 + i, 16));
+      send_ring(SIDE_EAST, directed_frame(NODE, source + 24, 1, 100 + i, 16));
+    end
+    drain();
+    check_equal("frames delivered after the cut delivery", host.frames_received - frames_before, 8);
+    if (pending_all() > 0 || model.unmatched.size() > 0)
+      fail($sformatf("%0d frames missing and %0d unexpected after the cut delivery", pending_all(),
+                     model.unmatched.size()));
   endtask
 
   // frames sent inside a reset window may be lost, everything else must arrive
