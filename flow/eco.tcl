@@ -74,6 +74,37 @@ foreach net [$block getNets] {
 # source keeps them, and the resizer estimates each net it changes from its placement. On
 # the routed database the global routes of some nets no longer reach all their pins, and
 # estimating from them stops the resizer (RSZ-0074).
+# Rebuffer chains
+# repair_timing can string dozens of rebuffer cells in series on a side path, which extraction
+# then shows far too slow (run 11's first round: 31 in a row from u_core/duplicate, -1.06 ns).
+# Chains of four or more go before the round starts, so that the round repairs the path again.
+proc single_rebuffer_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} { continue }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} { continue }
+  set chain [list [$inst getName]]
+  set next [single_rebuffer_load $inst]
+  while {$next ne "NULL"} {
+    lappend chain [$next getName]
+    set next [single_rebuffer_load $next]
+  }
+  if {[llength $chain] >= 4} { lappend chained {*}$chain }
+}
+if {[llength $chained] > 0} { remove_buffers {*}$chained }
+puts "$target_stage: [llength $chained] buffers of rebuffer chains removed"
+
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -261,7 +292,9 @@ if {$mode eq "flow"} {
   # The flow's own mode keeps the host queues' port A on the host clocks and the macros on
   # their functional ports, so it times some MBIST paths only as crossings. In MBIST they
   # are clk_core paths with the tree's skew.
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  # Buffer removal inside repair stops the incremental router on a routed stage (GRT-0703 in
+  # run 11), so this round only sizes and adds.
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 } else {
 
