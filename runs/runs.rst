@@ -7,7 +7,9 @@ slow corner before the tree and means little there. Run 4 is timed by ``signoff`
 count. Runs 5 and 6 are the flow's own timing at global route (hold at the fast corner). Run 7 is timed by ``signoff`` in
 all three modes (WNS and TNS of the worst mode, mbist), and its DRC count is the sign-off decks' markers. Run 8 is the
 flow's extracted timing of the routed database with sign-off's 1.12 capacitance scale (DRC is the router's count), and
-run 9 is timed by ``signoff`` after the ECO stage, with 83 ECO nets only partly annotated. Area is standard cells after the stage named, without macros
+run 9 is timed by ``signoff`` after the ECO stage, with 83 ECO nets only partly annotated. Run 10 is the flow's
+timing after the tree, run 11 the flow's extracted timing of the routed database before the ECO stage (worst mode and corner), and runs 12
+and 13 the flow's own timing at global route (hold at the fast corner). Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -22,6 +24,10 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 7    run 3, commit 7583439, clean         sign-off     -0.584     -1.71       -0.095      0         10   2.014
 8    d2ff966, commit 2bc6775, clean       routed       -0.506     -52.0       -0.048      0         0    2.014
 9    run 8 routed, ECO of 469ddca         sign-off     0.102      0.0         0.030       0         n/a  2.019
+10   2cc817d (clock gates), clean         tree         -0.184     -2.2        0.000       n/a       n/a  2.018
+11   run 10's tree, 2cc817d               routed       -0.826     -19.87      -0.084      0         0    2.037
+12   run 10's scan, tree of 5a5b2c0       global rt.   -0.583     -3.0        0.000       0         n/a  2.038
+13   run 12 with a lighter tree           global rt.   -0.389     -1.4        -0.035      0         n/a  1.946
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13).

@@ -25,9 +25,9 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 | Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7, 7583439 |
 | 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7, 7583439 |
 | Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network. Gated RTL since: 14.6% and about 19.5% estimated, not laid out | run 7, 7583439; estimate 5e2d13f |
-| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench, d2ff966 |
+| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench, fa26690 |
 | 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7, 7583439 |
-| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3% | bench, d2ff966 |
+| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3%; the wrap sweep of test=replay_mid_frame replays every unretired frame at all 40 offsets since 2973c2e | bench, fa26690 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
 
@@ -41,18 +41,18 @@ complete sign-off run: routed GDS, every check in every mode but a verdict from 
 own checks (runs/run07_first_full_signoff.rst). Run 9 took run 8's routed database (commit 2bc6775) through the
 post-route ECO stage, which repairs against parasitics extracted as sign-off extracts them: setup, hold and the
 electrical limits then pass in every mode and corner, while 83 ECO nets were only partly annotated because of a
-naming clash fixed since, and 6 clock pins still switch in 288 ps (runs/run09_eco_on_extracted.rst). The same clash
-stopped every check that reads the routed netlist (equivalence, gate-level simulation, crossings, power, IR), and
-its layout had no LVS or DRC result when this landed.
+naming clash fixed since, and 6 clock pins still switch in 288 ps (runs/run09_eco_on_extracted.rst). On run 7's
+layout with the current fill, `signoff --only drc` passes every deck but takes 3 h 4 min, so a whole `make signoff`
+runs longer than a working session. Each stage depends on the content of its inputs (checksums under
+`build/stamps`), so a run can resume over a kept build folder from a fresh checkout.
 
-One extra DRC rule file, run flat on one core, takes hours on this die, so a whole `make signoff` takes longer than
-a working day. Each stage now depends on the content of its inputs (checksums under `build/stamps`), so a run can
-resume over a kept build folder from a fresh checkout.
-
-Since run 9 the RTL has clock gates on every unit that clocked at idle (5e2d13f), estimated at 14.6% to 19.5% of
-full load against 56.9% in run 7, and the bench has new checks. One of them found that MBIST started while `hout`
-takes a frame lost the first frame delivered after it, which the host-out write side now avoids. None of this has
-been through the flow yet. Open items stand in
+Runs 10 and 11 took the clock-gated RTL of 2cc817d to routing (runs/run10_gated_tree.rst). Its tree put clk_core's
+port registers 1.29 ns from the clock's mean against a bar of 0.5 ns, which 5a5b2c0 corrects (run 12, global
+route). Run 11's first ECO round strung 31 buffers in series on one path (-1.06 ns once extracted), and its second
+stopped when repair removed a buffer on the routed stage. 8375f49 removes such chains before each round and keeps
+buffer removal out of the MBIST round. Run 11 was still running when this landed. Since its RTL, the bench sweeps a side's
+wrap across frames in flight, which lost one replayed frame, and the retransmit engine now takes the replay's end
+after eight idle cycles (2973c2e). None of the layouts contains that change yet. Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Building and testing
