@@ -1348,16 +1348,7 @@ module drb_chip_tb;
     expect_register(REG_TICK_DIV, 27);
 
     // every queue starts empty and the table is clear
-    model.make_all_optional();
-    model.filter.clear();
-    wait_links_up();
-    #(2us);
-    model.turn_alternative = 1'b0;
-    model.replay_tolerant = 1'b0;
-    model.bad_tolerated = '{0, 0, 0};
-    west.tolerant = 1'b0;
-    east.tolerant = 1'b0;
-    spi_write(REG_IRQ, 32'h7F);
+    resume_after_mbist();
     rx_west_before = west.sent_total;
     rx_east_before = east.sent_total;
     expect_counter_range("CNT_HOST_OUT kept over MBIST", REG_CNT_HOST_OUT, 3, model.filter.delivered + 1000);
@@ -1418,14 +1409,7 @@ module drb_chip_tb;
     expect_register(REG_MBIST_RESULT, 0, 32'h0000_007F);
 
     // nothing reaches the host until new frames are judged
-    model.make_all_optional();
-    model.filter.clear();
-    wait_links_up();
-    #(2us);
-    model.turn_alternative = 1'b0;
-    model.replay_tolerant = 1'b0;
-    tolerate(0);
-    spi_write(REG_IRQ, 32'h7F);
+    resume_after_mbist();
     #(3us);
     check_equal("hout bytes with valid 1 after the cut delivery", host.valid_bytes, bytes_before);
 
@@ -1447,6 +1431,18 @@ module drb_chip_tb;
     model.bad_tolerated = on ? '{1, 1, 1} : '{0, 0, 0};
     west.tolerant = on;
     east.tolerant = on;
+  endtask
+
+  // After MBIST every queue is empty, so frames in flight are optional and the links come up again
+  task automatic resume_after_mbist();
+    model.make_all_optional();
+    model.filter.clear();
+    wait_links_up();
+    #(2us);
+    model.turn_alternative = 1'b0;
+    model.replay_tolerant = 1'b0;
+    tolerate(0);
+    spi_write(REG_IRQ, 32'h7F);
   endtask
 
   task automatic receive_reset(int side);
