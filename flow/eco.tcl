@@ -77,7 +77,8 @@ foreach net [$block getNets] {
 # Rebuffer chains
 # repair_timing can string dozens of rebuffer cells in series on a side path, which extraction
 # then shows far too slow (run 11's first round: 31 in a row from u_core/duplicate, -1.06 ns).
-# Chains of four or more go before the round starts, so that the round repairs the path again.
+# Chains of four or more go before a setup round starts, so that the round repairs the path
+# again. The shift round repairs no setup and keeps them.
 proc single_rebuffer_load {inst} {
   set loads {}
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -90,7 +91,7 @@ proc single_rebuffer_load {inst} {
 }
 
 set chained {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
   if {![string match rebuffer* [$inst getName]]} { continue }
   set driver [[[$inst findITerm A] getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} { continue }
@@ -161,7 +162,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_m
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} { continue }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq {}} { continue }
+    if {$net eq {} || $net eq "NULL"} { continue }
     set load [$net capacitance [sta::find_scene slow] max]
     if {$load > 60e-15} { lappend weak_drivers $pin }
   }
