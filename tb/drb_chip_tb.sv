@@ -1668,6 +1668,17 @@ module drb_chip_tb;
       east.link_down_forbidden = 1'b1;
   endtask
 
+  // West heartbeats resume 1 us after its clock and the wrap must lift
+  task automatic west_recovers();
+    realtime waited;
+    #(1us);
+    west.heartbeat_enable = 1'b1;
+    fault_ends(SIDE_WEST);
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    west.link_down_forbidden = 1'b0;
+  endtask
+
   task automatic test_wrap();
     realtime waited;
     realtime last_heartbeat;
@@ -1743,12 +1754,7 @@ module drb_chip_tb;
     // recovery, with the clock running before the first heartbeat so that it arrives with activity
     west.running = 1'b1;
     wrapped_at = $realtime;
-    #(1us);
-    west.heartbeat_enable = 1'b1;
-    fault_ends(SIDE_WEST);
-    wait_pin("wrap_west", 1'b0, 20000.0, waited);
-    model.wrap_west = 1'b0;
-    west.link_down_forbidden = 1'b0;
+    west_recovers();
     $display("west up again %0.0f ns after its clock restarted, %0d LINK_DOWN sent meanwhile",
              $realtime - wrapped_at, west.chip_link_downs - link_downs);
     expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_000F);
@@ -2105,12 +2111,7 @@ module drb_chip_tb;
 
     // recovery, with the clock running before the first heartbeat
     west.running = 1'b1;
-    #(1us);
-    west.heartbeat_enable = 1'b1;
-    fault_ends(SIDE_WEST);
-    wait_pin("wrap_west", 1'b0, 20000.0, waited);
-    model.wrap_west = 1'b0;
-    west.link_down_forbidden = 1'b0;
+    west_recovers();
   endtask
 
   // The stop moves from 442 to 731 ns after the east clock restarts with the first SOF, which puts the wrap on
