@@ -12,8 +12,8 @@ Run 10 was ``make cts THREADS=8`` from a clean clone of 2cc817d into an empty bu
 THREADS=8`` from a clone of the same commit over run 10's folder, so make started at global routing. Its checkout
 was moved to f3f49e3 and then 20eb6a5 while detailed routing ran, which changes only ``flow/eco.tcl`` and the
 ``Makefile`` (the clock-edge step below), so the ECO stage ran with those. Its second ECO round stopped (see below).
-The rest of the ECO recipe then ran by hand with the ``flow/eco.tcl`` of 8375f49 and the commands of
-``flow/flow.mk``, followed by ``make signoff``, all in the same folder.
+The rest of the ECO recipe then ran by hand with the ``flow/eco.tcl`` of 8375f49, and after a second stop
+of aa6ad14, with the commands of ``flow/flow.mk``, followed by ``make signoff``, all in the same folder.
 
 Runs 12 and 13 are ``make global-route THREADS=4`` from copies of run 10's folder up to ``4_scan.odb``, with the
 tree changes of 5a5b2c0 (run 12), and those plus a buffer distance of 200 um and no ``sg13g2_buf_16`` in the tree
@@ -70,8 +70,11 @@ The first round's setup repair strung 31 ``rebuffer`` cells in series on the pat
 the event counter ``u_regs/counter[98]``, which looked fine on placement parasitics and read -1.06 ns once
 extracted. The MBIST round's repair then removed a buffer on the routed stage, and the incremental global router
 stopped on it. Commit 8375f49 removes rebuffer chains of four or more cells before each round and lets the MBIST
-round repair without buffer removal. The remaining rounds, the final database, the GDS and ``signoff`` were still
-running when this record was written.
+round repair without buffer removal. With it the MBIST round removed 114 chained buffers and repaired to -0.376 ns
+(the flow's estimate before routing). The shift round then removed 97 buffers that the MBIST round had just placed,
+with no setup repair after it, and stopped on a path pin without a net. Commit aa6ad14 keeps chains in the shift
+round and skips such pins. The shift round, the final database, the GDS and ``signoff`` were running again with it
+when this record was written.
 
 Clock-tree power (run 13)
 -------------------------
