@@ -49,7 +49,7 @@ runs longer than a working session. Each stage depends on the content of its inp
 Runs 10 and 11 took the clock-gated RTL of 2cc817d to routing (runs/run10_gated_tree.rst). Its tree put clk_core's
 port registers 1.29 ns from the clock's mean against a bar of 0.5 ns, which 5a5b2c0 corrects (run 12, global
 route). Run 11's first ECO round strung 31 buffers in series on one path (-1.06 ns once extracted), and its second
-stopped when repair removed a buffer on the routed stage. 8375f49 removes such chains before each round and keeps
+stopped when repair removed a buffer on the routed stage. 8375f49 and aa6ad14 remove such chains before each setup round and keep
 buffer removal out of the MBIST round. Run 11 was still running when this landed. Since its RTL, the bench sweeps a side's
 wrap across frames in flight, which lost one replayed frame, and the retransmit engine now takes the replay's end
 after eight idle cycles (2973c2e). None of the layouts contains that change yet. Open items stand in
