@@ -73,8 +73,19 @@ stopped on it. Commit 8375f49 removes rebuffer chains of four or more cells befo
 round repair without buffer removal. With it the MBIST round removed 114 chained buffers and repaired to -0.376 ns
 (the flow's estimate before routing). The shift round then removed 97 buffers that the MBIST round had just placed,
 with no setup repair after it, and stopped on a path pin without a net. Commit aa6ad14 keeps chains in the shift
-round and skips such pins. The shift round, the final database, the GDS and ``signoff`` were running again with it
-when this record was written.
+round and skips such pins. With it the shift round and the final database ran::
+
+    7_eco func slow: setup WNS -0.823 ns TNS -3.910 ns at 12 endpoints, hold WNS 0.000 ns ..., 9 electrical misses
+    7_eco shift slow: setup WNS -0.560 ns TNS -0.748 ns at 2 endpoints, hold WNS 0.000 ns ...
+    final slow: hout_clk setup slack of the data at the pins -0.014 ns
+    final fast: hout_clk hold slack of the data at the pins 0.056 ns
+    final fast: clk_core   13108 registers, mean arrival 1.595 ns;   5 port registers, farthest 0.595 ns from it (bar 0.50)
+
+The worst paths run from ``u_core/skipped`` and ``u_core/duplicate`` through an event counter's ripple carry into
+``u_regs/counter[77]``, and the MBIST round's repair, now without buffer removal, strung a new chain of 18
+``rebuffer`` cells on the first of them. Removing chains does not stop repair from building them again, so the
+counters' carry (or repair that only sizes in the routed rounds) is the next fix. The GDS and ``signoff`` were
+running when this record was written.
 
 Clock-tree power (run 13)
 -------------------------

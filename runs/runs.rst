@@ -8,7 +8,7 @@ count. Runs 5 and 6 are the flow's own timing at global route (hold at the fast 
 all three modes (WNS and TNS of the worst mode, mbist), and its DRC count is the sign-off decks' markers. Run 8 is the
 flow's extracted timing of the routed database with sign-off's 1.12 capacitance scale (DRC is the router's count), and
 run 9 is timed by ``signoff`` after the ECO stage, with 83 ECO nets only partly annotated. Run 10 is the flow's
-timing after the tree, run 11 the flow's extracted timing of the routed database before the ECO stage (worst mode and corner), and runs 12
+timing after the tree, run 11 the flow's extracted timing of the routed database before and after the ECO stage (worst mode and corner), and runs 12
 and 13 the flow's own timing at global route (hold at the fast corner). Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -26,6 +26,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 9    run 8 routed, ECO of 469ddca         sign-off     0.102      0.0         0.030       0         n/a  2.019
 10   2cc817d (clock gates), clean         tree         -0.184     -2.2        0.000       n/a       n/a  2.018
 11   run 10's tree, 2cc817d               routed       -0.826     -19.87      -0.084      0         0    2.037
+11   same, after the ECO stage            final        -0.823     -3.91       0.000       0         0    2.052
 12   run 10's scan, tree of 5a5b2c0       global rt.   -0.583     -3.0        0.000       0         n/a  2.038
 13   run 12 with a lighter tree           global rt.   -0.389     -1.4        -0.035      0         n/a  1.946
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
