@@ -26,7 +26,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 9    run 8 routed, ECO of 469ddca         sign-off     0.102      0.0         0.030       0         n/a  2.019
 10   2cc817d (clock gates), clean         tree         -0.184     -2.2        0.000       n/a       n/a  2.018
 11   run 10's tree, 2cc817d               routed       -0.826     -19.87      -0.084      0         0    2.037
-11   same, after the ECO stage            final        -0.823     -3.91       0.000       0         0    2.052
+11   same, after the ECO stage            final        -0.823     -3.91       0.000       0         0    2.045
 12   run 10's scan, tree of 5a5b2c0       global rt.   -0.583     -3.0        0.000       0         n/a  2.038
 13   run 12 with a lighter tree           global rt.   -0.389     -1.4        -0.035      0         n/a  1.946
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
