@@ -84,8 +84,15 @@ round and skips such pins. With it the shift round and the final database ran::
 The worst paths run from ``u_core/skipped`` and ``u_core/duplicate`` through an event counter's ripple carry into
 ``u_regs/counter[77]``, and the MBIST round's repair, now without buffer removal, strung a new chain of 18
 ``rebuffer`` cells on the first of them. Removing chains does not stop repair from building them again, so the
-counters' carry (or repair that only sizes in the routed rounds) is the next fix. The GDS and ``signoff`` were
-running when this record was written.
+counters' carry (or repair that only sizes in the routed rounds) is the next fix. The idle-power check ran by hand on run 11's final database, outside ``make signoff`` (two ``signoff --only
+power`` runs, then ``scripts/check_idle_power.py``)::
+
+    test=idle     53.5 mW in all, macros 0.00127, pads 39.92, cells 13.58 mW over 20000 ns (mode func, corner typ_1p20V_25C)
+    test=workload 189.6 mW in all, macros 1.415, pads 114.7, cells 73.56 mW over 40000 ns (mode func, corner typ_1p20V_25C)
+    FAIL  idle standard-cell power is 18.5% of full load (13.58 of 73.56 mW, at most 15%)
+
+Run 7, without the clock gates, had 56.9%. The GDS and the whole ``signoff`` run were still running when this
+record was written.
 
 Clock-tree power (run 13)
 -------------------------

@@ -24,7 +24,7 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
 | Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7, 7583439 |
 | 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7, 7583439 |
-| Idle standard-cell power at most 15% of full load | 56.9% (60.74 of 106.7 mW, make check-idle-power on the routed database): missed, mostly clock network. Gated RTL since: 14.6% and about 19.5% estimated, not laid out | run 7, 7583439; estimate 5e2d13f |
+| Idle standard-cell power at most 15% of full load | 18.5% (13.58 of 73.56 mW, scripts/check_idle_power.py on the routed database with the clock gates): missed, mostly the free clock trunks; run 7 without gates had 56.9% | run 11, 20eb6a5 with the ECO of aa6ad14 |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench, fa26690 |
 | 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7, 7583439 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3%; the wrap sweep of test=replay_mid_frame replays every unretired frame at all 40 offsets since 2973c2e | bench, fa26690 |
