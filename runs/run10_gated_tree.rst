@@ -91,8 +91,17 @@ power`` runs, then ``scripts/check_idle_power.py``)::
     test=workload 189.6 mW in all, macros 1.415, pads 114.7, cells 73.56 mW over 40000 ns (mode func, corner typ_1p20V_25C)
     FAIL  idle standard-cell power is 18.5% of full load (13.58 of 73.56 mW, at most 15%)
 
-Run 7, without the clock gates, had 56.9%. The GDS and the whole ``signoff`` run were still running when this
-record was written.
+Run 7, without the clock gates, had 56.9%. The whole ``signoff`` run on run 11's GDS was still running when
+this record was written. Of its first checks, design, size, bench, placement and antenna passed, and structure and
+equivalence passed every item of their own, failing only on the pending rows that run 9's naming clash had left::
+
+    FAIL  structure    7 of 8 items passed, 83 s
+            fail pending/*: nothing fails under the pending row drb_chip:structure: remove the row
+    FAIL  equiv        6 of 7 items passed, 234 s
+            fail pending/*: nothing fails under the pending row drb_chip:equiv: remove the row
+            note: compared only with scan_en = 0
+
+The layout picture in ``runs/drb_chip_final.png`` is run 11's GDS.
 
 Clock-tree power (run 13)
 -------------------------
