@@ -59,10 +59,11 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(call stamp,$(FLOW_COMMON) flow
 
 # The forwarded ports are measured in one session for each corner, then trimmed, and hold
 # is repaired once more with the shift constraints
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,$(FLOW_COMMON) flow/cts.tcl flow/forward.tcl \
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,$(FLOW_COMMON) flow/cts.tcl flow/tree_size.tcl flow/gate_balance.tcl \
+		flow/forward.tcl \
 		flow/port_clocks.tcl flow/forward_measure.tcl flow/forward_trim.tcl flow/shift_hold.tcl \
 		flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc)
-	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|ERROR|Error"
+	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|^tree size|^gate balance: .*(mean .* after|gates)|ERROR|Error"
 	for corner in slow fast; do \
 	  DRB_CORNER=$$corner $(OPENROAD) flow/forward_measure.tcl > $(FLOW_DIR)/5_forward_$$corner.log 2>&1 & \
 	done; wait

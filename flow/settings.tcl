@@ -61,6 +61,18 @@ set cts_cluster_size 8
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# Free tree buffers drive up to this many pins within this half perimeter as sg13g2_buf_4,
+# larger nets as sg13g2_buf_8 (flow/tree_size.tcl)
+set tree_size_small_pins 8
+set tree_size_small_um 120.0
+# Clock gates whose registers arrive more than this many ns before their clock's mean get
+# a chain of delay cells and buffers ahead of the gate (flow/gate_balance.tcl), sized from
+# these steps at the slow corner and then from the measured arrival
+set gate_balance_slack 0.25
+set gate_balance_delay sg13g2_dlygate4sd3_1
+set gate_balance_delay_step 0.62
+set gate_balance_buffer sg13g2_buf_2
+set gate_balance_step 0.10
 
 # Clock-pin slew at the slow corner above which a long tree net is split. Sign-off allows
 # 150 ps at the typical corner, and the slow corner's edges are about 1.6 times slower.

@@ -1,0 +1,216 @@
+# Clock gates held to their clock's mean arrival
+# The tree builder balances each clock gate's subtree on its own and hangs the gates on the
+# clock's tree like registers, so a gate with a few dozen registers delivers its edge
+# about 1 ns before the mean of its clock, and a gate with a thousand registers about 1 ns
+# after it. Run 12 at the tree, slow corner: clk_core registers from 2.3 to 5.6 ns, the
+# SPI event counters' gates at 2.6 ns against a mean of 3.7 ns, and its worst setup path
+# at global route (-0.58 ns) launched at 5.09 ns and captured at 2.19 ns.
+# Each top-level gate, and the registers of each leaf of a free tree, that arrive on average
+# more than gate_balance_slack before their clock's mean get a chain ahead of their clock
+# pins: delay cells, which take a third of a buffer's switching energy for each ns, then
+# buffers to reach the mean. Nested gates move with the gate above them. Late gates and
+# leaves are left as they are.
+
+set gate_block [ord::get_db_block]
+set gate_buffer [[ord::get_db] findMaster $gate_balance_buffer]
+set gate_delay [[ord::get_db] findMaster $gate_balance_delay]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc gate_is_clock_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc gate_is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
+}
+
+# True when the net reaches its root through buffers and inverters only
+proc gate_top_level {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1 }
+    set inst [$driver getInst]
+    if {[gate_is_clock_gate $inst]} { return 0 }
+    if {![gate_is_repeater $inst]} { return 1 }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Clock pins of the sequential cells below a gate's output, nested gates' included
+proc gate_register_pins {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[gate_is_repeater $inst]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif {[gate_is_clock_gate $inst]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
+        if {[info exists ::gate_sta_pin($iterm)]} { lappend pins $::gate_sta_pin($iterm) }
+      }
+    }
+  }
+  return $pins
+}
+
+proc gate_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc gate_clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[get_full_name [get_property $pin clock_domains]] eq $clock} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# A chain of delay cells and buffers from a source net to some of its loads, built anew
+# from a list of masters. Cell k is NAME_k, and the loads hang on the last one.
+proc gate_set_chain {name length masters source loads location} {
+  set block [ord::get_db_block]
+  foreach load $loads { $load disconnect }
+  for {set index [expr {$length - 1}]} {$index >= 0} {incr index -1} {
+    set inst [$block findInst ${name}_$index]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set tail $source
+  set index 0
+  foreach master $masters {
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $tail
+    set tail [odb::dbNet_create $block ${name}_${index}_net]
+    [$inst findITerm X] connect $tail
+    incr index
+  }
+  foreach load $loads { $load connect $tail }
+  return [llength $masters]
+}
+
+proc gate_repeat {master count} {
+  set list {}
+  for {set index 0} {$index < $count} {incr index} { lappend list $master }
+  return $list
+}
+
+# Register clock pins in the timer, by their database pin
+array set gate_sta_pin {}
+foreach pin [all_registers -clock_pins] {
+  set gate_sta_pin([sta::sta_to_db_pin $pin]) $pin
+}
+
+# Entries: the chain's loads, its source net, its location, the registers it moves, a
+# label, and the cells that end the chain
+# Top-level gates move their subtree by a chain ahead of the clock pin.
+set gate_entries {}
+foreach inst [$gate_block getInsts] {
+  if {![gate_is_clock_gate $inst]} { continue }
+  set clock_pin [$inst findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  if {$clock_net eq "NULL" || ![gate_top_level $clock_net]} { continue }
+  set pins [gate_register_pins $inst]
+  if {[llength $pins] == 0} { continue }
+  lappend gate_entries [list [list $clock_pin] $clock_net [$inst getLocation] $pins [$inst getName] {}]
+}
+
+# Registers on the leaves of the free trees (tree nets above no clock gate) move by a chain
+# of their own between the leaf net and them, which ends in a buffer that drives them all.
+set gate_leaf_end [[ord::get_db] findMaster sg13g2_buf_4]
+foreach net [$gate_block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]] || ![gate_is_repeater $inst] || ![gate_top_level $net]} {
+    continue
+  }
+  set loads {}
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![info exists gate_sta_pin($iterm)] || [gate_is_clock_gate [$iterm getInst]]} { continue }
+    lappend loads $iterm
+    lappend pins $gate_sta_pin($iterm)
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $pins] == 0} { continue }
+  set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  lappend gate_entries [list $loads $net $location $pins [$net getName] [list $gate_leaf_end]]
+}
+
+# The clock of each entry
+set clocked {}
+foreach entry $gate_entries {
+  set clock [get_full_name [get_property [lindex $entry 3 0] clock_domains]]
+  if {[llength $clock] == 1} { lappend clocked [linsert $entry end $clock] }
+}
+set gate_entries $clocked
+array set gate_target {}
+foreach entry $gate_entries {
+  set clock [lindex $entry 6]
+  if {![info exists gate_target($clock)]} { set gate_target($clock) [gate_clock_mean $clock] }
+}
+
+# The chain: delay cells for the bulk, then buffers for the rest. A first chain of each
+# kind measures its step.
+set gate_trials {}
+set index 0
+foreach entry $gate_entries {
+  lassign $entry loads source location pins label tail clock
+  set before [gate_mean_arrival $pins]
+  set deficit [expr {$gate_target($clock) - $before}]
+  if {$deficit <= $gate_balance_slack} { continue }
+  set delays [expr {int(floor($deficit / $gate_balance_delay_step))}]
+  set buffers [expr {max(1, int(round(($deficit - $delays * $gate_balance_delay_step) / $gate_balance_step)))}]
+  set name gate_delay_$index
+  incr index
+  set length [gate_set_chain $name 0 [concat [gate_repeat $gate_delay $delays] [gate_repeat $gate_buffer $buffers] $tail] \
+    $source $loads $location]
+  lappend gate_trials [list $entry $name $before $delays $buffers $length]
+}
+estimate_parasitics -placement
+
+# Buffers from the measured arrival, assuming the buffer step
+set gate_final {}
+set gate_cells 0
+foreach trial_entry $gate_trials {
+  lassign $trial_entry entry name before delays buffers length
+  lassign $entry loads source location pins label tail clock
+  set after [gate_mean_arrival $pins]
+  set buffers [expr {max(0, $buffers + int(round(($gate_target($clock) - $after) / $gate_balance_step)))}]
+  set length [gate_set_chain $name $length [concat [gate_repeat $gate_delay $delays] [gate_repeat $gate_buffer $buffers] $tail] \
+    $source $loads $location]
+  incr gate_cells $length
+  lappend gate_final [list $label $clock $pins $before $delays $buffers]
+}
+estimate_parasitics -placement
+foreach entry $gate_final {
+  lassign $entry label clock pins before delays buffers
+  puts [format "gate balance: %s (%s, %d registers) from %.3f ns to %.3f ns, mean %.3f ns, %d delay cells and %d buffers" \
+    $label $clock [llength $pins] $before [gate_mean_arrival $pins] $gate_target($clock) $delays $buffers]
+}
+foreach clock [lsort [array names gate_target]] {
+  puts [format "gate balance: %s mean %.3f ns before, %.3f ns after" $clock $gate_target($clock) \
+    [gate_clock_mean $clock]]
+}
+puts "gate balance: [llength $gate_final] gates and leaves, $gate_cells cells"
+detailed_placement
