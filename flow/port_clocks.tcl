@@ -174,12 +174,24 @@ set core_registers {}
 foreach pad {u_pad_fault_irq u_pad_wrap_west u_pad_wrap_east} {
   lappend core_registers [lindex [data_register [$block findInst $pad]] 0]
 }
-foreach iterm [[[[$block findInst u_pad_rst_n] findITerm p2c] getNet] getITerms] {
-  set load [$iterm getInst]
-  if {[[$load getMaster] isSequential]} {
-    set cell [get_cells [string map {\\ {}} [$load getName]]]
-    set pin [get_pins -of_objects $cell -filter "name == CLK"]
-    if {[get_full_name [get_property $pin clock_domains]] eq "clk_core"} { lappend core_registers $load }
+# The reset pad reaches its synchronizers' registers through buffers and inverters, which
+# placement repair may add (run 14 at global route: u_rst_core behind one, 1.2 ns early)
+set pending [list [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      lappend pending [[$load getFirstOutput] getNet]
+    } elseif {[[$load getMaster] isSequential]} {
+      set cell [get_cells [string map {\\ {}} [$load getName]]]
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+      if {[llength $pin] == 1 && [get_full_name [get_property $pin clock_domains]] eq "clk_core"} {
+        lappend core_registers $load
+      }
+    }
   }
 }
 estimate_parasitics -placement
