@@ -294,8 +294,10 @@ if {$mode eq "flow"} {
   # their functional ports, so it times some MBIST paths only as crossings. In MBIST they
   # are clk_core paths with the tree's skew.
   # Buffer removal inside repair stops the incremental router on a routed stage (GRT-0703 in
-  # run 11), so this round only sizes and adds.
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  # run 11), and the buffers that this round added in run 11 formed a chain of 18 rebuffer
+  # cells, which extraction then read at -0.82 ns. This round therefore only sizes cells and
+  # swaps pins.
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
 
 } else {
 
