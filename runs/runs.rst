@@ -9,7 +9,9 @@ all three modes (WNS and TNS of the worst mode, mbist), and its DRC count is the
 flow's extracted timing of the routed database with sign-off's 1.12 capacitance scale (DRC is the router's count), and
 run 9 is timed by ``signoff`` after the ECO stage, with 83 ECO nets only partly annotated. Run 10 is the flow's
 timing after the tree, run 11 the flow's extracted timing of the routed database before and after the ECO stage (worst mode and corner), and runs 12
-and 13 the flow's own timing at global route (hold at the fast corner). Area is standard cells after the stage named, without macros
+and 13 the flow's own timing at global route (hold at the fast corner). Run 14 is the flow's timing at global route
+(baseline tree, then the balanced tree) and its extracted timing before and after the ECO stage (func, the worst mode
+but for two shift outputs, routed hold at the slow corner). Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -29,6 +31,10 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 11   same, after the ECO stage            final        -0.823     -3.91       0.000       0         0    2.045
 12   run 10's scan, tree of 5a5b2c0       global rt.   -0.583     -3.0        0.000       0         n/a  2.038
 13   run 12 with a lighter tree           global rt.   -0.389     -1.4        -0.035      0         n/a  1.946
+14   2973c2e, tree of ce03f12, clean      global rt.   -0.431     -3.5        -0.036      0         n/a  n/a
+14   same, tree of d8d554b                global rt.   -0.049     -0.1        0.000       0         n/a  2.031
+14   same                                 routed       -0.514     -6.06       -0.215      0         0    2.031
+14   same, after the ECO stage            final        -0.081     -1.02       0.000       0         0    2.037
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13).
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``.

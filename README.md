@@ -46,13 +46,14 @@ layout with the current fill, `signoff --only drc` passes every deck but takes 3
 runs longer than a working session. Each stage depends on the content of its inputs (checksums under
 `build/stamps`), so a run can resume over a kept build folder from a fresh checkout.
 
-Runs 10 and 11 took the clock-gated RTL of 2cc817d to routing (runs/run10_gated_tree.rst). Its tree put clk_core's
-port registers 1.29 ns from the clock's mean against a bar of 0.5 ns, which 5a5b2c0 corrects (run 12, global
-route). Run 11's first ECO round strung 31 buffers in series on one path (-1.06 ns once extracted), and its second
-stopped when repair removed a buffer on the routed stage. 8375f49 and aa6ad14 remove such chains before each setup round and keep
-buffer removal out of the MBIST round. Run 11 was still running when this landed. Since its RTL, the bench sweeps a side's
-wrap across frames in flight, which lost one replayed frame, and the retransmit engine now takes the replay's end
-after eight idle cycles (2973c2e). None of the layouts contains that change yet. Open items stand in
+Runs 10 and 11 took the clock-gated RTL of 2cc817d to routing (runs/run10_gated_tree.rst); run 11's whole sign-off
+run was stopped by the end of a working session before it reported. Run 14 (runs/run14_balanced_tree.rst) is the
+first layout of the current RTL, with the replay fix of 2973c2e, built by `make gds` on d8d554b. Its tree stage now
+holds every early clock gate and free leaf to its clock's mean with chains of delay cells and buffers, and uses
+smaller buffers above the gates, which took the worst setup at global route from -0.431 to -0.049 ns and removed the
+2.8 ns of skew behind it. After the ECO stage the flow's own extraction reads -0.081 ns of setup at 20 endpoints in
+func and mbist, clean hold, and every port register within its window; in shift the forwarded clock outputs miss
+the SDC's 10 ns output bound by 0.41 ns. Sign-off has not yet judged run 14's layout. Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Building and testing
