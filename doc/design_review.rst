@@ -130,3 +130,18 @@ C5     The two ends of a link restart their frame counts   serious   Open, state
 C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends as soon as the       test=wrap (one direction only)
        never see the heartbeats they need to come up.                neighbor is heard again.
 =====  ==================================================  ========  ==================================================  ==============================
+
+Gaps in the testbench
+---------------------
+
+An analysis of the surviving mutants (RTL of 2973c2e) found no rule in the interface page that mutants 1, 3, 4, 9,
+14 and 23 break. Four of them change no output under any input, though the mutant check's proof gives up on them:
+mutant 14 inverts ``command_addr[0]``, whose hold path feeds the inverted bit back, so it flips on every SPI edge
+and is right again by the time a write takes its address, and mutant 9 shows only for an over-long header whose
+CRC state equals the residue, and the only such header has length 0. With this draw the bench cannot reach 26
+of 30. The same analysis found three things the bench does not check:
+
+* the start of the replay on the healthy side's pins against the failed side's last frame;
+* the age skip's delivery, which is bounded only by a 6 us wait;
+* a reset edge at start-up, since every run holds ``rst_n`` low from time 0, so logic that needs an asynchronous
+  reset edge rests on the simulator's start values.
