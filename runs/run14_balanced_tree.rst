@@ -95,3 +95,40 @@ sequence registers (``sk_key_a``, ``sk_seq_a``, -0.08 ns). The two shift endpoin
 counted as data, and the clock now reaches those pads 10.38 and 10.41 ns after ``clk_core``'s pad. Run 11 missed the
 same bound by 0.56 ns. The balanced tree added latency, so the bound needs a second look (the forwarded clocks carry
 no scan data in shift).
+
+Sign-off on the layout
+----------------------
+
+The final database and GDS came from the same ``make gds`` (``final slow: setup WNS -0.081 ns``, the flow's own
+figure). ``signoff run --only`` then ran every check but coverage, mutants, DRC, LVS and record on it (folder
+``build/signoff/r14``), and the project's own checks ran by their make targets::
+
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 157 s
+    PASS  corners      15 of 15 items passed, 497 s
+    OPEN  slack        56 of 57 items passed, 499 s
+    FAIL  electrical   19 of 28 items passed, 484 s
+    PASS  power        8 of 8 items passed, 793 s
+    PASS  routing      5 of 5 items passed, 1329 s
+    fail output_setup/shift/slow_1p08V_125C: -0.37756 ns (at least 0), clk_core to txb_clk; 2 of 34 endpoints miss, by 0.7248 ns in all
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_core/u_east/u_mbist_history/gclk/X 16 (at most 8), clkbuf_0_u_core/u_west/u_mbist_history/gclk/X 16 (at most 8)
+    pass drop/VDD | 0.65142 % (at most 3), 7.82 mV
+
+Gatesim, rtl, crossings, parasitics, clocks and ir failed only on their pending rows, which said these checks had
+never run on a gated layout: every item of their own passed (0 of 108,251 nets without parasitics, port skew
+0.519 ns within the bars of each clock). Sign-off's timing is better than the flow's: +0.081 ns setup in func and
+mbist, +0.071 ns hold. The fanout misses are the tree builder's: under each MBIST history gate it drives 16 level-4
+buffers straight from the subtree's root.
+
+The own checks: ``check-floorplan``, ``check-scan-shift`` (8 chains of 2,133 flops) and ``check-reset-x`` on the RTL
+and on ``final.v`` pass. ``check-idle-power`` fails::
+
+    FAIL  idle standard-cell power is 17.1% of full load (12.63 of 73.65 mW, at most 15%)
+
+By instance, in idle the free trees' buffers take 5.0 mW (run 11: 7.6 mW), and the balancing chains 3.35 mW
+(``sg13g2_buf_2`` 1.42, ``sg13g2_dlygate4sd3_1`` 0.97, the ``sg13g2_buf_4`` that end the leaf chains 0.95). A chain
+ahead of a gate switches in every cycle. Placed between the gate and its subtree it would stop with the gate, which
+is the next change to the tree stage.
+
+Not run: DRC (3 h on this die), LVS, coverage and mutants on this layout. The layout picture
+``runs/drb_chip_final.png`` is run 14's GDS.

@@ -6,7 +6,7 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Routed and filled chip, run 11](runs/drb_chip_final.png)
+![Routed and filled chip, run 14](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
@@ -17,16 +17,16 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: +0.102 ns worst setup over every mode and corner after the post-route ECO, with 83 ECO nets only partly annotated (see runs/); run 7 had -0.584 ns | run 9, 469ddca |
-| Hold at the fast corner | routed, signoff: +0.030 ns worst hold over every mode and corner, same caveat | run 9, 469ddca |
-| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 7, 7583439 |
+| 135 MHz core clock at the slow corner with 5% OCV | routed, signoff: +0.081 ns worst setup in func and mbist; in shift the forwarded clock outputs miss their 10 ns bound by 0.378 ns (see signoff/pending) | run 14, d8d554b |
+| Hold at the fast corner | routed, signoff: +0.071 ns worst hold over every mode and corner | run 14, d8d554b |
+| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 14, d8d554b |
 | About 31,000 cells | 80,374 cells and 17,009 flip-flops with `OUTSTANDING` at 16: missed, see the plan | run 3, 4af23ea |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
-| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 7, 7583439 |
-| 3% static IR drop | 0.98% on VDD, 0.90% on VSS (signoff, fed at the west and east supply pads' straps) | run 7, 7583439 |
-| Idle standard-cell power at most 15% of full load | 18.5% (13.58 of 73.56 mW, scripts/check_idle_power.py on the routed database with the clock gates): missed, mostly the free clock trunks; run 7 without gates had 56.9% | run 11, 20eb6a5 with the ECO of aa6ad14 |
+| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass | run 14, d8d554b |
+| 3% static IR drop | 0.65% on VDD, 0.59% on VSS (signoff, fed at the west and east supply pads' straps) | run 14, d8d554b |
+| Idle standard-cell power at most 15% of full load | 17.1% (12.63 of 73.65 mW, make check-idle-power on the routed database): missed, mostly the free clock trees and the balancing chains ahead of the gates; run 11 had 18.5% | run 14, d8d554b |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | bench, fa26690 |
-| 8 scan chains within 5% | 8 chains of 2,126 and 2,127 flip-flops, 7 lockup latches; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 7, 7583439 |
+| 8 scan chains within 5% | 8 chains of 2,133 flip-flops; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 14, d8d554b |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3%; the wrap sweep of test=replay_mid_frame replays every unretired frame at all 40 offsets since 2973c2e | bench, fa26690 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
@@ -53,7 +53,10 @@ holds every early clock gate and free leaf to its clock's mean with chains of de
 smaller buffers above the gates, which took the worst setup at global route from -0.431 to -0.049 ns and removed the
 2.8 ns of skew behind it. After the ECO stage the flow's own extraction reads -0.081 ns of setup at 20 endpoints in
 func and mbist, clean hold, and every port register within its window; in shift the forwarded clock outputs miss
-the SDC's 10 ns output bound by 0.41 ns. Sign-off has not yet judged run 14's layout. Open items stand in
+the SDC's 10 ns output bound by 0.41 ns. `signoff` on run 14's layout (every check but coverage, mutants, DRC and
+LVS) confirms that picture: func and mbist setup +0.081 ns, hold +0.071 ns, shift outputs -0.378 ns, and two clock
+roots over the fanout limit; crossings, gate-level simulation, RTL and equivalence checks, parasitics, clocks, IR
+drop and power pass. The project's own checks pass on it but idle power (17.1%). Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Building and testing
