@@ -130,5 +130,10 @@ By instance, in idle the free trees' buffers take 5.0 mW (run 11: 7.6 mW), and t
 ahead of a gate switches in every cycle. Placed between the gate and its subtree it would stop with the gate, which
 is the next change to the tree stage.
 
-Not run: DRC (3 h on this die), LVS, coverage and mutants on this layout. The layout picture
+``signoff --only lvs`` on the same GDS afterwards::
+
+    PASS  lvs          25 of 25 items passed, 3512 s
+    pass top/drb_chip: compared 283820 instances, 108327 nets and 76 ports
+
+Not run: DRC (3 h on this die), coverage and mutants on this layout. The layout picture
 ``runs/drb_chip_final.png`` is run 14's GDS.

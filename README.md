@@ -53,10 +53,10 @@ holds every early clock gate and free leaf to its clock's mean with chains of de
 smaller buffers above the gates, which took the worst setup at global route from -0.431 to -0.049 ns and removed the
 2.8 ns of skew behind it. After the ECO stage the flow's own extraction reads -0.081 ns of setup at 20 endpoints in
 func and mbist, clean hold, and every port register within its window; in shift the forwarded clock outputs miss
-the SDC's 10 ns output bound by 0.41 ns. `signoff` on run 14's layout (every check but coverage, mutants, DRC and
-LVS) confirms that picture: func and mbist setup +0.081 ns, hold +0.071 ns, shift outputs -0.378 ns, and two clock
+the SDC's 10 ns output bound by 0.41 ns. `signoff` on run 14's layout (every check but coverage, mutants and DRC)
+confirms that picture: func and mbist setup +0.081 ns, hold +0.071 ns, shift outputs -0.378 ns, and two clock
 roots over the fanout limit; crossings, gate-level simulation, RTL and equivalence checks, parasitics, clocks, IR
-drop and power pass. The project's own checks pass on it but idle power (17.1%). Open items stand in
+drop, power and LVS pass. The project's own checks pass on it but idle power (17.1%). Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Building and testing
