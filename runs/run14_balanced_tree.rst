@@ -11,8 +11,8 @@ A clean clone of ce03f12 with ``build`` linked to an empty folder: ``make scan T
 global-route THREADS=4`` (the baseline). The tree stage's new files were then copied into the clone while they
 were written, and ``make global-route THREADS=8`` ran again from the floorplan (``flow/settings.tcl`` had
 changed; floorplan, placement and scan came out as before, 304,577 um of scan wiring). The tree stage was started
-twice with earlier versions of those files and stopped by hand (one hung each leaf's chain ahead of its buffer, so
-that nested chains added up); the third start used the final ones. The clone was then reset to
+twice with earlier versions of those files and stopped by hand, first without the gate move, then with each leaf's
+chain ahead of its buffer, where nested chains added up; the third start used the final ones. The clone was then reset to
 d8d554b, whose files are those the run used, and ``make gds THREADS=12`` continued from detailed routing.
 Before that, three trials of the tree step ran by hand on the baseline's ``4_scan.odb`` (``openroad
 flow/cts.tcl``): gate chains of buffers only, gate chains of delay cells and buffers, and those with the lighter
