@@ -11,7 +11,9 @@ run 9 is timed by ``signoff`` after the ECO stage, with 83 ECO nets only partly 
 timing after the tree, run 11 the flow's extracted timing of the routed database before and after the ECO stage (worst mode and corner), and runs 12
 and 13 the flow's own timing at global route (hold at the fast corner). Run 14 is the flow's timing at global route
 (baseline tree, then the balanced tree) and its extracted timing before and after the ECO stage (func, the worst mode
-but for two shift outputs, routed hold at the slow corner). Area is standard cells after the stage named, without macros
+but for two shift outputs, routed hold at the slow corner). Run 16 is timed by ``signoff`` in all three modes (WNS and
+TNS of the worst item, the shift outputs; func and mbist +0.081 ns), and its DRC count is the sign-off decks' markers.
+Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -35,6 +37,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 14   same, tree of d8d554b                global rt.   -0.049     -0.1        0.000       0         n/a  2.031
 14   same                                 routed       -0.514     -6.06       -0.215      0         0    2.031
 14   same, after the ECO stage            final        -0.081     -1.02       0.000       0         0    2.037
+16   d08f065, clean, make signoff         sign-off     -0.378     -0.72       0.071       0         0    2.037
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``.
