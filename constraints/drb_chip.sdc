@@ -176,6 +176,12 @@ if {$test_clocks} {
   set shift_outputs [all_outputs]
   set_max_delay 10.0 -ignore_clock_latency -to $shift_outputs
   set_false_path -hold -to $shift_outputs
+  # In shift the forwarded clock pins carry clk_core's own edge through the test clock
+  # muxes and the transmit tree, and no chain data: the tester reads them as clocks, not as
+  # data strobed against a shift edge. They get half the shift period, so that the edge
+  # leaves within the first half of its cycle. The balanced tree reaches those pads about
+  # 10.4 ns after the clk_core pin (run 14).
+  set_max_delay 20.0 -ignore_clock_latency -to [get_ports {txa_clk txb_clk}]
 }
 
 if {$drb_mode eq "flow"} {

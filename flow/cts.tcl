@@ -29,53 +29,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates to the centre of their registers
-# The placer leaves a clock gate where its enable logic pulls it, and the tree builder
-# then runs the gated subtree's trunk from there: in run 12 the filter's gate stood about
-# 800 um from its 987 registers, which came out up to 1 ns later than the other large gated
-# subtrees at the slow corner. Each gate moves to the mean location of its loads when that
-# lies more than gate_move_um away, unless that is on a macro.
-set gate_move_um 100.0
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { continue }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} { continue }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  if {$count == 0} { continue }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  lassign [$inst getLocation] old_x old_y
-  if {[ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] <= $gate_move_um} { continue }
-  # not onto a macro
-  set on_macro 0
-  foreach macro $macro_boxes {
-    lassign $macro x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set on_macro 1 }
-  }
-  if {$on_macro} { continue }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr moved
-}
-puts "cts: $moved clock gates moved to the centre of their loads"
-
 # Root buffers behind the clock muxes
 # The tree builder clones a clock mux whose sinks spread, as those of clk_tx do, and a
 # clone splits the tree in two, which the scan chains would cross without a lockup latch.
@@ -177,6 +130,52 @@ foreach entry $sram_clocks {
   puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# Clock nets over the fanout limit
+# The tree builder drives some subtree roots with more tree buffers than Liberty's fanout
+# limit of 8 allows (run 14: the roots of both MBIST history subtrees drive 16). Each such
+# tree net gets its loads split, in order of x, into groups of at most cts_cluster_size,
+# each behind an sg13g2_buf_8 at the group's centre.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_index 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] <= $cts_cluster_size} { continue }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set name clkbuf_split_$split_index
+    incr split_index
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set local [odb::dbNet_create $block ${name}_net]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $local
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: [$net getName] drove [llength $loads] loads, now $groups split buffers"
+}
+puts "cts: $split_index split buffers on clock nets over the fanout limit"
 
 source flow/tree_size.tcl
 

@@ -6,10 +6,12 @@
 # SPI event counters' gates at 2.6 ns against a mean of 3.7 ns, and its worst setup path
 # at global route (-0.58 ns) launched at 5.09 ns and captured at 2.19 ns.
 # Each top-level gate, and the registers of each leaf of a free tree, that arrive on average
-# more than gate_balance_slack before their clock's mean get a chain ahead of their clock
-# pins: delay cells, which take a third of a buffer's switching energy for each ns, then
-# buffers to reach the mean. Nested gates move with the gate above them. Late gates and
-# leaves are left as they are.
+# more than gate_balance_slack before their clock's mean get a chain of delay cells, which
+# take a third of a buffer's switching energy for each ns, then buffers to reach the mean.
+# A gate's chain sits behind it, between its output and its subtree, so that it stops
+# with the gate: run 14 had the chains ahead of the gates, where they took 3.35 mW in the
+# idle run. Nested gates move with the gate above them. Late gates and leaves are left as
+# they are.
 
 set gate_block [ord::get_db_block]
 set gate_buffer [[ord::get_db] findMaster $gate_balance_buffer]
@@ -116,9 +118,12 @@ foreach pin [all_registers -clock_pins] {
   set gate_sta_pin([sta::sta_to_db_pin $pin]) $pin
 }
 
+set gate_leaf_end [[ord::get_db] findMaster sg13g2_buf_4]
+
 # Entries: the chain's loads, its source net, its location, the registers it moves, a
 # label, and the cells that end the chain
-# Top-level gates move their subtree by a chain ahead of the clock pin.
+# Top-level gates move their subtree by a chain between the gate's output and the loads of
+# that net, which ends in a buffer that drives them all.
 set gate_entries {}
 foreach inst [$gate_block getInsts] {
   if {![gate_is_clock_gate $inst]} { continue }
@@ -127,12 +132,16 @@ foreach inst [$gate_block getInsts] {
   if {$clock_net eq "NULL" || ![gate_top_level $clock_net]} { continue }
   set pins [gate_register_pins $inst]
   if {[llength $pins] == 0} { continue }
-  lappend gate_entries [list [list $clock_pin] $clock_net [$inst getLocation] $pins [$inst getName] {}]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  lappend gate_entries [list $loads $gated_net [$inst getLocation] $pins [$inst getName] [list $gate_leaf_end]]
 }
 
 # Registers on the leaves of the free trees (tree nets above no clock gate) move by a chain
 # of their own between the leaf net and them, which ends in a buffer that drives them all.
-set gate_leaf_end [[ord::get_db] findMaster sg13g2_buf_4]
 foreach net [$gate_block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { continue }

@@ -66,7 +66,7 @@ set cts_root_buffer sg13g2_buf_16
 set tree_size_small_pins 8
 set tree_size_small_um 120.0
 # Clock gates whose registers arrive more than this many ns before their clock's mean get
-# a chain of delay cells and buffers ahead of the gate (flow/gate_balance.tcl), sized from
+# a chain of delay cells and buffers behind the gate (flow/gate_balance.tcl), sized from
 # these steps at the slow corner and then from the measured arrival
 set gate_balance_slack 0.25
 set gate_balance_delay sg13g2_dlygate4sd3_1
