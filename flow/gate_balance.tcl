@@ -141,7 +141,10 @@ foreach inst [$gate_block getInsts] {
 }
 
 # Registers on the leaves of the free trees (tree nets above no clock gate) move by a chain
-# of their own between the leaf net and them, which ends in a buffer that drives them all.
+# of their own. Where the leaf net drives registers only, the chain goes ahead of the leaf's
+# tree buffer, which still drives them; else it goes between the leaf net and its registers
+# and ends in a buffer that drives them all. In run 17 every leaf chain ended in such a
+# buffer: 119 sg13g2_buf_4 that switch in every cycle, 0.94 of the 11.48 mW of idle power.
 foreach net [$gate_block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { continue }
@@ -162,8 +165,17 @@ foreach net [$gate_block getNets] {
     incr sum_y $y
   }
   if {[llength $pins] == 0} { continue }
-  set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-  lappend gate_entries [list $loads $net $location $pins [$net getName] [list $gate_leaf_end]]
+  set all_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr all_loads }
+  }
+  set input [$inst findITerm A]
+  if {$all_loads == [llength $loads] && [$input getNet] ne "NULL"} {
+    lappend gate_entries [list [list $input] [$input getNet] [$inst getLocation] $pins [$net getName] {}]
+  } else {
+    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    lappend gate_entries [list $loads $net $location $pins [$net getName] [list $gate_leaf_end]]
+  }
 }
 
 # The clock of each entry
