@@ -67,12 +67,15 @@ set tree_size_small_pins 8
 set tree_size_small_um 120.0
 # Clock gates whose registers arrive more than this many ns before their clock's mean get
 # a chain of delay cells and buffers behind the gate (flow/gate_balance.tcl), sized from
-# these steps at the slow corner and then from the measured arrival
+# these steps at the slow corner and then from the measured arrival. The fine steps are
+# sg13g2_buf_1: Liberty's typical corner gives it 5.4 fJ a transition for 83 ps, against
+# 9.4 fJ for 94 ps of sg13g2_buf_2, and each drives one chain cell or tree buffer only
+# (run 17's 430 chain buffers took 0.75 of the 11.48 mW of idle power).
 set gate_balance_slack 0.25
 set gate_balance_delay sg13g2_dlygate4sd3_1
 set gate_balance_delay_step 0.62
-set gate_balance_buffer sg13g2_buf_2
-set gate_balance_step 0.10
+set gate_balance_buffer sg13g2_buf_1
+set gate_balance_step 0.09
 
 # Clock-pin slew at the slow corner above which a long tree net is split. Sign-off allows
 # 150 ps at the typical corner, and the slow corner's edges are about 1.6 times slower.
