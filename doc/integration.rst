@@ -98,7 +98,8 @@ Test
 Scan runs with ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at 25 MHz. Every domain clock is taken from
 ``clk_core`` and every reset from ``rst_n``, so the other clock pins are ignored. The 8 chains are shifted in on
 ``hin_data[7:0]`` and out on ``hout_data[7:0]``, and capture cycles use ``scan_en`` at 0. Chain lengths are balanced to
-within 5%. The chain order comes with the netlist.
+within 5%. The chain order comes with the netlist. In shift the SDC bounds the path of every data pin at 10 ns,
+and that of ``txa_clk`` and ``txb_clk``, which then carry ``clk_core``'s edge, at 20 ns.
 
 MBIST runs over SPI at the functional 135 MHz clock.
 

@@ -13,6 +13,8 @@ and 13 the flow's own timing at global route (hold at the fast corner). Run 14 i
 (baseline tree, then the balanced tree) and its extracted timing before and after the ECO stage (func, the worst mode
 but for two shift outputs, routed hold at the slow corner). Run 16 is timed by ``signoff`` in all three modes (WNS and
 TNS of the worst item, the shift outputs; func and mbist +0.081 ns), and its DRC count is the sign-off decks' markers.
+Run 17 is the flow's timing at global route and its extracted timing before and after the ECO stage (func, the worst
+mode), and ``signoff``'s worst slack over all modes on its layout.
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -38,6 +40,10 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 14   same                                 routed       -0.514     -6.06       -0.215      0         0    2.031
 14   same, after the ECO stage            final        -0.081     -1.02       0.000       0         0    2.037
 16   d08f065, clean, make signoff         sign-off     -0.378     -0.72       0.071       0         0    2.037
+17   2973c2e, tree and SDC of c048edc     global rt.   -0.032     -0.0        -0.036      0         n/a  n/a
+17   same                                 routed       -0.732     -7.16       -0.356      0         0    n/a
+17   same, after the ECO stage            final        0.000      0.0         0.000       0         0    2.035
+17   same, signoff on the layout          sign-off     0.106      0.0         0.058       0         n/a  2.035
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``.
