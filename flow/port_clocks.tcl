@@ -82,6 +82,16 @@ proc tree_net_above {register levels} {
   return $net
 }
 
+# The net above a leaf's balancing chain (flow/gate_balance.tcl), or the net itself
+# where no chain feeds it
+proc net_above_chain {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match gate_delay_* [[$driver getInst] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 proc add_driver {master name input location} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation {*}$location
@@ -134,12 +144,15 @@ proc set_chain {net name length new_length} {
 }
 
 # Receive capture registers
-# They hang behind a chain of buffers from the net above their leaf. A first chain gives
-# the delay of one buffer, and the chain then gets the length that reaches the mean.
+# They hang behind a chain of buffers from the net above their leaf, and above the leaf's
+# balancing chain where it has one: in run 19's first start the capture root hung behind
+# such a chain and the capture registers came 0.38 ns after their clock's mean, which
+# broke hold from the data pins. A first chain gives the delay of one buffer, and the chain
+# then gets the length that reaches the mean.
 foreach {side clock} {rxa rxa_clk rxb rxb_clk} {
   set registers [capture_registers [pads_of $side] rise]
-  set root [add_driver $buffer_master ${side}_capture_root [tree_net_above [lindex $registers 0] 0] \
-    [[lindex $registers 0] getLocation]]
+  set root [add_driver $buffer_master ${side}_capture_root \
+    [net_above_chain [tree_net_above [lindex $registers 0] 0]] [[lindex $registers 0] getLocation]]
   hang_registers $registers $root $buffer_master ${side}_capture
   estimate_parasitics -placement
   set before [clock_arrival $registers]
