@@ -79,6 +79,15 @@ Sign-off on the layout
     pass fanout/func/slow_1p08V_125C | 0 pins over; worst clkbuf_leaf_10_clk_core_p2c/X 7 (at most 8), eco_drive50777/X 3 (at most 8)
     pass drop/VDD | 0.64483 % (at most 3), 7.74 mV
 
+``signoff run --only drc,lvs`` on its GDS (the clone's pending list still had run 16's DRC row, which is why
+DRC reads FAIL: every deck passed)::
+
+    PASS  lvs          25 of 25 items passed, 2336 s
+    FAIL  drc          3 of 4 items passed, 6198 s
+            fail pending/*: nothing fails under the pending row drb_chip:drc: remove the row
+    pass deck | ran 863 KLayout rules, density
+    pass top/drb_chip | compared 283783 instances, 108207 nets and 76 ports
+
 Every other check of the list passed (structure, placement, antenna, grid, macros, parasitics, corners, exceptions,
 sdc, constrained, rtl). Setup and hold now pass in all three modes and corners: worst setup +0.106 ns (func and
 mbist, an output), hold +0.058 ns, and the fanout limit holds on every pin. Both pending rows go.

@@ -48,9 +48,9 @@ idle power fails (17.1%) and the rest pass. Open items stand in [signoff/pending
 
 Run 17 (runs/run17_gate_chains_behind.rst) is the layout of c048edc: the balancing chains behind the clock gates,
 tree nets over the fanout limit split, and a 20 ns bound on the forwarded clock pins in shift. `signoff` on its
-layout (every check but design, bench, coverage, mutants, DRC, LVS and record, whose inputs are run 16's or still
-running) passes every item: setup +0.106 ns and hold +0.058 ns in all three modes, no pin over the fanout limit,
-IR 0.64%. Idle power is 15.8%. b750b43 and 43063ab change the tree stage again for idle power (leaf chains without
+layout (every check but design, bench, coverage, mutants and record, whose inputs are run 16's) passes every item:
+setup +0.106 ns and hold +0.058 ns in all three modes, no pin over the fanout limit, IR 0.64%, DRC with no marker
+and LVS. Idle power is 15.8%. b750b43 and 43063ab change the tree stage again for idle power (leaf chains without
 an end buffer, fine steps in `sg13g2_buf_1`); no run has measured them yet.
 
 Earlier runs: run 7 (7583439) was the first complete sign-off run (runs/run07_first_full_signoff.rst); run 9 took
