@@ -7,12 +7,16 @@ drb_chip,bench_mbist_cycles,10248
 drb_chip,bench_switch_load_pct,46.3
 drb_chip,bench_window_end_ns,73850
 drb_chip,bench_window_start_ns,33850
-drb_chip,cell_area_um2,2.03524e+06
+drb_chip,cell_area_um2,2.0346e+06
 drb_chip,core_area_um2,4.32199e+06
 drb_chip,die_area_um2,8.61422e+06
-drb_chip,hold_slack_ns,0.05782
+drb_chip,excepted_endpoints,36478
+drb_chip,exceptions,17
+drb_chip,hold_slack_ns,0.059331
+drb_chip,max_delays_ns,37.407
 drb_chip,period_ns,7.407
-drb_chip,power_mw,188.828
-drb_chip,setup_slack_ns,0.105844
+drb_chip,power_mw,188.553
+drb_chip,setup_slack_ns,0.110748
 drb_chip,synth_cells,80813
-drb_chip,wire_length_um,6.3444e+06
+drb_chip,timed_endpoints,156420
+drb_chip,wire_length_um,6.34425e+06

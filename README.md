@@ -17,14 +17,14 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | signoff on the layout: +0.106 ns worst setup over func, mbist and shift (run 16, a whole make signoff of d08f065: +0.081 ns, and the forwarded clocks in shift missed a 10 ns bound by 0.378 ns) | run 17, c048edc |
-| Hold at the fast corner | signoff on the layout: +0.058 ns worst hold over every mode and corner (run 16: +0.071 ns) | run 17, c048edc |
+| 135 MHz core clock at the slow corner with 5% OCV | signoff on the layout: +0.111 ns worst setup over func, mbist and shift (run 17: +0.106 ns; run 16, a whole make signoff of d08f065: +0.081 ns, and the forwarded clocks in shift missed a 10 ns bound by 0.378 ns) | run 19, b02e1da |
+| Hold at the fast corner | signoff on the layout: +0.059 ns worst hold over every mode and corner (run 16: +0.071 ns) | run 19, b02e1da |
 | Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 16, d08f065 |
 | About 31,000 cells | 80,813 cells at synthesis and 17,064 flip-flops (run 3 at freeze: 80,374): missed, see the plan | run 16, d08f065 |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
 | Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass; DRC 0 markers | run 16, d08f065 |
-| 3% static IR drop | 0.64% on VDD, 0.58% on VSS (signoff, fed at the west and east supply pads' straps; run 16: 0.65%) | run 17, c048edc |
-| Idle standard-cell power at most 15% of full load | 15.8% (11.48 of 72.75 mW, make check-idle-power on the routed database): missed, mostly the free clock trees, the registers on free clocks and the chains on free leaves; run 16 had 17.1% | run 17, c048edc |
+| 3% static IR drop | 0.64% on VDD, 0.58% on VSS (signoff, fed at the west and east supply pads' straps; run 16: 0.65%) | run 19, b02e1da |
+| Idle standard-cell power at most 15% of full load | 15.6% (11.27 of 72.47 mW, make check-idle-power on the routed database): missed, mostly the free clock trees, the registers on free clocks and the chains on free leaves; run 17 had 15.8%, run 16 17.1% | run 19, b02e1da |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | run 16, d08f065 |
 | 8 scan chains within 5% | 8 chains of 2,133 flip-flops; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 16, d08f065 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3%; the wrap sweep of test=replay_mid_frame replays every unretired frame at all 40 offsets since 2973c2e | run 16, d08f065 |
@@ -50,8 +50,10 @@ Run 17 (runs/run17_gate_chains_behind.rst) is the layout of c048edc: the balanci
 tree nets over the fanout limit split, and a 20 ns bound on the forwarded clock pins in shift. `signoff` on its
 layout (every check but design, bench, coverage, mutants and record, whose inputs are run 16's) passes every item:
 setup +0.106 ns and hold +0.058 ns in all three modes, no pin over the fanout limit, IR 0.64%, DRC with no marker
-and LVS. Idle power is 15.8%. b750b43 and 43063ab change the tree stage again for idle power (leaf chains without
-an end buffer, fine steps in `sg13g2_buf_1`); no run has measured them yet.
+and LVS. Idle power is 15.8%. Run 19 (runs/run19_leaf_chains.rst) is the layout of b02e1da,
+whose tree stage puts a pure leaf's chain ahead of the leaf's buffer and takes the chains' fine steps in
+`sg13g2_buf_1`: the same 20 checks pass (setup +0.111 ns, hold +0.059 ns), idle power is 15.6%, and DRC and LVS
+have not run on its GDS.
 
 Earlier runs: run 7 (7583439) was the first complete sign-off run (runs/run07_first_full_signoff.rst); run 9 took
 run 8's routed database through the ECO stage that repairs against parasitics extracted as sign-off extracts them
