@@ -101,7 +101,7 @@ equivalence passed every item of their own, failing only on the pending rows tha
             fail pending/*: nothing fails under the pending row drb_chip:equiv: remove the row
             note: compared only with scan_en = 0
 
-The layout picture in ``runs/drb_chip_final.png`` is run 11's GDS.
+The layout picture in ``runs/drb_chip_final.png`` was run 11's GDS (replaced by later runs).
 
 Clock-tree power (run 13)
 -------------------------

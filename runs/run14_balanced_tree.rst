@@ -138,4 +138,4 @@ is the next change to the tree stage.
     pass top/drb_chip: compared 283820 instances, 108327 nets and 76 ports
 
 Not run: DRC (3 h on this die), coverage and mutants on this layout. The layout picture
-``runs/drb_chip_final.png`` is run 14's GDS.
+``runs/drb_chip_final.png`` was run 14's GDS (run 19's now).

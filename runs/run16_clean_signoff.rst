@@ -107,4 +107,4 @@ run by the same ``make signoff``::
 The idle figure is run 14's, for the same cause: the free trees and the balancing chains ahead of the clock gates
 switch in every cycle.
 
-The layout picture ``runs/drb_chip_final.png`` made by this run's GDS step is byte for byte the one of run 14.
+The layout picture ``runs/drb_chip_final.png`` made by this run's GDS step was byte for byte the one of run 14 (run 19's now).

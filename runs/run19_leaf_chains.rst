@@ -74,3 +74,5 @@ choice was made on, and the chains need more of them. 77 chains still end in an 
 leaves that also drive buffers or gates. The free trees (179 ``sg13g2_buf_8`` 3.53 mW, 202 ``sg13g2_buf_4``
 1.25 mW, roots 0.46 mW) and the registers on free clocks (3.36 mW) are the rest. The chain route is near its end:
 the next cut has to come from the free trees' upper levels or from clocks that stop in idle.
+
+The layout picture ``runs/drb_chip_final.png`` is run 19's GDS.
