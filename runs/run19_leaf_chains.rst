@@ -16,8 +16,8 @@ and hold from ``rxb_data[3]`` failed by 0.61 ns at the slow corner after the tre
 ``report_checks`` on its ``5_1_cts.odb``). b02e1da fixed the root's source, and the second start ran to GDS. Then
 ``signoff run --only structure,placement,antenna,equiv,grid,macros,crossings,parasitics,electrical,corners,slack,
 gatesim,exceptions,clocks,sdc,constrained,power,routing,rtl,ir --record`` and ``make check-idle-power`` on its
-layout. DRC and LVS were not run on run 19's GDS (about 1 h 45 min with both in parallel; the session ended first),
-nor design, bench, coverage and mutants, whose inputs are run 16's.
+layout, and ``signoff run --only lvs`` on its GDS. DRC was not run on run 19's GDS (about 1 h 45 min; the session
+would have ended first), nor design, bench, coverage and mutants, whose inputs are run 16's.
 
 The flow
 --------
@@ -56,7 +56,10 @@ Every one of the 20 checks passed::
     drop/VDD 0.6405 % (at most 3), 7.69 mV
 
 Worst setup +0.111 ns (func and mbist; shift +0.694 ns), hold +0.059 ns, IR 0.64% on VDD and 0.58% on VSS,
-188.6 mW in the workload run. ``runs/signoff.csv`` is this run's record.
+188.6 mW in the workload run. ``runs/signoff.csv`` is this run's record. LVS on its GDS::
+
+    PASS  lvs          25 of 25 items passed, 2485 s
+    pass top/drb_chip | compared 283985 instances, 108314 nets and 76 ports
 
 Idle power
 ----------

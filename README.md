@@ -52,8 +52,8 @@ layout (every check but design, bench, coverage, mutants and record, whose input
 setup +0.106 ns and hold +0.058 ns in all three modes, no pin over the fanout limit, IR 0.64%, DRC with no marker
 and LVS. Idle power is 15.8%. Run 19 (runs/run19_leaf_chains.rst) is the layout of b02e1da,
 whose tree stage puts a pure leaf's chain ahead of the leaf's buffer and takes the chains' fine steps in
-`sg13g2_buf_1`: the same 20 checks pass (setup +0.111 ns, hold +0.059 ns), idle power is 15.6%, and DRC and LVS
-have not run on its GDS.
+`sg13g2_buf_1`: the same 20 checks pass (setup +0.111 ns, hold +0.059 ns), idle power is 15.6%, LVS passes on its GDS,
+and DRC has not run on it.
 
 Earlier runs: run 7 (7583439) was the first complete sign-off run (runs/run07_first_full_signoff.rst); run 9 took
 run 8's routed database through the ECO stage that repairs against parasitics extracted as sign-off extracts them
