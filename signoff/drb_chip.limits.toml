@@ -114,3 +114,10 @@ min = 100
 
 [[goal]]
 figure = "bench_switch_load_pct"
+
+# Outline at RTL freeze: 53% of standard cells and macros gives a 2,078.7 um square core, and the
+# core with its pad ring gives a 2,935 um square die, larger than 24 pads per edge need
+
+[[goal]]
+figure = "die_area_um2"
+max = 8614300                      # 2,935 um square
