@@ -166,21 +166,33 @@ if {!$test_clocks} {
 
 if {$test_clocks} {
 
-  # Shift mode has no port budget of its own, so every data pin is bounded alone. Scan in
-  # and out on the host data pins get a quarter of the shift period, and the other pins,
-  # which only carry chain data or static levels in shift, the same.
-  set shift_inputs [get_ports {rxa_ctl rxa_data[*] rxb_ctl rxb_data[*] hin_valid hin_data[*] \
+  # Scan in and scan out, as the tester drives and strobes them against clk_core at its
+  # pin in the 40 ns shift cycle: scan inputs change 4 to 14 ns after the rising edge, and
+  # scan outputs are strobed at 35 ns, valid 1 ns before and held 1 ns after the strobe.
+  # The tree is propagated, so both setup and hold are checked.
+  set scan_inputs [get_ports {hin_data[*]}]
+  set_input_delay -clock clk_core -max 14.0 $scan_inputs
+  set_input_delay -clock clk_core -min 4.0 $scan_inputs
+  set scan_outputs [get_ports {hout_data[*]}]
+  set_output_delay -clock clk_core -max 6.0 $scan_outputs
+  set_output_delay -clock clk_core -min 4.0 $scan_outputs
+
+  # The other pins carry no chain data that the tester uses: it holds the inputs at fixed
+  # levels and masks the outputs. They are only bounded, at a quarter of the shift period,
+  # and have no hold check.
+  set shift_inputs [get_ports {rxa_ctl rxa_data[*] rxb_ctl rxb_data[*] hin_valid \
     spi_cs_n spi_mosi rst_n}]
   set_max_delay 10.0 -ignore_clock_latency -from $shift_inputs
   set_false_path -hold -from $shift_inputs
-  set shift_outputs [all_outputs]
+  set shift_outputs [get_ports {txa_ctl txa_data[*] txb_ctl txb_data[*] hout_valid hout_clk \
+    spi_miso fault_irq wrap_west wrap_east}]
   set_max_delay 10.0 -ignore_clock_latency -to $shift_outputs
   set_false_path -hold -to $shift_outputs
   # In shift the forwarded clock pins carry clk_core's own edge through the test clock
-  # muxes and the transmit tree, and no chain data: the tester reads them as clocks, not as
-  # data strobed against a shift edge. They get half the shift period, so that the edge
-  # leaves within the first half of its cycle. The balanced tree reaches those pads about
-  # 10.4 ns after the clk_core pin (run 14).
+  # muxes and the transmit tree, and no chain data. The tester does not strobe them, so
+  # they are only bounded, at half the shift period, so that the edge leaves within the
+  # first half of its cycle. The balanced tree reaches those pads about 10.4 ns after the
+  # clk_core pin (run 14).
   set_max_delay 20.0 -ignore_clock_latency -to [get_ports {txa_clk txb_clk}]
 }
 

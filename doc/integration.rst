@@ -98,8 +98,22 @@ Test
 Scan runs with ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at 25 MHz. Every domain clock is taken from
 ``clk_core`` and every reset from ``rst_n``, so the other clock pins are ignored. The 8 chains are shifted in on
 ``hin_data[7:0]`` and out on ``hout_data[7:0]``, and capture cycles use ``scan_en`` at 0. Chain lengths are balanced to
-within 5%. The chain order comes with the netlist. In shift the SDC bounds the path of every data pin at 10 ns,
-and that of ``txa_clk`` and ``txb_clk``, which then carry ``clk_core``'s edge, at 20 ns.
+within 5%. The chain order comes with the netlist.
+
+The tester timing of shift is given against the rising edge of ``clk_core`` at its pin, in the 40 ns cycle:
+
+============================  =======================================================
+Pins                          Tester timing
+============================  =======================================================
+``hin_data[7:0]`` (scan in)   driven to change 12 to 20 ns after the rising edge
+``hout_data[7:0]`` (scan out) strobed at 35 ns, valid from 34 ns and held to 36 ns
+other inputs                  held at fixed levels while shifting
+other outputs                 masked
+============================  =======================================================
+
+The SDC of the ``shift`` mode gives exactly these delays, with the clock tree propagated, so both setup and hold of
+the scan pins are checked at both corners. The pins that carry no scan data are only bounded at 10 ns, and
+``txa_clk`` and ``txb_clk``, which then carry ``clk_core``'s edge, at 20 ns.
 
 MBIST runs over SPI at the functional 135 MHz clock.
 
