@@ -61,10 +61,12 @@ set cts_cluster_size 8
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# Free tree buffers drive up to this many pins within this half perimeter as sg13g2_buf_4,
-# larger nets as sg13g2_buf_8 (flow/tree_size.tcl)
-set tree_size_small_pins 8
-set tree_size_small_um 120.0
+# Free tree buffers take the first of these sizes whose output edge at the slow corner, on
+# placement parasitics, stays within tree_size_slew (flow/tree_size.tcl). Sign-off allows
+# 150 ps at the typical corner, where edges are about two thirds of the slow corner's, and
+# routing adds to the estimate.
+set tree_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_size_slew 0.18
 # Clock gates whose registers arrive more than this many ns before their clock's mean get
 # a chain of delay cells and buffers behind the gate (flow/gate_balance.tcl), sized from
 # these steps at the slow corner and then from the measured arrival. The fine steps are
@@ -95,6 +97,17 @@ set forward_route_shift [dict create setup 0.2 hold -0.1]
 # Tree levels by which the falling-edge host-in capture registers are clocked early, to
 # make up the 0.7 ns by which the input pad delays a falling clock edge at the slow corner
 set hin_capture_levels 4
+
+# Layer RC for estimates on global routes, in pF and kOhm per um, fitted to the extraction
+# of run 19's routed layout (flow/layer_rc_fit.py: 30,742 nets over 50 um). The platform's
+# figures gave Metal5 0.086 fF/um against 0.151 extracted, wires 1.5 to 5.8 times the
+# extracted resistance and cuts a tenth of it, so long nets that the router took to Metal4
+# and Metal5 looked up to twice as fast at global route as routed. Capacitance takes the
+# corners' extraction scales (flow/rc.tcl).
+set estimate_layer_caps {Metal2 1.503e-4 Metal3 1.593e-4 Metal4 1.565e-4 Metal5 1.509e-4}
+set estimate_wire_res 4.4e-4
+set estimate_cut_res 0.020
+set estimate_corner_scales [dict create slow 1.12 fast 0.88]
 
 # Timing repair
 set setup_margin 0.05
