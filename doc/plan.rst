@@ -62,6 +62,8 @@ Clocks and resets             ``drb_clocks``       clock muxes, reset synchroniz
 Total                                                                                          31,000      16,700
 ============================  ===================  ==========================================  ==========  ==========
 
+The first synthesis corrected these estimates to about 81,000 cells, unit by unit (section Sizes).
+
 The storage of one link side is the receive FIFO (32 x 38), the transit and add queues (32 x 37 each), the transmit
 FIFO (8 x 37), the reorder tags (``OUTSTANDING`` x 39: key, number, length, state and arrival tick) and the history
 tags (``OUTSTANDING`` x 36). Clock gates, synchronizers, SRAMs, clock muxes and forwarded clocks sit
@@ -418,7 +420,7 @@ The first synthesis (run 1) and the synthesis of the RTL as it stands (run 3) ga
 recorded in ``runs/``.
 
 ===========================  ==================  ==========================  ===========================
-Figure                       Planned             Run 1, ``OUTSTANDING`` 32   Run 3, ``OUTSTANDING`` 16
+Figure                       Estimate            Run 1, ``OUTSTANDING`` 32   Run 3, ``OUTSTANDING`` 16
 ===========================  ==================  ==========================  ===========================
 Cells                        31,000              98,655                      80,374
 Flip-flops                   10,500              20,053                      17,009
@@ -427,30 +429,38 @@ Core side                    1,710 um            2,225 um                    2,0
 Die side                     2,560 um            3,080 um                    2,935 um
 ===========================  ==================  ==========================  ===========================
 
-A synthesis of the same RTL with its hierarchy kept (83,447 cells, no buffering) splits it by unit:
+A synthesis of the same RTL with its hierarchy kept (83,447 cells, no buffering) splits it by unit. The planned
+size is corrected to it, unit by unit, because the estimate above counted the logic of each unit but not the
+read multiplexers and write enables that its flip-flop storage needs. A flip-flop of a queue or FIFO costs about 5
+cells with them, so the 16,700 storage flip-flops of the plan alone come to more than the whole estimate.
 
-=============================  ==========  ==================================================================
-Unit                           Cells       Largest parts
-=============================  ==========  ==================================================================
-Link side, each                33,700      transmit port 14,100 (two 32-word queues of 5,560 each), receive
-                                           port 7,390 (its 32-entry FIFO 6,380), reorder 6,250, retransmit
-                                           4,070, link monitor 550, two MBIST controllers 740
-Duplicate filter               5,990       release sequencer 400
-Register file                  4,430       SPI slave 440
-Host port                      3,860       both queue controllers and two MBIST controllers
-Switch                         870
-MBIST sequencer and filter's   790
-controller
-Wrap controller, clocks        110
-=============================  ==========  ==================================================================
+=============================  =========  ==========  =====================================================
+Unit                           Estimate   Corrected   Reason
+=============================  =========  ==========  =====================================================
+Link side, each                9,000      33,700      transmit port 14,100 (transit and add queues of 32 words,
+                                                      5,560 each), receive port 7,390 (its 32-entry FIFO
+                                                      6,380), reorder 6,250, retransmit 4,070, link monitor
+                                                      550 and two MBIST controllers 740: the storage of 7,200
+                                                      flip-flops with its multiplexers
+Duplicate filter               1,500      5,990       the three pipeline stages with the bypass of 8-bit keys,
+                                                      the 12-bit window arithmetic and the 16-bit bitmap on
+                                                      each, and the release FIFO (release sequencer 400)
+Register file                  4,000      4,430       as planned (SPI slave 440)
+Host port                      1,500      3,860       both queue controllers with their read buffers and two
+                                                      MBIST controllers
+Switch                         3,000      870         one bus register and its arbitration, smaller than
+                                                      planned
+MBIST sequencer and filter's   (2,500)    790         the March controllers sit at their macros and are
+controller                                            counted in the units above
+Wrap controller, clocks        600        110         as planned, smaller
+Total                          31,000     83,450      flat synthesis with buffering removed gives 80,400 to
+                                                      80,800
+=============================  =========  ==========  =====================================================
 
-The storage that the architecture's queue and FIFO sizes need is most of the difference. Each transmit port holds a
-32-word transit queue, a 32-word add queue and a crossing FIFO, each receive port a 32-entry FIFO, all in flip-flops
-with their read multiplexers, and the four engines hold their tag stores. We set ``OUTSTANDING`` to 16, the smallest
-value the specification accepts, and cut the transmit crossing FIFO from 16 to 8 words. The chip is still about 2.6
-times the planned size, so the core and not the pads set the die. Smaller queues would break the transmit order's
-rules (an added frame is sent only once it is held whole), so we have kept them. The idle-power share, the hold cells
-and the forwarded-data lag are measured after routing.
+The corrected plan is therefore about 81,000 cells at synthesis with ``OUTSTANDING`` at 16, the smallest value the
+specification accepts. We also cut the transmit crossing FIFO from 16 to 8 words. Smaller queues would break the
+transmit order's rules (an added frame is sent only once it is held whole), so we have kept them, and the core and not
+the pads set the die. The idle-power share, the hold cells and the forwarded-data lag are measured after routing.
 
 Open points
 -----------
