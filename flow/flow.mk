@@ -22,7 +22,7 @@ $(STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place scan cts global-route route eco final gds check-floorplan
+.PHONY: synth floorplan place scan cts global-route route eco final gds check-floorplan pinout
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -51,7 +51,12 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,$(FLOW_COMMON)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/3_place_picture.log 2>&1
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
+	DRB_STAGE=3_place DRB_PINOUT=$(FLOW_DIR)/3_place_pinout.rst $(OPENROAD) flow/pinout.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The pinout and bond table in doc/ is generated from the final database and committed
+pinout: $(FLOW_DIR)/final.odb
+	DRB_STAGE=final DRB_PINOUT=doc/pinout.rst $(OPENROAD) flow/pinout.tcl
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(call stamp,$(FLOW_COMMON) flow/scan.tcl \
 		constraints/drb_chip.sdc)

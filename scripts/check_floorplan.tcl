@@ -282,6 +282,37 @@ if {![file readable $chain_file]} {
     "[dict size $seen] flops on the chains, $scan scan flops placed, $twice on more than one chain"
 }
 
+# Pinout and bond table: the committed table against the one written from the placed pads
+proc pad_rows {path} {
+  set rows {}
+  set handle [open $path]
+  set in_pads 0
+  set rules 0
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "Pads"} { set in_pads 1 }
+    if {!$in_pads} continue
+    if {[string match ==* $line]} {
+      incr rules
+      if {$rules == 3} break
+      continue
+    }
+    if {$rules == 2 && [string trim $line] ne ""} { lappend rows [regsub -all { +} [string trim $line] " "] }
+  }
+  close $handle
+  return $rows
+}
+set table [input CHECK_PINOUT doc/pinout.rst]
+set placed_table [input CHECK_PINOUT_PLACED build/drb_chip/3_place_pinout.rst]
+if {![file readable $table] || ![file readable $placed_table]} {
+  verdict 0 "pinout tables $table and $placed_table are readable"
+} else {
+  set committed [pad_rows $table]
+  set placed [pad_rows $placed_table]
+  set differing [llength [lmap a $committed b $placed { if {$a eq $b} continue; set a }]]
+  verdict [expr {[llength $committed] == 88 && [llength $placed] == 88 && $differing == 0}] \
+    "pinout table of [llength $committed] pads matches the [llength $placed] placed pads ($differing rows differ)"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -78,13 +78,14 @@ read_slang), OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into build/drb_chip |
 | `make model` | the two Murphi models of the protocol (outside CI) |
+| `make pinout` | writes doc/pinout.rst, the pinout and bond table, from the final database |
 
 The project's own checks cover what `signoff` does not measure. Each was seen to fail on a bad input, and each fails
 when it cannot run:
 
 | Command | Checks |
 |---|---|
-| `make check-floorplan` | utilization at the floorplan (53% within 2 points), square core, macro shelves, sides, orientation and grid, pin-edge keep-outs, pad sides, supply pins connected, no signal above Metal5, 8 scan chains within 5% |
+| `make check-floorplan` | utilization at the floorplan (53% within 2 points), square core, macro shelves, sides, orientation and grid, pin-edge keep-outs, pad sides, supply pins connected, no signal above Metal5, 8 scan chains within 5%, and the pinout and bond table (doc/pinout.rst) against the placed pads (fails on tests/cases/pinout_pads_swapped.rst given as CHECK_PINOUT) |
 | `make check-reset-x` | four-state Icarus run of the RTL and the netlist: no control output unknown after reset |
 | `make check-scan-shift` | shifts a pattern through all 8 chains of the routed netlist, in test mode |
 | `make check-idle-power` | idle standard-cell power at most 15% of full load, from two `signoff` power runs |
