@@ -25,14 +25,15 @@ ci:
 	$(SIGNOFF) --early build/$(TOP)/4_scan.odb --out build/signoff/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
 
-# every result from a clean checkout, the whole sign-off, then the project's own checks, which
-# run whatever the sign-off's verdict and fail the target as it does
+# every result from a clean checkout, the whole sign-off, then the project's own checks and the
+# hand-off views, which run whatever the sign-off's verdict and fail the target as it does
 OWN_CHECKS := check-floorplan check-reset-x check-scan-shift check-idle-power
 
 signoff:
 	$(MAKE) gds THREADS=$(THREADS)
 	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
-	  $(MAKE) -k $(OWN_CHECKS) RESET_X_NETLIST=build/$(TOP)/final.v || status=1; exit $$status
+	  $(MAKE) -k $(OWN_CHECKS) RESET_X_NETLIST=build/$(TOP)/final.v || status=1; \
+	  $(MAKE) views THREADS=$(THREADS) || status=1; exit $$status
 
 clean:
 	rm -rf build/$(TOP) build/signoff build/stamps

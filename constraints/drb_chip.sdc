@@ -86,9 +86,12 @@ if {$drb_mode eq "mbist"} {
   set_case_analysis 0 [get_pins -of_objects $queue_muxes -filter "name == S"]
 }
 
-# Board drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# Board drivers and loads. The hand-off timing models are written without them
+# (drb_board 0), so that their tables start at the pins.
+if {![info exists drb_board] || $drb_board} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_load 10.0 [all_outputs]
+}
 
 if {!$test_clocks} {
 

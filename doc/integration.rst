@@ -1,7 +1,7 @@
 Roseroot-DRB integration notes
 ==============================
 
-Roseroot-DRB is delivered as one flat chip, ``drb_chip``, in IHP SG13G2. The die is 2,560 um square with 88 pads in an
+Roseroot-DRB is delivered as one flat chip, ``drb_chip``, in IHP SG13G2. The die is 2,935 um square with 88 pads in an
 88-lead QFN. The core runs from 1.2 V (``VDD``, ``VSS``) and the pad ring from 3.3 V (``IOVDD``, ``IOVSS``). The pin
 functions, link symbols, registers and timing at the pins are in Roseroot-DRB interface, and the floorplan behind the
 pad order is in Roseroot-DRB plan. These notes cover what the package, board and test teams need beyond that.
@@ -9,47 +9,18 @@ pad order is in Roseroot-DRB plan. These notes cover what the package, board and
 Pad order
 ---------
 
-Pads are numbered per edge in die coordinates: from south to north on the west and east edges, and from west to east
-on the south and north edges. Slot i has its centre at 360 + 80 (i - 1) um from the south or west die edge. Slots with
-no pad hold pad-ring fillers. The cell codes are ``In`` (``sg13g2_IOPadIn``), ``Out`` (``sg13g2_IOPadOut30mA``),
-``Vdd``, ``Vss``, ``IOVdd`` and ``IOVss`` (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``,
-``sg13g2_IOPadIOVss``).
+Roseroot-DRB pinout and bond table gives every pad with its lead, signal, direction, pad cell, supply, edge, position
+and bond pad centre, and the corner cells. It is written from the final database by ``make pinout``, and the floorplan
+check fails when a placed pad no longer matches it. Leads are numbered counter-clockwise seen from above, with lead 1
+the northernmost pad of the west edge.
 
-=====  =======================  =======================  =========================  ========================
-Slot   West                     East                     South                      North
-=====  =======================  =======================  =========================  ========================
-1      ``IOVDD`` (IOVdd)        ``IOVDD`` (IOVdd)        ``IOVDD`` (IOVdd)          filler
-2      ``IOVSS`` (IOVss)        ``IOVSS`` (IOVss)        ``IOVSS`` (IOVss)          filler
-3      ``VDD`` (Vdd)            ``VDD`` (Vdd)            ``hin_data[0]`` (In)       ``IOVDD`` (IOVdd)
-4      ``VSS`` (Vss)            ``VSS`` (Vss)            ``hin_data[1]`` (In)       ``IOVSS`` (IOVss)
-5      ``rxa_data[0]`` (In)     ``rxb_data[0]`` (In)     ``hin_data[2]`` (In)       filler
-6      ``rxa_data[1]`` (In)     ``rxb_data[1]`` (In)     ``hin_data[3]`` (In)       ``wrap_west`` (Out)
-7      ``rxa_data[2]`` (In)     ``rxb_data[2]`` (In)     ``hin_data[4]`` (In)       ``fault_irq`` (Out)
-8      ``rxa_data[3]`` (In)     ``rxb_data[3]`` (In)     ``hin_data[5]`` (In)       ``spi_miso`` (Out)
-9      ``rxa_ctl`` (In)         ``rxb_ctl`` (In)         ``hin_data[6]`` (In)       ``spi_mosi`` (In)
-10     ``rxa_clk`` (In)         ``rxb_clk`` (In)         ``hin_data[7]`` (In)       ``spi_cs_n`` (In)
-11     ``rxa_data[4]`` (In)     ``rxb_data[4]`` (In)     ``hin_valid`` (In)         ``spi_sck`` (In)
-12     ``rxa_data[5]`` (In)     ``rxb_data[5]`` (In)     ``hin_clk`` (In)           ``clk_core`` (In)
-13     ``rxa_data[6]`` (In)     ``rxb_data[6]`` (In)     ``hout_clk`` (Out)         ``clk_tx_ref`` (In)
-14     ``rxa_data[7]`` (In)     ``rxb_data[7]`` (In)     ``hout_valid`` (Out)       ``rst_n`` (In)
-15     ``txb_data[0]`` (Out)    ``txa_data[0]`` (Out)    ``hout_data[0]`` (Out)     ``test_mode`` (In)
-16     ``txb_data[1]`` (Out)    ``txa_data[1]`` (Out)    ``hout_data[1]`` (Out)     ``scan_en`` (In)
-17     ``txb_data[2]`` (Out)    ``txa_data[2]`` (Out)    ``hout_data[2]`` (Out)     ``wrap_east`` (Out)
-18     ``txb_data[3]`` (Out)    ``txa_data[3]`` (Out)    ``hout_data[3]`` (Out)     filler
-19     ``txb_ctl`` (Out)        ``txa_ctl`` (Out)        ``hout_data[4]`` (Out)     ``VDD`` (Vdd)
-20     ``txb_clk`` (Out)        ``txa_clk`` (Out)        ``hout_data[5]`` (Out)     ``VSS`` (Vss)
-21     ``txb_data[4]`` (Out)    ``txa_data[4]`` (Out)    ``hout_data[6]`` (Out)     filler
-22     ``txb_data[5]`` (Out)    ``txa_data[5]`` (Out)    ``hout_data[7]`` (Out)     filler
-23     ``txb_data[6]`` (Out)    ``txa_data[6]`` (Out)    ``VDD`` (Vdd)              filler
-24     ``txb_data[7]`` (Out)    ``txa_data[7]`` (Out)    ``VSS`` (Vss)              filler
-=====  =======================  =======================  =========================  ========================
-
-The east edge repeats the west edge, because the east half of the floorplan mirrors the west. The receive clock of each
-ring sits in the middle of its group, next to the middle band of the core, and each transmit clock sits in the middle
-of its own group so that the data routes on either side of it are about equal. The host clocks face the gap between the
-two host queues, where the host signals enter the core. On the north edge the core supply pads face the sequence table,
-and ``clk_core`` lies next to the die centre, west of the table, so that it reaches the core directly. In test mode
-``hin_data[i]`` is ``scan_in[i]`` and ``hout_data[i]`` is ``scan_out[i]``.
+Each edge holds its ring's receive group and the other ring's transmit group, and the east edge mirrors the west
+because the east half of the floorplan mirrors the west. The receive clock of each ring sits in the middle of its group,
+next to the middle band of the core, and each transmit clock sits in the middle of its own group so that the data
+routes on either side of it are about equal. The host clocks face the gap between the two host queues, where the host
+signals enter the core. On the north edge ``clk_core`` lies next to the die centre, west of the sequence table, so that
+it reaches the core directly, and the supply pads lie east of the control pins. In test mode ``hin_data[i]`` is
+``scan_in[i]`` and ``hout_data[i]`` is ``scan_out[i]``.
 
 Package and board
 -----------------
@@ -129,18 +100,26 @@ links come up again after the run. The macro numbering is in Roseroot-DRB interf
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database. None of them is committed to the repository.
+``make views`` builds these views from the final database into ``build/views``, and ``make signoff`` builds them after
+the sign-off run. None of them is committed to the repository.
 
-=============  ===============================================================================================
-View           Content
-=============  ===============================================================================================
-GDS            the full die with pads, seal ring and fill
-LEF            abstract of ``drb_chip`` with pad pins and blockages
-Liberty        timing model of ``drb_chip`` at the slow, typical and fast corners, in the ``func`` mode
-Netlist        final Verilog netlist with pad cells, scan chains and hold buffers
-SPEF           parasitics extracted from the final layout, maximum RC and minimum RC
-SDC            constraints for the ``func``, ``mbist`` and ``shift`` modes
-=============  ===============================================================================================
+=====================================  ================================================================================
+File                                   Content
+=====================================  ================================================================================
+``drb_chip.gds``                       the full die with pads, bond pads, seal ring and fill, the GDS that sign-off reads
+``drb_chip.lef``                       abstract of ``drb_chip`` with pad pins and blockages
+``drb_chip_slow.lib``,                 timing model of ``drb_chip`` in the ``func`` mode at the slow, typical and fast
+``drb_chip_typ.lib``,                  corners, each written in a session of its own from the SDC without the board's
+``drb_chip_fast.lib``                  drivers and loads
+``drb_chip.v``, ``drb_chip_pg.v``      final netlist with pad cells, scan chains and hold buffers, without and with
+                                       supply pins
+``drb_chip_slow.spef``,                parasitics of the final layout, extracted as sign-off extracts them (the kit's
+``drb_chip_typ.spef``,                 OpenRCX rules, the technology's cut resistances, capacitance scaled by 1.12,
+``drb_chip_fast.spef``                 1.0 and 0.88)
+``drb_chip_func.sdc``,                 constraints of the ``func``, ``mbist`` and ``shift`` modes with propagated
+``drb_chip_mbist.sdc``,                clocks, as written by OpenSTA from ``constraints/drb_chip.sdc``
+``drb_chip_shift.sdc``
+=====================================  ================================================================================
 
 The kit's SRAM Liberty exists at the slow, typical and fast corners, so the timing of the chip Liberty does not rest
 on a typical-only macro view. The kit's fast SRAM view is characterized at -55 C, while the standard cells are timed at
@@ -149,8 +128,9 @@ on a typical-only macro view. The kit's fast SRAM view is characterized at -55 C
 Not included
 ------------
 
-* The package drawing and the assignment of pads to leads. The leads should follow the pads in ring order so that no
-  bond wires cross, and any bond that has to cross a package corner should go to a supply pad.
+* The package drawing. The die has 24 pads on three edges and 16 on the north edge against 22 leads a side, so the
+  package house sets which leads near the south-west, south-east and north-east corners take a bond across the
+  corner. The lead numbers follow the pads in ring order, so no bond wires cross.
 * Board-level simulation models of the pads.
 * ATPG patterns. The hand-off contains the scan chains and the shift simulation, not a pattern set.
 * Software for the register file.

@@ -22,7 +22,7 @@ $(STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place scan cts global-route route eco final gds check-floorplan pinout
+.PHONY: synth floorplan place scan cts global-route route eco final gds check-floorplan pinout views
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -153,3 +153,24 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,flow/gds_stream.py flo
 	klayout -b -r flow/gds_fill.py -rd build=$(FLOW_DIR) > $(FLOW_DIR)/gds_fill.log 2>&1
 	klayout -zz -r flow/gds_picture.py -rd gds=$@ -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd picture=runs/drb_chip_final.png > $(FLOW_DIR)/gds_picture.log 2>&1
+
+# Hand-off views: the GDS that sign-off reads, netlists, LEF abstract, SPEF and a timing
+# model for each corner, and the SDC of each mode
+VIEWS := build/views
+VIEW_FILES := drb_chip.gds drb_chip.v drb_chip_pg.v drb_chip.lef \
+  $(foreach corner,slow typ fast,drb_chip_$(corner).spef drb_chip_$(corner).lib) \
+  $(foreach mode,$(MODES),drb_chip_$(mode).sdc)
+
+views: $(FLOW_DIR)/final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(FLOW_DIR)/final.gds $(VIEWS)/drb_chip.gds
+	DRB_VIEW=abstract $(OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1
+	for corner in slow typ fast; do \
+	  DRB_VIEW=liberty DRB_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 & \
+	done; wait
+	for mode in $(MODES); do \
+	  DRB_VIEW=sdc DRB_MODE=$$mode $(OPENROAD) flow/views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 & \
+	done; wait
+	for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "views: $$file missing"; exit 1; }; done
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"

@@ -114,7 +114,7 @@ set hin_capture_levels 4
 set estimate_layer_caps {Metal2 1.503e-4 Metal3 1.593e-4 Metal4 1.565e-4 Metal5 1.509e-4}
 set estimate_wire_res 4.4e-4
 set estimate_cut_res 0.020
-set estimate_corner_scales [dict create slow 1.12 fast 0.88]
+set estimate_corner_scales [dict create slow 1.12 typ 1.0 fast 0.88]
 
 # Timing repair
 set setup_margin 0.05

@@ -6,19 +6,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Wire RC for placement estimates as the platform gives it, and layer and via RC for
 # estimates on global routes as our own extraction gives them
 source $platform_dir/setRC.tcl
-foreach corner [sta::scenes] {
+# The loop's names carry an estimate_ prefix, since the sessions that source this file keep
+# their own corner in $corner
+foreach estimate_scene [sta::scenes] {
   # a session of one corner names it in DRB_CORNER, else it is the slow one
-  set timed $corner
-  if {$corner eq "default"} {
-    set timed [expr {[info exists ::env(DRB_CORNER)] ? $::env(DRB_CORNER) : "slow"}]
+  set estimate_corner $estimate_scene
+  if {$estimate_scene eq "default"} {
+    set estimate_corner [expr {[info exists ::env(DRB_CORNER)] ? $::env(DRB_CORNER) : "slow"}]
   }
-  set scale [dict get $estimate_corner_scales $timed]
-  set corner_args [expr {[llength [sta::scenes]] > 1 ? [list -corner $corner] : {}}]
-  foreach {layer cap} $estimate_layer_caps {
-    set_layer_rc -layer $layer -capacitance [expr {$cap * $scale}] -resistance $estimate_wire_res {*}$corner_args
+  set estimate_scale [dict get $estimate_corner_scales $estimate_corner]
+  set estimate_args [expr {[llength [sta::scenes]] > 1 ? [list -corner $estimate_scene] : {}}]
+  foreach {estimate_layer estimate_cap} $estimate_layer_caps {
+    set_layer_rc -layer $estimate_layer -capacitance [expr {$estimate_cap * $estimate_scale}] \
+      -resistance $estimate_wire_res {*}$estimate_args
   }
-  foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance $estimate_cut_res {*}$corner_args
+  foreach estimate_via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $estimate_via -resistance $estimate_cut_res {*}$estimate_args
   }
 }
 

@@ -79,6 +79,7 @@ read_slang), OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2
 | `make place` | synthesis, floorplan, power grid and placement into build/drb_chip |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make pinout` | writes doc/pinout.rst, the pinout and bond table, from the final database |
+| `make views` | the hand-off views into build/views: GDS, LEF, netlists, SPEF and Liberty for each corner, SDC for each mode (doc/integration.rst) |
 
 The project's own checks cover what `signoff` does not measure. Each was seen to fail on a bad input, and each fails
 when it cannot run:
