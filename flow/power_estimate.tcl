@@ -7,7 +7,7 @@
 source flow/settings.tcl
 
 set activity $::env(DRB_ACTIVITY)
-foreach lib $typical_libs { read_liberty $lib }
+foreach lib $typ_libs { read_liberty $lib }
 read_db build/drb_chip/$::env(DRB_STAGE).odb
 source $platform_dir/setRC.tcl
 

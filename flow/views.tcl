@@ -24,7 +24,7 @@ if {$view eq "abstract"} {
 
 } elseif {$view eq "liberty"} {
   set corner $::env(DRB_CORNER)
-  set libs [dict get [dict create slow $slow_libs typ $typical_libs fast $fast_libs] $corner]
+  set libs [set ${corner}_libs]
   foreach lib $libs { read_liberty $lib }
   source flow/setup.tcl
   read_spef $views/drb_chip_$corner.spef
