@@ -923,6 +923,27 @@ module drb_chip_tb;
     drain();
   endtask
 
+  // A resync judged early in a run of twelve long frames restarts the window at the number of the run's frame
+  // at the given position. The next two numbers then come again as ordinary frames, from the given side, while
+  // the run has still to send its own frames of those numbers. The new frames belong to the new window and must
+  // follow the resync, after the whole run.
+  task automatic numbers_after_resync(int source, int position, realtime delay, int reuse_side);
+    int number = 300 + position;
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 0, 299, 1));
+    for (int s = 301; s <= 312; s++)
+      send_ring(s % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, source, 0, s, 16));
+    settle(SIDE_WEST, 0.0);
+    settle(SIDE_EAST, 1000.0);
+
+    send_ring(SIDE_WEST, directed_frame(NODE, source, 0, 300, 0));
+    #(delay * 1ns);
+    send_ring(SIDE_EAST, directed_frame(NODE, source, 0, number, 0, 1'b1));
+    settle(SIDE_EAST, 300.0);
+    send_ring(reuse_side, directed_frame(NODE, source, 0, number + 1, 0));
+    send_ring(reuse_side, directed_frame(NODE, source, 0, number + 2, 1));
+    drain();
+  endtask
+
   // duplicate filter cases over both rings
   task automatic test_reorder();
     int delivered;
@@ -1070,6 +1091,11 @@ module drb_chip_tb;
     send_and_settle(SIDE_EAST, directed_frame(NODE, 36, 0, 502, 16));
     send_and_settle(SIDE_WEST, directed_frame(NODE, 36, 0, 505, 16));
     send_and_settle(SIDE_WEST, directed_frame(NODE, 36, 0, 505, 0, 1'b1));
+
+    // ordinary frames after a resync that reuse numbers the run has still to send
+    numbers_after_resync(30, 2, 280.0, SIDE_EAST);
+    numbers_after_resync(31, 5, 280.0, SIDE_WEST);
+    numbers_after_resync(26, 7, 1525.0, SIDE_EAST);
 
     drain();
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
