@@ -138,7 +138,13 @@ last word to the host-out queue. On two misses it moves on, because that frame w
 filter parks an in-order frame whose key still has releases pending. Together these keep one key in order even when
 consecutive frames come by different rings. The entry that a restart appends for the frame itself is marked as a tail,
 and its broadcast carries the mark. A resync frame answers only a tail broadcast, because its number may repeat that of
-a parked frame which an earlier entry has still to release.
+a parked frame which an earlier entry has still to release. The frames judged after a restart can repeat such numbers
+as well. So the entries are numbered modulo 32 as they are pushed, every verdict carries the number of the next entry
+to be pushed, and the engine keeps that number with the slot. A slot answers no broadcast of an older entry, and the
+first broadcast of its own entry lifts that fence. For example, a run from 300 to 312 is being released when a resync
+to 302 restarts the window, and frames 303 and 304 follow. The run's broadcasts of 303 and 304 then find only the
+run's own frames, and the new ones wait for their own entries. Because every entry broadcasts at least once and at
+most 17 entries are open, the numbers never alias.
 
 A reorder slot is free, filling, waiting for a verdict, parked, queued or sending. A frame older than ``AGE_LIMIT``
 ticks raises a skip request for its key and number, and the filter moves ``E`` to it. While more than ``PARK_LIMIT`` (12) of the 16 slots

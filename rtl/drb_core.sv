@@ -196,6 +196,7 @@ module drb_core
   logic        vd_valid_b;
   logic [4:0]  vd_tag_b;
   logic [1:0]  vd_verdict_b;
+  logic [4:0]  vd_entry;
   logic        sk_valid_a;
   logic        sk_ready_a;
   logic [7:0]  sk_key_a;
@@ -208,6 +209,7 @@ module drb_core
   logic [7:0]  rel_key;
   logic [11:0] rel_seq;
   logic        rel_tail;
+  logic [4:0]  rel_entry;
   logic        rel_ack_a;
   logic        rel_hit_a;
   logic        rel_done_a;
@@ -306,10 +308,12 @@ module drb_core
     .vd_valid      (vd_valid_a),
     .vd_tag        (vd_tag_a),
     .vd_verdict    (vd_verdict_a),
+    .vd_entry      (vd_entry),
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
     .rel_tail      (rel_tail),
+    .rel_entry     (rel_entry),
     .rel_ack       (rel_ack_a),
     .rel_hit       (rel_hit_a),
     .rel_done      (rel_done_a),
@@ -382,10 +386,12 @@ module drb_core
     .vd_valid      (vd_valid_b),
     .vd_tag        (vd_tag_b),
     .vd_verdict    (vd_verdict_b),
+    .vd_entry      (vd_entry),
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
     .rel_tail      (rel_tail),
+    .rel_entry     (rel_entry),
     .rel_ack       (rel_ack_b),
     .rel_hit       (rel_hit_b),
     .rel_done      (rel_done_b),
@@ -498,6 +504,7 @@ module drb_core
     .vd_valid_b   (vd_valid_b),
     .vd_tag_b     (vd_tag_b),
     .vd_verdict_b (vd_verdict_b),
+    .vd_entry     (vd_entry),
     .sk_valid_a   (sk_valid_a),
     .sk_key_a     (sk_key_a),
     .sk_seq_a     (sk_seq_a),
@@ -510,6 +517,7 @@ module drb_core
     .rel_key      (rel_key),
     .rel_seq      (rel_seq),
     .rel_tail     (rel_tail),
+    .rel_entry    (rel_entry),
     .rel_ack_a    (rel_ack_a),
     .rel_hit_a    (rel_hit_a),
     .rel_done_a   (rel_done_a),

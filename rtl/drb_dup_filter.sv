@@ -31,6 +31,7 @@ module drb_dup_filter
   output logic        vd_valid_b,
   output logic [4:0]  vd_tag_b,
   output logic [1:0]  vd_verdict_b,
+  output logic [4:0]  vd_entry,
 
   input  logic        sk_valid_a,
   input  logic [7:0]  sk_key_a,
@@ -45,6 +46,7 @@ module drb_dup_filter
   output logic [7:0]  rel_key,
   output logic [11:0] rel_seq,
   output logic        rel_tail,
+  output logic [4:0]  rel_entry,
   input  logic        rel_ack_a,
   input  logic        rel_hit_a,
   input  logic        rel_done_a,
@@ -146,6 +148,8 @@ module drb_dup_filter
   logic [3:0]  fifo_rd;
   logic [4:0]  fifo_count;
   logic        fifo_pop;
+  logic [4:0]  entries_pushed;
+  logic [4:0]  entries_popped;
 
   // sequencer view
   logic        seq_busy;
@@ -564,7 +568,10 @@ module drb_dup_filter
   // Release FIFO
 
   // A restart can append two entries in one cycle: the parked frames of the old window, then the
-  // frame itself.
+  // frame itself. Entries are numbered modulo 32 in push order. A frame judged now can only be released
+  // by an entry numbered from entries_pushed on, which goes out with its verdict, so an engine never
+  // hands it to an older entry that names the same key and number from before a restart. At most 17
+  // entries are open at once, so the numbers never alias.
   logic [3:0] fifo_wr_next;
 
   assign fifo_wr_next = fifo_wr + 4'd1;
@@ -576,6 +583,8 @@ module drb_dup_filter
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
       fifo_count <= 5'd0;
+      entries_pushed <= 5'd0;
+      entries_popped <= 5'd0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo_key[i] <= 8'd0;
         fifo_base[i] <= 12'd0;
@@ -586,6 +595,8 @@ module drb_dup_filter
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
       fifo_count <= 5'd0;
+      entries_pushed <= 5'd0;
+      entries_popped <= 5'd0;
     end else begin
       if (w_push_main) begin
         fifo_key[fifo_wr] <= w_key;
@@ -616,6 +627,8 @@ module drb_dup_filter
 
       fifo_wr <= fifo_wr + 4'(w_push_main) + 4'(w_push_tail);
       fifo_count <= fifo_count + 5'(w_push_main) + 5'(w_push_tail) - 5'(fifo_pop);
+      entries_pushed <= entries_pushed + 5'(w_push_main) + 5'(w_push_tail);
+      entries_popped <= entries_popped + 5'(fifo_pop);
     end
   end
 
@@ -658,6 +671,7 @@ module drb_dup_filter
   );
 
   assign ram_q_a = table_q;
+  assign vd_entry = entries_pushed;
 
   drb_release_seq u_release_seq (
     .clk_core    (gclk),
@@ -668,6 +682,7 @@ module drb_dup_filter
     .entry_base  (fifo_base[fifo_rd]),
     .entry_mask  (fifo_mask[fifo_rd]),
     .entry_tail  (fifo_tail[fifo_rd]),
+    .entry_number (entries_popped),
     .entry_pop   (fifo_pop),
     .busy        (seq_busy),
     .busy_key    (seq_key),
@@ -675,6 +690,7 @@ module drb_dup_filter
     .rel_key     (rel_key),
     .rel_seq     (rel_seq),
     .rel_tail    (rel_tail),
+    .rel_entry   (rel_entry),
     .rel_ack_a   (rel_ack_a),
     .rel_hit_a   (rel_hit_a),
     .rel_done_a  (rel_done_a),

@@ -9,6 +9,7 @@ module drb_release_seq (
   input  logic [11:0] entry_base,
   input  logic [16:0] entry_mask,
   input  logic        entry_tail,
+  input  logic [4:0]  entry_number,
   output logic        entry_pop,
 
   output logic        busy,
@@ -18,6 +19,7 @@ module drb_release_seq (
   output logic [7:0]  rel_key,
   output logic [11:0] rel_seq,
   output logic        rel_tail,
+  output logic [4:0]  rel_entry,
   input  logic        rel_ack_a,
   input  logic        rel_hit_a,
   input  logic        rel_done_a,
@@ -37,6 +39,7 @@ module drb_release_seq (
   logic [11:0] base;
   logic [16:0] remaining;
   logic        tail;
+  logic [4:0]  number;
   logic [2:0]  phase;
   logic        wait_a;
   logic        wait_b;
@@ -70,6 +73,7 @@ module drb_release_seq (
       base <= 12'd0;
       remaining <= 17'd0;
       tail <= 1'b0;
+      number <= 5'd0;
       phase <= PHASE_ISSUE;
       wait_a <= 1'b0;
       wait_b <= 1'b0;
@@ -77,6 +81,7 @@ module drb_release_seq (
       rel_key <= 8'd0;
       rel_seq <= 12'd0;
       rel_tail <= 1'b0;
+      rel_entry <= 5'd0;
     end else if (dp_hold) begin
       holding <= 1'b0;
       remaining <= 17'd0;
@@ -94,6 +99,7 @@ module drb_release_seq (
         base <= entry_base;
         remaining <= entry_mask;
         tail <= entry_tail;
+        number <= entry_number;
         phase <= PHASE_ISSUE;
       end
 
@@ -107,6 +113,7 @@ module drb_release_seq (
               rel_key <= key;
               rel_seq <= base + 12'(next_index);
               rel_tail <= tail;
+              rel_entry <= number;
               remaining <= remaining & ~next_bit;
               phase <= PHASE_SENT;
             end

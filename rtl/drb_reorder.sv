@@ -27,11 +27,13 @@ module drb_reorder
   input  logic        vd_valid,
   input  logic [4:0]  vd_tag,
   input  logic [1:0]  vd_verdict,
+  input  logic [4:0]  vd_entry,
 
   input  logic        rel_valid,
   input  logic [7:0]  rel_key,
   input  logic [11:0] rel_seq,
   input  logic        rel_tail,
+  input  logic [4:0]  rel_entry,
   output logic        rel_ack,
   output logic        rel_hit,
 
@@ -73,6 +75,8 @@ module drb_reorder
   logic [31:0] slot_header [OUTSTANDING];
   logic [2:0]  slot_age [OUTSTANDING];
   logic [OUTSTANDING-1:0] slot_skip_sent;
+  logic [4:0]  slot_entry [OUTSTANDING];
+  logic [OUTSTANDING-1:0] slot_fenced;
 
   logic [OUTSTANDING-1:0] is_free;
   logic [OUTSTANDING-1:0] is_parked;
@@ -123,6 +127,7 @@ module drb_reorder
   logic [7:0]  rel_q_key;
   logic [11:0] rel_q_seq;
   logic        rel_q_tail;
+  logic [4:0]  rel_q_entry;
 
   logic        ram_men;
   logic        ram_wen;
@@ -166,10 +171,12 @@ module drb_reorder
       rel_q_key <= 8'd0;
       rel_q_seq <= 12'd0;
       rel_q_tail <= 1'b0;
+      rel_q_entry <= 5'd0;
     end else begin
       rel_q_key <= rel_key;
       rel_q_seq <= rel_seq;
       rel_q_tail <= rel_tail;
+      rel_q_entry <= rel_entry;
     end
   end
 
@@ -228,6 +235,7 @@ module drb_reorder
   // Release match
 
   logic [OUTSTANDING-1:0] rel_match;
+  logic [OUTSTANDING-1:0] entry_reached;
   logic [OUTSTANDING-1:0] rel_match_q;
   logic [OUTSTANDING-1:0] rel_first;
   logic [4:0] rel_slot;
@@ -236,12 +244,16 @@ module drb_reorder
 
   // A resync frame can reuse the number of a parked frame that an earlier release has still to send, so
   // it answers only a tail release, the entry that the filter appends for the restarting frame itself.
+  // Frames judged after a restart can reuse such numbers too, so a slot stays fenced until the release
+  // entry named with its verdict comes up, and entries older than that pass it by.
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
+      entry_reached[s] = slot_entry[s] == rel_q_entry;
       rel_match[s] = is_held[s]
                      && slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == rel_q_key
                      && slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] == rel_q_seq
-                     && (rel_q_tail || !slot_header[s][HDR_RESYNC]);
+                     && (rel_q_tail || !slot_header[s][HDR_RESYNC])
+                     && (!slot_fenced[s] || entry_reached[s]);
     end
   end
 
@@ -342,8 +354,10 @@ module drb_reorder
         slot_state[s] <= SLOT_FREE;
         slot_header[s] <= 32'd0;
         slot_age[s] <= 3'd0;
+        slot_entry[s] <= 5'd0;
       end
       slot_skip_sent <= '0;
+      slot_fenced <= '0;
       free_slot <= 5'd0;
       free_any <= 1'b0;
       just_allocated <= 1'b0;
@@ -485,8 +499,19 @@ module drb_reorder
         lk_valid <= 1'b0;
       end
 
+      // fences lifted by the first broadcast of their entry
+      if (rel_q_valid) begin
+        for (int s = 0; s < OUTSTANDING; s++) begin
+          if (entry_reached[s]) begin
+            slot_fenced[s] <= 1'b0;
+          end
+        end
+      end
+
       // verdict
       if (verdict_hit) begin
+        slot_entry[vd_tag] <= vd_entry;
+        slot_fenced[vd_tag] <= 1'b1;
         case (vd_verdict)
           VERDICT_PARK: begin
             slot_state[vd_tag] <= SLOT_PARKED;
