@@ -94,9 +94,15 @@ No.    Failing case                                        Severity  Status     
 3      Turned traffic overtakes the replay, so later       serious   Open, not built yet.                                none yet
        frames move the window first and the filter drops
        the recovered frames.
-4      A second copy of a resync frame, for example from   serious   Open, not built yet.                                none yet
-       a replay, restarts the window behind frames
-       already delivered.
+4      A second copy of a resync frame, for example from   serious   Fixed in part. The table keeps ``E - R`` for the    test=resync_reuse
+       a replay, restarts the window behind frames                   resync frame ``R`` that last restarted a key, in
+       already delivered.                                            its three spare bits, while it is 7 at most. A
+                                                                     resync frame with number ``R`` in that span is
+                                                                     dropped as a duplicate. A copy that comes after
+                                                                     ``E`` has moved further still restarts the window,
+                                                                     and a replay of 16 frames can bring one that late.
+                                                                     A source that restarts at ``R`` within that span
+                                                                     loses up to 7 frames.
 5      A broadcast turned once just before the ring heals  serious   Open, not built yet.                                none yet
        keeps an odd wrap count, is never stripped and
        circulates.

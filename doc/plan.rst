@@ -100,8 +100,11 @@ Sequence-table pipeline
 -----------------------
 
 The table has one entry per key (source and class, 8 bits): the expected number ``E`` in [11:0], the bitmap in [27:12]
-(bit i set when ``E + 1 + i`` is parked) and a valid bit in [28]. One lookup or skip enters per cycle, ring A and ring B
-taking turns when both wait. A lookup whose read is on edge t goes through these stages.
+(bit i set when ``E + 1 + i`` is parked), a valid bit in [28] and, in [31:29], how far ``E`` is past the resync frame
+that last restarted the key (1 to 7, else 0). That last field lets the update stage drop a second copy of the resync
+frame. It compares the distance it already has against ``-(E - R)`` beside ``in_window``, and carries the field through
+a run beside ``run_expected`` from the bitmap alone, so the path through the subtract gains no stage. One lookup or
+skip enters per cycle, ring A and ring B taking turns when both wait. A lookup whose read is on edge t goes through these stages.
 
 ======  ================  ==========================================================================================
 Edge    Stage             Action

@@ -114,14 +114,14 @@ module drb_dup_filter
   logic        s2_match_mid;
   logic        s2_pick_older;
   logic        s2_pick_table;
-  logic [28:0] s2_older_entry;
+  logic [31:0] s2_older_entry;
   logic        s2_pending;
 
   // write register and the two writes before it
   logic        w_valid;
   logic        w_op;
   logic [7:0]  w_key;
-  logic [28:0] w_entry;
+  logic [31:0] w_entry;
   logic        w_push_main;
   logic        w_push_tail;
   logic [11:0] w_base;
@@ -129,11 +129,11 @@ module drb_dup_filter
   logic [11:0] w_seq;
   logic        w1_valid;
   logic [7:0]  w1_key;
-  logic [28:0] w1_entry;
+  logic [31:0] w1_entry;
   logic        w1_push;
   logic        w2_valid;
   logic [7:0]  w2_key;
-  logic [28:0] w2_entry;
+  logic [31:0] w2_entry;
 
   // table clear
   logic [7:0]  clear_index;
@@ -320,7 +320,7 @@ module drb_dup_filter
       s2_match_mid <= 1'b0;
       s2_pick_older <= 1'b0;
       s2_pick_table <= 1'b0;
-      s2_older_entry <= 29'd0;
+      s2_older_entry <= 32'd0;
       s2_pending <= 1'b0;
     end else begin
       s1_valid <= s0_valid && !dp_hold;
@@ -351,10 +351,11 @@ module drb_dup_filter
   // ---------------------------------------------------------------------------------------------
   // Update stage
 
-  logic [28:0] entry;
+  logic [31:0] entry;
   logic [11:0] expected;
   logic [15:0] bitmap;
   logic        known;
+  logic [2:0]  since_resync;
   logic [11:0] distance;
   logic        is_zero;
   logic        is_behind;
@@ -365,13 +366,14 @@ module drb_dup_filter
   logic        pending;
 
   // newest write to this key wins, else the table read
-  assign entry = ({29{s2_match_new}} & w_entry)
-                 | ({29{s2_pick_older}} & s2_older_entry)
-                 | ({29{s2_pick_table}} & table_q[28:0]);
+  assign entry = ({32{s2_match_new}} & w_entry)
+                 | ({32{s2_pick_older}} & s2_older_entry)
+                 | ({32{s2_pick_table}} & table_q);
 
   assign expected = entry[11:0];
   assign bitmap = entry[27:12];
   assign known = entry[28];
+  assign since_resync = entry[31:29];
 
   // window position
   assign distance = s2_seq - expected;
@@ -435,16 +437,31 @@ module drb_dup_filter
 
   assign run_expected = expected + 12'(run_length);
 
+  // Distance from the resync frame that restarted the window, E - R while it is 1 to 7, else 0. It
+  // follows E through a run, and is worked out beside run_expected from the bitmap alone.
+  logic [5:0]  since_run;
+  logic [2:0]  since_after_run;
+
+  assign since_run = 6'(since_resync) + 6'(run_length);
+  assign since_after_run = (since_resync != 3'd0 && since_run[5:3] == 3'd0) ? since_run[2:0] : 3'd0;
+
+  // A resync frame whose number is that R again is a second copy of it. The compare is against E - R
+  // on the distance, so it needs no subtract of its own and sits beside in_window.
+  logic        resync_copy;
+
+  assign resync_copy = s2_resync && since_resync != 3'd0 && distance[11:3] == 9'h1ff
+                       && distance[2:0] == 3'd0 - since_resync;
+
   // verdict and new entry
   logic        restart;
   logic        skip_acts;
   logic [1:0]  verdict;
-  logic [28:0] new_entry;
+  logic [31:0] new_entry;
   logic        push_main;
   logic        push_tail;
   logic [16:0] push_mask;
 
-  assign restart = !known || s2_resync || (!is_behind && !is_zero && !in_window);
+  assign restart = !known || (s2_resync && !resync_copy) || (!is_behind && !is_zero && !in_window);
   assign skip_acts = known && in_window && bitmap != 16'd0;
 
   always_comb begin
@@ -455,22 +472,22 @@ module drb_dup_filter
     push_mask = run_mask;
     if (s2_skip) begin
       if (skip_acts) begin
-        new_entry = {1'b1, run_bitmap, run_expected};
+        new_entry = {since_after_run, 1'b1, run_bitmap, run_expected};
         push_main = 1'b1;
       end
     end else if (restart) begin
       verdict = VERDICT_QUEUE;
-      new_entry = {1'b1, 16'd0, s2_seq_next};
+      new_entry = {2'b00, s2_resync, 1'b1, 16'd0, s2_seq_next};
       push_main = known && bitmap != 16'd0;
       push_tail = 1'b1;
       push_mask = {bitmap, 1'b0};
     end else if (is_zero) begin
       verdict = pending ? VERDICT_PARK : VERDICT_QUEUE;
-      new_entry = {1'b1, run_bitmap, run_expected};
+      new_entry = {since_after_run, 1'b1, run_bitmap, run_expected};
       push_main = 1'b1;
     end else if (in_window && !held) begin
       verdict = VERDICT_PARK;
-      new_entry = {1'b1, bitmap | index_bit, expected};
+      new_entry = {since_resync, 1'b1, bitmap | index_bit, expected};
     end
   end
 
@@ -484,7 +501,7 @@ module drb_dup_filter
       w_valid <= 1'b0;
       w_op <= 1'b0;
       w_key <= 8'd0;
-      w_entry <= 29'd0;
+      w_entry <= 32'd0;
       w_push_main <= 1'b0;
       w_push_tail <= 1'b0;
       w_base <= 12'd0;
@@ -492,11 +509,11 @@ module drb_dup_filter
       w_seq <= 12'd0;
       w1_valid <= 1'b0;
       w1_key <= 8'd0;
-      w1_entry <= 29'd0;
+      w1_entry <= 32'd0;
       w1_push <= 1'b0;
       w2_valid <= 1'b0;
       w2_key <= 8'd0;
-      w2_entry <= 29'd0;
+      w2_entry <= 32'd0;
       vd_valid_a <= 1'b0;
       vd_tag_a <= 5'd0;
       vd_verdict_a <= VERDICT_DROP;
@@ -524,7 +541,7 @@ module drb_dup_filter
         w_valid <= 1'b1;
         w_op <= 1'b0;
         w_key <= clear_index;
-        w_entry <= 29'd0;
+        w_entry <= 32'd0;
         w_push_main <= 1'b0;
         w_push_tail <= 1'b0;
         clear_index <= clear_index + 8'd1;
@@ -650,7 +667,7 @@ module drb_dup_filter
     .b_wen       (w_valid),
     .b_ren       (1'b0),
     .b_addr      (w_key),
-    .b_din       ({3'd0, w_entry}),
+    .b_din       (w_entry),
     .b_bm        (32'hffff_ffff),
     .b_q         (ram_q_b),
     .bist_clk    (clk_core),
@@ -709,7 +726,7 @@ module drb_dup_filter
     || entry == ((w_valid && w_key == s2_key) ? w_entry
                : (w1_valid && w1_key == s2_key) ? w1_entry
                : (w2_valid && w2_key == s2_key) ? w2_entry
-               : table_q[28:0]));
+               : table_q));
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n || dp_hold)
     6'(fifo_count) + 6'(w_push_main) + 6'(w_push_tail) <= 6'(FIFO_DEPTH));

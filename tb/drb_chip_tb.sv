@@ -944,6 +944,25 @@ module drb_chip_tb;
     drain();
   endtask
 
+  // A resync frame to 700 restarts the window and the given numbers after it are judged, then the same resync
+  // frame comes again from the other ring, as a replay after a wrap would bring it. The copy must be dropped,
+  // and the three numbers after the last one given must follow on without a gap.
+  task automatic resync_copy(int source, int numbers[$]);
+    drb_frame first = directed_frame(NODE, source, 1, 700, 1, 1'b1);
+    int last = 700;
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 1, 650, 1), 500.0);
+    send_and_settle(SIDE_WEST, first, 500.0);
+    foreach (numbers[i]) begin
+      send_and_settle(i % 2 ? SIDE_WEST : SIDE_EAST, directed_frame(NODE, source, 1, numbers[i], 1), 500.0);
+      if (numbers[i] > last)
+        last = numbers[i];
+    end
+    send_and_settle(SIDE_EAST, first.copy(), 500.0);
+    for (int s = last + 1; s <= last + 3; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, source, 1, s, 1), 500.0);
+    drain();
+  endtask
+
   // duplicate filter cases over both rings
   task automatic test_reorder();
     int delivered;
@@ -1068,6 +1087,8 @@ module drb_chip_tb;
 
   // resync frames that reuse the number of a parked frame not yet released
   task automatic test_resync_reuse();
+    drb_frame copy_source;
+
     standard_start();
     expect_two_idles(1);
     spi_write(REG_AGE_LIMIT, 2000);
@@ -1096,6 +1117,26 @@ module drb_chip_tb;
     numbers_after_resync(30, 2, 280.0, SIDE_EAST);
     numbers_after_resync(31, 5, 280.0, SIDE_WEST);
     numbers_after_resync(26, 7, 1525.0, SIDE_EAST);
+
+    // A second copy of a resync frame is dropped while E is at most 7 past it: at once from the other ring,
+    // after three numbers with one of them parked, and after six.
+    send_ring(SIDE_WEST, directed_frame(NODE, 20, 1, 650, 1));
+    settle(SIDE_WEST, 500.0);
+    copy_source = directed_frame(NODE, 20, 1, 700, 1, 1'b1);
+    send_ring(SIDE_WEST, copy_source);
+    send_ring(SIDE_EAST, copy_source.copy());
+    settle(SIDE_EAST, 500.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 20, 1, 701, 1), 500.0);
+    resync_copy(21, '{701, 703, 702});
+    resync_copy(22, '{701, 702, 703, 704, 705, 706});
+    // Seven numbers on, a resync frame with the same number restarts the window, as from a source that
+    // restarted its numbering, and the new frames after it are delivered.
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 23, 1, 700, 1, 1'b1), 500.0);
+    for (int s = 701; s <= 707; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 23, 1, s, 1), 500.0);
+    for (int s = 700; s <= 702; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 23, 1, s, 2, s == 700), 500.0);
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
 
     drain();
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);

@@ -198,6 +198,7 @@ package drb_tb_pkg;
     bit valid[256];
     bit [11:0] expected_seq[256];
     bit [15:0] bitmap[256];
+    int since_resync[256];
     drb_frame parked[int];
     int duplicates;
     int skips;
@@ -215,6 +216,7 @@ package drb_tb_pkg;
         valid[k] = 0;
         expected_seq[k] = 0;
         bitmap[k] = 0;
+        since_resync[k] = 0;
       end
       parked.delete();
     endfunction
@@ -249,10 +251,27 @@ package drb_tb_pkg;
       bitmap[key] = bitmap[key] >> 1;
     endfunction
 
+    // E - R for the resync frame R that restarted the window, kept while it is 1 to 7
+    function void follow_resync(int key, bit [11:0] old_expected);
+      if (since_resync[key] != 0) begin
+        since_resync[key] += int'(expected_seq[key] - old_expected);
+        if (since_resync[key] > 7)
+          since_resync[key] = 0;
+      end
+    endfunction
+
     function void judge(drb_frame f, ref drb_frame out[$]);
       int key = f.key();
       bit [11:0] seq = f.seq();
       bit [11:0] distance;
+      bit [11:0] old_expected;
+
+      // a second copy of the resync frame that restarted the window
+      if (valid[key] && f.resync() && since_resync[key] != 0
+          && expected_seq[key] - seq == 12'(since_resync[key])) begin
+        duplicates++;
+        return;
+      end
 
       if (!valid[key] || f.resync()) begin
         release_all(key, out);
@@ -260,14 +279,17 @@ package drb_tb_pkg;
         valid[key] = 1;
         expected_seq[key] = seq + 1;
         bitmap[key] = 0;
+        since_resync[key] = f.resync() ? 1 : 0;
         return;
       end
 
       distance = seq - expected_seq[key];
+      old_expected = expected_seq[key];
       if (distance == 0) begin
         emit(f, out);
         expected_seq[key] = expected_seq[key] + 1;
         release_run(key, out);
+        follow_resync(key, old_expected);
       end else if (distance <= 16) begin
         if (bitmap[key][distance - 1]) begin
           duplicates++;
@@ -281,12 +303,14 @@ package drb_tb_pkg;
         release_all(key, out);
         emit(f, out);
         expected_seq[key] = seq + 1;
+        since_resync[key] = 0;
       end
     endfunction
 
     // gap skipped by age: move to the oldest parked number and deliver its run
     function void age(int key, ref drb_frame out[$]);
       int first = -1;
+      bit [11:0] old_expected = expected_seq[key];
       for (int i = 15; i >= 0; i--)
         if (bitmap[key][i])
           first = i;
@@ -296,6 +320,7 @@ package drb_tb_pkg;
       expected_seq[key] = expected_seq[key] + 12'(first + 1);
       bitmap[key] = bitmap[key] >> first;
       release_run(key, out);
+      follow_resync(key, old_expected);
     endfunction
 
     function int parked_count(int key);
