@@ -253,9 +253,6 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
    * - Case
      - Verdict
      - New window
-   * - resync flag set, and ``seq = R`` with ``1 <= E - R <= 7`` (a second copy)
-     - drop as duplicate
-     - unchanged
    * - key not seen since the table was cleared, or any other frame with the resync flag set
      - deliver the parked frames of the key in order, then this one
      - ``E = seq + 1``, bitmap empty
@@ -268,6 +265,9 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
    * - ``1 <= d <= 16``, already held
      - drop as duplicate
      - unchanged
+   * - resync flag set, and ``seq = R`` with ``1 <= E - R <= 7`` (a second copy, see below)
+     - drop as duplicate
+     - unchanged
    * - ``d >= 2048``
      - drop as behind the window
      - unchanged
@@ -275,23 +275,23 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
      - deliver the parked frames in order, then this one
      - ``E = seq + 1``, bitmap empty
 
-Here ``R`` is the number of the resync frame that last restarted the key's window. The filter keeps ``E - R`` while it
-is 7 at most, and forgets ``R`` once ``E`` has moved further on or a frame far ahead restarts the window. A replay after
-a wrap or a frame turned onto the other ring can bring a resync frame a second time. For example, resync frame 700
-restarts the window, frames 701 to 703 are delivered, and the copy of 700 then arrives from the other ring. With
-``E = 704`` it is dropped and counted in ``CNT_DUPLICATE``, so 701 to 703 are not delivered again and 704 is not held
-back. A copy that comes after ``E`` has moved more than 7 past it restarts the window like any resync frame.
-
-A source that restarts its numbering must start at a number other than that of its last resync frame, or send at
-least seven more frames before it restarts. Otherwise its new resync frame looks exactly like a copy and is dropped, and its
-next frames are dropped as behind the window up to ``E - 1``. A restart at any other number, behind or ahead, restarts
-the window as before.
-
 Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
 duplicate, whichever ring each frame came by. A frame parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
 gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. Each ring's reorder
 buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
 reception always has free slots. Bad frames never reach the filter.
+
+A replay after a wrap or a frame turned onto the other ring can bring a resync frame a second time. ``R`` is the number
+of the resync frame that last restarted the key's window. The filter keeps ``E - R`` while it is 7 at most, and
+forgets ``R`` once ``E`` has moved further on or a frame far ahead restarts the window. For example, resync frame 700
+restarts the window, frames 701 to 703 are delivered, and the copy of 700 then arrives from the other ring. With
+``E = 704`` it is dropped and counted in ``CNT_DUPLICATE``, so 701 to 703 are not delivered again and 704 is not held
+back. A copy that comes after ``E`` has moved more than 7 past it restarts the window like any resync frame.
+
+A source that restarts its numbering must start at a number other than that of its last resync frame, or send at
+least seven more frames before it restarts. Otherwise its new resync frame looks exactly like a copy and is dropped,
+and its next frames are dropped as behind the window up to ``E - 1``. A restart at any other number, behind or ahead,
+restarts the window as before.
 
 The table is cleared after reset and after MBIST, in 256 core cycles, and local frames wait until the clear is done.
 
