@@ -15,6 +15,9 @@ const
   -- already written)
   BYPASS_DEPTH : 3;
 
+  -- E - R kept for the resync frame R that restarted a key (7 in the chip)
+  SINCE_LIMIT : 2;
+
 type
   key_t : 0..KEYS-1;
   seq_t : 0..SEQ_MOD-1;
@@ -26,6 +29,7 @@ type
     valid : boolean;
     expected : seq_t;
     parked : array [1..WINDOW] of boolean;
+    since : 0..SINCE_LIMIT;
   end;
 
   request_t : record
@@ -106,6 +110,11 @@ end;
 
 procedure advance(var entry : entry_t);
 begin
+  if entry.since = SINCE_LIMIT then
+    entry.since := 0;
+  elsif entry.since != 0 then
+    entry.since := entry.since + 1;
+  endif;
   entry.expected := (entry.expected + 1) % SEQ_MOD;
   for i : 1..WINDOW-1 do
     entry.parked[i] := entry.parked[i + 1];
@@ -152,7 +161,7 @@ begin
   endif;
 end;
 
-procedure restart(key : key_t; var entry : entry_t; seq : seq_t);
+procedure restart(key : key_t; var entry : entry_t; seq : seq_t; resync : boolean);
 var
   mask : mask_t;
 begin
@@ -165,6 +174,7 @@ begin
   for i : 1..WINDOW do
     entry.parked[i] := false;
   endfor;
+  entry.since := resync ? 1 : 0;
 end;
 
 function judge(request : request_t; var entry : entry_t) : verdict_t;
@@ -192,11 +202,17 @@ begin
     return QUEUE;
   endif;
 
+  -- a second copy of the resync frame that restarted the window
+  if entry.valid & request.resync & entry.since != 0
+     & (entry.expected + SEQ_MOD - request.seq) % SEQ_MOD = entry.since then
+    return DROP;
+  endif;
+
   if !entry.valid | request.resync then
     if entry.valid then
       release_parked(request.key, entry);
     endif;
-    restart(request.key, entry, request.seq);
+    restart(request.key, entry, request.seq, request.resync);
     return QUEUE;
   endif;
 
@@ -215,7 +231,7 @@ begin
     return DROP;
   else
     release_parked(request.key, entry);
-    restart(request.key, entry, request.seq);
+    restart(request.key, entry, request.seq, false);
     return QUEUE;
   endif;
 end;
@@ -259,6 +275,7 @@ startstate
     for i : 1..WINDOW do
       table[k].parked[i] := false;
     endfor;
+    table[k].since := 0;
   endfor;
   reference := table;
 
