@@ -31,6 +31,7 @@ module drb_dup_filter
   output logic        vd_valid_b,
   output logic [4:0]  vd_tag_b,
   output logic [1:0]  vd_verdict_b,
+  output logic [4:0]  vd_entry,
 
   input  logic        sk_valid_a,
   input  logic [7:0]  sk_key_a,
@@ -45,6 +46,7 @@ module drb_dup_filter
   output logic [7:0]  rel_key,
   output logic [11:0] rel_seq,
   output logic        rel_tail,
+  output logic [4:0]  rel_entry,
   input  logic        rel_ack_a,
   input  logic        rel_hit_a,
   input  logic        rel_done_a,
@@ -112,14 +114,14 @@ module drb_dup_filter
   logic        s2_match_mid;
   logic        s2_pick_older;
   logic        s2_pick_table;
-  logic [28:0] s2_older_entry;
+  logic [31:0] s2_older_entry;
   logic        s2_pending;
 
   // write register and the two writes before it
   logic        w_valid;
   logic        w_op;
   logic [7:0]  w_key;
-  logic [28:0] w_entry;
+  logic [31:0] w_entry;
   logic        w_push_main;
   logic        w_push_tail;
   logic [11:0] w_base;
@@ -127,11 +129,11 @@ module drb_dup_filter
   logic [11:0] w_seq;
   logic        w1_valid;
   logic [7:0]  w1_key;
-  logic [28:0] w1_entry;
+  logic [31:0] w1_entry;
   logic        w1_push;
   logic        w2_valid;
   logic [7:0]  w2_key;
-  logic [28:0] w2_entry;
+  logic [31:0] w2_entry;
 
   // table clear
   logic [7:0]  clear_index;
@@ -146,6 +148,8 @@ module drb_dup_filter
   logic [3:0]  fifo_rd;
   logic [4:0]  fifo_count;
   logic        fifo_pop;
+  logic [4:0]  entries_pushed;
+  logic [4:0]  entries_popped;
 
   // sequencer view
   logic        seq_busy;
@@ -316,7 +320,7 @@ module drb_dup_filter
       s2_match_mid <= 1'b0;
       s2_pick_older <= 1'b0;
       s2_pick_table <= 1'b0;
-      s2_older_entry <= 29'd0;
+      s2_older_entry <= 32'd0;
       s2_pending <= 1'b0;
     end else begin
       s1_valid <= s0_valid && !dp_hold;
@@ -347,10 +351,11 @@ module drb_dup_filter
   // ---------------------------------------------------------------------------------------------
   // Update stage
 
-  logic [28:0] entry;
+  logic [31:0] entry;
   logic [11:0] expected;
   logic [15:0] bitmap;
   logic        known;
+  logic [2:0]  since_resync;
   logic [11:0] distance;
   logic        is_zero;
   logic        is_behind;
@@ -361,13 +366,14 @@ module drb_dup_filter
   logic        pending;
 
   // newest write to this key wins, else the table read
-  assign entry = ({29{s2_match_new}} & w_entry)
-                 | ({29{s2_pick_older}} & s2_older_entry)
-                 | ({29{s2_pick_table}} & table_q[28:0]);
+  assign entry = ({32{s2_match_new}} & w_entry)
+                 | ({32{s2_pick_older}} & s2_older_entry)
+                 | ({32{s2_pick_table}} & table_q);
 
   assign expected = entry[11:0];
   assign bitmap = entry[27:12];
   assign known = entry[28];
+  assign since_resync = entry[31:29];
 
   // window position
   assign distance = s2_seq - expected;
@@ -431,16 +437,31 @@ module drb_dup_filter
 
   assign run_expected = expected + 12'(run_length);
 
+  // Distance from the resync frame that restarted the window, E - R while it is 1 to 7, else 0. It
+  // follows E through a run, and is worked out beside run_expected from the bitmap alone.
+  logic [5:0]  since_run;
+  logic [2:0]  since_after_run;
+
+  assign since_run = 6'(since_resync) + 6'(run_length);
+  assign since_after_run = (since_resync != 3'd0 && since_run[5:3] == 3'd0) ? since_run[2:0] : 3'd0;
+
+  // A resync frame whose number is that R again is a second copy of it. The compare is against E - R
+  // on the distance, so it needs no subtract of its own and sits beside in_window.
+  logic        resync_copy;
+
+  assign resync_copy = s2_resync && since_resync != 3'd0 && distance[11:3] == 9'h1ff
+                       && distance[2:0] == 3'd0 - since_resync;
+
   // verdict and new entry
   logic        restart;
   logic        skip_acts;
   logic [1:0]  verdict;
-  logic [28:0] new_entry;
+  logic [31:0] new_entry;
   logic        push_main;
   logic        push_tail;
   logic [16:0] push_mask;
 
-  assign restart = !known || s2_resync || (!is_behind && !is_zero && !in_window);
+  assign restart = !known || (s2_resync && !resync_copy) || (!is_behind && !is_zero && !in_window);
   assign skip_acts = known && in_window && bitmap != 16'd0;
 
   always_comb begin
@@ -451,22 +472,22 @@ module drb_dup_filter
     push_mask = run_mask;
     if (s2_skip) begin
       if (skip_acts) begin
-        new_entry = {1'b1, run_bitmap, run_expected};
+        new_entry = {since_after_run, 1'b1, run_bitmap, run_expected};
         push_main = 1'b1;
       end
     end else if (restart) begin
       verdict = VERDICT_QUEUE;
-      new_entry = {1'b1, 16'd0, s2_seq_next};
+      new_entry = {2'b00, s2_resync, 1'b1, 16'd0, s2_seq_next};
       push_main = known && bitmap != 16'd0;
       push_tail = 1'b1;
       push_mask = {bitmap, 1'b0};
     end else if (is_zero) begin
       verdict = pending ? VERDICT_PARK : VERDICT_QUEUE;
-      new_entry = {1'b1, run_bitmap, run_expected};
+      new_entry = {since_after_run, 1'b1, run_bitmap, run_expected};
       push_main = 1'b1;
     end else if (in_window && !held) begin
       verdict = VERDICT_PARK;
-      new_entry = {1'b1, bitmap | index_bit, expected};
+      new_entry = {since_resync, 1'b1, bitmap | index_bit, expected};
     end
   end
 
@@ -480,7 +501,7 @@ module drb_dup_filter
       w_valid <= 1'b0;
       w_op <= 1'b0;
       w_key <= 8'd0;
-      w_entry <= 29'd0;
+      w_entry <= 32'd0;
       w_push_main <= 1'b0;
       w_push_tail <= 1'b0;
       w_base <= 12'd0;
@@ -488,11 +509,11 @@ module drb_dup_filter
       w_seq <= 12'd0;
       w1_valid <= 1'b0;
       w1_key <= 8'd0;
-      w1_entry <= 29'd0;
+      w1_entry <= 32'd0;
       w1_push <= 1'b0;
       w2_valid <= 1'b0;
       w2_key <= 8'd0;
-      w2_entry <= 29'd0;
+      w2_entry <= 32'd0;
       vd_valid_a <= 1'b0;
       vd_tag_a <= 5'd0;
       vd_verdict_a <= VERDICT_DROP;
@@ -520,7 +541,7 @@ module drb_dup_filter
         w_valid <= 1'b1;
         w_op <= 1'b0;
         w_key <= clear_index;
-        w_entry <= 29'd0;
+        w_entry <= 32'd0;
         w_push_main <= 1'b0;
         w_push_tail <= 1'b0;
         clear_index <= clear_index + 8'd1;
@@ -564,7 +585,10 @@ module drb_dup_filter
   // Release FIFO
 
   // A restart can append two entries in one cycle: the parked frames of the old window, then the
-  // frame itself.
+  // frame itself. Entries are numbered modulo 32 in push order. A frame judged now can only be released
+  // by an entry numbered from entries_pushed on, which goes out with its verdict, so an engine never
+  // hands it to an older entry that names the same key and number from before a restart. At most 17
+  // entries are open at once, so the numbers never alias.
   logic [3:0] fifo_wr_next;
 
   assign fifo_wr_next = fifo_wr + 4'd1;
@@ -576,6 +600,8 @@ module drb_dup_filter
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
       fifo_count <= 5'd0;
+      entries_pushed <= 5'd0;
+      entries_popped <= 5'd0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo_key[i] <= 8'd0;
         fifo_base[i] <= 12'd0;
@@ -586,6 +612,8 @@ module drb_dup_filter
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
       fifo_count <= 5'd0;
+      entries_pushed <= 5'd0;
+      entries_popped <= 5'd0;
     end else begin
       if (w_push_main) begin
         fifo_key[fifo_wr] <= w_key;
@@ -616,6 +644,8 @@ module drb_dup_filter
 
       fifo_wr <= fifo_wr + 4'(w_push_main) + 4'(w_push_tail);
       fifo_count <= fifo_count + 5'(w_push_main) + 5'(w_push_tail) - 5'(fifo_pop);
+      entries_pushed <= entries_pushed + 5'(w_push_main) + 5'(w_push_tail);
+      entries_popped <= entries_popped + 5'(fifo_pop);
     end
   end
 
@@ -637,7 +667,7 @@ module drb_dup_filter
     .b_wen       (w_valid),
     .b_ren       (1'b0),
     .b_addr      (w_key),
-    .b_din       ({3'd0, w_entry}),
+    .b_din       (w_entry),
     .b_bm        (32'hffff_ffff),
     .b_q         (ram_q_b),
     .bist_clk    (clk_core),
@@ -658,6 +688,7 @@ module drb_dup_filter
   );
 
   assign ram_q_a = table_q;
+  assign vd_entry = entries_pushed;
 
   drb_release_seq u_release_seq (
     .clk_core    (gclk),
@@ -668,6 +699,7 @@ module drb_dup_filter
     .entry_base  (fifo_base[fifo_rd]),
     .entry_mask  (fifo_mask[fifo_rd]),
     .entry_tail  (fifo_tail[fifo_rd]),
+    .entry_number (entries_popped),
     .entry_pop   (fifo_pop),
     .busy        (seq_busy),
     .busy_key    (seq_key),
@@ -675,6 +707,7 @@ module drb_dup_filter
     .rel_key     (rel_key),
     .rel_seq     (rel_seq),
     .rel_tail    (rel_tail),
+    .rel_entry   (rel_entry),
     .rel_ack_a   (rel_ack_a),
     .rel_hit_a   (rel_hit_a),
     .rel_done_a  (rel_done_a),
@@ -693,7 +726,7 @@ module drb_dup_filter
     || entry == ((w_valid && w_key == s2_key) ? w_entry
                : (w1_valid && w1_key == s2_key) ? w1_entry
                : (w2_valid && w2_key == s2_key) ? w2_entry
-               : table_q[28:0]));
+               : table_q));
 
   assert property (@(posedge clk_core) disable iff (!rst_core_n || dp_hold)
     6'(fifo_count) + 6'(w_push_main) + 6'(w_push_tail) <= 6'(FIFO_DEPTH));
