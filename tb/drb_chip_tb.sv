@@ -673,7 +673,35 @@ module drb_chip_tb;
       fail("fault_irq set while idle");
     expect_register(REG_STATUS, 32'h0000_000C, 32'h0000_03FF);
     expect_register(REG_IRQ, 0);
+
+    // The first frames after the long idle must arrive whole: a local frame from each ring, a passing frame
+    // toward txb, and host frames whose first byte falls on a rising and on a falling edge of hin_clk, each
+    // after 2 us of quiet.
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_LOCAL, 16));
+    send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_LOCAL, 16));
+    send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    host_after_idle(1'b1);
+    #(2us);
+    host_after_idle(1'b0);
+    drain();
     traffic_counters();
+  endtask
+
+  // a host frame sent at once, its first byte on the chosen edge of hin_clk
+  task automatic host_after_idle(bit rising_first);
+    drb_frame f = host_frame(16);
+    bit [7:0] bytes[$];
+    bit [8:0] edges[$];
+    f.origin = 2;
+    f.content_bytes(bytes);
+    foreach (bytes[i])
+      edges.push_back({1'b1, bytes[i]});
+    if (rising_first)
+      @(negedge hin_clk);
+    else
+      @(posedge hin_clk);
+    host.push_edges(edges, f);
+    model.offer_host(f, STREAM_HOST);
   endtask
 
   // A passing frame whose header gives a length above 16, or a header-only frame cut in its CRC, ends as bad
