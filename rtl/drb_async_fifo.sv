@@ -56,7 +56,18 @@ module drb_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  // Write pointers and the read pointer's synchronizer, clocked from a push until the read side is seen to
+  // have caught up. The read pointer cannot pass the write pointer, so it holds still while the gate is shut.
+  logic pointer_clk;
+
+  drb_clock_gate u_pointer_gate (
+    .clk     (wr_clk),
+    .enable  (wr_push || stage_valid || wr_clear || rd_bin_seen != wr_bin || !wr_rst_n),
+    .scan_en (scan_en),
+    .gclk    (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       stage_valid <= 1'b0;
       wr_bin <= '0;
@@ -101,7 +112,7 @@ module drb_async_fifo #(
   drb_sync #(
     .WIDTH (ADDR_BITS + 1)
   ) u_rd_gray_sync (
-    .clk   (wr_clk),
+    .clk   (pointer_clk),
     .rst_n (wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_synced)
@@ -144,7 +155,18 @@ module drb_async_fifo #(
   assign pop_accept = rd_pop & ~rd_empty;
   assign rd_bin_next = rd_bin + 1'b1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  // Read pointer clock, open while the FIFO holds an entry. The enable leaves out rd_pop, which depends on
+  // the stored word and so on the write clock.
+  logic read_clk;
+
+  drb_clock_gate u_read_gate (
+    .clk     (rd_clk),
+    .enable  (!rd_empty || rd_clear || !rd_rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
