@@ -34,7 +34,21 @@ module drb_host_in (
   logic       second_valid;
   logic [7:0] second_data;
 
-  always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+  // Rising-edge capture clock. The gate takes hin_valid straight from its pad, which settles within 4.0 ns
+  // of the falling edge and so well inside the low half period in which the gate's latch is open. The
+  // falling-edge registers stay on the free clock, because the layout hangs them on inverters of their own
+  // higher in the tree, which makes up for the pad's slower falling edge.
+  logic rise_gclk;
+  logic stage_gclk;
+
+  drb_clock_gate u_rise_gate (
+    .clk     (hin_clk),
+    .enable  (hin_valid || rise_valid || !hin_rst_n),
+    .scan_en (scan_en),
+    .gclk    (rise_gclk)
+  );
+
+  always_ff @(posedge rise_gclk or negedge hin_rst_n) begin
     if (!hin_rst_n) begin
       rise_valid <= 1'b0;
       rise_data <= 8'd0;
@@ -54,8 +68,16 @@ module drb_host_in (
     end
   end
 
+  // byte pair clock
+  drb_clock_gate u_stage_gate (
+    .clk     (hin_clk),
+    .enable  (rise_valid || fall_valid || first_valid || second_valid || !hin_rst_n),
+    .scan_en (scan_en),
+    .gclk    (stage_gclk)
+  );
+
   // the rising-edge byte came first, half a cycle before the falling-edge byte
-  always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+  always_ff @(posedge stage_gclk or negedge hin_rst_n) begin
     if (!hin_rst_n) begin
       first_valid <= 1'b0;
       first_data <= 8'd0;
@@ -140,8 +162,19 @@ module drb_host_in (
   logic       write_word;
   logic       frame_end;
 
+  // The core reads no further than the fill pointer, so once the two meet the read pointer holds still
+  // until the next frame and its synchronizer can stop.
+  logic read_gclk;
+
+  drb_clock_gate u_read_gate (
+    .clk     (hin_clk),
+    .enable  (fill_addr != read_binary || !hin_rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
   drb_host_gray_sync u_read_sync (
-    .clk    (hin_clk),
+    .clk    (read_gclk),
     .rst_n  (hin_rst_n),
     .gray   (read_gray),
     .binary (read_binary)
