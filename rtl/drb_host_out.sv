@@ -37,6 +37,27 @@ module drb_host_out
     end
   end
 
+  // Credit and commit sampling clock, open one edge in four. The credit byte is then at most about
+  // 200 ns old at the pins, half of what the host's credit rule allows, and a new commit is seen at most
+  // 60 ns later than with a sample on every edge.
+  logic [1:0] sample_phase;
+  logic       sample_gclk;
+
+  always_ff @(posedge tx_clk or negedge hout_rst_n) begin
+    if (!hout_rst_n) begin
+      sample_phase <= 2'd0;
+    end else begin
+      sample_phase <= sample_phase + 2'd1;
+    end
+  end
+
+  drb_clock_gate u_sample_gate (
+    .clk     (tx_clk),
+    .enable  (sample_phase == 2'd0 || !hout_rst_n),
+    .scan_en (scan_en),
+    .gclk    (sample_gclk)
+  );
+
   // credit byte
   logic       hin_running;
   logic [8:0] hin_fill;
@@ -46,21 +67,21 @@ module drb_host_out
   logic [7:0] credit;
 
   drb_sync u_hin_running_sync (
-    .clk   (tx_clk),
+    .clk   (sample_gclk),
     .rst_n (hout_rst_n),
     .d     (hin_rst_n),
     .q     (hin_running)
   );
 
   drb_host_gray_sync u_fill_sync (
-    .clk    (tx_clk),
+    .clk    (sample_gclk),
     .rst_n  (hout_rst_n),
     .gray   (hin_fill_gray),
     .binary (hin_fill)
   );
 
   drb_host_gray_sync u_hin_read_sync (
-    .clk    (tx_clk),
+    .clk    (sample_gclk),
     .rst_n  (hout_rst_n),
     .gray   (hin_read_gray),
     .binary (hin_read)
@@ -71,7 +92,7 @@ module drb_host_out
   assign hin_used = hin_fill - hin_read;
   assign hin_free = (hin_used > 9'd256) ? 9'd256 : (9'd256 - hin_used);
 
-  always_ff @(posedge tx_clk or negedge hout_rst_n) begin
+  always_ff @(posedge sample_gclk or negedge hout_rst_n) begin
     if (!hout_rst_n) begin
       credit <= 8'd0;
     end else begin
@@ -90,7 +111,7 @@ module drb_host_out
   logic       load;
 
   drb_host_gray_sync u_commit_sync (
-    .clk    (tx_clk),
+    .clk    (sample_gclk),
     .rst_n  (hout_rst_n),
     .gray   (commit_gray),
     .binary (commit_binary)
@@ -200,6 +221,8 @@ module drb_host_out
     end
   end
 
+  // The launch registers stay on the free clock, because the layout moves the output registers onto
+  // port leaves of their own beside the forwarded hout_clk.
   always_ff @(posedge tx_clk or negedge hout_rst_n) begin
     if (!hout_rst_n) begin
       sending <= 1'b0;
