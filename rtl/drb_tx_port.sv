@@ -384,13 +384,42 @@ module drb_tx_port
     .q     (link_down_synced)
   );
 
+  // Period and count clocks. The period is quasi-static, so one sample every 16 edges is enough. The
+  // count matters only in a heartbeat, so its path is clocked from 8 edges before the timer ends until
+  // the heartbeat has gone, which leaves it as fresh as on every edge.
+  logic        period_gclk;
+  logic        count_window;
+  logic        count_gclk;
+
+  drb_clock_gate u_period_gate (
+    .clk     (tx_clk),
+    .enable  (hb_timer[3:0] == 4'd0 || !tx_rst_n),
+    .scan_en (scan_en),
+    .gclk    (period_gclk)
+  );
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      count_window <= 1'b0;
+    end else begin
+      count_window <= hb_pending || (17'(hb_timer) + 17'd8 >= 17'(period_synced));
+    end
+  end
+
+  drb_clock_gate u_count_gate (
+    .clk     (tx_clk),
+    .enable  (count_window || !tx_rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
   // hb_period is a quasi-static register. The reset value keeps the first
   // heartbeat from going out before the period has crossed.
   drb_sync #(
     .WIDTH       (16),
     .RESET_VALUE (16'd1024)
   ) u_period_sync (
-    .clk   (tx_clk),
+    .clk   (period_gclk),
     .rst_n (tx_rst_n),
     .d     (hb_period),
     .q     (period_synced)
@@ -399,7 +428,7 @@ module drb_tx_port
   drb_sync #(
     .WIDTH (7)
   ) u_count_sync (
-    .clk   (tx_clk),
+    .clk   (count_gclk),
     .rst_n (tx_rst_n),
     .d     (count_gray),
     .q     (count_gray_synced)
@@ -413,7 +442,7 @@ module drb_tx_port
 
   // The count is taken only when two samples agree, because the clear at
   // came_up changes several Gray bits at once.
-  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+  always_ff @(posedge count_gclk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       count_gray_last <= 7'd0;
       hb_count <= 7'd0;
