@@ -28,9 +28,10 @@ module drb_host_out_write
 
   logic [8:0] read_converted;
   logic [8:0] read_binary;
+  logic       read_gclk;
 
   drb_host_gray_sync u_read_sync (
-    .clk    (clk_core),
+    .clk    (read_gclk),
     .rst_n  (rst_core_n),
     .gray   (read_gray),
     .binary (read_converted)
@@ -59,7 +60,16 @@ module drb_host_out_write
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // The sender reads no further than the write pointer, so once the two meet its read pointer holds still
+  // until the next delivery, and the synchronizer and the room flag can stop.
+  drb_clock_gate u_read_gate (
+    .clk     (clk_core),
+    .enable  (write_addr != read_binary || !room || hout_valid || hout_hold || dp_hold || !rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_binary <= 9'd0;
       room <= 1'b0;
