@@ -338,23 +338,26 @@ power on a clock-tree database of the new RTL, with each gated tree at its measu
 the tree builder makes of ``sg13g2_buf_16`` at about 3.5 flip-flops a buffer.
 
 Run 19 still spent 3.36 mW of its 11.27 mW in registers on free clocks, so the link and host sides now gate those
-too. The FIFO pointers and their synchronizers run only while a push or pop is in flight, and the host-in rising-edge
-capture registers open on ``hin_valid``, with the registers behind them on their own activity. The host-out sender
-samples the credit and commit pointers on one ``clk_tx_ref`` edge in four, and each transmit port samples
-``HB_PERIOD`` on one edge in 16 and its heartbeat count in the 8 edges before a heartbeat. The nine falling-edge
-``hin`` capture registers and the ``hout`` output registers stay free, because the layout hangs them on leaves of
-their own (port clocks and forwarded clocks). The table gives the flip-flops clocked on every edge in the bench's
-idle run, a gated one counted by the share of edges its gate passed, from the RTL simulation and not from a layout.
+too. The pointers of the FIFOs and of the host-out queue's core side, with their synchronizers, run only while a push
+or pop is in flight, and the host-in rising-edge capture registers open on ``hin_valid``, with the registers behind
+them on their own activity. That gate takes ``hin_valid`` straight from its pad, so its enable is an input path of
+``hin_clk`` with the capture registers' budget and hold margin. The host-out sender samples the credit and commit pointers on one ``clk_tx_ref`` edge in
+four, and each transmit port samples ``HB_PERIOD`` on one edge in 16 and its heartbeat count in the 8 edges before a
+heartbeat. The nine falling-edge ``hin`` capture registers and the ``hout`` output registers stay free, because the
+layout hangs them on leaves of their own (port clocks and forwarded clocks). The table gives the flip-flops clocked
+on every edge in the bench's idle run, a gated one counted by the share of edges its gate passed, from the RTL
+simulation and not from a layout.
 
-=====================  ===================  ======  =====
-Unit                   Clock                Before  After
-=====================  ===================  ======  =====
-Each receive port      ``rxa_clk``,         55      26
-                       ``rxb_clk``
-Both transmit ports    ``clk_tx_ref``       222     96
-Host-out sender        ``clk_tx_ref``       78      32
-Host-in side           ``hin_clk``          55      10
-=====================  ===================  ======  =====
+========================================  ===================  ======  =====
+Unit                                      Clock                Before  After
+========================================  ===================  ======  =====
+Each receive port                         ``rxa_clk``,         55      26
+                                          ``rxb_clk``
+Both transmit ports                       ``clk_tx_ref``       222     96
+Host-out sender                           ``clk_tx_ref``       78      32
+Host-in side                              ``hin_clk``          55      10
+Receive FIFOs and host-out queue, core    ``clk_core``         149     97
+========================================  ===================  ======  =====
 
 Power grid and IR
 -----------------
