@@ -145,3 +145,9 @@ of 30. The same analysis found three things the bench does not check:
 * the age skip's delivery, which is bounded only by a 6 us wait;
 * a reset edge at start-up, since every run holds ``rst_n`` low from time 0, so logic that needs an asynchronous
   reset edge rests on the simulator's start values.
+
+The clock gates that the link and host sides got for idle power leave one more gap of this kind. The host-out credit
+and commit pointers are sampled on one ``clk_tx_ref`` edge in four, ``HB_PERIOD`` on one edge in 16 and the heartbeat
+count only in the edges before a heartbeat. A gate held open on every edge only makes these samples fresher, so no
+run fails on it, and a mutant of that kind will survive. The pointer and capture gates are exact instead: one that
+shuts too early loses words or bytes, which the first frames after the idle window and the traffic runs catch.
