@@ -6,11 +6,22 @@ SCAN_NETLIST ?= build/drb_chip/final.v
 SCAN_CHAINS ?= build/drb_chip/scan_chains.txt
 POWER_OUT ?= build/signoff
 
-.PHONY: check-reset-x check-scan-shift check-idle-power
+.PHONY: check-reset-x check-mbist-fault check-scan-shift check-idle-power
 
 check-reset-x:
-	scripts/check_reset_x.sh
-	scripts/check_reset_x.sh $(RESET_X_NETLIST)
+	scripts/check_icarus.sh
+	scripts/check_icarus.sh $(RESET_X_NETLIST)
+
+# MBIST with one bit of each macro's read data stuck in turn, on the RTL and on MBIST_NETLIST
+# when it is given
+MBIST_NETLIST ?=
+MACROS := 0 1 2 3 4 5 6
+check-mbist-fault:
+	for macro in $(MACROS); do \
+	  CHECK_NAME="MBIST fault check, macro $$macro" CHECK_DRIVER=tests/cases/drb_mbist_fault_driver.sv \
+	    CHECK_LABEL=mbist_fault_$$macro CHECK_PLUSARGS=+macro=$$macro scripts/check_icarus.sh $(MBIST_NETLIST) \
+	    || exit 1; \
+	done
 
 check-scan-shift:
 	python3 scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS)

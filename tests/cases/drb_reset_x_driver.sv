@@ -18,7 +18,7 @@ module drb_reset_x_driver;
   logic [7:0] hin_data = 8'h00;
   logic       clk_core = 1'b0;
   logic       clk_tx_ref = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       test_mode = 1'b0;
   logic       scan_en = 1'b0;
   logic       spi_sck = 1'b0;
@@ -101,7 +101,10 @@ module drb_reset_x_driver;
 
   initial begin
     $display("reset low until %0.1f ns, checking %0.1f to %0.1f ns", RESET_NS, window_start, window_end);
-    #(RESET_NS) rst_n = 1'b1;
+    // high, low, then released: an asynchronous reset acts on its edge in simulation,
+    // and a reset held low from time 0 gives none
+    #100.0 rst_n = 1'b0;
+    #(RESET_NS - 100.0) rst_n = 1'b1;
     #(SETTLE_NS + RUN_NS);
     if ($isunknown(held))
       report(held_since, $realtime);

@@ -1,9 +1,16 @@
 #!/bin/bash
-# Outputs settle to 0 or 1 after reset, in Icarus with the kit's models: the RTL, or NETLIST
+# A driver of drb_chip in Icarus with the kit's models, on the RTL or on NETLIST. The driver
+# prints CHECK PASS or CHECK FAIL. By default it is the reset check: no output holds x or z
+# after reset. CHECK_NAME, CHECK_DRIVER (its module has the file's name), CHECK_LABEL and
+# CHECK_PLUSARGS choose another.
 set -u -o pipefail
 
+name=${CHECK_NAME:-reset x check}
+driver=${CHECK_DRIVER:-tests/cases/drb_reset_x_driver.sv}
+check=${CHECK_LABEL:-reset_x}
+
 fail() {
-  echo "FAIL  reset x check: $*"
+  echo "FAIL  $name: $*"
   exit 1
 }
 
@@ -23,15 +30,15 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-driver=tests/cases/drb_reset_x_driver.sv
 for file in "${models[@]}" "$driver"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-work=${CHECK_DIR:-build/checks}/reset_x
+work=${CHECK_DIR:-build/checks}/$check
 mkdir -p "$work" || fail "cannot make $work"
 
 # design files
+defines=()
 if [ $# -eq 0 ]; then
   label=rtl
 
@@ -61,6 +68,7 @@ if [ $# -eq 0 ]; then
   design[$top_index]=$top_copy
 else
   label=netlist
+  defines=(-DDRB_NETLIST)
   [ $# -eq 1 ] || fail "usage: $0 [NETLIST]"
   [ -f "$1" ] || fail "missing netlist $1"
   grep -q '^module drb_chip\b' "$1" || fail "$1 has no module drb_chip"
@@ -72,16 +80,17 @@ fi
 image=$work/$label.vvp
 log=$work/$label.log
 rm -f "$image" "$log"
-iverilog -g2012 -gsupported-assertions -s drb_reset_x_driver -o "$image" \
+iverilog -g2012 -gsupported-assertions "${defines[@]}" -s "$(basename "$driver" .sv)" -o "$image" \
   "${design[@]}" "${models[@]}" "$driver" > "$work/$label.compile.log" 2>&1
 status=$?
 grep -vE 'sorry: (constant selects in always_\* processes|ifnone with an edge-sensitive path)' \
   "$work/$label.compile.log" | grep -E 'error|sorry' | head -20
 [ $status -eq 0 ] && [ -f "$image" ] || fail "Icarus did not compile the $label (log $work/$label.compile.log)"
 
-timeout "${RESET_X_TIMEOUT:-3600}" vvp -n "$image" > "$log" 2>&1
+# shellcheck disable=SC2086
+timeout "${RESET_X_TIMEOUT:-3600}" vvp -n "$image" ${CHECK_PLUSARGS:-} > "$log" 2>&1
 status=$?
-grep -E '^(UNKNOWN|CHECK|reset low|output changes)' "$log"
+grep -E '^(UNKNOWN|CHECK|reset low|output changes|macro|MBIST)' "$log"
 [ $status -eq 0 ] || fail "vvp ended with status $status on the $label (log $log)"
 
 # verdict
@@ -89,5 +98,5 @@ passes=$(grep -c '^CHECK PASS' "$log")
 fails=$(grep -cE '^CHECK FAIL|^UNKNOWN' "$log")
 errors=$(grep -ciE 'error|assert|fatal' "$log")
 [ "$errors" -eq 0 ] || fail "$errors error or assertion lines in $log"
-[ "$passes" -eq 1 ] && [ "$fails" -eq 0 ] || fail "x or z on outputs of the $label (log $log)"
-echo "PASS  reset x check on the $label"
+[ "$passes" -eq 1 ] && [ "$fails" -eq 0 ] || fail "the $label fails (log $log)"
+echo "PASS  $name on the $label"

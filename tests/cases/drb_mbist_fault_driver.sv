@@ -1,0 +1,197 @@
+// MBIST with one macro's read data stuck: only that macro reads as failed over SPI
+`timescale 1ns/1ps
+
+module drb_mbist_fault_driver;
+
+  localparam realtime RESET_NS = 3000.0;
+  localparam int CYCLE_LIMIT = 20000;
+
+  logic       rxa_clk = 1'b0;
+  logic       rxa_ctl = 1'b1;
+  logic [7:0] rxa_data = 8'h00;
+  logic       rxb_clk = 1'b0;
+  logic       rxb_ctl = 1'b1;
+  logic [7:0] rxb_data = 8'h00;
+  logic       hin_clk = 1'b0;
+  logic       hin_valid = 1'b0;
+  logic [7:0] hin_data = 8'h00;
+  logic       clk_core = 1'b0;
+  logic       clk_tx_ref = 1'b0;
+  logic       rst_n = 1'b1;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       spi_sck = 1'b0;
+  logic       spi_cs_n = 1'b0;
+  logic       spi_mosi = 1'b0;
+
+  wire        txa_clk, txa_ctl, txb_clk, txb_ctl;
+  wire  [7:0] txa_data, txb_data;
+  wire        hout_clk, hout_valid;
+  wire  [7:0] hout_data;
+  wire        fault_irq, wrap_west, wrap_east, spi_miso;
+
+  drb_chip dut (
+    .rxa_clk, .rxa_ctl, .rxa_data,
+    .txb_clk, .txb_ctl, .txb_data,
+    .rxb_clk, .rxb_ctl, .rxb_data,
+    .txa_clk, .txa_ctl, .txa_data,
+    .hin_clk, .hin_valid, .hin_data,
+    .hout_clk, .hout_valid, .hout_data,
+    .clk_core, .clk_tx_ref, .rst_n, .test_mode, .scan_en,
+    .fault_irq, .wrap_west, .wrap_east,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso
+  );
+
+  // clocks at design.json's periods
+  always #3.7035 clk_core = ~clk_core;
+  always #5.0 clk_tx_ref = ~clk_tx_ref;
+  initial begin
+    #1.3;
+    forever #5.0 rxa_clk = ~rxa_clk;
+  end
+  initial begin
+    #2.9;
+    forever #5.0 rxb_clk = ~rxb_clk;
+  end
+  always #10.0 hin_clk = ~hin_clk;
+
+  // SPI mode 0 at 10 MHz
+  task automatic spi_byte(input logic [7:0] out, output logic [7:0] in);
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      spi_mosi = out[bit_index];
+      #50.0;
+      in[bit_index] = spi_miso;
+      spi_sck = 1'b1;
+      #50.0 spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] value);
+    logic [7:0] unused;
+    spi_cs_n = 1'b0;
+    #50.0;
+    spi_byte({1'b0, address}, unused);
+    for (int index = 3; index >= 0; index--) spi_byte(value[8 * index +: 8], unused);
+    #50.0 spi_cs_n = 1'b1;
+    #200.0;
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [31:0] value);
+    logic [7:0] received;
+    spi_cs_n = 1'b0;
+    #50.0;
+    spi_byte({1'b1, address}, received);
+    spi_byte(8'h00, received);
+    for (int index = 3; index >= 0; index--) begin
+      spi_byte(8'h00, received);
+      value[8 * index +: 8] = received;
+    end
+    #50.0 spi_cs_n = 1'b1;
+    #200.0;
+  endtask
+
+  // One bit of the chosen macro's read data held at 0 (both read ports of a two-port macro)
+  int macro = -1;
+  initial begin
+    if (!$value$plusargs("macro=%d", macro) || macro < 0 || macro > 6) begin
+      $display("CHECK FAIL: give +macro=0 to +macro=6");
+      $finish;
+    end
+`ifdef DRB_NETLIST
+    case (macro)
+      0: force dut.\u_core/u_west/u_reorder/u_buffer/u_macro .A_DOUT[5] = 1'b0;
+      1: force dut.\u_core/u_west/u_retransmit/u_ram/u_macro .A_DOUT[5] = 1'b0;
+      2: force dut.\u_core/u_east/u_reorder/u_buffer/u_macro .A_DOUT[5] = 1'b0;
+      3: force dut.\u_core/u_east/u_retransmit/u_ram/u_macro .A_DOUT[5] = 1'b0;
+      4: begin
+        force dut.\u_core/u_filter/u_table/u_macro .A_DOUT[5] = 1'b0;
+        force dut.\u_core/u_filter/u_table/u_macro .B_DOUT[5] = 1'b0;
+      end
+      5: begin
+        force dut.\u_core/u_host/u_hin_queue/u_macro .A_DOUT[5] = 1'b0;
+        force dut.\u_core/u_host/u_hin_queue/u_macro .B_DOUT[5] = 1'b0;
+      end
+      6: begin
+        force dut.\u_core/u_host/u_hout_queue/u_macro .A_DOUT[5] = 1'b0;
+        force dut.\u_core/u_host/u_hout_queue/u_macro .B_DOUT[5] = 1'b0;
+      end
+    endcase
+`else
+    case (macro)
+      0: force dut.u_core.u_west.u_reorder.u_buffer.u_macro.A_DOUT[5] = 1'b0;
+      1: force dut.u_core.u_west.u_retransmit.u_ram.u_macro.A_DOUT[5] = 1'b0;
+      2: force dut.u_core.u_east.u_reorder.u_buffer.u_macro.A_DOUT[5] = 1'b0;
+      3: force dut.u_core.u_east.u_retransmit.u_ram.u_macro.A_DOUT[5] = 1'b0;
+      4: begin
+        force dut.u_core.u_filter.u_table.u_macro.A_DOUT[5] = 1'b0;
+        force dut.u_core.u_filter.u_table.u_macro.B_DOUT[5] = 1'b0;
+      end
+      5: begin
+        force dut.u_core.u_host.u_hin_queue.u_macro.A_DOUT[5] = 1'b0;
+        force dut.u_core.u_host.u_hin_queue.u_macro.B_DOUT[5] = 1'b0;
+      end
+      6: begin
+        force dut.u_core.u_host.u_hout_queue.u_macro.A_DOUT[5] = 1'b0;
+        force dut.u_core.u_host.u_hout_queue.u_macro.B_DOUT[5] = 1'b0;
+      end
+    endcase
+`endif
+  end
+
+  // Start MBIST over SPI, wait for its end, read the results
+  initial begin
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] address;
+    int failures = 0;
+    int polls = 0;
+    // high, low, then released, so that every asynchronous reset sees an edge, and
+    // spi_cs_n rises once for the same reason
+    #50.0 spi_cs_n = 1'b1;
+    #50.0 rst_n = 1'b0;
+    #(RESET_NS) rst_n = 1'b1;
+    #5000.0;
+    spi_read(7'h00, address);
+    if (address !== 32'hD4B0_0001) begin
+      $display("CHECK FAIL: ID reads 0x%08x over SPI", address);
+      failures++;
+    end
+    spi_write(7'h0C, 32'h1);
+    do begin
+      #5000.0;
+      spi_read(7'h03, status);
+      polls++;
+    end while (status[6] !== 1'b1 && polls < 60);
+    spi_read(7'h0D, result);
+    $display("macro %0d stuck: STATUS 0x%08x, MBIST_RESULT 0x%08x (fail flags %07b, %0d cycles)",
+      macro, status, result, result[6:0], result[31:16]);
+    if (status[6] !== 1'b1) begin
+      $display("CHECK FAIL: MBIST did not finish within %0d polls", polls);
+      failures++;
+    end
+    if (status[7] !== 1'b0) begin
+      $display("CHECK FAIL: STATUS.mbist_pass is %b with a stuck bit in macro %0d", status[7], macro);
+      failures++;
+    end
+    if (result[6:0] !== 7'(1 << macro)) begin
+      $display("CHECK FAIL: fail flags %07b, expected only macro %0d", result[6:0], macro);
+      failures++;
+    end
+    if ($isunknown(result[31:16]) || result[31:16] > CYCLE_LIMIT) begin
+      $display("CHECK FAIL: %0d cycles, limit %0d", result[31:16], CYCLE_LIMIT);
+      failures++;
+    end
+    for (int index = 0; index < 7; index++) begin
+      spi_read(7'h10 + 7'(index), address);
+      $display("MBIST_ADDR%0d 0x%08x", index, address);
+      if (address[8] !== (index == macro)) begin
+        $display("CHECK FAIL: MBIST_ADDR%0d failed flag is %b", index, address[8]);
+        failures++;
+      end
+    end
+    if (failures == 0)
+      $display("CHECK PASS: only macro %0d reads as failed, the other six as passed", macro);
+    $finish;
+  end
+
+endmodule
