@@ -4,7 +4,8 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 BUILD ?= $(CURDIR)/../build/model
-MODELS = ring seqtable
+MODELS = ring ring_turn ring_broadcast seqtable
+THREADS ?= 4
 
 .PHONY: model counterexamples
 .SECONDARY:
@@ -22,7 +23,20 @@ $(BUILD):
 	mkdir -p $@
 
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+# Ring variants for the second review's cases 3 and 5. The turn variant lets three frames overtake a window of one
+# and has no corruption, and the broadcast variant sends class 3 with one wrap forced and lifted in place of a break.
+$(BUILD)/ring_turn.m: ring.m | $(BUILD)
+	sed -e 's/^  FRAMES : 2;/  FRAMES : 3;/' -e 's/^  WINDOW : 2;/  WINDOW : 1;/' -e 's/^  HISTORY : 2;/  HISTORY : 3;/' \
+	  -e 's/^  MAX_CORRUPT : 1;/  MAX_CORRUPT : 0;/' $< > $@
+
+$(BUILD)/ring_broadcast.m: ring.m | $(BUILD)
+	sed -e 's/^  BROADCAST : false;/  BROADCAST : true;/' -e 's/^  MAX_FORCED : 0;/  MAX_FORCED : 1;/' \
+	  -e 's/^  MAX_BREAKS : 1;/  MAX_BREAKS : 0;/' $< > $@
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -35,7 +49,9 @@ COUNTEREXAMPLES = \
   "ring|FIX_VERDICT : true;/FIX_VERDICT : false;|reorder slot left holding a frame" \
   "ring|FIX_COUNT : true;/FIX_COUNT : false;|frame retired before the neighbor received it" \
   "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|FIX_REPORT : true;/FIX_REPORT : false;|frame lost" \
-  "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|frame retired before the neighbor received it"
+  "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|frame retired before the neighbor received it" \
+  "ring|FRAMES : 2;/FRAMES : 3;|WINDOW : 2;/WINDOW : 1;|HISTORY : 2;/HISTORY : 3;|MAX_CORRUPT : 1;/MAX_CORRUPT : 0;|FIX_TURN_AFTER_REPLAY : true;/FIX_TURN_AFTER_REPLAY : false;|frame lost" \
+  "ring|BROADCAST : false;/BROADCAST : true;|MAX_FORCED : 0;/MAX_FORCED : 1;|MAX_BREAKS : 1;/MAX_BREAKS : 0;|FIX_OWN_ODD : true;/FIX_OWN_ODD : false;|frame passes its source a second time"
 
 counterexamples: | $(BUILD)
 	@n=0; for case in $(COUNTEREXAMPLES); do \

@@ -21,6 +21,10 @@ const
   MAX_CORRUPT : 1;
   LINKS_RECOVER : false;
 
+  -- class 3 frames in place of unicasts, and wraps forced over SPI and lifted
+  BROADCAST : false;
+  MAX_FORCED : 0;
+
   -- Rule changes taken from this model's counterexamples. Setting one to
   -- false gives the interface page as written. FIX_REPORT and FIX_LINK_DOWN
   -- act only when links recover, which the default run leaves out.
@@ -28,6 +32,12 @@ const
   FIX_COUNT : true;
   FIX_VERDICT : true;
   FIX_REPORT : true;
+
+  -- Rule changes for the second review's cases 3 and 5. FIX_TURN_AFTER_REPLAY
+  -- keeps frames going to a wrapped side until its replay has caught up, and
+  -- FIX_OWN_ODD passes an own frame with an odd count on with count 2.
+  FIX_TURN_AFTER_REPLAY : true;
+  FIX_OWN_ODD : true;
 
 type
   node_t : 0..NODES-1;
@@ -47,6 +57,7 @@ type
     count : count_t;
     serial : count_t;
     hearing : boolean;
+    home : boolean;
   end;
 
   queue_t : record
@@ -70,7 +81,7 @@ type
     count : 0..ADD_DEPTH;
   end;
 
-  route_t : enum { NO_FRAME, ROUTE_DROP, ROUTE_PASS, ROUTE_LOCAL };
+  route_t : enum { NO_FRAME, ROUTE_DROP, ROUTE_PASS, ROUTE_LOCAL, ROUTE_COPY };
 
   receiver_t : record
     failed : boolean;
@@ -81,6 +92,7 @@ type
     route : route_t;
     out_side : side_t;
     slot : 0..SLOTS-1;
+    seq : seq_t;
   end;
 
   history_entry_t : record
@@ -122,17 +134,24 @@ var
 
   -- reorder engines and filter of the destination node
   slot : array [side_t] of array [0..SLOTS-1] of slot_t;
+  waiting : array [side_t] of array [0..SLOTS-1] of 0..SLOTS-1;
+  waits : array [side_t] of 0..SLOTS;
   expected : seq_t;
   parked : array [1..WINDOW] of boolean;
   release : array [0..RELEASE_DEPTH-1] of seq_t;
   releases : 0..RELEASE_DEPTH;
 
-  -- hosts
+  forced : array [node_t] of array [side_t] of boolean;
+
+  -- hosts, and the broadcasts that node 1 received
   host_sent : 0..FRAMES;
   host_next : 0..FRAMES;
+  delivered : array [0..FRAMES-1] of boolean;
+  copied : array [0..FRAMES-1] of boolean;
 
   -- fault budget
   breaks : 0..MAX_BREAKS;
+  forcings : 0..MAX_FORCED;
   corruptions : 0..MAX_CORRUPT;
   destroyed : boolean;
   overwritten : boolean;
@@ -158,9 +177,20 @@ begin
   endif;
 end;
 
+function side_wrapped(n : node_t; s : side_t) : boolean;
+begin
+  return rx[n][s].failed | forced[n][s];
+end;
+
 function wrapped(n : node_t) : boolean;
 begin
-  return rx[n][WEST].failed | rx[n][EAST].failed;
+  return side_wrapped(n, WEST) | side_wrapped(n, EAST);
+end;
+
+-- Frames bound for a wrapped side still leave on it while its replay runs.
+function turns(n : node_t; s : side_t) : boolean;
+begin
+  return side_wrapped(n, s) & !(FIX_TURN_AFTER_REPLAY & tx[n][s].replay);
 end;
 
 function has_kind(q : queue_t; kind : kind_t) : boolean;
@@ -311,8 +341,10 @@ end;
 procedure fail(n : node_t; s : side_t; own_cause : boolean);
 begin
   alias r : rx[n][s] do
-    if !r.failed then
+    if !side_wrapped(n, s) then
       tx[n][s].replay := true;
+    endif;
+    if !r.failed then
       r.reported := false;
     endif;
     r.failed := true;
@@ -394,8 +426,10 @@ end;
 procedure advance_window();
 begin
   expected := (expected + 1) % SEQ_MOD;
-  for i : 1..WINDOW-1 do
-    parked[i] := parked[i + 1];
+  for i : 1..WINDOW do
+    if i < WINDOW then
+      parked[i] := parked[i + 1];
+    endif;
   endfor;
   parked[WINDOW] := false;
 end;
@@ -464,6 +498,7 @@ begin
   assert seq < FRAMES "frame that was never sent";
   assert seq >= host_next "host got a frame out of order or twice";
   host_next := seq + 1;
+  delivered[seq] := true;
 end;
 
 
@@ -478,11 +513,13 @@ function head_route(n : node_t; s : side_t; sym : symbol_t) : route_t;
 begin
   if n = SOURCE & (sym.wrap % 2 = 0 | wrapped(n)) then
     return ROUTE_DROP;
-  elsif n = DEST then
+  elsif n = DEST & !BROADCAST then
     return ROUTE_LOCAL;
-  elsif !rx[n][other(s)].failed then
-    return ROUTE_PASS;
-  elsif sym.wrap = 2 then
+  elsif n = DEST & turns(n, other(s)) & sym.wrap = 2 then
+    return ROUTE_LOCAL;
+  elsif n = DEST then
+    return ROUTE_COPY;
+  elsif turns(n, other(s)) & sym.wrap = 2 then
     return ROUTE_DROP;
   else
     return ROUTE_PASS;
@@ -491,7 +528,7 @@ end;
 
 function pass_side(n : node_t; s : side_t) : side_t;
 begin
-  if rx[n][other(s)].failed then
+  if turns(n, other(s)) then
     return s;
   else
     return other(s);
@@ -515,10 +552,13 @@ begin
       case ROUTE_PASS:
         out := pass_side(n, s);
         return !tx[n][out].owned & tx[n][out].transit.count < TRANSIT_DEPTH;
+      case ROUTE_COPY:
+        out := pass_side(n, s);
+        return free_slot(s) & !tx[n][out].owned & tx[n][out].transit.count < TRANSIT_DEPTH;
       else
         return true;
       endswitch;
-    elsif (q.entry[0].kind = TAIL | q.entry[0].kind = ABORT) & r.route = ROUTE_PASS then
+    elsif (q.entry[0].kind = TAIL | q.entry[0].kind = ABORT) & (r.route = ROUTE_PASS | r.route = ROUTE_COPY) then
       return tx[n][r.out_side].transit.count < TRANSIT_DEPTH;
     else
       return true;
@@ -531,23 +571,30 @@ var
   sym : symbol_t;
 begin
   alias r : rx[n][s] do
-    switch r.route
-    case ROUTE_PASS:
+    if r.route = ROUTE_PASS | r.route = ROUTE_COPY then
       undefine sym;
       sym.kind := TAIL;
       sym.status := good ? GOOD : MARKED_BAD;
       push(tx[n][r.out_side].transit, sym);
       tx[n][r.out_side].owned := false;
       undefine tx[n][r.out_side].owner;
-    case ROUTE_LOCAL:
+    endif;
+    if !isundefined(r.seq) then
+      if good then
+        copied[r.seq] := true;
+      endif;
+      undefine r.seq;
+    endif;
+    if r.route = ROUTE_LOCAL | r.route = ROUTE_COPY then
       if good then
         slot[s][r.slot].state := WAIT;
+        waiting[s][waits[s]] := r.slot;
+        waits[s] := waits[s] + 1;
       else
         slot[s][r.slot].state := FREE;
         undefine slot[s][r.slot].seq;
       endif;
-    else
-    endswitch;
+    endif;
     r.route := NO_FRAME;
     undefine r.out_side;
     undefine r.slot;
@@ -561,27 +608,36 @@ var
 begin
   alias r : rx[n][s] do
     r.route := head_route(n, s, head);
-    switch r.route
-    case ROUTE_LOCAL:
+    if BROADCAST & n != SOURCE & n != DEST then
+      r.seq := head.seq;
+    endif;
+    if r.route = ROUTE_LOCAL | r.route = ROUTE_COPY then
       for i : 0..SLOTS-1 do
-        if r.route = ROUTE_LOCAL & isundefined(r.slot) & slot[s][i].state = FREE then
+        if isundefined(r.slot) & slot[s][i].state = FREE then
           r.slot := i;
           slot[s][i].state := RECEIVING;
           slot[s][i].seq := head.seq;
         endif;
       endfor;
-    case ROUTE_PASS:
+    endif;
+    if r.route = ROUTE_PASS | r.route = ROUTE_COPY then
       out := pass_side(n, s);
       sym := head;
       if out = s then
         sym.wrap := head.wrap + 1;
       endif;
+      if n = SOURCE then
+        assert !head.home "frame passes its source a second time";
+        sym.home := true;
+        if FIX_OWN_ODD then
+          sym.wrap := head.wrap + 1;
+        endif;
+      endif;
       push(tx[n][out].transit, sym);
       tx[n][out].owned := true;
       tx[n][out].owner := s;
       r.out_side := out;
-    else
-    endswitch;
+    endif;
   endalias;
 end;
 
@@ -704,6 +760,7 @@ startstate "links up"
       rx[n][s].heartbeats := 0;
       rx[n][s].rx_count := 0;
       rx[n][s].route := NO_FRAME;
+      forced[n][s] := false;
 
       empty(tx[n][s].transit);
       tx[n][s].owned := false;
@@ -718,6 +775,10 @@ startstate "links up"
   endfor;
 
   undefine slot;
+  undefine waiting;
+  for s : side_t do
+    waits[s] := 0;
+  endfor;
   for s : side_t do
     for i : 0..SLOTS-1 do
       slot[s][i].state := FREE;
@@ -732,7 +793,12 @@ startstate "links up"
 
   host_sent := 0;
   host_next := 0;
+  for i : 0..FRAMES-1 do
+    delivered[i] := false;
+    copied[i] := false;
+  endfor;
   breaks := 0;
+  forcings := 0;
   corruptions := 0;
   destroyed := false;
   overwritten := false;
@@ -743,11 +809,11 @@ endstartstate;
 
 rule "host sends a frame"
   host_sent < FRAMES
-  & (rx[SOURCE][EAST].failed ? tx[SOURCE][WEST].add.count < ADD_DEPTH
-                             : tx[SOURCE][EAST].add.count < ADD_DEPTH)
+  & (turns(SOURCE, EAST) ? tx[SOURCE][WEST].add.count < ADD_DEPTH
+                         : tx[SOURCE][EAST].add.count < ADD_DEPTH)
 ==>
 begin
-  if rx[SOURCE][EAST].failed then
+  if turns(SOURCE, EAST) then
     push_add(tx[SOURCE][WEST].add, host_sent, 1);
   else
     push_add(tx[SOURCE][EAST].add, host_sent, 0);
@@ -801,6 +867,7 @@ ruleset n : node_t; s : side_t do
     sym.kind := HEAD;
     sym.seq := tx[n][s].add.entry[0].seq;
     sym.wrap := tx[n][s].add.entry[0].wrap;
+    sym.home := false;
     history_append(n, s, sym);
     send(n, s, sym);
     undefine sym;
@@ -830,8 +897,16 @@ ruleset n : node_t; s : side_t do
 
   -- Replay onto the other ring, turned
 
+  -- With FIX_TURN_AFTER_REPLAY every whole frame is replayed as soon as it is
+  -- held, and the side starts to turn only once the history is empty, the
+  -- port idle and every replayed frame has left the other side's add queue.
   rule "replay from the history"
-    tx[n][s].replay & transmitter_idle(n, s)
+    tx[n][s].replay
+    & (FIX_TURN_AFTER_REPLAY
+       ? (tx[n][s].held = 0
+          ? transmitter_idle(n, s) & tx[n][other(s)].add.count = 0
+          : !(tx[n][s].held = 1 & tx[n][s].open))
+       : transmitter_idle(n, s))
     & (tx[n][s].held = 0
        | tx[n][s].history[0].bad
        | tx[n][s].history[0].wrap = 2
@@ -848,6 +923,23 @@ ruleset n : node_t; s : side_t do
         history_pop(n, s);
       endif;
     endalias;
+  endrule;
+
+  -- CONFIG.force_wrap set and cleared
+  rule "force a wrap"
+    forcings < MAX_FORCED & !side_wrapped(n, s) & !tx[n][s].replay
+  ==>
+  begin
+    forcings := forcings + 1;
+    forced[n][s] := true;
+    tx[n][s].replay := true;
+  endrule;
+
+  rule "lift a forced wrap"
+    forced[n][s]
+  ==>
+  begin
+    forced[n][s] := false;
   endrule;
 
   -- Receive port
@@ -924,10 +1016,18 @@ endruleset;
 
 ruleset s : side_t; i : 0..SLOTS-1 do
 
+  -- each engine asks in the order its frames ended
   rule "lookup"
-    slot[s][i].state = WAIT & releases + WINDOW + 1 <= RELEASE_DEPTH
+    waits[s] > 0 & waiting[s][0] = i & releases + WINDOW + 1 <= RELEASE_DEPTH
   ==>
   begin
+    for j : 0..SLOTS-2 do
+      if j + 1 < waits[s] then
+        waiting[s][j] := waiting[s][j + 1];
+      endif;
+    endfor;
+    waits[s] := waits[s] - 1;
+    undefine waiting[s][waits[s]];
     slot[s][i].verdict := lookup(slot[s][i].seq);
     slot[s][i].state := DECIDED;
   endrule;
@@ -1004,7 +1104,9 @@ rule "traffic drained"
 begin
   assert forall s : side_t do forall i : 0..SLOTS-1 do slot[s][i].state = FREE endforall endforall
     "reorder slot left holding a frame";
-  assert destroyed | overwritten | host_next = FRAMES "frame lost";
+  assert destroyed | overwritten | forall i : 0..FRAMES-1 do delivered[i] endforall "frame lost";
+  assert !BROADCAST | destroyed | overwritten | forall i : 0..FRAMES-1 do copied[i] endforall
+    "broadcast never reached node 1";
   assert forall n : node_t do forall s : side_t do
       rx[n][s].failed -> (link[peer(n, s)][other(s)].broken | link[n][s].broken)
     endforall endforall
