@@ -188,17 +188,26 @@ Each frame that leaves a receive port is handled by the first rule that matches.
 sides is wrapped.
 
 1. The source is this node and the wrap count is even, or this node is wrapped: strip (drop).
-2. Class 3: copy (deliver locally and pass on).
-3. The destination is this node: strip and deliver locally.
-4. Otherwise pass on the same ring.
+2. The source is this node (the wrap count is then 1): pass on the same ring with wrap count 2.
+3. Class 3: copy (deliver locally and pass on).
+4. The destination is this node: strip and deliver locally.
+5. Otherwise pass on the same ring.
 
-A passing frame leaves on the other side of the chip. When that side is wrapped, the frame is turned onto the other
-ring, leaving on the side it came from with its wrap count increased by one, or it is dropped if its count is already 2.
+Rule 2 is for a frame that was turned and passes its own source on the way back. After the span from N1 to N2 fails, a
+frame from N0 to N3 is turned at N1 and has to pass N0 to reach N3. With count 2 it is dropped at the next turn (N2, the
+other end of the failed span) or stripped when it next comes home, so a broadcast that was turned just before the ring
+healed makes one more lap at most. With a single break every node still gets each broadcast: the nodes between the
+source and the first turn on its own ring, and all others on the way back before the second turn. The source's own
+host never gets its frame.
+
+A passing frame leaves on the other side of the chip. When that side is turning (see Link monitor and wrap), the frame
+is turned onto the other ring, leaving on the side it came from with its wrap count increased by one, or it is dropped
+if its count is already 2.
 A passing frame is cut through. It starts on the transmit link once three of its words or its end are held, and it
 reaches the transmit port's transit queue at most 5 core cycles after it leaves the receive FIFO.
 
 Frames from the host leave on ring A (transmit on the east side), or on ring B when ``CONFIG.host_ring`` is 1. When that
-side is wrapped they are turned as above with wrap count 1.
+side is turning they are turned as above with wrap count 1.
 
 Transmit order
 ~~~~~~~~~~~~~~
@@ -240,6 +249,20 @@ too early.
 When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
 ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it
 carries. The history holds the last 16 frames sent and is overwritten when full, because sending never waits for it.
+
+A wrapped side turns frames only after its replay has caught up. Until then, passing and host frames bound for it still
+leave on it and enter its history, and the replay takes each of them as soon as the history holds it whole. The other
+ring therefore carries the recovered frames and the later ones in the order in which they first left. The side starts
+to turn once the replay has sent every frame in the history and its transmit port and the other side's add queue have
+been empty for 8 core cycles in a row. A frame routed to the side in the few cycles before the turn starts is replayed
+once the port has been idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
+frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
+reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
+side as usual and the replay runs to its end.
+
+The replay keeps pace only while the other ring's link has room for it. Replayed frames always take both IDLEs, so with
+frames arriving at line rate from a neighbor up to 1.3% faster, the replay falls behind by about one frame in 75. Once
+it is 16 frames behind, the oldest frames are overwritten as above and lost.
 
 Delivery to the host
 ~~~~~~~~~~~~~~~~~~~~
