@@ -165,6 +165,8 @@ module drb_link_side
   logic [5:0] header_source;
   logic [1:0] header_class;
   logic strip_own;
+  logic own_return;
+  logic [FW_WIDTH-1:0] class_word;
   logic copy_frame;
   logic for_us;
   logic header_pass;
@@ -183,10 +185,20 @@ module drb_link_side
   assign rx_first = rx_word[FW_FIRST];
 
   assign strip_own = header_source == node_id && (!rx_word[FW_WRAP_LO] || node_wrapped);
+  assign own_return = header_source == node_id && !strip_own;
   assign copy_frame = header_class == 2'd3;
   assign for_us = header_dest == node_id;
-  assign header_pass = !strip_own && (copy_frame || !for_us);
-  assign header_local = !strip_own && (copy_frame || for_us);
+  assign header_pass = !strip_own && (own_return || copy_frame || !for_us);
+  assign header_local = !strip_own && !own_return && (copy_frame || for_us);
+
+  // An own frame back with count 1 was turned on its way out. It goes round once more with count 2, so that it
+  // is stripped when it next comes home or dropped at the next turn.
+  always_comb begin
+    class_word = rx_word;
+    if (rx_first && own_return) begin
+      class_word[FW_WRAP_HI:FW_WRAP_LO] = 2'd2;
+    end
+  end
 
   assign word_pass = rx_first ? header_pass : frame_pass;
   assign word_local = rx_first ? header_local : frame_local;
@@ -264,7 +276,7 @@ module drb_link_side
         spare_valid <= 1'b0;
       end else begin
         head_valid <= push;
-        head_word <= rx_word;
+        head_word <= class_word;
         head_pass <= push && word_pass;
         head_local <= push && word_local;
       end
@@ -274,7 +286,7 @@ module drb_link_side
       head_local <= head_local && !local_ready;
       if (push) begin
         spare_valid <= 1'b1;
-        spare_word <= rx_word;
+        spare_word <= class_word;
         spare_pass <= word_pass;
         spare_local <= word_local;
       end

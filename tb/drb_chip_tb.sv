@@ -1692,9 +1692,14 @@ module drb_chip_tb;
     standard_start(NODE, 100);
     model.turn_alternative = 1'b1;
 
-    // own frames, stripped with an even wrap count and passed on with an odd one
+    // own frames, stripped with an even wrap count and passed on with count 2 after an odd one
     send_and_settle(SIDE_EAST, directed_frame(3, NODE, 0, 1, 2, 0, 0));
     send_and_settle(SIDE_EAST, directed_frame(3, NODE, 0, 2, 2, 0, 1));
+
+    // An own broadcast turned once before the ring healed is not copied to the host and goes round once more.
+    send_and_settle(SIDE_WEST, directed_frame(0, NODE, 3, 5, 2, 0, 1));
+    send_and_settle(SIDE_EAST, directed_frame(0, NODE, 3, 6, 0, 0, 1));
+    send_and_settle(SIDE_WEST, directed_frame(0, NODE, 3, 7, 4, 0, 2));
 
     // ring B traffic toward the west, then the west link dies
     mix_local = '{20, 20};

@@ -430,7 +430,7 @@ package drb_tb_pkg;
       return e;
     endfunction
 
-    // a frame from a neighbor, judged as rule 1 to 4 of the forwarding rules
+    // a frame from a neighbor, judged as rule 1 to 5 of the forwarding rules
     function void offer_ring(drb_frame f, int ring, int stream = -1);
       bit bad = (f.crc_mode != CRC_GOOD);
       bit is_local = 0;
@@ -442,6 +442,11 @@ package drb_tb_pkg;
         return;
       if (f.src() == node_id && ((f.wrap % 2) == 0 || wrap_west || wrap_east)) begin
         stripped++;
+        return;
+      end
+      if (f.src() == node_id) begin
+        pass_route(ring, 2, port, wrap_out);
+        void'(add_ring_expect(f, port, wrap_out, bad ? CRC_INVERTED : CRC_GOOD, ring));
         return;
       end
       if (f.class_id() == 3) begin
