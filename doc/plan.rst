@@ -156,13 +156,17 @@ heartbeat from the neighbor carries the count of our frames it has received, and
 the entry and the received count are compared by their distance back from the send counter, so the 7-bit values never
 alias while fewer than 128 frames go out between heartbeats.
 
-When a side wraps, the wrap controller starts a replay. The history notes its oldest unretired frame at once, waits
-until the failed side's transmit port has been idle for eight cycles in a row, then sends every good, not overwritten frame from there on, oldest first,
-into the other side's add queue. The oldest frame is taken at the request because a heartbeat that arrives while the
-last frame is still leaving already counts that frame and would retire the whole history. The eight cycles are
-for a frame that the switch routed to the failed side just before the wrap: it spends up to four cycles in the bus
-and stage registers while the port's registered idle flag still reads idle, and it must be in the history before
-the replay's end is taken. The switch turns each replayed frame, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
+When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest
+unretired frame at once and sends every good, not overwritten frame from there on, oldest first, into the other
+side's add queue, each as soon as it is held whole. The oldest frame is taken at the request because a heartbeat that
+arrives while the last frame is still leaving already counts that frame and would retire the whole history. While
+the turn is held the switch still routes frames to the wrapped side, so they enter its history behind the unretired
+ones and the replay carries them in order. Turning them at once would let them overtake the replay and move the
+filter's window past the recovered frames. Once nothing is left to replay and the port and the other side's add
+queue have been empty for eight cycles, the history releases the turn, waits for eight more idle cycles and takes
+the replay's end. The second wait is for a frame that the switch routed to the side just before the turn: it spends
+up to four cycles in the bus and stage registers while the port's registered idle flag still reads idle, and it must
+be in the history before the end is taken. The switch turns each replayed frame, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
 modelled in ``model/ring.m``.
 
 Switch
@@ -174,9 +178,9 @@ both add queues, the host-out queue). The route of a frame is chosen on its head
 destination belongs to one frame from first word to last. Passing words win over all other words, and the two passing
 streams take turns when both are ready. The other sources share the rest in round robin.
 
-A passing frame normally leaves on the far side. When that side is wrapped it is sent to the transit queue on its own
-side instead, with its wrap count increased by one, or it is consumed and counted in ``CNT_TURN_DROP`` if the count is
-already 2. Replays are always turned, and host frames are turned when their side is wrapped. With three inputs at line
+A passing frame normally leaves on the far side. When that side is wrapped and its turn is released it is sent to the
+transit queue on its own side instead, with its wrap count increased by one, or it is consumed and counted in ``CNT_TURN_DROP`` if the count is
+already 2. Replays are always turned, and host frames are turned under the same condition. With three inputs at line
 rate the bus carries 3 x 25 M words/s, or 56% of 135 M words/s.
 
 The pass-through budget runs from the edge that reads a word from the receive FIFO to the edge that writes it into the
@@ -466,5 +470,5 @@ The points below are settled in the interface page and listed here for the recor
 * The pass-through bound holds from the receive FIFO to the transit queue, not to the transmit pins.
 
 Still open: the restart of the two frame counts of a link is not simultaneous on both ends (model case C5), a short
-outage can end before LINK_DOWN was sent (C4), a stray SOF counts as a frame (C3), and cases 3 to 5 of the second
+outage can end before LINK_DOWN was sent (C4), a stray SOF counts as a frame (C3), and case 4 of the second
 review. All are listed in Roseroot-DRB design review.

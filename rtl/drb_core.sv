@@ -225,6 +225,12 @@ module drb_core
   logic replay_start_east;
   logic replay_busy_west;
   logic replay_busy_east;
+  logic replay_caught_up_west;
+  logic replay_caught_up_east;
+  logic add_empty_west;
+  logic add_empty_east;
+  logic turn_west;
+  logic turn_east;
   logic irq_wrap_west;
   logic irq_wrap_east;
   logic node_wrapped;
@@ -320,6 +326,9 @@ module drb_core
     .failed        (failed_west),
     .replay_start  (replay_start_west),
     .replay_busy   (replay_busy_west),
+    .replay_caught_up (replay_caught_up_west),
+    .add_empty     (add_empty_west),
+    .other_add_empty (add_empty_east),
     .ev_rx_frame   (ev_rx_west),
     .ev_link_error (ev_error_west),
     .ev_tx_frame   (ev_tx_west),
@@ -396,6 +405,9 @@ module drb_core
     .failed        (failed_east),
     .replay_start  (replay_start_east),
     .replay_busy   (replay_busy_east),
+    .replay_caught_up (replay_caught_up_east),
+    .add_empty     (add_empty_east),
+    .other_add_empty (add_empty_west),
     .ev_rx_frame   (ev_rx_east),
     .ev_link_error (ev_error_east),
     .ev_tx_frame   (ev_tx_east),
@@ -414,8 +426,8 @@ module drb_core
     .rst_core_n      (rst_core_n),
     .dp_hold         (mbist_active),
     .scan_en         (scan_en),
-    .wrap_west       (wrap_west),
-    .wrap_east       (wrap_east),
+    .turn_west       (turn_west),
+    .turn_east       (turn_east),
     .host_ring       (host_ring),
     .pass_w_word     (pass_w_word),
     .pass_w_valid    (pass_w_valid),
@@ -634,8 +646,12 @@ module drb_core
     .force_wrap_east   (force_wrap_east),
     .replay_busy_west  (replay_busy_west),
     .replay_busy_east  (replay_busy_east),
+    .replay_caught_up_west (replay_caught_up_west),
+    .replay_caught_up_east (replay_caught_up_east),
     .wrap_west         (wrap_west),
     .wrap_east         (wrap_east),
+    .turn_west         (turn_west),
+    .turn_east         (turn_east),
     .replay_start_west (replay_start_west),
     .replay_start_east (replay_start_east),
     .irq_wrap_west     (irq_wrap_west),

@@ -1,9 +1,9 @@
 // Retransmit engine, holding the last OUTSTANDING frames sent on one ring until the neighbor's heartbeats retire them.
 // Every word the transmit port sends lands here, the header in a tag store of flops and the payload in the
 // SRAM (slot s owns rows 8s to 8s+7, two words a row, the even word in the upper half). On a replay request
-// we wait until the transmit port is idle and then send every good frame still held that was unretired at the
-// request, oldest first and unchanged. History writes always own the SRAM, so a replay read waits for a free
-// cycle.
+// we send every good frame from the oldest unretired one on, oldest first and unchanged, and keep the side from
+// turning until we have caught up with what it still sends. History writes always own the SRAM, so a replay read
+// waits for a free cycle.
 module drb_retransmit
   import drb_pkg::*;
 (
@@ -22,7 +22,9 @@ module drb_retransmit
 
   input  logic        replay_start,
   input  logic        tx_idle,
+  input  logic        other_add_empty,
   output logic        replay_busy,
+  output logic        replay_caught_up,
   output logic [36:0] replay_word,
   output logic        replay_valid,
   input  logic        replay_ready,
@@ -180,6 +182,16 @@ module drb_retransmit
   logic replay_rebased;
   logic slot_overwritten;
   logic [2:0] quiet_count;
+  logic holding;
+  logic [6:0] complete_end;
+  logic caught_up;
+  logic quiet;
+
+  // The frame still being written is not whole yet. A heartbeat may already have retired it, and the replay then
+  // starts level with sent.
+  assign complete_end = sent - 7'(writing);
+  assign caught_up = replay_index == complete_end || replay_index == sent;
+  assign quiet = tx_idle && !in_valid && !writing && (other_add_empty || !holding);
 
   // A frame is gone once newer frames have wrapped over its slot. After a came_up in the middle of a
   // replay the counts restart at zero and no longer locate the frame, so we finish the frame in progress
@@ -324,6 +336,8 @@ module drb_retransmit
       replay_rebased <= 1'b0;
       slot_overwritten <= 1'b0;
       quiet_count <= '0;
+      holding <= 1'b0;
+      replay_caught_up <= 1'b0;
     end else if (dp_hold) begin
       state <= R_IDLE;
       replay_busy <= 1'b0;
@@ -331,8 +345,11 @@ module drb_retransmit
       replayed <= 1'b0;
       replay_rebased <= 1'b0;
       slot_overwritten <= 1'b0;
+      holding <= 1'b0;
+      replay_caught_up <= 1'b1;
     end else begin
       replayed <= 1'b0;
+      replay_caught_up <= 1'b0;
 
       if (in_came_up && state != R_IDLE) begin
         replay_rebased <= 1'b1;
@@ -353,20 +370,30 @@ module drb_retransmit
             // the frames due for replay.
             replay_index <= acked;
             quiet_count <= '0;
-            state <= R_WAIT_IDLE;
+            holding <= 1'b1;
+            state <= R_SELECT;
           end
         end
 
-        // A frame that the switch routed to this side just before the wrap is still in the bus and stage
-        // registers, and the port's idle flag is registered, so the port reads idle for up to four cycles
-        // before that frame reaches it. The end of the replay is therefore taken only after eight idle
-        // cycles in a row.
+        // While holding, the side does not turn yet and we replay each frame it sends once it is whole. After
+        // eight quiet cycles with nothing left to replay we let the side turn. A frame that the switch routed
+        // here just before that is still in the bus and stage registers, and the port's idle flag is
+        // registered, so the port reads idle for up to four cycles before that frame reaches it. The end of
+        // the replay is therefore taken only after eight more idle cycles in a row.
         R_WAIT_IDLE: begin
-          if (tx_idle && !in_valid && !writing) begin
+          if (holding && !caught_up) begin
+            quiet_count <= '0;
+            state <= R_SELECT;
+          end else if (quiet) begin
             quiet_count <= quiet_count + 3'd1;
             if (quiet_count == 3'd7) begin
-              replay_end <= sent;
-              state <= R_SELECT;
+              if (holding) begin
+                holding <= 1'b0;
+                replay_caught_up <= 1'b1;
+              end else begin
+                replay_end <= sent;
+                state <= R_SELECT;
+              end
             end
           end else begin
             quiet_count <= '0;
@@ -374,7 +401,15 @@ module drb_retransmit
         end
 
         R_SELECT: begin
-          if (replay_index == replay_end || replay_rebased) begin
+          if (replay_rebased) begin
+            replay_busy <= 1'b0;
+            holding <= 1'b0;
+            replay_caught_up <= holding;
+            state <= R_IDLE;
+          end else if (holding && caught_up) begin
+            quiet_count <= '0;
+            state <= R_WAIT_IDLE;
+          end else if (!holding && replay_index == replay_end) begin
             replay_busy <= 1'b0;
             state <= R_IDLE;
           end else if (replay_skip) begin

@@ -12,8 +12,8 @@ module drb_switch
   input  logic        dp_hold,
   input  logic        scan_en,
 
-  input  logic        wrap_west,
-  input  logic        wrap_east,
+  input  logic        turn_west,
+  input  logic        turn_east,
   input  logic        host_ring,
 
   input  logic [36:0] pass_w_word,
@@ -115,19 +115,19 @@ module drb_switch
   logic [SOURCES-1:0][2:0] header_dest;
   logic [SOURCES-1:0] header_turn;
 
-  assign host_side_wrapped = host_ring ? wrap_west : wrap_east;
+  assign host_side_wrapped = host_ring ? turn_west : turn_east;
   assign host_leaves_west = host_ring ^ host_side_wrapped;
 
-  assign header_dest[SRC_PASS_W] = wrap_east ? DST_TRANSIT_W : DST_TRANSIT_E;
-  assign header_dest[SRC_PASS_E] = wrap_west ? DST_TRANSIT_E : DST_TRANSIT_W;
+  assign header_dest[SRC_PASS_W] = turn_east ? DST_TRANSIT_W : DST_TRANSIT_E;
+  assign header_dest[SRC_PASS_E] = turn_west ? DST_TRANSIT_E : DST_TRANSIT_W;
   assign header_dest[SRC_HOST] = host_leaves_west ? DST_ADD_W : DST_ADD_E;
   assign header_dest[SRC_DLV_A] = DST_HOUT;
   assign header_dest[SRC_DLV_B] = DST_HOUT;
   assign header_dest[SRC_RPL_W] = DST_ADD_E;
   assign header_dest[SRC_RPL_E] = DST_ADD_W;
 
-  assign header_turn[SRC_PASS_W] = wrap_east;
-  assign header_turn[SRC_PASS_E] = wrap_west;
+  assign header_turn[SRC_PASS_W] = turn_east;
+  assign header_turn[SRC_PASS_E] = turn_west;
   assign header_turn[SRC_HOST] = host_side_wrapped;
   assign header_turn[SRC_DLV_A] = 1'b0;
   assign header_turn[SRC_DLV_B] = 1'b0;

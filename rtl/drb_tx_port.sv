@@ -22,6 +22,7 @@ module drb_tx_port
   output logic        hist_valid,
   output logic        awake,
   output logic        idle,
+  output logic        add_empty,
   output logic [5:0]  transit_level,
   output logic        frame_sent,
 
@@ -62,7 +63,6 @@ module drb_tx_port
   logic [5:0]  transit_lasts;
   logic        add_push;
   logic        add_pop;
-  logic        add_empty;
   logic [36:0] add_head;
   logic [5:0]  add_level;
   logic [5:0]  add_lasts;

@@ -9,9 +9,13 @@ module drb_wrap_ctrl (
   input  logic force_wrap_east,
   input  logic replay_busy_west,
   input  logic replay_busy_east,
+  input  logic replay_caught_up_west,
+  input  logic replay_caught_up_east,
 
   output logic wrap_west,
   output logic wrap_east,
+  output logic turn_west,
+  output logic turn_east,
   output logic replay_start_west,
   output logic replay_start_east,
   output logic irq_wrap_west,
@@ -24,6 +28,8 @@ module drb_wrap_ctrl (
   logic pending_east;
   logic request_west;
   logic request_east;
+  logic hold_west;
+  logic hold_east;
 
   assign wrap_west_next = failed_west || force_wrap_west;
   assign wrap_east_next = failed_east || force_wrap_east;
@@ -44,6 +50,33 @@ module drb_wrap_ctrl (
       wrap_east <= wrap_east_next;
       irq_wrap_west <= wrap_west_next != wrap_west;
       irq_wrap_east <= wrap_east_next != wrap_east;
+    end
+  end
+
+  // A side that wraps turns nothing until its replay has caught up with the frames it still sends. A catch-up
+  // reported while the next replay of that side is pending belongs to the old one and is ignored.
+  assign turn_west = wrap_west && !hold_west;
+  assign turn_east = wrap_east && !hold_east;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hold_west <= 1'b0;
+      hold_east <= 1'b0;
+    end else begin
+      if (!wrap_west_next) begin
+        hold_west <= 1'b0;
+      end else if (!wrap_west) begin
+        hold_west <= 1'b1;
+      end else if (replay_caught_up_west && !pending_west) begin
+        hold_west <= 1'b0;
+      end
+      if (!wrap_east_next) begin
+        hold_east <= 1'b0;
+      end else if (!wrap_east) begin
+        hold_east <= 1'b1;
+      end else if (replay_caught_up_east && !pending_east) begin
+        hold_east <= 1'b0;
+      end
     end
   end
 

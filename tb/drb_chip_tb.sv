@@ -1624,8 +1624,10 @@ module drb_chip_tb;
     end
   endtask
 
+  // Frames that left on the side after it wrapped already have their replay expected.
   task automatic expect_replays(int side, int retired);
     drb_frame unretired[$];
+    drb_frame replay_due[$];
     if (side == SIDE_WEST) begin
       foreach (west.rx_log[i])
         if (west.rx_log[i].index >= retired && west.rx_log[i].crc_mode == CRC_GOOD)
@@ -1637,6 +1639,15 @@ module drb_chip_tb;
     end
     while (unretired.size() > 16)
       void'(unretired.pop_front());
+    foreach (unretired[i]) begin
+      bit deferred = 1'b0;
+      foreach (model.deferred[j])
+        if (model.deferred[j] == unretired[i])
+          deferred = 1'b1;
+      if (!deferred)
+        replay_due.push_back(unretired[i]);
+    end
+    unretired = replay_due;
     foreach (unretired[i]) begin
       drb_frame f = unretired[i].copy();
       f.wrap = unretired[i].wrap;
@@ -1677,6 +1688,77 @@ module drb_chip_tb;
     wait_pin("wrap_west", 1'b0, 20000.0, waited);
     model.wrap_west = 1'b0;
     west.link_down_forbidden = 1'b0;
+  endtask
+
+  // One key keeps arriving back to back from the east while the west link dies with frames of that key
+  // unretired. On txa the key must come in sequence, recovered frames first, and a destination filter that
+  // expects the first unretired frame must deliver every frame of the key.
+  task automatic replay_ahead_of_turn();
+    localparam int KEY_SOURCE = 58;
+    localparam int KEY_CLASS = 1;
+    localparam int FIRST_SEQ = 300;
+    localparam int BEFORE = 8;
+    localparam int BURST = 20;
+    realtime waited;
+    int retired;
+    int east_logged;
+    int last_seq = -1;
+    drb_frame key_frames[$];
+    drb_frame start;
+    drb_frame delivered[$];
+    drb_filter_model destination = new();
+
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    east_logged = east.rx_log.size();
+    for (int i = 0; i < BEFORE + BURST; i++) begin
+      drb_frame f = directed_frame(4, KEY_SOURCE, KEY_CLASS, FIRST_SEQ + i, 3);
+      f.gap = 1;
+      key_frames.push_back(f);
+    end
+    for (int i = 0; i < BEFORE; i++)
+      send_ring(SIDE_EAST, key_frames[i]);
+    settle(SIDE_EAST, 500.0);
+
+    // the west receive clock stops 600 ns into the burst
+    for (int i = BEFORE; i < BEFORE + BURST; i++)
+      send_ring(SIDE_EAST, key_frames[i]);
+    #(600ns);
+    west.running = 1'b0;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    settle(SIDE_EAST, 1500.0);
+    expect_replays(SIDE_WEST, retired);
+    drain(10000.0);
+
+    // order of the key on txa, and what a destination that expects the first unretired frame delivers
+    start = directed_frame(4, KEY_SOURCE, KEY_CLASS, FIRST_SEQ - 1, 0);
+    destination.judge(start, delivered);
+    for (int i = east_logged; i < east.rx_log.size(); i++) begin
+      drb_frame got = east.rx_log[i];
+      if (got.src() != KEY_SOURCE || got.class_id() != KEY_CLASS || got.seq() < FIRST_SEQ
+          || got.seq() >= FIRST_SEQ + BEFORE + BURST)
+        continue;
+      if (got.seq() <= last_seq)
+        fail($sformatf("txa: frame %s of the key after sequence %0d", got.text(), last_seq));
+      last_seq = got.seq();
+      destination.judge(got, delivered);
+    end
+    for (int i = 0; i < BEFORE + BURST; i++) begin
+      bit found = 1'b0;
+      foreach (delivered[j])
+        if (delivered[j].seq() == FIRST_SEQ + i)
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("sequence %0d of the key not delivered by a destination on ring A", FIRST_SEQ + i));
+    end
+    $display("%0d of %0d frames of the key delivered in order after the wrap", delivered.size() - 1,
+             BEFORE + BURST);
+
+    west.running = 1'b1;
+    west_recovers();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
   task automatic test_wrap();
@@ -1896,7 +1978,9 @@ module drb_chip_tb;
       wait_pin("wrap_west", 1'b0, 1000.0, waited);
       model.wrap_west = 1'b0;
     end
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+
+    replay_ahead_of_turn();
 
     generate_ring = '{1'b1, 1'b1};
     generate_host = 1'b1;
@@ -1906,7 +1990,7 @@ module drb_chip_tb;
     #(2us);
     heartbeat_check("after the wrap run");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
   endtask
 
@@ -1955,7 +2039,7 @@ module drb_chip_tb;
     expect_replays(SIDE_EAST, retired);
     drain(10000.0);
     expect_register(REG_STATUS, 32'h0000_000E, 32'h0000_030F);
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 
     // traffic on both rings after the wrap is lifted
     spi_write(REG_CONFIG, NODE);
@@ -1967,7 +2051,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the forced wrap");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
   // wrap swept across frames in flight
@@ -2055,10 +2139,16 @@ module drb_chip_tb;
       if (west.rx_log[i].crc_mode == CRC_GOOD)
         unretired.push_back(west.rx_log[i]);
     foreach (unretired[i]) begin
-      model.expect_replay(unretired[i].copy(), PORT_TXA, unretired[i].wrap + 1);
+      bit deferred = 1'b0;
+      foreach (model.deferred[j])
+        if (model.deferred[j] == unretired[i])
+          deferred = 1'b1;
+      if (!deferred) begin
+        model.expect_replay(unretired[i].copy(), PORT_TXA, unretired[i].wrap + 1);
+        expected_replays++;
+      end
       last_sof_after_wrap = sof_on_txb(unretired[i]) - west_wrapped_ns;
     end
-    expected_replays += unretired.size();
     drain(10000.0);
 
     // replays oldest first and turned frames in stream order, each once
@@ -2151,7 +2241,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the sweep");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
   endtask
 

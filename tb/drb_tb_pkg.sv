@@ -353,6 +353,8 @@ package drb_tb_pkg;
     drb_frame unmatched[$];
     int unmatched_port[$];
     drb_frame arrived_log[2][$];
+    drb_frame deferred[$];
+    int deferred_replays;
 
     int errors;
     int turn_drops;
@@ -386,6 +388,7 @@ package drb_tb_pkg;
       turn_drops = 0;
       stripped = 0;
       replays_seen = 0;
+      deferred_replays = 0;
       bad_arrivals = 0;
       for (int p = 0; p < 2; p++)
         for (int s = 0; s < 8; s++)
@@ -416,6 +419,12 @@ package drb_tb_pkg;
         if (wrap_in >= 2)
           port = -1;
       end
+    endfunction
+
+    // While the replay of a wrapped side catches up, a frame bound for that side may still leave on it unchanged.
+    function void allow_deferral(drb_expect e, int blocked_port, int wrap_in);
+      e.alt_port = blocked_port;
+      e.alt_wrap = wrap_in;
     endfunction
 
     function drb_expect add_ring_expect(drb_frame f, int port, int wrap, int verdict, int ring);
@@ -459,12 +468,18 @@ package drb_tb_pkg;
       end
 
       if (pass) begin
+        int blocked_port = (ring == 0) ? PORT_TXA : PORT_TXB;
+        bit blocked = (ring == 0) ? wrap_east : wrap_west;
         pass_route(ring, f.wrap, port, wrap_out);
         if (port < 0) begin
+          drb_expect e = add_ring_expect(f, blocked_port, f.wrap, bad ? CRC_INVERTED : CRC_GOOD, ring);
+          e.optional = 1;
           turn_drops++;
         end else begin
           drb_expect e = add_ring_expect(f, port, wrap_out, bad ? CRC_INVERTED : CRC_GOOD, ring);
           e.stream = stream;
+          if (blocked)
+            allow_deferral(e, blocked_port, f.wrap);
           if (window_open)
             offered_words += f.length();
         end
@@ -510,6 +525,8 @@ package drb_tb_pkg;
       end
       e = add_ring_expect(f, port, wrap_out, CRC_GOOD, host_ring);
       e.stream = stream;
+      if (blocked)
+        allow_deferral(e, host_ring ? PORT_TXB : PORT_TXA, 0);
       if (window_open)
         offered_words += f.length();
     endfunction
@@ -532,6 +549,16 @@ package drb_tb_pkg;
           end
           e.arrived = 1;
           e.arrived_ns = $realtime;
+          // A good frame that leaves on a wrapped side is replayed on the other one count up, or dropped at
+          // that turn with count 2, and counted as replayed either way.
+          if ((port == PORT_TXB ? wrap_west : wrap_east) && got.crc_mode == CRC_GOOD) begin
+            deferred.push_back(got);
+            deferred_replays++;
+            if (got.wrap < 2) begin
+              drb_expect replay = new(e.frame, port == PORT_TXB ? PORT_TXA : PORT_TXB, got.wrap + 1, CRC_GOOD);
+              ring_expect.push_back(replay);
+            end
+          end
           if (e.in_window)
             delivered_words += got.length();
           if (window_open && e.stream != 4)
