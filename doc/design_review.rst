@@ -91,15 +91,22 @@ No.    Failing case                                        Severity  Status     
 2      One noisy link corrupts frames that the next node   serious   Fixed. A bad frame is                               test=crc
        counts as its own link errors, so a healthy link              forwarded with the inverted CRC, which the next
        downstream trips the CRC threshold and wraps.                 node drops without counting a link error.
-3      Turned traffic overtakes the replay, so later       serious   Open, not built yet.                                none yet
-       frames move the window first and the filter drops
-       the recovered frames.
+3      Turned traffic overtakes the replay, so later       serious   Fixed. A wrapped side turns nothing until its       test=wrap, model/ring.m (turn
+       frames move the window first and the filter drops             replay has caught up. Frames bound for it still     variant and counterexample)
+       the recovered frames. With h frames of a key                  leave on it and enter its history, and are
+       unretired, the replay is lost once 18 - h later               replayed in the order sent. The replay falls
+       frames of the key, or 13 parked frames of any key             behind, and loses frames after 16, only when the
+       on that ring, go ahead of it, or once one of them             other ring's link has no room for it.
+       stays parked for AGE_LIMIT.
 4      A second copy of a resync frame, for example from   serious   Open, not built yet.                                none yet
        a replay, restarts the window behind frames
        already delivered.
-5      A broadcast turned once just before the ring heals  serious   Open, not built yet.                                none yet
-       keeps an odd wrap count, is never stripped and
-       circulates.
+5      A broadcast turned once just before the ring heals  serious   Fixed. A node that is not wrapped and gets its own  test=wrap, model/ring.m
+       keeps an odd wrap count, is never stripped and                frame back with count 1 passes it on with count 2   (broadcast variant and
+       circulates.                                                   and does not deliver it. The frame is dropped at    counterexample)
+                                                                     the next turn or stripped when it next comes home,
+                                                                     R1 still holds, and every node still gets each
+                                                                     broadcast in a ring with a single break.
 6      Parked frames fill every reorder slot, after which  serious   Fixed. Park limit of 12 of the 16 slots. Above it   test=reorder
        no frame can be received, not even the one that               the oldest parked frame is treated as aged.
        would close the gap.

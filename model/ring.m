@@ -21,6 +21,9 @@ const
   MAX_CORRUPT : 1;
   LINKS_RECOVER : false;
 
+  -- only ring A from node 1 to node 2 breaks, so every turn is at node 1
+  ONE_SPAN : false;
+
   -- class 3 frames in place of unicasts, and wraps forced over SPI and lifted
   BROADCAST : false;
   MAX_FORCED : 0;
@@ -134,8 +137,9 @@ var
 
   -- reorder engines and filter of the destination node
   slot : array [side_t] of array [0..SLOTS-1] of slot_t;
-  waiting : array [side_t] of array [0..SLOTS-1] of 0..SLOTS-1;
-  waits : array [side_t] of 0..SLOTS;
+  waiting_side : array [0..2*SLOTS-1] of side_t;
+  waiting_slot : array [0..2*SLOTS-1] of 0..SLOTS-1;
+  waits : 0..2*SLOTS;
   expected : seq_t;
   parked : array [1..WINDOW] of boolean;
   release : array [0..RELEASE_DEPTH-1] of seq_t;
@@ -588,8 +592,9 @@ begin
     if r.route = ROUTE_LOCAL | r.route = ROUTE_COPY then
       if good then
         slot[s][r.slot].state := WAIT;
-        waiting[s][waits[s]] := r.slot;
-        waits[s] := waits[s] + 1;
+        waiting_side[waits] := s;
+        waiting_slot[waits] := r.slot;
+        waits := waits + 1;
       else
         slot[s][r.slot].state := FREE;
         undefine slot[s][r.slot].seq;
@@ -775,10 +780,9 @@ startstate "links up"
   endfor;
 
   undefine slot;
-  undefine waiting;
-  for s : side_t do
-    waits[s] := 0;
-  endfor;
+  undefine waiting_side;
+  undefine waiting_slot;
+  waits := 0;
   for s : side_t do
     for i : 0..SLOTS-1 do
       slot[s][i].state := FREE;
@@ -954,7 +958,7 @@ ruleset n : node_t; s : side_t do
   -- Faults
 
   rule "link breaks"
-    breaks < MAX_BREAKS & !link[n][s].broken
+    breaks < MAX_BREAKS & !link[n][s].broken & (!ONE_SPAN | (n = 1 & s = EAST))
   ==>
   var
     far : node_t;
@@ -1016,18 +1020,21 @@ endruleset;
 
 ruleset s : side_t; i : 0..SLOTS-1 do
 
-  -- each engine asks in the order its frames ended
+  -- Lookups go in the order in which frames ended, over both engines, because a lookup takes a few cycles and a
+  -- frame far longer.
   rule "lookup"
-    waits[s] > 0 & waiting[s][0] = i & releases + WINDOW + 1 <= RELEASE_DEPTH
+    waits > 0 & waiting_side[0] = s & waiting_slot[0] = i & releases + WINDOW + 1 <= RELEASE_DEPTH
   ==>
   begin
-    for j : 0..SLOTS-2 do
-      if j + 1 < waits[s] then
-        waiting[s][j] := waiting[s][j + 1];
+    for j : 0..2*SLOTS-2 do
+      if j + 1 < waits then
+        waiting_side[j] := waiting_side[j + 1];
+        waiting_slot[j] := waiting_slot[j + 1];
       endif;
     endfor;
-    waits[s] := waits[s] - 1;
-    undefine waiting[s][waits[s]];
+    waits := waits - 1;
+    undefine waiting_side[waits];
+    undefine waiting_slot[waits];
     slot[s][i].verdict := lookup(slot[s][i].seq);
     slot[s][i].state := DECIDED;
   endrule;
@@ -1104,8 +1111,11 @@ rule "traffic drained"
 begin
   assert forall s : side_t do forall i : 0..SLOTS-1 do slot[s][i].state = FREE endforall endforall
     "reorder slot left holding a frame";
-  assert destroyed | overwritten | forall i : 0..FRAMES-1 do delivered[i] endforall "frame lost";
-  assert !BROADCAST | destroyed | overwritten | forall i : 0..FRAMES-1 do copied[i] endforall
+  -- A forced wrap together with a break is two faults, after which a frame may be lost.
+  assert destroyed | overwritten | (forcings > 0 & breaks > 0) | forall i : 0..FRAMES-1 do delivered[i] endforall
+    "frame lost";
+  assert !BROADCAST | destroyed | overwritten | (forcings > 0 & breaks > 0)
+    | forall i : 0..FRAMES-1 do copied[i] endforall
     "broadcast never reached node 1";
   assert forall n : node_t do forall s : side_t do
       rx[n][s].failed -> (link[peer(n, s)][other(s)].broken | link[n][s].broken)
