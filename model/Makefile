@@ -3,8 +3,16 @@
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
+THREADS ?= 4
 BUILD ?= $(CURDIR)/../build/model
-MODELS = ring seqtable
+MODELS = ring ring_faults seqtable
+
+# ring_faults is ring.m with any link breaking, one corruption, the pipeline of
+# the destination node and no recovery
+FAULTS_EDITS = -e 's/^  MAX_CORRUPT : 0;/  MAX_CORRUPT : 1;/' \
+  -e 's/^  LINKS_RECOVER : true;/  LINKS_RECOVER : false;/' \
+  -e 's/^  SPAN_BREAKS_ONLY : true;/  SPAN_BREAKS_ONLY : false;/' \
+  -e 's/^  SIMPLE_DESTINATION : true;/  SIMPLE_DESTINATION : false;/'
 
 .PHONY: model counterexamples
 .SECONDARY:
@@ -22,7 +30,13 @@ $(BUILD):
 	mkdir -p $@
 
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/ring_faults.m: ring.m | $(BUILD)
+	sed $(FAULTS_EDITS) $< > $@
+
+$(BUILD)/ring_faults.c: $(BUILD)/ring_faults.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -32,10 +46,10 @@ $(BUILD)/%: $(BUILD)/%.c
 # they stop within a second.
 COUNTEREXAMPLES = \
   "seqtable|BYPASS_DEPTH : 3;/BYPASS_DEPTH : 1;|pipeline read a stale table entry" \
-  "ring|FIX_VERDICT : true;/FIX_VERDICT : false;|reorder slot left holding a frame" \
-  "ring|FIX_COUNT : true;/FIX_COUNT : false;|frame retired before the neighbor received it" \
-  "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|FIX_REPORT : true;/FIX_REPORT : false;|frame lost" \
-  "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|frame retired before the neighbor received it"
+  "ring|FIX_VERDICT : true;/FIX_VERDICT : false;|SIMPLE_DESTINATION : true;/SIMPLE_DESTINATION : false;|LINKS_RECOVER : true;/LINKS_RECOVER : false;|reorder slot left holding a frame" \
+  "ring|FIX_COUNT : true;/FIX_COUNT : false;|MAX_CORRUPT : 0;/MAX_CORRUPT : 1;|LINKS_RECOVER : true;/LINKS_RECOVER : false;|frame retired before the neighbor received it" \
+  "ring|FIX_REPORT : true;/FIX_REPORT : false;|frame lost" \
+  "ring|FIX_RESTART : true;/FIX_RESTART : false;|frame retired before the neighbor received it"
 
 counterexamples: | $(BUILD)
 	@n=0; for case in $(COUNTEREXAMPLES); do \
