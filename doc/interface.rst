@@ -179,7 +179,11 @@ A receiver judges each frame as follows.
 
 A frame byte outside a frame and an invalid control symbol also count as link errors. A node that forwards a frame that
 it found bad sends the bitwise inverse of the CRC that it computes, so that the next node drops the frame without
-counting a link error. Every SOF received counts in the heartbeat count, whatever the frame's state.
+counting a link error. The heartbeat count takes every frame that reaches its CRC word, whatever the CRC word's
+value, so a corrupted frame and a frame marked bad upstream count like a good one. A frame cut short by a control
+symbol, or ended after a header with a length above 16, does not count. A bit error that turns an IDLE into a SOF
+therefore adds a link error but no frame, and the count never runs ahead of what the neighbor sent. The frame
+counters (``CNT_RX_WEST``, ``CNT_RX_EAST``) still count every SOF.
 
 Forwarding
 ~~~~~~~~~~
@@ -212,8 +216,9 @@ one absorbs a clock offset of up to 1.3% between neighbors.
 A heartbeat is sent every ``HB_PERIOD`` transmit clocks, after the frame in progress. While this side's receiver has
 failed for a fault of its own (loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in its place. A
 received LINK_DOWN wraps that side but does not stop its heartbeats, so two neighbors that both start failed still
-bring their link up. A fault of its own ends as soon as a heartbeat or LINK_DOWN arrives with activity, so two ends
-that both failed and both send LINK_DOWN return to heartbeats once the link is mended.
+bring their link up. A fault of its own ends when a heartbeat or LINK_DOWN arrives with activity after at least one
+LINK_DOWN has gone out for it, so two ends that both failed and both send LINK_DOWN return to heartbeats once the link
+is mended.
 
 Link monitor and wrap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -229,9 +234,16 @@ After reset every receiver starts failed, with no fault of its own, and sends he
 cycles. A side is wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side
 is set. A failed receiver comes up again after two heartbeats in a row with activity and no link error between them,
 and no LINK_DOWN.
+A receiver that failed for a fault of its own also waits until its side has sent LINK_DOWN at least once since the
+fault began, and the fault of its own lasts until then, so the neighbor always learns of it and replays. For example,
+with ``HB_PERIOD`` at 1024, an outage of 100 core cycles ends long before the next heartbeat slot. The receiver then
+stays failed and sends LINK_DOWN in that slot, and it comes up after the next two heartbeats. The quiet time from reset
+until the first receive clock edges is not a fault.
 
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
-sent to that neighbor, against which the neighbor's heartbeats are matched. Both restart at zero when that side's
+sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC
+word (see Frames), so a frame that a transmitter ends before its header length, because it was cut upstream or by a
+transmit reset, counts on neither end. Both restart at zero when that side's
 receiver comes up. A neighbor does the same when its own receiver comes up, which it signals by ending LINK_DOWN. The
 two ends therefore restart within a few heartbeat periods of each other, and a frame sent in that interval can be
 counted on one end only. The history then replays a frame too many, which the duplicate filters drop, or retires one
