@@ -3,7 +3,8 @@
 // loss of activity, LINK_DOWN, too many link errors in one window or a
 // heartbeat timeout. Windows and timeouts count ticks. own_fault marks a
 // failure found here rather than reported by the neighbor, and only that one
-// makes the transmit side send LINK_DOWN. The timers and counts take the
+// makes the transmit side send LINK_DOWN. It lasts until a LINK_DOWN has gone
+// out, so that the neighbor always hears of it. The timers and counts take the
 // core clock only on a tick or a receive event, or while failed.
 module drb_link_monitor (
   input  logic        clk_core,
@@ -16,7 +17,8 @@ module drb_link_monitor (
   input  logic        hb_valid,
   input  logic [6:0]  hb_count,
   input  logic        link_down_seen,
-  input  logic        sof_seen,
+  input  logic        frame_done,
+  input  logic        link_down_sent,
 
   input  logic [15:0] hb_timeout,
   input  logic [7:0]  err_count,
@@ -39,28 +41,45 @@ module drb_link_monitor (
   logic        errors_reached;
   logic        fail_now;
   logic        come_up_now;
+  logic        reported;
+  logic        fault_begins;
+  logic        active_last;
 
   assign window_end = tick & ({1'b0, window_timer} + 17'd1 >= {1'b0, err_window});
   assign hb_expired = tick & ~hb_valid & ({1'b0, hb_timer} + 17'd1 >= {1'b0, hb_timeout});
   assign errors_reached = link_error & (({1'b0, window_end ? 8'd0 : window_errors}) + 9'd1 >= {1'b0, err_count});
   assign fail_now = ~failed & (~active | link_down_seen | errors_reached | hb_expired);
-  assign come_up_now = failed & hb_valid & armed & active & ~link_error & ~link_down_seen;
+  assign come_up_now = failed & hb_valid & armed & active & ~link_error & ~link_down_seen & reported;
+  // The receiver is quiet from reset until the first clock edges arrive, which is not a fault, so only a loss
+  // of activity that was there before starts one.
+  assign fault_begins = ~own_fault & ((active_last & ~active) | (~failed & (errors_reached | hb_expired)));
 
   // state
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       failed <= 1'b1;
       own_fault <= 1'b0;
+      reported <= 1'b1;
+      active_last <= 1'b0;
       armed <= 1'b0;
       came_up <= 1'b0;
     end else begin
       came_up <= come_up_now;
+      active_last <= active;
       // Any symbol from the neighbor ends our own fault, so two ends that both
       // failed and both send LINK_DOWN still come up once the link is mended.
-      if (come_up_now || (active && (hb_valid || link_down_seen))) begin
+      if (come_up_now || (active && reported && (hb_valid || link_down_seen))) begin
         own_fault <= 1'b0;
       end else if (~active || (!failed && (errors_reached || hb_expired))) begin
         own_fault <= 1'b1;
+      end
+
+      // A fault shorter than a heartbeat period could otherwise end before
+      // the neighbor heard of it, and the neighbor would never replay.
+      if (fault_begins) begin
+        reported <= 1'b0;
+      end else if (link_down_sent) begin
+        reported <= 1'b1;
       end
 
       if (fail_now) begin
@@ -86,7 +105,7 @@ module drb_link_monitor (
 
   drb_clock_gate u_gate (
     .clk     (clk_core),
-    .enable  (tick || hb_valid || link_error || sof_seen || failed || hb_retire_valid || !rst_core_n),
+    .enable  (tick || hb_valid || link_error || frame_done || failed || hb_retire_valid || !rst_core_n),
     .scan_en (scan_en),
     .gclk    (count_gclk)
   );
@@ -131,7 +150,7 @@ module drb_link_monitor (
     end else begin
       if (come_up_now) begin
         rx_count <= 7'd0;
-      end else if (sof_seen) begin
+      end else if (frame_done) begin
         rx_count <= rx_count + 7'd1;
       end
       hb_retire_valid <= hb_valid & ~failed;

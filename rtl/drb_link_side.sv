@@ -107,6 +107,7 @@ module drb_link_side
   logic own_fault;
   logic link_error;
   logic sof_seen;
+  logic frame_done;
   logic active;
 
   drb_rx_port u_rx_port (
@@ -126,6 +127,7 @@ module drb_link_side
     .link_down_seen (link_down_seen),
     .link_error     (link_error),
     .sof_seen       (sof_seen),
+    .frame_done     (frame_done),
     .active         (active)
   );
 
@@ -134,6 +136,7 @@ module drb_link_side
   logic [6:0] rx_count;
   logic hb_retire_valid;
   logic [6:0] hb_retire_count;
+  logic link_down_sent;
 
   drb_link_monitor u_link_monitor (
     .clk_core        (clk_core),
@@ -145,7 +148,8 @@ module drb_link_side
     .hb_valid        (hb_valid),
     .hb_count        (hb_count),
     .link_down_seen  (link_down_seen),
-    .sof_seen        (sof_seen),
+    .frame_done      (frame_done),
+    .link_down_sent  (link_down_sent),
     .hb_timeout      (hb_timeout),
     .err_count       (err_count),
     .err_window      (err_window),
@@ -439,6 +443,7 @@ module drb_link_side
     .frame_sent     (ev_tx_frame),
     .rx_count       (rx_count),
     .send_link_down (own_fault),
+    .link_down_sent (link_down_sent),
     .hb_period      (hb_period),
     .watermark      (watermark),
     .tx_clk         (tx_clk),

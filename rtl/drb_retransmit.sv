@@ -150,11 +150,18 @@ module drb_retransmit
   logic in_last;
   logic ram_write;
   logic [SLOT_BITS-1:0] new_slot;
+  logic [4:0] write_length;
+  logic frame_short;
 
   assign in_first = in_valid && in_word[FW_FIRST];
   assign in_last = in_word[FW_LAST];
   assign ram_write = in_valid && !in_word[FW_FIRST] && writing && !write_count[4];
   assign new_slot = sent[SLOT_BITS-1:0];
+
+  // A frame that ends before its header length, cut upstream or by a transmit reset, never reaches its CRC
+  // word at the neighbor, which therefore does not count it. It is taken back out of the count here.
+  assign frame_short = in_first ? (in_last && in_word[HDR_LEN_HI:HDR_LEN_LO] != 5'd0)
+                                : (in_valid && writing && in_last && write_count + 5'd1 != write_length);
 
   // replay
   localparam logic [2:0] R_IDLE = 3'd0;
@@ -235,6 +242,7 @@ module drb_retransmit
       writing <= 1'b0;
       write_slot <= '0;
       write_count <= '0;
+      write_length <= '0;
     end else if (dp_hold || in_came_up) begin
       sent <= '0;
       acked <= '0;
@@ -242,17 +250,21 @@ module drb_retransmit
       write_count <= '0;
     end else begin
       if (in_first) begin
-        sent <= sent + 7'd1;
+        sent <= sent + 7'(!frame_short);
         writing <= !in_last;
         write_slot <= new_slot;
         write_count <= '0;
+        write_length <= in_word[HDR_LEN_HI:HDR_LEN_LO];
       end else if (in_valid && writing) begin
         write_count <= write_count + 5'd1;
         writing <= !in_last && !write_count[4];
+        if (frame_short) begin
+          sent <= sent - 7'd1;
+        end
       end
 
       // The oldest frame is retired when its slot is reused, so sent - acked never exceeds OUTSTANDING.
-      if (in_first && outstanding == 7'(OUTSTANDING)) begin
+      if (in_first && !frame_short && outstanding == 7'(OUTSTANDING)) begin
         acked <= acked + 7'd1;
       end else if (in_retire && retire_ok) begin
         acked <= in_retire_count;

@@ -25,16 +25,18 @@ module drb_rx_port
   output logic        link_down_seen,
   output logic        link_error,
   output logic        sof_seen,
+  output logic        frame_done,
   output logic        active
 );
 
   localparam int FIFO_DEPTH = 32;
-  localparam int ENTRY_WIDTH = 42;
+  localparam int ENTRY_WIDTH = 43;
   localparam int ENTRY_WORD = 37;
   localparam int ENTRY_ERROR = 38;
   localparam int ENTRY_SOF = 39;
   localparam int ENTRY_HEARTBEAT = 40;
   localparam int ENTRY_LINK_DOWN = 41;
+  localparam int ENTRY_FRAME_DONE = 42;
 
   // register after the last CRC byte, before the final XOR
   localparam logic [31:0] CRC_RESIDUE = 32'hC704_DD7B;
@@ -189,6 +191,7 @@ module drb_rx_port
           end
           default: begin
             entry[ENTRY_WORD] = 1'b1;
+            entry[ENTRY_FRAME_DONE] = 1'b1;
             entry[FW_FIRST] = held_first;
             entry[FW_LAST] = 1'b1;
             entry[FW_BAD] = ~crc_good;
@@ -446,11 +449,13 @@ module drb_rx_port
       link_down_seen <= 1'b0;
       link_error <= 1'b0;
       sof_seen <= 1'b0;
+      frame_done <= 1'b0;
     end else begin
       hb_valid <= pop & head[ENTRY_HEARTBEAT];
       link_down_seen <= pop & head[ENTRY_LINK_DOWN];
       link_error <= pop & head[ENTRY_ERROR];
       sof_seen <= pop & head[ENTRY_SOF];
+      frame_done <= pop & head[ENTRY_FRAME_DONE];
       if (pop && head[ENTRY_HEARTBEAT]) begin
         hb_count <= head[6:0];
       end

@@ -27,6 +27,7 @@ module drb_tx_port
 
   input  logic [6:0]  rx_count,
   input  logic        send_link_down,
+  output logic        link_down_sent,
   input  logic [15:0] hb_period,
   input  logic [5:0]  watermark,
 
@@ -110,6 +111,9 @@ module drb_tx_port
   logic [15:0] hb_timer;
   logic        hb_pending;
   logic        hb_sent;
+  logic        link_down_toggle;
+  logic        link_down_toggle_synced;
+  logic        link_down_toggle_last;
 
   logic [1:0]  link_state;
   logic [1:0]  link_next;
@@ -367,6 +371,25 @@ module drb_tx_port
     .q     (tx_busy_synced)
   );
 
+  // Each LINK_DOWN sent, back to the link monitor. The toggle returns to 0 in a transmit reset, which must not
+  // read as a LINK_DOWN, so changes are ignored while the port is held.
+  drb_sync u_link_down_sent_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (link_down_toggle),
+    .q     (link_down_toggle_synced)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      link_down_toggle_last <= 1'b0;
+      link_down_sent <= 1'b0;
+    end else begin
+      link_down_toggle_last <= link_down_toggle_synced;
+      link_down_sent <= (link_down_toggle_synced ^ link_down_toggle_last) & ~hold;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // tx_clk side
 
@@ -430,7 +453,12 @@ module drb_tx_port
     if (!tx_rst_n) begin
       hb_timer <= 16'd0;
       hb_pending <= 1'b0;
+      link_down_toggle <= 1'b0;
     end else begin
+      if (hb_sent && link_down_synced) begin
+        link_down_toggle <= ~link_down_toggle;
+      end
+
       if (hb_timer + 16'd1 >= period_synced) begin
         hb_timer <= 16'd0;
         hb_pending <= 1'b1;

@@ -1679,6 +1679,103 @@ module drb_chip_tb;
     west.link_down_forbidden = 1'b0;
   endtask
 
+  // The west neighbor, as a Roseroot would, replays every frame that the chip's last heartbeat before the
+  // fault left unretired. Its replay goes onto ring B with the next wrap count and comes round to the chip's
+  // east side, so the east neighbor sends it here. The frames were offered to the model when first sent.
+  function automatic void west_neighbor_replays(int count);
+    int base = west.sent_since_chip_up - ((west.sent_since_chip_up - count) % 128 + 128) % 128;
+    int replayed = 0;
+    foreach (west.sent_log[i]) begin
+      if (west.sent_log[i].index >= base) begin
+        drb_frame f = west.sent_log[i].copy();
+        f.wrap = west.sent_log[i].wrap + 1;
+        east.push_frame(f);
+        replayed++;
+      end
+    end
+    $display("%0.0f ns: west neighbor replays %0d frames from heartbeat count %0d", $realtime, replayed, count);
+  endfunction
+
+  task automatic west_errors_after(string what);
+    bit [31:0] data;
+    spi_read(REG_CNT_ERR_WEST, data);
+    check_range(what, data, expected_errors[SIDE_WEST], expected_errors[SIDE_WEST] + 1);
+    expected_errors[SIDE_WEST] = data;
+  endtask
+
+  // A stray SOF between frames, then loss of activity in the frame that the next heartbeat finds on the link.
+  // The heartbeat count must not take the stray SOF, or that frame is retired and never replayed.
+  task automatic stray_sof_then_break();
+    realtime waited;
+    int heartbeats;
+    int count;
+
+    west.raw_queue.push_back({1'b1, SYM_SOF});
+    west.sent_total++;
+    expected_errors[SIDE_WEST]++;
+    settle(SIDE_WEST, 300.0);
+    for (int i = 0; i < 8; i++)
+      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_LOCAL, 16));
+    do begin
+      heartbeats = west.chip_heartbeats;
+      while (west.chip_heartbeats == heartbeats)
+        #(2ns);
+    end while (!(west.sending && west.frame_bytes.size() > 24));
+    count = west.chip_heartbeat_count;
+    west.running = 1'b0;
+    west.abandon();
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    wait_link_down(SIDE_WEST, 2000.0, "after a stray SOF and loss of activity");
+    west_neighbor_replays(count);
+    expect_replays(SIDE_WEST, west.last_heartbeat_sent);
+    west.running = 1'b1;
+    west_recovers();
+    drain(20000.0);
+    west_errors_after("link errors after a stray SOF and a frame cut by loss of activity");
+  endtask
+
+  // Activity lost for 100 core cycles inside a frame, with HB_PERIOD at 1024, so that the next heartbeat
+  // slot comes long after the link is back. The west side must still send LINK_DOWN before it comes up.
+  task automatic short_outage();
+    realtime start;
+    int heartbeats;
+    int count;
+    int link_downs;
+
+    spi_write(REG_HB_PERIOD, 1024);
+    #(12us);
+    heartbeats = west.chip_heartbeats;
+    while (west.chip_heartbeats == heartbeats)
+      #(2ns);
+    count = west.chip_heartbeat_count;
+    link_downs = west.chip_link_downs;
+    for (int i = 0; i < 4; i++)
+      send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_LOCAL, 16));
+    while (!(west.sending && west.frame_bytes.size() > 40))
+      #(2ns);
+    west.running = 1'b0;
+    west.abandon();
+    #(741ns);
+    west.running = 1'b1;
+    wait_pin("wrap_west", 1'b1, 1000.0, start);
+    start = $realtime;
+    while (west.chip_link_downs == link_downs && wrap_west === 1'b1 && $realtime - start < 15000.0)
+      #(20ns);
+    if (west.chip_link_downs == link_downs)
+      fail($sformatf("west side %s %0.0f ns after a 100-cycle outage without a LINK_DOWN to the west",
+                     wrap_west === 1'b1 ? "still wrapped" : "up again", $realtime - start));
+    model.wrap_west = 1'b1;
+    west_neighbor_replays(count);
+    expect_replays(SIDE_WEST, west.last_heartbeat_sent);
+    wait_pin("wrap_west", 1'b0, 20000.0, start);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_PERIOD, 128);
+    drain(20000.0);
+    west_errors_after("link errors after a 100-cycle outage in a frame");
+    spi_write(REG_IRQ, 32'h7F);
+  endtask
+
   task automatic test_wrap();
     realtime waited;
     realtime last_heartbeat;
@@ -1891,6 +1988,10 @@ module drb_chip_tb;
       wait_pin("wrap_west", 1'b0, 1000.0, waited);
       model.wrap_west = 1'b0;
     end
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+
+    stray_sof_then_break();
+    short_outage();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
 
     generate_ring = '{1'b1, 1'b1};

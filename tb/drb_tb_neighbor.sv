@@ -138,7 +138,10 @@ module drb_tb_neighbor (
       f.index = sent_since_chip_up;
       idles_pending = f.gap;
       sending = 1'b1;
-      sent_since_chip_up++;
+
+      // the heartbeat count takes only frames that reach their CRC word
+      if (frame_bytes.size() == 4 * (f.words.size() + 1) && f.words[0][5:1] <= 16)
+        sent_since_chip_up++;
       sent_total++;
       sent_log.push_back(f);
       return {1'b1, SYM_SOF | 8'(f.wrap)};
@@ -201,6 +204,8 @@ module drb_tb_neighbor (
         f.crc_mode = CRC_CORRUPT;
     end
     f.done_ns = $realtime;
+    if (verdict != CRC_TRUNCATED)
+      received_since_down++;
     f.index = received_since_down - 1;
     if (monitor_enable) begin
       rx_frames.push_back(f);
@@ -275,7 +280,6 @@ module drb_tb_neighbor (
       rx_bytes.delete();
       rx_wrap = data[1:0];
       rx_expected_bytes = 8;
-      received_since_down++;
       received_total++;
       after_idle = 1'b0;
     end else if (data[7]) begin
