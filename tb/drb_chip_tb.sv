@@ -1704,7 +1704,8 @@ module drb_chip_tb;
   endtask
 
   // A stray SOF between frames, then loss of activity in the frame that the next heartbeat finds on the link.
-  // The heartbeat count must not take the stray SOF, or that frame is retired and never replayed.
+  // The frame starts 60 ns before that heartbeat arrives, so the chip sent the heartbeat before the frame's SOF
+  // reached it. The heartbeat count must not take the stray SOF, or that frame is retired and never replayed.
   task automatic stray_sof_then_break();
     realtime waited;
     int heartbeats;
@@ -1714,13 +1715,19 @@ module drb_chip_tb;
     west.sent_total++;
     expected_errors[SIDE_WEST]++;
     settle(SIDE_WEST, 300.0);
-    for (int i = 0; i < 8; i++)
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_LOCAL, 4));
+    settle(SIDE_WEST, 300.0);
+    heartbeats = west.chip_heartbeats;
+    while (west.chip_heartbeats == heartbeats)
+      #(1ns);
+    #(1220ns);
+    for (int i = 0; i < 3; i++)
       send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_LOCAL, 16));
-    do begin
-      heartbeats = west.chip_heartbeats;
-      while (west.chip_heartbeats == heartbeats)
-        #(2ns);
-    end while (!(west.sending && west.frame_bytes.size() > 24));
+    heartbeats = west.chip_heartbeats;
+    while (west.chip_heartbeats == heartbeats)
+      #(1ns);
+    if (!(west.sending && west.frame_bytes.size() > 24))
+      fail($sformatf("no west frame on the link as the heartbeat arrived (%0d bytes left)", west.frame_bytes.size()));
     count = west.chip_heartbeat_count;
     west.running = 1'b0;
     west.abandon();
