@@ -118,17 +118,21 @@ C1     A one-deep bypass lets a lookup and its duplicate   serious   Fixed by th
 C2     A release broadcast before its verdict reaches the  serious   Fixed. A verdict leaves the filter at least two     model/ring.m, test=reorder
        engine is missed by both engines, and the slot is             cycles ahead of any release that it causes.
        held for good.
-C3     A bit error that turns an IDLE into a SOF is        minor     Open. Every SOF still counts; counting only frames  model/ring.m (counterexample)
-       counted, so the heartbeat count runs ahead and                that reach their CRC word would close it.
-       retires a frame still on the link.
-C4     An outage shorter than a heartbeat period lets the  serious   Open. A receiver would have to send LINK_DOWN at    model/ring.m (counterexample)
-       receiver come up before it ever sent LINK_DOWN, so            least once before it may come up.
-       the sender neither wraps nor replays.
-C5     The two ends of a link restart their frame counts   serious   Open, stated in the interface page as a limit of    model/ring.m (counterexample)
-       at different moments, so a sender can retire a                the count restart. Restarting both counts at one
-       frame before it arrives.                                      point of the link's symbol stream would close it.
-C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends as soon as the       test=wrap (one direction only)
-       never see the heartbeats they need to come up.                neighbor is heard again.
+C3     A bit error that turns an IDLE into a SOF is        minor     Fixed. Both frame counts take only frames that      test=wrap, model/ring.m
+       counted, so the heartbeat count runs ahead and                reach their CRC word, corrupted or marked bad       (ring_faults)
+       retires a frame still on the link.                            ones included, so a stray SOF adds no frame and
+                                                                     R13 stays fixed.
+C4     An outage shorter than a heartbeat period lets the  serious   Fixed. A fault of the receiver's own lasts, and     test=wrap, model/ring.m
+       receiver come up before it ever sent LINK_DOWN, so            the receiver stays failed, until its side has
+       the sender neither wraps nor replays.                         sent LINK_DOWN once since the fault began.
+C5     The two ends of a link restart their frame counts   serious   Open in the RTL, stated in the interface page as a  model/ring.m (rule checked),
+       at different moments, so a sender can retire a                limit of the count restart. The model checks this   no test yet
+       frame before it arrives.                                      rule: a side that comes up sends RESTART between
+                                                                     frames and restarts its sent count there, the far
+                                                                     end restarts its count on it and answers with
+                                                                     RESTART_ACK, and nothing is retired until then.
+C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends when the neighbor    test=wrap (one direction
+       never see the heartbeats they need to come up.                is heard again, once one LINK_DOWN has gone out.    only), model/ring.m
 =====  ==================================================  ========  ==================================================  ==============================
 
 Gaps in the testbench
@@ -145,3 +149,6 @@ of 30. The same analysis found three things the bench does not check:
 * the age skip's delivery, which is bounded only by a 6 us wait;
 * a reset edge at start-up, since every run holds ``rst_n`` low from time 0, so logic that needs an asynchronous
   reset edge rests on the simulator's start values.
+* the stray SOF case of the wrap run (C3) does not fail on the RTL from before the count rules with the timing it
+  uses, so the rule that a stray SOF adds no frame rests on the model run with faults and on the count
+  comparison that the neighbors make.
