@@ -48,7 +48,7 @@ COUNTEREXAMPLES = \
   "seqtable|BYPASS_DEPTH : 3;/BYPASS_DEPTH : 1;|pipeline read a stale table entry" \
   "ring|FIX_VERDICT : true;/FIX_VERDICT : false;|SIMPLE_DESTINATION : true;/SIMPLE_DESTINATION : false;|LINKS_RECOVER : true;/LINKS_RECOVER : false;|reorder slot left holding a frame" \
   "ring|FIX_COUNT : true;/FIX_COUNT : false;|MAX_CORRUPT : 0;/MAX_CORRUPT : 1;|LINKS_RECOVER : true;/LINKS_RECOVER : false;|frame retired before the neighbor received it" \
-  "ring|FIX_REPORT : true;/FIX_REPORT : false;|frame lost" \
+  "ring|FIX_REPORT : true;/FIX_REPORT : false;|frame retired before the neighbor received it" \
   "ring|FIX_RESTART : true;/FIX_RESTART : false;|frame retired before the neighbor received it"
 
 counterexamples: | $(BUILD)
