@@ -64,7 +64,7 @@ module drb_chip_tb;
   // pins
   logic clk_core = 1'b0;
   logic clk_tx_ref = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic spi_sck = 1'b0;
@@ -481,8 +481,16 @@ module drb_chip_tb;
 
   task automatic chip_reset_start();
     bit [31:0] data;
+    realtime low_ns = 100.0;
+
+    // At power-up the chip runs from its start values for 60 ns before the first reset edge. The release
+    // stays at 100 ns, so every later event keeps its phase.
+    if ($realtime == 0.0) begin
+      #(60ns);
+      low_ns = 40.0;
+    end
     rst_n = 1'b0;
-    #(100ns);
+    #(low_ns * 1ns);
     rst_n = 1'b1;
     #(100ns);
     west.monitor_enable = 1'b1;
