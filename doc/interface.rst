@@ -241,6 +241,14 @@ When a side wraps, the unretired frames in the history of the ring that leaves o
 ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it
 carries. The history holds the last 16 frames sent and is overwritten when full, because sending never waits for it.
 
+The replay starts once the failed side has finished the frame it was sending. Take a header-only frame oldest in the
+history and a healthy side whose transmit link is otherwise idle. Its SOF then leaves the healthy side at the later of
+two times: 21 core cycles plus 2 to 3 transmit clocks after the failed side's wrap pin rises (175.6 to 185.6 ns at
+135 MHz), and 17 or 18 transmit clocks after the failed side sent the last CRC byte of its last frame. Link symbols are
+timed here at the forwarded clock edge that launches them. A heartbeat that falls due at that moment goes first and
+moves the SOF one symbol later. A longer first frame starts later by the time its payload takes to come out of the
+history, about 6 core cycles a word.
+
 Delivery to the host
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -274,7 +282,12 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
 
 Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
 duplicate, whichever ring each frame came by. A frame parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
-gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. Each ring's reorder
+gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. The age is counted in steps of
+``Q`` ticks, a quarter of ``AGE_LIMIT`` rounded up, and the skip is requested at the fifth step boundary after the
+frame was parked, so between ``4Q`` and ``5Q`` ticks later (100 to 125 ticks with the reset value). With nothing
+else waiting for ``hout``, the first byte of the frame skipped to then leaves on ``hout`` between ``4Q`` ticks plus
+340 ns and ``5Q`` ticks plus 380 ns after the last byte of its CRC word reached the receive pins. For example, with
+``AGE_LIMIT`` 10 and ``TICK_DIV`` 27, ``Q`` is 3 ticks of 200 ns and the byte leaves 2.74 to 3.38 us after the CRC. Each ring's reorder
 buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
 reception always has free slots. Bad frames never reach the filter.
 

@@ -2158,6 +2158,195 @@ module drb_chip_tb;
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
   endtask
 
+  // Replay start at the pins. Each symbol is put at the forwarded clock edge that launched it.
+  realtime txa_sof_ns[$];
+  int txa_sof_wrap[$];
+  realtime txa_heartbeat_ns = 0.0;
+  realtime txb_last_byte_ns = 0.0;
+  realtime txa_edge_ns = 0.0;
+  realtime txb_edge_ns = 0.0;
+  realtime txb_sof_ns = 0.0;
+  realtime wrap_west_rise_ns = 0.0;
+
+  always @(posedge wrap_west)
+    wrap_west_rise_ns = $realtime;
+
+  always @(posedge txa_clk) begin
+    txa_edge_ns = $realtime;
+    #(8ns);
+    if (txa_ctl === 1'b1 && txa_data[7:2] == 6'b010000) begin
+      txa_sof_ns.push_back(txa_edge_ns);
+      txa_sof_wrap.push_back(txa_data[1:0]);
+    end
+    if (txa_ctl === 1'b1 && txa_data[7] === 1'b1)
+      txa_heartbeat_ns = txa_edge_ns;
+  end
+
+  always @(posedge txb_clk) begin
+    txb_edge_ns = $realtime;
+    #(8ns);
+    if (txb_ctl === 1'b0)
+      txb_last_byte_ns = txb_edge_ns;
+    if (txb_ctl === 1'b1 && txb_data[7:2] == 6'b010000)
+      txb_sof_ns = txb_edge_ns;
+  end
+
+  // The west side fails by loss of activity with an unretired header-only frame oldest in its history, either
+  // with txb idle or while a long frame leaves on txb. The first replayed SOF on txa is checked against the
+  // wrap pin in the first case and against the end of that frame in the second.
+  task automatic replay_start_trial(bit mid_frame, realtime phase);
+    realtime waited;
+    realtime sof;
+    realtime base;
+    realtime low;
+    realtime high;
+    int retired;
+    int sofs;
+    string reference;
+
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    send_and_settle(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 0), 1000.0);
+    if (mid_frame) begin
+      sof = txb_sof_ns;
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+      while (txb_sof_ns == sof)
+        #(1ns);
+    end
+    #(phase * 1ns);
+    sofs = txa_sof_ns.size();
+    west.running = 1'b0;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    #(3us);
+    expect_replays(SIDE_WEST, retired);
+
+    if (mid_frame) begin
+      if (wrap_west_rise_ns >= txb_last_byte_ns)
+        fail("the west side wrapped after the last frame on txb had ended");
+      reference = "the last CRC byte on txb";
+      base = txb_last_byte_ns;
+      low = 170.0;
+      high = 180.0;
+    end else begin
+      reference = "wrap_west";
+      base = wrap_west_rise_ns;
+      low = 21.0 * core_period + 20.0;
+      high = 21.0 * core_period + 30.0;
+    end
+    if (txa_sof_ns.size() == sofs) begin
+      fail("no SOF on txa after the west side wrapped");
+    end else begin
+      sof = txa_sof_ns[sofs];
+
+      // a heartbeat that fell due went first
+      if (txa_heartbeat_ns == sof - 10.0)
+        sof -= 10.0;
+      if (txa_sof_wrap[sofs] != 1)
+        fail($sformatf("first SOF on txa after the wrap has wrap count %0d, expected a replay with 1",
+                       txa_sof_wrap[sofs]));
+      $display("replay SOF on txa %0.1f ns after %s, expected %0.1f to %0.1f ns", sof - base, reference, low, high);
+      if (sof - base < low - 0.01 || sof - base > high + 0.01)
+        fail($sformatf("replay SOF on txa %0.1f ns after %s, expected %0.1f to %0.1f ns", sof - base, reference,
+                       low, high));
+    end
+
+    drain(10000.0);
+    west.running = 1'b1;
+    west_recovers();
+  endtask
+
+  task automatic test_replay_start();
+    for (int i = 0; i < 4; i++) begin
+      replay_start_trial(1'b0, 2.3 * i);
+      replay_start_trial(1'b1, 2.3 * i);
+    end
+    drain();
+    heartbeat_check("after the replay start trials");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+  endtask
+
+  // Frame starts on hout, each put at the hout_clk edge that launched its first byte
+  realtime hout_start_ns[$];
+  bit [31:0] hout_start_header[$];
+  realtime hout_edge_ns = 0.0;
+  realtime hout_first_ns = 0.0;
+  bit [7:0] hout_header_bytes[$];
+  bit hout_in_frame = 1'b0;
+
+  always @(hout_clk) begin
+    hout_edge_ns = $realtime;
+    #(8ns);
+    if (hout_valid === 1'b1) begin
+      if (!hout_in_frame) begin
+        hout_in_frame = 1'b1;
+        hout_first_ns = hout_edge_ns;
+        hout_header_bytes.delete();
+      end
+      if (hout_header_bytes.size() < 4) begin
+        hout_header_bytes.push_back(hout_data);
+        if (hout_header_bytes.size() == 4) begin
+          hout_start_ns.push_back(hout_first_ns);
+          hout_start_header.push_back({hout_header_bytes[0], hout_header_bytes[1], hout_header_bytes[2],
+                                       hout_header_bytes[3]});
+        end
+      end
+    end else begin
+      hout_in_frame = 1'b0;
+    end
+  end
+
+  function automatic realtime hout_start_of(drb_frame f);
+    for (int i = hout_start_header.size() - 1; i >= 0; i--)
+      if (hout_start_header[i] == f.words[0])
+        return hout_start_ns[i];
+    return -1.0;
+  endfunction
+
+  // last CRC byte of a frame at the receive pins, from the edge that launched its SOF
+  function automatic realtime crc_end_at_rx(drb_frame f);
+    return f.sent_ns - 2.5 + 10.0 * (4 * f.length() + 4);
+  endfunction
+
+  // A frame parked behind a one-frame gap is delivered by the age skip. With Q = AGE_LIMIT / 4 rounded up, its
+  // first byte on hout must come 4Q ticks plus 340 ns to 5Q ticks plus 380 ns after its CRC word was received.
+  task automatic age_skip_trial(int source, realtime offset, int age_limit);
+    drb_frame parked;
+    realtime tick_ns = 27.0 * core_period;
+    int quarter = (age_limit + 3) / 4;
+    realtime low;
+    realtime high;
+    realtime start;
+
+    spi_write(REG_AGE_LIMIT, age_limit);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, source, 2, 50));
+    #(offset * 1ns);
+    parked = directed_frame(NODE, source, 2, 52);
+    send_ring(SIDE_EAST, parked);
+    model.age_key(source * 4 + 2);
+    settle(SIDE_EAST, 5.0 * quarter * tick_ns + 1500.0);
+    low = 4.0 * quarter * tick_ns + 340.0;
+    high = 5.0 * quarter * tick_ns + 380.0;
+    start = hout_start_of(parked) - crc_end_at_rx(parked);
+    $display("AGE_LIMIT %0d: skipped-to frame on hout %0.1f ns after its CRC, expected %0.1f to %0.1f ns",
+             age_limit, start, low, high);
+    if (start < low || start > high)
+      fail($sformatf("AGE_LIMIT %0d: skipped-to frame on hout %0.1f ns after its CRC, expected %0.1f to %0.1f ns",
+                     age_limit, start, low, high));
+    send_and_settle(SIDE_EAST, directed_frame(NODE, source, 2, 51));
+    drain();
+  endtask
+
+  task automatic test_age_skip_timing();
+    for (int i = 0; i < 6; i++)
+      age_skip_trial(1 + i % 4 + 56 * (i / 4), 61.0 * i, i % 2 ? 4 : 10);
+    spi_write(REG_AGE_LIMIT, 2000);
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+  endtask
+
   // register map, SPI framing, interrupts
   task automatic spi_pattern(bit [6:0] address, bit [31:0] mask, bit [31:0] restore);
     spi_write(address, 32'hFFFF_FFFF);
@@ -2380,8 +2569,12 @@ module drb_chip_tb;
       "replay_mid_frame": begin
         test_replay_mid_frame();
         test_wrap_sweep(1'b0);
+        test_replay_start();
       end
-      "reorder": test_reorder();
+      "reorder": begin
+        test_reorder();
+        test_age_skip_timing();
+      end
       "resync_reuse": test_resync_reuse();
       "crc": test_crc();
       "offset": test_offset();
