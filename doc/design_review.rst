@@ -145,3 +145,19 @@ of 30. The same analysis found three things the bench does not check:
 * the age skip's delivery, which is bounded only by a 6 us wait;
 * a reset edge at start-up, since every run holds ``rst_n`` low from time 0, so logic that needs an asynchronous
   reset edge rests on the simulator's start values.
+
+These three are now run. The interface specification states the replay start (section Link monitor and wrap) and the
+age skip's delivery time (section Delivery to the host). ``+test=replay_mid_frame`` checks the first replayed SOF to
+a window of one transmit clock, against the wrap pin and against the end of the failed side's last frame, and
+``+test=reorder`` checks six skipped gaps against the age bound in both directions. Every run now drives ``rst_n``
+high for 60 ns, then low, and releases it at 100 ns. Mutant 23, which makes the replay start up to 100 ns early, was
+applied by hand to a scratch copy of the RTL and moves the SOF to 100 to 110 ns after the last CRC byte on ``txb``,
+which the run reports as a failure. The mutant check itself has not been run on these cases.
+
+Mutants 3 and 107 are still open. Mutant 3 allows one word more in the host-out queue (254 of 256). The queue's room
+is not stated in the interface specification and no pin shows it while ``hout`` drains, because the queue only fills
+behind a drain the host cannot stop. Stopping ``clk_tx_ref`` would stop the drain and let ``CNT_HOST_OUT`` count the
+frames that fit, but that case has not been written. Mutant 107 sends a skip named after the frame whose header has
+just left. It changes what the host sees only when a resync has moved that key's window back below the frame and a
+frame of the key is parked, while an age skip of the same reorder engine waits for that header. A host-out queue
+held full keeps the header waiting long enough to line this up. That case has not been written either.
