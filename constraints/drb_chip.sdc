@@ -170,12 +170,12 @@ if {!$test_clocks} {
 if {$test_clocks} {
 
   # Scan in and scan out, as the tester drives and strobes them against clk_core at its
-  # pin in the 40 ns shift cycle: scan inputs change 4 to 14 ns after the rising edge, and
+  # pin in the 40 ns shift cycle: scan inputs change 8 to 14 ns after the rising edge, and
   # scan outputs are strobed at 35 ns, valid 1 ns before and held 1 ns after the strobe.
   # The tree is propagated, so both setup and hold are checked.
   set scan_inputs [get_ports {hin_data[*]}]
   set_input_delay -clock clk_core -max 14.0 $scan_inputs
-  set_input_delay -clock clk_core -min 4.0 $scan_inputs
+  set_input_delay -clock clk_core -min 8.0 $scan_inputs
   set scan_outputs [get_ports {hout_data[*]}]
   set_output_delay -clock clk_core -max 6.0 $scan_outputs
   set_output_delay -clock clk_core -min 4.0 $scan_outputs

@@ -76,7 +76,7 @@ The tester timing of shift is given against the rising edge of ``clk_core`` at i
 ============================  =======================================================
 Pins                          Tester timing
 ============================  =======================================================
-``hin_data[7:0]`` (scan in)   driven to change 12 to 20 ns after the rising edge
+``hin_data[7:0]`` (scan in)   driven to change 8 to 14 ns after the rising edge
 ``hout_data[7:0]`` (scan out) strobed at 35 ns, valid from 34 ns and held to 36 ns
 other inputs                  held at fixed levels while shifting
 other outputs                 masked

@@ -74,6 +74,10 @@ set cts_root_buffer sg13g2_buf_16
 # routing adds to the estimate.
 set tree_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_size_slew 0.18
+# The host-in tree keeps the tree builder's sizes: its falling-edge capture registers hang
+# hin_capture_levels levels up, a step set against those buffers' delays. Sized by its
+# edges, run 20 put them 0.63 ns ahead of the tree's mean against sign-off's 0.6.
+set tree_size_kept_roots {clk_hin_root}
 # Clock gates whose registers arrive more than this many ns before their clock's mean get
 # a chain of delay cells and buffers behind the gate (flow/gate_balance.tcl), sized from
 # these steps at the slow corner and then from the measured arrival. The fine steps are

@@ -46,6 +46,7 @@ foreach net [$tree_size_block getNets] {
   if {![string match sg13g2_IOPadIn $driver_master] && ![string match *_root [$driver_inst getName]]} {
     continue
   }
+  if {[lsearch -exact $tree_size_kept_roots [$driver_inst getName]] >= 0} { continue }
   foreach {buffer depth} [tree_size_buffers $net] {
     # the tree's first buffer drives its trunk
     if {$depth == 0} { continue }
