@@ -14,7 +14,8 @@ and 13 the flow's own timing at global route (hold at the fast corner). Run 14 i
 but for two shift outputs, routed hold at the slow corner). Run 16 is timed by ``signoff`` in all three modes (WNS and
 TNS of the worst item, the shift outputs; func and mbist +0.081 ns), and its DRC count is the sign-off decks' markers.
 Run 17 is the flow's timing at global route and its extracted timing before and after the ECO stage (func, the worst
-mode), and ``signoff``'s worst slack over all modes on its layout; run 19 the same.
+mode), and ``signoff``'s worst slack over all modes on its layout; runs 19 and 20 the same (run 20's final hold is
+shift at the slow corner).
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -48,6 +49,10 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 19   same                                 routed       -1.158     -11.02      -0.191      0         0    n/a
 19   same, after the ECO stage            final        0.000      0.0         0.000       0         0    2.035
 19   same, signoff on the layout          sign-off     0.111      0.0         0.059       0         n/a  2.035
+20   run 19's synthesis, flow of a8d67c2  global rt.   -0.062     -0.1        0.000       0         n/a  n/a
+20   same                                 routed       -0.432     -1.49       -0.178      0         0    n/a
+20   same, after the ECO stage            final        0.000      0.0         -0.062      0         0    2.035
+20   same, signoff on the layout          sign-off     0.028      0.0         -0.014      0         n/a  2.035
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``.
