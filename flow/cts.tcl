@@ -107,15 +107,26 @@ proc signal_loads {net} {
   return $count
 }
 
+# A pin whose nearest leaf with room lies beyond sram_clock_reach gets a buffer of its own
+# beside the macro instead, driven from the net above the nearest leaf, so that it sits at
+# that leaf's level. Run 21's host-in queue had its port B clock on a leaf 468 um away,
+# 1.3 ns after the registers that take its read data, and missed setup by 0.28 ns.
+set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_clock_nets [dict create]
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best NULL
+  set nearest NULL
   foreach leaf [leaves_below $root] {
-    if {[signal_loads $leaf] >= $cts_cluster_size} { continue }
     set driver [[$leaf getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+    if {[signal_loads $leaf] >= $cts_cluster_size} { continue }
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -124,6 +135,21 @@ foreach entry $sram_clocks {
   if {$best eq "NULL"} {
     puts "cts: no free leaf below [$root getName], [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on the root"
     set best $root
+    set best_distance 0
+  } elseif {[ord::dbu_to_microns $best_distance] > $sram_clock_reach && $nearest ne "NULL"} {
+    set above [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    set key [list [[$iterm getInst] getName] [$above getName]]
+    if {![dict exists $sram_clock_nets $key]} {
+      set name sram_clock_[dict size $sram_clock_nets]
+      set buffer [odb::dbInst_create $block $sram_clock_master $name]
+      set local [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $above
+      [$buffer findITerm X] connect $local
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      dict set sram_clock_nets $key $local
+    }
+    set best [dict get $sram_clock_nets $key]
     set best_distance 0
   }
   $iterm connect $best

@@ -56,6 +56,11 @@ set place_density 0.60
 set sram_dout_reach 100.0
 set sram_dout_buffer sg13g2_buf_4
 
+# SRAM clock pins hang on the nearest leaf of their tree with room, within this many um of
+# its driver, else on a buffer of their own beside the macro (flow/cts.tcl)
+set sram_clock_reach 150.0
+set sram_clock_buffer sg13g2_buf_4
+
 # Scan-in pads drive their chain's first flop through a buffer at the core's edge
 set scan_in_buffer sg13g2_buf_4
 
@@ -106,8 +111,10 @@ set forward_delay_cells [dict create txa 6 txb 6 hout 6]
 set forward_route_shift [dict create setup 0.2 hold -0.1]
 
 # Tree levels by which the falling-edge host-in capture registers are clocked early, to
-# make up the 0.7 ns by which the input pad delays a falling clock edge at the slow corner
-set hin_capture_levels 4
+# make up the 0.7 ns by which the input pad delays a falling clock edge at the slow corner.
+# Since the rising-edge capture registers sit behind a gate (run 21), 4 levels put them
+# 0.635 ns ahead of the tree's mean against sign-off's 0.6.
+set hin_capture_levels 3
 
 # Layer RC for estimates on global routes, in pF and kOhm per um, fitted to the extraction
 # of run 19's routed layout (flow/layer_rc_fit.py: 30,742 nets over 50 um). The platform's
