@@ -2191,7 +2191,7 @@ module drb_chip_tb;
 
     stray_sof_then_break();
     short_outage();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 
     generate_ring = '{1'b1, 1'b1};
     generate_host = 1'b1;
