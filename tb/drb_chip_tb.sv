@@ -2563,7 +2563,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the replay start trials");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
