@@ -3,9 +3,26 @@
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
-BUILD ?= $(CURDIR)/../build/model
-MODELS = ring ring_turn ring_broadcast seqtable
 THREADS ?= 4
+BUILD ?= $(CURDIR)/../build/model
+MODELS = ring ring_faults ring_turn ring_broadcast seqtable
+
+# Runs of ring.m with other constants
+EDITS_faults = -e 's/^  MAX_CORRUPT : 0;/  MAX_CORRUPT : 1;/' \
+  -e 's/^  LINKS_RECOVER : true;/  LINKS_RECOVER : false;/' \
+  -e 's/^  SPAN_BREAKS_ONLY : true;/  SPAN_BREAKS_ONLY : false;/' \
+  -e 's/^  SIMPLE_DESTINATION : true;/  SIMPLE_DESTINATION : false;/'
+
+EDITS_turn = -e 's/^  FRAMES : 2;/  FRAMES : 3;/' -e 's/^  WINDOW : 2;/  WINDOW : 1;/' \
+  -e 's/^  HISTORY : 2;/  HISTORY : 3;/' -e 's/^  SLOTS : 3;/  SLOTS : 2;/' \
+  -e 's/^  ONE_SPAN : false;/  ONE_SPAN : true;/' \
+  -e 's/^  LINKS_RECOVER : true;/  LINKS_RECOVER : false;/' \
+  -e 's/^  SPAN_BREAKS_ONLY : true;/  SPAN_BREAKS_ONLY : false;/' \
+  -e 's/^  SIMPLE_DESTINATION : true;/  SIMPLE_DESTINATION : false;/'
+
+EDITS_broadcast = -e 's/^  BROADCAST : false;/  BROADCAST : true;/' -e 's/^  MAX_FORCED : 0;/  MAX_FORCED : 1;/' \
+  -e 's/^  FRAMES : 2;/  FRAMES : 1;/' -e 's/^  MAX_BREAKS : 1;/  MAX_BREAKS : 0;/' \
+  -e 's/^  SIMPLE_DESTINATION : true;/  SIMPLE_DESTINATION : false;/'
 
 .PHONY: model counterexamples
 .SECONDARY:
@@ -25,45 +42,40 @@ $(BUILD):
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
 
+$(BUILD)/ring_%.m: ring.m | $(BUILD)
+	sed $(EDITS_$*) $< > $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
-
-# Ring variants for the second review's cases 3 and 5. The turn variant lets three frames overtake a window of one,
-# with two reorder slots, and breaks only ring A from node 1 to node 2. The broadcast variant sends one class 3
-# frame, with one wrap forced and lifted and no break. Neither corrupts.
-$(BUILD)/ring_turn.m: ring.m | $(BUILD)
-	sed -e 's/^  FRAMES : 2;/  FRAMES : 3;/' -e 's/^  WINDOW : 2;/  WINDOW : 1;/' -e 's/^  HISTORY : 2;/  HISTORY : 3;/' \
-	  -e 's/^  MAX_CORRUPT : 1;/  MAX_CORRUPT : 0;/' -e 's/^  ONE_SPAN : false;/  ONE_SPAN : true;/' \
-	  -e 's/^  SLOTS : 3;/  SLOTS : 2;/' $< > $@
-
-$(BUILD)/ring_broadcast.m: ring.m | $(BUILD)
-	sed -e 's/^  BROADCAST : false;/  BROADCAST : true;/' -e 's/^  MAX_FORCED : 0;/  MAX_FORCED : 1;/' \
-	  -e 's/^  FRAMES : 2;/  FRAMES : 1;/' -e 's/^  MAX_CORRUPT : 1;/  MAX_CORRUPT : 0;/' \
-	  -e 's/^  MAX_BREAKS : 1;/  MAX_BREAKS : 0;/' $< > $@
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
-# Each line: model, substitutions, message the check must stop with. These
-# runs show the counterexamples and must fail. They build at -O0 because
-# they stop within a second, except the case-3 run, which takes minutes.
+# Each line: run, substitutions, message the check must stop with. A run is
+# a model of this directory or one of the ring runs above. These checks show
+# the counterexamples and must fail. They use one thread, so each trace is a
+# shortest one, except where the run is followed by @ and a thread count.
+# The turn case needs about 23 million states, which one thread does not
+# reach in 15 minutes.
 COUNTEREXAMPLES = \
   "seqtable|BYPASS_DEPTH : 3;/BYPASS_DEPTH : 1;|pipeline read a stale table entry" \
-  "ring|FIX_VERDICT : true;/FIX_VERDICT : false;|reorder slot left holding a frame" \
-  "ring|FIX_COUNT : true;/FIX_COUNT : false;|frame retired before the neighbor received it" \
-  "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|FIX_REPORT : true;/FIX_REPORT : false;|frame lost" \
-  "ring|LINKS_RECOVER : false;/LINKS_RECOVER : true;|frame retired before the neighbor received it" \
-  "ring|FRAMES : 2;/FRAMES : 3;|WINDOW : 2;/WINDOW : 1;|HISTORY : 2;/HISTORY : 3;|MAX_CORRUPT : 1;/MAX_CORRUPT : 0;|ONE_SPAN : false;/ONE_SPAN : true;|FIX_TURN_AFTER_REPLAY : true;/FIX_TURN_AFTER_REPLAY : false;|frame lost" \
-  "ring|BROADCAST : false;/BROADCAST : true;|MAX_FORCED : 0;/MAX_FORCED : 1;|FRAMES : 2;/FRAMES : 1;|MAX_CORRUPT : 1;/MAX_CORRUPT : 0;|FIX_OWN_ODD : true;/FIX_OWN_ODD : false;|frame passes its source a second time"
+  "ring_faults|FIX_VERDICT : true;/FIX_VERDICT : false;|reorder slot left holding a frame" \
+  "ring_faults|FIX_COUNT : true;/FIX_COUNT : false;|frame retired before the neighbor received it" \
+  "ring|FIX_REPORT : true;/FIX_REPORT : false;|frame retired before the neighbor received it" \
+  "ring|FIX_RESTART : true;/FIX_RESTART : false;|frame retired before the neighbor received it" \
+  "ring|FIX_LINK_DOWN : true;/FIX_LINK_DOWN : false;|receiver can never come up on a working span" \
+  "ring_turn@$(THREADS)|FIX_TURN_AFTER_REPLAY : true;/FIX_TURN_AFTER_REPLAY : false;|frame lost" \
+  "ring_broadcast|FIX_OWN_ODD : true;/FIX_OWN_ODD : false;|frame passes its source a second time"
 
-counterexamples: | $(BUILD)
+counterexamples: $(BUILD)/ring_faults.m $(BUILD)/ring_turn.m $(BUILD)/ring_broadcast.m | $(BUILD)
 	@n=0; for case in $(COUNTEREXAMPLES); do \
 	  n=$$((n + 1)); \
 	  model=$${case%%|*}; rest=$${case#*|}; message=$${rest##*|}; edits=$${rest%|*}; \
-	  cp $$model.m $(BUILD)/case$$n.m; \
+	  threads=1; case $$model in *@*) threads=$${model#*@}; model=$${model%@*};; esac; \
+	  if [ -f $$model.m ]; then cp $$model.m $(BUILD)/case$$n.m; else cp $(BUILD)/$$model.m $(BUILD)/case$$n.m; fi; \
 	  echo "$$edits" | tr '|' '\n' | while read -r edit; do sed -i "s/^  $$edit/" $(BUILD)/case$$n.m; done; \
-	  $(RUMUR) --threads 1 --deadlock-detection stuck --output $(BUILD)/case$$n.c $(BUILD)/case$$n.m || exit 1; \
-	  $(CC) -O0 -mcx16 -w -o $(BUILD)/case$$n $(BUILD)/case$$n.c -lpthread || exit 1; \
+	  $(RUMUR) --threads $$threads --deadlock-detection stuck --output $(BUILD)/case$$n.c $(BUILD)/case$$n.m || exit 1; \
+	  $(CC) -O1 -mcx16 -w -o $(BUILD)/case$$n $(BUILD)/case$$n.c -lpthread || exit 1; \
 	  if $(BUILD)/case$$n > $(BUILD)/case$$n.log 2>&1; then echo "case $$n ($$model): no counterexample"; exit 1; fi; \
 	  grep -q "$$message" $(BUILD)/case$$n.log || { echo "case $$n ($$model): other failure"; exit 1; }; \
 	  echo "case $$n ($$model): $$message"; \

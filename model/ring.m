@@ -17,9 +17,16 @@ const
   SLOTS : 3;
   RELEASE_DEPTH : 4;
 
+  -- As written, the run with recovery breaks only the span between nodes 0
+  -- and 1, corrupts nothing, and judges and releases each frame at node 2 in
+  -- the step that receives its end. The Makefile's other runs change these
+  -- constants (ring_faults puts back any link, one corruption and the
+  -- pipeline of node 2, and leaves recovery out).
   MAX_BREAKS : 1;
-  MAX_CORRUPT : 1;
-  LINKS_RECOVER : false;
+  MAX_CORRUPT : 0;
+  LINKS_RECOVER : true;
+  SPAN_BREAKS_ONLY : true;
+  SIMPLE_DESTINATION : true;
 
   -- only ring A from node 1 to node 2 breaks, so every turn is at node 1
   ONE_SPAN : false;
@@ -29,12 +36,12 @@ const
   MAX_FORCED : 0;
 
   -- Rule changes taken from this model's counterexamples. Setting one to
-  -- false gives the interface page as written. FIX_REPORT and FIX_LINK_DOWN
-  -- act only when links recover, which the default run leaves out.
+  -- false gives the rule that the counterexample broke.
   FIX_LINK_DOWN : true;
   FIX_COUNT : true;
   FIX_VERDICT : true;
   FIX_REPORT : true;
+  FIX_RESTART : true;
 
   -- Rule changes for the second review's cases 3 and 5. FIX_TURN_AFTER_REPLAY
   -- keeps frames going to a wrapped side until its replay has caught up, and
@@ -49,7 +56,7 @@ type
   wrap_t : 0..2;
   count_t : 0..COUNT_MOD-1;
 
-  kind_t : enum { HEAD, TAIL, HEARTBEAT, LINK_DOWN, JUNK, ABORT };
+  kind_t : enum { HEAD, TAIL, HEARTBEAT, LINK_DOWN, RESTART, RESTART_ACK, JUNK, ABORT };
   status_t : enum { GOOD, MARKED_BAD, CRC_ERROR };
 
   symbol_t : record
@@ -59,7 +66,6 @@ type
     status : status_t;
     count : count_t;
     serial : count_t;
-    hearing : boolean;
     home : boolean;
   end;
 
@@ -105,6 +111,7 @@ type
     index : count_t;
     serial : count_t;
     arrived : boolean;
+    kept : boolean;
   end;
 
   transmitter_t : record
@@ -119,6 +126,9 @@ type
     retired : count_t;
     replay : boolean;
     serial : count_t;
+    restart_due : boolean;
+    ack_due : boolean;
+    awaiting : boolean;
   end;
 
   slot_state_t : enum { FREE, RECEIVING, WAIT, DECIDED, PARKED, QUEUED };
@@ -288,6 +298,7 @@ begin
     t.history[t.held].index := t.sent;
     t.history[t.held].serial := t.serial;
     t.history[t.held].arrived := false;
+    t.history[t.held].kept := false;
     head.serial := t.serial;
     t.held := t.held + 1;
     t.sent := (t.sent + 1) % COUNT_MOD;
@@ -308,11 +319,11 @@ begin
   endalias;
 end;
 
-procedure history_pop(n : node_t; s : side_t);
+procedure history_remove(n : node_t; s : side_t; position : 0..HISTORY-1);
 begin
   alias t : tx[n][s] do
     for i : 0..HISTORY-2 do
-      if i + 1 < t.held then
+      if i >= position & i + 1 < t.held then
         t.history[i] := t.history[i + 1];
       endif;
     endfor;
@@ -321,17 +332,33 @@ begin
   endalias;
 end;
 
+procedure history_pop(n : node_t; s : side_t);
+begin
+  history_remove(n, s, 0);
+end;
+
+-- Entries kept from before a count restart wait for their replay, and only
+-- the entries after them are matched against the count.
 procedure retire(n : node_t; s : side_t; count : count_t);
 var
   ahead : count_t;
+  first : 0..HISTORY;
 begin
   alias t : tx[n][s] do
     ahead := (count + COUNT_MOD - t.retired) % COUNT_MOD;
+    first := 0;
     for i : 0..HISTORY-1 do
-      if t.held > 0 then
-        if (t.history[0].index + COUNT_MOD - t.retired) % COUNT_MOD < ahead then
-          assert t.history[0].arrived | t.history[0].bad "frame retired before the neighbor received it";
-          history_pop(n, s);
+      if i < t.held then
+        if t.history[i].kept then
+          first := i + 1;
+        endif;
+      endif;
+    endfor;
+    for i : 0..HISTORY-1 do
+      if first < t.held then
+        if (t.history[first].index + COUNT_MOD - t.retired) % COUNT_MOD < ahead then
+          assert t.history[first].arrived | t.history[first].bad "frame retired before the neighbor received it";
+          history_remove(n, s, first);
         endif;
       endif;
     endfor;
@@ -342,21 +369,28 @@ end;
 
 -- Link monitor
 
+-- hears is false during a fault of the receiver's own, and reported says
+-- that LINK_DOWN has gone out since that fault began.
 procedure fail(n : node_t; s : side_t; own_cause : boolean);
 begin
   alias r : rx[n][s] do
     if !side_wrapped(n, s) then
       tx[n][s].replay := true;
     endif;
-    if !r.failed then
-      r.reported := false;
-    endif;
     r.failed := true;
     r.heartbeats := 0;
     if own_cause then
       r.hears := false;
+      r.reported := false;
     endif;
   endalias;
+end;
+
+procedure hear(n : node_t; s : side_t);
+begin
+  if rx[n][s].reported | !FIX_REPORT then
+    rx[n][s].hears := true;
+  endif;
 end;
 
 procedure restart_sent(n : node_t; s : side_t);
@@ -364,7 +398,13 @@ begin
   alias t : tx[n][s] do
     t.sent := 0;
     t.retired := 0;
-    if !t.replay then
+    if t.replay then
+      for i : 0..HISTORY-1 do
+        if i < t.held then
+          t.history[i].kept := true;
+        endif;
+      endfor;
+    else
       undefine t.history;
       t.held := 0;
     endif;
@@ -376,9 +416,19 @@ begin
   alias r : rx[n][s] do
     r.failed := false;
     r.heartbeats := 0;
-    r.rx_count := 0;
+    if FIX_RESTART then
+      tx[n][s].restart_due := true;
+      tx[n][s].awaiting := true;
+    else
+      r.rx_count := 0;
+      restart_sent(n, s);
+    endif;
   endalias;
-  restart_sent(n, s);
+end;
+
+function may_come_up(r : receiver_t) : boolean;
+begin
+  return r.reported | !FIX_REPORT;
 end;
 
 procedure count_frame(n : node_t; s : side_t);
@@ -393,7 +443,16 @@ end;
 
 function sends_link_down(n : node_t; s : side_t) : boolean;
 begin
-  return rx[n][s].failed;
+  if FIX_LINK_DOWN then
+    return !rx[n][s].hears;
+  else
+    return rx[n][s].failed;
+  endif;
+end;
+
+function retires(n : node_t; s : side_t) : boolean;
+begin
+  return !rx[n][s].failed & (!FIX_RESTART | !tx[n][s].awaiting);
 end;
 
 -- Heartbeats go out every HB_PERIOD. We send one only when it can change
@@ -409,12 +468,21 @@ begin
     endif;
     if sends_link_down(n, s) then
       return !has_kind(q, LINK_DOWN)
-             & (!rx[n][s].reported | !r.failed | !r.hears | (FIX_LINK_DOWN & rx[n][s].hears) | (!FIX_LINK_DOWN & r.heartbeats > 0));
+             & (!rx[n][s].reported | !r.failed | r.heartbeats > 0 | (!r.hears & may_come_up(r)));
     else
       return !has_kind(q, HEARTBEAT)
-             & (r.failed | !r.hears | tx[far][other(s)].retired != rx[n][s].rx_count);
+             & ((r.failed & (r.heartbeats = 0 | may_come_up(r)))
+                | (!r.hears & may_come_up(r))
+                | (retires(far, other(s)) & tx[far][other(s)].retired != rx[n][s].rx_count));
     endif;
   endalias;
+end;
+
+function control_pending() : boolean;
+begin
+  return exists n : node_t do exists s : side_t do
+      heartbeat_useful(n, s) | tx[n][s].restart_due | tx[n][s].ack_due
+    endexists endexists;
 end;
 
 
@@ -505,6 +573,51 @@ begin
   delivered[seq] := true;
 end;
 
+procedure release_one();
+var
+  seq : seq_t;
+  hit : boolean;
+begin
+  seq := release[0];
+  for i : 0..RELEASE_DEPTH-2 do
+    if i + 1 < releases then
+      release[i] := release[i + 1];
+    endif;
+  endfor;
+  releases := releases - 1;
+  undefine release[releases];
+
+  hit := false;
+  for s : side_t do
+    for i : 0..SLOTS-1 do
+      if !hit & (slot[s][i].state = PARKED | slot[s][i].state = QUEUED) then
+        if slot[s][i].seq = seq then
+          hit := true;
+          deliver(seq);
+          slot[s][i].state := FREE;
+          undefine slot[s][i].seq;
+        endif;
+      endif;
+    endfor;
+  endfor;
+end;
+
+procedure judge_at_once(s : side_t; i : 0..SLOTS-1);
+begin
+  switch lookup(slot[s][i].seq)
+  case DROP:
+    slot[s][i].state := FREE;
+    undefine slot[s][i].seq;
+  case PARK:
+    slot[s][i].state := PARKED;
+  case QUEUE:
+    slot[s][i].state := QUEUED;
+  endswitch;
+  while releases > 0 do
+    release_one();
+  endwhile;
+end;
+
 
 -- Receive side
 
@@ -590,7 +703,9 @@ begin
       undefine r.seq;
     endif;
     if r.route = ROUTE_LOCAL | r.route = ROUTE_COPY then
-      if good then
+      if good & SIMPLE_DESTINATION then
+        judge_at_once(s, r.slot);
+      elsif good then
         slot[s][r.slot].state := WAIT;
         waiting_side[waits] := s;
         waiting_slot[waits] := r.slot;
@@ -688,29 +803,31 @@ begin
 
     case HEARTBEAT:
       assert r.route = NO_FRAME "heartbeat inside an open frame";
-      r.hears := true;
+      hear(n, s);
       if r.failed then
-        if r.heartbeats = 1 & (r.reported | !FIX_REPORT) then
+        if r.heartbeats = 1 & may_come_up(r) then
           come_up(n, s);
         else
           r.heartbeats := 1;
         endif;
-      else
+      elsif retires(n, s) then
         retire(n, s, sym.count);
       endif;
 
     case LINK_DOWN:
       assert r.route = NO_FRAME "LINK_DOWN inside an open frame";
-      if FIX_LINK_DOWN & r.failed & sym.hearing then
-        if r.heartbeats = 1 & (r.reported | !FIX_REPORT) then
-          come_up(n, s);
-        else
-          r.heartbeats := 1;
-        endif;
-      else
-        fail(n, s, false);
-      endif;
-      r.hears := true;
+      hear(n, s);
+      fail(n, s, false);
+
+    -- both counts of this link restart here
+    case RESTART:
+      assert r.route = NO_FRAME "restart inside an open frame";
+      r.rx_count := 0;
+      tx[n][s].ack_due := true;
+
+    case RESTART_ACK:
+      assert r.route = NO_FRAME "RESTART_ACK inside an open frame";
+      tx[n][s].awaiting := false;
     endswitch;
   endalias;
 end;
@@ -739,12 +856,6 @@ begin
          slot[s][i].state = FREE | slot[s][i].state = PARKED | slot[s][i].state = QUEUED
        endforall endforall);
 end;
-
-function heartbeats_pending() : boolean;
-begin
-  return exists n : node_t do exists s : side_t do heartbeat_useful(n, s) endexists endexists;
-end;
-
 
 -- Start: links up and counting from zero, the destination's entry for the
 -- key already valid with expected 0
@@ -776,6 +887,9 @@ startstate "links up"
       tx[n][s].retired := 0;
       tx[n][s].replay := false;
       tx[n][s].serial := 0;
+      tx[n][s].restart_due := false;
+      tx[n][s].ack_due := false;
+      tx[n][s].awaiting := false;
     endfor;
   endfor;
 
@@ -831,7 +945,7 @@ ruleset n : node_t; s : side_t do
   -- Transmit port
 
   rule "start a passing frame"
-    !tx[n][s].open & tx[n][s].transit.count > 0 & link[n][s].queue.count < LINK_DEPTH
+    !tx[n][s].open & !tx[n][s].restart_due & tx[n][s].transit.count > 0 & link[n][s].queue.count < LINK_DEPTH
   ==>
   var
     sym : symbol_t;
@@ -861,7 +975,7 @@ ruleset n : node_t; s : side_t do
   endrule;
 
   rule "send an added frame"
-    !tx[n][s].open & !tx[n][s].owned & tx[n][s].transit.count = 0
+    !tx[n][s].open & !tx[n][s].restart_due & !tx[n][s].owned & tx[n][s].transit.count = 0
     & tx[n][s].add.count > 0 & link[n][s].queue.count + 2 <= LINK_DEPTH
   ==>
   var
@@ -890,12 +1004,38 @@ ruleset n : node_t; s : side_t do
     undefine sym;
     if sends_link_down(n, s) then
       sym.kind := LINK_DOWN;
-      sym.hearing := rx[n][s].hears;
       rx[n][s].reported := true;
     else
       sym.kind := HEARTBEAT;
       sym.count := rx[n][s].rx_count;
     endif;
+    send(n, s, sym);
+  endrule;
+
+  -- Count restart, between frames and ahead of any later frame
+
+  rule "send a count restart"
+    tx[n][s].restart_due & !tx[n][s].open & link[n][s].queue.count < LINK_DEPTH
+  ==>
+  var
+    sym : symbol_t;
+  begin
+    undefine sym;
+    sym.kind := RESTART;
+    restart_sent(n, s);
+    tx[n][s].restart_due := false;
+    send(n, s, sym);
+  endrule;
+
+  rule "answer a count restart"
+    tx[n][s].ack_due & !tx[n][s].open & link[n][s].queue.count < LINK_DEPTH
+  ==>
+  var
+    sym : symbol_t;
+  begin
+    undefine sym;
+    sym.kind := RESTART_ACK;
+    tx[n][s].ack_due := false;
     send(n, s, sym);
   endrule;
 
@@ -959,6 +1099,7 @@ ruleset n : node_t; s : side_t do
 
   rule "link breaks"
     breaks < MAX_BREAKS & !link[n][s].broken & (!ONE_SPAN | (n = 1 & s = EAST))
+    & (!SPAN_BREAKS_ONLY | (n = 0 & s = EAST) | (n = 1 & s = WEST))
   ==>
   var
     far : node_t;
@@ -1060,38 +1201,15 @@ endruleset;
 rule "release sequencer"
   releases > 0 & (!FIX_VERDICT | !verdict_pending())
 ==>
-var
-  seq : seq_t;
-  hit : boolean;
 begin
-  seq := release[0];
-  for i : 0..RELEASE_DEPTH-2 do
-    if i + 1 < releases then
-      release[i] := release[i + 1];
-    endif;
-  endfor;
-  releases := releases - 1;
-  undefine release[releases];
-
-  hit := false;
-  for s : side_t do
-    for i : 0..SLOTS-1 do
-      if !hit & (slot[s][i].state = PARKED | slot[s][i].state = QUEUED) then
-        if slot[s][i].seq = seq then
-          hit := true;
-          deliver(seq);
-          slot[s][i].state := FREE;
-          undefine slot[s][i].seq;
-        endif;
-      endif;
-    endfor;
-  endfor;
+  release_one();
 endrule;
 
--- AGE_LIMIT is taken as longer than any path through the ring, so a gap is
--- skipped only once nothing is left in flight.
+-- AGE_LIMIT is taken as longer than any path through the ring and than the
+-- heartbeat exchange that wraps a side, so a gap is skipped only once nothing
+-- is left in flight and no heartbeat or LINK_DOWN can start a replay.
 rule "skip an aged gap"
-  quiescent() & any_parked()
+  quiescent() & any_parked() & !control_pending()
 ==>
 begin
   assert destroyed | overwritten "gap skipped although every frame could be recovered";
@@ -1106,7 +1224,7 @@ endrule;
 -- End state
 
 rule "traffic drained"
-  quiescent() & !any_parked() & !heartbeats_pending()
+  quiescent() & !any_parked() & !control_pending()
 ==>
 begin
   assert forall s : side_t do forall i : 0..SLOTS-1 do slot[s][i].state = FREE endforall endforall
