@@ -55,8 +55,8 @@ $(BUILD)/%: $(BUILD)/%.c
 # a model of this directory or one of the ring runs above. These checks show
 # the counterexamples and must fail. They use one thread, so each trace is a
 # shortest one, except where the run is followed by @ and a thread count.
-# The turn case needs about 23 million states, which one thread does not
-# reach in 15 minutes.
+# The turn case lies deep in its run, and one thread did not reach it in
+# 15 minutes.
 COUNTEREXAMPLES = \
   "seqtable|BYPASS_DEPTH : 3;/BYPASS_DEPTH : 1;|pipeline read a stale table entry" \
   "ring_faults|FIX_VERDICT : true;/FIX_VERDICT : false;|reorder slot left holding a frame" \
