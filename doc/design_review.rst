@@ -91,9 +91,9 @@ No.    Failing case                                        Severity  Status     
 2      One noisy link corrupts frames that the next node   serious   Fixed. A bad frame is                               test=crc
        counts as its own link errors, so a healthy link              forwarded with the inverted CRC, which the next
        downstream trips the CRC threshold and wraps.                 node drops without counting a link error.
-3      Turned traffic overtakes the replay, so later       serious   Fixed. A wrapped side turns nothing until its       test=wrap, model/ring.m (turn
-       frames move the window first and the filter drops             replay has caught up. Frames bound for it still     variant and counterexample)
-       the recovered frames. With h frames of a key                  leave on it and enter its history, and are
+3      Turned traffic overtakes the replay, so later       serious   Fixed. A wrapped side turns nothing until its       test=wrap, model/ring.m
+       frames move the window first and the filter drops             replay has caught up. Frames bound for it still     (ring_turn, full run, and its
+       the recovered frames. With h frames of a key                  leave on it and enter its history, and are          counterexample)
        unretired, the replay is lost once 18 - h later               replayed in the order sent. The replay falls
        frames of the key, or 13 parked frames of any key             behind, and loses frames after 16, only when the
        on that ring, go ahead of it, or once one of them             other ring's link has no room for it.
@@ -108,7 +108,7 @@ No.    Failing case                                        Severity  Status     
                                                                      A source that restarts at ``R`` within that span
                                                                      loses up to 7 frames.
 5      A broadcast turned once just before the ring heals  serious   Fixed. A node that is not wrapped and gets its own  test=wrap, model/ring.m
-       keeps an odd wrap count, is never stripped and                frame back with count 1 passes it on with count 2   (broadcast variant and
+       keeps an odd wrap count, is never stripped and                frame back with count 1 passes it on with count 2   (ring_broadcast and its
        circulates.                                                   and does not deliver it. The frame is dropped at    counterexample)
                                                                      the next turn or stripped when it next comes home,
                                                                      R1 still holds, and every node still gets each
@@ -146,6 +146,7 @@ C5     The two ends of a link restart their frame counts   serious   Open in the
                                                                      RESTART_ACK, and nothing is retired until then.
 C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends when the neighbor    test=wrap (one direction
        never see the heartbeats they need to come up.                is heard again, once one LINK_DOWN has gone out.    only), model/ring.m
+                                                                                                                         (ring and its counterexample)
 =====  ==================================================  ========  ==================================================  ==============================
 
 Gaps in the testbench
