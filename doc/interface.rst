@@ -276,13 +276,12 @@ The replay keeps pace only while the other ring's link has room for it. Replayed
 frames arriving at line rate from a neighbor up to 1.3% faster, the replay falls behind by about one frame in 75. Once
 it is 16 frames behind, the oldest frames are overwritten as above and lost.
 
-The replay starts once the failed side has finished the frame it was sending. Take a header-only frame oldest in the
-history and a healthy side whose transmit link is otherwise idle. Its SOF then leaves the healthy side at the later of
-two times: 21 core cycles plus 2 to 3 transmit clocks after the failed side's wrap pin rises (175.6 to 185.6 ns at
-135 MHz), and 17 or 18 transmit clocks after the failed side sent the last CRC byte of its last frame. Link symbols are
-timed here at the forwarded clock edge that launches them. A heartbeat that falls due at that moment goes first and
-moves the SOF one symbol later. A longer first frame starts later by the time its payload takes to come out of the
-history, about 6 core cycles a word.
+The replay does not wait for a frame that the failed side is still sending, which enters the history once it has
+left and is replayed in its turn. Take a header-only frame oldest in the history and a healthy side whose transmit
+link is otherwise idle. Its SOF then leaves the healthy side 108 to 127 ns after the failed side's wrap pin rises,
+the spread coming from the phases of the core and transmit clocks. Link symbols are timed here at the forwarded clock edge
+that launches them. A heartbeat that falls due at that moment goes first and moves the SOF one symbol later. A longer
+first frame starts later by the time its payload takes to come out of the history, about 6 core cycles a word.
 
 Delivery to the host
 ~~~~~~~~~~~~~~~~~~~~

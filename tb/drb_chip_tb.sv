@@ -2491,7 +2491,7 @@ module drb_chip_tb;
 
   // The west side fails by loss of activity with an unretired header-only frame oldest in its history, either
   // with txb idle or while a long frame leaves on txb. The first replayed SOF on txa is checked against the
-  // wrap pin in the first case and against the end of that frame in the second.
+  // wrap pin in both cases, since the replay does not wait for the frame on txb.
   task automatic replay_start_trial(bit mid_frame, realtime phase);
     realtime waited;
     realtime sof;
@@ -2520,19 +2520,12 @@ module drb_chip_tb;
     #(3us);
     expect_replays(SIDE_WEST, retired);
 
-    if (mid_frame) begin
-      if (wrap_west_rise_ns >= txb_last_byte_ns)
-        fail("the west side wrapped after the last frame on txb had ended");
-      reference = "the last CRC byte on txb";
-      base = txb_last_byte_ns;
-      low = 170.0;
-      high = 180.0;
-    end else begin
-      reference = "wrap_west";
-      base = wrap_west_rise_ns;
-      low = 21.0 * core_period + 20.0;
-      high = 21.0 * core_period + 30.0;
-    end
+    if (mid_frame && wrap_west_rise_ns >= txb_last_byte_ns)
+      fail("the west side wrapped after the last frame on txb had ended");
+    reference = "wrap_west";
+    base = wrap_west_rise_ns;
+    low = 108.0;
+    high = 127.0;
     if (txa_sof_ns.size() == sofs) begin
       fail("no SOF on txa after the west side wrapped");
     end else begin
