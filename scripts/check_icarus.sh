@@ -80,7 +80,7 @@ fi
 image=$work/$label.vvp
 log=$work/$label.log
 rm -f "$image" "$log"
-iverilog -g2012 -gsupported-assertions "${defines[@]}" -s "$(basename "$driver" .sv)" -o "$image" \
+iverilog -g2012 -gsupported-assertions -I tests/cases "${defines[@]}" -s "$(basename "$driver" .sv)" -o "$image" \
   "${design[@]}" "${models[@]}" "$driver" > "$work/$label.compile.log" 2>&1
 status=$?
 grep -vE 'sorry: (constant selects in always_\* processes|ifnone with an edge-sensitive path)' \
