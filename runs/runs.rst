@@ -53,6 +53,11 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 20   same                                 routed       -0.432     -1.49       -0.178      0         0    n/a
 20   same, after the ECO stage            final        0.000      0.0         -0.062      0         0    2.035
 20   same, signoff on the layout          sign-off     0.028      0.0         -0.014      0         n/a  2.035
+21   RTL round, flow of bb8022d, clean    tree         -0.279     -4.7        0.000       n/a       n/a  n/a
+22   92db564, over run 21's synthesis     global rt.   -0.231     -7.4        -0.001      0         n/a  n/a
+22   same                                 routed       -0.463     -2.26       -0.103      0         0    n/a
+22   same, after the ECO stage            final        -0.109     -0.87       -0.014      0         0    n/a
+22   same, signoff on the layout          sign-off     0.011      0.0         0.047       0         n/a  n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22).

@@ -17,14 +17,14 @@ them. [runs/](runs/) keeps the table of runs and a record of each run that decid
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | signoff on the layout: +0.111 ns worst setup over func, mbist and shift (run 17: +0.106 ns; run 16, a whole make signoff of d08f065: +0.081 ns, and the forwarded clocks in shift missed a 10 ns bound by 0.378 ns) | run 19, b02e1da |
-| Hold at the fast corner | signoff on the layout: +0.059 ns worst hold over every mode and corner (run 16: +0.071 ns) | run 19, b02e1da |
+| 135 MHz core clock at the slow corner with 5% OCV | signoff on the layout of the RTL round: +0.011 ns worst setup over func, mbist and shift (run 20: +0.028 ns; run 19 on the RTL before the round: +0.111 ns) | run 22, 92db564 |
+| Hold at the fast corner | signoff on the layout: +0.047 ns worst hold over every mode and corner (run 19: +0.059 ns) | run 22, 92db564 |
 | Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 16, d08f065 |
-| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 80,813 cells at synthesis and 17,064 flip-flops (run 3 at freeze: 80,374), within the corrected plan | run 16, d08f065 |
+| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,844 cells at synthesis after the RTL round (run 16: 80,813; run 3 at freeze: 80,374), within the corrected plan | run 22, 92db564 |
 | 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
 | Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass; DRC 0 markers | run 16, d08f065 |
 | 3% static IR drop | 0.64% on VDD, 0.58% on VSS (signoff, fed at the west and east supply pads' straps; run 16: 0.65%) | run 19, b02e1da |
-| Idle standard-cell power at most 15% of full load | 15.6% (11.27 of 72.47 mW, make check-idle-power on the routed database): missed, mostly the free clock trees, the registers on free clocks and the chains on free leaves; run 17 had 15.8%, run 16 17.1% | run 19, b02e1da |
+| Idle standard-cell power at most 15% of full load | 12.9% (9.18 of 70.99 mW, make check-idle-power on the routed database): free trees sized by their edges (run 20: 14.3%) and clock gates on the free link and host clocks; run 19 had 15.6% | run 22, 92db564 |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | run 16, d08f065 |
 | 8 scan chains within 5% | 8 chains of 2,133 flip-flops; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 16, d08f065 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3%; the wrap sweep of test=replay_mid_frame replays every unretired frame at all 40 offsets since 2973c2e | run 16, d08f065 |
@@ -36,24 +36,16 @@ cells with scan beside 0.662 mm2 of macros, a square core of 2,078.7 um at 53% a
 plan (sections Floorplan and Sizes). From here on an RTL change needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. Run 16 (runs/run16_clean_signoff.rst) is one `make signoff THREADS=12` from a clean
-checkout of d08f065 with an empty build folder: it rebuilt the routed, filled GDS from the committed files, ran
-every `signoff` check in every mode and then the project's own checks, in 3 h 33 min. Its verdict is SIGNOFF FAIL:
-DRC is clean (0 markers over 863 rules and density) and failed only on a pending row that said it had not run, and
-the record check found no `runs/signoff.csv`, which a second run with `--record` then wrote (committed). Open:
-the forwarded clock outputs in shift (-0.378 ns against the 10 ns output bound), two MBIST history subtree roots at
-fanout 16, and mutants at 24 of 30. Func and mbist setup +0.081 ns, hold +0.071 ns; LVS, equivalence, crossings,
-gate-level simulation, coverage (98.9% of lines, 96.9% of branches), IR drop and power pass. Of the own checks,
-idle power fails (17.1%) and the rest pass. Open items stand in [signoff/pending](signoff/pending).
-
-Run 17 (runs/run17_gate_chains_behind.rst) is the layout of c048edc: the balancing chains behind the clock gates,
-tree nets over the fanout limit split, and a 20 ns bound on the forwarded clock pins in shift. `signoff` on its
-layout (every check but design, bench, coverage, mutants and record, whose inputs are run 16's) passes every item:
-setup +0.106 ns and hold +0.058 ns in all three modes, no pin over the fanout limit, IR 0.64%, DRC with no marker
-and LVS. Idle power is 15.8%. Run 19 (runs/run19_leaf_chains.rst) is the layout of b02e1da,
-whose tree stage puts a pure leaf's chain ahead of the leaf's buffer and takes the chains' fine steps in
-`sg13g2_buf_1`: the same 20 checks pass (setup +0.111 ns, hold +0.059 ns), idle power is 15.6%, LVS passes on its GDS,
-and DRC has not run on it.
+The design is not signed off. The last RTL round (92db564) closes the second review's cases 3 and 5, narrows case 4,
+fixes the reuse of numbers after a resync and closes the model's C3 and C4 in the RTL; C5 is closed in the Murphi
+model only. Run 22 (runs/run22_rtl_round.rst) takes it to GDS: `signoff` on its layout passes slack (setup +0.011
+ns, hold +0.047 ns in every mode) and electrical, and fails clocks on port skew (host-out data registers 0.63 ns
+against 0.5, and in shift the host-in capture registers 1.209 ns against 1.2). Idle power is 12.9%. Mutants on the
+round's RTL are 23 of 30 (bar 26); coverage passes. DRC, LVS and a whole `make signoff` have not run on this round.
+Run 16 (runs/run16_clean_signoff.rst) is the latest whole `make signoff` from a clean checkout (d08f065). Run 20
+(runs/run20_tree_sizing_rc.rst) brought the free-tree sizing by edges and the estimates on our own layer RC, which
+cut the step from global route to routed from 1.125 ns (run 19) to 0.370 ns, and 0.232 ns in run 22. Open items
+stand in [signoff/pending](signoff/pending).
 
 Earlier runs: run 7 (7583439) was the first complete sign-off run (runs/run07_first_full_signoff.rst); run 9 took
 run 8's routed database through the ECO stage that repairs against parasitics extracted as sign-off extracts them
