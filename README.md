@@ -6,7 +6,7 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Routed and filled chip, run 19](runs/drb_chip_final.png)
+![Routed and filled chip, run 22](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
