@@ -66,6 +66,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; each opens while its launching clock is low"
 
+# Scan pins in shift, as the tester drives and strobes them against clk_core at its pin
+
+[[timing.port]]
+name = ["hin_data"]
+modes = ["shift"]
+input_ns = [8.0, 14.0]
+
+[[timing.port]]
+name = ["hout_data"]
+modes = ["shift"]
+output_ns = [4.0, 6.0]
+
 # Output pads drive the 10 pF board load
 
 [[timing.macro_pin]]
