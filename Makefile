@@ -20,7 +20,7 @@ include scripts/checks.mk
 
 # continuous integration, as .ci/run calls it: the flow through placement and scan stitching
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place scan THREADS=$(THREADS)
 	$(SIGNOFF) --early build/$(TOP)/4_scan.odb --out build/signoff/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)

@@ -229,3 +229,65 @@ foreach register $core_registers {
     [$register getName] $before $target $length $step [clock_arrival [list $register]]]
 }
 
+
+# Transmit port groups
+# The ring and host-out groups each hang on a port root of their own (flow/forward.tcl).
+# Sign-off holds every port register within 0.5 ns of the mean over all registers of
+# clk_tx_ref, but the roots tap the tree next to their first register's leaf, where the
+# tree is deep: in run 22 the host-out data registers came 0.63 ns after that mean at the
+# slow corner, the east ring's 0.48 ns and the west ring's 0.24 ns. A group that is late
+# moves its root's tap up the tree a buffer level at a time, and a group that is early then
+# gets a chain of buffers ahead of its root. Either step moves the group's forwarded clock
+# and its data registers alike, so the lag at the pins does not change.
+proc port_group_registers {group} {
+  set registers {}
+  set index 0
+  while {[set leaf [[ord::get_db_block] findInst ${group}_port_leaf_$index]] ne "NULL"} {
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend registers [$iterm getInst] }
+    }
+    incr index
+  }
+  return $registers
+}
+
+estimate_parasitics -placement
+set target [register_mean clk_tx_ref]
+foreach group {txa txb hout} {
+  set registers [port_group_registers $group]
+  set root [$block findInst ${group}_port_root]
+  set before [clock_arrival $registers]
+  set arrival $before
+  set levels 0
+  while {$arrival - $target > 0.1} {
+    set driver [[[$root findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { break }
+    set tap [[[$driver getInst] findITerm A] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $tap
+    incr levels
+    estimate_parasitics -placement
+    set arrival [clock_arrival $registers]
+  }
+  set length 0
+  if {$target - $arrival > 0.1} {
+    set tap [[$root findITerm A] getNet]
+    [$root findITerm A] disconnect
+    set head [add_driver $buffer_master ${group}_port_head $tap [$root getLocation]]
+    [$root findITerm A] connect $head
+    estimate_parasitics -placement
+    set start [clock_arrival $registers]
+    set trial [expr {max(1, int(round(($target - $start) / 0.15)))}]
+    set_chain $head ${group}_port_delay 0 $trial
+    estimate_parasitics -placement
+    set after [clock_arrival $registers]
+    set step [expr {($after - $start) / $trial}]
+    set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
+    set_chain $head ${group}_port_delay $trial $length
+    estimate_parasitics -placement
+    set arrival [clock_arrival $registers]
+    incr length
+  }
+  puts [format "port clocks: %s port registers at %.3f ns, mean of clk_tx_ref %.3f ns, %d levels up, %d buffers ahead, then %.3f ns" \
+    $group $before $target $levels $length $arrival]
+}

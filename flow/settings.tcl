@@ -113,8 +113,9 @@ set forward_route_shift [dict create setup 0.2 hold -0.1]
 # Tree levels by which the falling-edge host-in capture registers are clocked early, to
 # make up the 0.7 ns by which the input pad delays a falling clock edge at the slow corner.
 # Since the rising-edge capture registers sit behind a gate (run 21), 4 levels put them
-# 0.635 ns ahead of the tree's mean against sign-off's 0.6.
-set hin_capture_levels 3
+# 0.635 ns ahead of the tree's mean against sign-off's 0.6, and 3 levels 0.515 ns ahead in
+# func and 1.209 ns in shift against 1.2 (run 22).
+set hin_capture_levels 2
 
 # Layer RC for estimates on global routes, in pF and kOhm per um, fitted to the extraction
 # of run 19's routed layout (flow/layer_rc_fit.py: 30,742 nets over 50 um). The platform's

@@ -66,7 +66,7 @@ read_slang), OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through global placement, early sign-off, floorplan check |
+| `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan check |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into build/drb_chip |
 | `make model` | the two Murphi models of the protocol (outside CI) |
