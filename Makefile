@@ -4,7 +4,7 @@ TOP := drb_chip
 THREADS ?= 8
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: all bench model ci signoff clean
+.PHONY: all bench model ci signoff results clean
 
 all: place
 
@@ -34,6 +34,30 @@ signoff:
 	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
 	  $(MAKE) -k $(OWN_CHECKS) RESET_X_NETLIST=build/$(TOP)/final.v || status=1; \
 	  $(MAKE) views THREADS=$(THREADS) || status=1; exit $$status
+
+# The results page (doc/results.rst) from the reports of a finished make signoff: power at
+# the slow and fast corners, interface margins in each mode and corner, MBIST with a stuck
+# read bit. RUN names the run in runs/runs.rst.
+RUN ?=
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+results:
+	test -n "$(RUN)" || { echo "results: give RUN, e.g. RUN='run 23'"; exit 1; }
+	test -s build/signoff/full/report.json
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  short=$${corner%%_*}; \
+	  $(SIGNOFF) --only power -D power_corner=$$corner --out build/signoff/power_workload_$$short \
+	    > build/signoff/power_workload_$$short.log 2>&1 & \
+	  $(SIGNOFF) --only power -D power_corner=$$corner -D power_run=test=idle -D power_from=idle_start_ns \
+	    -D power_to=idle_end_ns --out build/signoff/power_idle_$$short > build/signoff/power_idle_$$short.log 2>&1 & \
+	done; wait
+	for mode in func shift; do \
+	  for pair in $(CORNER_NAMES); do \
+	    DRB_MODE=$$mode DRB_CORNER=$${pair%%:*} DRB_SPEF=build/signoff/full/parasitics/$${pair#*:}.spef \
+	      $(OPENROAD) flow/port_margins.tcl > build/$(TOP)/port_margins_$${mode}_$${pair%%:*}.log 2>&1 & \
+	  done; \
+	done; wait
+	$(MAKE) check-mbist-fault
+	python3 scripts/results.py --run "$(RUN)" --commit "$$(git rev-parse --short HEAD)"
 
 clean:
 	rm -rf build/$(TOP) build/signoff build/stamps

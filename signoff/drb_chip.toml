@@ -1,11 +1,13 @@
 include = ["signoff/drb_chip.limits.toml", "signoff/drb_chip.crossings.toml"]
 design = "design.json"
 
-# Power run: the workload's window by default; the idle-power check runs the idle window
+# Power run: the workload's window at the typical corner by default; the idle-power check
+# runs the idle window, and the results page both windows at the slow and fast corners too
 [vars]
 power_run = "test=workload"
 power_from = "window_start_ns"
 power_to = "window_end_ns"
+power_corner = "typ_1p20V_25C"
 
 # A full run on this die takes over an hour in the decks alone
 patience = 3
@@ -90,6 +92,7 @@ reason = "10 pF board load: no kit output pad is rated above 2.6 pF at the slow 
 
 [power]
 workload = "$power_run"
+corner = "$power_corner"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [["TopMetal2", 282.00, 945.00], ["TopMetal2", 2653.00, 945.00]]
