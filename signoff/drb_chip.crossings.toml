@@ -111,10 +111,16 @@ to = ["u_core.u_west.u_tx_port.u_busy_sync.stage1", "u_core.u_east.u_tx_port.u_b
 reason = "one-bit level: the transmitter is inside a frame, read by clk_core for its idle test"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_west.u_tx_port.link_down_toggle", "u_core.u_east.u_tx_port.link_down_toggle"]
+to = ["u_core.u_west.u_tx_port.u_link_down_sent_sync.stage1", "u_core.u_east.u_tx_port.u_link_down_sent_sync.stage1"]
+reason = "one-bit toggle: it flips in clk_tx_ref each time a LINK_DOWN heartbeat has gone out, and clk_core lets the receiver come up only after it has seen the change. Heartbeats are at least HB_PERIOD transmit cycles apart, so each value holds for many core cycles"
+
+[[crossing]]
 scheme = "static"
 from = ["u_core.hb_period"]
-to = ["u_core.u_east.u_tx_port.u_period_sync.stage1"]
-reason = "HB_PERIOD, a 16-bit configuration register in clk_core, taken into clk_tx_ref through a plain two-flop bus. Software changes it only while the link is idle. A write while heartbeats run can let clk_tx_ref see a mix of old and new bits for one cycle, so one heartbeat may go out early or late; the next period is right again. Synthesis merged the west port's copy of the bus into the east one, which both ports read"
+to = ["u_core.u_west.u_tx_port.u_period_sync.stage1", "u_core.u_east.u_tx_port.u_period_sync.stage1"]
+reason = "HB_PERIOD, a 16-bit configuration register in clk_core, taken into clk_tx_ref through a plain two-flop bus in each transmit port. Software changes it only while the link is idle. A write while heartbeats run can let clk_tx_ref see a mix of old and new bits for one cycle, so one heartbeat may go out early or late; the next period is right again"
 
 # Host queues: Gray pointers and event toggles
 
