@@ -59,8 +59,8 @@ absorbs is given in Roseroot-DRB interface, section Transmit order.
 ``rst_n`` is active low and resets every domain at once without a clock. Each domain leaves reset two edges of its own
 clock after ``rst_n`` rises, so a domain whose clock is absent stays in reset until the clock arrives, which is
 harmless. After ``rst_n`` rises the sequence table is cleared in 256 core cycles, and each link comes up after two
-heartbeats from its neighbor, about 20 us with the reset value of ``HB_PERIOD`` (but see Roseroot-DRB plan, section
-Open points, on LINK_DOWN after reset). SPI can be used at once, because
+heartbeats from its neighbor, about 20 us with the reset value of ``HB_PERIOD``. The quiet time before the first
+receive clock edges is not a fault. SPI can be used at once, because
 ``spi_cs_n`` high resets the SPI shift logic directly. ``test_mode`` and ``scan_en`` must be tied low in operation.
 
 Test

@@ -510,6 +510,8 @@ The points below are settled in the interface page and listed here for the recor
 * ``HB_PERIOD`` is limited to 1,024 so that fewer than 128 frames pass between heartbeats.
 * The pass-through bound holds from the receive FIFO to the transit queue, not to the transmit pins.
 
-Still open: the restart of the two frame counts of a link is not simultaneous on both ends (model case C5), a short
-outage can end before LINK_DOWN was sent (C4), a stray SOF counts as a frame (C3), and case 4 of the second
-review. All are listed in Roseroot-DRB design review.
+The last RTL round settled C3 (only frames that reach their CRC word are counted) and C4 (a receiver with a fault of
+its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
+different moments on its two ends (C5, whose RESTART rule passes the Murphi model but is not in the interface page or
+the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
+replay that falls behind a neighbor up to 1.3% fast (case 3). All are listed in Roseroot-DRB design review.
