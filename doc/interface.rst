@@ -266,8 +266,11 @@ A wrapped side turns frames only after its replay has caught up. Until then, pas
 leave on it and enter its history, and the replay takes each of them as soon as the history holds it whole. The other
 ring therefore carries the recovered frames and the later ones in the order in which they first left. The side starts
 to turn once the replay has sent every frame in the history and its transmit port and the other side's add queue have
-been empty for 8 core cycles in a row. A frame routed to the side in the few cycles before the turn starts is replayed
-once the port has been idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
+been empty for 8 core cycles in a row. The transmit port counts as empty only once the last CRC byte of its frame has
+left the link. Header-only frames bound for the wrapped side that reach the receive pins with at most 8 IDLEs between
+them therefore keep the side from turning for as long as they arrive, and every one of them leaves on the wrapped side
+and is replayed. A frame routed to the side in the few cycles before the turn starts is replayed once the port has been
+idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
 frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
 reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
 side as usual and the replay runs to its end.

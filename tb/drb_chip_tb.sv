@@ -2559,6 +2559,65 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
+  // The west side wraps inside a stream of header-only frames bound west, with a few IDLEs between them. The
+  // transmit port is busy until each frame's last CRC byte has left, so the side must not turn while the
+  // stream lasts, and every frame of the stream leaves on txb.
+  task automatic turn_hold_trial(int gap, int after_wrap);
+    int retired;
+    int sent_after_wrap = 0;
+    int missing = 0;
+    drb_frame stream[$];
+
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    while (sent_after_wrap < after_wrap && stream.size() < 40) begin
+      drb_frame f;
+      while (east.send_queue.size() > 0) begin
+        #(5ns);
+        if (wrap_west === 1'b1)
+          model.wrap_west = 1'b1;
+      end
+      f = ring_frame(SIDE_EAST, KIND_PASS, 0);
+      f.gap = gap;
+      send_ring(SIDE_EAST, f);
+      stream.push_back(f);
+      if (stream.size() == 2)
+        west.running = 1'b0;
+      if (model.wrap_west)
+        sent_after_wrap++;
+    end
+    if (!model.wrap_west)
+      fail("the west side did not wrap inside the stream");
+    settle(SIDE_EAST, 1000.0);
+    expect_replays(SIDE_WEST, retired);
+
+    foreach (stream[i]) begin
+      bit seen = 1'b0;
+      foreach (west.rx_log[j])
+        if (west.rx_log[j].same_content(stream[i]))
+          seen = 1'b1;
+      if (!seen)
+        missing++;
+    end
+    $display("stream with %0d IDLEs: %0d of %0d frames did not leave on txb", gap, missing, stream.size());
+    if (missing > 0)
+      fail($sformatf("the west side turned %0d frames of a stream with %0d IDLEs between frames", missing, gap));
+
+    drain(10000.0);
+    west.running = 1'b1;
+    west_recovers();
+  endtask
+
+  task automatic test_turn_hold();
+    for (int gap = 5; gap <= 7; gap++)
+      turn_hold_trial(gap, 8);
+    drain();
+    heartbeat_check("after the stream trials");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+  endtask
+
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
   realtime hout_start_ns[$];
   bit [31:0] hout_start_header[$];
@@ -2861,6 +2920,7 @@ module drb_chip_tb;
         test_replay_mid_frame();
         test_wrap_sweep(1'b0);
         test_replay_start();
+        test_turn_hold();
       end
       "reorder": begin
         test_reorder();
