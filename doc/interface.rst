@@ -273,7 +273,8 @@ and is replayed. A frame routed to the side in the few cycles before the turn st
 idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
 frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
 reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
-side as usual and the replay runs to its end.
+side as usual and the replay runs to its end. A frame keeps the route that the switch gave its header until its last
+word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
 The replay keeps pace only while the other ring's link has room for it. Replayed frames always take both IDLEs, so with
 frames arriving at line rate from a neighbor up to 1.3% faster, the replay falls behind by about one frame in 75. Once

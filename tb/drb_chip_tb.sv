@@ -2618,6 +2618,37 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
+  // The east side turns ring A while long passing frames from the west arrive back to back, and its forced wrap
+  // is lifted in the middle of one of them. That frame must still leave whole, turned or not.
+  task automatic turn_ends_mid_frame();
+    realtime waited;
+    int retired;
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_heartbeat_sent(SIDE_EAST);
+      retired = east.last_heartbeat_sent;
+      spi_write(REG_CONFIG, NODE | 32'h200);
+      wait_pin("wrap_east", 1'b1, 1000.0, waited);
+      model.wrap_east = 1'b1;
+      #(1us);
+      expect_replays(SIDE_EAST, retired);
+      #(1us);
+
+      for (int i = 0; i < 12; i++) begin
+        drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, 16);
+        f.gap = 1;
+        send_ring(SIDE_WEST, f);
+      end
+      #((1500.0 + 230.0 * trial) * 1ns);
+      spi_write(REG_CONFIG, NODE);
+      wait_pin("wrap_east", 1'b0, 1000.0, waited);
+      model.wrap_east = 1'b0;
+      drain(20000.0);
+    end
+    heartbeat_check("after the wrap lifts in mid-frame");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+  endtask
+
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
   realtime hout_start_ns[$];
   bit [31:0] hout_start_header[$];
@@ -2921,6 +2952,7 @@ module drb_chip_tb;
         test_wrap_sweep(1'b0);
         test_replay_start();
         test_turn_hold();
+        turn_ends_mid_frame();
       end
       "reorder": begin
         test_reorder();
