@@ -1968,6 +1968,45 @@ module drb_chip_tb;
     spi_write(REG_IRQ, 32'h7F);
   endtask
 
+  // The east receive clock stops for 100 core cycles between frames, just after a heartbeat to the east. The east
+  // side must send LINK_DOWN to the east before it comes up again.
+  task automatic short_outage_east();
+    realtime start;
+    int heartbeats;
+    int link_downs;
+    bit forbidden = east.link_down_forbidden;
+    bit [31:0] data;
+
+    spi_write(REG_HB_PERIOD, 1024);
+    #(12us);
+    east.link_down_forbidden = 1'b0;
+    heartbeats = east.chip_heartbeats;
+    while (east.chip_heartbeats == heartbeats)
+      #(2ns);
+    link_downs = east.chip_link_downs;
+    east.running = 1'b0;
+    #(741ns);
+    east.running = 1'b1;
+    wait_pin("wrap_east", 1'b1, 1000.0, start);
+    model.wrap_east = 1'b1;
+    start = $realtime;
+    while (east.chip_link_downs == link_downs && wrap_east === 1'b1 && $realtime - start < 15000.0)
+      #(20ns);
+    if (east.chip_link_downs == link_downs)
+      fail($sformatf("east side %s %0.0f ns after a 100-cycle outage without a LINK_DOWN to the east",
+                     wrap_east === 1'b1 ? "still wrapped" : "up again", $realtime - start));
+    wait_pin("wrap_east", 1'b0, 20000.0, start);
+    model.wrap_east = 1'b0;
+    spi_write(REG_HB_PERIOD, 128);
+    drain(20000.0);
+    east.link_down_forbidden = forbidden;
+
+    spi_read(REG_CNT_ERR_EAST, data);
+    check_range("link errors after a 100-cycle outage between frames", data, expected_errors[SIDE_EAST],
+                expected_errors[SIDE_EAST] + 1);
+    expected_errors[SIDE_EAST] = data;
+  endtask
+
   task automatic test_wrap();
     realtime waited;
     realtime last_heartbeat;
@@ -2191,6 +2230,7 @@ module drb_chip_tb;
 
     stray_sof_then_break();
     short_outage();
+    short_outage_east();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 
     generate_ring = '{1'b1, 1'b1};
