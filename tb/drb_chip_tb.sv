@@ -2689,6 +2689,45 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
+  // A passing frame cut in its payload leaves on txa short of its header length, so neither end counts it. The
+  // heartbeat from the east that follows the next frame retires that frame too, and a forced wrap of the east
+  // side then has nothing to replay.
+  task automatic cut_frame_not_counted();
+    realtime waited;
+    int retired;
+    bit [31:0] data;
+    drb_frame cut = ring_frame(SIDE_WEST, KIND_PASS, 8);
+
+    cut.crc_mode = CRC_TRUNCATED;
+    cut.truncate_bytes = 20;
+    wait_heartbeat_sent(SIDE_EAST);
+    model.bad_tolerated[PORT_TXA] = 1;
+    east.tolerant = 1'b1;
+    send_ring(SIDE_WEST, cut);
+    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2), 1000.0);
+    model.bad_tolerated[PORT_TXA] = 0;
+    east.tolerant = 1'b0;
+    spi_read(REG_CNT_ERR_WEST, data);
+    check_range("link errors after a passing frame cut in its payload", data, expected_errors[SIDE_WEST],
+                expected_errors[SIDE_WEST] + 1);
+    expected_errors[SIDE_WEST] = data;
+
+    wait_heartbeat_sent(SIDE_EAST);
+    retired = east.last_heartbeat_sent;
+    #(500ns);
+    spi_write(REG_CONFIG, NODE | 32'h200);
+    wait_pin("wrap_east", 1'b1, 1000.0, waited);
+    model.wrap_east = 1'b1;
+    #(1us);
+    expect_replays(SIDE_EAST, retired);
+    drain(10000.0);
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_east", 1'b0, 1000.0, waited);
+    model.wrap_east = 1'b0;
+    drain(10000.0);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+  endtask
+
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
   realtime hout_start_ns[$];
   bit [31:0] hout_start_header[$];
@@ -2993,6 +3032,7 @@ module drb_chip_tb;
         test_replay_start();
         test_turn_hold();
         turn_ends_mid_frame();
+        cut_frame_not_counted();
       end
       "reorder": begin
         test_reorder();
