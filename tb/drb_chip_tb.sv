@@ -1968,6 +1968,45 @@ module drb_chip_tb;
     spi_write(REG_IRQ, 32'h7F);
   endtask
 
+  // The east receive clock stops for 100 core cycles between frames, just after a heartbeat to the east. The east
+  // side must send LINK_DOWN to the east before it comes up again.
+  task automatic short_outage_east();
+    realtime start;
+    int heartbeats;
+    int link_downs;
+    bit forbidden = east.link_down_forbidden;
+    bit [31:0] data;
+
+    spi_write(REG_HB_PERIOD, 1024);
+    #(12us);
+    east.link_down_forbidden = 1'b0;
+    heartbeats = east.chip_heartbeats;
+    while (east.chip_heartbeats == heartbeats)
+      #(2ns);
+    link_downs = east.chip_link_downs;
+    east.running = 1'b0;
+    #(741ns);
+    east.running = 1'b1;
+    wait_pin("wrap_east", 1'b1, 1000.0, start);
+    model.wrap_east = 1'b1;
+    start = $realtime;
+    while (east.chip_link_downs == link_downs && wrap_east === 1'b1 && $realtime - start < 15000.0)
+      #(20ns);
+    if (east.chip_link_downs == link_downs)
+      fail($sformatf("east side %s %0.0f ns after a 100-cycle outage without a LINK_DOWN to the east",
+                     wrap_east === 1'b1 ? "still wrapped" : "up again", $realtime - start));
+    wait_pin("wrap_east", 1'b0, 20000.0, start);
+    model.wrap_east = 1'b0;
+    spi_write(REG_HB_PERIOD, 128);
+    drain(20000.0);
+    east.link_down_forbidden = forbidden;
+
+    spi_read(REG_CNT_ERR_EAST, data);
+    check_range("link errors after a 100-cycle outage between frames", data, expected_errors[SIDE_EAST],
+                expected_errors[SIDE_EAST] + 1);
+    expected_errors[SIDE_EAST] = data;
+  endtask
+
   task automatic test_wrap();
     realtime waited;
     realtime last_heartbeat;
@@ -2191,6 +2230,7 @@ module drb_chip_tb;
 
     stray_sof_then_break();
     short_outage();
+    short_outage_east();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 
     generate_ring = '{1'b1, 1'b1};
@@ -2559,6 +2599,135 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
   endtask
 
+  // The west side wraps inside a stream of header-only frames bound west, with a few IDLEs between them. The
+  // transmit port is busy until each frame's last CRC byte has left, so the side must not turn while the
+  // stream lasts, and every frame of the stream leaves on txb.
+  task automatic turn_hold_trial(int gap, int after_wrap);
+    int retired;
+    int sent_after_wrap = 0;
+    int missing = 0;
+    drb_frame stream[$];
+
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    while (sent_after_wrap < after_wrap && stream.size() < 40) begin
+      drb_frame f;
+      while (east.send_queue.size() > 0) begin
+        #(5ns);
+        if (wrap_west === 1'b1)
+          model.wrap_west = 1'b1;
+      end
+      f = ring_frame(SIDE_EAST, KIND_PASS, 0);
+      f.gap = gap;
+      send_ring(SIDE_EAST, f);
+      stream.push_back(f);
+      if (stream.size() == 2)
+        west.running = 1'b0;
+      if (model.wrap_west)
+        sent_after_wrap++;
+    end
+    if (!model.wrap_west)
+      fail("the west side did not wrap inside the stream");
+    settle(SIDE_EAST, 1000.0);
+    expect_replays(SIDE_WEST, retired);
+
+    foreach (stream[i]) begin
+      bit seen = 1'b0;
+      foreach (west.rx_log[j])
+        if (west.rx_log[j].same_content(stream[i]))
+          seen = 1'b1;
+      if (!seen)
+        missing++;
+    end
+    $display("stream with %0d IDLEs: %0d of %0d frames did not leave on txb", gap, missing, stream.size());
+    if (missing > 0)
+      fail($sformatf("the west side turned %0d frames of a stream with %0d IDLEs between frames", missing, gap));
+
+    drain(10000.0);
+    west.running = 1'b1;
+    west_recovers();
+  endtask
+
+  task automatic test_turn_hold();
+    for (int gap = 5; gap <= 7; gap++)
+      turn_hold_trial(gap, 8);
+    drain();
+    heartbeat_check("after the stream trials");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+  endtask
+
+  // The east side turns ring A while long passing frames from the west arrive back to back, and its forced wrap
+  // is lifted in the middle of one of them. That frame must still leave whole, turned or not.
+  task automatic turn_ends_mid_frame();
+    realtime waited;
+    int retired;
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_heartbeat_sent(SIDE_EAST);
+      retired = east.last_heartbeat_sent;
+      spi_write(REG_CONFIG, NODE | 32'h200);
+      wait_pin("wrap_east", 1'b1, 1000.0, waited);
+      model.wrap_east = 1'b1;
+      #(1us);
+      expect_replays(SIDE_EAST, retired);
+      #(1us);
+
+      for (int i = 0; i < 12; i++) begin
+        drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, 16);
+        f.gap = 1;
+        send_ring(SIDE_WEST, f);
+      end
+      #((1500.0 + 230.0 * trial) * 1ns);
+      spi_write(REG_CONFIG, NODE);
+      wait_pin("wrap_east", 1'b0, 1000.0, waited);
+      model.wrap_east = 1'b0;
+      drain(20000.0);
+    end
+    heartbeat_check("after the wrap lifts in mid-frame");
+    traffic_counters();
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+  endtask
+
+  // A passing frame cut in its payload leaves on txa short of its header length, so neither end counts it. The
+  // heartbeat from the east that follows the next frame retires that frame too, and a forced wrap of the east
+  // side then has nothing to replay.
+  task automatic cut_frame_not_counted();
+    realtime waited;
+    int retired;
+    bit [31:0] data;
+    drb_frame cut = ring_frame(SIDE_WEST, KIND_PASS, 8);
+
+    cut.crc_mode = CRC_TRUNCATED;
+    cut.truncate_bytes = 20;
+    wait_heartbeat_sent(SIDE_EAST);
+    model.bad_tolerated[PORT_TXA] = 1;
+    east.tolerant = 1'b1;
+    send_ring(SIDE_WEST, cut);
+    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2), 1000.0);
+    model.bad_tolerated[PORT_TXA] = 0;
+    east.tolerant = 1'b0;
+    spi_read(REG_CNT_ERR_WEST, data);
+    check_range("link errors after a passing frame cut in its payload", data, expected_errors[SIDE_WEST],
+                expected_errors[SIDE_WEST] + 1);
+    expected_errors[SIDE_WEST] = data;
+
+    wait_heartbeat_sent(SIDE_EAST);
+    retired = east.last_heartbeat_sent;
+    #(500ns);
+    spi_write(REG_CONFIG, NODE | 32'h200);
+    wait_pin("wrap_east", 1'b1, 1000.0, waited);
+    model.wrap_east = 1'b1;
+    #(1us);
+    expect_replays(SIDE_EAST, retired);
+    drain(10000.0);
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_east", 1'b0, 1000.0, waited);
+    model.wrap_east = 1'b0;
+    drain(10000.0);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+  endtask
+
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
   realtime hout_start_ns[$];
   bit [31:0] hout_start_header[$];
@@ -2861,6 +3030,9 @@ module drb_chip_tb;
         test_replay_mid_frame();
         test_wrap_sweep(1'b0);
         test_replay_start();
+        test_turn_hold();
+        turn_ends_mid_frame();
+        cut_frame_not_counted();
       end
       "reorder": begin
         test_reorder();
