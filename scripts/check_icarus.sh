@@ -2,7 +2,7 @@
 # A driver of drb_chip in Icarus with the kit's models, on the RTL or on NETLIST. The driver
 # prints CHECK PASS or CHECK FAIL. By default it is the reset check: no output holds x or z
 # after reset. CHECK_NAME, CHECK_DRIVER (its module has the file's name), CHECK_LABEL and
-# CHECK_PLUSARGS choose another.
+# CHECK_PLUSARGS choose another, and CHECK_SDF gives the netlist its delays.
 set -u -o pipefail
 
 name=${CHECK_NAME:-reset x check}
@@ -76,11 +76,21 @@ else
   [ -f "${design[1]}" ] || fail "missing ${design[1]}"
 fi
 
+# CHECK_SDF: delays for the netlist, which the driver annotates from +sdf=
+timing=()
+plusargs=${CHECK_PLUSARGS:-}
+if [ -n "${CHECK_SDF:-}" ]; then
+  [ "$label" = netlist ] || fail "CHECK_SDF is for a netlist"
+  [ -f "$CHECK_SDF" ] || fail "missing $CHECK_SDF"
+  timing=(-gspecify -Tmax)
+  plusargs="$plusargs +sdf=$CHECK_SDF"
+fi
+
 # simulate
 image=$work/$label.vvp
 log=$work/$label.log
 rm -f "$image" "$log"
-iverilog -g2012 -gsupported-assertions -I tests/cases "${defines[@]}" -s "$(basename "$driver" .sv)" -o "$image" \
+iverilog -g2012 -gsupported-assertions "${timing[@]}" -I tests/cases "${defines[@]}" -s "$(basename "$driver" .sv)" -o "$image" \
   "${design[@]}" "${models[@]}" "$driver" > "$work/$label.compile.log" 2>&1
 status=$?
 grep -vE 'sorry: (constant selects in always_\* processes|ifnone with an edge-sensitive path)' \
@@ -88,7 +98,7 @@ grep -vE 'sorry: (constant selects in always_\* processes|ifnone with an edge-se
 [ $status -eq 0 ] && [ -f "$image" ] || fail "Icarus did not compile the $label (log $work/$label.compile.log)"
 
 # shellcheck disable=SC2086
-timeout "${RESET_X_TIMEOUT:-3600}" vvp -n "$image" ${CHECK_PLUSARGS:-} > "$log" 2>&1
+timeout "${RESET_X_TIMEOUT:-3600}" vvp -n "$image" $plusargs > "$log" 2>&1
 status=$?
 grep -E '^(UNKNOWN|CHECK|reset low|output changes|macro|MBIST)' "$log"
 [ $status -eq 0 ] || fail "vvp ended with status $status on the $label (log $log)"

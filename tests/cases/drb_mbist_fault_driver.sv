@@ -45,6 +45,20 @@ module drb_mbist_fault_driver;
     #200.0;
   endtask
 
+`ifdef DRB_NETLIST
+  // The kit's cell models have zero delays, so on the netlist a flop clocked through more
+  // tree buffers than its source takes the new data in the same time step. The layout's
+  // delays from +sdf= are annotated to avoid that race.
+  initial begin
+    string sdf_file;
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("CHECK FAIL: give the netlist's delays as +sdf=FILE");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+  end
+`endif
+
   // One bit of the chosen macro's read data held at 0 (both read ports of a two-port macro)
   int macro = -1;
   initial begin
