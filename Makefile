@@ -37,12 +37,18 @@ signoff:
 
 # The results page (doc/results.rst) from the reports of a finished make signoff: power at
 # the slow and fast corners, interface margins in each mode and corner, MBIST with a stuck
-# read bit. RUN names the run in runs/runs.rst.
+# read bit on the RTL and on the final netlist. RUN names the run in runs/runs.rst.
 RUN ?=
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 results:
 	test -n "$(RUN)" || { echo "results: give RUN, e.g. RUN='run 23'"; exit 1; }
 	test -s build/signoff/full/report.json
+	$(MAKE) --no-print-directory check-mbist-fault
+	$(MAKE) --no-print-directory $(MBIST_SDF)
+	for macro in $(MACROS); do \
+	  $(MAKE) --no-print-directory check-mbist-fault MACROS=$$macro MBIST_NETLIST=build/$(TOP)/final.v \
+	    > build/checks/mbist_fault_netlist_$$macro.out 2>&1 & \
+	done; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  short=$${corner%%_*}; \
 	  $(SIGNOFF) --only power -D power_corner=$$corner --out build/signoff/power_workload_$$short \
@@ -56,7 +62,6 @@ results:
 	      $(OPENROAD) flow/port_margins.tcl > build/$(TOP)/port_margins_$${mode}_$${pair%%:*}.log 2>&1 & \
 	  done; \
 	done; wait
-	$(MAKE) check-mbist-fault
 	python3 scripts/results.py --run "$(RUN)" --commit "$$(git rev-parse --short HEAD)"
 
 clean:

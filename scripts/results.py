@@ -135,8 +135,10 @@ def mbist(report, build):
     if not rows:
         raise Unusable("no MBIST fault check logs under build/checks")
     lines.append("With bit 5 of one macro's read data held at 0, exactly that macro must read as failed "
-                 "over SPI (make check-mbist-fault). The fail flags are MBIST_RESULT bits 6 to 0, "
-                 "macro 6 first.")
+                 "over SPI (make check-mbist-fault, in Icarus). The netlist runs take the final netlist with "
+                 "the registers' clock-to-output delays at the slow corner and no other delay (testbench "
+                 "README, section MBIST fault check on the netlist). The fail flags are MBIST_RESULT bits 6 "
+                 "to 0, macro 6 first.")
     lines.append("")
     lines.append(table(["Netlist", "Macro", "Role", "Fail flags", "Cycles", "Verdict"], rows))
     return "\n".join(lines)
