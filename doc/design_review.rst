@@ -3,7 +3,8 @@ Roseroot-DRB design review
 
 The first table lists the failing cases found in the plan before design work, with the fix now in the plan. The
 second lists the cases found in the revised plan and their status. Each row names the testbench run, Murphi model or
-sign-off check that covers it. Their results are kept with the runs, not here.
+sign-off check that covers it. Their results are kept with the runs, not here. The status is that of run 23, the
+closing ``make signoff`` of commit c5f189e (RTL of 92db564), in which every bench run passed (runs/run23_closing.rst).
 
 Review of the plan
 ------------------
@@ -181,10 +182,10 @@ high for 60 ns, then low, and releases it at 100 ns. Mutant 23, which makes the 
 applied by hand to a scratch copy of the RTL and moves the SOF to 100 to 110 ns after the last CRC byte on ``txb``,
 which the run reports as a failure. The mutant check itself has not been run on these cases.
 
-Mutants 3 and 107 are still open. Mutant 3 allows one word more in the host-out queue (254 of 256). The queue's room
-is not stated in the interface specification and no pin shows it while ``hout`` drains, because the queue only fills
-behind a drain the host cannot stop. Stopping ``clk_tx_ref`` would stop the drain and let ``CNT_HOST_OUT`` count the
-frames that fit, but that case has not been written. Mutant 107 sends a skip named after the frame whose header has
-just left. It changes what the host sees only when a resync has moved that key's window back below the frame and a
-frame of the key is parked, while an age skip of the same reorder engine waits for that header. A host-out queue
-held full keeps the header waiting long enough to line this up. That case has not been written either.
+Mutants 3 and 107 belong to the draw of the RTL before the last round. On the round's RTL (92db564) the mutant check
+draws anew, and run 23 caught 24 of 30 over all modules (bar 26) and 17 of 20 in control logic. The cases added after
+the round catch mutants 23, 104, 106 and 110 of that draw, with two rules stated in the interface specification
+(section Link monitor and wrap): a wrapped side starts turning only once its transmit port is empty, which is when the
+last CRC byte has left the link, and a frame keeps its route to its last word. The survivors and the reason each has
+no case are listed in the testbench README, section Mutants not caught. The host-out queue's room and a skip behind
+the window, which mutants 3 and 107 needed, still have no case.
