@@ -39,10 +39,11 @@ signoff:
 # the slow and fast corners, interface margins in each mode and corner, MBIST with a stuck
 # read bit on the RTL and on the final netlist. RUN names the run in runs/runs.rst.
 RUN ?=
+REPORTS ?= build/signoff/full/report.json
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 results:
 	test -n "$(RUN)" || { echo "results: give RUN, e.g. RUN='run 23'"; exit 1; }
-	test -s build/signoff/full/report.json
+	for report in $(REPORTS); do test -s $$report || exit 1; done
 	$(MAKE) --no-print-directory check-mbist-fault
 	$(MAKE) --no-print-directory $(MBIST_SDF)
 	for macro in $(MACROS); do \
@@ -62,7 +63,7 @@ results:
 	      $(OPENROAD) flow/port_margins.tcl > build/$(TOP)/port_margins_$${mode}_$${pair%%:*}.log 2>&1 & \
 	  done; \
 	done; wait
-	python3 scripts/results.py --run "$(RUN)" --commit "$$(git rev-parse --short HEAD)"
+	python3 scripts/results.py $(foreach report,$(REPORTS),--report $(report)) --run "$(RUN)" --commit "$$(git rev-parse --short HEAD)"
 
 clean:
 	rm -rf build/$(TOP) build/signoff build/stamps
