@@ -125,6 +125,29 @@ The kit's SRAM Liberty exists at the slow, typical and fast corners, so the timi
 on a typical-only macro view. The kit's fast SRAM view is characterized at -55 C, while the standard cells are timed at
 -40 C, and we use that view at the fast corner.
 
+Results and open items
+----------------------
+
+The results at every corner and mode (timing and port skew, interface margins, MBIST, scan, idle power and IR drop)
+are in Roseroot-DRB results, from run 23, whose GDS and views are those of release 1.0. The chip is not signed off.
+These items are open:
+
+=========================  =========================================================================================
+Item                       Figure
+=========================  =========================================================================================
+Setup at the slow corner   -0.026 ns in func and mbist at 3 endpoints, from ``u_core/mbist_active`` to the east
+                           reorder engine's slot state. A repeat of the last ECO rounds without the MBIST round's
+                           buffers gave +0.071 ns in sign-off timing, and comes with the next run.
+Mutants                    24 of 30 caught against 26; every survivor changes no output, or only timing that
+                           Roseroot-DRB interface does not state to the word.
+Frame count restart (C5)   The two ends of a link restart their frame counts at different moments, so a sender can
+                           replay one frame too many (dropped downstream) or retire one too early.
+Late resync copy (case 4)  A copy of a resync frame that arrives more than 7 numbers later restarts that key's window
+                           behind delivered frames.
+Replay pace (case 3)       Behind a neighbor up to 1.3% fast, a replay falls behind by about one frame in 75, and
+                           the oldest frames are lost once it is 16 behind.
+=========================  =========================================================================================
+
 Not included
 ------------
 

@@ -15,7 +15,8 @@ but for two shift outputs, routed hold at the slow corner). Run 16 is timed by `
 TNS of the worst item, the shift outputs; func and mbist +0.081 ns), and its DRC count is the sign-off decks' markers.
 Run 17 is the flow's timing at global route and its extracted timing before and after the ECO stage (func, the worst
 mode), and ``signoff``'s worst slack over all modes on its layout; runs 19 and 20 the same (run 20's final hold is
-shift at the slow corner).
+shift at the slow corner). Run 23 is the flow's timing and then ``signoff``'s worst slack over all modes and corners
+(hold: shift at the slow corner); its last row is a trial of the ECO stage on run 23's routed database.
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -58,6 +59,11 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 22   same                                 routed       -0.463     -2.26       -0.103      0         0    n/a
 22   same, after the ECO stage            final        -0.109     -0.87       -0.014      0         0    n/a
 22   same, signoff on the layout          sign-off     0.011      0.0         0.047       0         n/a  n/a
+23   c5f189e, clean clone (flow 4411912)  global rt.   -0.200     -7.4        -0.043      0         n/a  n/a
+23   same                                 routed       -0.352     -2.69       -0.215      0         0    n/a
+23   same, after the ECO stage            final        -0.201     -1.84       -0.111      0         0    2.074
+23   same, make signoff                   sign-off     -0.026     -0.04       0.007       0         DRCX 2.074
+23   trial: last two ECO rounds again     sign-off     0.071      0.0         0.007       0         n/a  n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22).
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``.

@@ -6,57 +6,64 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Routed and filled chip, run 22](runs/drb_chip_final.png)
+![Routed and filled chip, run 23 (release 1.0)](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
-the hand-off notes and [doc/design_review.rst](doc/design_review.rst) the review findings with the tests that cover
-them. [runs/](runs/) keeps the table of runs and a record of each run that decided something.
+the hand-off notes, [doc/pinout.rst](doc/pinout.rst) the pinout and bond table, [doc/results.rst](doc/results.rst)
+the results at every corner and mode, and [doc/design_review.rst](doc/design_review.rst) the review findings with the
+tests that cover them. [runs/](runs/) keeps the table of runs and a record of each run that decided something.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It contains the RTL of 92db564 (the last RTL round), the flow of 4411912,
+the testbench with the cases added after that round, the sign-off configuration, and the records and documents of
+run 23, the closing `make signoff` from a clean clone with an empty build folder (runs/run23_closing.rst). The
+hand-off views come from `make views` on that run's final database (doc/integration.rst, section Hand-off views).
+
+**Release 1.0 is not signed off.** Run 23 passes every check of `signoff` but two, and every own check:
+
+* slack: setup misses by 0.026 ns at the slow corner in func and mbist, at 3 of 36,226 endpoints, all from
+  `u_core/mbist_active` to `u_core/u_east/u_reorder/slot_state`. The flow's MBIST repair round put two buffers on
+  that fan-out. A trial of the last two ECO rounds without them passed signoff's slack (+0.071 ns setup, +0.007 ns
+  hold), clocks and electrical checks on its own database, but was not taken through GDS, DRC and LVS. The change to
+  flow/eco.tcl follows the release commit.
+* mutants: the bench catches 24 of 30 mutants over all modules against a bar of 26 (17 of 20 in control logic, bar
+  70%, met). The six survivors change no output, or only timing that the interface does not state to the word
+  (tb/README.rst, section Mutants not caught).
+
+Also open, in signoff/pending: the frame counts of a link restart at different moments on its two ends (model case
+C5, whose rule passes the Murphi model but is not in the RTL), a late second copy of a resync frame (second review,
+case 4, fixed within 7 numbers), and the replay's pace behind a neighbor up to 1.3% fast (case 3). `signoff run
+--release` was not run, since its bars cannot pass while these items are open.
 
 ## Targets and results
 
+Figures of run 23 (commit c5f189e; RTL 92db564), unless a row names another run. doc/results.rst has them at every
+corner and mode.
+
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | signoff on the layout of the RTL round: +0.011 ns worst setup over func, mbist and shift (run 20: +0.028 ns; run 19 on the RTL before the round: +0.111 ns) | run 22, 92db564 |
-| Hold at the fast corner | signoff on the layout: +0.047 ns worst hold over every mode and corner (run 19: +0.059 ns) | run 22, 92db564 |
-| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained and exceptions pass | run 16, d08f065 |
-| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,844 cells at synthesis after the RTL round (run 16: 80,813; run 3 at freeze: 80,374), within the corrected plan | run 22, 92db564 |
-| 53% core utilization at RTL freeze, square core | 53.0%, core 2,078.7 um square, die 2,935 um | run 3, 4af23ea |
-| Metal1 to Metal5 for signals | routed on Metal1 to Metal5, signoff's routing and antenna checks pass; DRC 0 markers | run 16, d08f065 |
-| 3% static IR drop | 0.64% on VDD, 0.58% on VSS (signoff, fed at the west and east supply pads' straps; run 16: 0.65%) | run 19, b02e1da |
-| Idle standard-cell power at most 15% of full load | 12.9% (9.18 of 70.99 mW, make check-idle-power on the routed database): free trees sized by their edges (run 20: 14.3%) and clock gates on the free link and host clocks; run 19 had 15.6% | run 22, 92db564 |
-| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist, RTL) | run 16, d08f065 |
-| 8 scan chains within 5% | 8 chains of 2,133 flip-flops; a pattern shifts through all 8 on the routed netlist (make check-scan-shift) | run 16, d08f065 |
-| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 46.3%; the wrap sweep of test=replay_mid_frame replays every unretired frame at all 40 offsets since 2973c2e | run 16, d08f065 |
+| 135 MHz core clock at the slow corner with 5% OCV | **missed by 0.026 ns**: signoff's worst setup -0.026 ns (func and mbist, 3 endpoints); shift +0.277 ns; the ECO trial on run 23's routed database +0.071 ns | run 23, c5f189e |
+| Hold at the fast corner | signoff: +0.050 ns at the fast corner, +0.007 ns worst over every mode and corner (shift, slow) | run 23, c5f189e |
+| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained, exceptions and clocks pass | run 23, c5f189e |
+| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,821 cells at synthesis (signoff's count; run 3 at freeze: 80,374), within the corrected plan and the locked 93,000 | run 23, c5f189e |
+| 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.0% at the floorplan of the RTL round | run 3, 4af23ea; run 23 |
+| Metal1 to Metal5 for signals | routed on Metal1 to Metal5; signoff's routing and antenna checks pass; DRC DRC_README | run 23, c5f189e |
+| 3% static IR drop | 0.64% on VDD, 0.56% on VSS (fed at the west and east supply pads' straps) | run 23, c5f189e |
+| Idle standard-cell power at most 15% of full load | 12.9% at the typical corner (9.16 of 70.96 mW, make check-idle-power); 13.3% slow, 12.7% fast | run 23, c5f189e |
+| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with one macro's read bit stuck, only that macro reads as failed over SPI, for each of the seven, on the RTL and the final netlist | run 23, c5f189e |
+| 8 scan chains within 5% | 8 chains of 2,178 to 2,179 flip-flops; a pattern shifts through all 8 on the final netlist (make check-scan-shift) | run 23, c5f189e |
+| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 23, c5f189e |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst); bench figures come from `make bench` on the commit that lands them.
+Runs are listed in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the main figures that `signoff`'s record
+check compares; it was renewed on run 23 with `signoff run ... --record`.
 
-**RTL freeze.** The RTL is frozen at commit 4af23ea (run 3). Its synthesis sets the outline: 1.628 mm2 of standard
-cells with scan beside 0.662 mm2 of macros, a square core of 2,078.7 um at 53% and a die of 2,935 um, derived in the
-plan (sections Floorplan and Sizes). From here on an RTL change needs a reason from a report, a review or a failing
-test.
-
-The design is not signed off. The last RTL round (92db564) closes the second review's cases 3 and 5, narrows case 4,
-fixes the reuse of numbers after a resync and closes the model's C3 and C4 in the RTL; C5 is closed in the Murphi
-model only. Run 22 (runs/run22_rtl_round.rst) takes it to GDS: `signoff` on its layout passes slack (setup +0.011
-ns, hold +0.047 ns in every mode) and electrical, and fails clocks on port skew (host-out data registers 0.63 ns
-against 0.5, and in shift the host-in capture registers 1.209 ns against 1.2). Idle power is 12.9%. Mutants on the
-round's RTL are 23 of 30 (bar 26); coverage passes. DRC, LVS and a whole `make signoff` have not run on this round.
-Run 16 (runs/run16_clean_signoff.rst) is the latest whole `make signoff` from a clean checkout (d08f065). Run 20
-(runs/run20_tree_sizing_rc.rst) brought the free-tree sizing by edges and the estimates on our own layer RC, which
-cut the step from global route to routed from 1.125 ns (run 19) to 0.370 ns, and 0.232 ns in run 22. Open items
-stand in [signoff/pending](signoff/pending).
-
-Earlier runs: run 7 (7583439) was the first complete sign-off run (runs/run07_first_full_signoff.rst); run 9 took
-run 8's routed database through the ECO stage that repairs against parasitics extracted as sign-off extracts them
-(runs/run09_eco_on_extracted.rst); runs 10 and 11 took the clock-gated RTL of 2cc817d to routing
-(runs/run10_gated_tree.rst); run 14 (runs/run14_balanced_tree.rst) is the first layout of the current RTL, whose
-tree stage holds every early clock gate and free leaf to its clock's mean, which took the worst setup at global
-route from -0.431 to -0.049 ns. Run 16 reproduced run 14's layout stage for stage. Each stage depends on the
-content of its inputs (checksums under `build/stamps`), so a run can also resume over a kept build folder.
-
-`runs/signoff.csv` holds the main figures that `signoff`'s record check compares; `signoff run
-signoff/drb_chip.toml --record` writes it, and it is renewed after a change that moves them.
+**RTL freeze.** The RTL was frozen at commit 4af23ea (run 3), whose synthesis set the outline: a square core of
+2,078.7 um at 53% and a die of 2,935 um (plan, sections Floorplan and Sizes). The last RTL round (92db564) closes the
+second review's cases 3 and 5, narrows case 4, fixes the reuse of numbers after a resync, and closes the model's C3
+and C4; it also gates the free link and host clocks for idle power. Each stage of the flow depends on the content of
+its inputs (checksums under `build/stamps`), so a run can also resume over a kept build folder.
 
 ## Building and testing
 
@@ -72,6 +79,8 @@ read_slang), OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2
 | `make model` | the two Murphi models of the protocol (outside CI) |
 | `make pinout` | writes doc/pinout.rst, the pinout and bond table, from the final database |
 | `make views` | the hand-off views into build/views: GDS, LEF, netlists, SPEF and Liberty for each corner, SDC for each mode (doc/integration.rst) |
+| `make signoff` | the flow to GDS, the whole `signoff` run, the own checks below and the views |
+| `make results RUN='run N'` | after `make signoff`: power at the slow and fast corners, interface margins, the MBIST fault check on RTL and final netlist, and doc/results.rst |
 
 The project's own checks cover what `signoff` does not measure. Each was seen to fail on a bad input, and each fails
 when it cannot run:
@@ -82,6 +91,7 @@ when it cannot run:
 | `make check-reset-x` | four-state Icarus run of the RTL and the netlist: no control output unknown after reset |
 | `make check-scan-shift` | shifts a pattern through all 8 chains of the routed netlist, in test mode |
 | `make check-idle-power` | idle standard-cell power at most 15% of full load, from two `signoff` power runs |
+| `make check-mbist-fault` | MBIST with bit 5 of one macro's read data stuck, for each macro in turn: only that macro reads as failed over SPI (fails on `+macro=7` and with no bit stuck); on the RTL, or on the final netlist with `MBIST_NETLIST=build/drb_chip/final.v` |
 
 MBIST cycles (at most 20,000) and line rate (100%) are figures of the bench, checked by `signoff` as goals.
 
