@@ -92,7 +92,19 @@ its own with nothing else beside it: ``signoff run --only bench,drc,lvs,goals --
 ``signoff run --only bench,size,structure,placement,routing,power,slack,clocks,ir --record`` (which renewed
 ``runs/signoff.csv``; its slack and clocks repeat the figures above).
 
-DECKS_RESULT
+The decks pass on run 23's GDS::
+
+    PASS  bench        20 of 20 items passed, 126 s
+    PASS  lvs          25 of 25 items passed, 2740 s
+    PASS  drc          3 of 3 items passed, 7606 s
+          note: not counted: 1108 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    ERROR goals        2 of 3 items passed, 0 s
+          error die_area_um2: this run measured no figure die_area_um2
+
+The goals check of that run passed the line rate (100%) and the MBIST cycles (10,248), and could not judge
+``die_area_um2``, because the placement check that measures it was not in the run. The record run above measured
+``die_area_um2=8.6142e+06`` (8,614,225 um2), within the locked goal of 8,614,300, but no single run judged all three
+goals together.
 
 The own checks of ``make signoff`` all passed on the final database, and ``make views`` wrote its 13 files::
 

@@ -62,7 +62,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 23   c5f189e, clean clone (flow 4411912)  global rt.   -0.200     -7.4        -0.043      0         n/a  n/a
 23   same                                 routed       -0.352     -2.69       -0.215      0         0    n/a
 23   same, after the ECO stage            final        -0.201     -1.84       -0.111      0         0    2.074
-23   same, make signoff                   sign-off     -0.026     -0.04       0.007       0         DRCX 2.074
+23   same, make signoff                   sign-off     -0.026     -0.04       0.007       0         0    2.074
 23   trial: last two ECO rounds again     sign-off     0.071      0.0         0.007       0         n/a  n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 

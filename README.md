@@ -21,7 +21,7 @@ the testbench with the cases added after that round, the sign-off configuration,
 run 23, the closing `make signoff` from a clean clone with an empty build folder (runs/run23_closing.rst). The
 hand-off views come from `make views` on that run's final database (doc/integration.rst, section Hand-off views).
 
-**Release 1.0 is not signed off.** Run 23 passes every check of `signoff` but two, and every own check:
+**Release 1.0 is not signed off.** Run 23 passes every check of `signoff` but two (DRC and LVS included), and every own check. Its sign-off process was stopped by the out-of-memory killer while the decks ran, so the decks, goals and record were finished in separate runs on the same build folder (runs/run23_closing.rst):
 
 * slack: setup misses by 0.026 ns at the slow corner in func and mbist, at 3 of 36,226 endpoints, all from
   `u_core/mbist_active` to `u_core/u_east/u_reorder/slot_state`. The flow's MBIST repair round put two buffers on
@@ -49,7 +49,7 @@ corner and mode.
 | Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained, exceptions and clocks pass | run 23, c5f189e |
 | About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,821 cells at synthesis (signoff's count; run 3 at freeze: 80,374), within the corrected plan and the locked 93,000 | run 23, c5f189e |
 | 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.0% at the floorplan of the RTL round | run 3, 4af23ea; run 23 |
-| Metal1 to Metal5 for signals | routed on Metal1 to Metal5; signoff's routing and antenna checks pass; DRC DRC_README | run 23, c5f189e |
+| Metal1 to Metal5 for signals | routed on Metal1 to Metal5; signoff's routing and antenna checks pass; DRC and LVS pass on the GDS | run 23, c5f189e |
 | 3% static IR drop | 0.64% on VDD, 0.56% on VSS (fed at the west and east supply pads' straps) | run 23, c5f189e |
 | Idle standard-cell power at most 15% of full load | 12.9% at the typical corner (9.16 of 70.96 mW, make check-idle-power); 13.3% slow, 12.7% fast | run 23, c5f189e |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with one macro's read bit stuck, only that macro reads as failed over SPI, for each of the seven, on the RTL and the final netlist | run 23, c5f189e |
