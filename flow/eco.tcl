@@ -135,7 +135,10 @@ check_placement
 # looks short, so it passes over the slew and capacitance misses and the slow stages that
 # extraction shows. Their drivers are sized up here, or get a buffer beside them where the
 # library has no larger cell or the load is over 100 fF, while the extracted parasitics are
-# still annotated.
+# still annotated. Only the flow round adds buffers. The later rounds leave the changed nets
+# to their placement estimate until the next extraction, and in run 23 the MBIST round's two
+# buffers on the fan-out of u_core/mbist_active took the worst setup from -0.028 to -0.201 ns
+# once extracted; a repeat of its last two rounds without them ended at -0.005 ns.
 proc pin_driver {pin} {
   if {[get_property $pin direction] eq "output"} { return $pin }
   return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -193,7 +196,7 @@ foreach pin $weak_drivers {
   if {$larger ne {}} {
     replace_cell $cell $larger
     incr sized
-  } else {
+  } elseif {$mode eq "flow"} {
     # New cells and nets get names of their own: insert_buffer numbers both from one counter,
     # and a Verilog module can't give a wire and an instance the same name.
     set iterm [sta::sta_to_db_pin $pin]

@@ -143,12 +143,26 @@ proc set_chain {net name length new_length} {
   foreach load $loads { $load connect $tail }
 }
 
+# A chain between a net and its loads that brings registers to a target arrival. A first
+# chain gives the delay of one buffer, and the chain then gets the length that reaches the
+# target. Parasitics must be estimated before the call.
+proc fit_chain {net name registers target} {
+  set before [clock_arrival $registers]
+  set trial [expr {max(1, int(round(($target - $before) / 0.15)))}]
+  set_chain $net $name 0 $trial
+  estimate_parasitics -placement
+  set after [clock_arrival $registers]
+  set step [expr {($after - $before) / $trial}]
+  set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
+  set_chain $net $name $trial $length
+  return [list $length $step]
+}
+
 # Receive capture registers
 # They hang behind a chain of buffers from the net above their leaf, and above the leaf's
 # balancing chain where it has one: in run 19's first start the capture root hung behind
 # such a chain and the capture registers came 0.38 ns after their clock's mean, which
-# broke hold from the data pins. A first chain gives the delay of one buffer, and the chain
-# then gets the length that reaches the mean.
+# broke hold from the data pins. The chain brings them to the mean.
 foreach {side clock} {rxa rxa_clk rxb rxb_clk} {
   set registers [capture_registers [pads_of $side] rise]
   set root [add_driver $buffer_master ${side}_capture_root \
@@ -157,13 +171,7 @@ foreach {side clock} {rxa rxa_clk rxb rxb_clk} {
   estimate_parasitics -placement
   set before [clock_arrival $registers]
   set target [register_mean $clock]
-  set trial [expr {max(1, int(round(($target - $before) / 0.15)))}]
-  set_chain $root ${side}_capture_delay 0 $trial
-  estimate_parasitics -placement
-  set after [clock_arrival $registers]
-  set step [expr {($after - $before) / $trial}]
-  set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
-  set_chain $root ${side}_capture_delay $trial $length
+  lassign [fit_chain $root ${side}_capture_delay $registers $target] length step
   puts [format "port clocks: %d %s capture registers at %.3f ns, mean of %s %.3f ns, %d buffers of %.3f ns" \
     [llength $registers] $side $before $clock $target $length $step]
 }
@@ -217,13 +225,7 @@ foreach register $core_registers {
   incr index
   hang_registers [list $register] [[$register findITerm CLK] getNet] $buffer_master $name
   set root [$block findNet ${name}_leaf_0_net]
-  set trial [expr {max(1, int(round(($target - $before) / 0.15)))}]
-  set_chain $root ${name}_delay 0 $trial
-  estimate_parasitics -placement
-  set after [clock_arrival [list $register]]
-  set step [expr {($after - $before) / $trial}]
-  set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
-  set_chain $root ${name}_delay $trial $length
+  lassign [fit_chain $root ${name}_delay [list $register] $target] length step
   estimate_parasitics -placement
   puts [format "port clocks: %s at %.3f ns, mean of clk_core %.3f ns, %d buffers of %.3f ns, then %.3f ns" \
     [$register getName] $before $target $length $step [clock_arrival [list $register]]]
@@ -276,14 +278,7 @@ foreach group {txa txb hout} {
     set head [add_driver $buffer_master ${group}_port_head $tap [$root getLocation]]
     [$root findITerm A] connect $head
     estimate_parasitics -placement
-    set start [clock_arrival $registers]
-    set trial [expr {max(1, int(round(($target - $start) / 0.15)))}]
-    set_chain $head ${group}_port_delay 0 $trial
-    estimate_parasitics -placement
-    set after [clock_arrival $registers]
-    set step [expr {($after - $start) / $trial}]
-    set length [expr {max(0, $trial + int(round(($target - $after) / $step)))}]
-    set_chain $head ${group}_port_delay $trial $length
+    lassign [fit_chain $head ${group}_port_delay $registers $target] length step
     estimate_parasitics -placement
     set arrival [clock_arrival $registers]
     incr length
