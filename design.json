@@ -101,7 +101,7 @@
       "+test=crc",
       "+test=offset",
       "+test=credit",
-      "+test=mbist",
+      "+test=mbist +stuck_macro=u_east.u_retransmit.u_ram +stuck_from_session=4",
       "+test=resets",
       "+test=spi"
     ]

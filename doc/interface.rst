@@ -552,6 +552,14 @@ The register file, the counters and the MBIST results keep their values. After t
 again, every queue, FIFO, tag store and history starts empty, and traffic resumes. A start while a run is busy is
 ignored.
 
+Each macro is tested with March C- on port A and then, for a two-port macro, on port B, each time with a solid
+background and then a checkerboard. The six elements are up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
+down (r1, w0) and up (r0), where up runs from address 0 to 255, down from 255 to 0, and 0 stands for the background
+and 1 for its inverse. The solid background is all zeros. In the checkerboard, bit i of the word at address a is 1
+when i + a is odd. ``MBIST_ADDRn`` keeps the first read that did not match, in this order, and later mismatches do
+not change it. For example, a macro whose bit 0 reads 1 at address 0xB4 and 0 at address 0x21 reports 0x1B4: the
+first element that reads zeros finds 0xB4, and 0x21 fails only in the element after it.
+
 Resets
 ------
 

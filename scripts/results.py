@@ -115,7 +115,7 @@ def mbist(report, build):
         "on the RTL; the limit is 20,000)."
     if "gatesim" in report["checks"]:
         gatesim = {item["name"]: item["status"] for item in items(report, "gatesim")
-                   if item["name"].endswith("/test=mbist")}
+                   if item["name"].split("/")[-1].split(",")[0] == "test=mbist"}
         if not gatesim:
             raise Unusable("the gatesim check has no test=mbist items")
         text += " Sign-off's gatesim check runs the same test on " + " and ".join(

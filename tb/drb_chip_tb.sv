@@ -1471,6 +1471,40 @@ module drb_chip_tb;
                      model.unmatched.size()));
     mbist_during_delivery(30, 4500.0);
     mbist_during_delivery(31, 4750.0);
+    mbist_stuck_cells();
+  endtask
+
+  // From this fourth MBIST on, the run's plusargs give ring A's retransmit macro (macro 3) a bit 0 stuck
+  // at 1 at address 0xB4 and at 0 at 0x21. The March order reads the solid background's zeros first, so
+  // 0xB4 is the first failing address, on port A. Only macro 3 fails, and traffic resumes as after any MBIST.
+  task automatic mbist_stuck_cells();
+    bit [31:0] data;
+    realtime start;
+    int frames_before;
+
+    stop_traffic();
+    drain();
+    start = $realtime;
+    spi_write(REG_MBIST_CTRL, 1);
+    do begin
+      #(20us);
+      spi_read(REG_STATUS, data);
+    end while (!data[ST_MBIST_DONE] && $realtime - start < 400000.0);
+    if (data[ST_MBIST_BUSY] || !data[ST_MBIST_DONE] || data[ST_MBIST_PASS])
+      fail($sformatf("STATUS 0x%03h after MBIST with stuck cells, expected done and not pass", data));
+    expect_register(REG_MBIST_RESULT, 32'h0000_0008, 32'h0000_007F);
+    for (int m = 0; m < 7; m++)
+      expect_register(REG_MBIST_ADDR0 + 7'(m), m == 3 ? 32'h0000_01B4 : 0, 32'h0000_03FF);
+    expect_irq(IRQ_MBIST_DONE, "mbist_done");
+
+    resume_after_mbist();
+    frames_before = host.frames_received;
+    for (int i = 0; i < 4; i++) begin
+      send_ring(SIDE_WEST, directed_frame(NODE, 40, 2, i, 16));
+      send_ring(SIDE_EAST, directed_frame(NODE, 41, 2, i, 16));
+    end
+    drain();
+    check_equal("frames delivered after MBIST with stuck cells", host.frames_received - frames_before, 8);
   endtask
 
   // MBIST lands while ring A's engine delivers a run of twelve long frames back to back, the given time
