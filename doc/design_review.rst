@@ -189,3 +189,12 @@ the round catch mutants 23, 104, 106 and 110 of that draw, with two rules stated
 last CRC byte has left the link, and a frame keeps its route to its last word. The survivors and the reason each has
 no case are listed in the testbench README, section Mutants not caught. The host-out queue's room and a skip behind
 the window, which mutants 3 and 107 needed, still have no case.
+
+For release 1.0.1 the interface specification states the MBIST order (section MBIST): March C- on port A and then
+port B, a solid and then a checkerboard background, and the first failing address that ``MBIST_ADDRn`` keeps. The
+mbist run then starts a fourth MBIST with two stuck cells in ring A's retransmit macro, from a bench model of the
+single-port SRAM, and expects ``MBIST_ADDR3`` to read 0x1B4. This catches mutant 5, which writes and expects the
+same wrong background, so 25 of 30 are caught with the bench of d771c76. The five left change nothing at the pins in
+any operation that the interface states. Counting a clock gate's edges or the host-out queue's fill would catch two
+of them, but only from inside the design, and the sign-off's design check fails a bench that reaches inside it
+(``bind`` into a kit cell was tried and refused).
