@@ -91,6 +91,12 @@ through its own BIST port, so no test multiplexer sits on a functional path. A r
 of eight 64-bit rows, two payload words a row, and the engines use the first ``OUTSTANDING`` of them. In both single-port buffers the write of an arriving word wins the port,
 and reads for release or replay wait a cycle. That keeps a copied frame from stalling the pass path.
 
+The host-out queue holds at most 253 words that the core side has written and the sender has not yet read, which
+leaves room for the word in the switch's bus register and a spare. The core side judges its room against the
+sender's read pointer as the synchronizer brings it over, two to three core cycles late. That copy is never ahead of
+the reads at the macro, so the limit also holds at the macro's pins, and a delivery stream that outruns ``hout`` fills
+the queue to exactly 253 words.
+
 The kit gives read data 5.15 to 5.40 ns after the clock at the slow corner, which leaves about 1.2 ns of the 7.407 ns
 cycle. So every read lands in a register at the macro's pin edge with no logic before it (the wrappers hold these
 registers), and every macro input comes straight from a register. The address inputs need about 0.85 ns of hold and the
