@@ -104,3 +104,11 @@ sources.VSS = [["TopMetal2", 302.00, 971.65], ["TopMetal2", 2633.00, 971.65]]
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# Assertion bench: the main bench's runs with monitors bound inside the design, which the main bench may not
+# do. The sign-off counts it for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "drb_chip_tb"
+files = ["tb/drb_tb_pkg.sv", "tb/drb_tb_neighbor.sv", "tb/drb_tb_host.sv", "tb/drb_chip_tb.sv",
+         "tb/drb_tb_queue_monitor.sv"]
+plusargs = ["+test=workload"]
