@@ -374,6 +374,36 @@ Host-in side                              ``hin_clk``          55      10
 Receive FIFOs and host-out queue, core    ``clk_core``         149     97
 ========================================  ===================  ======  =====
 
+At idle only the heartbeats and the periodic samplers have work for a gate. Each heartbeat crosses the receive FIFO
+into the core, where the link monitor checks it and the history retires the frames it names, and the tick opens the
+link monitor too. The transmit ports and the host-out sender open their sampling gates on a fixed phase. The table
+lists every gate that may open in the idle window, with what it passed in the bench's idle run (20 us, 2,700
+``clk_core`` and 2,000 ``clk_tx_ref`` or link clock edges, about 16 heartbeats each way, ``TICK_DIV`` 27 and
+``HB_PERIOD`` 128).
+
+==============================================  ===============  ============  ==========================================
+Gate (on each side where there are two)         Clock            Edges passed  Opens for
+==============================================  ===============  ============  ==========================================
+receive port core side (``u_core_gate``)        ``clk_core``     32            two edges per heartbeat received
+receive FIFO pointers                           link clock       112           seven edges per heartbeat received
+receive FIFO stage and storage                  link clock       16 each       one edge per heartbeat received
+receive FIFO read side                          ``clk_core``     32            two edges per heartbeat received
+link monitor                                    ``clk_core``     132           every tick, two edges per heartbeat
+transmit ``HB_PERIOD`` sample                   ``clk_tx_ref``   125           one edge in 16, at most 6.25%
+transmit heartbeat count                        ``clk_tx_ref``   144           the 8 edges before a heartbeat and its own
+history retire and engine                       ``clk_core``     16 each       one edge per heartbeat received
+host-out credit and commit sample               ``clk_tx_ref``   500           one edge in 4, at most 25%
+==============================================  ===============  ============  ==========================================
+
+Every other gate must stay shut for the whole window. That covers the seven MBIST controllers and the MBIST sequencer,
+because no MBIST runs, and the SPI register bank with its write, read and 13 counter gates, because nothing is
+accessed or counted. It also covers the frame path (link side classification and stages, the receive frame gate, the
+reorder engines, the switch, the duplicate filter and its table, the transmit core, word and CRC gates, the transmit
+queues and FIFOs, the history word gate), the whole host-in side, the host-out write and read paths and the output
+registers of both host queues, because no frame or host word moves. The testbench fails the idle run when a shut gate
+passes an edge, or when one of the two sampling gates passes more than one edge in 16 or in 4 (one edge more is allowed
+for the ends of the window). The other shares scale with the heartbeat and tick rates and are not checked.
+
 Power grid and IR
 -----------------
 
