@@ -84,7 +84,6 @@
     "top": "drb_chip_tb",
     "files": [
       "tb/drb_tb_pkg.sv",
-      "tb/drb_tb_gate_monitor.sv",
       "tb/drb_tb_neighbor.sv",
       "tb/drb_tb_host.sv",
       "tb/drb_chip_tb.sv"

@@ -178,7 +178,6 @@ module drb_chip_tb;
   int host_dropped = 0;
   int host_base = 0;
   bit scoreboard_on = 1'b0;
-  bit idle_window = 1'b0;
 
   // receivers as the wrap pins show them
   bit receiver_failed[2] = '{1'b1, 1'b1};
@@ -668,9 +667,7 @@ module drb_chip_tb;
     east_heartbeats = east.chip_heartbeats;
     host_bytes = host.valid_bytes;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
-    idle_window = 1'b1;
     #(window * 1ns);
-    idle_window = 1'b0;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     west.expect_quiet = 0;
     east.expect_quiet = 0;
