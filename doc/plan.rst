@@ -400,9 +400,9 @@ because no MBIST runs, and the SPI register bank with its write, read and 13 cou
 accessed or counted. It also covers the frame path (link side classification and stages, the receive frame gate, the
 reorder engines, the switch, the duplicate filter and its table, the transmit core, word and CRC gates, the transmit
 queues and FIFOs, the history word gate), the whole host-in side, the host-out write and read paths and the output
-registers of both host queues, because no frame or host word moves. The testbench fails the idle run when a shut gate
-passes an edge, or when one of the two sampling gates passes more than one edge in 16 or in 4 (one edge more is allowed
-for the ends of the window). The other shares scale with the heartbeat and tick rates and are not checked.
+registers of both host queues, because no frame or host word moves. The counts were taken in a hand run of the idle
+case with a monitor bound to every clock-gate cell. The testbench sees the chip only at its pins, so it checks neither
+the shut gates nor the two sampling bounds.
 
 Power grid and IR
 -----------------
