@@ -110,5 +110,5 @@ max = 20000
 [[extra_bench]]
 top = "drb_chip_tb"
 files = ["tb/drb_tb_pkg.sv", "tb/drb_tb_neighbor.sv", "tb/drb_tb_host.sv", "tb/drb_chip_tb.sv",
-         "tb/drb_tb_queue_monitor.sv"]
-plusargs = ["+test=workload"]
+         "tb/drb_tb_gate_monitor.sv", "tb/drb_tb_queue_monitor.sv"]
+plusargs = ["+test=workload", "+test=idle"]
