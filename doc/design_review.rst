@@ -194,7 +194,11 @@ For release 1.0.1 the interface specification states the MBIST order (section MB
 port B, a solid and then a checkerboard background, and the first failing address that ``MBIST_ADDRn`` keeps. The
 mbist run then starts a fourth MBIST with two stuck cells in ring A's retransmit macro, from a bench model of the
 single-port SRAM, and expects ``MBIST_ADDR3`` to read 0x1B4. This catches mutant 5, which writes and expects the
-same wrong background, so 25 of 30 are caught with the bench of d771c76. The five left change nothing at the pins in
-any operation that the interface states. Counting a clock gate's edges or the host-out queue's fill would catch two
-of them, but only from inside the design, and the sign-off's design check fails a bench that reaches inside it
-(``bind`` into a kit cell was tried and refused).
+same wrong background. Two more rules can only be seen from inside the design: a clock gate passes no edge against
+a low enable outside scan and stays shut at idle unless the plan lists it (section Idle power), and the host-out
+queue holds at most 253 unread words (section Memories). The sign-off's design check fails a bench that reaches
+inside the design, so these are held by a second, assertion bench (``[[extra_bench]]``) with monitors bound to the
+clock-gate cells and to the queue's macro. With both benches the mutant check of 2eb4916 caught 27 of 30 over all
+modules and 18 of 20 in control logic; the pin-level bench alone catches 24 of 30, because the sign-off counts the
+assertion bench for mutants but not at a release. Mutants 2, 13 and 14 survive and change nothing at the pins or
+at the monitored points (testbench README, section Mutants not caught).
