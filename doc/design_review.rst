@@ -3,8 +3,9 @@ Roseroot-DRB design review
 
 The first table lists the failing cases found in the plan before design work, with the fix now in the plan. The
 second lists the cases found in the revised plan and their status. Each row names the testbench run, Murphi model or
-sign-off check that covers it. Their results are kept with the runs, not here. The status is that of run 23, the
-closing ``make signoff`` of commit c5f189e (RTL of 92db564), in which every bench run passed (runs/run23_closing.rst).
+sign-off check that covers it. Their results are kept with the runs, not here. The status is that of run 24, the
+closing ``make signoff`` of commit 072b7dc (RTL of 92db564), in which every bench run passed and the sign-off ended in
+SIGNOFF PASS (runs/run24_closing.rst).
 
 Review of the plan
 ------------------

@@ -6,7 +6,7 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Routed and filled chip, run 23 (release 1.0)](runs/drb_chip_final.png)
+![Routed and filled chip, run 24 (release 1.0.1)](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
@@ -14,50 +14,61 @@ the hand-off notes, [doc/pinout.rst](doc/pinout.rst) the pinout and bond table, 
 the results at every corner and mode, and [doc/design_review.rst](doc/design_review.rst) the review findings with the
 tests that cover them. [runs/](runs/) keeps the table of runs and a record of each run that decided something.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit tagged `v1.0`. It contains the RTL of 92db564 (the last RTL round), the flow of 4411912,
-the testbench with the cases added after that round, the sign-off configuration, and the records and documents of
-run 23, the closing `make signoff` from a clean clone with an empty build folder (runs/run23_closing.rst). The
-hand-off views come from `make views` on that run's final database (doc/integration.rst, section Hand-off views).
+Release 1.0.1 is commit 072b7dc, the commit that run 24 signed off; the commits after it add only run 24's
+records and documents. It has the RTL of 92db564 and the constraints of release 1.0, the flow of
+4c53951 (release 1.0's flow with the ECO change that followed it), the testbench with the cases of this release, and
+the records and documents of run 24, one `make signoff THREADS=12` from a clean clone of 072b7dc with an empty build
+folder and nothing else on the machine (runs/run24_closing.rst).
 
-**Release 1.0 is not signed off.** Run 23 passes every check of `signoff` but two (DRC and LVS included), and every own check. Its sign-off process was stopped by the out-of-memory killer while the decks ran, so the decks, goals and record were finished in separate runs on the same build folder (runs/run23_closing.rst):
+**Release 1.0.1 is signed off.** Run 24 ends in `SIGNOFF PASS drb_chip: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`, and every own check of `make signoff` passes (runs/run24_closing.rst). It is signed off
+under the normal bars, not the release bars: `signoff run --release` was not run.
 
-* slack: setup misses by 0.026 ns at the slow corner in func and mbist, at 3 of 36,226 endpoints, all from
-  `u_core/mbist_active` to `u_core/u_east/u_reorder/slot_state`. The flow's MBIST repair round put two buffers on
-  that fan-out. A trial of the last two ECO rounds without them passed signoff's slack (+0.071 ns setup, +0.007 ns
-  hold), clocks and electrical checks on its own database, but was not taken through GDS, DRC and LVS. The change to
-  flow/eco.tcl follows the release commit.
-* mutants: the bench catches 24 of 30 mutants over all modules against a bar of 26 (17 of 20 in control logic, bar
-  70%, met). The six survivors change no output, or only timing that the interface does not state to the word
-  (tb/README.rst, section Mutants not caught).
+What changed since release 1.0 (ea364c4), each with its reason:
 
-Also open, in signoff/pending: the frame counts of a link restart at different moments on its two ends (model case
-C5, whose rule passes the Murphi model but is not in the RTL), a late second copy of a resync frame (second review,
-case 4, fixed within 7 numbers), and the replay's pace behind a neighbor up to 1.3% fast (case 3). `signoff run
---release` was not run, since its bars cannot pass while these items are open.
+* flow/eco.tcl: the ECO rounds after the flow round only size weak drivers. In run 23 the MBIST round's two buffers on
+  the `mbist_active` fan-out took setup from -0.028 to -0.201 ns once extracted, and sign-off missed by 0.026 ns.
+* The interface specification states the MBIST order and the first failing address that `MBIST_ADDRn` keeps, and
+  the mbist run ends with an MBIST in which ring A's retransmit macro has two stuck cells (a bench model of the
+  single-port SRAM). It catches a mutant that writes and expects the same wrong background.
+* The plan states the host-out queue's capacity (253 unread words) and the gates that stay shut at idle. An
+  assertion bench (`[[extra_bench]]`) holds both with monitors bound inside the design, which the main bench may not
+  do. It catches three more mutants. Sign-off counts it for coverage and mutants, but not at a release, where the
+  pin-level bench alone catches 24 of 30 (bar 26).
+* `runs/signoff.csv` was renewed with every figure of this layout, the endpoint counts included, which had been
+  left at run 19's.
+
+Still open, in signoff/pending, for the next release: the frame counts of a link restart at different moments on its
+two ends (model case C5, whose rule passes the Murphi model but is not in the RTL), a late second copy of a resync
+frame (second review, case 4, fixed within 7 numbers), and the replay's pace behind a neighbor up to 1.3% fast
+(case 3). `signoff run --release` was not run, since its bars cannot pass while these items are open and the
+assertion bench does not count there.
+
+Release 1.0 is commit ea364c4 (tagged `v1.0`): run 23, not signed off (setup -0.026 ns, mutants 24 of 30).
 
 ## Targets and results
 
-Figures of run 23 (commit c5f189e; RTL 92db564), unless a row names another run. doc/results.rst has them at every
+Figures of run 24 (commit 072b7dc; RTL 92db564), unless a row names another run. doc/results.rst has them at every
 corner and mode.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | **missed by 0.026 ns**: signoff's worst setup -0.026 ns (func and mbist, 3 endpoints); shift +0.277 ns; the ECO trial on run 23's routed database +0.071 ns | run 23, c5f189e |
-| Hold at the fast corner | signoff: +0.050 ns at the fast corner, +0.007 ns worst over every mode and corner (shift, slow) | run 23, c5f189e |
-| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained, exceptions and clocks pass | run 23, c5f189e |
-| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,821 cells at synthesis (signoff's count; run 3 at freeze: 80,374), within the corrected plan and the locked 93,000 | run 23, c5f189e |
-| 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.0% at the floorplan of the RTL round | run 3, 4af23ea; run 23 |
-| Metal1 to Metal5 for signals | routed on Metal1 to Metal5; signoff's routing and antenna checks pass; DRC and LVS pass on the GDS | run 23, c5f189e |
-| 3% static IR drop | 0.64% on VDD, 0.56% on VSS (fed at the west and east supply pads' straps) | run 23, c5f189e |
-| Idle standard-cell power at most 15% of full load | 12.9% at the typical corner (9.16 of 70.96 mW, make check-idle-power); 13.3% slow, 12.7% fast | run 23, c5f189e |
-| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with one macro's read bit stuck, only that macro reads as failed over SPI, for each of the seven, on the RTL and the final netlist | run 23, c5f189e |
-| 8 scan chains within 5% | 8 chains of 2,178 to 2,179 flip-flops; a pattern shifts through all 8 on the final netlist (make check-scan-shift) | run 23, c5f189e |
-| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 23, c5f189e |
+| 135 MHz core clock at the slow corner with 5% OCV | met: signoff's worst setup +0.071 ns (func and mbist, at the `hout_data` outputs), +0.165 ns inside the core; shift +0.277 ns | run 24, 072b7dc |
+| Hold at the fast corner | signoff: +0.050 ns at the fast corner, +0.007 ns worst over every mode and corner (shift, slow) | run 24, 072b7dc |
+| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained, exceptions and clocks pass | run 24, 072b7dc |
+| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,821 cells at synthesis (signoff's count; run 3 at freeze: 80,374), within the corrected plan and the locked 93,000 | run 24, 072b7dc |
+| 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.0% at the floorplan of the RTL round | run 3, 4af23ea; run 24 |
+| Metal1 to Metal5 for signals | routed on Metal2 to Metal5; signoff's routing and antenna checks pass; DRC and LVS pass on the GDS | run 24, 072b7dc |
+| 3% static IR drop | 0.637% on VDD, 0.564% on VSS (fed at the west and east supply pads' straps) | run 24, 072b7dc |
+| Idle standard-cell power at most 15% of full load | 12.9% at the typical corner (9.158 of 70.95 mW, make check-idle-power); 13.3% slow, 12.7% fast (make results) | run 24, 072b7dc |
+| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with two stuck cells in one macro only that macro fails, at the first failing address that the March order gives | run 24, 072b7dc |
+| 8 scan chains within 5% | 8 chains of 2,178 to 2,179 flip-flops; a pattern shifts through all 8 on the final netlist (make check-scan-shift) | run 24, 072b7dc |
+| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 24, 072b7dc |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the main figures that `signoff`'s record
-check compares; it was renewed on run 23 with `signoff run ... --record`.
+check compares; it was renewed on run 24a, a build of the same layout, with `signoff run ... --record`.
 
 **RTL freeze.** The RTL was frozen at commit 4af23ea (run 3), whose synthesis set the outline: a square core of
 2,078.7 um at 53% and a die of 2,935 um (plan, sections Floorplan and Sizes). The last RTL round (92db564) closes the
