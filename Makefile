@@ -26,12 +26,14 @@ ci:
 	$(MAKE) check-floorplan THREADS=$(THREADS)
 
 # every result from a clean checkout, the whole sign-off, then the project's own checks and the
-# hand-off views, which run whatever the sign-off's verdict and fail the target as it does
+# hand-off views, which run whatever the sign-off's verdict and fail the target as it does.
+# SIGNOFF_FLAGS=--release judges the same run under the release bars.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-reset-x check-scan-shift check-idle-power
 
 signoff:
 	$(MAKE) gds THREADS=$(THREADS)
-	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
+	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	  $(MAKE) -k $(OWN_CHECKS) RESET_X_NETLIST=build/$(TOP)/final.v || status=1; \
 	  $(MAKE) views THREADS=$(THREADS) || status=1; exit $$status
 
