@@ -311,7 +311,7 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
    * - ``1 <= d <= 16``, already held
      - drop as duplicate
      - unchanged
-   * - resync flag set, and ``seq = R`` with ``1 <= E - R <= 7`` (a second copy, see below)
+   * - resync flag set, and ``seq = R`` while the filter keeps ``R`` (a second copy, see below)
      - drop as duplicate
      - unchanged
    * - ``d >= 2048``
@@ -333,16 +333,38 @@ buffer holds 16 frames. While more than 12 of them are parked, the oldest parked
 reception always has free slots. Bad frames never reach the filter.
 
 A replay after a wrap or a frame turned onto the other ring can bring a resync frame a second time. ``R`` is the number
-of the resync frame that last restarted the key's window. The filter keeps ``E - R`` while it is 7 at most, and
-forgets ``R`` once ``E`` has moved further on or a frame far ahead restarts the window. For example, resync frame 700
-restarts the window, frames 701 to 703 are delivered, and the copy of 700 then arrives from the other ring. With
-``E = 704`` it is dropped and counted in ``CNT_DUPLICATE``, so 701 to 703 are not delivered again and 704 is not held
-back. A copy that comes after ``E`` has moved more than 7 past it restarts the window like any resync frame.
+of the resync frame that last restarted the key's window. The filter keeps ``R`` until ``E`` moves more than 16 past
+it, a frame is parked at ``d = 16``, or a frame without the resync flag restarts the window. While ``R`` is kept, a
+resync frame with that number is dropped as a duplicate and counted in ``CNT_DUPLICATE``.
+
+These limits cover every copy that a replay brings across a failed link. The copy comes from the history of the port
+whose link failed, where ``R`` was still unretired when the side wrapped. Every frame of the key that reached the
+filter between ``R`` and its copy left that port after ``R`` and before the failure, so it is one of the 15 frames
+that the 16-frame history holds behind ``R``. With consecutive numbers these frames are ``R + 1`` to ``R + 15`` at
+most. They move ``E`` to ``R + 16`` at most, and none of them lies 16 ahead of ``E``, which is at least ``R + 17``.
+Frames that the wrapped side turns reach the filter after the copy, or pass only a frame that the failed link lost.
+For example, resync frame 700 restarts the window and frames 701 to 715 are delivered, so ``E = 716``. The link that
+carried them then fails before a heartbeat has retired them, and the replay brings 700 to 715 again by the other
+ring. The copy of 700 comes with ``E - R = 16`` and is dropped, 701 to 715 are dropped as behind the window, and 716
+is the next frame delivered.
+
+A copy can come later only in the cases below, and it then restarts the window like any resync frame.
+
+* Each number of the key lost before the failed port (a CRC error upstream, or a host frame dropped for want of
+  credit) lets the frames behind ``R`` reach one number further.
+* A side whose link still carries frames while its replay goes round the other ring (a wrap forced by
+  ``CONFIG.force_wrap``, a receiver that failed in the other direction only, or a link that comes up again before the
+  replay has caught up) delivers the later frames directly, ahead of the replayed copy.
+* A broadcast turned at a wrapped side passes again the nodes that copied it on its way out.
+
+In the last two cases the copy trails the direct frames by the time that the longer way takes, so it is dropped only
+if fewer than 16 frames of the key are delivered in that time after ``R``.
 
 A source that restarts its numbering must start at a number other than that of its last resync frame, or send at
-least seven more frames before it restarts. Otherwise its new resync frame looks exactly like a copy and is dropped,
-and its next frames are dropped as behind the window up to ``E - 1``. A restart at any other number, behind or ahead,
-restarts the window as before.
+least 16 more frames before it restarts, so that ``E`` has moved more than 16 past it. Otherwise its new resync frame
+looks exactly like a copy and is dropped, and its next frames are dropped as behind the window up to ``E - 1``. A lost
+frame moves ``E`` only once its gap is skipped. A restart at any other number, behind or ahead, restarts the window as
+before.
 
 The table is cleared after reset and after MBIST, in 256 core cycles, and local frames wait until the clear is done.
 

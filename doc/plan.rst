@@ -107,12 +107,28 @@ about 2,000 macro inputs, counting the BIST ports, so the pin-edge channels are 
 Sequence-table pipeline
 -----------------------
 
-The table has one entry per key (source and class, 8 bits): the expected number ``E`` in [11:0], the bitmap in [27:12]
-(bit i set when ``E + 1 + i`` is parked), a valid bit in [28] and, in [31:29], how far ``E`` is past the resync frame
-that last restarted the key (1 to 7, else 0). That last field lets the update stage drop a second copy of the resync
-frame. It compares the distance it already has against ``-(E - R)`` beside ``in_window``, and carries the field through
-a run beside ``run_expected`` from the bitmap alone, so the path through the subtract gains no stage. One lookup or
-skip enters per cycle, ring A and ring B taking turns when both wait. A lookup whose read is on edge t goes through these stages.
+The table has one entry per key (source and class, 8 bits) with the expected number ``E`` and a bitmap in which bit i
+is set when ``E + 1 + i`` is parked. While the key keeps the resync frame ``R`` that last restarted it (interface
+specification, section Delivery to the host), the entry also holds ``E - R - 1``, from 0 to 15. The four bits it needs
+are the spare field and bitmap bit 15, which is never set while ``R`` is kept, because parking a frame at ``E + 16``
+makes the filter forget ``R``.
+
+=======  ============================================  ============================================
+Bits     ``R`` kept                                    otherwise
+=======  ============================================  ============================================
+[11:0]   ``E``                                         ``E``
+[26:12]  bitmap bits 0 to 14                           bitmap bits 0 to 14
+[27]     bit 0 of ``E - R - 1``                        bitmap bit 15
+[28]     1                                             0
+[31:29]  bits 3 to 1 of ``E - R - 1``                  111 once the key has been seen, 000 after the clear
+=======  ============================================  ============================================
+
+A resync frame that restarts the window writes [31:27] as 00010, any other restart writes 11100, and the clear writes
+zeros. The update stage masks bit 27 with bit 28 before it reads the bitmap. It finds a copy beside ``in_window`` by
+comparing ``d`` with ``-(E - R)``, which is all ones above the inverse of ``E - R - 1``, and it adds the run length to
+``E - R - 1`` beside ``run_expected``, from the bitmap alone, so the path through the subtract gains no stage. A sum
+above 15 clears bit 28 and sets [31:29]. One lookup or skip enters per cycle, ring A and ring B taking turns when both
+wait. A lookup whose read is on edge t goes through these stages.
 
 ======  ================  ==========================================================================================
 Edge    Stage             Action

@@ -15,8 +15,14 @@ const
   -- already written)
   BYPASS_DEPTH : 3;
 
-  -- E - R kept for the resync frame R that restarted a key (7 in the chip)
-  SINCE_LIMIT : 2;
+  -- bitmap patterns, 2 to the power WINDOW
+  PARK_PATTERNS : 4;
+
+  -- E - R is kept up to RESYNC_SPAN after the resync frame R that restarted
+  -- a key (16 in the chip). The word holds E - R - 1 in the last bitmap bit
+  -- (bit 0) and the spare field, which is 3 bits in the chip and 1 here.
+  UPPER_MAX : 1;
+  RESYNC_SPAN : 4;
 
 type
   key_t : 0..KEYS-1;
@@ -25,11 +31,21 @@ type
   kind_t : enum { LOOKUP, SKIP };
   verdict_t : enum { DROP, PARK, QUEUE, IGNORED };
 
+  -- table word: expected, bitmap, tracking bit and spare field
   entry_t : record
+    expected : seq_t;
+    bitmap : array [1..WINDOW] of boolean;
+    tracking : boolean;
+    upper : 0..UPPER_MAX;
+  end;
+
+  -- atomic filter, with R in full
+  window_t : record
     valid : boolean;
     expected : seq_t;
     parked : array [1..WINDOW] of boolean;
-    since : 0..SINCE_LIMIT;
+    resync_known : boolean;
+    resync_seq : seq_t;
   end;
 
   request_t : record
@@ -63,7 +79,7 @@ type
 
 var
   table : array [key_t] of entry_t;
-  reference : array [key_t] of entry_t;
+  reference : array [key_t] of window_t;
 
   pending : array [source_t] of request_t;
   last_grant : source_t;
@@ -82,7 +98,7 @@ var
   sequencer_key : key_t;
 
 
--- Window rules, shared by the pipeline and the atomic reference
+-- Atomic filter, with R in full
 
 function key_pending(key : key_t) : boolean;
 begin
@@ -108,28 +124,34 @@ begin
   releases := releases + 1;
 end;
 
-procedure advance(var entry : entry_t);
+procedure forget_resync(var window : window_t);
 begin
-  if entry.since = SINCE_LIMIT then
-    entry.since := 0;
-  elsif entry.since != 0 then
-    entry.since := entry.since + 1;
-  endif;
-  entry.expected := (entry.expected + 1) % SEQ_MOD;
+  window.resync_known := false;
+  undefine window.resync_seq;
+end;
+
+procedure advance(var window : window_t);
+begin
+  window.expected := (window.expected + 1) % SEQ_MOD;
   for i : 1..WINDOW-1 do
-    entry.parked[i] := entry.parked[i + 1];
+    window.parked[i] := window.parked[i + 1];
   endfor;
-  entry.parked[WINDOW] := false;
+  window.parked[WINDOW] := false;
+  if window.resync_known then
+    if (window.expected + SEQ_MOD - window.resync_seq) % SEQ_MOD > RESYNC_SPAN then
+      forget_resync(window);
+    endif;
+  endif;
 end;
 
 -- Release expected and the parked run after it, then move past them.
-procedure release_run(key : key_t; var entry : entry_t);
+procedure release_run(key : key_t; var window : window_t);
 var
   mask : mask_t;
   base : seq_t;
   more : boolean;
 begin
-  base := entry.expected;
+  base := window.expected;
   for i : 0..WINDOW do
     mask[i] := false;
   endfor;
@@ -137,14 +159,14 @@ begin
   for i : 0..WINDOW do
     if more then
       mask[i] := true;
-      more := entry.parked[1];
-      advance(entry);
+      more := window.parked[1];
+      advance(window);
     endif;
   endfor;
   append_release(key, base, mask);
 end;
 
-procedure release_parked(key : key_t; var entry : entry_t);
+procedure release_parked(key : key_t; var window : window_t);
 var
   mask : mask_t;
   any : boolean;
@@ -152,16 +174,16 @@ begin
   mask[0] := false;
   any := false;
   for i : 1..WINDOW do
-    mask[i] := entry.parked[i];
-    any := any | entry.parked[i];
-    entry.parked[i] := false;
+    mask[i] := window.parked[i];
+    any := any | window.parked[i];
+    window.parked[i] := false;
   endfor;
   if any then
-    append_release(key, entry.expected, mask);
+    append_release(key, window.expected, mask);
   endif;
 end;
 
-procedure restart(key : key_t; var entry : entry_t; seq : seq_t; resync : boolean);
+procedure restart(key : key_t; var window : window_t; seq : seq_t; resync : boolean);
 var
   mask : mask_t;
 begin
@@ -169,71 +191,314 @@ begin
     mask[i] := i = 0;
   endfor;
   append_release(key, seq, mask);
-  entry.valid := true;
-  entry.expected := (seq + 1) % SEQ_MOD;
+  window.valid := true;
+  window.expected := (seq + 1) % SEQ_MOD;
   for i : 1..WINDOW do
-    entry.parked[i] := false;
+    window.parked[i] := false;
   endfor;
-  entry.since := resync ? 1 : 0;
+  if resync then
+    window.resync_known := true;
+    window.resync_seq := seq;
+  else
+    forget_resync(window);
+  endif;
 end;
 
-function judge(request : request_t; var entry : entry_t) : verdict_t;
+function judge(request : request_t; var window : window_t) : verdict_t;
 var
   distance : seq_t;
   in_order : verdict_t;
 begin
   if request.kind = SKIP then
-    if !entry.valid then
+    if !window.valid then
       return IGNORED;
     endif;
-    distance := (request.seq + SEQ_MOD - entry.expected) % SEQ_MOD;
+    distance := (request.seq + SEQ_MOD - window.expected) % SEQ_MOD;
     if distance = 0 | distance > WINDOW then
       return IGNORED;
     endif;
-    if !entry.parked[distance] then
+    if !window.parked[distance] then
       return IGNORED;
     endif;
     for i : 1..WINDOW do
       if i <= distance then
-        advance(entry);
+        advance(window);
       endif;
     endfor;
-    release_run(request.key, entry);
+    release_run(request.key, window);
     return QUEUE;
   endif;
 
   -- a second copy of the resync frame that restarted the window
-  if entry.valid & request.resync & entry.since != 0
-     & (entry.expected + SEQ_MOD - request.seq) % SEQ_MOD = entry.since then
-    return DROP;
+  if window.valid & request.resync & window.resync_known then
+    if request.seq = window.resync_seq then
+      return DROP;
+    endif;
   endif;
 
-  if !entry.valid | request.resync then
-    if entry.valid then
-      release_parked(request.key, entry);
+  if !window.valid | request.resync then
+    if window.valid then
+      release_parked(request.key, window);
     endif;
-    restart(request.key, entry, request.seq, request.resync);
+    restart(request.key, window, request.seq, request.resync);
     return QUEUE;
   endif;
 
-  distance := (request.seq + SEQ_MOD - entry.expected) % SEQ_MOD;
+  distance := (request.seq + SEQ_MOD - window.expected) % SEQ_MOD;
   if distance = 0 then
     in_order := key_pending(request.key) ? PARK : QUEUE;
-    release_run(request.key, entry);
+    release_run(request.key, window);
     return in_order;
   elsif distance <= WINDOW then
-    if entry.parked[distance] then
+    if window.parked[distance] then
       return DROP;
     endif;
-    entry.parked[distance] := true;
+    window.parked[distance] := true;
+    -- the table word needs the last bitmap bit for it
+    if distance = WINDOW then
+      forget_resync(window);
+    endif;
     return PARK;
   elsif distance >= SEQ_MOD / 2 then
     return DROP;
   else
-    release_parked(request.key, entry);
-    restart(request.key, entry, request.seq, false);
+    release_parked(request.key, window);
+    restart(request.key, window, request.seq, false);
     return QUEUE;
   endif;
+end;
+
+
+-- Table word, as the RTL keeps it
+
+function seen(entry : entry_t) : boolean;
+begin
+  return entry.tracking | entry.upper != 0;
+end;
+
+-- E - R, or 0 when the entry does not track R
+function since(entry : entry_t) : 0..RESYNC_SPAN;
+begin
+  if !entry.tracking then
+    return 0;
+  endif;
+  return 2 * entry.upper + (entry.bitmap[WINDOW] ? 1 : 0) + 1;
+end;
+
+-- bitmap with the borrowed bit masked
+function parked(entry : entry_t; i : 1..WINDOW) : boolean;
+begin
+  return entry.bitmap[i] & !(entry.tracking & i = WINDOW);
+end;
+
+function encode(window : window_t) : entry_t;
+var
+  entry : entry_t;
+  distance : seq_t;
+begin
+  entry.expected := 0;
+  for i : 1..WINDOW do
+    entry.bitmap[i] := false;
+  endfor;
+  entry.tracking := false;
+  entry.upper := 0;
+  if !window.valid then
+    return entry;
+  endif;
+
+  entry.expected := window.expected;
+  for i : 1..WINDOW do
+    entry.bitmap[i] := window.parked[i];
+  endfor;
+  entry.upper := UPPER_MAX;
+  if window.resync_known then
+    distance := (window.expected + SEQ_MOD - window.resync_seq) % SEQ_MOD;
+    assert distance >= 1 & distance <= RESYNC_SPAN "R kept beyond its span";
+    assert !window.parked[WINDOW] "R kept with the last bitmap bit parked";
+    entry.tracking := true;
+    entry.upper := (distance - 1) / 2;
+    entry.bitmap[WINDOW] := (distance - 1) % 2 = 1;
+  endif;
+  return entry;
+end;
+
+procedure advance_word(var entry : entry_t);
+var
+  distance : 0..RESYNC_SPAN;
+begin
+  distance := since(entry);
+  entry.expected := (entry.expected + 1) % SEQ_MOD;
+  for i : 1..WINDOW-1 do
+    entry.bitmap[i] := parked(entry, i + 1);
+  endfor;
+  entry.bitmap[WINDOW] := false;
+  if distance = RESYNC_SPAN then
+    entry.tracking := false;
+    entry.upper := UPPER_MAX;
+  elsif distance != 0 then
+    entry.upper := distance / 2;
+    entry.bitmap[WINDOW] := distance % 2 = 1;
+  endif;
+end;
+
+procedure run_word(var entry : entry_t);
+var
+  more : boolean;
+begin
+  more := true;
+  for i : 0..WINDOW do
+    if more then
+      more := parked(entry, 1);
+      advance_word(entry);
+    endif;
+  endfor;
+end;
+
+procedure restart_word(var entry : entry_t; seq : seq_t; resync : boolean);
+begin
+  entry.expected := (seq + 1) % SEQ_MOD;
+  for i : 1..WINDOW do
+    entry.bitmap[i] := false;
+  endfor;
+  entry.tracking := resync;
+  entry.upper := resync ? 0 : UPPER_MAX;
+end;
+
+-- Verdict and new word from the word alone. Releases come from the
+-- atomic filter.
+function judge_word(request : request_t; var entry : entry_t) : verdict_t;
+var
+  distance : seq_t;
+  in_order : verdict_t;
+begin
+  distance := (request.seq + SEQ_MOD - entry.expected) % SEQ_MOD;
+  if request.kind = SKIP then
+    if !seen(entry) | distance = 0 | distance > WINDOW then
+      return IGNORED;
+    endif;
+    if !parked(entry, distance) then
+      return IGNORED;
+    endif;
+    for i : 1..WINDOW do
+      if i <= distance then
+        advance_word(entry);
+      endif;
+    endfor;
+    run_word(entry);
+    return QUEUE;
+  endif;
+
+  if request.resync & entry.tracking & distance = SEQ_MOD - since(entry) then
+    return DROP;
+  endif;
+
+  if !seen(entry) | request.resync then
+    restart_word(entry, request.seq, request.resync);
+    return QUEUE;
+  endif;
+
+  if distance = 0 then
+    in_order := key_pending(request.key) ? PARK : QUEUE;
+    run_word(entry);
+    return in_order;
+  elsif distance <= WINDOW then
+    if parked(entry, distance) then
+      return DROP;
+    endif;
+    entry.bitmap[distance] := true;
+    if distance = WINDOW then
+      entry.tracking := false;
+      entry.upper := UPPER_MAX;
+    endif;
+    return PARK;
+  elsif distance >= SEQ_MOD / 2 then
+    return DROP;
+  else
+    restart_word(entry, request.seq, false);
+    return QUEUE;
+  endif;
+end;
+
+
+-- Every window that the atomic filter can hold, with every request on it
+
+procedure check_request(window : window_t; request : request_t);
+var
+  full : window_t;
+  word : entry_t;
+  word_verdict : verdict_t;
+  verdict : verdict_t;
+begin
+  full := window;
+  word := encode(window);
+  word_verdict := judge_word(request, word);
+  verdict := judge(request, full);
+  assert word_verdict = verdict "table word gives another verdict than R in full";
+  assert word = encode(full) "table word differs from the atomic filter";
+  releases := 0;
+  undefine release;
+end;
+
+procedure check_window(window : window_t);
+var
+  request : request_t;
+begin
+  request.valid := true;
+  request.key := 0;
+  for busy : boolean do
+    sequencer_busy := busy;
+    sequencer_key := 0;
+    for q : seq_t do
+      request.seq := q;
+      request.kind := LOOKUP;
+      for r : boolean do
+        request.resync := r;
+        check_request(window, request);
+      endfor;
+      request.kind := SKIP;
+      request.resync := false;
+      check_request(window, request);
+    endfor;
+  endfor;
+  sequencer_busy := false;
+  undefine sequencer_key;
+end;
+
+procedure check_every_window();
+var
+  window : window_t;
+  weight : 1..PARK_PATTERNS;
+begin
+  window.valid := false;
+  window.expected := 0;
+  for i : 1..WINDOW do
+    window.parked[i] := false;
+  endfor;
+  forget_resync(window);
+  check_window(window);
+
+  window.valid := true;
+  for e : seq_t do
+    window.expected := e;
+    for pattern : 0..PARK_PATTERNS-1 do
+      weight := 1;
+      for i : 1..WINDOW do
+        window.parked[i] := (pattern / weight) % 2 = 1;
+        if i < WINDOW then
+          weight := 2 * weight;
+        endif;
+      endfor;
+      forget_resync(window);
+      check_window(window);
+      if !window.parked[WINDOW] then
+        for distance : 1..RESYNC_SPAN do
+          window.resync_known := true;
+          window.resync_seq := (e + SEQ_MOD - distance) % SEQ_MOD;
+          check_window(window);
+        endfor;
+      endif;
+    endfor;
+  endfor;
 end;
 
 
@@ -270,14 +535,14 @@ end;
 
 startstate
   for k : key_t do
-    table[k].valid := k = 0;
-    table[k].expected := 0;
+    reference[k].valid := k = 0;
+    reference[k].expected := 0;
     for i : 1..WINDOW do
-      table[k].parked[i] := false;
+      reference[k].parked[i] := false;
     endfor;
-    table[k].since := 0;
+    forget_resync(reference[k]);
+    table[k] := encode(reference[k]);
   endfor;
-  reference := table;
 
   undefine pending;
   for s : source_t do
@@ -303,14 +568,18 @@ startstate
   releases := 0;
   sequencer_busy := false;
   undefine sequencer_key;
+
+  check_every_window();
 endstartstate;
 
 
 -- Reorder engines raise requests
 
+-- Only key 0 takes the resync flag, to keep the run within five minutes.
+-- Key 1 still restarts on its first frame.
 ruleset s : source_t; k : key_t; q : 0..LOOKUP_SEQS-1; r : boolean do
   rule "lookup request"
-    !pending[s].valid & requests < MAX_REQUESTS
+    !pending[s].valid & requests < MAX_REQUESTS & (!r | k = 0)
   ==>
   begin
     pending[s].valid := true;
@@ -372,8 +641,10 @@ var
   next_macro_out : read_t;
   next_write : write_t;
   entry : entry_t;
+  window : window_t;
   hit : boolean;
   verdict : verdict_t;
+  word_verdict : verdict_t;
   grant : source_t;
   granted : boolean;
 begin
@@ -411,11 +682,16 @@ begin
         entry := read_reg.data;
       endif;
 
-      -- The atomic filter holds the entry as left by every earlier lookup.
-      -- Equal inputs give equal verdicts, releases and new entries.
-      assert entry = reference[request.key] "pipeline read a stale table entry";
-      verdict := judge(request, entry);
-      reference[request.key] := entry;
+      -- The atomic filter holds the window as left by every earlier
+      -- lookup, and the word must be its encoding. The word alone then
+      -- gives the same verdict and new word.
+      window := reference[request.key];
+      assert entry = encode(window) "pipeline read a stale table entry";
+      word_verdict := judge_word(request, entry);
+      verdict := judge(request, window);
+      assert word_verdict = verdict "table word gives another verdict than R in full";
+      assert entry = encode(window) "table word differs from the atomic filter";
+      reference[request.key] := window;
 
       next_write.valid := true;
       next_write.key := request.key;
@@ -467,5 +743,7 @@ rule "all requests done"
   & releases = 0 & !sequencer_busy
 ==>
 begin
-  assert table = reference "table differs from the atomic filter";
+  for k : key_t do
+    assert table[k] = encode(reference[k]) "table differs from the atomic filter";
+  endfor;
 endrule;
