@@ -120,6 +120,37 @@ No.    Failing case                                        Severity  Status     
        would close the gap.
 =====  ==================================================  ========  ==================================================  ==============================
 
+Review of the protocol round
+----------------------------
+
+The protocol changes of the next round were reviewed in the same way before their RTL. The rows below are those of
+the late resync copy.
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Status                                              Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+7      The entry layout left bit 27 open once E moves      serious   Fixed. The field grows by the whole advance of E,   model/seqtable.m (every window
+       more than 16 past R, and grew E - R - 1 by the run            the gap and the run, and a sum above 15 writes      and request, and two variants
+       alone on a skip. A stale bit 27 reads as a frame              [31:27] as 11100. The plan says both, with an       that fail)
+       parked at E + 16, so the real frame is later                  example.
+       dropped as behind, and a short count after a skip
+       makes R + 1 look like R, so the copy of R restarts
+       the window.
+8      A copy that races frames still delivered directly   serious   Not fixed. Stated in the interface specification    none
+       (a side whose link still works, or a broadcast                (Delivery to the host, Chip to host) as a known
+       turned back past the nodes that copied it) comes              limit, because at the filter such a copy looks the
+       after E has moved more than 16 past R, and the                same as a source that restarts its numbering
+       copy and the replayed frames behind it are                    behind the window.
+       delivered again.
+9      The second option of the source rule (send 16 more  serious   Fixed. A source must restart at a number other      interface specification
+       frames before restarting at R) depends on E, which            than that of its last resync frame, with no other
+       the source cannot see. With those frames lost, the            option.
+       restart is dropped as a copy and two numberings
+       mix.
+15     The plan's open points still called the late copy   minor     Fixed.                                              none
+       fixed within 7 numbers.
+=====  ==================================================  ========  ==================================================  ==============================
+
 Findings of the protocol models
 -------------------------------
 

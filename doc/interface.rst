@@ -322,7 +322,8 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
      - ``E = seq + 1``, bitmap empty
 
 Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
-duplicate, whichever ring each frame came by. A frame parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
+duplicate, whichever ring each frame came by, except after a late copy of a resync frame (see below). A frame
+parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
 gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. The age is counted in steps of
 ``Q`` ticks, a quarter of ``AGE_LIMIT`` rounded up, and the skip is requested at the fifth step boundary after the
 frame was parked, so between ``4Q`` and ``5Q`` ticks later (100 to 125 ticks with the reset value). With nothing
@@ -348,7 +349,7 @@ carried them then fails before a heartbeat has retired them, and the replay brin
 ring. The copy of 700 comes with ``E - R = 16`` and is dropped, 701 to 715 are dropped as behind the window, and 716
 is the next frame delivered.
 
-A copy can come later only in the cases below, and it then restarts the window like any resync frame.
+A copy can come later only in the cases below.
 
 * Each number of the key lost before the failed port (a CRC error upstream, or a host frame dropped for want of
   credit) lets the frames behind ``R`` reach one number further.
@@ -360,11 +361,15 @@ A copy can come later only in the cases below, and it then restarts the window l
 In the last two cases the copy trails the direct frames by the time that the longer way takes, so it is dropped only
 if fewer than 16 frames of the key are delivered in that time after ``R``.
 
-A source that restarts its numbering must start at a number other than that of its last resync frame, or send at
-least 16 more frames before it restarts, so that ``E`` has moved more than 16 past it. Otherwise its new resync frame
-looks exactly like a copy and is dropped, and its next frames are dropped as behind the window up to ``E - 1``. A lost
-frame moves ``E`` only once its gap is skipped. A restart at any other number, behind or ahead, restarts the window as
-before.
+A late copy restarts the window like any resync frame, and this is a known limit of the chip. The copy is delivered
+again, the replayed copies of the frames after it follow as frames in order and are delivered again too, and the next
+frame of the key that comes directly lies far ahead and restarts the window once more. The host then sees these
+frames twice and out of sequence, and the chip reports nothing of it. The filter cannot do better, because at the filter such
+a copy looks the same as a source that restarts its numbering behind the window.
+
+A source that restarts its numbering must start at a number other than that of its last resync frame. Otherwise its
+new resync frame may look exactly like a copy and be dropped, and its next frames are then dropped as behind the window
+up to ``E - 1``. A restart at any other number, behind or ahead, restarts the window as before.
 
 The table is cleared after reset and after MBIST, in 256 core cycles, and local frames wait until the clear is done.
 
@@ -396,7 +401,8 @@ Chip to host
 after each edge of ``hout_clk`` at the pins, and the host samples them on the next edge. Each byte with ``hout_valid``
 at
 1 belongs to a frame delivered to the host: the header word and payload words, most significant byte first, exactly as
-received. Frames of one source and class are delivered in sequence order with no duplicate.
+received. Frames of one source and class are delivered in sequence order with no duplicate, except after a late
+copy of a resync frame (section Delivery to the host).
 
 While ``hout_valid`` is 0, ``hout_data`` carries the credit byte, the free space of the host-in queue in units of 8
 words

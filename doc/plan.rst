@@ -125,10 +125,12 @@ Bits     ``R`` kept                                    otherwise
 
 A resync frame that restarts the window writes [31:27] as 00010, any other restart writes 11100, and the clear writes
 zeros. The update stage masks bit 27 with bit 28 before it reads the bitmap. It finds a copy beside ``in_window`` by
-comparing ``d`` with ``-(E - R)``, which is all ones above the inverse of ``E - R - 1``, and it adds the run length to
-``E - R - 1`` beside ``run_expected``, from the bitmap alone, so the path through the subtract gains no stage. A sum
-above 15 clears bit 28 and sets [31:29]. One lookup or skip enters per cycle, ring A and ring B taking turns when both
-wait. A lookup whose read is on edge t goes through these stages.
+comparing ``d`` with ``-(E - R)``, which is all ones above the inverse of ``E - R - 1``. Beside ``run_expected`` it adds
+to ``E - R - 1`` the whole advance of ``E``, which for a skip is the gap and the run after it, from the bitmap alone,
+so the path through the subtract gains no stage. A sum above 15 writes [31:27] as 11100, because bit 27 then holds
+bitmap bit 15, which is always 0 after a run. For example, with ``E - R - 1 = 14`` and ``E + 1`` and ``E + 2``
+parked, the frame at ``E`` moves ``E`` by 3, the sum is 17 and ``R`` is forgotten. One lookup or skip enters per
+cycle, ring A and ring B taking turns when both wait. A lookup whose read is on edge t goes through these stages.
 
 ======  ================  ==========================================================================================
 Edge    Stage             Action
@@ -566,5 +568,6 @@ The points below are settled in the interface page and listed here for the recor
 The last RTL round settled C3 (only frames that reach their CRC word are counted) and C4 (a receiver with a fault of
 its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
 different moments on its two ends (C5, whose RESTART rule passes the Murphi model but is not in the interface page or
-the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
+the RTL), a second copy of a resync frame that races frames still delivered directly and comes after ``E`` has moved
+more than 16 past it (case 4 of the second review, a stated limit), and a
 replay that falls behind a neighbor up to 1.3% fast (case 3). All are listed in Roseroot-DRB design review.

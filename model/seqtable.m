@@ -322,36 +322,54 @@ begin
   return entry;
 end;
 
-procedure advance_word(var entry : entry_t);
+-- E moves by steps, the skipped gap and the run together, and E - R - 1
+-- grows by the same amount in one add, as in the RTL.
+procedure move_word(var entry : entry_t; steps : 1..WINDOW+1);
 var
-  distance : 0..RESYNC_SPAN;
+  sum : 0..RESYNC_SPAN+WINDOW;
 begin
-  distance := since(entry);
-  entry.expected := (entry.expected + 1) % SEQ_MOD;
-  for i : 1..WINDOW-1 do
-    entry.bitmap[i] := parked(entry, i + 1);
+  if entry.tracking then
+    sum := since(entry) - 1 + steps;
+  endif;
+  for step : 1..WINDOW+1 do
+    if step <= steps then
+      entry.expected := (entry.expected + 1) % SEQ_MOD;
+      for i : 1..WINDOW-1 do
+        entry.bitmap[i] := parked(entry, i + 1);
+      endfor;
+      entry.bitmap[WINDOW] := false;
+    endif;
   endfor;
-  entry.bitmap[WINDOW] := false;
-  if distance = RESYNC_SPAN then
-    entry.tracking := false;
-    entry.upper := UPPER_MAX;
-  elsif distance != 0 then
-    entry.upper := distance / 2;
-    entry.bitmap[WINDOW] := distance % 2 = 1;
+  if entry.tracking then
+    if sum >= RESYNC_SPAN then
+      entry.tracking := false;
+      entry.upper := UPPER_MAX;
+    else
+      entry.upper := sum / 2;
+      entry.bitmap[WINDOW] := sum % 2 = 1;
+    endif;
   endif;
 end;
 
-procedure run_word(var entry : entry_t);
+-- advance of E for a run that starts at E + start (start is 0 for a lookup
+-- of E, or the parked number a skip goes to)
+function run_steps(entry : entry_t; start : 0..WINDOW) : 1..WINDOW+1;
 var
+  steps : 1..WINDOW+1;
   more : boolean;
 begin
+  steps := start + 1;
   more := true;
-  for i : 0..WINDOW do
-    if more then
-      more := parked(entry, 1);
-      advance_word(entry);
+  for i : 1..WINDOW do
+    if more & i > start then
+      if parked(entry, i) then
+        steps := i + 1;
+      else
+        more := false;
+      endif;
     endif;
   endfor;
+  return steps;
 end;
 
 procedure restart_word(var entry : entry_t; seq : seq_t; resync : boolean);
@@ -379,12 +397,7 @@ begin
     if !parked(entry, distance) then
       return IGNORED;
     endif;
-    for i : 1..WINDOW do
-      if i <= distance then
-        advance_word(entry);
-      endif;
-    endfor;
-    run_word(entry);
+    move_word(entry, run_steps(entry, distance));
     return QUEUE;
   endif;
 
@@ -399,7 +412,7 @@ begin
 
   if distance = 0 then
     in_order := key_pending(request.key) ? PARK : QUEUE;
-    run_word(entry);
+    move_word(entry, run_steps(entry, 0));
     return in_order;
   elsif distance <= WINDOW then
     if parked(entry, distance) then
