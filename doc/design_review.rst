@@ -100,15 +100,14 @@ No.    Failing case                                        Severity  Status     
        frames of the key, or 13 parked frames of any key             behind, and loses frames after 16, only when the
        on that ring, go ahead of it, or once one of them             other ring's link has no room for it.
        stays parked for AGE_LIMIT.
-4      A second copy of a resync frame, for example from   serious   Fixed in part. The table keeps ``E - R`` for the    test=resync_reuse
-       a replay, restarts the window behind frames                   resync frame ``R`` that last restarted a key, in
-       already delivered.                                            its three spare bits, while it is 7 at most. A
-                                                                     resync frame with number ``R`` in that span is
-                                                                     dropped as a duplicate. A copy that comes after
-                                                                     ``E`` has moved further still restarts the window,
-                                                                     and a replay of 16 frames can bring one that late.
-                                                                     A source that restarts at ``R`` within that span
-                                                                     loses up to 7 frames.
+4      A second copy of a resync frame, for example from   serious   Fixed for every copy that a replay brings across a  model/seqtable.m,
+       a replay, restarts the window behind frames                   failed link. The table keeps E - R - 1 in its       test=resync_reuse
+       already delivered.                                            spare field and bitmap bit 15 until E is more than
+                                                                     16 past R, the furthest such a copy can come
+                                                                     (interface specification, section Delivery to the
+                                                                     host). A copy that races frames still delivered
+                                                                     directly can come later and restarts the window, a
+                                                                     stated limit (protocol round, row 8).
 5      A broadcast turned once just before the ring heals  serious   Fixed. A node that is not wrapped and gets its own  test=wrap, model/ring.m
        keeps an odd wrap count, is never stripped and                frame back with count 1 passes it on with count 2   (ring_broadcast and its
        circulates.                                                   and does not deliver it. The frame is dropped at    counterexample)

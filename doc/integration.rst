@@ -139,8 +139,9 @@ Item                       Figure
 =========================  =========================================================================================
 Frame count restart (C5)   The two ends of a link restart their frame counts at different moments, so a sender can
                            replay one frame too many (dropped downstream) or retire one too early.
-Late resync copy (case 4)  A copy of a resync frame that arrives more than 7 numbers later restarts that key's window
-                           behind delivered frames.
+Late resync copy (case 4)  A copy of a resync frame that arrives after ``E`` has moved more than 16 past it, which
+                           only a path that still delivers directly can bring, restarts that key's window, and the
+                           copy and the frames after it are delivered again.
 Replay pace (case 3)       Behind a neighbor up to 1.3% fast, a replay falls behind by about one frame in 75, and
                            the oldest frames are lost once it is 16 behind.
 =========================  =========================================================================================

@@ -115,6 +115,7 @@ module drb_dup_filter
   logic        s2_pick_older;
   logic        s2_pick_table;
   logic [31:0] s2_older_entry;
+  logic        s2_older_top;
   logic        s2_pending;
 
   // write register and the two writes before it
@@ -321,6 +322,7 @@ module drb_dup_filter
       s2_pick_older <= 1'b0;
       s2_pick_table <= 1'b0;
       s2_older_entry <= 32'd0;
+      s2_older_top <= 1'b0;
       s2_pending <= 1'b0;
     end else begin
       s1_valid <= s0_valid && !dp_hold;
@@ -344,6 +346,7 @@ module drb_dup_filter
       s2_pick_older <= !s1_match_new && (s1_match_mid || s1_match_old);
       s2_pick_table <= !s1_match_new && !s1_match_mid && !s1_match_old;
       s2_older_entry <= s1_match_mid ? w_entry : w1_entry;
+      s2_older_top <= s1_match_mid ? w_entry[27] && !w_entry[28] : w1_entry[27] && !w1_entry[28];
       s2_pending <= s1_pending;
     end
   end
@@ -353,9 +356,11 @@ module drb_dup_filter
 
   logic [31:0] entry;
   logic [11:0] expected;
+  logic        bitmap_top;
   logic [15:0] bitmap;
   logic        known;
-  logic [2:0]  since_resync;
+  logic        tracking;
+  logic [3:0]  since_resync;
   logic [11:0] distance;
   logic        is_zero;
   logic        is_behind;
@@ -370,10 +375,17 @@ module drb_dup_filter
                  | ({32{s2_pick_older}} & s2_older_entry)
                  | ({32{s2_pick_table}} & table_q);
 
+  // While bit 28 is set, bit 27 is the low bit of E - R - 1 and bitmap bit 15 reads 0. The mask is
+  // applied per source, so the top bit reaches the run logic no later than the other bitmap bits.
+  assign bitmap_top = (s2_match_new && w_entry[27] && !w_entry[28])
+                      || (s2_pick_older && s2_older_top)
+                      || (s2_pick_table && table_q[27] && !table_q[28]);
+
   assign expected = entry[11:0];
-  assign bitmap = entry[27:12];
-  assign known = entry[28];
-  assign since_resync = entry[31:29];
+  assign bitmap = {bitmap_top, entry[26:12]};
+  assign tracking = entry[28];
+  assign known = entry[28] || entry[29];
+  assign since_resync = {entry[31:29], entry[27]};
 
   // window position
   assign distance = s2_seq - expected;
@@ -437,20 +449,23 @@ module drb_dup_filter
 
   assign run_expected = expected + 12'(run_length);
 
-  // Distance from the resync frame that restarted the window, E - R while it is 1 to 7, else 0. It
-  // follows E through a run, and is worked out beside run_expected from the bitmap alone.
+  // E - R - 1 for the resync frame R that restarted the window. It grows by the whole advance of E,
+  // which for a skip includes the gap, and is worked out beside run_expected from the bitmap alone.
+  // Past 15 the key forgets R and bit 27 takes back bitmap bit 15, which is 0 after any run.
   logic [5:0]  since_run;
-  logic [2:0]  since_after_run;
+  logic        still_tracking;
+  logic [4:0]  since_after_run;
 
   assign since_run = 6'(since_resync) + 6'(run_length);
-  assign since_after_run = (since_resync != 3'd0 && since_run[5:3] == 3'd0) ? since_run[2:0] : 3'd0;
+  assign still_tracking = tracking && since_run[5:4] == 2'b00;
+  assign since_after_run = still_tracking ? {since_run[3:1], 1'b1, since_run[0]}
+                                          : {3'b111, 1'b0, run_bitmap[15]};
 
-  // A resync frame whose number is that R again is a second copy of it. The compare is against E - R
-  // on the distance, so it needs no subtract of its own and sits beside in_window.
+  // A resync frame whose number is that R again is a second copy of it. d is then -(E - R), all ones
+  // above the inverse of E - R - 1, so the compare needs no subtract of its own and sits beside in_window.
   logic        resync_copy;
 
-  assign resync_copy = s2_resync && since_resync != 3'd0 && distance[11:3] == 9'h1ff
-                       && distance[2:0] == 3'd0 - since_resync;
+  assign resync_copy = s2_resync && tracking && distance[11:4] == 8'hff && distance[3:0] == ~since_resync;
 
   // verdict and new entry
   logic        restart;
@@ -460,9 +475,13 @@ module drb_dup_filter
   logic        push_main;
   logic        push_tail;
   logic [16:0] push_mask;
+  logic        park_top;
 
   assign restart = !known || (s2_resync && !resync_copy) || (!is_behind && !is_zero && !in_window);
   assign skip_acts = known && in_window && bitmap != 16'd0;
+
+  // parking at E + 16 needs bit 27, so the key forgets R
+  assign park_top = distance[4];
 
   always_comb begin
     verdict = VERDICT_DROP;
@@ -472,22 +491,22 @@ module drb_dup_filter
     push_mask = run_mask;
     if (s2_skip) begin
       if (skip_acts) begin
-        new_entry = {since_after_run, 1'b1, run_bitmap, run_expected};
+        new_entry = {since_after_run, run_bitmap[14:0], run_expected};
         push_main = 1'b1;
       end
     end else if (restart) begin
       verdict = VERDICT_QUEUE;
-      new_entry = {2'b00, s2_resync, 1'b1, 16'd0, s2_seq_next};
+      new_entry = {{3{!s2_resync}}, s2_resync, 16'd0, s2_seq_next};
       push_main = known && bitmap != 16'd0;
       push_tail = 1'b1;
       push_mask = {bitmap, 1'b0};
     end else if (is_zero) begin
       verdict = pending ? VERDICT_PARK : VERDICT_QUEUE;
-      new_entry = {since_after_run, 1'b1, run_bitmap, run_expected};
+      new_entry = {since_after_run, run_bitmap[14:0], run_expected};
       push_main = 1'b1;
     end else if (in_window && !held) begin
       verdict = VERDICT_PARK;
-      new_entry = {since_resync, 1'b1, bitmap | index_bit, expected};
+      new_entry = {entry[31:29] | {3{park_top}}, tracking && !park_top, entry[27:12] | index_bit, expected};
     end
   end
 
