@@ -216,11 +216,13 @@ side is turning they are turned as above with wrap count 1.
 Transmit order
 ~~~~~~~~~~~~~~
 
-Each transmit port has a transit queue (passing and turned frames) and an add queue (host frames and replays). It sends
-whole frames. A passing frame is started once three of its words or its end are held. An added frame is started only
-when its end is held and no passing frame is waiting or open. Two IDLEs follow every frame. While the transit backlog is
-above ``WATERMARK`` words, the second one is dropped. A frame of 18 words takes 75 symbols with both IDLEs, so dropping
-one absorbs a clock offset of up to 1.3% between neighbors.
+Each transmit port has a transit queue (passing and turned frames) and an add queue (host frames and replays), and
+each queue holds 31 words. The port sends whole frames. A passing frame is started once three of its words or its end
+are held. An added frame is started only when its end is held and no passing frame is waiting or open, that is with
+the transit queue empty, so a passing stream that arrives back to back holds added frames back for as long as it
+lasts. Two IDLEs follow every frame, passing, host or replayed alike. While the transit backlog is above ``WATERMARK``
+words, the second one is dropped. A frame of 18 words takes 75 symbols with both IDLEs, so dropping one absorbs a clock
+offset of up to 1.3% between neighbors.
 
 A heartbeat is sent every ``HB_PERIOD`` transmit clocks, after the frame in progress. While this side's receiver has
 failed for a fault of its own (loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in its place. A
@@ -276,9 +278,52 @@ reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When th
 side as usual and the replay runs to its end. A frame keeps the route that the switch gave its header until its last
 word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
-The replay keeps pace only while the other ring's link has room for it. Replayed frames always take both IDLEs, so with
-frames arriving at line rate from a neighbor up to 1.3% faster, the replay falls behind by about one frame in 75. Once
-it is 16 frames behind, the oldest frames are overwritten as above and lost.
+The replay keeps pace only while the other ring's link has room for it. Passing frames keep their priority there, so
+behind a passing stream that arrives back to back the replay sends nothing (see Transmit order), while the frames bound
+for the wrapped side still leave on it and enter its history.
+
+The history has 16 places, which the frames sent on its side take in turn. A frame takes its place when the transmit
+port moves its header toward the link, at most 8 words before its SOF leaves, and the frame that held the place is
+then gone. A frame cut short holds its place only until the next frame takes it again. The replay reads each frame out
+of the history a word at a time, about 6 core cycles a word, into the other side's add queue, and waits while that
+queue is full. A frame due for the replay whose place is taken before the replay has read its last word is lost:
+
+* a frame that the replay has not started is skipped;
+* a frame that it has partly read is ended as bad in the add queue and dropped there, so none of it reaches the link.
+
+The replay then goes on with the oldest frame that the history still holds. The lost frames are therefore always the
+oldest ones that the replay had still to read, and every frame that is not lost, a frame read whole that still waits in
+the add queue included, is replayed exactly once and in the order sent. A frame that left bad is never replayed and
+does not count as lost. Only frames due for a replay can be lost, that is the frames unretired when it starts and those
+sent on the side until it ends. Before a wrap the history overwrites unretired frames without counting them, because it
+cannot tell whether the neighbor has them. A replay whose side comes up before it ends stops after the frame it is
+reading, and the frames it has not read are neither replayed nor counted as lost.
+
+Each lost frame adds one to ``CNT_LOST_WEST`` or ``CNT_LOST_EAST``, after the side whose history held it, and sets
+``IRQ.replay_lost``, both within 4 core cycles of the moment its place is taken. ``CNT_REPLAY`` counts only the frames
+read whole, so over a replay ``CNT_REPLAY`` and the loss counter together rise by exactly the number of good frames it
+was due. No node holds a lost frame any more, so the host must recover the frames of that interval itself.
+
+For example, the west side wraps on LINK_DOWN with 4 frames unretired (frames 0 to 3). The west neighbor goes on
+sending ring A passing frames of 16 payload words back to back, and ring B frames bound west go on leaving on ``txb``.
+A frame of 18 words takes 73 symbols and its IDLEs. A neighbor 1.3% fast sends one every 75 of its symbols, or every
+740.4 ns. ``txa`` needs 74 symbols (740 ns) for each with its second IDLE dropped, which it does while the backlog is
+above ``WATERMARK`` (8), so the backlog settles near 8 words, the transit queue never empties and no replayed frame
+starts. The replay reads frame 0
+whole and part of frame 1 into the east add queue and waits. The 13th frame after the wrap (frame 16) takes the place of
+frame 0, which is safe in the add queue. Frame 17 cuts frame 1, frames 18 and 19 take the places of frames 2 and 3, and
+from then on every frame on ``txb`` takes the place of the one sent 16 before it. After 20 frames on ``txb`` (frames 4
+to 23), frames 1 to 7 are lost and ``CNT_LOST_WEST`` has risen by 7. When the stream pauses, ``txa`` sends frame 0 and
+then frames 8 to 23, oldest first, and ``CNT_REPLAY`` rises by 17.
+
+Whether a replayed frame drops its second IDLE changes this pace only a little. It drops it like any other frame when
+the passing frames that queued behind it are more than ``WATERMARK`` words, and then takes 74 symbols instead of 75.
+Take a west neighbor at our own rate that sends bursts of four such frames back to back with 100 IDLEs after each
+burst. ``txa`` then has about 100 symbols free in every 400 (4 us), so the replay moves at most 1.35 frames in that
+time with one IDLE, or 1.33 with both, about 338,000 or 333,000 frames a second. With ring B frames bound west at
+400,000 a second, the replay falls behind by at least 62,000 or 67,000 frames a second, and from a history with nothing
+unretired it is 16 frames behind within about 260 us or 240 us. It gets less than this bound, because a replayed
+frame starts only once the transit queue has emptied.
 
 The replay does not wait for a frame that the failed side is still sending, which enters the history once it has
 left and is replayed in its turn. Take a header-only frame oldest in the history and a healthy side whose transmit
@@ -444,7 +489,7 @@ All registers are 32 bits wide. Fields not listed read 0. RW1C bits are cleared 
      - RW1C
      - 0
      - [0] ``wrap_west`` changed; [1] ``wrap_east`` changed; [2] ``link_error_west``; [3] ``link_error_east``;
-       [4] ``mbist_done``; [5] ``hin_drop``; [6] ``skip``
+       [4] ``mbist_done``; [5] ``hin_drop``; [6] ``skip``; [7] ``replay_lost``
    * - 0x05
      - ``IRQ_MASK``
      - RW
@@ -537,10 +582,13 @@ Macros are numbered 0 ring A reorder, 1 ring B retransmit, 2 ring B reorder, 3 r
      - gaps skipped by age
    * - 0x2B
      - ``CNT_REPLAY``
-     - frames replayed
+     - frames replayed, each read whole from the history
    * - 0x2C
      - ``CNT_TURN_DROP``
      - frames dropped at a turn with wrap count 2
+   * - 0x2D, 0x2E
+     - ``CNT_LOST_WEST``, ``CNT_LOST_EAST``
+     - frames of that side's history lost to its replay (see Link monitor and wrap)
 
 MBIST
 -----
