@@ -35,6 +35,8 @@ module drb_chip_tb;
   localparam bit [6:0] REG_CNT_SKIP = 7'h2A;
   localparam bit [6:0] REG_CNT_REPLAY = 7'h2B;
   localparam bit [6:0] REG_CNT_TURN_DROP = 7'h2C;
+  localparam bit [6:0] REG_CNT_LOST_WEST = 7'h2D;
+  localparam bit [6:0] REG_CNT_LOST_EAST = 7'h2E;
 
   // STATUS and IRQ bits
   localparam int ST_WRAP_WEST = 0;
@@ -52,6 +54,7 @@ module drb_chip_tb;
   localparam int IRQ_MBIST_DONE = 4;
   localparam int IRQ_HIN_DROP = 5;
   localparam int IRQ_SKIP = 6;
+  localparam int IRQ_REPLAY_LOST = 7;
 
   localparam int NODE = 10;
   localparam int SIDE_WEST = 0;
@@ -1159,7 +1162,7 @@ module drb_chip_tb;
     numbers_after_resync(31, 5, 280.0, SIDE_WEST);
     numbers_after_resync(26, 7, 1525.0, SIDE_EAST);
 
-    // A second copy of a resync frame is dropped while E is at most 7 past it: at once from the other ring,
+    // A second copy of a resync frame is dropped: at once from the other ring,
     // after three numbers with one of them parked, and after six.
     send_ring(SIDE_WEST, directed_frame(NODE, 20, 1, 650, 1));
     settle(SIDE_WEST, 500.0);
@@ -1170,13 +1173,19 @@ module drb_chip_tb;
     send_and_settle(SIDE_WEST, directed_frame(NODE, 20, 1, 701, 1), 500.0);
     resync_copy(21, '{701, 703, 702});
     resync_copy(22, '{701, 702, 703, 704, 705, 706});
-    // Seven numbers on, a resync frame with the same number restarts the window, as from a source that
-    // restarted its numbering, and the new frames after it are delivered.
+    // A source that restarts its numbering at its last resync number only seven numbers on looks like a copy,
+    // so the new resync frame and the two after it are dropped. Sixteen numbers on, the restart is taken and the
+    // new frames after it are delivered.
     send_and_settle(SIDE_WEST, directed_frame(NODE, 23, 1, 700, 1, 1'b1), 500.0);
     for (int s = 701; s <= 707; s++)
       send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 23, 1, s, 1), 500.0);
     for (int s = 700; s <= 702; s++)
       send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 23, 1, s, 2, s == 700), 500.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 24, 1, 700, 1, 1'b1), 500.0);
+    for (int s = 701; s <= 716; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 24, 1, s, 1), 500.0);
+    for (int s = 700; s <= 702; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 24, 1, s, 2, s == 700), 500.0);
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
 
     drain();
@@ -1793,10 +1802,29 @@ module drb_chip_tb;
     foreach (unretired[i]) begin
       drb_frame f = unretired[i].copy();
       f.wrap = unretired[i].wrap;
-      model.expect_replay(f, side == SIDE_WEST ? PORT_TXA : PORT_TXB, f.wrap + 1);
+      model.expect_replay(f, side == SIDE_WEST ? PORT_TXA : PORT_TXB, f.wrap + 1, unretired[i]);
     end
     expected_replays += unretired.size();
     $display("%0d frames to replay from the %s side", unretired.size(), side == SIDE_WEST ? "west" : "east");
+  endtask
+
+  // replays that the model counts as lost on both sides, and the part of them already read from IRQ
+  int lost_cleared = 0;
+
+  function automatic int replays_lost();
+    return model.replays_lost(PORT_TXB) + model.replays_lost(PORT_TXA);
+  endfunction
+
+  // Both loss counters match the model, and IRQ.replay_lost is set exactly when a loss came since it was cleared.
+  task automatic replay_loss_check(string what);
+    bit [31:0] data;
+    expect_counter($sformatf("CNT_LOST_WEST %s", what), REG_CNT_LOST_WEST, model.replays_lost(PORT_TXB));
+    expect_counter($sformatf("CNT_LOST_EAST %s", what), REG_CNT_LOST_EAST, model.replays_lost(PORT_TXA));
+    spi_read(REG_IRQ, data);
+    check_equal($sformatf("IRQ.replay_lost %s", what), data[IRQ_REPLAY_LOST], replays_lost() > lost_cleared);
+    if (data[IRQ_REPLAY_LOST])
+      spi_write(REG_IRQ, 32'h1 << IRQ_REPLAY_LOST);
+    lost_cleared = replays_lost();
   endtask
 
   task automatic wait_link_down(int side, realtime limit, string what);
@@ -1900,7 +1928,7 @@ module drb_chip_tb;
 
     west.running = 1'b1;
     west_recovers();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
   // The west neighbor, as a Roseroot would, replays every frame that the chip's last heartbeat before the
@@ -2263,14 +2291,14 @@ module drb_chip_tb;
       wait_pin("wrap_west", 1'b0, 1000.0, waited);
       model.wrap_west = 1'b0;
     end
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
 
     replay_ahead_of_turn();
 
     stray_sof_then_break();
     short_outage();
     short_outage_east();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
 
     generate_ring = '{1'b1, 1'b1};
     generate_host = 1'b1;
@@ -2280,8 +2308,9 @@ module drb_chip_tb;
     #(2us);
     heartbeat_check("after the wrap run");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
+    replay_loss_check("after the wrap run");
   endtask
 
   // forced wrap while a frame is still leaving on that side
@@ -2329,7 +2358,7 @@ module drb_chip_tb;
     expect_replays(SIDE_EAST, retired);
     drain(10000.0);
     expect_register(REG_STATUS, 32'h0000_000E, 32'h0000_030F);
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
 
     // traffic on both rings after the wrap is lifted
     spi_write(REG_CONFIG, NODE);
@@ -2341,7 +2370,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the forced wrap");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
   // wrap swept across frames in flight
@@ -2531,7 +2560,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the sweep");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
     expect_counter("CNT_TURN_DROP", REG_CNT_TURN_DROP, model.turn_drops);
   endtask
 
@@ -2635,7 +2664,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the replay start trials");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
   // The west side wraps inside a stream of header-only frames bound west, with a few IDLEs between them. The
@@ -2694,7 +2723,7 @@ module drb_chip_tb;
     drain();
     heartbeat_check("after the stream trials");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
   // The east side turns ring A while long passing frames from the west arrive back to back, and its forced wrap
@@ -2725,7 +2754,7 @@ module drb_chip_tb;
     end
     heartbeat_check("after the wrap lifts in mid-frame");
     traffic_counters();
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
   // A passing frame cut in its payload leaves on txa short of its header length, so neither end counts it. The
@@ -2764,7 +2793,7 @@ module drb_chip_tb;
     wait_pin("wrap_east", 1'b0, 1000.0, waited);
     model.wrap_east = 1'b0;
     drain(10000.0);
-    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
@@ -3072,6 +3101,7 @@ module drb_chip_tb;
         test_turn_hold();
         turn_ends_mid_frame();
         cut_frame_not_counted();
+        replay_loss_check("at the end of the run");
       end
       "reorder": begin
         test_reorder();

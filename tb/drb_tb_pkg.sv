@@ -251,11 +251,11 @@ package drb_tb_pkg;
       bitmap[key] = bitmap[key] >> 1;
     endfunction
 
-    // E - R for the resync frame R that restarted the window, kept while it is 1 to 7
+    // E - R for the resync frame R that restarted the window, kept while it is 1 to 16
     function void follow_resync(int key, bit [11:0] old_expected);
       if (since_resync[key] != 0) begin
         since_resync[key] += int'(expected_seq[key] - old_expected);
-        if (since_resync[key] > 7)
+        if (since_resync[key] > 16)
           since_resync[key] = 0;
       end
     endfunction
@@ -296,6 +296,8 @@ package drb_tb_pkg;
         end else begin
           bitmap[key][distance - 1] = 1'b1;
           parked[slot(key, seq)] = f;
+          if (distance == 16)
+            since_resync[key] = 0;
         end
       end else if (distance >= 2048) begin
         duplicates++;
@@ -341,6 +343,9 @@ package drb_tb_pkg;
     int stream;
     bit in_window;
     realtime arrived_ns;
+    drb_frame history_frame;
+    int history_port;
+    bit at_risk;
 
     function new(drb_frame frame, int port, int wrap, int verdict);
       this.frame = frame;
@@ -354,6 +359,9 @@ package drb_tb_pkg;
       stream = -1;
       in_window = 0;
       arrived_ns = -1.0;
+      history_frame = null;
+      history_port = -1;
+      at_risk = 0;
     endfunction
 
     function bit accepts(int at_port, int at_wrap);
@@ -380,6 +388,10 @@ package drb_tb_pkg;
     drb_frame arrived_log[2][$];
     drb_frame deferred[$];
     int deferred_replays;
+
+    // the 16 places of each transmit port's history, newest last
+    drb_frame history[2][$];
+    bit history_cut[2];
 
     int errors;
     int turn_drops;
@@ -557,10 +569,50 @@ package drb_tb_pkg;
     endfunction
 
     // replay of a frame that already left on the side that wrapped
-    function void expect_replay(drb_frame f, int port, int wrap);
+    function void expect_replay(drb_frame f, int port, int wrap, drb_frame original = null);
       drb_expect e = new(f, port, wrap, CRC_GOOD);
+      bit held = 0;
+      e.history_frame = original;
+      e.history_port = port == PORT_TXA ? PORT_TXB : PORT_TXA;
+      foreach (history[e.history_port][i])
+        if (history[e.history_port][i] == original)
+          held = 1;
+
+      // its place was taken before the wrap was seen
+      if (original != null && !held) begin
+        e.at_risk = 1;
+        e.optional = 1;
+      end
       ring_expect.push_back(e);
       retry_unmatched();
+    endfunction
+
+    // A frame that leaves takes the place of the one sent 16 before it on that port. A frame cut short gives
+    // its place back to the next one. A replay still due for the frame pushed out may now be lost, which is
+    // decided only by whether it arrives, because a frame read whole can still wait in the add queue.
+    function void take_place(int port, drb_frame got);
+      drb_frame gone;
+      if (history_cut[port])
+        void'(history[port].pop_back());
+      history_cut[port] = got.crc_mode == CRC_TRUNCATED;
+      history[port].push_back(got);
+      if (history[port].size() <= 16)
+        return;
+      gone = history[port].pop_front();
+      foreach (ring_expect[i])
+        if (ring_expect[i].history_frame == gone && !ring_expect[i].arrived) begin
+          ring_expect[i].at_risk = 1;
+          ring_expect[i].optional = 1;
+        end
+    endfunction
+
+    // replays due from a port's history that never arrived after their place was taken
+    function int replays_lost(int history_port);
+      int count = 0;
+      foreach (ring_expect[i])
+        if (ring_expect[i].at_risk && !ring_expect[i].arrived && ring_expect[i].history_port == history_port)
+          count++;
+      return count;
     endfunction
 
     function bit match_ring(int port, drb_frame got, bit report);
@@ -581,6 +633,8 @@ package drb_tb_pkg;
             deferred_replays++;
             if (got.wrap < 2) begin
               drb_expect replay = new(e.frame, port == PORT_TXB ? PORT_TXA : PORT_TXB, got.wrap + 1, CRC_GOOD);
+              replay.history_frame = got;
+              replay.history_port = port;
               ring_expect.push_back(replay);
             end
           end
@@ -611,6 +665,7 @@ package drb_tb_pkg;
     endfunction
 
     function void arrive_ring(int port, drb_frame got);
+      take_place(port, got);
       if (got.crc_mode == CRC_TRUNCATED || got.crc_mode == CRC_CORRUPT) begin
         realtime sent = -1.0;
         bad_arrivals++;
