@@ -399,8 +399,9 @@ A copy can come later only in the cases below.
 * Each number of the key lost before the failed port (a CRC error upstream, or a host frame dropped for want of
   credit) lets the frames behind ``R`` reach one number further.
 * A side whose link still carries frames while its replay goes round the other ring (a wrap forced by
-  ``CONFIG.force_wrap``, a receiver that failed in the other direction only, or a link that comes up again before the
-  replay has caught up) delivers the later frames directly, ahead of the replayed copy.
+  ``CONFIG.force_wrap``, a receiver that failed in the other direction only, a link that failed on link errors but
+  still passes good frames, or a link that comes up again before the replay has caught up) delivers the later frames
+  directly, ahead of the replayed copy. A replay held back behind passing frames lets the copy trail further.
 * A broadcast turned at a wrapped side passes again the nodes that copied it on its way out.
 
 In the last two cases the copy trails the direct frames by the time that the longer way takes, so it is dropped only
