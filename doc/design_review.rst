@@ -120,6 +120,48 @@ No.    Failing case                                        Severity  Status     
        would close the gap.
 =====  ==================================================  ========  ==================================================  ==============================
 
+Review of the protocol round
+----------------------------
+
+The restart count rule, the late resync copies and the replay under load were reviewed in the same way. The rows
+below concern the replay.
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Status                                              Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+2      A side wraps again while its replay from the last   serious   Stated. The new wrap extends the running replay,    no run yet
+       wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
+       unretired frame sends frames a second time, and               every frame sent since. Only frames not yet read
+       appending sends others in a different order.                  whole are due.
+10     A back-to-back stream of long frames 1.3% fast      serious   Fixed in part. An added frame drops its second      no run yet
+       through the wrapped side outruns the replay even              IDLE while the replay has frames due, and after a
+       with the other ring idle. Replayed frames kept                loss the replay skips the oldest frame held as
+       both IDLEs and the read takes 755 ns a frame                  well, so it has two frame times for the next.
+       against 740 ns, and once 16 behind every read was             Reading two words an access is not adopted,
+       cut, so nothing was replayed.                                 because it changes the history datapath. About 2
+                                                                     frames in 51 are still lost at 755 ns a frame.
+11     Frames that the history overwrites before a wrap,   serious   Fixed. At the wrap they are counted in the side's   no run yet
+       while a neighbor's receiver is held in reset and              loss counter and set IRQ.replay_lost, as possibly
+       its LINK_DOWN waits for the heartbeat slot, are               lost. LINK_DOWN timing is kept, because the C4
+       lost without a count.                                         rule needs it.
+12     The host gets only a count of lost frames, not      serious   Not adopted. The count and the interrupt are what   interface page
+       which ones, and CNT_REPLAY is one counter for both            a wrap's recovery needs, and telling which frames
+       sides.                                                        were lost is left to the hosts' end-to-end
+                                                                     protocol. The identity of CNT_REPLAY and the loss
+                                                                     counters is stated over both sides together.
+13     RESET.tx cuts a replayed frame that was already     serious   Not fixed. The host that writes RESET.tx knows      interface page
+       counted in CNT_REPLAY, and it is lost with no                 that frames in progress are lost, and the
+       count.                                                        interface page says so.
+14     The 1.3% offset leaves no room for a heartbeat      serious   Fixed in the interface page. The 1.3% holds with    interface page
+       when the neighbors' HB_PERIOD differ, a WATERMARK             the same HB_PERIOD on both neighbors (0.66% for
+       above about 30 never drops an IDLE before the                 1024 against 128), WATERMARK is at most 14, and a
+       transit queue is full, and a full transit queue               full transit queue holds back the receive FIFO,
+       was not defined.                                              which then ends the open frame as bad and counts a
+                                                                     link error, as in release 1.0.1.
+15     The plan counts 13 counters and counter gates and   minor     Fixed. The plan gives 15 counters and the replay's  plan
+       still lists the replay at line rate as open.                  loss rule.
+=====  ==================================================  ========  ==================================================  ==============================
+
 Findings of the protocol models
 -------------------------------
 

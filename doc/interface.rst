@@ -221,8 +221,17 @@ each queue holds 31 words. The port sends whole frames. A passing frame is start
 are held. An added frame is started only when its end is held and no passing frame is waiting or open, that is with
 the transit queue empty, so a passing stream that arrives back to back holds added frames back for as long as it
 lasts. Two IDLEs follow every frame, passing, host or replayed alike. While the transit backlog is above ``WATERMARK``
-words, the second one is dropped. A frame of 18 words takes 75 symbols with both IDLEs, so dropping one absorbs a clock
-offset of up to 1.3% between neighbors.
+words, the second one is dropped. An added frame also drops it while a replay onto this link has further frames due
+that have not yet left (see Link monitor and wrap). The port cannot tell a host frame from a replayed one in its add
+queue, so this holds for both.
+
+A frame of 18 words takes 75 symbols with both IDLEs and 74 with one, so dropping one absorbs a clock offset of up to
+1.3% between neighbors. This holds when both neighbors use the same ``HB_PERIOD``, because a heartbeat then takes one
+symbol from the frames on both links alike. Behind a neighbor with a longer period the absorbed offset is smaller, for
+example about 0.66% for 1024 there against 128 here. ``WATERMARK`` must be at most 14, so that a frame of 17 words
+still fits above it in the transit queue. A transit queue that is full holds back the receive FIFO behind it, and once
+that FIFO is full too, the receiver ends the open frame as bad, counts a link error for that side and drops the rest
+of the frame.
 
 A heartbeat is sent every ``HB_PERIOD`` transmit clocks, after the frame in progress. While this side's receiver has
 failed for a fault of its own (loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in its place. A
@@ -275,12 +284,21 @@ and is replayed. A frame routed to the side in the few cycles before the turn st
 idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
 frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
 reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
-side as usual and the replay runs to its end. A frame keeps the route that the switch gave its header until its last
+side as usual, and the replay goes on through the frames due and ends with the last of them. A frame keeps the route that the switch gave its header until its last
 word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
-The replay keeps pace only while the other ring's link has room for it. Passing frames keep their priority there, so
-behind a passing stream that arrives back to back the replay sends nothing (see Transmit order), while the frames bound
-for the wrapped side still leave on it and enter its history.
+The replay keeps pace only while the other ring's link has room for it and the replay reads frames out of the history
+as fast as they enter it. Passing frames keep their priority on that link, so behind a passing stream that arrives back
+to back the replay sends nothing (see Transmit order), while the frames bound for the wrapped side still leave on it and
+enter its history. Reading a frame of 16 payload words takes about 102 core cycles (755 ns), and longer when the
+side's own history writes or passing words on the switch take a cycle. That is more than such a frame takes on a link
+with one IDLE (740 ns), so a back-to-back stream of long frames through the wrapped side outruns the replay even when
+the other ring is idle.
+
+A side that wraps again while its replay is still running extends that replay. The replay goes on from the frame it is
+reading, in send order, through every frame sent since, and the side turns only once it has caught up again. Only the
+frames that the replay has not yet read whole are due, so no frame is replayed twice. The frames due to a replay are
+those unretired when its side wraps and those sent on that side before its RESTART.
 
 The history has 16 places, which the frames sent on its side take in turn. A frame takes its place when the transmit
 port moves its header toward the link, at most 8 words before its SOF leaves, and the frame that held the place is
@@ -291,39 +309,52 @@ queue is full. A frame due for the replay whose place is taken before the replay
 * a frame that the replay has not started is skipped;
 * a frame that it has partly read is ended as bad in the add queue and dropped there, so none of it reaches the link.
 
-The replay then goes on with the oldest frame that the history still holds. The lost frames are therefore always the
-oldest ones that the replay had still to read, and every frame that is not lost, a frame read whole that still waits in
-the add queue included, is replayed exactly once and in the order sent. A frame that left bad is never replayed and
-does not count as lost. Only frames due for a replay can be lost, that is the frames unretired when it starts and those
-sent on the side until it ends. Before a wrap the history overwrites unretired frames without counting them, because it
-cannot tell whether the neighbor has them. A replay whose side comes up before it ends stops after the frame it is
-reading, and the frames it has not read are neither replayed nor counted as lost.
+The replay then skips the oldest frame that the history still holds as well, which is lost too, and goes on with the
+frame after it. That frame's place is taken two frames later rather than one, which gives the replay time to read it
+whole. The lost frames are therefore always the oldest ones that the replay had still to read, and every frame that is
+not lost, a frame read whole that still waits in the add queue included, is replayed exactly once and in the order
+sent. A frame that left bad is never replayed and does not count as lost.
+
+The history also overwrites unretired frames before a wrap, for example while a neighbor's receiver is held in reset
+and its LINK_DOWN waits for the next heartbeat slot. When the side wraps, the frames sent after the last one that a
+heartbeat retired and before the oldest one that the history still holds are counted as lost as well. They are only
+possibly lost, because the neighbor may have received some of them. A heartbeat that retires such frames before the
+wrap takes them out of this count.
 
 Each lost frame adds one to ``CNT_LOST_WEST`` or ``CNT_LOST_EAST``, after the side whose history held it, and sets
-``IRQ.replay_lost``, both within 4 core cycles of the moment its place is taken. ``CNT_REPLAY`` counts only the frames
-read whole, so over a replay ``CNT_REPLAY`` and the loss counter together rise by exactly the number of good frames it
-was due. No node holds a lost frame any more, so the host must recover the frames of that interval itself.
+``IRQ.replay_lost``. The counter steps by one a core cycle, from at most 4 core cycles after the place is taken or the
+side wraps. ``CNT_REPLAY`` counts only the frames read whole. Over the replays of both sides together, ``CNT_REPLAY``,
+``CNT_LOST_WEST`` and ``CNT_LOST_EAST`` therefore rise by exactly the number of good frames due plus the frames counted
+at the wraps. The chip reports only how many frames were lost, which is what a wrap needs. Telling which ones, and
+sending them again, is left to the hosts' own end-to-end protocol. A frame cut by ``RESET.tx`` is lost without a
+count, as the host that writes ``RESET.tx`` knows that frames in progress are lost.
 
 For example, the west side wraps on LINK_DOWN with 4 frames unretired (frames 0 to 3). The west neighbor goes on
 sending ring A passing frames of 16 payload words back to back, and ring B frames bound west go on leaving on ``txb``.
-A frame of 18 words takes 73 symbols and its IDLEs. A neighbor 1.3% fast sends one every 75 of its symbols, or every
-740.4 ns. ``txa`` needs 74 symbols (740 ns) for each with its second IDLE dropped, which it does while the backlog is
-above ``WATERMARK`` (8), so the backlog settles near 8 words, the transit queue never empties and no replayed frame
-starts. The replay reads frame 0
-whole and part of frame 1 into the east add queue and waits. The 13th frame after the wrap (frame 16) takes the place of
-frame 0, which is safe in the add queue. Frame 17 cuts frame 1, frames 18 and 19 take the places of frames 2 and 3, and
-from then on every frame on ``txb`` takes the place of the one sent 16 before it. After 20 frames on ``txb`` (frames 4
-to 23), frames 1 to 7 are lost and ``CNT_LOST_WEST`` has risen by 7. When the stream pauses, ``txa`` sends frame 0 and
-then frames 8 to 23, oldest first, and ``CNT_REPLAY`` rises by 17.
+A frame of 18 words takes 73 symbols and its IDLEs. A neighbor 1.3% fast with our ``HB_PERIOD`` sends one every 75 of
+its symbols, or every 740.4 ns. ``txa`` needs 74 symbols (740 ns) for each with its second IDLE dropped, which it does
+while the backlog is above ``WATERMARK`` (8), so the backlog settles near 8 words, the transit queue never empties and no
+replayed frame starts. The replay reads frame 0 whole and part of frame 1 into the east add queue and waits. Frame 16
+takes the place of frame 0, which is safe in the add queue. Frame 17 takes the place of frame 1, which is cut, and the
+replay skips frame 2 and waits on frame 3. Frame 19 takes the place of frame 3, which is lost with frame 4, and so on,
+two frames for every second frame on ``txb``. After 20 frames on ``txb`` (frames 4 to 23), frames 1 to 8 are lost and
+``CNT_LOST_WEST`` has risen by 8. When the stream pauses, ``txa`` sends frame 0 and then frames 9 to 23, oldest first,
+and ``CNT_REPLAY`` rises by 16.
 
-Whether a replayed frame drops its second IDLE changes this pace only a little. It drops it like any other frame when
-the passing frames that queued behind it are more than ``WATERMARK`` words, and then takes 74 symbols instead of 75.
-Take a west neighbor at our own rate that sends bursts of four such frames back to back with 100 IDLEs after each
-burst. ``txa`` then has about 100 symbols free in every 400 (4 us), so the replay moves at most 1.35 frames in that
-time with one IDLE, or 1.33 with both, about 338,000 or 333,000 frames a second. With ring B frames bound west at
-400,000 a second, the replay falls behind by at least 62,000 or 67,000 frames a second, and from a history with nothing
-unretired it is 16 frames behind within about 260 us or 240 us. It gets less than this bound, because a replayed
-frame starts only once the transit queue has emptied.
+In the second example ring A is idle, and the ring B frames bound west come back to back from an east neighbor 1.3%
+fast, so ``txb`` sends one every 740 ns. Each enters the west history, and ``txa`` carries only the replay. With its
+second IDLE dropped while more frames are due, a replayed frame of 18 words takes 74 symbols (740 ns) as well, and the
+link keeps pace. Were both IDLEs kept, the link alone would fall 10 ns behind with every frame. The reading does not keep
+pace. At 755 ns a frame it loses 15 ns a frame, so after each loss it reads about 49 frames whole before the next one
+is cut, and about 2 frames in 51 (4%) are lost. Each core cycle lost to another access while a frame is read adds
+7.4 ns, and at 6.5 cycles a word (808 ns a frame) about 2 frames in 13 are lost.
+
+Where the passing stream pauses, the replay gets the time of the pauses. Take a west neighbor at our own rate that sends
+bursts of four long frames back to back with 100 IDLEs after each burst. ``txa`` then has about 100 symbols free in
+every 400 (4 us), so the replay moves at most 1.35 frames in that time with one IDLE, or 1.33 with both, about 338,000
+or 333,000 frames a second. With ring B frames bound west at 400,000 a second, the replay falls behind by at least
+62,000 or 67,000 frames a second, and from a history with nothing unretired it is 16 frames behind within about 260 us
+or 240 us. It gets less than this bound, because a replayed frame starts only once the transit queue has emptied.
 
 The replay does not wait for a frame that the failed side is still sending, which enters the history once it has
 left and is replayed in its turn. Take a header-only frame oldest in the history and a healthy side whose transmit
@@ -525,7 +556,7 @@ All registers are 32 bits wide. Fields not listed read 0. RW1C bits are cleared 
      - ``WATERMARK``
      - RW
      - 8
-     - [5:0] transit backlog in words above which trailing IDLEs are dropped
+     - [5:0] transit backlog in words above which trailing IDLEs are dropped, at most 14
    * - 0x0C
      - ``MBIST_CTRL``
      - RW

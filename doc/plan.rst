@@ -54,7 +54,7 @@ Duplicate filter              ``drb_dup_filter``   sequence-table pipeline, bypa
 Host port                     ``drb_host_port``    DDR capture and launch, credit byte, both   1,500       250
                                                    queue controllers, two MBIST controllers
 Wrap controller               ``drb_wrap_ctrl``    one state machine per side                  300         20
-Register file                 ``drb_spi_regs``     SPI slave, registers, 13 counters, tick     4,000       730
+Register file                 ``drb_spi_regs``     SPI slave, registers, 15 counters, tick     4,000       730
 MBIST                         ``drb_mbist``,       March controllers, sequencer                2,500       320
                               ``drb_mbist_seq``
 Clocks and resets             ``drb_clocks``       clock muxes, reset synchronizers,           300         14
@@ -402,7 +402,7 @@ host-out credit and commit sample               ``clk_tx_ref``   500           o
 ==============================================  ===============  ============  ==========================================
 
 Every other gate must stay shut for the whole window. That covers the seven MBIST controllers and the MBIST sequencer,
-because no MBIST runs, and the SPI register bank with its write, read and 13 counter gates, because nothing is
+because no MBIST runs, and the SPI register bank with its write, read and 15 counter gates, because nothing is
 accessed or counted. It also covers the frame path (link side classification and stages, the receive frame gate, the
 reorder engines, the switch, the duplicate filter and its table, the transmit core, word and CRC gates, the transmit
 queues and FIFOs, the history word gate), the whole host-in side, the host-out write and read paths and the output
@@ -551,4 +551,4 @@ The last RTL round settled C3 (only frames that reach their CRC word are counted
 its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
 different moments on its two ends (C5, whose RESTART rule passes the Murphi model but is not in the interface page or
 the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
-replay that falls behind a neighbor up to 1.3% fast (case 3). All are listed in Roseroot-DRB design review.
+replay that falls behind under load (case 3, whose losses the interface page now states and the chip counts). All are listed in Roseroot-DRB design review.
