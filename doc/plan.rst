@@ -186,6 +186,22 @@ up to four cycles in the bus and stage registers while the port's registered idl
 be in the history before the end is taken. The switch turns each replayed frame, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
 modelled in ``model/ring.m``.
 
+A replay falls behind when passing frames hold the other link, or when long frames enter the history faster than the
+replay reads them one word an access. We keep its index at most 16 behind the send counter. When a new header takes
+the place of the frame due next, that frame is lost and the one after it is skipped as well, which gives the replay two
+frame times for the next. A frame that is being read when its place goes is cut and ended as bad, so that the add queue
+drops it, unless its last word is already in hand. Because the index never lags by more than 16, the 7-bit distances
+stay exact however long the add queue stalls the replay. Losses go into a small pending count that feeds the side's
+loss counter one a cycle and keeps the engine's gate open until it is empty. While no replay runs, the engine also
+counts the entries retired only because their place was reused, less those that a later heartbeat confirms, and adds
+them at the next start. A wrap while the replay runs extends it. The engine takes the start in any state, holds the turn
+again and goes on from where it is, and the wrap controller ignores a catch-up for the two cycles that the start takes
+to arrive.
+
+Each word in the transmit FIFO carries a flag for the add queue. While the other side's replay has frames left to send,
+an added frame keeps only one trailing IDLE. The link side takes that condition through a synchronizer that is clocked
+only while a frame is sent, so it adds no flop that toggles at idle.
+
 Switch
 ------
 

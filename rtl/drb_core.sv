@@ -99,8 +99,8 @@ module drb_core
   logic        tick;
   logic        mbist_start;
   logic [9:0]  status;
-  logic [6:0]  irq_events;
-  logic [12:0] count_events;
+  logic [7:0]  irq_events;
+  logic [14:0] count_events;
   logic [6:0]  mbist_fail;
   logic [15:0] mbist_cycles;
   logic [69:0] mbist_addr;
@@ -248,6 +248,10 @@ module drb_core
   logic ev_tx_east;
   logic ev_replayed_west;
   logic ev_replayed_east;
+  logic ev_lost_west;
+  logic ev_lost_east;
+  logic replay_due_west;
+  logic replay_due_east;
   logic host_in_frame;
   logic hin_dropped;
   logic host_out_frame;
@@ -333,10 +337,14 @@ module drb_core
     .replay_caught_up (replay_caught_up_west),
     .add_empty     (add_empty_west),
     .other_add_empty (add_empty_east),
+    .replay_due    (replay_due_west),
+    .other_replay_busy (replay_busy_east),
+    .other_replay_due (replay_due_east),
     .ev_rx_frame   (ev_rx_west),
     .ev_link_error (ev_error_west),
     .ev_tx_frame   (ev_tx_west),
     .ev_replayed   (ev_replayed_west),
+    .ev_lost       (ev_lost_west),
     .mb_start      (mb_start),
     .mb_busy       (mb_busy[1:0]),
     .mb_done       (mb_done[1:0]),
@@ -414,10 +422,14 @@ module drb_core
     .replay_caught_up (replay_caught_up_east),
     .add_empty     (add_empty_east),
     .other_add_empty (add_empty_west),
+    .replay_due    (replay_due_east),
+    .other_replay_busy (replay_busy_west),
+    .other_replay_due (replay_due_west),
     .ev_rx_frame   (ev_rx_east),
     .ev_link_error (ev_error_east),
     .ev_tx_frame   (ev_tx_east),
     .ev_replayed   (ev_replayed_east),
+    .ev_lost       (ev_lost_east),
     .mb_start      (mb_start),
     .mb_busy       (mb_busy[3:2]),
     .mb_done       (mb_done[3:2]),
@@ -652,8 +664,6 @@ module drb_core
     .failed_east       (failed_east),
     .force_wrap_west   (force_wrap_west),
     .force_wrap_east   (force_wrap_east),
-    .replay_busy_west  (replay_busy_west),
-    .replay_busy_east  (replay_busy_east),
     .replay_caught_up_west (replay_caught_up_west),
     .replay_caught_up_east (replay_caught_up_east),
     .wrap_west         (wrap_west),
@@ -701,6 +711,7 @@ module drb_core
   };
 
   assign irq_events = {
+    ev_lost_west | ev_lost_east,
     skipped,
     hin_dropped,
     mbist_done_pulse,
@@ -711,6 +722,8 @@ module drb_core
   };
 
   assign count_events = {
+    ev_lost_east,
+    ev_lost_west,
     turn_dropped,
     ev_replayed_west | ev_replayed_east,
     skipped,

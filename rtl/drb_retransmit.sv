@@ -29,6 +29,8 @@ module drb_retransmit
   output logic        replay_valid,
   input  logic        replay_ready,
   output logic        replayed,
+  output logic        replay_due,
+  output logic        lost,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -116,7 +118,7 @@ module drb_retransmit
       clock_enable <= 1'b1;
     end else begin
       clock_enable <= dp_hold || hist_valid || in_valid || hb_retire_valid || came_up || replay_start
-                      || replay_busy || replayed || ram_men;
+                      || replay_busy || replayed || ram_men || lost;
     end
   end
 
@@ -194,6 +196,22 @@ module drb_retransmit
   logic caught_up;
   logic quiet;
 
+  // losses
+  logic [SLOT_BITS-1:0] next_slot;
+  logic reading;
+  logic tied;
+  logic hand_whole;
+  logic overwrite;
+  logic [1:0] overwrite_lost;
+  logic [1:0] overwrite_step;
+  logic detached;
+  logic cut;
+  logic start_waiting;
+  logic [6:0] overrun;
+  logic [7:0] lost_pending;
+  logic forced_retire;
+  logic [7:0] start_lost;
+
   // The frame still being written is not whole yet. A heartbeat may already have retired it, and the replay then
   // starts level with sent.
   assign complete_end = sent - 7'(writing);
@@ -211,9 +229,41 @@ module drb_retransmit
   assign header_word = {1'b1, tag_length[replay_slot] == 5'd0, tag_wrap[replay_slot], 1'b0, tag_header[replay_slot]};
   assign replay_half = replay_count[0] ? ram_q[31:0] : ram_q[63:32];
 
+  // A new header that takes the place of the frame due next loses that frame, unless its last word is already in
+  // hand. We then also skip the next frame, whose place goes two headers later, so that it can be read whole in time.
+  // The index thus never falls more than 16 behind sent, and the 7-bit distances stay exact however long the add
+  // queue stalls us. A frame in hand that loses its place is detached from the index and, if not whole, cut.
+  assign next_slot = replay_slot + SLOT_BITS'(1);
+  assign reading = state == R_SEND || state == R_READ || state == R_ADDRESS || state == R_CAPTURE || state == R_DATA;
+  assign tied = reading && !detached;
+  assign hand_whole = state == R_SEND && replay_word[FW_LAST];
+  assign overwrite = in_first && !dp_hold && !replay_rebased && replay_age == 7'(OUTSTANDING)
+                     && (reading || (state == R_SELECT && (holding || replay_index != replay_end)));
+
+  always_comb begin
+    overwrite_lost = 2'd0;
+    overwrite_step = 2'd0;
+    if (overwrite) begin
+      if (tied && hand_whole) begin
+        overwrite_step = 2'd1;
+      end else if (tied || !tag_bad[replay_slot]) begin
+        overwrite_lost = 2'd1 + 2'(!tag_bad[next_slot]);
+        overwrite_step = 2'd2;
+      end else begin
+        overwrite_step = 2'd1;
+      end
+    end
+  end
+
+  assign replay_due = state != R_IDLE && (replay_index != complete_end || reading);
+
+  // A start that meets a forced retire loses that entry as well, since the replay begins at the old acked.
+  assign forced_retire = in_first && !frame_short && outstanding == 7'(OUTSTANDING);
+  assign start_lost = (state == R_IDLE && in_replay_start) ? 8'(overrun) + 8'(forced_retire) : 8'd0;
+
   // A slot overwritten in the middle of its replay ends the frame as bad, so the receiver drops it.
   always_comb begin
-    if (replay_gone) begin
+    if (replay_gone || cut) begin
       payload_word = {1'b0, 1'b1, 2'd0, 1'b1, 32'd0};
     end else begin
       payload_word = {1'b0, replay_count + 5'd1 == tag_length[replay_slot], 2'd0, 1'b0, replay_half};
@@ -350,6 +400,9 @@ module drb_retransmit
       quiet_count <= '0;
       holding <= 1'b0;
       replay_caught_up <= 1'b0;
+      detached <= 1'b0;
+      cut <= 1'b0;
+      start_waiting <= 1'b0;
     end else if (dp_hold) begin
       state <= R_IDLE;
       replay_busy <= 1'b0;
@@ -359,9 +412,30 @@ module drb_retransmit
       slot_overwritten <= 1'b0;
       holding <= 1'b0;
       replay_caught_up <= 1'b1;
+      detached <= 1'b0;
+      cut <= 1'b0;
+      start_waiting <= 1'b0;
     end else begin
       replayed <= 1'b0;
       replay_caught_up <= 1'b0;
+
+      if (overwrite) begin
+        replay_index <= replay_index + 7'(overwrite_step);
+        if (tied) begin
+          detached <= 1'b1;
+          cut <= !hand_whole;
+        end
+      end
+
+      // A wrap while we run extends this replay from where it is. After a came_up the indices no longer hold, so
+      // the new replay starts afresh once this one ends.
+      if (in_replay_start && state != R_IDLE) begin
+        holding <= 1'b1;
+        quiet_count <= '0;
+        if (replay_rebased) begin
+          start_waiting <= 1'b1;
+        end
+      end
 
       if (in_came_up && state != R_IDLE) begin
         replay_rebased <= 1'b1;
@@ -393,7 +467,9 @@ module drb_retransmit
         // registered, so the port reads idle for up to four cycles before that frame reaches it. The end of
         // the replay is therefore taken only after eight more idle cycles in a row.
         R_WAIT_IDLE: begin
-          if (holding && !caught_up) begin
+          if (in_replay_start) begin
+            quiet_count <= '0;
+          end else if (holding && !caught_up) begin
             quiet_count <= '0;
             state <= R_SELECT;
           end else if (quiet) begin
@@ -413,7 +489,11 @@ module drb_retransmit
         end
 
         R_SELECT: begin
-          if (replay_rebased) begin
+          if (replay_rebased && (start_waiting || in_replay_start)) begin
+            replay_rebased <= 1'b0;
+            start_waiting <= 1'b0;
+            replay_index <= acked;
+          end else if (replay_rebased) begin
             replay_busy <= 1'b0;
             holding <= 1'b0;
             replay_caught_up <= holding;
@@ -421,12 +501,12 @@ module drb_retransmit
           end else if (holding && caught_up) begin
             quiet_count <= '0;
             state <= R_WAIT_IDLE;
-          end else if (!holding && replay_index == replay_end) begin
+          end else if (!holding && replay_index == replay_end && !in_replay_start) begin
             replay_busy <= 1'b0;
             state <= R_IDLE;
-          end else if (replay_skip) begin
+          end else if (replay_skip && !overwrite) begin
             replay_index <= replay_index + 7'd1;
-          end else begin
+          end else if (!overwrite) begin
             replay_word <= header_word;
             replay_valid <= 1'b1;
             replay_count <= '0;
@@ -438,8 +518,12 @@ module drb_retransmit
           if (replay_ready) begin
             replay_valid <= 1'b0;
             if (replay_word[FW_LAST]) begin
-              replayed <= 1'b1;
-              replay_index <= replay_index + 7'd1;
+              replayed <= !cut;
+              if (!detached) begin
+                replay_index <= replay_index + 7'd1;
+              end
+              detached <= 1'b0;
+              cut <= 1'b0;
               state <= R_SELECT;
             end else begin
               state <= R_READ;
@@ -475,5 +559,38 @@ module drb_retransmit
       endcase
     end
   end
+
+  // Unretired frames whose places were reused while no replay ran. A heartbeat that still reaches into them
+  // confirms those below its count. They are counted as lost when the next replay starts.
+  always_ff @(posedge clk_engine or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overrun <= '0;
+    end else if (dp_hold || in_came_up) begin
+      overrun <= '0;
+    end else if (state == R_IDLE && in_replay_start) begin
+      overrun <= '0;
+    end else if (state == R_IDLE && forced_retire) begin
+      if (overrun != 7'h7F) begin
+        overrun <= overrun + 7'd1;
+      end
+    end else if (in_retire && retire_ok) begin
+      overrun <= '0;
+    end else if (in_retire && acked - in_retire_count <= overrun) begin
+      overrun <= acked - in_retire_count;
+    end
+  end
+
+  // lost frames, reported one a cycle
+  always_ff @(posedge clk_engine or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lost_pending <= '0;
+    end else if (dp_hold) begin
+      lost_pending <= '0;
+    end else begin
+      lost_pending <= lost_pending + 8'(overwrite_lost) + start_lost - 8'(lost);
+    end
+  end
+
+  assign lost = lost_pending != 8'd0;
 
 endmodule

@@ -32,18 +32,18 @@ module drb_spi_regs (
   output logic        mbist_start,
 
   input  logic [9:0]  status,
-  input  logic [6:0]  irq_events,
+  input  logic [7:0]  irq_events,
   output logic        fault_irq,
 
   input  logic [6:0]  mbist_fail,
   input  logic [15:0] mbist_cycles,
   input  logic [69:0] mbist_addr,
 
-  input  logic [12:0] count_events
+  input  logic [14:0] count_events
 );
 
   localparam logic [31:0] CHIP_ID = 32'hD4B0_0001;
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 15;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CONFIG = 7'h01;
@@ -114,8 +114,8 @@ module drb_spi_regs (
 
   // writable registers
   logic [31:0] config_reg;
-  logic [6:0]  irq_pending;
-  logic [6:0]  irq_mask;
+  logic [7:0]  irq_pending;
+  logic [7:0]  irq_mask;
   logic        write_hit;
   logic        write_gclk;
 
@@ -134,7 +134,7 @@ module drb_spi_regs (
       force_wrap_west <= 1'b0;
       force_wrap_east <= 1'b0;
       domain_reset <= 5'd0;
-      irq_mask <= 7'd0;
+      irq_mask <= 8'd0;
       hb_period <= 16'd1024;
       tick_div <= 16'd135;
       hb_timeout <= 16'd40;
@@ -152,7 +152,7 @@ module drb_spi_regs (
             force_wrap_east <= write_data[9];
           end
           ADDR_RESET: domain_reset <= write_data[4:0];
-          ADDR_IRQ_MASK: irq_mask <= write_data[6:0];
+          ADDR_IRQ_MASK: irq_mask <= write_data[7:0];
           ADDR_HB_PERIOD: hb_period <= write_data[15:0];
           ADDR_TICK_DIV: tick_div <= write_data[15:0];
           ADDR_HB_TIMEOUT: hb_timeout <= write_data[15:0];
@@ -183,10 +183,10 @@ module drb_spi_regs (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      irq_pending <= 7'd0;
+      irq_pending <= 8'd0;
       fault_irq <= 1'b0;
     end else begin
-      irq_pending <= (irq_pending & ~(write_hit ? write_data[6:0] : 7'd0)) | irq_events;
+      irq_pending <= (irq_pending & ~(write_hit ? write_data[7:0] : 8'd0)) | irq_events;
       fault_irq <= |(irq_pending & ~irq_mask);
     end
   end
@@ -245,8 +245,8 @@ module drb_spi_regs (
       ADDR_CONFIG: read_value = config_reg;
       ADDR_RESET: read_value = {27'd0, domain_reset};
       ADDR_STATUS: read_value = {22'd0, status};
-      ADDR_IRQ: read_value = {25'd0, irq_pending};
-      ADDR_IRQ_MASK: read_value = {25'd0, irq_mask};
+      ADDR_IRQ: read_value = {24'd0, irq_pending};
+      ADDR_IRQ_MASK: read_value = {24'd0, irq_mask};
       ADDR_HB_PERIOD: read_value = {16'd0, hb_period};
       ADDR_TICK_DIV: read_value = {16'd0, tick_div};
       ADDR_HB_TIMEOUT: read_value = {16'd0, hb_timeout};

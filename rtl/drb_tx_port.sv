@@ -31,6 +31,8 @@ module drb_tx_port
   output logic        link_down_sent,
   input  logic [15:0] hb_period,
   input  logic [5:0]  watermark,
+  input  logic        replay_busy,
+  input  logic        replay_due,
 
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -97,11 +99,15 @@ module drb_tx_port
   logic [6:0]  count_gray;
 
   logic        link_pop;
-  logic [36:0] link_head;
+  logic [37:0] link_head;
   logic        link_empty;
   logic        link_head_first;
 
   logic        backlog_synced;
+  logic        send_added;
+  logic        replay_more;
+  logic        replay_more_synced;
+  logic        word_added;
   logic        link_down_synced;
   logic [15:0] period_synced;
   logic [6:0]  count_gray_synced;
@@ -307,8 +313,22 @@ module drb_tx_port
     end
   end
 
+  // Each word carries whether it came from the add queue, and while the other side's replay still has frames to
+  // send, an added frame keeps only one trailing IDLE.
+  always_ff @(posedge core_gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      send_added <= 1'b0;
+      replay_more <= 1'b0;
+    end else begin
+      if (moving) begin
+        send_added <= ~from_transit;
+      end
+      replay_more <= replay_due | (replay_busy & (add_lasts != 6'd0));
+    end
+  end
+
   drb_async_fifo #(
-    .WIDTH (37),
+    .WIDTH (38),
     .DEPTH (FIFO_DEPTH)
   ) u_fifo (
     .scan_en  (scan_en),
@@ -316,7 +336,7 @@ module drb_tx_port
     .wr_rst_n (rst_core_n),
     .wr_clear (hold),
     .wr_push  (fifo_push),
-    .wr_data  (send_word),
+    .wr_data  ({send_added, send_word}),
     .wr_full  (fifo_full),
     .wr_level (fifo_level),
     .rd_clk   (tx_clk),
@@ -502,7 +522,7 @@ module drb_tx_port
 
   // symbol sequencer
   assign link_head_first = link_head[FW_FIRST];
-  assign gap_done = backlog_synced ? (gap_count != 2'd0) : (gap_count == 2'd2);
+  assign gap_done = (backlog_synced | (word_added & replay_more_synced)) ? (gap_count != 2'd0) : (gap_count == 2'd2);
 
   drb_crc32_byte u_crc (
     .crc      (crc),
@@ -608,6 +628,22 @@ module drb_tx_port
     .scan_en (scan_en),
     .gclk    (crc_gclk)
   );
+
+  // The flag is sampled only while a frame is sent, so it holds still through the gap that follows.
+  drb_sync u_replay_more_sync (
+    .clk   (crc_gclk),
+    .rst_n (tx_rst_n),
+    .d     (replay_more),
+    .q     (replay_more_synced)
+  );
+
+  always_ff @(posedge word_gclk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      word_added <= 1'b0;
+    end else if (load_word) begin
+      word_added <= link_head[37];
+    end
+  end
 
   always_ff @(posedge word_gclk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin

@@ -7,8 +7,6 @@ module drb_wrap_ctrl (
   input  logic failed_east,
   input  logic force_wrap_west,
   input  logic force_wrap_east,
-  input  logic replay_busy_west,
-  input  logic replay_busy_east,
   input  logic replay_caught_up_west,
   input  logic replay_caught_up_east,
 
@@ -34,10 +32,9 @@ module drb_wrap_ctrl (
   assign wrap_west_next = failed_west || force_wrap_west;
   assign wrap_east_next = failed_east || force_wrap_east;
 
-  // A wrap that rises again while the previous replay of that side still runs waits for it to end,
-  // because the engine ignores a start while busy. It is dropped if the side unwraps meanwhile.
-  assign request_west = wrap_west_next && (pending_west || !wrap_west);
-  assign request_east = wrap_east_next && (pending_east || !wrap_east);
+  // A wrap that rises again while the previous replay of that side still runs extends that replay.
+  assign request_west = wrap_west_next && !wrap_west;
+  assign request_east = wrap_east_next && !wrap_east;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -54,7 +51,7 @@ module drb_wrap_ctrl (
   end
 
   // A side that wraps turns nothing until its replay has caught up with the frames it still sends. A catch-up
-  // reported while the next replay of that side is pending belongs to the old one and is ignored.
+  // reported in the two cycles before the engine takes a start belongs to the old replay and is ignored.
   assign turn_west = wrap_west && !hold_west;
   assign turn_east = wrap_east && !hold_east;
 
@@ -67,14 +64,14 @@ module drb_wrap_ctrl (
         hold_west <= 1'b0;
       end else if (!wrap_west) begin
         hold_west <= 1'b1;
-      end else if (replay_caught_up_west && !pending_west) begin
+      end else if (replay_caught_up_west && !replay_start_west && !pending_west) begin
         hold_west <= 1'b0;
       end
       if (!wrap_east_next) begin
         hold_east <= 1'b0;
       end else if (!wrap_east) begin
         hold_east <= 1'b1;
-      end else if (replay_caught_up_east && !pending_east) begin
+      end else if (replay_caught_up_east && !replay_start_east && !pending_east) begin
         hold_east <= 1'b0;
       end
     end
@@ -88,10 +85,10 @@ module drb_wrap_ctrl (
       replay_start_west <= 1'b0;
       replay_start_east <= 1'b0;
     end else begin
-      replay_start_west <= request_west && !replay_busy_west;
-      replay_start_east <= request_east && !replay_busy_east;
-      pending_west <= request_west && replay_busy_west;
-      pending_east <= request_east && replay_busy_east;
+      replay_start_west <= request_west;
+      replay_start_east <= request_east;
+      pending_west <= replay_start_west;
+      pending_east <= replay_start_east;
     end
   end
 

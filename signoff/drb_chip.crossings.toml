@@ -100,6 +100,12 @@ reason = "one-bit level: transit backlog above WATERMARK, compared in clk_core; 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_west.u_tx_port.replay_more", "u_core.u_east.u_tx_port.replay_more"]
+to = ["u_core.u_west.u_tx_port.u_replay_more_sync.stage1", "u_core.u_east.u_tx_port.u_replay_more_sync.stage1"]
+reason = "one-bit level: the other side's replay still has frames to send; it only picks whether an added frame drops its second trailing IDLE"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_west.u_tx_port.link_down_request", "u_core.u_east.u_tx_port.link_down_request"]
 to = ["u_core.u_west.u_tx_port.u_link_down_sync.stage1", "u_core.u_east.u_tx_port.u_link_down_sync.stage1"]
 reason = "one-bit level: send LINK_DOWN in place of the heartbeat while this side's receiver has failed"
