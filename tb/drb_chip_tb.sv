@@ -1007,6 +1007,61 @@ module drb_chip_tb;
     drain();
   endtask
 
+  // A resync frame and the fifteen numbers after it reach the host from the west, all after the chip's last
+  // heartbeat to the west, and the west link then fails. The west neighbor replays all sixteen round the ring,
+  // so they come back from the east one wrap count up, the copy of the resync frame with E 16 past it. The
+  // copy and the fifteen after it must be dropped, and the next new number follows without a gap.
+  task automatic resync_copy_by_replay(int source);
+    drb_frame replayed[$];
+    int heartbeats;
+    int count;
+    int base;
+    realtime waited;
+
+    // HB_PERIOD at 1024 leaves room for all sixteen frames between two heartbeats to the west
+    spi_write(REG_HB_PERIOD, 1024);
+    #(12us);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, source, 1, 650, 1), 500.0);
+    heartbeats = west.chip_heartbeats;
+    while (west.chip_heartbeats == heartbeats)
+      #(2ns);
+    heartbeats = west.chip_heartbeats;
+    count = west.chip_heartbeat_count;
+    send_ring(SIDE_WEST, directed_frame(NODE, source, 1, 700, 1, 1'b1));
+    for (int s = 701; s <= 715; s++)
+      send_ring(SIDE_WEST, directed_frame(NODE, source, 1, s, 1));
+    settle(SIDE_WEST, 1000.0);
+    check_equal("heartbeats to the west while the resync frame and the fifteen after it were sent",
+                west.chip_heartbeats - heartbeats, 0);
+
+    // the west link fails before the next heartbeat retires them
+    west.running = 1'b0;
+    base = west.sent_since_chip_up - ((west.sent_since_chip_up - count) % 128 + 128) % 128;
+    foreach (west.sent_log[i])
+      if (west.sent_log[i].index >= base)
+        replayed.push_back(west.sent_log[i]);
+    check_equal("frames the west neighbor replays", replayed.size(), 16);
+    if (replayed.size() > 0 && !(replayed[0].resync() && replayed[0].seq() == 700))
+      fail($sformatf("first frame replayed by the west neighbor is %s, not the resync frame", replayed[0].text()));
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    wait_link_down(SIDE_WEST, 12000.0, "after the west link failed with a resync frame unretired");
+
+    foreach (replayed[i]) begin
+      drb_frame f = replayed[i].copy();
+      f.wrap = replayed[i].wrap + 1;
+      send_ring(SIDE_EAST, f);
+    end
+    send_ring(SIDE_EAST, directed_frame(NODE, source, 1, 716, 1));
+    send_ring(SIDE_EAST, directed_frame(NODE, source, 1, 717, 2));
+    settle(SIDE_EAST, 1000.0);
+
+    west.running = 1'b1;
+    west_recovers();
+    spi_write(REG_HB_PERIOD, 128);
+    drain();
+  endtask
+
   // duplicate filter cases over both rings
   task automatic test_reorder();
     int delivered;
@@ -1186,6 +1241,10 @@ module drb_chip_tb;
       send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 24, 1, s, 1), 500.0);
     for (int s = 700; s <= 702; s++)
       send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 24, 1, s, 2, s == 700), 500.0);
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+
+    // a copy of a resync frame brought 16 numbers late by a replay across the failed link
+    resync_copy_by_replay(25);
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
 
     drain();
