@@ -100,15 +100,14 @@ No.    Failing case                                        Severity  Status     
        frames of the key, or 13 parked frames of any key             behind, and loses frames after 16, only when the
        on that ring, go ahead of it, or once one of them             other ring's link has no room for it.
        stays parked for AGE_LIMIT.
-4      A second copy of a resync frame, for example from   serious   Fixed in part. The table keeps ``E - R`` for the    test=resync_reuse
-       a replay, restarts the window behind frames                   resync frame ``R`` that last restarted a key, in
-       already delivered.                                            its three spare bits, while it is 7 at most. A
-                                                                     resync frame with number ``R`` in that span is
-                                                                     dropped as a duplicate. A copy that comes after
-                                                                     ``E`` has moved further still restarts the window,
-                                                                     and a replay of 16 frames can bring one that late.
-                                                                     A source that restarts at ``R`` within that span
-                                                                     loses up to 7 frames.
+4      A second copy of a resync frame, for example from   serious   Fixed for every copy that a replay brings across a  model/seqtable.m,
+       a replay, restarts the window behind frames                   failed link. The table keeps E - R - 1 in its       test=resync_reuse
+       already delivered.                                            spare field and bitmap bit 15 until E is more than
+                                                                     16 past R, the furthest such a copy can come
+                                                                     (interface specification, section Delivery to the
+                                                                     host). A copy that races frames still delivered
+                                                                     directly can come later and restarts the window, a
+                                                                     stated limit (protocol round, row 8).
 5      A broadcast turned once just before the ring heals  serious   Fixed. A node that is not wrapped and gets its own  test=wrap, model/ring.m
        keeps an odd wrap count, is never stripped and                frame back with count 1 passes it on with count 2   (ring_broadcast and its
        circulates.                                                   and does not deliver it. The frame is dropped at    counterexample)
@@ -123,12 +122,32 @@ No.    Failing case                                        Severity  Status     
 Review of the protocol round
 ----------------------------
 
-The restart count rule, the late resync copies and the replay under load were reviewed in the same way. The rows
-below concern the replay.
+The restart count rule, the late resync copies and the replay under load were reviewed in the same way before their
+RTL. The rows below concern the late resync copy and the replay.
 
 =====  ==================================================  ========  ==================================================  ==============================
 No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
+7      The entry layout left bit 27 open once E moves      serious   Fixed. The field grows by the whole advance of E,   model/seqtable.m (every window
+       more than 16 past R, and grew E - R - 1 by the run            the gap and the run, and a sum above 15 writes      and request, and two variants
+       alone on a skip. A stale bit 27 reads as a frame              [31:27] as 11100. The plan says both, with an       that fail)
+       parked at E + 16, so the real frame is later                  example.
+       dropped as behind, and a short count after a skip
+       makes R + 1 look like R, so the copy of R restarts
+       the window.
+8      A copy that races frames still delivered directly   serious   Not fixed. Stated in the interface specification    none
+       (a side whose link still works, or a broadcast                (Delivery to the host, Chip to host) as a known
+       turned back past the nodes that copied it) comes              limit, because at the filter such a copy looks the
+       after E has moved more than 16 past R, and the                same as a source that restarts its numbering
+       copy and the replayed frames behind it are                    behind the window.
+       delivered again.
+9      The second option of the source rule (send 16 more  serious   Fixed. A source must restart at a number other      interface specification
+       frames before restarting at R) depends on E, which            than that of its last resync frame, with no other
+       the source cannot see. With those frames lost, the            option.
+       restart is dropped as a copy and two numberings
+       mix.
+16     The plan's open points still called the late copy   minor     Fixed.                                              none
+       fixed within 7 numbers.
 2      A side wraps again while its replay from the last   serious   Stated. The new wrap extends the running replay,    no run yet
        wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
        unretired frame sends frames a second time, and               every frame sent since. Only frames not yet read
