@@ -1062,6 +1062,42 @@ module drb_chip_tb;
     drain();
   endtask
 
+  // Where the filter keeps or forgets the resync frame R, one key each. All frames are resync 700 and the numbers
+  // after it unless stated.
+  task automatic resync_window_edges();
+    drb_frame copy_source;
+
+    // A skip over a lost 702 moves E by the gap and the run together, to 716, so a copy of 700 is still dropped.
+    copy_source = directed_frame(NODE, 27, 1, 700, 1, 1'b1);
+    send_and_settle(SIDE_WEST, copy_source, 500.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 27, 1, 701, 1), 500.0);
+    for (int s = 703; s <= 715; s++)
+      send_ring(SIDE_WEST, directed_frame(NODE, 27, 1, s, 1));
+    model.age_key(27 * 4 + 1);
+    settle(SIDE_WEST, 3000.0);
+    send_and_settle(SIDE_EAST, copy_source.copy(), 500.0);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 27, 1, 716, 1), 500.0);
+
+    // 716 and 717 park, and 715 moves E to 718, 17 past R. R is forgotten and the frames up to 734 follow on.
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 28, 1, 700, 1, 1'b1), 500.0);
+    for (int s = 701; s <= 714; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 28, 1, s, 1), 500.0);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 28, 1, 716, 1), 500.0);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 28, 1, 717, 1), 500.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 28, 1, 715, 1), 500.0);
+    for (int s = 718; s <= 734; s++)
+      send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 28, 1, s, 1), 500.0);
+
+    // A frame parked at d = 16 makes the filter forget R, so the same resync frame then restarts the window
+    // after the parked frame is released.
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 29, 1, 700, 1, 1'b1), 500.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 29, 1, 701, 1), 500.0);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 29, 1, 718, 1), 500.0);
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 29, 1, 700, 2, 1'b1), 500.0);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, 29, 1, 701, 2), 500.0);
+    drain();
+  endtask
+
   // duplicate filter cases over both rings
   task automatic test_reorder();
     int delivered;
@@ -1245,6 +1281,8 @@ module drb_chip_tb;
 
     // a copy of a resync frame brought 16 numbers late by a replay across the failed link
     resync_copy_by_replay(25);
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    resync_window_edges();
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
 
     drain();
@@ -1838,6 +1876,8 @@ module drb_chip_tb;
   task automatic expect_replays(int side, int retired);
     drb_frame unretired[$];
     drb_frame replay_due[$];
+    realtime wrapped = side == SIDE_WEST ? west_wrapped_ns : east_wrapped_ns;
+    int held = 0;
     if (side == SIDE_WEST) begin
       foreach (west.rx_log[i])
         if (west.rx_log[i].index >= retired && west.rx_log[i].crc_mode == CRC_GOOD)
@@ -1847,6 +1887,13 @@ module drb_chip_tb;
         if (east.rx_log[i].index >= retired && east.rx_log[i].crc_mode == CRC_GOOD)
           unretired.push_back(east.rx_log[i]);
     end
+
+    // unretired frames whose places were taken again before the wrap count as lost at the wrap
+    foreach (unretired[i])
+      if (sof_on_txb(unretired[i]) - 8.0 < wrapped)
+        held++;
+    if (held > 16)
+      lost_at_wrap[side] += held - 16;
     while (unretired.size() > 16)
       void'(unretired.pop_front());
     foreach (unretired[i]) begin
@@ -1867,8 +1914,10 @@ module drb_chip_tb;
     $display("%0d frames to replay from the %s side", unretired.size(), side == SIDE_WEST ? "west" : "east");
   endtask
 
-  // replays that the model counts as lost on both sides, and the part of them already read from IRQ
+  // Replays that the model counts as lost on both sides, and the part of them already read from IRQ. Frames
+  // lost at a wrap are counted by the chip but were never expected in CNT_REPLAY.
   int lost_cleared = 0;
+  int lost_at_wrap[2] = '{0, 0};
 
   function automatic int replays_lost();
     return model.replays_lost(PORT_TXB) + model.replays_lost(PORT_TXA);
@@ -1877,13 +1926,15 @@ module drb_chip_tb;
   // Both loss counters match the model, and IRQ.replay_lost is set exactly when a loss came since it was cleared.
   task automatic replay_loss_check(string what);
     bit [31:0] data;
-    expect_counter($sformatf("CNT_LOST_WEST %s", what), REG_CNT_LOST_WEST, model.replays_lost(PORT_TXB));
-    expect_counter($sformatf("CNT_LOST_EAST %s", what), REG_CNT_LOST_EAST, model.replays_lost(PORT_TXA));
+    int lost_west = model.replays_lost(PORT_TXB) + lost_at_wrap[SIDE_WEST];
+    int lost_east = model.replays_lost(PORT_TXA) + lost_at_wrap[SIDE_EAST];
+    expect_counter($sformatf("CNT_LOST_WEST %s", what), REG_CNT_LOST_WEST, lost_west);
+    expect_counter($sformatf("CNT_LOST_EAST %s", what), REG_CNT_LOST_EAST, lost_east);
     spi_read(REG_IRQ, data);
-    check_equal($sformatf("IRQ.replay_lost %s", what), data[IRQ_REPLAY_LOST], replays_lost() > lost_cleared);
+    check_equal($sformatf("IRQ.replay_lost %s", what), data[IRQ_REPLAY_LOST], lost_west + lost_east > lost_cleared);
     if (data[IRQ_REPLAY_LOST])
       spi_write(REG_IRQ, 32'h1 << IRQ_REPLAY_LOST);
-    lost_cleared = replays_lost();
+    lost_cleared = lost_west + lost_east;
   endtask
 
   task automatic wait_link_down(int side, realtime limit, string what);
@@ -2438,6 +2489,11 @@ module drb_chip_tb;
   always @(posedge wrap_west)
     west_wrapped_ns = $realtime;
 
+  realtime east_wrapped_ns = 0.0;
+
+  always @(posedge wrap_east)
+    east_wrapped_ns = $realtime;
+
   // Both link clocks pause for less than the activity window and restart at set phases against clk_core, so
   // that every trial sees the same timing and the offset steps the wrap by exactly one core cycle.
   task automatic align_link_clocks(realtime west_phase, output realtime restart);
@@ -2855,6 +2911,236 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
+  // txa symbols and the rise of fault_irq, kept for the loss case
+  bit txa_watch = 1'b0;
+  bit [8:0] txa_symbols[$];
+  realtime txa_symbol_ns[$];
+  realtime fault_irq_rose_ns = -1.0;
+  bit loss_stream_on = 1'b0;
+
+  always @(posedge txa_clk) begin
+    #(8ns);
+    if (txa_watch) begin
+      txa_symbols.push_back({txa_ctl, txa_data});
+      txa_symbol_ns.push_back($realtime);
+    end
+  end
+
+  always @(posedge fault_irq)
+    fault_irq_rose_ns = $realtime;
+
+  // IDLEs on txa after the frame whose last CRC byte was sampled at the given time, -1 if another control
+  // symbol comes before the next SOF
+  function automatic int idles_after(realtime done_ns);
+    int count = 0;
+    int start = -1;
+    foreach (txa_symbol_ns[i])
+      if (start < 0 && txa_symbol_ns[i] > done_ns - 1.0 && txa_symbol_ns[i] < done_ns + 1.0)
+        start = i;
+    if (start < 0)
+      return -2;
+    for (int i = start + 1; i < txa_symbols.size(); i++) begin
+      if (txa_symbols[i] == {1'b1, SYM_IDLE})
+        count++;
+      else if (txa_symbols[i][8] && txa_symbols[i][7:2] == 6'b010000)
+        return count;
+      else
+        return -1;
+    end
+    return -2;
+  endfunction
+
+  // The west neighbor, its clock 1.3% fast, sends ring A passing frames of 16 payload words back to back, so
+  // txa keeps a transit backlog and no added frame can start there. The west side then wraps on LINK_DOWN with
+  // four ring B frames unretired, and twenty more leave on txb. The replay reads the first into the east add
+  // queue, which has no room for the second. Frames 17, 19, 21 and 23 take the places of 1, 3, 5 and 7, and each
+  // loss makes the replay skip the next frame as well, so frames 1 to 8 are lost. When the stream pauses the
+  // first frame leaves, and frames 9 to 23 follow in order once a short burst has passed. Every replayed frame
+  // but the last keeps a single IDLE, because more frames are due behind it.
+  task automatic replay_falls_behind();
+    localparam int UNRETIRED = 4;
+    localparam int AFTER_WRAP = 20;
+    realtime waited;
+    realtime sof_edge;
+    int retired;
+    int lost_before;
+    int model_lost_before;
+    int replays_before;
+    int west_logged;
+    int east_logged;
+    int evicted;
+    int gap;
+    int lost_count = 0;
+    int checked_idles = 0;
+    bit lost[$];
+    drb_frame due[$];
+    drb_frame arrived[$];
+    bit [31:0] data;
+
+    model_lost_before = model.replays_lost(PORT_TXB) + lost_at_wrap[SIDE_WEST];
+    spi_read(REG_CNT_LOST_WEST, data);
+    lost_before = data;
+    spi_write(REG_HB_TIMEOUT, 1000);
+    spi_write(REG_IRQ_MASK, 32'h7F);
+    spi_write(REG_IRQ, 32'hFF);
+    fault_irq_rose_ns = -1.0;
+
+    // Passing stream from a west neighbor 1.3% fast. Its first 16 frames take a single IDLE, so that the transit
+    // backlog on txa is above WATERMARK before the wrap and does not empty at any frame's end.
+    west.half_period = 5.0 / 1.013;
+    loss_stream_on = 1'b1;
+    fork
+      for (int i = 0; loss_stream_on; i++) begin
+        if (west.send_queue.size() < 2) begin
+          drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, 16);
+          f.gap = i < 16 ? 1 : 2;
+          send_ring(SIDE_WEST, f);
+        end
+        #(100ns);
+      end
+    join_none
+    #(16us);
+
+    // four ring B frames out of txb after the west neighbor's last heartbeat
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    east_logged = east.rx_log.size();
+    for (int i = 0; i < UNRETIRED; i++) begin
+      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    settle(SIDE_EAST, 1000.0);
+    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, UNRETIRED);
+
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    replays_before = expected_replays;
+    expect_replays(SIDE_WEST, retired);
+    check_equal("unretired frames due for the replay", expected_replays - replays_before, UNRETIRED);
+
+    // twenty more ring B frames leave on txb while the replay waits
+    for (int i = 0; i < AFTER_WRAP; i++) begin
+      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    settle(SIDE_EAST, 1500.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      due.push_back(west.rx_log[i]);
+    check_equal("frames due for the replay on txb", due.size(), UNRETIRED + AFTER_WRAP);
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].wrap != 0)
+        fail($sformatf("txa: replayed frame %s left at %0.0f ns while the passing stream lasted, %0.0f ns after the wrap",
+                       east.rx_log[i].text(), east.rx_log[i].done_ns, east.rx_log[i].done_ns - west_wrapped_ns));
+
+    // Frames 16 to 23 took the places of 0 to 7. Frame 0 was already whole in the add queue, and every other
+    // frame whose place was taken before the replay read it is lost with the frame after it.
+    evicted = due.size() - 16;
+    foreach (due[k])
+      lost.push_back(1'b0);
+    for (int k = 1; k < evicted; k++)
+      if (!lost[k]) begin
+        lost[k] = 1'b1;
+        if (k + 1 < due.size())
+          lost[k + 1] = 1'b1;
+      end
+    foreach (lost[k])
+      lost_count += lost[k];
+    expect_counter("CNT_LOST_WEST while the stream lasts", REG_CNT_LOST_WEST,
+                   lost_before + lost_count);
+    if (fault_irq_rose_ns < 0.0) begin
+      fail("fault_irq did not rise for the first lost frame");
+    end else if (due.size() > 17) begin
+      sof_edge = sof_on_txb(due[17]) - 8.0;
+      $display("fault_irq rose %0.1f ns after the SOF of frame 17 left txb", fault_irq_rose_ns - sof_edge);
+      check_range("fault_irq rise after the SOF of frame 17 on txb (ns)", longint'(fault_irq_rose_ns - sof_edge),
+                  -330, longint'(6.0 * core_period + 6.0));
+    end
+
+    // a pause of 50 IDLEs lets the held replay start, and a burst then queues behind it
+    txa_symbols.delete();
+    txa_symbol_ns.delete();
+    txa_watch = 1'b1;
+    loss_stream_on = 1'b0;
+    #(200ns);
+    if (west.send_queue.size() == 0)
+      fail("west stream ended before its pause");
+    else
+      west.send_queue[$].gap = 50;
+    for (int i = 0; i < 6; i++) begin
+      drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_WEST, f);
+    end
+    settle(SIDE_WEST, 2000.0);
+    drain(20000.0);
+    txa_watch = 1'b0;
+
+    // replays on txa, frame by frame, each in its place among those not lost
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].wrap == 1)
+        arrived.push_back(east.rx_log[i]);
+    foreach (due[k]) begin
+      int seen = 0;
+      int position = -1;
+      int place = 0;
+      for (int j = 0; j < k; j++)
+        place += !lost[j];
+      foreach (arrived[j])
+        if (arrived[j].same_content(due[k])) begin
+          seen++;
+          position = j;
+        end
+      if (lost[k] && seen != 0)
+        fail($sformatf("txa: frame %0d %s replayed, but it was due to be lost", k, due[k].text()));
+      if (!lost[k] && seen != 1)
+        fail($sformatf("txa: frame %0d %s replayed %0d times, expected once", k, due[k].text(), seen));
+      if (!lost[k] && seen == 1 && position != place)
+        fail($sformatf("txa: frame %0d %s replayed in place %0d, expected %0d", k, due[k].text(), position, place));
+
+      // A heartbeat between two frames leaves the count of IDLEs open, so that frame is not judged.
+      if (!lost[k] && seen == 1) begin
+        gap = idles_after(arrived[position].done_ns);
+        if (k == due.size() - 1 && gap >= 0) begin
+          checked_idles++;
+          if (gap < 2)
+            fail($sformatf("txa: last replayed frame followed by %0d IDLE, expected both", gap));
+        end else if (gap >= 0) begin
+          checked_idles++;
+          if (gap != 1)
+            fail($sformatf("txa: replayed frame %0d followed by %0d IDLEs with more frames due, expected 1", k, gap));
+        end
+      end
+    end
+    $display("%0d of %0d frames due lost, %0d replayed, IDLEs judged after %0d of them", lost_count, due.size(),
+             arrived.size(), checked_idles);
+    check_equal("frames replayed onto ring A", arrived.size(), due.size() - lost_count);
+    check_equal("replays the model counts as lost",
+                model.replays_lost(PORT_TXB) + lost_at_wrap[SIDE_WEST] - model_lost_before, lost_count);
+
+    // counters and IRQ
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
+    if (fault_irq !== 1'b1)
+      fail("fault_irq low with IRQ.replay_lost unmasked after a loss");
+    replay_loss_check("after the replay fell behind");
+    if (fault_irq !== 1'b0)
+      fail("fault_irq still high after IRQ.replay_lost was cleared");
+
+    // LINK_DOWN ends and the west side comes up
+    west.half_period = 5.0;
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_IRQ_MASK, 0);
+    spi_write(REG_HB_TIMEOUT, 100);
+    spi_write(REG_IRQ, 32'hFF);
+  endtask
+
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
   realtime hout_start_ns[$];
   bit [31:0] hout_start_header[$];
@@ -2979,7 +3265,7 @@ module drb_chip_tb;
     bit [7:0] bytes_in[$];
     realtime waited;
     drb_frame f;
-    bit [6:0] unused[$] = '{7'h0E, 7'h0F, 7'h17, 7'h1F, 7'h2D, 7'h30, 7'h55, 7'h7F};
+    bit [6:0] unused[$] = '{7'h0E, 7'h0F, 7'h17, 7'h1F, 7'h2F, 7'h30, 7'h55, 7'h7F};
 
     chip_reset_start();
     expect_two_idles(1);
@@ -2999,7 +3285,7 @@ module drb_chip_tb;
     expect_register(REG_MBIST_RESULT, 0);
     for (int m = 0; m < 7; m++)
       expect_register(REG_MBIST_ADDR0 + 7'(m), 0);
-    for (int a = 'h20; a <= 'h2C; a++)
+    for (int a = 'h20; a <= 'h2E; a++)
       expect_register(7'(a), 0);
     foreach (unused[i])
       expect_register(unused[i], 0);
@@ -3009,7 +3295,7 @@ module drb_chip_tb;
     east.link_down_forbidden = 1'b0;
     spi_pattern(REG_CONFIG, 32'h0000_037F, 0);
     spi_pattern(REG_RESET, 32'h0000_001F, 0);
-    spi_pattern(REG_IRQ_MASK, 32'h0000_007F, 0);
+    spi_pattern(REG_IRQ_MASK, 32'h0000_00FF, 0);
     spi_pattern(REG_HB_PERIOD, 32'h0000_FFFF, 1024);
     spi_pattern(REG_TICK_DIV, 32'h0000_FFFF, 135);
     spi_pattern(REG_HB_TIMEOUT, 32'h0000_FFFF, 40);
@@ -3026,6 +3312,8 @@ module drb_chip_tb;
     expect_register(REG_MBIST_RESULT, 0);
     spi_write(REG_CNT_RX_WEST, 32'h1234_5678);
     expect_register(REG_CNT_RX_WEST, 0);
+    spi_write(REG_CNT_LOST_EAST, 32'h1234_5678);
+    expect_register(REG_CNT_LOST_EAST, 0);
     spi_write(REG_MBIST_ADDR0 + 3, 32'hFFFF_FFFF);
     expect_register(REG_MBIST_ADDR0 + 3, 0);
     foreach (unused[i]) begin
@@ -3160,6 +3448,7 @@ module drb_chip_tb;
         test_turn_hold();
         turn_ends_mid_frame();
         cut_frame_not_counted();
+        replay_falls_behind();
         replay_loss_check("at the end of the run");
       end
       "reorder": begin

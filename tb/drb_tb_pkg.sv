@@ -588,8 +588,20 @@ package drb_tb_pkg;
     endfunction
 
     // A frame that leaves takes the place of the one sent 16 before it on that port. A frame cut short gives
-    // its place back to the next one. A replay still due for the frame pushed out may now be lost, which is
-    // decided only by whether it arrives, because a frame read whole can still wait in the add queue.
+    // its place back to the next one. A replay still due for the frame pushed out may now be lost, and so may
+    // the next oldest, which the replay skips after a loss. Whether they arrive decides, because a frame read
+    // whole can still wait in the add queue.
+    function bit risk_replay(drb_frame original);
+      bit found = 0;
+      foreach (ring_expect[i])
+        if (ring_expect[i].history_frame == original && !ring_expect[i].arrived) begin
+          ring_expect[i].at_risk = 1;
+          ring_expect[i].optional = 1;
+          found = 1;
+        end
+      return found;
+    endfunction
+
     function void take_place(int port, drb_frame got);
       drb_frame gone;
       if (history_cut[port])
@@ -599,11 +611,8 @@ package drb_tb_pkg;
       if (history[port].size() <= 16)
         return;
       gone = history[port].pop_front();
-      foreach (ring_expect[i])
-        if (ring_expect[i].history_frame == gone && !ring_expect[i].arrived) begin
-          ring_expect[i].at_risk = 1;
-          ring_expect[i].optional = 1;
-        end
+      if (risk_replay(gone))
+        void'(risk_replay(history[port][0]));
     endfunction
 
     // replays due from a port's history that never arrived after their place was taken
