@@ -112,13 +112,13 @@ module drb_retransmit
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !hist_valid || hist_awake);
 
   // The gate opens one cycle ahead of the work, from the raw inputs, and stays open while a replay
-  // runs, an SRAM access is in flight or the datapath is held (MBIST runs then).
+  // runs, an SRAM access is in flight, losses wait to be reported or the datapath is held (MBIST runs then).
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       clock_enable <= 1'b1;
     end else begin
       clock_enable <= dp_hold || hist_valid || in_valid || hb_retire_valid || came_up || replay_start
-                      || replay_busy || replayed || ram_men || lost;
+                      || replay_busy || replayed || ram_men || lost_pending != 8'd0;
     end
   end
 
@@ -580,7 +580,8 @@ module drb_retransmit
     end
   end
 
-  // lost frames, reported one a cycle
+  // Lost frames, reported one a cycle. A loss is reported only in a cycle whose edge also takes it off the count,
+  // because the counter behind it runs on the free clock.
   always_ff @(posedge clk_engine or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lost_pending <= '0;
@@ -591,6 +592,6 @@ module drb_retransmit
     end
   end
 
-  assign lost = lost_pending != 8'd0;
+  assign lost = lost_pending != 8'd0 && clock_enable;
 
 endmodule
