@@ -95,11 +95,15 @@ No.    Failing case                                        Severity  Status     
        downstream trips the CRC threshold and wraps.                 node drops without counting a link error.
 3      Turned traffic overtakes the replay, so later       serious   Fixed. A wrapped side turns nothing until its       test=wrap, model/ring.m
        frames move the window first and the filter drops             replay has caught up. Frames bound for it still     (ring_turn, full run, and its
-       the recovered frames. With h frames of a key                  leave on it and enter its history, and are          counterexample)
-       unretired, the replay is lost once 18 - h later               replayed in the order sent. The replay falls
-       frames of the key, or 13 parked frames of any key             behind, and loses frames after 16, only when the
-       on that ring, go ahead of it, or once one of them             other ring's link has no room for it.
-       stays parked for AGE_LIMIT.
+       the recovered frames. With h frames of a key                  leave on it and enter its history, and are          counterexample);
+       unretired, the replay is lost once 18 - h later               replayed in the order sent. Where the replay        the load:
+       frames of the key, or 13 parked frames of any key             cannot keep pace, behind a back-to-back passing     test=replay_mid_frame
+       on that ring, go ahead of it, or once one of them             stream or a stream of long frames through the
+       stays parked for AGE_LIMIT.                                   wrapped side, the history takes the places of
+                                                                     frames it has still to read. The interface page
+                                                                     states which are lost (the oldest unread, two at a
+                                                                     time) and each counts in CNT_LOST_WEST or
+                                                                     CNT_LOST_EAST and sets IRQ.replay_lost.
 4      A second copy of a resync frame, for example from   serious   Fixed for every copy that a replay brings across a  model/seqtable.m,
        a replay, restarts the window behind frames                   failed link. The table keeps E - R - 1 in its       test=resync_reuse
        already delivered.                                            spare field and bitmap bit 15 until E is more than
@@ -148,21 +152,23 @@ No.    Failing case                                        Severity  Status     
        mix.
 16     The plan's open points still called the late copy   minor     Fixed.                                              none
        fixed within 7 numbers.
-2      A side wraps again while its replay from the last   serious   Stated. The new wrap extends the running replay,    no run yet
+2      A side wraps again while its replay from the last   serious   Fixed. The new wrap extends the running replay,     no bench run yet
        wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
        unretired frame sends frames a second time, and               every frame sent since. Only frames not yet read
-       appending sends others in a different order.                  whole are due.
-10     A back-to-back stream of long frames 1.3% fast      serious   Fixed in part. An added frame drops its second      no run yet
-       through the wrapped side outruns the replay even              IDLE while the replay has frames due, and after a
-       with the other ring idle. Replayed frames kept                loss the replay skips the oldest frame held as
-       both IDLEs and the read takes 755 ns a frame                  well, so it has two frame times for the next.
+       appending sends others in a different order.                  whole are due. A hand run of the same load on the
+                                                                     RTL of 072b7dc replayed eight frames twice.
+10     A back-to-back stream of long frames 1.3% fast      serious   Fixed in part. An added frame drops its second      test=replay_mid_frame (IDLEs
+       through the wrapped side outruns the replay even              IDLE while the replay has frames due, and after a   and the skip, behind a stalled
+       with the other ring idle. Replayed frames kept                loss the replay skips the oldest frame held as      replay); the read pace has no
+       both IDLEs and the read takes 755 ns a frame                  well, so it has two frame times for the next.       bench run
        against 740 ns, and once 16 behind every read was             Reading two words an access is not adopted,
-       cut, so nothing was replayed.                                 because it changes the history datapath. About 2
-                                                                     frames in 51 are still lost at 755 ns a frame.
-11     Frames that the history overwrites before a wrap,   serious   Fixed. At the wrap they are counted in the side's   no run yet
-       while a neighbor's receiver is held in reset and              loss counter and set IRQ.replay_lost, as possibly
-       its LINK_DOWN waits for the heartbeat slot, are               lost. LINK_DOWN timing is kept, because the C4
-       lost without a count.                                         rule needs it.
+       cut, so nothing was replayed.                                 because it changes the history datapath. A hand
+                                                                     run of 200 such frames lost 8 (4%).
+11     Frames that the history overwrites before a wrap,   serious   Fixed. At the wrap they are counted in the side's   test=wrap,
+       while a neighbor's receiver is held in reset and              loss counter and set IRQ.replay_lost, as possibly   test=replay_mid_frame (counts
+       its LINK_DOWN waits for the heartbeat slot, are               lost. LINK_DOWN timing is kept, because the C4      after forced wraps with more
+       lost without a count.                                         rule needs it.                                      unretired frames than the
+                                                                                                                         history holds)
 12     The host gets only a count of lost frames, not      serious   Not adopted. The count and the interrupt are what   interface page
        which ones, and CNT_REPLAY is one counter for both            a wrap's recovery needs, and telling which frames
        sides.                                                        were lost is left to the hosts' end-to-end
@@ -180,6 +186,14 @@ No.    Failing case                                        Severity  Status     
 15     The plan counts 13 counters and counter gates and   minor     Fixed. The plan gives 15 counters and the replay's  plan
        still lists the replay at line rate as open.                  loss rule.
 =====  ==================================================  ========  ==================================================  ==============================
+
+One weakness of the replay was found by reasoning while its loss rule was written, and has no fix or run yet. When a
+forced wrap is lifted before the replay has caught up, the frames that then leave on that side still enter the history,
+and the replay carries them too until the side has been quiet for 8 cycles. Under steady traffic it therefore copies
+that side's frames onto the other ring, where the duplicate filters drop them, and counts as lost those it cannot read
+in time although the neighbor received them. In its last phase, after the turn is released, the loss rule is not
+applied, so a replay that stays there for more than 112 frames could also misread its 7-bit distances. A side that
+comes up instead ends its replay at its RESTART, so only the forced wrap is affected.
 
 Findings of the protocol models
 -------------------------------

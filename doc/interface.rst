@@ -322,12 +322,13 @@ possibly lost, because the neighbor may have received some of them. A heartbeat 
 wrap takes them out of this count.
 
 Each lost frame adds one to ``CNT_LOST_WEST`` or ``CNT_LOST_EAST``, after the side whose history held it, and sets
-``IRQ.replay_lost``. The counter steps by one a core cycle, from at most 4 core cycles after the place is taken or the
-side wraps. ``CNT_REPLAY`` counts only the frames read whole. Over the replays of both sides together, ``CNT_REPLAY``,
-``CNT_LOST_WEST`` and ``CNT_LOST_EAST`` therefore rise by exactly the number of good frames due plus the frames counted
-at the wraps. The chip reports only how many frames were lost, which is what a wrap needs. Telling which ones, and
-sending them again, is left to the hosts' own end-to-end protocol. A frame cut by ``RESET.tx`` is lost without a
-count, as the host that writes ``RESET.tx`` knows that frames in progress are lost.
+``IRQ.replay_lost``. The counter steps by one a core cycle, from at most 4 core cycles after the place is taken, or
+for the frames counted at a wrap, 8 core cycles after the wrap pin rises. ``CNT_REPLAY`` counts only the frames read
+whole. Over the replays of both sides together, ``CNT_REPLAY``, ``CNT_LOST_WEST`` and ``CNT_LOST_EAST`` therefore rise
+by exactly the number of good frames due plus the frames counted at the wraps. The chip reports only how many frames
+were lost, which is what a wrap needs. Telling which ones, and sending them again, is left to the hosts' own
+end-to-end protocol. A frame cut by ``RESET.tx`` is lost without a count, as the host that writes ``RESET.tx`` knows
+that frames in progress are lost.
 
 For example, the west side wraps on LINK_DOWN with 4 frames unretired (frames 0 to 3). The west neighbor goes on
 sending ring A passing frames of 16 payload words back to back, and ring B frames bound west go on leaving on ``txb``.
