@@ -277,7 +277,7 @@ The five input clocks are asynchronous to each other, and every crossing has one
 Crossing                    Scheme
 ==========================  ===============================================================================
 receive to core             32-entry FIFO of flops with Gray pointers, frame words and link events in order
-core to transmit            16-entry FIFO of flops with Gray pointers
+core to transmit            8-entry FIFO of flops with Gray pointers
 heartbeat count to tx       7-bit Gray count, two-flop synchronizer (it steps by one)
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
                             ``WATERMARK``, receive clock activity toggle)
