@@ -280,7 +280,8 @@ receive to core             32-entry FIFO of flops with Gray pointers, frame wor
 core to transmit            8-entry FIFO of flops with Gray pointers
 heartbeat count to tx       7-bit Gray count, two-flop synchronizer (it steps by one)
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
-                            ``WATERMARK``, receive clock activity toggle)
+                            ``WATERMARK``, the other side's replay still sending, receive clock activity
+                            toggle)
 host-in queue pointers      Gray pointers; the write pointer is published one step per ``hin_clk`` cycle
                             after a frame ends, so it stays a Gray sequence
 host-out queue pointers     as host-in, published by the core at each last word
