@@ -1066,6 +1066,7 @@ module drb_chip_tb;
   // after it unless stated.
   task automatic resync_window_edges();
     drb_frame copy_source;
+    drb_frame late[$];
 
     // A skip over a lost 702 moves E by the gap and the run together, to 716, so a copy of 700 is still dropped.
     copy_source = directed_frame(NODE, 27, 1, 700, 1, 1'b1);
@@ -1095,6 +1096,24 @@ module drb_chip_tb;
     send_and_settle(SIDE_EAST, directed_frame(NODE, 29, 1, 718, 1), 500.0);
     send_and_settle(SIDE_WEST, directed_frame(NODE, 29, 1, 700, 2, 1'b1), 500.0);
     send_and_settle(SIDE_EAST, directed_frame(NODE, 29, 1, 701, 2), 500.0);
+
+    // A copy that trails 20 direct frames is the known limit. It restarts the window and is delivered again with
+    // the copies behind it, and the next direct frame restarts the window once more.
+    copy_source = directed_frame(NODE, 26, 1, 700, 1, 1'b1);
+    late.push_back(copy_source);
+    send_and_settle(SIDE_WEST, copy_source, 500.0);
+    for (int s = 701; s <= 720; s++) begin
+      drb_frame f = directed_frame(NODE, 26, 1, s, 1);
+      if (s <= 702)
+        late.push_back(f);
+      send_and_settle(SIDE_WEST, f, 500.0);
+    end
+    foreach (late[i]) begin
+      drb_frame f = late[i].copy();
+      f.wrap = 1;
+      send_and_settle(SIDE_EAST, f, 500.0);
+    end
+    send_and_settle(SIDE_WEST, directed_frame(NODE, 26, 1, 721, 1), 500.0);
     drain();
   endtask
 
@@ -1264,9 +1283,8 @@ module drb_chip_tb;
     send_and_settle(SIDE_WEST, directed_frame(NODE, 20, 1, 701, 1), 500.0);
     resync_copy(21, '{701, 703, 702});
     resync_copy(22, '{701, 702, 703, 704, 705, 706});
-    // A source that restarts its numbering at its last resync number only seven numbers on looks like a copy,
-    // so the new resync frame and the two after it are dropped. Sixteen numbers on, the restart is taken and the
-    // new frames after it are delivered.
+    // Seven numbers on, a resync frame with the last resync number is taken for a copy, so it is dropped with the
+    // two frames after it. Once E is 17 past R the same number restarts the window.
     send_and_settle(SIDE_WEST, directed_frame(NODE, 23, 1, 700, 1, 1'b1), 500.0);
     for (int s = 701; s <= 707; s++)
       send_and_settle(s % 2 ? SIDE_EAST : SIDE_WEST, directed_frame(NODE, 23, 1, s, 1), 500.0);
