@@ -22,8 +22,8 @@ module drb_wrap_ctrl (
 
   logic wrap_west_next;
   logic wrap_east_next;
-  logic pending_west;
-  logic pending_east;
+  logic started_west;
+  logic started_east;
   logic request_west;
   logic request_east;
   logic hold_west;
@@ -64,14 +64,14 @@ module drb_wrap_ctrl (
         hold_west <= 1'b0;
       end else if (!wrap_west) begin
         hold_west <= 1'b1;
-      end else if (replay_caught_up_west && !replay_start_west && !pending_west) begin
+      end else if (replay_caught_up_west && !replay_start_west && !started_west) begin
         hold_west <= 1'b0;
       end
       if (!wrap_east_next) begin
         hold_east <= 1'b0;
       end else if (!wrap_east) begin
         hold_east <= 1'b1;
-      end else if (replay_caught_up_east && !replay_start_east && !pending_east) begin
+      end else if (replay_caught_up_east && !replay_start_east && !started_east) begin
         hold_east <= 1'b0;
       end
     end
@@ -80,15 +80,15 @@ module drb_wrap_ctrl (
   // replay requests
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      pending_west <= 1'b0;
-      pending_east <= 1'b0;
+      started_west <= 1'b0;
+      started_east <= 1'b0;
       replay_start_west <= 1'b0;
       replay_start_east <= 1'b0;
     end else begin
       replay_start_west <= request_west;
       replay_start_east <= request_east;
-      pending_west <= replay_start_west;
-      pending_east <= replay_start_east;
+      started_west <= replay_start_west;
+      started_east <= replay_start_east;
     end
   end
 
