@@ -54,7 +54,7 @@ Duplicate filter              ``drb_dup_filter``   sequence-table pipeline, bypa
 Host port                     ``drb_host_port``    DDR capture and launch, credit byte, both   1,500       250
                                                    queue controllers, two MBIST controllers
 Wrap controller               ``drb_wrap_ctrl``    one state machine per side                  300         20
-Register file                 ``drb_spi_regs``     SPI slave, registers, 13 counters, tick     4,000       730
+Register file                 ``drb_spi_regs``     SPI slave, registers, 15 counters, tick     4,000       730
 MBIST                         ``drb_mbist``,       March controllers, sequencer                2,500       320
                               ``drb_mbist_seq``
 Clocks and resets             ``drb_clocks``       clock muxes, reset synchronizers,           300         14
@@ -204,6 +204,22 @@ up to four cycles in the bus and stage registers while the port's registered idl
 be in the history before the end is taken. The switch turns each replayed frame, so its wrap count goes up by one. The message-level behaviour of wrap, strip and replay is
 modelled in ``model/ring.m``.
 
+A replay falls behind when passing frames hold the other link, or when long frames enter the history faster than the
+replay reads them one word an access. We keep its index at most 16 behind the send counter. When a new header takes
+the place of the frame due next, that frame is lost and the one after it is skipped as well, which gives the replay two
+frame times for the next. A frame that is being read when its place goes is cut and ended as bad, so that the add queue
+drops it, unless its last word is already in hand. Because the index never lags by more than 16, the 7-bit distances
+stay exact however long the add queue stalls the replay. Losses go into a small pending count that feeds the side's
+loss counter one a cycle and keeps the engine's gate open until it is empty. While no replay runs, the engine also
+counts the entries retired only because their place was reused, less those that a later heartbeat confirms, and adds
+them at the next start. A wrap while the replay runs extends it. The engine takes the start in any state, holds the turn
+again and goes on from where it is, and the wrap controller ignores a catch-up for the two cycles that the start takes
+to arrive.
+
+Each word in the transmit FIFO carries a flag for the add queue. While the other side's replay has frames left to send,
+an added frame keeps only one trailing IDLE. The link side takes that condition through a synchronizer that is clocked
+only while a frame is sent, so it adds no flop that toggles at idle.
+
 Switch
 ------
 
@@ -261,10 +277,11 @@ The five input clocks are asynchronous to each other, and every crossing has one
 Crossing                    Scheme
 ==========================  ===============================================================================
 receive to core             32-entry FIFO of flops with Gray pointers, frame words and link events in order
-core to transmit            16-entry FIFO of flops with Gray pointers
+core to transmit            8-entry FIFO of flops with Gray pointers
 heartbeat count to tx       7-bit Gray count, two-flop synchronizer (it steps by one)
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
-                            ``WATERMARK``, receive clock activity toggle)
+                            ``WATERMARK``, the other side's replay still sending, receive clock activity
+                            toggle)
 host-in queue pointers      Gray pointers; the write pointer is published one step per ``hin_clk`` cycle
                             after a frame ends, so it stays a Gray sequence
 host-out queue pointers     as host-in, published by the core at each last word
@@ -420,7 +437,7 @@ host-out credit and commit sample               ``clk_tx_ref``   500           o
 ==============================================  ===============  ============  ==========================================
 
 Every other gate must stay shut for the whole window. That covers the seven MBIST controllers and the MBIST sequencer,
-because no MBIST runs, and the SPI register bank with its write, read and 13 counter gates, because nothing is
+because no MBIST runs, and the SPI register bank with its write, read and 15 counter gates, because nothing is
 accessed or counted. It also covers the frame path (link side classification and stages, the receive frame gate, the
 reorder engines, the switch, the duplicate filter and its table, the transmit core, word and CRC gates, the transmit
 queues and FIFOs, the history word gate), the whole host-in side, the host-out write and read paths and the output
@@ -569,5 +586,5 @@ The last RTL round settled C3 (only frames that reach their CRC word are counted
 its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
 different moments on its two ends (C5, whose RESTART rule passes the Murphi model but is not in the interface page or
 the RTL), a second copy of a resync frame that races frames still delivered directly and comes after ``E`` has moved
-more than 16 past it (case 4 of the second review, a stated limit), and a
-replay that falls behind a neighbor up to 1.3% fast (case 3). All are listed in Roseroot-DRB design review.
+more than 16 past it (case 4 of the second review, a stated limit), and a replay that falls behind under load (case 3,
+whose losses the interface page now states and the chip counts). All are listed in Roseroot-DRB design review.
