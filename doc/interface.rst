@@ -117,7 +117,13 @@ Symbols
      - LINK_DOWN, sent in place of heartbeats while this side's receiver has failed for a fault of its own
    * - 1
      - ``0x80`` to ``0xff``
-     - HEARTBEAT, ``data[6:0]`` is the count of frames received from this neighbor
+     - HEARTBEAT, ``data[6:0]`` is the count of frames received from this neighbor since its last RESTART
+   * - 1
+     - ``0x18``, ``0x1B``
+     - RESTART, tag in ``data[0]``, marks the point where both frame counts of the link restart
+   * - 1
+     - ``0x06``, ``0x05``
+     - RESTART_ACK, tag in ``data[0]``, answers the RESTART with the same tag
    * - 1
      - any other
      - invalid, counted as a link error
@@ -130,8 +136,10 @@ Frames
 
 A frame is a SOF symbol followed by the header word, 0 to 16 payload words and the CRC word, each word sent most
 significant byte first. A transmitter sends two IDLEs after every frame, one of which it may drop (see Transmit order),
-so a receiver must accept frames separated by a single IDLE. Heartbeats and LINK_DOWN symbols are sent only between
-frames, each after at least one IDLE.
+so a receiver must accept frames separated by a single IDLE. Heartbeats, LINK_DOWN, RESTART and RESTART_ACK symbols are
+sent only between frames, each after at least one IDLE. The RESTART and RESTART_ACK codes differ from each other, from
+IDLE, from LINK_DOWN and from every SOF code in at least two bits, so a single bit error cannot turn one of these
+symbols into another.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -236,7 +244,8 @@ Each side's receiver fails on the first of:
 
 * loss of activity: no receive clock edge reaches the core for 64 core cycles, or the receive domain is held in reset;
 * ``ERR_THRESH.count`` link errors within one window of ``ERR_THRESH.window`` ticks;
-* no heartbeat for ``HB_TIMEOUT`` ticks;
+* no heartbeat for ``HB_TIMEOUT`` ticks, where from coming up until the answer to its RESTART only that answer
+  counts (see below);
 * LINK_DOWN received from the neighbor (this wraps the side but is not a fault of its own).
 
 After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core
@@ -252,11 +261,68 @@ until the first receive clock edges is not a fault.
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
 sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC
 word (see Frames), so a frame that a transmitter ends before its header length, because it was cut upstream or by a
-transmit reset, counts on neither end. Both restart at zero when that side's
-receiver comes up. A neighbor does the same when its own receiver comes up, which it signals by ending LINK_DOWN. The
-two ends therefore restart within a few heartbeat periods of each other, and a frame sent in that interval can be
-counted on one end only. The history then replays a frame too many, which the duplicate filters drop, or retires one
-too early.
+transmit reset, counts on neither end.
+
+The two counts of a link restart at one point of its symbol stream, which the sending side marks with RESTART and the
+far end confirms with RESTART_ACK:
+
+1. When a side's receiver comes up, its transmit port sends one RESTART. Only frames that the port had already begun to
+   move toward the link can go ahead of it, and every later frame follows it. At most 28 frame words (header and
+   payload) leave between the coming up and RESTART. With nothing ahead of it, RESTART leaves at most 300 ns after the
+   receiver came up, which the side's wrap pin shows by falling unless the wrap is forced.
+2. The side's sent count restarts at zero at RESTART, so the first frame after it is the first one counted.
+3. The far end restarts its received count at zero when RESTART arrives and answers with RESTART_ACK, which carries the
+   tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move,
+   after at most 28 frame words, and with nothing ahead of it, it leaves at most 400 ns after RESTART reached the
+   receive pins. Every heartbeat sent after the answer carries the count restarted at that RESTART. A RESTART is
+   answered whether the far end's receiver is up or failed. If a second RESTART arrives before the first has been
+   answered, only the second is answered.
+4. From coming up until RESTART_ACK with the tag of its latest RESTART arrives, the side retires nothing, whatever
+   count the heartbeats carry. The history is still overwritten when full. After the answer, each heartbeat retires
+   the entries up to its count, counted from RESTART. A RESTART_ACK with the other tag, or one that arrives while no
+   answer is awaited, is ignored.
+5. Entries from before RESTART are never retired by a count. When a replay is still running at RESTART, it goes on
+   through them and ends with the last frame sent before RESTART, since the frames after it are covered by the new
+   counts. When no replay is running they leave the history at RESTART, because the replay of the last wrap has
+   already sent them.
+
+A RESTART or RESTART_ACK goes ahead of a heartbeat or LINK_DOWN due in the same gap, and it is sent even while the side
+sends LINK_DOWN in place of heartbeats. Like any control symbol, one that arrives inside a frame ends that frame as
+truncated and is then taken as usual. The tag is 0 in the first RESTART after the chip reset and changes with every
+RESTART sent.
+
+We wait for the answer because the far end restarts its count only when RESTART arrives, later than the sender. A
+heartbeat that the far end sent in between still counts from the earlier restart, while every heartbeat sent after the
+answer counts exactly the frames after RESTART. For example, N1 has counted one frame from N0 since the last restart
+when N0's east receiver comes up. N0 sends RESTART with tag 1 and then frame A, the first frame of the new count. A
+heartbeat with count 1 that N1 sent before RESTART reached it arrives at N0 after A has left. It would retire A, which
+may still be on the link, but it arrives before the answer and retires nothing. N1 restarts its count at RESTART and
+answers with tag 1, and its first heartbeat after A has arrived carries 1 and retires A.
+
+A RESTART or RESTART_ACK can be lost in a link fault or a domain reset, or turned by a bit error into an invalid symbol
+(a link error), a heartbeat or a frame byte. The side then waits for an answer that never comes. Because heartbeats do
+not restart the heartbeat timeout while the answer is awaited, its receiver fails by heartbeat timeout ``HB_TIMEOUT``
+ticks after it came up. This is a fault of its own, so the side wraps, replays every frame sent since RESTART (none of
+them was retired), sends LINK_DOWN, and sends a new RESTART when it comes up again. RESTART_ACK restarts the timeout as
+a heartbeat would.
+
+A receiver that fails and comes up again before its answer has arrived sends a new RESTART with the other tag and
+waits for that answer alone. The sent count restarts again at the new RESTART, and rule 5 applies to the entries sent
+before it. The answer to the RESTART before the last carries the current tag again, but it has always arrived by the
+time the receiver comes up twice more, because the far end sends it ahead of its next heartbeat and each coming up
+takes two heartbeats.
+
+Domain resets act through the cases above. A RESTART or RESTART_ACK that has not gone out when the transmit domain is
+reset is either sent after the reset ends or lost, depending on how far it had gone, and a testbench must accept both.
+One that has not reached the core when the receive domain is reset is lost, and the receiver fails by loss of activity
+anyway. The chip reset empties the history, restarts both counts and sets the tag back to 0. MBIST empties the history
+too. In both cases every receiver starts failed or fails, and it sends a new RESTART when it comes up.
+
+A bit error that clears bit 7 of a heartbeat can turn it into RESTART or RESTART_ACK, as it can turn one into LINK_DOWN.
+A false RESTART makes the far end restart its count alone. Its heartbeats then count fewer frames than have arrived, so
+they retire too few entries or none, never one too many, and the history is retired mostly by being overwritten until
+the side comes up again. A false RESTART_ACK with the awaited tag ends the wait early, with the hazard that the wait is
+there to avoid.
 
 When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
 ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it

@@ -549,6 +549,6 @@ The points below are settled in the interface page and listed here for the recor
 
 The last RTL round settled C3 (only frames that reach their CRC word are counted) and C4 (a receiver with a fault of
 its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
-different moments on its two ends (C5, whose RESTART rule passes the Murphi model but is not in the interface page or
-the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
+different moments on its two ends (C5, whose RESTART rule passes the Murphi model and is stated in the interface page
+but not yet in the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
 replay that falls behind a neighbor up to 1.3% fast (case 3). All are listed in Roseroot-DRB design review.

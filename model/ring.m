@@ -129,6 +129,7 @@ type
     restart_due : boolean;
     ack_due : boolean;
     awaiting : boolean;
+    ends_at_restart : boolean;
   end;
 
   slot_state_t : enum { FREE, RECEIVING, WAIT, DECIDED, PARKED, QUEUED };
@@ -377,6 +378,7 @@ begin
     if !side_wrapped(n, s) then
       tx[n][s].replay := true;
     endif;
+    tx[n][s].ends_at_restart := false;
     r.failed := true;
     r.heartbeats := 0;
     if own_cause then
@@ -404,6 +406,7 @@ begin
           t.history[i].kept := true;
         endif;
       endfor;
+      t.ends_at_restart := true;
     else
       undefine t.history;
       t.held := 0;
@@ -475,6 +478,13 @@ begin
                 | (!r.hears & may_come_up(r))
                 | (retires(far, other(s)) & tx[far][other(s)].retired != rx[n][s].rx_count));
     endif;
+  endalias;
+end;
+
+function replay_reached_restart(n : node_t; s : side_t) : boolean;
+begin
+  alias t : tx[n][s] do
+    return t.ends_at_restart & (t.held = 0 | !t.history[0].kept);
   endalias;
 end;
 
@@ -890,6 +900,7 @@ startstate "links up"
       tx[n][s].restart_due := false;
       tx[n][s].ack_due := false;
       tx[n][s].awaiting := false;
+      tx[n][s].ends_at_restart := false;
     endfor;
   endfor;
 
@@ -1045,7 +1056,7 @@ ruleset n : node_t; s : side_t do
   -- held, and the side starts to turn only once the history is empty, the
   -- port idle and every replayed frame has left the other side's add queue.
   rule "replay from the history"
-    tx[n][s].replay
+    tx[n][s].replay & !replay_reached_restart(n, s)
     & (FIX_TURN_AFTER_REPLAY
        ? (tx[n][s].held = 0
           ? transmitter_idle(n, s) & tx[n][other(s)].add.count = 0
@@ -1067,6 +1078,16 @@ ruleset n : node_t; s : side_t do
         history_pop(n, s);
       endif;
     endalias;
+  endrule;
+
+  -- A replay that was still running when RESTART went out ends with the last
+  -- frame sent before it. The later frames are covered by the new counts.
+  rule "replay ends at the count restart"
+    tx[n][s].replay & replay_reached_restart(n, s)
+  ==>
+  begin
+    tx[n][s].replay := false;
+    tx[n][s].ends_at_restart := false;
   endrule;
 
   -- CONFIG.force_wrap set and cleared
