@@ -267,16 +267,16 @@ The two counts of a link restart at one point of its symbol stream, which the se
 far end confirms with RESTART_ACK:
 
 1. When a side's receiver comes up, its transmit port sends one RESTART. Only frames that the port had already begun to
-   move toward the link can go ahead of it, and every later frame follows it. At most 28 frame words (header and
+   move toward the link can go ahead of it, and every later frame follows it. At most 36 frame words (header and
    payload) leave between the coming up and RESTART. With nothing ahead of it, RESTART leaves at most 300 ns after the
    receiver came up, which the side's wrap pin shows by falling unless the wrap is forced.
 2. The side's sent count restarts at zero at RESTART, so the first frame after it is the first one counted.
 3. The far end restarts its received count at zero when RESTART arrives and answers with RESTART_ACK, which carries the
-   tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move,
-   after at most 28 frame words, and with nothing ahead of it, it leaves at most 400 ns after RESTART reached the
-   receive pins. Every heartbeat sent after the answer carries the count restarted at that RESTART. A RESTART is
-   answered whether the far end's receiver is up or failed. If a second RESTART arrives before the first has been
-   answered, only the second is answered.
+   tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move. At
+   most 36 frame words leave between RESTART reaching the receive pins and the answer, and with nothing ahead of it, the
+   answer leaves at most 400 ns after RESTART reached the receive pins. Every heartbeat sent after the answer carries
+   the count restarted at that RESTART. A RESTART is answered whether the far end's receiver is up or failed. If a
+   second RESTART arrives before the first has been answered, only the second is answered.
 4. From coming up until RESTART_ACK with the tag of its latest RESTART arrives, the side retires nothing, whatever
    count the heartbeats carry. The history is still overwritten when full. After the answer, each heartbeat retires
    the entries up to its count, counted from RESTART. A RESTART_ACK with the other tag, or one that arrives while no
