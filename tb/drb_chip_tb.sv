@@ -218,16 +218,16 @@ module drb_chip_tb;
     end
   end
 
-  // a receiver that comes up restarts both frame counts of its side
+  // a receiver that comes up sends RESTART, which the neighbor times from the wrap pin
   function automatic void wrap_changed(int side, logic level);
     if (level === 1'b1 && !force_wrap[side]) begin
       receiver_failed[side] = 1'b1;
     end else if (level === 1'b0 && receiver_failed[side]) begin
       receiver_failed[side] = 1'b0;
       if (side == SIDE_WEST)
-        west.restart_link();
+        west.chip_came_up();
       else
-        east.restart_link();
+        east.chip_came_up();
     end
   endfunction
 
@@ -236,6 +236,16 @@ module drb_chip_tb;
 
   always @(wrap_east)
     wrap_changed(SIDE_EAST, wrap_east);
+
+  // a receiver that comes up under a forced wrap leaves the pin high
+  always @(force_wrap) begin
+    west.wrap_forced = force_wrap[SIDE_WEST];
+    east.wrap_forced = force_wrap[SIDE_EAST];
+    if (force_wrap[SIDE_WEST])
+      west.force_seen = 1'b1;
+    if (force_wrap[SIDE_EAST])
+      east.force_seen = 1'b1;
+  end
 
   always @(negedge rst_n) begin
     force_wrap = 2'b00;
@@ -2046,6 +2056,80 @@ module drb_chip_tb;
     expected_errors[SIDE_EAST] = data;
   endtask
 
+  // The east neighbor's receive path is slow (3 us), so that a heartbeat it sends before the chip's RESTART
+  // reaches its count arrives at the chip after the first frame of the new count has left. The chip must not
+  // retire that frame on it, because the link to the east is then cut with the frame still in the neighbor's
+  // receive path, and the replay onto ring B is all that can bring it through.
+  task automatic heartbeat_before_restart();
+    realtime waited;
+    realtime came_up;
+    drb_frame f;
+    drb_expect replay;
+
+    // As in the example of the interface page, the east neighbor has counted one frame since the last restart.
+    for (int i = 0; i < (129 - east.received_since_down % 128) % 128; i++) begin
+      f = ring_frame(SIDE_WEST, KIND_PASS, 0);
+      f.gap = 1;
+      send_ring(SIDE_WEST, f);
+    end
+    drain(30000.0);
+    east.receive_delay = 300;
+    #(4us);
+
+    // loss of activity on the east link, then the east side comes up
+    east.running = 1'b0;
+    wait_pin("wrap_east", 1'b1, 3000.0, waited);
+    model.wrap_east = 1'b1;
+    #(200ns);
+    east.running = 1'b1;
+    expect_replays(SIDE_EAST, east.last_heartbeat_sent);
+    wait_pin("wrap_east", 1'b0, 20000.0, waited);
+    model.wrap_east = 1'b0;
+    came_up = $realtime;
+
+    // the first frame of the new count leaves on txa after RESTART
+    while ($realtime - came_up < 400.0 && !(txa_ctl === 1'b1 && (txa_data === 8'h18 || txa_data === 8'h1B)))
+      @(posedge txa_clk);
+    $display("%0.0f ns: east side up, RESTART on txa %0.0f ns later", came_up, $realtime - came_up);
+    f = ring_frame(SIDE_WEST, KIND_PASS, 1);
+    send_ring(SIDE_WEST, f);
+    foreach (model.ring_expect[i])
+      if (model.ring_expect[i].frame == f)
+        replay = model.ring_expect[i];
+
+    // a heartbeat with the count from before RESTART, then the cut
+    #(600ns);
+    east.heartbeat_due = 1'b1;
+    #(300ns);
+    $display("%0.0f ns: east heartbeat with count %0d sent, link to the east cut with %0d symbols in its receive path",
+             $realtime, east.last_heartbeat_sent % 128, east.receive_line.size());
+    east.lose_link();
+    east.send_link_down = 1'b1;
+    east.heartbeat_due = 1'b1;
+    wait_pin("wrap_east", 1'b1, 3000.0, waited);
+    model.wrap_east = 1'b1;
+
+    // the frame is expected only as the replay onto ring B
+    replay.port = PORT_TXB;
+    replay.wrap = f.wrap + 1;
+    replay.alt_port = -1;
+    expected_replays++;
+    drain(10000.0);
+    if (!replay.arrived)
+      fail($sformatf("frame %s left on txa %0.0f ns after the east side came up and was not replayed after the cut",
+                     f.text(), f.sent_ns - came_up));
+
+    // recovery with the usual receive path
+    east.receive_delay = 0;
+    east.restore_link();
+    east.send_link_down = 1'b0;
+    wait_pin("wrap_east", 1'b0, 20000.0, waited);
+    model.wrap_east = 1'b0;
+    #(4us);
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+    spi_write(REG_IRQ, 32'h7F);
+  endtask
+
   task automatic test_wrap();
     realtime waited;
     realtime last_heartbeat;
@@ -2270,6 +2354,7 @@ module drb_chip_tb;
     stray_sof_then_break();
     short_outage();
     short_outage_east();
+    heartbeat_before_restart();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 
     generate_ring = '{1'b1, 1'b1};

@@ -50,6 +50,38 @@ module drb_tb_neighbor (
   realtime last_heartbeat_ns = 0;
   int idle_histogram[4] = '{0, 0, 0, 0};
 
+  // count restart, our side
+  bit receiver_up = 1'b0;
+  int heartbeats_heard = 0;
+  bit restart_due = 1'b0;
+  bit next_tag = 1'b0;
+  bit awaited_tag = 1'b0;
+  bit awaiting_answer = 1'b0;
+  bit earlier_unanswered = 1'b0;
+  bit answered = 1'b0;
+  realtime restart_sent_ns = 0;
+  int restarts_sent = 0;
+  bit answer_due = 1'b0;
+  bit answer_tag = 1'b0;
+  realtime sent_done_ns[$];
+
+  // count restart, the chip's side
+  bit restart_expected = 1'b0;
+  bit restart_overdue = 1'b0;
+  bit answer_overdue = 1'b0;
+  realtime came_up_ns = 0;
+  int bytes_since_up = 0;
+  int bytes_since_restart = 0;
+  bit chip_tag = 1'b1;
+  bit wrap_forced = 1'b0;
+  bit force_seen = 1'b0;
+  int chip_restarts = 0;
+  realtime heartbeat_window = 2000.0;
+
+  // receive latency of this neighbor, in symbols, and a cut of the chip's link
+  int receive_delay = 0;
+  bit link_lost = 1'b0;
+
   // transmit state
   bit [7:0] frame_bytes[$];
   int idles_pending = 0;
@@ -57,6 +89,8 @@ module drb_tb_neighbor (
   bit heartbeat_due = 1'b0;
   bit sending = 1'b0;
   bit link_down_sent = 1'b0;
+  bit previous_idle = 1'b1;
+  bit frame_counted = 1'b0;
 
   function automatic void push_frame(drb_frame f);
     send_queue.push_back(f);
@@ -65,6 +99,7 @@ module drb_tb_neighbor (
   // the link died: what was left of the frame is never sent
   function automatic void abandon();
     frame_bytes.delete();
+    frame_counted = 1'b0;
     sending = 1'b0;
     idles_pending = 1;
   endfunction
@@ -73,20 +108,52 @@ module drb_tb_neighbor (
     return sending || send_queue.size() > 0 || raw_queue.size() > 0;
   endfunction
 
-  // both link counts restart when either end's receiver comes up
+  // both link counts from zero
   function automatic void restart_link();
     received_since_down = 0;
     sent_since_chip_up = 0;
     chip_heartbeat_count = -1;
     rx_log.delete();
     sent_log.delete();
+    sent_done_ns.delete();
   endfunction
 
-  // after a chip reset, the counters start from zero as well
+  // After a chip reset the counters start from zero as well, the chip's tag starts at 0 and our receiver
+  // comes up again, so a RESTART of ours that the reset swallowed is sent anew.
   function automatic void restart_counts();
     restart_link();
     received_total = 0;
     sent_total = 0;
+    receiver_up = 1'b0;
+    heartbeats_heard = 0;
+    awaiting_answer = 1'b0;
+    earlier_unanswered = 1'b0;
+    answered = 1'b0;
+    answer_due = 1'b0;
+    restart_expected = 1'b0;
+    chip_tag = 1'b1;
+  endfunction
+
+  // the chip's receiver on this side came up, as its wrap pin shows
+  function automatic void chip_came_up();
+    restart_expected = 1'b1;
+    restart_overdue = 1'b0;
+    came_up_ns = $realtime;
+    bytes_since_up = 0;
+  endfunction
+
+  function automatic bit [7:0] restart_symbol(bit tag);
+    return tag ? 8'h1B : 8'h18;
+  endfunction
+
+  function automatic bit [7:0] answer_symbol(bit tag);
+    return tag ? 8'h05 : 8'h06;
+  endfunction
+
+  function automatic void receiver_comes_up();
+    receiver_up = 1'b1;
+    heartbeats_heard = 0;
+    restart_due = 1'b1;
   endfunction
 
   function automatic bit [8:0] next_symbol();
@@ -98,6 +165,13 @@ module drb_tb_neighbor (
 
     if (frame_bytes.size() > 0) begin
       symbol = {1'b0, frame_bytes.pop_front()};
+
+      // the heartbeat count takes only frames that reach their CRC word
+      if (frame_bytes.size() == 0 && frame_counted) begin
+        frame_counted = 1'b0;
+        sent_since_chip_up++;
+        sent_done_ns.push_back($realtime);
+      end
       return symbol;
     end
     sending = 1'b0;
@@ -107,19 +181,43 @@ module drb_tb_neighbor (
       return {1'b1, SYM_IDLE};
     end
 
+    // RESTART and its answer go ahead of a heartbeat or LINK_DOWN, each after an IDLE
+    if ((restart_due || answer_due) && !previous_idle)
+      return {1'b1, SYM_IDLE};
+
+    if (restart_due) begin
+      restart_due = 1'b0;
+      if (awaiting_answer)
+        earlier_unanswered = 1'b1;
+      awaited_tag = next_tag;
+      next_tag = !next_tag;
+      awaiting_answer = 1'b1;
+      answer_overdue = 1'b0;
+      answered = 1'b0;
+      restarts_sent++;
+      restart_sent_ns = $realtime;
+      bytes_since_restart = 0;
+      sent_since_chip_up = 0;
+      sent_done_ns.delete();
+      sent_log.delete();
+      return {1'b1, restart_symbol(awaited_tag)};
+    end
+
+    if (answer_due) begin
+      answer_due = 1'b0;
+      return {1'b1, answer_symbol(answer_tag)};
+    end
+
     if (heartbeat_due && (heartbeat_enable || send_link_down)) begin
       heartbeat_due = 1'b0;
       symbols_since_heartbeat = 0;
       if (send_link_down) begin
         link_down_sent = 1'b1;
+        receiver_up = 1'b0;
+        heartbeats_heard = 0;
         return {1'b1, SYM_LINK_DOWN};
       end
-
-      // our own receiver comes up as LINK_DOWN ends
-      if (link_down_sent) begin
-        link_down_sent = 1'b0;
-        restart_link();
-      end
+      link_down_sent = 1'b0;
       last_heartbeat_sent = received_since_down;
       last_heartbeat_ns = $realtime;
       return {1'b1, SYM_HEARTBEAT | 8'(received_since_down % 128)};
@@ -138,10 +236,7 @@ module drb_tb_neighbor (
       f.index = sent_since_chip_up;
       idles_pending = f.gap;
       sending = 1'b1;
-
-      // the heartbeat count takes only frames that reach their CRC word
-      if (frame_bytes.size() == 4 * (f.words.size() + 1) && f.words[0][5:1] <= 16)
-        sent_since_chip_up++;
+      frame_counted = frame_bytes.size() == 4 * (f.words.size() + 1) && f.words[0][5:1] <= 16;
       sent_total++;
       sent_log.push_back(f);
       return {1'b1, SYM_SOF | 8'(f.wrap)};
@@ -161,6 +256,7 @@ module drb_tb_neighbor (
       link_clk = 1'b1;
       #(launch_delay * 1ns);
       {link_ctl, link_data} = next_symbol();
+      previous_idle = link_ctl && link_data == SYM_IDLE;
       #((half_period - launch_delay) * 1ns);
       link_clk = 1'b0;
       #(half_period * 1ns);
@@ -175,6 +271,33 @@ module drb_tb_neighbor (
   bit [7:0] rx_bytes[$];
   int rx_wrap = 0;
   int rx_expected_bytes = 0;
+  bit [8:0] receive_line[$];
+  realtime receive_line_ns[$];
+  realtime symbol_ns = 0;
+
+  // the chip's link is cut here: symbols on their way through our receive latency are lost
+  function automatic void lose_link();
+    link_lost = 1'b1;
+    foreach (receive_line[i]) begin
+      if (receive_line[i][8] && (receive_line[i][7:0] == 8'h18 || receive_line[i][7:0] == 8'h1B))
+        chip_tag = receive_line[i][0];
+
+      // the chip's frame counters take what it sent, lost or not
+      if (receive_line[i][8] && receive_line[i][7:2] == 6'b010000 && receive_line[i][1:0] != 2'b11)
+        received_total++;
+    end
+    receive_line.delete();
+    receive_line_ns.delete();
+    in_frame = 1'b0;
+    after_frame = 1'b0;
+    after_idle = 1'b1;
+    receiver_up = 1'b0;
+    heartbeats_heard = 0;
+  endfunction
+
+  function automatic void restore_link();
+    link_lost = 1'b0;
+  endfunction
 
   function automatic void protocol_error(string message);
     if (tolerant)
@@ -216,11 +339,64 @@ module drb_tb_neighbor (
     idles_after_frame = 0;
   endfunction
 
+  // Each symbol is timed at the forwarded edge that launched it, also when our receive latency holds it back.
   always @(posedge tx_clk) begin
+    bit [8:0] held;
     #(sample_delay * 1ns);
-    if (monitor_enable)
-      parse(tx_ctl, tx_data);
+    if (monitor_enable && !link_lost) begin
+      receive_line.push_back({tx_ctl, tx_data});
+      receive_line_ns.push_back($realtime - sample_delay);
+      while (receive_line.size() > receive_delay) begin
+        held = receive_line.pop_front();
+        symbol_ns = receive_line_ns.pop_front();
+        parse(held[8], held[7:0]);
+      end
+    end
   end
+
+  // Chip heartbeats after the answer to our latest RESTART count exactly the frames we sent since it. Frames
+  // whose CRC word left more than heartbeat_window ago must be in the count, later ones may be.
+  function automatic void check_heartbeat_count(int count);
+    int sent_by_then = 0;
+    int sent_well_before = 0;
+    int behind;
+    if (!receiver_up || !answered)
+      return;
+    foreach (sent_done_ns[i]) begin
+      if (sent_done_ns[i] < symbol_ns)
+        sent_by_then++;
+      if (sent_done_ns[i] < symbol_ns - heartbeat_window)
+        sent_well_before++;
+    end
+    behind = ((sent_by_then - count) % 128 + 128) % 128;
+    if (behind > sent_by_then - sent_well_before)
+      protocol_error($sformatf("heartbeat count %0d, but %0d frames sent since our RESTART, %0d of them by %0.0f ns",
+                               count, sent_by_then, sent_well_before, symbol_ns - heartbeat_window));
+  endfunction
+
+  // A RESTART of the chip's must follow its coming up within 36 frame words, or within 300 ns with none ahead
+  // of it. Its answer to ours gets 36 words or 400 ns. Each miss is reported once.
+  function automatic void check_restart_due();
+    if (restart_expected && !restart_overdue && symbol_ns > came_up_ns + 300.0 && bytes_since_up == 0) begin
+      protocol_error($sformatf("no RESTART within 300 ns of the wrap pin falling at %0.0f ns", came_up_ns));
+      restart_overdue = 1'b1;
+    end
+    if (restart_expected && !restart_overdue && bytes_since_up > 4 * 36) begin
+      protocol_error($sformatf("more than 36 frame words since the wrap pin fell at %0.0f ns and no RESTART",
+                               came_up_ns));
+      restart_overdue = 1'b1;
+    end
+    if (awaiting_answer && !answer_overdue && symbol_ns > restart_sent_ns + 400.0
+        && bytes_since_restart == 0) begin
+      protocol_error($sformatf("no RESTART_ACK within 400 ns of our RESTART at %0.0f ns", restart_sent_ns));
+      answer_overdue = 1'b1;
+    end
+    if (awaiting_answer && !answer_overdue && bytes_since_restart > 4 * 36) begin
+      protocol_error($sformatf("more than 36 frame words since our RESTART at %0.0f ns and no RESTART_ACK",
+                               restart_sent_ns));
+      answer_overdue = 1'b1;
+    end
+  endfunction
 
   function automatic void parse(bit ctl, bit [7:0] data);
     if ((expect_quiet == 1 && !(ctl && (data == SYM_IDLE || data[7])))
@@ -231,12 +407,22 @@ module drb_tb_neighbor (
                  $realtime, name, ctl, data);
     end
 
+    check_restart_due();
+
     if (!ctl) begin
       if (!in_frame) begin
         protocol_error($sformatf("frame byte %02h outside a frame", data));
         return;
       end
       rx_bytes.push_back(data);
+
+      // header and payload words that leave ahead of a RESTART or its answer
+      if (rx_bytes.size() <= rx_expected_bytes - 4) begin
+        if (symbol_ns > came_up_ns)
+          bytes_since_up++;
+        if (symbol_ns > restart_sent_ns)
+          bytes_since_restart++;
+      end
       if (rx_bytes.size() == 4) begin
         int length = rx_bytes[3][5:1];
         if (length > 16)
@@ -288,17 +474,55 @@ module drb_tb_neighbor (
       chip_heartbeats++;
       chip_heartbeat_count = data[6:0];
       after_idle = 1'b0;
+      check_heartbeat_count(data[6:0]);
+
+      // our receiver comes up after two heartbeats in a row
+      if (!receiver_up && !send_link_down) begin
+        heartbeats_heard++;
+        if (heartbeats_heard == 2)
+          receiver_comes_up();
+      end
     end else if (data == SYM_LINK_DOWN) begin
       if (!after_idle)
         protocol_error("LINK_DOWN not preceded by IDLE");
       if (link_down_forbidden)
         protocol_error($sformatf("LINK_DOWN with no fault of the chip's own, our last heartbeat at %0.0f ns",
                                  last_heartbeat_ns));
-
-      // the chip's side stays wrapped until our heartbeats bring it up, so we may restart the counts here
       chip_link_downs++;
+      receiver_up = 1'b0;
+      heartbeats_heard = 0;
+      after_idle = 1'b0;
+    end else if (data == 8'h18 || data == 8'h1B) begin
+      if (!after_idle)
+        protocol_error($sformatf("RESTART %02h not preceded by IDLE", data));
+      if (!restart_expected && !wrap_forced && !force_seen)
+        protocol_error($sformatf("RESTART %02h with no coming up of the chip's receiver", data));
+      if (data[0] == chip_tag)
+        protocol_error($sformatf("RESTART %02h carries the tag of the chip's previous RESTART", data));
+
+      // the chip's sent count restarts here, and so does our received count
+      restart_expected = 1'b0;
+      force_seen = wrap_forced;
+      chip_tag = data[0];
+      chip_restarts++;
       received_since_down = 0;
-      sent_since_chip_up = 0;
+      last_heartbeat_sent = 0;
+      rx_log.delete();
+      answer_due = 1'b1;
+      answer_tag = data[0];
+      after_idle = 1'b0;
+    end else if (data == 8'h06 || data == 8'h05) begin
+      if (!after_idle)
+        protocol_error($sformatf("RESTART_ACK %02h not preceded by IDLE", data));
+      if (awaiting_answer && data[0] == awaited_tag) begin
+        awaiting_answer = 1'b0;
+        earlier_unanswered = 1'b0;
+        answered = 1'b1;
+      end else if (earlier_unanswered && data[0] != awaited_tag) begin
+        earlier_unanswered = 1'b0;
+      end else begin
+        protocol_error($sformatf("RESTART_ACK %02h answers no RESTART of ours", data));
+      end
       after_idle = 1'b0;
     end else begin
       protocol_error($sformatf("invalid control symbol %02h", data));
