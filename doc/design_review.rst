@@ -153,6 +153,46 @@ C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fa
                                                                                                                          (ring and its counterexample)
 =====  ==================================================  ========  ==================================================  ==============================
 
+Review of the count restart
+---------------------------
+
+The count restart of C5 changes the link protocol, so its rule in the interface specification was reviewed in the
+same way before the RTL was written. The findings and what became of them are below.
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+S1     Three rules for a replay whose side comes up. It    serious   The replay ends with the last frame sent before     no test yet
+       runs to its end, stops after the frame it reads,              RESTART (rule 5). After a forced wrap that lifts,
+       or ends at RESTART, and under one reading frames              it still runs to its end. The older sentence now
+       unretired at the wrap are never replayed.                     says so.
+S2     A side that wraps again while its replay still      serious   Stated. The new replay waits for the running one    no test yet
+       runs has three readings, with different frames on             and starts with the oldest unretired frame. After
+       the link.                                                     RESTART the two send every due frame once, in
+                                                                     send order.
+S3     A false RESTART from one bit error (a heartbeat     serious   RESTART and RESTART_ACK are sent twice, IDLE and    not modelled
+       with bit 7 cleared, or a ctl error on a payload               symbol each time, and taken only as a pair. One
+       byte) offsets the count by r, and a retire modulo             bit error can only lose one, which the heartbeat
+       128 can then retire a frame still on the link.                timeout recovers.
+S4     RESTART clears the received count at once, so       serious   Two agreeing samples are already needed. The        no test yet
+       several Gray bits change together, and nothing                answer now waits at the head of the transmit FIFO
+       orders the answer against the count crossing. A               while the synchronizer is clocked for three edges,
+       heartbeat after the answer can carry a mixed                  so heartbeats after it carry the cleared count.
+       count.
+S5     No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Stated. At least 5 us plus twice the cable delay,   none (register range)
+       and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   and at least HB_PERIOD plus one frame.
+       RESTART exchange outlasts the timeout, and the
+       link never stays up.
+S6     An answer and an own RESTART due in one gap have    minor     Stated. The answer goes first, each pair after      no test yet
+       no stated order.                                              an IDLE.
+S7     After a lost RESTART the page says every frame      minor     Reworded to the frames that the history still       none (wording)
+       since RESTART is replayed, but only the last 16               holds.
+       remain.
+S8     The plan still restarts the send counter when the   minor     Plan updated (Retransmit history and replay,        none (wording)
+       receiver comes up, and gives the transmit FIFO 16             Clocks).
+       entries against 8 elsewhere.
+=====  ==================================================  ========  ==================================================  ==============================
+
 Gaps in the testbench
 ---------------------
 

@@ -137,9 +137,14 @@ Frames
 A frame is a SOF symbol followed by the header word, 0 to 16 payload words and the CRC word, each word sent most
 significant byte first. A transmitter sends two IDLEs after every frame, one of which it may drop (see Transmit order),
 so a receiver must accept frames separated by a single IDLE. Heartbeats, LINK_DOWN, RESTART and RESTART_ACK symbols are
-sent only between frames, each after at least one IDLE. The RESTART and RESTART_ACK codes differ from each other, from
-IDLE, from LINK_DOWN and from every SOF code in at least two bits, so a single bit error cannot turn one of these
-symbols into another.
+sent only between frames, each after at least one IDLE.
+
+RESTART and RESTART_ACK are sent twice, as IDLE, the symbol, IDLE and the same symbol again, and a receiver takes one
+only when it arrives in that pattern with both copies equal. A copy without its twin is ignored and is not a link error.
+The codes differ from each other, from IDLE, from LINK_DOWN and from every SOF code in at least two bits. One bit error
+can therefore neither make a RESTART or RESTART_ACK that is taken nor turn one into the other. It can only spoil one
+copy, which loses the symbol. Times given below for these symbols are those of the first copy when it leaves and of the
+second copy when it arrives.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -267,16 +272,16 @@ The two counts of a link restart at one point of its symbol stream, which the se
 far end confirms with RESTART_ACK:
 
 1. When a side's receiver comes up, its transmit port sends one RESTART. Only frames that the port had already begun to
-   move toward the link can go ahead of it, and every later frame follows it. At most 36 frame words (header and
-   payload) leave between the coming up and RESTART. With nothing ahead of it, RESTART leaves at most 300 ns after the
-   receiver came up, which the side's wrap pin shows by falling unless the wrap is forced.
+   move toward the link can go ahead of it, and every later frame follows it. RESTART leaves at most 2 us after the
+   receiver came up, and at most 300 ns after it when nothing is ahead of it. The side's wrap pin shows the coming up by
+   falling, unless the wrap is forced.
 2. The side's sent count restarts at zero at RESTART, so the first frame after it is the first one counted.
 3. The far end restarts its received count at zero when RESTART arrives and answers with RESTART_ACK, which carries the
-   tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move. At
-   most 36 frame words leave between RESTART reaching the receive pins and the answer, and with nothing ahead of it, the
-   answer leaves at most 400 ns after RESTART reached the receive pins. Every heartbeat sent after the answer carries
-   the count restarted at that RESTART. A RESTART is answered whether the far end's receiver is up or failed. If a
-   second RESTART arrives before the first has been answered, only the second is answered.
+   tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move. It
+   leaves at most 2 us after RESTART reached the receive pins, and at most 400 ns after when nothing is ahead of it.
+   Every heartbeat sent after the answer carries the count restarted at that RESTART. A RESTART is answered whether the
+   far end's receiver is up or failed. If a second RESTART arrives before the first has been answered, only the second
+   is answered.
 4. From coming up until RESTART_ACK with the tag of its latest RESTART arrives, the side retires nothing, whatever
    count the heartbeats carry. The history is still overwritten when full. After the answer, each heartbeat retires
    the entries up to its count, counted from RESTART. A RESTART_ACK with the other tag, or one that arrives while no
@@ -287,9 +292,10 @@ far end confirms with RESTART_ACK:
    already sent them.
 
 A RESTART or RESTART_ACK goes ahead of a heartbeat or LINK_DOWN due in the same gap, and it is sent even while the side
-sends LINK_DOWN in place of heartbeats. Like any control symbol, one that arrives inside a frame ends that frame as
-truncated and is then taken as usual. The tag is 0 in the first RESTART after the chip reset and changes with every
-RESTART sent.
+sends LINK_DOWN in place of heartbeats. When an answer and the side's own RESTART are both due, the answer goes first,
+and the two pairs follow each other as IDLE, RESTART_ACK, IDLE, RESTART_ACK, IDLE, RESTART, IDLE, RESTART. A copy that
+arrives inside a frame ends that frame as truncated, like any control symbol, and it cannot complete a pair. The tag is
+0 in the first RESTART after the chip reset and changes with every coming up.
 
 We wait for the answer because the far end restarts its count only when RESTART arrives, later than the sender. A
 heartbeat that the far end sent in between still counts from the earlier restart, while every heartbeat sent after the
@@ -299,30 +305,35 @@ heartbeat with count 1 that N1 sent before RESTART reached it arrives at N0 afte
 may still be on the link, but it arrives before the answer and retires nothing. N1 restarts its count at RESTART and
 answers with tag 1, and its first heartbeat after A has arrived carries 1 and retires A.
 
-A RESTART or RESTART_ACK can be lost in a link fault or a domain reset, or turned by a bit error into an invalid symbol
-(a link error), a heartbeat or a frame byte. The side then waits for an answer that never comes. Because heartbeats do
-not restart the heartbeat timeout while the answer is awaited, its receiver fails by heartbeat timeout ``HB_TIMEOUT``
-ticks after it came up. This is a fault of its own, so the side wraps, replays every frame sent since RESTART (none of
-them was retired), sends LINK_DOWN, and sends a new RESTART when it comes up again. RESTART_ACK restarts the timeout as
-a heartbeat would.
+A RESTART or RESTART_ACK can be lost in a link fault or a domain reset, or by a bit error in one of its copies. The side
+then waits for an answer that never comes. Because heartbeats do not restart the heartbeat timeout while the answer is
+awaited, its receiver fails by heartbeat timeout ``HB_TIMEOUT`` ticks after it came up. This is a fault of its own, so
+the side wraps, replays the frames sent since RESTART that its history still holds (none of them was retired), sends
+LINK_DOWN, and sends a new RESTART when it comes up again. RESTART_ACK restarts the timeout as a heartbeat would.
 
-A receiver that fails and comes up again before its answer has arrived sends a new RESTART with the other tag and
-waits for that answer alone. The sent count restarts again at the new RESTART, and rule 5 applies to the entries sent
-before it. The answer to the RESTART before the last carries the current tag again, but it has always arrived by the
-time the receiver comes up twice more, because the far end sends it ahead of its next heartbeat and each coming up
-takes two heartbeats.
+``HB_TIMEOUT`` must therefore cover the answer's round trip as well as the gap between heartbeats. It must be at least 5
+us plus twice the cable delay, and at least ``HB_PERIOD`` transmit clocks plus 750 ns (one frame that delays a
+heartbeat). The 5 us take the 2 us for RESTART, the 2 us for the answer and the receive path into the core. The reset
+values give 40 us against 10.99 us.
+
+A receiver that fails and comes up again before its answer has arrived sends a new RESTART with the other tag and waits
+for that answer alone. The sent count restarts again at the new RESTART, and rule 5 applies to the entries sent before
+it. The answer to the RESTART before the last carries the current tag again, but it has always arrived by the time the
+receiver comes up twice more, because the far end sends it ahead of its next heartbeat and each coming up takes two
+heartbeats.
+
+A side that wraps again while its replay is still running waits for that replay to end and then starts a new one with
+its oldest unretired frame. After RESTART, the running replay ends with the last frame sent before RESTART and the new
+one starts with the first unretired frame after it. Together they send every due frame once, in send order, as one
+replay would. For example, a replay has sent frames 0 to 3 when the side sends RESTART and then frames 10 to 12, and the
+receiver fails again before the answer. The running replay goes on with frames 4 to 9, and the new one sends 10 to 12
+and holds the turn as usual.
 
 Domain resets act through the cases above. A RESTART or RESTART_ACK that has not gone out when the transmit domain is
 reset is either sent after the reset ends or lost, depending on how far it had gone, and a testbench must accept both.
 One that has not reached the core when the receive domain is reset is lost, and the receiver fails by loss of activity
 anyway. The chip reset empties the history, restarts both counts and sets the tag back to 0. MBIST empties the history
 too. In both cases every receiver starts failed or fails, and it sends a new RESTART when it comes up.
-
-A bit error that clears bit 7 of a heartbeat can turn it into RESTART or RESTART_ACK, as it can turn one into LINK_DOWN.
-A false RESTART makes the far end restart its count alone. Its heartbeats then count fewer frames than have arrived, so
-they retire too few entries or none, never one too many, and the history is retired mostly by being overwritten until
-the side comes up again. A false RESTART_ACK with the awaited tag ends the wait early, with the hazard that the wait is
-there to avoid.
 
 When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
 ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it
@@ -339,7 +350,8 @@ and is replayed. A frame routed to the side in the few cycles before the turn st
 idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
 frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
 reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
-side as usual and the replay runs to its end. A frame keeps the route that the switch gave its header until its last
+side as usual. After a forced wrap the replay then runs to its end, and after a receiver that came up it ends as rule
+5 of the count restart states. A frame keeps the route that the switch gave its header until its last
 word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
 The replay keeps pace only while the other ring's link has room for it. Replayed frames always take both IDLEs, so with

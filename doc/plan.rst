@@ -168,10 +168,16 @@ Retransmit history and replay
 
 Each transmit port copies every word it sends into its history, in send order. The history is a circle of 16 frames in
 the single-port buffer plus a tag store (header, wrap count, bad flag). It never stalls the sender, and the oldest frame
-is overwritten when the circle is full. A 7-bit send counter restarts when that side's receiver comes up. Every
-heartbeat from the neighbor carries the count of our frames it has received, and retires the entries before it. Both
-the entry and the received count are compared by their distance back from the send counter, so the 7-bit values never
-alias while fewer than 128 frames go out between heartbeats.
+is overwritten when the circle is full. A 7-bit send counter numbers the frames, and the count that heartbeats are
+matched against restarts at the RESTART that the side sends when its receiver comes up. The transmit port pushes that
+RESTART into its FIFO between two frames and marks the same point in the history's word stream, so the restart falls
+exactly between the frames before and after the symbol. Every heartbeat from the neighbor carries the count of our
+frames it has received since then, and retires the entries before it. The link monitor passes no heartbeat on until
+the RESTART_ACK with the latest tag has arrived. Both the entry and the received count are compared by their distance
+back from the send counter, so the 7-bit values never alias while fewer than 128 frames go out between heartbeats.
+Entries from before RESTART leave the matching at once, and a replay that is still running goes on through them and
+ends with the last. The received count lives in the core's link monitor and is cleared only by the chip reset and by
+a received RESTART, not by a receive reset.
 
 When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest
 unretired frame at once and sends every good, not overwritten frame from there on, oldest first, into the other
@@ -243,8 +249,11 @@ The five input clocks are asynchronous to each other, and every crossing has one
 Crossing                    Scheme
 ==========================  ===============================================================================
 receive to core             32-entry FIFO of flops with Gray pointers, frame words and link events in order
-core to transmit            16-entry FIFO of flops with Gray pointers
-heartbeat count to tx       7-bit Gray count, two-flop synchronizer (it steps by one)
+core to transmit            8-entry FIFO of flops with Gray pointers, frame words and RESTART markers in order
+heartbeat count to tx       7-bit Gray count, two-flop synchronizer, taken when two samples agree because a
+                            received RESTART clears it at once. A RESTART_ACK waits at the head of the transmit
+                            FIFO while the synchronizer is clocked for three edges, so every heartbeat after it
+                            carries the cleared count.
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
                             ``WATERMARK``, receive clock activity toggle)
 host-in queue pointers      Gray pointers; the write pointer is published one step per ``hin_clk`` cycle
