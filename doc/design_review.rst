@@ -153,42 +153,39 @@ C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fa
                                                                                                                          (ring and its counterexample)
 =====  ==================================================  ========  ==================================================  ==============================
 
-Review of the count restart
----------------------------
+Review of the protocol round
+----------------------------
 
-The count restart of C5 changes the link protocol, so its rule in the interface specification was reviewed in the
-same way before the RTL was written. The findings and what became of them are below.
+The count restart (C5), the late resync copies and the replay under load change the link protocol, so their rules in
+the interface specification were reviewed again before the RTL was written. The rows below are the findings on the
+count restart, numbered as in that review.
 
 =====  ==================================================  ========  ==================================================  ==============================
-No.    Failing case                                        Severity  Fix                                                 Covered by
+No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
-S1     Three rules for a replay whose side comes up. It    serious   The replay ends with the last frame sent before     no test yet
-       runs to its end, stops after the frame it reads,              RESTART (rule 5). After a forced wrap that lifts,
-       or ends at RESTART, and under one reading frames              it still runs to its end. The older sentence now
-       unretired at the wrap are never replayed.                     says so.
-S2     A side that wraps again while its replay still      serious   Stated. The new replay waits for the running one    no test yet
-       runs has three readings, with different frames on             and starts with the oldest unretired frame. After
-       the link.                                                     RESTART the two send every due frame once, in
-                                                                     send order.
-S3     A false RESTART from one bit error (a heartbeat     serious   RESTART and RESTART_ACK are sent twice, IDLE and    not modelled
-       with bit 7 cleared, or a ctl error on a payload               symbol each time, and taken only as a pair. One
-       byte) offsets the count by r, and a retire modulo             bit error can only lose one, which the heartbeat
-       128 can then retire a frame still on the link.                timeout recovers.
-S4     RESTART clears the received count at once, so       serious   Two agreeing samples are already needed. The        no test yet
-       several Gray bits change together, and nothing                answer now waits at the head of the transmit FIFO
-       orders the answer against the count crossing. A               while the synchronizer is clocked for three edges,
-       heartbeat after the answer can carry a mixed                  so heartbeats after it carry the cleared count.
-       count.
-S5     No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Stated. At least 5 us plus twice the cable delay,   none (register range)
-       and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   and at least HB_PERIOD plus one frame.
-       RESTART exchange outlasts the timeout, and the
+1      Three rules for a replay whose side comes up        serious   Fixed in the page. The replay ends with the last    no test yet
+       (runs to its end, stops after the frame it reads,             frame sent before RESTART (rule 5). After a forced
+       ends at RESTART), and under one reading frames                wrap that lifts it still runs to its end.
+       unretired at the wrap are never replayed.
+3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    no test yet
+       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.
+       byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
+       retire modulo 128 can retire a frame still on the             carry no check, so a bit error in a count can
+       link.                                                         already retire too early, and a false RESTART from
+                                                                     a heartbeat is one more case of that limit, which
+                                                                     the page states.
+4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        no test yet
+       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's
+       orders the answer against the count crossing.                 marker word through the transmit FIFO and is
+                                                                     subtracted there. The answer waits for five
+                                                                     synchronizer edges. Plan, Clocks.
+5      No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Fixed in the page. HB_TIMEOUT times TICK_DIV        none (register range)
+       and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
+       RESTART exchange outlasts the timeout, and the                HB_PERIOD plus one frame.
        link never stays up.
-S6     An answer and an own RESTART due in one gap have    minor     Stated. The answer goes first, each pair after      no test yet
-       no stated order.                                              an IDLE.
-S7     After a lost RESTART the page says every frame      minor     Reworded to the frames that the history still       none (wording)
-       since RESTART is replayed, but only the last 16               holds.
-       remain.
-S8     The plan still restarts the send counter when the   minor     Plan updated (Retransmit history and replay,        none (wording)
+6      An answer and an own RESTART due in one gap have    minor     Fixed in the page. The answer goes first, each      no test yet
+       no stated order.                                              after one IDLE.
+15     The plan still restarts the send counter when the   minor     Fixed (plan, Retransmit history and replay, and     none (wording)
        receiver comes up, and gives the transmit FIFO 16             Clocks).
        entries against 8 elsewhere.
 =====  ==================================================  ========  ==================================================  ==============================

@@ -139,12 +139,9 @@ significant byte first. A transmitter sends two IDLEs after every frame, one of 
 so a receiver must accept frames separated by a single IDLE. Heartbeats, LINK_DOWN, RESTART and RESTART_ACK symbols are
 sent only between frames, each after at least one IDLE.
 
-RESTART and RESTART_ACK are sent twice, as IDLE, the symbol, IDLE and the same symbol again, and a receiver takes one
-only when it arrives in that pattern with both copies equal. A copy without its twin is ignored and is not a link error.
-The codes differ from each other, from IDLE, from LINK_DOWN and from every SOF code in at least two bits. One bit error
-can therefore neither make a RESTART or RESTART_ACK that is taken nor turn one into the other. It can only spoil one
-copy, which loses the symbol. Times given below for these symbols are those of the first copy when it leaves and of the
-second copy when it arrives.
+A RESTART or RESTART_ACK that does not follow an IDLE, for example one inside a frame, is a link error and is not taken.
+The codes differ from each other, from IDLE, from LINK_DOWN and from every SOF code in at least two bits, so one bit
+error cannot turn one of these symbols into another.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -293,9 +290,8 @@ far end confirms with RESTART_ACK:
 
 A RESTART or RESTART_ACK goes ahead of a heartbeat or LINK_DOWN due in the same gap, and it is sent even while the side
 sends LINK_DOWN in place of heartbeats. When an answer and the side's own RESTART are both due, the answer goes first,
-and the two pairs follow each other as IDLE, RESTART_ACK, IDLE, RESTART_ACK, IDLE, RESTART, IDLE, RESTART. A copy that
-arrives inside a frame ends that frame as truncated, like any control symbol, and it cannot complete a pair. The tag is
-0 in the first RESTART after the chip reset and changes with every coming up.
+and each follows one IDLE (IDLE, RESTART_ACK, IDLE, RESTART). The tag is 0 in the first RESTART after the chip reset and
+changes with every coming up.
 
 We wait for the answer because the far end restarts its count only when RESTART arrives, later than the sender. A
 heartbeat that the far end sent in between still counts from the earlier restart, while every heartbeat sent after the
@@ -305,16 +301,18 @@ heartbeat with count 1 that N1 sent before RESTART reached it arrives at N0 afte
 may still be on the link, but it arrives before the answer and retires nothing. N1 restarts its count at RESTART and
 answers with tag 1, and its first heartbeat after A has arrived carries 1 and retires A.
 
-A RESTART or RESTART_ACK can be lost in a link fault or a domain reset, or by a bit error in one of its copies. The side
-then waits for an answer that never comes. Because heartbeats do not restart the heartbeat timeout while the answer is
-awaited, its receiver fails by heartbeat timeout ``HB_TIMEOUT`` ticks after it came up. This is a fault of its own, so
-the side wraps, replays the frames sent since RESTART that its history still holds (none of them was retired), sends
-LINK_DOWN, and sends a new RESTART when it comes up again. RESTART_ACK restarts the timeout as a heartbeat would.
+A RESTART or RESTART_ACK can be lost in a link fault or a domain reset, or turned by a bit error into an invalid symbol,
+a heartbeat or a frame byte. The side then waits for an answer that never comes. Because heartbeats do not restart the
+heartbeat timeout while the answer is awaited, its receiver fails by heartbeat timeout ``HB_TIMEOUT`` ticks after it
+came up. This is a fault of its own, so the side wraps, replays the frames sent since RESTART that its history still
+holds (none of them was retired), sends LINK_DOWN, and sends a new RESTART when it comes up again. RESTART_ACK restarts
+the timeout as a heartbeat would.
 
-``HB_TIMEOUT`` must therefore cover the answer's round trip as well as the gap between heartbeats. It must be at least 5
-us plus twice the cable delay, and at least ``HB_PERIOD`` transmit clocks plus 750 ns (one frame that delays a
-heartbeat). The 5 us take the 2 us for RESTART, the 2 us for the answer and the receive path into the core. The reset
-values give 40 us against 10.99 us.
+``HB_TIMEOUT`` must therefore cover the answer's round trip as well as the gap between heartbeats. ``HB_TIMEOUT`` times
+``TICK_DIV`` core cycles must be at least the longer of 5 us plus twice the cable delay, and ``HB_PERIOD`` transmit
+clocks plus 750 ns (one frame that delays a heartbeat). The 5 us take the 2 us for RESTART, the 2 us for the answer and
+the receive path into the core. For example, with ``TICK_DIV`` at 27 (200 ns ticks), ``HB_PERIOD`` at 128 and 100 ns of
+cable each way, ``HB_TIMEOUT`` must be at least 26 ticks. The reset values give 40 us against 10.99 us.
 
 A receiver that fails and comes up again before its answer has arrived sends a new RESTART with the other tag and waits
 for that answer alone. The sent count restarts again at the new RESTART, and rule 5 applies to the entries sent before
@@ -322,18 +320,18 @@ it. The answer to the RESTART before the last carries the current tag again, but
 receiver comes up twice more, because the far end sends it ahead of its next heartbeat and each coming up takes two
 heartbeats.
 
-A side that wraps again while its replay is still running waits for that replay to end and then starts a new one with
-its oldest unretired frame. After RESTART, the running replay ends with the last frame sent before RESTART and the new
-one starts with the first unretired frame after it. Together they send every due frame once, in send order, as one
-replay would. For example, a replay has sent frames 0 to 3 when the side sends RESTART and then frames 10 to 12, and the
-receiver fails again before the answer. The running replay goes on with frames 4 to 9, and the new one sends 10 to 12
-and holds the turn as usual.
-
 Domain resets act through the cases above. A RESTART or RESTART_ACK that has not gone out when the transmit domain is
 reset is either sent after the reset ends or lost, depending on how far it had gone, and a testbench must accept both.
 One that has not reached the core when the receive domain is reset is lost, and the receiver fails by loss of activity
-anyway. The chip reset empties the history, restarts both counts and sets the tag back to 0. MBIST empties the history
-too. In both cases every receiver starts failed or fails, and it sends a new RESTART when it comes up.
+anyway. The received count is kept in the core, so a receive or transmit reset leaves both counts as they are. The chip
+reset empties the history, restarts both counts and sets the tag back to 0. MBIST empties the history too. In both cases
+every receiver starts failed or fails, and it sends a new RESTART when it comes up.
+
+Heartbeats carry no check, so a bit error in a heartbeat's count can retire entries too early. A heartbeat whose bit 7
+is cleared can also turn into RESTART or RESTART_ACK (counts 24, 27, 5 and 6), as it can turn into LINK_DOWN. A false
+RESTART makes the far end restart its count alone, and later heartbeats then count from a point that the sender does not
+know, until the side comes up again. A false RESTART_ACK with the awaited tag ends the wait early. Both are further
+cases of that limit, which this page does not guard against.
 
 When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
 ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it

@@ -176,8 +176,9 @@ frames it has received since then, and retires the entries before it. The link m
 the RESTART_ACK with the latest tag has arrived. Both the entry and the received count are compared by their distance
 back from the send counter, so the 7-bit values never alias while fewer than 128 frames go out between heartbeats.
 Entries from before RESTART leave the matching at once, and a replay that is still running goes on through them and
-ends with the last. The received count lives in the core's link monitor and is cleared only by the chip reset and by
-a received RESTART, not by a receive reset.
+ends with the last. The received count lives in the core's link monitor and is never cleared but by the chip reset,
+so a receive or transmit reset leaves it as it is. A received RESTART only sets the base that the transmit port
+subtracts (Clocks).
 
 When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest
 unretired frame at once and sends every good, not overwritten frame from there on, oldest first, into the other
@@ -250,10 +251,12 @@ Crossing                    Scheme
 ==========================  ===============================================================================
 receive to core             32-entry FIFO of flops with Gray pointers, frame words and link events in order
 core to transmit            8-entry FIFO of flops with Gray pointers, frame words and RESTART markers in order
-heartbeat count to tx       7-bit Gray count, two-flop synchronizer, taken when two samples agree because a
-                            received RESTART clears it at once. A RESTART_ACK waits at the head of the transmit
-                            FIFO while the synchronizer is clocked for three edges, so every heartbeat after it
-                            carries the cleared count.
+heartbeat count to tx       7-bit Gray count of the frames received, free-running (only the chip reset clears
+                            it), two-flop synchronizer (it steps by one). The count at a received RESTART crosses
+                            as the base in the RESTART_ACK marker word through the core to transmit FIFO, and the
+                            transmit port subtracts it from the count from the answer on. The answer waits at the
+                            FIFO head for five synchronizer edges, so the count it starts from is fresh. After a
+                            transmit reset the core sends the base again in a marker word before any heartbeat.
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
                             ``WATERMARK``, receive clock activity toggle)
 host-in queue pointers      Gray pointers; the write pointer is published one step per ``hin_clk`` cycle
