@@ -2056,7 +2056,29 @@ module drb_chip_tb;
     expected_errors[SIDE_EAST] = data;
   endtask
 
-  // The east neighbor's receive path is slow (3 us), so that a heartbeat it sends before the chip's RESTART
+  // A RESTART and a RESTART_ACK that follow the last CRC byte of a frame with no IDLE between are each a link
+  // error and are not taken. The chip must not answer that RESTART or restart its count on it.
+  task automatic restart_without_idle();
+    drb_frame f;
+    bit [31:0] data;
+
+    for (int i = 0; i < 2; i++) begin
+      f = ring_frame(SIDE_WEST, KIND_LOCAL, 2);
+      f.gap = 0;
+      send_ring(SIDE_WEST, f);
+      while (!west.sending)
+        #(2ns);
+      west.raw_queue.push_back({1'b1, i == 0 ? 8'h1B : 8'h05});
+      settle(SIDE_WEST, 3000.0);
+    end
+    spi_read(REG_CNT_ERR_WEST, data);
+    check_equal("link errors after a RESTART and a RESTART_ACK that follow no IDLE", data,
+                expected_errors[SIDE_WEST] + 2);
+    expected_errors[SIDE_WEST] = data;
+    heartbeat_check("after a RESTART that follows no IDLE");
+  endtask
+
+  // The east neighbor's receive path is slow (1.5 us), so that a heartbeat it sends before the chip's RESTART
   // reaches its count arrives at the chip after the first frame of the new count has left. The chip must not
   // retire that frame on it, because the link to the east is then cut with the frame still in the neighbor's
   // receive path, and the replay onto ring B is all that can bring it through.
@@ -2073,7 +2095,7 @@ module drb_chip_tb;
       send_ring(SIDE_WEST, f);
     end
     drain(30000.0);
-    east.receive_delay = 300;
+    east.receive_delay = 150;
     #(4us);
 
     // loss of activity on the east link, then the east side comes up
@@ -2354,6 +2376,7 @@ module drb_chip_tb;
     stray_sof_then_break();
     short_outage();
     short_outage_east();
+    restart_without_idle();
     heartbeat_before_restart();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 

@@ -181,9 +181,14 @@ module drb_tb_neighbor (
       return {1'b1, SYM_IDLE};
     end
 
-    // RESTART and its answer go ahead of a heartbeat or LINK_DOWN, each after an IDLE
+    // an answer, then our own RESTART, ahead of a heartbeat or LINK_DOWN, each after an IDLE
     if ((restart_due || answer_due) && !previous_idle)
       return {1'b1, SYM_IDLE};
+
+    if (answer_due) begin
+      answer_due = 1'b0;
+      return {1'b1, answer_symbol(answer_tag)};
+    end
 
     if (restart_due) begin
       restart_due = 1'b0;
@@ -201,11 +206,6 @@ module drb_tb_neighbor (
       sent_done_ns.delete();
       sent_log.delete();
       return {1'b1, restart_symbol(awaited_tag)};
-    end
-
-    if (answer_due) begin
-      answer_due = 1'b0;
-      return {1'b1, answer_symbol(answer_tag)};
     end
 
     if (heartbeat_due && (heartbeat_enable || send_link_down)) begin
@@ -374,26 +374,18 @@ module drb_tb_neighbor (
                                count, sent_by_then, sent_well_before, symbol_ns - heartbeat_window));
   endfunction
 
-  // A RESTART of the chip's must follow its coming up within 36 frame words, or within 300 ns with none ahead
-  // of it. Its answer to ours gets 36 words or 400 ns. Each miss is reported once.
+  // A RESTART of the chip's must leave within 2 us of its coming up, or 300 ns when no frame goes ahead of it.
+  // Its answer to ours gets 2 us or 400 ns. Each miss is reported once.
   function automatic void check_restart_due();
-    if (restart_expected && !restart_overdue && symbol_ns > came_up_ns + 300.0 && bytes_since_up == 0) begin
-      protocol_error($sformatf("no RESTART within 300 ns of the wrap pin falling at %0.0f ns", came_up_ns));
+    if (restart_expected && !restart_overdue && symbol_ns > came_up_ns + (bytes_since_up == 0 ? 300.0 : 2000.0)) begin
+      protocol_error($sformatf("no RESTART within %s of the wrap pin falling at %0.0f ns",
+                               bytes_since_up == 0 ? "300 ns" : "2 us", came_up_ns));
       restart_overdue = 1'b1;
     end
-    if (restart_expected && !restart_overdue && bytes_since_up > 4 * 36) begin
-      protocol_error($sformatf("more than 36 frame words since the wrap pin fell at %0.0f ns and no RESTART",
-                               came_up_ns));
-      restart_overdue = 1'b1;
-    end
-    if (awaiting_answer && !answer_overdue && symbol_ns > restart_sent_ns + 400.0
-        && bytes_since_restart == 0) begin
-      protocol_error($sformatf("no RESTART_ACK within 400 ns of our RESTART at %0.0f ns", restart_sent_ns));
-      answer_overdue = 1'b1;
-    end
-    if (awaiting_answer && !answer_overdue && bytes_since_restart > 4 * 36) begin
-      protocol_error($sformatf("more than 36 frame words since our RESTART at %0.0f ns and no RESTART_ACK",
-                               restart_sent_ns));
+    if (awaiting_answer && !answer_overdue
+        && symbol_ns > restart_sent_ns + (bytes_since_restart == 0 ? 400.0 : 2000.0)) begin
+      protocol_error($sformatf("no RESTART_ACK within %s of our RESTART at %0.0f ns",
+                               bytes_since_restart == 0 ? "400 ns" : "2 us", restart_sent_ns));
       answer_overdue = 1'b1;
     end
   endfunction
@@ -416,13 +408,11 @@ module drb_tb_neighbor (
       end
       rx_bytes.push_back(data);
 
-      // header and payload words that leave ahead of a RESTART or its answer
-      if (rx_bytes.size() <= rx_expected_bytes - 4) begin
-        if (symbol_ns > came_up_ns)
-          bytes_since_up++;
-        if (symbol_ns > restart_sent_ns)
-          bytes_since_restart++;
-      end
+      // frames that leave ahead of a RESTART or its answer
+      if (symbol_ns > came_up_ns)
+        bytes_since_up++;
+      if (symbol_ns > restart_sent_ns)
+        bytes_since_restart++;
       if (rx_bytes.size() == 4) begin
         int length = rx_bytes[3][5:1];
         if (length > 16)
@@ -492,9 +482,9 @@ module drb_tb_neighbor (
       receiver_up = 1'b0;
       heartbeats_heard = 0;
       after_idle = 1'b0;
+    end else if (!after_idle && (data == 8'h18 || data == 8'h1B || data == 8'h06 || data == 8'h05)) begin
+      protocol_error($sformatf("RESTART or RESTART_ACK %02h not preceded by IDLE", data));
     end else if (data == 8'h18 || data == 8'h1B) begin
-      if (!after_idle)
-        protocol_error($sformatf("RESTART %02h not preceded by IDLE", data));
       if (!restart_expected && !wrap_forced && !force_seen)
         protocol_error($sformatf("RESTART %02h with no coming up of the chip's receiver", data));
       if (data[0] == chip_tag)
@@ -512,8 +502,6 @@ module drb_tb_neighbor (
       answer_tag = data[0];
       after_idle = 1'b0;
     end else if (data == 8'h06 || data == 8'h05) begin
-      if (!after_idle)
-        protocol_error($sformatf("RESTART_ACK %02h not preceded by IDLE", data));
       if (awaiting_answer && data[0] == awaited_tag) begin
         awaiting_answer = 1'b0;
         earlier_unanswered = 1'b0;
