@@ -187,6 +187,7 @@ module drb_tb_neighbor (
 
     if (answer_due) begin
       answer_due = 1'b0;
+      idles_pending = 1;
       return {1'b1, answer_symbol(answer_tag)};
     end
 
@@ -205,6 +206,7 @@ module drb_tb_neighbor (
       sent_since_chip_up = 0;
       sent_done_ns.delete();
       sent_log.delete();
+      idles_pending = 1;
       return {1'b1, restart_symbol(awaited_tag)};
     end
 
