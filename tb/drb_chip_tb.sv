@@ -220,6 +220,10 @@ module drb_chip_tb;
 
   // a receiver that comes up sends RESTART, which the neighbor times from the wrap pin
   function automatic void wrap_changed(int side, logic level);
+    if (level === 1'b1 && side == SIDE_WEST)
+      west.chip_went_down();
+    if (level === 1'b1 && side == SIDE_EAST)
+      east.chip_went_down();
     if (level === 1'b1 && !force_wrap[side]) begin
       receiver_failed[side] = 1'b1;
     end else if (level === 1'b0 && receiver_failed[side]) begin

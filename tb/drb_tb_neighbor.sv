@@ -76,6 +76,8 @@ module drb_tb_neighbor (
   bit wrap_forced = 1'b0;
   bit force_seen = 1'b0;
   int chip_restarts = 0;
+  realtime chip_restart_ns = -1.0;
+  realtime went_down_ns = 0;
   realtime heartbeat_window = 2000.0;
 
   // receive latency of this neighbor, in symbols, and a cut of the chip's link
@@ -134,8 +136,15 @@ module drb_tb_neighbor (
     chip_tag = 1'b1;
   endfunction
 
-  // the chip's receiver on this side came up, as its wrap pin shows
+  // The chip's receiver on this side came up, as its wrap pin shows. One that came up under a forced wrap has
+  // already sent its RESTART by the time the pin falls.
+  function automatic void chip_went_down();
+    went_down_ns = $realtime;
+  endfunction
+
   function automatic void chip_came_up();
+    if (chip_restart_ns > went_down_ns)
+      return;
     restart_expected = 1'b1;
     restart_overdue = 1'b0;
     came_up_ns = $realtime;
@@ -379,15 +388,16 @@ module drb_tb_neighbor (
   // A RESTART of the chip's must leave within 2 us of its coming up, or 300 ns when no frame goes ahead of it.
   // Its answer to ours gets 2 us or 400 ns. Each miss is reported once.
   function automatic void check_restart_due();
-    if (restart_expected && !restart_overdue && symbol_ns > came_up_ns + (bytes_since_up == 0 ? 300.0 : 2000.0)) begin
-      protocol_error($sformatf("no RESTART within %s of the wrap pin falling at %0.0f ns",
-                               bytes_since_up == 0 ? "300 ns" : "2 us", came_up_ns));
+    realtime restart_limit = bytes_since_up == 0 ? 300.0 : 2000.0;
+    realtime answer_limit = bytes_since_restart == 0 ? 400.0 : 2000.0;
+    if (restart_expected && !restart_overdue && symbol_ns > came_up_ns + restart_limit) begin
+      protocol_error($sformatf("no RESTART within %0.0f ns of the wrap pin falling at %0.0f ns", restart_limit,
+                               came_up_ns));
       restart_overdue = 1'b1;
     end
-    if (awaiting_answer && !answer_overdue
-        && symbol_ns > restart_sent_ns + (bytes_since_restart == 0 ? 400.0 : 2000.0)) begin
-      protocol_error($sformatf("no RESTART_ACK within %s of our RESTART at %0.0f ns",
-                               bytes_since_restart == 0 ? "400 ns" : "2 us", restart_sent_ns));
+    if (awaiting_answer && !answer_overdue && symbol_ns > restart_sent_ns + answer_limit) begin
+      protocol_error($sformatf("no RESTART_ACK within %0.0f ns of our RESTART at %0.0f ns", answer_limit,
+                               restart_sent_ns));
       answer_overdue = 1'b1;
     end
   endfunction
@@ -497,6 +507,7 @@ module drb_tb_neighbor (
       force_seen = wrap_forced;
       chip_tag = data[0];
       chip_restarts++;
+      chip_restart_ns = symbol_ns;
       received_since_down = 0;
       last_heartbeat_sent = 0;
       rx_log.delete();
