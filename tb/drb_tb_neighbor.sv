@@ -143,7 +143,7 @@ module drb_tb_neighbor (
   endfunction
 
   function automatic void chip_came_up();
-    if (chip_restart_ns > went_down_ns)
+    if (!monitor_enable || chip_restart_ns > went_down_ns)
       return;
     restart_expected = 1'b1;
     restart_overdue = 1'b0;
