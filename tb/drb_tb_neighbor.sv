@@ -286,9 +286,15 @@ module drb_tb_neighbor (
   realtime receive_line_ns[$];
   realtime symbol_ns = 0;
 
-  // the chip's link is cut here: symbols on their way through our receive latency are lost
+  // The chip's link is cut here, and symbols on their way through our receive latency are lost. A RESTART or an
+  // answer lost with them is no longer awaited, and the next RESTART is taken whenever it comes.
   function automatic void lose_link();
     link_lost = 1'b1;
+    restart_expected = 1'b0;
+    force_seen = 1'b1;
+    if (awaiting_answer)
+      earlier_unanswered = 1'b1;
+    awaiting_answer = 1'b0;
     foreach (receive_line[i]) begin
       if (receive_line[i][8] && (receive_line[i][7:0] == 8'h18 || receive_line[i][7:0] == 8'h1B))
         chip_tag = receive_line[i][0];
