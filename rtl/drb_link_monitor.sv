@@ -4,8 +4,10 @@
 // heartbeat timeout. Windows and timeouts count ticks. own_fault marks a
 // failure found here rather than reported by the neighbor, and only that one
 // makes the transmit side send LINK_DOWN. It lasts until a LINK_DOWN has gone
-// out, so that the neighbor always hears of it. The timers and counts take the
-// core clock only on a tick or a receive event, or while failed.
+// out, so that the neighbor always hears of it. Each coming up asks for a
+// RESTART with a new tag, and no heartbeat retires until its answer is back.
+// The timers and counts take the core clock only on a tick or a receive
+// event, or while failed.
 module drb_link_monitor (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -17,7 +19,11 @@ module drb_link_monitor (
   input  logic        hb_valid,
   input  logic [6:0]  hb_count,
   input  logic        link_down_seen,
+  input  logic        restart_seen,
+  input  logic        restart_ack_seen,
+  input  logic        symbol_tag,
   input  logic        frame_done,
+  input  logic [6:0]  dropped_count,
   input  logic        link_down_sent,
 
   input  logic [15:0] hb_timeout,
@@ -27,6 +33,10 @@ module drb_link_monitor (
   output logic        failed,
   output logic        own_fault,
   output logic        came_up,
+  output logic        restart_tag,
+  output logic        answer_request,
+  output logic        answer_tag,
+  output logic [6:0]  answer_base,
   output logic [6:0]  rx_count,
   output logic        hb_retire_valid,
   output logic [6:0]  hb_retire_count
@@ -44,9 +54,20 @@ module drb_link_monitor (
   logic        reported;
   logic        fault_begins;
   logic        active_last;
+  logic        awaiting;
+  logic        answer_match;
+  logic        timer_restart;
+  logic        answer_due;
+  logic [7:0]  dropped_pending;
+  logic        count_step;
+
+  // From coming up until the RESTART_ACK with our latest tag, heartbeats
+  // neither retire nor hold off the timeout, so a lost answer ends in a fault.
+  assign answer_match = restart_ack_seen & awaiting & (symbol_tag == restart_tag);
+  assign timer_restart = (hb_valid & ~awaiting) | answer_match;
 
   assign window_end = tick & ({1'b0, window_timer} + 17'd1 >= {1'b0, err_window});
-  assign hb_expired = tick & ~hb_valid & ({1'b0, hb_timer} + 17'd1 >= {1'b0, hb_timeout});
+  assign hb_expired = tick & ~timer_restart & ({1'b0, hb_timer} + 17'd1 >= {1'b0, hb_timeout});
   assign errors_reached = link_error & (({1'b0, window_end ? 8'd0 : window_errors}) + 9'd1 >= {1'b0, err_count});
   assign fail_now = ~failed & (~active | link_down_seen | errors_reached | hb_expired);
   assign come_up_now = failed & hb_valid & armed & active & ~link_error & ~link_down_seen & reported;
@@ -63,9 +84,36 @@ module drb_link_monitor (
       active_last <= 1'b0;
       armed <= 1'b0;
       came_up <= 1'b0;
+      awaiting <= 1'b0;
+      restart_tag <= 1'b1;
+      answer_request <= 1'b0;
+      answer_due <= 1'b0;
+      answer_tag <= 1'b0;
+      answer_base <= 7'd0;
     end else begin
       came_up <= come_up_now;
       active_last <= active;
+
+      // count restart
+      if (come_up_now) begin
+        awaiting <= 1'b1;
+        restart_tag <= ~restart_tag;
+      end else if (answer_match) begin
+        awaiting <= 1'b0;
+      end
+      // The received count runs free and steps by one. The transmit port
+      // subtracts the count at RESTART from the answer on, so no jump crosses
+      // its synchronizer. Dropped frames still owed to the count hold the
+      // answer back until they are in.
+      answer_request <= answer_due & (dropped_pending == 8'd0) & ~restart_seen;
+      if (restart_seen) begin
+        answer_due <= 1'b1;
+        answer_tag <= symbol_tag;
+        answer_base <= rx_count + dropped_pending[6:0];
+      end else if (dropped_pending == 8'd0) begin
+        answer_due <= 1'b0;
+      end
+
       // Any symbol from the neighbor ends our own fault, so two ends that both
       // failed and both send LINK_DOWN still come up once the link is mended.
       if (come_up_now || (active && reported && (hb_valid || link_down_seen))) begin
@@ -105,7 +153,8 @@ module drb_link_monitor (
 
   drb_clock_gate u_gate (
     .clk     (clk_core),
-    .enable  (tick || hb_valid || link_error || frame_done || failed || hb_retire_valid || !rst_core_n),
+    .enable  (tick || hb_valid || link_error || frame_done || count_step || failed || hb_retire_valid || restart_ack_seen
+              || !rst_core_n),
     .scan_en (scan_en),
     .gclk    (count_gclk)
   );
@@ -121,7 +170,7 @@ module drb_link_monitor (
       window_timer <= 16'd0;
       window_errors <= 8'd0;
     end else begin
-      if (hb_valid) begin
+      if (timer_restart) begin
         hb_timer <= 16'd0;
       end else if (tick && hb_timer != 16'hFFFF) begin
         hb_timer <= hb_timer + 16'd1;
@@ -141,6 +190,18 @@ module drb_link_monitor (
     end
   end
 
+  // Frames that the receive port dropped whole arrive as one number and go
+  // into the count one a cycle, so that it still steps by one.
+  assign count_step = frame_done | (dropped_pending != 8'd0);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dropped_pending <= 8'd0;
+    end else begin
+      dropped_pending <= dropped_pending + 8'(dropped_count) - 8'(dropped_pending != 8'd0 && !frame_done);
+    end
+  end
+
   // frame count and heartbeat counts for the history
   always_ff @(posedge count_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -148,12 +209,10 @@ module drb_link_monitor (
       hb_retire_valid <= 1'b0;
       hb_retire_count <= 7'd0;
     end else begin
-      if (come_up_now) begin
-        rx_count <= 7'd0;
-      end else if (frame_done) begin
+      if (count_step) begin
         rx_count <= rx_count + 7'd1;
       end
-      hb_retire_valid <= hb_valid & ~failed;
+      hb_retire_valid <= hb_valid & ~failed & ~awaiting;
       if (hb_valid) begin
         hb_retire_count <= hb_count;
       end

@@ -109,6 +109,10 @@ module drb_link_side
   logic hb_valid;
   logic [6:0] hb_count;
   logic link_down_seen;
+  logic restart_seen;
+  logic restart_ack_seen;
+  logic symbol_tag;
+  logic [6:0] dropped_count;
   logic own_fault;
   logic link_error;
   logic sof_seen;
@@ -130,6 +134,10 @@ module drb_link_side
     .hb_valid       (hb_valid),
     .hb_count       (hb_count),
     .link_down_seen (link_down_seen),
+    .restart_seen   (restart_seen),
+    .restart_ack_seen (restart_ack_seen),
+    .symbol_tag     (symbol_tag),
+    .dropped_count  (dropped_count),
     .link_error     (link_error),
     .sof_seen       (sof_seen),
     .frame_done     (frame_done),
@@ -138,6 +146,10 @@ module drb_link_side
 
   // link monitor
   logic came_up;
+  logic restart_tag;
+  logic answer_request;
+  logic answer_tag;
+  logic [6:0] answer_base;
   logic [6:0] rx_count;
   logic hb_retire_valid;
   logic [6:0] hb_retire_count;
@@ -153,7 +165,11 @@ module drb_link_side
     .hb_valid        (hb_valid),
     .hb_count        (hb_count),
     .link_down_seen  (link_down_seen),
+    .restart_seen    (restart_seen),
+    .restart_ack_seen (restart_ack_seen),
+    .symbol_tag      (symbol_tag),
     .frame_done      (frame_done),
+    .dropped_count   (dropped_count),
     .link_down_sent  (link_down_sent),
     .hb_timeout      (hb_timeout),
     .err_count       (err_count),
@@ -161,6 +177,10 @@ module drb_link_side
     .failed          (failed),
     .own_fault       (own_fault),
     .came_up         (came_up),
+    .restart_tag     (restart_tag),
+    .answer_request  (answer_request),
+    .answer_tag      (answer_tag),
+    .answer_base     (answer_base),
     .rx_count        (rx_count),
     .hb_retire_valid (hb_retire_valid),
     .hb_retire_count (hb_retire_count)
@@ -439,6 +459,7 @@ module drb_link_side
   // transmit port
   logic [FW_WIDTH-1:0] hist_word;
   logic hist_valid;
+  logic hist_restart;
   logic hist_awake;
   logic tx_idle;
 
@@ -456,12 +477,18 @@ module drb_link_side
     .add_ready      (add_stage_ready),
     .hist_word      (hist_word),
     .hist_valid     (hist_valid),
+    .hist_restart   (hist_restart),
     .awake          (hist_awake),
     .idle           (tx_idle),
     .add_empty      (add_empty),
     .transit_level  (),
     .frame_sent     (ev_tx_frame),
     .rx_count       (rx_count),
+    .restart_request (came_up),
+    .restart_tag    (restart_tag),
+    .answer_request (answer_request),
+    .answer_tag     (answer_tag),
+    .answer_base    (answer_base),
     .send_link_down (own_fault),
     .link_down_sent (link_down_sent),
     .hb_period      (hb_period),
@@ -492,7 +519,7 @@ module drb_link_side
     .hist_awake      (hist_awake),
     .hb_retire_valid (hb_retire_valid),
     .hb_retire_count (hb_retire_count),
-    .came_up         (came_up),
+    .hist_restart    (hist_restart),
     .replay_start    (replay_start),
     .tx_idle         (tx_idle),
     .other_add_empty (other_add_empty),

@@ -28,6 +28,10 @@ package drb_pkg;
   localparam logic [7:0] SYM_SOF = 8'h40;
   localparam logic [7:0] SYM_LINK_DOWN = 8'h20;
   localparam logic [7:0] SYM_HEARTBEAT = 8'h80;
+  localparam logic [7:0] SYM_RESTART_0 = 8'h18;
+  localparam logic [7:0] SYM_RESTART_1 = 8'h1B;
+  localparam logic [7:0] SYM_RESTART_ACK_0 = 8'h06;
+  localparam logic [7:0] SYM_RESTART_ACK_1 = 8'h05;
 
   // CRC-32/BZIP2
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;

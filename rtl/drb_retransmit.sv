@@ -18,7 +18,7 @@ module drb_retransmit
 
   input  logic        hb_retire_valid,
   input  logic [6:0]  hb_retire_count,
-  input  logic        came_up,
+  input  logic        hist_restart,
 
   input  logic        replay_start,
   input  logic        tx_idle,
@@ -45,7 +45,7 @@ module drb_retransmit
   logic in_valid;
   logic in_retire;
   logic [6:0] in_retire_count;
-  logic in_came_up;
+  logic in_restart;
   logic in_replay_start;
   logic clock_enable;
   logic clk_engine;
@@ -61,12 +61,12 @@ module drb_retransmit
     if (!rst_core_n) begin
       in_valid <= 1'b0;
       in_retire <= 1'b0;
-      in_came_up <= 1'b0;
+      in_restart <= 1'b0;
       in_replay_start <= 1'b0;
     end else begin
       in_valid <= hist_valid;
       in_retire <= hb_retire_valid;
-      in_came_up <= came_up;
+      in_restart <= hist_restart;
       in_replay_start <= replay_start;
     end
   end
@@ -115,7 +115,7 @@ module drb_retransmit
     if (!rst_core_n) begin
       clock_enable <= 1'b1;
     end else begin
-      clock_enable <= dp_hold || hist_valid || in_valid || hb_retire_valid || came_up || replay_start
+      clock_enable <= dp_hold || hist_valid || in_valid || hb_retire_valid || hist_restart || replay_start
                       || replay_busy || replayed || ram_men;
     end
   end
@@ -133,15 +133,18 @@ module drb_retransmit
   logic [OUTSTANDING-1:0][4:0] tag_length;
   logic [OUTSTANDING-1:0] tag_bad;
 
-  // frame counts since the link came up
+  // Frame counts. The neighbor counts from our last RESTART, which sent held as count_base when it went out.
   logic [6:0] sent;
   logic [6:0] acked;
+  logic [6:0] count_base;
   logic [6:0] outstanding;
+  logic [6:0] retire_index;
   logic [6:0] retire_step;
   logic retire_ok;
 
   assign outstanding = sent - acked;
-  assign retire_step = in_retire_count - acked;
+  assign retire_index = count_base + in_retire_count;
+  assign retire_step = retire_index - acked;
   assign retire_ok = retire_step <= outstanding;
 
   // history write
@@ -186,8 +189,7 @@ module drb_retransmit
   logic [FW_WIDTH-1:0] header_word;
   logic [FW_WIDTH-1:0] payload_word;
   logic [6:0] replay_age;
-  logic replay_rebased;
-  logic slot_overwritten;
+  logic replay_bounded;
   logic [2:0] quiet_count;
   logic holding;
   logic [6:0] complete_end;
@@ -200,12 +202,11 @@ module drb_retransmit
   assign caught_up = replay_index == complete_end || replay_index == sent;
   assign quiet = tx_idle && !in_valid && !writing && (other_add_empty || !holding);
 
-  // A frame is gone once newer frames have wrapped over its slot. After a came_up in the middle of a
-  // replay the counts restart at zero and no longer locate the frame, so we finish the frame in progress
-  // from its slot, watching only for a new frame written into that slot, and then end the replay.
+  // A frame is gone once newer frames have wrapped over its slot. A RESTART in the middle of a replay bounds it
+  // at the last frame sent before the RESTART, since the frames after it belong to the new counts.
   assign replay_slot = replay_index[SLOT_BITS-1:0];
   assign replay_age = sent - replay_index;
-  assign replay_gone = replay_rebased ? slot_overwritten : (replay_age > 7'(OUTSTANDING) || replay_age == 7'd0);
+  assign replay_gone = replay_age > 7'(OUTSTANDING) || replay_age == 7'd0;
   assign replay_skip = replay_gone || tag_bad[replay_slot];
 
   assign header_word = {1'b1, tag_length[replay_slot] == 5'd0, tag_wrap[replay_slot], 1'b0, tag_header[replay_slot]};
@@ -251,15 +252,20 @@ module drb_retransmit
     if (!rst_core_n) begin
       sent <= '0;
       acked <= '0;
+      count_base <= '0;
       writing <= 1'b0;
       write_slot <= '0;
       write_count <= '0;
       write_length <= '0;
-    end else if (dp_hold || in_came_up) begin
+    end else if (dp_hold) begin
       sent <= '0;
       acked <= '0;
+      count_base <= '0;
       writing <= 1'b0;
       write_count <= '0;
+    end else if (in_restart) begin
+      acked <= sent;
+      count_base <= sent;
     end else begin
       if (in_first) begin
         sent <= sent + 7'(!frame_short);
@@ -279,7 +285,7 @@ module drb_retransmit
       if (in_first && !frame_short && outstanding == 7'(OUTSTANDING)) begin
         acked <= acked + 7'd1;
       end else if (in_retire && retire_ok) begin
-        acked <= in_retire_count;
+        acked <= retire_index;
       end
     end
   end
@@ -345,8 +351,7 @@ module drb_retransmit
       replay_word <= '0;
       replay_valid <= 1'b0;
       replayed <= 1'b0;
-      replay_rebased <= 1'b0;
-      slot_overwritten <= 1'b0;
+      replay_bounded <= 1'b0;
       quiet_count <= '0;
       holding <= 1'b0;
       replay_caught_up <= 1'b0;
@@ -355,27 +360,21 @@ module drb_retransmit
       replay_busy <= 1'b0;
       replay_valid <= 1'b0;
       replayed <= 1'b0;
-      replay_rebased <= 1'b0;
-      slot_overwritten <= 1'b0;
+      replay_bounded <= 1'b0;
       holding <= 1'b0;
       replay_caught_up <= 1'b1;
     end else begin
       replayed <= 1'b0;
       replay_caught_up <= 1'b0;
 
-      if (in_came_up && state != R_IDLE) begin
-        replay_rebased <= 1'b1;
-      end
-
-      if (in_first && new_slot == replay_slot) begin
-        slot_overwritten <= 1'b1;
-      end else if (state == R_SELECT) begin
-        slot_overwritten <= 1'b0;
+      if (in_restart && state != R_IDLE) begin
+        replay_bounded <= 1'b1;
+        replay_end <= sent;
       end
 
       case (state)
         R_IDLE: begin
-          replay_rebased <= 1'b0;
+          replay_bounded <= 1'b0;
           if (in_replay_start) begin
             replay_busy <= 1'b1;
             // Take the oldest entry now, since heartbeats arriving while the frame in progress ends may retire
@@ -393,7 +392,9 @@ module drb_retransmit
         // registered, so the port reads idle for up to four cycles before that frame reaches it. The end of
         // the replay is therefore taken only after eight more idle cycles in a row.
         R_WAIT_IDLE: begin
-          if (holding && !caught_up) begin
+          if (replay_bounded) begin
+            state <= R_SELECT;
+          end else if (holding && !caught_up) begin
             quiet_count <= '0;
             state <= R_SELECT;
           end else if (quiet) begin
@@ -413,7 +414,7 @@ module drb_retransmit
         end
 
         R_SELECT: begin
-          if (replay_rebased) begin
+          if (replay_bounded && replay_index == replay_end) begin
             replay_busy <= 1'b0;
             holding <= 1'b0;
             replay_caught_up <= holding;

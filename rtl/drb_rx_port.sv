@@ -23,6 +23,10 @@ module drb_rx_port
   output logic        hb_valid,
   output logic [6:0]  hb_count,
   output logic        link_down_seen,
+  output logic        restart_seen,
+  output logic        restart_ack_seen,
+  output logic        symbol_tag,
+  output logic [6:0]  dropped_count,
   output logic        link_error,
   output logic        sof_seen,
   output logic        frame_done,
@@ -30,13 +34,16 @@ module drb_rx_port
 );
 
   localparam int FIFO_DEPTH = 32;
-  localparam int ENTRY_WIDTH = 43;
+  localparam int ENTRY_WIDTH = 46;
   localparam int ENTRY_WORD = 37;
   localparam int ENTRY_ERROR = 38;
   localparam int ENTRY_SOF = 39;
   localparam int ENTRY_HEARTBEAT = 40;
   localparam int ENTRY_LINK_DOWN = 41;
   localparam int ENTRY_FRAME_DONE = 42;
+  localparam int ENTRY_RESTART = 43;
+  localparam int ENTRY_RESTART_ACK = 44;
+  localparam int ENTRY_DROPPED = 45;
 
   // register after the last CRC byte, before the final XOR
   localparam logic [31:0] CRC_RESIDUE = 32'hC704_DD7B;
@@ -56,7 +63,21 @@ module drb_rx_port
   logic        is_sof;
   logic        is_link_down;
   logic        is_heartbeat;
+  logic        is_restart;
+  logic        is_restart_ack;
+  logic        is_copy;
   logic        is_invalid;
+
+  logic        last_idle;
+  logic        copy_taken;
+
+  logic        skipping;
+  logic [6:0]  skip_bytes;
+  logic        skip_start;
+  logic [6:0]  skip_length;
+  logic        skip_done;
+  logic        end_lost;
+  logic [6:0]  uncounted;
 
   logic        in_frame;
   logic        discard;
@@ -110,7 +131,22 @@ module drb_rx_port
   assign is_sof = in_ctl & (in_data[7:2] == SYM_SOF[7:2]) & (in_data[1:0] != 2'b11);
   assign is_link_down = in_ctl & (in_data == SYM_LINK_DOWN);
   assign is_heartbeat = in_ctl & in_data[7];
-  assign is_invalid = in_ctl & ~is_idle & ~is_sof & ~is_link_down & ~is_heartbeat;
+  assign is_restart = in_ctl & ((in_data == SYM_RESTART_0) | (in_data == SYM_RESTART_1));
+  assign is_restart_ack = in_ctl & ((in_data == SYM_RESTART_ACK_0) | (in_data == SYM_RESTART_ACK_1));
+  assign is_copy = is_restart | is_restart_ack;
+  assign is_invalid = in_ctl & ~is_idle & ~is_sof & ~is_link_down & ~is_heartbeat & ~is_copy;
+
+  // RESTART and RESTART_ACK count only right after an IDLE. Anywhere else, a
+  // frame byte with a flipped ctl bit for example, they are link errors.
+  assign copy_taken = is_copy & last_idle;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      last_idle <= 1'b0;
+    end else begin
+      last_idle <= is_idle;
+    end
+  end
 
   drb_crc32_byte u_crc (
     .crc      (crc),
@@ -159,7 +195,9 @@ module drb_rx_port
       end
       entry[ENTRY_SOF] = is_sof;
       entry[ENTRY_LINK_DOWN] = is_link_down;
-      if (is_invalid) begin
+      entry[ENTRY_RESTART] = copy_taken & is_restart;
+      entry[ENTRY_RESTART_ACK] = copy_taken & is_restart_ack;
+      if (is_invalid || (is_copy && !last_idle)) begin
         entry[ENTRY_ERROR] = 1'b1;
       end
       // The count rides in the data bits. A word in the same entry is the
@@ -167,6 +205,9 @@ module drb_rx_port
       if (is_heartbeat) begin
         entry[ENTRY_HEARTBEAT] = 1'b1;
         entry[6:0] = in_data[6:0];
+      end
+      if (copy_taken) begin
+        entry[0] = in_data[0];
       end
     end else if (in_frame) begin
       if (word_done) begin
@@ -221,7 +262,15 @@ module drb_rx_port
       end
     end
 
-    entry_wanted = entry[ENTRY_WORD] | entry[ENTRY_ERROR] | entry[ENTRY_SOF] | entry[ENTRY_HEARTBEAT] | entry[ENTRY_LINK_DOWN];
+    entry_wanted = entry[ENTRY_WORD] | entry[ENTRY_ERROR] | entry[ENTRY_SOF] | entry[ENTRY_HEARTBEAT] | entry[ENTRY_LINK_DOWN]
+                   | entry[ENTRY_RESTART] | entry[ENTRY_RESTART_ACK];
+
+    // frames dropped whole on a full FIFO still count, in an entry of their own
+    if (!entry_wanted && uncounted != 7'd0) begin
+      entry[ENTRY_DROPPED] = 1'b1;
+      entry[6:0] = uncounted;
+      entry_wanted = 1'b1;
+    end
     entry_push = entry_wanted & room_one;
     if (lost) begin
       entry[ENTRY_ERROR] = 1'b1;
@@ -262,6 +311,37 @@ module drb_rx_port
             in_frame <= 1'b0;
           end
         endcase
+      end
+    end
+  end
+
+  // A frame dropped for lack of room still reaches its CRC word at the pins, so the heartbeat count must take it.
+  // We follow its bytes to that word and keep the count until an entry can carry it.
+  assign skip_start = word_done & end_overflow & ((phase == PHASE_HEADER) | (phase == PHASE_PAYLOAD));
+  assign skip_length = (phase == PHASE_HEADER) ? {header_length, 2'b00} + 7'd4 : {words_left, 2'b00};
+  assign skip_done = skipping & ~in_ctl & (skip_bytes == 7'd1);
+  assign end_lost = entry[ENTRY_FRAME_DONE] & ~room_one;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      skipping <= 1'b0;
+      skip_bytes <= 7'd0;
+      uncounted <= 7'd0;
+    end else begin
+      if (in_ctl) begin
+        skipping <= 1'b0;
+      end else if (skip_start) begin
+        skipping <= 1'b1;
+        skip_bytes <= skip_length;
+      end else if (skipping) begin
+        skipping <= skip_bytes != 7'd1;
+        skip_bytes <= skip_bytes - 7'd1;
+      end
+
+      if (entry_push && entry[ENTRY_DROPPED]) begin
+        uncounted <= 7'd0;
+      end else if ((skip_done || end_lost) && uncounted != 7'h7F) begin
+        uncounted <= uncounted + 7'd1;
       end
     end
   end
@@ -447,17 +527,27 @@ module drb_rx_port
       hb_valid <= 1'b0;
       hb_count <= 7'd0;
       link_down_seen <= 1'b0;
+      restart_seen <= 1'b0;
+      restart_ack_seen <= 1'b0;
+      symbol_tag <= 1'b0;
+      dropped_count <= 7'd0;
       link_error <= 1'b0;
       sof_seen <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       hb_valid <= pop & head[ENTRY_HEARTBEAT];
       link_down_seen <= pop & head[ENTRY_LINK_DOWN];
+      restart_seen <= pop & head[ENTRY_RESTART];
+      restart_ack_seen <= pop & head[ENTRY_RESTART_ACK];
+      dropped_count <= (pop && head[ENTRY_DROPPED]) ? head[6:0] : 7'd0;
       link_error <= pop & head[ENTRY_ERROR];
       sof_seen <= pop & head[ENTRY_SOF];
       frame_done <= pop & head[ENTRY_FRAME_DONE];
       if (pop && head[ENTRY_HEARTBEAT]) begin
         hb_count <= head[6:0];
+      end
+      if (pop && (head[ENTRY_RESTART] || head[ENTRY_RESTART_ACK])) begin
+        symbol_tag <= head[0];
       end
     end
   end

@@ -20,6 +20,7 @@ module drb_tx_port
 
   output logic [36:0] hist_word,
   output logic        hist_valid,
+  output logic        hist_restart,
   output logic        awake,
   output logic        idle,
   output logic        add_empty,
@@ -27,6 +28,11 @@ module drb_tx_port
   output logic        frame_sent,
 
   input  logic [6:0]  rx_count,
+  input  logic        restart_request,
+  input  logic        restart_tag,
+  input  logic        answer_request,
+  input  logic        answer_tag,
+  input  logic [6:0]  answer_base,
   input  logic        send_link_down,
   output logic        link_down_sent,
   input  logic [15:0] hb_period,
@@ -90,6 +96,19 @@ module drb_tx_port
   logic        hist_open;
   logic        cut_end;
 
+  logic        restart_pending;
+  logic        restart_pending_tag;
+  logic        answer_pending;
+  logic        answer_pending_tag;
+  logic [6:0]  answer_pending_base;
+  logic [6:0]  count_base;
+  logic        base_due;
+  logic        control_due;
+  logic        control_load;
+  logic [36:0] control_word;
+  logic        send_control;
+  logic        send_restart;
+
   logic        idle_state;
   logic        tx_busy_synced;
   logic        backlog;
@@ -105,7 +124,6 @@ module drb_tx_port
   logic        link_down_synced;
   logic [15:0] period_synced;
   logic [6:0]  count_gray_synced;
-  logic [6:0]  count_gray_last;
   logic [6:0]  count_decoded;
   logic [6:0]  hb_count;
   logic [15:0] hb_timer;
@@ -128,6 +146,12 @@ module drb_tx_port
   logic        end_bad;
   logic [1:0]  gap_count;
   logic        gap_done;
+  logic        link_head_control;
+  logic        link_head_answer;
+  logic        control_ready;
+  logic        previous_idle;
+  logic [2:0]  answer_wait;
+  logic [6:0]  hb_base;
   logic        tx_busy;
   logic        next_ctl;
   logic [7:0]  next_data;
@@ -232,7 +256,7 @@ module drb_tx_port
     sched_next = sched_state;
     case (sched_state)
       SCHED_IDLE: begin
-        if (!hold && !dp_hold) begin
+        if (!hold && !dp_hold && !control_due) begin
           if (transit_start) begin
             sched_next = SCHED_TRANSIT;
           end else if (add_start) begin
@@ -260,10 +284,70 @@ module drb_tx_port
     end
   end
 
+  // RESTART and RESTART_ACK go into the FIFO as marker words between frames, the answer first. Every marker also
+  // carries the heartbeat count base, and after a transmit reset a marker with an IDLE brings the base back before
+  // the first heartbeat. The requests are pulses, so the pending flags run on the free clock.
+  assign control_due = restart_pending | answer_pending | base_due;
+  assign control_load = gate_enable & (sched_state == SCHED_IDLE) & control_due & ~hold & ~dp_hold & send_free;
+
+  always_comb begin
+    control_word = '0;
+    control_word[FW_FIRST] = 1'b1;
+    control_word[FW_LAST] = 1'b1;
+    control_word[FW_WRAP_HI:FW_WRAP_LO] = 2'b11;
+    control_word[14:8] = answer_pending ? answer_pending_base : count_base;
+    if (answer_pending) begin
+      control_word[7:0] = answer_pending_tag ? SYM_RESTART_ACK_1 : SYM_RESTART_ACK_0;
+    end else if (restart_pending) begin
+      control_word[7:0] = restart_pending_tag ? SYM_RESTART_1 : SYM_RESTART_0;
+    end else begin
+      control_word[7:0] = SYM_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      restart_pending <= 1'b0;
+      restart_pending_tag <= 1'b0;
+      answer_pending <= 1'b0;
+      answer_pending_tag <= 1'b0;
+      answer_pending_base <= 7'd0;
+      count_base <= 7'd0;
+      base_due <= 1'b0;
+    end else begin
+      if (restart_request) begin
+        restart_pending <= 1'b1;
+        restart_pending_tag <= restart_tag;
+      end else if (control_load && !answer_pending) begin
+        restart_pending <= 1'b0;
+      end
+      if (answer_request) begin
+        answer_pending <= 1'b1;
+        answer_pending_tag <= answer_tag;
+        answer_pending_base <= answer_base;
+      end else if (control_load) begin
+        answer_pending <= 1'b0;
+      end
+      if (control_load && answer_pending) begin
+        count_base <= answer_pending_base;
+      end
+      if (hold || dp_hold) begin
+        base_due <= 1'b1;
+      end else if (control_load) begin
+        base_due <= 1'b0;
+      end
+    end
+  end
+
+  // A wrap count of 3 never occurs in a frame, so it marks the control words.
+  assign send_control = send_word[FW_FIRST] & send_word[FW_LAST] & (send_word[FW_WRAP_HI:FW_WRAP_LO] == 2'b11);
+  assign send_restart = send_control & ((send_word[7:0] == SYM_RESTART_0) | (send_word[7:0] == SYM_RESTART_1));
+
   // The history gets an end word for a frame cut by hold, so that it sees
-  // whole frames only.
+  // whole frames only, and the place of each RESTART among them.
   assign cut_end = hold & hist_open;
-  assign hist_valid = fifo_push | cut_end;
+  assign hist_valid = (fifo_push & ~send_control) | cut_end;
+  assign hist_restart = fifo_push & send_restart;
 
   always_comb begin
     hist_word = send_word;
@@ -295,6 +379,9 @@ module drb_tx_port
       end else if (moving) begin
         send_valid <= 1'b1;
         send_word <= source_head;
+      end else if (control_load) begin
+        send_valid <= 1'b1;
+        send_word <= control_word;
       end else if (fifo_push) begin
         send_valid <= 1'b0;
       end
@@ -332,7 +419,8 @@ module drb_tx_port
     if (!rst_core_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= transit_valid | add_valid | (transit_level != 6'd0) | (add_level != 6'd0) | (sched_state != SCHED_IDLE) | send_valid | (fifo_level != '0) | hist_open | hold | dp_hold;
+      gate_enable <= transit_valid | add_valid | (transit_level != 6'd0) | (add_level != 6'd0) | (sched_state != SCHED_IDLE) | send_valid | (fifo_level != '0) | hist_open | hold | dp_hold
+                     | restart_request | answer_request | control_due;
     end
   end
 
@@ -425,7 +513,7 @@ module drb_tx_port
     if (!tx_rst_n) begin
       count_window <= 1'b0;
     end else begin
-      count_window <= hb_pending || (17'(hb_timer) + 17'd8 >= 17'(period_synced));
+      count_window <= hb_pending || link_head_answer || (17'(hb_timer) + 17'd8 >= 17'(period_synced));
     end
   end
 
@@ -463,17 +551,11 @@ module drb_tx_port
     end
   end
 
-  // The count is taken only when two samples agree, because the clear at
-  // came_up changes several Gray bits at once.
   always_ff @(posedge count_gclk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      count_gray_last <= 7'd0;
       hb_count <= 7'd0;
     end else begin
-      count_gray_last <= count_gray_synced;
-      if (count_gray_synced == count_gray_last) begin
-        hb_count <= count_decoded;
-      end
+      hb_count <= count_decoded;
     end
   end
 
@@ -504,6 +586,33 @@ module drb_tx_port
   assign link_head_first = link_head[FW_FIRST];
   assign gap_done = backlog_synced ? (gap_count != 2'd0) : (gap_count == 2'd2);
 
+  // A marker word goes out as one symbol after an IDLE, ahead of any heartbeat, and sets the base that heartbeats
+  // subtract. An answer first waits five count clock edges at the head, so that the synchronized count has passed
+  // the answer's base and no later heartbeat goes below it.
+  assign link_head_control = ~link_empty & link_head[FW_FIRST] & link_head[FW_LAST]
+                             & (link_head[FW_WRAP_HI:FW_WRAP_LO] == 2'b11);
+  assign link_head_answer = link_head_control
+                            & ((link_head[7:0] == SYM_RESTART_ACK_0) | (link_head[7:0] == SYM_RESTART_ACK_1));
+  assign control_ready = link_head_control & gap_done & (~link_head_answer | (answer_wait == 3'd5));
+  assign previous_idle = tx_ctl & (tx_data == SYM_IDLE);
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      answer_wait <= 3'd0;
+      hb_base <= 7'd0;
+    end else begin
+      if (!link_head_answer) begin
+        answer_wait <= 3'd0;
+      end else if (count_window && answer_wait != 3'd5) begin
+        answer_wait <= answer_wait + 3'd1;
+      end
+
+      if (link_pop && link_head_control) begin
+        hb_base <= link_head[14:8];
+      end
+    end
+  end
+
   drb_crc32_byte u_crc (
     .crc      (crc),
     .data     (next_data),
@@ -521,9 +630,14 @@ module drb_tx_port
 
     case (link_state)
       LINK_GAP: begin
-        if (gap_done && hb_pending) begin
+        if (control_ready && previous_idle) begin
+          next_data = link_head[7:0];
+          link_pop = 1'b1;
+        end else if (link_head_control) begin
+          next_data = SYM_IDLE;
+        end else if (gap_done && hb_pending && previous_idle) begin
           hb_sent = 1'b1;
-          next_data = link_down_synced ? SYM_LINK_DOWN : {1'b1, hb_count};
+          next_data = link_down_synced ? SYM_LINK_DOWN : {1'b1, hb_count - hb_base};
         end else if (gap_done && !link_empty && link_head_first) begin
           next_data = {SYM_SOF[7:2], link_head[FW_WRAP_HI:FW_WRAP_LO]};
           link_pop = 1'b1;
