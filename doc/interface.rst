@@ -285,8 +285,10 @@ far end confirms with RESTART_ACK:
    answer is awaited, is ignored.
 5. Entries from before RESTART are never retired by a count. When a replay is still running at RESTART, it goes on
    through them and ends with the last frame sent before RESTART, since the frames after it are covered by the new
-   counts. When no replay is running they leave the history at RESTART, because the replay of the last wrap has
-   already sent them.
+   counts. When no replay is running they leave the history at RESTART, because the replay of the last wrap has already
+   sent them. In that case no frame can go ahead of RESTART either, since the side has turned every frame from the end
+   of that replay until it came up, and a frame that the switch routes to it after that reaches the port only once
+   RESTART is waiting there.
 
 A RESTART or RESTART_ACK goes ahead of a heartbeat or LINK_DOWN due in the same gap, and it is sent even while the side
 sends LINK_DOWN in place of heartbeats. When an answer and the side's own RESTART are both due, the answer goes first,
