@@ -140,14 +140,14 @@ C3     A bit error that turns an IDLE into a SOF is        minor     Fixed. Both
 C4     An outage shorter than a heartbeat period lets the  serious   Fixed. A fault of the receiver's own lasts, and     test=wrap, model/ring.m
        receiver come up before it ever sent LINK_DOWN, so            the receiver stays failed, until its side has
        the sender neither wraps nor replays.                         sent LINK_DOWN once since the fault began.
-C5     The two ends of a link restart their frame counts   serious   Open in the RTL. The interface page now states the  model/ring.m (rule checked),
-       at different moments, so a sender can retire a                rule that the model checks. A side that comes up    no test yet
-       frame before it arrives.                                      sends RESTART between frames and restarts its sent
-                                                                     count there, the far end restarts its count on it
-                                                                     and answers with RESTART_ACK, and nothing is
-                                                                     retired until then. A lost RESTART or answer ends
-                                                                     in a heartbeat timeout, and a second coming up
-                                                                     sends RESTART with the other tag.
+C5     The two ends of a link restart their frame counts   serious   Fixed. A side whose receiver comes up sends         model/ring.m (ring and its
+       at different moments, so a sender can retire a                RESTART between frames and restarts its sent        C5 counterexample), test=wrap
+       frame before it arrives.                                      count there. The far end restarts its count on it   (C5 case, the last of the
+                                                                     and answers with RESTART_ACK of the same tag, and   run)
+                                                                     the side retires nothing until that answer. A
+                                                                     lost symbol ends in a heartbeat timeout. The
+                                                                     received count runs free, and the transmit port
+                                                                     subtracts the base that the answer carries.
 C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends when the neighbor    test=wrap (one direction
        never see the heartbeats they need to come up.                is heard again, once one LINK_DOWN has gone out.    only), model/ring.m
                                                                                                                          (ring and its counterexample)

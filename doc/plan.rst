@@ -178,7 +178,10 @@ back from the send counter, so the 7-bit values never alias while fewer than 128
 Entries from before RESTART leave the matching at once, and a replay that is still running goes on through them and
 ends with the last. The received count lives in the core's link monitor and is never cleared but by the chip reset,
 so a receive or transmit reset leaves it as it is. A received RESTART only sets the base that the transmit port
-subtracts (Clocks).
+subtracts (Clocks). Frames that the receive port drops whole because its FIFO is full, which happens while a transmit
+reset stalls the core side, still reach their CRC word at the pins and must be counted. The port follows their bytes
+to that word, passes their number through the FIFO in an entry of its own, and the link monitor adds them one a
+cycle, so the count still steps by one.
 
 When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest
 unretired frame at once and sends every good, not overwritten frame from there on, oldest first, into the other
@@ -561,6 +564,6 @@ The points below are settled in the interface page and listed here for the recor
 
 The last RTL round settled C3 (only frames that reach their CRC word are counted) and C4 (a receiver with a fault of
 its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
-different moments on its two ends (C5, whose RESTART rule passes the Murphi model and is stated in the interface page
-but not yet in the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
+different moments on its two ends (C5, whose RESTART rule passes the Murphi model and is now stated in the interface
+page and carried by the RTL), a late second copy of a resync frame (case 4 of the second review, fixed only within 7 numbers), and a
 replay that falls behind a neighbor up to 1.3% fast (case 3). All are listed in Roseroot-DRB design review.
