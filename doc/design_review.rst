@@ -215,15 +215,54 @@ C3     A bit error that turns an IDLE into a SOF is        minor     Fixed. Both
 C4     An outage shorter than a heartbeat period lets the  serious   Fixed. A fault of the receiver's own lasts, and     test=wrap, model/ring.m
        receiver come up before it ever sent LINK_DOWN, so            the receiver stays failed, until its side has
        the sender neither wraps nor replays.                         sent LINK_DOWN once since the fault began.
-C5     The two ends of a link restart their frame counts   serious   Open in the RTL, stated in the interface page as a  model/ring.m (rule checked),
-       at different moments, so a sender can retire a                limit of the count restart. The model checks this   no test yet
-       frame before it arrives.                                      rule: a side that comes up sends RESTART between
-                                                                     frames and restarts its sent count there, the far
-                                                                     end restarts its count on it and answers with
-                                                                     RESTART_ACK, and nothing is retired until then.
+C5     The two ends of a link restart their frame counts   serious   Fixed. A side whose receiver comes up sends         model/ring.m (ring and its
+       at different moments, so a sender can retire a                RESTART between frames and restarts its sent        C5 counterexample), test=wrap
+       frame before it arrives.                                      count there. The far end restarts its count on it   (C5 case, the last of the
+                                                                     and answers with RESTART_ACK of the same tag, and   run)
+                                                                     the side retires nothing until that answer. A
+                                                                     lost symbol ends in a heartbeat timeout. The
+                                                                     received count runs free, and the transmit port
+                                                                     subtracts the base that the answer carries.
 C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends when the neighbor    test=wrap (one direction
        never see the heartbeats they need to come up.                is heard again, once one LINK_DOWN has gone out.    only), model/ring.m
                                                                                                                          (ring and its counterexample)
+=====  ==================================================  ========  ==================================================  ==============================
+
+Review of the protocol round
+----------------------------
+
+The count restart (C5), the late resync copies and the replay under load change the link protocol, so their rules in
+the interface specification were reviewed again before the RTL was written. The rows below are the findings on the
+count restart, numbered as in that review.
+
+=====  ==================================================  ========  ==================================================  ==============================
+No.    Failing case                                        Severity  Status                                              Covered by
+=====  ==================================================  ========  ==================================================  ==============================
+1      Three rules for a replay whose side comes up        serious   Fixed in the page. The replay ends with the last    no test yet
+       (runs to its end, stops after the frame it reads,             frame sent before RESTART (rule 5). After a forced
+       ends at RESTART), and under one reading frames                wrap that lifts it still runs to its end.
+       unretired at the wrap are never replayed.
+3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    no test yet
+       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.
+       byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
+       retire modulo 128 can retire a frame still on the             carry no check, so a bit error in a count can
+       link.                                                         already retire too early, and a false RESTART from
+                                                                     a heartbeat is one more case of that limit, which
+                                                                     the page states.
+4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        no test yet
+       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's
+       orders the answer against the count crossing.                 marker word through the transmit FIFO and is
+                                                                     subtracted there. The answer waits for five
+                                                                     synchronizer edges. Plan, Clocks.
+5      No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Fixed in the page. HB_TIMEOUT times TICK_DIV        none (register range)
+       and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
+       RESTART exchange outlasts the timeout, and the                HB_PERIOD plus one frame.
+       link never stays up.
+6      An answer and an own RESTART due in one gap have    minor     Fixed in the page. The answer goes first, each      no test yet
+       no stated order.                                              after one IDLE.
+15     The plan still restarts the send counter when the   minor     Fixed (plan, Retransmit history and replay, and     none (wording)
+       receiver comes up, and gives the transmit FIFO 16             Clocks).
+       entries against 8 elsewhere.
 =====  ==================================================  ========  ==================================================  ==============================
 
 Gaps in the testbench

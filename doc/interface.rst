@@ -117,7 +117,13 @@ Symbols
      - LINK_DOWN, sent in place of heartbeats while this side's receiver has failed for a fault of its own
    * - 1
      - ``0x80`` to ``0xff``
-     - HEARTBEAT, ``data[6:0]`` is the count of frames received from this neighbor
+     - HEARTBEAT, ``data[6:0]`` is the count of frames received from this neighbor since its last RESTART
+   * - 1
+     - ``0x18``, ``0x1B``
+     - RESTART, tag in ``data[0]``, marks the point where both frame counts of the link restart
+   * - 1
+     - ``0x06``, ``0x05``
+     - RESTART_ACK, tag in ``data[0]``, answers the RESTART with the same tag
    * - 1
      - any other
      - invalid, counted as a link error
@@ -130,8 +136,12 @@ Frames
 
 A frame is a SOF symbol followed by the header word, 0 to 16 payload words and the CRC word, each word sent most
 significant byte first. A transmitter sends two IDLEs after every frame, one of which it may drop (see Transmit order),
-so a receiver must accept frames separated by a single IDLE. Heartbeats and LINK_DOWN symbols are sent only between
-frames, each after at least one IDLE.
+so a receiver must accept frames separated by a single IDLE. Heartbeats, LINK_DOWN, RESTART and RESTART_ACK symbols are
+sent only between frames, each after at least one IDLE.
+
+A RESTART or RESTART_ACK that does not follow an IDLE, for example one inside a frame, is a link error and is not taken.
+The codes differ from each other, from IDLE, from LINK_DOWN and from every SOF code in at least two bits, so one bit
+error cannot turn one of these symbols into another.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -184,6 +194,11 @@ value, so a corrupted frame and a frame marked bad upstream count like a good on
 symbol, or ended after a header with a length above 16, does not count. A bit error that turns an IDLE into a SOF
 therefore adds a link error but no frame, and the count never runs ahead of what the neighbor sent. The frame
 counters (``CNT_RX_WEST``, ``CNT_RX_EAST``) still count every SOF.
+
+The count takes a frame when the core reads its CRC word from the receive FIFO, and a frame that the receive port
+drops whole for lack of room counts once the entries ahead of it have been read. A heartbeat can therefore lag behind
+the link by the frames still waiting in that FIFO (32 entries). The lag has no fixed bound in time, because the FIFO
+drains only as fast as the core takes its frames, which a replay holding a turn or a transmit reset can slow down.
 
 Forwarding
 ~~~~~~~~~~
@@ -247,7 +262,8 @@ Each side's receiver fails on the first of:
 
 * loss of activity: no receive clock edge reaches the core for 64 core cycles, or the receive domain is held in reset;
 * ``ERR_THRESH.count`` link errors within one window of ``ERR_THRESH.window`` ticks;
-* no heartbeat for ``HB_TIMEOUT`` ticks;
+* no heartbeat for ``HB_TIMEOUT`` ticks, where from coming up until the answer to its RESTART only that answer
+  counts (see below);
 * LINK_DOWN received from the neighbor (this wraps the side but is not a fault of its own).
 
 After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core
@@ -263,11 +279,77 @@ until the first receive clock edges is not a fault.
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
 sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC
 word (see Frames), so a frame that a transmitter ends before its header length, because it was cut upstream or by a
-transmit reset, counts on neither end. Both restart at zero when that side's
-receiver comes up. A neighbor does the same when its own receiver comes up, which it signals by ending LINK_DOWN. The
-two ends therefore restart within a few heartbeat periods of each other, and a frame sent in that interval can be
-counted on one end only. The history then replays a frame too many, which the duplicate filters drop, or retires one
-too early.
+transmit reset, counts on neither end.
+
+The two counts of a link restart at one point of its symbol stream, which the sending side marks with RESTART and the
+far end confirms with RESTART_ACK:
+
+1. When a side's receiver comes up, its transmit port sends one RESTART. Only frames that the port had already begun to
+   move toward the link can go ahead of it, and every later frame follows it. RESTART leaves at most 2 us after the
+   receiver came up, and at most 300 ns after it when nothing is ahead of it. The side's wrap pin shows the coming up by
+   falling, unless the wrap is forced.
+2. The side's sent count restarts at zero at RESTART, so the first frame after it is the first one counted.
+3. The far end restarts its received count at zero when RESTART arrives and answers with RESTART_ACK, which carries the
+   tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move. It
+   leaves at most 2 us after RESTART reached the receive pins, and at most 400 ns after when nothing is ahead of it.
+   Every heartbeat sent after the answer carries the count restarted at that RESTART. A RESTART is answered whether the
+   far end's receiver is up or failed. If a second RESTART arrives before the first has been answered, only the second
+   is answered.
+4. From coming up until RESTART_ACK with the tag of its latest RESTART arrives, the side retires nothing, whatever
+   count the heartbeats carry. The history is still overwritten when full. After the answer, each heartbeat retires
+   the entries up to its count, counted from RESTART. A RESTART_ACK with the other tag, or one that arrives while no
+   answer is awaited, is ignored.
+5. Entries from before RESTART are never retired by a count. When a replay is still running at RESTART, it goes on
+   through them and ends with the last frame sent before RESTART, since the frames after it are covered by the new
+   counts. When no replay is running they leave the history at RESTART, because the replay of the last wrap has already
+   sent them. In that case no frame can go ahead of RESTART either, since the side has turned every frame from the end
+   of that replay until it came up, and a frame that the switch routes to it after that reaches the port only once
+   RESTART is waiting there.
+
+A RESTART or RESTART_ACK goes ahead of a heartbeat or LINK_DOWN due in the same gap, and it is sent even while the side
+sends LINK_DOWN in place of heartbeats. When an answer and the side's own RESTART are both due, the answer goes first,
+and each follows one IDLE (IDLE, RESTART_ACK, IDLE, RESTART). The tag is 0 in the first RESTART after the chip reset and
+changes with every coming up.
+
+We wait for the answer because the far end restarts its count only when RESTART arrives, later than the sender. A
+heartbeat that the far end sent in between still counts from the earlier restart, while every heartbeat sent after the
+answer counts exactly the frames after RESTART. For example, N1 has counted one frame from N0 since the last restart
+when N0's east receiver comes up. N0 sends RESTART with tag 1 and then frame A, the first frame of the new count. A
+heartbeat with count 1 that N1 sent before RESTART reached it arrives at N0 after A has left. It would retire A, which
+may still be on the link, but it arrives before the answer and retires nothing. N1 restarts its count at RESTART and
+answers with tag 1, and its first heartbeat after A has arrived carries 1 and retires A.
+
+A RESTART or RESTART_ACK can be lost in a link fault or a domain reset, or turned by a bit error into an invalid symbol,
+a heartbeat or a frame byte. The side then waits for an answer that never comes. Because heartbeats do not restart the
+heartbeat timeout while the answer is awaited, its receiver fails by heartbeat timeout ``HB_TIMEOUT`` ticks after it
+came up. This is a fault of its own, so the side wraps, replays the frames sent since RESTART that its history still
+holds (none of them was retired), sends LINK_DOWN, and sends a new RESTART when it comes up again. RESTART_ACK restarts
+the timeout as a heartbeat would.
+
+``HB_TIMEOUT`` must therefore cover the answer's round trip as well as the gap between heartbeats. ``HB_TIMEOUT`` times
+``TICK_DIV`` core cycles must be at least the longer of 5 us plus twice the cable delay, and ``HB_PERIOD`` transmit
+clocks plus 750 ns (one frame that delays a heartbeat). The 5 us take the 2 us for RESTART, the 2 us for the answer and
+the receive path into the core. For example, with ``TICK_DIV`` at 27 (200 ns ticks), ``HB_PERIOD`` at 128 and 100 ns of
+cable each way, ``HB_TIMEOUT`` must be at least 26 ticks. The reset values give 40 us against 10.99 us.
+
+A receiver that fails and comes up again before its answer has arrived sends a new RESTART with the other tag and waits
+for that answer alone. The sent count restarts again at the new RESTART, and rule 5 applies to the entries sent before
+it. The answer to the RESTART before the last carries the current tag again, but it has always arrived by the time the
+receiver comes up twice more, because the far end sends it ahead of its next heartbeat and each coming up takes two
+heartbeats.
+
+Domain resets act through the cases above. A RESTART or RESTART_ACK that has not gone out when the transmit domain is
+reset is either sent after the reset ends or lost, depending on how far it had gone, and a testbench must accept both.
+One that has not reached the core when the receive domain is reset is lost, and the receiver fails by loss of activity
+anyway. The received count is kept in the core, so a receive or transmit reset leaves both counts as they are. The chip
+reset empties the history, restarts both counts and sets the tag back to 0. MBIST empties the history too. In both cases
+every receiver starts failed or fails, and it sends a new RESTART when it comes up.
+
+Heartbeats carry no check, so a bit error in a heartbeat's count can retire entries too early. A heartbeat whose bit 7
+is cleared can also turn into RESTART or RESTART_ACK (counts 24, 27, 5 and 6), as it can turn into LINK_DOWN. A false
+RESTART makes the far end restart its count alone, and later heartbeats then count from a point that the sender does not
+know, until the side comes up again. A false RESTART_ACK with the awaited tag ends the wait early. Both are further
+cases of that limit, which this page does not guard against.
 
 When a side wraps, the unretired frames in the history of the ring that leaves on that side are replayed onto the other
 ring, oldest first, with their wrap count increased by one. A heartbeat retires every history entry up to the count it
@@ -284,7 +366,8 @@ and is replayed. A frame routed to the side in the few cycles before the turn st
 idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
 frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
 reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
-side as usual, and the replay goes on through the frames due and ends with the last of them. A frame keeps the route that the switch gave its header until its last
+side as usual. After a forced wrap the replay then goes on through the frames due and ends with the last of them,
+and after a receiver that came up it ends as rule 5 of the count restart states. A frame keeps the route that the switch gave its header until its last
 word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
 The replay keeps pace only while the other ring's link has room for it and the replay reads frames out of the history

@@ -186,10 +186,20 @@ Retransmit history and replay
 
 Each transmit port copies every word it sends into its history, in send order. The history is a circle of 16 frames in
 the single-port buffer plus a tag store (header, wrap count, bad flag). It never stalls the sender, and the oldest frame
-is overwritten when the circle is full. A 7-bit send counter restarts when that side's receiver comes up. Every
-heartbeat from the neighbor carries the count of our frames it has received, and retires the entries before it. Both
-the entry and the received count are compared by their distance back from the send counter, so the 7-bit values never
-alias while fewer than 128 frames go out between heartbeats.
+is overwritten when the circle is full. A 7-bit send counter numbers the frames, and the count that heartbeats are
+matched against restarts at the RESTART that the side sends when its receiver comes up. The transmit port pushes that
+RESTART into its FIFO between two frames and marks the same point in the history's word stream, so the restart falls
+exactly between the frames before and after the symbol. Every heartbeat from the neighbor carries the count of our
+frames it has received since then, and retires the entries before it. The link monitor passes no heartbeat on until
+the RESTART_ACK with the latest tag has arrived. Both the entry and the received count are compared by their distance
+back from the send counter, so the 7-bit values never alias while fewer than 128 frames go out between heartbeats.
+Entries from before RESTART leave the matching at once, and a replay that is still running goes on through them and
+ends with the last. The received count lives in the core's link monitor and is never cleared but by the chip reset,
+so a receive or transmit reset leaves it as it is. A received RESTART only sets the base that the transmit port
+subtracts (Clocks). Frames that the receive port drops whole because its FIFO is full, which happens while a transmit
+reset stalls the core side, still reach their CRC word at the pins and must be counted. The port follows their bytes
+to that word, passes their number through the FIFO in an entry of its own, and the link monitor adds them one a
+cycle, so the count still steps by one.
 
 When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest
 unretired frame at once and sends every good, not overwritten frame from there on, oldest first, into the other
@@ -277,8 +287,13 @@ The five input clocks are asynchronous to each other, and every crossing has one
 Crossing                    Scheme
 ==========================  ===============================================================================
 receive to core             32-entry FIFO of flops with Gray pointers, frame words and link events in order
-core to transmit            8-entry FIFO of flops with Gray pointers
-heartbeat count to tx       7-bit Gray count, two-flop synchronizer (it steps by one)
+core to transmit            8-entry FIFO of flops with Gray pointers, frame words and RESTART markers in order
+heartbeat count to tx       7-bit Gray count of the frames received, free-running (only the chip reset clears
+                            it), two-flop synchronizer (it steps by one). The count at a received RESTART crosses
+                            as the base in the RESTART_ACK marker word through the core to transmit FIFO, and the
+                            transmit port subtracts it from the count from the answer on. The answer waits at the
+                            FIFO head for five synchronizer edges, so the count it starts from is fresh. After a
+                            transmit reset the core sends the base again in a marker word before any heartbeat.
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
                             ``WATERMARK``, the other side's replay still sending, receive clock activity
                             toggle)
@@ -583,8 +598,9 @@ The points below are settled in the interface page and listed here for the recor
 * The pass-through bound holds from the receive FIFO to the transit queue, not to the transmit pins.
 
 The last RTL round settled C3 (only frames that reach their CRC word are counted) and C4 (a receiver with a fault of
-its own comes up only after its side has sent LINK_DOWN). Still open: the two frame counts of a link restart at
-different moments on its two ends (C5, whose RESTART rule passes the Murphi model but is not in the interface page or
-the RTL), a second copy of a resync frame that races frames still delivered directly and comes after ``E`` has moved
-more than 16 past it (case 4 of the second review, a stated limit), and a replay that falls behind under load (case 3,
-whose losses the interface page now states and the chip counts). All are listed in Roseroot-DRB design review.
+its own comes up only after its side has sent LINK_DOWN). The round of release 1.1 took up the rest: the two frame
+counts of a link restart at different moments on its two ends (C5, whose RESTART rule passes the Murphi model and is now stated in the interface
+page and carried by the RTL), a second copy of a resync frame that races frames still delivered directly and comes
+after ``E`` has moved more than 16 past it (case 4 of the second review, a stated limit), and a replay that falls
+behind under load (case 3, whose losses the interface page now states and the chip counts). All are listed in
+Roseroot-DRB design review.
