@@ -126,12 +126,42 @@ No.    Failing case                                        Severity  Status     
 Review of the protocol round
 ----------------------------
 
-The restart count rule, the late resync copies and the replay under load were reviewed in the same way before their
-RTL. The rows below concern the late resync copy and the replay.
+The count restart (C5), the late resync copies and the replay under load change the link protocol, so their rules
+in the interface specification were reviewed again before the RTL was written, in the same way as the first plan:
+a reviewer with only the specification and the changed plan worked restarts during a replay, wraps during RESTART,
+resets of one domain and the extreme distances through them. The rows below are its findings, numbered as it
+reported them.
 
 =====  ==================================================  ========  ==================================================  ==============================
 No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
+1      Three rules for a replay whose side comes up        serious   Fixed in the page. The replay ends with the last    no test yet
+       (runs to its end, stops after the frame it reads,             frame sent before RESTART (rule 5). After a forced
+       ends at RESTART), and under one reading frames                wrap that lifts it still runs to its end.
+       unretired at the wrap are never replayed.
+2      A side wraps again while its replay from the last   serious   Fixed. The new wrap extends the running replay,     no bench run yet
+       wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
+       unretired frame sends frames a second time, and               every frame sent since. Only frames not yet read
+       appending sends others in a different order.                  whole are due. A hand run of the same load on the
+                                                                     RTL of 072b7dc replayed eight frames twice.
+3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    no test yet
+       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.
+       byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
+       retire modulo 128 can retire a frame still on the             carry no check, so a bit error in a count can
+       link.                                                         already retire too early, and a false RESTART from
+                                                                     a heartbeat is one more case of that limit, which
+                                                                     the page states.
+4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        no test yet
+       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's
+       orders the answer against the count crossing.                 marker word through the transmit FIFO and is
+                                                                     subtracted there. The answer waits for five
+                                                                     synchronizer edges. Plan, Clocks.
+5      No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Fixed in the page. HB_TIMEOUT times TICK_DIV        none (register range)
+       and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
+       RESTART exchange outlasts the timeout, and the                HB_PERIOD plus one frame.
+       link never stays up.
+6      An answer and an own RESTART due in one gap have    minor     Fixed in the page. The answer goes first, each      no test yet
+       no stated order.                                              after one IDLE.
 7      The entry layout left bit 27 open once E moves      serious   Fixed. The field grows by the whole advance of E,   model/seqtable.m (every window
        more than 16 past R, and grew E - R - 1 by the run            the gap and the run, and a sum above 15 writes      and request, and two variants
        alone on a skip. A stale bit 27 reads as a frame              [31:27] as 11100. The plan says both, with an       that fail)
@@ -150,13 +180,6 @@ No.    Failing case                                        Severity  Status     
        the source cannot see. With those frames lost, the            option.
        restart is dropped as a copy and two numberings
        mix.
-16     The plan's open points still called the late copy   minor     Fixed.                                              none
-       fixed within 7 numbers.
-2      A side wraps again while its replay from the last   serious   Fixed. The new wrap extends the running replay,     no bench run yet
-       wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
-       unretired frame sends frames a second time, and               every frame sent since. Only frames not yet read
-       appending sends others in a different order.                  whole are due. A hand run of the same load on the
-                                                                     RTL of 072b7dc replayed eight frames twice.
 10     A back-to-back stream of long frames 1.3% fast      serious   Fixed in part. An added frame drops its second      test=replay_mid_frame (IDLEs
        through the wrapped side outruns the replay even              IDLE while the replay has frames due, and after a   and the skip, behind a stalled
        with the other ring idle. Replayed frames kept                loss the replay skips the oldest frame held as      replay); the read pace has no
@@ -183,8 +206,12 @@ No.    Failing case                                        Severity  Status     
        transit queue is full, and a full transit queue               full transit queue holds back the receive FIFO,
        was not defined.                                              which then ends the open frame as bad and counts a
                                                                      link error, as in release 1.0.1.
-15     The plan counts 13 counters and counter gates and   minor     Fixed. The plan gives 15 counters and the replay's  plan
-       still lists the replay at line rate as open.                  loss rule.
+15     The plan was not brought up to date: the send       minor     Fixed. The plan gives the count restart at          plan
+       counter still restarted when the receiver came up,            RESTART, an 8-entry transmit FIFO, 15 counters and
+       the transmit FIFO had 16 entries against 8                    their gates, and the late copy and the replay loss
+       elsewhere, 13 counters were counted, and the open             rule in its open points.
+       points still called the late copy fixed within 7
+       numbers and the replay at line rate open.
 =====  ==================================================  ========  ==================================================  ==============================
 
 One weakness of the replay was found by reasoning while its loss rule was written, and has no fix or run yet. When a
@@ -226,43 +253,6 @@ C5     The two ends of a link restart their frame counts   serious   Fixed. A si
 C6     Two ends that both failed both send LINK_DOWN and   serious   Fixed. A fault of its own ends when the neighbor    test=wrap (one direction
        never see the heartbeats they need to come up.                is heard again, once one LINK_DOWN has gone out.    only), model/ring.m
                                                                                                                          (ring and its counterexample)
-=====  ==================================================  ========  ==================================================  ==============================
-
-Review of the protocol round
-----------------------------
-
-The count restart (C5), the late resync copies and the replay under load change the link protocol, so their rules in
-the interface specification were reviewed again before the RTL was written. The rows below are the findings on the
-count restart, numbered as in that review.
-
-=====  ==================================================  ========  ==================================================  ==============================
-No.    Failing case                                        Severity  Status                                              Covered by
-=====  ==================================================  ========  ==================================================  ==============================
-1      Three rules for a replay whose side comes up        serious   Fixed in the page. The replay ends with the last    no test yet
-       (runs to its end, stops after the frame it reads,             frame sent before RESTART (rule 5). After a forced
-       ends at RESTART), and under one reading frames                wrap that lifts it still runs to its end.
-       unretired at the wrap are never replayed.
-3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    no test yet
-       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.
-       byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
-       retire modulo 128 can retire a frame still on the             carry no check, so a bit error in a count can
-       link.                                                         already retire too early, and a false RESTART from
-                                                                     a heartbeat is one more case of that limit, which
-                                                                     the page states.
-4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        no test yet
-       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's
-       orders the answer against the count crossing.                 marker word through the transmit FIFO and is
-                                                                     subtracted there. The answer waits for five
-                                                                     synchronizer edges. Plan, Clocks.
-5      No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Fixed in the page. HB_TIMEOUT times TICK_DIV        none (register range)
-       and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
-       RESTART exchange outlasts the timeout, and the                HB_PERIOD plus one frame.
-       link never stays up.
-6      An answer and an own RESTART due in one gap have    minor     Fixed in the page. The answer goes first, each      no test yet
-       no stated order.                                              after one IDLE.
-15     The plan still restarts the send counter when the   minor     Fixed (plan, Retransmit history and replay, and     none (wording)
-       receiver comes up, and gives the transmit FIFO 16             Clocks).
-       entries against 8 elsewhere.
 =====  ==================================================  ========  ==================================================  ==============================
 
 Gaps in the testbench

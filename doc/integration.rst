@@ -73,14 +73,14 @@ within 5%. The chain order comes with the netlist.
 
 The tester timing of shift is given against the rising edge of ``clk_core`` at its pin, in the 40 ns cycle:
 
-============================  =======================================================
-Pins                          Tester timing
-============================  =======================================================
-``hin_data[7:0]`` (scan in)   driven to change 8 to 14 ns after the rising edge
-``hout_data[7:0]`` (scan out) strobed at 35 ns, valid from 34 ns and held to 36 ns
-other inputs                  held at fixed levels while shifting
-other outputs                 masked
-============================  =======================================================
+==============================  =======================================================
+Pins                            Tester timing
+==============================  =======================================================
+``hin_data[7:0]`` (scan in)     driven to change 8 to 14 ns after the rising edge
+``hout_data[7:0]`` (scan out)   strobed at 35 ns, valid from 34 ns and held to 36 ns
+other inputs                    held at fixed levels while shifting
+other outputs                   masked
+==============================  =======================================================
 
 The SDC of the ``shift`` mode gives exactly these delays, with the clock tree propagated, so both setup and hold of
 the scan pins are checked at both corners. The pins that carry no scan data are only bounded at 10 ns, and
