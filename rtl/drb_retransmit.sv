@@ -50,6 +50,7 @@ module drb_retransmit
   logic in_restart;
   logic in_replay_start;
   logic clock_enable;
+  logic [7:0] lost_pending;
   logic clk_engine;
 
   logic ram_men;
@@ -212,7 +213,6 @@ module drb_retransmit
   logic cut;
   logic start_waiting;
   logic [6:0] overrun;
-  logic [7:0] lost_pending;
   logic forced_retire;
   logic [7:0] start_lost;
 
