@@ -2947,25 +2947,24 @@ module drb_chip_tb;
   always @(posedge fault_irq)
     fault_irq_rose_ns = $realtime;
 
-  // IDLEs on txa after the frame whose last CRC byte was sampled at the given time, -1 if another control
-  // symbol comes before the next SOF
-  function automatic int idles_after(realtime done_ns);
+  // IDLEs on txa after the frame whose last CRC byte was sampled at the given time, and whether a SOF ends them
+  function automatic int idles_after(realtime done_ns, output bit sof_next);
     int count = 0;
     int start = -1;
+    sof_next = 1'b0;
     foreach (txa_symbol_ns[i])
       if (start < 0 && txa_symbol_ns[i] > done_ns - 1.0 && txa_symbol_ns[i] < done_ns + 1.0)
         start = i;
     if (start < 0)
-      return -2;
+      return -1;
     for (int i = start + 1; i < txa_symbols.size(); i++) begin
-      if (txa_symbols[i] == {1'b1, SYM_IDLE})
-        count++;
-      else if (txa_symbols[i][8] && txa_symbols[i][7:2] == 6'b010000)
+      if (txa_symbols[i] != {1'b1, SYM_IDLE}) begin
+        sof_next = txa_symbols[i][8] && txa_symbols[i][7:2] == 6'b010000;
         return count;
-      else
-        return -1;
+      end
+      count++;
     end
-    return -2;
+    return count;
   endfunction
 
   // The west neighbor, its clock 1.3% fast, sends ring A passing frames of 16 payload words back to back, so
@@ -2990,6 +2989,7 @@ module drb_chip_tb;
     int gap;
     int lost_count = 0;
     int checked_idles = 0;
+    bit sof_next;
     bit lost[$];
     drb_frame due[$];
     drb_frame arrived[$];
@@ -3079,7 +3079,9 @@ module drb_chip_tb;
                   -330, longint'(6.0 * core_period + 6.0));
     end
 
-    // a pause of 50 IDLEs lets the held replay start, and a burst then queues behind it
+    // A pause of 50 IDLEs lets the held replay start, and a burst then queues behind it. HB_PERIOD at 1024 keeps
+    // most heartbeats out of the gaps after the replayed frames, where they would leave the IDLE count open.
+    spi_write(REG_HB_PERIOD, 1024);
     txa_symbols.delete();
     txa_symbol_ns.delete();
     txa_watch = 1'b1;
@@ -3120,14 +3122,14 @@ module drb_chip_tb;
       if (!lost[k] && seen == 1 && position != place)
         fail($sformatf("txa: frame %0d %s replayed in place %0d, expected %0d", k, due[k].text(), position, place));
 
-      // A heartbeat between two frames leaves the count of IDLEs open, so that frame is not judged.
+      // A heartbeat after the first IDLE leaves the count open, so that frame is not judged.
       if (!lost[k] && seen == 1) begin
-        gap = idles_after(arrived[position].done_ns);
-        if (k == due.size() - 1 && gap >= 0) begin
+        gap = idles_after(arrived[position].done_ns, sof_next);
+        if (k == due.size() - 1 && (gap >= 2 || sof_next)) begin
           checked_idles++;
           if (gap < 2)
             fail($sformatf("txa: last replayed frame followed by %0d IDLE, expected both", gap));
-        end else if (gap >= 0) begin
+        end else if (k < due.size() - 1 && (gap >= 2 || sof_next)) begin
           checked_idles++;
           if (gap != 1)
             fail($sformatf("txa: replayed frame %0d followed by %0d IDLEs with more frames due, expected 1", k, gap));
@@ -3154,6 +3156,7 @@ module drb_chip_tb;
     west.heartbeat_enable = 1'b1;
     wait_pin("wrap_west", 1'b0, 20000.0, waited);
     model.wrap_west = 1'b0;
+    spi_write(REG_HB_PERIOD, 128);
     spi_write(REG_IRQ_MASK, 0);
     spi_write(REG_HB_TIMEOUT, 100);
     spi_write(REG_IRQ, 32'hFF);
