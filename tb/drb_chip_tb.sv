@@ -3162,6 +3162,133 @@ module drb_chip_tb;
     spi_write(REG_IRQ, 32'hFF);
   endtask
 
+  // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
+  // fast, so txb sends one every 740 ns. Sixteen of them leave unretired before the west side wraps on LINK_DOWN
+  // and 100 more after it. txa keeps pace with a single IDLE after each replayed frame, but reading a frame out
+  // of the history takes longer than 740 ns, so now and then the frame being read is cut and the next one is
+  // skipped. Lost frames must therefore come in pairs of neighbors, and every other frame due must be replayed
+  // once and in order.
+  task automatic replay_behind_idle_ring();
+    localparam int UNRETIRED = 16;
+    localparam int AFTER_WRAP = 100;
+    realtime waited;
+    int retired;
+    int lost_before;
+    int west_logged;
+    int east_logged;
+    int gap;
+    int lost_count = 0;
+    int run_length = 0;
+    int checked_idles = 0;
+    int last_position = -1;
+    bit sof_next;
+    bit [31:0] data;
+    drb_frame due[$];
+    drb_frame arrived[$];
+    string pattern = "";
+
+    spi_read(REG_CNT_LOST_WEST, data);
+    lost_before = data;
+    spi_write(REG_HB_TIMEOUT, 1000);
+    spi_write(REG_HB_PERIOD, 1024);
+    east.heartbeat_period = 1024;
+    spi_write(REG_IRQ_MASK, 32'h7F);
+    spi_write(REG_IRQ, 32'hFF);
+    east.half_period = 5.0 / 1.013;
+
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    east_logged = east.rx_log.size();
+    for (int i = 0; i < UNRETIRED; i++) begin
+      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    settle(SIDE_EAST, 1000.0);
+    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, UNRETIRED);
+
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+    txa_symbols.delete();
+    txa_symbol_ns.delete();
+    txa_watch = 1'b1;
+    for (int i = 0; i < AFTER_WRAP; i++) begin
+      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    settle(SIDE_EAST, 2000.0);
+    drain(20000.0);
+    txa_watch = 1'b0;
+
+    // frame by frame on txa
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      due.push_back(west.rx_log[i]);
+    check_equal("frames due for the replay on txb", due.size(), UNRETIRED + AFTER_WRAP);
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].wrap == 1)
+        arrived.push_back(east.rx_log[i]);
+    foreach (due[k]) begin
+      int seen = 0;
+      int position = -1;
+      foreach (arrived[j])
+        if (arrived[j].same_content(due[k])) begin
+          seen++;
+          position = j;
+        end
+      if (seen > 1)
+        fail($sformatf("txa: frame %0d %s replayed %0d times", k, due[k].text(), seen));
+      if (seen == 0) begin
+        lost_count++;
+        run_length++;
+        pattern = {pattern, $sformatf(" %0d", k)};
+        continue;
+      end
+      if (run_length % 2 != 0)
+        fail($sformatf("txa: %0d frames lost just before frame %0d, not a cut frame and the one skipped after it",
+                       run_length, k));
+      run_length = 0;
+      if (position < last_position)
+        fail($sformatf("txa: frame %0d %s replayed out of order", k, due[k].text()));
+      last_position = position;
+      gap = idles_after(arrived[position].done_ns, sof_next);
+      if (gap >= 2 || sof_next) begin
+        checked_idles++;
+        if (k < due.size() - 1 && gap != 1)
+          fail($sformatf("txa: replayed frame %0d followed by %0d IDLEs with more frames due, expected 1", k, gap));
+        if (k == due.size() - 1 && gap < 2)
+          fail($sformatf("txa: last replayed frame followed by %0d IDLE, expected both", gap));
+      end
+    end
+    if (run_length % 2 != 0)
+      fail($sformatf("txa: the last %0d frames due lost, not a cut frame and the one skipped after it", run_length));
+    $display("%0d of %0d frames due lost (%s ), IDLEs judged after %0d of %0d replayed", lost_count, due.size(),
+             pattern, checked_idles, arrived.size());
+    if (lost_count == 0)
+      fail("no frame lost although the replay reads slower than txb sends");
+    expect_counter("CNT_LOST_WEST after a replay behind an idle ring", REG_CNT_LOST_WEST, lost_before + lost_count);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
+    if (fault_irq !== 1'b1)
+      fail("fault_irq low with IRQ.replay_lost unmasked after a loss");
+    replay_loss_check("after a replay behind an idle ring");
+
+    // LINK_DOWN ends and the west side comes up
+    east.half_period = 5.0;
+    east.heartbeat_period = 128;
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_PERIOD, 128);
+    spi_write(REG_IRQ_MASK, 0);
+    spi_write(REG_HB_TIMEOUT, 100);
+    spi_write(REG_IRQ, 32'hFF);
+  endtask
+
   // Frame starts on hout, each put at the hout_clk edge that launched its first byte
   realtime hout_start_ns[$];
   bit [31:0] hout_start_header[$];
@@ -3470,6 +3597,7 @@ module drb_chip_tb;
         turn_ends_mid_frame();
         cut_frame_not_counted();
         replay_falls_behind();
+        replay_behind_idle_ring();
         replay_loss_check("at the end of the run");
       end
       "reorder": begin
