@@ -3162,6 +3162,68 @@ module drb_chip_tb;
     spi_write(REG_IRQ, 32'hFF);
   endtask
 
+  // A transmit reset lands while the replay of a forced west wrap is on txa. The replayed frame that it cuts was
+  // counted in CNT_REPLAY when it was read whole, so it is lost without a count and never sent again, and the
+  // frames after it leave once the reset ends.
+  task automatic replay_cut_by_tx_reset();
+    realtime waited;
+    int retired;
+    int west_logged;
+    int east_logged;
+    int cut_count = 0;
+    bit [31:0] lost_west;
+    drb_frame due[$];
+
+    spi_read(REG_CNT_LOST_WEST, lost_west);
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < 16; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    drain(20000.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      due.push_back(west.rx_log[i]);
+    check_equal("frames out of txb before the forced wrap", due.size(), 16);
+
+    east_logged = east.rx_log.size();
+    spi_write(REG_CONFIG, NODE | 32'h100);
+    wait_pin("wrap_west", 1'b1, 1000.0, waited);
+    model.wrap_west = 1'b1;
+    west.heartbeat_enable = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+
+    // the replay takes about 12 us on txa, and the reset holds it for 3 us in the middle
+    tolerate(1);
+    #(2us);
+    spi_write(REG_RESET, 32'h4);
+    #(3us);
+    spi_write(REG_RESET, 0);
+    #(1us);
+    drain(20000.0);
+    tolerate(0);
+
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].crc_mode == CRC_TRUNCATED && east.rx_log[i].words.size() > 0)
+        foreach (due[k])
+          if (due[k].words[0] == east.rx_log[i].words[0]) begin
+            cut_count++;
+            foreach (model.ring_expect[j])
+              if (model.ring_expect[j].history_frame == due[k])
+                model.ring_expect[j].optional = 1'b1;
+            for (int n = i + 1; n < east.rx_log.size(); n++)
+              if (east.rx_log[n].crc_mode == CRC_GOOD && east.rx_log[n].same_content(due[k]))
+                fail($sformatf("txa: replayed frame %s cut by RESET.tx sent again", due[k].text()));
+          end
+    check_equal("replayed frames cut by RESET.tx", cut_count, 1);
+    expect_counter("CNT_LOST_WEST after a replayed frame was cut by RESET.tx", REG_CNT_LOST_WEST, lost_west);
+    expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
+
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_west", 1'b0, 1000.0, waited);
+    model.wrap_west = 1'b0;
+  endtask
+
   // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
   // fast, so txb sends one every 740 ns. Sixteen of them leave unretired before the west side wraps on LINK_DOWN
   // and 100 more after it. txa keeps pace with a single IDLE after each replayed frame, but reading a frame out
@@ -3598,6 +3660,7 @@ module drb_chip_tb;
         cut_frame_not_counted();
         replay_falls_behind();
         replay_behind_idle_ring();
+        replay_cut_by_tx_reset();
         replay_loss_check("at the end of the run");
       end
       "reorder": begin
