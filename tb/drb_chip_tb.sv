@@ -3209,8 +3209,10 @@ module drb_chip_tb;
           if (due[k].words[0] == east.rx_log[i].words[0]) begin
             cut_count++;
             foreach (model.ring_expect[j])
-              if (model.ring_expect[j].history_frame == due[k])
+              if (model.ring_expect[j].history_frame == due[k]) begin
                 model.ring_expect[j].optional = 1'b1;
+                model.ring_expect[j].history_frame = null;
+              end
             for (int n = i + 1; n < east.rx_log.size(); n++)
               if (east.rx_log[n].crc_mode == CRC_GOOD && east.rx_log[n].same_content(due[k]))
                 fail($sformatf("txa: replayed frame %s cut by RESET.tx sent again", due[k].text()));
