@@ -1926,7 +1926,7 @@ module drb_chip_tb;
         held++;
     if (held > 16)
       lost_at_wrap[side] += held - 16;
-    while (unretired.size() > 16)
+    for (int i = 16; i < held; i++)
       void'(unretired.pop_front());
     foreach (unretired[i]) begin
       bit deferred = 1'b0;
