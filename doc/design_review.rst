@@ -195,6 +195,16 @@ in time although the neighbor received them. In its last phase, after the turn i
 applied, so a replay that stays there for more than 112 frames could also misread its 7-bit distances. A side that
 comes up instead ends its replay at its RESTART, so only the forced wrap is affected.
 
+A second weakness was found by reasoning when the count restart and the loss rule were merged in the retransmit
+engine, and it has no fix or run yet either. It concerns a replay that a RESTART has bounded. When a new header takes
+the place of the last frame sent before RESTART while that frame is still due, the loss rule counts it as lost and
+also skips the frame after it. That frame is the first one of the new counts and is not due to this replay, so
+``CNT_LOST_WEST`` or ``CNT_LOST_EAST`` rises by one too many. If the side wraps again before the bounded part ends,
+or the frame is still unretired at a later wrap, the frame is also replayed, so it is counted as lost and sent as
+well. The case needs a replay that is still 16 frames behind when its side comes up and keeps losing frames in pairs
+until the last frame before RESTART is next in line as a header arrives, which depends on the parity of its distance
+from the bound. Leaving out the skip when the next frame lies at the bound would remove it.
+
 Findings of the protocol models
 -------------------------------
 
