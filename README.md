@@ -41,9 +41,8 @@ What changed since release 1.0 (ea364c4), each with its reason:
   left at run 19's.
 
 Still open, in signoff/pending, for the next release: the frame counts of a link restart at different moments on its
-two ends (model case C5, whose rule passes the Murphi model but is not in the RTL), a second copy of a resync frame
-that races frames still delivered directly (second review, case 4, now dropped up to 16 numbers late, which covers
-every replay across a failed link), and the replay's pace behind a neighbor up to 1.3% fast
+two ends (model case C5, whose rule passes the Murphi model but is not in the RTL), a late second copy of a resync
+frame (second review, case 4, fixed within 7 numbers), and the replay's pace behind a neighbor up to 1.3% fast
 (case 3). `signoff run --release` was not run, since its bars cannot pass while these items are open and the
 assertion bench does not count there.
 
