@@ -195,6 +195,7 @@ module drb_retransmit
   logic replay_bounded;
   logic [6:0] bound_distance;
   logic bound_reached;
+  logic next_due;
   logic [2:0] quiet_count;
   logic holding;
   logic [6:0] complete_end;
@@ -229,10 +230,11 @@ module drb_retransmit
   assign replay_gone = replay_age > 7'(OUTSTANDING) || replay_age == 7'd0;
   assign replay_skip = replay_gone || tag_bad[replay_slot];
 
-  // A loss can step the index past the bound, so the bound counts as reached once the index is level with it or
-  // beyond it.
+  // After a RESTART the frames from the bound on belong to the new counts and are not due here, so a loss never
+  // skips across the bound and the index stops exactly on it.
   assign bound_distance = replay_end - replay_index;
-  assign bound_reached = replay_bounded && (bound_distance == 7'd0 || bound_distance > 7'(OUTSTANDING));
+  assign bound_reached = replay_bounded && bound_distance == 7'd0;
+  assign next_due = !replay_bounded || bound_distance != 7'd1;
 
   assign header_word = {1'b1, tag_length[replay_slot] == 5'd0, tag_wrap[replay_slot], 1'b0, tag_header[replay_slot]};
   assign replay_half = replay_count[0] ? ram_q[31:0] : ram_q[63:32];
@@ -245,7 +247,7 @@ module drb_retransmit
   assign reading = state == R_SEND || state == R_READ || state == R_ADDRESS || state == R_CAPTURE || state == R_DATA;
   assign tied = reading && !detached;
   assign hand_whole = state == R_SEND && replay_word[FW_LAST];
-  assign overwrite = in_first && !dp_hold && replay_age == 7'(OUTSTANDING)
+  assign overwrite = in_first && !dp_hold && replay_age == 7'(OUTSTANDING) && !bound_reached
                      && (reading || (state == R_SELECT && (holding || replay_index != replay_end)));
 
   always_comb begin
@@ -254,9 +256,12 @@ module drb_retransmit
     if (overwrite) begin
       if (tied && hand_whole) begin
         overwrite_step = 2'd1;
-      end else if (tied || !tag_bad[replay_slot]) begin
+      end else if ((tied || !tag_bad[replay_slot]) && next_due) begin
         overwrite_lost = 2'd1 + 2'(!tag_bad[next_slot]);
         overwrite_step = 2'd2;
+      end else if (tied || !tag_bad[replay_slot]) begin
+        overwrite_lost = 2'd1;
+        overwrite_step = 2'd1;
       end else begin
         overwrite_step = 2'd1;
       end
