@@ -185,6 +185,7 @@ module drb_chip_tb;
   // receivers as the wrap pins show them
   bit receiver_failed[2] = '{1'b1, 1'b1};
   bit [1:0] force_wrap = 2'b00;
+  realtime wrap_rose_ns[2] = '{0.0, 0.0};
 
   // clocks
   initial begin
@@ -220,6 +221,8 @@ module drb_chip_tb;
 
   // a receiver that comes up sends RESTART, which the neighbor times from the wrap pin
   function automatic void wrap_changed(int side, logic level);
+    if (level === 1'b1)
+      wrap_rose_ns[side] = $realtime;
     if (level === 1'b1 && side == SIDE_WEST)
       west.chip_went_down();
     if (level === 1'b1 && side == SIDE_EAST)
@@ -1784,6 +1787,7 @@ module drb_chip_tb;
   task automatic expect_replays(int side, int retired);
     drb_frame unretired[$];
     drb_frame replay_due[$];
+    int held = 0;
     if (side == SIDE_WEST) begin
       foreach (west.rx_log[i])
         if (west.rx_log[i].index >= retired && west.rx_log[i].crc_mode == CRC_GOOD)
@@ -1793,13 +1797,20 @@ module drb_chip_tb;
         if (east.rx_log[i].index >= retired && east.rx_log[i].crc_mode == CRC_GOOD)
           unretired.push_back(east.rx_log[i]);
     end
-    while (unretired.size() > 16)
-      void'(unretired.pop_front());
+    // The history overwrites only frames that had started before the wrap, because the replay takes the later
+    // ones as they come.
+    foreach (unretired[i])
+      if (sof_on_txb(unretired[i]) - 8.0 < wrap_rose_ns[side])
+        held++;
     foreach (unretired[i]) begin
       bit deferred = 1'b0;
       foreach (model.deferred[j])
         if (model.deferred[j] == unretired[i])
           deferred = 1'b1;
+      if (held > 16 && sof_on_txb(unretired[i]) - 8.0 < wrap_rose_ns[side]) begin
+        held--;
+        continue;
+      end
       if (!deferred)
         replay_due.push_back(unretired[i]);
     end
