@@ -140,10 +140,10 @@ C3     A bit error that turns an IDLE into a SOF is        minor     Fixed. Both
 C4     An outage shorter than a heartbeat period lets the  serious   Fixed. A fault of the receiver's own lasts, and     test=wrap, model/ring.m
        receiver come up before it ever sent LINK_DOWN, so            the receiver stays failed, until its side has
        the sender neither wraps nor replays.                         sent LINK_DOWN once since the fault began.
-C5     The two ends of a link restart their frame counts   serious   Fixed. A side whose receiver comes up sends         model/ring.m (ring and its
-       at different moments, so a sender can retire a                RESTART between frames and restarts its sent        C5 counterexample), test=wrap
-       frame before it arrives.                                      count there. The far end restarts its count on it   (C5 case, the last of the
-                                                                     and answers with RESTART_ACK of the same tag, and   run)
+C5     The two ends of a link restart their frame counts   serious   Fixed. A side whose receiver comes up sends         model/ring.m (ring and its C5
+       at different moments, so a sender can retire a                RESTART between frames and restarts its sent        counterexample), test=wrap
+       frame before it arrives.                                      count there. The far end restarts its count on it   (heartbeat_before_restart)
+                                                                     and answers with RESTART_ACK of the same tag, and
                                                                      the side retires nothing until that answer. A
                                                                      lost symbol ends in a heartbeat timeout. The
                                                                      received count runs free, and the transmit port
@@ -163,19 +163,19 @@ count restart, numbered as in that review.
 =====  ==================================================  ========  ==================================================  ==============================
 No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
-1      Three rules for a replay whose side comes up        serious   Fixed in the page. The replay ends with the last    no test yet
-       (runs to its end, stops after the frame it reads,             frame sent before RESTART (rule 5). After a forced
-       ends at RESTART), and under one reading frames                wrap that lifts it still runs to its end.
+1      Three rules for a replay whose side comes up        serious   Fixed. The replay ends with the last frame sent     no test yet
+       (runs to its end, stops after the frame it reads,             before RESTART (rule 5). After a forced wrap that
+       ends at RESTART), and under one reading frames                lifts it still runs to its end.
        unretired at the wrap are never replayed.
-3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    no test yet
-       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.
+3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    test=wrap
+       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.   (restart_without_idle)
        byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
        retire modulo 128 can retire a frame still on the             carry no check, so a bit error in a count can
        link.                                                         already retire too early, and a false RESTART from
                                                                      a heartbeat is one more case of that limit, which
                                                                      the page states.
-4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        no test yet
-       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's
+4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        every run (counts after the
+       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's       answer)
        orders the answer against the count crossing.                 marker word through the transmit FIFO and is
                                                                      subtracted there. The answer waits for five
                                                                      synchronizer edges. Plan, Clocks.
@@ -183,8 +183,8 @@ No.    Failing case                                        Severity  Status     
        and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
        RESTART exchange outlasts the timeout, and the                HB_PERIOD plus one frame.
        link never stays up.
-6      An answer and an own RESTART due in one gap have    minor     Fixed in the page. The answer goes first, each      no test yet
-       no stated order.                                              after one IDLE.
+6      An answer and an own RESTART due in one gap have    minor     Fixed. The answer goes first, each after one        every run (answer within 400
+       no stated order.                                              IDLE.                                               ns or 2 us)
 15     The plan still restarts the send counter when the   minor     Fixed (plan, Retransmit history and replay, and     none (wording)
        receiver comes up, and gives the transmit FIFO 16             Clocks).
        entries against 8 elsewhere.

@@ -195,10 +195,12 @@ symbol, or ended after a header with a length above 16, does not count. A bit er
 therefore adds a link error but no frame, and the count never runs ahead of what the neighbor sent. The frame
 counters (``CNT_RX_WEST``, ``CNT_RX_EAST``) still count every SOF.
 
-The count takes a frame when the core reads its CRC word from the receive FIFO, and a frame that the receive port
-drops whole for lack of room counts once the entries ahead of it have been read. A heartbeat can therefore lag behind
-the link by the frames still waiting in that FIFO (32 entries). The lag has no fixed bound in time, because the FIFO
-drains only as fast as the core takes its frames, which a replay holding a turn or a transmit reset can slow down.
+The count takes a frame when the core reads its CRC word from the receive FIFO, and a frame that the receive port drops
+whole for lack of room counts once the entries ahead of it have been read. The transmit port samples the count only in
+the transmit clocks just before a heartbeat. A heartbeat can therefore lag behind the link by the frames still waiting
+in that FIFO (32 entries) and by those counted since the last sample, so the first heartbeat after ``HB_PERIOD`` is
+lowered can carry a count from before the change. The lag has no fixed bound in time, but the count is never ahead of
+the frames that have arrived.
 
 Forwarding
 ~~~~~~~~~~
