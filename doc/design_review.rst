@@ -175,9 +175,9 @@ No.    Failing case                                        Severity  Status     
                                                                      a heartbeat is one more case of that limit, which
                                                                      the page states.
 4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        every run (counts after the
-       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's       answer)
-       orders the answer against the count crossing.                 marker word through the transmit FIFO and is
-                                                                     subtracted there. The answer waits for five
+       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's       answer). No run shows the
+       orders the answer against the count crossing.                 marker word through the transmit FIFO and is        answer's wait, whose race lies
+                                                                     subtracted there. The answer waits for five         within a few transmit clocks.
                                                                      synchronizer edges. Plan, Clocks.
 5      No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Fixed in the page. HB_TIMEOUT times TICK_DIV        none (register range)
        and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
