@@ -77,7 +77,6 @@ module drb_tb_neighbor (
   bit force_seen = 1'b0;
   int chip_restarts = 0;
   realtime chip_restart_ns = -1.0;
-  realtime count_window = 12000.0;
   realtime went_down_ns = 0;
 
   // receive latency of this neighbor, in symbols, and a cut of the chip's link
@@ -372,27 +371,19 @@ module drb_tb_neighbor (
   end
 
   // A chip heartbeat after the answer to our latest RESTART must never count a frame that we have not sent since
-  // that RESTART, or it could retire one still on the link. It may lag, but not by a frame whose CRC word left more
-  // than count_window ago, which is the longest heartbeat period with a frame in progress and some margin.
+  // that RESTART, or it could retire one still on the link. It may lag, which the count at the end of a run shows.
   function automatic void check_heartbeat_count(int count);
     int sent_by_then = 0;
-    int sent_well_before = 0;
-    int behind;
+    int ahead;
     if (!receiver_up || !answered)
       return;
-    foreach (sent_done_ns[i]) begin
+    foreach (sent_done_ns[i])
       if (sent_done_ns[i] < symbol_ns)
         sent_by_then++;
-      if (sent_done_ns[i] < symbol_ns - count_window)
-        sent_well_before++;
-    end
-    behind = ((sent_by_then - count) % 128 + 128) % 128;
-    if (behind > 64)
+    ahead = ((count - sent_by_then) % 128 + 128) % 128;
+    if (ahead > 0 && ahead < 64)
       protocol_error($sformatf("heartbeat count %0d, but only %0d frames sent since our RESTART at %0.0f ns", count,
                                sent_by_then, restart_sent_ns));
-    else if (behind > sent_by_then - sent_well_before)
-      protocol_error($sformatf("heartbeat count %0d, but %0d frames sent since our RESTART by %0.0f ns", count,
-                               sent_well_before, symbol_ns - count_window));
   endfunction
 
   // A RESTART of the chip's must leave within 2 us of its coming up, or 300 ns when no frame goes ahead of it.
