@@ -371,8 +371,7 @@ module drb_tb_neighbor (
   end
 
   // A chip heartbeat after the answer to our latest RESTART must never count a frame that we have not sent since
-  // that RESTART, or it could retire one still on the link. It may lag behind, which the count at the end of the
-  // run then shows.
+  // that RESTART, or it could retire one still on the link. It may lag, which the count at the end of a run shows.
   function automatic void check_heartbeat_count(int count);
     int sent_by_then = 0;
     int ahead;
