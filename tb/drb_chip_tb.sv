@@ -2093,6 +2093,65 @@ module drb_chip_tb;
     heartbeat_check("after a RESTART that follows no IDLE");
   endtask
 
+  // Passing frames stream toward the east while the east side fails on loss of activity and comes up again. A
+  // frame whose SOF reached rxa after wrap_east fell was routed after the coming up, so it must follow RESTART on txa.
+  task automatic frames_follow_restart();
+    realtime waited;
+    realtime came_up;
+    int retired;
+    int ahead = 0;
+    int header_bytes = 0;
+    bit [31:0] header;
+    drb_frame stream[$];
+
+    wait_heartbeat_sent(SIDE_EAST);
+    east.heartbeat_enable = 1'b0;
+    retired = east.last_heartbeat_sent;
+    for (int i = 0; i < 80; i++) begin
+      drb_frame f = ring_frame(SIDE_WEST, KIND_PASS, i % 4);
+      f.gap = 2;
+      stream.push_back(f);
+      send_ring(SIDE_WEST, f);
+    end
+
+    // the east clock stops and comes back, and the heartbeats resume once the replay is due
+    #(1us);
+    east.running = 1'b0;
+    wait_pin("wrap_east", 1'b1, 3000.0, waited);
+    model.wrap_east = 1'b1;
+    #(200ns);
+    east.running = 1'b1;
+    #(1us);
+    expect_replays(SIDE_EAST, retired);
+    east.heartbeat_enable = 1'b1;
+    wait_pin("wrap_east", 1'b0, 20000.0, waited);
+    came_up = $realtime;
+
+    // Every frame ahead of RESTART on txa must have reached rxa before the fall of the pin. A replay still running
+    // takes these frames too, so the model holds the side wrapped until RESTART.
+    while ($realtime - came_up < 2000.0 && !(txa_ctl === 1'b1 && (txa_data === 8'h18 || txa_data === 8'h1B))) begin
+      @(posedge txa_clk);
+      #(8ns);
+      if (txa_ctl === 1'b1 && txa_data[7:2] == 6'b010000) begin
+        ahead++;
+        header_bytes = 0;
+      end else if (txa_ctl === 1'b0 && header_bytes < 4) begin
+        header = {header[23:0], txa_data};
+        header_bytes++;
+        if (header_bytes == 4)
+          foreach (stream[i])
+            if (stream[i].words[0] == header && stream[i].sent_ns > came_up)
+              fail($sformatf("frame %s left on txa ahead of RESTART, its SOF sent on rxa %0.0f ns after wrap_east fell",
+                             stream[i].text(), stream[i].sent_ns - came_up));
+      end
+    end
+    model.wrap_east = 1'b0;
+    $display("%0.0f ns: east side up with the stream running, %0d frames on txa ahead of RESTART", came_up, ahead);
+    drain(20000.0);
+    expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
+    spi_write(REG_IRQ, 32'h7F);
+  endtask
+
   // The east neighbor's receive path is slow (1.5 us), so that a heartbeat it sends before the chip's RESTART
   // reaches its count arrives at the chip after the first frame of the new count has left. The chip must not
   // retire that frame on it, because the link to the east is then cut with the frame still in the neighbor's
@@ -2392,6 +2451,7 @@ module drb_chip_tb;
     short_outage();
     short_outage_east();
     restart_without_idle();
+    frames_follow_restart();
     heartbeat_before_restart();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays);
 
