@@ -164,9 +164,9 @@ count restart, numbered as in that review.
 No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
 1      Three rules for a replay whose side comes up        serious   Fixed. The replay ends with the last frame sent     test=resets (a replay cut at
-       (runs to its end, stops after the frame it reads,             before RESTART (rule 5). After a forced wrap that   RESTART loses frames),
-       ends at RESTART), and under one reading frames                lifts it still runs to its end.                     test=wrap
-       unretired at the wrap are never replayed.                                                                         (frames_follow_restart)
+       (runs to its end, stops after the frame it reads,             before RESTART (rule 5). After a forced wrap that   RESTART loses frames)
+       ends at RESTART), and under one reading frames                lifts it still runs to its end.
+       unretired at the wrap are never replayed.
 3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    test=wrap
        with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.   (restart_without_idle)
        byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
