@@ -2103,6 +2103,7 @@ module drb_chip_tb;
     int header_bytes = 0;
     bit [31:0] header;
     drb_frame stream[$];
+    drb_frame local_frames[$];
 
     wait_heartbeat_sent(SIDE_EAST);
     east.heartbeat_enable = 1'b0;
@@ -2121,6 +2122,15 @@ module drb_chip_tb;
     model.wrap_east = 1'b1;
     #(200ns);
     east.running = 1'b1;
+
+    // Local frames from the east as well, so that some follow the east neighbor's own RESTART at once. Passing
+    // ones would hold txb, and the replay onto ring B would fall behind.
+    for (int i = 0; i < 60; i++) begin
+      drb_frame f = ring_frame(SIDE_EAST, KIND_LOCAL, i % 2);
+      f.gap = 2;
+      local_frames.push_back(f);
+      send_ring(SIDE_EAST, f);
+    end
     #(1us);
     expect_replays(SIDE_EAST, retired);
     east.heartbeat_enable = 1'b1;
@@ -2148,6 +2158,10 @@ module drb_chip_tb;
     model.wrap_east = 1'b0;
     $display("%0.0f ns: east side up with the stream running, %0d frames on txa ahead of RESTART", came_up, ahead);
     drain(20000.0);
+    #(2us);
+    $display("east neighbor's RESTART at %0.0f ns, its local frames sent from %0.0f to %0.0f ns", east.restart_sent_ns,
+             local_frames[0].sent_ns, local_frames[$].sent_ns);
+    heartbeat_check("after both streams");
     expect_irq(IRQ_WRAP_EAST, "wrap_east changed");
     spi_write(REG_IRQ, 32'h7F);
   endtask
