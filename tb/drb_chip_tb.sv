@@ -1667,6 +1667,14 @@ module drb_chip_tb;
     tolerate(0);
     #(3us);
 
+    // Frames that reached a full receive FIFO during the reset still count, so the heartbeats match once the rings
+    // have been quiet for a few heartbeat periods.
+    generate_ring = '{1'b0, 1'b0};
+    settle(SIDE_WEST, 0.0);
+    settle(SIDE_EAST, 4000.0);
+    heartbeat_check("after the transmit reset");
+    generate_ring = '{1'b1, 1'b1};
+
     // host-in: a partial frame is discarded and bytes are ignored in reset
     start = $realtime;
     while (!(host.frame_bytes.size() > 8 && host.frame_bytes.size() < 40) && $realtime - start < 20000.0)
