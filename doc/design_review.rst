@@ -137,6 +137,8 @@ C3     A bit error that turns an IDLE into a SOF is        minor     Fixed. Both
        counted, so the heartbeat count runs ahead and                reach their CRC word, corrupted or marked bad       (ring_faults)
        retires a frame still on the link.                            ones included, so a stray SOF adds no frame and
                                                                      R13 stays fixed.
+                                                                     Frames that the receive port drops whole on a       test=resets (after the
+                                                                     full FIFO count too (plan, Retransmit history).     transmit reset)
 C4     An outage shorter than a heartbeat period lets the  serious   Fixed. A fault of the receiver's own lasts, and     test=wrap, model/ring.m
        receiver come up before it ever sent LINK_DOWN, so            the receiver stays failed, until its side has
        the sender neither wraps nor replays.                         sent LINK_DOWN once since the fault began.
