@@ -249,13 +249,15 @@ C3     A bit error that turns an IDLE into a SOF is        minor     Fixed. Both
        counted, so the heartbeat count runs ahead and                reach their CRC word, corrupted or marked bad       (ring_faults)
        retires a frame still on the link.                            ones included, so a stray SOF adds no frame and
                                                                      R13 stays fixed.
+                                                                     Frames that the receive port drops whole on a       test=resets (after the
+                                                                     full FIFO count too (plan, Retransmit history).     transmit reset)
 C4     An outage shorter than a heartbeat period lets the  serious   Fixed. A fault of the receiver's own lasts, and     test=wrap, model/ring.m
        receiver come up before it ever sent LINK_DOWN, so            the receiver stays failed, until its side has
        the sender neither wraps nor replays.                         sent LINK_DOWN once since the fault began.
-C5     The two ends of a link restart their frame counts   serious   Fixed. A side whose receiver comes up sends         model/ring.m (ring and its
-       at different moments, so a sender can retire a                RESTART between frames and restarts its sent        C5 counterexample), test=wrap
-       frame before it arrives.                                      count there. The far end restarts its count on it   (C5 case, the last of the
-                                                                     and answers with RESTART_ACK of the same tag, and   run)
+C5     The two ends of a link restart their frame counts   serious   Fixed. A side whose receiver comes up sends         model/ring.m (ring and its C5
+       at different moments, so a sender can retire a                RESTART between frames and restarts its sent        counterexample), test=wrap
+       frame before it arrives.                                      count there. The far end restarts its count on it   (heartbeat_before_restart)
+                                                                     and answers with RESTART_ACK of the same tag, and
                                                                      the side retires nothing until that answer. A
                                                                      lost symbol ends in a heartbeat timeout. The
                                                                      received count runs free, and the transmit port
