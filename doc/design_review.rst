@@ -135,33 +135,33 @@ reported them.
 =====  ==================================================  ========  ==================================================  ==============================
 No.    Failing case                                        Severity  Status                                              Covered by
 =====  ==================================================  ========  ==================================================  ==============================
-1      Three rules for a replay whose side comes up        serious   Fixed in the page. The replay ends with the last    no test yet
-       (runs to its end, stops after the frame it reads,             frame sent before RESTART (rule 5). After a forced
-       ends at RESTART), and under one reading frames                wrap that lifts it still runs to its end.
+1      Three rules for a replay whose side comes up (runs  serious   Fixed. The replay ends with the last frame sent     test=resets (a replay cut at
+       to its end, stops after the frame it reads, ends              before RESTART (rule 5). After a forced wrap that   RESTART loses frames)
+       at RESTART), and under one reading frames                     lifts it still runs to its end.
        unretired at the wrap are never replayed.
 2      A side wraps again while its replay from the last   serious   Fixed. The new wrap extends the running replay,     no bench run yet
        wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
        unretired frame sends frames a second time, and               every frame sent since. Only frames not yet read
        appending sends others in a different order.                  whole are due. A hand run of the same load on the
                                                                      RTL of 072b7dc replayed eight frames twice.
-3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    no test yet
-       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.
-       byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats
+3      A false RESTART from one bit error (a heartbeat     serious   Partly fixed. A RESTART or RESTART_ACK that does    test=wrap (a RESTART and a
+       with bit 7 cleared, or a ctl error on a payload               not follow an IDLE is a link error and not taken.   RESTART_ACK right after a CRC
+       byte inside a frame) offsets the count, and a                 Sending each twice was not adopted. Heartbeats      byte)
        retire modulo 128 can retire a frame still on the             carry no check, so a bit error in a count can
        link.                                                         already retire too early, and a false RESTART from
                                                                      a heartbeat is one more case of that limit, which
                                                                      the page states.
-4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the        no test yet
-       several Gray bits cross together, and nothing                 base taken at RESTART crosses in the answer's
-       orders the answer against the count crossing.                 marker word through the transmit FIFO and is
-                                                                     subtracted there. The answer waits for five
-                                                                     synchronizer edges. Plan, Clocks.
+4      RESTART clears the received count at once, so       serious   Fixed. The received count runs free, and the base   every run (counts after the
+       several Gray bits cross together, and nothing                 taken at RESTART crosses in the answer's marker     answer). No run shows the
+       orders the answer against the count crossing.                 word through the transmit FIFO and is subtracted    answer waiting, whose race
+                                                                     there. The answer waits for five synchronizer       lies within a few transmit
+                                                                     edges. Plan, Clocks.                                clocks.
 5      No lower limit for HB_TIMEOUT. With HB_PERIOD 128   minor     Fixed in the page. HB_TIMEOUT times TICK_DIV        none (register range)
        and HB_TIMEOUT 15 ticks of 200 ns, a loaded                   cycles covers 5 us plus twice the cable delay, and
        RESTART exchange outlasts the timeout, and the                HB_PERIOD plus one frame.
        link never stays up.
-6      An answer and an own RESTART due in one gap have    minor     Fixed in the page. The answer goes first, each      no test yet
-       no stated order.                                              after one IDLE.
+6      An answer and an own RESTART due in one gap have    minor     Fixed. The answer goes first, each after one IDLE.  every run (answer within 400
+       no stated order.                                                                                                  ns or 2 us)
 7      The entry layout left bit 27 open once E moves      serious   Fixed. The field grows by the whole advance of E,   model/seqtable.m (every window
        more than 16 past R, and grew E - R - 1 by the run            the gap and the run, and a sum above 15 writes      and request, and two variants
        alone on a skip. A stale bit 27 reads as a frame              [31:27] as 11100. The plan says both, with an       that fail)
@@ -223,14 +223,14 @@ applied, so a replay that stays there for more than 112 frames could also misrea
 comes up instead ends its replay at its RESTART, so only the forced wrap is affected.
 
 A second weakness was found by reasoning when the count restart and the loss rule were merged in the retransmit
-engine, and it has no fix or run yet either. It concerns a replay that a RESTART has bounded. When a new header takes
-the place of the last frame sent before RESTART while that frame is still due, the loss rule counts it as lost and
-also skips the frame after it. That frame is the first one of the new counts and is not due to this replay, so
-``CNT_LOST_WEST`` or ``CNT_LOST_EAST`` rises by one too many. If the side wraps again before the bounded part ends,
-or the frame is still unretired at a later wrap, the frame is also replayed, so it is counted as lost and sent as
-well. The case needs a replay that is still 16 frames behind when its side comes up and keeps losing frames in pairs
-until the last frame before RESTART is next in line as a header arrives, which depends on the parity of its distance
-from the bound. Leaving out the skip when the next frame lies at the bound would remove it.
+engine. It concerns a replay that a RESTART has bounded. When a new header took the place of the last frame sent
+before RESTART while that frame was still due, the loss rule counted it as lost and also skipped the frame after it.
+That frame is the first one of the new counts and is not due to this replay, so ``CNT_LOST_WEST`` or
+``CNT_LOST_EAST`` rose by one too many, and a frame at the bound itself could be counted as lost. The RTL now leaves
+out the skip when the next frame lies at the bound and counts no loss once the index has reached it, so the index
+stops exactly on the bound. The case needs a replay that is still 16 frames behind when its side comes up and keeps
+losing frames in pairs until the last frame before RESTART is next in line as a header arrives. No bench run
+reaches it, so the fix rests on reading alone.
 
 Findings of the protocol models
 -------------------------------
