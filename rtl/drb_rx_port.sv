@@ -34,16 +34,23 @@ module drb_rx_port
 );
 
   localparam int FIFO_DEPTH = 32;
-  localparam int ENTRY_WIDTH = 46;
+  localparam int ENTRY_WIDTH = 42;
   localparam int ENTRY_WORD = 37;
   localparam int ENTRY_ERROR = 38;
-  localparam int ENTRY_SOF = 39;
-  localparam int ENTRY_HEARTBEAT = 40;
-  localparam int ENTRY_LINK_DOWN = 41;
-  localparam int ENTRY_FRAME_DONE = 42;
-  localparam int ENTRY_RESTART = 43;
-  localparam int ENTRY_RESTART_ACK = 44;
-  localparam int ENTRY_DROPPED = 45;
+  localparam int ENTRY_KIND_HI = 41;
+  localparam int ENTRY_KIND_LO = 39;
+
+  // Every event kind comes from one symbol, or from a CRC word in the case of
+  // FRAME_DONE, and DROPPED is pushed only into an entry of its own, so no two
+  // kinds ever meet in an entry and one field carries them all.
+  localparam logic [2:0] KIND_NONE = 3'd0;
+  localparam logic [2:0] KIND_SOF = 3'd1;
+  localparam logic [2:0] KIND_HEARTBEAT = 3'd2;
+  localparam logic [2:0] KIND_LINK_DOWN = 3'd3;
+  localparam logic [2:0] KIND_FRAME_DONE = 3'd4;
+  localparam logic [2:0] KIND_RESTART = 3'd5;
+  localparam logic [2:0] KIND_RESTART_ACK = 3'd6;
+  localparam logic [2:0] KIND_DROPPED = 3'd7;
 
   // register after the last CRC byte, before the final XOR
   localparam logic [31:0] CRC_RESIDUE = 32'hC704_DD7B;
@@ -193,17 +200,25 @@ module drb_rx_port
           entry[FW_BAD] = 1'b1;
         end
       end
-      entry[ENTRY_SOF] = is_sof;
-      entry[ENTRY_LINK_DOWN] = is_link_down;
-      entry[ENTRY_RESTART] = copy_taken & is_restart;
-      entry[ENTRY_RESTART_ACK] = copy_taken & is_restart_ack;
+      if (is_sof) begin
+        entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_SOF;
+      end
+      if (is_link_down) begin
+        entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_LINK_DOWN;
+      end
+      if (copy_taken && is_restart) begin
+        entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_RESTART;
+      end
+      if (copy_taken && is_restart_ack) begin
+        entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_RESTART_ACK;
+      end
       if (is_invalid || (is_copy && !last_idle)) begin
         entry[ENTRY_ERROR] = 1'b1;
       end
       // The count rides in the data bits. A word in the same entry is the
       // bad end of a truncated frame, so its data no longer matter.
       if (is_heartbeat) begin
-        entry[ENTRY_HEARTBEAT] = 1'b1;
+        entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_HEARTBEAT;
         entry[6:0] = in_data[6:0];
       end
       if (copy_taken) begin
@@ -232,7 +247,7 @@ module drb_rx_port
           end
           default: begin
             entry[ENTRY_WORD] = 1'b1;
-            entry[ENTRY_FRAME_DONE] = 1'b1;
+            entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_FRAME_DONE;
             entry[FW_FIRST] = held_first;
             entry[FW_LAST] = 1'b1;
             entry[FW_BAD] = ~crc_good;
@@ -262,12 +277,11 @@ module drb_rx_port
       end
     end
 
-    entry_wanted = entry[ENTRY_WORD] | entry[ENTRY_ERROR] | entry[ENTRY_SOF] | entry[ENTRY_HEARTBEAT] | entry[ENTRY_LINK_DOWN]
-                   | entry[ENTRY_RESTART] | entry[ENTRY_RESTART_ACK];
+    entry_wanted = entry[ENTRY_WORD] | entry[ENTRY_ERROR] | (entry[ENTRY_KIND_HI:ENTRY_KIND_LO] != KIND_NONE);
 
     // frames dropped whole on a full FIFO still count, in an entry of their own
     if (!entry_wanted && uncounted != 7'd0) begin
-      entry[ENTRY_DROPPED] = 1'b1;
+      entry[ENTRY_KIND_HI:ENTRY_KIND_LO] = KIND_DROPPED;
       entry[6:0] = uncounted;
       entry_wanted = 1'b1;
     end
@@ -320,7 +334,7 @@ module drb_rx_port
   assign skip_start = word_done & end_overflow & ((phase == PHASE_HEADER) | (phase == PHASE_PAYLOAD));
   assign skip_length = (phase == PHASE_HEADER) ? {header_length, 2'b00} + 7'd4 : {words_left, 2'b00};
   assign skip_done = skipping & ~in_ctl & (skip_bytes == 7'd1);
-  assign end_lost = entry[ENTRY_FRAME_DONE] & ~room_one;
+  assign end_lost = (entry[ENTRY_KIND_HI:ENTRY_KIND_LO] == KIND_FRAME_DONE) & ~room_one;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -338,7 +352,7 @@ module drb_rx_port
         skip_bytes <= skip_bytes - 7'd1;
       end
 
-      if (entry_push && entry[ENTRY_DROPPED]) begin
+      if (entry_push && entry[ENTRY_KIND_HI:ENTRY_KIND_LO] == KIND_DROPPED) begin
         uncounted <= 7'd0;
       end else if ((skip_done || end_lost) && uncounted != 7'h7F) begin
         uncounted <= uncounted + 7'd1;
@@ -428,6 +442,7 @@ module drb_rx_port
   logic                   head_empty;
   logic                   pop;
   logic                   head_has_word;
+  logic [2:0]             head_kind;
   logic                   head_drop;
   logic                   end_needed;
   logic                   out_free;
@@ -465,6 +480,7 @@ module drb_rx_port
   );
 
   assign head_has_word = head[ENTRY_WORD];
+  assign head_kind = head[ENTRY_KIND_HI:ENTRY_KIND_LO];
   assign head_drop = discarding & ~head[FW_FIRST];
   assign end_needed = core_open & (hold | ~active);
   assign out_free = ~out_valid | out_ready;
@@ -535,18 +551,18 @@ module drb_rx_port
       sof_seen <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      hb_valid <= pop & head[ENTRY_HEARTBEAT];
-      link_down_seen <= pop & head[ENTRY_LINK_DOWN];
-      restart_seen <= pop & head[ENTRY_RESTART];
-      restart_ack_seen <= pop & head[ENTRY_RESTART_ACK];
-      dropped_count <= (pop && head[ENTRY_DROPPED]) ? head[6:0] : 7'd0;
+      hb_valid <= pop & (head_kind == KIND_HEARTBEAT);
+      link_down_seen <= pop & (head_kind == KIND_LINK_DOWN);
+      restart_seen <= pop & (head_kind == KIND_RESTART);
+      restart_ack_seen <= pop & (head_kind == KIND_RESTART_ACK);
+      dropped_count <= (pop && head_kind == KIND_DROPPED) ? head[6:0] : 7'd0;
       link_error <= pop & head[ENTRY_ERROR];
-      sof_seen <= pop & head[ENTRY_SOF];
-      frame_done <= pop & head[ENTRY_FRAME_DONE];
-      if (pop && head[ENTRY_HEARTBEAT]) begin
+      sof_seen <= pop & (head_kind == KIND_SOF);
+      frame_done <= pop & (head_kind == KIND_FRAME_DONE);
+      if (pop && head_kind == KIND_HEARTBEAT) begin
         hb_count <= head[6:0];
       end
-      if (pop && (head[ENTRY_RESTART] || head[ENTRY_RESTART_ACK])) begin
+      if (pop && (head_kind == KIND_RESTART || head_kind == KIND_RESTART_ACK)) begin
         symbol_tag <= head[0];
       end
     end
