@@ -103,7 +103,6 @@ module drb_tx_port
   logic        answer_pending;
   logic        answer_pending_tag;
   logic [6:0]  answer_pending_base;
-  logic [6:0]  count_base;
   logic        base_due;
   logic        control_due;
   logic        control_load;
@@ -293,6 +292,8 @@ module drb_tx_port
   // RESTART and RESTART_ACK go into the FIFO as marker words between frames, the answer first. Every marker also
   // carries the heartbeat count base, and after a transmit reset a marker with an IDLE brings the base back before
   // the first heartbeat. The requests are pulses, so the pending flags run on the free clock.
+  // The base of the pending answer changes only with a new answer request, so once that answer has gone it is
+  // also the base of every later marker, and no separate copy is kept.
   assign control_due = restart_pending | answer_pending | base_due;
   assign control_load = gate_enable & (sched_state == SCHED_IDLE) & control_due & ~hold & ~dp_hold & send_free;
 
@@ -301,7 +302,7 @@ module drb_tx_port
     control_word[FW_FIRST] = 1'b1;
     control_word[FW_LAST] = 1'b1;
     control_word[FW_WRAP_HI:FW_WRAP_LO] = 2'b11;
-    control_word[14:8] = answer_pending ? answer_pending_base : count_base;
+    control_word[14:8] = answer_pending_base;
     if (answer_pending) begin
       control_word[7:0] = answer_pending_tag ? SYM_RESTART_ACK_1 : SYM_RESTART_ACK_0;
     end else if (restart_pending) begin
@@ -318,7 +319,6 @@ module drb_tx_port
       answer_pending <= 1'b0;
       answer_pending_tag <= 1'b0;
       answer_pending_base <= 7'd0;
-      count_base <= 7'd0;
       base_due <= 1'b0;
     end else begin
       if (restart_request) begin
@@ -333,9 +333,6 @@ module drb_tx_port
         answer_pending_base <= answer_base;
       end else if (control_load) begin
         answer_pending <= 1'b0;
-      end
-      if (control_load && answer_pending) begin
-        count_base <= answer_pending_base;
       end
       if (hold || dp_hold) begin
         base_due <= 1'b1;
