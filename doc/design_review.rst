@@ -222,6 +222,15 @@ in time although the neighbor received them. In its last phase, after the turn i
 applied, so a replay that stays there for more than 112 frames could also misread its 7-bit distances. A side that
 comes up instead ends its replay at its RESTART, so only the forced wrap is affected.
 
+A second weakness, in the count of frames that the receive port drops whole, was found by reasoning while its FIFO
+entry was narrowed, and has no fix or run yet either. The receive port keeps the number of such frames until an
+entry can carry it, and that number stops at 127. The received count is taken modulo 128, so when more than 127
+frames are dropped while the FIFO stays full, the count loses every frame beyond them and lags the neighbor's by that
+many from then on. The FIFO stays full while the core cannot take passing frames, for example through a
+``RESET.tx``. With header-only frames at line rate (11 symbols each) this takes about 14 us, so a ``RESET.tx`` held
+between that and the neighbor's heartbeat timeout (40 us at the reset values), after which its RESTART sets the base
+again, leaves the count short. Letting the number wrap at 128 instead of stopping would keep the count exact.
+
 Findings of the protocol models
 -------------------------------
 
