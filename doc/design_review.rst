@@ -232,6 +232,14 @@ stops exactly on the bound. The case needs a replay that is still 16 frames behi
 losing frames in pairs until the last frame before RESTART is next in line as a header arrives. No bench run
 reaches it, so the fix rests on reading alone.
 
+A third weakness, in the count of frames that the receive port drops whole, was found by reasoning while its FIFO
+entry was narrowed. The receive port keeps the number of such frames until an entry can carry it, and that number
+stopped at 127, while the received count is taken modulo 128. When more than 127 frames were dropped while the FIFO
+stayed full, for example through a ``RESET.tx`` held between about 14 us (header-only frames at line rate) and the
+neighbor's heartbeat timeout, the count lagged the neighbor's from then on. A drop in the cycle that handed the
+number over was lost as well. The number now wraps at 128 and a drop in that cycle starts the next number. No bench
+run reaches either case, so the fix rests on reading alone.
+
 Findings of the protocol models
 -------------------------------
 
