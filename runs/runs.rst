@@ -74,9 +74,9 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 24   same                                 routed       -0.352     -2.69       -0.215      0         0    n/a
 24   same, after the ECO stage            final        -0.005     -0.01       -0.111      0         0    2.074
 24   same, make signoff (SIGNOFF PASS)    sign-off     0.071      0.0         0.007       0         0    2.074
-25   dd4f325, protocol round              floorplan    n/a        n/a         n/a         n/a       n/a  1.727
-25   ba86c9a, receive entry kind field    floorplan    n/a        n/a         n/a         n/a       n/a  1.703
-25   101b4ba, no ``count_base``           floorplan    n/a        n/a         n/a         n/a       n/a  1.699
+26   dd4f325, protocol round              floorplan    n/a        n/a         n/a         n/a       n/a  1.727
+26   ba86c9a, receive entry kind field    floorplan    n/a        n/a         n/a         n/a       n/a  1.703
+26   101b4ba, no ``count_base``           floorplan    n/a        n/a         n/a         n/a       n/a  1.699
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_floorplan_area.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run26_floorplan_area.rst``.

@@ -1,4 +1,4 @@
-Run 25: floorplan utilization of the protocol round
+Run 26: floorplan utilization of the protocol round
 ===================================================
 
 The protocol round (count restart with RESTART and RESTART_ACK, replay loss counting, the resync copy encoding) took
