@@ -130,21 +130,28 @@ Results and open items
 
 The results at every corner and mode (timing and port skew, interface margins, MBIST, scan, idle power and IR drop)
 are in Roseroot-DRB results. The GDS and views of release 1.0.1 are those of run 24, which passed every check of the
-sign-off and every own check (worst setup +0.071 ns, hold +0.007 ns). Mutants pass with the assertion bench (27 of
-30); the pin-level bench alone, which is what a release counts, catches 24 of 30. These protocol items are open for
-the next release:
+sign-off and every own check (worst setup +0.071 ns, hold +0.007 ns).
 
-=========================  =========================================================================================
-Item                       Figure
-=========================  =========================================================================================
-Frame count restart (C5)   The two ends of a link restart their frame counts at different moments, so a sender can
-                           replay one frame too many (dropped downstream) or retire one too early.
-Late resync copy (case 4)  A copy of a resync frame that arrives after ``E`` has moved more than 16 past it, which
-                           only a path that still delivers directly can bring, restarts that key's window, and the
-                           copy and the frames after it are delivered again.
-Replay pace (case 3)       Behind a neighbor up to 1.3% fast, a replay falls behind by about one frame in 75, and
-                           the oldest frames are lost once it is 16 behind.
-=========================  =========================================================================================
+The main branch after release 1.0.1 carries the protocol round of release 1.1: the frame count restart with RESTART
+and RESTART_ACK (C5), the late resync copy dropped up to 16 numbers behind (second review, case 4), and the replay's
+losses under load stated, counted in ``CNT_LOST_WEST`` and ``CNT_LOST_EAST`` and reported by ``IRQ.replay_lost``
+(case 3). Its layout has not been through sign-off yet, so its GDS and views are not part of a hand-off. The host
+software should know these limits of the round, which the interface specification states:
+
+===========================  =======================================================================================
+Item                         What the host sees
+===========================  =======================================================================================
+Lost replays                 A replay that falls 16 frames behind loses the oldest frames it has still to read. The
+                             loss counters and ``IRQ.replay_lost`` give their number, not which frames they were,
+                             so the hosts' end-to-end protocol must recover them.
+Late resync copy             A copy of a resync frame that races frames still delivered directly (a side whose link
+                             still works, a broadcast turned back past the nodes that copied it) can come after
+                             ``E`` has moved more than 16 past it. It restarts the key's window, and the copy and
+                             the frames after it are delivered again.
+Transmit reset               Frames that ``RESET.tx`` cuts are lost without a count.
+Source restarts              A source that restarts its numbering must start at a number other than that of its last
+                             resync frame.
+===========================  =======================================================================================
 
 Not included
 ------------
