@@ -14,6 +14,44 @@ the hand-off notes, [doc/pinout.rst](doc/pinout.rst) the pinout and bond table, 
 the results at every corner and mode, and [doc/design_review.rst](doc/design_review.rst) the review findings with the
 tests that cover them. [runs/](runs/) keeps the table of runs and a record of each run that decided something.
 
+## Toward release 1.1
+
+The main branch after release 1.0.1 carries the protocol round of release 1.1 and the straps of every core supply
+pad. **It is not signed off**: no `make signoff` has run on this RTL yet, and release 1.0.1 stays the signed-off
+release. The closing run, one `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from a clean clone with an empty
+build folder, is the next step.
+
+What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
+protocol models and Review of the protocol round):
+
+* RESTART and RESTART_ACK (model case C5). The two ends of a link restarted their frame counts at different moments,
+  so a sender could retire a frame that was still on the link. A side whose receiver comes up now sends RESTART and
+  restarts its sent count there, the far end restarts its received count on it and answers, and nothing is retired
+  until the answer. model/ring.m checks the rule, and the wrap run has the model's counterexample.
+* Late resync copies (second review, case 4). The filter now keeps the distance to the last resync frame up to 16
+  numbers, in the entry's spare field and bitmap bit 15, so every copy that a replay across a failed link can bring is
+  dropped. model/seqtable.m checks the encoding against the full rule, and resync_reuse sends the copy 16 numbers late.
+* Replay under load (second review, case 3). A replay that falls 16 frames behind loses the oldest frames it has not
+  read. The interface specification states exactly which, the chip counts them in `CNT_LOST_WEST` and
+  `CNT_LOST_EAST` and sets `IRQ.replay_lost`, and replay_mid_frame checks it frame by frame behind a neighbor 1.3%
+  fast. Replayed frames drop their second IDLE while more frames are due.
+* An independent review of the changed plan found 15 faults (design review, Review of the protocol round); each is
+  fixed or has its reason there.
+* The receive FIFO entry codes its event kinds in one field, which brought the floorplan back to 54.62% of the core
+  after the round had taken it to 55.26% (run 26, `make check-floorplan` holds 53% within 2 points).
+* flow/pdn.tcl straps the north and south core supply pads to the core ring as well, and `[power] sources` feeds
+  the IR check at all eight pads. On release 1.0.1's RTL this halves the drop: 0.350% on VDD and 0.323% on VSS,
+  against 0.637% and 0.564% (run 25).
+* `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
+
+Checks of the round so far (commit of this section's landing, run 26): the bench passes every run, coverage 98.2% of
+lines and 95.9% of branches by the pin-level bench alone, and mutants 27 of 30 over all modules and 17 of 20 in control
+logic with the assertion bench. The pin-level bench alone catches 24 of 30 (80%) and 15 of 20, and only the pin-level
+bench counts at a release, whose bar is 85%. So the release bars will fail on mutants. The six mutants that the
+pin-level bench misses change nothing at the pins: three are read in tb/README.rst, section Mutants not caught, and
+three (a clock gate's enables and the host-out queue's room) are caught only by the assertion bench's monitors inside
+the design. A larger `patience` left the tool's proof at its 20 s limit (runs/run26_floorplan_area.rst).
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 072b7dc, the commit that run 24 signed off; the commits after it add only run 24's
