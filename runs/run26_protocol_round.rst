@@ -1,5 +1,5 @@
-Run 26: floorplan utilization of the protocol round
-===================================================
+Run 26: the protocol round through global route
+===============================================
 
 The protocol round (count restart with RESTART and RESTART_ACK, replay loss counting, the resync copy encoding) took
 the floorplan out of the band that ``make check-floorplan`` holds it to (53% of the core within 2 points). Run 24
@@ -55,7 +55,8 @@ Bench
 
 The full bench (``signoff run signoff/drb_chip.toml --only lock,design,bench``) on each commit against the same
 bench on dd4f325. Every run's log is the same line for line on both, apart from Verilator's wall-time lines. The wrap
-run fails on all three in the same way, on the replay count of the retransmit engine, which is still open::
+run fails on all three in the same way, on a replay count that the bench then expected wrongly (fixed in the bench
+before 864e6b3, on which every run passes)::
 
     fail run/test=wrap: BENCH FAIL 328953 ns: CNT_REPLAY is 102 (0x66), expected 91 (0x5b), after: east failed 20038 ns after its last heartbeat
 
@@ -71,3 +72,54 @@ carrying 1 to 7 frames::
 
 Not run: placement and ``make check-floorplan``, timing, gate-level simulation, coverage, mutants, and a formal
 equivalence check between the two RTL versions.
+
+Merged round through global route
+---------------------------------
+
+The merged round (864e6b3: count restart, replay loss rule, resync encoding, the entry field above, the bound fix in
+the retransmit engine and the wrap of the dropped-frame count) was synthesized and placed from an empty build folder
+with ``make global-route THREADS=8``, beside other jobs. ``make check-floorplan`` after the scan stage passed every
+rule, with 17,626 scan flops on 8 chains of 2,203 to 2,204. Global routing has no overflow, and the flow's reports
+read::
+
+    6_global_route slow: setup WNS -0.030 ns TNS -0.1 ns, hold WNS 0.000 ns TNS 0.0 ns
+    6_global_route fast: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
+    6_global_route slow: hout_clk setup slack of the data at the pins -0.387 ns
+
+Run 24 read -0.200 ns inside the core at the same stage, and -0.399 ns at ``hout`` in the resync-only build of this
+round, and its ECO stage and extraction then met both, so the round leaves the timing where release 1.0.1 closed.
+The worst path now ends in a reorder slot's state, not in the filter's update, whose new distance field adds a 4-bit
+compare and a 6-bit sum. Detailed routing, the ECO stage and sign-off were not run.
+
+Function checks of the merged round
+-----------------------------------
+
+``signoff run signoff/drb_chip.toml --only lock,design,bench,coverage,mutants`` on 864e6b3::
+
+    PASS  bench        20 of 20 items passed, 185 s
+    PASS  coverage     3 of 3 items passed, 189 s
+            note: lines: 98.2% by the design's own bench alone, which is what binds at a release
+            note: branches: 95.9% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 734 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+With the assertion bench the draw catches 27 of 30 over all modules and 17 of 20 in control logic. Over all modules
+the pin-level bench misses the same six mutants as in release 1.0.1, and a release counts it alone, against a bar of
+85%. Three of them (a host-in buffer bit on a hold path that is only taken while the queue is cleared, the release
+sequencer's repeated broadcast and the SPI address bit that flips back before it is used) change nothing at any
+output, as tb/README.rst explains. The other three are a clock gate's enable during reset, a clock gate's scan
+enable held at 1, and the host-out queue's room at 253 words, which change only which clock edges pass and how full
+the queue gets, and which the assertion bench catches with monitors inside the design.
+
+One more attempt was made to let the tool settle the first three itself. Its proof gives each mutant about a minute
+and drops it as proved when no output can change. A scratch run with ``patience = 30`` in place of 3, on the RTL of
+c7fb876, gave the same three survivors, and each proof was still run under ``prlimit --cpu=20``, so patience does not
+reach the proof. The release bars will therefore fail on mutants in the closing run unless the draw changes.
+
+Models
+------
+
+``make -j3 model THREADS=3`` on 864e6b3's models passed every run within five minutes of check time (model/README.rst,
+Results): ``ring`` 26 s, ``ring_faults`` 184 s, ``ring_turn`` 288 s, ``ring_broadcast`` 243 s, ``seqtable`` 92 s.
+

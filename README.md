@@ -44,13 +44,13 @@ protocol models and Review of the protocol round):
   against 0.637% and 0.564% (run 25).
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
 
-Checks of the round so far (commit of this section's landing, run 26): the bench passes every run, coverage 98.2% of
+Checks of the round so far (run 26, on 864e6b3): the bench passes every run, coverage 98.2% of
 lines and 95.9% of branches by the pin-level bench alone, and mutants 27 of 30 over all modules and 17 of 20 in control
 logic with the assertion bench. The pin-level bench alone catches 24 of 30 (80%) and 15 of 20, and only the pin-level
 bench counts at a release, whose bar is 85%. So the release bars will fail on mutants. The six mutants that the
 pin-level bench misses change nothing at the pins: three are read in tb/README.rst, section Mutants not caught, and
 three (a clock gate's enables and the host-out queue's room) are caught only by the assertion bench's monitors inside
-the design. A larger `patience` left the tool's proof at its 20 s limit (runs/run26_floorplan_area.rst).
+the design. A larger `patience` left the tool's proof at its 20 s limit (runs/run26_protocol_round.rst).
 
 ## Release 1.0.1
 
