@@ -2190,6 +2190,7 @@ module drb_chip_tb;
 
   // The east receive clock stops for 100 core cycles between frames, just after a heartbeat to the east. The east
   // side must send LINK_DOWN to the east before it comes up again.
+  // We do this twice in a row, because a LINK_DOWN sent for the first outage must not count for the second.
   task automatic short_outage_east();
     realtime start;
     int heartbeats;
@@ -2200,23 +2201,25 @@ module drb_chip_tb;
     spi_write(REG_HB_PERIOD, 1024);
     #(12us);
     east.link_down_forbidden = 1'b0;
-    heartbeats = east.chip_heartbeats;
-    while (east.chip_heartbeats == heartbeats)
-      #(2ns);
-    link_downs = east.chip_link_downs;
-    east.running = 1'b0;
-    #(741ns);
-    east.running = 1'b1;
-    wait_pin("wrap_east", 1'b1, 1000.0, start);
-    model.wrap_east = 1'b1;
-    start = $realtime;
-    while (east.chip_link_downs == link_downs && wrap_east === 1'b1 && $realtime - start < 15000.0)
-      #(20ns);
-    if (east.chip_link_downs == link_downs)
-      fail($sformatf("east side %s %0.0f ns after a 100-cycle outage without a LINK_DOWN to the east",
-                     wrap_east === 1'b1 ? "still wrapped" : "up again", $realtime - start));
-    wait_pin("wrap_east", 1'b0, 20000.0, start);
-    model.wrap_east = 1'b0;
+    for (int outage = 1; outage <= 2; outage++) begin
+      heartbeats = east.chip_heartbeats;
+      while (east.chip_heartbeats == heartbeats)
+        #(2ns);
+      link_downs = east.chip_link_downs;
+      east.running = 1'b0;
+      #(741ns);
+      east.running = 1'b1;
+      wait_pin("wrap_east", 1'b1, 1000.0, start);
+      model.wrap_east = 1'b1;
+      start = $realtime;
+      while (east.chip_link_downs == link_downs && wrap_east === 1'b1 && $realtime - start < 15000.0)
+        #(20ns);
+      if (east.chip_link_downs == link_downs)
+        fail($sformatf("east side %s %0.0f ns after 100-cycle outage %0d without a LINK_DOWN to the east",
+                       wrap_east === 1'b1 ? "still wrapped" : "up again", $realtime - start, outage));
+      wait_pin("wrap_east", 1'b0, 20000.0, start);
+      model.wrap_east = 1'b0;
+    end
     spi_write(REG_HB_PERIOD, 128);
     drain(20000.0);
     east.link_down_forbidden = forbidden;
