@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the core. The supply pads feed the core rails that run through every pad cell, and the
 # ring takes a strap from each pad on the west and east edges. pdngen makes none on the
 # north and south edges, where a strap would meet the pads' rails on its own layer, so the
-# supply pads there reach the ring only through those rails.
+# supply pads there get their straps below.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 3.0 \
   -core_offsets 15.0 -connect_to_pads
@@ -33,3 +33,161 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# North and south supply pads
+# pdngen makes no strap on these edges, so each supply pad there gets one straight strap to
+# its own ring. The strap takes the layer of the pad's inner supply shape: TopMetal2 for
+# VDD, which crosses over the VSS rail and meets the outer ring on its own layer, and
+# TopMetal1 for VSS, whose rail is the inner one and has no TopMetal2 copy. That strap runs
+# under the VDD ring and lands on the VSS ring through TopVia2 cuts. Where a strap crosses
+# the ring band it is narrowed to clear the other net's mesh stripes by 3 um.
+proc pad_strap {inst pin_name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set core [$block getCoreArea]
+  set pad [$inst getBBox]
+  if {[$pad yMin] >= [$core yMax]} {
+    set inward -1
+  } elseif {[$pad yMax] <= [$core yMin]} {
+    set inward 1
+  } else {
+    return
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+
+  # Inner supply shape on the highest ring layer
+  set pad_middle [expr {([$pad yMin] + [$pad yMax]) / 2}]
+  set shape {}
+  foreach layer_name {TopMetal2 TopMetal1} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+        set corners {}
+        foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          set point [odb::Point]
+          $point setX $x
+          $point setY $y
+          [$inst getTransform] apply $point
+          lappend corners [$point getX] [$point getY]
+        }
+        lassign $corners ax ay bx by
+        set middle [expr {($ay + $by) / 2}]
+        if {$inward * ($middle - $pad_middle) > 0} {
+          set shape [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+        }
+      }
+    }
+    if {$shape ne ""} break
+  }
+  if {$shape eq ""} { error "pad strap: [$inst getName] has no inner $pin_name shape on TopMetal1 or TopMetal2" }
+  lassign $shape x0 pin_y0 x1 pin_y1
+  set layer [$tech findLayer $layer_name]
+
+  # Ring segment of the net on this edge
+  set ring {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      if {[$box getDX] < [$box getDY]} continue
+      if {$inward < 0 && [$box yMin] >= [$core yMax] || $inward > 0 && [$box yMax] <= [$core yMin]} {
+        set ring [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {$ring eq ""} { error "pad strap: no ring of [$net getName] on the edge of [$inst getName]" }
+  lassign $ring ring_y0 ring_y1
+  set y0 [expr {min($ring_y0, $pin_y0)}]
+  set y1 [expr {max($ring_y1, $pin_y1)}]
+
+  # Clear the other nets' supply shapes on the strap layer
+  set clearance [ord::microns_to_dbu 3.0]
+  set free [list [list $x0 $x1]]
+  foreach other [$block getNets] {
+    if {$other eq $net || [$other getSigType] ni {POWER GROUND}} continue
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {[$box yMax] + $clearance <= $y0 || [$box yMin] - $clearance >= $y1} continue
+        set cut0 [expr {[$box xMin] - $clearance}]
+        set cut1 [expr {[$box xMax] + $clearance}]
+        set left {}
+        foreach span $free {
+          lassign $span a b
+          if {$cut1 <= $a || $cut0 >= $b} {
+            lappend left $span
+            continue
+          }
+          if {$cut0 > $a} { lappend left [list $a $cut0] }
+          if {$cut1 < $b} { lappend left [list $cut1 $b] }
+        }
+        set free $left
+      }
+    }
+  }
+  set widest {}
+  foreach span $free {
+    if {$widest eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $widest 1] - [lindex $widest 0]} {
+      set widest $span
+    }
+  }
+  if {$widest eq ""} { error "pad strap: no room for a strap at [$inst getName]" }
+  lassign $widest x0 x1
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+
+  # TopVia2 cuts on the kit array pitch where a TopMetal1 strap meets the ring
+  set cuts 0
+  if {$layer_name eq "TopMetal1"} {
+    foreach via [$tech getVias] {
+      if {[$via isDefault] && [[$via getBottomLayer] getName] eq "TopMetal1" && \
+          [[$via getTopLayer] getName] eq "TopMetal2"} { set cut_via $via }
+    }
+    set size [[$cut_via getBBox] getDX]
+    set pitch [ord::microns_to_dbu 1.96]
+    set columns [expr {($x1 - $x0 - $size) / $pitch + 1}]
+    set rows [expr {($ring_y1 - $ring_y0 - $size) / $pitch + 1}]
+    set grid [ord::microns_to_dbu 0.005]
+    set first_x [expr {(($x0 + $x1 - ($columns - 1) * $pitch) / 2) / $grid * $grid}]
+    set first_y [expr {(($ring_y0 + $ring_y1 - ($rows - 1) * $pitch) / 2) / $grid * $grid}]
+
+    # pdngen's own vias where the mesh stripes meet the ring stay, and no cut comes near them
+    set taken {}
+    set spacing [ord::microns_to_dbu 1.06]
+    foreach other [$net getSWires] {
+      if {$other eq $swire} continue
+      foreach box [$other getWires] {
+        if {![$box isVia]} continue
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $ring_y0 || [$box yMin] > $ring_y1} continue
+        lappend taken [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+          [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+    set half [expr {$size / 2}]
+    for {set column 0} {$column < $columns} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {$first_x + $column * $pitch}]
+        set y [expr {$first_y + $row * $pitch}]
+        set clear 1
+        foreach area $taken {
+          lassign $area a b c d
+          if {$x + $half > $a && $x - $half < $c && $y + $half > $b && $y - $half < $d} { set clear 0 }
+        }
+        if {!$clear} continue
+        odb::dbSBox_create $swire $cut_via $x $y STRIPE
+        incr cuts
+      }
+    }
+  }
+  puts [format "pad strap: %s %s %s %.2f %.2f %.2f %.2f, %d cuts" [$inst getName] [$net getName] \
+    $layer_name [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] \
+    [ord::dbu_to_microns $y1] $cuts]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { pad_strap $inst vdd }
+    sg13g2_IOPadVss { pad_strap $inst vss }
+  }
+}
