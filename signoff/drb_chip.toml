@@ -88,16 +88,19 @@ name = ["u_pad_txa_*/pad", "u_pad_txb_*/pad", "u_pad_hout_*/pad", "u_pad_fault_i
         "u_pad_wrap_west/pad", "u_pad_wrap_east/pad", "u_pad_spi_miso/pad"]
 reason = "10 pF board load: no kit output pad is rated above 2.6 pF at the slow corner, but the tables of sg13g2_IOPadOut30mA reach 30 pF"
 
-# Supply feeds: the outer ends of the core ring's straps at the west and east core supply
-# pads, taken from the floorplan. They move with the pad ring.
+# Supply feeds: one point for each of the eight core supply pads, on the outer end of the
+# strap that joins the pad to the core ring, in the order east, north, south, west. They are
+# printed by scripts/supply_sources.tcl from the database and move with the pad ring.
 
 [power]
 workload = "$power_run"
 corner = "$power_corner"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 282.00, 945.00], ["TopMetal2", 2653.00, 945.00]]
-sources.VSS = [["TopMetal2", 302.00, 971.65], ["TopMetal2", 2633.00, 971.65]]
+sources.VDD = [["TopMetal2", 2653.000, 944.995], ["TopMetal2", 1978.000, 2651.500],
+               ["TopMetal2", 2318.000, 283.500], ["TopMetal2", 282.000, 944.995]]
+sources.VSS = [["TopMetal2", 2633.000, 971.655], ["TopMetal1", 2049.580, 2633.000],
+               ["TopMetal1", 2406.160, 302.000], ["TopMetal2", 302.000, 971.655]]
 
 # MBIST of all seven macros in one run, from the bench's test=mbist
 
