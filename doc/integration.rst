@@ -37,6 +37,9 @@ link can take.
 The SPI pins are system-synchronous with 40 ns input and output delay at 10 MHz. ``spi_miso`` changes on the falling
 edge of ``spi_sck``, so the master samples it on the next rising edge.
 
+Each edge has one ``VDD`` and one ``VSS`` core supply pad, and all eight are strapped to the core ring. The sign-off's
+IR check feeds the core grid at all eight, so every one of them must be bonded and fed by the package.
+
 Clocks and reset
 ----------------
 
