@@ -21,6 +21,15 @@ def sources(script, dbu):
     return []
 
 
+def load(folder, net):
+    """Current drawn from the net: the analysed power over the supply voltage."""
+    power = re.search(r"^Total power\s*:\s*(\S+)", (folder / f"{net}.log").read_text(), re.M)
+    volts = re.search(r'^set ::so::volts "(\S+)"', (folder / f"{net}.tcl").read_text(), re.M)
+    if not power or not volts:
+        return None
+    return float(power.group(1)) / float(volts.group(1))
+
+
 def edge(box, die):
     x = (box[1] + box[3]) / 2
     y = (box[2] + box[4]) / 2
@@ -66,6 +75,12 @@ def main():
                   f"({box[1]:.2f} {box[2]:.2f} {box[3]:.2f} {box[4]:.2f})  "
                   f"{1000.0 * current:7.2f} mA  {share:5.1f}%  {count} segments")
         print(f"{net} total {1000.0 * total:.2f} mA")
+
+        # The solver joins the shapes of a pad's own pin without a segment, so current that goes
+        # from a feed point into that pin's other layers is missing above
+        drawn = load(Path(args.ir), net)
+        if drawn is not None:
+            print(f"{net} load {1000.0 * drawn:.2f} mA, {1000.0 * (drawn - total):.2f} mA of it through pad pins")
 
 
 if __name__ == "__main__":
