@@ -271,9 +271,8 @@ workload, each from a ``signoff`` power run on the final layout at its corner.
 Static IR drop
 --------------
 
-The grid is fed at the west and east core supply pads' straps on TopMetal2. The north and
-south supply pads join the core ring only through the pad ring's own rails, so they are
-not counted as sources.
+The grid is fed at all eight core supply pads, at one point on each pad's strap to the
+core ring.
 
 {ir(report)}"""
     except Unusable as error:
