@@ -27,12 +27,14 @@ them from the database. The west and east points are run 24's. On those edges pd
 How it ran
 ----------
 
-A clean clone of the branch at c9359a1 with an empty build folder: ``make floorplan place``, ``make check-floorplan``
-once scan had run, then ``make gds THREADS=6`` (08:37 to 11:38 UTC, with other engineers' simulations on the machine).
-The RTL, constraints and the rest of the flow are run 24's. Then ``signoff run signoff/drb_chip.toml --only
+The branch's clone at c9359a1 with an empty build folder: ``make synth``, ``make floorplan place THREADS=6``, then
+``make gds THREADS=6``, from synthesis to GDS between 08:37 and 11:38 UTC with other simulations on the machine. The
+RTL, constraints and the rest of the flow are run 24's. Then ``signoff run signoff/drb_chip.toml --only
 power,ir,grid,routing`` at fb3b1d0, and ``--only drc`` on the same GDS.
 
-``check_power_grid`` on the floorplan found both nets connected, and ``make check-floorplan`` passed every rule.
+``check_power_grid`` on the floorplan found both nets connected. ``make check-floorplan`` after placement failed only
+the rule that reads the scan chain list, which the scan stage writes. Its two commands, run by hand once scan had run,
+passed every rule.
 
 Results
 -------
@@ -106,4 +108,3 @@ Not run
 
 Sign-off's slack, LVS, antenna and the remaining checks were not run on run 25, nor the own checks other than
 ``make check-floorplan``, the views or ``make results``. The layout picture (runs/drb_chip_final.png) stays run 24's.
-The figures above come from the run's own reports.
