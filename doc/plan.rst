@@ -422,13 +422,14 @@ The first IR run sets the stripe width and pitch.
 
 The ring is 10 um wide on each net with 3 um between, 15 um outside the core, and VDD is the outer ring. Every core
 supply pad is strapped to it. On the west and east edges pdngen makes the straps itself, on TopMetal2 from the pad
-cells' rails, about one a net every 80 um. On the north and south edges it makes none, since an upright strap there
-would be on TopMetal1 and meet the pad rails on their own layer, so the flow adds one strap for each supply pad. The VDD
-pad carries a TopMetal2 copy of its rail that passes over the VSS rail, so its strap is TopMetal2, as wide as that copy
-(65 um), and meets the outer ring on its own layer. The VSS pad's rail is the inner one and reaches only TopMetal1, so
-its strap is TopMetal1, passes under the VDD ring and lands on the VSS ring through TopVia2 cuts. It keeps 3 um from the
-VDD mesh stripes that run out to the VDD ring, which leaves it 43 um wide on the north edge and 50 um on the south.
-Sign-off feeds each net at one point on a strap at each of its four pads.
+cells' rails, about one a net every 80 um. The VDD pad itself gets a VSS strap there, so its current reaches the ring
+through the VDD straps of its neighbors, the nearest 23 um past its edge, along its rails. On the north and south edges
+pdngen makes none, since an upright strap there would be on TopMetal1 and meet the pad rails on their own layer, so the
+flow adds one strap for each supply pad. The VDD pad carries a TopMetal2 copy of its rail that passes over the VSS rail,
+so its strap is TopMetal2, as wide as that copy (65 um), and meets the outer ring on its own layer. The VSS pad's rail
+is the inner one and reaches only TopMetal1, so its strap is TopMetal1, passes under the VDD ring and lands on the VSS
+ring through TopVia2 cuts. It keeps 3 um from the VDD mesh stripes that run out to the VDD ring, which leaves it 43 um
+wide on the north edge and 50 um on the south. Sign-off feeds each net at one point on a strap at each of its four pads.
 
 Pads
 ----
