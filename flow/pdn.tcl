@@ -134,8 +134,18 @@ proc pad_strap {inst pin_name} {
   if {$widest eq ""} { error "pad strap: no room for a strap at [$inst getName]" }
   lassign $widest x0 x1
 
+  # Pieces of at most 28 um, 6 um apart. The kit's deck wants slits in TopMetal wider than
+  # 30 um (Slt.c), and 5 um between wide lines on TopMetal2 (TM2.bR).
+  set grid [ord::microns_to_dbu 0.005]
+  set most [ord::microns_to_dbu 28.0]
+  set gap [ord::microns_to_dbu 6.0]
+  set pieces [expr {int(ceil(double($x1 - $x0 + $gap) / ($most + $gap)))}]
+  set width [expr {($x1 - $x0 - ($pieces - 1) * $gap) / $pieces / $grid * $grid}]
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set left [expr {$x0 + $piece * ($width + $gap)}]
+    odb::dbSBox_create $swire $layer $left $y0 [expr {$left + $width}] $y1 STRIPE
+  }
 
   # TopVia2 cuts on the kit array pitch where a TopMetal1 strap meets the ring
   set cuts 0
@@ -145,11 +155,9 @@ proc pad_strap {inst pin_name} {
           [[$via getTopLayer] getName] eq "TopMetal2"} { set cut_via $via }
     }
     set size [[$cut_via getBBox] getDX]
+    set half [expr {$size / 2}]
     set pitch [ord::microns_to_dbu 1.96]
-    set columns [expr {($x1 - $x0 - $size) / $pitch + 1}]
     set rows [expr {($ring_y1 - $ring_y0 - $size) / $pitch + 1}]
-    set grid [ord::microns_to_dbu 0.005]
-    set first_x [expr {(($x0 + $x1 - ($columns - 1) * $pitch) / 2) / $grid * $grid}]
     set first_y [expr {(($ring_y0 + $ring_y1 - ($rows - 1) * $pitch) / 2) / $grid * $grid}]
 
     # pdngen's own vias where the mesh stripes meet the ring stay, and no cut comes near them
@@ -164,25 +172,30 @@ proc pad_strap {inst pin_name} {
           [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
       }
     }
-    set half [expr {$size / 2}]
-    for {set column 0} {$column < $columns} {incr column} {
-      for {set row 0} {$row < $rows} {incr row} {
-        set x [expr {$first_x + $column * $pitch}]
-        set y [expr {$first_y + $row * $pitch}]
-        set clear 1
-        foreach area $taken {
-          lassign $area a b c d
-          if {$x + $half > $a && $x - $half < $c && $y + $half > $b && $y - $half < $d} { set clear 0 }
+
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set left [expr {$x0 + $piece * ($width + $gap)}]
+      set columns [expr {($width - $size) / $pitch + 1}]
+      set first_x [expr {((2 * $left + $width - ($columns - 1) * $pitch) / 2) / $grid * $grid}]
+      for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+          set x [expr {$first_x + $column * $pitch}]
+          set y [expr {$first_y + $row * $pitch}]
+          set clear 1
+          foreach area $taken {
+            lassign $area a b c d
+            if {$x + $half > $a && $x - $half < $c && $y + $half > $b && $y - $half < $d} { set clear 0 }
+          }
+          if {!$clear} continue
+          odb::dbSBox_create $swire $cut_via $x $y STRIPE
+          incr cuts
         }
-        if {!$clear} continue
-        odb::dbSBox_create $swire $cut_via $x $y STRIPE
-        incr cuts
       }
     }
   }
-  puts [format "pad strap: %s %s %s %.2f %.2f %.2f %.2f, %d cuts" [$inst getName] [$net getName] \
-    $layer_name [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] \
-    [ord::dbu_to_microns $y1] $cuts]
+  puts [format "pad strap: %s %s %s %.2f %.2f %.2f %.2f, %d pieces %.3f um wide, %d cuts" [$inst getName] \
+    [$net getName] $layer_name [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] \
+    [ord::dbu_to_microns $y1] $pieces [ord::dbu_to_microns $width] $cuts]
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
