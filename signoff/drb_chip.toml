@@ -97,10 +97,10 @@ workload = "$power_run"
 corner = "$power_corner"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 2653.000, 944.995], ["TopMetal2", 1978.000, 2651.500],
-               ["TopMetal2", 2318.000, 283.500], ["TopMetal2", 282.000, 944.995]]
-sources.VSS = [["TopMetal2", 2633.000, 971.655], ["TopMetal1", 2049.580, 2633.000],
-               ["TopMetal1", 2406.160, 302.000], ["TopMetal2", 302.000, 971.655]]
+sources.VDD = [["TopMetal2", 2653.000, 944.995], ["TopMetal2", 1977.997, 2651.500],
+               ["TopMetal2", 2317.997, 283.500], ["TopMetal2", 282.000, 944.995]]
+sources.VSS = [["TopMetal2", 2633.000, 971.655], ["TopMetal1", 2061.870, 2633.000],
+               ["TopMetal1", 2420.160, 302.000], ["TopMetal2", 302.000, 971.655]]
 
 # MBIST of all seven macros in one run, from the bench's test=mbist
 
