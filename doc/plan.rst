@@ -426,10 +426,12 @@ cells' rails, about one a net every 80 um. The VDD pad itself gets a VSS strap t
 through the VDD straps of its neighbors, the nearest 23 um past its edge, along its rails. On the north and south edges
 pdngen makes none, since an upright strap there would be on TopMetal1 and meet the pad rails on their own layer, so the
 flow adds one strap for each supply pad. The VDD pad carries a TopMetal2 copy of its rail that passes over the VSS rail,
-so its strap is TopMetal2, as wide as that copy (65 um), and meets the outer ring on its own layer. The VSS pad's rail
-is the inner one and reaches only TopMetal1, so its strap is TopMetal1, passes under the VDD ring and lands on the VSS
-ring through TopVia2 cuts. It keeps 3 um from the VDD mesh stripes that run out to the VDD ring, which leaves it 43 um
-wide on the north edge and 50 um on the south. Sign-off feeds each net at one point on a strap at each of its four pads.
+so its strap is TopMetal2 across that copy (65 um) and meets the outer ring on its own layer. The VSS pad's rail is the
+inner one and reaches only TopMetal1, so its strap is TopMetal1, passes under the VDD ring and lands on the VSS ring
+through TopVia2 cuts. It keeps 3 um from the VDD mesh stripes that run out to the VDD ring, which leaves 43 um on the
+north edge and 50 um on the south. TopMetal wider than 30 um needs slits, so each strap is split into pieces of at most
+28 um with 6 um between them: three of 17.7 um for VDD, and two of 18.6 um (north) or 22.0 um (south) for VSS. Sign-off
+feeds each net at one point on a strap at each of its four pads.
 
 Pads
 ----
