@@ -41,7 +41,9 @@ protocol models and Review of the protocol round):
   after the round had taken it to 55.26% (run 26, `make check-floorplan` holds 53% within 2 points).
 * flow/pdn.tcl straps the north and south core supply pads to the core ring as well, and `[power] sources` feeds
   the IR check at all eight pads. On release 1.0.1's RTL this halves the drop: 0.350% on VDD and 0.323% on VSS,
-  against 0.637% and 0.564% (run 25).
+  against 0.637% and 0.564%, and the largest pad current falls from 30.4 to 20.0 mA (run 25). Run 25's DRC then
+  flagged its single straps, since TopMetal wider than 30 um needs slits, so the straps are now in pieces of at most
+  28 um. The pieces have been checked on a floorplan and through placement, not yet through routing or DRC.
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
 
 Checks of the round so far (run 26, on 864e6b3): the bench passes every run, coverage 98.2% of
