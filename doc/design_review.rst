@@ -327,3 +327,11 @@ clock-gate cells and to the queue's macro. With both benches the mutant check of
 modules and 18 of 20 in control logic; the pin-level bench alone catches 24 of 30, because the sign-off counts the
 assertion bench for mutants but not at a release. Mutants 2, 13 and 14 survive and change nothing at the pins or
 at the monitored points (testbench README, section Mutants not caught).
+
+On the RTL of the protocol round (864e6b3) the mutant check draws anew where expressions changed. With both benches
+it caught 27 of 30 over all modules and 17 of 20 in control logic (run 26). One new survivor in control logic
+holds the transmit port's LINK_DOWN edge flag at 1, so that a LINK_DOWN counts only at one parity of the count sent.
+The wrap run's single east outage came at the parity that hides it, so that outage now runs twice and each must
+bring its own LINK_DOWN before the side comes up. Applied by hand to the east side, the mutant fails that case, and
+the check on 6bd807b catches it: 27 of 30 and 18 of 20 with both benches. The pin-level bench alone catches 24 of 30 over all modules, below the release bar of 26, for the reasons given in the
+testbench README, section Mutants not caught, and in run 26's record.

@@ -104,7 +104,9 @@ Function checks of the merged round
             note: all: 80.0% by the design's own bench alone, which is what binds at a release
             note: control: 75.0% by the design's own bench alone, which is what binds at a release
 
-With the assertion bench the draw catches 27 of 30 over all modules and 17 of 20 in control logic. Over all modules
+With the assertion bench the draw catches 27 of 30 over all modules and 17 of 20 in control logic. The new survivor
+in control logic (the transmit port's LINK_DOWN edge flag held at 1) then got a case in the wrap run, and the same
+check on 6bd807b caught 27 of 30 and 18 of 20 (pin-level bench alone: 80% and 80%). Over all modules
 the pin-level bench misses the same six mutants as in release 1.0.1, and a release counts it alone, against a bar of
 85%. Three of them (a host-in buffer bit on a hold path that is only taken while the queue is cleared, the release
 sequencer's repeated broadcast and the SPI address bit that flips back before it is used) change nothing at any

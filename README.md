@@ -47,8 +47,9 @@ protocol models and Review of the protocol round):
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
 
 Checks of the round so far (run 26, on 864e6b3): the bench passes every run, coverage 98.2% of
-lines and 95.9% of branches by the pin-level bench alone, and mutants 27 of 30 over all modules and 17 of 20 in control
-logic with the assertion bench. The pin-level bench alone catches 24 of 30 (80%) and 15 of 20, and only the pin-level
+lines and 95.9% of branches by the pin-level bench alone, and mutants 27 of 30 over all modules and 18 of 20 in control
+logic with the assertion bench, once the wrap run had a case for the one new survivor (6bd807b). The pin-level
+bench alone catches 24 of 30 (80%) and 16 of 20, and only the pin-level
 bench counts at a release, whose bar is 85%. So the release bars will fail on mutants. The six mutants that the
 pin-level bench misses change nothing at the pins: three are read in tb/README.rst, section Mutants not caught, and
 three (a clock gate's enables and the host-out queue's room) are caught only by the assertion bench's monitors inside
