@@ -13,7 +13,8 @@ flow/pdn.tcl (c9359a1) now adds one strap for each north and south supply pad af
 supply shape, the ring segment of its net and the other net's mesh stripes by query. The ``VDD`` strap runs on
 TopMetal2 from the pad's TopMetal2 rail, across the ``VSS`` rail, to the outer ring. The ``VSS`` pad has no TopMetal2
 rail, so its strap runs on TopMetal1 from the inner rail, under the ``VDD`` ring, and lands on the ``VSS`` ring through
-TopVia2 cuts, 3 um clear of the ``VDD`` mesh stripes. The floorplan log gives::
+TopVia2 cuts, 3 um clear of the ``VDD`` mesh stripes. Each strap was one piece in this run, which the DRC check
+rejected (section Fix). The floorplan log gives::
 
     pad strap: u_pad_vdd_north VDD TopMetal2 1945.50 2534.14 2010.50 2653.50, 0 cuts
     pad strap: u_pad_vdd_south VDD TopMetal2 2285.50 281.50 2350.50 399.14, 0 cuts
@@ -100,8 +101,43 @@ vias                        860,133             860,133
 DRC
 ---
 
-``signoff run ... --only drc`` on run 25's GDS was started at 11:51 UTC and had not finished when this record was
-written.
+``signoff run ... --only drc`` on run 25's GDS (11:51 to 13:45 UTC) fails on exactly the four new straps. The 1,108
+markers where bond pads meet their cells, which the check does not count, are run 24's number::
+
+    FAIL  drc          3 of 5 items passed, 6806 s
+            fail rule/Slt.c.TM1: 2 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (2406.16, 356.07) in drb_chip, (2049.58, 2578.07) in drb_chip
+            fail rule/Slt.c.TM2: 2 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (2318.00, 340.32) in drb_chip, (1978.00, 2593.82) in drb_chip
+            note: not counted: 1108 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF FAIL drb_chip (not signed off): 0 passed; failed: drc; not run: ...
+
+The kit wants slits in TopMetal1 and TopMetal2 wider than 30 um (Slt.c), and the straps are 65, 50 and 43 um wide.
+We missed this because the router's checker and pdngen know no slit rule, and the west and east straps are at most
+20 um wide.
+
+Fix
+---
+
+Each strap is now split into pieces of at most 28 um with 6 um between them (3627169), which also keeps TM2.bR's
+5 um between wide TopMetal2 lines. The trial floorplan gives::
+
+    pad strap: u_pad_vdd_north VDD TopMetal2 1945.50 2534.14 2010.50 2653.50, 3 pieces 17.665 um wide, 0 cuts
+    pad strap: u_pad_vdd_south VDD TopMetal2 2285.50 281.50 2350.50 399.14, 3 pieces 17.665 um wide, 0 cuts
+    pad strap: u_pad_vss_north VSS TopMetal1 2028.00 2521.14 2071.16 2635.00, 2 pieces 18.580 um wide, 75 cuts
+    pad strap: u_pad_vss_south VSS TopMetal1 2381.16 300.00 2431.16 412.14, 2 pieces 22.000 um wide, 95 cuts
+
+The sources moved onto the pieces (7cad11a). To see what the pieces cost in drop, we swapped the four straps of run
+25's final database for the pieces, by a script that removes the old strap wires and runs the new strap code, and ran
+sign-off's power, ir and grid checks on that copy (grid passes, both nets connected):
+
+====  ====================  ============================
+Rail  Run 25 single straps  Run 25 database with pieces
+====  ====================  ============================
+VDD   0.3495% (4.19 mV)     0.359% (4.31 mV)
+VSS   0.32258% (3.87 mV)    0.32792% (3.94 mV)
+====  ====================  ============================
+
+The pieces were not run through the flow, and there is no DRC of them. The next flow run should take them through
+``make gds`` and the DRC check.
 
 Not run
 -------

@@ -18,7 +18,8 @@ mode), and ``signoff``'s worst slack over all modes on its layout; runs 19 and 2
 shift at the slow corner). Run 23 is the flow's timing and then ``signoff``'s worst slack over all modes and corners
 (hold: shift at the slow corner); its last row is a trial of the ECO stage on run 23's routed database. Runs 24a and 24
 are read the same way; 24a built the layout of 4c53951 for the record file, and 24 is the closing run of release 1.0.1.
-Run 25 adds the straps of the north and south supply pads, and its rows are the flow's timing.
+Run 25 adds the straps of the north and south supply pads. Its first rows are the flow's timing, and its sign-off row
+is the DRC check alone, whose four markers are the new straps (slit rule).
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -77,6 +78,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 25   run 24's RTL, pad straps (c9359a1)   global rt.   -0.200     -7.4        -0.043      0         n/a  n/a
 25   same                                 routed       -0.352     -2.69       -0.215      0         0    n/a
 25   same, after the ECO stage            final        -0.005     -0.01       -0.111      0         0    2.074
+25   same, sign-off drc (SIGNOFF FAIL)    sign-off     n/a        n/a         n/a         n/a       4    n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``.
