@@ -1,8 +1,9 @@
 // Receive port. The rx_clk side registers the pad symbols, deframes them,
 // checks the CRC and packs bytes into frame words, which go with the link
 // events into one asynchronous FIFO so that their order is kept. The core side
-// turns events into pulses and offers frame words, and it closes a frame that
-// is still open when the link stops or the domain is held.
+// turns events into pulses and offers frame words. A frame cut short, by a
+// control symbol, an overflow, a stopped link or a held domain, is filled
+// with zero words up to its header length and ends bad.
 module drb_rx_port
   import drb_pkg::*;
 (
@@ -173,8 +174,7 @@ module drb_rx_port
   assign room_two = (fifo_level < 6'(FIFO_DEPTH - 1));
 
   // A header goes in only when the whole frame fits behind it, so that a
-  // stalled core side drops whole frames. A frame cut after its header would
-  // leave the chip short, and the next node would count it as truncated.
+  // stalled core side drops whole frames rather than passing them on bad.
   assign room_frame = ((7'(fifo_level) + 7'(header_length)) < 7'(FIFO_DEPTH - 1));
   assign room_word = (phase == PHASE_HEADER) ? room_frame : room_two;
 
@@ -230,11 +230,9 @@ module drb_rx_port
           PHASE_HEADER: begin
             entry[FW_FIRST] = 1'b1;
             entry[31:0] = word_value;
+            // an over-long header is never passed on, only its error goes in
             if (length_too_long) begin
-              entry[ENTRY_WORD] = 1'b1;
               entry[ENTRY_ERROR] = 1'b1;
-              entry[FW_LAST] = 1'b1;
-              entry[FW_BAD] = 1'b1;
             end else if (header_length != 5'd0) begin
               take_word = 1'b1;
             end
@@ -454,6 +452,9 @@ module drb_rx_port
   logic                   open_next;
   logic                   core_open;
   logic                   discarding;
+  logic [4:0]             words_due;
+  logic                   cut_short;
+  logic                   fill_last;
   logic                   gate_enable;
   logic                   core_gclk;
   logic                   toggle_synced;
@@ -484,7 +485,13 @@ module drb_rx_port
   assign head_has_word = head[ENTRY_WORD];
   assign head_kind = head[ENTRY_KIND_HI:ENTRY_KIND_LO];
   assign head_drop = discarding & ~head[FW_FIRST];
-  assign end_needed = core_open & (hold | ~active);
+
+  // A last word ahead of the header length is the zero end word of a cut
+  // frame. It goes out as the first fill word, and discarding stays set
+  // while the open frame is filled.
+  assign cut_short = head[FW_LAST] & ~head[FW_FIRST] & (words_due != 5'd1);
+  assign fill_last = (words_due == 5'd1);
+  assign end_needed = core_open & (hold | ~active | discarding);
   assign out_free = ~out_valid | out_ready;
   assign load_end = gate_enable & end_needed & out_free;
   assign pop = gate_enable & ~head_empty & ~end_needed & (~head_has_word | head_drop | out_free);
@@ -494,9 +501,9 @@ module drb_rx_port
   always_comb begin
     open_next = core_open;
     if (load_end) begin
-      open_next = 1'b0;
+      open_next = ~fill_last;
     end else if (load_word) begin
-      open_next = ~head[FW_LAST];
+      open_next = ~head[FW_LAST] | cut_short;
     end
   end
 
@@ -524,17 +531,24 @@ module drb_rx_port
       out_valid <= 1'b0;
       core_open <= 1'b0;
       discarding <= 1'b0;
+      words_due <= 5'd0;
     end else begin
       out_valid <= out_valid_next;
       core_open <= open_next;
       if (load_end) begin
         out_word <= '0;
-        out_word[FW_LAST] <= 1'b1;
-        out_word[FW_BAD] <= 1'b1;
+        out_word[FW_LAST] <= fill_last;
+        out_word[FW_BAD] <= fill_last;
         discarding <= 1'b1;
+        words_due <= words_due - 5'd1;
       end else if (load_word) begin
         out_word <= head[36:0];
-        discarding <= 1'b0;
+        if (cut_short) begin
+          out_word[FW_LAST] <= 1'b0;
+          out_word[FW_BAD] <= 1'b0;
+        end
+        discarding <= cut_short;
+        words_due <= head[FW_FIRST] ? head[HDR_LEN_HI:HDR_LEN_LO] : words_due - 5'd1;
       end
     end
   end

@@ -145,6 +145,8 @@ module drb_tx_port
   logic        word_last;
   logic        word_bad;
   logic        load_word;
+  logic        fill_word;
+  logic [4:0]  payload_left;
   logic [31:0] crc;
   logic [31:0] crc_updated;
   logic        crc_bad;
@@ -642,6 +644,7 @@ module drb_tx_port
     next_data = SYM_IDLE;
     link_pop = 1'b0;
     load_word = 1'b0;
+    fill_word = 1'b0;
     hb_sent = 1'b0;
     end_bad = 1'b0;
 
@@ -677,13 +680,15 @@ module drb_tx_port
           if (word_last) begin
             end_bad = word_bad;
             link_next = LINK_CRC;
-          end else if (!link_empty && !link_head_first) begin
+          end else if (!word_bad && !link_empty && !link_head_first) begin
             link_pop = 1'b1;
             load_word = 1'b1;
           end else begin
-            // FIFO ran dry inside the frame, so end it now as bad
-            end_bad = 1'b1;
-            link_next = LINK_CRC;
+            // The FIFO ran dry inside the frame, so we send zero words up to the header length and end it as bad.
+            // Its late words are dropped as leftovers after the CRC. Queued words carry bad only on a last word, so
+            // word_bad on any other word means the frame is being filled.
+            load_word = 1'b1;
+            fill_word = 1'b1;
           end
         end
       end
@@ -751,7 +756,7 @@ module drb_tx_port
   always_ff @(posedge word_gclk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       word_added <= 1'b0;
-    end else if (load_word) begin
+    end else if (load_word && !fill_word) begin
       word_added <= link_head[37];
     end
   end
@@ -761,10 +766,18 @@ module drb_tx_port
       word_data <= 32'd0;
       word_last <= 1'b0;
       word_bad <= 1'b0;
+      payload_left <= 5'd0;
     end else if (load_word) begin
-      word_data <= link_head[31:0];
-      word_last <= link_head[FW_LAST];
-      word_bad <= link_head[FW_BAD];
+      if (fill_word) begin
+        word_data <= 32'd0;
+        word_last <= (payload_left == 5'd1);
+        word_bad <= 1'b1;
+      end else begin
+        word_data <= link_head[31:0];
+        word_last <= link_head[FW_LAST];
+        word_bad <= link_head[FW_BAD];
+      end
+      payload_left <= (link_state == LINK_GAP) ? link_head[HDR_LEN_HI:HDR_LEN_LO] : payload_left - 5'd1;
     end
   end
 
