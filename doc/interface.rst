@@ -161,10 +161,10 @@ error cannot turn one of these symbols into another.
    * - [0]
      - resync flag
 
-A header with a length above 16 ends the frame as bad after the header. The CRC is CRC-32/BZIP2 (polynomial
-``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, final XOR ``0xFFFFFFFF``) over the header and payload
-bytes in
-the order sent. The wrap count in the SOF lies outside the CRC.
+A header with a length above 16 ends the frame as bad after the header, counts one link error, and the frame's bytes
+up to the next control symbol are dropped without further error. Such a frame is neither forwarded nor delivered. The
+CRC is CRC-32/BZIP2 (polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection, final XOR
+``0xFFFFFFFF``) over the header and payload bytes in the order sent. The wrap count in the SOF lies outside the CRC.
 
 A receiver judges each frame as follows.
 
@@ -188,12 +188,16 @@ A receiver judges each frame as follows.
      - yes
 
 A frame byte outside a frame and an invalid control symbol also count as link errors. A node that forwards a frame that
-it found bad sends the bitwise inverse of the CRC that it computes, so that the next node drops the frame without
-counting a link error. The heartbeat count takes every frame that reaches its CRC word, whatever the CRC word's
-value, so a corrupted frame and a frame marked bad upstream count like a good one. A frame cut short by a control
-symbol, or ended after a header with a length above 16, does not count. A bit error that turns an IDLE into a SOF
-therefore adds a link error but no frame, and the count never runs ahead of what the neighbor sent. The frame
-counters (``CNT_RX_WEST``, ``CNT_RX_EAST``) still count every SOF.
+it found bad sends it at the length its header gives. The words it received are followed by zero words up to that
+length and by the bitwise inverse of the CRC that it computes over what it sent, so that the next node drops the frame
+without counting a link error. This holds for a passing or turned frame cut upstream before or after its cut-through
+began, whether by a control symbol, loss of activity, a receive reset or a full receive FIFO. The heartbeat count
+takes every frame that reaches its CRC word, whatever the CRC word's value, so a corrupted frame and a frame marked bad
+upstream count like a good one. A frame cut short by a control symbol, or ended after a header with a length above
+16, does not count. A bit error that turns an IDLE into a SOF therefore adds a link error but no frame, and the count
+never runs ahead of what the neighbor sent. A cut frame that this node forwards reaches its CRC word at the next node,
+so it counts there and in this node's sent count toward it. The frame counters (``CNT_RX_WEST``, ``CNT_RX_EAST``)
+still count every SOF.
 
 The count takes a frame when the core reads its CRC word from the receive FIFO, and a frame that the receive port drops
 whole for lack of room counts once the entries ahead of it have been read. The transmit port samples the count only in
@@ -280,8 +284,8 @@ until the first receive clock edges is not a fault.
 
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
 sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC
-word (see Frames), so a frame that a transmitter ends before its header length, because it was cut upstream or by a
-transmit reset, counts on neither end.
+word (see Frames). A frame cut upstream still leaves at its header length, so only a transmit reset (``RESET.tx`` or
+MBIST) ends a frame short on the link, and such a frame counts on neither end.
 
 The two counts of a link restart at one point of its symbol stream, which the sending side marks with RESTART and the
 far end confirms with RESTART_ACK:
