@@ -303,7 +303,8 @@ module drb_reorder
   logic        epoch_end;
   logic [15:0] quarter_limit;
   logic [5:0]  parked_count;
-  logic        over_limit;
+  logic        skip_wait;
+  logic        skip_released;
   logic [2:0]  oldest_age;
 
   logic [OUTSTANDING-1:0] eligible;
@@ -340,6 +341,9 @@ module drb_reorder
 
   assign oldest_pick = slot_index(lowest_one(old_enough));
   assign oldest_any = |old_enough;
+
+  // the broadcast key holds from its capture until the acknowledge, so it is still valid at the pick
+  assign skip_released = rel_parked && rel_q_key == sk_key;
 
   // ---------------------------------------------------------------------------------------------
   // Tag store and engine registers
@@ -401,7 +405,7 @@ module drb_reorder
       epoch_last <= 15'd0;
       epoch_count <= 15'd0;
       parked_count <= 6'd0;
-      over_limit <= 1'b0;
+      skip_wait <= 1'b0;
       oldest_age <= 3'd0;
       pick_slot <= 5'd0;
       pick_valid <= 1'b0;
@@ -435,7 +439,7 @@ module drb_reorder
       ram_ren <= 1'b0;
       epoch_count <= 15'd0;
       parked_count <= 6'd0;
-      over_limit <= 1'b0;
+      skip_wait <= 1'b0;
       pick_valid <= 1'b0;
       header_on_pick <= 1'b0;
       sk_valid <= 1'b0;
@@ -606,16 +610,25 @@ module drb_reorder
             slot_age[s] <= slot_age[s] + 3'd1;
           end
         end
-        slot_skip_sent <= '0;
+        // retry skips that moved nothing, but not one that may still be on its way
+        if (!skip_wait) begin
+          slot_skip_sent <= '0;
+        end
       end
 
-      // Skip request, chosen over two cycles. The count drops one cycle after a release pick, so the
-      // park limit may hold for one cycle longer than the count of parked slots says.
+      // Skip request, chosen over two cycles. A granted skip keeps its frame in the parked count until
+      // the release of its key is picked, so the park limit waits for that release and never asks for
+      // a second skip on the same count. Epoch end lets go in case no release comes.
       parked_count <= parked_count + 6'(verdict_hit && vd_verdict == VERDICT_PARK) - 6'(rel_parked);
-      over_limit <= parked_count > 6'(PARK_LIMIT);
+      if (sk_valid && sk_ready) begin
+        skip_wait <= 1'b1;
+      end else if (skip_released || epoch_end) begin
+        skip_wait <= 1'b0;
+      end
       oldest_age <= eligible_max;
       pick_slot <= oldest_pick;
-      pick_valid <= oldest_any && (oldest_age == AGE_STEPS || over_limit);
+      pick_valid <= oldest_any && (oldest_age == AGE_STEPS
+                                   || (parked_count > 6'(PARK_LIMIT) && !sk_valid && !skip_wait));
 
       if (rel_take) begin
         header_slot <= rel_slot;
