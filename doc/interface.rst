@@ -381,9 +381,10 @@ with one IDLE (740 ns), so a back-to-back stream of long frames through the wrap
 the other ring is idle.
 
 A side that wraps again while its replay is still running extends that replay. The replay goes on from the frame it is
-reading, in send order, through every frame sent since, and the side turns only once it has caught up again. Only the
-frames that the replay has not yet read whole are due, so no frame is replayed twice. The frames due to a replay are
-those unretired when its side wraps and those sent on that side before its RESTART.
+reading, in send order, through every frame sent since, and the side turns only once it has caught up again. A replay
+takes the frames it reads out of the history, so a later replay starts with the first frame after the last one retired
+or replayed, whichever is later, and no frame is replayed twice. The frames due to a replay are those still held when
+its side wraps and those sent on that side before its RESTART.
 
 The history has 16 places, which the frames sent on its side take in turn. A frame takes its place when the transmit
 port moves its header toward the link, at most 8 words before its SOF leaves, and the frame that held the place is
@@ -401,10 +402,10 @@ not lost, a frame read whole that still waits in the add queue included, is repl
 sent. A frame that left bad is never replayed and does not count as lost.
 
 The history also overwrites unretired frames before a wrap, for example while a neighbor's receiver is held in reset
-and its LINK_DOWN waits for the next heartbeat slot. When the side wraps, the frames sent after the last one that a
-heartbeat retired and before the oldest one that the history still holds are counted as lost as well. They are only
-possibly lost, because the neighbor may have received some of them. A heartbeat that retires such frames before the
-wrap takes them out of this count.
+and its LINK_DOWN waits for the next heartbeat slot. When the side wraps, the frames sent after the last one retired
+or replayed and before the oldest one that the history still holds are counted as lost as well. They are only possibly
+lost, because the neighbor may have received some of them. A heartbeat that retires such frames before the wrap takes
+them out of this count.
 
 Each lost frame adds one to ``CNT_LOST_WEST`` or ``CNT_LOST_EAST``, after the side whose history held it, and sets
 ``IRQ.replay_lost``. The counter steps by one a core cycle, from at most 4 core cycles after the place is taken, or

@@ -1,9 +1,9 @@
 // Retransmit engine, holding the last OUTSTANDING frames sent on one ring until the neighbor's heartbeats retire them.
 // Every word the transmit port sends lands here, the header in a tag store of flops and the payload in the
 // SRAM (slot s owns rows 8s to 8s+7, two words a row, the even word in the upper half). On a replay request
-// we send every good frame from the oldest unretired one on, oldest first and unchanged, and keep the side from
-// turning until we have caught up with what it still sends. History writes always own the SRAM, so a replay read
-// waits for a free cycle.
+// we send every good frame from the oldest one neither retired nor replayed, oldest first and unchanged, and keep
+// the side from turning until we have caught up with what it still sends. History writes always own the SRAM, so a
+// replay read waits for a free cycle.
 module drb_retransmit
   import drb_pkg::*;
 (
@@ -201,6 +201,8 @@ module drb_retransmit
   logic [6:0] complete_end;
   logic caught_up;
   logic quiet;
+  logic [6:0] replay_lead;
+  logic replay_ahead;
 
   // losses
   logic [SLOT_BITS-1:0] next_slot;
@@ -270,9 +272,16 @@ module drb_retransmit
 
   assign replay_due = state != R_IDLE && (replay_index != complete_end || reading);
 
-  // A start that meets a forced retire loses that entry as well, since the replay begins at the old acked.
+  // Between replays the index stays on the first frame not yet replayed and is pulled up to acked whenever a
+  // retire passes it. The frames from acked up to it have been replayed, so they are neither due nor lost.
+  assign replay_lead = replay_index - acked;
+  assign replay_ahead = replay_lead != 7'd0 && replay_lead <= outstanding;
+
+  // A start that meets a forced retire of a frame not yet replayed loses that entry as well, since the replay
+  // begins at the old acked.
   assign forced_retire = in_first && !frame_short && outstanding == 7'(OUTSTANDING);
-  assign start_lost = (state == R_IDLE && in_replay_start) ? 8'(overrun) + 8'(forced_retire) : 8'd0;
+  assign start_lost = (state == R_IDLE && in_replay_start) ? 8'(overrun) + 8'(forced_retire && !replay_ahead)
+                                                           : 8'd0;
 
   // A slot overwritten in the middle of its replay ends the frame as bad, so the receiver drops it.
   always_comb begin
@@ -423,6 +432,7 @@ module drb_retransmit
     end else if (dp_hold) begin
       state <= R_IDLE;
       replay_busy <= 1'b0;
+      replay_index <= '0;
       replay_valid <= 1'b0;
       replayed <= 1'b0;
       replay_bounded <= 1'b0;
@@ -461,11 +471,13 @@ module drb_retransmit
       case (state)
         R_IDLE: begin
           replay_bounded <= 1'b0;
-          if (in_replay_start) begin
-            replay_busy <= 1'b1;
-            // Take the oldest entry now, since heartbeats arriving while the frame in progress ends may retire
-            // the frames due for replay.
+          if (!replay_ahead) begin
             replay_index <= acked;
+          end
+          if (in_replay_start) begin
+            // The start point is taken now, since heartbeats arriving while the frame in progress ends may retire
+            // the frames due for replay.
+            replay_busy <= 1'b1;
             quiet_count <= '0;
             holding <= 1'b1;
             state <= R_SELECT;
@@ -573,8 +585,8 @@ module drb_retransmit
     end
   end
 
-  // Unretired frames whose places were reused while no replay ran. A heartbeat that still reaches into them
-  // confirms those below its count. They are counted as lost when the next replay starts.
+  // Unretired frames, not replayed, whose places were reused while no replay ran. A heartbeat that still reaches
+  // into them confirms those below its count. They are counted as lost when the next replay starts.
   always_ff @(posedge clk_engine or negedge rst_core_n) begin
     if (!rst_core_n) begin
       overrun <= '0;
@@ -582,7 +594,7 @@ module drb_retransmit
       overrun <= '0;
     end else if (state == R_IDLE && in_replay_start) begin
       overrun <= '0;
-    end else if (state == R_IDLE && forced_retire) begin
+    end else if (state == R_IDLE && forced_retire && !replay_ahead) begin
       if (overrun != 7'h7F) begin
         overrun <= overrun + 7'd1;
       end
