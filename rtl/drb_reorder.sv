@@ -342,8 +342,9 @@ module drb_reorder
   assign oldest_pick = slot_index(lowest_one(old_enough));
   assign oldest_any = |old_enough;
 
-  // the broadcast key holds from its capture until the acknowledge, so it is still valid at the pick
-  assign skip_released = rel_parked && rel_q_key == sk_key;
+  // Any broadcast of the skipped key ends the wait, since the run that a skip releases may be parked on the
+  // other ring. A frame of this ring is picked one cycle later, and header_on_pick blocks a skip in that cycle.
+  assign skip_released = rel_q_valid && rel_q_key == sk_key;
 
   // ---------------------------------------------------------------------------------------------
   // Tag store and engine registers
@@ -617,7 +618,7 @@ module drb_reorder
       end
 
       // Skip request, chosen over two cycles. A granted skip keeps its frame in the parked count until
-      // the release of its key is picked, so the park limit waits for that release and never asks for
+      // a release of its key is broadcast, so the park limit waits for that release and never asks for
       // a second skip on the same count. Epoch end lets go in case no release comes.
       parked_count <= parked_count + 6'(verdict_hit && vd_verdict == VERDICT_PARK) - 6'(rel_parked);
       if (sk_valid && sk_ready) begin
