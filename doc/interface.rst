@@ -251,11 +251,11 @@ that FIFO is full too, the receiver ends the open frame as bad, counts a link er
 of the frame.
 
 A heartbeat is sent every ``HB_PERIOD`` transmit clocks, after the frame in progress. While this side's receiver has
-failed for a fault of its own (loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in its place. A
-received LINK_DOWN wraps that side but does not stop its heartbeats, so two neighbors that both start failed still
-bring their link up. A fault of its own ends when a heartbeat or LINK_DOWN arrives with activity after at least one
-LINK_DOWN has gone out for it, so two ends that both failed and both send LINK_DOWN return to heartbeats once the link
-is mended.
+failed for a fault of its own (the chip reset, loss of activity, link errors or heartbeat timeout), LINK_DOWN is sent in
+its place. A received LINK_DOWN wraps that side but does not stop its heartbeats, so the neighbor that sent it still
+gets the heartbeats it needs to come up. A fault of its own ends when a heartbeat or LINK_DOWN arrives with activity
+after at least one LINK_DOWN has gone out for it, so two ends that both failed and both send LINK_DOWN return to
+heartbeats once the link is mended.
 
 Link monitor and wrap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -268,15 +268,24 @@ Each side's receiver fails on the first of:
   counts (see below);
 * LINK_DOWN received from the neighbor (this wraps the side but is not a fault of its own).
 
-After reset every receiver starts failed, with no fault of its own, and sends heartbeats. A tick is ``TICK_DIV`` core
-cycles. A side is wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side
-is set. A failed receiver comes up again after two heartbeats in a row with activity and no link error between them,
-and no LINK_DOWN.
-A receiver that failed for a fault of its own also waits until its side has sent LINK_DOWN at least once since the
-fault began, and the fault of its own lasts until then, so the neighbor always learns of it and replays. For example,
-with ``HB_PERIOD`` at 1024, an outage of 100 core cycles ends long before the next heartbeat slot. The receiver then
-stays failed and sends LINK_DOWN in that slot, and it comes up after the next two heartbeats. The quiet time from reset
-until the first receive clock edges is not a fault.
+After the chip reset every receiver starts failed for a fault of its own. A tick is ``TICK_DIV`` core cycles. A side is
+wrapped while its receiver has failed or ``CONFIG.force_wrap`` for that side is set, so both sides are wrapped from the
+chip reset on, while ``rst_n`` is low as well. A failed receiver comes up again after two heartbeats in a row with
+activity and no link error between them, and no LINK_DOWN. A receiver that failed for a fault of its own also waits
+until its side has sent LINK_DOWN at least once since the fault began, and the fault of its own lasts until then, so the
+neighbor always learns of it and replays. For example, with ``HB_PERIOD`` at 1024, an outage of 100 core cycles ends
+long before the next heartbeat slot. The receiver then stays failed and sends LINK_DOWN in that slot, and it comes up
+after the next two heartbeats.
+
+The fault from the chip reset ends in the same way, and the quiet time until the first receive clock edges is part of
+it. Each side therefore sends LINK_DOWN in every heartbeat slot and no heartbeat until a heartbeat or LINK_DOWN arrives
+with activity after its first LINK_DOWN has gone out. A neighbor whose receiver stayed up through our reset gets
+LINK_DOWN in our first heartbeat slot, ``HB_PERIOD`` transmit clocks after the release and after any frame in progress,
+before any heartbeat of ours. It wraps that side and replays its unretired frames. Its receiver applies no heartbeat
+while failed, and once up it retires nothing until its own RESTART has been answered, so no heartbeat whose count our
+reset restarted is ever matched against its old sent count. Two chips reset together both send LINK_DOWN, each ends
+its fault on the other's LINK_DOWN, and both come up after two heartbeats. The first change of a wrap pin after the
+chip reset is a receiver coming up, so the reset itself sets no ``IRQ`` bit and ``fault_irq`` stays 0.
 
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
 sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC

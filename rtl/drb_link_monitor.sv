@@ -4,8 +4,10 @@
 // heartbeat timeout. Windows and timeouts count ticks. own_fault marks a
 // failure found here rather than reported by the neighbor, and only that one
 // makes the transmit side send LINK_DOWN. It lasts until a LINK_DOWN has gone
-// out, so that the neighbor always hears of it. Each coming up asks for a
-// RESTART with a new tag, and no heartbeat retires until its answer is back.
+// out, so that the neighbor always hears of it. The chip reset is such a fault
+// too, quiet time included, so a neighbor that stayed up stops matching our
+// heartbeats against its old count. Each coming up asks for a RESTART with a
+// new tag, and no heartbeat retires until its answer is back.
 // The timers and counts take the core clock only on a tick or a receive
 // event, or while failed.
 module drb_link_monitor (
@@ -52,8 +54,8 @@ module drb_link_monitor (
   logic        fail_now;
   logic        come_up_now;
   logic        reported;
+  logic        fault_now;
   logic        fault_begins;
-  logic        active_last;
   logic        awaiting;
   logic        answer_match;
   logic        timer_restart;
@@ -71,17 +73,15 @@ module drb_link_monitor (
   assign errors_reached = link_error & (({1'b0, window_end ? 8'd0 : window_errors}) + 9'd1 >= {1'b0, err_count});
   assign fail_now = ~failed & (~active | link_down_seen | errors_reached | hb_expired);
   assign come_up_now = failed & hb_valid & armed & active & ~link_error & ~link_down_seen & reported;
-  // The receiver is quiet from reset until the first clock edges arrive, which is not a fault, so only a loss
-  // of activity that was there before starts one.
-  assign fault_begins = ~own_fault & ((active_last & ~active) | (~failed & (errors_reached | hb_expired)));
+  assign fault_now = ~active | (~failed & (errors_reached | hb_expired));
+  assign fault_begins = ~own_fault & fault_now;
 
   // state
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       failed <= 1'b1;
-      own_fault <= 1'b0;
-      reported <= 1'b1;
-      active_last <= 1'b0;
+      own_fault <= 1'b1;
+      reported <= 1'b0;
       armed <= 1'b0;
       came_up <= 1'b0;
       awaiting <= 1'b0;
@@ -92,7 +92,6 @@ module drb_link_monitor (
       answer_base <= 7'd0;
     end else begin
       came_up <= come_up_now;
-      active_last <= active;
 
       // count restart
       if (come_up_now) begin
@@ -118,7 +117,7 @@ module drb_link_monitor (
       // failed and both send LINK_DOWN still come up once the link is mended.
       if (come_up_now || (active && reported && (hb_valid || link_down_seen))) begin
         own_fault <= 1'b0;
-      end else if (~active || (!failed && (errors_reached || hb_expired))) begin
+      end else if (fault_now) begin
         own_fault <= 1'b1;
       end
 

@@ -36,10 +36,12 @@ module drb_wrap_ctrl (
   assign request_west = wrap_west_next && !wrap_west;
   assign request_east = wrap_east_next && !wrap_east;
 
+  // Both sides are wrapped from reset on, since every receiver starts failed. The reset therefore raises no
+  // wrap interrupt and starts no replay of the empty history.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      wrap_west <= 1'b0;
-      wrap_east <= 1'b0;
+      wrap_west <= 1'b1;
+      wrap_east <= 1'b1;
       irq_wrap_west <= 1'b0;
       irq_wrap_east <= 1'b0;
     end else begin
