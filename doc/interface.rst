@@ -304,8 +304,8 @@ far end confirms with RESTART_ACK:
    tag of that RESTART. The answer goes in the same way ahead of every frame that its port has not yet begun to move. It
    leaves at most 2 us after RESTART reached the receive pins, and at most 400 ns after when nothing is ahead of it.
    Every heartbeat sent after the answer carries the count restarted at that RESTART. A RESTART is answered whether the
-   far end's receiver is up or failed. If a second RESTART arrives before the first has been answered, only the second
-   is answered.
+   far end's receiver is up or failed. If a second RESTART arrives before the answer to the first has left, only the
+   second is answered, so the far end sends exactly one RESTART_ACK, with the tag of the latest RESTART.
 4. From coming up until RESTART_ACK with the tag of its latest RESTART arrives, the side retires nothing, whatever
    count the heartbeats carry. The history is still overwritten when full. After the answer, each heartbeat retires
    the entries up to its count, counted from RESTART. A RESTART_ACK with the other tag, or one that arrives while no

@@ -105,6 +105,7 @@ module drb_tx_port
   logic [6:0]  answer_pending_base;
   logic        base_due;
   logic        control_due;
+  logic        fifo_drained;
   logic        control_load;
   logic [36:0] control_word;
   logic        send_control;
@@ -153,6 +154,8 @@ module drb_tx_port
   logic        gap_done;
   logic        link_head_control;
   logic        link_head_answer;
+  logic        answer_newer;
+  logic        answer_drop;
   logic        control_ready;
   logic        previous_idle;
   logic [2:0]  answer_wait;
@@ -294,8 +297,12 @@ module drb_tx_port
   // the first heartbeat. The requests are pulses, so the pending flags run on the free clock.
   // The base of the pending answer changes only with a new answer request, so once that answer has gone it is
   // also the base of every later marker, and no separate copy is kept.
+  // An answer goes in only once the FIFO has drained, so at most one is on its way. While a newer one is pending
+  // here, the tx_clk side drops the one at its head, and only the latest RESTART is answered.
   assign control_due = restart_pending | answer_pending | base_due;
-  assign control_load = gate_enable & (sched_state == SCHED_IDLE) & control_due & ~hold & ~dp_hold & send_free;
+  assign fifo_drained = ~send_valid & (fifo_level == '0);
+  assign control_load = gate_enable & (sched_state == SCHED_IDLE) & control_due & ~hold & ~dp_hold & send_free
+                        & (~answer_pending | fifo_drained);
 
   always_comb begin
     control_word = '0;
@@ -553,6 +560,13 @@ module drb_tx_port
     .q     (period_synced)
   );
 
+  drb_sync u_answer_newer_sync (
+    .clk   (tx_clk),
+    .rst_n (tx_rst_n),
+    .d     (answer_pending),
+    .q     (answer_newer)
+  );
+
   drb_sync #(
     .WIDTH (7)
   ) u_count_sync (
@@ -605,12 +619,15 @@ module drb_tx_port
 
   // A marker word goes out as one symbol after an IDLE, ahead of any heartbeat, and sets the base that heartbeats
   // subtract. An answer first waits five count clock edges at the head, so that the synchronized count has passed
-  // the answer's base and no later heartbeat goes below it.
+  // the answer's base and no later heartbeat goes below it. An answer with a newer one pending in the core is
+  // dropped there, unsent and with the base unchanged. The drop waits for the first of those edges, since the
+  // pending flag may cross one edge later than the marker that cleared it.
   assign link_head_control = ~link_empty & link_head[FW_FIRST] & link_head[FW_LAST]
                              & (link_head[FW_WRAP_HI:FW_WRAP_LO] == 2'b11);
   assign link_head_answer = link_head_control
                             & ((link_head[7:0] == SYM_RESTART_ACK_0) | (link_head[7:0] == SYM_RESTART_ACK_1));
-  assign control_ready = link_head_control & gap_done & (~link_head_answer | (answer_wait == 3'd5));
+  assign answer_drop = (link_state == LINK_GAP) & link_head_answer & answer_newer & (answer_wait != 3'd0);
+  assign control_ready = link_head_control & gap_done & (~link_head_answer | ((answer_wait == 3'd5) & ~answer_newer));
   assign previous_idle = tx_ctl & (tx_data == SYM_IDLE);
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
@@ -624,7 +641,7 @@ module drb_tx_port
         answer_wait <= answer_wait + 3'd1;
       end
 
-      if (link_pop && link_head_control) begin
+      if (link_pop && link_head_control && !answer_drop) begin
         hb_base <= link_head[14:8];
       end
     end
@@ -640,7 +657,7 @@ module drb_tx_port
     link_next = link_state;
     next_ctl = 1'b1;
     next_data = SYM_IDLE;
-    link_pop = 1'b0;
+    link_pop = answer_drop;
     load_word = 1'b0;
     hb_sent = 1'b0;
     end_bad = 1'b0;
