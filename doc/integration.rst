@@ -91,7 +91,7 @@ the scan pins are checked at both corners. The pins that carry no scan data are 
 
 MBIST runs over SPI at the functional 135 MHz clock.
 
-#. Set ``IRQ_MASK`` bit 4 if the interrupt is wanted, then write 1 to ``MBIST_CTRL``.
+#. Clear ``IRQ_MASK`` bit 4 if the interrupt is wanted, then write 1 to ``MBIST_CTRL``.
 #. Wait for ``STATUS.mbist_done`` or for ``fault_irq``. A run takes at most 20,000 core cycles (about 150 us).
 #. Read ``STATUS.mbist_pass``, then ``MBIST_RESULT`` for the fail flag of each macro and the cycle count, and
    ``MBIST_ADDR0`` to ``MBIST_ADDR6`` for the first failing address of a failed macro.
