@@ -77,7 +77,8 @@ All inputs use ``sg13g2_IOPadIn`` and all outputs ``sg13g2_IOPadOut30mA``. No pi
      - out
      - north
      - ``clk_core``
-     - 1 while that side is wrapped
+     - 1 while that side is wrapped, one core cycle after the wrap state, so a ``CONFIG.force_wrap`` write shows
+       within 11 core cycles of its last data bit
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - in
      - north
@@ -187,7 +188,7 @@ A receiver judges each frame as follows.
      - bad (truncated)
      - yes
 
-A frame byte outside a frame and an invalid control symbol also count as link errors. A node that forwards a frame that
+A frame byte outside a frame and an invalid control symbol also count as link errors, one for each byte. A node that forwards a frame that
 it found bad sends the bitwise inverse of the CRC that it computes, so that the next node drops the frame without
 counting a link error. The heartbeat count takes every frame that reaches its CRC word, whatever the CRC word's
 value, so a corrupted frame and a frame marked bad upstream count like a good one. A frame cut short by a control
@@ -263,7 +264,8 @@ Link monitor and wrap
 Each side's receiver fails on the first of:
 
 * loss of activity: no receive clock edge reaches the core for 64 core cycles, or the receive domain is held in reset;
-* ``ERR_THRESH.count`` link errors within one window of ``ERR_THRESH.window`` ticks;
+* ``ERR_THRESH.count`` link errors within one of the consecutive windows of ``ERR_THRESH.window`` ticks that start
+  when the receiver comes up;
 * no heartbeat for ``HB_TIMEOUT`` ticks, where from coming up until the answer to its RESTART only that answer
   counts (see below);
 * LINK_DOWN received from the neighbor (this wraps the side but is not a fault of its own).
@@ -486,7 +488,7 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
 Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
 duplicate, whichever ring each frame came by, except after a late copy of a resync frame (see below). A frame
 parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
-gap: ``E`` moves to the oldest parked number of that key, which is delivered with the run after it. The age is counted in steps of
+gap: ``E`` moves to the first parked number after ``E``, which is delivered with the run after it. The age is counted in steps of
 ``Q`` ticks, a quarter of ``AGE_LIMIT`` rounded up, and the skip is requested at the fifth step boundary after the
 frame was parked, so between ``4Q`` and ``5Q`` ticks later (100 to 125 ticks with the reset value). With nothing
 else waiting for ``hout``, the first byte of the frame skipped to then leaves on ``hout`` between ``4Q`` ticks plus
@@ -552,7 +554,7 @@ transmission and does not change the header.
 
 The host-in queue holds 256 words. A credit byte is at most 400 ns old when it reaches the pins, and it may be held up
 behind a long host-out frame. The host must start a frame only when the last credit byte it received, times 8, is at
-least the frame's length in words plus every word it has sent since 400 ns before that credit byte arrived. A frame
+least the frame's length in words (header and payload) plus every word it has sent since 400 ns before that credit byte arrived. A frame
 sent without credit is
 dropped whole, counted in ``CNT_HIN_DROP`` and reported by ``IRQ.hin_drop``.
 
@@ -635,7 +637,8 @@ All registers are 32 bits wide. Fields not listed read 0. RW1C bits are cleared 
      - RW1C
      - 0
      - [0] ``wrap_west`` changed; [1] ``wrap_east`` changed; [2] ``link_error_west``; [3] ``link_error_east``;
-       [4] ``mbist_done``; [5] ``hin_drop``; [6] ``skip``; [7] ``replay_lost``
+       [4] ``mbist_done``; [5] ``hin_drop``; [6] ``skip`` (a gap skipped by age or by the park limit);
+       [7] ``replay_lost``
    * - 0x05
      - ``IRQ_MASK``
      - RW
@@ -710,13 +713,14 @@ Macros are numbered 0 ring A reorder, 1 ring B retransmit, 2 ring B reorder, 3 r
      - link errors
    * - 0x24, 0x25
      - ``CNT_TX_WEST``, ``CNT_TX_EAST``
-     - frames sent
+     - frames sent, replays and frames cut short included
    * - 0x26
      - ``CNT_HOST_OUT``
      - frames delivered to the host
    * - 0x27
      - ``CNT_HOST_IN``
-     - frames accepted from the host
+     - frames accepted from the host, each counted once its last byte is in the host-in queue, also one that
+       ``RESET.hin`` empties later
    * - 0x28
      - ``CNT_HIN_DROP``
      - host frames dropped for lack of credit
@@ -725,7 +729,7 @@ Macros are numbered 0 ring A reorder, 1 ring B retransmit, 2 ring B reorder, 3 r
      - local frames dropped as duplicate or behind the window
    * - 0x2A
      - ``CNT_SKIP``
-     - gaps skipped by age
+     - gaps skipped by age or by the park limit
    * - 0x2B
      - ``CNT_REPLAY``
      - frames replayed, each read whole from the history
@@ -769,7 +773,8 @@ logic behind it is in reset: its far side reports not ready until the reset ends
    * - ``rxa_clk``, ``rxb_clk``
      - ``RESET.rxa``, ``RESET.rxb``, MBIST
      - Symbols are ignored. The core ends the open frame as bad and empties the receive FIFO without the receive clock.
-       The receiver fails by loss of activity and that side wraps. After release the receiver waits for a SOF.
+       The receiver fails by loss of activity and that side wraps. After release the receiver waits for a SOF, and each
+       frame byte before it counts as a link error.
    * - ``clk_tx_ref`` (transmit ports)
      - ``RESET.tx``, MBIST
      - Both links send IDLE. A frame cut short reaches the neighbor truncated. Queued frames wait in the core and are
