@@ -649,7 +649,8 @@ All registers are 32 bits wide. Fields not listed read 0. RW1C bits are cleared 
      - RW
      - 1024
      - [15:0] heartbeat period in transmit clocks, 128 to 1024, so that fewer than 128 frames pass between two
-       heartbeats
+       heartbeats. A write while heartbeats run may give one heartbeat gap a value whose bits mix the old and new
+       values, and a mix of 0 or 1 can send one more heartbeat right after that gap.
    * - 0x07
      - ``TICK_DIV``
      - RW

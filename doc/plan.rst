@@ -297,12 +297,19 @@ heartbeat count to tx       7-bit Gray count of the frames received, free-runnin
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
                             ``WATERMARK``, the other side's replay still sending, receive clock activity
                             toggle)
-host-in queue pointers      Gray pointers; the write pointer is published one step per ``hin_clk`` cycle
-                            after a frame ends, so it stays a Gray sequence
-host-out queue pointers     as host-in, published by the core at each last word
+host-in queue pointers      Gray pointers, two-flop synchronizers. The fill and read pointers step by one. The
+                            commit pointer is loaded once per frame, when its last word is written, so it can
+                            change several bits at once and one sample can read past the new value. The core
+                            reads at most one word per sample, so that extra word lies inside the frame just
+                            committed.
+host-out queue pointers     as host-in, with the commit pointer loaded by the core at each last word. The
+                            sender samples it on one transmit edge in four and reads at most one word per
+                            sample.
 credit byte                 host-in write pointer and core read pointer, both Gray, synchronized into
                             ``clk_tx_ref`` and subtracted there
-``HB_PERIOD`` to transmit   toggle handshake
+``HB_PERIOD`` to transmit   plain 16-bit two-flop bus, sampled by each transmit port on one edge in 16. A
+                            write while heartbeats run can leave a mix of old and new bits for up to 16
+                            transmit clocks, which one heartbeat gap may take.
 SPI to core                 toggle handshake, address and data held stable
 core to SPI                 read data held stable, loaded after the turnaround byte
 resets                      ``drb_reset_sync`` per domain

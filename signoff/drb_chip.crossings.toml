@@ -126,7 +126,7 @@ reason = "one-bit toggle: it flips in clk_tx_ref each time a LINK_DOWN heartbeat
 scheme = "static"
 from = ["u_core.hb_period"]
 to = ["u_core.u_west.u_tx_port.u_period_sync.stage1", "u_core.u_east.u_tx_port.u_period_sync.stage1"]
-reason = "HB_PERIOD, a 16-bit configuration register in clk_core, taken into clk_tx_ref through a plain two-flop bus in each transmit port. Software changes it only while the link is idle. A write while heartbeats run can let clk_tx_ref see a mix of old and new bits for one cycle, so one heartbeat may go out early or late; the next period is right again"
+reason = "HB_PERIOD, a 16-bit configuration register in clk_core, taken into clk_tx_ref through a plain two-flop bus in each transmit port, which samples it on one edge in 16 (heartbeat timer a multiple of 16). Software may write it while heartbeats run. A sample taken during the write can hold a mix of old and new bits for up to 16 transmit clocks, and no longer than the next heartbeat it makes due, because the timer then restarts at 0 and the next edge samples again. One heartbeat gap may therefore take the mixed value, and a mix of 0 or 1 can add one heartbeat right after it, as the interface specification states at HB_PERIOD"
 
 # Host queues: Gray pointers and event toggles
 
@@ -134,7 +134,7 @@ reason = "HB_PERIOD, a 16-bit configuration register in clk_core, taken into clk
 scheme = "synchroniser"
 from = ["u_core.u_host.hin_commit_gray"]
 to = ["u_core.u_host.u_host_in_read.u_commit_sync.u_sync.stage1"]
-reason = "host-in queue commit pointer in Gray code, hin_clk to clk_core: whole frames ready to read"
+reason = "host-in queue commit pointer in Gray code, hin_clk to clk_core: whole frames ready to read. It is loaded once per frame, when the last word is written, so it can change several bits at once and one sample can read past the new value. The core reads at most one word per sample, so that extra word lies inside the frame just committed and is already written"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,7 +152,7 @@ reason = "host-in queue read pointer in Gray code, clk_core to hin_clk (free spa
 scheme = "synchroniser"
 from = ["u_core.u_host.hout_commit_gray"]
 to = ["u_core.u_host.u_host_out.u_commit_sync.u_sync.stage1"]
-reason = "host-out queue commit pointer in Gray code, clk_core to clk_tx_ref: whole frames ready to deliver"
+reason = "host-out queue commit pointer in Gray code, clk_core to clk_tx_ref: whole frames ready to deliver. It is loaded once per frame, at the last word, so it can change several bits at once and one sample can read past the new value. The sender samples it on one transmit edge in four and reads at most one word per sample, so that extra word lies inside the frame just committed and is already written"
 
 [[crossing]]
 scheme = "synchroniser"
