@@ -490,10 +490,12 @@ duplicate, whichever ring each frame came by, except after a late copy of a resy
 parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
 gap: ``E`` moves to the first parked number after ``E``, which is delivered with the run after it. The age is counted in steps of
 ``Q`` ticks, a quarter of ``AGE_LIMIT`` rounded up, and the skip is requested at the fifth step boundary after the
-frame was parked, so between ``4Q`` and ``5Q`` ticks later (100 to 125 ticks with the reset value). With nothing
-else waiting for ``hout``, the first byte of the frame skipped to then leaves on ``hout`` between ``4Q`` ticks plus
-340 ns and ``5Q`` ticks plus 380 ns after the last byte of its CRC word reached the receive pins. For example, with
-``AGE_LIMIT`` 10 and ``TICK_DIV`` 27, ``Q`` is 3 ticks of 200 ns and the byte leaves 2.74 to 3.38 us after the CRC. Each ring's reorder
+frame was parked, so between ``4Q`` and ``5Q`` ticks later (100 to 125 ticks with the reset value). With no other
+frame moving through the chip, the ``hout_clk`` edge that launches the first byte of the frame skipped to comes
+between ``4Q`` ticks plus 340 ns and ``5Q`` ticks plus 390 ns after the last byte of its CRC word reached the receive
+pins. The upper end grows by 26 ns for each payload word of that frame. For example, with ``AGE_LIMIT`` 4 and
+``TICK_DIV`` 27, ``Q`` is one tick of 200 ns, and for a frame with two payload words that edge comes 1,140 to
+1,442 ns after the CRC. Each ring's reorder
 buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
 reception always has free slots. Bad frames never reach the filter.
 
