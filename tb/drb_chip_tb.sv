@@ -521,10 +521,6 @@ module drb_chip_tb;
     host.monitor_enable = 1'b1;
     scoreboard_on = 1'b1;
 
-    // both receivers start failed with no fault of their own
-    west.link_down_forbidden = 1'b1;
-    east.link_down_forbidden = 1'b1;
-
     // first access after reset
     spi_read(REG_ID, data);
     check_equal("ID right after reset", data, 32'hD4B0_0001);
@@ -536,10 +532,22 @@ module drb_chip_tb;
     east.two_idles = on;
   endfunction
 
+  // Each neighbor's receiver comes up after the chip's LINK_DOWN and two heartbeats, and it then sends RESTART.
+  task automatic wait_neighbors_answered(realtime limit = 10000.0);
+    realtime start = $realtime;
+    while (!(west.receiver_up && west.answered && east.receiver_up && east.answered) && $realtime - start < limit)
+      #(20ns);
+    if (!(west.receiver_up && west.answered))
+      fail($sformatf("west neighbor not up with its RESTART answered within %0.0f ns", limit));
+    if (!(east.receiver_up && east.answered))
+      fail($sformatf("east neighbor not up with its RESTART answered within %0.0f ns", limit));
+  endtask
+
   task automatic standard_start(bit [31:0] config_word = NODE, int hb_timeout = 50);
     chip_reset_start();
     configure(config_word, hb_timeout);
     wait_links_up();
+    wait_neighbors_answered();
     spi_write(REG_IRQ, 32'h7F);
   endtask
 
@@ -1749,6 +1757,71 @@ module drb_chip_tb;
              side == SIDE_WEST ? "west" : "east", start, release_time, waited);
   endtask
 
+  // The chip is reset in mid traffic, long after both neighbors' RESTARTs were answered, once each neighbor has
+  // applied a count of 18 or more. Their receivers stay up through the reset, so the chip must send LINK_DOWN on
+  // each link before any heartbeat. Each neighbor then comes up again, sends RESTART and restarts its sent count
+  // there, and every heartbeat that it applies is checked against that count. Only passing frames run, so that the
+  // duplicate filter plays no part.
+  task automatic chip_reset_in_traffic(realtime low_ns);
+    realtime start;
+    realtime released;
+    realtime up;
+
+    mix_local = '{0, 0};
+    mix_broadcast = '{0, 0};
+    length_max = 4;
+    generate_ring = '{1'b1, 1'b1};
+    start = $realtime;
+    while (!(west.applied_count >= 18 && east.applied_count >= 18) && $realtime - start < 30000.0)
+      #(100ns);
+    if (!(west.receiver_up && west.answered && west.applied_count >= 18))
+      fail($sformatf("west neighbor not up with 18 frames applied before the chip reset (%0d applied)",
+                     west.applied_count));
+    if (!(east.receiver_up && east.answered && east.applied_count >= 18))
+      fail($sformatf("east neighbor not up with 18 frames applied before the chip reset (%0d applied)",
+                     east.applied_count));
+
+    tolerate(1);
+    model.wrap_west = 1'b1;
+    model.wrap_east = 1'b1;
+    start = $realtime;
+    $display("chip reset for %0.0f ns at %0.0f ns, counts %0d and %0d applied by the west and east neighbors", low_ns,
+             start, west.applied_count, east.applied_count);
+    rst_n = 1'b0;
+    west.chip_reset();
+    east.chip_reset();
+    model.filter.clear();
+    model.filter.delivered = 0;
+    #(low_ns * 1ns);
+    rst_n = 1'b1;
+    released = $realtime;
+    west.chip_released();
+    east.chip_released();
+    host.restart_receiver();
+    host.last_credit = 0;
+    configure(NODE);
+    wait_links_up();
+    up = $realtime;
+    wait_neighbors_answered();
+    model.make_optional(start - 3000.0, $realtime + 1000.0, 1, 0, 0);
+    if (west.link_down_awaited)
+      fail("no LINK_DOWN to the west after the chip reset");
+    if (east.link_down_awaited)
+      fail("no LINK_DOWN to the east after the chip reset");
+    $display("links up by %0.0f ns and both neighbors' RESTARTs answered by %0.0f ns after the release",
+             up - released, $realtime - released);
+    #(2us);
+    tolerate(0);
+
+    #(4us);
+    generate_ring = '{1'b0, 1'b0};
+    drain();
+    heartbeat_check($sformatf("after a chip reset of %0.0f ns in mid traffic", low_ns));
+    length_max = 16;
+    mix_local = '{40, 40};
+    mix_broadcast = '{10, 10};
+  endtask
+
   task automatic test_resets();
     realtime start;
     drb_frame f;
@@ -1854,7 +1927,13 @@ module drb_chip_tb;
     host.pause = 1'b0;
     #(5us);
 
-    // chip reset in mid traffic, then the first SPI access right after
+    // chip reset with the rings running and the host idle
+    stop_traffic();
+    drain();
+    chip_reset_in_traffic(500.0);
+    chip_reset_in_traffic(1500.0);
+
+    // chip reset with every domain held, then the first SPI access right after
     stop_traffic();
     host.pause = 1'b1;
     settle(SIDE_WEST, 0.0);
@@ -1863,14 +1942,14 @@ module drb_chip_tb;
     spi_write(REG_RESET, 32'h1F);
     $display("chip reset at %0.0f ns with every domain held by RESET", $realtime);
     rst_n = 1'b0;
+    west.chip_reset();
+    east.chip_reset();
     model.make_all_optional();
     model.filter.clear();
     model.filter.delivered = 0;
     host.abandon();
     host.send_queue.delete();
     #(200ns);
-    west.restart_counts();
-    east.restart_counts();
     host_base = host.frames_sent;
     host_dropped = 0;
 
@@ -1879,6 +1958,8 @@ module drb_chip_tb;
     @(negedge hin_clk);
     #(5ns);
     rst_n = 1'b1;
+    west.chip_released();
+    east.chip_released();
     f = host_frame(0);
     f.origin = 2;
     host.push_edges('{9'h1C3, 9'h000, {1'b1, f.words[0][31:24]}, {1'b1, f.words[0][23:16]},
@@ -1891,6 +1972,7 @@ module drb_chip_tb;
     host.pause = 1'b0;
     configure(NODE);
     wait_links_up();
+    wait_neighbors_answered();
     #(2us);
     tolerate(0);
     model.turn_alternative = 1'b0;
@@ -1900,6 +1982,7 @@ module drb_chip_tb;
     #(10us);
     stop_traffic();
     drain();
+    heartbeat_check("after the chip reset with every domain held");
     traffic_counters();
   endtask
 
@@ -2250,6 +2333,63 @@ module drb_chip_tb;
                 expected_errors[SIDE_WEST] + 2);
     expected_errors[SIDE_WEST] = data;
     heartbeat_check("after a RESTART that follows no IDLE");
+  endtask
+
+  // On an idle link the neighbor sends RESTART with tag 0 and, one or two IDLEs later, RESTART with tag 1, so the
+  // second arrives before the first can be answered. Exactly one RESTART_ACK must come back, with tag 1. The
+  // neighbor's clock pauses for a few symbols and restarts at the given phase against clk_core before each pair.
+  task automatic restart_pair_trial(int side, realtime phase, int gap, output bit passed);
+    int answers[2];
+    int after[2];
+    if (side == SIDE_WEST) begin
+      while (west.busy())
+        #(20ns);
+      answers = west.chip_answers;
+      west.running = 1'b0;
+      #(30ns);
+      @(posedge clk_core);
+      #(phase * 1ns);
+      west.send_restart_pair(gap);
+      west.running = 1'b1;
+      #(1us);
+      after = west.chip_answers;
+    end else begin
+      while (east.busy())
+        #(20ns);
+      answers = east.chip_answers;
+      east.running = 1'b0;
+      #(30ns);
+      @(posedge clk_core);
+      #(phase * 1ns);
+      east.send_restart_pair(gap);
+      east.running = 1'b1;
+      #(1us);
+      after = east.chip_answers;
+    end
+    passed = after[0] == answers[0] && after[1] == answers[1] + 1;
+    if (!passed)
+      fail($sformatf("%s: RESTART pair with %0d IDLE between, phase %0.2f ns, answered by %0d RESTART_ACK with tag 0 and %0d with tag 1, expected 0 and 1",
+                     side == SIDE_WEST ? "txb" : "txa", gap, phase, after[0] - answers[0], after[1] - answers[1]));
+  endtask
+
+  task automatic restart_pairs();
+    int failing = 0;
+    int trials = 0;
+    bit passed;
+    for (int side = SIDE_WEST; side <= SIDE_EAST; side++)
+      for (int step = 0; step < 8; step++) begin
+        restart_pair_trial(side, step * core_period / 8.0, 1, passed);
+        failing += !passed;
+        trials++;
+      end
+    for (int step = 0; step < 4; step++) begin
+      restart_pair_trial(SIDE_WEST, (2 * step + 1) * core_period / 8.0, 2, passed);
+      failing += !passed;
+      trials++;
+    end
+    $display("%0d of %0d RESTART pairs not answered by exactly one RESTART_ACK with tag 1", failing, trials);
+    #(2us);
+    heartbeat_check("after the RESTART pairs");
   endtask
 
   // Passing frames stream toward the east while the east side fails on loss of activity and comes up again. A
@@ -2624,6 +2764,7 @@ module drb_chip_tb;
     short_outage();
     short_outage_east();
     restart_without_idle();
+    restart_pairs();
     frames_follow_restart();
     heartbeat_before_restart();
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
@@ -3671,6 +3812,96 @@ module drb_chip_tb;
       spi_write(address[i], restore[i]);
   endtask
 
+  // Both receive clocks stop and the chip is reset, with no input but SPI reads for 25 us. The wrap pins must be 1
+  // while rst_n is low and after, IRQ must read 0 and fault_irq stay 0. Each side sends LINK_DOWN in its heartbeat
+  // slots, every 1024 transmit clocks from the release, and no heartbeat. Once the clocks run, both sides come up,
+  // and that is the first wrap event in IRQ.
+  bit quiet_watch = 1'b0;
+  bit [2:0] quiet_reported = 3'b000;
+
+  always @(wrap_west or wrap_east or fault_irq or quiet_watch) begin
+    if (quiet_watch && wrap_west !== 1'b1 && !quiet_reported[0]) begin
+      fail($sformatf("wrap_west is %b during or after a chip reset with no other input", wrap_west));
+      quiet_reported[0] = 1'b1;
+    end
+    if (quiet_watch && wrap_east !== 1'b1 && !quiet_reported[1]) begin
+      fail($sformatf("wrap_east is %b during or after a chip reset with no other input", wrap_east));
+      quiet_reported[1] = 1'b1;
+    end
+    if (quiet_watch && fault_irq !== 1'b0 && !quiet_reported[2]) begin
+      fail($sformatf("fault_irq is %b during or after a chip reset with no other input", fault_irq));
+      quiet_reported[2] = 1'b1;
+    end
+  end
+
+  task automatic quiet_reset();
+    realtime released;
+    realtime first_down[2];
+    int link_downs[2];
+    int heartbeats[2];
+    int restarts[2];
+
+    west.running = 1'b0;
+    east.running = 1'b0;
+    #(100ns);
+    link_downs = '{west.chip_link_downs, east.chip_link_downs};
+    heartbeats = '{west.chip_heartbeats, east.chip_heartbeats};
+    restarts = '{west.chip_restarts, east.chip_restarts};
+    rst_n = 1'b0;
+    west.chip_reset();
+    east.chip_reset();
+    #(10ns);
+    quiet_watch = 1'b1;
+    #(190ns);
+    rst_n = 1'b1;
+    released = $realtime;
+    west.chip_released();
+    east.chip_released();
+    host.restart_receiver();
+
+    // an SPI read takes about 5 us
+    #(1us);
+    expect_register(REG_IRQ, 0);
+    expect_register(REG_STATUS, 32'h0000_0003, 32'h0000_000F);
+    #((released + 12000.0 - $realtime) * 1ns);
+    first_down = '{west.last_link_down_ns, east.last_link_down_ns};
+    expect_register(REG_IRQ, 0);
+    #((released + 19500.0 - $realtime) * 1ns);
+    expect_register(REG_IRQ, 0);
+    #((released + 25000.0 - $realtime) * 1ns);
+    quiet_watch = 1'b0;
+
+    check_equal("LINK_DOWN symbols to the west in 25 us from a chip reset without receive clocks",
+                west.chip_link_downs - link_downs[SIDE_WEST], 2);
+    check_equal("LINK_DOWN symbols to the east in 25 us from a chip reset without receive clocks",
+                east.chip_link_downs - link_downs[SIDE_EAST], 2);
+    check_equal("heartbeats to the west in 25 us from a chip reset without receive clocks",
+                west.chip_heartbeats - heartbeats[SIDE_WEST], 0);
+    check_equal("heartbeats to the east in 25 us from a chip reset without receive clocks",
+                east.chip_heartbeats - heartbeats[SIDE_EAST], 0);
+    check_range("first LINK_DOWN to the west after the release (ns)", longint'(first_down[SIDE_WEST] - released),
+                10240, 10400);
+    check_range("first LINK_DOWN to the east after the release (ns)", longint'(first_down[SIDE_EAST] - released),
+                10240, 10400);
+    check_range("second LINK_DOWN to the west after the first (ns)",
+                longint'(west.last_link_down_ns - first_down[SIDE_WEST]), 10230, 10250);
+    check_range("second LINK_DOWN to the east after the first (ns)",
+                longint'(east.last_link_down_ns - first_down[SIDE_EAST]), 10230, 10250);
+    check_equal("RESTART symbols from the chip without receive clocks",
+                west.chip_restarts + east.chip_restarts - restarts[SIDE_WEST] - restarts[SIDE_EAST], 0);
+    check_equal("frames from the chip without receive clocks", west.received_total + east.received_total, 0);
+
+    // both links come up once the clocks run
+    west.running = 1'b1;
+    east.running = 1'b1;
+    configure(NODE);
+    wait_links_up();
+    $display("links up by %0.0f ns after the receive clocks started", $realtime - released - 25000.0);
+    expect_register(REG_IRQ, 32'h3);
+    wait_neighbors_answered();
+    spi_write(REG_IRQ, 32'h3);
+  endtask
+
   task automatic test_spi();
     bit [31:0] data;
     bit [7:0] bytes_out[$];
@@ -3833,6 +4064,8 @@ module drb_chip_tb;
     traffic_counters();
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, 0);
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, 0);
+
+    quiet_reset();
   endtask
 
   initial begin

@@ -46,6 +46,8 @@ module drb_tb_neighbor (
   int chip_link_downs = 0;
   bit link_down_forbidden = 1'b0;
   int chip_heartbeat_count = -1;
+  int applied_count = 0;
+  bit count_reported = 1'b0;
   int last_heartbeat_sent = 0;
   realtime last_heartbeat_ns = 0;
   int idle_histogram[4] = '{0, 0, 0, 0};
@@ -64,6 +66,8 @@ module drb_tb_neighbor (
   bit answer_due = 1'b0;
   bit answer_tag = 1'b0;
   realtime sent_done_ns[$];
+  int restarts_queued = 0;
+  int restart_gap = 1;
 
   // count restart, the chip's side
   bit restart_expected = 1'b0;
@@ -76,8 +80,12 @@ module drb_tb_neighbor (
   bit wrap_forced = 1'b0;
   bit force_seen = 1'b0;
   int chip_restarts = 0;
+  int chip_answers[2] = '{0, 0};
   realtime chip_restart_ns = -1.0;
   realtime went_down_ns = 0;
+  bit link_down_awaited = 1'b0;
+  realtime chip_release_ns = 0;
+  realtime last_link_down_ns = 0;
 
   // receive latency of this neighbor, in symbols, and a cut of the chip's link
   int receive_delay = 0;
@@ -109,30 +117,22 @@ module drb_tb_neighbor (
     return sending || send_queue.size() > 0 || raw_queue.size() > 0;
   endfunction
 
-  // both link counts from zero
-  function automatic void restart_link();
-    received_since_down = 0;
-    sent_since_chip_up = 0;
-    chip_heartbeat_count = -1;
-    rx_log.delete();
-    sent_log.delete();
-    sent_done_ns.delete();
-  endfunction
-
-  // After a chip reset the counters start from zero as well, the chip's tag starts at 0 and our receiver
-  // comes up again, so a RESTART of ours that the reset swallowed is sent anew.
-  function automatic void restart_counts();
-    restart_link();
+  // A chip reset clears the chip's counters and sets its RESTART tag back to 0. Our receiver and both link counts
+  // are left as they are, since a neighbor learns of the reset only from the chip's LINK_DOWN. An answer that the
+  // reset swallowed is not reported as overdue.
+  function automatic void chip_reset();
     received_total = 0;
     sent_total = 0;
-    receiver_up = 1'b0;
-    heartbeats_heard = 0;
-    awaiting_answer = 1'b0;
-    earlier_unanswered = 1'b0;
-    answered = 1'b0;
-    answer_due = 1'b0;
+    chip_heartbeat_count = -1;
     restart_expected = 1'b0;
     chip_tag = 1'b1;
+    answer_overdue = 1'b1;
+  endfunction
+
+  // from the release on, LINK_DOWN must come before any heartbeat
+  function automatic void chip_released();
+    link_down_awaited = 1'b1;
+    chip_release_ns = $realtime;
   endfunction
 
   // The chip's receiver on this side came up, as its wrap pin shows. One that came up under a forced wrap has
@@ -161,7 +161,16 @@ module drb_tb_neighbor (
   function automatic void receiver_comes_up();
     receiver_up = 1'b1;
     heartbeats_heard = 0;
+    answered = 1'b0;
     restart_due = 1'b1;
+  endfunction
+
+  // RESTART with tag 0 and, after gap IDLEs, RESTART with tag 1, before the chip can answer the first
+  function automatic void send_restart_pair(int gap);
+    next_tag = 1'b0;
+    restart_due = 1'b1;
+    restarts_queued = 1;
+    restart_gap = gap;
   endfunction
 
   function automatic bit [8:0] next_symbol();
@@ -215,6 +224,11 @@ module drb_tb_neighbor (
       sent_done_ns.delete();
       sent_log.delete();
       idles_pending = 1;
+      if (restarts_queued > 0) begin
+        restarts_queued--;
+        restart_due = 1'b1;
+        idles_pending = restart_gap;
+      end
       return {1'b1, restart_symbol(awaited_tag)};
     end
 
@@ -315,11 +329,15 @@ module drb_tb_neighbor (
     link_lost = 1'b0;
   endfunction
 
-  function automatic void protocol_error(string message);
-    if (tolerant)
-      return;
+  function automatic void report_error(string message);
     protocol_errors++;
     $display("BENCH FAIL %0.0f ns: %s receive: %s", $realtime, name, message);
+  endfunction
+
+  // frames cut by a reset or a dying link can break the symbol rules, which a tolerant neighbor accepts
+  function automatic void protocol_error(string message);
+    if (!tolerant)
+      report_error(message);
   endfunction
 
   function automatic void close_frame(int verdict);
@@ -370,20 +388,25 @@ module drb_tb_neighbor (
     end
   end
 
-  // A chip heartbeat after the answer to our latest RESTART must never count a frame that we have not sent since
-  // that RESTART, or it could retire one still on the link. It may lag, which the count at the end of a run shows.
+  // A chip heartbeat is applied only while our receiver is up and our latest RESTART is answered. The frames from
+  // the count applied last up to its count, modulo 128, must all have been sent since that RESTART, so a count below
+  // the last one reads as far ahead. A lagging count is fine. This holds through resets as well, so a tolerant
+  // neighbor checks it too, and reports only the first miss after each answer.
   function automatic void check_heartbeat_count(int count);
     int sent_by_then = 0;
-    int ahead;
+    int advance;
     if (!receiver_up || !answered)
       return;
     foreach (sent_done_ns[i])
       if (sent_done_ns[i] < symbol_ns)
         sent_by_then++;
-    ahead = ((count - sent_by_then) % 128 + 128) % 128;
-    if (ahead > 0 && ahead < 64)
-      protocol_error($sformatf("heartbeat count %0d, but only %0d frames sent since our RESTART at %0.0f ns", count,
-                               sent_by_then, restart_sent_ns));
+    advance = ((count - applied_count) % 128 + 128) % 128;
+    if (applied_count + advance > sent_by_then && !count_reported) begin
+      count_reported = 1'b1;
+      report_error($sformatf("heartbeat count %0d retires %0d frames past the count applied before (%0d), but only %0d frames were sent since our RESTART at %0.0f ns",
+                             count, advance, applied_count % 128, sent_by_then, restart_sent_ns));
+    end
+    applied_count += advance;
   endfunction
 
   // A RESTART of the chip's must leave within 2 us of its coming up, or 300 ns when no frame goes ahead of it.
@@ -477,6 +500,11 @@ module drb_tb_neighbor (
       chip_heartbeats++;
       chip_heartbeat_count = data[6:0];
       after_idle = 1'b0;
+      if (link_down_awaited && symbol_ns > chip_release_ns) begin
+        report_error($sformatf("heartbeat %02h before any LINK_DOWN since the chip reset was released at %0.0f ns",
+                               data, chip_release_ns));
+        link_down_awaited = 1'b0;
+      end
       check_heartbeat_count(data[6:0]);
 
       // our receiver comes up after two heartbeats in a row
@@ -492,6 +520,9 @@ module drb_tb_neighbor (
         protocol_error($sformatf("LINK_DOWN with no fault of the chip's own, our last heartbeat at %0.0f ns",
                                  last_heartbeat_ns));
       chip_link_downs++;
+      last_link_down_ns = symbol_ns;
+      if (symbol_ns > chip_release_ns)
+        link_down_awaited = 1'b0;
       receiver_up = 1'b0;
       heartbeats_heard = 0;
       after_idle = 1'b0;
@@ -516,10 +547,13 @@ module drb_tb_neighbor (
       answer_tag = data[0];
       after_idle = 1'b0;
     end else if (data == 8'h06 || data == 8'h05) begin
+      chip_answers[data[0]]++;
       if (awaiting_answer && data[0] == awaited_tag) begin
         awaiting_answer = 1'b0;
         earlier_unanswered = 1'b0;
         answered = 1'b1;
+        applied_count = 0;
+        count_reported = 1'b0;
       end else if (earlier_unanswered && data[0] != awaited_tag) begin
         earlier_unanswered = 1'b0;
       end else begin
