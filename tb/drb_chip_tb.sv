@@ -1765,7 +1765,6 @@ module drb_chip_tb;
   task automatic chip_reset_in_traffic(realtime low_ns);
     realtime start;
     realtime released;
-    realtime up;
 
     mix_local = '{0, 0};
     mix_broadcast = '{0, 0};
@@ -1801,15 +1800,15 @@ module drb_chip_tb;
     host.last_credit = 0;
     configure(NODE);
     wait_links_up();
-    up = $realtime;
     wait_neighbors_answered();
     model.make_optional(start - 3000.0, $realtime + 1000.0, 1, 0, 0);
     if (west.link_down_awaited)
       fail("no LINK_DOWN to the west after the chip reset");
     if (east.link_down_awaited)
       fail("no LINK_DOWN to the east after the chip reset");
-    $display("links up by %0.0f ns and both neighbors' RESTARTs answered by %0.0f ns after the release",
-             up - released, $realtime - released);
+    $display("first LINK_DOWN to the west %0.0f ns and to the east %0.0f ns after the release, up %0.0f and %0.0f ns after it",
+             west.first_link_down_ns - released, east.first_link_down_ns - released, west.came_up_ns - released,
+             east.came_up_ns - released);
     #(2us);
     tolerate(0);
 
@@ -3836,7 +3835,6 @@ module drb_chip_tb;
 
   task automatic quiet_reset();
     realtime released;
-    realtime first_down[2];
     int link_downs[2];
     int heartbeats[2];
     int restarts[2];
@@ -3864,7 +3862,6 @@ module drb_chip_tb;
     expect_register(REG_IRQ, 0);
     expect_register(REG_STATUS, 32'h0000_0003, 32'h0000_000F);
     #((released + 12000.0 - $realtime) * 1ns);
-    first_down = '{west.last_link_down_ns, east.last_link_down_ns};
     expect_register(REG_IRQ, 0);
     #((released + 19500.0 - $realtime) * 1ns);
     expect_register(REG_IRQ, 0);
@@ -3879,14 +3876,17 @@ module drb_chip_tb;
                 west.chip_heartbeats - heartbeats[SIDE_WEST], 0);
     check_equal("heartbeats to the east in 25 us from a chip reset without receive clocks",
                 east.chip_heartbeats - heartbeats[SIDE_EAST], 0);
-    check_range("first LINK_DOWN to the west after the release (ns)", longint'(first_down[SIDE_WEST] - released),
+    check_range("first LINK_DOWN to the west after the release (ns)", longint'(west.first_link_down_ns - released),
                 10240, 10400);
-    check_range("first LINK_DOWN to the east after the release (ns)", longint'(first_down[SIDE_EAST] - released),
+    check_range("first LINK_DOWN to the east after the release (ns)", longint'(east.first_link_down_ns - released),
                 10240, 10400);
     check_range("second LINK_DOWN to the west after the first (ns)",
-                longint'(west.last_link_down_ns - first_down[SIDE_WEST]), 10230, 10250);
+                longint'(west.last_link_down_ns - west.first_link_down_ns), 10230, 10250);
     check_range("second LINK_DOWN to the east after the first (ns)",
-                longint'(east.last_link_down_ns - first_down[SIDE_EAST]), 10230, 10250);
+                longint'(east.last_link_down_ns - east.first_link_down_ns), 10230, 10250);
+    $display("LINK_DOWN to the west %0.0f and %0.0f ns after the release, to the east %0.0f and %0.0f ns",
+             west.first_link_down_ns - released, west.last_link_down_ns - released,
+             east.first_link_down_ns - released, east.last_link_down_ns - released);
     check_equal("RESTART symbols from the chip without receive clocks",
                 west.chip_restarts + east.chip_restarts - restarts[SIDE_WEST] - restarts[SIDE_EAST], 0);
     check_equal("frames from the chip without receive clocks", west.received_total + east.received_total, 0);
@@ -3896,7 +3896,8 @@ module drb_chip_tb;
     east.running = 1'b1;
     configure(NODE);
     wait_links_up();
-    $display("links up by %0.0f ns after the receive clocks started", $realtime - released - 25000.0);
+    $display("west up %0.0f ns and east up %0.0f ns after the receive clocks started",
+             west.came_up_ns - released - 25000.0, east.came_up_ns - released - 25000.0);
     expect_register(REG_IRQ, 32'h3);
     wait_neighbors_answered();
     spi_write(REG_IRQ, 32'h3);

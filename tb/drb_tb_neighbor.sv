@@ -85,6 +85,7 @@ module drb_tb_neighbor (
   realtime went_down_ns = 0;
   bit link_down_awaited = 1'b0;
   realtime chip_release_ns = 0;
+  realtime first_link_down_ns = 0;
   realtime last_link_down_ns = 0;
 
   // receive latency of this neighbor, in symbols, and a cut of the chip's link
@@ -521,8 +522,10 @@ module drb_tb_neighbor (
                                  last_heartbeat_ns));
       chip_link_downs++;
       last_link_down_ns = symbol_ns;
-      if (symbol_ns > chip_release_ns)
+      if (link_down_awaited && symbol_ns > chip_release_ns) begin
+        first_link_down_ns = symbol_ns;
         link_down_awaited = 1'b0;
+      end
       receiver_up = 1'b0;
       heartbeats_heard = 0;
       after_idle = 1'b0;
