@@ -95,13 +95,16 @@ if {![info exists drb_board] || $drb_board} {
 
 if {!$test_clocks} {
 
-  # Ring A receive, west, and ring B receive, east: data 1.0 to 4.0 ns after the clock at the pins
+  # Ring A receive, west, and ring B receive, east
+  # A Roseroot neighbor sends its data 1.0 to 5.5 ns after its forwarded clock, as our own
+  # transmit ports below do. We allow 0.5 ns of board skew between a link's clock and data
+  # either way, so the data arrive 0.5 to 6.0 ns after the receive clock at our pins.
   set rxa_inputs [get_ports {rxa_ctl rxa_data[*]}]
-  set_input_delay -clock rxa_clk -max 4.0 $rxa_inputs
-  set_input_delay -clock rxa_clk -min 1.0 $rxa_inputs
+  set_input_delay -clock rxa_clk -max 6.0 $rxa_inputs
+  set_input_delay -clock rxa_clk -min 0.5 $rxa_inputs
   set rxb_inputs [get_ports {rxb_ctl rxb_data[*]}]
-  set_input_delay -clock rxb_clk -max 4.0 $rxb_inputs
-  set_input_delay -clock rxb_clk -min 1.0 $rxb_inputs
+  set_input_delay -clock rxb_clk -max 6.0 $rxb_inputs
+  set_input_delay -clock rxb_clk -min 0.5 $rxb_inputs
 
   # Ring transmit: 4.5 ns setup and 1.0 ns hold at the neighbor, against the forwarded clock
   set txa_outputs [get_ports {txa_ctl txa_data[*]}]

@@ -58,7 +58,7 @@ R11    The 16 mA output pad is rated for 2.1 pF against a  serious   sg13g2_IOPa
        neighbor's 3.5 ns input slew limit.                           because its tables reach 30 pF.
 R12    A forwarded clock made from the falling edge lands  serious   Only the rising edge of clk_tx_ref is used.         slack on the generated clocks,
        4.7 to 7.7 ns after the data, because the input               Forwarded clocks are edge-aligned, and the data     sdc
-       pad's falling edge lags, and moving it to the                 lag them by 1.0 to 5.5 ns, aimed near 2.5 ns.
+       pad's falling edge lags, and moving it to the                 lag them by 1.0 to 5.5 ns, trimmed to the middle.
        middle breaks the neighbor's 1.0 ns hold.
 R13    A frame forwarded with a corrupted CRC counts as    minor     The neighbor counts every SOF, and both counts      model/ring.m, test=wrap
        sent here but not as received at the neighbor, so             restart when the link comes up.

@@ -29,10 +29,9 @@ Every output uses the 30 mA pad, which drives the 10 pF board load with edges of
 Every input expects edges faster than 3.5 ns at the pin, the input pad's slew limit, so a board load above 10 pF on a
 net between two chips is not allowed. The timing at the pins is given in Roseroot-DRB interface, section Ring links
 and section Host port. Those windows are at our pins, so trace skew between a clock and its data comes out of them,
-and each port's data, control and clock traces should be matched in length. Two Roseroot chips on one link also need
-the sender's data to lag its clock by at most 4.0 ns at the receiver's pins. We aim the lag near 2.5 ns at our pins,
-and its spread over the corners (Roseroot-DRB plan, section Sizes, once measured) decides how much trace skew such a
-link can take.
+and each port's data, control and clock traces should be matched in length. On a ring link between two Roseroot
+chips the receive window is wider than the transmit window, and the difference is the trace skew that section Ring
+links allows.
 
 The SPI pins are system-synchronous with 40 ns input and output delay at 10 MHz. ``spi_miso`` changes on the falling
 edge of ``spi_sck``, so the master samples it on the next rising edge.

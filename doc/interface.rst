@@ -94,8 +94,9 @@ Ring links
 
 A link carries one 9-bit symbol (``ctl``, ``data[7:0]``) on every rising edge of its clock, 100 MHz. The transmitter
 changes ``ctl`` and ``data`` 1.0 to 5.5 ns after the rising edge of its forwarded clock at the pins, and the receiver
-samples them on the next rising edge. At the receive pins, data arrive 1.0 to 4.0 ns after the rising edge of the
-receive clock.
+samples them on the next rising edge. The receiver is timed for data that arrive 0.5 to 6.0 ns after the rising edge of
+the receive clock at its pins. A link between two Roseroot chips can therefore take up to 0.5 ns of skew between its
+clock and data traces, either way.
 
 Symbols
 ~~~~~~~

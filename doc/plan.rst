@@ -319,8 +319,9 @@ comes on edge 8.
 Only the rising edge of ``clk_tx_ref`` is used on the transmit side, because the input pad's falling edge lags by
 0.55 to 2.26 ns with the board's edge rate. The forwarded ring clock is ``clk_tx_ref`` itself through
 ``drb_clock_forward``, and ``hout_clk`` comes from a flop that toggles on its rising edge. Data leave from output
-registers on the same edge, with delay cells so that they change 1.0 to 5.5 ns after the forwarded edge at the pins. We
-aim the lag near 2.5 ns, because a Roseroot neighbor needs it between 1.0 and 4.0 ns to meet its own receive budget.
+registers on the same edge, with delay cells so that they change 1.0 to 5.5 ns after the forwarded edge at the pins.
+The flow trims each chain to the middle of that window, and a Roseroot neighbor's receiver is timed for the whole
+window with trace skew to spare (Roseroot-DRB interface, section Ring links).
 ``spi_miso`` changes on the falling edge of ``spi_sck``, and the 40 ns output delay leaves 50 - 40 = 10 ns from that
 edge at the pin through the input pad, clock buffer, flop and output pad. That path is the tightest on the north edge.
 The ``hin`` capture on the falling edge sees the same slow pad edge, so its data inputs need delay cells for hold.

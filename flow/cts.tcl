@@ -245,7 +245,9 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Setup at the slow corner, hold at the fast one
+# Setup and hold, both corners
+# Hold is repaired wherever either corner misses it. On the ring receive and SPI inputs that
+# is the slow corner, where the clock tree grows more than the short path from the pad.
 # With two corners loaded, a generated clock's latency mixes them, so the forwarded ports'
 # slack here is wrong by up to 5 ns. Their chains are trimmed from single-corner sessions
 # after this one, and repair leaves their paths alone.
