@@ -128,10 +128,14 @@ if {!$test_clocks} {
   set_output_delay -clock hout_clk -clock_fall -add_delay -max 4.5 $hout_outputs
   set_output_delay -clock hout_clk -clock_fall -add_delay -min -1.0 $hout_outputs
 
-  # SPI, system-synchronous to spi_sck
+  # SPI, mode 0, system-synchronous to spi_sck
+  # The master changes spi_mosi and spi_cs_n on the falling edge of its clock and we sample
+  # on the rising edge, so both inputs count from the falling edge of spi_sck, and 40 ns
+  # leaves 10 ns before the sampling edge. spi_sck idles low, so for spi_cs_n that falling
+  # edge is the master's own, half a period before the first rising edge of a transfer.
   set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-  set_input_delay -clock spi_sck -max 40.0 $spi_inputs
-  set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+  set_input_delay -clock spi_sck -clock_fall -max 40.0 $spi_inputs
+  set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
   set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
   set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 

@@ -33,8 +33,11 @@ and each port's data, control and clock traces should be matched in length. On a
 chips the receive window is wider than the transmit window, and the difference is the trace skew that section Ring
 links allows.
 
-The SPI pins are system-synchronous with 40 ns input and output delay at 10 MHz. ``spi_miso`` changes on the falling
-edge of ``spi_sck``, so the master samples it on the next rising edge.
+The SPI pins are system-synchronous to ``spi_sck`` at up to 10 MHz, in mode 0. ``spi_mosi`` and ``spi_cs_n`` change no
+earlier than the falling edge of the master's clock and reach our pins at most 40 ns after it, which leaves 10 ns
+before the rising edge that samples them. For ``spi_cs_n`` that edge is the master's own, which does not appear on
+``spi_sck`` while it idles low (Roseroot-DRB interface, section SPI). ``spi_miso`` changes on the falling edge of
+``spi_sck`` and has 40 ns of output delay, so the master samples it on the next rising edge.
 
 Each edge has one ``VDD`` and one ``VSS`` core supply pad, and all eight are strapped to the core ring. The sign-off's
 IR check feeds the core grid at all eight, so every one of them must be bonded and fed by the package.

@@ -577,8 +577,10 @@ SPI
 ---
 
 The SPI slave works in mode 0 at up to 10 MHz, most significant bit first. ``spi_cs_n`` high resets the shift logic
-directly, so each transfer starts cleanly, even the first after reset. ``spi_mosi`` is sampled on the rising edge of
-``spi_sck`` and ``spi_miso`` changes on the falling edge.
+directly, so each transfer starts cleanly, even the first after reset. The master changes ``spi_mosi`` and
+``spi_cs_n`` on the falling edge of its clock, which idles low, so ``spi_cs_n`` falls half a period before the first
+rising edge. The chip samples ``spi_mosi`` on the rising edge of ``spi_sck``, and ``spi_miso`` changes on the falling
+edge.
 
 .. list-table::
    :header-rows: 1
