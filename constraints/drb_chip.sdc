@@ -95,13 +95,16 @@ if {![info exists drb_board] || $drb_board} {
 
 if {!$test_clocks} {
 
-  # Ring A receive, west, and ring B receive, east: data 1.0 to 4.0 ns after the clock at the pins
+  # Ring A receive, west, and ring B receive, east
+  # A Roseroot neighbor sends its data 1.0 to 5.5 ns after its forwarded clock, as our own
+  # transmit ports below do. We allow 0.5 ns of board skew between a link's clock and data
+  # either way, so the data arrive 0.5 to 6.0 ns after the receive clock at our pins.
   set rxa_inputs [get_ports {rxa_ctl rxa_data[*]}]
-  set_input_delay -clock rxa_clk -max 4.0 $rxa_inputs
-  set_input_delay -clock rxa_clk -min 1.0 $rxa_inputs
+  set_input_delay -clock rxa_clk -max 6.0 $rxa_inputs
+  set_input_delay -clock rxa_clk -min 0.5 $rxa_inputs
   set rxb_inputs [get_ports {rxb_ctl rxb_data[*]}]
-  set_input_delay -clock rxb_clk -max 4.0 $rxb_inputs
-  set_input_delay -clock rxb_clk -min 1.0 $rxb_inputs
+  set_input_delay -clock rxb_clk -max 6.0 $rxb_inputs
+  set_input_delay -clock rxb_clk -min 0.5 $rxb_inputs
 
   # Ring transmit: 4.5 ns setup and 1.0 ns hold at the neighbor, against the forwarded clock
   set txa_outputs [get_ports {txa_ctl txa_data[*]}]
@@ -125,10 +128,14 @@ if {!$test_clocks} {
   set_output_delay -clock hout_clk -clock_fall -add_delay -max 4.5 $hout_outputs
   set_output_delay -clock hout_clk -clock_fall -add_delay -min -1.0 $hout_outputs
 
-  # SPI, system-synchronous to spi_sck
+  # SPI, mode 0, system-synchronous to spi_sck
+  # The master changes spi_mosi and spi_cs_n on the falling edge of its clock and we sample
+  # on the rising edge, so both inputs count from the falling edge of spi_sck, and 40 ns
+  # leaves 10 ns before the sampling edge. spi_sck idles low, so for spi_cs_n that falling
+  # edge is the master's own, half a period before the first rising edge of a transfer.
   set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-  set_input_delay -clock spi_sck -max 40.0 $spi_inputs
-  set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+  set_input_delay -clock spi_sck -clock_fall -max 40.0 $spi_inputs
+  set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
   set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
   set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
