@@ -63,9 +63,11 @@ absorbs is given in Roseroot-DRB interface, section Transmit order.
 
 ``rst_n`` is active low and resets every domain at once without a clock. Each domain leaves reset two edges of its own
 clock after ``rst_n`` rises, so a domain whose clock is absent stays in reset until the clock arrives, which is
-harmless. After ``rst_n`` rises the sequence table is cleared in 256 core cycles, and each link comes up after two
-heartbeats from its neighbor, about 20 us with the reset value of ``HB_PERIOD``. The quiet time before the first
-receive clock edges is not a fault. SPI can be used at once, because
+harmless. After ``rst_n`` rises the sequence table is cleared in 256 core cycles. Each side sends LINK_DOWN in its
+first heartbeat slot, 10.24 us after the release with the reset value of ``HB_PERIOD``, so that a neighbor that
+stayed up learns of the reset, and comes up after the neighbor's next heartbeats, about 11 to 12 us after the release
+when the neighbor also runs the reset value. The quiet time before the first receive clock edges is part of the
+reset's fault. SPI can be used at once, because
 ``spi_cs_n`` high resets the SPI shift logic directly. ``test_mode`` and ``scan_en`` must be tied low in operation.
 
 Test

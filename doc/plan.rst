@@ -201,9 +201,10 @@ reset stalls the core side, still reach their CRC word at the pins and must be c
 to that word, passes their number through the FIFO in an entry of its own, and the link monitor adds them one a
 cycle, so the count still steps by one.
 
-When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest
-unretired frame at once and sends every good, not overwritten frame from there on, oldest first, into the other
-side's add queue, each as soon as it is held whole. The oldest frame is taken at the request because a heartbeat that
+When a side wraps, the wrap controller starts a replay and holds the side's turn. The history notes its oldest frame
+that is neither retired nor replayed at once and sends every good, not overwritten frame from there on, oldest first,
+into the other side's add queue, each as soon as it is held whole. Between replays the history keeps the point up to
+which it has replayed, so a later wrap starts after it and no frame is replayed twice. The oldest frame is taken at the request because a heartbeat that
 arrives while the last frame is still leaving already counts that frame and would retire the whole history. While
 the turn is held the switch still routes frames to the wrapped side, so they enter its history behind the unretired
 ones and the replay carries them in order. Turning them at once would let them overtake the replay and move the
