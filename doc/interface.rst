@@ -503,7 +503,8 @@ class) the next expected sequence number ``E`` and a bitmap of the 16 numbers af
 Frames are delivered one at a time, in the order of these decisions, so the host sees each key in sequence with no
 duplicate, whichever ring each frame came by, except after a late copy of a resync frame (see below). A frame
 parked for more than ``AGE_LIMIT`` ticks makes the filter skip the
-gap: ``E`` moves to the first parked number after ``E``, which is delivered with the run after it. The age is counted in steps of
+gap: ``E`` moves to the first parked number after ``E``, which is delivered with the run after it. A frame that is
+still parked after that skip asks again at each later step boundary. The age is counted in steps of
 ``Q`` ticks, a quarter of ``AGE_LIMIT`` rounded up, and the skip is requested at the fifth step boundary after the
 frame was parked, so between ``4Q`` and ``5Q`` ticks later (100 to 125 ticks with the reset value). With no other
 frame moving through the chip, the ``hout_clk`` edge that launches the first byte of the frame skipped to comes
@@ -512,7 +513,8 @@ pins. The upper end grows by 26 ns for each payload word of that frame. For exam
 ``TICK_DIV`` 27, ``Q`` is one tick of 200 ns, and for a frame with two payload words that edge comes 1,140 to
 1,442 ns after the CRC. Each ring's reorder
 buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
-reception always has free slots. Bad frames never reach the filter.
+reception always has free slots. Such a skip counts as pending until the frames it releases have been released, so
+each frame parked above 12 causes exactly one skip. Bad frames never reach the filter.
 
 A replay after a wrap or a frame turned onto the other ring can bring a resync frame a second time. ``R`` is the number
 of the resync frame that last restarted the key's window. The filter keeps ``R`` until ``E`` moves more than 16 past

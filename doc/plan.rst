@@ -27,7 +27,9 @@ Data flow
    whichever reorder engine holds them.
 #. Host frames enter through the host-in queue and go to the add queue of the transmit port for ``CONFIG.host_ring``.
 #. Each transmit port sends whole frames from its transit queue (passing and turned frames) and its add queue (host
-   frames and replays), and writes every frame it sends into its retransmit history.
+   frames and replays), and writes every frame it sends into its retransmit history. A frame that ends bad before its
+   header length, or whose words stop coming in the middle, is filled with zero words to that length and ended with
+   the inverse of its CRC, so the next node drops it without a link error.
 #. When a side wraps, frames that would leave through it are turned onto the other ring, and its unretired history is
    replayed onto the other ring.
 
@@ -176,8 +178,10 @@ run's own frames, and the new ones wait for their own entries. Because every ent
 most 17 entries are open, the numbers never alias.
 
 A reorder slot is free, filling, waiting for a verdict, parked, queued or sending. A frame older than ``AGE_LIMIT``
-ticks raises a skip request for its key and number, and the filter moves ``E`` to it. While more than ``PARK_LIMIT`` (12) of the 16 slots
-are parked, the oldest parked frame raises a skip at once. The remaining 4 slots cover the frame being received, frames
+ticks raises a skip request for its key, and the filter moves ``E`` to the first parked number after ``E``. A frame
+still parked after that skip raises another at the next step boundary. While more than ``PARK_LIMIT`` (12) of the 16
+slots are parked, the oldest parked frame raises a skip at once, and the engine raises no other park-limit skip until
+a release of the skipped key has been broadcast, so the count it compares is never stale. The remaining 4 slots cover the frame being received, frames
 waiting for their verdict and queued frames waiting for the host-out queue, so reception never runs out of slots
 because of parked frames alone.
 
@@ -293,8 +297,11 @@ heartbeat count to tx       7-bit Gray count of the frames received, free-runnin
                             it), two-flop synchronizer (it steps by one). The count at a received RESTART crosses
                             as the base in the RESTART_ACK marker word through the core to transmit FIFO, and the
                             transmit port subtracts it from the count from the answer on. The answer waits at the
-                            FIFO head for five synchronizer edges, so the count it starts from is fresh. After a
-                            transmit reset the core sends the base again in a marker word before any heartbeat.
+                            FIFO head for five synchronizer edges, so the count it starts from is fresh. The core
+                            loads an answer only once the FIFO has drained, and the transmit port drops the answer
+                            at the head unsent while a newer one is pending, so only the latest RESTART is
+                            answered. After a transmit reset the core sends the base again in a marker word before
+                            any heartbeat.
 link state, backlog flag    two-flop synchronizers on levels (``send_link_down``, backlog above
                             ``WATERMARK``, the other side's replay still sending, receive clock activity
                             toggle)
