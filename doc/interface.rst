@@ -312,7 +312,9 @@ far end confirms with RESTART_ACK:
    leaves at most 2 us after RESTART reached the receive pins, and at most 400 ns after when nothing is ahead of it.
    Every heartbeat sent after the answer carries the count restarted at that RESTART. A RESTART is answered whether the
    far end's receiver is up or failed. If a second RESTART arrives before the answer to the first has left, only the
-   second is answered, so the far end sends exactly one RESTART_ACK, with the tag of the latest RESTART.
+   second is answered, so the far end sends exactly one RESTART_ACK, with the tag of the latest RESTART. A RESTART
+   that reaches the receive pins less than 150 ns before the earlier answer leaves can no longer withdraw it, and
+   then both are answered, the earlier one with the tag that the sender now ignores.
 4. From coming up until RESTART_ACK with the tag of its latest RESTART arrives, the side retires nothing, whatever
    count the heartbeats carry. The history is still overwritten when full. After the answer, each heartbeat retires
    the entries up to its count, counted from RESTART. A RESTART_ACK with the other tag, or one that arrives while no
@@ -513,8 +515,8 @@ pins. The upper end grows by 26 ns for each payload word of that frame. For exam
 ``TICK_DIV`` 27, ``Q`` is one tick of 200 ns, and for a frame with two payload words that edge comes 1,140 to
 1,442 ns after the CRC. Each ring's reorder
 buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
-reception always has free slots. Such a skip counts as pending until the frames it releases have been released, so
-each frame parked above 12 causes exactly one skip. Bad frames never reach the filter.
+reception always has free slots. Such a skip counts as pending until a release of its key is sent or the next step
+boundary passes, so each frame parked above 12 causes one skip while the host takes its frames. Bad frames never reach the filter.
 
 A replay after a wrap or a frame turned onto the other ring can bring a resync frame a second time. ``R`` is the number
 of the resync frame that last restarted the key's window. The filter keeps ``R`` until ``E`` moves more than 16 past
