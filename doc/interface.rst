@@ -297,7 +297,8 @@ chip reset is a receiver coming up, so the reset itself sets no ``IRQ`` bit and 
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
 sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC
 word (see Frames). A frame cut upstream still leaves at its header length, so only a transmit reset (``RESET.tx`` or
-MBIST) ends a frame short on the link, and such a frame counts on neither end.
+MBIST) or the chip reset ends a frame short on the link, and such a frame counts on neither end. A frame cut before its
+header word has arrived whole is dropped at the receiver and never leaves.
 
 The two counts of a link restart at one point of its symbol stream, which the sending side marks with RESTART and the
 far end confirms with RESTART_ACK:
