@@ -67,7 +67,8 @@ harmless. After ``rst_n`` rises the sequence table is cleared in 256 core cycles
 first heartbeat slot, 10.24 us after the release with the reset value of ``HB_PERIOD``, so that a neighbor that
 stayed up learns of the reset, and comes up after the neighbor's next heartbeats, about 11 to 12 us after the release
 when the neighbor also runs the reset value. The quiet time before the first receive clock edges is part of the
-reset's fault. SPI can be used at once, because
+reset's fault. The registers are back at their reset values too, so each neighbor's ``HB_TIMEOUT`` must cover our
+reset ``HB_PERIOD`` of 1024 until the host has written its own value again. SPI can be used at once, because
 ``spi_cs_n`` high resets the SPI shift logic directly. ``test_mode`` and ``scan_en`` must be tied low in operation.
 
 Test
