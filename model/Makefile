@@ -5,7 +5,7 @@ CC ?= cc
 CFLAGS ?= -O2 -mcx16
 THREADS ?= 4
 BUILD ?= $(CURDIR)/../build/model
-MODELS = ring ring_faults ring_turn ring_broadcast seqtable
+MODELS = ring ring_faults ring_turn ring_broadcast ring_reset seqtable
 
 # Runs of ring.m with other constants
 EDITS_faults = -e 's/^  MAX_CORRUPT : 0;/  MAX_CORRUPT : 1;/' \
@@ -23,6 +23,9 @@ EDITS_turn = -e 's/^  FRAMES : 2;/  FRAMES : 3;/' -e 's/^  WINDOW : 2;/  WINDOW 
 EDITS_broadcast = -e 's/^  BROADCAST : false;/  BROADCAST : true;/' -e 's/^  MAX_FORCED : 0;/  MAX_FORCED : 1;/' \
   -e 's/^  FRAMES : 2;/  FRAMES : 1;/' -e 's/^  MAX_BREAKS : 1;/  MAX_BREAKS : 0;/' \
   -e 's/^  SIMPLE_DESTINATION : true;/  SIMPLE_DESTINATION : false;/'
+
+EDITS_reset = -e 's/^  MAX_RESETS : 0;/  MAX_RESETS : 1;/' -e 's/^  MAX_BREAKS : 1;/  MAX_BREAKS : 0;/' \
+  -e 's/^  FRAMES : 2;/  FRAMES : 1;/'
 
 .PHONY: model counterexamples
 .SECONDARY:
@@ -65,9 +68,10 @@ COUNTEREXAMPLES = \
   "ring|FIX_RESTART : true;/FIX_RESTART : false;|frame retired before the neighbor received it" \
   "ring|FIX_LINK_DOWN : true;/FIX_LINK_DOWN : false;|receiver can never come up on a working span" \
   "ring_turn@$(THREADS)|FIX_TURN_AFTER_REPLAY : true;/FIX_TURN_AFTER_REPLAY : false;|frame lost" \
-  "ring_broadcast|FIX_OWN_ODD : true;/FIX_OWN_ODD : false;|frame passes its source a second time"
+  "ring_broadcast|FIX_OWN_ODD : true;/FIX_OWN_ODD : false;|frame passes its source a second time" \
+  "ring_reset|FIX_RESET_START : true;/FIX_RESET_START : false;|frame lost"
 
-counterexamples: $(BUILD)/ring_faults.m $(BUILD)/ring_turn.m $(BUILD)/ring_broadcast.m | $(BUILD)
+counterexamples: $(BUILD)/ring_faults.m $(BUILD)/ring_turn.m $(BUILD)/ring_broadcast.m $(BUILD)/ring_reset.m | $(BUILD)
 	@n=0; for case in $(COUNTEREXAMPLES); do \
 	  n=$$((n + 1)); \
 	  model=$${case%%|*}; rest=$${case#*|}; message=$${rest##*|}; edits=$${rest%|*}; \

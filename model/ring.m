@@ -49,12 +49,19 @@ const
   FIX_TURN_AFTER_REPLAY : true;
   FIX_OWN_ODD : true;
 
+  -- Chip reset of node 1. Without FIX_RESET_START its receivers start
+  -- failed with no fault of their own and send heartbeats.
+  MAX_RESETS : 0;
+  RESET_NODE : 1;
+  FIX_RESET_START : true;
+
 type
   node_t : 0..NODES-1;
   side_t : enum { WEST, EAST };
   seq_t : 0..SEQ_MOD-1;
   wrap_t : 0..2;
   count_t : 0..COUNT_MOD-1;
+  tag_t : 0..1;
 
   kind_t : enum { HEAD, TAIL, HEARTBEAT, LINK_DOWN, RESTART, RESTART_ACK, JUNK, ABORT };
   status_t : enum { GOOD, MARKED_BAD, CRC_ERROR };
@@ -67,6 +74,8 @@ type
     count : count_t;
     serial : count_t;
     home : boolean;
+    tag : tag_t;
+    after_reset : boolean;
   end;
 
   queue_t : record
@@ -129,6 +138,8 @@ type
     restart_due : boolean;
     ack_due : boolean;
     awaiting : boolean;
+    tag : tag_t;
+    ack_tag : tag_t;
     ends_at_restart : boolean;
   end;
 
@@ -170,6 +181,12 @@ var
   corruptions : 0..MAX_CORRUPT;
   destroyed : boolean;
   overwritten : boolean;
+
+  -- chip reset of node 1: the frames it found inside node 1, and the frames
+  -- that heartbeats node 1 sent before it retired at a neighbor
+  resets : 0..MAX_RESETS;
+  inside_at_reset : array [0..FRAMES-1] of boolean;
+  retired_before_reset : array [0..FRAMES-1] of boolean;
 
 
 -- Topology
@@ -234,6 +251,17 @@ procedure pop(var q : queue_t);
 begin
   for i : 0..LINK_DEPTH-2 do
     if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    endif;
+  endfor;
+  q.count := q.count - 1;
+  undefine q.entry[q.count];
+end;
+
+procedure remove_at(var q : queue_t; position : 0..LINK_DEPTH-1);
+begin
+  for i : 0..LINK_DEPTH-2 do
+    if i >= position & i + 1 < q.count then
       q.entry[i] := q.entry[i + 1];
     endif;
   endfor;
@@ -340,7 +368,7 @@ end;
 
 -- Entries kept from before a count restart wait for their replay, and only
 -- the entries after them are matched against the count.
-procedure retire(n : node_t; s : side_t; count : count_t);
+procedure retire(n : node_t; s : side_t; count : count_t; after_reset : boolean);
 var
   ahead : count_t;
   first : 0..HISTORY;
@@ -359,6 +387,9 @@ begin
       if first < t.held then
         if (t.history[first].index + COUNT_MOD - t.retired) % COUNT_MOD < ahead then
           assert t.history[first].arrived | t.history[first].bad "frame retired before the neighbor received it";
+          if MAX_RESETS > 0 & peer(n, s) = RESET_NODE & !after_reset & t.history[first].seq < FRAMES then
+            retired_before_reset[t.history[first].seq] := true;
+          endif;
           history_remove(n, s, first);
         endif;
       endif;
@@ -422,6 +453,7 @@ begin
     if FIX_RESTART then
       tx[n][s].restart_due := true;
       tx[n][s].awaiting := true;
+      tx[n][s].tag := 1 - tx[n][s].tag;
     else
       r.rx_count := 0;
       restart_sent(n, s);
@@ -573,6 +605,13 @@ end;
 function any_parked() : boolean;
 begin
   return exists i : 1..WINDOW do parked[i] endexists;
+end;
+
+-- A frame that node 1 held at its reset after a heartbeat of node 1 had
+-- retired it at the neighbor could not be recovered.
+function lost_to_reset(seq : seq_t) : boolean;
+begin
+  return seq < FRAMES & inside_at_reset[seq] & retired_before_reset[seq];
 end;
 
 procedure deliver(seq : seq_t);
@@ -821,7 +860,7 @@ begin
           r.heartbeats := 1;
         endif;
       elsif retires(n, s) then
-        retire(n, s, sym.count);
+        retire(n, s, sym.count, sym.after_reset);
       endif;
 
     case LINK_DOWN:
@@ -834,10 +873,13 @@ begin
       assert r.route = NO_FRAME "restart inside an open frame";
       r.rx_count := 0;
       tx[n][s].ack_due := true;
+      tx[n][s].ack_tag := sym.tag;
 
     case RESTART_ACK:
       assert r.route = NO_FRAME "RESTART_ACK inside an open frame";
-      tx[n][s].awaiting := false;
+      if sym.tag = tx[n][s].tag then
+        tx[n][s].awaiting := false;
+      endif;
     endswitch;
   endalias;
 end;
@@ -900,6 +942,7 @@ startstate "links up"
       tx[n][s].restart_due := false;
       tx[n][s].ack_due := false;
       tx[n][s].awaiting := false;
+      tx[n][s].tag := 0;
       tx[n][s].ends_at_restart := false;
     endfor;
   endfor;
@@ -931,6 +974,11 @@ startstate "links up"
   corruptions := 0;
   destroyed := false;
   overwritten := false;
+  resets := 0;
+  for i : 0..FRAMES-1 do
+    inside_at_reset[i] := false;
+    retired_before_reset[i] := false;
+  endfor;
 endstartstate;
 
 
@@ -1019,6 +1067,7 @@ ruleset n : node_t; s : side_t do
     else
       sym.kind := HEARTBEAT;
       sym.count := rx[n][s].rx_count;
+      sym.after_reset := n = RESET_NODE & resets > 0;
     endif;
     send(n, s, sym);
   endrule;
@@ -1033,6 +1082,7 @@ ruleset n : node_t; s : side_t do
   begin
     undefine sym;
     sym.kind := RESTART;
+    sym.tag := tx[n][s].tag;
     restart_sent(n, s);
     tx[n][s].restart_due := false;
     send(n, s, sym);
@@ -1046,7 +1096,9 @@ ruleset n : node_t; s : side_t do
   begin
     undefine sym;
     sym.kind := RESTART_ACK;
+    sym.tag := tx[n][s].ack_tag;
     tx[n][s].ack_due := false;
+    undefine tx[n][s].ack_tag;
     send(n, s, sym);
   endrule;
 
@@ -1178,6 +1230,114 @@ ruleset n : node_t; s : side_t; i : 0..LINK_DEPTH-1 do
 endruleset;
 
 
+-- Chip reset of node 1
+
+procedure note_inside(seq : seq_t);
+begin
+  if seq < FRAMES then
+    inside_at_reset[seq] := true;
+  endif;
+end;
+
+-- Everything inside node 1 is lost. The links keep what is on them, the rest
+-- of a frame that node 1 was receiving arrives as stray bytes, and a frame
+-- that node 1 was sending is cut. The reset waits for room for that cut on a
+-- full link, which only delays it past a receive at the far end.
+rule "chip reset of node 1"
+  resets < MAX_RESETS
+  & forall s : side_t do
+      !(tx[RESET_NODE][s].open & !link[RESET_NODE][s].broken & !link[RESET_NODE][s].cut
+        & link[RESET_NODE][s].queue.count = LINK_DEPTH)
+    endforall
+==>
+var
+  far : node_t;
+  found : boolean;
+  sym : symbol_t;
+begin
+  resets := resets + 1;
+
+  for s : side_t do
+    alias t : tx[RESET_NODE][s]; r : rx[RESET_NODE][s] do
+      -- frames lost with node 1
+      for i : 0..TRANSIT_DEPTH-1 do
+        if i < t.transit.count then
+          if t.transit.entry[i].kind = HEAD then
+            note_inside(t.transit.entry[i].seq);
+          endif;
+        endif;
+      endfor;
+      for i : 0..ADD_DEPTH-1 do
+        if i < t.add.count then
+          note_inside(t.add.entry[i].seq);
+        endif;
+      endfor;
+      if t.open & t.held > 0 then
+        note_inside(t.history[t.held - 1].seq);
+      endif;
+
+      -- rest of the frame being received
+      far := peer(RESET_NODE, s);
+      if r.route != NO_FRAME then
+        found := false;
+        for i : 0..LINK_DEPTH-1 do
+          if !found & i < link[far][other(s)].queue.count then
+            if link[far][other(s)].queue.entry[i].kind = TAIL | link[far][other(s)].queue.entry[i].kind = ABORT then
+              found := true;
+              remove_at(link[far][other(s)].queue, i);
+            endif;
+          endif;
+        endfor;
+        if !found then
+          link[far][other(s)].cut := true;
+        endif;
+      endif;
+
+      -- frame being sent
+      if t.open & !link[RESET_NODE][s].broken then
+        if link[RESET_NODE][s].cut then
+          link[RESET_NODE][s].cut := false;
+        else
+          undefine sym;
+          sym.kind := ABORT;
+          push(link[RESET_NODE][s].queue, sym);
+        endif;
+      endif;
+
+      empty(t.transit);
+      t.owned := false;
+      undefine t.owner;
+      undefine t.add;
+      t.add.count := 0;
+      t.open := false;
+      undefine t.history;
+      t.held := 0;
+      t.sent := 0;
+      t.retired := 0;
+      t.replay := false;
+      t.restart_due := false;
+      t.ack_due := false;
+      undefine t.ack_tag;
+      t.awaiting := false;
+      -- first RESTART after the reset carries tag 0
+      t.tag := 1;
+      t.ends_at_restart := false;
+
+      r.failed := true;
+      r.hears := !FIX_RESET_START;
+      r.reported := !FIX_RESET_START;
+      r.heartbeats := 0;
+      r.rx_count := 0;
+      r.route := NO_FRAME;
+      undefine r.out_side;
+      undefine r.slot;
+      undefine r.seq;
+      forced[RESET_NODE][s] := false;
+    endalias;
+  endfor;
+endrule;
+
+
 -- Reorder engines and the release sequencer
 
 ruleset s : side_t; i : 0..SLOTS-1 do
@@ -1233,8 +1393,8 @@ rule "skip an aged gap"
   quiescent() & any_parked() & !control_pending()
 ==>
 begin
-  assert destroyed | overwritten "gap skipped although every frame could be recovered";
   while !parked[1] do
+    assert destroyed | overwritten | lost_to_reset(expected) "gap skipped although every frame could be recovered";
     advance_window();
   endwhile;
   advance_window();
@@ -1251,7 +1411,8 @@ begin
   assert forall s : side_t do forall i : 0..SLOTS-1 do slot[s][i].state = FREE endforall endforall
     "reorder slot left holding a frame";
   -- A forced wrap together with a break is two faults, after which a frame may be lost.
-  assert destroyed | overwritten | (forcings > 0 & breaks > 0) | forall i : 0..FRAMES-1 do delivered[i] endforall
+  assert destroyed | overwritten | (forcings > 0 & breaks > 0)
+    | forall i : 0..FRAMES-1 do delivered[i] | lost_to_reset(i) endforall
     "frame lost";
   assert !BROADCAST | destroyed | overwritten | (forcings > 0 & breaks > 0)
     | forall i : 0..FRAMES-1 do copied[i] endforall
