@@ -294,6 +294,13 @@ reset restarted is ever matched against its old sent count. Two chips reset toge
 its fault on the other's LINK_DOWN, and both come up after two heartbeats. The first change of a wrap pin after the
 chip reset is a receiver coming up, so the reset itself sets no ``IRQ`` bit and ``fault_irq`` stays 0.
 
+A chip reset loses for good only the frames that our heartbeats had already retired at the neighbor and that were
+still inside the chip, in a queue or partly sent. A neighbor whose RESTART exchange our reset interrupts comes up
+again and sends a new RESTART with the other tag, so the answer to the old one cannot end its wait. Our own first
+RESTART after the reset carries tag 0, which an answer to a RESTART from before the reset may carry too. That answer
+arrives before our receiver comes up, and so is ignored, as long as ``HB_PERIOD`` on both ends is longer than twice
+the cable delay.
+
 Each side keeps two frame counts: the frames received from its neighbor, which its heartbeats carry, and the frames
 sent to that neighbor, against which the neighbor's heartbeats are matched. Both take only frames that reach their CRC
 word (see Frames). A frame cut upstream still leaves at its header length, so only a transmit reset (``RESET.tx`` or
