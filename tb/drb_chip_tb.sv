@@ -737,49 +737,39 @@ module drb_chip_tb;
     model.offer_host(f, STREAM_HOST);
   endtask
 
-  // A passing frame whose header gives a length above 16, or a header-only frame cut in its CRC, ends as bad
-  // after the header, and a bad frame is passed on with the inverse of the CRC computed over what was sent.
-  // The far neighbor therefore sees the header and that CRC word. After a header above 16 it then sees a
-  // control symbol where the payload should follow.
-  task automatic bad_header_passes(int side, int seq, int length, int cut, string what);
+  // A passing frame cut short upstream leaves whole or not at all. With its header received and a length of
+  // at most 16, the far neighbor gets it once, at the header's length, with zero words after the words received
+  // and the inverted CRC. Cut in its header, or with a length above 16, nothing of it leaves. Either way the
+  // chip counts exactly one link error.
+  task automatic cut_passing_frame(int side, int seq, int length, int cut);
     int port = side == SIDE_WEST ? PORT_TXA : PORT_TXB;
     int logged = side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size();
-    bit found = 1'b0;
-    bit [7:0] header_bytes[$];
+    int copies = 0;
+    string what = $sformatf("passing frame of length %0d cut after %0d bytes", length, cut);
     bit [31:0] data;
     drb_frame f = directed_frame(side == SIDE_WEST ? 6 : 7, side == SIDE_WEST ? 35 : 58, 0, seq, length);
+    drb_frame expected;
 
     f.crc_mode = CRC_TRUNCATED;
     f.truncate_bytes = cut;
-    for (int b = 3; b >= 0; b--)
-      header_bytes.push_back(f.words[0][8 * b +: 8]);
-    model.bad_tolerated[port] = 1;
-    if (side == SIDE_WEST)
-      east.tolerant = 1'b1;
-    else
-      west.tolerant = 1'b1;
-    send_and_settle(side, f, 1000.0);
-    model.bad_tolerated[port] = 0;
-    east.tolerant = 1'b0;
-    west.tolerant = 1'b0;
+    expected = f.forwarded_cut();
+    send_and_settle(side, f, 1500.0);
 
     for (int i = logged; i < (side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size()); i++) begin
       drb_frame got = side == SIDE_WEST ? east.rx_log[i] : west.rx_log[i];
-      if (got.words.size() > 0 && got.words[0] == f.words[0]) begin
-        found = 1'b1;
-        // a header-only frame parses whole at the neighbor, which takes the CRC word off
-        if (length == 0 ? got.words.size() != 1 || got.crc_mode != CRC_INVERTED
-                        : got.words.size() != 2 || got.words[1] != ~crc32_bytes(header_bytes))
-          fail($sformatf("%s: %s passed on as %0d words, expected the header and %s",
-                         port_name(port), what, got.words.size(), "the inverted CRC"));
-      end
+      copies++;
+      if (cut < 4 || length > 16)
+        fail($sformatf("%s: %s left as %s, %0d words, verdict %0d, expected nothing", port_name(port), what,
+                       got.text(), got.words.size(), got.crc_mode));
+      else if (!got.same_content(expected) || got.crc_mode != CRC_INVERTED)
+        fail($sformatf("%s: %s left as %s, %0d words, verdict %0d, expected %0d words with the inverted CRC",
+                       port_name(port), what, got.text(), got.words.size(), got.crc_mode, expected.words.size()));
     end
-    if (!found)
-      fail($sformatf("%s: %s not passed on as bad", port_name(port), what));
+    if (cut >= 4 && length <= 16 && copies != 1)
+      fail($sformatf("%s: %s left %0d times, expected once", port_name(port), what, copies));
 
     spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
-    check_range($sformatf("link errors after a passing %s", what), data, expected_errors[side],
-                expected_errors[side] + 1);
+    check_equal($sformatf("link errors after a %s", what), data, expected_errors[side] + 1);
     expected_errors[side] = data;
   endtask
 
@@ -881,6 +871,7 @@ module drb_chip_tb;
     for (int side = SIDE_WEST; side <= SIDE_EAST; side++) begin
       int cut[11] = '{0, 1, 2, 3, 4, 8, 16, 17, 18, 19, 6};
       int cut_length[11] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1};
+      int passing_cut[7] = '{20, 2, 4, 8, 40, 52, 54};
       bit [31:0] data;
       foreach (cut[i]) begin
         f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 600 + i, cut_length[i]);
@@ -921,14 +912,16 @@ module drb_chip_tb;
       f.truncate_bytes = 4;
       send_and_settle(side, f, 300.0);
       spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
-      check_range("link errors after a header with length 20", data, expected_errors[side],
-                  expected_errors[side] + 1);
+      check_equal("link errors after a header with length 20", data, expected_errors[side] + 1);
       expected_errors[side] = data;
-      bad_header_passes(side, 620, 20, 4, "frame with header length 20");
 
-      // A header-only frame cut in its CRC ends on its header, which is passed on as bad
+      // passing frames cut upstream, and headers with a length above 16
+      cut_passing_frame(side, 620, 20, 4);
+      cut_passing_frame(side, 621, 20, 36);
       for (int cut = 4; cut < 8; cut++)
-        bad_header_passes(side, 621 + cut, 0, cut, $sformatf("header-only frame cut after %0d bytes", cut));
+        cut_passing_frame(side, 621 + cut, 0, cut);
+      foreach (passing_cut[i])
+        cut_passing_frame(side, 640 + i, 12, passing_cut[i]);
       send_and_settle(side, directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 605, 2));
       send_and_settle(side, directed_frame(side == SIDE_WEST ? 4 : 5, side == SIDE_WEST ? 34 : 57, 0, 70, 3));
     end
@@ -3090,42 +3083,54 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
-  // A passing frame cut in its payload leaves on txa short of its header length, so neither end counts it. The
-  // heartbeat from the east that follows the next frame retires that frame too, and a forced wrap of the east
-  // side then has nothing to replay.
-  task automatic cut_frame_not_counted();
+  // A passing frame cut in its payload leaves on txa at its header length with the inverted CRC, so both ends
+  // count it. The east heartbeat after it retires it, and the two frames sent after that heartbeat must then be
+  // replayed by a forced wrap of the east side. A chip that left the cut frame out of its sent count would take
+  // that heartbeat as one frame ahead and retire the first of them unsent. Once the side turns, a cut frame
+  // leaves whole on txb with wrap count 1.
+  task automatic cut_frame_counted();
     realtime waited;
     int retired;
+    int east_logged = east.rx_log.size();
     bit [31:0] data;
     drb_frame cut = ring_frame(SIDE_WEST, KIND_PASS, 8);
+    drb_frame turned = ring_frame(SIDE_WEST, KIND_PASS, 12);
 
     cut.crc_mode = CRC_TRUNCATED;
     cut.truncate_bytes = 20;
-    wait_heartbeat_sent(SIDE_EAST);
-    model.bad_tolerated[PORT_TXA] = 1;
-    east.tolerant = 1'b1;
-    send_ring(SIDE_WEST, cut);
-    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2), 1000.0);
-    model.bad_tolerated[PORT_TXA] = 0;
-    east.tolerant = 1'b0;
-    spi_read(REG_CNT_ERR_WEST, data);
-    check_range("link errors after a passing frame cut in its payload", data, expected_errors[SIDE_WEST],
-                expected_errors[SIDE_WEST] + 1);
-    expected_errors[SIDE_WEST] = data;
+    send_and_settle(SIDE_WEST, cut, 1000.0);
+    expected_errors[SIDE_WEST]++;
+    expect_counter("CNT_ERR_WEST after a passing frame cut in its payload", REG_CNT_ERR_WEST,
+                   expected_errors[SIDE_WEST]);
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].words[0] == cut.words[0] && east.rx_log[i].crc_mode != CRC_INVERTED)
+        fail($sformatf("txa: passing frame cut after 20 bytes left as %0d words, verdict %0d, expected %0d words %s",
+                       east.rx_log[i].words.size(), east.rx_log[i].crc_mode, cut.words.size(),
+                       "with the inverted CRC"));
 
     wait_heartbeat_sent(SIDE_EAST);
+    east.heartbeat_enable = 1'b0;
     retired = east.last_heartbeat_sent;
-    #(500ns);
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2));
+    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 3), 1000.0);
     spi_write(REG_CONFIG, NODE | 32'h200);
     wait_pin("wrap_east", 1'b1, 1000.0, waited);
     model.wrap_east = 1'b1;
+    east.heartbeat_enable = 1'b1;
     #(1us);
     expect_replays(SIDE_EAST, retired);
     drain(10000.0);
+
+    turned.crc_mode = CRC_TRUNCATED;
+    turned.truncate_bytes = 20;
+    send_and_settle(SIDE_WEST, turned, 1500.0);
+    expected_errors[SIDE_WEST]++;
     spi_write(REG_CONFIG, NODE);
     wait_pin("wrap_east", 1'b0, 1000.0, waited);
     model.wrap_east = 1'b0;
     drain(10000.0);
+    expect_counter("CNT_ERR_WEST after a turned frame cut in its payload", REG_CNT_ERR_WEST,
+                   expected_errors[SIDE_WEST]);
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
@@ -3859,7 +3864,7 @@ module drb_chip_tb;
         test_replay_start();
         test_turn_hold();
         turn_ends_mid_frame();
-        cut_frame_not_counted();
+        cut_frame_counted();
         replay_falls_behind();
         replay_behind_idle_ring();
         replay_cut_by_tx_reset();

@@ -165,6 +165,18 @@ package drb_tb_pkg;
           void'(data.pop_back());
     endfunction
 
+    // A node forwards a frame cut upstream at its header's length: the words it received whole, zero words up to
+    // the length and the inverse of the CRC over what it sent. The bench cuts passing frames only in the header,
+    // at a word boundary of the payload or in the CRC, since the rule leaves open what a partial word becomes.
+    function drb_frame forwarded_cut();
+      drb_frame f = copy();
+      int whole = truncate_bytes / 4;
+      for (int i = whole; i < f.words.size(); i++)
+        f.words[i] = 0;
+      f.crc_mode = CRC_INVERTED;
+      return f;
+    endfunction
+
     function bit same_content(drb_frame other);
       if (other.words.size() != words.size())
         return 0;
@@ -484,8 +496,12 @@ package drb_tb_pkg;
       int port;
       int wrap_out;
 
-      if (f.crc_mode == CRC_TRUNCATED)
-        return;
+      // a frame cut in its header, or one whose header gives a length above 16, is never forwarded
+      if (f.crc_mode == CRC_TRUNCATED) begin
+        if (f.truncate_bytes < 4 || f.payload_length() > 16)
+          return;
+        f = f.forwarded_cut();
+      end
       if (f.src() == node_id && ((f.wrap % 2) == 0 || wrap_west || wrap_east)) begin
         stripped++;
         return;
