@@ -3637,6 +3637,68 @@ module drb_chip_tb;
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
   endtask
 
+  // Fourteen keys on ring A each park one frame behind a gap of one, 3 us apart, with AGE_LIMIT far out of
+  // reach. The 13th and the 14th parked frame must each skip exactly one gap, that of the oldest key still
+  // parked, and the frames that then close the other twelve gaps are delivered with the parked ones.
+  task automatic park_limit();
+    localparam int KEYS = 14;
+    localparam int FIRST_SEQ = 900;
+    int skips_before;
+    int headers_before;
+    bit skip_read = 1'b0;
+    bit [31:0] skips_at_13;
+    bit [31:0] data;
+    drb_frame parked[KEYS];
+
+    spi_write(REG_AGE_LIMIT, 60000);
+    spi_read(REG_CNT_SKIP, data);
+    skips_before = data;
+
+    // one frame of each key delivered, with the resync flag, so that earlier windows do not matter
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ, 1, 1'b1));
+    settle(SIDE_WEST, 1500.0);
+
+    for (int k = 0; k < KEYS; k++) begin
+      headers_before = hout_start_header.size();
+      parked[k] = directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ + 2, 1);
+      send_ring(SIDE_WEST, parked[k]);
+      if (k >= 12)
+        model.age_key((NODE + 1 + k - 12) * 4 + 1);
+      if (k == 12)
+        fork
+          begin
+            #(1us);
+            spi_read(REG_CNT_SKIP, skips_at_13);
+            skip_read = 1'b1;
+          end
+        join_none
+      #(3us);
+
+      // the host sees the frame skipped to, and nothing else
+      if (hout_start_header.size() - headers_before != (k >= 12 ? 1 : 0))
+        fail($sformatf("hout: %0d frames delivered after parked frame %0d, expected %0d",
+                       hout_start_header.size() - headers_before, k + 1, k >= 12 ? 1 : 0));
+      for (int i = headers_before; i < hout_start_header.size(); i++)
+        if (k < 12 || hout_start_header[i] != parked[k - 12].words[0])
+          fail($sformatf("hout: frame of source %0d sequence %0d delivered after parked frame %0d",
+                         hout_start_header[i][25:20], hout_start_header[i][17:6], k + 1));
+    end
+    wait (skip_read);
+    check_equal("CNT_SKIP after the 13th parked frame", skips_at_13, skips_before + 1);
+    expect_counter("CNT_SKIP after the 14th parked frame", REG_CNT_SKIP, skips_before + 2);
+
+    // the gaps close, behind the window for the two keys skipped
+    headers_before = hout_start_header.size();
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ + 1, 1));
+    settle(SIDE_WEST, 3000.0);
+    check_equal("frames delivered when the gaps close", hout_start_header.size() - headers_before, 2 * (KEYS - 2));
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+  endtask
+
   // register map, SPI framing, interrupts
   task automatic spi_pattern(bit [6:0] address, bit [31:0] mask, bit [31:0] restore);
     spi_write(address, 32'hFFFF_FFFF);
@@ -3873,6 +3935,7 @@ module drb_chip_tb;
       "reorder": begin
         test_reorder();
         test_age_skip_timing();
+        park_limit();
       end
       "resync_reuse": test_resync_reuse();
       "crc": test_crc();
