@@ -3431,6 +3431,94 @@ module drb_chip_tb;
     model.wrap_west = 1'b0;
   endtask
 
+  // Ten long frames leave on txb with no heartbeat from the west to retire them. A forced west wrap replays them
+  // and is lifted while the replay runs, which then ends with the tenth. Four more frames leave on txb 3 us
+  // later, and 3 us after that the west neighbor sends LINK_DOWN. The ten have left the history as they were
+  // read, so the replay of this wrap carries the four alone.
+  task automatic replay_not_repeated();
+    localparam int FIRST = 10;
+    localparam int LATER = 4;
+    realtime waited;
+    int retired;
+    int west_logged;
+    int east_logged;
+    int replays_before;
+    int seen;
+    bit [31:0] lost_west;
+    bit [31:0] replay_count;
+    drb_frame first[$];
+    drb_frame later[$];
+
+    spi_write(REG_HB_TIMEOUT, 1000);
+    spi_read(REG_CNT_LOST_WEST, lost_west);
+    spi_read(REG_CNT_REPLAY, replay_count);
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < FIRST; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    drain(20000.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      first.push_back(west.rx_log[i]);
+    check_equal("frames out of txb before the forced wrap", first.size(), FIRST);
+
+    // forced wrap, lifted about 4 us later with the replay still running
+    replays_before = expected_replays;
+    spi_write(REG_CONFIG, NODE | 32'h100);
+    wait_pin("wrap_west", 1'b1, 1000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+    check_equal("frames due for the forced wrap's replay", expected_replays - replays_before, FIRST);
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_west", 1'b0, 1000.0, waited);
+    model.wrap_west = 1'b0;
+    drain(20000.0);
+    #(1us);
+
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < LATER; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    settle(SIDE_EAST, 1000.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      later.push_back(west.rx_log[i]);
+    check_equal("frames out of txb after the replay", later.size(), LATER);
+
+    // LINK_DOWN from the west, which goes out in its next heartbeat slot
+    #(2us);
+    east_logged = east.rx_log.size();
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    foreach (later[i]) begin
+      drb_frame f = later[i].copy();
+      model.expect_replay(f, PORT_TXA, f.wrap + 1, later[i]);
+    end
+    expected_replays += LATER;
+    drain(20000.0);
+
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      foreach (first[k])
+        if (east.rx_log[i].same_content(first[k]))
+          fail($sformatf("txa: frame %0d of the first replay %s replayed again after LINK_DOWN", k, first[k].text()));
+    foreach (later[k]) begin
+      seen = 0;
+      for (int i = east_logged; i < east.rx_log.size(); i++)
+        seen += east.rx_log[i].same_content(later[k]);
+      if (seen != 1)
+        fail($sformatf("txa: later frame %0d %s replayed %0d times after LINK_DOWN, expected once", k,
+                       later[k].text(), seen));
+    end
+    expect_counter("CNT_REPLAY after two replays", REG_CNT_REPLAY, replay_count + FIRST + LATER);
+    expect_counter("CNT_LOST_WEST after two replays", REG_CNT_LOST_WEST, lost_west);
+
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_TIMEOUT, 100);
+  endtask
+
   // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
   // fast, so txb sends one every 740 ns. Sixteen of them leave unretired before the west side wraps on LINK_DOWN
   // and 100 more after it. txa keeps pace with a single IDLE after each replayed frame, but reading a frame out
@@ -3930,6 +4018,7 @@ module drb_chip_tb;
         replay_falls_behind();
         replay_behind_idle_ring();
         replay_cut_by_tx_reset();
+        replay_not_repeated();
         replay_loss_check("at the end of the run");
       end
       "reorder": begin
