@@ -745,49 +745,39 @@ module drb_chip_tb;
     model.offer_host(f, STREAM_HOST);
   endtask
 
-  // A passing frame whose header gives a length above 16, or a header-only frame cut in its CRC, ends as bad
-  // after the header, and a bad frame is passed on with the inverse of the CRC computed over what was sent.
-  // The far neighbor therefore sees the header and that CRC word. After a header above 16 it then sees a
-  // control symbol where the payload should follow.
-  task automatic bad_header_passes(int side, int seq, int length, int cut, string what);
+  // A passing frame cut short upstream leaves whole or not at all. With its header received and a length of
+  // at most 16, the far neighbor gets it once, at the header's length, with zero words after the words received
+  // and the inverted CRC. Cut in its header, or with a length above 16, nothing of it leaves. Either way the
+  // chip counts exactly one link error.
+  task automatic cut_passing_frame(int side, int seq, int length, int cut);
     int port = side == SIDE_WEST ? PORT_TXA : PORT_TXB;
     int logged = side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size();
-    bit found = 1'b0;
-    bit [7:0] header_bytes[$];
+    int copies = 0;
+    string what = $sformatf("passing frame of length %0d cut after %0d bytes", length, cut);
     bit [31:0] data;
     drb_frame f = directed_frame(side == SIDE_WEST ? 6 : 7, side == SIDE_WEST ? 35 : 58, 0, seq, length);
+    drb_frame expected;
 
     f.crc_mode = CRC_TRUNCATED;
     f.truncate_bytes = cut;
-    for (int b = 3; b >= 0; b--)
-      header_bytes.push_back(f.words[0][8 * b +: 8]);
-    model.bad_tolerated[port] = 1;
-    if (side == SIDE_WEST)
-      east.tolerant = 1'b1;
-    else
-      west.tolerant = 1'b1;
-    send_and_settle(side, f, 1000.0);
-    model.bad_tolerated[port] = 0;
-    east.tolerant = 1'b0;
-    west.tolerant = 1'b0;
+    expected = f.forwarded_cut();
+    send_and_settle(side, f, 1500.0);
 
     for (int i = logged; i < (side == SIDE_WEST ? east.rx_log.size() : west.rx_log.size()); i++) begin
       drb_frame got = side == SIDE_WEST ? east.rx_log[i] : west.rx_log[i];
-      if (got.words.size() > 0 && got.words[0] == f.words[0]) begin
-        found = 1'b1;
-        // a header-only frame parses whole at the neighbor, which takes the CRC word off
-        if (length == 0 ? got.words.size() != 1 || got.crc_mode != CRC_INVERTED
-                        : got.words.size() != 2 || got.words[1] != ~crc32_bytes(header_bytes))
-          fail($sformatf("%s: %s passed on as %0d words, expected the header and %s",
-                         port_name(port), what, got.words.size(), "the inverted CRC"));
-      end
+      copies++;
+      if (cut < 4 || length > 16)
+        fail($sformatf("%s: %s left as %s, %0d words, verdict %0d, expected nothing", port_name(port), what,
+                       got.text(), got.words.size(), got.crc_mode));
+      else if (!got.same_content(expected) || got.crc_mode != CRC_INVERTED)
+        fail($sformatf("%s: %s left as %s, %0d words, verdict %0d, expected %0d words with the inverted CRC",
+                       port_name(port), what, got.text(), got.words.size(), got.crc_mode, expected.words.size()));
     end
-    if (!found)
-      fail($sformatf("%s: %s not passed on as bad", port_name(port), what));
+    if (cut >= 4 && length <= 16 && copies != 1)
+      fail($sformatf("%s: %s left %0d times, expected once", port_name(port), what, copies));
 
     spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
-    check_range($sformatf("link errors after a passing %s", what), data, expected_errors[side],
-                expected_errors[side] + 1);
+    check_equal($sformatf("link errors after a %s", what), data, expected_errors[side] + 1);
     expected_errors[side] = data;
   endtask
 
@@ -889,6 +879,7 @@ module drb_chip_tb;
     for (int side = SIDE_WEST; side <= SIDE_EAST; side++) begin
       int cut[11] = '{0, 1, 2, 3, 4, 8, 16, 17, 18, 19, 6};
       int cut_length[11] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1};
+      int passing_cut[7] = '{20, 2, 4, 8, 40, 52, 54};
       bit [31:0] data;
       foreach (cut[i]) begin
         f = directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 600 + i, cut_length[i]);
@@ -929,14 +920,16 @@ module drb_chip_tb;
       f.truncate_bytes = 4;
       send_and_settle(side, f, 300.0);
       spi_read(side == SIDE_WEST ? REG_CNT_ERR_WEST : REG_CNT_ERR_EAST, data);
-      check_range("link errors after a header with length 20", data, expected_errors[side],
-                  expected_errors[side] + 1);
+      check_equal("link errors after a header with length 20", data, expected_errors[side] + 1);
       expected_errors[side] = data;
-      bad_header_passes(side, 620, 20, 4, "frame with header length 20");
 
-      // A header-only frame cut in its CRC ends on its header, which is passed on as bad
+      // passing frames cut upstream, and headers with a length above 16
+      cut_passing_frame(side, 620, 20, 4);
+      cut_passing_frame(side, 621, 20, 36);
       for (int cut = 4; cut < 8; cut++)
-        bad_header_passes(side, 621 + cut, 0, cut, $sformatf("header-only frame cut after %0d bytes", cut));
+        cut_passing_frame(side, 621 + cut, 0, cut);
+      foreach (passing_cut[i])
+        cut_passing_frame(side, 640 + i, 12, passing_cut[i]);
       send_and_settle(side, directed_frame(NODE, side == SIDE_WEST ? 20 : 44, 1, 605, 2));
       send_and_settle(side, directed_frame(side == SIDE_WEST ? 4 : 5, side == SIDE_WEST ? 34 : 57, 0, 70, 3));
     end
@@ -3230,42 +3223,54 @@ module drb_chip_tb;
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
-  // A passing frame cut in its payload leaves on txa short of its header length, so neither end counts it. The
-  // heartbeat from the east that follows the next frame retires that frame too, and a forced wrap of the east
-  // side then has nothing to replay.
-  task automatic cut_frame_not_counted();
+  // A passing frame cut in its payload leaves on txa at its header length with the inverted CRC, so both ends
+  // count it. The east heartbeat after it retires it, and the two frames sent after that heartbeat must then be
+  // replayed by a forced wrap of the east side. A chip that left the cut frame out of its sent count would take
+  // that heartbeat as one frame ahead and retire the first of them unsent. Once the side turns, a cut frame
+  // leaves whole on txb with wrap count 1.
+  task automatic cut_frame_counted();
     realtime waited;
     int retired;
+    int east_logged = east.rx_log.size();
     bit [31:0] data;
     drb_frame cut = ring_frame(SIDE_WEST, KIND_PASS, 8);
+    drb_frame turned = ring_frame(SIDE_WEST, KIND_PASS, 12);
 
     cut.crc_mode = CRC_TRUNCATED;
     cut.truncate_bytes = 20;
-    wait_heartbeat_sent(SIDE_EAST);
-    model.bad_tolerated[PORT_TXA] = 1;
-    east.tolerant = 1'b1;
-    send_ring(SIDE_WEST, cut);
-    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2), 1000.0);
-    model.bad_tolerated[PORT_TXA] = 0;
-    east.tolerant = 1'b0;
-    spi_read(REG_CNT_ERR_WEST, data);
-    check_range("link errors after a passing frame cut in its payload", data, expected_errors[SIDE_WEST],
-                expected_errors[SIDE_WEST] + 1);
-    expected_errors[SIDE_WEST] = data;
+    send_and_settle(SIDE_WEST, cut, 1000.0);
+    expected_errors[SIDE_WEST]++;
+    expect_counter("CNT_ERR_WEST after a passing frame cut in its payload", REG_CNT_ERR_WEST,
+                   expected_errors[SIDE_WEST]);
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].words[0] == cut.words[0] && east.rx_log[i].crc_mode != CRC_INVERTED)
+        fail($sformatf("txa: passing frame cut after 20 bytes left as %0d words, verdict %0d, expected %0d words %s",
+                       east.rx_log[i].words.size(), east.rx_log[i].crc_mode, cut.words.size(),
+                       "with the inverted CRC"));
 
     wait_heartbeat_sent(SIDE_EAST);
+    east.heartbeat_enable = 1'b0;
     retired = east.last_heartbeat_sent;
-    #(500ns);
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2));
+    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 3), 1000.0);
     spi_write(REG_CONFIG, NODE | 32'h200);
     wait_pin("wrap_east", 1'b1, 1000.0, waited);
     model.wrap_east = 1'b1;
+    east.heartbeat_enable = 1'b1;
     #(1us);
     expect_replays(SIDE_EAST, retired);
     drain(10000.0);
+
+    turned.crc_mode = CRC_TRUNCATED;
+    turned.truncate_bytes = 20;
+    send_and_settle(SIDE_WEST, turned, 1500.0);
+    expected_errors[SIDE_WEST]++;
     spi_write(REG_CONFIG, NODE);
     wait_pin("wrap_east", 1'b0, 1000.0, waited);
     model.wrap_east = 1'b0;
     drain(10000.0);
+    expect_counter("CNT_ERR_WEST after a turned frame cut in its payload", REG_CNT_ERR_WEST,
+                   expected_errors[SIDE_WEST]);
     expect_counter("CNT_REPLAY", REG_CNT_REPLAY, expected_replays + model.deferred_replays - replays_lost());
   endtask
 
@@ -3566,6 +3571,94 @@ module drb_chip_tb;
     model.wrap_west = 1'b0;
   endtask
 
+  // Ten long frames leave on txb with no heartbeat from the west to retire them. A forced west wrap replays them
+  // and is lifted while the replay runs, which then ends with the tenth. Four more frames leave on txb 3 us
+  // later, and 3 us after that the west neighbor sends LINK_DOWN. The ten have left the history as they were
+  // read, so the replay of this wrap carries the four alone.
+  task automatic replay_not_repeated();
+    localparam int FIRST = 10;
+    localparam int LATER = 4;
+    realtime waited;
+    int retired;
+    int west_logged;
+    int east_logged;
+    int replays_before;
+    int seen;
+    bit [31:0] lost_west;
+    bit [31:0] replay_count;
+    drb_frame first[$];
+    drb_frame later[$];
+
+    spi_write(REG_HB_TIMEOUT, 1000);
+    spi_read(REG_CNT_LOST_WEST, lost_west);
+    spi_read(REG_CNT_REPLAY, replay_count);
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < FIRST; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    drain(20000.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      first.push_back(west.rx_log[i]);
+    check_equal("frames out of txb before the forced wrap", first.size(), FIRST);
+
+    // forced wrap, lifted about 4 us later with the replay still running
+    replays_before = expected_replays;
+    spi_write(REG_CONFIG, NODE | 32'h100);
+    wait_pin("wrap_west", 1'b1, 1000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+    check_equal("frames due for the forced wrap's replay", expected_replays - replays_before, FIRST);
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_west", 1'b0, 1000.0, waited);
+    model.wrap_west = 1'b0;
+    drain(20000.0);
+    #(1us);
+
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < LATER; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    settle(SIDE_EAST, 1000.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      later.push_back(west.rx_log[i]);
+    check_equal("frames out of txb after the replay", later.size(), LATER);
+
+    // LINK_DOWN from the west, which goes out in its next heartbeat slot
+    #(2us);
+    east_logged = east.rx_log.size();
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    foreach (later[i]) begin
+      drb_frame f = later[i].copy();
+      model.expect_replay(f, PORT_TXA, f.wrap + 1, later[i]);
+    end
+    expected_replays += LATER;
+    drain(20000.0);
+
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      foreach (first[k])
+        if (east.rx_log[i].same_content(first[k]))
+          fail($sformatf("txa: frame %0d of the first replay %s replayed again after LINK_DOWN", k, first[k].text()));
+    foreach (later[k]) begin
+      seen = 0;
+      for (int i = east_logged; i < east.rx_log.size(); i++)
+        seen += east.rx_log[i].same_content(later[k]);
+      if (seen != 1)
+        fail($sformatf("txa: later frame %0d %s replayed %0d times after LINK_DOWN, expected once", k,
+                       later[k].text(), seen));
+    end
+    expect_counter("CNT_REPLAY after two replays", REG_CNT_REPLAY, replay_count + FIRST + LATER);
+    expect_counter("CNT_LOST_WEST after two replays", REG_CNT_LOST_WEST, lost_west);
+
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_TIMEOUT, 100);
+  endtask
+
   // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
   // fast, so txb sends one every 740 ns. Sixteen of them leave unretired before the west side wraps on LINK_DOWN
   // and 100 more after it. txa keeps pace with a single IDLE after each replayed frame, but reading a frame out
@@ -3769,6 +3862,68 @@ module drb_chip_tb;
       age_skip_trial(1 + i % 4 + 56 * (i / 4), 61.0 * i, i % 2 ? 4 : 10);
     spi_write(REG_AGE_LIMIT, 2000);
     expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+  endtask
+
+  // Fourteen keys on ring A each park one frame behind a gap of one, 3 us apart, with AGE_LIMIT far out of
+  // reach. The 13th and the 14th parked frame must each skip exactly one gap, that of the oldest key still
+  // parked, and the frames that then close the other twelve gaps are delivered with the parked ones.
+  task automatic park_limit();
+    localparam int KEYS = 14;
+    localparam int FIRST_SEQ = 900;
+    int skips_before;
+    int headers_before;
+    bit skip_read = 1'b0;
+    bit [31:0] skips_at_13;
+    bit [31:0] data;
+    drb_frame parked[KEYS];
+
+    spi_write(REG_AGE_LIMIT, 60000);
+    spi_read(REG_CNT_SKIP, data);
+    skips_before = data;
+
+    // one frame of each key delivered, with the resync flag, so that earlier windows do not matter
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ, 1, 1'b1));
+    settle(SIDE_WEST, 1500.0);
+
+    for (int k = 0; k < KEYS; k++) begin
+      headers_before = hout_start_header.size();
+      parked[k] = directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ + 2, 1);
+      send_ring(SIDE_WEST, parked[k]);
+      if (k >= 12)
+        model.age_key((NODE + 1 + k - 12) * 4 + 1);
+      if (k == 12)
+        fork
+          begin
+            #(1us);
+            spi_read(REG_CNT_SKIP, skips_at_13);
+            skip_read = 1'b1;
+          end
+        join_none
+      #(3us);
+
+      // the host sees the frame skipped to, and nothing else
+      if (hout_start_header.size() - headers_before != (k >= 12 ? 1 : 0))
+        fail($sformatf("hout: %0d frames delivered after parked frame %0d, expected %0d",
+                       hout_start_header.size() - headers_before, k + 1, k >= 12 ? 1 : 0));
+      for (int i = headers_before; i < hout_start_header.size(); i++)
+        if (k < 12 || hout_start_header[i] != parked[k - 12].words[0])
+          fail($sformatf("hout: frame of source %0d sequence %0d delivered after parked frame %0d",
+                         hout_start_header[i][25:20], hout_start_header[i][17:6], k + 1));
+    end
+    wait (skip_read);
+    check_equal("CNT_SKIP after the 13th parked frame", skips_at_13, skips_before + 1);
+    expect_counter("CNT_SKIP after the 14th parked frame", REG_CNT_SKIP, skips_before + 2);
+
+    // the gaps close, behind the window for the two keys skipped
+    headers_before = hout_start_header.size();
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ + 1, 1));
+    settle(SIDE_WEST, 3000.0);
+    check_equal("frames delivered when the gaps close", hout_start_header.size() - headers_before, 2 * (KEYS - 2));
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
   endtask
 
@@ -4093,15 +4248,17 @@ module drb_chip_tb;
         test_replay_start();
         test_turn_hold();
         turn_ends_mid_frame();
-        cut_frame_not_counted();
+        cut_frame_counted();
         replay_falls_behind();
         replay_behind_idle_ring();
         replay_cut_by_tx_reset();
+        replay_not_repeated();
         replay_loss_check("at the end of the run");
       end
       "reorder": begin
         test_reorder();
         test_age_skip_timing();
+        park_limit();
       end
       "resync_reuse": test_resync_reuse();
       "crc": test_crc();
