@@ -77,6 +77,7 @@ module drb_reorder
   logic [OUTSTANDING-1:0] slot_skip_sent;
   logic [4:0]  slot_entry [OUTSTANDING];
   logic [OUTSTANDING-1:0] slot_fenced;
+  logic [3:0]  slot_rank [OUTSTANDING];
 
   logic [OUTSTANDING-1:0] is_free;
   logic [OUTSTANDING-1:0] is_parked;
@@ -311,6 +312,8 @@ module drb_reorder
   logic [OUTSTANDING-1:0] old_enough;
   logic [2:0]  eligible_max;
   logic [AGE_STEPS:1] age_reached;
+  logic [OUTSTANDING-1:0] first_parked;
+  logic [3:0]  leave_rank;
   logic [4:0]  oldest_pick;
   logic        oldest_any;
   logic [4:0]  sk_slot;
@@ -339,8 +342,31 @@ module drb_reorder
     end
   end
 
-  assign oldest_pick = slot_index(lowest_one(old_enough));
+  // The park limit takes the eligible slot of lowest park rank. Ages only count steps of Q, so they
+  // cannot order frames parked within one step of each other.
+  always_comb begin
+    first_parked = eligible;
+    for (int b = 3; b >= 0; b--) begin
+      logic [OUTSTANDING-1:0] rank_bit;
+      for (int s = 0; s < OUTSTANDING; s++) begin
+        rank_bit[s] = slot_rank[s][b];
+      end
+      if (|(first_parked & ~rank_bit)) begin
+        first_parked = first_parked & ~rank_bit;
+      end
+    end
+  end
+
+  assign oldest_pick = (oldest_age == AGE_STEPS) ? slot_index(lowest_one(old_enough)) : slot_index(first_parked);
   assign oldest_any = |old_enough;
+
+  // rank of the parked slot that a release takes
+  always_comb begin
+    leave_rank = 4'd0;
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      leave_rank = leave_rank | (rel_first[s] ? slot_rank[s] : 4'd0);
+    end
+  end
 
   // Any broadcast of the skipped key ends the wait, since the run that a skip releases may be parked on the
   // other ring. A frame of this ring is picked one cycle later, and header_on_pick blocks a skip in that cycle.
@@ -360,6 +386,7 @@ module drb_reorder
         slot_header[s] <= 32'd0;
         slot_age[s] <= 3'd0;
         slot_entry[s] <= 5'd0;
+        slot_rank[s] <= 4'd0;
       end
       slot_skip_sent <= '0;
       slot_fenced <= '0;
@@ -513,6 +540,15 @@ module drb_reorder
         end
       end
 
+      // park order, closing the gap that a leaving parked slot opens
+      if (rel_parked) begin
+        for (int s = 0; s < OUTSTANDING; s++) begin
+          if (slot_rank[s] > leave_rank) begin
+            slot_rank[s] <= slot_rank[s] - 4'd1;
+          end
+        end
+      end
+
       // verdict
       if (verdict_hit) begin
         slot_entry[vd_tag] <= vd_entry;
@@ -522,6 +558,8 @@ module drb_reorder
             slot_state[vd_tag] <= SLOT_PARKED;
             slot_age[vd_tag] <= 3'd0;
             slot_skip_sent[vd_tag] <= 1'b0;
+            // parked_count equals the parked slots, at most 15 besides this one
+            slot_rank[vd_tag] <= parked_count[3:0] - 4'(rel_parked);
           end
           VERDICT_QUEUE: begin
             slot_state[vd_tag] <= SLOT_QUEUED;
