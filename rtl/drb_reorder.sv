@@ -306,12 +306,9 @@ module drb_reorder
   logic [5:0]  parked_count;
   logic        skip_wait;
   logic        skip_released;
-  logic [2:0]  oldest_age;
 
   logic [OUTSTANDING-1:0] eligible;
-  logic [OUTSTANDING-1:0] old_enough;
-  logic [2:0]  eligible_max;
-  logic [AGE_STEPS:1] age_reached;
+  logic        oldest_aged;
   logic [OUTSTANDING-1:0] first_parked;
   logic [3:0]  leave_rank;
   logic [4:0]  oldest_pick;
@@ -321,29 +318,10 @@ module drb_reorder
   assign quarter_limit = 16'(age_limit[15:2]) + 16'(age_limit[1:0] != 2'd0);
   assign epoch_end = tick && epoch_count >= epoch_last;
 
-  // oldest age among the slots that may still ask for a skip
-  always_comb begin
-    eligible = is_parked & ~slot_skip_sent;
-    for (int v = 1; v <= int'(AGE_STEPS); v++) begin
-      age_reached[v] = 1'b0;
-      for (int s = 0; s < OUTSTANDING; s++) begin
-        age_reached[v] = age_reached[v] || (eligible[s] && slot_age[s] >= 3'(v));
-      end
-    end
-    eligible_max = 3'd0;
-    for (int v = 1; v <= int'(AGE_STEPS); v++) begin
-      if (age_reached[v]) begin
-        eligible_max = 3'(v);
-      end
-    end
+  assign eligible = is_parked & ~slot_skip_sent;
 
-    for (int s = 0; s < OUTSTANDING; s++) begin
-      old_enough[s] = eligible[s] && slot_age[s] >= oldest_age;
-    end
-  end
-
-  // The park limit takes the eligible slot of lowest park rank. Ages only count steps of Q, so they
-  // cannot order frames parked within one step of each other.
+  // Parked slots are ranked in parking order, so the park limit takes the eligible slot of lowest rank.
+  // Equal ages only give steps of Q, which cannot tell frames parked within one step apart.
   always_comb begin
     first_parked = eligible;
     for (int b = 3; b >= 0; b--) begin
@@ -357,8 +335,15 @@ module drb_reorder
     end
   end
 
-  assign oldest_pick = (oldest_age == AGE_STEPS) ? slot_index(lowest_one(old_enough)) : slot_index(first_parked);
-  assign oldest_any = |old_enough;
+  always_comb begin
+    oldest_aged = 1'b0;
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      oldest_aged = oldest_aged || (first_parked[s] && slot_age[s] == AGE_STEPS);
+    end
+  end
+
+  assign oldest_pick = slot_index(first_parked);
+  assign oldest_any = |eligible;
 
   // rank of the parked slot that a release takes
   always_comb begin
@@ -434,7 +419,6 @@ module drb_reorder
       epoch_count <= 15'd0;
       parked_count <= 6'd0;
       skip_wait <= 1'b0;
-      oldest_age <= 3'd0;
       pick_slot <= 5'd0;
       pick_valid <= 1'b0;
       header_slot <= 5'd0;
@@ -558,7 +542,6 @@ module drb_reorder
             slot_state[vd_tag] <= SLOT_PARKED;
             slot_age[vd_tag] <= 3'd0;
             slot_skip_sent[vd_tag] <= 1'b0;
-            // parked_count equals the parked slots, at most 15 besides this one
             slot_rank[vd_tag] <= parked_count[3:0] - 4'(rel_parked);
           end
           VERDICT_QUEUE: begin
@@ -664,9 +647,8 @@ module drb_reorder
       end else if (skip_released || epoch_end) begin
         skip_wait <= 1'b0;
       end
-      oldest_age <= eligible_max;
       pick_slot <= oldest_pick;
-      pick_valid <= oldest_any && (oldest_age == AGE_STEPS
+      pick_valid <= oldest_any && (oldest_aged
                                    || (parked_count > 6'(PARK_LIMIT) && !sk_valid && !skip_wait));
 
       if (rel_take) begin
