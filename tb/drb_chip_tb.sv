@@ -4224,6 +4224,9 @@ module drb_chip_tb;
     quiet_reset();
   endtask
 
+  bit test_start;
+  bit test_done;
+
   initial begin
     int seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -4238,38 +4241,124 @@ module drb_chip_tb;
       host_seq[k] = 0;
     end
     $display("test %s, clk_core period %0.3f ns", test_name, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "wrap": test_wrap();
-      "replay_mid_frame": begin
-        test_replay_mid_frame();
-        test_wrap_sweep(1'b0);
-        test_replay_start();
-        test_turn_hold();
-        turn_ends_mid_frame();
-        cut_frame_counted();
-        replay_falls_behind();
-        replay_behind_idle_ring();
-        replay_cut_by_tx_reset();
-        replay_not_repeated();
-        replay_loss_check("at the end of the run");
-      end
-      "reorder": begin
-        test_reorder();
-        test_age_skip_timing();
-        park_limit();
-      end
-      "resync_reuse": test_resync_reuse();
-      "crc": test_crc();
-      "offset": test_offset();
-      "credit": test_credit();
-      "mbist": test_mbist();
-      "resets": test_resets();
-      "spi": test_spi();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "idle", "wrap", "replay_mid_frame", "reorder", "resync_reuse", "crc", "offset", "credit", "mbist", "resets", "spi"}))
+      fail($sformatf("unknown test %s", test_name));
+    else begin
+      test_start = 1'b1;
+      wait (test_done);
+    end
     finish_run();
+  end
+
+  // One process per run. Verilator compiles each process into a C++ coroutine with the tasks it calls inlined, and
+  // one process for every run grows past what the C++ compiler handles in reasonable time.
+
+  initial begin
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "idle") begin
+      test_idle();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "wrap") begin
+      test_wrap();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "replay_mid_frame") begin
+      test_replay_mid_frame();
+      test_wrap_sweep(1'b0);
+      test_replay_start();
+      test_turn_hold();
+      turn_ends_mid_frame();
+      cut_frame_counted();
+      replay_falls_behind();
+      replay_behind_idle_ring();
+      replay_cut_by_tx_reset();
+      replay_not_repeated();
+      replay_loss_check("at the end of the run");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reorder") begin
+      test_reorder();
+      test_age_skip_timing();
+      park_limit();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "resync_reuse") begin
+      test_resync_reuse();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "crc") begin
+      test_crc();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "offset") begin
+      test_offset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "credit") begin
+      test_credit();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "mbist") begin
+      test_mbist();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "spi") begin
+      test_spi();
+      test_done = 1'b1;
+    end
   end
 
 endmodule
