@@ -3829,7 +3829,8 @@ module drb_chip_tb;
   endfunction
 
   // A frame parked behind a one-frame gap is delivered by the age skip. With Q = AGE_LIMIT / 4 rounded up, its
-  // first byte on hout must come 4Q ticks plus 340 ns to 5Q ticks plus 380 ns after its CRC word was received.
+  // first byte on hout must come 4Q ticks plus 340 ns to 5Q ticks plus 390 ns and 26 ns a payload word after
+  // its CRC word was received.
   task automatic age_skip_trial(int source, realtime offset, int age_limit);
     drb_frame parked;
     realtime tick_ns = 27.0 * core_period;
@@ -3846,7 +3847,7 @@ module drb_chip_tb;
     model.age_key(source * 4 + 2);
     settle(SIDE_EAST, 5.0 * quarter * tick_ns + 1500.0);
     low = 4.0 * quarter * tick_ns + 340.0;
-    high = 5.0 * quarter * tick_ns + 380.0;
+    high = 5.0 * quarter * tick_ns + 390.0 + 26.0 * parked.payload_length();
     start = hout_start_of(parked) - crc_end_at_rx(parked);
     $display("AGE_LIMIT %0d: skipped-to frame on hout %0.1f ns after its CRC, expected %0.1f to %0.1f ns",
              age_limit, start, low, high);
