@@ -335,3 +335,151 @@ The wrap run's single east outage came at the parity that hides it, so that outa
 bring its own LINK_DOWN before the side comes up. Applied by hand to the east side, the mutant fails that case, and
 the check on 6bd807b catches it: 27 of 30 and 18 of 20 with both benches. The pin-level bench alone catches 24 of 30 over all modules, below the release bar of 26, for the reasons given in the
 testbench README, section Mutants not caught, and in run 26's record.
+
+Review of the reset and replay round
+------------------------------------
+
+Probing the RTL of the protocol round at its pins found the nine faults in the first table. Each has a bench case
+that fails on the protocol round's RTL (697192b) and passes on the mended RTL. The chip reset's rule (row 1) changes
+the link protocol, so the ring model gained a reset of its middle node (run ``ring_reset``), and a reviewer with only
+the requirements, the plan and the specification then worked cases through the changed rules. The second table lists
+that review's findings, numbered as reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a chip reset in traffic, a neighbor whose receiver stayed up goes on matching our heartbeats against its
+       old sent count. Our first heartbeat carries 0 and retires its whole history.
+     - serious
+     - The chip reset is a fault of the receiver's own, so LINK_DOWN goes out before any heartbeat, the neighbor
+       wraps, replays and restarts its count at its own RESTART.
+     - test=resets (``chip_reset_in_traffic``), model/ring.m run ``ring_reset`` and case C7
+   * - 2
+     - Fourteen keys park one frame each. At the 13th the park limit skips four gaps at once and at the 14th none.
+     - serious
+     - One park-limit skip pending at a time, and the pick follows the parking order exactly, so the oldest parked
+       frame is skipped first.
+     - test=reorder (``park_limit``)
+   * - 3
+     - A passing frame cut upstream after its cut-through began leaves shorter than its header length, and every node
+       downstream counts a link error. A header with a length above 16 leaves as header and CRC.
+     - serious
+     - The frame is filled with zero words to its header length and ends with the inverse CRC. An over-long header is
+       neither forwarded nor delivered.
+     - test=crc (cut passing frames), test=replay_mid_frame (``cut_frame_counted``)
+   * - 4
+     - Every chip reset sets ``IRQ.wrap_west`` and ``IRQ.wrap_east`` and raises ``fault_irq``.
+     - minor
+     - The wrap state and pins are 1 from reset.
+     - test=spi (``quiet_reset``)
+   * - 5
+     - LINK_DOWN goes out in the quiet time after reset, which the specification called no fault.
+     - minor
+     - Settled by row 1: the quiet time is part of the reset's fault.
+     - test=spi (``quiet_reset``), which passes on 697192b too
+   * - 6
+     - RESTART tag 0 and RESTART tag 1 before an answer get both answered.
+     - minor
+     - The answer is loaded only into an empty FIFO and dropped at its head while a newer one is pending. A RESTART
+       less than 150 ns before the earlier answer leaves still finds it committed (interface specification).
+     - test=wrap (``restart_pairs``)
+   * - 7
+     - A frame replayed by one wrap is replayed again at a later wrap.
+     - minor
+     - A replay takes its frames out of the history.
+     - test=replay_mid_frame (``replay_not_repeated``)
+   * - 8
+     - Two Roseroot chips on one link are not timed against each other: our receiver was timed for 1.0 to 4.0 ns and
+       our transmitter gives 1.0 to 5.5 ns.
+     - minor
+     - The receive ports are timed for 0.5 to 6.0 ns (the transmitter's window and 0.5 ns of board skew).
+     - sign-off timing of the next full run
+   * - 9
+     - ``spi_mosi`` and ``spi_cs_n`` were timed from the rising edge of ``spi_sck``, which gave 60 ns instead of 10.
+     - minor
+     - Timed from the falling edge.
+     - sign-off timing of the next full run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Covered by
+   * - 1
+     - A bit error that sets ``ctl`` inside a long frame truncates it, and each of the rest of its bytes counts a link
+       error, so one bit error can fail the link.
+     - serious
+     - Open. The count per byte is the RTL's behavior and is stated in the specification. One error for a run of
+       stray bytes would need an RTL change.
+     - none
+   * - 2
+     - The plan moved ``E`` to the aged frame, the specification to the first parked number after ``E``, and a frame
+       still parked after that skip had no rule.
+     - serious
+     - Fixed in both documents: ``E`` moves to the first parked number after ``E``, and a frame still parked asks
+       again at each later step boundary, as the RTL does.
+     - test=reorder (age skip trials)
+   * - 3
+     - A write of ``HB_PERIOD`` while heartbeats run can give one gap whose bits mix the old and new values, for
+       example 1,152 for a change from 128 to 1,024, which can exceed the neighbor's timeout and let more than 127
+       frames pass between heartbeats.
+     - serious
+     - Open. Stated in the specification at ``HB_PERIOD``. The crossing samples a plain bus, and a handshake would
+       need an RTL change.
+     - none
+   * - 4
+     - The transmit port must treat a frame that runs dry inside as cut, since loss of activity is seen only 64 core
+       cycles later, and a receive clock that pauses for less than that sends a frame bad that arrives good here.
+     - serious
+     - Fill described in the plan. The short pause is a listed weakness: such a frame leaves bad, is counted on both
+       ends, and the history holds it as good, so a wrap before it is retired replays it.
+     - test=crc, test=replay_mid_frame
+   * - 5
+     - "Exactly one RESTART_ACK" had no race window.
+     - minor
+     - The 150 ns window is stated (derived by reading, not measured).
+     - test=wrap (pairs 20 ns apart)
+   * - 6
+     - A bit error turns the reset's single LINK_DOWN into IDLE, and the neighbor never learns of the reset.
+     - minor
+     - Open, as for any single control symbol (the specification does not guard against bit errors in control
+       symbols).
+     - none
+   * - 7
+     - After a chip reset ``HB_PERIOD`` is 1,024 again, and a neighbor timed for 128 times out.
+     - minor
+     - Integration notes: a neighbor's ``HB_TIMEOUT`` must cover our reset value until the host writes its own.
+     - none
+   * - 8
+     - The replay point kept between replays could alias after 128 frames.
+     - minor
+     - Not a fault: read in the RTL, the point is pulled up to the retire pointer whenever a retire passes it, and
+       slot reuse moves that pointer with every frame once the history is full.
+     - none
+   * - 9
+     - The park limit's one-skip rule was not written down.
+     - minor
+     - Fixed in both documents.
+     - test=reorder (``park_limit``)
+   * - 10
+     - The text named only a transmit reset as ending a frame short, and said nothing of a frame cut in its header.
+     - minor
+     - Fixed: the chip reset is named, and a frame cut in its header is dropped at the receiver.
+     - test=crc (cut in the header)
+   * - 11
+     - The wider receive window is not in sign-off's port budget, which holds the requirement's 1.0 to 4.0 ns.
+     - minor
+     - The SDC carries 0.5 to 6.0 ns, which every sign-off timing run uses. The locked budget is narrower and is met
+       by the wider one.
+     - sign-off timing of the next full run
