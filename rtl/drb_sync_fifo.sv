@@ -31,12 +31,12 @@ module drb_sync_fifo #(
   logic [ADDR_BITS-1:0] stage_addr;
   logic [ADDR_BITS-1:0] wr_addr;
   logic [ADDR_BITS-1:0] rd_addr;
-  logic [ADDR_BITS:0]   stored;
   logic                 push_accept;
   logic                 pop_accept;
 
   assign full = clear | level[ADDR_BITS];
-  assign empty = (stored == '0);
+  // The words in storage are the level less a word still in the staging register
+  assign empty = (level == (ADDR_BITS + 1)'(stage_valid));
   assign push_accept = push & ~full;
   assign pop_accept = pop & ~empty;
   assign pop_data = storage[rd_addr];
@@ -49,13 +49,11 @@ module drb_sync_fifo #(
       stage_addr <= '0;
       wr_addr <= '0;
       rd_addr <= '0;
-      stored <= '0;
       level <= '0;
     end else if (clear) begin
       stage_valid <= 1'b0;
       wr_addr <= '0;
       rd_addr <= '0;
-      stored <= '0;
       level <= '0;
     end else begin
       stage_valid <= push_accept;
@@ -67,7 +65,6 @@ module drb_sync_fifo #(
       if (pop_accept) begin
         rd_addr <= rd_addr + 1'b1;
       end
-      stored <= stored + stage_valid - pop_accept;
       level <= level + push_accept - pop_accept;
     end
   end
