@@ -269,6 +269,10 @@ module drb_core
   logic        mbist_pass;
   logic        mbist_done_pulse;
 
+  // Every single-port controller follows the ring A reorder one, every two-port controller the host-in one
+  logic [MARCH_BITS-1:0] single_march;
+  logic [MARCH_BITS-1:0] double_march;
+
   // west edge: ring A in, ring B out
   drb_link_side u_west (
     .clk_core      (clk_core),
@@ -351,11 +355,15 @@ module drb_core
     .mb_fail       (mb_fail[1:0]),
     .mb_fail_addr  (mb_fail_addr[15:0]),
     .mb_fail_port  (mb_fail_port[1:0]),
+    .mb_march      (single_march),
+    .mb_lead       ('0),
     .scan_en       (scan_en)
   );
 
   // east edge: ring B in, ring A out
-  drb_link_side u_east (
+  drb_link_side #(
+    .MBIST_FOLLOW (1)
+  ) u_east (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .dp_hold       (mbist_active),
@@ -436,6 +444,8 @@ module drb_core
     .mb_fail       (mb_fail[3:2]),
     .mb_fail_addr  (mb_fail_addr[31:16]),
     .mb_fail_port  (mb_fail_port[3:2]),
+    .mb_march      (),
+    .mb_lead       (single_march),
     .scan_en       (scan_en)
   );
 
@@ -597,7 +607,9 @@ module drb_core
     .b_bist_din  (table_b_bist_din),
     .b_bist_bm   (table_b_bist_bm),
     .q_a         (table_q_a),
-    .q_b         (table_q_b)
+    .q_b         (table_q_b),
+    .march       (),
+    .lead        (double_march)
   );
 
   // host port and both queues
@@ -636,7 +648,8 @@ module drb_core
     .mb_done         (mb_done[6:5]),
     .mb_fail         (mb_fail[6:5]),
     .mb_fail_addr    (mb_fail_addr[55:40]),
-    .mb_fail_port    (mb_fail_port[6:5])
+    .mb_fail_port    (mb_fail_port[6:5]),
+    .mb_march        (double_march)
   );
 
   drb_clock_forward u_hout_clk_forward (

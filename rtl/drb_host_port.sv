@@ -42,7 +42,8 @@ module drb_host_port
   output logic [1:0]          mb_done,
   output logic [1:0]          mb_fail,
   output logic [15:0]         mb_fail_addr,
-  output logic [1:0]          mb_fail_port
+  output logic [1:0]          mb_fail_port,
+  output logic [MARCH_BITS-1:0] mb_march
 );
 
   // port A clocks
@@ -187,7 +188,7 @@ module drb_host_port
     .hout_data     (hout_data)
   );
 
-  // BIST controllers, [0] host-in queue, [1] host-out queue
+  // BIST controllers, [0] host-in queue, [1] host-out queue. The host-in controller leads every two-port macro.
   logic        hin_bist_en;
   logic        hin_bist_men;
   logic        hin_bist_wen;
@@ -246,12 +247,15 @@ module drb_host_port
     .b_bist_din  (hin_b_bist_din),
     .b_bist_bm   (hin_b_bist_bm),
     .q_a         (hin_a_q),
-    .q_b         (hin_b_q)
+    .q_b         (hin_b_q),
+    .march       (mb_march),
+    .lead        ('0)
   );
 
   drb_mbist #(
     .TWO_PORT (1),
-    .WIDTH    (32)
+    .WIDTH    (32),
+    .FOLLOW   (1)
   ) u_mbist_hout (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
@@ -278,7 +282,9 @@ module drb_host_port
     .b_bist_din  (hout_b_bist_din),
     .b_bist_bm   (hout_b_bist_bm),
     .q_a         (hout_a_q),
-    .q_b         (hout_b_q)
+    .q_b         (hout_b_q),
+    .march       (),
+    .lead        (mb_march)
   );
 
   // queues

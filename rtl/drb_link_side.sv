@@ -5,7 +5,9 @@
 // engine, frames for this node go to the reorder engine and the rest pass on through the switch.
 module drb_link_side
   import drb_pkg::*;
-(
+#(
+  parameter int MBIST_FOLLOW = 0
+) (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        dp_hold,
@@ -102,6 +104,8 @@ module drb_link_side
   output logic [1:0]  mb_fail,
   output logic [15:0] mb_fail_addr,
   output logic [1:0]  mb_fail_port,
+  output logic [MARCH_BITS-1:0] mb_march,
+  input  logic [MARCH_BITS-1:0] mb_lead,
 
   input  logic        scan_en
 );
@@ -547,10 +551,16 @@ module drb_link_side
     .ram_q           (history_ram_q)
   );
 
-  // MBIST, [0] reorder SRAM and [1] history SRAM
+  // MBIST, [0] reorder SRAM and [1] history SRAM. The history controller follows the reorder controller,
+  // which follows the other side's when MBIST_FOLLOW is 1.
+  logic [MARCH_BITS-1:0] reorder_march;
+
+  assign mb_march = reorder_march;
+
   drb_mbist #(
     .TWO_PORT (0),
-    .WIDTH    (64)
+    .WIDTH    (64),
+    .FOLLOW   (MBIST_FOLLOW)
   ) u_mbist_reorder (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
@@ -577,12 +587,15 @@ module drb_link_side
     .b_bist_din  (),
     .b_bist_bm   (),
     .q_a         (reorder_ram_q),
-    .q_b         (64'd0)
+    .q_b         (64'd0),
+    .march       (reorder_march),
+    .lead        (mb_lead)
   );
 
   drb_mbist #(
     .TWO_PORT (0),
-    .WIDTH    (64)
+    .WIDTH    (64),
+    .FOLLOW   (1)
   ) u_mbist_history (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
@@ -609,7 +622,9 @@ module drb_link_side
     .b_bist_din  (),
     .b_bist_bm   (),
     .q_a         (history_ram_q),
-    .q_b         (64'd0)
+    .q_b         (64'd0),
+    .march       (),
+    .lead        ((MBIST_FOLLOW != 0) ? mb_lead : reorder_march)
   );
 
 endmodule

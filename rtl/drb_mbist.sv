@@ -4,9 +4,15 @@
 // register two cycles after the request, so the expected value follows in a matching
 // pipeline, and only the first mismatch is recorded. The controller runs on a clock gated by active,
 // which the run control raises before start and drops only after done, when nothing here changes any more.
-module drb_mbist #(
+// All macros of one kind start together and run the same march, so one leader runs it for them. A follower
+// (FOLLOW = 1) drives its macro and compares its read data from the leader's march, and synthesis removes
+// its own sequencer, whose outputs then drive nothing.
+module drb_mbist
+  import drb_pkg::*;
+#(
   parameter int TWO_PORT = 0,
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int FOLLOW = 0
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,
@@ -37,7 +43,10 @@ module drb_mbist #(
   output logic [WIDTH-1:0] b_bist_bm,
 
   input  logic [WIDTH-1:0] q_a,
-  input  logic [WIDTH-1:0] q_b
+  input  logic [WIDTH-1:0] q_b,
+
+  output logic [MARCH_BITS-1:0] march,
+  input  logic [MARCH_BITS-1:0] lead
 );
 
   localparam logic [2:0] ST_IDLE = 3'd0;
@@ -60,6 +69,9 @@ module drb_mbist #(
 
   logic [2:0] state;
   logic [2:0] drain_count;
+  logic       run_busy;
+  logic       run_done;
+  logic       run_bist_en;
 
   // march position
   logic       port;
@@ -136,17 +148,17 @@ module drb_mbist #(
       element <= 3'd0;
       step <= 8'd0;
       phase <= 1'b0;
-      busy <= 1'b0;
-      done <= 1'b0;
-      bist_en <= 1'b0;
+      run_busy <= 1'b0;
+      run_done <= 1'b0;
+      run_bist_en <= 1'b0;
     end else begin
       case (state)
         ST_IDLE: begin
           if (start) begin
             state <= ST_GUARD_IN;
-            busy <= 1'b1;
-            done <= 1'b0;
-            bist_en <= 1'b1;
+            run_busy <= 1'b1;
+            run_done <= 1'b0;
+            run_bist_en <= 1'b1;
             port <= 1'b0;
             checkerboard <= 1'b0;
             element <= 3'd0;
@@ -192,9 +204,9 @@ module drb_mbist #(
 
         ST_GUARD_OUT: begin
           state <= ST_IDLE;
-          bist_en <= 1'b0;
-          busy <= 1'b0;
-          done <= 1'b1;
+          run_bist_en <= 1'b0;
+          run_busy <= 1'b0;
+          run_done <= 1'b1;
         end
 
         default: begin
@@ -225,37 +237,6 @@ module drb_mbist #(
     end
   end
 
-  // port A, or the only port
-  assign bist_men = req_men && !req_port;
-  assign bist_wen = req_wen;
-  assign bist_ren = req_ren;
-  assign bist_addr = req_addr;
-  assign bist_bm = {WIDTH{1'b1}};
-
-  // port B, unused on a single-port macro
-  assign b_bist_en = (TWO_PORT != 0) && bist_en;
-  assign b_bist_men = (TWO_PORT != 0) && req_men && req_port;
-  assign b_bist_wen = req_wen;
-  assign b_bist_ren = req_ren;
-  assign b_bist_addr = req_addr;
-  assign b_bist_bm = {WIDTH{1'b1}};
-
-  // even and odd data bits come from two flops each
-  genvar bit_index;
-  generate
-    for (bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_data
-      if (bit_index % 2 == 0) begin : g_even
-        assign bist_din[bit_index] = req_even;
-        assign b_bist_din[bit_index] = req_even;
-        assign expected[bit_index] = exp2_even;
-      end else begin : g_odd
-        assign bist_din[bit_index] = req_odd;
-        assign b_bist_din[bit_index] = req_odd;
-        assign expected[bit_index] = exp2_odd;
-      end
-    end
-  endgenerate
-
   // expected data pipeline
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -283,9 +264,67 @@ module drb_mbist #(
     end
   end
 
+  // march applied here, this controller's own or the leader's
+  logic       m_busy;
+  logic       m_done;
+  logic       m_bist_en;
+  logic       m_men;
+  logic       m_wen;
+  logic       m_ren;
+  logic       m_port;
+  logic [7:0] m_addr;
+  logic       m_even;
+  logic       m_odd;
+  logic       m_clear;
+  logic       m_check;
+  logic       m_check_port;
+  logic [7:0] m_check_addr;
+  logic       m_check_even;
+  logic       m_check_odd;
+
+  assign march = {run_busy, run_done, run_bist_en, req_men, req_wen, req_ren, req_port, req_addr, req_even, req_odd,
+                  start && (state == ST_IDLE), exp2_valid, exp2_port, exp2_addr, exp2_even, exp2_odd};
+  assign {m_busy, m_done, m_bist_en, m_men, m_wen, m_ren, m_port, m_addr, m_even, m_odd,
+          m_clear, m_check, m_check_port, m_check_addr, m_check_even, m_check_odd} = (FOLLOW != 0) ? lead : march;
+
+  assign busy = m_busy;
+  assign done = m_done;
+  assign bist_en = m_bist_en;
+
+  // port A, or the only port
+  assign bist_men = m_men && !m_port;
+  assign bist_wen = m_wen;
+  assign bist_ren = m_ren;
+  assign bist_addr = m_addr;
+  assign bist_bm = {WIDTH{1'b1}};
+
+  // port B, unused on a single-port macro
+  assign b_bist_en = (TWO_PORT != 0) && m_bist_en;
+  assign b_bist_men = (TWO_PORT != 0) && m_men && m_port;
+  assign b_bist_wen = m_wen;
+  assign b_bist_ren = m_ren;
+  assign b_bist_addr = m_addr;
+  assign b_bist_bm = {WIDTH{1'b1}};
+
+  // even and odd data bits come from two flops each
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_data
+      if (bit_index % 2 == 0) begin : g_even
+        assign bist_din[bit_index] = m_even;
+        assign b_bist_din[bit_index] = m_even;
+        assign expected[bit_index] = m_check_even;
+      end else begin : g_odd
+        assign bist_din[bit_index] = m_odd;
+        assign b_bist_din[bit_index] = m_odd;
+        assign expected[bit_index] = m_check_odd;
+      end
+    end
+  endgenerate
+
   // compare
-  assign read_data = (exp2_port && (TWO_PORT != 0)) ? q_b : q_a;
-  assign mismatch = exp2_valid && (read_data != expected);
+  assign read_data = (m_check_port && (TWO_PORT != 0)) ? q_b : q_a;
+  assign mismatch = m_check && (read_data != expected);
 
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -293,14 +332,14 @@ module drb_mbist #(
       fail_addr <= 8'd0;
       fail_port <= 1'b0;
     end else begin
-      if (start && (state == ST_IDLE)) begin
+      if (m_clear) begin
         fail <= 1'b0;
         fail_addr <= 8'd0;
         fail_port <= 1'b0;
       end else if (mismatch && !fail) begin
         fail <= 1'b1;
-        fail_addr <= exp2_addr;
-        fail_port <= exp2_port;
+        fail_addr <= m_check_addr;
+        fail_port <= m_check_port;
       end
     end
   end

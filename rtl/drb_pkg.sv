@@ -42,6 +42,9 @@ package drb_pkg;
   localparam int SLOT_BITS = 4;
   localparam int PARK_LIMIT = 12;
 
+  // MBIST march shared by the controllers of one macro kind
+  localparam int MARCH_BITS = 30;
+
   // filter verdicts
   localparam logic [1:0] VERDICT_DROP = 2'd0;
   localparam logic [1:0] VERDICT_PARK = 2'd1;
