@@ -483,3 +483,41 @@ that review's findings, numbered as reported.
      - The SDC carries 0.5 to 6.0 ns, which every sign-off timing run uses. The locked budget is narrower and is met
        by the wider one.
      - sign-off timing of the next full run
+
+The park order took the floorplan to 55.1% of the core, above the band that ``make check-floorplan`` holds. The seven
+MBIST controllers started together and ran identical marches, so only one controller of each macro kind now runs the
+march and the others follow it (plan, section MBIST), which saves about 16,800 um2. A reviewer with only the
+requirements and the plan worked cases through that change. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Covered by
+   * - 1
+     - The plan did not say what drives a follower's ``*_BIST_EN`` and enable guard.
+     - minor
+     - Fixed in the plan: every BIST input of a follower's macro comes from its leader's registers.
+     - test=mbist
+   * - 2
+     - A follower compares two edges after the read, so it could record the next address as the first failure.
+     - minor
+     - Not a fault: the leader's bundle carries the compare address aligned with the expected data. The mbist run's
+       stuck cells sit in a follower (ring A retransmit) and read back at 0x1B4, as the March order gives.
+     - test=mbist, make check-mbist-fault
+   * - 3
+     - Leader paths run up to about 3.2 mm across the core at 135 MHz.
+     - minor
+     - Open until a routed run: timed in the ``mbist`` mode by the flow and sign-off. At placement with ideal clocks
+       one compare path missed by 0.037 ns.
+     - sign-off timing of the next full run
+   * - 4
+     - The order of leaving MBIST (enables, clock muxes, reset holds, table clear), the scan state of the queue clock
+       mux selects, the queue read clocks and the floorplan figures of the first core size were questioned.
+     - minor
+     - Not changed by this round. Listed for the next review of the plan, with the reviewer's cases.
+     - none

@@ -385,8 +385,10 @@ MBIST
 One ``drb_mbist`` controller sits at each macro, drives its BIST port and compares its read data. Macros of one kind
 start together and run the same march, so only two controllers run it: the ring A reorder controller for the four
 single-port macros and the host-in controller for the three two-port macros. The other five follow them and keep only
-their compare and fail registers. The leaders' request and expected-data registers therefore drive macros and compares
-across the core, and these paths are timed in the ``mbist`` mode. The sequencer holds the datapath, both link
+their compare and fail registers. Every BIST input of a follower's macro, ``*_BIST_EN`` included, comes straight from
+its leader's registers, and so does the address that its compare records, so the enable guard and the first failing
+address are the leader's at every macro. These registers drive macros and compares across the core, and the paths
+are timed in the ``mbist`` mode. The sequencer holds the datapath, both link
 domains and both host domains in reset, waits 4 cycles and starts all seven. Each controller keeps the memory enables low
 for one cycle on each side of a ``*_BIST_EN`` change. March C- takes 10 operations per address, so one background on one
 port is 2,560 cycles, and two backgrounds make 5,120 cycles for a single-port macro and about 10,300 for a two-port macro

@@ -16,44 +16,46 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 ## Toward release 1.1
 
-The main branch after release 1.0.1 carries the protocol round of release 1.1 and the straps of every core supply
-pad. **It is not signed off**: no `make signoff` has run on this RTL yet, and release 1.0.1 stays the signed-off
+The main branch after release 1.0.1 carries two RTL rounds, the straps of every core supply pad and new port
+constraints. **It is not signed off**: no `make signoff` has run on this RTL, and release 1.0.1 stays the signed-off
 release. The closing run, one `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from a clean clone with an empty
-build folder, is the next step.
+build folder (about four hours), is the next step.
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
-protocol models and Review of the protocol round):
+protocol models, Review of the protocol round, and Review of the reset and replay round):
 
 * RESTART and RESTART_ACK (model case C5). The two ends of a link restarted their frame counts at different moments,
   so a sender could retire a frame that was still on the link. A side whose receiver comes up now sends RESTART and
   restarts its sent count there, the far end restarts its received count on it and answers, and nothing is retired
-  until the answer. model/ring.m checks the rule, and the wrap run has the model's counterexample.
-* Late resync copies (second review, case 4). The filter now keeps the distance to the last resync frame up to 16
-  numbers, in the entry's spare field and bitmap bit 15, so every copy that a replay across a failed link can bring is
-  dropped. model/seqtable.m checks the encoding against the full rule, and resync_reuse sends the copy 16 numbers late.
+  until the answer. Only the latest RESTART before an answer is answered.
+* The chip reset is a fault of each receiver's own, so LINK_DOWN goes out before any heartbeat after a reset and a
+  neighbor that stayed up wraps and restarts its count. Before, it matched our restarted count against its old one
+  and could retire its whole history. The wrap pins are 1 from reset, so a reset raises no interrupt.
+  model/ring.m checks the rule with a reset of its middle node (run `ring_reset`).
+* Late resync copies (second review, case 4). The filter keeps the distance to the last resync frame up to 16
+  numbers, so every copy that a replay across a failed link can bring is dropped. model/seqtable.m checks it.
 * Replay under load (second review, case 3). A replay that falls 16 frames behind loses the oldest frames it has not
-  read. The interface specification states exactly which, the chip counts them in `CNT_LOST_WEST` and
-  `CNT_LOST_EAST` and sets `IRQ.replay_lost`, and replay_mid_frame checks it frame by frame behind a neighbor 1.3%
-  fast. Replayed frames drop their second IDLE while more frames are due.
-* An independent review of the changed plan found 15 faults (design review, Review of the protocol round); each is
-  fixed or has its reason there.
-* The receive FIFO entry codes its event kinds in one field, which brought the floorplan back to 54.62% of the core
-  after the round had taken it to 55.26% (run 26, `make check-floorplan` holds 53% within 2 points).
-* flow/pdn.tcl straps the north and south core supply pads to the core ring as well, and `[power] sources` feeds
-  the IR check at all eight pads. On release 1.0.1's RTL this halves the drop: 0.350% on VDD and 0.323% on VSS,
-  against 0.637% and 0.564%, and the largest pad current falls from 30.4 to 20.0 mA (run 25). Run 25's DRC then
-  flagged its single straps, since TopMetal wider than 30 um needs slits, so the straps are now in pieces of at most
-  28 um. The pieces have been checked on a floorplan and through placement, not yet through routing or DRC.
+  read, the chip counts them in `CNT_LOST_WEST` and `CNT_LOST_EAST` and sets `IRQ.replay_lost`. A replay now takes
+  its frames out of the history, so a later wrap never sends them again.
+* A bad frame that the chip forwards leaves at its header length, filled with zero words and ended with the inverse
+  CRC, so no node downstream counts a link error for it. A header with a length above 16 is neither forwarded nor
+  delivered.
+* The park limit skips exactly one gap for each frame parked above 12, oldest parked first, in parking order.
+* The ring receive ports are timed for data 0.5 to 6.0 ns after their clock, which covers a Roseroot transmitter
+  (1.0 to 5.5 ns) with 0.5 ns of board skew, and the SPI inputs from the falling edge of `spi_sck`.
+* flow/pdn.tcl straps the north and south core supply pads to the core ring too, in pieces of at most 28 um (the kit's
+  slit rule for TopMetal wider than 30 um), and `[power] sources` feeds the IR check at all eight pads. On release
+  1.0.1's RTL the drop fell to 0.350% on VDD and 0.323% on VSS, against 0.637% and 0.564% (run 25, single straps).
+* The bench runs each test in a process of its own, which keeps the C++ build of the bench near three minutes.
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
 
-Checks of the round so far (run 26, on 864e6b3): the bench passes every run, coverage 98.2% of
-lines and 95.9% of branches by the pin-level bench alone, and mutants 27 of 30 over all modules and 18 of 20 in control
-logic with the assertion bench, once the wrap run had a case for the one new survivor (6bd807b). The pin-level
-bench alone catches 24 of 30 (80%) and 16 of 20, and only the pin-level
-bench counts at a release, whose bar is 85%. So the release bars will fail on mutants. The six mutants that the
-pin-level bench misses change nothing at the pins: three are read in tb/README.rst, section Mutants not caught, and
-three (a clock gate's enables and the host-out queue's room) are caught only by the assertion bench's monitors inside
-the design. A larger `patience` left the tool's proof at its 20 s limit (runs/run26_protocol_round.rst).
+What has been run on this RTL and what has not (runs/run28_reset_round.rst): the bench passes every run; the models
+pass (`make model`, `make counterexamples`); a layout of the reset round's RTL before the park order (run 28) routed
+with no DRC violation from the router and closed setup and hold in the flow's own ECO stage. Coverage, mutants,
+gate-level simulation, equivalence and the full sign-off have not run on the final RTL. The last mutant figures
+(run 26, protocol round) were 27 of 30 with both benches and 24 of 30 with the pin-level bench alone, below the
+release bar of 26, so the release bars are expected to fail on mutants (tb/README.rst, section Mutants not caught).
+No ECO script or metal patch of an earlier layout is kept: flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
 
