@@ -308,18 +308,23 @@ if {$mode eq "flow"} {
   # The shift paths that miss hold are crossings between trees, which the functional modes
   # bound by a max_delay, and repair_timing delays the part of a path that other endpoints
   # share, where the functional bound then fails. So each endpoint gets delay cells on its
-  # own pin instead, up to four, and only as far as its setup slack from the rounds before
-  # allows.
+  # own pin instead, up to eight, and only as far as its setup slack from the rounds before
+  # allows. Where a delay cell would overrun that slack, the steps go on with the smaller
+  # buf_1, because a few of these registers have a quarter to half a nanosecond of room and
+  # one delay cell takes about 0.25 ns of it at the slow corner.
+  # The endpoints are taken at both corners. The capture tree's extra latency in shift
+  # grows with the corner's delays, so the slow corner is short where the fast one is met.
 
   proc worst_arrival {pin} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   }
 
   set delay_cell sg13g2_dlygate4sd1_1
+  set fine_cell sg13g2_buf_1
   set missed {}
   # Path ends don't outlive an edit of the netlist, so the endpoints are taken first.
   set hold_pins {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+  foreach path [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $hold_margin \
       -group_path_count 10000 -endpoint_path_count 1] {
     lappend hold_pins [get_property $path endpoint]
   }
@@ -330,12 +335,14 @@ if {$mode eq "flow"} {
       set room [expr {$setup_slack($name) - $setup_margin}]
     }
     set start [worst_arrival $pin]
-    for {set cells 0} {$cells < 4 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
-      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold \
+    set cell $delay_cell
+    for {set cells 0} {$cells < 8 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold \
         -net_name eco_hold_net]
       if {[worst_arrival $pin] - $start > $room} {
         remove_buffers $buffer
-        break
+        if {$cell eq $fine_cell} { break }
+        set cell $fine_cell
       }
     }
     if {[get_property $pin slack_min] < $hold_margin} {
