@@ -3571,6 +3571,33 @@ module drb_chip_tb;
     model.wrap_west = 1'b0;
   endtask
 
+  // The replayed frame that RESET.tx cut reached the east neighbor short, so neither end counts it. The next
+  // east heartbeat must retire every frame sent on txa, and a forced east wrap replays only the two sent after it.
+  task automatic tx_cut_not_counted();
+    realtime waited;
+    int retired;
+
+    wait_heartbeat_sent(SIDE_EAST);
+    east.heartbeat_enable = 1'b0;
+    retired = east.last_heartbeat_sent;
+    send_ring(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 2));
+    send_and_settle(SIDE_WEST, ring_frame(SIDE_WEST, KIND_PASS, 3), 1000.0);
+    spi_write(REG_CONFIG, NODE | 32'h200);
+    wait_pin("wrap_east", 1'b1, 1000.0, waited);
+    model.wrap_east = 1'b1;
+    east.heartbeat_enable = 1'b1;
+    #(1us);
+    expect_replays(SIDE_EAST, retired);
+    drain(10000.0);
+
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_east", 1'b0, 1000.0, waited);
+    model.wrap_east = 1'b0;
+    drain(10000.0);
+    expect_counter("CNT_REPLAY after the east wrap behind the cut frame", REG_CNT_REPLAY,
+                   expected_replays + model.deferred_replays - replays_lost());
+  endtask
+
   // Ten long frames leave on txb with no heartbeat from the west to retire them. A forced west wrap replays them
   // and is lifted while the replay runs, which then ends with the tenth. Four more frames leave on txb 3 us
   // later, and 3 us after that the west neighbor sends LINK_DOWN. The ten have left the history as they were
@@ -3925,6 +3952,61 @@ module drb_chip_tb;
     check_equal("frames delivered when the gaps close", hout_start_header.size() - headers_before, 2 * (KEYS - 2));
     expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
     expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+  endtask
+
+  // The 13th and 14th frames parked on ring A arrive while ring B releases a run of thirteen long frames. The
+  // release of the first skip then waits behind the run, and the 14th parks while that skip is pending. Its own
+  // skip must follow as the frame skipped to first goes to the host.
+  task automatic park_limit_behind_run();
+    localparam int KEYS = 14;
+    localparam int FIRST_SEQ = 1500;
+    localparam int RUN_SOURCE = 60;
+    localparam int RUN_SEQ = 700;
+    int skips_before = model.filter.skips;
+    int headers_before;
+    drb_frame parked[KEYS];
+
+    // fresh windows
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 2, FIRST_SEQ, 1, 1'b1));
+    settle(SIDE_WEST, 500.0);
+    send_and_settle(SIDE_EAST, directed_frame(NODE, RUN_SOURCE, 1, RUN_SEQ, 1, 1'b1));
+
+    // twelve parked on ring A, and the run parked on ring B behind its gap
+    headers_before = hout_start_header.size();
+    for (int k = 0; k < KEYS; k++)
+      parked[k] = directed_frame(NODE, NODE + 1 + k, 2, FIRST_SEQ + 2, 1);
+    for (int k = 0; k < 12; k++)
+      send_ring(SIDE_WEST, parked[k]);
+    for (int s = RUN_SEQ + 2; s <= RUN_SEQ + 13; s++)
+      send_ring(SIDE_EAST, directed_frame(NODE, RUN_SOURCE, 1, s, 16));
+    settle(SIDE_WEST, 0.0);
+    settle(SIDE_EAST, 1500.0);
+    check_equal("frames delivered with twelve parked on each ring", hout_start_header.size(), headers_before);
+
+    // the run goes out, and two more frames park on ring A meanwhile
+    headers_before = hout_start_header.size();
+    send_ring(SIDE_EAST, directed_frame(NODE, RUN_SOURCE, 1, RUN_SEQ + 1, 0));
+    settle(SIDE_EAST, 200.0);
+    for (int k = 12; k < KEYS; k++) begin
+      send_ring(SIDE_WEST, parked[k]);
+      model.age_key((NODE + 1 + k - 12) * 4 + 2);
+    end
+    settle(SIDE_WEST, 0.0);
+    for (int i = 0; i < 200 && hout_start_header.size() - headers_before < 13 + 2; i++)
+      #(100ns);
+    #(1us);
+    check_equal("frames delivered after the run with 14 parked on ring A", hout_start_header.size() - headers_before,
+                13 + 2);
+    expect_counter("CNT_SKIP after 14 parked behind a run", REG_CNT_SKIP, skips_before + 2);
+
+    headers_before = hout_start_header.size();
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 2, FIRST_SEQ + 1, 1));
+    settle(SIDE_WEST, 3000.0);
+    check_equal("frames delivered when the gaps behind the run close", hout_start_header.size() - headers_before,
+                2 * (KEYS - 2));
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
   endtask
 
@@ -4290,6 +4372,7 @@ module drb_chip_tb;
       replay_falls_behind();
       replay_behind_idle_ring();
       replay_cut_by_tx_reset();
+      tx_cut_not_counted();
       replay_not_repeated();
       replay_loss_check("at the end of the run");
       test_done = 1'b1;
@@ -4302,6 +4385,7 @@ module drb_chip_tb;
       test_reorder();
       test_age_skip_timing();
       park_limit();
+      park_limit_behind_run();
       test_done = 1'b1;
     end
   end
