@@ -521,3 +521,10 @@ requirements and the plan worked cases through that change. Its findings:
      - minor
      - Not changed by this round. Listed for the next review of the plan, with the reviewer's cases.
      - none
+
+Two more weaknesses were found by reading the RTL and have no run. A transmit reset that cuts a frame after exactly
+one word less than its length, or after all its words have moved toward the link but before its CRC has left, leaves
+the frame in the sent count although the neighbor never counts it, so until the next RESTART each heartbeat retires
+one frame too few and a later wrap can replay a frame the neighbor already has. A receive clock that pauses for less
+than the 64-cycle activity window inside a frame makes the transmit port fill and send that frame bad while the
+receiver delivers it good, and the history holds it as good.

@@ -20,7 +20,9 @@ shift at the slow corner). Run 23 is the flow's timing and then ``signoff``'s wo
 are read the same way; 24a built the layout of 4c53951 for the record file, and 24 is the closing run of release 1.0.1.
 Run 25 adds the straps of the north and south supply pads. Its first rows are the flow's timing, and its sign-off row
 is the DRC check alone, whose four markers are the new straps (slit rule). Run 26 stops at global routing and has
-no routed timing.
+no routed timing. Run 28's rows are the flow's timing (worst mode and corner), then ``signoff --only`` with every
+layout and timing check on its final database (worst over modes and corners), and last the shift ECO round of
+fed82e7 rerun on its ``7_2_eco`` database. Run 29 is the flow's timing of the final RTL of that round.
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -84,6 +86,12 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 26   ba86c9a, receive entry kind field    floorplan    n/a        n/a         n/a         n/a       n/a  1.703
 26   101b4ba, no ``count_base``           floorplan    n/a        n/a         n/a         n/a       n/a  1.699
 26   864e6b3, merged round                global rt.   -0.030     -0.1        0.000       0         n/a  n/a
+28   58eeea2, reset and replay round      global rt.   -0.229     -4.1        0.000       0         n/a  n/a
+28   same                                 routed       -0.281     -1.85       -1.114      0         0    2.112
+28   same, after the ECO stage            final        -0.004     -0.004      -0.262      0         0    n/a
+28   same, sign-off layout and timing     sign-off     +0.070     0.0         -0.132      n/a       DRC  n/a
+28   same, ECO shift round of fed82e7     ECO          -0.004     -0.004      +0.042      n/a       0    n/a
+29   3179a0a, park order, shared MBIST    CTS          0.000      0.0         0.000       n/a       n/a  n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``.
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29).

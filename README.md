@@ -49,13 +49,15 @@ protocol models, Review of the protocol round, and Review of the reset and repla
 * The bench runs each test in a process of its own, which keeps the C++ build of the bench near three minutes.
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
 
-What has been run on this RTL and what has not (runs/run28_reset_round.rst): the bench passes every run; the models
-pass (`make model`, `make counterexamples`); a layout of the reset round's RTL before the park order (run 28) routed
-with no DRC violation from the router and closed setup and hold in the flow's own ECO stage. Coverage, mutants,
-gate-level simulation, equivalence and the full sign-off have not run on the final RTL. The last mutant figures
-(run 26, protocol round) were 27 of 30 with both benches and 24 of 30 with the pin-level bench alone, below the
-release bar of 26, so the release bars are expected to fail on mutants (tb/README.rst, section Mutants not caught).
-No ECO script or metal patch of an earlier layout is kept: flow/eco.tcl is a stage of every run.
+What has been run and what has not. On the final RTL: the bench passes every run, coverage is 98.2% of lines and
+96.0% of branches by the pin-level bench alone, and the mutant check catches 27 of 30 over all modules and 19 of 20
+in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench alone, where a release needs 26 of
+30); `make check-floorplan` passes at 54.5%. The models pass (`make model`, `make counterexamples`). Run 28 laid
+out the round's RTL before the park order and the shared MBIST march, and sign-off's layout and timing checks on it
+passed but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO change of fed82e7 closes
+on the same database (runs/run28_reset_round.rst). Gate-level simulation, equivalence, crossings and a whole
+sign-off have not run on the final RTL, and its layout (run 29) reached only global route. No ECO script or metal
+patch of an earlier layout is kept: flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
 
