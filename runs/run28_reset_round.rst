@@ -41,4 +41,35 @@ worst setup                +0.070 ns func and mbist at the slow corner, +0.584 n
 worst hold                 +0.062 ns func and mbist at the fast corner, +0.097 ns func slow
 sdc, constrained           pass, with the ring receive window of 0.5 to 6.0 ns and SPI from the falling edge
 ir                         pass: 0.37% on VDD, 0.36% on VSS, all eight core supply pads feeding
+lvs                        pass
+drc                        running when this record was written (see the runs table)
 =========================  ===============================================================================
+
+The other checks that ran (size, structure, placement, macros, grid, routing, antenna, parasitics, corners, clocks,
+electrical, exceptions, power) pass. The pieced straps therefore route and hold the drop well inside 3%.
+
+Run 29: the final RTL to global route
+-------------------------------------
+
+Run 29 is ``make global-route THREADS=8`` of 3179a0a, with the park order and the shared MBIST march. The floorplan
+is at 54.5% and the tree stage closed (setup and hold 0.000 ns at both corners in the flow's report), but global
+route stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first global route had no overflow (22.4% of the routing resources used). The repair after it began at -5.297 ns
+setup on the east transmit CRC and ended at -0.818 ns with 177 endpoints, added 415 hold buffers, and the incremental
+route after that ended congested, with no congestion report written. A timing session on the tree stage's database
+with placement parasitics shows the cause of the setup miss::
+
+    Startpoint: u_core/u_east/u_tx_port/u_fifo/storage[231]$_DFFE_PN0P_ (clk_core)
+    Endpoint: u_core/u_east/u_tx_port/crc[11]$_DFFE_PN1P_ (clk_tx_ref)
+         1    0.004    0.063    0.649    1.030 ^ hold53753/X (sg13g2_dlygate4sd3_1)
+         ...
+                                    -4.621   slack (VIOLATED)
+
+The crossing from the transmit FIFO's storage to the CRC is bounded by a 7.407 ns ``set_max_delay`` in the functional
+modes, and the tree stage's shift-mode hold repair (flow/shift_hold.tcl) put fourteen ``dlygate4sd3`` cells, about
+9 ns, on the shared part of that path. That is the hazard that the ECO shift round already avoids by putting delay
+cells on each endpoint's own pin within its setup room. flow/shift_hold.tcl does not yet do the same, so the next run
+needs that change before it can close; it has not been made or tried.

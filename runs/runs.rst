@@ -92,6 +92,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 28   same, sign-off layout and timing     sign-off     +0.070     0.0         -0.132      n/a       DRC  n/a
 28   same, ECO shift round of fed82e7     ECO          -0.004     -0.004      +0.042      n/a       0    n/a
 29   3179a0a, park order, shared MBIST    CTS          0.000      0.0         0.000       n/a       n/a  n/a
+29   same                                 global rt.   -0.818     n/a         n/a         yes       n/a  n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29).

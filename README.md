@@ -56,7 +56,9 @@ in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench
 out the round's RTL before the park order and the shared MBIST march, and sign-off's layout and timing checks on it
 passed but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO change of fed82e7 closes
 on the same database (runs/run28_reset_round.rst). Gate-level simulation, equivalence, crossings and a whole
-sign-off have not run on the final RTL, and its layout (run 29) reached only global route. No ECO script or metal
+sign-off have not run on the final RTL. Its layout (run 29) stopped at global route, where the shift-mode hold
+repair of the tree stage had put about 9 ns of delay cells on a core-to-transmit crossing (-0.818 ns after repair,
+then congestion); flow/shift_hold.tcl needs the per-endpoint repair that the ECO stage already uses. No ECO script or metal
 patch of an earlier layout is kept: flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
