@@ -42,11 +42,12 @@ worst hold                 +0.062 ns func and mbist at the fast corner, +0.097 n
 sdc, constrained           pass, with the ring receive window of 0.5 to 6.0 ns and SPI from the falling edge
 ir                         pass: 0.37% on VDD, 0.36% on VSS, all eight core supply pads feeding
 lvs                        pass
-drc                        running when this record was written (see the runs table)
+drc                        pass, 7,894 s (the pieced straps pass the slit rule)
 =========================  ===============================================================================
 
 The other checks that ran (size, structure, placement, macros, grid, routing, antenna, parasitics, corners, clocks,
-electrical, exceptions, power) pass. The pieced straps therefore route and hold the drop well inside 3%.
+electrical, exceptions, power) pass, and the verdict is ``SIGNOFF FAIL drb_chip (not signed off): 18 passed; failed:
+slack``. The pieced straps therefore route and hold the drop well inside 3%.
 
 Run 29: the final RTL to global route
 -------------------------------------

@@ -89,7 +89,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 28   58eeea2, reset and replay round      global rt.   -0.229     -4.1        0.000       0         n/a  n/a
 28   same                                 routed       -0.281     -1.85       -1.114      0         0    2.112
 28   same, after the ECO stage            final        -0.004     -0.004      -0.262      0         0    n/a
-28   same, sign-off layout and timing     sign-off     +0.070     0.0         -0.132      n/a       DRC  n/a
+28   same, sign-off layout and timing     sign-off     +0.070     0.0         -0.132      n/a       0    2.118
 28   same, ECO shift round of fed82e7     ECO          -0.004     -0.004      +0.042      n/a       0    n/a
 29   3179a0a, park order, shared MBIST    CTS          0.000      0.0         0.000       n/a       n/a  n/a
 29   same                                 global rt.   -0.818     n/a         n/a         yes       n/a  n/a

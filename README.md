@@ -54,7 +54,7 @@ What has been run and what has not. On the final RTL: the bench passes every run
 in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench alone, where a release needs 26 of
 30); `make check-floorplan` passes at 54.5%. The models pass (`make model`, `make counterexamples`). Run 28 laid
 out the round's RTL before the park order and the shared MBIST march, and sign-off's layout and timing checks on it
-passed but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO change of fed82e7 closes
+passed, DRC and LVS included, but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO change of fed82e7 closes
 on the same database (runs/run28_reset_round.rst). Gate-level simulation, equivalence, crossings and a whole
 sign-off have not run on the final RTL. Its layout (run 29) stopped at global route, where the shift-mode hold
 repair of the tree stage had put about 9 ns of delay cells on a core-to-transmit crossing (-0.818 ns after repair,
