@@ -62,18 +62,20 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(call stamp,$(FLOW_COMMON) flow
 		constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/4_scan.log | grep -E "^scan:|ERROR|Error"
 
-# The forwarded ports are measured in one session for each corner, then trimmed, and hold
-# is repaired once more with the shift constraints
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,$(FLOW_COMMON) flow/cts.tcl flow/tree_size.tcl flow/gate_balance.tcl \
-		flow/forward.tcl \
-		flow/port_clocks.tcl flow/forward_measure.tcl flow/forward_trim.tcl flow/shift_hold.tcl \
-		flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc)
+# The forwarded ports are measured in one session for each corner, then trimmed
+$(FLOW_DIR)/5_2_cts_trim.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,$(FLOW_COMMON) flow/cts.tcl flow/tree_size.tcl \
+		flow/gate_balance.tcl flow/forward.tcl flow/port_clocks.tcl flow/forward_measure.tcl \
+		flow/forward_trim.tcl flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|^tree size|^gate balance: .*(mean .* after|gates)|ERROR|Error"
 	for corner in slow fast; do \
 	  DRB_CORNER=$$corner $(OPENROAD) flow/forward_measure.tcl > $(FLOW_DIR)/5_forward_$$corner.log 2>&1 & \
 	done; wait
 	set -o pipefail; $(OPENROAD) flow/forward_trim.tcl 2>&1 | tee $(FLOW_DIR)/5_forward_trim.log | grep -E "^forward:|ERROR|Error"
-	set -o pipefail; $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_DIR)/5_shift_hold.log | grep -E "^worst|ERROR|Error"
+
+# Hold is repaired once more with the shift constraints
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_2_cts_trim.odb $(call stamp,$(FLOW_COMMON) flow/shift_hold.tcl \
+		flow/port_report.tcl constraints/drb_chip.sdc)
+	set -o pipefail; $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(FLOW_DIR)/5_shift_hold.log | grep -E "^worst|^shift hold|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=5_cts
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,$(FLOW_COMMON) flow/global_route.tcl \
