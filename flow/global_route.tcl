@@ -37,7 +37,12 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -to [get_ports $forwarded_ports]
 detailed_placement
-global_route -end_incremental -congestion_report_file build/drb_chip/6_congestion_repair.rpt
+# On congestion the repaired database is kept for a look at the congestion map.
+if {[catch {global_route -end_incremental -congestion_report_file \
+    build/drb_chip/6_congestion_repair.rpt} message]} {
+  write_db build/drb_chip/6_global_route_congested.odb
+  error $message
+}
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

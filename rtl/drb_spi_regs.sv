@@ -205,10 +205,13 @@ module drb_spi_regs (
       .gclk    (counter_gclk)
     );
 
+    // The gate passes a clock only with the event, so the count steps on every clock it
+    // gets. Keeping the event out of the adder keeps it off the carry chain, since the
+    // event registers sit across the core on clocks up to 1.5 ns later than this gate's.
     always_ff @(posedge counter_gclk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         count <= 32'd0;
-      end else if (count_events[index]) begin
+      end else begin
         count <= count + 32'd1;
       end
     end
