@@ -37,11 +37,19 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -to [get_ports $forwarded_ports]
 detailed_placement
-# On congestion the repaired database is kept for a look at the congestion map.
+# The incremental route reroutes only the nets that the repair changed, with fewer passes
+# against congestion, and after a long repair it ended over capacity (runs 29 and 30),
+# although the full route before the repair used 22% of the resources. A full route of
+# the repaired placement is then tried, and it must end clean. If it doesn't, the
+# database is kept for a look at the congestion map.
 if {[catch {global_route -end_incremental -congestion_report_file \
     build/drb_chip/6_congestion_repair.rpt} message]} {
-  write_db build/drb_chip/6_global_route_congested.odb
-  error $message
+  puts "6_global_route: incremental route congested, routing again in full"
+  if {[catch {global_route -congestion_iterations 50 \
+      -congestion_report_file build/drb_chip/6_congestion_full.rpt -verbose} message]} {
+    write_db build/drb_chip/6_global_route_congested.odb
+    error $message
+  }
 }
 
 # Antennas
