@@ -210,28 +210,98 @@ foreach entry $gate_entries {
 }
 estimate_parasitics -placement
 
-# Buffers from the measured arrival, assuming the buffer step
+# Corrections from the measured arrival
+# The trial chains can overshoot: a delay cell that drives a leaf's own buffer took up to
+# 0.8 ns against the 0.62 ns step, and buffers can't go below none. In run 31 that put
+# leaves of one to three registers up to 0.78 ns past the mean (6.13 ns against 5.35 ns),
+# u_core/mbist_active among them, while gates with early subtrees stayed below it, and the
+# worst setup path at global route (-0.886 ns) ran between the two. So each chain's delay cells
+# are sized from the step that its trial measured, and delay cells come out where the
+# chain overshoots. The moved groups also raise the clock's mean (run 31: 5.35 ns before,
+# 5.65 ns after), so a second round aims at the mean after the first. Some of those small
+# leaves hold registers that launch long paths across the core, which an early clock
+# serves, so the chain of a group of a few registers never takes the paths they launch
+# below a margin of setup slack. Large groups are balanced regardless, because the paths
+# they capture count as much, and their launch slack before repair says little.
+set gate_balance_launch_margin 0.3
+set gate_balance_launch_group 8
+
+# The least setup slack of the paths that a group's registers launch, at the slow corner
+proc gate_launch_slack {pins} {
+  set least 1e3
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $least} { set least $slack }
+    }
+  }
+  return $least
+}
+
+proc gate_resize_chain {trial_entry target} {
+  upvar 1 gate_chain_length chain_length gate_chain_delays chain_delays gate_chain_buffers chain_buffers
+  lassign $trial_entry entry name before
+  lassign $entry loads source location pins label tail clock
+  set after [gate_mean_arrival $pins]
+  set delays $chain_delays($name)
+  set buffers $chain_buffers($name)
+  set delay_step $::gate_balance_delay_step
+  if {$delays > 0 && $after > $before} {
+    set delay_step [expr {max($delay_step, ($after - $before - $buffers * $::gate_balance_step) / $delays)}]
+  }
+  set error [expr {$target - $after}]
+  if {[llength $pins] <= $::gate_balance_launch_group} {
+    set error [expr {min($error, [gate_launch_slack $pins] - $::gate_balance_launch_margin)}]
+  }
+  if {$error < 0} {
+    set out [expr {min($delays, int(round(-$error / $delay_step)))}]
+    set delays [expr {$delays - $out}]
+    set error [expr {$error + $out * $delay_step}]
+  }
+  set buffers [expr {max(0, $buffers + int(round($error / $::gate_balance_step)))}]
+  set chain_length($name) [gate_set_chain $name $chain_length($name) \
+    [concat [gate_repeat $::gate_delay $delays] [gate_repeat $::gate_buffer $buffers] $tail] $source $loads $location]
+  set chain_delays($name) $delays
+  set chain_buffers($name) $buffers
+}
+
+array set gate_chain_length {}
+array set gate_chain_delays {}
+array set gate_chain_buffers {}
+foreach trial_entry $gate_trials {
+  lassign $trial_entry entry name before delays buffers length
+  set gate_chain_length($name) $length
+  set gate_chain_delays($name) $delays
+  set gate_chain_buffers($name) $buffers
+}
+array set gate_first_target [array get gate_target]
+foreach round {1 2} {
+  if {$round == 2} {
+    foreach clock [array names gate_target] { set gate_target($clock) [gate_clock_mean $clock] }
+  }
+  foreach trial_entry $gate_trials {
+    set clock [lindex $trial_entry 0 6]
+    gate_resize_chain $trial_entry $gate_target($clock)
+  }
+  estimate_parasitics -placement
+}
+
 set gate_final {}
 set gate_cells 0
 foreach trial_entry $gate_trials {
-  lassign $trial_entry entry name before delays buffers length
+  lassign $trial_entry entry name before
   lassign $entry loads source location pins label tail clock
-  set after [gate_mean_arrival $pins]
-  set buffers [expr {max(0, $buffers + int(round(($gate_target($clock) - $after) / $gate_balance_step)))}]
-  set length [gate_set_chain $name $length [concat [gate_repeat $gate_delay $delays] [gate_repeat $gate_buffer $buffers] $tail] \
-    $source $loads $location]
-  incr gate_cells $length
-  lappend gate_final [list $label $clock $pins $before $delays $buffers]
+  incr gate_cells $gate_chain_length($name)
+  lappend gate_final [list $label $clock $pins $before $gate_chain_delays($name) $gate_chain_buffers($name)]
 }
-estimate_parasitics -placement
 foreach entry $gate_final {
   lassign $entry label clock pins before delays buffers
   puts [format "gate balance: %s (%s, %d registers) from %.3f ns to %.3f ns, mean %.3f ns, %d delay cells and %d buffers" \
     $label $clock [llength $pins] $before [gate_mean_arrival $pins] $gate_target($clock) $delays $buffers]
 }
 foreach clock [lsort [array names gate_target]] {
-  puts [format "gate balance: %s mean %.3f ns before, %.3f ns after" $clock $gate_target($clock) \
-    [gate_clock_mean $clock]]
+  puts [format "gate balance: %s mean %.3f ns before, %.3f ns after the first round, %.3f ns after" \
+    $clock $gate_first_target($clock) $gate_target($clock) [gate_clock_mean $clock]]
 }
 puts "gate balance: [llength $gate_final] gates and leaves, $gate_cells cells"
 detailed_placement
