@@ -286,8 +286,10 @@ if {$mode eq "flow"} {
   # Electrical, setup and hold
   # On extracted parasitics the limits hold as they stand, without the margins that the
   # global-route stage keeps for its estimates.
+  # No buffer comes out here either: in run 31 the 14th removal stopped the incremental
+  # router (GRT-0703), as in run 11's MBIST round.
   repair_design -verbose
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
 } elseif {$mode eq "mbist"} {
