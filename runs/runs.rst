@@ -22,7 +22,10 @@ Run 25 adds the straps of the north and south supply pads. Its first rows are th
 is the DRC check alone, whose four markers are the new straps (slit rule). Run 26 stops at global routing and has
 no routed timing. Run 28's rows are the flow's timing (worst mode and corner), then ``signoff --only`` with every
 layout and timing check on its final database (worst over modes and corners), and last the shift ECO round of
-fed82e7 rerun on its ``7_2_eco`` database. Run 29 is the flow's timing of the final RTL of that round.
+fed82e7 rerun on its ``7_2_eco`` database. Run 29 is the flow's timing of the final RTL of that round. Runs 30 to
+32 are the flow's timing (slow corner; hold at the fast corner), run 30 on run 29's tree with the new shift-mode hold
+repair (its tree row: func setup and shift hold after that repair, with placement parasitics), run 31 the closing
+run of the final RTL, and run 32 run 31's placement with the corrected gate balance.
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -93,6 +96,13 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 28   same, ECO shift round of fed82e7     ECO          -0.004     -0.004      +0.042      n/a       0    n/a
 29   3179a0a, park order, shared MBIST    CTS          0.000      0.0         0.000       n/a       n/a  n/a
 29   same                                 global rt.   -0.818     n/a         n/a         yes       n/a  n/a
+30   3179a0a, shift hold of 267d87c       CTS          -0.08      -0.36       +0.05       n/a       n/a  n/a
+30   same                                 global rt.   -0.752     n/a         n/a         yes       n/a  n/a
+31   8b5e050 with b31c82e, clean          CTS          -0.667     -117.8      0.000       n/a       n/a  2.072
+31   same                                 global rt.   -0.886     -125.4      -0.011      0         n/a  2.108
+31   same                                 routed       -0.710     -114.4      -0.091      0         0    2.108
+32   run 31's placement, c08637b          CTS          0.000      0.0         -0.094      n/a       n/a  n/a
+32   same                                 global rt.   -0.480     -70.2       0.000       0         n/a  n/a
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29).
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32).

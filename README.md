@@ -17,9 +17,9 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 ## Toward release 1.1
 
 The main branch after release 1.0.1 carries two RTL rounds, the straps of every core supply pad and new port
-constraints. **It is not signed off**: no `make signoff` has run on this RTL, and release 1.0.1 stays the signed-off
-release. The closing run, one `make signoff THREADS=12 SIGNOFF_FLAGS=--release` from a clean clone with an empty
-build folder (about four hours), is the next step.
+constraints. **It is not signed off**: no `make signoff` on this RTL has passed, and release 1.0.1 stays the
+signed-off release. The next step is one `make signoff THREADS=12` from a clean clone with an empty build folder
+(about four and a half hours) with the changed gate balance.
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -49,17 +49,24 @@ protocol models, Review of the protocol round, and Review of the reset and repla
 * The bench runs each test in a process of its own, which keeps the C++ build of the bench near three minutes.
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
 
-What has been run and what has not. On the final RTL: the bench passes every run, coverage is 98.2% of lines and
-96.0% of branches by the pin-level bench alone, and the mutant check catches 27 of 30 over all modules and 19 of 20
-in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench alone, where a release needs 26 of
-30); `make check-floorplan` passes at 54.5%. The models pass (`make model`, `make counterexamples`). Run 28 laid
-out the round's RTL before the park order and the shared MBIST march, and sign-off's layout and timing checks on it
-passed, DRC and LVS included, but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO change of fed82e7 closes
-on the same database (runs/run28_reset_round.rst). Gate-level simulation, equivalence, crossings and a whole
-sign-off have not run on the final RTL. Its layout (run 29) stopped at global route, where the shift-mode hold
-repair of the tree stage had put about 9 ns of delay cells on a core-to-transmit crossing (-0.818 ns after repair,
-then congestion); flow/shift_hold.tcl needs the per-endpoint repair that the ECO stage already uses. No ECO script or metal
-patch of an earlier layout is kept: flow/eco.tcl is a stage of every run.
+* The event counters step on every clock that their gate passes, so the event no longer rides the 32-bit carry chain
+  (runs/run30_shift_hold.rst).
+* Flow: the tree stage's shift-mode hold repair keeps the functional crossing bounds, global route routes the
+  repaired placement again in full when the incremental route ends congested, and the gate balance corrects its
+  chains from measured steps and leaves small groups of launching registers early enough for their paths.
+
+What has been run and what has not. On the final RTL (8b5e050 and later): the bench passes every run, coverage is
+98.2% of lines and 96.0% of branches by the pin-level bench alone, and the mutant check catches 27 of 30 over all
+modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench alone, where a
+release needs 26 of 30); the floorplan is at 54.5%. The models pass (`make model`, `make counterexamples`). Run 28
+laid out the round's RTL before the park order and the shared MBIST march; sign-off's layout and timing checks on it
+passed, DRC and LVS included, but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO
+change of fed82e7 closes on the same database (runs/run28_reset_round.rst). Run 31, the closing `make signoff` of
+the final RTL, routed clean but at -0.710 ns of setup (extracted, slow corner) because of the clock tree's gate
+balance, and its ECO stage stopped on a removed buffer (GRT-0703, mended in c4af0e8). Run 32 took its placement through the changed gate balance to global route at -0.480 ns against
+-0.886 ns (runs/run30_shift_hold.rst). No whole sign-off has passed on the final RTL; gate-level simulation,
+equivalence and crossings have not been judged on it. No ECO script or metal patch of an earlier layout is kept:
+flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
 
