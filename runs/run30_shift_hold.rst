@@ -98,18 +98,22 @@ where a chain overshoots, and runs a second round against the clock's mean after
 registers also keeps 0.3 ns of setup slack on the paths that it launches, so the small leaves that hold
 ``mbist_active`` and the reset synchronizer stay early enough for their chip-wide paths, while large gated groups are
 balanced as before. Run 32 took run 31's scan-stitched placement through the changed tree stage and global route
-with ``make global-route THREADS=8`` in a clone whose build folder held run 31's stages up to scan (c08637b).
+with ``make global-route THREADS=8`` in a clone whose build folder held run 31's stages up to scan (c08637b), then
+on with ``make eco THREADS=8`` after c4af0e8.
 
-======================  ===========================  ===========================
-Stage (slow corner)     Run 31 (before)              Run 32 (c08637b)
-======================  ===========================  ===========================
-``clk_core`` mean       5.348 to 5.654 ns            5.348 to 5.778 ns
-tree, setup             -0.667 ns, TNS -117.8 ns     0.000 ns
-tree, hold (slow)       0.000 ns                     -0.701 ns, TNS -4.5 ns
-global route, setup     -0.886 ns, TNS -125.4 ns     -0.480 ns, TNS -70.2 ns
-global route, hold      -0.055 ns                    -0.065 ns
-overflow                none, after a full reroute   none
-======================  ===========================  ===========================
+=========================  ===========================  ===========================
+Stage (slow corner)        Run 31 (before)              Run 32 (c08637b)
+=========================  ===========================  ===========================
+``clk_core`` mean          5.348 to 5.654 ns            5.348 to 5.778 ns
+tree, setup                -0.667 ns, TNS -117.8 ns     0.000 ns
+tree, hold (slow)          0.000 ns                     -0.701 ns, TNS -4.5 ns
+global route, setup        -0.886 ns, TNS -125.4 ns     -0.480 ns, TNS -70.2 ns
+global route, hold         -0.055 ns                    -0.065 ns
+overflow                   none, after a full reroute   none
+routed, extracted, setup   -0.710 ns at 294 endpoints   -0.409 ns at 129 endpoints
+routed, shift hold         -0.380 ns                    -0.554 ns
+router violations          0                            0
+=========================  ===========================  ===========================
 
 The correction is not exact: some leaves still end up to 1 ns past the mean, since the buffers' step in a chain is
 larger than the 0.09 ns that the script assumes. The worst path at global route is now the west and east link
