@@ -1,10 +1,11 @@
-Runs 30 and 31: shift-mode hold with the functional bounds, and the counters
-==========================================================================
+Runs 30 to 32: shift-mode hold, the counters and the gate balance
+=================================================================
 
 Run 29 stopped at global route because the tree stage's shift-mode hold repair had put about 9 ns of delay cells on
 the core-to-transmit FIFO crossing. Run 30 took run 29's trimmed tree (``5_2_cts_trim.odb`` of 3179a0a, made with 8
 threads) through the changed hold repair and global route, by hand with the flow's scripts. Run 31 is the closing
-``make signoff THREADS=12`` from a clean clone with an empty build folder.
+``make signoff THREADS=12`` from a clean clone with an empty build folder, and run 32 takes run 31's placement
+through a corrected gate balance.
 
 Run 30: shift-mode hold
 -----------------------
@@ -113,7 +114,19 @@ overflow                   none, after a full reroute   none
 routed, extracted, setup   -0.710 ns at 294 endpoints   -0.409 ns at 129 endpoints
 routed, shift hold         -0.380 ns                    -0.554 ns
 router violations          0                            0
+after the ECO stage        (stopped, GRT-0703)          -0.076 ns at 14 endpoints
 =========================  ===========================  ===========================
+
+The ECO stage, with the flow round's setup repair now keeping its buffers, took the extracted setup from -0.409 ns to
+-0.057 ns in its first round, and the MBIST and shift rounds left it there. Extracted, in each mode and corner alone::
+
+    7_eco func slow: setup WNS -0.076 ns TNS -0.388 ns at 14 endpoints, hold WNS 0.000 ns TNS 0.000 ns at 0 endpoints
+    7_eco shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS 0.000 ns TNS 0.000 ns at 0 endpoints
+    7_eco: 0 shift-mode hold endpoints left short
+
+Every hold check is met in every mode and corner, and the 14 setup endpoints (``dlv_a_word``, ``replay_index``,
+``dest_owned``, ``slot_state``) miss by 0.08 ns at most. The forwarded ports keep 0.029 ns (``hout_clk``) to 0.171 ns
+of setup at the pins and 0.080 ns of hold.
 
 The correction is not exact: some leaves still end up to 1 ns past the mean, since the buffers' step in a chain is
 larger than the 0.09 ns that the script assumes. The worst path at global route is now the west and east link

@@ -64,7 +64,8 @@ passed, DRC and LVS included, but for shift-mode hold at the slow corner (-0.132
 change of fed82e7 closes on the same database (runs/run28_reset_round.rst). Run 31, the closing `make signoff` of
 the final RTL, routed clean but at -0.710 ns of setup (extracted, slow corner) because of the clock tree's gate
 balance, and its ECO stage stopped on a removed buffer (GRT-0703, mended in c4af0e8). Run 32 took its placement through the changed gate balance and routed it clean at -0.480 ns (global route) and
--0.409 ns (extracted) against run 31's -0.886 and -0.710 ns (runs/run30_shift_hold.rst). No whole sign-off has passed on the final RTL; gate-level simulation,
+-0.409 ns (extracted) against run 31's -0.886 and -0.710 ns, and its ECO stage ended at -0.076 ns of setup at 14
+endpoints with every hold check met, by the flow's own extracted timing (runs/run30_shift_hold.rst). No whole sign-off has passed on the final RTL; gate-level simulation,
 equivalence and crossings have not been judged on it. No ECO script or metal patch of an earlier layout is kept:
 flow/eco.tcl is a stage of every run.
 
