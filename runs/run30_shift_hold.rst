@@ -131,3 +131,22 @@ of setup at the pins and 0.080 ns of hold.
 The correction is not exact: some leaves still end up to 1 ns past the mean, since the buffers' step in a chain is
 larger than the 0.09 ns that the script assumes. The worst path at global route is now the west and east link
 monitors' ``window_timer`` to ``own_fault`` and ``reported``.
+
+Sign-off of run 32's layout
+---------------------------
+
+``make gds THREADS=8`` then built the final database and the GDS (picture ``runs/run32_final.png``), and
+``signoff run --only`` judged every layout and timing check but DRC, LVS, power and IR on it::
+
+    PASS  slack        60 of 60 items passed, 280 s
+    PASS  electrical   28 of 28 items passed, 276 s
+    PASS  routing      5 of 5 items passed, 573 s
+    figures: synth_cells=84862 ... setup_slack_ns=0.048494 hold_slack_ns=0.05241 timed_endpoints=1.6036e+05
+    SIGNOFF PARTIAL drb_chip (not signed off): 17 passed; not run: bench, coverage, mutants, gatesim, equiv, rtl,
+      crossings, frozen, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+Sign-off's own extraction reads the setup 0.12 ns better than the flow's (+0.048 ns against -0.076 ns), as in run 28.
+All 17 checks that ran passed: lock, design, size, structure, placement, macros, grid, routing, antenna, parasitics,
+corners, slack, clocks, electrical, sdc, constrained and exceptions. This is not a sign-off of the design: the layout
+was built over run 31's stages in a kept build folder, not by one ``make signoff`` from a clean checkout, and DRC,
+LVS and the function checks on its netlist are listed below as far as they ran.

@@ -75,6 +75,12 @@ reason = "transmit FIFO write pointer in Gray code (wr_gray, named by the net it
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_west.u_tx_port.answer_pending", "u_core.u_east.u_tx_port.answer_pending"]
+to = ["u_core.u_west.u_tx_port.u_answer_newer_sync.stage1", "u_core.u_east.u_tx_port.u_answer_newer_sync.stage1"]
+reason = "one level bit: a newer RESTART answer waits on the core side. The transmit side reads it only to drop an older answer at the head of its FIFO, and a sample one link cycle late only moves the drop by that cycle"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_west.u_tx_port.u_fifo.rd_gray", "u_core.u_west.u_tx_port.u_fifo.rd_bin[3]",
         "u_core.u_east.u_tx_port.u_fifo.rd_gray", "u_core.u_east.u_tx_port.u_fifo.rd_bin[3]"]
 to = ["u_core.u_west.u_tx_port.u_fifo.u_rd_gray_sync.stage1", "u_core.u_east.u_tx_port.u_fifo.u_rd_gray_sync.stage1"]
@@ -209,8 +215,8 @@ reason = "during MBIST port A read data come on clk_core for the compare, while 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_core.u_host.hin_b_bist_en", "u_core.u_host.hout_b_bist_en"]
-reason = "the MBIST enable also opens the clock gate of each queue's port A read register, which sits on hin_clk or clk_tx_ref in func. It is 0 outside a run and rises only after the queue clock mux has moved port A to clk_core, so in func it never changes"
+from = ["u_core.u_host.hin_b_bist_en"]
+reason = "the MBIST enable, one register for both queues since the two-port macros share one march controller, also opens the clock gate of each queue's port A read register, which sits on hin_clk or clk_tx_ref in func. It is 0 outside a run and rises only after the queue clock mux has moved port A to clk_core, so in func it never changes"
 
 [[crossing]]
 scheme = "other"
