@@ -150,3 +150,25 @@ All 17 checks that ran passed: lock, design, size, structure, placement, macros,
 corners, slack, clocks, electrical, sdc, constrained and exceptions. This is not a sign-off of the design: the layout
 was built over run 31's stages in a kept build folder, not by one ``make signoff`` from a clean checkout, and DRC,
 LVS and the function checks on its netlist are listed below as far as they ran.
+
+A second ``--only`` run judged the function checks, power and IR on the same database:
+
+=============  ====================================================================================
+Check          Result
+=============  ====================================================================================
+bench          pass, 20 of 20
+gatesim        pass, 24 of 24 (the bench on the synthesized and the final netlist)
+equiv          pass, 6 of 6
+crossings      fail, 36 of 39: the new ``answer_newer`` synchronizer of both transmit ports was not
+               listed, and an entry still named ``hout_b_bist_en``, which the shared march controller
+               removed. With both mended in signoff/drb_chip.crossings.toml, a third run passed 40 of 40.
+power          pass, 189.7 mW in the workload window at the typical corner
+ir             pass, 0.36% worst drop
+goals          fail only because that run measured no die area (the size check was not in it)
+=============  ====================================================================================
+
+The own checks on the final netlist: ``make check-scan-shift`` passes (8 chains of 2,187 to 2,188 flip-flops) and
+``scripts/check_icarus.sh build/drb_chip/final.v`` passes (no x or z on any output after reset). A first try of
+both, started in the same second as the second sign-off run, reported the netlist and the chain list missing
+although both files were there; each passed when run again alone, and the cause was not found. DRC, LVS,
+coverage and mutants were not run on this layout (coverage and mutants passed on the same RTL, 8b5e050).

@@ -25,7 +25,8 @@ layout and timing check on its final database (worst over modes and corners), an
 fed82e7 rerun on its ``7_2_eco`` database. Run 29 is the flow's timing of the final RTL of that round. Runs 30 to
 32 are the flow's timing (slow corner; hold at the fast corner), run 30 on run 29's tree with the new shift-mode hold
 repair (its tree row: func setup and shift hold after that repair, with placement parasitics), run 31 the closing
-run of the final RTL, and run 32 run 31's placement with the corrected gate balance.
+run of the final RTL, and run 32 run 31's placement with the corrected gate balance; its last row is ``signoff
+--only`` with the layout and timing checks on its final database.
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -105,6 +106,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 32   same                                 global rt.   -0.480     -70.2       0.000       0         n/a  2.108
 32   same                                 routed       -0.409     -13.3       -0.042      0         0    2.109
 32   same, ECO stage of c4af0e8           ECO          -0.076     -0.388      0.000       n/a       0    n/a
+32   same, sign-off layout and timing     sign-off     +0.048     0.0         +0.052      n/a       n/a  2.114
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32).

@@ -65,8 +65,11 @@ change of fed82e7 closes on the same database (runs/run28_reset_round.rst). Run 
 the final RTL, routed clean but at -0.710 ns of setup (extracted, slow corner) because of the clock tree's gate
 balance, and its ECO stage stopped on a removed buffer (GRT-0703, mended in c4af0e8). Run 32 took its placement through the changed gate balance and routed it clean at -0.480 ns (global route) and
 -0.409 ns (extracted) against run 31's -0.886 and -0.710 ns, and its ECO stage ended at -0.076 ns of setup at 14
-endpoints with every hold check met, by the flow's own extracted timing (runs/run30_shift_hold.rst). No whole sign-off has passed on the final RTL; gate-level simulation,
-equivalence and crossings have not been judged on it. No ECO script or metal patch of an earlier layout is kept:
+endpoints with every hold check met, by the flow's own extracted timing. Sign-off, run with `--only` on run 32's
+final database, passed every layout and timing check it ran (setup +0.048 ns, hold +0.052 ns), the bench, gate-level
+simulation, equivalence, power and IR (0.36%), and crossings once its list named the new synchronizer
+(runs/run30_shift_hold.rst). DRC and LVS were not run on it, and run 32 was built over run 31's stages rather than
+by one `make signoff` from a clean checkout, so no whole sign-off has passed on the final RTL. No ECO script or metal patch of an earlier layout is kept:
 flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
