@@ -172,3 +172,12 @@ The own checks on the final netlist: ``make check-scan-shift`` passes (8 chains 
 both, started in the same second as the second sign-off run, reported the netlist and the chain list missing
 although both files were there; each passed when run again alone, and the cause was not found. DRC, LVS,
 coverage and mutants were not run on this layout (coverage and mutants passed on the same RTL, 8b5e050).
+
+``make check-idle-power`` fails on run 32::
+
+    FAIL  idle standard-cell power is 15.7% of full load (11.87 of 75.45 mW, at most 15%)
+
+Run 24 had 9.16 of 70.95 mW (12.9%). In run 32's idle window the clock network takes 8.72 mW. The cause of the
+2.7 mW rise is not yet known. Two candidates were not measured apart: the RTL of the reset and replay round, and
+the corrected gate balance, whose chains grew from 1,012 cells (run 31) to 1,459, mostly ``sg13g2_buf_1``, some
+on free-tree leaves whose clock runs at idle. This is a miss against the specification's 15%, open for the next run.
