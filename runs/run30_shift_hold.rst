@@ -177,7 +177,9 @@ coverage and mutants were not run on this layout (coverage and mutants passed on
 
     FAIL  idle standard-cell power is 15.7% of full load (11.87 of 75.45 mW, at most 15%)
 
-Run 24 had 9.16 of 70.95 mW (12.9%). In run 32's idle window the clock network takes 8.72 mW. The cause of the
-2.7 mW rise is not yet known. Two candidates were not measured apart: the RTL of the reset and replay round, and
-the corrected gate balance, whose chains grew from 1,012 cells (run 31) to 1,459, mostly ``sg13g2_buf_1``, some
-on free-tree leaves whose clock runs at idle. This is a miss against the specification's 15%, open for the next run.
+Run 24 had 9.16 of 70.95 mW (12.9%). Summed by instance name from the idle power run's own per-instance table,
+the gate balance's chains (``gate_delay_*``, 1,459 cells) take 3.20 mW of the 11.87 mW, the tree buffers 4.30 mW and
+the flip-flops 3.02 mW. The corrected gate balance builds its chains from more ``sg13g2_buf_1`` (up to 10 a leaf)
+than before (run 31: 1,012 chain cells), and the chains on free-tree leaves switch at idle, so they are the likely
+cause; run 24's share was not measured the same way, and the round's RTL was not measured apart. This is a miss
+against the specification's 15%, open for the next run.

@@ -69,7 +69,8 @@ endpoints with every hold check met, by the flow's own extracted timing. Sign-of
 final database, passed every layout and timing check it ran (setup +0.048 ns, hold +0.052 ns), the bench, gate-level
 simulation, equivalence, power and IR (0.36%), and crossings once its list named the new synchronizer
 (runs/run30_shift_hold.rst). `make check-idle-power` fails on it: idle standard-cell power is 15.7% of full load
-(11.87 of 75.45 mW) against the specification's 15% (run 24: 12.9%), with the cause not yet found. DRC and LVS were
+(11.87 of 75.45 mW) against the specification's 15% (run 24: 12.9%); the gate balance's chains take 3.20 mW of
+the idle figure, the likely cause. DRC and LVS were
 not run on it, and run 32 was built over run 31's stages rather than by one `make signoff` from a clean checkout, so
 no whole sign-off has passed on the final RTL. No ECO script or metal patch of an earlier layout is kept:
 flow/eco.tcl is a stage of every run.
