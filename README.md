@@ -18,8 +18,8 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 The main branch after release 1.0.1 carries two RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has passed, and release 1.0.1 stays the
-signed-off release. The next step is one `make signoff THREADS=12` from a clean clone with an empty build folder
-(about four and a half hours) with the changed gate balance.
+signed-off release. The next steps are to bring the gate balance's idle power back under the limit and then one
+`make signoff THREADS=12` from a clean clone with an empty build folder (about four and a half hours).
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -48,7 +48,6 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   1.0.1's RTL the drop fell to 0.350% on VDD and 0.323% on VSS, against 0.637% and 0.564% (run 25, single straps).
 * The bench runs each test in a process of its own, which keeps the C++ build of the bench near three minutes.
 * `make signoff` takes `SIGNOFF_FLAGS`, so that one run can be judged under the release bars.
-
 * The event counters step on every clock that their gate passes, so the event no longer rides the 32-bit carry chain
   (runs/run30_shift_hold.rst).
 * Flow: the tree stage's shift-mode hold repair keeps the functional crossing bounds, global route routes the
@@ -63,17 +62,17 @@ laid out the round's RTL before the park order and the shared MBIST march; sign-
 passed, DRC and LVS included, but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO
 change of fed82e7 closes on the same database (runs/run28_reset_round.rst). Run 31, the closing `make signoff` of
 the final RTL, routed clean but at -0.710 ns of setup (extracted, slow corner) because of the clock tree's gate
-balance, and its ECO stage stopped on a removed buffer (GRT-0703, mended in c4af0e8). Run 32 took its placement through the changed gate balance and routed it clean at -0.480 ns (global route) and
--0.409 ns (extracted) against run 31's -0.886 and -0.710 ns, and its ECO stage ended at -0.076 ns of setup at 14
-endpoints with every hold check met, by the flow's own extracted timing. Sign-off, run with `--only` on run 32's
-final database, passed every layout and timing check it ran (setup +0.048 ns, hold +0.052 ns), the bench, gate-level
-simulation, equivalence, power and IR (0.36%), and crossings once its list named the new synchronizer
-(runs/run30_shift_hold.rst). `make check-idle-power` fails on it: idle standard-cell power is 15.7% of full load
-(11.87 of 75.45 mW) against the specification's 15% (run 24: 12.9%); the gate balance's chains take 3.20 mW of
-the idle figure, the likely cause. DRC and LVS were
-not run on it, and run 32 was built over run 31's stages rather than by one `make signoff` from a clean checkout, so
-no whole sign-off has passed on the final RTL. No ECO script or metal patch of an earlier layout is kept:
-flow/eco.tcl is a stage of every run.
+balance, and its ECO stage stopped on a removed buffer (GRT-0703, mended in c4af0e8). Run 32 took its placement
+through the changed gate balance and routed it clean at -0.480 ns (global route) and -0.409 ns (extracted) against
+run 31's -0.886 and -0.710 ns, and its ECO stage ended at -0.076 ns of setup at 14 endpoints with every hold check
+met, by the flow's own extracted timing. Sign-off, run with `--only` on run 32's final database, passed every layout
+and timing check it ran (setup +0.048 ns, hold +0.052 ns), the bench, gate-level simulation, equivalence, power and
+IR (0.36%), and crossings once its list named the new synchronizer (runs/run30_shift_hold.rst). `make
+check-idle-power` fails on it: idle standard-cell power is 15.7% of full load (11.87 of 75.45 mW) against the
+specification's 15% (run 24: 12.9%); the gate balance's chains take 3.20 mW of the idle figure, the likely cause.
+DRC and LVS were not run on it, and run 32 was built over run 31's stages rather than by one `make signoff` from a
+clean checkout, so no whole sign-off has passed on the final RTL. No ECO script or metal patch of an earlier layout
+is kept: flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
 
