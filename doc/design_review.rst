@@ -27,7 +27,7 @@ R3     A lookup writes three edges after its read, so a    serious   Three-deep 
        apart are both delivered.
 R4     Frame 6 of a key is parked on ring A when frame 5   serious   Every delivery goes through the release sequencer   model/ring.m, test=reorder
        arrives on ring B. Frame 5 is delivered at once               one frame at a time, and an in-order frame of a
-       and frame 6 is released by the engine that is free            key with releases pending is parked.
+       and frame 6 is released by the engine that is free            key with releases pending is queued behind them.
        first, so the host sees 6 before 5.
 R5     Passing words meet the other ring's words at the    serious   Transit and add queues at each transmit port,       assertion in drb_switch,
        bus, and a passing header waits behind a 17-word              classification at the FIFO read, one bus register,  test=workload
@@ -137,7 +137,7 @@ No.    Failing case                                        Severity  Status     
 =====  ==================================================  ========  ==================================================  ==============================
 1      Three rules for a replay whose side comes up (runs  serious   Fixed. The replay ends with the last frame sent     test=resets (a replay cut at
        to its end, stops after the frame it reads, ends              before RESTART (rule 5). After a forced wrap that   RESTART loses frames)
-       at RESTART), and under one reading frames                     lifts it still runs to its end.
+       at RESTART), and under one reading frames                     lifts it ends with the last frame sent before.
        unretired at the wrap are never replayed.
 2      A side wraps again while its replay from the last   serious   Fixed. The new wrap extends the running replay,     no bench run yet
        wrap still runs. Restarting at the oldest                     which goes on from the frame it is reading through
@@ -214,13 +214,11 @@ No.    Failing case                                        Severity  Status     
        numbers and the replay at line rate open.
 =====  ==================================================  ========  ==================================================  ==============================
 
-One weakness of the replay was found by reasoning while its loss rule was written, and has no fix or run yet. When a
-forced wrap is lifted before the replay has caught up, the frames that then leave on that side still enter the history,
-and the replay carries them too until the side has been quiet for 8 cycles. Under steady traffic it therefore copies
-that side's frames onto the other ring, where the duplicate filters drop them, and counts as lost those it cannot read
-in time although the neighbor received them. In its last phase, after the turn is released, the loss rule is not
-applied, so a replay that stays there for more than 112 frames could also misread its 7-bit distances. A side that
-comes up instead ends its replay at its RESTART, so only the forced wrap is affected.
+One weakness of the replay was found by reasoning while its loss rule was written. When a forced wrap was lifted
+before the replay had caught up, the frames that then left on that side still entered the history, and the replay
+carried them too until the side had been quiet for 8 cycles. Under steady traffic it copied that side's frames onto the
+other ring and counted as lost those it could not read in time although the neighbor received them. It is fixed by the
+lift bound in the table below.
 
 A second weakness was found by reasoning when the count restart and the loss rule were merged in the retransmit
 engine. It concerns a replay that a RESTART has bounded. When a new header took the place of the last frame sent
@@ -528,3 +526,43 @@ the frame in the sent count although the neighbor never counts it, so until the 
 one frame too few and a later wrap can replay a frame the neighbor already has. A receive clock that pauses for less
 than the 64-cycle activity window inside a frame makes the transmit port fill and send that frame bad while the
 receiver delivers it good, and the history holds it as good.
+
+Park limit and lifted wrap
+--------------------------
+
+Probing the park limit and the lifted wrap at the pins found the three faults below. Each has a bench case that fails
+on the RTL before the fix (f3236e6) and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Twelve keys each park one frame behind a gap of one. The last key closes its gap and at once sends its next
+       number, which is judged while the run it closed waits to be released. The engine counts 13 parked frames and
+       skips the gap of another key, whose missing frame is then dropped as behind the window.
+     - serious
+     - An in-order frame is queued, never parked, and the filter announces every decided release to both engines,
+       which take its parked frames out of the count at once. The count holds only frames that wait behind a gap.
+     - test=reorder (``park_limit_gap_closed``, 4 and 12 payload words)
+   * - 2
+     - The oldest parked frame stays parked after a park-limit skip of its own key delivered a lower number. At the
+       next count above 12 the engine passes over it, because it has sent a skip, and skips the next key's gap.
+     - minor
+     - The park limit takes the oldest waiting frame whether or not it has sent a skip. The age skip is unchanged.
+     - test=reorder (``park_limit_oldest_skipped``)
+   * - 3
+     - After a forced wrap is lifted, the replay copies every frame that the side then sends onto the other ring for
+       as long as it keeps sending, and counts as lost those it cannot read in time.
+     - serious
+     - The wrap controller tells the retransmit engine when a wrap that only ``CONFIG.force_wrap`` held lifts, and the
+       replay ends with the last frame then whole in the history.
+     - test=replay_mid_frame (``replay_lift_bound``)
+
+The announcement of decided releases adds one path from the filter to both reorder engines and changes no rule of
+the link protocol, so the ring models were not run again and no separate review of the changed plan was made.

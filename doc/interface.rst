@@ -393,9 +393,10 @@ them therefore keep the side from turning for as long as they arrive, and every 
 and is replayed. A frame routed to the side in the few cycles before the turn starts is replayed once the port has been
 idle for another 8 cycles, and the replay then ends. Turned frames can go ahead of such a
 frame, at most as many as arrive while one long frame is sent. A frame with wrap count 2 is dropped when the replay
-reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts before the replay has caught up, frames leave on that
-side as usual. After a forced wrap the replay then goes on through the frames due and ends with the last of them,
-and after a receiver that came up it ends as rule 5 of the count restart states. A frame keeps the route that the switch gave its header until its last
+reaches it, and counted both in ``CNT_REPLAY`` and in ``CNT_TURN_DROP``. When the wrap lifts while the replay runs, frames leave on that
+side as usual. After a forced wrap the replay goes on through the frames that were already whole in the history when
+``CONFIG.force_wrap`` was cleared and ends with the last of them, since every later frame leaves on the side and
+reaches its neighbor. After a receiver that came up it ends as rule 5 of the count restart states. A frame keeps the route that the switch gave its header until its last
 word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
 The replay keeps pace only while the other ring's link has room for it and the replay reads frames out of the history
@@ -410,7 +411,7 @@ A side that wraps again while its replay is still running extends that replay. T
 reading, in send order, through every frame sent since, and the side turns only once it has caught up again. A replay
 takes the frames it reads out of the history, so a later replay starts with the first frame after the last one retired
 or replayed, whichever is later, and no frame is replayed twice. The frames due to a replay are those still held when
-its side wraps and those sent on that side before its RESTART.
+its side wraps and those sent on that side before its RESTART, or, for a forced wrap, before it was lifted.
 
 The history has 16 places, which the frames sent on its side take in turn. A frame takes its place when the transmit
 port moves its header toward the link, at most 8 words before its SOF leaves, and the frame that held the place is
@@ -523,7 +524,13 @@ pins. The upper end grows by 26 ns for each payload word of that frame. For exam
 ``TICK_DIV`` 27, ``Q`` is one tick of 200 ns, and for a frame with two payload words that edge comes 1,140 to
 1,442 ns after the CRC. Each ring's reorder
 buffer holds 16 frames. While more than 12 of them are parked, the oldest parked frame is treated as aged at once, so
-reception always has free slots. Such a skip counts as pending until a release of its key is sent or the next step
+reception always has free slots. Parked frames here are those that wait for a gap. A frame stops waiting as soon as
+the filter decides its release (its gap closed, skipped or given up by a restart), even while that release still
+waits behind others, and a frame that arrives in order while releases of its key are pending is queued behind them
+and never parked. The oldest parked frame is taken even if an earlier skip of its own key left it parked behind a new
+gap. For example, key K parks 104 and then 102 with ``E`` at 101. A skip for the park limit delivers 102, and 104
+stays parked behind 103. When the count next passes 12, 104 is still the oldest, so the skip moves ``E`` to 104.
+Such a skip counts as pending until a release of its key is sent or the next step
 boundary passes, so each frame parked above 12 causes one skip while the host takes its frames. Bad frames never reach the filter.
 
 A replay after a wrap or a frame turned onto the other ring can bring a resync frame a second time. ``R`` is the number

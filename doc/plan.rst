@@ -165,9 +165,9 @@ A verdict of queue, a skip and a far-ahead or resync frame each append a release
 mask) to a 16-entry release FIFO. Lookups and skips are refused while that FIFO could overflow. The sequencer walks each
 mask bit in order and broadcasts (key, number) to both reorder engines. Each engine answers exactly two cycles later,
 with a hit if it holds that frame parked or queued. On a hit the sequencer waits until the engine has handed the frame's
-last word to the host-out queue. On two misses it moves on, because that frame was never stored or was dropped. The
-filter parks an in-order frame whose key still has releases pending. Together these keep one key in order even when
-consecutive frames come by different rings. The entry that a restart appends for the frame itself is marked as a tail,
+last word to the host-out queue. On two misses it moves on, because that frame was never stored or was dropped. An
+in-order frame gets the queue verdict even while its key still has releases pending, and its own entry follows theirs
+in the FIFO. Together these keep one key in order even when consecutive frames come by different rings. The entry that a restart appends for the frame itself is marked as a tail,
 and its broadcast carries the mark. A resync frame answers only a tail broadcast, because its number may repeat that of
 a parked frame which an earlier entry has still to release. The frames judged after a restart can repeat such numbers
 as well. So the entries are numbered modulo 32 as they are pushed, every verdict carries the number of the next entry
@@ -180,8 +180,13 @@ most 17 entries are open, the numbers never alias.
 A reorder slot is free, filling, waiting for a verdict, parked, queued or sending. A frame older than ``AGE_LIMIT``
 ticks raises a skip request for its key, and the filter moves ``E`` to the first parked number after ``E``. A frame
 still parked after that skip raises another at the next step boundary. While more than ``PARK_LIMIT`` (12) of the 16
-slots are parked, the oldest parked frame raises a skip at once, and the engine raises no other park-limit skip until
-a release of the skipped key has been broadcast, so the count it compares is never stale. The remaining 4 slots cover the frame being received, frames
+slots wait behind a gap, the oldest of them raises a skip at once, and the engine raises no other park-limit skip until
+a release of the skipped key has been broadcast. As each release entry is pushed, the filter announces its key, base
+and mask to both engines, which mark the parked slots it names as decided. A decided slot keeps its place in the
+parking order until its broadcast takes it, but leaves the count that the limit compares and both picks, so the count
+holds exactly the frames that still wait behind a gap. The park limit takes the oldest waiting slot even if it has
+already sent a skip, because a skip of its key can deliver a lower number and leave it parked behind a new gap. The
+age skip passes over a slot that has asked since the last step boundary. The remaining 4 slots cover the frame being received, frames
 waiting for their verdict and queued frames waiting for the host-out queue, so reception never runs out of slots
 because of parked frames alone.
 
@@ -229,7 +234,9 @@ loss counter one a cycle and keeps the engine's gate open until it is empty. Whi
 counts the entries retired only because their place was reused, less those that a later heartbeat confirms, and adds
 them at the next start. A wrap while the replay runs extends it. The engine takes the start in any state, holds the turn
 again and goes on from where it is, and the wrap controller ignores a catch-up for the two cycles that the start takes
-to arrive.
+to arrive. When a wrap that only ``CONFIG.force_wrap`` held is lifted, the wrap controller tells the engine, which
+bounds the replay at the last frame then whole in the history, as a RESTART bounds it. Without that bound a replay
+after a lifted wrap would take every frame the side then sends, for as long as it keeps sending.
 
 Each word in the transmit FIFO carries a flag for the add queue. While the other side's replay has frames left to send,
 an added frame keeps only one trailing IDLE. The link side takes that condition through a synchronizer that is clocked

@@ -197,6 +197,10 @@ module drb_core
   logic [4:0]  vd_tag_b;
   logic [1:0]  vd_verdict_b;
   logic [4:0]  vd_entry;
+  logic        decided_valid;
+  logic [7:0]  decided_key;
+  logic [11:0] decided_base;
+  logic [16:0] decided_mask;
   logic        sk_valid_a;
   logic        sk_ready_a;
   logic [7:0]  sk_key_a;
@@ -225,6 +229,8 @@ module drb_core
   logic failed_east;
   logic replay_start_west;
   logic replay_start_east;
+  logic replay_lift_west;
+  logic replay_lift_east;
   logic replay_busy_west;
   logic replay_busy_east;
   logic replay_caught_up_west;
@@ -323,6 +329,10 @@ module drb_core
     .vd_tag        (vd_tag_a),
     .vd_verdict    (vd_verdict_a),
     .vd_entry      (vd_entry),
+    .decided_valid (decided_valid),
+    .decided_key   (decided_key),
+    .decided_base  (decided_base),
+    .decided_mask  (decided_mask),
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
@@ -337,6 +347,7 @@ module drb_core
     .sk_seq        (sk_seq_a),
     .failed        (failed_west),
     .replay_start  (replay_start_west),
+    .replay_lift   (replay_lift_west),
     .replay_busy   (replay_busy_west),
     .replay_caught_up (replay_caught_up_west),
     .add_empty     (add_empty_west),
@@ -412,6 +423,10 @@ module drb_core
     .vd_tag        (vd_tag_b),
     .vd_verdict    (vd_verdict_b),
     .vd_entry      (vd_entry),
+    .decided_valid (decided_valid),
+    .decided_key   (decided_key),
+    .decided_base  (decided_base),
+    .decided_mask  (decided_mask),
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
@@ -426,6 +441,7 @@ module drb_core
     .sk_seq        (sk_seq_b),
     .failed        (failed_east),
     .replay_start  (replay_start_east),
+    .replay_lift   (replay_lift_east),
     .replay_busy   (replay_busy_east),
     .replay_caught_up (replay_caught_up_east),
     .add_empty     (add_empty_east),
@@ -539,6 +555,10 @@ module drb_core
     .vd_tag_b     (vd_tag_b),
     .vd_verdict_b (vd_verdict_b),
     .vd_entry     (vd_entry),
+    .decided_valid (decided_valid),
+    .decided_key  (decided_key),
+    .decided_base (decided_base),
+    .decided_mask (decided_mask),
     .sk_valid_a   (sk_valid_a),
     .sk_key_a     (sk_key_a),
     .sk_seq_a     (sk_seq_a),
@@ -685,6 +705,8 @@ module drb_core
     .turn_east         (turn_east),
     .replay_start_west (replay_start_west),
     .replay_start_east (replay_start_east),
+    .replay_lift_west  (replay_lift_west),
+    .replay_lift_east  (replay_lift_east),
     .irq_wrap_west     (irq_wrap_west),
     .irq_wrap_east     (irq_wrap_east)
   );

@@ -33,6 +33,11 @@ module drb_dup_filter
   output logic [1:0]  vd_verdict_b,
   output logic [4:0]  vd_entry,
 
+  output logic        decided_valid,
+  output logic [7:0]  decided_key,
+  output logic [11:0] decided_base,
+  output logic [16:0] decided_mask,
+
   input  logic        sk_valid_a,
   input  logic [7:0]  sk_key_a,
   input  logic [11:0] sk_seq_a,
@@ -116,7 +121,6 @@ module drb_dup_filter
   logic        s2_pick_table;
   logic [31:0] s2_older_entry;
   logic        s2_older_top;
-  logic        s2_pending;
 
   // write register and the two writes before it
   logic        w_valid;
@@ -131,7 +135,6 @@ module drb_dup_filter
   logic        w1_valid;
   logic [7:0]  w1_key;
   logic [31:0] w1_entry;
-  logic        w1_push;
   logic        w2_valid;
   logic [7:0]  w2_key;
   logic [31:0] w2_entry;
@@ -144,7 +147,6 @@ module drb_dup_filter
   logic [11:0] fifo_base [FIFO_DEPTH];
   logic [16:0] fifo_mask [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_tail;
-  logic [FIFO_DEPTH-1:0] fifo_used;
   logic [3:0]  fifo_wr;
   logic [3:0]  fifo_rd;
   logic [4:0]  fifo_count;
@@ -154,7 +156,6 @@ module drb_dup_filter
 
   // sequencer view
   logic        seq_busy;
-  logic [7:0]  seq_key;
 
   logic [31:0] table_q;
 
@@ -282,7 +283,6 @@ module drb_dup_filter
   // that will hold those writes when this operation reaches the update. The two older writes are
   // already known, so the newer of them is chosen here too and the update stage only picks one of
   // three sources with registered one-hot selects.
-  logic s1_pending;
   logic s1_match_new;
   logic s1_match_mid;
   logic s1_match_old;
@@ -290,15 +290,6 @@ module drb_dup_filter
   assign s1_match_new = s2_valid && s2_key == s1_key;
   assign s1_match_mid = w_valid && w_key == s1_key;
   assign s1_match_old = w1_valid && w1_key == s1_key;
-
-  always_comb begin
-    s1_pending = seq_busy && seq_key == s1_key;
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (fifo_used[i] && fifo_key[i] == s1_key) begin
-        s1_pending = 1'b1;
-      end
-    end
-  end
 
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -323,7 +314,6 @@ module drb_dup_filter
       s2_pick_table <= 1'b0;
       s2_older_entry <= 32'd0;
       s2_older_top <= 1'b0;
-      s2_pending <= 1'b0;
     end else begin
       s1_valid <= s0_valid && !dp_hold;
       s1_skip <= s0_skip;
@@ -347,7 +337,6 @@ module drb_dup_filter
       s2_pick_table <= !s1_match_new && !s1_match_mid && !s1_match_old;
       s2_older_entry <= s1_match_mid ? w_entry : w1_entry;
       s2_older_top <= s1_match_mid ? w_entry[27] && !w_entry[28] : w1_entry[27] && !w1_entry[28];
-      s2_pending <= s1_pending;
     end
   end
 
@@ -368,7 +357,6 @@ module drb_dup_filter
   logic [3:0]  index;
   logic [15:0] index_bit;
   logic        held;
-  logic        pending;
 
   // newest write to this key wins, else the table read
   assign entry = ({32{s2_match_new}} & w_entry)
@@ -395,7 +383,6 @@ module drb_dup_filter
   assign index = distance[3:0] - 4'd1;
   assign index_bit = 16'd1 << index;
   assign held = bitmap[index];
-  assign pending = s2_pending || (s2_match_new && w_op && (w_push_main || w_push_tail)) || (s2_match_mid && w1_push);
 
   // Run release, shared by in-order lookups and skips. Bit k of run stands for expected + k, and bit 0
   // is the frame itself for a lookup. The run ends at the first 1-to-0 step above its lowest set bit.
@@ -501,7 +488,7 @@ module drb_dup_filter
       push_tail = 1'b1;
       push_mask = {bitmap, 1'b0};
     end else if (is_zero) begin
-      verdict = pending ? VERDICT_PARK : VERDICT_QUEUE;
+      verdict = VERDICT_QUEUE;
       new_entry = {since_after_run, run_bitmap[14:0], run_expected};
       push_main = 1'b1;
     end else if (in_window && !held) begin
@@ -529,7 +516,6 @@ module drb_dup_filter
       w1_valid <= 1'b0;
       w1_key <= 8'd0;
       w1_entry <= 32'd0;
-      w1_push <= 1'b0;
       w2_valid <= 1'b0;
       w2_key <= 8'd0;
       w2_entry <= 32'd0;
@@ -549,7 +535,6 @@ module drb_dup_filter
       w_push_main <= 1'b0;
       w_push_tail <= 1'b0;
       w1_valid <= 1'b0;
-      w1_push <= 1'b0;
       w2_valid <= 1'b0;
       vd_valid_a <= 1'b0;
       vd_valid_b <= 1'b0;
@@ -582,7 +567,6 @@ module drb_dup_filter
       w1_valid <= w_valid;
       w1_key <= w_key;
       w1_entry <= w_entry;
-      w1_push <= w_push_main || w_push_tail;
 
       // the oldest write is only read by the bypass check below
       w2_valid <= w1_valid;
@@ -614,7 +598,6 @@ module drb_dup_filter
 
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fifo_used <= '0;
       fifo_tail <= '0;
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
@@ -627,7 +610,6 @@ module drb_dup_filter
         fifo_mask[i] <= 17'd0;
       end
     end else if (dp_hold) begin
-      fifo_used <= '0;
       fifo_wr <= 4'd0;
       fifo_rd <= 4'd0;
       fifo_count <= 5'd0;
@@ -639,7 +621,6 @@ module drb_dup_filter
         fifo_base[fifo_wr] <= w_base;
         fifo_mask[fifo_wr] <= w_mask;
         fifo_tail[fifo_wr] <= 1'b0;
-        fifo_used[fifo_wr] <= 1'b1;
       end
 
       if (w_push_tail && w_push_main) begin
@@ -647,17 +628,14 @@ module drb_dup_filter
         fifo_base[fifo_wr_next] <= w_seq;
         fifo_mask[fifo_wr_next] <= 17'd1;
         fifo_tail[fifo_wr_next] <= 1'b1;
-        fifo_used[fifo_wr_next] <= 1'b1;
       end else if (w_push_tail) begin
         fifo_key[fifo_wr] <= w_key;
         fifo_base[fifo_wr] <= w_seq;
         fifo_mask[fifo_wr] <= 17'd1;
         fifo_tail[fifo_wr] <= 1'b1;
-        fifo_used[fifo_wr] <= 1'b1;
       end
 
       if (fifo_pop) begin
-        fifo_used[fifo_rd] <= 1'b0;
         fifo_rd <= fifo_rd + 4'd1;
       end
 
@@ -709,6 +687,12 @@ module drb_dup_filter
   assign ram_q_a = table_q;
   assign vd_entry = entries_pushed;
 
+  // every run of parked frames decided, announced to both engines as it enters the release FIFO
+  assign decided_valid = w_push_main;
+  assign decided_key = w_key;
+  assign decided_base = w_base;
+  assign decided_mask = w_mask;
+
   drb_release_seq u_release_seq (
     .clk_core    (gclk),
     .rst_core_n  (rst_core_n),
@@ -721,7 +705,6 @@ module drb_dup_filter
     .entry_number (entries_popped),
     .entry_pop   (fifo_pop),
     .busy        (seq_busy),
-    .busy_key    (seq_key),
     .rel_valid   (rel_valid),
     .rel_key     (rel_key),
     .rel_seq     (rel_seq),

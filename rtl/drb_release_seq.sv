@@ -13,7 +13,6 @@ module drb_release_seq (
   output logic        entry_pop,
 
   output logic        busy,
-  output logic [7:0]  busy_key,
 
   output logic        rel_valid,
   output logic [7:0]  rel_key,
@@ -64,7 +63,6 @@ module drb_release_seq (
   assign entry_pop = !dp_hold && !holding && entry_valid;
 
   assign busy = holding;
-  assign busy_key = key;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -1,7 +1,9 @@
 // The reorder engine of one received ring stores each local frame in a free slot, with the header in
 // flops and the payload in the slot's eight RAM rows, and looks a good frame up in the duplicate filter
 // once its last word is in. The verdict frees, parks or queues the slot, and a matching release broadcast
-// sends the frame out whole. Parked frames that grow old, or too many parked frames, raise skip requests.
+// sends the frame out whole. Parked frames that grow old, or too many frames waiting behind a gap, raise
+// skip requests. A parked frame stops waiting when the filter decides its release, which it announces to
+// both engines at once, well before the broadcast of that frame.
 // The release answer is found in two steps: the match vector is registered, then the slot is picked and
 // the delivery starts one cycle later, while rel_ack and rel_hit keep their two-cycle timing.
 module drb_reorder
@@ -28,6 +30,11 @@ module drb_reorder
   input  logic [4:0]  vd_tag,
   input  logic [1:0]  vd_verdict,
   input  logic [4:0]  vd_entry,
+
+  input  logic        decided_valid,
+  input  logic [7:0]  decided_key,
+  input  logic [11:0] decided_base,
+  input  logic [16:0] decided_mask,
 
   input  logic        rel_valid,
   input  logic [7:0]  rel_key,
@@ -75,6 +82,7 @@ module drb_reorder
   logic [31:0] slot_header [OUTSTANDING];
   logic [2:0]  slot_age [OUTSTANDING];
   logic [OUTSTANDING-1:0] slot_skip_sent;
+  logic [OUTSTANDING-1:0] slot_released;
   logic [4:0]  slot_entry [OUTSTANDING];
   logic [OUTSTANDING-1:0] slot_fenced;
   logic [3:0]  slot_rank [OUTSTANDING];
@@ -307,43 +315,64 @@ module drb_reorder
   logic        skip_wait;
   logic        skip_released;
 
+  logic [OUTSTANDING-1:0] waiting;
+  logic [4:0]  waiting_count;
   logic [OUTSTANDING-1:0] eligible;
   logic        oldest_aged;
-  logic [OUTSTANDING-1:0] first_parked;
+  logic [OUTSTANDING-1:0] first_eligible;
+  logic [OUTSTANDING-1:0] first_waiting;
   logic [3:0]  leave_rank;
   logic [4:0]  oldest_pick;
   logic        oldest_any;
+  logic        pick_by_age;
   logic [4:0]  sk_slot;
 
   assign quarter_limit = 16'(age_limit[15:2]) + 16'(age_limit[1:0] != 2'd0);
   assign epoch_end = tick && epoch_count >= epoch_last;
 
-  assign eligible = is_parked & ~slot_skip_sent;
+  // A parked frame whose release is decided waits for no gap any more and leaves both picks and the limit.
+  assign waiting = is_parked & ~slot_released;
+  assign eligible = waiting & ~slot_skip_sent;
 
-  // Parked slots are ranked in parking order, so the park limit takes the eligible slot of lowest rank.
-  // Equal ages only give steps of Q, which cannot tell frames parked within one step apart.
   always_comb begin
-    first_parked = eligible;
+    waiting_count = 5'd0;
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      waiting_count = waiting_count + 5'(waiting[s]);
+    end
+  end
+
+  // Parked slots are ranked in parking order. Equal ages only give steps of Q, which cannot tell frames
+  // parked within one step apart.
+  function automatic logic [OUTSTANDING-1:0] first_in_rank(input logic [OUTSTANDING-1:0] candidates,
+                                                           input logic [3:0] rank [OUTSTANDING]);
+    logic [OUTSTANDING-1:0] first;
+    first = candidates;
     for (int b = 3; b >= 0; b--) begin
       logic [OUTSTANDING-1:0] rank_bit;
       for (int s = 0; s < OUTSTANDING; s++) begin
-        rank_bit[s] = slot_rank[s][b];
+        rank_bit[s] = rank[s][b];
       end
-      if (|(first_parked & ~rank_bit)) begin
-        first_parked = first_parked & ~rank_bit;
+      if (|(first & ~rank_bit)) begin
+        first = first & ~rank_bit;
       end
     end
-  end
+    return first;
+  endfunction
+
+  // The age skip takes the oldest slot that has not asked since the last step boundary. The park limit
+  // takes the oldest waiting slot, even one whose earlier skip left it parked behind a new gap.
+  assign first_eligible = first_in_rank(eligible, slot_rank);
+  assign first_waiting = first_in_rank(waiting, slot_rank);
 
   always_comb begin
     oldest_aged = 1'b0;
     for (int s = 0; s < OUTSTANDING; s++) begin
-      oldest_aged = oldest_aged || (first_parked[s] && slot_age[s] == AGE_STEPS);
+      oldest_aged = oldest_aged || (first_eligible[s] && slot_age[s] == AGE_STEPS);
     end
   end
 
-  assign oldest_pick = slot_index(first_parked);
-  assign oldest_any = |eligible;
+  assign oldest_pick = slot_index(oldest_aged ? first_eligible : first_waiting);
+  assign oldest_any = |waiting;
 
   // rank of the parked slot that a release takes
   always_comb begin
@@ -356,6 +385,27 @@ module drb_reorder
   // Any broadcast of the skipped key ends the wait, since the run that a skip releases may be parked on the
   // other ring. A frame of this ring is picked one cycle later, and header_on_pick blocks a skip in that cycle.
   assign skip_released = rel_q_valid && rel_q_key == sk_key;
+
+  // ---------------------------------------------------------------------------------------------
+  // Decided releases
+
+  // The announcement crosses the core from the filter, so it is registered here before the compare. A slot
+  // of the key whose number the run's mask names stops waiting.
+  logic        decided_q_valid;
+  logic [7:0]  decided_q_key;
+  logic [11:0] decided_q_base;
+  logic [16:0] decided_q_mask;
+  logic [OUTSTANDING-1:0] decided_hit;
+
+  always_comb begin
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      logic [11:0] offset;
+      offset = slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] - decided_q_base;
+      decided_hit[s] = decided_q_valid && is_parked[s]
+                       && slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == decided_q_key
+                       && offset <= 12'd16 && decided_q_mask[offset[4:0]];
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // Tag store and engine registers
@@ -374,7 +424,12 @@ module drb_reorder
         slot_rank[s] <= 4'd0;
       end
       slot_skip_sent <= '0;
+      slot_released <= '0;
       slot_fenced <= '0;
+      decided_q_valid <= 1'b0;
+      decided_q_key <= 8'd0;
+      decided_q_base <= 12'd0;
+      decided_q_mask <= 17'd0;
       free_slot <= 5'd0;
       free_any <= 1'b0;
       just_allocated <= 1'b0;
@@ -421,6 +476,7 @@ module drb_reorder
       skip_wait <= 1'b0;
       pick_slot <= 5'd0;
       pick_valid <= 1'b0;
+      pick_by_age <= 1'b0;
       header_slot <= 5'd0;
       header_on_pick <= 1'b0;
       sk_valid <= 1'b0;
@@ -432,6 +488,8 @@ module drb_reorder
         slot_state[s] <= SLOT_FREE;
       end
       slot_skip_sent <= '0;
+      slot_released <= '0;
+      decided_q_valid <= 1'b0;
       free_any <= 1'b0;
       just_allocated <= 1'b0;
       rx_open <= 1'b0;
@@ -524,6 +582,14 @@ module drb_reorder
         end
       end
 
+      decided_q_valid <= decided_valid;
+      if (decided_valid) begin
+        decided_q_key <= decided_key;
+        decided_q_base <= decided_base;
+        decided_q_mask <= decided_mask;
+      end
+      slot_released <= slot_released | decided_hit;
+
       // park order, closing the gap that a leaving parked slot opens
       if (rel_parked) begin
         for (int s = 0; s < OUTSTANDING; s++) begin
@@ -542,6 +608,7 @@ module drb_reorder
             slot_state[vd_tag] <= SLOT_PARKED;
             slot_age[vd_tag] <= 3'd0;
             slot_skip_sent[vd_tag] <= 1'b0;
+            slot_released[vd_tag] <= 1'b0;
             slot_rank[vd_tag] <= parked_count[3:0] - 4'(rel_parked);
           end
           VERDICT_QUEUE: begin
@@ -638,9 +705,9 @@ module drb_reorder
         end
       end
 
-      // Skip request, chosen over two cycles. A granted skip keeps its frame in the parked count until
-      // a release of its key is broadcast, so the park limit waits for that release and never asks for
-      // a second skip on the same count. Epoch end lets go in case no release comes.
+      // Skip request, chosen over two cycles. After a granted skip the park limit waits until a release
+      // of its key is broadcast, so it never asks for a second skip on the same count. Epoch end lets go
+      // in case no release comes. The parked count only ranks the slots.
       parked_count <= parked_count + 6'(verdict_hit && vd_verdict == VERDICT_PARK) - 6'(rel_parked);
       if (sk_valid && sk_ready) begin
         skip_wait <= 1'b1;
@@ -648,8 +715,9 @@ module drb_reorder
         skip_wait <= 1'b0;
       end
       pick_slot <= oldest_pick;
+      pick_by_age <= oldest_aged;
       pick_valid <= oldest_any && (oldest_aged
-                                   || (parked_count > 6'(PARK_LIMIT) && !sk_valid && !skip_wait));
+                                   || (waiting_count > 5'(PARK_LIMIT) && !sk_valid && !skip_wait));
 
       if (rel_take) begin
         header_slot <= rel_slot;
@@ -662,7 +730,8 @@ module drb_reorder
       if (sk_valid && sk_ready) begin
         sk_valid <= 1'b0;
         slot_skip_sent[sk_slot] <= 1'b1;
-      end else if (!sk_valid && header_on_pick && !rel_take && pick_valid && eligible[pick_slot]) begin
+      end else if (!sk_valid && header_on_pick && !rel_take && pick_valid && waiting[pick_slot]
+                   && !(pick_by_age && slot_skip_sent[pick_slot])) begin
         sk_valid <= 1'b1;
         sk_slot <= pick_slot;
         sk_key <= header_read[HDR_SRC_HI:HDR_CLASS_LO];

@@ -21,6 +21,7 @@ module drb_retransmit
   input  logic        hist_restart,
 
   input  logic        replay_start,
+  input  logic        replay_lift,
   input  logic        tx_idle,
   input  logic        other_add_empty,
   output logic        replay_busy,
@@ -49,6 +50,7 @@ module drb_retransmit
   logic [6:0] in_retire_count;
   logic in_restart;
   logic in_replay_start;
+  logic in_lift;
   logic clock_enable;
   logic [7:0] lost_pending;
   logic clk_engine;
@@ -66,11 +68,13 @@ module drb_retransmit
       in_retire <= 1'b0;
       in_restart <= 1'b0;
       in_replay_start <= 1'b0;
+      in_lift <= 1'b0;
     end else begin
       in_valid <= hist_valid;
       in_retire <= hb_retire_valid;
       in_restart <= hist_restart;
       in_replay_start <= replay_start;
+      in_lift <= replay_lift;
     end
   end
 
@@ -119,7 +123,7 @@ module drb_retransmit
       clock_enable <= 1'b1;
     end else begin
       clock_enable <= dp_hold || hist_valid || in_valid || hb_retire_valid || hist_restart || replay_start
-                      || replay_busy || replayed || ram_men || lost_pending != 8'd0;
+                      || replay_lift || replay_busy || replayed || ram_men || lost_pending != 8'd0;
     end
   end
 
@@ -461,6 +465,13 @@ module drb_retransmit
         if (replay_bounded) begin
           start_waiting <= 1'b1;
         end
+      end
+
+      // A forced wrap that lifts bounds the replay at the frames already whole in the history, since the later
+      // ones leave on the side itself. A bound set earlier stays.
+      if (in_lift && state != R_IDLE && !replay_bounded) begin
+        replay_bounded <= 1'b1;
+        replay_end <= complete_end;
       end
 
       if (in_restart && state != R_IDLE) begin

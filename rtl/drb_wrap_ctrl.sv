@@ -16,6 +16,8 @@ module drb_wrap_ctrl (
   output logic turn_east,
   output logic replay_start_west,
   output logic replay_start_east,
+  output logic replay_lift_west,
+  output logic replay_lift_east,
   output logic irq_wrap_west,
   output logic irq_wrap_east
 );
@@ -28,6 +30,8 @@ module drb_wrap_ctrl (
   logic request_east;
   logic hold_west;
   logic hold_east;
+  logic failed_west_q;
+  logic failed_east_q;
 
   assign wrap_west_next = failed_west || force_wrap_west;
   assign wrap_east_next = failed_east || force_wrap_east;
@@ -79,18 +83,28 @@ module drb_wrap_ctrl (
     end
   end
 
-  // replay requests
+  // Replay requests, and the lift of a wrap that only CONFIG.force_wrap held. The frames that the side sends
+  // after that lift reach its neighbor, so the replay ends with those sent before it. A receiver that comes up
+  // bounds the replay at its RESTART instead.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       started_west <= 1'b0;
       started_east <= 1'b0;
       replay_start_west <= 1'b0;
       replay_start_east <= 1'b0;
+      failed_west_q <= 1'b1;
+      failed_east_q <= 1'b1;
+      replay_lift_west <= 1'b0;
+      replay_lift_east <= 1'b0;
     end else begin
       replay_start_west <= request_west;
       replay_start_east <= request_east;
       started_west <= replay_start_west;
       started_east <= replay_start_east;
+      failed_west_q <= failed_west;
+      failed_east_q <= failed_east;
+      replay_lift_west <= wrap_west && !wrap_west_next && !failed_west_q;
+      replay_lift_east <= wrap_east && !wrap_east_next && !failed_east_q;
     end
   end
 

@@ -3686,6 +3686,56 @@ module drb_chip_tb;
     spi_write(REG_HB_TIMEOUT, 100);
   endtask
 
+  // A forced west wrap replays ten frames and is lifted by the next SPI write, while that replay still runs. Thirty
+  // long frames then leave on txb back to back. They reach the west neighbor, so the replay must end with the
+  // tenth, and none of the thirty may appear on txa.
+  task automatic replay_lift_bound();
+    localparam int FIRST = 10;
+    localparam int AFTER_LIFT = 30;
+    realtime waited;
+    int retired;
+    int west_logged;
+    bit [31:0] lost_west;
+    bit [31:0] replay_count;
+    drb_frame f;
+
+    spi_write(REG_HB_TIMEOUT, 1000);
+    spi_read(REG_CNT_LOST_WEST, lost_west);
+    spi_read(REG_CNT_REPLAY, replay_count);
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < FIRST; i++)
+      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
+    drain(20000.0);
+    check_equal("frames out of txb before the forced wrap", west.rx_log.size() - west_logged, FIRST);
+
+    spi_write(REG_CONFIG, NODE | 32'h100);
+    wait_pin("wrap_west", 1'b1, 1000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+    spi_write(REG_CONFIG, NODE);
+    wait_pin("wrap_west", 1'b0, 1000.0, waited);
+    model.wrap_west = 1'b0;
+
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < AFTER_LIFT; i++) begin
+      f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    drain(40000.0);
+    check_equal("frames out of txb after the lift", west.rx_log.size() - west_logged, AFTER_LIFT);
+    expect_counter("CNT_REPLAY after a lifted forced wrap", REG_CNT_REPLAY, replay_count + FIRST);
+    expect_counter("CNT_LOST_WEST after a lifted forced wrap", REG_CNT_LOST_WEST, lost_west);
+
+    west.heartbeat_enable = 1'b1;
+    wait_heartbeat_sent(SIDE_WEST);
+    #(2us);
+    spi_write(REG_HB_TIMEOUT, 100);
+  endtask
+
   // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
   // fast, so txb sends one every 740 ns. Sixteen of them leave unretired before the west side wraps on LINK_DOWN
   // and 100 more after it. txa keeps pace with a single IDLE after each replayed frame, but reading a frame out
@@ -4007,6 +4057,113 @@ module drb_chip_tb;
     settle(SIDE_WEST, 3000.0);
     check_equal("frames delivered when the gaps behind the run close", hout_start_header.size() - headers_before,
                 2 * (KEYS - 2));
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+  endtask
+
+  // Twelve keys park one frame each behind a gap of one. The last of them then closes its gap and sends the
+  // next number at once, which is judged while the run it closed still waits to be released. Only eleven frames
+  // wait behind a gap at any time, so no gap may be skipped, and every frame is delivered once the gaps close.
+  task automatic park_limit_gap_closed(int first_seq, int length);
+    localparam int KEYS = 12;
+    int skips_before = model.filter.skips;
+    int headers_before;
+    drb_frame closing;
+
+    spi_write(REG_AGE_LIMIT, 60000);
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 0, first_seq, 1, 1'b1));
+    settle(SIDE_WEST, 1500.0);
+
+    // eleven parked, then the twelfth, the key that closes its gap next
+    headers_before = hout_start_header.size();
+    for (int k = 1; k <= KEYS; k++) begin
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k % KEYS, 0, first_seq + 2, 1));
+      #(2us);
+    end
+    check_equal("frames delivered with twelve parked", hout_start_header.size(), headers_before);
+
+    #(3us);
+    closing = directed_frame(NODE, NODE + 1, 0, first_seq + 1, length);
+    closing.gap = 2;
+    send_ring(SIDE_WEST, closing);
+    send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1, 0, first_seq + 3, 0));
+    settle(SIDE_WEST, 0.0);
+    #(4us);
+    check_equal($sformatf("frames delivered after a gap closed by %0d payload words", length),
+                hout_start_header.size() - headers_before, 3);
+    expect_counter("CNT_SKIP after a gap closed with twelve parked", REG_CNT_SKIP, skips_before);
+
+    headers_before = hout_start_header.size();
+    for (int k = 1; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 0, first_seq + 1, 1));
+    settle(SIDE_WEST, 3000.0);
+    check_equal("frames delivered when the other eleven gaps close", hout_start_header.size() - headers_before,
+                2 * (KEYS - 1));
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
+  endtask
+
+  // The oldest parked frame stays parked after a park-limit skip of its own key, because the skip delivered a
+  // lower number of that key and left a gap in front of it. When the count next passes 12, that frame is still
+  // the oldest, so the skip must take its key again and deliver it.
+  task automatic park_limit_oldest_skipped();
+    localparam int KEYS = 13;
+    localparam int FIRST_SEQ = 2300;
+    int skips_before = model.filter.skips;
+    int headers_before;
+    drb_frame oldest;
+    drb_frame lower;
+
+    spi_write(REG_AGE_LIMIT, 60000);
+    for (int k = 0; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ, 1, 1'b1));
+    settle(SIDE_WEST, 1500.0);
+
+    headers_before = hout_start_header.size();
+    oldest = directed_frame(NODE, NODE + 1, 1, FIRST_SEQ + 4, 1);
+    send_ring(SIDE_WEST, oldest);
+    #(3us);
+    lower = directed_frame(NODE, NODE + 1, 1, FIRST_SEQ + 2, 1);
+    send_ring(SIDE_WEST, lower);
+    #(3us);
+    for (int k = 1; k <= 10; k++) begin
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ + 2, 1));
+      #(3us);
+    end
+    check_equal("frames delivered with twelve parked", hout_start_header.size(), headers_before);
+
+    // 13 parked: the oldest key's skip delivers its lower frame
+    send_ring(SIDE_WEST, directed_frame(NODE, NODE + 12, 1, FIRST_SEQ + 2, 1));
+    model.age_key((NODE + 1) * 4 + 1);
+    #(3us);
+    check_equal("frames delivered after the 13th parked frame", hout_start_header.size() - headers_before, 1);
+    if (hout_start_header.size() > headers_before && hout_start_header[headers_before] != lower.words[0])
+      fail($sformatf("hout: frame of source %0d sequence %0d delivered after the 13th parked frame, expected %s",
+                     hout_start_header[headers_before][25:20], hout_start_header[headers_before][17:6],
+                     lower.text()));
+
+    // 13 parked again, and the oldest is still the first frame parked
+    headers_before = hout_start_header.size();
+    send_ring(SIDE_WEST, directed_frame(NODE, NODE + 13, 1, FIRST_SEQ + 2, 1));
+    model.age_key((NODE + 1) * 4 + 1);
+    #(3us);
+    check_equal("frames delivered after the next 13th parked frame", hout_start_header.size() - headers_before, 1);
+    if (hout_start_header.size() > headers_before && hout_start_header[headers_before] != oldest.words[0])
+      fail($sformatf("hout: frame of source %0d sequence %0d delivered after the next 13th parked frame, expected %s",
+                     hout_start_header[headers_before][25:20], hout_start_header[headers_before][17:6],
+                     oldest.text()));
+    expect_counter("CNT_SKIP after two skips of the oldest key", REG_CNT_SKIP, skips_before + 2);
+
+    // the gaps close, behind the window for the key skipped
+    headers_before = hout_start_header.size();
+    send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1, 1, FIRST_SEQ + 1, 1));
+    send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1, 1, FIRST_SEQ + 3, 1));
+    for (int k = 1; k < KEYS; k++)
+      send_ring(SIDE_WEST, directed_frame(NODE, NODE + 1 + k, 1, FIRST_SEQ + 1, 1));
+    settle(SIDE_WEST, 3000.0);
+    check_equal("frames delivered when the gaps close", hout_start_header.size() - headers_before, 2 * (KEYS - 1));
+    expect_counter("CNT_SKIP", REG_CNT_SKIP, model.filter.skips);
+    expect_counter("CNT_DUPLICATE", REG_CNT_DUPLICATE, model.filter.duplicates);
     expect_counter("CNT_HOST_OUT", REG_CNT_HOST_OUT, model.filter.delivered);
   endtask
 
@@ -4374,6 +4531,7 @@ module drb_chip_tb;
       replay_cut_by_tx_reset();
       tx_cut_not_counted();
       replay_not_repeated();
+      replay_lift_bound();
       replay_loss_check("at the end of the run");
       test_done = 1'b1;
     end
@@ -4386,6 +4544,9 @@ module drb_chip_tb;
       test_age_skip_timing();
       park_limit();
       park_limit_behind_run();
+      park_limit_gap_closed(3100, 4);
+      park_limit_gap_closed(3200, 12);
+      park_limit_oldest_skipped();
       test_done = 1'b1;
     end
   end
