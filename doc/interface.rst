@@ -241,9 +241,15 @@ Transmit order
 
 Each transmit port has a transit queue (passing and turned frames) and an add queue (host frames and replays), and
 each queue holds 31 words. The port sends whole frames. A passing frame is started once three of its words or its end
-are held. An added frame is started only when its end is held and no passing frame is waiting or open, that is with
-the transit queue empty, so a passing stream that arrives back to back holds added frames back for as long as it
-lasts. Two IDLEs follow every frame, passing, host or replayed alike. While the transit backlog is above ``WATERMARK``
+are held. The port chooses its next frame when it takes the last word of the frame before from its queue, up to 8
+words before that word leaves the link, and an added frame is chosen only if its end is held and the transit queue is
+empty at that moment. A passing frame that has not reached the transit queue by then follows the added frame. It may
+still be arriving, or it may wait whole in the other receive FIFO while a frame from that side is cut through, since
+the transit queue takes one frame at a time. A passing stream that arrives back to back therefore holds added frames
+back only while a backlog waits in the transit queue, as behind a neighbor that is faster than our link. For example,
+behind a neighbor at our own rate that sends passing frames with two IDLEs after each, the port can catch up with the
+stream, so that the transit queue is empty when it chooses, and a host frame then leaves between two frames of the
+stream. Two IDLEs follow every frame, passing, host or replayed alike. While the transit backlog is above ``WATERMARK``
 words, the second one is dropped. An added frame also drops it while a replay onto this link has further frames due
 that have not yet left (see Link monitor and wrap). The port cannot tell a host frame from a replayed one in its add
 queue, so this holds for both.
@@ -400,8 +406,8 @@ reaches its neighbor. After a receiver that came up it ends as rule 5 of the cou
 word, so a turn that starts or ends while a frame passes never splits it, and the frame leaves whole on one side.
 
 The replay keeps pace only while the other ring's link has room for it and the replay reads frames out of the history
-as fast as they enter it. Passing frames keep their priority on that link, so behind a passing stream that arrives back
-to back the replay sends nothing (see Transmit order), while the frames bound for the wrapped side still leave on it and
+as fast as they enter it. Passing frames keep their priority on that link, so behind a backlog of passing frames in
+the transit queue the replay sends nothing (see Transmit order), while the frames bound for the wrapped side still leave on it and
 enter its history. Reading a frame of 16 payload words takes about 102 core cycles (755 ns), and longer when the
 side's own history writes or passing words on the switch take a cycle. That is more than such a frame takes on a link
 with one IDLE (740 ns), so a back-to-back stream of long frames through the wrapped side outruns the replay even when

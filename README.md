@@ -27,7 +27,9 @@ protocol models, Review of the protocol round, and Review of the reset and repla
 * RESTART and RESTART_ACK (model case C5). The two ends of a link restarted their frame counts at different moments,
   so a sender could retire a frame that was still on the link. A side whose receiver comes up now sends RESTART and
   restarts its sent count there, the far end restarts its received count on it and answers, and nothing is retired
-  until the answer. Only the latest RESTART before an answer is answered.
+  until the answer. A second RESTART that arrives before the answer to the first has left withdraws that answer, so
+  only the second is answered, unless it reaches the receive pins less than 150 ns before the answer leaves, and then
+  both are answered (interface specification, rule 3 of the count restart).
 * The chip reset is a fault of each receiver's own, so LINK_DOWN goes out before any heartbeat after a reset and a
   neighbor that stayed up wraps and restarts its count. Before, it matched our restarted count against its old one
   and could retire its whole history. The wrap pins are 1 from reset, so a reset raises no interrupt.
