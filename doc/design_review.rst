@@ -547,8 +547,9 @@ on the RTL before the fix (f3236e6) and passes on the mended RTL.
        number, which is judged while the run it closed waits to be released. The engine counts 13 parked frames and
        skips the gap of another key, whose missing frame is then dropped as behind the window.
      - serious
-     - An in-order frame is queued, never parked, and the filter announces every decided release to both engines,
-       which take its parked frames out of the count at once. The count holds only frames that wait behind a gap.
+     - An in-order frame is queued, never parked, and every run that the filter decides is announced on the release
+       bus to both engines, which take its parked frames out of the count at once. The count holds only frames that
+       wait behind a gap.
      - test=reorder (``park_limit_gap_closed``, 4 and 12 payload words)
    * - 2
      - The oldest parked frame stays parked after a park-limit skip of its own key delivered a lower number. At the
@@ -564,5 +565,7 @@ on the RTL before the fix (f3236e6) and passes on the mended RTL.
        replay ends with the last frame then whole in the history.
      - test=replay_mid_frame (``replay_lift_bound``)
 
-The announcement of decided releases adds one path from the filter to both reorder engines and changes no rule of
-the link protocol, so the ring models were not run again and no separate review of the changed plan was made.
+The announcement of decided runs uses the release bus and changes no rule of the link protocol. The lift bound
+changes which frames a replay after a forced wrap carries, so the ring model's forced wrap now bounds the replay at the
+lift too, and its ``ring_broadcast`` run, the one with a forced wrap, was checked again with no error (model README,
+section Results). No separate review of the changed plan was made.

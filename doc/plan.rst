@@ -181,10 +181,15 @@ A reorder slot is free, filling, waiting for a verdict, parked, queued or sendin
 ticks raises a skip request for its key, and the filter moves ``E`` to the first parked number after ``E``. A frame
 still parked after that skip raises another at the next step boundary. While more than ``PARK_LIMIT`` (12) of the 16
 slots wait behind a gap, the oldest of them raises a skip at once, and the engine raises no other park-limit skip until
-a release of the skipped key has been broadcast. As each release entry is pushed, the filter announces its key, base
-and mask to both engines, which mark the parked slots it names as decided. A decided slot keeps its place in the
-parking order until its broadcast takes it, but leaves the count that the limit compares and both picks, so the count
-holds exactly the frames that still wait behind a gap. The park limit takes the oldest waiting slot even if it has
+a release of the skipped key has been broadcast. As each release entry is pushed, the sequencer announces the run on
+the release bus, one cycle after the decision, with its key, the low four bits of the key's E and a limit: the parked
+frames of the key less than the limit past E are decided (the run's new E for a lookup or skip, 17 for a restart).
+A broadcast due in that cycle waits one cycle. Every parked frame not yet decided lies 1 to 16 past E, so each engine
+places a slot by the low four bits of its number and marks the parked slots of the key in range as decided, using the
+key compare that the broadcasts use. A frame judged in the cycle after the decision is parked as the announcement
+arrives and may alias into the range, so only slots that were parked a cycle earlier are marked. A decided slot keeps
+its place in the parking order until its broadcast takes it, but leaves the count that the limit compares and both
+picks, so the count holds exactly the frames that still wait behind a gap. The park limit takes the oldest waiting slot even if it has
 already sent a skip, because a skip of its key can deliver a lower number and leave it parked behind a new gap. The
 age skip passes over a slot that has asked since the last step boundary. The remaining 4 slots cover the frame being received, frames
 waiting for their verdict and queued frames waiting for the host-out queue, so reception never runs out of slots

@@ -198,9 +198,6 @@ module drb_core
   logic [1:0]  vd_verdict_b;
   logic [4:0]  vd_entry;
   logic        decided_valid;
-  logic [7:0]  decided_key;
-  logic [11:0] decided_base;
-  logic [16:0] decided_mask;
   logic        sk_valid_a;
   logic        sk_ready_a;
   logic [7:0]  sk_key_a;
@@ -330,9 +327,6 @@ module drb_core
     .vd_verdict    (vd_verdict_a),
     .vd_entry      (vd_entry),
     .decided_valid (decided_valid),
-    .decided_key   (decided_key),
-    .decided_base  (decided_base),
-    .decided_mask  (decided_mask),
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
@@ -424,9 +418,6 @@ module drb_core
     .vd_verdict    (vd_verdict_b),
     .vd_entry      (vd_entry),
     .decided_valid (decided_valid),
-    .decided_key   (decided_key),
-    .decided_base  (decided_base),
-    .decided_mask  (decided_mask),
     .rel_valid     (rel_valid),
     .rel_key       (rel_key),
     .rel_seq       (rel_seq),
@@ -556,9 +547,6 @@ module drb_core
     .vd_verdict_b (vd_verdict_b),
     .vd_entry     (vd_entry),
     .decided_valid (decided_valid),
-    .decided_key  (decided_key),
-    .decided_base (decided_base),
-    .decided_mask (decided_mask),
     .sk_valid_a   (sk_valid_a),
     .sk_key_a     (sk_key_a),
     .sk_seq_a     (sk_seq_a),

@@ -34,9 +34,6 @@ module drb_dup_filter
   output logic [4:0]  vd_entry,
 
   output logic        decided_valid,
-  output logic [7:0]  decided_key,
-  output logic [11:0] decided_base,
-  output logic [16:0] decided_mask,
 
   input  logic        sk_valid_a,
   input  logic [7:0]  sk_key_a,
@@ -131,6 +128,7 @@ module drb_dup_filter
   logic        w_push_tail;
   logic [11:0] w_base;
   logic [16:0] w_mask;
+  logic [4:0]  w_limit;
   logic [11:0] w_seq;
   logic        w1_valid;
   logic [7:0]  w1_key;
@@ -170,7 +168,7 @@ module drb_dup_filter
 
   assign filter_busy = lk_valid_a || lk_valid_b || sk_valid_a || sk_valid_b || s0_valid || s1_valid || s2_valid
                        || w_valid || w1_valid || w2_valid || vd_valid_a || vd_valid_b || duplicate || skipped
-                       || clear_busy || dp_hold || fifo_count != 5'd0 || seq_busy || rel_valid;
+                       || clear_busy || dp_hold || fifo_count != 5'd0 || seq_busy || rel_valid || decided_valid;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -462,6 +460,7 @@ module drb_dup_filter
   logic        push_main;
   logic        push_tail;
   logic [16:0] push_mask;
+  logic [4:0]  push_limit;
   logic        park_top;
 
   assign restart = !known || (s2_resync && !resync_copy) || (!is_behind && !is_zero && !in_window);
@@ -476,6 +475,7 @@ module drb_dup_filter
     push_main = 1'b0;
     push_tail = 1'b0;
     push_mask = run_mask;
+    push_limit = run_length;
     if (s2_skip) begin
       if (skip_acts) begin
         new_entry = {since_after_run, run_bitmap[14:0], run_expected};
@@ -487,6 +487,7 @@ module drb_dup_filter
       push_main = known && bitmap != 16'd0;
       push_tail = 1'b1;
       push_mask = {bitmap, 1'b0};
+      push_limit = 5'd17;
     end else if (is_zero) begin
       verdict = VERDICT_QUEUE;
       new_entry = {since_after_run, run_bitmap[14:0], run_expected};
@@ -512,6 +513,7 @@ module drb_dup_filter
       w_push_tail <= 1'b0;
       w_base <= 12'd0;
       w_mask <= 17'd0;
+      w_limit <= 5'd0;
       w_seq <= 12'd0;
       w1_valid <= 1'b0;
       w1_key <= 8'd0;
@@ -561,6 +563,7 @@ module drb_dup_filter
         w_push_tail <= s2_valid && push_tail;
         w_base <= expected;
         w_mask <= push_mask;
+        w_limit <= push_limit;
         w_seq <= s2_seq;
       end
 
@@ -687,12 +690,9 @@ module drb_dup_filter
   assign ram_q_a = table_q;
   assign vd_entry = entries_pushed;
 
-  // every run of parked frames decided, announced to both engines as it enters the release FIFO
-  assign decided_valid = w_push_main;
-  assign decided_key = w_key;
-  assign decided_base = w_base;
-  assign decided_mask = w_mask;
 
+  // Each run decided is announced on the release bus as it enters the FIFO. The parked frames it releases are
+  // those less than the limit past E: the run's new E for a lookup or skip, and all of them for a restart.
   drb_release_seq u_release_seq (
     .clk_core    (gclk),
     .rst_core_n  (rst_core_n),
@@ -705,6 +705,11 @@ module drb_dup_filter
     .entry_number (entries_popped),
     .entry_pop   (fifo_pop),
     .busy        (seq_busy),
+    .note_valid  (w_push_main),
+    .note_key    (w_key),
+    .note_base   (w_base[3:0]),
+    .note_limit  (w_limit),
+    .decided_valid (decided_valid),
     .rel_valid   (rel_valid),
     .rel_key     (rel_key),
     .rel_seq     (rel_seq),

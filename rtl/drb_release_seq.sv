@@ -1,4 +1,5 @@
-// Release sequencer: one release in flight across both reorder engines
+// Release sequencer: one release in flight across both reorder engines. The release bus also announces each run
+// as the filter decides it, and a broadcast due in that cycle waits one cycle.
 module drb_release_seq (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -13,6 +14,12 @@ module drb_release_seq (
   output logic        entry_pop,
 
   output logic        busy,
+
+  input  logic        note_valid,
+  input  logic [7:0]  note_key,
+  input  logic [3:0]  note_base,
+  input  logic [4:0]  note_limit,
+  output logic        decided_valid,
 
   output logic        rel_valid,
   output logic [7:0]  rel_key,
@@ -80,6 +87,7 @@ module drb_release_seq (
       rel_seq <= 12'd0;
       rel_tail <= 1'b0;
       rel_entry <= 5'd0;
+      decided_valid <= 1'b0;
     end else if (dp_hold) begin
       holding <= 1'b0;
       remaining <= 17'd0;
@@ -87,8 +95,14 @@ module drb_release_seq (
       wait_a <= 1'b0;
       wait_b <= 1'b0;
       rel_valid <= 1'b0;
+      decided_valid <= 1'b0;
     end else begin
       rel_valid <= 1'b0;
+      decided_valid <= note_valid;
+      if (note_valid) begin
+        rel_key <= note_key;
+        rel_seq <= {3'd0, note_limit, note_base};
+      end
 
       // take the next entry
       if (entry_pop) begin
@@ -106,7 +120,7 @@ module drb_release_seq (
           PHASE_ISSUE: begin
             if (remaining == 17'd0) begin
               holding <= 1'b0;
-            end else begin
+            end else if (!note_valid) begin
               rel_valid <= 1'b1;
               rel_key <= key;
               rel_seq <= base + 12'(next_index);

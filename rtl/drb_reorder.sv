@@ -2,8 +2,8 @@
 // flops and the payload in the slot's eight RAM rows, and looks a good frame up in the duplicate filter
 // once its last word is in. The verdict frees, parks or queues the slot, and a matching release broadcast
 // sends the frame out whole. Parked frames that grow old, or too many frames waiting behind a gap, raise
-// skip requests. A parked frame stops waiting when the filter decides its release, which it announces to
-// both engines at once, well before the broadcast of that frame.
+// skip requests. A parked frame stops waiting when the filter decides its release, which the sequencer
+// announces on the release bus, well before the broadcast of that frame.
 // The release answer is found in two steps: the match vector is registered, then the slot is picked and
 // the delivery starts one cycle later, while rel_ack and rel_hit keep their two-cycle timing.
 module drb_reorder
@@ -32,9 +32,6 @@ module drb_reorder
   input  logic [4:0]  vd_entry,
 
   input  logic        decided_valid,
-  input  logic [7:0]  decided_key,
-  input  logic [11:0] decided_base,
-  input  logic [16:0] decided_mask,
 
   input  logic        rel_valid,
   input  logic [7:0]  rel_key,
@@ -133,6 +130,7 @@ module drb_reorder
   logic engine_busy;
 
   logic        rel_q_valid;
+  logic        decided_q_valid;
   logic [7:0]  rel_q_key;
   logic [11:0] rel_q_seq;
   logic        rel_q_tail;
@@ -158,19 +156,21 @@ module drb_reorder
     if (!rst_core_n) begin
       gate_on <= 1'b1;
       rel_q_valid <= 1'b0;
+      decided_q_valid <= 1'b0;
     end else begin
       gate_on <= engine_busy || dp_hold || local_valid || rel_valid || rel_q_valid;
       rel_q_valid <= rel_valid;
+      decided_q_valid <= decided_valid;
     end
   end
 
-  // Broadcast key and number, clocked on its valid. Open in reset too, since a simulation that starts in reset
-  // sees no reset edge.
+  // Broadcast key and number, clocked on its valid or on an announcement of a decided run. Open in reset too,
+  // since a simulation that starts in reset sees no reset edge.
   logic rel_gclk;
 
   drb_clock_gate u_rel_gate (
     .clk     (clk_core),
-    .enable  (rel_valid || !rst_core_n),
+    .enable  (rel_valid || decided_valid || !rst_core_n),
     .scan_en (scan_en),
     .gclk    (rel_gclk)
   );
@@ -243,6 +243,7 @@ module drb_reorder
   // ---------------------------------------------------------------------------------------------
   // Release match
 
+  logic [OUTSTANDING-1:0] key_match;
   logic [OUTSTANDING-1:0] rel_match;
   logic [OUTSTANDING-1:0] entry_reached;
   logic [OUTSTANDING-1:0] rel_match_q;
@@ -257,9 +258,9 @@ module drb_reorder
   // entry named with its verdict comes up, and entries older than that pass it by.
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
+      key_match[s] = slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == rel_q_key;
       entry_reached[s] = slot_entry[s] == rel_q_entry;
-      rel_match[s] = is_held[s]
-                     && slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == rel_q_key
+      rel_match[s] = is_held[s] && key_match[s]
                      && slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] == rel_q_seq
                      && (rel_q_tail || !slot_header[s][HDR_RESYNC])
                      && (!slot_fenced[s] || entry_reached[s]);
@@ -318,9 +319,9 @@ module drb_reorder
   logic [OUTSTANDING-1:0] waiting;
   logic [4:0]  waiting_count;
   logic [OUTSTANDING-1:0] eligible;
+  logic [OUTSTANDING-1:0] aged;
   logic        oldest_aged;
-  logic [OUTSTANDING-1:0] first_eligible;
-  logic [OUTSTANDING-1:0] first_waiting;
+  logic [OUTSTANDING-1:0] first_parked;
   logic [3:0]  leave_rank;
   logic [4:0]  oldest_pick;
   logic        oldest_any;
@@ -341,37 +342,33 @@ module drb_reorder
     end
   end
 
-  // Parked slots are ranked in parking order. Equal ages only give steps of Q, which cannot tell frames
-  // parked within one step apart.
-  function automatic logic [OUTSTANDING-1:0] first_in_rank(input logic [OUTSTANDING-1:0] candidates,
-                                                           input logic [3:0] rank [OUTSTANDING]);
-    logic [OUTSTANDING-1:0] first;
-    first = candidates;
-    for (int b = 3; b >= 0; b--) begin
-      logic [OUTSTANDING-1:0] rank_bit;
-      for (int s = 0; s < OUTSTANDING; s++) begin
-        rank_bit[s] = rank[s][b];
-      end
-      if (|(first & ~rank_bit)) begin
-        first = first & ~rank_bit;
-      end
-    end
-    return first;
-  endfunction
-
-  // The age skip takes the oldest slot that has not asked since the last step boundary. The park limit
-  // takes the oldest waiting slot, even one whose earlier skip left it parked behind a new gap.
-  assign first_eligible = first_in_rank(eligible, slot_rank);
-  assign first_waiting = first_in_rank(waiting, slot_rank);
-
+  // Parked slots are ranked in parking order, so the pick takes the slot of lowest rank. Equal ages only give
+  // steps of Q, which cannot tell frames parked within one step apart. Earlier parks never have a lower age,
+  // so when any eligible slot is aged, the eligible slot of lowest rank is. The age skip takes the oldest slot
+  // that has not asked since the last step boundary, and the park limit the oldest waiting slot, even one whose
+  // earlier skip left it parked behind a new gap.
   always_comb begin
-    oldest_aged = 1'b0;
     for (int s = 0; s < OUTSTANDING; s++) begin
-      oldest_aged = oldest_aged || (first_eligible[s] && slot_age[s] == AGE_STEPS);
+      aged[s] = slot_age[s] == AGE_STEPS;
     end
   end
 
-  assign oldest_pick = slot_index(oldest_aged ? first_eligible : first_waiting);
+  assign oldest_aged = |(eligible & aged);
+
+  always_comb begin
+    first_parked = oldest_aged ? eligible : waiting;
+    for (int b = 3; b >= 0; b--) begin
+      logic [OUTSTANDING-1:0] rank_bit;
+      for (int s = 0; s < OUTSTANDING; s++) begin
+        rank_bit[s] = slot_rank[s][b];
+      end
+      if (|(first_parked & ~rank_bit)) begin
+        first_parked = first_parked & ~rank_bit;
+      end
+    end
+  end
+
+  assign oldest_pick = slot_index(first_parked);
   assign oldest_any = |waiting;
 
   // rank of the parked slot that a release takes
@@ -389,21 +386,25 @@ module drb_reorder
   // ---------------------------------------------------------------------------------------------
   // Decided releases
 
-  // The announcement crosses the core from the filter, so it is registered here before the compare. A slot
-  // of the key whose number the run's mask names stops waiting.
-  logic        decided_q_valid;
-  logic [7:0]  decided_q_key;
-  logic [11:0] decided_q_base;
-  logic [16:0] decided_q_mask;
+  // An announcement carries the key, and in the number field the limit [8:4] and the low bits of the key's E
+  // when the run was decided [3:0]. The parked frames of the key less than the limit past that E are decided.
+  // Every parked slot not yet decided lies 1 to 16 past it, so the low four bits of its number place it. A frame
+  // judged in the cycle after the decision is parked as the announcement arrives, in the window after the run,
+  // where its low bits may fall in the run's range, so only slots already parked a cycle earlier are taken.
+  logic [3:0]  decided_first;
+  logic [4:0]  decided_limit;
+  logic [OUTSTANDING-1:0] parked_before;
   logic [OUTSTANDING-1:0] decided_hit;
+
+  assign decided_first = rel_q_seq[3:0] + 4'd1;
+  assign decided_limit = rel_q_seq[8:4];
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      logic [11:0] offset;
-      offset = slot_header[s][HDR_SEQ_HI:HDR_SEQ_LO] - decided_q_base;
-      decided_hit[s] = decided_q_valid && is_parked[s]
-                       && slot_header[s][HDR_SRC_HI:HDR_CLASS_LO] == decided_q_key
-                       && offset <= 12'd16 && decided_q_mask[offset[4:0]];
+      logic [3:0] past_first;
+      past_first = slot_header[s][HDR_SEQ_LO+3:HDR_SEQ_LO] - decided_first;
+      decided_hit[s] = decided_q_valid && parked_before[s] && is_parked[s] && key_match[s]
+                       && 5'(past_first) + 5'd1 < decided_limit;
     end
   end
 
@@ -425,11 +426,8 @@ module drb_reorder
       end
       slot_skip_sent <= '0;
       slot_released <= '0;
+      parked_before <= '0;
       slot_fenced <= '0;
-      decided_q_valid <= 1'b0;
-      decided_q_key <= 8'd0;
-      decided_q_base <= 12'd0;
-      decided_q_mask <= 17'd0;
       free_slot <= 5'd0;
       free_any <= 1'b0;
       just_allocated <= 1'b0;
@@ -489,7 +487,7 @@ module drb_reorder
       end
       slot_skip_sent <= '0;
       slot_released <= '0;
-      decided_q_valid <= 1'b0;
+      parked_before <= '0;
       free_any <= 1'b0;
       just_allocated <= 1'b0;
       rx_open <= 1'b0;
@@ -582,13 +580,8 @@ module drb_reorder
         end
       end
 
-      decided_q_valid <= decided_valid;
-      if (decided_valid) begin
-        decided_q_key <= decided_key;
-        decided_q_base <= decided_base;
-        decided_q_mask <= decided_mask;
-      end
       slot_released <= slot_released | decided_hit;
+      parked_before <= is_parked;
 
       // park order, closing the gap that a leaving parked slot opens
       if (rel_parked) begin
