@@ -121,6 +121,7 @@ type
     serial : count_t;
     arrived : boolean;
     kept : boolean;
+    before_lift : boolean;
   end;
 
   transmitter_t : record
@@ -141,6 +142,7 @@ type
     tag : tag_t;
     ack_tag : tag_t;
     ends_at_restart : boolean;
+    ends_at_lift : boolean;
   end;
 
   slot_state_t : enum { FREE, RECEIVING, WAIT, DECIDED, PARKED, QUEUED };
@@ -328,6 +330,7 @@ begin
     t.history[t.held].serial := t.serial;
     t.history[t.held].arrived := false;
     t.history[t.held].kept := false;
+    t.history[t.held].before_lift := false;
     head.serial := t.serial;
     t.held := t.held + 1;
     t.sent := (t.sent + 1) % COUNT_MOD;
@@ -410,6 +413,7 @@ begin
       tx[n][s].replay := true;
     endif;
     tx[n][s].ends_at_restart := false;
+    tx[n][s].ends_at_lift := false;
     r.failed := true;
     r.heartbeats := 0;
     if own_cause then
@@ -513,10 +517,11 @@ begin
   endalias;
 end;
 
-function replay_reached_restart(n : node_t; s : side_t) : boolean;
+function replay_reached_bound(n : node_t; s : side_t) : boolean;
 begin
   alias t : tx[n][s] do
-    return t.ends_at_restart & (t.held = 0 | !t.history[0].kept);
+    return (t.ends_at_restart & (t.held = 0 | !t.history[0].kept))
+           | (t.ends_at_lift & (t.held = 0 | !t.history[0].before_lift));
   endalias;
 end;
 
@@ -944,6 +949,7 @@ startstate "links up"
       tx[n][s].awaiting := false;
       tx[n][s].tag := 0;
       tx[n][s].ends_at_restart := false;
+      tx[n][s].ends_at_lift := false;
     endfor;
   endfor;
 
@@ -1108,7 +1114,7 @@ ruleset n : node_t; s : side_t do
   -- held, and the side starts to turn only once the history is empty, the
   -- port idle and every replayed frame has left the other side's add queue.
   rule "replay from the history"
-    tx[n][s].replay & !replay_reached_restart(n, s)
+    tx[n][s].replay & !replay_reached_bound(n, s)
     & (FIX_TURN_AFTER_REPLAY
        ? (tx[n][s].held = 0
           ? transmitter_idle(n, s) & tx[n][other(s)].add.count = 0
@@ -1133,13 +1139,16 @@ ruleset n : node_t; s : side_t do
   endrule;
 
   -- A replay that was still running when RESTART went out ends with the last
-  -- frame sent before it. The later frames are covered by the new counts.
-  rule "replay ends at the count restart"
-    tx[n][s].replay & replay_reached_restart(n, s)
+  -- frame sent before it. The later frames are covered by the new counts. One
+  -- that was running when a forced wrap lifted ends with the last frame whole
+  -- in the history then, because the later frames reach the neighbor.
+  rule "replay ends at its bound"
+    tx[n][s].replay & replay_reached_bound(n, s)
   ==>
   begin
     tx[n][s].replay := false;
     tx[n][s].ends_at_restart := false;
+    tx[n][s].ends_at_lift := false;
   endrule;
 
   -- CONFIG.force_wrap set and cleared
@@ -1157,6 +1166,16 @@ ruleset n : node_t; s : side_t do
   ==>
   begin
     forced[n][s] := false;
+    alias t : tx[n][s] do
+      if t.replay & !rx[n][s].failed & !t.ends_at_restart then
+        for i : 0..HISTORY-1 do
+          if i < t.held & !(i = t.held - 1 & t.open) then
+            t.history[i].before_lift := true;
+          endif;
+        endfor;
+        t.ends_at_lift := true;
+      endif;
+    endalias;
   endrule;
 
   -- Receive port
@@ -1322,6 +1341,7 @@ begin
       -- first RESTART after the reset carries tag 0
       t.tag := 1;
       t.ends_at_restart := false;
+      t.ends_at_lift := false;
 
       r.failed := true;
       r.hears := !FIX_RESET_START;
