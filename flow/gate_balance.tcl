@@ -7,7 +7,8 @@
 # at global route (-0.58 ns) launched at 5.09 ns and captured at 2.19 ns.
 # Each top-level gate, and the registers of each leaf of a free tree, that arrive on average
 # more than gate_balance_slack before their clock's mean get a chain of delay cells, which
-# take a third of a buffer's switching energy for each ns, then buffers to reach the mean.
+# take less switching energy for each ns than buffers, and at most two buffers to reach the
+# mean.
 # A gate's chain sits behind it, between its output and its subtree, so that it stops
 # with the gate: run 14 had the chains ahead of the gates, where they took 3.35 mW in the
 # idle run. Nested gates move with the gate above them. Late gates and leaves are left as
@@ -16,6 +17,7 @@
 set gate_block [ord::get_db_block]
 set gate_buffer [[ord::get_db] findMaster $gate_balance_buffer]
 set gate_delay [[ord::get_db] findMaster $gate_balance_delay]
+set gate_trim [[ord::get_db] findMaster $gate_balance_trim]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -112,6 +114,42 @@ proc gate_repeat {master count} {
   return $list
 }
 
+# Long delay cells, short delay cells and buffers that come nearest a delay, with the steps
+# scaled by a measured factor. Of two choices within a few ps the one of less energy wins.
+proc gate_compose {total scale} {
+  set delay_step [expr {$::gate_balance_delay_step * $scale}]
+  set trim_step [expr {$::gate_balance_trim_step * $scale}]
+  set buffer_step [expr {$::gate_balance_step * $scale}]
+  set best {0 0 0}
+  set best_cost [expr {abs($total)}]
+  set most [expr {max(0, int(ceil($total / $delay_step)) + 1)}]
+  for {set delays 0} {$delays <= $most} {incr delays} {
+    for {set trims 0} {$trims <= 2} {incr trims} {
+      for {set buffers 0} {$buffers <= $::gate_balance_buffers} {incr buffers} {
+        set error [expr {$total - $delays * $delay_step - $trims * $trim_step - $buffers * $buffer_step}]
+        set cost [expr {abs($error) + 0.0005 * (41 * $delays + 24 * $trims + 11 * $buffers)}]
+        if {$cost < $best_cost} {
+          set best [list $delays $trims $buffers]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc gate_masters {composition tail} {
+  lassign $composition delays trims buffers
+  return [concat [gate_repeat $::gate_delay $delays] [gate_repeat $::gate_trim $trims] \
+    [gate_repeat $::gate_buffer $buffers] $tail]
+}
+
+proc gate_nominal {composition} {
+  lassign $composition delays trims buffers
+  return [expr {$delays * $::gate_balance_delay_step + $trims * $::gate_balance_trim_step + \
+    $buffers * $::gate_balance_step}]
+}
+
 # Register clock pins in the timer, by their database pin
 array set gate_sta_pin {}
 foreach pin [all_registers -clock_pins] {
@@ -191,38 +229,11 @@ foreach entry $gate_entries {
   if {![info exists gate_target($clock)]} { set gate_target($clock) [gate_clock_mean $clock] }
 }
 
-# The chain: delay cells for the bulk, then buffers for the rest. A first chain of each
-# kind measures its step.
-set gate_trials {}
-set index 0
-foreach entry $gate_entries {
-  lassign $entry loads source location pins label tail clock
-  set before [gate_mean_arrival $pins]
-  set deficit [expr {$gate_target($clock) - $before}]
-  if {$deficit <= $gate_balance_slack} { continue }
-  set delays [expr {int(floor($deficit / $gate_balance_delay_step))}]
-  set buffers [expr {max(1, int(round(($deficit - $delays * $gate_balance_delay_step) / $gate_balance_step)))}]
-  set name gate_delay_$index
-  incr index
-  set length [gate_set_chain $name 0 [concat [gate_repeat $gate_delay $delays] [gate_repeat $gate_buffer $buffers] $tail] \
-    $source $loads $location]
-  lappend gate_trials [list $entry $name $before $delays $buffers $length]
-}
-estimate_parasitics -placement
-
-# Corrections from the measured arrival
-# The trial chains can overshoot: a delay cell that drives a leaf's own buffer took up to
-# 0.8 ns against the 0.62 ns step, and buffers can't go below none. In run 31 that put
-# leaves of one to three registers up to 0.78 ns past the mean (6.13 ns against 5.35 ns),
-# u_core/mbist_active among them, while gates with early subtrees stayed below it, and the
-# worst setup path at global route (-0.886 ns) ran between the two. So each chain's delay cells
-# are sized from the step that its trial measured, and delay cells come out where the
-# chain overshoots. The moved groups also raise the clock's mean (run 31: 5.35 ns before,
-# 5.65 ns after), so a second round aims at the mean after the first. Some of those small
-# leaves hold registers that launch long paths across the core, which an early clock
-# serves, so the chain of a group of a few registers never takes the paths they launch
-# below a margin of setup slack. Large groups are balanced regardless, because the paths
-# they capture count as much, and their launch slack before repair says little.
+# Shared chains for register subtrees
+# Large groups are balanced regardless of their launch slack, because the paths they capture
+# count as much, and their launch slack before repair says little. A group of a few registers
+# is held back by its launch slack: its chain never takes the paths it launches below a
+# margin of setup slack.
 set gate_balance_launch_margin 0.3
 set gate_balance_launch_group 8
 
@@ -238,41 +249,157 @@ proc gate_launch_slack {pins} {
   return $least
 }
 
+# Every free-tree register of clk_core hangs below one tree buffer (clkbuf_regs_0_clk_core)
+# that drives no clock gate. In run 33's trial with a chain for each of its 79 leaves, the
+# chains took 2.5 of the 11.0 mW of idle power, most of it on those leaves, where one chain
+# ahead of a subtree moves all its leaves at once. So the leaves below each highest tree
+# buffer whose subtree holds registers only share one chain ahead of that buffer, unless a
+# leaf below it is held back by its launch slack. Such a leaf keeps a chain of its own, and
+# the other leaves share chains below the buffers above it.
+array set gate_clean {}
+proc gate_subtree_clean {net} {
+  set key [$net getName]
+  if {[info exists ::gate_clean($key)]} { return $::gate_clean($key) }
+  set clean 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[gate_is_repeater $inst]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && ![gate_subtree_clean $output]} { set clean 0 }
+    } elseif {[gate_is_clock_gate $inst] || ![[$inst getMaster] isSequential]} {
+      set clean 0
+    }
+  }
+  set ::gate_clean($key) $clean
+  return $clean
+}
+
+proc gate_subtree_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[gate_is_repeater $inst]} {
+      set pins [concat $pins [gate_subtree_pins [[$inst getFirstOutput] getNet]]]
+    } elseif {[info exists ::gate_sta_pin($iterm)]} {
+      lappend pins $::gate_sta_pin($iterm)
+    }
+  }
+  return $pins
+}
+
+# Tree buffers from a leaf's own buffer up to the root, while they stay in one clean subtree
+proc gate_clean_path {inst} {
+  set path {}
+  while {[string match clkbuf_* [$inst getName]] && [gate_is_repeater $inst]
+         && [gate_subtree_clean [[$inst getFirstOutput] getNet]]} {
+    lappend path $inst
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} { break }
+    set inst [[$input getFirstOutput] getInst]
+  }
+  return $path
+}
+
+array set gate_held {}
+set gate_leaf_paths {}
+foreach entry $gate_entries {
+  lassign $entry loads source location pins label tail clock
+  set path {}
+  set leaf_net [$gate_block findNet $label]
+  if {$leaf_net ne "NULL" && [$leaf_net getFirstOutput] ne "NULL"} {
+    set path [gate_clean_path [[$leaf_net getFirstOutput] getInst]]
+  }
+  set deficit [expr {$gate_target($clock) - [gate_mean_arrival $pins]}]
+  set held [expr {[llength $pins] <= $gate_balance_launch_group
+                  && [gate_launch_slack $pins] - $gate_balance_launch_margin < $deficit - $gate_balance_slack}]
+  if {$held} {
+    foreach inst $path { set gate_held([$inst getName]) 1 }
+  }
+  lappend gate_leaf_paths [list $entry $path $held]
+}
+
+set gate_shared {}
+set gate_own {}
+array set gate_shared_seen {}
+foreach item $gate_leaf_paths {
+  lassign $item entry path held
+  set root ""
+  if {!$held} {
+    foreach inst $path {
+      if {[info exists gate_held([$inst getName])]} { break }
+      set root $inst
+    }
+  }
+  if {$root eq ""} {
+    lappend gate_own $entry
+  } elseif {![info exists gate_shared_seen([$root getName])]} {
+    set gate_shared_seen([$root getName]) 1
+    set input [$root findITerm A]
+    set net [[$root getFirstOutput] getNet]
+    lappend gate_shared [list [list $input] [$input getNet] [$root getLocation] [gate_subtree_pins $net] \
+      "[$net getName] subtree" {} [lindex $entry 6]]
+  }
+}
+set gate_entries [concat $gate_own $gate_shared]
+puts "gate balance: [llength $gate_shared] shared chains for register subtrees, [llength $gate_own] gates and leaves on their own"
+
+# The chain, from the nominal steps, then corrected from its measured delay
+set gate_trials {}
+set index 0
+foreach entry $gate_entries {
+  lassign $entry loads source location pins label tail clock
+  set before [gate_mean_arrival $pins]
+  set deficit [expr {$gate_target($clock) - $before}]
+  if {$deficit <= $gate_balance_slack} { continue }
+  set composition [gate_compose $deficit 1.0]
+  set name gate_delay_$index
+  incr index
+  set length [gate_set_chain $name 0 [gate_masters $composition $tail] $source $loads $location]
+  lappend gate_trials [list $entry $name $before $composition $length]
+}
+estimate_parasitics -placement
+
+# Corrections from the measured arrival
+# The nominal steps miss: a delay cell that drives a leaf's own buffer took up to 0.8 ns
+# against the 0.62 ns step. In run 31 that put leaves of one to three registers up to
+# 0.78 ns past the mean (6.13 ns against 5.35 ns), u_core/mbist_active among them, while
+# gates with early subtrees stayed below it, and the worst setup path at global route
+# (-0.886 ns) ran between the two. So each chain is composed again with its steps scaled by
+# what its trial measured. The moved groups also raise the clock's mean (run 31: 5.35 ns
+# before, 5.65 ns after), so a second round aims at the mean after the first. Some of those
+# small leaves hold registers that launch long paths across the core, which an early clock
+# serves, so the chain of a group of a few registers never takes the paths they launch
+# below a margin of setup slack (see Shared chains).
+
 proc gate_resize_chain {trial_entry target} {
-  upvar 1 gate_chain_length chain_length gate_chain_delays chain_delays gate_chain_buffers chain_buffers
+  upvar 1 gate_chain_length chain_length gate_chain_composition chain_composition gate_chain_scale chain_scale
   lassign $trial_entry entry name before
   lassign $entry loads source location pins label tail clock
   set after [gate_mean_arrival $pins]
-  set delays $chain_delays($name)
-  set buffers $chain_buffers($name)
-  set delay_step $::gate_balance_delay_step
-  if {$delays > 0 && $after > $before} {
-    set delay_step [expr {max($delay_step, ($after - $before - $buffers * $::gate_balance_step) / $delays)}]
+  set nominal [gate_nominal $chain_composition($name)]
+  if {$nominal > 0 && $after > $before} {
+    set chain_scale($name) [expr {min(2.5, max(0.5, ($after - $before) / $nominal))}]
   }
   set error [expr {$target - $after}]
   if {[llength $pins] <= $::gate_balance_launch_group} {
     set error [expr {min($error, [gate_launch_slack $pins] - $::gate_balance_launch_margin)}]
   }
-  if {$error < 0} {
-    set out [expr {min($delays, int(round(-$error / $delay_step)))}]
-    set delays [expr {$delays - $out}]
-    set error [expr {$error + $out * $delay_step}]
-  }
-  set buffers [expr {max(0, $buffers + int(round($error / $::gate_balance_step)))}]
-  set chain_length($name) [gate_set_chain $name $chain_length($name) \
-    [concat [gate_repeat $::gate_delay $delays] [gate_repeat $::gate_buffer $buffers] $tail] $source $loads $location]
-  set chain_delays($name) $delays
-  set chain_buffers($name) $buffers
+  set composition [gate_compose [expr {$after - $before + $error}] $chain_scale($name)]
+  set chain_length($name) [gate_set_chain $name $chain_length($name) [gate_masters $composition $tail] \
+    $source $loads $location]
+  set chain_composition($name) $composition
 }
 
 array set gate_chain_length {}
-array set gate_chain_delays {}
-array set gate_chain_buffers {}
+array set gate_chain_composition {}
+array set gate_chain_scale {}
 foreach trial_entry $gate_trials {
-  lassign $trial_entry entry name before delays buffers length
+  lassign $trial_entry entry name before composition length
   set gate_chain_length($name) $length
-  set gate_chain_delays($name) $delays
-  set gate_chain_buffers($name) $buffers
+  set gate_chain_composition($name) $composition
+  set gate_chain_scale($name) 1.0
 }
 array set gate_first_target [array get gate_target]
 foreach round {1 2} {
@@ -292,12 +419,13 @@ foreach trial_entry $gate_trials {
   lassign $trial_entry entry name before
   lassign $entry loads source location pins label tail clock
   incr gate_cells $gate_chain_length($name)
-  lappend gate_final [list $label $clock $pins $before $gate_chain_delays($name) $gate_chain_buffers($name)]
+  lappend gate_final [list $label $clock $pins $before $gate_chain_composition($name)]
 }
 foreach entry $gate_final {
-  lassign $entry label clock pins before delays buffers
-  puts [format "gate balance: %s (%s, %d registers) from %.3f ns to %.3f ns, mean %.3f ns, %d delay cells and %d buffers" \
-    $label $clock [llength $pins] $before [gate_mean_arrival $pins] $gate_target($clock) $delays $buffers]
+  lassign $entry label clock pins before composition
+  lassign $composition delays trims buffers
+  puts [format "gate balance: %s (%s, %d registers) from %.3f ns to %.3f ns, mean %.3f ns, %d long and %d short delay cells and %d buffers" \
+    $label $clock [llength $pins] $before [gate_mean_arrival $pins] $gate_target($clock) $delays $trims $buffers]
 }
 foreach clock [lsort [array names gate_target]] {
   puts [format "gate balance: %s mean %.3f ns before, %.3f ns after the first round, %.3f ns after" \

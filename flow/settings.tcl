@@ -84,16 +84,21 @@ set tree_size_slew 0.18
 # edges, run 20 put them 0.63 ns ahead of the tree's mean against sign-off's 0.6.
 set tree_size_kept_roots {clk_hin_root}
 # Clock gates whose registers arrive more than this many ns before their clock's mean get
-# a chain of delay cells and buffers behind the gate (flow/gate_balance.tcl), sized from
-# these steps at the slow corner and then from the measured arrival. The fine steps are
-# sg13g2_buf_1: Liberty's typical corner gives it 5.4 fJ a transition for 83 ps, against
-# 9.4 fJ for 94 ps of sg13g2_buf_2, and each drives one chain cell or tree buffer only
-# (run 17's 430 chain buffers took 0.75 of the 11.48 mW of idle power).
+# a chain behind the gate (flow/gate_balance.tcl), sized from these steps at the slow corner
+# and then from the measured arrival. Liberty's typical corner gives energy for delay of
+# about 55 fJ/ns for sg13g2_dlygate4sd3_1, 80 fJ/ns for sg13g2_dlygate4sd1_1 and 140 fJ/ns
+# for sg13g2_buf_1, so the chain takes the long delay cells for the bulk, at most two of the
+# short ones and at most gate_balance_buffers buffers for the rest. In run 32, with
+# buffers only for the rest, 640 sg13g2_buf_1 on the free-tree leaves of clk_core took
+# about 2 of the 11.87 mW of idle power.
 set gate_balance_slack 0.25
 set gate_balance_delay sg13g2_dlygate4sd3_1
 set gate_balance_delay_step 0.62
+set gate_balance_trim sg13g2_dlygate4sd1_1
+set gate_balance_trim_step 0.29
 set gate_balance_buffer sg13g2_buf_1
 set gate_balance_step 0.09
+set gate_balance_buffers 2
 
 # Clock-pin slew at the slow corner above which a long tree net is split. Sign-off allows
 # 150 ps at the typical corner, and the slow corner's edges are about 1.6 times slower.
