@@ -3598,23 +3598,14 @@ module drb_chip_tb;
                    expected_replays + model.deferred_replays - replays_lost());
   endtask
 
-  // Ten long frames leave on txb with no heartbeat from the west to retire them. A forced west wrap replays them
-  // and is lifted while the replay runs, which then ends with the tenth. Four more frames leave on txb 3 us
-  // later, and 3 us after that the west neighbor sends LINK_DOWN. The ten have left the history as they were
-  // read, so the replay of this wrap carries the four alone.
-  task automatic replay_not_repeated();
-    localparam int FIRST = 10;
-    localparam int LATER = 4;
+  // With the west neighbor's heartbeats held, long frames leave on txb unretired, and a forced west wrap is set
+  // and lifted by the next SPI write, while its replay runs.
+  task automatic lifted_west_wrap(int count, output drb_frame sent[$], output bit [31:0] lost_west,
+                                  output bit [31:0] replay_count);
     realtime waited;
     int retired;
     int west_logged;
-    int east_logged;
     int replays_before;
-    int seen;
-    bit [31:0] lost_west;
-    bit [31:0] replay_count;
-    drb_frame first[$];
-    drb_frame later[$];
 
     spi_write(REG_HB_TIMEOUT, 1000);
     spi_read(REG_CNT_LOST_WEST, lost_west);
@@ -3623,23 +3614,43 @@ module drb_chip_tb;
     west.heartbeat_enable = 1'b0;
     retired = west.last_heartbeat_sent;
     west_logged = west.rx_log.size();
-    for (int i = 0; i < FIRST; i++)
+    for (int i = 0; i < count; i++)
       send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
     drain(20000.0);
+    sent.delete();
     for (int i = west_logged; i < west.rx_log.size(); i++)
-      first.push_back(west.rx_log[i]);
-    check_equal("frames out of txb before the forced wrap", first.size(), FIRST);
+      sent.push_back(west.rx_log[i]);
+    check_equal("frames out of txb before the forced wrap", sent.size(), count);
 
-    // forced wrap, lifted about 4 us later with the replay still running
     replays_before = expected_replays;
     spi_write(REG_CONFIG, NODE | 32'h100);
     wait_pin("wrap_west", 1'b1, 1000.0, waited);
     model.wrap_west = 1'b1;
     expect_replays(SIDE_WEST, retired);
-    check_equal("frames due for the forced wrap's replay", expected_replays - replays_before, FIRST);
+    check_equal("frames due for the forced wrap's replay", expected_replays - replays_before, count);
     spi_write(REG_CONFIG, NODE);
     wait_pin("wrap_west", 1'b0, 1000.0, waited);
     model.wrap_west = 1'b0;
+  endtask
+
+  // Ten long frames leave on txb with no heartbeat from the west to retire them. A forced west wrap replays them
+  // and is lifted while the replay runs, which then ends with the tenth. Four more frames leave on txb 3 us
+  // later, and 3 us after that the west neighbor sends LINK_DOWN. The ten have left the history as they were
+  // read, so the replay of this wrap carries the four alone.
+  task automatic replay_not_repeated();
+    localparam int FIRST = 10;
+    localparam int LATER = 4;
+    realtime waited;
+    int west_logged;
+    int east_logged;
+    int seen;
+    bit [31:0] lost_west;
+    bit [31:0] replay_count;
+    drb_frame first[$];
+    drb_frame later[$];
+
+    // forced wrap, lifted about 4 us later with the replay still running
+    lifted_west_wrap(FIRST, first, lost_west, replay_count);
     drain(20000.0);
     #(1us);
 
@@ -3692,33 +3703,13 @@ module drb_chip_tb;
   task automatic replay_lift_bound();
     localparam int FIRST = 10;
     localparam int AFTER_LIFT = 30;
-    realtime waited;
-    int retired;
     int west_logged;
     bit [31:0] lost_west;
     bit [31:0] replay_count;
+    drb_frame first[$];
     drb_frame f;
 
-    spi_write(REG_HB_TIMEOUT, 1000);
-    spi_read(REG_CNT_LOST_WEST, lost_west);
-    spi_read(REG_CNT_REPLAY, replay_count);
-    wait_heartbeat_sent(SIDE_WEST);
-    west.heartbeat_enable = 1'b0;
-    retired = west.last_heartbeat_sent;
-    west_logged = west.rx_log.size();
-    for (int i = 0; i < FIRST; i++)
-      send_ring(SIDE_EAST, ring_frame(SIDE_EAST, KIND_PASS, 16));
-    drain(20000.0);
-    check_equal("frames out of txb before the forced wrap", west.rx_log.size() - west_logged, FIRST);
-
-    spi_write(REG_CONFIG, NODE | 32'h100);
-    wait_pin("wrap_west", 1'b1, 1000.0, waited);
-    model.wrap_west = 1'b1;
-    expect_replays(SIDE_WEST, retired);
-    spi_write(REG_CONFIG, NODE);
-    wait_pin("wrap_west", 1'b0, 1000.0, waited);
-    model.wrap_west = 1'b0;
-
+    lifted_west_wrap(FIRST, first, lost_west, replay_count);
     west_logged = west.rx_log.size();
     for (int i = 0; i < AFTER_LIFT; i++) begin
       f = ring_frame(SIDE_EAST, KIND_PASS, 16);
