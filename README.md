@@ -16,10 +16,10 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 ## Toward release 1.1
 
-The main branch after release 1.0.1 carries two RTL rounds, the straps of every core supply pad and new port
+The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has passed, and release 1.0.1 stays the
-signed-off release. The next steps are to bring the gate balance's idle power back under the limit and then one
-`make signoff THREADS=12` from a clean clone with an empty build folder (about four and a half hours).
+signed-off release. Run 34, one `make signoff THREADS=12` of 357c31a from a clean clone with an empty build folder,
+lays out the last round; runs/runs.rst gives how far it has come.
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -42,7 +42,13 @@ protocol models, Review of the protocol round, and Review of the reset and repla
 * A bad frame that the chip forwards leaves at its header length, filled with zero words and ended with the inverse
   CRC, so no node downstream counts a link error for it. A header with a length above 16 is neither forwarded nor
   delivered.
-* The park limit skips exactly one gap for each frame parked above 12, oldest parked first, in parking order.
+* The park limit skips exactly one gap for each frame parked above 12, oldest parked first, in parking order. It
+  counts only frames that wait behind a gap: an in-order frame is queued behind pending releases of its key, and a
+  parked frame leaves the count as soon as the filter decides its release, which the release bus announces to both
+  engines. The oldest parked frame is taken even when an earlier skip of its key left it parked behind a new gap.
+* A forced wrap that is lifted while its replay runs bounds the replay at the frames already whole in the history, so
+  the frames that the side sends afterwards are not copied onto the other ring (the ring model's forced wrap does the
+  same).
 * The ring receive ports are timed for data 0.5 to 6.0 ns after their clock, which covers a Roseroot transmitter
   (1.0 to 5.5 ns) with 0.5 ns of board skew, and the SPI inputs from the falling edge of `spi_sck`.
 * flow/pdn.tcl straps the north and south core supply pads to the core ring too, in pieces of at most 28 um (the kit's
@@ -54,27 +60,30 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   (runs/run30_shift_hold.rst).
 * Flow: the tree stage's shift-mode hold repair keeps the functional crossing bounds, global route routes the
   repaired placement again in full when the incremental route ends congested, and the gate balance corrects its
-  chains from measured steps and leaves small groups of launching registers early enough for their paths.
+  chains from measured steps and leaves small groups of launching registers early enough for their paths. Its
+  chains are made of delay cells with at most two buffers, and the leaves of each register-only subtree of a free
+  tree share one chain ahead of it, which took the chains' idle power from 3.19 to 1.29 mW on run 32's placement
+  (runs/run33_gate_power.rst).
 
-What has been run and what has not. On the final RTL (8b5e050 and later): the bench passes every run, coverage is
-98.2% of lines and 96.0% of branches by the pin-level bench alone, and the mutant check catches 27 of 30 over all
-modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench alone, where a
-release needs 26 of 30); the floorplan is at 54.5%. The models pass (`make model`, `make counterexamples`). Run 28
-laid out the round's RTL before the park order and the shared MBIST march; sign-off's layout and timing checks on it
-passed, DRC and LVS included, but for shift-mode hold at the slow corner (-0.132 ns at 2 endpoints), which the ECO
-change of fed82e7 closes on the same database (runs/run28_reset_round.rst). Run 31, the closing `make signoff` of
-the final RTL, routed clean but at -0.710 ns of setup (extracted, slow corner) because of the clock tree's gate
-balance, and its ECO stage stopped on a removed buffer (GRT-0703, mended in c4af0e8). Run 32 took its placement
-through the changed gate balance and routed it clean at -0.480 ns (global route) and -0.409 ns (extracted) against
-run 31's -0.886 and -0.710 ns, and its ECO stage ended at -0.076 ns of setup at 14 endpoints with every hold check
-met, by the flow's own extracted timing. Sign-off, run with `--only` on run 32's final database, passed every layout
-and timing check it ran (setup +0.048 ns, hold +0.052 ns), the bench, gate-level simulation, equivalence, power and
-IR (0.36%), and crossings once its list named the new synchronizer (runs/run30_shift_hold.rst). `make
-check-idle-power` fails on it: idle standard-cell power is 15.7% of full load (11.87 of 75.45 mW) against the
-specification's 15% (run 24: 12.9%); the gate balance's chains take 3.20 mW of the idle figure, the likely cause.
-DRC and LVS were not run on it, and run 32 was built over run 31's stages rather than by one `make signoff` from a
-clean checkout, so no whole sign-off has passed on the final RTL. No ECO script or metal patch of an earlier layout
-is kept: flow/eco.tcl is a stage of every run.
+What has been run and what has not. On the RTL of the last round (6db2c0c, unchanged since): the bench passes every
+run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check catches 27 of
+30 over all modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench
+alone, where a release needs 26 of 30), with the same four survivors as before the round. Its synthesis puts the
+floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples` before the round, and
+`ring_broadcast`, the run with a forced wrap, passed again after the lift bound (model/README.rst). The round's RTL
+has not been laid out yet: run 34, one `make signoff THREADS=12` of bb1bca5 from a clean clone with an empty build
+folder, carries it together with the new gate balance, and until it ends no sign-off check beyond the bench,
+coverage and mutants has judged this RTL.
+
+The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
+-0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
+c4af0e8). Run 32 took its placement through a corrected gate balance to -0.076 ns after the ECO stage, and
+sign-off's layout and timing checks on its final database passed (setup +0.048 ns, hold +0.052 ns), with the bench,
+gate-level simulation, equivalence, power, IR (0.36%) and crossings; DRC and LVS were not run on it, and `make
+check-idle-power` failed at 15.7% of full load (runs/run30_shift_hold.rst). Run 33 took run 32's placement through
+the tree stage with the new gate balance: by flow/power_estimate.tcl, 13.4% of full load against 15.5% for run 32's
+tree (runs/run33_gate_power.rst). No ECO script or metal patch of an earlier layout is kept: flow/eco.tcl is a stage
+of every run.
 
 ## Release 1.0.1
 
