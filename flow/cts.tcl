@@ -253,6 +253,9 @@ report_worst_slack -min
 # after this one, and repair leaves their paths alone.
 set_false_path -to [get_ports $forwarded_ports]
 repair_timing -setup -setup_margin $setup_margin -verbose
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains 5_1_cts
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -to [get_ports $forwarded_ports]
 detailed_placement

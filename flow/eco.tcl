@@ -69,43 +69,18 @@ foreach net [$block getNets] {
   set routed_pins([$net getName]) [net_pins $net]
 }
 
+# Rebuffer chains go before a setup round starts, so that the round repairs the path again.
+# The shift round repairs no setup and keeps them.
+source flow/rebuffer_chains.tcl
+if {$mode ne "shift"} {
+  remove_rebuffer_chains $target_stage
+}
+
 # Parasitics of changed nets
 # estimate_parasitics would replace the extracted parasitics of every net. Setting only the
 # source keeps them, and the resizer estimates each net it changes from its placement. On
 # the routed database the global routes of some nets no longer reach all their pins, and
 # estimating from them stops the resizer (RSZ-0074).
-# Rebuffer chains
-# repair_timing can string dozens of rebuffer cells in series on a side path, which extraction
-# then shows far too slow (run 11's first round: 31 in a row from u_core/duplicate, -1.06 ns).
-# Chains of four or more go before a setup round starts, so that the round repairs the path
-# again. The shift round repairs no setup and keeps them.
-proc single_rebuffer_load {inst} {
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
-  }
-  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-    return [lindex $loads 0]
-  }
-  return NULL
-}
-
-set chained {}
-foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
-  if {![string match rebuffer* [$inst getName]]} { continue }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} { continue }
-  set chain [list [$inst getName]]
-  set next [single_rebuffer_load $inst]
-  while {$next ne "NULL"} {
-    lappend chain [$next getName]
-    set next [single_rebuffer_load $next]
-  }
-  if {[llength $chain] >= 4} { lappend chained {*}$chain }
-}
-if {[llength $chained] > 0} { remove_buffers {*}$chained }
-puts "$target_stage: [llength $chained] buffers of rebuffer chains removed"
-
 global_route -start_incremental
 est::set_parasitics_src placement
 

@@ -65,7 +65,8 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_place.odb $(call stamp,$(FLOW_COMMON) flow
 # The forwarded ports are measured in one session for each corner, then trimmed
 $(FLOW_DIR)/5_2_cts_trim.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,$(FLOW_COMMON) flow/cts.tcl flow/tree_size.tcl \
 		flow/gate_balance.tcl flow/forward.tcl flow/port_clocks.tcl flow/forward_measure.tcl \
-		flow/forward_trim.tcl flow/timing_report.tcl flow/port_report.tcl constraints/drb_chip.sdc)
+		flow/forward_trim.tcl flow/timing_report.tcl flow/port_report.tcl flow/rebuffer_chains.tcl \
+		constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log | grep -E "^5_1_cts|^tree size|^gate balance: .*(mean .* after|gates)|ERROR|Error"
 	for corner in slow fast; do \
 	  DRB_CORNER=$$corner $(OPENROAD) flow/forward_measure.tcl > $(FLOW_DIR)/5_forward_$$corner.log 2>&1 & \
@@ -79,7 +80,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_2_cts_trim.odb $(call stamp,$(FLOW_COMMON) 
 	$(MAKE) --no-print-directory ports STAGE=5_cts
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,$(FLOW_COMMON) flow/global_route.tcl \
-		flow/timing_report.tcl constraints/drb_chip.sdc)
+		flow/timing_report.tcl flow/rebuffer_chains.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log | \
 	  grep -E "^6_global_route|overflow|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=6_global_route
@@ -93,7 +94,8 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(call stamp,$(FLOW_COMM
 # The MBIST round leaves its nets to the shift round's detailed routing. Then every mode and
 # corner alone.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(call stamp,$(FLOW_COMMON) flow/eco.tcl flow/extract.tcl \
-		flow/rc.tcl flow/mode_timing.tcl flow/forward_ports.tcl flow/port_report.tcl constraints/drb_chip.sdc)
+		flow/rc.tcl flow/mode_timing.tcl flow/forward_ports.tcl flow/port_report.tcl flow/rebuffer_chains.tcl \
+		constraints/drb_chip.sdc)
 	$(MAKE) --no-print-directory modes STAGE=7_route
 	for corner in slow fast; do \
 	  DRB_STAGE=7_route DRB_CORNER=$$corner $(OPENROAD) flow/forward_ports.tcl > $(FLOW_DIR)/7_route_forward_$$corner.log 2>&1 & \
