@@ -1,0 +1,50 @@
+Runs 34 and 35: the park limit and lifted wrap round
+===================================================
+
+Run 34 is ``make signoff THREADS=12`` of bb1bca5 from a clean clone with an empty build folder: the RTL of the park
+limit and lifted wrap round (6db2c0c) with the gate balance of run 33 (357c31a). It was stopped in global route.
+Run 35 is the same command on 13ebabf, which adds the removal of rebuffer chains that run 34 showed to be needed.
+
+Run 34
+------
+
+Synthesis gave 86,125 cells (3,385,346 um2 with the macros and pads; run 31: 84,885), and the floorplan 54.9% of the
+core, inside the band of 53% +/- 2. Placement ended at -0.07 ns with ideal clocks, and the scan chains at 2,194 and
+2,195 flip-flops.
+
+The tree stage made 29 shared chains and kept 108 gates and leaves on their own, 463 chain cells in all, and ended
+at::
+
+    5_1_cts slow: setup WNS -0.591 ns TNS -34.8 ns, hold WNS 0.000 ns TNS 0.0 ns
+
+Its worst path ran from ``u_core/u_west/u_link_monitor/window_timer[1]``, behind the link monitor's gate at 5.77 ns,
+to ``u_core/u_west/own_fault`` on a free-tree leaf, and 1.6 ns of it was a string of 14 ``rebuffer`` cells
+(``sg13g2_buf_1``) that the repair had put in series. The tree stage had left 360 rebuffer cells, in chains of up to
+52 (run 32's tree: 38, none longer than 2). Global route's repair then stalled::
+
+    2981* | 100 | 617 | 325 | 0 | 267 | +0.2% | -1.502 | -68.2 | -12.1 | 1384 | u_core\/u_west\/own_fault$_DFFE_P
+    final | 100 | 646 | 325 | 0 | 270 | +0.2% | -1.502 | -64.8 | -11.5 |   61 | u_core\/u_west\/own_fault$_DFFE_P
+
+and its hold repair started at -1.366 ns on 472 endpoints. The run was stopped there. The ECO stage already took
+out chains of four or more before each setup round (run 11), but the tree and global-route stages did not.
+
+On run 34's trimmed tree, by hand with the flow's constraints and placement parasitics, taking out the 221 cells in
+chains of four or more moved setup from -1.40 to -0.71 ns, and ``repair_timing -setup`` after that reached
+-0.57 ns with TNS -1.45 ns (before: -61.2 ns). flow/rebuffer_chains.tcl now does this after the setup repair of the
+tree and global-route stages, followed by a second repair, and the ECO stage uses the same procedure (13ebabf).
+
+A second change was tried on the same placement, with 8 threads, and dropped: a group of a few registers was let move
+later than its launch margin when the paths it captures were worse. The tree stage ended at the same -0.591 ns, with
+TNS -54.5 ns.
+
+=========================  ==============  ==============
+Tree stage of run 34's      setup WNS (ns)  TNS (ns)
+placement
+=========================  ==============  ==============
+as run (357c31a)           -0.591          -34.8
+capture-aware groups       -0.591          -54.5
+=========================  ==============  ==============
+
+Not run on run 34: routing, the ECO stage, GDS and every sign-off check after the bench, coverage and mutants of its
+RTL (run in CI form on 357c31a: bench 20 of 20, coverage 98.3% of lines and 96.1% of branches by the pin-level bench,
+mutants 27 of 30 and 19 of 20).
