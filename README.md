@@ -18,7 +18,7 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has passed, and release 1.0.1 stays the
-signed-off release. Run 34, one `make signoff THREADS=12` of 357c31a from a clean clone with an empty build folder,
+signed-off release. Run 35, one `make signoff THREADS=12` of 13ebabf from a clean clone with an empty build folder,
 lays out the last round; runs/runs.rst gives how far it has come.
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
@@ -71,9 +71,10 @@ run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alo
 alone, where a release needs 26 of 30), with the same four survivors as before the round. Its synthesis puts the
 floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples` before the round, and
 `ring_broadcast`, the run with a forced wrap, passed again after the lift bound (model/README.rst). The round's RTL
-has not been laid out yet: run 34, one `make signoff THREADS=12` of bb1bca5 from a clean clone with an empty build
-folder, carries it together with the new gate balance, and until it ends no sign-off check beyond the bench,
-coverage and mutants has judged this RTL.
+has not been laid out to the end yet. Run 34, the first `make signoff` of it, was stopped in global route at
+-1.502 ns behind chains of rebuffer cells that the tree stage's repair had left (runs/run34_closing.rst); the flow now
+takes such chains out after each setup repair, and run 35 carries that. Until it ends, no sign-off check beyond the
+bench, coverage and mutants has judged this RTL.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
