@@ -80,7 +80,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_2_cts_trim.odb $(call stamp,$(FLOW_COMMON) 
 	$(MAKE) --no-print-directory ports STAGE=5_cts
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,$(FLOW_COMMON) flow/global_route.tcl \
-		flow/timing_report.tcl flow/rebuffer_chains.tcl constraints/drb_chip.sdc)
+		flow/timing_report.tcl constraints/drb_chip.sdc)
 	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_global_route.log | \
 	  grep -E "^6_global_route|overflow|ERROR|Error"
 	$(MAKE) --no-print-directory ports STAGE=6_global_route

@@ -34,9 +34,6 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_false_path -to [get_ports $forwarded_ports]
 repair_timing -setup -setup_margin $setup_margin -verbose
-source flow/rebuffer_chains.tcl
-remove_rebuffer_chains 6_global_route
-repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -to [get_ports $forwarded_ports]
 detailed_placement

@@ -4,8 +4,11 @@
 # In run 34 the tree stage's repair left chains of up to 52, and global route's repair then
 # stalled at -1.50 ns on u_core/u_west/own_fault behind one of 14. On its trimmed tree,
 # taking out the chains of four or more moved setup from -1.40 to -0.71 ns, and a repair
-# after that reached -0.57 ns with TNS -1.5 ns against -61 ns. So a setup repair is
-# followed by this, and by a second repair that takes up the paths again.
+# after that reached -0.57 ns with TNS -1.5 ns against -61 ns. So the tree stage's setup
+# repair is followed by this, and by a second repair that takes up the paths again, and the
+# ECO stage does it before each setup round. Global route's repair runs inside an incremental
+# route, where removing buffers broke the router's edge counts in run 35 (GRT-0229, usage
+# 65535), so its chains wait for the ECO stage.
 proc single_rebuffer_load {inst} {
   set loads {}
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
