@@ -68,9 +68,22 @@ module drb_link_monitor (
   assign answer_match = restart_ack_seen & awaiting & (symbol_tag == restart_tag);
   assign timer_restart = (hb_valid & ~awaiting) | answer_match;
 
-  assign window_end = tick & ({1'b0, window_timer} + 17'd1 >= {1'b0, err_window});
-  assign hb_expired = tick & ~timer_restart & ({1'b0, hb_timer} + 17'd1 >= {1'b0, hb_timeout});
-  assign errors_reached = link_error & (({1'b0, window_end ? 8'd0 : window_errors}) + 9'd1 >= {1'b0, err_count});
+  // Each count is held against its limit less one, which is a register setting and stays put,
+  // so no adder sits behind the count. In run 35 the window's compare through an adder, then
+  // the error count's, held a 6 ns path into own_fault.
+  logic [15:0] window_last;
+  logic [15:0] hb_last;
+  logic [7:0]  errors_last;
+
+  assign window_last = err_window - 16'd1;
+  assign hb_last = hb_timeout - 16'd1;
+  assign errors_last = err_count - 8'd1;
+
+  assign window_end = tick & (err_window == 16'd0 | window_timer >= window_last);
+  assign hb_expired = tick & ~timer_restart & (hb_timeout == 16'd0 | hb_timer >= hb_last);
+  // a window that ends here counts this error as its first
+  assign errors_reached = link_error & (err_count == 8'd0
+                                        | (window_end ? errors_last == 8'd0 : window_errors >= errors_last));
   assign fail_now = ~failed & (~active | link_down_seen | errors_reached | hb_expired);
   assign come_up_now = failed & hb_valid & armed & active & ~link_error & ~link_down_seen & reported;
   assign fault_now = ~active | (~failed & (errors_reached | hb_expired));
