@@ -1,9 +1,10 @@
-Runs 34 and 35: the park limit and lifted wrap round
-===================================================
+Runs 34 to 36: the park limit and lifted wrap round
+==================================================
 
 Run 34 is ``make signoff THREADS=12`` of bb1bca5 from a clean clone with an empty build folder: the RTL of the park
 limit and lifted wrap round (6db2c0c) with the gate balance of run 33 (357c31a). It was stopped in global route.
-Run 35 is the same command on 13ebabf, which adds the removal of rebuffer chains that run 34 showed to be needed.
+Run 35 is the same command on 13ebabf, which adds the removal of rebuffer chains that run 34 showed to be needed,
+and run 36 the same on ed622f0, whose link monitor takes the adders off the path that held runs 34 and 35.
 
 Run 34
 ------
@@ -48,3 +49,39 @@ capture-aware groups       -0.591          -54.5
 Not run on run 34: routing, the ECO stage, GDS and every sign-off check after the bench, coverage and mutants of its
 RTL (run in CI form on 357c31a: bench 20 of 20, coverage 98.3% of lines and 96.1% of branches by the pin-level bench,
 mutants 27 of 30 and 19 of 20).
+
+Run 35
+------
+
+Run 35 placed exactly as run 34 (same figures at every stage up to the scan chains). The tree stage took out 221
+rebuffer cells and ended at::
+
+    5_1_cts: 221 buffers of rebuffer chains removed
+    5_1_cts slow: setup WNS -0.537 ns TNS -10.7 ns, hold WNS 0.000 ns TNS 0.0 ns
+
+and the shift-mode hold repair started from -0.62 ns of setup in its bounds, against -1.40 ns in run 34. Global
+route's setup repair still ended on the same endpoint::
+
+    final | 39 | 626 | 342 | 0 | 228 | +0.2% | -1.187 | -63.0 | -9.7 | 90 | u_core\/u_west\/own_fault$_DFFE_PN1P_/D
+
+and the removal of its 51 chained rebuffer cells inside the incremental route then stopped the stage::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (167, 321) usage=65535 limit=2800
+
+Global route now leaves its chains to the ECO stage (a5a6e43). Run 35 went on by hand over its own stages with that
+global route and was stopped in it when run 36 started; its repair again ended at -1.187 ns.
+
+The path into ``own_fault`` starts at ``window_timer`` behind the link monitor's gate (5.50 ns nominal at the slow
+corner) and ends on a free-tree leaf (5.02 ns), and the 5% OCV on both branches of a tree about 5.5 ns deep turns
+that into a full nanosecond at the tree stage. The logic ran through the 17-bit add and compare of ``window_end`` and
+the 9-bit add and compare of ``errors_reached``. ed622f0 compares each count with its limit less one, which is a
+register setting, and chooses the ended window last; yosys ``equiv_induct`` proves the old and new link monitor
+equal, and the bench passes. A trial on run 34's placement that also started chains in the gate balance's second
+round for groups within the slack of the first mean (8 more chains) left the tree stage at -0.537 ns (TNS
+-11.3 ns) and was dropped.
+
+Run 36
+------
+
+Run 36 is ``make signoff THREADS=12`` of ed622f0 from a clean clone with an empty build folder, started after the
+records above.
