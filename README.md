@@ -18,7 +18,7 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has passed, and release 1.0.1 stays the
-signed-off release. Run 35, one `make signoff THREADS=12` of 13ebabf from a clean clone with an empty build folder,
+signed-off release. Run 36, one `make signoff THREADS=12` of ed622f0 from a clean clone with an empty build folder,
 lays out the last round; runs/runs.rst gives how far it has come.
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
@@ -72,9 +72,11 @@ alone, where a release needs 26 of 30), with the same four survivors as before t
 floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples` before the round, and
 `ring_broadcast`, the run with a forced wrap, passed again after the lift bound (model/README.rst). The round's RTL
 has not been laid out to the end yet. Run 34, the first `make signoff` of it, was stopped in global route at
--1.502 ns behind chains of rebuffer cells that the tree stage's repair had left (runs/run34_closing.rst); the flow now
-takes such chains out after each setup repair, and run 35 carries that. Until it ends, no sign-off check beyond the
-bench, coverage and mutants has judged this RTL.
+-1.502 ns behind chains of rebuffer cells that the tree stage's repair had left, and run 35, which takes them out at
+the tree stage, still ended global route's repair at -1.187 ns on the link monitor's path into `own_fault` and then
+stopped on GRT-0229 (runs/run34_closing.rst). The link monitor's compares no longer go through adders (ed622f0, proved
+equal to the old module), and run 36 carries that. Until a run ends, no sign-off check beyond the bench, coverage and
+mutants has judged this RTL.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
