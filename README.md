@@ -65,8 +65,8 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   tree share one chain ahead of it, which took the chains' idle power from 3.19 to 1.29 mW on run 32's placement
   (runs/run33_gate_power.rst).
 
-What has been run and what has not. On the RTL of the last round (6db2c0c, unchanged since): the bench passes every
-run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check catches 27 of
+What has been run and what has not. On the RTL of the last round with the link monitor's compares (ed622f0): the
+bench passes every run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check catches 27 of
 30 over all modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench
 alone, where a release needs 26 of 30), with the same four survivors as before the round. Its synthesis puts the
 floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples` before the round, and
