@@ -65,18 +65,18 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   tree share one chain ahead of it, which took the chains' idle power from 3.19 to 1.29 mW on run 32's placement
   (runs/run33_gate_power.rst).
 
-What has been run and what has not. On the RTL of the last round with the link monitor's compares (ed622f0): the
-bench passes every run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check catches 27 of
-30 over all modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the pin-level bench
-alone, where a release needs 26 of 30), with the same four survivors as before the round. Its synthesis puts the
-floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples` before the round, and
-`ring_broadcast`, the run with a forced wrap, passed again after the lift bound (model/README.rst). The round's RTL
-has not been laid out to the end yet. Run 34, the first `make signoff` of it, was stopped in global route at
--1.502 ns behind chains of rebuffer cells that the tree stage's repair had left, and run 35, which takes them out at
-the tree stage, still ended global route's repair at -1.187 ns on the link monitor's path into `own_fault` and then
-stopped on GRT-0229 (runs/run34_closing.rst). The link monitor's compares no longer go through adders (ed622f0, proved
-equal to the old module), and run 36 carries that. Until a run ends, no sign-off check beyond the bench, coverage and
-mutants has judged this RTL.
+What has been run and what has not. On the RTL of the last round with the link monitor's compares (ed622f0): the bench
+passes every run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check
+catches 27 of 30 over all modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the
+pin-level bench alone, where a release needs 26 of 30), with the same four survivors as before the round. Its
+synthesis puts the floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples`
+before the round, and `ring_broadcast`, the run with a forced wrap, passed again after the lift bound
+(model/README.rst). The round's RTL has not been laid out to the end yet. Run 34, the first `make signoff` of it, was
+stopped in global route at -1.502 ns behind chains of rebuffer cells that the tree stage's repair had left, and run
+35, which takes them out at the tree stage, still ended global route's repair at -1.187 ns on the link monitor's path
+into `own_fault` and then stopped on GRT-0229 (runs/run34_closing.rst). The link monitor's compares no longer go
+through adders (ed622f0, proved equal to the old module), and run 36 carries that. Until a run ends, no sign-off check
+beyond the bench, coverage and mutants has judged this RTL.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
