@@ -84,4 +84,18 @@ Run 36
 ------
 
 Run 36 is ``make signoff THREADS=12`` of ed622f0 from a clean clone with an empty build folder, started after the
-records above.
+records above. Synthesis gave 86,227 cells, the floorplan 54.9%, placement -0.18 ns with ideal clocks. The tree stage
+took out 35 chained rebuffer cells, made 41 shared chains and kept 119 gates and leaves on their own (605 chain cells),
+and closed::
+
+    5_1_cts: 35 buffers of rebuffer chains removed
+    5_1_cts slow: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
+    5_1_cts fast: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
+
+The shift-mode hold repair kept setup at 0.00 ns in its bounds. Global route's setup repair ended at::
+
+    final | 11 | 503 | 227 | 0 | 229 | +0.1% | -0.676 | -65.6 | -15.6 | 30 | u_core\/u_west\/u_retransmit\/acked\[3\]$_DFFE_PN0P_/
+
+against run 32's -0.480 ns (TNS -70.2 ns), which its ECO stage took to -0.076 ns and sign-off to +0.048 ns. The
+hold repair then started on 1,578 endpoints. The run was still in global route when these lines were written; the
+rest of it (routing, the ECO stage, GDS and every sign-off check) had not run.
