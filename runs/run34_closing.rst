@@ -92,7 +92,9 @@ and closed::
     5_1_cts slow: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
     5_1_cts fast: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
 
-The shift-mode hold repair kept setup at 0.00 ns in its bounds. Global route's setup repair ended at::
+The shift-mode hold repair kept setup at 0.00 ns in its bounds. By flow/power_estimate.tcl on the trimmed tree,
+with run 32's idle and workload activity as in run 33, the chains take 1.481 mW at idle and the standard cells
+10.223 of 72.891 mW, 14.0% of full load. Global route's setup repair ended at::
 
     final | 11 | 503 | 227 | 0 | 229 | +0.1% | -0.676 | -65.6 | -15.6 | 30 | u_core\/u_west\/u_retransmit\/acked\[3\]$_DFFE_PN0P_/
 
