@@ -99,5 +99,10 @@ with run 32's idle and workload activity as in run 33, the chains take 1.481 mW 
     final | 11 | 503 | 227 | 0 | 229 | +0.1% | -0.676 | -65.6 | -15.6 | 30 | u_core\/u_west\/u_retransmit\/acked\[3\]$_DFFE_PN0P_/
 
 against run 32's -0.480 ns (TNS -70.2 ns), which its ECO stage took to -0.076 ns and sign-off to +0.048 ns. The
-hold repair then started on 1,578 endpoints. The run was still in global route when these lines were written; the
-rest of it (routing, the ECO stage, GDS and every sign-off check) had not run.
+hold repair then started on 1,578 endpoints, and the stage ended with no overflow at::
+
+    6_global_route slow: setup WNS -0.662 ns TNS -60.4 ns, hold WNS 0.000 ns TNS 0.0 ns
+    6_global_route fast: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
+
+The run was in detailed routing when these lines were written; the ECO stage, GDS and every sign-off check had not
+run.
