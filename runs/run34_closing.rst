@@ -104,5 +104,12 @@ hold repair then started on 1,578 endpoints, and the stage ended with no overflo
     6_global_route slow: setup WNS -0.662 ns TNS -60.4 ns, hold WNS 0.000 ns TNS 0.0 ns
     6_global_route fast: setup WNS 0.000 ns TNS 0.0 ns, hold WNS 0.000 ns TNS 0.0 ns
 
-The run was in detailed routing when these lines were written; the ECO stage, GDS and every sign-off check had not
-run.
+Detailed routing ended clean (0 violations, 0 antenna violations), and the flow's extracted timing of the routed
+database read::
+
+    7_route func slow: setup WNS -0.670 ns TNS -21.536 ns at 143 endpoints, hold WNS -0.261 ns TNS -0.392 ns at 4 endpoints
+    7_route func fast: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.083 ns TNS -1.031 ns at 37 endpoints
+    7_route shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.740 ns TNS -4.842 ns at 12 endpoints
+
+(run 32 routed: -0.409 ns at 129 endpoints). The run was in its ECO stage when these lines were written; GDS and
+every sign-off check had not run.
