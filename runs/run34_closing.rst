@@ -111,5 +111,13 @@ database read::
     7_route func fast: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.083 ns TNS -1.031 ns at 37 endpoints
     7_route shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.740 ns TNS -4.842 ns at 12 endpoints
 
-(run 32 routed: -0.409 ns at 129 endpoints). The run was in its ECO stage when these lines were written; GDS and
-every sign-off check had not run.
+(run 32 routed: -0.409 ns at 129 endpoints). The ECO stage took out 20 chained rebuffer cells and ended, by the
+flow's timing of each mode and corner alone, at::
+
+    7_eco func slow: setup WNS -0.144 ns TNS -0.402 ns at 9 endpoints, hold WNS 0.000 ns TNS 0.000 ns at 0 endpoints
+    7_eco func fast: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS 0.000 ns TNS 0.000 ns at 0 endpoints
+    7_eco shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.256 ns TNS -0.577 ns at 3 endpoints
+
+(run 32: -0.076 ns at 14 endpoints with every hold met, and sign-off read +0.048 ns on it). The mbist mode reads as
+func. The run was writing its final database and GDS when these lines were written; no sign-off check had run on it,
+so whether sign-off passes setup and the three shift-mode hold endpoints is not known.
