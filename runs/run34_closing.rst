@@ -119,5 +119,7 @@ flow's timing of each mode and corner alone, at::
     7_eco shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.256 ns TNS -0.577 ns at 3 endpoints
 
 (run 32: -0.076 ns at 14 endpoints with every hold met, and sign-off read +0.048 ns on it). The mbist mode reads as
-func. The run was writing its final database and GDS when these lines were written; no sign-off check had run on it,
+func. Its setup endpoints are the east reorder engine's ``header_slot`` and ``pick_slot`` (-0.14 to -0.01 ns), behind
+the park-limit pick that this round changed, and the west retransmit engine's ``acked`` (-0.02 to 0.00 ns). The shift
+hold endpoints are ``hb_base[2]``, ``hb_base[5]`` and ``hb_base[4]`` of the west transmit port (-0.26 to -0.14 ns). The run was writing its final database and GDS when these lines were written; no sign-off check had run on it,
 so whether sign-off passes setup and the three shift-mode hold endpoints is not known.

@@ -76,10 +76,11 @@ stopped in global route at -1.502 ns behind chains of rebuffer cells that the tr
 35, which takes them out at the tree stage, still ended global route's repair at -1.187 ns on the link monitor's path
 into `own_fault` and then stopped on GRT-0229 (runs/run34_closing.rst). The link monitor's compares no longer go
 through adders (ed622f0, proved equal to the old module). Run 36, the clean `make signoff` of ed622f0, closed the tree
-stage (0.000 ns setup and hold) ended global route at -0.662 ns with no overflow and every hold met, and routed clean
-at -0.670 ns of extracted setup (run 32: -0.409 ns, which its ECO stage and sign-off closed); its ECO stage and
-sign-off checks had not run when this was written. Until a run ends, no sign-off check beyond the bench, coverage and
-mutants has judged this RTL.
+stage (0.000 ns setup and hold) ended global route at -0.662 ns with no overflow and every hold met, routed clean at
+-0.670 ns of extracted setup, and after its ECO stage read -0.144 ns of setup at 9 endpoints and -0.256 ns of
+shift-mode hold at 3 endpoints, both at the slow corner, by the flow's timing (run 32: -0.076 ns with every hold met,
+and sign-off +0.048 ns); no sign-off check had run on it when this was written. Until a run ends, no sign-off check
+beyond the bench, coverage and mutants has judged this RTL.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
