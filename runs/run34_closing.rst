@@ -121,5 +121,18 @@ flow's timing of each mode and corner alone, at::
 (run 32: -0.076 ns at 14 endpoints with every hold met, and sign-off read +0.048 ns on it). The mbist mode reads as
 func. Its setup endpoints are the east reorder engine's ``header_slot`` and ``pick_slot`` (-0.14 to -0.01 ns), behind
 the park-limit pick that this round changed, and the west retransmit engine's ``acked`` (-0.02 to 0.00 ns). The shift
-hold endpoints are ``hb_base[2]``, ``hb_base[5]`` and ``hb_base[4]`` of the west transmit port (-0.26 to -0.14 ns). The run was writing its final database and GDS when these lines were written; no sign-off check had run on it,
-so whether sign-off passes setup and the three shift-mode hold endpoints is not known.
+hold endpoints are ``hb_base[2]``, ``hb_base[5]`` and ``hb_base[4]`` of the west transmit port (-0.26 to -0.14 ns). ``signoff --only`` with the layout and timing checks (lock, design, size, placement, structure, antenna, grid, macros,
+parasitics, electrical, corners, slack, exceptions, clocks, sdc, constrained, routing) on its final database, with an
+``--out`` of its own while ``make signoff`` went on writing the GDS, passed 15 of the 17::
+
+    FAIL  electrical   25 of 28 items passed, 289 s
+            fail slew/func/slow_1p08V_125C: 34 pins over; worst ANTENNA_431/A 2.782 ns (at most 2.507), place47093/A 2.782 ns (at most 2.507)
+    FAIL  slack        59 of 60 items passed, 292 s
+            fail hold/shift/slow_1p08V_125C: -0.10361 ns (at least 0), u_core/u_west/u_tx_port/u_fifo/storage[230]$_DFFE_PN0P_/Q to u_core/u_west/u_tx_port/hb_base[2]$_DFFE_PN0P_/D; 3 of 36450 endpoints miss, by 0.2121 ns in all
+    figures: ... setup_slack_ns=0.063472 hold_slack_ns=-0.10361 timed_endpoints=1.6089e+05 ...
+
+Setup passes in every mode and corner (+0.063 ns), so the flow's -0.144 ns was pessimistic, as in run 32. Two items
+fail: shift-mode hold at the slow corner at the three ``hb_base`` endpoints that the flow also showed, and the slew of
+one net at the slow corner, whose 34 loads (a placement buffer and an antenna diode among them) see 2.78 ns against
+2.51 ns in every mode. The rest of ``make signoff`` (DRC, LVS, power, IR and the function checks on the netlists) had
+not ended when these lines were written.

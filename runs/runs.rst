@@ -30,7 +30,7 @@ run of the final RTL, and run 32 run 31's placement with the corrected gate bala
 (hold at the slow corner) of run 32's scan database with the gate balance of 357c31a. Run 34 is the flow's timing of
 the closing run of the park limit round, stopped in global route after its setup repair (the hold repair had not
 ended); run 35 the same with the tree stage's chain removal, stopped in global route on GRT-0229; run 36 the closing
-run of ed622f0.
+run of ed622f0, whose last row is ``signoff --only`` with the layout and timing checks on its final database.
 Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
@@ -120,6 +120,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 36   same                                 global rt.   -0.662     -60.4       0.000       0         n/a  n/a
 36   same                                 routed       -0.670     -21.54      -0.740      0         0    n/a
 36   same, after the ECO stage            ECO          -0.144     -0.402      -0.256      n/a       0    n/a
+36   same, sign-off layout and timing     sign-off     +0.063     0.0         -0.104      n/a       n/a  2.142
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32), ``run33_gate_power.rst``, ``run34_closing.rst`` (runs 34 to 36).

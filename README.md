@@ -78,9 +78,12 @@ into `own_fault` and then stopped on GRT-0229 (runs/run34_closing.rst). The link
 through adders (ed622f0, proved equal to the old module). Run 36, the clean `make signoff` of ed622f0, closed the tree
 stage (0.000 ns setup and hold) ended global route at -0.662 ns with no overflow and every hold met, routed clean at
 -0.670 ns of extracted setup, and after its ECO stage read -0.144 ns of setup at 9 endpoints and -0.256 ns of
-shift-mode hold at 3 endpoints, both at the slow corner, by the flow's timing (run 32: -0.076 ns with every hold met,
-and sign-off +0.048 ns); no sign-off check had run on it when this was written. Until a run ends, no sign-off check
-beyond the bench, coverage and mutants has judged this RTL.
+shift-mode hold at 3 endpoints, both at the slow corner, by the flow's timing. Sign-off's layout and timing checks,
+run with `--only` on its final database, passed 15 of 17: setup passes (+0.063 ns), and shift-mode hold at the slow
+corner (-0.104 ns at 3 endpoints of the west transmit port's `hb_base`) and the slew of one net at the slow corner
+(2.78 ns against 2.51 ns at 34 loads) fail. DRC, LVS, power, IR and the netlist checks had not ended on it when this
+was written, so run 36 is not a sign-off either. Until a run ends, no sign-off check beyond the bench, coverage and
+mutants has judged this RTL.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
