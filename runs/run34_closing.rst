@@ -135,4 +135,5 @@ Setup passes in every mode and corner (+0.063 ns), so the flow's -0.144 ns was p
 fail: shift-mode hold at the slow corner at the three ``hb_base`` endpoints that the flow also showed, and the slew of
 one net at the slow corner, whose 34 loads (a placement buffer and an antenna diode among them) see 2.78 ns against
 2.51 ns in every mode. The rest of ``make signoff`` (DRC, LVS, power, IR and the function checks on the netlists) had
-not ended when these lines were written.
+not ended when these lines were written. The GDS picture of run 36 is ``run36_final.png`` and its placement
+``drb_chip_placed.png``.
