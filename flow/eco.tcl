@@ -110,7 +110,11 @@ check_placement
 # looks short, so it passes over the slew and capacitance misses and the slow stages that
 # extraction shows. Their drivers are sized up here, or get a buffer beside them where the
 # library has no larger cell or the load is over 100 fF, while the extracted parasitics are
-# still annotated. Only the flow round adds buffers. The later rounds leave the changed nets
+# still annotated. Only the flow round adds buffers. The later rounds size a driver of more
+# than 100 fF to the largest cell of its kind up to drive 8 instead, because the diodes
+# that the flow round's detailed routing adds can load a net that its repair had just
+# buffered (run 36: a buf_1 from repair_design driving 8 clock-gate enables and 23 diodes
+# at 2.78 ns against 2.51 ns). The later rounds leave the changed nets
 # to their placement estimate until the next extraction, and in run 23 the MBIST round's two
 # buffers on the fan-out of u_core/mbist_active took the worst setup from -0.028 to -0.201 ns
 # once extracted; a repeat of its last two rounds without them ended at -0.005 ns.
@@ -160,8 +164,15 @@ foreach pin $weak_drivers {
   if {[string match sg13g2_IOPad* $master] || [clock_net $net]} { continue }
   set load [$net capacitance [sta::find_scene slow] max]
   set larger {}
-  if {[regexp {^(sg13g2_\w+)_([124])$} $master -> base drive] && $load <= 100e-15} {
-    foreach size {2 4} {
+  if {[regexp {^(sg13g2_\w+)_([124])$} $master -> base drive]} {
+    if {$load <= 100e-15} {
+      set sizes {2 4}
+    } elseif {$mode ne "flow"} {
+      set sizes {8 4 2}
+    } else {
+      set sizes {}
+    }
+    foreach size $sizes {
       if {$size > $drive && [get_lib_cells -quiet */${base}_$size] ne {}} {
         set larger ${base}_$size
         break
@@ -296,9 +307,26 @@ if {$mode eq "flow"} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   }
 
-  set delay_cell sg13g2_dlygate4sd1_1
-  set fine_cell sg13g2_buf_1
-  set missed {}
+  # Delay cells on one load pin while its hold slack is short, kept within its setup room
+  proc delay_pin {pin room} {
+    set start [worst_arrival $pin]
+    set cell sg13g2_dlygate4sd1_1
+    for {set cells 0} {$cells < 8 && [get_property $pin slack_min] < $::hold_margin} {incr cells} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold \
+        -net_name eco_hold_net]
+      if {[worst_arrival $pin] - $start > $room} {
+        remove_buffers $buffer
+        if {$cell eq "sg13g2_buf_1"} { break }
+        set cell sg13g2_buf_1
+      }
+    }
+  }
+
+  proc setup_room {name} {
+    if {![info exists ::setup_slack($name)]} { return 0.0 }
+    return [expr {$::setup_slack($name) - $::setup_margin}]
+  }
+
   # Path ends don't outlive an edit of the netlist, so the endpoints are taken first.
   set hold_pins {}
   foreach path [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $hold_margin \
@@ -306,33 +334,52 @@ if {$mode eq "flow"} {
     lappend hold_pins [get_property $path endpoint]
   }
   foreach pin $hold_pins {
-    set name [register_pin_name $pin]
-    set room 0.0
-    if {[info exists setup_slack($name)]} {
-      set room [expr {$setup_slack($name) - $setup_margin}]
-    }
-    set start [worst_arrival $pin]
-    set cell $delay_cell
-    for {set cells 0} {$cells < 8 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold \
-        -net_name eco_hold_net]
-      if {[worst_arrival $pin] - $start > $room} {
-        remove_buffers $buffer
-        if {$cell eq $fine_cell} { break }
-        set cell $fine_cell
+    delay_pin $pin [setup_room [register_pin_name $pin]]
+  }
+
+  # Where the endpoint's own setup room runs out, each short path gets its delay on its
+  # first gate after the launching register instead, which only that register's paths pass
+  # and where the setup rounds recorded their slack. In run 36 the west transmit port's
+  # hb_base[2] had 0.065 ns of setup left and missed shift hold by 0.104 ns at the slow
+  # corner, while the first gates behind its FIFO storage had 1.4 to 3.2 ns.
+  set missed {}
+  foreach pin $hold_pins {
+    if {[get_property $pin slack_min] >= $hold_margin} { continue }
+    array unset branch_pins
+    foreach path [find_timing_paths -path_delay min -scenes {slow fast} -to $pin -slack_max $hold_margin \
+        -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      if {[catch {get_full_name [get_cells -of_objects [get_property $path startpoint]]} launch]} {
+        set launch {}
+      }
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "input"} { continue }
+        if {[catch {get_full_name [get_cells -of_objects $point_pin]} cell] || $cell eq $launch} {
+          continue
+        }
+        if {[get_full_name $point_pin] ne [get_full_name $pin]} {
+          set branch_pins([get_full_name $point_pin]) $point_pin
+        }
+        break
       }
     }
+    foreach name [lsort [array names branch_pins]] {
+      delay_pin $branch_pins($name) [setup_room [register_pin_name $branch_pins($name)]]
+    }
     if {[get_property $pin slack_min] < $hold_margin} {
-      lappend missed [format "%s %.3f" $name [get_property $pin slack_min]]
+      lappend missed [format "%s %.3f" [register_pin_name $pin] [get_property $pin slack_min]]
     }
   }
   puts "$target_stage: [llength $missed] shift-mode hold endpoints left short"
   foreach line $missed { puts "  $line" }
 }
 
-# The least setup slack of each register input over the setup rounds, for the shift round
+# The least setup slack of each register input and of each gate input behind a register
+# output over the setup rounds, for the shift round
 if {$mode ne "shift"} {
-  foreach pin [all_registers -data_pins] {
+  set register_loads [get_pins -of_objects [get_nets -of_objects [all_registers -output_pins]] \
+    -filter "direction == input"]
+  foreach pin [concat [all_registers -data_pins] $register_loads] {
     set name [register_pin_name $pin]
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && \
