@@ -114,7 +114,9 @@ check_placement
 # than 100 fF to the largest cell of its kind up to drive 8 instead, because the diodes
 # that the flow round's detailed routing adds can load a net that its repair had just
 # buffered (run 36: a buf_1 from repair_design driving 8 clock-gate enables and 23 diodes
-# at 2.78 ns against 2.51 ns). The later rounds leave the changed nets
+# at 2.78 ns against 2.51 ns). Where no larger cell exists, a slew or capacitance miss gets
+# its buffer in every round (run 37: an o21ai_1 on 154 fF at 2.61 ns, over the limit only
+# after the flow round). The later rounds leave the changed nets
 # to their placement estimate until the next extraction, and in run 23 the MBIST round's two
 # buffers on the fan-out of u_core/mbist_active took the worst setup from -0.028 to -0.201 ns
 # once extracted; a repeat of its last two rounds without them ended at -0.005 ns.
@@ -131,12 +133,16 @@ proc clock_net {net} {
 }
 
 set weak_drivers {}
+set electrical_drivers {}
 with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators -scenes slow }
 foreach line [split $electrical \n] {
   if {![string match *VIOLATED* $line]} { continue }
   set pin [get_pins -quiet [lindex $line 0]]
   if {$pin eq {}} { continue }
-  lappend weak_drivers {*}[pin_driver $pin]
+  foreach driver [pin_driver $pin] {
+    lappend weak_drivers $driver
+    lappend electrical_drivers [get_full_name $driver]
+  }
 }
 foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
     -group_path_count 500 -endpoint_path_count 1] {
@@ -182,7 +188,7 @@ foreach pin $weak_drivers {
   if {$larger ne {}} {
     replace_cell $cell $larger
     incr sized
-  } elseif {$mode eq "flow"} {
+  } elseif {$mode eq "flow" || [lsearch -exact $electrical_drivers $name] >= 0} {
     # New cells and nets get names of their own: insert_buffer numbers both from one counter,
     # and a Verilog module can't give a wire and an instance the same name.
     set iterm [sta::sta_to_db_pin $pin]
