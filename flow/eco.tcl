@@ -1,8 +1,9 @@
 # Post-route repair in one mode. Called with DRB_MODE, DRB_FROM and DRB_TO (stage names),
 # and DRB_ROUTE, 1 to route the changed nets in detail or 0 to leave them to the next round.
 # Mode flow repairs slew, capacitance, fanout, setup and hold against the flow's own
-# constraints, mode mbist repairs setup in MBIST, and mode shift repairs hold against the
-# shift constraints, as shift_hold.tcl does at the tree stage. Nets that stay keep the
+# constraints, mode mbist repairs setup in MBIST by sizing, and mode shift repairs hold
+# against the shift constraints, as shift_hold.tcl does at the tree stage. flow.mk runs
+# them in that order and ends with a second MBIST round. Nets that stay keep the
 # parasitics that extract.tcl wrote for DRB_FROM, and nets that change are estimated from
 # their placement.
 

@@ -90,9 +90,11 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb $(call stamp,$(FLOW_COMM
 	set -o pipefail; $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/7_route.log | grep -E "violations|ERROR|Error"
 
 # Post-route repair, a round a mode: the flow's own mode with the forwarded ports' trim, setup
-# in MBIST, then shift-mode hold, each on parasitics extracted from the database before it.
-# The MBIST round leaves its nets to the shift round's detailed routing. Then every mode and
-# corner alone.
+# in MBIST, shift-mode hold, and setup in MBIST once more, each on parasitics extracted from
+# the database before it. The first MBIST round leaves its nets to the shift round's detailed
+# routing. The last one sizes the paths that end short after the shift round's routing (run
+# 38: -0.030 ns by sign-off at the west retransmit engine's acked, +0.063 ns in run 37). Then
+# every mode and corner alone.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(call stamp,$(FLOW_COMMON) flow/eco.tcl flow/extract.tcl \
 		flow/rc.tcl flow/mode_timing.tcl flow/forward_ports.tcl flow/port_report.tcl flow/rebuffer_chains.tcl \
 		constraints/drb_chip.sdc)
@@ -107,7 +109,10 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb $(call stamp,$(FLOW_COMMON) flow/
 	set -o pipefail; DRB_MODE=mbist DRB_FROM=7_1_eco DRB_TO=7_2_eco DRB_ROUTE=0 $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_DIR)/7_2_eco.log | grep -E "^7_2_eco|Number of violations|ERROR|Error"
 	DRB_STAGE=7_2_eco $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/7_2_eco_extract.log 2>&1
-	set -o pipefail; DRB_MODE=shift DRB_FROM=7_2_eco DRB_TO=7_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
+	set -o pipefail; DRB_MODE=shift DRB_FROM=7_2_eco DRB_TO=7_3_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/7_3_eco.log | grep -E "^7_3_eco|Number of violations|ERROR|Error"
+	DRB_STAGE=7_3_eco $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/7_3_eco_extract.log 2>&1
+	set -o pipefail; DRB_MODE=mbist DRB_FROM=7_3_eco DRB_TO=7_eco DRB_ROUTE=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_DIR)/7_eco.log | grep -E "^7_eco|Number of violations|ERROR|Error"
 	$(MAKE) --no-print-directory modes STAGE=7_eco
 	$(MAKE) --no-print-directory ports STAGE=7_eco
