@@ -111,16 +111,19 @@ check_placement
 # looks short, so it passes over the slew and capacitance misses and the slow stages that
 # extraction shows. Their drivers are sized up here, or get a buffer beside them where the
 # library has no larger cell or the load is over 100 fF, while the extracted parasitics are
-# still annotated. Only the flow round adds buffers. The later rounds size a driver of more
-# than 100 fF to the largest cell of its kind up to drive 8 instead, because the diodes
-# that the flow round's detailed routing adds can load a net that its repair had just
-# buffered (run 36: a buf_1 from repair_design driving 8 clock-gate enables and 23 diodes
-# at 2.78 ns against 2.51 ns). Where no larger cell exists, a slew or capacitance miss gets
-# its buffer in every round (run 37: an o21ai_1 on 154 fF at 2.61 ns, over the limit only
-# after the flow round). The later rounds leave the changed nets
-# to their placement estimate until the next extraction, and in run 23 the MBIST round's two
-# buffers on the fan-out of u_core/mbist_active took the worst setup from -0.028 to -0.201 ns
-# once extracted; a repeat of its last two rounds without them ended at -0.005 ns.
+# still annotated.
+# The first MBIST round routes nothing and leaves its changed nets to their placement
+# estimate until the next extraction. In run 23 that round's two buffers on the fan-out of
+# u_core/mbist_active took the worst setup from -0.028 to -0.201 ns once extracted, and a
+# repeat of its last two rounds without them ended at -0.005 ns. So that round and the
+# shift round add a buffer only for a slew or capacitance miss whose driver has no larger
+# cell (run 37: an o21ai_1 on 154 fF at 2.61 ns, over the limit only after the flow round),
+# and every later round sizes a driver of more than 100 fF up to drive 8, because the diodes of the flow round's routing can load a net
+# that its repair had just buffered (run 36: a buf_1 from repair_design on 8 clock-gate
+# enables and 23 diodes, 2.78 ns against 2.51 ns). The last MBIST round routes its own
+# changes and adds buffers as the flow round does, since sizing alone cannot help a
+# flip-flop (run 39: in_retire_count[0] of the west retransmit engine, an sdfrbpq_2 on 158 fF,
+# started the one path that sign-off read 0.002 ns short).
 proc pin_driver {pin} {
   if {[get_property $pin direction] eq "output"} { return $pin }
   return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -189,7 +192,8 @@ foreach pin $weak_drivers {
   if {$larger ne {}} {
     replace_cell $cell $larger
     incr sized
-  } elseif {$mode eq "flow" || [lsearch -exact $electrical_drivers $name] >= 0} {
+  } elseif {$mode eq "flow" || ($mode eq "mbist" && $route) || \
+      [lsearch -exact $electrical_drivers $name] >= 0} {
     # New cells and nets get names of their own: insert_buffer numbers both from one counter,
     # and a Verilog module can't give a wire and an instance the same name.
     set iterm [sta::sta_to_db_pin $pin]
