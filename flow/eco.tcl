@@ -118,12 +118,15 @@ check_placement
 # repeat of its last two rounds without them ended at -0.005 ns. So that round and the
 # shift round add a buffer only for a slew or capacitance miss whose driver has no larger
 # cell (run 37: an o21ai_1 on 154 fF at 2.61 ns, over the limit only after the flow round),
-# and every later round sizes a driver of more than 100 fF up to drive 8, because the diodes of the flow round's routing can load a net
-# that its repair had just buffered (run 36: a buf_1 from repair_design on 8 clock-gate
-# enables and 23 diodes, 2.78 ns against 2.51 ns). The last MBIST round routes its own
-# changes and adds buffers as the flow round does, since sizing alone cannot help a
+# and every later round sizes a driver of more than 100 fF up to drive 8, because the
+# diodes of the flow round's routing can load a net that its repair had just buffered
+# (run 36: a buf_1 from repair_design on 8 clock-gate enables and 23 diodes, 2.78 ns
+# against 2.51 ns). The last MBIST round routes its own
+# changes and buffers weak drivers other than buffers, since sizing alone cannot help a
 # flip-flop (run 39: in_retire_count[0] of the west retransmit engine, an sdfrbpq_2 on 158 fF,
-# started the one path that sign-off read 0.002 ns short).
+# started the one path that sign-off read 0.002 ns short). A buffer behind a buffer only
+# adds its delay (run 40: two behind buf_8 drivers took the east reorder engine's
+# header_slot from -0.13 to -0.25 ns by the flow's timing).
 proc pin_driver {pin} {
   if {[get_property $pin direction] eq "output"} { return $pin }
   return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -192,7 +195,7 @@ foreach pin $weak_drivers {
   if {$larger ne {}} {
     replace_cell $cell $larger
     incr sized
-  } elseif {$mode eq "flow" || ($mode eq "mbist" && $route) || \
+  } elseif {$mode eq "flow" || ($mode eq "mbist" && $route && ![string match sg13g2_buf_* $master]) || \
       [lsearch -exact $electrical_drivers $name] >= 0} {
     # New cells and nets get names of their own: insert_buffer numbers both from one counter,
     # and a Verilog module can't give a wire and an instance the same name.

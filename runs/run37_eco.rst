@@ -53,3 +53,44 @@ Final database                setup (ns)      hold (ns)       slew misses       
 run 36 (ed622f0)              +0.063          -0.104          34 pins, 1 net    ``signoff --only``
 run 37 (0f2c424)              +0.063          +0.009          2 pins, 1 net     ``signoff --only``
 ============================  ==============  ==============  ================  ==========================
+
+Run 37's ``make signoff`` went on with the full sign-off on that database. Before it was stopped in the DRC decks,
+these checks had passed on it: equiv, bench, crossings, coverage, grid, macros, parasitics, corners, slack, gatesim,
+power, exceptions, clocks, sdc, constrained, routing, rtl, mutants, IR and LVS (25 of 25 items, 4,003 s).
+
+Run 38 (a389fa1)
+----------------
+
+The same ECO stage with the buffer for slew misses in every round. The first MBIST round buffered the ``o21ai_1`` and
+ended at -0.023 ns by the flow's timing (run 37: 0.000 ns), and the stage ended at::
+
+    7_eco func slow: setup WNS -0.188 ns TNS -1.951 ns at 22 endpoints, hold WNS -0.052 ns TNS -0.052 ns at 1 endpoints, 4 electrical misses (68 more at output pads)
+    7_eco shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.108 ns TNS -0.108 ns at 1 endpoints, 4 electrical misses (68 more at output pads)
+
+Sign-off's ``--only lock,design,corners,parasitics,slack,electrical`` on its final database::
+
+    PASS  electrical   28 of 28 items passed, 303 s
+    FAIL  slack        58 of 60 items passed, 306 s
+            fail setup/func/slow_1p08V_125C: -0.029905 ns (at least 0), u_core/u_west/u_retransmit/in_retire_count[0]$_DFF_PN0_/Q to u_core/u_west/u_retransmit/acked[4]$_DFFE_PN0P_/D; 4 of 36482 endpoints miss, by 0.07195 ns in all
+    figures: period_ns=7.407 setup_slack_ns=-0.029905 hold_slack_ns=0.019358
+
+Against run 37 the path lost 0.18 ns by the flow's timing in two places: the output of ``in_retire_count[0]``
+carried 163 fF instead of 127 fF after the shift round's routing, and ``eco_drive56381``, which the first MBIST round
+had sized to ``sg13g2_buf_16`` in run 37, stayed ``sg13g2_buf_8``. No round after the shift round repaired setup,
+so the ECO stage now ends with a second MBIST round on the shift round's extracted database (c1ebd6e); the shift
+round writes ``7_3_eco``.
+
+Run 39 (c1ebd6e) and run 40 (01ca7bd)
+-------------------------------------
+
+Neither commit changes what the first three rounds do, so both runs start from run 38's shift-round database, copied
+to ``7_3_eco.odb`` in run 38's build folder, and run the rest of the ECO stage by hand with the stage's own commands
+(extraction, the last round, then ``make`` for the rest, with the stamp of flow/eco.tcl renewed). Run 39's last round
+sized 6 cells and ended at -0.163 ns by the flow's timing, and sign-off read::
+
+    FAIL  slack        58 of 60 items passed, 314 s
+            fail setup/func/slow_1p08V_125C: -0.001836 ns (at least 0), u_core/u_west/u_retransmit/in_retire_count[0]$_DFF_PN0_/Q to u_core/u_west/u_retransmit/acked[3]$_DFFE_PN0P_/D; 1 of 36482 endpoints miss, by 0.001836 ns in all
+    figures: period_ns=7.407 setup_slack_ns=-0.001836 hold_slack_ns=0.019368
+
+with electrical passing. A flip-flop cannot be sized, so the last round now buffers weak drivers on short paths as
+the flow round does (01ca7bd), which run 40 takes.
