@@ -47,13 +47,6 @@ driving 154 fF (the same net and load as in run 36, where its slew was under the
 ``o21ai``, so neither later round could size it, and only the flow round adds buffers. A slew or capacitance miss
 whose driver has no larger cell now gets a buffer in every round (a389fa1).
 
-============================  ==============  ==============  ================  ==========================
-Final database                setup (ns)      hold (ns)       slew misses       by
-============================  ==============  ==============  ================  ==========================
-run 36 (ed622f0)              +0.063          -0.104          34 pins, 1 net    ``signoff --only``
-run 37 (0f2c424)              +0.063          +0.009          2 pins, 1 net     ``signoff --only``
-============================  ==============  ==============  ================  ==========================
-
 Run 37's ``make signoff`` went on with the full sign-off on that database. Before it was stopped in the DRC decks,
 these checks had passed on it: equiv, bench, crossings, coverage, grid, macros, parasitics, corners, slack, gatesim,
 power, exceptions, clocks, sdc, constrained, routing, rtl, mutants, IR and LVS (25 of 25 items, 4,003 s).
@@ -93,4 +86,38 @@ sized 6 cells and ended at -0.163 ns by the flow's timing, and sign-off read::
     figures: period_ns=7.407 setup_slack_ns=-0.001836 hold_slack_ns=0.019368
 
 with electrical passing. A flip-flop cannot be sized, so the last round now buffers weak drivers on short paths as
-the flow round does (01ca7bd), which run 40 takes.
+the flow round does (01ca7bd). In run 40 it added 7 buffers, and the west retransmit paths came clear, but two of the
+buffers went behind ``sg13g2_buf_8`` drivers on the east reorder engine's ``header_slot`` paths, where they only add
+their delay::
+
+    7_eco: 41 weak drivers, 0 sized up, 7 buffered
+    7_eco func slow: setup WNS -0.254 ns TNS -1.725 ns at 14 endpoints, hold WNS -0.052 ns TNS -0.052 ns at 1 endpoints, 4 electrical misses (68 more at output pads)
+
+Run 40 was stopped before sign-off. The last round now buffers no driver that is a buffer itself (6dfdc6f), and run
+41 ended the stage at::
+
+    7_eco: 41 weak drivers, 0 sized up, 2 buffered
+    7_eco: 2 cells added, 10 resized, 0 removed
+    7_eco func slow: setup WNS -0.097 ns TNS -0.608 ns at 11 endpoints, hold WNS -0.052 ns TNS -0.052 ns at 1 endpoints, 4 electrical misses (68 more at output pads)
+    7_eco shift slow: setup WNS 0.000 ns TNS 0.000 ns at 0 endpoints, hold WNS -0.108 ns TNS -0.108 ns at 1 endpoints, 4 electrical misses (68 more at output pads)
+
+and sign-off's timing and electrical checks on its final database passed::
+
+    PASS  electrical   28 of 28 items passed, 311 s
+    PASS  slack        60 of 60 items passed, 314 s
+    figures: period_ns=7.407 setup_slack_ns=0.063785 hold_slack_ns=0.019357
+
+============================  ==============  ==============  ================  ==========================
+Final database                setup (ns)      hold (ns)       slew misses       by
+============================  ==============  ==============  ================  ==========================
+run 36 (ed622f0)              +0.063          -0.104          34 pins, 1 net    ``signoff --only``
+run 37 (0f2c424)              +0.063          +0.009          2 pins, 1 net     ``signoff --only``
+run 38 (a389fa1)              -0.030          +0.019          none              ``signoff --only``
+run 39 (c1ebd6e)              -0.002          +0.019          none              ``signoff --only``
+run 40 (01ca7bd)              -0.254          -0.102          none              the flow's timing
+run 41 (6dfdc6f)              +0.064          +0.019          none              ``signoff --only``
+============================  ==============  ==============  ================  ==========================
+
+The flow's timing of the ECO stage reads 0.16 to 0.20 ns worse for setup than sign-off (run 37: -0.140 against
++0.063 ns, run 41: -0.097 against +0.064 ns) and 0.13 to 0.15 ns worse for shift hold (run 37: -0.145 against
++0.009 ns, run 38: -0.108 against +0.019 ns).

@@ -31,7 +31,10 @@ run of the final RTL, and run 32 run 31's placement with the corrected gate bala
 the closing run of the park limit round, stopped in global route after its setup repair (the hold repair had not
 ended); run 35 the same with the tree stage's chain removal, stopped in global route on GRT-0229; run 36 the closing
 run of ed622f0, whose last row is ``signoff --only`` with the layout and timing checks on its final database.
-Area is standard cells after the stage named, without macros
+Runs 37 to 41 rerun the ECO stage, 37 and 38 on run 36's routed database, 39 to 41 only its last round on run 38's
+shift-round database (runs/run37_eco.rst). Their ECO rows are the flow's timing (worst mode and corner, hold at the
+slow corner in shift), and their sign-off rows ``signoff --only`` with the slack and electrical checks, except
+where the row names ``make signoff``. Area is standard cells after the stage named, without macros
 (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -121,6 +124,15 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 36   same                                 routed       -0.670     -21.54      -0.740      0         0    n/a
 36   same, after the ECO stage            ECO          -0.144     -0.402      -0.256      n/a       0    n/a
 36   same, sign-off layout and timing     sign-off     +0.063     0.0         -0.104      n/a       n/a  2.142
+37   run 36 routed, ECO of 0f2c424        ECO          -0.140     -0.355      -0.145      n/a       0    2.143
+37   same, slew over on one net           sign-off     +0.063     0.0         +0.009      n/a       n/a  2.143
+38   run 36 routed, ECO of a389fa1        ECO          -0.188     -1.951      -0.108      n/a       0    2.143
+38   same                                 sign-off     -0.030     -0.072      +0.019      n/a       n/a  2.143
+39   run 38's shift round, c1ebd6e        ECO          -0.163     -1.945      -0.108      n/a       0    2.143
+39   same                                 sign-off     -0.002     -0.002      +0.019      n/a       n/a  2.143
+40   run 38's shift round, 01ca7bd        ECO          -0.254     -1.725      -0.102      n/a       0    2.143
+41   run 38's shift round, 6dfdc6f        ECO          -0.097     -0.608      -0.108      n/a       0    2.143
+41   same                                 sign-off     +0.064     0.0         +0.019      n/a       n/a  2.143
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
-Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32), ``run33_gate_power.rst``, ``run34_closing.rst`` (runs 34 to 36).
+Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32), ``run33_gate_power.rst``, ``run34_closing.rst`` (runs 34 to 36), ``run37_eco.rst`` (runs 37 to 41).

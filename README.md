@@ -17,9 +17,9 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 ## Toward release 1.1
 
 The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
-constraints. **It is not signed off**: no `make signoff` on this RTL has passed, and release 1.0.1 stays the
-signed-off release. Run 36, one `make signoff THREADS=12` of ed622f0 from a clean clone with an empty build folder,
-lays out the last round; runs/runs.rst gives how far it has come.
+constraints. **It is not signed off**: no `make signoff` on this RTL has ended in `SIGNOFF PASS`, and release 1.0.1
+stays the signed-off release. Run 36, one `make signoff THREADS=12` of ed622f0 from a clean clone with an empty build
+folder, laid out the last round, and runs 37 to 41 rerun its ECO stage on that routing (runs/run37_eco.rst).
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -64,6 +64,10 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   chains are made of delay cells with at most two buffers, and the leaves of each register-only subtree of a free
   tree share one chain ahead of it, which took the chains' idle power from 3.19 to 1.29 mW on run 32's placement
   (runs/run33_gate_power.rst).
+* ECO stage: a shift-mode hold path whose endpoint has no setup room left gets its delay on the first gate behind
+  its launching register, the rounds after the flow round size or buffer the drivers that its routing loaded past
+  the slew limit, and a last MBIST round repairs the setup that the shift round's routing took back
+  (runs/run37_eco.rst).
 
 What has been run and what has not. On the RTL of the last round with the link monitor's compares (ed622f0): the bench
 passes every run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check
@@ -71,19 +75,24 @@ catches 27 of 30 over all modules and 19 of 20 in control logic with both benche
 pin-level bench alone, where a release needs 26 of 30), with the same four survivors as before the round. Its
 synthesis puts the floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples`
 before the round, and `ring_broadcast`, the run with a forced wrap, passed again after the lift bound
-(model/README.rst). The round's RTL has not been laid out to the end yet. Run 34, the first `make signoff` of it, was
-stopped in global route at -1.502 ns behind chains of rebuffer cells that the tree stage's repair had left, and run
-35, which takes them out at the tree stage, still ended global route's repair at -1.187 ns on the link monitor's path
-into `own_fault` and then stopped on GRT-0229 (runs/run34_closing.rst). The link monitor's compares no longer go
-through adders (ed622f0, proved equal to the old module). Run 36, the clean `make signoff` of ed622f0, closed the tree
-stage (0.000 ns setup and hold) ended global route at -0.662 ns with no overflow and every hold met, routed clean at
--0.670 ns of extracted setup, and after its ECO stage read -0.144 ns of setup at 9 endpoints and -0.256 ns of
-shift-mode hold at 3 endpoints, both at the slow corner, by the flow's timing. Sign-off's layout and timing checks,
-run with `--only` on its final database, passed 15 of 17: setup passes (+0.063 ns), and shift-mode hold at the slow
-corner (-0.104 ns at 3 endpoints of the west transmit port's `hb_base`) and the slew of one net at the slow corner
-(2.78 ns against 2.51 ns at 34 loads) fail. DRC, LVS, power, IR and the netlist checks had not ended on it when this
-was written, so run 36 is not a sign-off either. Until a run ends, no sign-off check beyond the bench, coverage and
-mutants has judged this RTL.
+(model/README.rst).
+
+The layout of that RTL: run 36 (runs/run34_closing.rst) closed the tree stage (0.000 ns setup and hold), ended global
+route at -0.662 ns with no overflow and every hold met, and routed clean (0 violations, 0 antennas) at -0.670 ns of
+extracted setup. Sign-off's layout and timing checks on its final database passed 15 of 17. Shift-mode hold at the
+slow corner (-0.104 ns at 3 endpoints of the west transmit port's `hb_base`) and the slew of one net at the slow
+corner (2.78 ns against 2.51 ns) failed, both left by the ECO stage. The ECO stage now delays a short shift-mode path
+on the first gate behind its launching register where the endpoint's own setup slack runs out, sizes or buffers
+weak drivers that the flow round's routing loaded, and ends with a second MBIST round that sizes, and buffers drivers
+other than buffers, on the paths that end short after the shift round's routing (flow/eco.tcl, flow/flow.mk).
+Runs 37 to 41 tried those steps on run 36's routing, in a copy of its build folder. Run 41 (6dfdc6f), whose last
+round ran on run 38's shift-round database, passed sign-off's timing and electrical checks on its final database:
+setup +0.064 ns and hold +0.019 ns over every mode and corner, and no slew, capacitance or fanout miss. On run 37's
+final database, which differs from run 41's in the ECO cells alone, the bench, gate-level simulation, equivalence,
+crossings, coverage, mutants, power, IR and LVS passed, and `make check-idle-power` read 14.2% of full load (10.4 of
+73.16 mW). Its DRC was still running when these lines were written. The whole `make signoff` on run 41's database
+(the same layout continued with `make signoff THREADS=12 SIGNOFF_FLAGS=--record`) had not ended either, so run 41
+is not a sign-off yet, and no single `make signoff` from a clean build has laid out the final flow.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
