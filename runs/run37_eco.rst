@@ -47,9 +47,23 @@ driving 154 fF (the same net and load as in run 36, where its slew was under the
 ``o21ai``, so neither later round could size it, and only the flow round adds buffers. A slew or capacitance miss
 whose driver has no larger cell now gets a buffer in every round (a389fa1).
 
-Run 37's ``make signoff`` went on with the full sign-off on that database. Before it was stopped in the DRC decks,
-these checks had passed on it: equiv, bench, crossings, coverage, grid, macros, parasitics, corners, slack, gatesim,
-power, exceptions, clocks, sdc, constrained, routing, rtl, mutants, IR and LVS (25 of 25 items, 4,003 s).
+Run 37's ``make signoff`` went on with the whole sign-off on that database and ended::
+
+    PASS  lvs          25 of 25 items passed, 4003 s
+    PASS  drc          3 of 3 items passed, 9646 s
+    FAIL  record       19 of 23 items passed, 0 s
+            fail cell_area_um2: 2.1426e+06, recorded as 2.0737e+06 (within 4.15e+04)
+            fail excepted_endpoints: 37874, recorded as 37228 (within 0.02)
+            fail synth_cells: 86204, recorded as 82821 (within 1.66e+03)
+            fail wire_length_um: 6.7458e+06, recorded as 6.5829e+06 (within 1.32e+05)
+    SIGNOFF FAIL drb_chip (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but electrical and record passed, DRC and LVS among them. The record check compares with
+``runs/signoff.csv``, which still held run 24's figures (release 1.0.1), and this RTL has 4% more cells. The own checks
+did not run, because the ``make`` around the sign-off had been stopped while the sign-off went on, and ``make
+check-idle-power`` on its final database, run alone, gave::
+
+    PASS  idle standard-cell power is 14.2% of full load (10.4 of 73.16 mW, at most 15%)
 
 Run 38 (a389fa1)
 ----------------

@@ -88,9 +88,9 @@ other than buffers, on the paths that end short after the shift round's routing 
 Runs 37 to 41 tried those steps on run 36's routing, in a copy of its build folder. Run 41 (6dfdc6f), whose last
 round ran on run 38's shift-round database, passed sign-off's timing and electrical checks on its final database:
 setup +0.064 ns and hold +0.019 ns over every mode and corner, and no slew, capacitance or fanout miss. On run 37's
-final database, which differs from run 41's in the ECO cells alone, the bench, gate-level simulation, equivalence,
-crossings, coverage, mutants, power, IR and LVS passed, and `make check-idle-power` read 14.2% of full load (10.4 of
-73.16 mW). Its DRC was still running when these lines were written. The whole `make signoff` on run 41's database
+final database, which differs from run 41's in the ECO cells alone, every sign-off check but electrical and record
+passed, DRC and LVS among them, and `make check-idle-power` read 14.2% of full load (10.4 of 73.16 mW). The record
+check failed against run 24's figures in `runs/signoff.csv` (4% more cells at synthesis, 2.5% more wire). The whole `make signoff` on run 41's database
 (the same layout continued with `make signoff THREADS=12 SIGNOFF_FLAGS=--record`) had not ended either, so run 41
 is not a sign-off yet, and no single `make signoff` from a clean build has laid out the final flow.
 
