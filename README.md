@@ -90,9 +90,10 @@ round ran on run 38's shift-round database, passed sign-off's timing and electri
 setup +0.064 ns and hold +0.019 ns over every mode and corner, and no slew, capacitance or fanout miss. On run 37's
 final database, which differs from run 41's in the ECO cells alone, every sign-off check but electrical and record
 passed, DRC and LVS among them, and `make check-idle-power` read 14.2% of full load (10.4 of 73.16 mW). The record
-check failed against run 24's figures in `runs/signoff.csv` (4% more cells at synthesis, 2.5% more wire). The whole `make signoff` on run 41's database
-(the same layout continued with `make signoff THREADS=12 SIGNOFF_FLAGS=--record`) had not ended either, so run 41
-is not a sign-off yet, and no single `make signoff` from a clean build has laid out the final flow.
+check failed against run 24's figures in `runs/signoff.csv` (4% more cells at synthesis, 2.5% more wire). The whole
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` on run 41's build folder had not ended when these lines were
+written, so run 41 is not a sign-off yet, and no single `make signoff` from an empty build folder has run the final
+flow.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
