@@ -135,3 +135,33 @@ run 41 (6dfdc6f)              +0.064          +0.019          none              
 The flow's timing of the ECO stage reads 0.16 to 0.20 ns worse for setup than sign-off (run 37: -0.140 against
 +0.063 ns, run 41: -0.097 against +0.064 ns) and 0.13 to 0.15 ns worse for shift hold (run 37: -0.145 against
 +0.009 ns, run 38: -0.108 against +0.019 ns).
+
+Run 41's whole sign-off
+-----------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` then went on in run 41's build folder (final stage, GDS, the
+whole ``signoff`` run, own checks and views). Every check that ended passed::
+
+    PASS  slack        60 of 60 items passed, 494 s
+    PASS  gatesim      24 of 24 items passed, 903 s
+    PASS  power        8 of 8 items passed, 1019 s
+    PASS  mutants      2 of 2 items passed, 1149 s
+    PASS  ir           2 of 2 items passed, 1260 s
+    PASS  lvs          25 of 25 items passed, 3623 s
+
+with lock, design, size, placement, structure, antenna, bench, equiv, coverage, grid, crossings, macros,
+parasitics, electrical, corners, exceptions, clocks, sdc, constrained, routing and rtl, 27 checks in all. With the
+last DRC deck still running, the ``signoff`` process was killed by the kernel for want of memory (11.9 GB resident),
+at a moment when we had started the steps of ``make results`` (seven gate-level MBIST runs and four power runs) and
+the own checks beside it. So DRC, goals and record were not judged on run 41, there is no verdict, and run 41 is not
+a sign-off. The own checks, run beside it and again by the ``make`` (where ``check-idle-power`` met the first one's
+output folder and stopped), passed::
+
+    PASS  utilization at the floorplan 54.9% (53% +/- 2)
+    PASS  chain lengths 2194 to 2195 within 5%
+    PASS  reset x check on the netlist
+    PASS  scan shift through all 8 chains
+    PASS  idle standard-cell power is 14.2% of full load (10.39 of 73.15 mW, at most 15%)
+
+and ``make views`` wrote its 13 files. The GDS picture of run 41 is ``run41_final.png``. Run 37's layout, which
+differs from run 41's in the ECO cells alone, passed DRC (3 of 3 items, 9,646 s).
