@@ -133,6 +133,7 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 40   run 38's shift round, 01ca7bd        ECO          -0.254     -1.725      -0.102      n/a       0    2.143
 41   run 38's shift round, 6dfdc6f        ECO          -0.097     -0.608      -0.108      n/a       0    2.143
 41   same                                 sign-off     +0.064     0.0         +0.019      n/a       n/a  2.143
+41   same, make signoff, no DRC verdict   sign-off     +0.064     0.0         +0.019      n/a       n/a  2.143
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32), ``run33_gate_power.rst``, ``run34_closing.rst`` (runs 34 to 36), ``run37_eco.rst`` (runs 37 to 41).

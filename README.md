@@ -91,9 +91,12 @@ setup +0.064 ns and hold +0.019 ns over every mode and corner, and no slew, capa
 final database, which differs from run 41's in the ECO cells alone, every sign-off check but electrical and record
 passed, DRC and LVS among them, and `make check-idle-power` read 14.2% of full load (10.4 of 73.16 mW). The record
 check failed against run 24's figures in `runs/signoff.csv` (4% more cells at synthesis, 2.5% more wire). The whole
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` on run 41's build folder had not ended when these lines were
-written, so run 41 is not a sign-off yet, and no single `make signoff` from an empty build folder has run the final
-flow.
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` on run 41's build folder passed 27 checks, LVS, IR, power,
+gate-level simulation, equivalence and crossings among them, and every own check (idle power 14.2% of full load,
+chains of 2,194 and 2,195 flip-flops, scan shift and the reset check on the final netlist), but the `signoff`
+process was killed for memory in its last DRC deck, so DRC, goals and record were not judged on run 41 and it gave no
+verdict. Run 41 is therefore not a sign-off, and no single `make signoff` from an empty build folder has run the
+final flow.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
