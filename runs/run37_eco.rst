@@ -165,3 +165,13 @@ output folder and stopped), passed::
 
 and ``make views`` wrote its 13 files. The GDS picture of run 41 is ``run41_final.png``. Run 37's layout, which
 differs from run 41's in the ECO cells alone, passed DRC (3 of 3 items, 9,646 s).
+
+``runs/signoff.csv`` was then renewed on run 41's build folder with ``signoff run ... --only bench,size,structure,
+placement,routing,power,slack,clocks,ir,constrained,exceptions,sdc --record`` (12 checks passed, 21 figures written):
+cell area 2,142,680 um2 (run 24: 2,073,710), 86,204 cells at synthesis (82,821), wire 6.746 m (6.583 m), power
+187.41 mW (185.2 mW), setup +0.064 ns and hold +0.019 ns, 160,891 timed and 37,874 excepted endpoints.
+
+A clean clone with an empty build folder (make signoff of a389fa1 from 18:58, stopped in global route and started
+again on 01ca7bd, with the checkout moved to 6dfdc6f before its ECO stage) reproduced run 41's ECO stage exactly (83
+cells added by the shift round, 2 buffered and 10 resized by the last round, 2,142,683 um2 of standard cells). Its
+sign-off had not started when these lines were written.

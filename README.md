@@ -162,7 +162,9 @@ corner and mode.
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 24, 072b7dc |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the main figures that `signoff`'s record
-check compares; it was renewed on run 24a, a build of the same layout, with `signoff run ... --record`.
+check compares. It was renewed on run 41's build folder with `signoff run ... --only bench,size,structure,placement,
+routing,power,slack,clocks,ir,constrained,exceptions,sdc --record`, so it holds the figures of main's layout, which
+is not signed off, and no longer those of release 1.0.1 (run 24a).
 
 **RTL freeze.** The RTL was frozen at commit 4af23ea (run 3), whose synthesis set the outline: a square core of
 2,078.7 um at 53% and a die of 2,935 um (plan, sections Floorplan and Sizes). The last RTL round (92db564) closes the
