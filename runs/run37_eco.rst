@@ -171,7 +171,7 @@ placement,routing,power,slack,clocks,ir,constrained,exceptions,sdc --record`` (1
 cell area 2,142,680 um2 (run 24: 2,073,710), 86,204 cells at synthesis (82,821), wire 6.746 m (6.583 m), power
 187.41 mW (185.2 mW), setup +0.064 ns and hold +0.019 ns, 160,891 timed and 37,874 excepted endpoints.
 
-A clean clone with an empty build folder (make signoff of a389fa1 from 18:58, stopped in global route and started
+A clean clone with an empty build folder (make signoff of a389fa1, stopped in global route and started
 again on 01ca7bd, with the checkout moved to 6dfdc6f before its ECO stage) reproduced run 41's ECO stage exactly (83
 cells added by the shift round, 2 buffered and 10 resized by the last round, 2,142,683 um2 of standard cells). Its
 sign-off had not started when these lines were written.
