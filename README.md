@@ -95,8 +95,9 @@ check failed against run 24's figures in `runs/signoff.csv` (4% more cells at sy
 gate-level simulation, equivalence and crossings among them, and every own check (idle power 14.2% of full load,
 chains of 2,194 and 2,195 flip-flops, scan shift and the reset check on the final netlist), but the `signoff`
 process was killed for memory in its last DRC deck, so DRC, goals and record were not judged on run 41 and it gave no
-verdict. Run 41 is therefore not a sign-off, and no single `make signoff` from an empty build folder has run the
-final flow.
+verdict. Run 41 is therefore not a sign-off. A `make signoff` from an empty build folder, whose checkout reached 6dfdc6f
+before its ECO stage, reproduced run 41's ECO stage cell for cell, but its sign-off had not ended when these lines
+were written, so no single `make signoff` of the final flow has a verdict yet.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
