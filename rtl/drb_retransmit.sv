@@ -246,13 +246,14 @@ module drb_retransmit
   assign replay_half = replay_count[0] ? ram_q[31:0] : ram_q[63:32];
 
   // A new header that takes the place of the frame due next loses that frame, unless its last word is already in
-  // hand. We then also skip the next frame, whose place goes two headers later, so that it can be read whole in time.
+  // hand or is being taken from the SRAM in that cycle. We then also skip the next frame, whose place goes two headers later, so that it can be read whole in time.
   // The index thus never falls more than 16 behind sent, and the 7-bit distances stay exact however long the add
   // queue stalls us. A frame in hand that loses its place is detached from the index and, if not whole, cut.
   assign next_slot = replay_slot + SLOT_BITS'(1);
   assign reading = state == R_SEND || state == R_READ || state == R_ADDRESS || state == R_CAPTURE || state == R_DATA;
   assign tied = reading && !detached;
-  assign hand_whole = state == R_SEND && replay_word[FW_LAST];
+  assign hand_whole = (state == R_SEND && replay_word[FW_LAST])
+                      || (state == R_DATA && replay_count + 5'd1 == tag_length[replay_slot]);
   assign overwrite = in_first && !dp_hold && replay_age == 7'(OUTSTANDING) && !bound_reached
                      && (reading || (state == R_SELECT && (holding || replay_index != replay_end)));
 
@@ -457,8 +458,9 @@ module drb_retransmit
         end
       end
 
-      // A wrap while we run extends this replay from where it is. Once a RESTART has bounded it, the frames
-      // after the bound are taken up from acked when the bounded part ends.
+      // A wrap while we run extends this replay from where it is. Once a RESTART or a lift has bounded it, the
+      // frames after the bound are taken up when the bounded part ends, from the bound or from acked if a retire
+      // has passed it.
       if (in_replay_start && state != R_IDLE) begin
         holding <= 1'b1;
         quiet_count <= '0;
@@ -528,7 +530,9 @@ module drb_retransmit
           if (bound_reached && (start_waiting || in_replay_start)) begin
             replay_bounded <= 1'b0;
             start_waiting <= 1'b0;
-            replay_index <= acked;
+            if (!replay_ahead) begin
+              replay_index <= acked;
+            end
           end else if (bound_reached) begin
             replay_busy <= 1'b0;
             holding <= 1'b0;
