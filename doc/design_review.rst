@@ -569,3 +569,43 @@ The announcement of decided runs uses the release bus and changes no rule of the
 changes which frames a replay after a forced wrap carries, so the ring model's forced wrap now bounds the replay at the
 lift too, and its ``ring_broadcast`` run, the one with a forced wrap, was checked again with no error (model README,
 section Results). No separate review of the changed plan was made.
+
+Second wrap after a lift, and the last word
+-------------------------------------------
+
+Two more faults of the retransmit engine were found at the pins after that round. The first was left by the lift
+bound itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A forced wrap is lifted while its replay runs, and the side wraps again on LINK_DOWN before the bounded
+       replay ends. When the bound is reached the replay starts over at the oldest unretired frame, so the
+       frames it had already replayed go out a second time.
+     - serious
+     - At the end of a bounded replay that another wrap has extended, the replay goes on from the bound unless a
+       retire has passed it. After a RESTART the bound and the oldest unretired frame are the same.
+     - test=replay_mid_frame (``replay_extended_after_lift``)
+   * - 2
+     - A new header takes the place of the frame being replayed in the cycle in which its last word is read.
+       The frame leaves whole and good, yet it and the frame after it are counted lost and the frame after it is
+       skipped.
+     - minor
+     - That cycle counts as having the last word in hand. The frame counts as replayed and the replay goes on with
+       the next frame. The interface specification (section Link monitor and wrap) states that such a place is
+       taken too late to lose the frame.
+     - test=replay_mid_frame (``replay_last_word_overwritten``)
+
+The first case fails on the RTL before the fix (bfa8824) and passes on the mended RTL. The second fails on an RTL
+with only the first fix applied (``CNT_REPLAY`` 701 where 702 arrived, ``CNT_LOST_WEST`` 132 where 131 were lost),
+but not on bfa8824 itself, because there the frames replayed twice by the first case move the timing of the second.
+It reaches the cycle only with the timing it has now, which a sweep with a monitor inside the RTL found, and the pins
+cannot show that the cycle is reached (testbench README, run replay_mid_frame). Neither fix changes a rule of the link
+protocol, so the models were not run again.

@@ -241,15 +241,18 @@ Transmit order
 
 Each transmit port has a transit queue (passing and turned frames) and an add queue (host frames and replays), and
 each queue holds 31 words. The port sends whole frames. A passing frame is started once three of its words or its end
-are held. The port chooses its next frame when it takes the last word of the frame before from its queue, up to 8
-words before that word leaves the link, and an added frame is chosen only if its end is held and the transit queue is
-empty at that moment. A passing frame that has not reached the transit queue by then follows the added frame. It may
-still be arriving, or it may wait whole in the other receive FIFO while a frame from that side is cut through, since
-the transit queue takes one frame at a time. A passing stream that arrives back to back therefore holds added frames
-back only while a backlog waits in the transit queue, as behind a neighbor that is faster than our link. For example,
-behind a neighbor at our own rate that sends passing frames with two IDLEs after each, the port can catch up with the
-stream, so that the transit queue is empty when it chooses, and a host frame then leaves between two frames of the
-stream. Two IDLEs follow every frame, passing, host or replayed alike. While the transit backlog is above ``WATERMARK``
+are held. The port chooses its next frame when it takes the last word of the frame before from its queue. Up to 9
+header and payload words are then ahead of that word, 8 in the transmit FIFO and one being sent, and on the link each
+frame among them also takes its SOF, its CRC word (made on the transmit side, not held in the FIFO) and its IDLEs. The
+lead in time therefore grows with the number of short frames among them, up to about 1 us with header-only frames.
+An added frame is chosen only if its end is held and the transit queue is empty at that moment. A passing frame that
+has not reached the transit queue by then follows the added frame. It may still be arriving, or it may wait whole in
+the other receive FIFO while a frame from that side is cut through, since the transit queue takes one frame at a time.
+A passing stream that arrives back to back therefore holds added frames back only while a backlog waits in the
+transit queue, as behind a neighbor that is faster than our link. For example, behind a neighbor at our own rate
+that sends passing frames with two IDLEs after each, the port can catch up with the stream, so that the transit
+queue is empty when it chooses, and a host frame then leaves between two frames of the stream. Two IDLEs follow
+every frame, passing, host or replayed alike. While the transit backlog is above ``WATERMARK``
 words, the second one is dropped. An added frame also drops it while a replay onto this link has further frames due
 that have not yet left (see Link monitor and wrap). The port cannot tell a host frame from a replayed one in its add
 queue, so this holds for both.
@@ -419,11 +422,14 @@ takes the frames it reads out of the history, so a later replay starts with the 
 or replayed, whichever is later, and no frame is replayed twice. The frames due to a replay are those still held when
 its side wraps and those sent on that side before its RESTART, or, for a forced wrap, before it was lifted.
 
-The history has 16 places, which the frames sent on its side take in turn. A frame takes its place when the transmit
-port moves its header toward the link, at most 8 words before its SOF leaves, and the frame that held the place is
-then gone. A frame cut short holds its place only until the next frame takes it again. The replay reads each frame out
+The history has 16 places, which the frames sent on its side take in turn. A frame takes its place when its header
+enters the transmit FIFO, with up to 8 header and payload words ahead of it, 7 in the FIFO and one being sent. On the
+link each frame among them also takes its SOF, CRC word and IDLEs, so the place is taken up to about 1 us before the
+SOF leaves when they are header-only frames. The frame that held the place is then gone. A frame cut short holds its place only until the next frame takes it again. The replay reads each frame out
 of the history a word at a time, about 6 core cycles a word, into the other side's add queue, and waits while that
-queue is full. A frame due for the replay whose place is taken before the replay has read its last word is lost:
+queue is full. A frame due for the replay whose place is taken before the replay has read its last word is lost. A
+place taken in the cycle in which the replay reads the last word from the history comes too late, and that frame
+counts as read whole. A lost frame is handled as follows:
 
 * a frame that the replay has not started is skipped;
 * a frame that it has partly read is ended as bad in the add queue and dropped there, so none of it reaches the link.

@@ -3727,6 +3727,82 @@ module drb_chip_tb;
     spi_write(REG_HB_TIMEOUT, 100);
   endtask
 
+  // A forced west wrap replays ten frames and is lifted by the next SPI write. Two more frames leave on txb, and
+  // while the ten are still being replayed the west neighbor sends LINK_DOWN, so the side wraps again. The replay
+  // extended by that wrap must carry the ten once and then the two, each once.
+  task automatic replay_extended_after_lift();
+    localparam int FIRST = 10;
+    localparam int LATER = 2;
+    realtime waited;
+    realtime lifted_ns;
+    int west_logged;
+    int east_logged;
+    int seen;
+    int replayed_before_wrap = 0;
+    bit [31:0] lost_west;
+    bit [31:0] replay_count;
+    drb_frame first[$];
+    drb_frame later[$];
+    drb_frame f;
+
+    east_logged = east.rx_log.size();
+    lifted_west_wrap(FIRST, first, lost_west, replay_count);
+    lifted_ns = $realtime;
+
+    west_logged = west.rx_log.size();
+    for (int i = 0; i < LATER; i++) begin
+      f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    wait (west.rx_log.size() == west_logged + LATER || $realtime > lifted_ns + 3000.0);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      later.push_back(west.rx_log[i]);
+    check_equal("frames out of txb after the lift", later.size(), LATER);
+
+    // LINK_DOWN from the west while the replay of the ten still runs
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      replayed_before_wrap += east.rx_log[i].wrap == 1;
+    $display("second west wrap %0.0f ns after the lift, %0d of the first %0d replayed by then",
+             $realtime - lifted_ns, replayed_before_wrap, FIRST);
+    if (replayed_before_wrap >= FIRST)
+      fail("the replay of the first frames ended before the second wrap, so the case tests nothing");
+    foreach (later[i]) begin
+      f = later[i].copy();
+      model.expect_replay(f, PORT_TXA, f.wrap + 1, later[i]);
+    end
+    expected_replays += LATER;
+    drain(20000.0);
+
+    foreach (first[k]) begin
+      seen = 0;
+      for (int i = east_logged; i < east.rx_log.size(); i++)
+        seen += east.rx_log[i].same_content(first[k]);
+      if (seen != 1)
+        fail($sformatf("txa: frame %0d of the first replay %s replayed %0d times, expected once", k, first[k].text(),
+                       seen));
+    end
+    foreach (later[k]) begin
+      seen = 0;
+      for (int i = east_logged; i < east.rx_log.size(); i++)
+        seen += east.rx_log[i].same_content(later[k]);
+      if (seen != 1)
+        fail($sformatf("txa: frame %0d sent after the lift %s replayed %0d times, expected once", k, later[k].text(),
+                       seen));
+    end
+    expect_counter("CNT_REPLAY after a wrap during a lifted wrap's replay", REG_CNT_REPLAY, replay_count + FIRST + LATER);
+    expect_counter("CNT_LOST_WEST after a wrap during a lifted wrap's replay", REG_CNT_LOST_WEST, lost_west);
+
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_TIMEOUT, 100);
+  endtask
+
   // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
   // fast, so txb sends one every 740 ns. Sixteen of them leave unretired before the west side wraps on LINK_DOWN
   // and 100 more after it. txa keeps pace with a single IDLE after each replayed frame, but reading a frame out
@@ -3850,6 +3926,112 @@ module drb_chip_tb;
     model.wrap_west = 1'b0;
     spi_write(REG_HB_PERIOD, 128);
     spi_write(REG_IRQ_MASK, 0);
+    spi_write(REG_HB_TIMEOUT, 100);
+    spi_write(REG_IRQ, 32'hFF);
+  endtask
+
+  // Ring B frames of 16 payload words bound west come from an east neighbor 1.3% fast. Sixteen leave unretired
+  // before the west side wraps on LINK_DOWN, and 164 more follow back to back with one IDLE, while a west neighbor
+  // as fast sends 120 passing frames that hold the replay back on txa. The replay falls 16 behind and loses frames,
+  // then catches up once the passing stream ends. With the passing stream started lead_ns after the ring B frames,
+  // the first header written after that takes the place of the frame being read in the cycle in which its last word
+  // is read (found by a sweep of lead_ns at 10 ns steps, 270 to 300 ns). That frame leaves whole and must count as
+  // replayed, so the counters must match what arrives.
+  task automatic replay_last_word_overwritten(realtime lead_ns);
+    localparam int UNRETIRED = 16;
+    localparam int AFTER_WRAP = 164;
+    localparam int PASSING = 120;
+    realtime waited;
+    int retired;
+    int west_logged;
+    int east_logged;
+    int lost_count = 0;
+    int last_position = -1;
+    bit [31:0] lost_before;
+    bit [31:0] replays_before;
+    drb_frame due[$];
+    drb_frame arrived[$];
+    drb_frame f;
+
+    spi_read(REG_CNT_LOST_WEST, lost_before);
+    spi_read(REG_CNT_REPLAY, replays_before);
+    spi_write(REG_HB_TIMEOUT, 1000);
+    spi_write(REG_HB_PERIOD, 1024);
+    east.heartbeat_period = 1024;
+    east.half_period = 5.0 / 1.013;
+    west.half_period = 5.0 / 1.013;
+
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    east_logged = east.rx_log.size();
+    for (int i = 0; i < UNRETIRED; i++) begin
+      f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    settle(SIDE_EAST, 1000.0);
+    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, UNRETIRED);
+
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+    for (int i = 0; i < AFTER_WRAP; i++) begin
+      f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 1;
+      send_ring(SIDE_EAST, f);
+    end
+    #(lead_ns * 1ns);
+    for (int i = 0; i < PASSING; i++) begin
+      f = ring_frame(SIDE_WEST, KIND_PASS, 16);
+      f.gap = 1;
+      send_ring(SIDE_WEST, f);
+    end
+    settle(SIDE_EAST, 2000.0);
+    settle(SIDE_WEST, 2000.0);
+    drain(40000.0);
+
+    // each due frame at most once on txa and in order, and the counters as the frames that arrived
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      due.push_back(west.rx_log[i]);
+    check_equal("frames due for the replay on txb", due.size(), UNRETIRED + AFTER_WRAP);
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].wrap == 1)
+        arrived.push_back(east.rx_log[i]);
+    foreach (due[k]) begin
+      int seen = 0;
+      int position = -1;
+      foreach (arrived[j])
+        if (arrived[j].same_content(due[k])) begin
+          seen++;
+          position = j;
+        end
+      if (seen > 1)
+        fail($sformatf("txa: frame %0d %s replayed %0d times", k, due[k].text(), seen));
+      if (seen == 0)
+        lost_count++;
+      else if (position < last_position)
+        fail($sformatf("txa: frame %0d %s replayed out of order", k, due[k].text()));
+      else
+        last_position = position;
+    end
+    $display("%0d of %0d frames due lost, %0d replayed", lost_count, due.size(), arrived.size());
+    if (lost_count == 0)
+      fail("no frame lost although the passing stream held the replay back");
+    expect_counter("CNT_REPLAY after the replay caught up", REG_CNT_REPLAY, replays_before + arrived.size());
+    expect_counter("CNT_LOST_WEST after the replay caught up", REG_CNT_LOST_WEST, lost_before + lost_count);
+    replay_loss_check("after the replay caught up");
+
+    east.half_period = 5.0;
+    west.half_period = 5.0;
+    east.heartbeat_period = 128;
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_PERIOD, 128);
     spi_write(REG_HB_TIMEOUT, 100);
     spi_write(REG_IRQ, 32'hFF);
   endtask
@@ -4523,6 +4705,8 @@ module drb_chip_tb;
       tx_cut_not_counted();
       replay_not_repeated();
       replay_lift_bound();
+      replay_extended_after_lift();
+      replay_last_word_overwritten(290.0);
       replay_loss_check("at the end of the run");
       test_done = 1'b1;
     end
