@@ -33,7 +33,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_false_path -to [get_ports $forwarded_ports]
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Buffer removal is left out of this repair. In run 42 the incremental router stopped with
+# GRT-0228 (an edge's usage read 65514 of 3400, a count gone below zero) just after a pass
+# that had removed buffers was undone, 638 iterations in, with WNS stuck for the last 100.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -to [get_ports $forwarded_ports]
 detailed_placement
