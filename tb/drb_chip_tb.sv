@@ -3324,7 +3324,6 @@ module drb_chip_tb;
     localparam int AFTER_WRAP = 20;
     realtime waited;
     realtime sof_edge;
-    int retired;
     int lost_before;
     int model_lost_before;
     int replays_before;
@@ -3365,24 +3364,8 @@ module drb_chip_tb;
     #(16us);
 
     // four ring B frames out of txb after the west neighbor's last heartbeat
-    wait_heartbeat_sent(SIDE_WEST);
-    west.heartbeat_enable = 1'b0;
-    retired = west.last_heartbeat_sent;
-    west_logged = west.rx_log.size();
-    east_logged = east.rx_log.size();
-    for (int i = 0; i < UNRETIRED; i++) begin
-      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
-      f.gap = 2;
-      send_ring(SIDE_EAST, f);
-    end
-    settle(SIDE_EAST, 1000.0);
-    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, UNRETIRED);
-
-    west.send_link_down = 1'b1;
-    wait_pin("wrap_west", 1'b1, 3000.0, waited);
-    model.wrap_west = 1'b1;
     replays_before = expected_replays;
-    expect_replays(SIDE_WEST, retired);
+    west_wraps_behind(UNRETIRED, west_logged, east_logged);
     check_equal("unretired frames due for the replay", expected_replays - replays_before, UNRETIRED);
 
     // twenty more ring B frames leave on txb while the replay waits
@@ -3598,6 +3581,35 @@ module drb_chip_tb;
                    expected_replays + model.deferred_replays - replays_lost());
   endtask
 
+  // copies of a frame that reached the east neighbor since its log held east_logged frames
+  function automatic int txa_copies(drb_frame f, int east_logged);
+    int seen = 0;
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      seen += east.rx_log[i].same_content(f);
+    return seen;
+  endfunction
+
+  // The frames sent on txb after a first west replay are replayed once each by the second, the counters follow, and
+  // the west side comes up again.
+  task automatic later_replayed_once(drb_frame later[$], int east_logged, string what, bit [31:0] replays,
+                                     bit [31:0] lost_west);
+    realtime waited;
+    int seen;
+    foreach (later[k]) begin
+      seen = txa_copies(later[k], east_logged);
+      if (seen != 1)
+        fail($sformatf("txa: later frame %0d %s replayed %0d times %s, expected once", k, later[k].text(), seen, what));
+    end
+    expect_counter($sformatf("CNT_REPLAY %s", what), REG_CNT_REPLAY, replays);
+    expect_counter($sformatf("CNT_LOST_WEST %s", what), REG_CNT_LOST_WEST, lost_west);
+
+    west.send_link_down = 1'b0;
+    west.heartbeat_enable = 1'b1;
+    wait_pin("wrap_west", 1'b0, 20000.0, waited);
+    model.wrap_west = 1'b0;
+    spi_write(REG_HB_TIMEOUT, 100);
+  endtask
+
   // With the west neighbor's heartbeats held, long frames leave on txb unretired, and a forced west wrap is set
   // and lifted by the next SPI write, while its replay runs.
   task automatic lifted_west_wrap(int count, output drb_frame sent[$], output bit [31:0] lost_west,
@@ -3643,7 +3655,6 @@ module drb_chip_tb;
     realtime waited;
     int west_logged;
     int east_logged;
-    int seen;
     bit [31:0] lost_west;
     bit [31:0] replay_count;
     drb_frame first[$];
@@ -3679,22 +3690,7 @@ module drb_chip_tb;
       foreach (first[k])
         if (east.rx_log[i].same_content(first[k]))
           fail($sformatf("txa: frame %0d of the first replay %s replayed again after LINK_DOWN", k, first[k].text()));
-    foreach (later[k]) begin
-      seen = 0;
-      for (int i = east_logged; i < east.rx_log.size(); i++)
-        seen += east.rx_log[i].same_content(later[k]);
-      if (seen != 1)
-        fail($sformatf("txa: later frame %0d %s replayed %0d times after LINK_DOWN, expected once", k,
-                       later[k].text(), seen));
-    end
-    expect_counter("CNT_REPLAY after two replays", REG_CNT_REPLAY, replay_count + FIRST + LATER);
-    expect_counter("CNT_LOST_WEST after two replays", REG_CNT_LOST_WEST, lost_west);
-
-    west.send_link_down = 1'b0;
-    west.heartbeat_enable = 1'b1;
-    wait_pin("wrap_west", 1'b0, 20000.0, waited);
-    model.wrap_west = 1'b0;
-    spi_write(REG_HB_TIMEOUT, 100);
+    later_replayed_once(later, east_logged, "after two replays", replay_count + FIRST + LATER, lost_west);
   endtask
 
   // A forced west wrap replays ten frames and is lifted by the next SPI write, while that replay still runs. Thirty
@@ -3778,29 +3774,72 @@ module drb_chip_tb;
     drain(20000.0);
 
     foreach (first[k]) begin
-      seen = 0;
-      for (int i = east_logged; i < east.rx_log.size(); i++)
-        seen += east.rx_log[i].same_content(first[k]);
+      seen = txa_copies(first[k], east_logged);
       if (seen != 1)
         fail($sformatf("txa: frame %0d of the first replay %s replayed %0d times, expected once", k, first[k].text(),
                        seen));
     end
-    foreach (later[k]) begin
-      seen = 0;
-      for (int i = east_logged; i < east.rx_log.size(); i++)
-        seen += east.rx_log[i].same_content(later[k]);
-      if (seen != 1)
-        fail($sformatf("txa: frame %0d sent after the lift %s replayed %0d times, expected once", k, later[k].text(),
-                       seen));
-    end
-    expect_counter("CNT_REPLAY after a wrap during a lifted wrap's replay", REG_CNT_REPLAY, replay_count + FIRST + LATER);
-    expect_counter("CNT_LOST_WEST after a wrap during a lifted wrap's replay", REG_CNT_LOST_WEST, lost_west);
+    later_replayed_once(later, east_logged, "after a wrap during a lifted wrap's replay", replay_count + FIRST + LATER,
+                        lost_west);
+  endtask
 
+  // Long ring B frames leave on txb after the west neighbor's last heartbeat, and the west side wraps on its LINK_DOWN
+  task automatic west_wraps_behind(int unretired, output int west_logged, output int east_logged);
+    realtime waited;
+    int retired;
+    wait_heartbeat_sent(SIDE_WEST);
+    west.heartbeat_enable = 1'b0;
+    retired = west.last_heartbeat_sent;
+    west_logged = west.rx_log.size();
+    east_logged = east.rx_log.size();
+    for (int i = 0; i < unretired; i++) begin
+      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
+      f.gap = 2;
+      send_ring(SIDE_EAST, f);
+    end
+    settle(SIDE_EAST, 1000.0);
+    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, unretired);
+
+    west.send_link_down = 1'b1;
+    wait_pin("wrap_west", 1'b1, 3000.0, waited);
+    model.wrap_west = 1'b1;
+    expect_replays(SIDE_WEST, retired);
+  endtask
+
+  // The frames that left on txb since west_logged, due for the west replay, and the replays on txa since east_logged
+  function automatic void west_replay_logs(int west_logged, int east_logged, int count, ref drb_frame due[$],
+                                           ref drb_frame arrived[$]);
+    for (int i = west_logged; i < west.rx_log.size(); i++)
+      due.push_back(west.rx_log[i]);
+    check_equal("frames due for the replay on txb", due.size(), count);
+    for (int i = east_logged; i < east.rx_log.size(); i++)
+      if (east.rx_log[i].wrap == 1)
+        arrived.push_back(east.rx_log[i]);
+  endfunction
+
+  // How often a due frame arrived, and where the last copy is among the arrivals
+  function automatic int replay_seen(drb_frame f, ref drb_frame arrived[$], output int position);
+    int seen = 0;
+    position = -1;
+    foreach (arrived[j])
+      if (arrived[j].same_content(f)) begin
+        seen++;
+        position = j;
+      end
+    return seen;
+  endfunction
+
+  // LINK_DOWN ends, the west side comes up, and both neighbors return to our rate
+  task automatic west_outage_ends();
+    realtime waited;
+    east.half_period = 5.0;
+    west.half_period = 5.0;
+    east.heartbeat_period = 128;
     west.send_link_down = 1'b0;
     west.heartbeat_enable = 1'b1;
     wait_pin("wrap_west", 1'b0, 20000.0, waited);
     model.wrap_west = 1'b0;
-    spi_write(REG_HB_TIMEOUT, 100);
+    spi_write(REG_HB_PERIOD, 128);
   endtask
 
   // Ring A is idle, and ring B frames of 16 payload words bound west come back to back from an east neighbor 1.3%
@@ -3812,8 +3851,6 @@ module drb_chip_tb;
   task automatic replay_behind_idle_ring();
     localparam int UNRETIRED = 16;
     localparam int AFTER_WRAP = 100;
-    realtime waited;
-    int retired;
     int lost_before;
     int west_logged;
     int east_logged;
@@ -3837,23 +3874,7 @@ module drb_chip_tb;
     spi_write(REG_IRQ, 32'hFF);
     east.half_period = 5.0 / 1.013;
 
-    wait_heartbeat_sent(SIDE_WEST);
-    west.heartbeat_enable = 1'b0;
-    retired = west.last_heartbeat_sent;
-    west_logged = west.rx_log.size();
-    east_logged = east.rx_log.size();
-    for (int i = 0; i < UNRETIRED; i++) begin
-      drb_frame f = ring_frame(SIDE_EAST, KIND_PASS, 16);
-      f.gap = 2;
-      send_ring(SIDE_EAST, f);
-    end
-    settle(SIDE_EAST, 1000.0);
-    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, UNRETIRED);
-
-    west.send_link_down = 1'b1;
-    wait_pin("wrap_west", 1'b1, 3000.0, waited);
-    model.wrap_west = 1'b1;
-    expect_replays(SIDE_WEST, retired);
+    west_wraps_behind(UNRETIRED, west_logged, east_logged);
     txa_symbols.delete();
     txa_symbol_ns.delete();
     txa_watch = 1'b1;
@@ -3867,20 +3888,10 @@ module drb_chip_tb;
     txa_watch = 1'b0;
 
     // frame by frame on txa
-    for (int i = west_logged; i < west.rx_log.size(); i++)
-      due.push_back(west.rx_log[i]);
-    check_equal("frames due for the replay on txb", due.size(), UNRETIRED + AFTER_WRAP);
-    for (int i = east_logged; i < east.rx_log.size(); i++)
-      if (east.rx_log[i].wrap == 1)
-        arrived.push_back(east.rx_log[i]);
+    west_replay_logs(west_logged, east_logged, UNRETIRED + AFTER_WRAP, due, arrived);
     foreach (due[k]) begin
-      int seen = 0;
-      int position = -1;
-      foreach (arrived[j])
-        if (arrived[j].same_content(due[k])) begin
-          seen++;
-          position = j;
-        end
+      int position;
+      int seen = replay_seen(due[k], arrived, position);
       if (seen > 1)
         fail($sformatf("txa: frame %0d %s replayed %0d times", k, due[k].text(), seen));
       if (seen == 0) begin
@@ -3917,14 +3928,7 @@ module drb_chip_tb;
       fail("fault_irq low with IRQ.replay_lost unmasked after a loss");
     replay_loss_check("after a replay behind an idle ring");
 
-    // LINK_DOWN ends and the west side comes up
-    east.half_period = 5.0;
-    east.heartbeat_period = 128;
-    west.send_link_down = 1'b0;
-    west.heartbeat_enable = 1'b1;
-    wait_pin("wrap_west", 1'b0, 20000.0, waited);
-    model.wrap_west = 1'b0;
-    spi_write(REG_HB_PERIOD, 128);
+    west_outage_ends();
     spi_write(REG_IRQ_MASK, 0);
     spi_write(REG_HB_TIMEOUT, 100);
     spi_write(REG_IRQ, 32'hFF);
@@ -3941,8 +3945,6 @@ module drb_chip_tb;
     localparam int UNRETIRED = 16;
     localparam int AFTER_WRAP = 164;
     localparam int PASSING = 120;
-    realtime waited;
-    int retired;
     int west_logged;
     int east_logged;
     int lost_count = 0;
@@ -3961,23 +3963,7 @@ module drb_chip_tb;
     east.half_period = 5.0 / 1.013;
     west.half_period = 5.0 / 1.013;
 
-    wait_heartbeat_sent(SIDE_WEST);
-    west.heartbeat_enable = 1'b0;
-    retired = west.last_heartbeat_sent;
-    west_logged = west.rx_log.size();
-    east_logged = east.rx_log.size();
-    for (int i = 0; i < UNRETIRED; i++) begin
-      f = ring_frame(SIDE_EAST, KIND_PASS, 16);
-      f.gap = 2;
-      send_ring(SIDE_EAST, f);
-    end
-    settle(SIDE_EAST, 1000.0);
-    check_equal("ring B frames out of txb before the wrap", west.rx_log.size() - west_logged, UNRETIRED);
-
-    west.send_link_down = 1'b1;
-    wait_pin("wrap_west", 1'b1, 3000.0, waited);
-    model.wrap_west = 1'b1;
-    expect_replays(SIDE_WEST, retired);
+    west_wraps_behind(UNRETIRED, west_logged, east_logged);
     for (int i = 0; i < AFTER_WRAP; i++) begin
       f = ring_frame(SIDE_EAST, KIND_PASS, 16);
       f.gap = 1;
@@ -3994,20 +3980,10 @@ module drb_chip_tb;
     drain(40000.0);
 
     // each due frame at most once on txa and in order, and the counters as the frames that arrived
-    for (int i = west_logged; i < west.rx_log.size(); i++)
-      due.push_back(west.rx_log[i]);
-    check_equal("frames due for the replay on txb", due.size(), UNRETIRED + AFTER_WRAP);
-    for (int i = east_logged; i < east.rx_log.size(); i++)
-      if (east.rx_log[i].wrap == 1)
-        arrived.push_back(east.rx_log[i]);
+    west_replay_logs(west_logged, east_logged, UNRETIRED + AFTER_WRAP, due, arrived);
     foreach (due[k]) begin
-      int seen = 0;
-      int position = -1;
-      foreach (arrived[j])
-        if (arrived[j].same_content(due[k])) begin
-          seen++;
-          position = j;
-        end
+      int position;
+      int seen = replay_seen(due[k], arrived, position);
       if (seen > 1)
         fail($sformatf("txa: frame %0d %s replayed %0d times", k, due[k].text(), seen));
       if (seen == 0)
@@ -4024,14 +4000,7 @@ module drb_chip_tb;
     expect_counter("CNT_LOST_WEST after the replay caught up", REG_CNT_LOST_WEST, lost_before + lost_count);
     replay_loss_check("after the replay caught up");
 
-    east.half_period = 5.0;
-    west.half_period = 5.0;
-    east.heartbeat_period = 128;
-    west.send_link_down = 1'b0;
-    west.heartbeat_enable = 1'b1;
-    wait_pin("wrap_west", 1'b0, 20000.0, waited);
-    model.wrap_west = 1'b0;
-    spi_write(REG_HB_PERIOD, 128);
+    west_outage_ends();
     spi_write(REG_HB_TIMEOUT, 100);
     spi_write(REG_IRQ, 32'hFF);
   endtask
