@@ -163,6 +163,40 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_m
   }
 }
 
+# Useful skew
+# A register that misses setup behind deep logic can take its clock a little later when the
+# paths it launches have room and its own input has hold to spare at the fast corner. In
+# run 42 the west reorder engine's pick_slot and header_slot ended 0.22 ns short by sign-off,
+# 45 gates behind slot_state, while the paths they launch had 0.98 ns or more and their
+# inputs 0.30 ns of hold or more. The flow round gives each such register a delay cell of its
+# own on its clock pin, ahead of its repairs, which then see the new clock. The registers are
+# chosen here, before any cell changes, because a path found after a change can point at
+# timing arcs that the change removed.
+set skew_cell sg13g2_dlygate4sd1_1
+set skew_output_room 0.6
+set skew_hold_room 0.25
+set skew_pins {}
+if {$mode eq "flow"} {
+  # A slack query searches again and frees the paths found, so their endpoints are named first.
+  set short_endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 200 \
+      -endpoint_path_count 1] {
+    lappend short_endpoints [get_full_name [get_property $path endpoint]]
+  }
+  foreach endpoint_name $short_endpoints {
+    set endpoint [get_pins $endpoint_name]
+    set register [get_cells -quiet -of_objects $endpoint]
+    if {[llength $register] != 1 || [get_property $endpoint direction] ne "input"} { continue }
+    set name [get_full_name $register]
+    set output [get_pins -quiet $name/Q]
+    set clock [get_pins -quiet $name/CLK]
+    if {$output eq {} || $clock eq {}} { continue }
+    if {[get_property $output slack_max] < $skew_output_room} { continue }
+    if {[get_property $endpoint slack_min] < $skew_hold_room} { continue }
+    lappend skew_pins [get_full_name $clock]
+  }
+}
+
 set sized 0
 set buffered 0
 set seen {}
@@ -233,6 +267,14 @@ if {$mode eq "flow"} {
   }
   set clock_buffers [llength $slow_clock_pins]
   puts "$target_stage: $clock_buffers clock pins with slow edges get a buffer of their own"
+
+  # Useful skew, on the registers chosen before the changes
+  foreach name $skew_pins {
+    insert_buffer -buffer_cell $skew_cell -load_pins [list [get_pins $name]] -buffer_name eco_skew \
+      -net_name eco_skew_net
+  }
+  puts "$target_stage: [llength $skew_pins] registers short of setup take their clock through $skew_cell"
+
 
   # Forwarded ports
   # Each delay chain moves towards the middle of the window that forward_ports.tcl measured

@@ -18,8 +18,9 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has ended in `SIGNOFF PASS`, and release 1.0.1
-stays the signed-off release. Run 36, one `make signoff THREADS=12` of ed622f0 from a clean clone with an empty build
-folder, laid out the last round, and runs 37 to 41 rerun its ECO stage on that routing (runs/run37_eco.rst).
+stays the signed-off release. Run 42, one `make signoff THREADS=12` of the last RTL from an empty build folder, routed
+clean but ended 0.221 ns short of setup by sign-off, and the layout of the RTL before the two replay mends (runs 36 to
+41) is described below (runs/run42_replay_round.rst, runs/run37_eco.rst).
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -49,6 +50,10 @@ protocol models, Review of the protocol round, and Review of the reset and repla
 * A forced wrap that is lifted while its replay runs bounds the replay at the frames already whole in the history, so
   the frames that the side sends afterwards are not copied onto the other ring (the ring model's forced wrap does the
   same).
+* A side that wraps again while such a bounded replay runs extends it from the bound, so the frames it has replayed
+  are not sent a second time. A history place taken in the cycle in which the replay reads a frame's last word no
+  longer loses that frame, which leaves whole, and it counts in `CNT_REPLAY` (design review, section Second wrap
+  after a lift, and the last word).
 * The ring receive ports are timed for data 0.5 to 6.0 ns after their clock, which covers a Roseroot transmitter
   (1.0 to 5.5 ns) with 0.5 ns of board skew, and the SPI inputs from the falling edge of `spi_sck`.
 * flow/pdn.tcl straps the north and south core supply pads to the core ring too, in pieces of at most 28 um (the kit's
@@ -69,15 +74,25 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   the slew limit, and a last MBIST round repairs the setup that the shift round's routing took back
   (runs/run37_eco.rst).
 
-What has been run and what has not. On the RTL of the last round with the link monitor's compares (ed622f0): the bench
-passes every run, coverage is 98.3% of lines and 96.1% of branches by the pin-level bench alone, and the mutant check
-catches 27 of 30 over all modules and 19 of 20 in control logic with both benches (24 of 30 and 17 of 20 by the
-pin-level bench alone, where a release needs 26 of 30), with the same four survivors as before the round. Its
+What has been run and what has not. On the RTL of the last round, with the two replay mends (e3771e0) and the bench
+of 17bb09b: the bench passes every run, coverage is 98.6% of lines and 96.4% of branches by the pin-level bench
+alone, and the mutant check catches 27 of 30 over all modules and 19 of 20 in control logic with both benches (24 of
+30 and 17 of 20 by the pin-level bench alone, where a release needs 26 of 30), with the same four survivors as before
+the round. Its
 synthesis puts the floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples`
 before the round, and `ring_broadcast`, the run with a forced wrap, passed again after the lift bound
 (model/README.rst).
 
-The layout of that RTL: run 36 (runs/run34_closing.rst) closed the tree stage (0.000 ns setup and hold), ended global
+The layout of the last RTL: run 42 (e3771e0, with 52212c6 from global route) routed clean with no overflow, and
+sign-off's slack and electrical checks on its final database gave setup -0.221 ns at the slow corner in func and
+mbist (8 endpoints, `slot_state` to `pick_slot` and `header_slot` of the west reorder engine, 45 gates deep) and
+output setup -0.016 ns at `hout_data[3]`, with hold +0.063 ns and no electrical miss. It was stopped while it wrote
+the GDS, so the other checks were not run on it. Global route's setup repair no longer removes buffers, which had
+ended its first attempt with GRT-0228 inside the incremental router. The ECO stage's flow round now gives a register
+that misses setup a delay cell on its clock pin where the paths it launches and its own hold have room (flow/eco.tcl,
+Useful skew).
+
+The layout of the RTL before the replay mends: run 36 (runs/run34_closing.rst) closed the tree stage (0.000 ns setup and hold), ended global
 route at -0.662 ns with no overflow and every hold met, and routed clean (0 violations, 0 antennas) at -0.670 ns of
 extracted setup. Sign-off's layout and timing checks on its final database passed 15 of 17. Shift-mode hold at the
 slow corner (-0.104 ns at 3 endpoints of the west transmit port's `hb_base`) and the slew of one net at the slow
@@ -94,10 +109,10 @@ check failed against run 24's figures in `runs/signoff.csv` (4% more cells at sy
 `make signoff THREADS=12 SIGNOFF_FLAGS=--record` on run 41's build folder passed 27 checks, LVS, IR, power,
 gate-level simulation, equivalence and crossings among them, and every own check (idle power 14.2% of full load,
 chains of 2,194 and 2,195 flip-flops, scan shift and the reset check on the final netlist), but the `signoff`
-process was killed for memory in its last DRC deck, so DRC, goals and record were not judged on run 41 and it gave no
-verdict. Run 41 is therefore not a sign-off. A `make signoff` from an empty build folder, whose checkout reached 6dfdc6f
-before its ECO stage, reproduced run 41's ECO stage cell for cell, but its sign-off had not ended when these lines
-were written, so no single `make signoff` of the final flow has a verdict yet.
+process was killed for memory in its last DRC deck. `signoff run --only drc` on run 41's GDS, run alone afterwards,
+passed (9,703 s), so of run 41's checks only goals and record have no verdict, but no single `make signoff` gave it
+one, and it is not a sign-off. A `make signoff` from an empty build folder reproduced run 41's ECO stage cell for
+cell.
 
 The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
 -0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
