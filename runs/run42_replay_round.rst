@@ -1,5 +1,5 @@
-Run 42: the layout of the two replay mends
-==========================================
+Runs 42 and 43: the layout of the two replay mends
+==================================================
 
 Run 42 is ``make signoff THREADS=12`` of main from an empty build folder, started at e3771e0, which mends the two
 retransmit cases of the replay round (design review, section Second wrap after a lift, and the last word). Its
@@ -53,6 +53,51 @@ simulation, equivalence and the own checks were not run on its layout.
 The eight registers that miss have room on both sides: the paths they launch have 0.98 ns of setup or more, and their
 inputs 0.30 ns of hold or more at the fast corner (flow timing of the final database). The ECO stage's flow round now
 gives such a register a delay cell of its own on its clock pin before its repairs (flow/eco.tcl, Useful skew).
+
+Run 43: useful skew in the ECO stage
+------------------------------------
+
+Run 43 is the ECO stage of 25360a6 and the final stage on run 42's routed database, in a copy of its build folder
+(``make eco final THREADS=12``). The first two tries stopped inside OpenSTA (signals 6 and 11 in
+``sta::Properties::getProperty`` on a path end): a path found after the round had changed cells pointed at removed
+timing arcs, and a slack query inside the loop freed the paths found before it. The registers are now named before any
+change and their slacks read after the search. The flow round then gave 102 registers an ``sg13g2_dlygate4sd1_1``
+on the clock pin, which moved the required time at ``pick_slot[3]`` from 12.07 to 12.29 ns::
+
+    7_1_eco: 102 registers short of setup take their clock through sg13g2_dlygate4sd1_1
+    7_1_eco repaired slow: setup WNS -0.093 ns TNS -0.505 ns, hold WNS 0.000 ns TNS 0.000 ns
+    7_eco func slow: setup WNS -0.234 ns TNS -1.257 ns at 8 endpoints, hold WNS 0.000 ns TNS 0.000 ns at 0 endpoints
+
+Sign-off's slack and electrical checks on its final database::
+
+    PASS  electrical   28 of 28 items passed, 339 s
+    FAIL  slack        58 of 60 items passed, 342 s
+            fail output_setup/func/slow_1p08V_125C: -0.010475 ns (at least 0), u_core/hout_data_func[3]$_DFF_PN0_/Q to hout_data[3]; 1 of 31 endpoints miss, by 0.01047 ns in all
+            fail output_setup/mbist/slow_1p08V_125C: -0.010475 ns (at least 0), u_core/hout_data_func[3]$_DFF_PN0_/Q to hout_data[3]; 1 of 31 endpoints miss, by 0.01047 ns in all
+    figures: period_ns=7.407 setup_slack_ns=-0.010475 hold_slack_ns=0.06265
+
+Every register-to-register path now meets setup and hold in every mode and corner. What is left is the setup of one
+host output against its forwarded clock, 10 ps, which the ECO stage's trim of the forwarded ports leaves on the setup
+side of its window (run 42: -0.016 ns at the same pin). The other sign-off checks were not run on run 43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, slow corner)
+     - Run 42
+     - Run 43
+   * - setup, register to register
+     - -0.221 ns (8 endpoints)
+     - met
+   * - output setup, ``hout_data[3]``
+     - -0.016 ns
+     - -0.010 ns
+   * - hold
+     - +0.063 ns
+     - +0.063 ns
+   * - ECO stage's final WNS by the flow's timing
+     - -0.469 ns
+     - -0.234 ns
 
 DRC of run 41's layout
 ----------------------

@@ -37,7 +37,8 @@ slow corner in shift), and their sign-off rows ``signoff --only`` with the slack
 where the row names ``make signoff``. Run 42 is the closing run of the replay mends (e3771e0), stopped once in
 global route on GRT-0228 and run again from there with 52212c6; its rows are the flow's timing (func, slow corner;
 routed hold at the slow corner) and its last row ``signoff --only`` with the slack and electrical checks on its final
-database, whose TNS is the sum of the misses (runs/run42_replay_round.rst). Area is standard cells after the stage
+database, whose TNS is the sum of the misses (runs/run42_replay_round.rst). Run 43 is the ECO stage of 25360a6 on
+run 42's routed database, read the same way. Area is standard cells after the stage
 named, without macros (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -143,6 +144,8 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 42   same                                 routed       -0.953     -33.66      -0.203      0         0    2.142
 42   same, after the ECO stage            ECO          -0.469     -3.334      0.000       n/a       0    2.149
 42   same                                 sign-off     -0.221     -1.23       +0.063      n/a       n/a  2.149
+43   run 42 routed, ECO of 25360a6        ECO          -0.234     -1.257      0.000       n/a       0    2.150
+43   same                                 sign-off     -0.010     -0.010      +0.063      n/a       n/a  2.150
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32), ``run33_gate_power.rst``, ``run34_closing.rst`` (runs 34 to 36), ``run37_eco.rst`` (runs 37 to 41), ``run42_replay_round.rst``.
