@@ -77,8 +77,16 @@ Sign-off's slack and electrical checks on its final database::
     figures: period_ns=7.407 setup_slack_ns=-0.010475 hold_slack_ns=0.06265
 
 Every register-to-register path now meets setup and hold in every mode and corner. What is left is the setup of one
-host output against its forwarded clock, 10 ps, which the ECO stage's trim of the forwarded ports leaves on the setup
-side of its window (run 42: -0.016 ns at the same pin). The other sign-off checks were not run on run 43.
+host output against its forwarded clock, 10 ps (run 42: -0.016 ns at the same pin). The other sign-off checks were
+not run on run 43.
+
+The routed stage measured 0.148 ns of setup and 0.078 ns of hold at ``hout_data[3]``, and the trim left its chain as
+it was. Reading run 43's final database afterwards shows why the setup went: the same round's slow-edge step gave the
+clock pins of ``hout_data_func[2]`` and ``hout_data_func[3]`` an ``sg13g2_buf_4`` each (``eco_clock56680`` and
+``eco_clock56681``), which launches their data later than the window the trim was aimed with, while
+``hout_data_func[0]``, ``[1]``, ``[6]`` and ``[7]`` stay on the tree's ``hout_port_leaf`` buffers. Keeping the
+registers that launch forwarded ports out of that step is the next change. It was tried once and stopped at once,
+since this OpenROAD has no ``all_fanin``, and it has not been run.
 
 .. list-table::
    :header-rows: 1
