@@ -25,6 +25,27 @@ read_sdc constraints/drb_chip.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner build/drb_chip/${source_stage}_$corner.spef }
 
+# Registers that launch forwarded ports
+# Their clock pins keep the edge that forward_ports.tcl measured the ports' window with on
+# DRB_FROM, so neither the slow-edge step nor useful skew touches them. In run 43 the
+# slow-edge step gave hout_data_func[2] and [3] a clock buffer after that measurement, and
+# hout_data[3] went from +0.148 ns of setup at the routed stage to -0.010 ns by sign-off.
+# Paths from clk_core are left out: they are the scan-out paths, live here because the flow
+# leaves test_mode free.
+set forward_clock_pins {}
+foreach path [find_timing_paths -to [get_ports $forwarded_ports] -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 8 -unique_paths_to_endpoint] {
+  set clock [get_property $path startpoint_clock]
+  if {$clock in {{} NULL} || [get_full_name $clock] eq "clk_core"} { continue }
+  set register [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {[llength $register] != 1 || [get_pins -quiet [get_full_name $register]/CLK] eq {}} { continue }
+  set name [get_full_name $register]/CLK
+  if {[lsearch -exact $forward_clock_pins $name] < 0} { lappend forward_clock_pins $name }
+}
+if {$mode eq "flow" && [llength $forward_clock_pins] == 0} {
+  error "eco: no register launches a forwarded port"
+}
+
 # The forwarded ports are left to their trimmed delay chains, because with two corners
 # loaded their generated clocks' latency mixes the corners.
 if {$mode ne "shift"} {
@@ -172,9 +193,17 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_m
 # own on its clock pin, ahead of its repairs, which then see the new clock. The registers are
 # chosen here, before any cell changes, because a path found after a change can point at
 # timing arcs that the change removed.
+# A cell adds about 0.19 ns at the slow corner and 0.09 ns of hold at the fast one. One cell
+# was not enough where the routed stage read 0.4 ns short or worse: in run 44, pick_slot[3]
+# (-0.476 ns there) still missed by 0.003 ns at sign-off, and header_slot[0] to [3] and
+# pick_slot[0] (-0.43 to -0.55 ns) were within 0.075 ns. Those take a second cell where the
+# paths they launch and their hold have room for it too.
 set skew_cell sg13g2_dlygate4sd1_1
 set skew_output_room 0.6
 set skew_hold_room 0.25
+set skew_second_short -0.4
+set skew_second_output_room 0.8
+set skew_second_hold_room 0.3
 set skew_pins {}
 if {$mode eq "flow"} {
   # A slack query searches again and frees the paths found, so their endpoints are named first.
@@ -191,9 +220,15 @@ if {$mode eq "flow"} {
     set output [get_pins -quiet $name/Q]
     set clock [get_pins -quiet $name/CLK]
     if {$output eq {} || $clock eq {}} { continue }
-    if {[get_property $output slack_max] < $skew_output_room} { continue }
-    if {[get_property $endpoint slack_min] < $skew_hold_room} { continue }
+    if {[lsearch -exact $forward_clock_pins [get_full_name $clock]] >= 0} { continue }
+    set output_room [get_property $output slack_max]
+    set hold_room [get_property $endpoint slack_min]
+    if {$output_room < $skew_output_room || $hold_room < $skew_hold_room} { continue }
     lappend skew_pins [get_full_name $clock]
+    if {[get_property $endpoint slack_max] < $skew_second_short && $output_room >= $skew_second_output_room && \
+        $hold_room >= $skew_second_hold_room} {
+      lappend skew_pins [get_full_name $clock]
+    }
   }
 }
 
@@ -256,24 +291,30 @@ if {$mode eq "flow"} {
   # pins at 288 ps so, behind the one pin of their net that got a buffer).
   set routed_clock_slew_limit 0.15
   set slow_clock_pins {}
+  set kept_clock_pins 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max_rise] > $routed_clock_slew_limit} {
-      lappend slow_clock_pins $pin
+    if {[get_property $pin slew_max_rise] <= $routed_clock_slew_limit} { continue }
+    if {[lsearch -exact $forward_clock_pins [get_full_name $pin]] >= 0} {
+      incr kept_clock_pins
+      continue
     }
+    lappend slow_clock_pins $pin
   }
   foreach pin $slow_clock_pins {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name eco_clock \
       -net_name eco_clock_net
   }
   set clock_buffers [llength $slow_clock_pins]
-  puts "$target_stage: $clock_buffers clock pins with slow edges get a buffer of their own"
+  puts "$target_stage: $clock_buffers clock pins with slow edges get a buffer of their own,\
+    $kept_clock_pins launching forwarded ports keep theirs"
 
   # Useful skew, on the registers chosen before the changes
   foreach name $skew_pins {
     insert_buffer -buffer_cell $skew_cell -load_pins [list [get_pins $name]] -buffer_name eco_skew \
       -net_name eco_skew_net
   }
-  puts "$target_stage: [llength $skew_pins] registers short of setup take their clock through $skew_cell"
+  puts "$target_stage: [llength [lsort -unique $skew_pins]] registers short of setup take their clock through\
+    [llength $skew_pins] $skew_cell cells"
 
 
   # Forwarded ports
