@@ -19,9 +19,9 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has ended in `SIGNOFF PASS`, and release 1.0.1
 stays the signed-off release. Run 42, one `make signoff THREADS=12` of the last RTL from an empty build folder, routed
-clean but ended 0.221 ns short of setup by sign-off. Run 43 reran its ECO stage with useful skew and left one output
-0.010 ns short. The layout of the RTL before the two replay mends (runs 36 to 41) is described below
-(runs/run42_replay_round.rst, runs/run37_eco.rst).
+clean but ended 0.221 ns short of setup by sign-off. Runs 43 to 45 reran its ECO stage, and run 45 passed sign-off's
+slack, electrical and clocks checks (setup +0.097 ns, hold +0.063 ns). The layout of the RTL before the two replay
+mends (runs 36 to 41) is described below (runs/run44_eco_skew.rst, runs/run42_replay_round.rst, runs/run37_eco.rst).
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -93,7 +93,13 @@ ended its first attempt with GRT-0228 inside the incremental router. The ECO sta
 that misses setup a delay cell on its clock pin where the paths it launches and its own hold have room (flow/eco.tcl,
 Useful skew). Run 43, that ECO stage on run 42's routed database in a copy of its build folder, met setup and hold on
 every register-to-register path by sign-off's slack check, and missed output setup at `hout_data[3]` by 0.010 ns
-against its forwarded clock; electrical passed, and no other check was run on it.
+against its forwarded clock; electrical passed, and no other check was run on it. The ECO stage's flow round had
+buffered the clock pins of two registers that launch `hout_data` after the forwarded ports' window was measured. It
+now leaves the 27 registers that launch forwarded ports to the tree, and gives a second delay cell to a register that
+was 0.4 ns short or worse at the routed stage where both sides have room for it (flow/eco.tcl, Registers that launch
+forwarded ports, and Useful skew). Run 45, the ECO stage of d34628f on run 42's routed database, passed sign-off's
+slack check with setup +0.097 ns and hold +0.063 ns over every mode and corner, and its electrical and clocks checks;
+no other check was run on it (runs/run44_eco_skew.rst).
 
 The layout of the RTL before the replay mends: run 36 (runs/run34_closing.rst) closed the tree stage (0.000 ns setup and hold), ended global
 route at -0.662 ns with no overflow and every hold met, and routed clean (0 violations, 0 antennas) at -0.670 ns of
