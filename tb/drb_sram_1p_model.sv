@@ -42,6 +42,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   string stuck_macro;
   int    stuck_from = 0;
   int    sessions = 0;
+  int    session_clocks = 0;
   bit    faulty = 1'b0;
 
   function automatic bit path_contains(string path, string part);
@@ -56,13 +57,23 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       faulty = path_contains($sformatf("%m"), stuck_macro);
   end
 
-  always @(posedge A_BIST_EN) begin
-    sessions = sessions + 1;
+  // A session counts once it ends, and only if the BIST port ran for at least one pass over the addresses.
+  // A short pulse of A_BIST_EN, such as random start values before the first reset can give, must not
+  // count: a gate-level run with seed 3 counted one session too many.
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN && session_clocks < 256)
+      session_clocks = session_clocks + 1;
+  end
+
+  always @(negedge A_BIST_EN) begin
+    if (session_clocks >= 256)
+      sessions = sessions + 1;
+    session_clocks = 0;
   end
 
   function automatic logic [63:0] as_read(logic [7:0] at, logic [63:0] value);
     logic [63:0] result = value;
-    if (faulty && stuck_from > 0 && sessions >= stuck_from) begin
+    if (faulty && stuck_from > 0 && (A_BIST_EN ? sessions + 1 : sessions) >= stuck_from) begin
       if (at == STUCK_ONE_ADDR)
         result[0] = 1'b1;
       if (at == STUCK_ZERO_ADDR)
