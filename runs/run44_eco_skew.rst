@@ -1,11 +1,12 @@
-Runs 44 to 46: the forwarded ports' clock edges and a second skew cell
+Runs 44 to 47: the forwarded ports' clock edges and a second skew cell
 ======================================================================
 
 Runs 44 and 45 are the ECO and final stages of d34628f's flow/eco.tcl (44 with its first change alone) on run 42's
 routed database, each in a copy of run 43's build folder, read by ``signoff run --only
 lock,design,corners,parasitics,slack,electrical,clocks`` with an ``--out`` of its own. Run 46 is ``make signoff
 THREADS=12`` of d34628f over run 45's build folder, so make kept every stage up to the ECO stage and ran GDS, the whole
-sign-off and the own checks.
+sign-off and the own checks. Run 47 is the same for 80fae56, whose bench model of the single-port SRAM was mended
+after run 46.
 
 Run 44: registers that launch forwarded ports
 ---------------------------------------------
@@ -84,5 +85,22 @@ The only failure is the pending row itself, which d34628f removes.
      - +0.077 ns
      - +0.077 ns
 
-What these runs did not check: the bench, DRC, LVS, IR, power and the other sign-off checks, and the own checks. Run
-46 runs them.
+What these runs did not check: the bench, DRC, LVS, IR, power and the other sign-off checks, and the own checks.
+
+Run 46: a bench model counts one MBIST too many
+-----------------------------------------------
+
+Run 46 (``make signoff THREADS=12`` of d34628f over run 45's build folder) wrote the GDS and had passed 24 sign-off
+checks, slack (60 of 60), bench, coverage, mutants, equivalence, crossings, power and routing among them, when the
+gate-level simulation failed one of its 24 runs::
+
+    FAIL  gatesim      23 of 24 items passed, 998 s
+            fail final/test=mbist,stuck_macro=u_east.u_retransmit.u_ram,stuck_from_session=4: fails from seed3: BENCH FAIL 533880 ns: STATUS 0x04c after MBIST, expected done and pass
+
+The run with seed 3 (random start values) reported macro 3 failed in the third MBIST of the test, one session before
+the stuck cells that the bench model of that macro is told to show from the fourth. The same netlist passes that run
+with ``+stuck_from_session=5``, and the RTL bench fails in the same way with 3, so the model had counted a rise of
+``A_BIST_EN`` that was no MBIST. It counted every rise, and a short pulse, most likely from the random start values
+before the first reset, is enough. The model now counts a session when ``A_BIST_EN`` falls after at least 256 BIST
+clocks (80fae56). On the RTL, test=mbist passes with 4 and still fails with 3 and 5. Run 46 was stopped in DRC, 22
+minutes into sign-off, so that one ``make signoff`` could run with the mended bench.
