@@ -104,3 +104,53 @@ with ``+stuck_from_session=5``, and the RTL bench fails in the same way with 3, 
 before the first reset, is enough. The model now counts a session when ``A_BIST_EN`` falls after at least 256 BIST
 clocks (80fae56). On the RTL, test=mbist passes with 4 and still fails with 3 and 5. Run 46 was stopped in DRC, 22
 minutes into sign-off, so that one ``make signoff`` could run with the mended bench.
+
+Run 47: every check but the record
+----------------------------------
+
+Run 47 is ``make signoff THREADS=12`` from a clean clone of 80fae56 over the same build folder. Make kept every stage
+through the GDS, which run 46 had written from the same database, and ran the whole sign-off, the own checks and the
+views. Every check that judges the design passed, the gate-level simulation with the mended model among them
+(24 of 24), and only the record check failed::
+
+    PASS  gatesim      24 of 24 items passed, 880 s
+    PASS  lvs          25 of 25 items passed, 3785 s
+    PASS  drc          3 of 3 items passed, 8853 s
+    FAIL  record       22 of 23 items passed, 0 s
+            fail excepted_endpoints: 37878, recorded as 37874 (within 0.02)
+    SIGNOFF FAIL drb_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds run 41's figures, and every other figure lies within its bar (setup +0.097 ns against
++0.064, 86,321 cells at synthesis against 86,204, 188.0 mW against 187.4). The count of endpoints under exceptions must
+match exactly. We compared the timed endpoint lists of the two runs' timing audits, mode by mode at the slow corner:
+the endpoints other than antenna diodes are the same (53,709 in shift, 54,182 in func, 54,231 in mbist), and the
+difference is the diodes that the router's antenna repair placed, 35 against 27 in shift and 5 against 8 in func and
+in mbist. What each exception covers differs only in shift, where the bound on the inputs that the shift constraints
+only bound covers 17,260 endpoints against 17,252. ``signoff run ... --only lock,design,corners,parasitics,exceptions,
+constrained --record`` on run 47's build folder (run 47a) renewed the record with this layout's figures.
+
+Every own check of run 47 passed: the floorplan check (utilization 54.9% at the floorplan, 8 chains of 2,194 to 2,195
+flip-flops), the reset check on the RTL and the netlist, the scan shift through all 8 chains of the final netlist, and
+the idle power::
+
+    PASS  idle standard-cell power is 14.0% of full load (10.31 of 73.77 mW, at most 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 47)
+     - Value
+   * - setup, worst mode and corner
+     - +0.097 ns (func and mbist, slow)
+   * - hold, worst mode and corner
+     - +0.063 ns (fast)
+   * - static IR drop
+     - 0.367% VDD, 0.353% VSS
+   * - power, test=workload, typical corner
+     - 188.0 mW
+   * - coverage
+     - 98.6% of lines, 96.4% of branches
+   * - mutants
+     - 27 of 30, and 19 of 20 in control logic
+   * - DRC, LVS
+     - pass (863 KLayout rules and density; 285,760 instances compared)

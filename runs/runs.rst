@@ -39,7 +39,9 @@ global route on GRT-0228 and run again from there with 52212c6; its rows are the
 routed hold at the slow corner) and its last row ``signoff --only`` with the slack and electrical checks on its final
 database, whose TNS is the sum of the misses (runs/run42_replay_round.rst). Run 43 is the ECO stage of 25360a6 on
 run 42's routed database, read the same way, and runs 44 and 45 are the ECO stage of d34628f on the same database,
-44 with its first change alone (runs/run44_eco_skew.rst). Area is standard cells after the stage
+44 with its first change alone (runs/run44_eco_skew.rst). Runs 46 and 47 are ``make signoff`` over run 45's build
+folder, read by ``signoff`` in all three modes (worst mode and corner); run 46 stopped in DRC after its gate-level
+simulation failed, and run 47's DRC count is the sign-off decks' markers. Area is standard cells after the stage
 named, without macros (0.662 mm2) and pads.
 
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
@@ -152,6 +154,8 @@ Run  RTL                                  Stage        WNS (ns)   TNS (ns)    Ho
 44   same                                 sign-off     -0.003     -0.003      +0.063      n/a       n/a  2.150
 45   run 42 routed, ECO of d34628f        ECO          0.000      0.000       0.000       n/a       0    2.150
 45   same                                 sign-off     +0.097     0.000       +0.063      n/a       n/a  2.150
+46   make signoff of d34628f over run 45  sign-off     +0.097     0.000       +0.063      n/a       n/a  2.150
+47   make signoff of 80fae56 over run 45  sign-off     +0.097     0.000       +0.063      n/a       0    2.150
 ===  ===================================  ===========  =========  ==========  ==========  ========  ===  ==========
 
 Records: ``run01_first_placement.rst``, ``run02_path_fixes.rst``, ``run03_core_at_53.rst``, ``run04_first_route.rst``, ``run05_tree_fixes.rst``, ``run07_first_full_signoff.rst``, ``run09_eco_on_extracted.rst``, ``run10_gated_tree.rst`` (runs 10 to 13), ``run14_balanced_tree.rst``, ``run16_clean_signoff.rst``, ``run17_gate_chains_behind.rst``, ``run19_leaf_chains.rst``, ``run20_tree_sizing_rc.rst``, ``run22_rtl_round.rst`` (runs 21 and 22), ``run23_closing.rst``, ``run24_closing.rst`` (runs 24a and 24), ``run25_straps.rst``, ``run26_protocol_round.rst``, ``run28_reset_round.rst`` (runs 28 and 29), ``run30_shift_hold.rst`` (runs 30 to 32), ``run33_gate_power.rst``, ``run34_closing.rst`` (runs 34 to 36), ``run37_eco.rst`` (runs 37 to 41), ``run42_replay_round.rst``, ``run44_eco_skew.rst`` (runs 44 to 47).

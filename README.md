@@ -6,7 +6,7 @@ few core cycles, delivers local frames to the host in sequence with no duplicate
 replaying the frames that the neighbor may have lost onto the other ring. It has seven kit SRAMs with memory BIST,
 scan, and 88 pads, and its core runs at 135 MHz.
 
-![Routed and filled chip, run 24 (release 1.0.1)](runs/drb_chip_final.png)
+![Routed and filled chip, run 47 (the layout of main, not signed off)](runs/drb_chip_final.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (pins, symbols, registers, rules seen from outside) and
 [doc/plan.rst](doc/plan.rst) (the plan, with floorplan and clocking). [doc/integration.rst](doc/integration.rst) has
@@ -18,10 +18,12 @@ tests that cover them. [runs/](runs/) keeps the table of runs and a record of ea
 
 The main branch after release 1.0.1 carries three RTL rounds, the straps of every core supply pad and new port
 constraints. **It is not signed off**: no `make signoff` on this RTL has ended in `SIGNOFF PASS`, and release 1.0.1
-stays the signed-off release. Run 42, one `make signoff THREADS=12` of the last RTL from an empty build folder, routed
-clean but ended 0.221 ns short of setup by sign-off. Runs 43 to 45 reran its ECO stage, and run 45 passed sign-off's
-slack, electrical and clocks checks (setup +0.097 ns, hold +0.063 ns). The layout of the RTL before the two replay
-mends (runs 36 to 41) is described below (runs/run44_eco_skew.rst, runs/run42_replay_round.rst, runs/run37_eco.rst).
+stays the signed-off release. Run 47, one `make signoff THREADS=12` of 80fae56, passed every check that judges the
+design, DRC, LVS, timing in every mode and corner, IR and the gate-level simulation among them, and failed only the
+record check, where one figure had moved with the layout: the count of endpoints under timing exceptions, 37,878
+against the 37,874 recorded from run 41, all of the difference in antenna diodes that the router placed. The record
+was renewed from run 47 (run 47a), and the next `make signoff` over the same build folder is the one that can sign it
+off (runs/run44_eco_skew.rst).
 
 What changed since release 1.0.1, each with its reason (Roseroot-DRB design review, sections Findings of the
 protocol models, Review of the protocol round, and Review of the reset and replay round):
@@ -75,63 +77,23 @@ protocol models, Review of the protocol round, and Review of the reset and repla
   the slew limit, and a last MBIST round repairs the setup that the shift round's routing took back
   (runs/run37_eco.rst).
 
-What has been run and what has not. On the RTL of the last round, with the two replay mends (e3771e0) and the bench
-of 17bb09b: the bench passes every run, coverage is 98.6% of lines and 96.4% of branches by the pin-level bench
-alone, and the mutant check catches 27 of 30 over all modules and 19 of 20 in control logic with both benches (24 of
-30 and 17 of 20 by the pin-level bench alone, where a release needs 26 of 30), with the same four survivors as before
-the round. Its
-synthesis puts the floorplan at 54.9% (band 51% to 55%). The models passed `make model` and `make counterexamples`
-before the round, and `ring_broadcast`, the run with a forced wrap, passed again after the lift bound
-(model/README.rst).
+What has been run and what has not. Run 47 is `make signoff THREADS=12` from a clean clone of 80fae56. Its build
+folder was kept from run 42, a `make signoff` of e3771e0 from an empty folder that was restarted at global route with
+52212c6, and from runs 45 and 46, the ECO stage of d34628f and the GDS on that folder. Each stage depends on the
+content of its inputs, so make kept every stage through the GDS and ran the whole sign-off, the own checks and the
+views. Its sign-off reads setup +0.097 ns and hold +0.063 ns over every mode and corner, an IR drop of 0.367% on VDD
+and 0.353% on VSS, 98.6% of lines and 96.4% of branches covered by the pin-level bench, and 27 of 30 mutants caught
+(19 of 20 in control logic) with both benches. `signoff run --release` was not run. The models passed `make model`
+and `make counterexamples` before the replay round, and `ring_broadcast`, the run with a forced wrap, passed again
+after the lift bound (model/README.rst).
 
-The layout of the last RTL: run 42 (e3771e0, with 52212c6 from global route) routed clean with no overflow, and
-sign-off's slack and electrical checks on its final database gave setup -0.221 ns at the slow corner in func and
-mbist (8 endpoints, `slot_state` to `pick_slot` and `header_slot` of the west reorder engine, 45 gates deep) and
-output setup -0.016 ns at `hout_data[3]`, with hold +0.063 ns and no electrical miss. It was stopped while it wrote
-the GDS, so the other checks were not run on it. Global route's setup repair no longer removes buffers, which had
-ended its first attempt with GRT-0228 inside the incremental router. The ECO stage's flow round now gives a register
-that misses setup a delay cell on its clock pin where the paths it launches and its own hold have room (flow/eco.tcl,
-Useful skew). Run 43, that ECO stage on run 42's routed database in a copy of its build folder, met setup and hold on
-every register-to-register path by sign-off's slack check, and missed output setup at `hout_data[3]` by 0.010 ns
-against its forwarded clock; electrical passed, and no other check was run on it. The ECO stage's flow round had
-buffered the clock pins of two registers that launch `hout_data` after the forwarded ports' window was measured. It
-now leaves the 27 registers that launch forwarded ports to the tree, and gives a second delay cell to a register that
-was 0.4 ns short or worse at the routed stage where both sides have room for it (flow/eco.tcl, Registers that launch
-forwarded ports, and Useful skew). Run 45, the ECO stage of d34628f on run 42's routed database, passed sign-off's
-slack check with setup +0.097 ns and hold +0.063 ns over every mode and corner, and its electrical and clocks checks;
-no other check was run on it (runs/run44_eco_skew.rst).
-
-The layout of the RTL before the replay mends: run 36 (runs/run34_closing.rst) closed the tree stage (0.000 ns setup and hold), ended global
-route at -0.662 ns with no overflow and every hold met, and routed clean (0 violations, 0 antennas) at -0.670 ns of
-extracted setup. Sign-off's layout and timing checks on its final database passed 15 of 17. Shift-mode hold at the
-slow corner (-0.104 ns at 3 endpoints of the west transmit port's `hb_base`) and the slew of one net at the slow
-corner (2.78 ns against 2.51 ns) failed, both left by the ECO stage. The ECO stage now delays a short shift-mode path
-on the first gate behind its launching register where the endpoint's own setup slack runs out, sizes or buffers
-weak drivers that the flow round's routing loaded, and ends with a second MBIST round that sizes, and buffers drivers
-other than buffers, on the paths that end short after the shift round's routing (flow/eco.tcl, flow/flow.mk).
-Runs 37 to 41 tried those steps on run 36's routing, in a copy of its build folder. Run 41 (6dfdc6f), whose last
-round ran on run 38's shift-round database, passed sign-off's timing and electrical checks on its final database:
-setup +0.064 ns and hold +0.019 ns over every mode and corner, and no slew, capacitance or fanout miss. On run 37's
-final database, which differs from run 41's in the ECO cells alone, every sign-off check but electrical and record
-passed, DRC and LVS among them, and `make check-idle-power` read 14.2% of full load (10.4 of 73.16 mW). The record
-check failed against run 24's figures in `runs/signoff.csv` (4% more cells at synthesis, 2.5% more wire). The whole
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` on run 41's build folder passed 27 checks, LVS, IR, power,
-gate-level simulation, equivalence and crossings among them, and every own check (idle power 14.2% of full load,
-chains of 2,194 and 2,195 flip-flops, scan shift and the reset check on the final netlist), but the `signoff`
-process was killed for memory in its last DRC deck. `signoff run --only drc` on run 41's GDS, run alone afterwards,
-passed (9,703 s), so of run 41's checks only goals and record have no verdict, but no single `make signoff` gave it
-one, and it is not a sign-off. A `make signoff` from an empty build folder reproduced run 41's ECO stage cell for
-cell.
-
-The layouts before it: run 31, the closing `make signoff` of the reset and replay round (8b5e050), routed clean at
--0.710 ns of setup (extracted, slow corner) and its ECO stage stopped on a removed buffer (GRT-0703, mended in
-c4af0e8). Run 32 took its placement through a corrected gate balance to -0.076 ns after the ECO stage, and
-sign-off's layout and timing checks on its final database passed (setup +0.048 ns, hold +0.052 ns), with the bench,
-gate-level simulation, equivalence, power, IR (0.36%) and crossings; DRC and LVS were not run on it, and `make
-check-idle-power` failed at 15.7% of full load (runs/run30_shift_hold.rst). Run 33 took run 32's placement through
-the tree stage with the new gate balance: by flow/power_estimate.tcl, 13.4% of full load against 15.5% for run 32's
-tree (runs/run33_gate_power.rst). No ECO script or metal patch of an earlier layout is kept: flow/eco.tcl is a stage
-of every run.
+The ECO stage names the 27 registers that launch forwarded ports and leaves their clock pins to the tree, so the
+window that the forwarded ports were trimmed to stays true, and a register that was 0.4 ns short or worse at the
+routed stage gets a second delay cell on its clock pin where both sides have room (flow/eco.tcl, sections Registers
+that launch forwarded ports and Useful skew). The bench model of the single-port SRAM counts a BIST session only
+after 256 BIST clocks, so a short pulse of `A_BIST_EN` from the random start values of a gate-level run does not
+bring its stuck cells one MBIST early. Earlier layouts of these rounds, runs 26 to 46, are in runs/runs.rst and their
+records. No ECO script or metal patch of an earlier layout is kept: flow/eco.tcl is a stage of every run.
 
 ## Release 1.0.1
 
@@ -169,32 +131,31 @@ Release 1.0 is commit ea364c4 (tagged `v1.0`): run 23, not signed off (setup -0.
 
 ## Targets and results
 
-Figures of run 24 (commit 072b7dc; RTL 92db564), unless a row names another run. doc/results.rst has them at every
-corner and mode.
+Figures of run 47 (commit 80fae56, the layout of main), which is not signed off: its record check failed, as above.
+doc/results.rst still holds release 1.0.1's figures (run 24), since `make results` was not run on run 47.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| 135 MHz core clock at the slow corner with 5% OCV | met: signoff's worst setup +0.071 ns (func and mbist, at the `hout_data` outputs), +0.165 ns inside the core; shift +0.277 ns | run 24, 072b7dc |
-| Hold at the fast corner | signoff: +0.050 ns at the fast corner, +0.007 ns worst over every mode and corner (shift, slow) | run 24, 072b7dc |
-| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained, exceptions and clocks pass | run 24, 072b7dc |
-| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 82,821 cells at synthesis (signoff's count; run 3 at freeze: 80,374), within the corrected plan and the locked 93,000 | run 24, 072b7dc |
-| 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.0% at the floorplan of the RTL round | run 3, 4af23ea; run 24 |
-| Metal1 to Metal5 for signals | routed on Metal2 to Metal5; signoff's routing and antenna checks pass; DRC and LVS pass on the GDS | run 24, 072b7dc |
-| 3% static IR drop | 0.637% on VDD, 0.564% on VSS (fed at the west and east supply pads' straps) | run 24, 072b7dc |
-| Idle standard-cell power at most 15% of full load | 12.9% at the typical corner (9.158 of 70.95 mW, make check-idle-power); 13.3% slow, 12.7% fast (make results) | run 24, 072b7dc |
-| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with two stuck cells in one macro only that macro fails, at the first failing address that the March order gives | run 24, 072b7dc |
-| 8 scan chains within 5% | 8 chains of 2,178 to 2,179 flip-flops; a pattern shifts through all 8 on the final netlist (make check-scan-shift) | run 24, 072b7dc |
-| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 24, 072b7dc |
+| 135 MHz core clock at the slow corner with 5% OCV | met: signoff's worst setup +0.097 ns (func and mbist, at `hout_data[4]`), +0.153 ns inside the core; shift +0.145 ns | run 47, 80fae56 |
+| Hold at the fast corner | signoff: +0.063 ns at the fast corner, the worst over every mode and corner | run 47, 80fae56 |
+| Modes func, mbist, shift | constrained and timed in all three; signoff's sdc, constrained, exceptions and clocks pass | run 47, 80fae56 |
+| About 31,000 cells (the specification's estimate); corrected plan about 81,000 by unit (plan, section Sizes) | 86,244 cells at synthesis, buffers and ties aside (signoff's count; run 3 at freeze: 80,374), within the locked 93,000 | run 47, 80fae56 |
+| 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.9% at the floorplan of main | run 3, 4af23ea; run 47 |
+| Metal1 to Metal5 for signals | routed on Metal2 to Metal5; signoff's routing and antenna checks pass; DRC and LVS pass on the GDS | run 47, 80fae56 |
+| 3% static IR drop | 0.367% on VDD, 0.353% on VSS (fed at all eight core supply pads) | run 47, 80fae56 |
+| Idle standard-cell power at most 15% of full load | 14.0% at the typical corner (10.31 of 73.77 mW, make check-idle-power) | run 47, 80fae56 |
+| MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with two stuck cells in one macro only that macro fails, at the first failing address that the March order gives, on the RTL and the final netlist | run 47, 80fae56 |
+| 8 scan chains within 5% | 8 chains of 2,194 to 2,195 flip-flops; a pattern shifts through all 8 on the final netlist (make check-scan-shift) | run 47, 80fae56 |
+| Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 47, 80fae56 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst). `runs/signoff.csv` holds the main figures that `signoff`'s record
 check compares. It was renewed on run 41's build folder with `signoff run ... --only bench,size,structure,placement,
-routing,power,slack,clocks,ir,constrained,exceptions,sdc --record`, so it holds the figures of main's layout, which
-is not signed off, and no longer those of release 1.0.1 (run 24a).
+routing,power,slack,clocks,ir,constrained,exceptions,sdc --record`, and the figures of the checks lock, design,
+corners, parasitics, exceptions and constrained again on run 47's (run 47a), so it holds the figures of main's
+layouts, which are not signed off, and no longer those of release 1.0.1 (run 24a).
 
 **RTL freeze.** The RTL was frozen at commit 4af23ea (run 3), whose synthesis set the outline: a square core of
-2,078.7 um at 53% and a die of 2,935 um (plan, sections Floorplan and Sizes). The last RTL round (92db564) closes the
-second review's cases 3 and 5, narrows case 4, fixes the reuse of numbers after a resync, and closes the model's C3
-and C4; it also gates the free link and host clocks for idle power. Each stage of the flow depends on the content of
+2,078.7 um at 53% and a die of 2,935 um (plan, sections Floorplan and Sizes). The RTL rounds after it are listed under Toward release 1.1 and Release 1.0.1. Each stage of the flow depends on the content of
 its inputs (checksums under `build/stamps`), so a run can also resume over a kept build folder.
 
 ## Building and testing
