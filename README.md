@@ -132,7 +132,7 @@ Release 1.0 is commit ea364c4 (tagged `v1.0`): run 23, not signed off (setup -0.
 ## Targets and results
 
 Figures of run 47 (commit 80fae56, the layout of main), which is not signed off: its record check failed, as above.
-doc/results.rst still holds release 1.0.1's figures (run 24), since `make results` was not run on run 47.
+doc/results.rst has them at every corner and mode (`make results RUN='run 47'` on its build folder).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
@@ -143,7 +143,7 @@ doc/results.rst still holds release 1.0.1's figures (run 24), since `make result
 | 53% core utilization at RTL freeze, square core | 53.0% at freeze, core 2,078.7 um square, die 2,935 um; 54.9% at the floorplan of main | run 3, 4af23ea; run 47 |
 | Metal1 to Metal5 for signals | routed on Metal2 to Metal5; signoff's routing and antenna checks pass; DRC and LVS pass on the GDS | run 47, 80fae56 |
 | 3% static IR drop | 0.367% on VDD, 0.353% on VSS (fed at all eight core supply pads) | run 47, 80fae56 |
-| Idle standard-cell power at most 15% of full load | 14.0% at the typical corner (10.31 of 73.77 mW, make check-idle-power) | run 47, 80fae56 |
+| Idle standard-cell power at most 15% of full load | 14.0% at the typical corner (10.31 of 73.77 mW, make check-idle-power); 14.3% slow, 13.8% fast (make results) | run 47, 80fae56 |
 | MBIST of all seven SRAMs within 20,000 cycles | 10,248 cycles (bench, test=mbist); with two stuck cells in one macro only that macro fails, at the first failing address that the March order gives, on the RTL and the final netlist | run 47, 80fae56 |
 | 8 scan chains within 5% | 8 chains of 2,194 to 2,195 flip-flops; a pattern shifts through all 8 on the final netlist (make check-scan-shift) | run 47, 80fae56 |
 | Every input at line rate, nothing lost | 100% (bench, test=workload, RTL), switch load 45.6% | run 47, 80fae56 |
